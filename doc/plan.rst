@@ -1,0 +1,423 @@
+.. ==========================================================================
+.. plan.rst: specification, floorplan and clocking of the cluster
+.. ==========================================================================
+
+=====================================
+Jawfish-SF cluster plan
+=====================================
+
+1 Design
+========
+
+The cluster is the snoop filter for one sixth of the physical address space of a
+48-core server processor with six such clusters. Its directory lives in the tags
+of a non-inclusive last-level cache: an entry either tracks a line that the
+cache also holds (cached) or only tracks the cores' copies (directory-only).
+Eight slices, one hardened partition placed eight times, sit in two rows of four
+on either side of a horizontal spine. The spine holds the top-level logic and
+the droop and thermal sensor. The technology is ASAP7, and the fabric clock runs
+at 1.067 GHz (0.937 ns) at the SS corner (0.63 V, 100 C).
+
+The ports, flits, registers and the coherence protocol are given in
+*Jawfish-SF cluster interface*. This document gives the structure, sizes,
+clocking, floorplan and budgets.
+
+The names below are used by the sign-off configuration and must not change.
+
+================== ===========================================================
+Item               Name
+================== ===========================================================
+Top level          ``sf_cluster``
+Partition          ``sf_slice``, instances ``u_slice0`` to ``u_slice7``
+Sensor black box   ``droop_sensor``, instance ``u_sensor``
+SRAM               ``fakeram_256x128``, only inside ``sf_sram_256x128``
+Clock              ``clk``, the only clock
+Reset              ``rst_n``, active low
+Modes              ``func`` (0.937 ns) and ``shift`` (scan shift, 10 ns)
+Corners            SS for setup and hold, FF for hold, TT for power and IR drop
+Sizing parameter   ``VB_DEPTH``, victim-buffer entries, 12 to 24
+================== ===========================================================
+
+2 Sizes
+=======
+
+2.1 Directory
+-------------
+
+Each slice has two banks (address bit 6). A bank has 256 sets of 8 ways in four
+``fakeram_256x128``, with two 64-bit entries in each 128-bit word: SRAM *k* of a
+bank holds way 2k in bits 63:0 and way 2k+1 in bits 127:64. A slice therefore
+tracks 4,096 entries in 8 SRAMs, and the cluster 32,768 in 64. The SRAM has no
+write mask, so every write rewrites a whole word from the word read by the same
+lookup.
+
+The entry layout is given below, from bit 0 upwards.
+
+========= ========= =====================================================
+Bits      Field     Meaning
+========= ========= =====================================================
+30:0      tag       ``addr[45:15]``
+32:31     state     0 I, 1 S, 2 U
+33        cached    the data array holds the line
+57:34     presence  one bit for each core pair
+62:58     age       epoch of the last lookup that found or allocated it
+63        parity    even parity over bits 63:0
+========= ========= =====================================================
+
+2.2 Buffers
+-----------
+
+Every buffer is as deep as its credit loop in cycles times the rate that it
+must carry. The depths and the reasons are listed below.
+
+=========================== ======= ===============================================================
+Buffer                      Entries Reason
+=========================== ======= ===============================================================
+Mesh ingress requests       8       mesh credit loop of about 8 cycles at one flit a cycle
+Mesh ingress acks           4       acks arrive at under one a cycle
+Slice request input         4       loop of up to 6 cycles (far half) at 0.5 a cycle
+Slice ack input             2       loop of 4 cycles at under 0.5 a cycle
+Victim buffer               24      ``VB_DEPTH``, set after trial synthesis (section 10)
+Pending table               16      grants open for up to 16 cycles at 0.5 a cycle, plus the reservation
+Replay buffer               8       one for each lookup in flight, and parked requests
+Commit queue                4       InvAckDirty answers waiting for a lookup slot
+Slice response output       8       reservation for 6 lookups in flight plus credit loop
+Slice snoop output          12      two snoops for each of 6 lookups in flight
+Slice data-array output     8       reservation for 6 lookups in flight
+Egress input, each slice    4       loop of 4 cycles at up to one flit a cycle
+Crossing response stream    6       loop of 6 cycles through two spine registers at one flit a cycle
+=========================== ======= ===============================================================
+
+3 Slice
+=======
+
+3.1 Units
+---------
+
+The slice contains the units below.
+
+======================= ===================================================================
+Unit                    Function
+======================= ===================================================================
+``sf_slice``            partition top, input and output registers, reset register
+``sf_slice_ingress``    request and ack input buffers, credit return
+``sf_slice_issue``      S0: arbitration, bank slots, alarm gate, reservation, SRAM address
+``sf_slice_tags``       the eight SRAM wrappers, initialization, write port
+``sf_slice_lookup``     S2 to S4: bypass, parity, compare, coherence decision, new entry
+``sf_slice_victim``     victim buffer with its age order and locks
+``sf_slice_pending``    pending table of open grants and back-invalidations
+``sf_slice_replay``     replay buffer and commit queue
+``sf_slice_egress``     response, snoop and data-array output queues and credits
+======================= ===================================================================
+
+3.2 Lookup pipeline
+-------------------
+
+A lookup takes six stages. A request issued at once is captured in the slice's
+input register at edge E0. The stages are given below.
+
+===== ============ ====================================================================
+Stage Cycle ends   Work
+===== ============ ====================================================================
+S0    E1           input buffer heads, replay buffer and commit queue; arbitration; alarm
+                   gate; bank slot and reservation check; SRAM address and enable
+S1    E2           read of the four SRAMs of one bank
+S2    E3           read data register; bypass; parity check; eight-way compare; search of
+                   the victim buffer and the pending table; way-pending mask
+S3    E4           forward from the lookup one cycle ahead; hit, victim and spill choice;
+                   coherence decision; victim buffer and pending table written at E4
+S4    E5           new 128-bit word; response, snoop and data-array flits
+S5    E6           output registers loaded at E5; write-data register loaded at E5 and
+                   written to the SRAM at E6
+===== ============ ====================================================================
+
+The SRAM is read at E1 and written at E6, five edges later. Four rules keep the
+pipeline free of stalls after S0, so that its latency is fixed.
+
+1. **Bank slots.** A free-running toggle gives bank 0 the issue slot in even
+   cycles and bank 1 in odd ones. A bank's reads all fall on one parity of edge
+   and its writes on the other, so a read never meets a write. A request waits
+   at most one cycle for its slot.
+2. **Bypass.** A lookup can miss the writes of the two lookups issued on its bank
+   two and four cycles before it. In S2, each word read is replaced by the S4
+   word of the lookup two cycles ahead, or else by the word written at E2, which
+   is held for one cycle. The match is on bank, set and SRAM, and S4 wins. No
+   other bypass exists.
+3. **Forward.** The victim buffer and the pending table are shared by both banks
+   and written at the end of S3. A lookup searches them in S2, one cycle before
+   the lookup ahead of it writes them. The lookup ahead is on the other bank, so
+   it can only change the search result by spilling the line that this lookup
+   is looking for, and in S3 a lookup whose line was just spilled is parked on
+   the new pending entry. Free entries, the spill candidate and the victim
+   buffer's fill level are read in S3, after the write of the lookup ahead.
+4. **Reservation.** S0 issues only when the output queues have room for the worst
+   case of every lookup in flight and the new one (one response, two snoops and
+   one data-array command each), the pending table has two free entries for each
+   (a grant and a spill), and the replay buffer has a free entry for each.
+
+The timing of one lookup against its neighbours on the same bank is shown
+below, in cycles from the first issue.
+
+====== ==== ==== ==== ==== ==== ==== ==== ==== ====
+Lookup 0    1    2    3    4    5    6    7    8
+====== ==== ==== ==== ==== ==== ==== ==== ==== ====
+A      S0   S1   S2   S3   S4   S5
+B                S0   S1   S2   S3   S4   S5
+C                          S0   S1   S2   S3   S4
+====== ==== ==== ==== ==== ==== ==== ==== ==== ====
+
+A writes its word at the end of cycle 5 and B at the end of cycle 7. C reads the
+SRAM at the end of cycle 4, before both, so in its S2 (cycle 6) it takes B's word
+from S4, or else A's word held after its write. The Murphi model of the pipeline
+(section 9) checks this for every pair of lookups.
+
+3.3 Arbitration
+---------------
+
+In each cycle S0 considers only requests for the bank that owns the slot. The
+commit queue's head goes first, then the oldest eligible parked request, then
+the heads of ``in0`` and ``in1`` in turn (round robin). While the slice's alarm
+register is high, ``in0`` and ``in1`` are not considered.
+
+3.4 Coherence decision
+----------------------
+
+S3 applies the outcome table of the interface document (section 4.2). The
+pending table holds up to 16 lines, each with a vector of the pairs whose answer
+is awaited and, for a grant, the place of the line (a way or a victim-buffer
+entry). A grant opens an entry with the requester's bit. A spill opens one with
+the spilled entry's presence vector. CompAck and InvAck clear bits as they arrive
+(one ack a cycle from each ack input), and an InvAckDirty is queued as a commit,
+which takes a lookup slot on its line's bank, sends WriteMem and clears the bit
+in S3. An entry closes when its vector is empty.
+
+In S2 the pending table is compared with the lookup's bank and set, which gives
+the mask of ways whose line has an open grant. Those ways are never replaced. A
+victim-buffer entry whose line has an open grant is locked, and its lock clears
+when the grant's entry closes.
+
+3.5 Victim buffer
+-----------------
+
+The victim buffer holds ``VB_DEPTH`` directory-only entries (line, state and
+presence), searched by full line address in every lookup and updated in place on
+a hit. Its age order is kept in a matrix of older-than bits, so the oldest
+unlocked entry is found in S3 with no search of the pending table. A new entry
+goes to the lowest free slot.
+
+3.6 Initialization
+------------------
+
+After reset the slice writes address *n* of all eight SRAMs with zeros in cycle
+*n*, for *n* from 0 to 255, then raises ``ready``. No request is issued before
+``ready``. The bank slots and epochs start at zero.
+
+4 Top level
+===========
+
+4.1 Units
+---------
+
+The top-level units are listed below.
+
+======================= ====================================================================
+Unit                    Function
+======================= ====================================================================
+``sf_mesh_ingress``     two, ``u_ingress0`` (west) and ``u_ingress1`` (east): input registers,
+                        request and ack buffers, slice hash, a credit counter for each slice,
+                        one request bus and one ack bus to the slices
+``sf_mesh_egress``      two, ``u_egress0`` (west half) and ``u_egress1`` (east half): the half's
+                        responses, snoops and data-array commands, the far-port responses merged
+                        into one crossing stream, output registers and mesh credit counters
+``sf_ahb_slave``        AHB-Lite slave
+``sf_config``           registers, thresholds, status and event counters
+``sf_sensor_if``        threshold registers beside the sensor, temperature capture, alarm catcher
+                        and synchronizer
+``sf_reset_sync``       reset synchronizer and one distribution register for each half
+``droop_sensor``        black box
+======================= ====================================================================
+
+4.2 Steering and merging
+------------------------
+
+Each ingress sends the head of its request buffer to the slice that owns the line
+when it holds a credit of that slice, else it waits, so requests of one port
+leave in arrival order. Acks go the same way on a separate 48-bit bus, so an ack
+never waits behind a request. Each egress takes the responses, snoops and
+data-array commands of its four slices by round robin. Responses for its own
+port go to its output; responses for the far port are merged into one stream that
+crosses the spine to the other egress, which merges it with its own by round
+robin.
+
+Every path that crosses the sensor's keep-out gets one pipeline register in the
+spine: the request and ack buses to the far half, slice credits back from it, the
+crossing response streams and their credits, the far half's events and ready
+signals, and the far half's distribution register. The alarm is the exception
+(section 5.3).
+
+5 Clocks and resets
+===================
+
+5.1 Clock
+---------
+
+``clk`` is the only clock. It enters at the middle of the south edge. The top's
+tree drives the eight slice clock pins, the sensor's clock pin and the top's
+registers, balanced to the slices' insertion delay from their timing views. SRAM
+clock pins hang on the register tree of the slice. Clock gates are
+``ICGx1_ASAP7_75t_R`` inside ``sf_clock_gate``, with ``scan_en`` on the test
+enable, and gate wide storage (buffer entries, victim-buffer and table entries,
+counters).
+
+5.2 Reset
+---------
+
+``rst_n`` enters a two-flop synchronizer with asynchronous assertion in
+``sf_reset_sync`` at the spine centre. One distribution register for each half
+follows, and each slice registers its ``rst_n`` once more. All other flops reset
+synchronously. In ``test_mode`` the synchronizer is bypassed.
+
+A reset returns the whole cluster to its state after power-up. Every directory
+entry, buffer, pending entry and counter is lost, and the slices initialize
+their SRAMs again. The mesh stops' channel ends share ``rst_n``, so their credit
+counters clear too. After the synchronizer releases at edge R, the distribution
+registers release at R+1, the slices' own registers at R+2, and the slices start
+initialization at R+3.
+
+The minimum length of ``rst_n`` is 8 cycles of a running ``clk``. Assertion
+reaches the synchronizer at once, the distribution registers at the next edge,
+the slices' registers at the second and the slice logic at the third, so every
+flop has seen reset by the fourth edge. The margin covers a credit pulse or an
+SRAM write that was in flight when the reset arrived, both of which are cleared
+by the same edges. A shorter reset is not supported.
+
+5.3 Alarm path
+--------------
+
+The sensor's alarm first sets a non-scan flop with asynchronous set, so a pulse
+shorter than a cycle is kept. That flop clears synchronously once the
+synchronizer's second stage is high and the alarm is low. Its output enters a
+two-flop synchronizer (``sf_sync``) beside the sensor, whose second stage drives
+the eight slices' ``alarm`` inputs directly through buffered wires of up to
+about 450 um. No other register lies on that path. From the alarm's edge, the
+catcher is set at once, the first stage samples it at the next edge (one cycle of
+uncertainty), the second stage at the edge after, and the slice's alarm register
+at the third. The gate acts on the issue decision at the fourth edge, which is at
+most 4 cycles after the alarm's edge against the bound of 5.
+
+6 Floorplan
+===========
+
+6.1 Slice
+---------
+
+At the first synthesis a slice was estimated at 3,500 um2 of cells and
+11,236 um2 of SRAM (eight of 16.72 x 84 um), so 56% utilization gives a core of
+about 26,300 um2. The SRAM pins all lie on one long edge on M4, so the eight
+SRAMs form one row along the edge away from the spine, as four facing pairs (FN
+and N) around 12 um pin channels: 4 x (2 x 16.72 + 12) = 181.76 um sets the
+width to 182 um, and the height is about 145 um. S2 registers and the compare
+sit at the channel mouths, the victim buffer and control in the middle of the
+logic strip, and ingress and egress along the pin edge. Slice pins are on M5 on
+the edge that faces the spine, grouped by interface, with the clock pin in the
+middle. The height is a multiple of two rows, so the south row can be mirrored
+(MX) to face the spine.
+
+6.2 Cluster
+-----------
+
+The die is about 756 x 364 um (2.08 to 1): four slices and three 6 um channels
+across (4 x 182 + 3 x 6 = 746 um plus the margins), and two slice rows with a
+64 um spine between them. The sensor, 40 x 30 um, sits at the middle of the
+spine with a 5 um cell-free halo, a keep-out of 50 x 40 um. Only the power grid
+lies over the sensor, and only its own pin wires cross the halo. Corridors of
+12 um above and below the keep-out carry the signals that cross it on M4 and M6.
+The wires that cross are listed below.
+
+================================ ======
+Signals                          Wires
+================================ ======
+Two request buses                170
+Two ack buses                    100
+Two merged response streams      170
+Configuration, events and alarm  40
+Total                            480
+================================ ======
+
+The two corridors give 874 tracks on M4 and M6. Each port's ingress and egress
+sit at its end of the spine. The AHB slave, configuration, reset synchronizer
+and sensor interface sit beside the keep-out on its west side, facing the
+sensor's pins. Top-level signals may cross slices on M7.
+
+7 Power
+=======
+
+Slices use M1 followpins, M5 straps (which also cross the SRAMs' M4 supply pins)
+and M6 straps that are the slice's supply pins. The top has M1 followpins and M5
+and M6 straps in the spine, M8 and M9 straps over the whole die, and M7 only for
+the vias down to the slices' pins and to the sensor's M5 pins. The static IR limit
+of 3% per rail is split as 1.0% in the slice and 2.0% in the top, since the drops
+of the two levels add. The estimated load is 32 mW of SRAM (4 mW each) and about
+15 mW of logic per slice, about 0.4 W for the cluster, or 1.5 W/mm2. At the top,
+the chip's bumps are modelled as feed points on the M9 straps, each bump spread
+over its pad.
+
+8 Budgets
+=========
+
+Slice boundary paths give 60% of the period to the top: input and output delays
+of 0.562 ns against the mean clock arrival, so a slice has 0.375 ns for its own
+part of a boundary path. Paths that cross the keep-out get a pipeline register in
+the spine, except the alarm, whose wire of about 450 um (about 210 ps unbuffered
+on M6) fits the top's share in one cycle. The sensor's temperature code (valid
+300 ps after its clock pin) is captured at the next edge, and its thresholds come
+from registers beside it, which leaves 0.937 - 0.028 - 0.180 = 0.729 ns for their
+wires. SLVT is held under 25% of cells by mapping in RVT and LVT and admitting
+SLVT only in repair. A slice at 0.25 lookups per cycle on average (two requests
+per cycle over eight slices) runs at half its one-bank capacity and a quarter of
+its two-bank capacity.
+
+9 Verification
+==============
+
+9.1 Models
+----------
+
+Two Murphi models come before the RTL. One models the messages: two core pairs
+and the fewest lines and entries at which requests collide, with every
+unexpected message an error. The other models the pipeline cycle by cycle with
+its tables and the four rules of section 3.2, with acks arriving in any cycle.
+They check ownership, data, order and deadlock, and run by ``make model``.
+
+9.2 Benches
+-----------
+
+A SystemVerilog reference model drives two self-checking benches. The slice
+bench checks every response, snoop and data-array command in the order in which
+the slice emits them, and measures ``slice_lookups_per_kcycle`` (saturated slice,
+at least 500) and ``lookup_latency_max`` (at most 6) at the slice ports. The
+cluster bench's workload run presents two requests a cycle, one on each port,
+prints ``accepts_per_kcycle`` (at least 2000), and gives the activity for power.
+
+The workload's opcodes are 50% ReadShared, 20% ReadUnique, 10% CleanUnique, 10%
+Evict and 10% WriteBack over random lines, and every grant's CompAck returns
+within 8 cycles. Each port's response channel carries exactly its own request
+rate. A lookup sends at most one data-array command, and only ReadShared,
+ReadUnique and WriteBack send one, so each half's data-array channel carries at
+most 0.8 of its one flit a cycle. Snoops come only from shared lines and spills,
+which random lines seldom meet, so each snoop channel stays far below one flit a
+cycle.
+
+9.3 Own checks
+--------------
+
+Alarm latency to each slice's gate, flat timing in all eight placed contexts,
+scan shift through every chain, a four-state simulation of control outputs after
+reset, the Vt mix, utilization and the keep-out are checked by the project's own
+scripts.
+
+10 Status
+=========
+
+``VB_DEPTH`` is 24 until the first synthesis of both levels gives cell counts.
+The RTL is not frozen.
