@@ -1,0 +1,158 @@
+.. ==========================================================================
+.. design_review.rst: faults found in the plan and their cover
+.. ==========================================================================
+
+=====================================
+Jawfish-SF design review
+=====================================
+
+1 Scope
+=======
+
+The plan was read against the requirements by reviewers with no part in it,
+who worked concrete cases through it (area and pin counts, timing budgets
+across boundaries and corners, clock and power plans, and the design's own
+hazards). A second reading of the plan added the cases SR-1 to SR-3. Every
+fault below is fixed in the specification as it now stands. The last column
+names the test or run that shows the failing case passing. Bench runs are named
+by their plusargs (``sf_slice_tb`` or ``sf_cluster_tb`` with ``+test=NAME``).
+
+2 Findings
+==========
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 34 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - DR-1
+     - high
+     - Lookup A allocates way 0 of a set, reads at E1 and writes at E6. Lookup B
+       to the same line issues four cycles later and reads at E5, so it sees
+       neither A's S4 word nor its write. B misses again and overwrites A's
+       presence vector, and a sharer is lost.
+     - A second bypass source, the word written at the previous edge, held for
+       one cycle. With bank slots the sources are the S4 word and that held
+       word, S4 first (plan, section 3.2).
+     - Pipeline model; ``sf_slice_tb +test=bypass`` (same-set pairs on one bank
+       2, 4 and 6 cycles apart).
+   * - DR-2
+     - high
+     - Requests A (bank 0) and B (bank 1) enter on ``in0`` and ``in1`` at E0.
+       With one issue every two cycles per slice, B issues at cycle 2 and leaves
+       at E7.
+     - Issue by bank: each bank has a slot every other cycle, and the slice
+       issues up to one lookup a cycle.
+     - ``sf_slice_tb +test=workload`` latency probe; ``lookup_latency_max`` at
+       most 6.
+   * - DR-3
+     - high
+     - A stream on one bank that starts after an odd gap meets the write of the
+       lookup three ahead and waits at every lookup, giving 333 lookups per
+       1,000 cycles.
+     - Fixed slot parity for each bank from a free-running toggle, so reads and
+       writes of a bank fall on different parities.
+     - ``sf_slice_tb +test=workload`` one-bank saturation after an odd gap;
+       ``slice_lookups_per_kcycle`` at least 500.
+   * - DR-4
+     - high
+     - Requests and acks share one flit a cycle per port. With 0.2 to 0.25 acks
+       per request a port accepts at most 0.83 requests a cycle.
+     - A separate 48-bit ack bus from each port and two ack inputs per slice.
+       Acks take no lookup slot.
+     - ``sf_cluster_tb +test=workload`` with acks flowing;
+       ``accepts_per_kcycle`` at least 2000.
+   * - DR-5
+     - high
+     - A miss that evicts a dirty victim sent a fill and an evict. At 20% such
+       misses a half needs 1.2 data-array flits a cycle.
+     - At most one data-array command per lookup. Replace carries the new line
+       and the victim's tag.
+     - ``sf_cluster_tb +test=victim`` and ``+test=workload``, which check one
+       command per lookup.
+   * - DR-6
+     - high
+     - Every slice's response channel ran to both egresses, so about 860 wires
+       crossed the keep-out against 729 tracks in two 10 um corridors.
+     - Each half merges its far-port responses into one stream. With acks,
+       about 480 wires cross on 874 tracks in two 12 um corridors.
+     - Cluster global route with no overflow in the corridors, with its
+       congestion map (not yet run).
+   * - DR-7
+     - high
+     - Distribution and keep-out registers on the alarm path gave 6 cycles from
+       the alarm to the east slices' gates.
+     - The synchronizer's second stage drives the eight slices' alarm inputs
+       directly. The alarm is exempt from the keep-out register rule.
+     - Alarm latency script with the alarm edge swept across the cycle, and flat
+       timing of the alarm wire (not yet run).
+   * - DR-8
+     - high
+     - An alarm high from 0.2 to 0.6 ns after an edge is never sampled, and no
+       slice stops.
+     - A non-scan flop with asynchronous set catches the alarm and clears once
+       the synchronizer has seen it and the alarm is low.
+     - ``sf_cluster_tb +test=alarm`` sub-cycle pulse.
+   * - DR-9
+     - high
+     - The mesh stop's channel end leaves reset two cycles before the cluster's
+       egress counters. Its credits land in a counter still in reset and are
+       lost, and the response channel never sends.
+     - Link signals ``msP_up`` and ``msP_peer_up`` and the slice's ``ready``. A
+       receiver returns credits only after it sees the sender's link signal.
+     - ``sf_cluster_tb +test=reset`` with the peer released earlier and later
+       than the cluster, credits audited.
+   * - DR-10
+     - high
+     - Lookup L to line X finds X's back-invalidation entry in S2 in the cycle
+       in which the last ack frees it. L parks after the completion and never
+       wakes.
+     - A parked request is eligible in every cycle in which no open entry holds
+       its line.
+     - Pipeline model with acks in any cycle; ``sf_slice_tb +test=park``.
+   * - DR-11
+     - medium
+     - A slice whose responses go to the far port has a credit loop of at least
+       5 cycles through two spine registers. Two buffer entries give 0.40
+       responses a cycle against the 0.50 that a saturated bank needs.
+     - Every buffer as deep as its credit loop times its rate; 6 entries for the
+       crossing stream (plan, section 2.2).
+     - ``sf_cluster_tb +test=far``; each slice at least 500 per 1,000 cycles.
+   * - SR-1
+     - high
+     - Pairs 3 and 7 share X. Pair 7 sends ReadUnique. The snoop to pair 3 and
+       the response to pair 7 leave together, and nothing tells pair 7 when
+       pair 3 has invalidated its copy, so pair 7 writes while pair 3 still
+       reads.
+     - The response names the snooped pairs (``snooped``), the snoop names the
+       requester, and snooped pairs answer the requester, which uses the line
+       only after every answer (interface, section 4.3).
+     - Message model; ``sf_slice_tb +test=workload`` and ``+test=replace`` check
+       the ``snooped`` field and the snoop's requester fields.
+   * - SR-2
+     - high
+     - Slice 0's victim buffer is full and X is its oldest entry. Pair 9 reads
+       X by port 1, and the next lookup spills X, whose snoop leaves by port 0
+       and reaches pair 9 before the response. Pair 9 acks with no copy and
+       then installs X, which nothing tracks.
+     - Every grant is answered with CompAck. Until it arrives the line is parked
+       against, never snooped, and its victim-buffer entry is locked against
+       spills (interface, section 4.3).
+     - Message model; ``sf_slice_tb +test=victim`` (spill with the oldest entry
+       locked) and ``+test=park``.
+   * - SR-3
+     - high
+     - Pair 5 holds X dirty, tracked only in the victim buffer. Its WriteBack is
+       parked behind a spill of X. An early ack lets a ReadShared from pair 9
+       read stale memory, and a late one deadlocks against the WriteBack.
+     - InvAckDirty makes the slice commit the pair's data by WriteMem before the
+       entry closes. The crossed WriteBack then gets CompStale and writes
+       nothing (interface, section 4.4).
+     - Message model; ``sf_slice_tb +test=victim`` (WriteBack crossing a
+       back-invalidation, ReadShared after the commit).
