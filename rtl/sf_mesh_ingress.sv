@@ -1,0 +1,195 @@
+// ============================================================================
+// sf_mesh_ingress.sv: mesh-stop requests and acks steered to slices
+// ============================================================================
+
+module sf_mesh_ingress (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // mesh-stop port (request flit bits 61:6, ack flit bits 46:0)
+  input  logic        req_valid,
+  input  logic [55:0] req_flit,
+  output logic        req_credit,
+  input  logic        ack_valid,
+  input  logic [46:0] ack_flit,
+  output logic        ack_credit,
+  input  logic        peer_up,
+  output logic        peer_up_seen,
+
+  // slices, far half already through the spine registers
+  input  logic [7:0]  slice_ready,
+  input  logic [7:0]  slice_req_credit,
+  input  logic [7:0]  slice_ack_credit,
+  output logic [7:0]  bus_valid,
+  output logic [55:0] bus_flit,
+  output logic [7:0]  ack_bus_valid,
+  output logic [46:0] ack_bus_flit
+);
+
+  // ---------------------------------------------------------------- input registers
+  logic        req_valid_q;
+  logic [55:0] req_q;
+  logic        ack_valid_q;
+  logic [46:0] ack_q;
+  logic        req_in_clk;
+  logic        ack_in_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid_q  <= 1'b0;
+      ack_valid_q  <= 1'b0;
+      peer_up_seen <= 1'b0;
+    end else begin
+      req_valid_q  <= req_valid;
+      ack_valid_q  <= ack_valid;
+      peer_up_seen <= peer_up;
+    end
+  end
+
+  sf_clock_gate u_req_in_gate (
+    .clk         (clk),
+    .enable      (req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (req_in_clk)
+  );
+
+  always_ff @(posedge req_in_clk) begin
+    req_q <= req_flit;
+  end
+
+  sf_clock_gate u_ack_in_gate (
+    .clk         (clk),
+    .enable      (ack_valid),
+    .test_enable (scan_en),
+    .gated_clk   (ack_in_clk)
+  );
+
+  always_ff @(posedge ack_in_clk) begin
+    ack_q <= ack_flit;
+  end
+
+  // ---------------------------------------------------------------- buffers
+  // The owning slice is hashed on the way in, so the head only selects.
+  logic        req_head_valid;
+  logic [2:0]  req_head_slice;
+  logic [55:0] req_head;
+  logic        req_send;
+  logic        ack_head_valid;
+  logic [2:0]  ack_head_slice;
+  logic [46:0] ack_head;
+  logic        ack_send;
+
+  sf_fifo #(
+    .DEPTH (8),
+    .WIDTH (59)
+  ) u_req_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (req_valid_q),
+    .push_data  ({sf_pkg::slice_of(req_q[39:0]), req_q}),
+    .pop        (req_send),
+    .head_valid (req_head_valid),
+    .head_data  ({req_head_slice, req_head})
+  );
+
+  sf_fifo #(
+    .DEPTH (4),
+    .WIDTH (50)
+  ) u_ack_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (ack_valid_q),
+    .push_data  ({sf_pkg::slice_of(ack_q[39:0]), ack_q}),
+    .pop        (ack_send),
+    .head_valid (ack_head_valid),
+    .head_data  ({ack_head_slice, ack_head})
+  );
+
+  // ---------------------------------------------------------------- slice credits
+  logic [7:0][2:0] req_credits;
+  logic [7:0][1:0] ack_credits;
+  logic [7:0]      req_take;
+  logic [7:0]      ack_take;
+
+  assign req_send = req_head_valid && (req_credits[req_head_slice] != 3'd0);
+  assign ack_send = ack_head_valid && (ack_credits[ack_head_slice] != 2'd0);
+  assign req_take = {7'd0, req_send} << req_head_slice;
+  assign ack_take = {7'd0, ack_send} << ack_head_slice;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_credits <= '0;
+      ack_credits <= '0;
+    end else begin
+      for (int slice = 0; slice < 8; slice++) begin
+        req_credits[slice] <= req_credits[slice] + 3'(slice_req_credit[slice]) - 3'(req_take[slice]);
+        ack_credits[slice] <= ack_credits[slice] + 2'(slice_ack_credit[slice]) - 2'(ack_take[slice]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- buses to the slices
+  logic req_bus_clk;
+  logic ack_bus_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_valid     <= '0;
+      ack_bus_valid <= '0;
+    end else begin
+      bus_valid     <= req_take;
+      ack_bus_valid <= ack_take;
+    end
+  end
+
+  sf_clock_gate u_req_bus_gate (
+    .clk         (clk),
+    .enable      (req_send),
+    .test_enable (scan_en),
+    .gated_clk   (req_bus_clk)
+  );
+
+  always_ff @(posedge req_bus_clk) begin
+    bus_flit <= req_head;
+  end
+
+  sf_clock_gate u_ack_bus_gate (
+    .clk         (clk),
+    .enable      (ack_send),
+    .test_enable (scan_en),
+    .gated_clk   (ack_bus_clk)
+  );
+
+  always_ff @(posedge ack_bus_clk) begin
+    ack_bus_flit <= ack_head;
+  end
+
+  // ---------------------------------------------------------------- mesh credits
+  logic link;
+
+  assign link = (&slice_ready) && peer_up_seen;
+
+  sf_credit_return #(
+    .DEPTH (8)
+  ) u_req_credit (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .link   (link),
+    .free   (req_send),
+    .credit (req_credit)
+  );
+
+  sf_credit_return #(
+    .DEPTH (4)
+  ) u_ack_credit (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .link   (link),
+    .free   (ack_send),
+    .credit (ack_credit)
+  );
+
+endmodule
