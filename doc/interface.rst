@@ -364,8 +364,9 @@ The cluster relies on these rules, which the testbenches keep:
 * it sends Evict only for a clean copy and WriteBack only for a dirty one;
 * it sends every InvAck or InvAckDirty, and every CompAck, by either port.
 
-An ack that matches no pending entry, or whose pair bit is already clear, is
-dropped.
+A CompAck matches only the grant entry of its line, and an InvAck or
+InvAckDirty only the back-invalidation entry of its line. An ack that matches
+no such entry, or whose pair bit is already clear, is dropped.
 
 5 Slice
 =======
@@ -448,8 +449,10 @@ CompAck returns within 16 cycles of its response and the outputs have credit.
 
 A request whose line has an open pending entry, or that cannot find a way or
 victim-buffer entry to replace, makes no change and is parked in an 8-entry
-replay buffer. It sends nothing. A request parked on a pending entry is tried
-again in any cycle in which no open pending entry holds its line. A request
+replay buffer. It sends nothing. A request with a reserved opcode or a pair
+above 23 is never parked and is answered with CompError at once. A request
+parked on a pending entry is eligible again in every cycle in which no open
+pending entry holds its line. A request
 parked for lack of a replaceable entry is tried again after a grant completes.
 Parked requests go before new ones, oldest first. The order in which parked and
 new requests to one line are looked up after the entry closes is free.
@@ -472,7 +475,8 @@ entry whose line has no open grant is spilled first (section 4.4). If every
 entry has an open grant, the request is parked.
 
 Ages are 5-bit epochs. Each bank keeps a count of the requests looked up on it
-and answered (parked requests and WriteMem commits are not counted). Its epoch
+and answered, CompError included (parked requests and WriteMem commits are not
+counted). Its epoch
 is that count divided by 16, modulo 32, and a lookup uses the value that counts
 only the lookups before it. A lookup that finds its line in a way, or allocates
 one, writes the current epoch as the entry's age. The oldest way is the one with

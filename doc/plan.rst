@@ -82,7 +82,7 @@ Pending table               16      grants open for up to 16 cycles at 0.5 a cyc
 Replay buffer               8       one for each lookup in flight, and parked requests
 Commit queue                4       InvAckDirty answers waiting for a lookup slot
 Slice response output       8       reservation for 6 lookups in flight plus credit loop
-Slice snoop output          12      two snoops for each of 6 lookups in flight
+Slice snoop output          12      one snoop for each of 6 lookups in flight, plus the credit loop
 Slice data-array output     8       reservation for 6 lookups in flight
 Egress input, each slice    4       loop of 4 cycles at up to one flit a cycle
 Crossing response stream    6       loop of 6 cycles through two spine registers at one flit a cycle
@@ -151,9 +151,14 @@ pipeline free of stalls after S0, so that its latency is fixed.
    the new pending entry. Free entries, the spill candidate and the victim
    buffer's fill level are read in S3, after the write of the lookup ahead.
 4. **Reservation.** S0 issues only when the output queues have room for the worst
-   case of every lookup in flight and the new one (one response, two snoops and
+   case of every lookup in flight and the new one (one response, one snoop and
    one data-array command each), the pending table has two free entries for each
-   (a grant and a spill), and the replay buffer has a free entry for each.
+   (a grant and a spill), and, for a new request, the replay buffer has a free
+   entry for each. A lookup sends at most one snoop, because coherence snoops
+   come only from hits and spills only from allocating misses. A replayed
+   request keeps its own replay entry and a commit never parks, so neither
+   needs a free one; requiring it would let a full replay buffer block the
+   commit that frees it.
 
 The timing of one lookup against its neighbours on the same bank is shown
 below, in cycles from the first issue.
