@@ -58,7 +58,20 @@
     "inc": [],
     "data": [],
     "seconds": 20,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=reset +seed=3 +verilator+rand+reset+2",
+      "+test=ahb +seed=2",
+      "+test=alarm +seed=4",
+      "+test=far +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=victim +seed=7",
+      "+test=random +seed=11",
+      "+test=random +seed=12",
+      "+test=random +seed=13",
+      "+test=random +seed=14",
+      "+test=random +seed=15"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": null,

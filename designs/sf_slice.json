@@ -41,7 +41,20 @@
     "inc": [],
     "data": [],
     "seconds": 20,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=bypass",
+      "+test=park",
+      "+test=victim",
+      "+test=replace",
+      "+test=alarm",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": null,

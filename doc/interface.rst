@@ -360,12 +360,22 @@ pair absent and is answered with CompStale, so the data is written once.
 The cluster relies on these rules, which the testbenches keep:
 
 * a pair has at most one request outstanding for a line;
-* it answers a snoop only after its own transaction on that line is complete;
+* it answers every snoop exactly once and never waits for a request of its own
+  that is still outstanding, since that request may be parked behind the very
+  entry that the answer closes;
+* it answers from the copy that it holds, or from the data of its outstanding
+  WriteBack, which it keeps until the WriteBack is answered;
 * it sends Evict only for a clean copy and WriteBack only for a dirty one;
 * it sends every InvAck or InvAckDirty, and every CompAck, by either port.
 
+A pair never holds a granted but incomplete transaction when a snoop of that
+line reaches it, because the slice snoops a line only after the CompAck of its
+last grant.
+
 A CompAck matches only the grant entry of its line, and an InvAck or
-InvAckDirty only the back-invalidation entry of its line. An ack that matches
+InvAckDirty only the back-invalidation entry of its line. An ack presented to a
+slice in cycle *c* has taken effect for every lookup whose S2 falls in cycle
+*c* + 4 or later. An ack that matches
 no such entry, or whose pair bit is already clear, is dropped.
 
 5 Slice
@@ -384,16 +394,16 @@ Port                  Dir   Width  Function
 ``rst_n``             in    1      synchronous reset, active low
 ``in0_valid``         in    1      request from port 0 valid
 ``in0_flit``          in    80     request flit
-``in0_credit``        out   1      request buffer entry freed (depth 4)
+``in0_credit``        out   1      request buffer entry freed (depth 8)
 ``in1_valid``         in    1      request from port 1 valid
 ``in1_flit``          in    80     request flit
-``in1_credit``        out   1      request buffer entry freed (depth 4)
+``in1_credit``        out   1      request buffer entry freed (depth 8)
 ``ack0_valid``        in    1      ack from port 0 valid
 ``ack0_flit``         in    48     ack flit
-``ack0_credit``       out   1      ack buffer entry freed (depth 2)
+``ack0_credit``       out   1      ack buffer entry freed (depth 4)
 ``ack1_valid``        in    1      ack from port 1 valid
 ``ack1_flit``         in    48     ack flit
-``ack1_credit``       out   1      ack buffer entry freed (depth 2)
+``ack1_credit``       out   1      ack buffer entry freed (depth 4)
 ``rsp_valid``         out   1      response valid
 ``rsp_flit``          out   80     response flit
 ``rsp_port``          out   1      port by which the response returns
@@ -431,7 +441,10 @@ edge E5, or at E6 when it waits one cycle for its bank slot, so it leaves at mos
 6 cycles after it enters. At the ports, a request presented with ``in0_valid``
 in cycle *c* gives ``rsp_valid`` in cycle *c* + 6 or *c* + 7. The bound holds
 when the request does not wait behind another lookup to its own bank (a bank
-conflict), is not parked, and the response and snoop channels have credit. The
+conflict), is not parked, the response, snoop and data-array channels have
+credit, and at most 8 pending entries are open. Note that the reservation (plan,
+section 3.2) holds a request in S0 while more are open, which at the cluster's
+rate of 0.25 lookups a cycle per slice needs CompAcks slower than 32 cycles. The
 figure ``lookup_latency_max`` is the number of edges from E0 to the edge that
 loads the output register, so it is ``rsp`` cycle minus request cycle minus one.
 
@@ -494,7 +507,8 @@ credits once full.
 5.7 Reset
 ---------
 
-While ``rst_n`` is low, and for one cycle after, the slice's outputs are low.
+The slice registers ``rst_n`` once, so its outputs are low from the second
+edge after ``rst_n`` falls until ``ready`` rises and credits are returned.
 After reset the slice writes every word of its eight SRAMs with a free entry
 (256 cycles), then raises ``ready``. The parity bit makes the count of ones in an
 entry even, so an all-zero word is two free entries with good parity. A way whose

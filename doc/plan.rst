@@ -75,14 +75,14 @@ Buffer                      Entries Reason
 =========================== ======= ===============================================================
 Mesh ingress requests       8       mesh credit loop of about 8 cycles at one flit a cycle
 Mesh ingress acks           4       acks arrive at under one a cycle
-Slice request input         4       loop of up to 6 cycles (far half) at 0.5 a cycle
-Slice ack input             2       loop of 4 cycles at under 0.5 a cycle
-Victim buffer               24      ``VB_DEPTH``, set after trial synthesis (section 10)
+Slice request input         8       loop of 8 cycles (far half) at up to one a cycle in bursts
+Slice ack input             4       loop of 8 cycles (far half) at 0.5 a cycle
+Victim buffer               12      ``VB_DEPTH``, set after trial synthesis (section 10)
 Pending table               16      grants open for up to 16 cycles at 0.5 a cycle, plus the reservation
 Replay buffer               8       one for each lookup in flight, and parked requests
 Commit queue                4       InvAckDirty answers waiting for a lookup slot
 Slice response output       8       reservation for 6 lookups in flight plus credit loop
-Slice snoop output          12      one snoop for each of 6 lookups in flight, plus the credit loop
+Slice snoop output          8       one snoop for each of 6 lookups in flight plus credit loop
 Slice data-array output     8       reservation for 6 lookups in flight
 Egress input, each slice    4       loop of 4 cycles at up to one flit a cycle
 Crossing response stream    6       loop of 6 cycles through two spine registers at one flit a cycle

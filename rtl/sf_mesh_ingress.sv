@@ -109,13 +109,13 @@ module sf_mesh_ingress (
   );
 
   // ---------------------------------------------------------------- slice credits
-  logic [7:0][2:0] req_credits;
-  logic [7:0][1:0] ack_credits;
+  logic [7:0][3:0] req_credits;
+  logic [7:0][2:0] ack_credits;
   logic [7:0]      req_take;
   logic [7:0]      ack_take;
 
-  assign req_send = req_head_valid && (req_credits[req_head_slice] != 3'd0);
-  assign ack_send = ack_head_valid && (ack_credits[ack_head_slice] != 2'd0);
+  assign req_send = req_head_valid && (req_credits[req_head_slice] != 4'd0);
+  assign ack_send = ack_head_valid && (ack_credits[ack_head_slice] != 3'd0);
   assign req_take = {7'd0, req_send} << req_head_slice;
   assign ack_take = {7'd0, ack_send} << ack_head_slice;
 
@@ -125,8 +125,8 @@ module sf_mesh_ingress (
       ack_credits <= '0;
     end else begin
       for (int slice = 0; slice < 8; slice++) begin
-        req_credits[slice] <= req_credits[slice] + 3'(slice_req_credit[slice]) - 3'(req_take[slice]);
-        ack_credits[slice] <= ack_credits[slice] + 2'(slice_ack_credit[slice]) - 2'(ack_take[slice]);
+        req_credits[slice] <= req_credits[slice] + 4'(slice_req_credit[slice]) - 4'(req_take[slice]);
+        ack_credits[slice] <= ack_credits[slice] + 3'(slice_ack_credit[slice]) - 3'(ack_take[slice]);
       end
     end
   end

@@ -5,7 +5,7 @@
 module sf_slice
   import sf_pkg::*;
 #(
-  parameter int VB_DEPTH = 24
+  parameter int VB_DEPTH = 12
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

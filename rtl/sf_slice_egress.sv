@@ -6,7 +6,7 @@ module sf_slice_egress
   import sf_pkg::*;
 #(
   parameter int RSP_DEPTH = 8,
-  parameter int SNP_DEPTH = 12,
+  parameter int SNP_DEPTH = 8,
   parameter int DAC_DEPTH = 8,
   parameter int CREDIT_W = 3
 ) (

@@ -5,8 +5,8 @@
 module sf_slice_ingress
   import sf_pkg::*;
 #(
-  parameter int REQ_DEPTH = 4,
-  parameter int ACK_DEPTH = 2
+  parameter int REQ_DEPTH = 8,
+  parameter int ACK_DEPTH = 4
 ) (
   input  logic              clk,
   input  logic              reset,

@@ -6,7 +6,7 @@ module sf_slice_issue
   import sf_pkg::*;
 #(
   parameter int RSP_DEPTH = 8,
-  parameter int SNP_DEPTH = 12,
+  parameter int SNP_DEPTH = 8,
   parameter int DAC_DEPTH = 8
 ) (
   input  logic              clk,
@@ -133,7 +133,7 @@ module sf_slice_issue
   assign new_flight     = 3'(s1_new) + 3'(s2_new) + 3'(s3_new);
 
   assign output_room  = (5'(rsp_count) + 5'(all_flight) < 5'(RSP_DEPTH))
-                      & (5'(snp_count) + 5'({all_flight, 1'b0}) + 5'd2 <= 5'(SNP_DEPTH))
+                      & (5'(snp_count) + 5'(all_flight) < 5'(SNP_DEPTH))
                       & (5'(dac_count) + 5'(all_flight) < 5'(DAC_DEPTH));
   assign pending_room = pending_free >= 5'({request_flight, 1'b0}) + 5'd2;
   assign replay_room  = replay_free > 4'(new_flight);

@@ -5,7 +5,7 @@
 module sf_slice_lookup
   import sf_pkg::*;
 #(
-  parameter int VB_DEPTH = 24,
+  parameter int VB_DEPTH = 12,
   parameter int VB_INDEX_W = $clog2(VB_DEPTH),
   parameter int PLACE_W = (VB_INDEX_W > 3) ? VB_INDEX_W : 3
 ) (

@@ -5,7 +5,7 @@
 module sf_slice_pending
   import sf_pkg::*;
 #(
-  parameter int VB_DEPTH = 24,
+  parameter int VB_DEPTH = 12,
   parameter int PLACE_W = 5,
   parameter int ENTRIES = 16
 ) (

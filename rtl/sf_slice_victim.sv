@@ -5,7 +5,7 @@
 module sf_slice_victim
   import sf_pkg::*;
 #(
-  parameter int VB_DEPTH = 24,
+  parameter int VB_DEPTH = 12,
   parameter int INDEX_W = $clog2(VB_DEPTH)
 ) (
   input  logic                clk,

@@ -1,0 +1,2010 @@
+// ============================================================================
+// sf_cluster_tb.sv: self-checking testbench of the cluster
+// ============================================================================
+
+module sf_cluster_tb;
+
+  import sf_ref_pkg::*;
+  import sf_cluster_tb_pkg::*;
+
+  localparam int RSP = 0;
+  localparam int SNP = 1;
+  localparam int DAC = 2;
+
+  localparam int HELD_SHARED  = 1;
+  localparam int HELD_CLEAN   = 2;
+  localparam int HELD_DIRTY   = 3;
+  localparam int HELD_WRITING = 4;
+
+  localparam int RACE_SET = 252;
+  localparam int BOTH     = 2;
+
+  // ==========================================================================
+  // Clock, reset and run settings
+  // ==========================================================================
+
+  real    period_ns;
+  bit     debug;
+  int     trace_slice;
+  string  test_name;
+  int     seed;
+  logic   clk;
+  logic   rst_n;
+  longint cycle;
+  longint watchdog;
+  event   stepped;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.937;
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns - period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Cluster
+  // ==========================================================================
+
+  logic        req_valid  [2];
+  logic [79:0] req_flit   [2];
+  logic        req_credit [2];
+  logic        ack_valid  [2];
+  logic [79:0] ack_flit   [2];
+  logic        ack_credit [2];
+  logic        rsp_valid  [2];
+  logic [79:0] rsp_flit   [2];
+  logic        rsp_credit [2];
+  logic        snp_valid  [2];
+  logic [79:0] snp_flit   [2];
+  logic        snp_credit [2];
+  logic        dac_valid  [2];
+  logic [79:0] dac_flit   [2];
+  logic        dac_credit [2];
+  logic        link_up    [2];
+  logic        peer_up    [2];
+
+  logic        ahb_hsel;
+  logic [31:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+
+  logic        scan_en;
+  logic        test_mode;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+
+  // Single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  sf_cluster dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ms0_req_valid  (req_valid[0]),
+    .ms0_req_flit   (req_flit[0]),
+    .ms0_req_credit (req_credit[0]),
+    .ms0_ack_valid  (ack_valid[0]),
+    .ms0_ack_flit   (ack_flit[0]),
+    .ms0_ack_credit (ack_credit[0]),
+    .ms0_rsp_valid  (rsp_valid[0]),
+    .ms0_rsp_flit   (rsp_flit[0]),
+    .ms0_rsp_credit (rsp_credit[0]),
+    .ms0_snp_valid  (snp_valid[0]),
+    .ms0_snp_flit   (snp_flit[0]),
+    .ms0_snp_credit (snp_credit[0]),
+    .ms0_dac_valid  (dac_valid[0]),
+    .ms0_dac_flit   (dac_flit[0]),
+    .ms0_dac_credit (dac_credit[0]),
+    .ms0_up         (link_up[0]),
+    .ms0_peer_up    (peer_up[0]),
+    .ms1_req_valid  (req_valid[1]),
+    .ms1_req_flit   (req_flit[1]),
+    .ms1_req_credit (req_credit[1]),
+    .ms1_ack_valid  (ack_valid[1]),
+    .ms1_ack_flit   (ack_flit[1]),
+    .ms1_ack_credit (ack_credit[1]),
+    .ms1_rsp_valid  (rsp_valid[1]),
+    .ms1_rsp_flit   (rsp_flit[1]),
+    .ms1_rsp_credit (rsp_credit[1]),
+    .ms1_snp_valid  (snp_valid[1]),
+    .ms1_snp_flit   (snp_flit[1]),
+    .ms1_snp_credit (snp_credit[1]),
+    .ms1_dac_valid  (dac_valid[1]),
+    .ms1_dac_flit   (dac_flit[1]),
+    .ms1_dac_credit (dac_credit[1]),
+    .ms1_up         (link_up[1]),
+    .ms1_peer_up    (peer_up[1]),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hburst     (ahb_hburst),
+    .ahb_hprot      (ahb_hprot),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  // Reset and link
+  bit     reset_seen;
+  int     reset_edges;
+  longint release_cycle;
+  longint peer_cycle   [2];
+  longint up_cycle     [2];
+  longint credit_cycle [2];
+  longint first_send   [2];
+  int     resets;
+
+  // Senders toward the cluster
+  int     req_credits  [2];
+  int     ack_credits  [2];
+  int     req_returned [2];
+  int     ack_returned [2];
+
+  // Receivers of rsp, snp and dac, 8 entries each
+  int     rx_owed    [2][3];
+  int     rx_credits [2][3];
+  int     rx_count   [2][3];
+  // Queue arrays keep power-of-two sizes: Verilator 5.046 loses the contents
+  // of a queue in an array of any other size when it is indexed by a variable.
+  longint rx_free    [2][4][$];
+  bit     rx_hold    [2][3];
+  bit     rx_started [2];
+  int     rx_delay;
+
+  // Requests
+  tb_request open_requests [bit [12:0]];
+  tb_request plan          [2][$];
+  int        next_txn      [32];
+  bit        busy          [bit [44:0]];
+  int        held          [bit [44:0]];
+  bit [44:0] held_list     [2][4][$];
+  int        accepted      [2];
+  bit        line_touch    [bit [39:0]];
+  int        line_home     [bit [39:0]];
+  int        set_open      [bit [12:0]];
+  longint    set_last      [bit [12:0]];
+
+  // Acks toward the cluster
+  typedef struct {
+    bit [47:0] flit;
+    longint    due;
+    longint    origin;
+  } ack_out_t;
+  ack_out_t ack_queue[$];
+  bit       hold_inv_acks;
+  int       compack_delay_max;
+  int       compack_delay;
+  int       inv_delay_max;
+
+  // Traffic settings
+  bit        generate_on [2];
+  int        mix_hot;
+  int        mix_race;
+  int        mix_share;
+  int        mix_error;
+  int        mix_dirty;
+  bit        reads_only;
+  bit        alternate;
+  bit        next_bank   [2];
+  int        owner       [8][2];
+  int        far_target  [2];
+  bit        hot_on      [8];
+  bit        hot_bank    [8];
+  bit [7:0]  hot_set     [8];
+  bit [39:0] race_lines  [8][$];
+  bit        race_line   [bit [39:0]];
+  int        port_banks  [2][$];
+  bit        bias;
+
+  // Checkers
+  tb_slice_checker scoreboard[8];
+  int base_lookups     [8];
+  int base_allocations [8];
+  int base_spills      [8];
+
+  // Statistics
+  int     count_kind      [8];
+  int     count_snoop     [4];
+  int     count_replace;
+  int     count_write_mem;
+  int     count_inv_dirty;
+  longint window_start;
+  longint window_end;
+  int     window_accepts;
+  int     window_slice    [8];
+  int     window_sent     [8];
+
+  // Alarm observation
+  bit     alarm_window;
+  int     alarm_commits;
+  int     alarm_parked_answers;
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  typedef struct {
+    bit        select;
+    bit [1:0]  trans;
+    bit        write;
+    bit [31:0] address;
+    bit [2:0]  size;
+    bit [31:0] data;
+  } ahb_command_t;
+
+  typedef struct {
+    ahb_command_t command;
+    bit [31:0]    rdata;
+    bit           error;
+    bit           error_first;
+    int           waits;
+  } ahb_result_t;
+
+  ahb_command_t ahb_queue[$];
+  ahb_result_t  ahb_results[$];
+  bit           ahb_address_valid;
+  ahb_command_t ahb_address;
+  bit           ahb_data_valid;
+  ahb_command_t ahb_data;
+  int           ahb_waits;
+  bit           ahb_error_first;
+  int           ahb_low_after_reset;
+  bit           ahb_released;
+
+  // ==========================================================================
+  // Small helpers
+  // ==========================================================================
+
+  function automatic bit [44:0] pair_key(int pair, bit [39:0] line);
+    return {5'(pair), line};
+  endfunction
+
+  function automatic int held_state(int pair, bit [39:0] line);
+    bit [44:0] key = pair_key(pair, line);
+    if (!held.exists(key)) return 0;
+    return held[key];
+  endfunction
+
+  function automatic bit [17:0] junk18();
+    return 18'(random64());
+  endfunction
+
+  // ==========================================================================
+  // Request generation
+  // ==========================================================================
+
+  function automatic tb_request make_request(int port, bit [39:0] line, int opcode, int pair);
+    tb_request request = new();
+    request.line   = line;
+    request.opcode = opcode;
+    request.pair   = pair;
+    request.port   = port;
+    request.slice  = int'(slice_of_line(line));
+    request.race   = race_line.exists(line);
+    return request;
+  endfunction
+
+  function automatic void layout_ports();
+    for (int p = 0; p < 2; p++) port_banks[p].delete();
+    for (int s = 0; s < 8; s++) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int p = 0; p < 2; p++) begin
+          if (owner[s][b] != p && owner[s][b] != BOTH) continue;
+          if (far_target[p] >= 0 && far_target[p] != s) continue;
+          port_banks[p].push_back(s * 2 + b);
+        end
+      end
+    end
+  endfunction
+
+  // Allocations of both ports never meet in one set within a few cycles, so
+  // the order of the two ports' responses never decides a way
+  function automatic bit [12:0] set_key(int port, int slice, bit bank, bit [7:0] set);
+    return {1'(port), 3'(slice), bank, set};
+  endfunction
+
+  function automatic bit set_taken(int port, int slice, bit bank, bit [7:0] set);
+    bit [12:0] key = set_key(port, slice, bank, set);
+    if (set_open.exists(key) && set_open[key] > 0) return 1;
+    foreach (plan[port][i]) begin
+      if (plan[port][i].slice == slice && plan[port][i].line[8:0] == {set, bank}) return 1;
+    end
+    return set_last.exists(key) && cycle - set_last[key] < 40;
+  endfunction
+
+  function automatic bit [39:0] fresh_line(int port, bit avoid_hot);
+    int        choice;
+    int        slice;
+    bit        bank;
+    bit [7:0]  set;
+    if (port_banks[port].size() == 0) return make_line(below(8), 1'(port), 8'(below(RACE_SET)), random_tag());
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      choice = port_banks[port][below(port_banks[port].size())];
+      if (alternate && choice[0] != next_bank[port] && attempt < 15) continue;
+      slice  = choice / 2;
+      bank   = choice[0];
+      if (avoid_hot && hot_on[slice] && hot_bank[slice] == bank && attempt < 15) continue;
+      set = 8'(below(RACE_SET));
+      if (hot_on[slice] && hot_bank[slice] == bank && set == hot_set[slice]) continue;
+      if (set_taken(1 - port, slice, bank, set) && attempt < 15) continue;
+      next_bank[port] = !bank;
+      return make_line(slice, bank, set, random_tag());
+    end
+    return make_line(slice, bank, 8'(below(RACE_SET)), random_tag());
+  endfunction
+
+  function automatic tb_request read_request(int port, int opcode);
+    int        pair;
+    bit [39:0] line;
+    bit        found;
+    pair  = below(24);
+    found = 0;
+    if (mix_hot > 0 && chance(mix_hot)) begin
+      int hot[$];
+      for (int s = 0; s < 8; s++) begin
+        if (hot_on[s] && owner[s][hot_bank[s]] == port &&
+            (far_target[port] < 0 || far_target[port] == s)) hot.push_back(s);
+      end
+      if (hot.size() > 0) begin
+        int s = hot[below(hot.size())];
+        line  = make_line(s, hot_bank[s], hot_set[s], random_tag());
+        found = 1;
+      end
+    end
+    if (!found && mix_share > 0 && chance(mix_share)) begin
+      int kind = below(3);
+      if (held_list[port][kind].size() > 0) begin
+        bit [44:0] key = held_list[port][kind][below(held_list[port][kind].size())];
+        if (held.exists(key) && int'(key[44:40]) != pair) begin
+          line  = key[39:0];
+          found = !busy.exists(pair_key(pair, line)) && held_state(pair, line) == 0;
+        end
+      end
+    end
+    if (!found) line = fresh_line(port, 0);
+    if (busy.exists(pair_key(pair, line))) return null;
+    return make_request(port, line, opcode, pair);
+  endfunction
+
+  // A line from the port's lists whose pair still holds it as wanted
+  function automatic tb_request listed_request(int port, int kind, int opcode);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int        index;
+      bit [44:0] key;
+      int        state;
+      bit        usable;
+      if (held_list[port][kind].size() == 0) return null;
+      index = below(held_list[port][kind].size());
+      key   = held_list[port][kind][index];
+      held_list[port][kind][index] = held_list[port][kind][held_list[port][kind].size() - 1];
+      void'(held_list[port][kind].pop_back());
+      state = held.exists(key) ? held[key] : 0;
+      case (opcode)
+        OP_CLEAN_UNIQUE: usable = state == HELD_SHARED;
+        OP_EVICT:        usable = state == HELD_SHARED || state == HELD_CLEAN;
+        default:         usable = state == HELD_DIRTY;
+      endcase
+      if (usable && !busy.exists(key)) begin
+        return make_request(port, key[39:0], opcode, int'(key[44:40]));
+      end
+    end
+    return null;
+  endfunction
+
+  // Both ports may send to a race line, one request of each port at a time
+  function automatic tb_request race_request(int port);
+    int        slice;
+    bit [39:0] line;
+    int        pair;
+    int        state;
+    int        opcode;
+    slice = below(8);
+    if (race_lines[slice].size() == 0) return null;
+    line = race_lines[slice][below(race_lines[slice].size())];
+    pair = below(24);
+    if (busy.exists(pair_key(pair, line))) return null;
+    if (scoreboard[slice].race_open.exists({1'(port), line})) return null;
+    foreach (scoreboard[slice].waiting[i]) begin
+      if (scoreboard[slice].waiting[i].line == line) return null;
+    end
+    state = held_state(pair, line);
+    case (state)
+      HELD_SHARED: opcode = chance(50) ? OP_CLEAN_UNIQUE : OP_EVICT;
+      HELD_CLEAN:  opcode = OP_EVICT;
+      HELD_DIRTY:  opcode = OP_WRITE_BACK;
+      default:     opcode = chance(60) ? OP_READ_SHARED : OP_READ_UNIQUE;
+    endcase
+    return make_request(port, line, opcode, pair);
+  endfunction
+
+  // Reserved opcode or a pair above 23, on banks where ages never decide
+  function automatic tb_request error_request(int port);
+    bit [39:0] line;
+    line = fresh_line(port, 1);
+    if (chance(50)) return make_request(port, line, 5 + below(3), below(24));
+    return make_request(port, line, below(5), 24 + below(8));
+  endfunction
+
+  function automatic tb_request generate_request(int port);
+    tb_request request;
+    int        pick;
+    if (reads_only) return read_request(port, chance(70) ? OP_READ_SHARED : OP_READ_UNIQUE);
+    if (mix_error > 0 && chance(mix_error)) return error_request(port);
+    if (mix_race > 0 && chance(mix_race)) begin
+      request = race_request(port);
+      if (request != null) return request;
+    end
+    pick = below(100);
+    if (pick < 50) return read_request(port, OP_READ_SHARED);
+    if (pick < 70) return read_request(port, OP_READ_UNIQUE);
+    if (pick < 80) begin
+      request = listed_request(port, 0, OP_CLEAN_UNIQUE);
+      if (request != null) return request;
+      return read_request(port, OP_CLEAN_UNIQUE);
+    end
+    if (pick < 90) begin
+      request = listed_request(port, 1, OP_EVICT);
+      if (request != null) return request;
+      return read_request(port, OP_READ_SHARED);
+    end
+    request = listed_request(port, 2, OP_WRITE_BACK);
+    if (request != null) return request;
+    return read_request(port, OP_READ_SHARED);
+  endfunction
+
+  function automatic tb_request next_request(int port);
+    tb_request request;
+    if (plan[port].size() > 0) begin
+      request = plan[port][0];
+      if (request.pair < 24 && busy.exists(pair_key(request.pair, request.line))) return null;
+      void'(plan[port].pop_front());
+      return request;
+    end
+    if (!generate_on[port] || port_banks[port].size() == 0) return null;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      request = generate_request(port);
+      if (request != null) return request;
+    end
+    return null;
+  endfunction
+
+  // Transaction number, request flit and bookkeeping of a request sent now
+  function automatic void send_request(tb_request request);
+    int        txn;
+    bit [44:0] key;
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      txn = next_txn[request.pair];
+      next_txn[request.pair] = (next_txn[request.pair] + 1) % 256;
+      if (!open_requests.exists({5'(request.pair), 8'(txn)})) break;
+    end
+    request.txn          = txn;
+    request.request      = request_flit(request.line, request.opcode, request.pair, txn);
+    request.flit         = request.request;
+    request.flit[5:0]    = 6'(random64());
+    request.flit[79:62]  = junk18();
+    request.accept_cycle = cycle + 1;
+    if (request.slice == trace_slice) begin
+      $display("trace %0d: port %0d request %s", cycle + 1, request.port, request_text(request.request));
+    end
+    if (debug) begin
+      $display("debug %0d: port %0d sent slice %0d bank %0d opcode %0d", cycle + 1, request.port,
+               request.slice, request.line[0], request.opcode);
+    end
+    // Only a line with earlier activity can meet an open entry and park
+    request.may_park     = request.may_park || line_touch.exists(request.line);
+    line_touch[request.line] = 1'b1;
+    open_requests[{5'(request.pair), 8'(txn)}] = request;
+    key = pair_key(request.pair, request.line);
+    if (request.pair < 24) begin
+      busy[key] = 1'b1;
+      if (request.opcode == OP_EVICT) held.delete(key);
+      if (request.opcode == OP_WRITE_BACK && held.exists(key)) held[key] = HELD_WRITING;
+    end
+    if (request.race) scoreboard[request.slice].race_open[{1'(request.port), request.line}] = request;
+    if (!request.race) begin
+      bit [12:0] skey = set_key(request.port, request.slice, request.line[0], request.line[8:1]);
+      set_open[skey] = set_open.exists(skey) ? set_open[skey] + 1 : 1;
+      set_last[skey] = cycle;
+      if (!line_home.exists(request.line)) line_home[request.line] = request.port;
+    end
+    accepted[request.port]++;
+    if (cycle + 1 >= window_start && cycle + 1 < window_end) begin
+      window_accepts++;
+      window_sent[request.slice]++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Core pairs
+  // ==========================================================================
+
+  function automatic void queue_ack(bit [39:0] line, int pair, int kind, longint due);
+    ack_out_t ack;
+    ack.flit   = sf_ref_pkg::ack_flit(line, pair, kind);
+    ack.due    = due;
+    ack.origin = cycle;
+    line_touch[line] = 1'b1;
+    // A pair answers a snoop only after its own CompAck of the line
+    if (kind != ACK_COMP) begin
+      foreach (ack_queue[i]) begin
+        if (ack_queue[i].flit[44:0] == ack.flit[44:0] && ack_queue[i].flit[46:45] == 2'(ACK_COMP) &&
+            ack_queue[i].due >= ack.due) ack.due = ack_queue[i].due + 1;
+      end
+    end
+    ack_queue.push_back(ack);
+  endfunction
+
+  function automatic void pair_response(tb_request request);
+    bit [44:0] key;
+    int        kind;
+    kind = int'(request.response[55:53]);
+    count_kind[kind]++;
+    if (request.pair >= 24 || request.opcode > OP_WRITE_BACK) return;
+    key = pair_key(request.pair, request.line);
+    case (kind)
+      RSP_SHARED, RSP_SHARED_FWD: begin
+        held[key] = HELD_SHARED;
+        if (!request.race) begin
+          held_list[request.port][0].push_back(key);
+          held_list[request.port][1].push_back(key);
+        end
+      end
+      RSP_UNIQUE, RSP_UNIQUE_FWD, RSP_UPGRADE: begin
+        if (chance(mix_dirty)) begin
+          held[key] = HELD_DIRTY;
+          if (!request.race) held_list[request.port][2].push_back(key);
+        end else begin
+          held[key] = HELD_CLEAN;
+          if (!request.race) held_list[request.port][1].push_back(key);
+        end
+      end
+      RSP_COMP, RSP_COMP_STALE: held.delete(key);
+      default: ;
+    endcase
+    if (kind <= RSP_UPGRADE) queue_ack(request.line, request.pair, ACK_COMP, cycle + between(1, compack_delay));
+  endfunction
+
+  function automatic void pair_snoop(bit [79:0] flit);
+    bit [39:0] line;
+    bit [23:0] target;
+    int        kind;
+    line   = flit[39:0];
+    target = flit[63:40];
+    kind   = int'(flit[65:64]);
+    count_snoop[kind]++;
+    for (int q = 0; q < 24; q++) begin
+      bit [44:0] key;
+      int        state;
+      if (!target[q]) continue;
+      key   = pair_key(q, line);
+      state = held.exists(key) ? held[key] : 0;
+      case (kind)
+        SNP_SHARED: begin
+          if (state == HELD_CLEAN || state == HELD_DIRTY) begin
+            held[key] = HELD_SHARED;
+            if (!race_line.exists(line)) begin
+              int port = line_home.exists(line) ? line_home[line] : -1;
+              if (port >= 0) begin
+                held_list[port][0].push_back(key);
+                held_list[port][1].push_back(key);
+              end
+            end
+          end
+        end
+        SNP_UNIQUE, SNP_INVALIDATE: begin
+          if (state != HELD_WRITING) held.delete(key);
+        end
+        default: begin
+          bit dirty = state == HELD_DIRTY || state == HELD_WRITING;
+          if (dirty) count_inv_dirty++;
+          queue_ack(line, q, dirty ? ACK_INV_DIRTY : ACK_INV, cycle + between(1, inv_delay_max));
+          if (state != HELD_WRITING) held.delete(key);
+        end
+      endcase
+    end
+  endfunction
+
+  // ==========================================================================
+  // Flits from the cluster
+  // ==========================================================================
+
+  function automatic void take_response(int port, bit [79:0] flit);
+    bit [12:0] key;
+    tb_request request;
+    key = {flit[44:40], flit[52:45]};
+    if (!open_requests.exists(key)) begin
+      fail($sformatf("port %0d: response with no open request: %s", port, response_text(flit)));
+      return;
+    end
+    request = open_requests[key];
+    if (request.slice == trace_slice) $display("trace %0d: port %0d response %s", cycle, port, response_text(flit));
+    if (request.port != port) begin
+      fail($sformatf("response of a request from port %0d returned by port %0d: %s",
+                     request.port, port, response_text(flit)));
+    end
+    if (flit[39:0] != request.line) begin
+      fail($sformatf("port %0d: response line differs from the request (%s): %s", port,
+                     request_text(request.request), response_text(flit)));
+    end
+    open_requests.delete(key);
+    request.response       = flit;
+    request.response_cycle = cycle;
+    // A grant's transaction ends with its CompAck, so the line stays busy until then
+    if (request.pair < 24 && (request.opcode > OP_WRITE_BACK || int'(flit[55:53]) > RSP_UPGRADE)) begin
+      busy.delete(pair_key(request.pair, request.line));
+    end
+    if (request.race) begin
+      bit [40:0] race_key = {1'(request.port), request.line};
+      if (scoreboard[request.slice].race_open.exists(race_key) &&
+          scoreboard[request.slice].race_open[race_key] == request) begin
+        scoreboard[request.slice].race_open.delete(race_key);
+      end
+    end
+    if (!request.race) begin
+      bit [12:0] skey = set_key(request.port, request.slice, request.line[0], request.line[8:1]);
+      set_open[skey]--;
+      set_last[skey] = cycle;
+    end
+    pair_response(request);
+    scoreboard[request.slice].take_response(request);
+    if (cycle >= window_start && cycle < window_end) window_slice[request.slice]++;
+    if (alarm_window) begin
+      if (request.may_park) alarm_parked_answers++;
+      else begin
+        fail($sformatf("slice %0d answered a request accepted at cycle %0d while the alarm was high: %s",
+                       request.slice, request.accept_cycle, response_text(flit)));
+      end
+    end
+  endfunction
+
+  function automatic void take_snoop(int port, bit [79:0] flit);
+    int slice = int'(slice_of_line(flit[39:0]));
+    if (slice == trace_slice) $display("trace %0d: port %0d snoop %s", cycle, port, snoop_text(flit));
+    if (half_port(slice) != 1'(port)) begin
+      fail($sformatf("snoop of slice %0d left by port %0d: %s", slice, port, snoop_text(flit)));
+    end
+    scoreboard[slice].take_snoop(flit, cycle);
+    pair_snoop(flit);
+  endfunction
+
+  function automatic void take_command(int port, bit [79:0] flit);
+    int slice = int'(slice_of_line(flit[70:31]));
+    if (slice == trace_slice) $display("trace %0d: port %0d command %s", cycle, port, command_text(flit));
+    if (half_port(slice) != 1'(port)) begin
+      fail($sformatf("data-array command of slice %0d left by port %0d: %s", slice, port,
+                     command_text(flit)));
+    end
+    if (flit[79]) count_replace++;
+    else if (flit[30:28] == 3'(DAC_WRITE_MEM)) begin
+      count_write_mem++;
+      if (alarm_window) alarm_commits++;
+    end
+    scoreboard[slice].take_command(flit, cycle);
+  endfunction
+
+  // ==========================================================================
+  // One clock edge
+  // ==========================================================================
+
+  task automatic clear_mesh();
+    for (int p = 0; p < 2; p++) begin
+      req_credits[p]  = 0;
+      ack_credits[p]  = 0;
+      req_returned[p] = 0;
+      ack_returned[p] = 0;
+      rx_started[p]   = 0;
+      up_cycle[p]     = -1;
+      credit_cycle[p] = -1;
+      first_send[p]   = -1;
+      for (int c = 0; c < 3; c++) begin
+        rx_owed[p][c]    = 0;
+        rx_credits[p][c] = 0;
+        rx_count[p][c]   = 0;
+        rx_free[p][c].delete();
+      end
+      plan[p].delete();
+      for (int k = 0; k < 3; k++) held_list[p][k].delete();
+    end
+    open_requests.delete();
+    busy.delete();
+    held.delete();
+    line_touch.delete();
+    line_home.delete();
+    set_open.delete();
+    set_last.delete();
+    ack_queue.delete();
+    for (int i = 0; i < 32; i++) next_txn[i] = below(256);
+    for (int s = 0; s < 8; s++) begin
+      scoreboard[s].clear();
+      scoreboard[s].model.set_bias(1'b0);
+      base_lookups[s]     = 0;
+      base_allocations[s] = 0;
+      base_spills[s]      = 0;
+    end
+    bias = 1'b0;
+  endtask
+
+  task automatic step();
+    bit        sampled_rst_n;
+    bit        s_req_credit [2];
+    bit        s_ack_credit [2];
+    bit        s_valid      [2][3];
+    bit [79:0] s_flit       [2][3];
+    bit        s_up         [2];
+    bit        s_hreadyout;
+    bit        s_hresp;
+    bit [31:0] s_hrdata;
+    int        order[2];
+
+    now = cycle;
+    sampled_rst_n = rst_n;
+    for (int p = 0; p < 2; p++) begin
+      s_req_credit[p] = req_credit[p];
+      s_ack_credit[p] = ack_credit[p];
+      s_valid[p][RSP] = rsp_valid[p];
+      s_valid[p][SNP] = snp_valid[p];
+      s_valid[p][DAC] = dac_valid[p];
+      s_flit[p][RSP]  = rsp_flit[p];
+      s_flit[p][SNP]  = snp_flit[p];
+      s_flit[p][DAC]  = dac_flit[p];
+      s_up[p]         = link_up[p];
+    end
+    s_hreadyout = ahb_hreadyout;
+    s_hresp     = ahb_hresp;
+    s_hrdata    = ahb_hrdata;
+
+    if (watchdog > 0 && cycle > watchdog) begin
+      fail($sformatf("watchdog: run still busy at cycle %0d", cycle));
+      finish_run();
+    end
+
+    // ---------------------------------------------------------------- reset
+    if (!sampled_rst_n) begin
+      if (!reset_seen || reset_edges == 0) begin
+        clear_mesh();
+        resets++;
+      end
+      reset_seen  = 1'b1;
+      reset_edges++;
+      // Every flop has seen the reset by its fourth edge; one more is allowed
+      if (reset_edges >= 6) begin
+        for (int p = 0; p < 2; p++) begin
+          if (s_req_credit[p] || s_ack_credit[p] || s_valid[p][RSP] || s_valid[p][SNP] ||
+              s_valid[p][DAC] || s_up[p]) begin
+            fail($sformatf("port %0d drives a credit, flit or msP_up in reset", p));
+          end
+        end
+      end
+      if (reset_edges >= 3 && (!s_hreadyout || s_hresp)) begin
+        fail("ahb_hreadyout low or ERROR while rst_n is low");
+      end
+      for (int p = 0; p < 2; p++) begin
+        req_valid[p]  <= 1'b0;
+        ack_valid[p]  <= 1'b0;
+        rsp_credit[p] <= 1'b0;
+        snp_credit[p] <= 1'b0;
+        dac_credit[p] <= 1'b0;
+        peer_up[p]    <= 1'b0;
+        req_flit[p]   <= {random64(), 16'(random64())};
+        ack_flit[p]   <= {random64(), 16'(random64())};
+      end
+      ahb_hsel          <= 1'b0;
+      ahb_htrans        <= 2'd0;
+      ahb_haddr         <= 32'(random64());
+      ahb_address_valid = 1'b0;
+      ahb_data_valid    = 1'b0;
+      ahb_released      = 1'b0;
+      ahb_low_after_reset = 0;
+      release_cycle     = -1;
+      cycle++;
+      ->stepped;
+      return;
+    end
+    if (!reset_seen) begin
+      cycle++;
+      ->stepped;
+      return;
+    end
+    if (reset_edges > 0) begin
+      release_cycle = cycle;
+      reset_edges   = 0;
+    end
+
+    // ---------------------------------------------------------------- AHB
+    if (!ahb_released) begin
+      if (s_hreadyout) ahb_released = 1'b1;
+      else ahb_low_after_reset++;
+      if (cycle == release_cycle && s_hreadyout) begin
+        fail("ahb_hreadyout high in the cycle in which rst_n rose");
+      end
+    end
+    if (ahb_data_valid) begin
+      if (s_hreadyout) begin
+        ahb_result_t result;
+        result.command     = ahb_data;
+        result.rdata       = s_hrdata;
+        result.error       = s_hresp;
+        result.error_first = ahb_error_first;
+        result.waits       = ahb_waits;
+        ahb_results.push_back(result);
+        ahb_data_valid = 1'b0;
+      end else begin
+        ahb_waits++;
+        if (s_hresp) ahb_error_first = 1'b1;
+        if (ahb_waits > 8) fail("AHB transfer waits more than 8 cycles");
+      end
+    end
+    // A new address may replace IDLE during a wait state, so the first
+    // transfer after reset is presented while ahb_hreadyout is still low.
+    if (s_hreadyout) begin
+      if (ahb_address_valid && ahb_address.select) begin
+        ahb_data        = ahb_address;
+        ahb_data_valid  = 1'b1;
+        ahb_waits       = 0;
+        ahb_error_first = 1'b0;
+        ahb_hwdata     <= ahb_address.data;
+      end
+      ahb_address_valid = 1'b0;
+    end
+    if (!ahb_address_valid) begin
+      if (ahb_queue.size() > 0) begin
+        ahb_address       = ahb_queue.pop_front();
+        ahb_address_valid = 1'b1;
+        ahb_hsel   <= ahb_address.select;
+        ahb_htrans <= ahb_address.trans;
+        ahb_hwrite <= ahb_address.write;
+        ahb_haddr  <= ahb_address.address;
+        ahb_hsize  <= ahb_address.size;
+        ahb_hburst <= 3'(random64());
+        ahb_hprot  <= 4'(random64());
+      end else begin
+        ahb_hsel   <= 1'b0;
+        ahb_htrans <= 2'd0;
+        ahb_haddr  <= 32'(random64());
+        ahb_hwrite <= 1'(random64());
+      end
+    end
+
+    // ---------------------------------------------------------------- link
+    for (int p = 0; p < 2; p++) begin
+      if (up_cycle[p] < 0 && s_up[p]) begin
+        up_cycle[p] = cycle;
+        if (cycle - release_cycle < 1 || cycle - release_cycle > 8) begin
+          fail($sformatf("ms%0d_up rose %0d cycles after rst_n", p, cycle - release_cycle));
+        end
+      end
+      if (up_cycle[p] >= 0 && !s_up[p]) fail($sformatf("ms%0d_up fell outside a reset", p));
+      peer_up[p] <= (peer_cycle[p] >= 0 && cycle + 1 >= release_cycle + peer_cycle[p]);
+    end
+
+    // ---------------------------------------------------------------- credits from the cluster
+    for (int p = 0; p < 2; p++) begin
+      bit peer = peer_cycle[p] >= 0 && cycle >= release_cycle + peer_cycle[p];
+      if (s_req_credit[p] || s_ack_credit[p]) begin
+        if (!peer) fail($sformatf("port %0d returned a credit before ms%0d_peer_up", p, p));
+        if (cycle - release_cycle < 256) begin
+          fail($sformatf("port %0d returned a credit %0d cycles after reset, before the slices can be ready",
+                         p, cycle - release_cycle));
+        end
+        if (credit_cycle[p] < 0) credit_cycle[p] = cycle;
+      end
+      if (s_req_credit[p]) begin
+        req_credits[p]++;
+        req_returned[p]++;
+        if (req_credits[p] > 8) fail($sformatf("port %0d request credits above 8", p));
+      end
+      if (s_ack_credit[p]) begin
+        ack_credits[p]++;
+        ack_returned[p]++;
+        if (ack_credits[p] > 4) fail($sformatf("port %0d ack credits above 4", p));
+      end
+    end
+
+    // ---------------------------------------------------------------- flits from the cluster
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (!s_valid[p][c]) continue;
+        rx_count[p][c]++;
+        if (rx_credits[p][c] <= 0) begin
+          fail($sformatf("port %0d sent a %s flit with no credit", p,
+                         (c == RSP) ? "response" : (c == SNP) ? "snoop" : "data-array"));
+        end else begin
+          rx_credits[p][c]--;
+        end
+        rx_free[p][c].push_back(cycle + below(rx_delay + 1));
+        case (c)
+          RSP:     take_response(p, s_flit[p][c]);
+          SNP:     take_snoop(p, s_flit[p][c]);
+          default: take_command(p, s_flit[p][c]);
+        endcase
+      end
+    end
+
+    // ---------------------------------------------------------------- credits to the cluster
+    for (int p = 0; p < 2; p++) begin
+      if (!rx_started[p] && up_cycle[p] >= 0) begin
+        rx_started[p] = 1'b1;
+        for (int c = 0; c < 3; c++) rx_owed[p][c] += 8;
+      end
+      for (int c = 0; c < 3; c++) begin
+        bit pulse = 1'b0;
+        if (!rx_hold[p][c]) begin
+          while (rx_free[p][c].size() > 0 && rx_free[p][c][0] <= cycle) begin
+            void'(rx_free[p][c].pop_front());
+            rx_owed[p][c]++;
+          end
+          if (rx_owed[p][c] > 0) begin
+            rx_owed[p][c]--;
+            rx_credits[p][c]++;
+            pulse = 1'b1;
+          end
+        end
+        case (c)
+          RSP:     rsp_credit[p] <= pulse;
+          SNP:     snp_credit[p] <= pulse;
+          default: dac_credit[p] <= pulse;
+        endcase
+      end
+    end
+
+    // ---------------------------------------------------------------- requests
+    for (int p = 0; p < 2; p++) begin
+      tb_request request = null;
+      if (debug && req_credits[p] == 0 && cycle + 1 >= window_start && cycle + 1 < window_end) begin
+        $display("debug %0d: port %0d has no request credit", cycle + 1, p);
+      end
+      if (req_credits[p] > 0) request = next_request(p);
+      if (request != null) begin
+        send_request(request);
+        req_credits[p]--;
+        if (first_send[p] < 0) first_send[p] = cycle + 1;
+        req_valid[p] <= 1'b1;
+        req_flit[p]  <= request.flit;
+      end else begin
+        req_valid[p] <= 1'b0;
+        req_flit[p]  <= {random64(), 16'(random64())};
+      end
+    end
+
+    // ---------------------------------------------------------------- acks, by either port
+    order[0] = below(2);
+    order[1] = 1 - order[0];
+    for (int k = 0; k < 2; k++) begin
+      int p    = order[k];
+      int pick = -1;
+      if (ack_credits[p] > 0) begin
+        foreach (ack_queue[i]) begin
+          if (ack_queue[i].due > cycle + 1) continue;
+          if (hold_inv_acks && ack_queue[i].flit[46:45] != 2'(ACK_COMP)) continue;
+          pick = i;
+          break;
+        end
+      end
+      if (pick >= 0) begin
+        ack_out_t ack = ack_queue[pick];
+        bit [79:0] wide;
+        int        slice;
+        ack_queue.delete(pick);
+        ack_credits[p]--;
+        if (ack.flit[46:45] == 2'(ACK_COMP)) busy.delete({ack.flit[44:40], ack.flit[39:0]});
+        wide        = {random64(), 16'(random64())};
+        wide[46:0]  = ack.flit[46:0];
+        ack_valid[p] <= 1'b1;
+        ack_flit[p]  <= wide;
+        if (ack.flit[46:45] == 2'(ACK_COMP) && cycle + 1 - ack.origin > compack_delay_max) begin
+          compack_delay_max = int'(cycle + 1 - ack.origin);
+        end
+        slice = int'(slice_of_line(ack.flit[39:0]));
+        if (slice == trace_slice) $display("trace %0d: port %0d ack %s", cycle + 1, p, ack_text(ack.flit));
+        scoreboard[slice].take_ack(ack.flit, cycle + 2);
+      end else begin
+        ack_valid[p] <= 1'b0;
+        ack_flit[p]  <= {random64(), 16'(random64())};
+      end
+    end
+
+    // ---------------------------------------------------------------- checking
+    for (int s = 0; s < 8; s++) scoreboard[s].step(cycle);
+
+    cycle++;
+    ->stepped;
+  endtask
+
+  always @(posedge clk) step();
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(stepped);
+  endtask
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target) @(stepped);
+  endtask
+
+  function automatic bit quiet();
+    if (open_requests.size() != 0 || ack_queue.size() != 0) return 0;
+    if (plan[0].size() != 0 || plan[1].size() != 0) return 0;
+    for (int s = 0; s < 8; s++) begin
+      if (!scoreboard[s].idle()) return 0;
+      if (scoreboard[s].due_snoops.size() != 0 || scoreboard[s].due_commands.size() != 0) return 0;
+      if (scoreboard[s].model.commits.size() != 0) return 0;
+      if (scoreboard[s].acks.size() != 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic drain(int limit = 3000, int settle = 30);
+    longint start;
+    generate_on[0] = 1'b0;
+    generate_on[1] = 1'b0;
+    start = cycle;
+    while (!quiet() && cycle - start < limit) @(stepped);
+    if (!quiet()) begin
+      fail($sformatf("traffic did not drain within %0d cycles (%0d requests open, %0d acks queued)",
+                     limit, open_requests.size(), ack_queue.size()));
+    end
+    wait_cycles(settle);
+  endtask
+
+  // rst_n low for the given number of edges, released inside the next cycle
+  task automatic apply_reset(int edges, int peer0, int peer1);
+    rst_n = 1'b0;
+    peer_cycle[0] = peer0;
+    peer_cycle[1] = peer1;
+    repeat (edges) @(posedge clk);
+    #(period_ns * (0.1 + 0.8 * real'(below(100)) / 100.0));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready(int limit = 1200);
+    longint start = cycle;
+    while ((req_returned[0] < 8 || req_returned[1] < 8 || ack_returned[0] < 4 ||
+            ack_returned[1] < 4) && cycle - start < limit) @(stepped);
+    if (req_returned[0] < 8 || req_returned[1] < 8) fail("request credits never returned in full");
+    if (ack_returned[0] < 4 || ack_returned[1] < 4) fail("ack credits never returned in full");
+  endtask
+
+  task automatic start_cluster();
+    apply_reset(8, between(0, 60), between(0, 60));
+    wait_ready();
+  endtask
+
+  // ---------------------------------------------------------------- AHB
+  task automatic ahb_transfer(bit write, bit [31:0] address, bit [31:0] data, bit [2:0] size,
+                              output ahb_result_t result);
+    ahb_command_t command;
+    int           count_before;
+    command.select  = 1'b1;
+    command.trans   = 2'd2;
+    command.write   = write;
+    command.address = address;
+    command.size    = size;
+    command.data    = data;
+    count_before = ahb_results.size();
+    ahb_queue.push_back(command);
+    while (ahb_results.size() == count_before) @(stepped);
+    result = ahb_results.pop_back();
+  endtask
+
+  task automatic ahb_write(bit [31:0] address, bit [31:0] data, bit error = 0, bit [2:0] size = 2);
+    ahb_result_t result;
+    ahb_transfer(1'b1, address, data, size, result);
+    check_result(result, error);
+  endtask
+
+  task automatic ahb_read(bit [31:0] address, output bit [31:0] data, input bit error = 0,
+                          input bit [2:0] size = 2);
+    ahb_result_t result;
+    ahb_transfer(1'b0, address, 32'(random64()), size, result);
+    check_result(result, error);
+    data = result.rdata;
+  endtask
+
+  task automatic ahb_expect(bit [31:0] address, bit [31:0] expected, string name);
+    bit [31:0] data;
+    ahb_read(address, data);
+    if (data != expected) begin
+      fail($sformatf("%s (0x%03h) reads %08h, expected %08h", name, address[11:0], data, expected));
+    end
+  endtask
+
+  function automatic void check_result(ahb_result_t result, bit error);
+    string what;
+    what = $sformatf("AHB %s of 0x%08h size %0d", result.command.write ? "write" : "read",
+                     result.command.address, result.command.size);
+    if (error) begin
+      if (!result.error || !result.error_first || result.waits != 1) begin
+        fail($sformatf("%s: expected the two-cycle ERROR response, got error %0d first %0d waits %0d",
+                       what, result.error, result.error_first, result.waits));
+      end
+    end else begin
+      if (result.error) fail($sformatf("%s: ERROR response", what));
+      if (result.waits != (result.command.write ? 0 : 1)) begin
+        fail($sformatf("%s: %0d wait states, expected %0d", what, result.waits,
+                       result.command.write ? 0 : 1));
+      end
+    end
+  endfunction
+
+  task automatic set_bias(bit value);
+    ahb_write(32'h004, {31'd0, value});
+    bias = value;
+    for (int s = 0; s < 8; s++) scoreboard[s].model.set_bias(value);
+  endtask
+
+  // ---------------------------------------------------------------- traffic set-up
+  task automatic default_traffic();
+    for (int s = 0; s < 8; s++) begin
+      owner[s][0] = BOTH;
+      owner[s][1] = BOTH;
+      hot_on[s]   = 1'b0;
+      race_lines[s].delete();
+    end
+    race_line.delete();
+    far_target[0] = -1;
+    far_target[1] = -1;
+    mix_hot   = 0;
+    mix_race  = 0;
+    mix_share = 0;
+    mix_error = 0;
+    mix_dirty = 60;
+    reads_only = 1'b0;
+    alternate  = 1'b0;
+    layout_ports();
+  endtask
+
+  // A hot set per chosen slice, on a bank whose port then sends every request
+  // of that bank, fills the set and then the victim buffer
+  task automatic add_hot(int slice, bit bank, int port);
+    hot_on[slice]      = 1'b1;
+    hot_bank[slice]    = bank;
+    hot_set[slice]     = 8'(below(RACE_SET));
+    owner[slice][bank] = port;
+    layout_ports();
+  endtask
+
+  // Race lines sit alone in sets of a bank without hot set
+  task automatic add_race_lines(int count);
+    for (int s = 0; s < 8; s++) begin
+      bit bank = hot_on[s] ? !hot_bank[s] : 1'(below(2));
+      for (int k = 0; k < count; k++) begin
+        bit [39:0] line = make_line(s, bank, 8'(RACE_SET + k), random_tag());
+        race_lines[s].push_back(line);
+        race_line[line] = 1'b1;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // End-of-run audits
+  // ==========================================================================
+
+  // Credits on both sides of each port: the mesh side counts what the cluster
+  // returned, and withheld credits show how many flits the cluster may send.
+  task automatic credit_audit();
+    for (int p = 0; p < 2; p++) begin
+      if (req_credits[p] != 8) fail($sformatf("port %0d holds %0d request credits at rest, not 8", p, req_credits[p]));
+      if (ack_credits[p] != 4) fail($sformatf("port %0d holds %0d ack credits at rest, not 4", p, ack_credits[p]));
+      for (int c = 0; c < 3; c++) begin
+        if (rx_credits[p][c] != 8 || rx_owed[p][c] != 0 || rx_free[p][c].size() != 0) begin
+          fail($sformatf("port %0d channel %0d: cluster holds %0d credits at rest, not 8 (%0d owed, %0d buffered)",
+                         p, c, rx_credits[p][c], rx_owed[p][c], rx_free[p][c].size()));
+        end
+      end
+    end
+    probe(RSP);
+    probe(DAC);
+    probe(SNP);
+  endtask
+
+  // Withhold one channel's credits on both ports, send twelve flits' worth of
+  // work toward each port, and expect exactly eight on each
+  task automatic probe(int channel);
+    int        start_count[2];
+    int        pair_a;
+    int        pair_b;
+    bit [39:0] lines[2][$];
+    pair_a = below(24);
+    pair_b = (pair_a + 1 + below(23)) % 24;
+    for (int p = 0; p < 2; p++) begin
+      rx_hold[p][channel] = 1'b1;
+      start_count[p] = rx_count[p][channel];
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 12; k++) begin
+        tb_request request;
+        bit [39:0] line;
+        int        source;
+        if (channel == RSP) begin
+          line    = fresh_line(p, 0);
+          request = make_request(p, line, OP_READ_SHARED, pair_a);
+          plan[p].push_back(request);
+        end else begin
+          // Lines of the half that port p serves, asked by whichever port owns the bank
+          int slice;
+          do begin
+            source = below(2);
+            line   = fresh_line(source, 0);
+            slice  = int'(slice_of_line(line));
+          end while (half_port(slice) != 1'(p) || port_banks[source].size() == 0);
+          lines[p].push_back(line);
+          request = make_request(source, line, OP_READ_SHARED, pair_a);
+          plan[source].push_back(request);
+        end
+      end
+    end
+    if (channel == SNP) begin
+      // Snoops need a sharer: pair_a first reads every line, pair_b then takes it unique
+      drain();
+      for (int p = 0; p < 2; p++) rx_hold[p][channel] = 1'b1;
+      for (int p = 0; p < 2; p++) start_count[p] = rx_count[p][channel];
+      for (int p = 0; p < 2; p++) begin
+        foreach (lines[p][k]) begin
+          int source = line_home[lines[p][k]];
+          plan[source].push_back(make_request(source, lines[p][k], OP_READ_UNIQUE, pair_b));
+        end
+      end
+    end
+    wait_cycles(150);
+    for (int p = 0; p < 2; p++) begin
+      int count = rx_count[p][channel] - start_count[p];
+      if (count != 8) begin
+        fail($sformatf("port %0d sent %0d %s flits with its credits withheld, not 8", p, count,
+                       (channel == RSP) ? "response" : (channel == SNP) ? "snoop" : "data-array"));
+      end
+      rx_hold[p][channel] = 1'b0;
+    end
+    drain();
+  endtask
+
+  task automatic counter_audit();
+    for (int s = 0; s < 8; s++) begin
+      bit [31:0] base;
+      base = 32'h100 + 32'(16 * s);
+      ahb_expect(base + 0, 32'(scoreboard[s].model.lookups - base_lookups[s]),
+                 $sformatf("COUNT slice %0d lookups", s));
+      ahb_expect(base + 4, 32'(scoreboard[s].model.allocations - base_allocations[s]),
+                 $sformatf("COUNT slice %0d misses", s));
+      ahb_expect(base + 8, 32'(scoreboard[s].model.spills - base_spills[s]),
+                 $sformatf("COUNT slice %0d back-invalidations", s));
+      ahb_expect(base + 12, 32'd0, $sformatf("COUNT slice %0d parity errors", s));
+    end
+  endtask
+
+  task automatic clear_counters();
+    ahb_write(32'h018, 32'h1);
+    for (int s = 0; s < 8; s++) begin
+      base_lookups[s]     = scoreboard[s].model.lookups;
+      base_allocations[s] = scoreboard[s].model.allocations;
+      base_spills[s]      = scoreboard[s].model.spills;
+    end
+  endtask
+
+  task automatic finish_run();
+    for (int s = 0; s < 8; s++) scoreboard[s].audit();
+    $display("summary: test %s seed %0d cycles %0d resets %0d", test_name, seed, cycle, resets);
+    $display("summary: requests %0d + %0d, responses by kind %0d %0d %0d %0d %0d %0d %0d %0d",
+             accepted[0], accepted[1], count_kind[0], count_kind[1], count_kind[2],
+             count_kind[3], count_kind[4], count_kind[5], count_kind[6], count_kind[7]);
+    $display("summary: snoops %0d %0d %0d %0d, Replace %0d, WriteMem %0d, InvAckDirty %0d, CompAck delay max %0d",
+             count_snoop[0], count_snoop[1], count_snoop[2], count_snoop[3], count_replace,
+             count_write_mem, count_inv_dirty, compack_delay_max);
+    begin
+      int pairs;
+      int doubts;
+      int narrowed;
+      pairs    = 0;
+      doubts   = 0;
+      narrowed = 0;
+      for (int s = 0; s < 8; s++) begin
+        pairs    += scoreboard[s].race_pairs;
+        doubts   += scoreboard[s].doubts;
+        narrowed += scoreboard[s].narrowed;
+      end
+      $display("summary: race pairs tried in both orders %0d, lookups with several outcomes %0d, narrowed windows %0d",
+               pairs, doubts, narrowed);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors: %0d", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // ---------------------------------------------------------------- workload
+  task automatic run_workload();
+    longint ready;
+    int     rate;
+    watchdog = 9000;
+    start_cluster();
+    set_bias(1'b1);
+    default_traffic();
+    add_hot(below(8), 1'b0, 0);
+    add_hot(below(8), 1'b1, 1);
+    add_race_lines(2);
+    mix_hot   = 3;
+    mix_share = 2;
+    mix_race  = 1;
+    void'($value$plusargs("hot=%d", mix_hot));
+    void'($value$plusargs("share=%d", mix_share));
+    void'($value$plusargs("race=%d", mix_race));
+    ready        = cycle;
+    window_start = ready + 500;
+    window_end   = ready + 2000;
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_until_cycle(ready + 2100);
+    drain();
+    rate = int'((longint'(window_accepts) * 1000) / (window_end - window_start));
+    $display("FIGURE accepts_per_kcycle %0d", rate);
+    credit_audit();
+    counter_audit();
+  endtask
+
+  // ---------------------------------------------------------------- far
+  task automatic run_far();
+    int west[4] = '{0, 1, 4, 5};
+    int east[4] = '{2, 3, 6, 7};
+    int lowest;
+    watchdog = 9000;
+    start_cluster();
+    default_traffic();
+    for (int s = 0; s < 8; s++) begin
+      owner[s][0] = half_port(s) ? 0 : 1;
+      owner[s][1] = half_port(s) ? 0 : 1;
+    end
+    // Fresh reads on alternate banks, so that the slice could take one a cycle
+    // and the crossing path sets the rate
+    reads_only = 1'b1;
+    alternate  = 1'b1;
+    lowest = 1000000;
+    for (int phase = 0; phase < 4; phase++) begin
+      int rate[2];
+      far_target[0] = east[phase];
+      far_target[1] = west[phase];
+      layout_ports();
+      for (int s = 0; s < 8; s++) begin
+        window_slice[s] = 0;
+        window_sent[s]  = 0;
+      end
+      window_start = cycle + 60;
+      window_end   = cycle + 360;
+      generate_on[0] = 1'b1;
+      generate_on[1] = 1'b1;
+      wait_until_cycle(window_end);
+      generate_on[0] = 1'b0;
+      generate_on[1] = 1'b0;
+      rate[0] = window_slice[east[phase]] * 1000 / 300;
+      rate[1] = window_slice[west[phase]] * 1000 / 300;
+      note($sformatf("far: slice %0d from port 0 at %0d (%0d sent), slice %0d from port 1 at %0d (%0d sent) per kcycle",
+                     east[phase], rate[0], window_sent[east[phase]] * 1000 / 300, west[phase], rate[1],
+                     window_sent[west[phase]] * 1000 / 300));
+      for (int k = 0; k < 2; k++) begin
+        if (rate[k] < lowest) lowest = rate[k];
+        if (rate[k] < 500) begin
+          fail($sformatf("slice %0d answers %0d per kcycle to the far port, below 500",
+                         (k == 0) ? east[phase] : west[phase], rate[k]));
+        end
+      end
+      drain();
+    end
+    $display("FIGURE far_min_slice_per_kcycle %0d", lowest);
+    far_target[0] = -1;
+    far_target[1] = -1;
+    layout_ports();
+    credit_audit();
+    counter_audit();
+  endtask
+
+  // ---------------------------------------------------------------- backpressure
+  task automatic run_backpressure();
+    longint stop;
+    watchdog = 12000;
+    start_cluster();
+    default_traffic();
+    begin
+      int hot_port = below(2);
+      add_hot(below(8), 1'(hot_port), hot_port);
+    end
+    add_race_lines(2);
+    set_bias(1'b1);
+    mix_hot   = 8;
+    mix_share = 4;
+    mix_race  = 2;
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    stop = cycle + 2200;
+    while (cycle < stop) begin
+      int p = below(2);
+      int c = below(3);
+      rx_hold[p][c] = 1'b1;
+      wait_cycles(between(20, 160));
+      rx_hold[p][c] = 1'b0;
+      if (chance(30)) begin
+        for (int q = 0; q < 2; q++) for (int k = 0; k < 3; k++) rx_hold[q][k] = 1'b1;
+        wait_cycles(between(20, 60));
+        for (int q = 0; q < 2; q++) for (int k = 0; k < 3; k++) rx_hold[q][k] = 1'b0;
+      end
+      wait_cycles(between(0, 40));
+    end
+    drain(5000);
+    credit_audit();
+    counter_audit();
+  endtask
+
+  // ---------------------------------------------------------------- victim
+  task automatic run_victim();
+    int slices[2];
+    watchdog = 12000;
+    start_cluster();
+    set_bias(1'b1);
+    default_traffic();
+    slices[0] = below(8);
+    slices[1] = (slices[0] + 1 + below(7)) % 8;
+    add_hot(slices[0], 1'b0, 0);
+    add_hot(slices[1], 1'b1, 1);
+    mix_hot   = 45;
+    mix_dirty = 70;
+    inv_delay_max = 12;
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(1600);
+    drain();
+
+    // Data victims with the bias low: Evicts leave cached ways with no sharer
+    set_bias(1'b0);
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(600);
+    drain();
+    for (int k = 0; k < 2; k++) begin
+      if (scoreboard[slices[k]].model.spills == 0) begin
+        fail($sformatf("slice %0d never spilled its victim buffer", slices[k]));
+      end
+    end
+    if (count_inv_dirty == 0 || count_write_mem == 0) fail("no InvAckDirty with its WriteMem");
+    note($sformatf("victim: spills %0d and %0d, WriteMem %0d, CompStale %0d",
+                   scoreboard[slices[0]].model.spills, scoreboard[slices[1]].model.spills,
+                   count_write_mem, count_kind[RSP_COMP_STALE]));
+    credit_audit();
+    counter_audit();
+  endtask
+
+  // ---------------------------------------------------------------- reset
+  task automatic run_reset();
+    bit [31:0]   data;
+    ahb_result_t result;
+    longint      mark;
+    watchdog = 14000;
+
+    // Minimum reset from the power-up state, peer 0 up at once and peer 1 late
+    fork
+      apply_reset(8, 0, 400);
+    join_none
+    @(posedge rst_n);
+    ahb_queue.push_back('{select: 1'b1, trans: 2'd2, write: 1'b0, address: 32'h000,
+                          size: 3'd2, data: 32'd0});
+    while (ahb_results.size() == 0) @(stepped);
+    result = ahb_results.pop_front();
+    check_result(result, 1'b0);
+    if (result.rdata != 32'h5346_0100) fail($sformatf("ID read in the first cycle after reset gives %08h", result.rdata));
+    note($sformatf("reset: ahb_hreadyout low for %0d cycles after rst_n rose", ahb_low_after_reset));
+    wait_cycles(100);
+    ahb_expect(32'h008, 32'h0000_0200, "STATUS before the slices are ready");
+    wait_ready(1500);
+    note($sformatf("reset: first credits at %0d and %0d cycles, msP_up at %0d and %0d cycles after rst_n rose",
+                   credit_cycle[0] - release_cycle, credit_cycle[1] - release_cycle,
+                   up_cycle[0] - release_cycle, up_cycle[1] - release_cycle));
+    if (credit_cycle[1] - release_cycle < 400) fail("port 1 credits before its peer rose");
+    ahb_expect(32'h008, 32'h0000_06ff, "STATUS after initialization");
+
+    // Traffic, then a minimum reset at a random cycle of it
+    default_traffic();
+    add_race_lines(1);
+    mix_share = 3;
+    mix_race  = 1;
+    ahb_write(32'h004, 32'h1);
+    ahb_write(32'h010, 32'h0123_0045);
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    for (int s = 0; s < 8; s++) scoreboard[s].model.set_bias(1'b1);
+    wait_cycles(between(150, 400));
+    @(posedge clk);
+    #(period_ns * (0.05 + 0.9 * real'(below(100)) / 100.0));
+    mark = cycle;
+    fork
+      apply_reset(8, 300, 0);
+    join_none
+    @(posedge rst_n);
+    ahb_queue.push_back('{select: 1'b1, trans: 2'd2, write: 1'b1, address: 32'h010,
+                          size: 3'd2, data: 32'h0200_0011});
+    while (ahb_results.size() == 0) @(stepped);
+    result = ahb_results.pop_front();
+    check_result(result, 1'b0);
+    ahb_expect(32'h004, 32'h0, "CTRL after reset");
+    ahb_expect(32'h010, 32'h0200_0011, "THRESH written in the first cycle after reset");
+    for (int s = 0; s < 8; s++) ahb_expect(32'h100 + 32'(16 * s), 32'h0, "COUNT after reset");
+    ahb_expect(32'h00C, 32'h0, "ALARMS after reset");
+    wait_ready(1500);
+    if (credit_cycle[0] - release_cycle < 300) fail("port 0 credits before its peer rose");
+    // Traffic waited through the reset, so each port sends in the cycle after its first credit
+    for (int p = 0; p < 2; p++) begin
+      if (first_send[p] != credit_cycle[p] + 1) begin
+        fail($sformatf("port %0d: first request at cycle %0d, first credit at %0d", p,
+                       first_send[p], credit_cycle[p]));
+      end
+    end
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(300);
+
+    // Reset held longer, released while the peers are already up
+    fork
+      apply_reset(between(8, 40), 0, 0);
+    join_none
+    @(posedge rst_n);
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_ready(1500);
+    wait_cycles(300);
+    drain();
+    credit_audit();
+    counter_audit();
+  endtask
+
+  // ---------------------------------------------------------------- ahb
+  task automatic run_ahb();
+    bit [31:0]   data;
+    ahb_result_t first;
+    ahb_result_t second;
+    bit [31:0]   unmapped[7] = '{32'h01C, 32'h020, 32'h0FC, 32'h180, 32'h200, 32'h800, 32'hFFC};
+    watchdog = 9000;
+
+    // Transfer presented in the first cycle after rst_n rises
+    fork
+      apply_reset(8, 0, 0);
+    join_none
+    @(posedge rst_n);
+    ahb_queue.push_back('{select: 1'b1, trans: 2'd2, write: 1'b1, address: 32'h004,
+                          size: 3'd2, data: 32'h1});
+    ahb_queue.push_back('{select: 1'b1, trans: 2'd2, write: 1'b0, address: 32'h004,
+                          size: 3'd2, data: 32'h0});
+    while (ahb_results.size() < 2) @(stepped);
+    first  = ahb_results.pop_front();
+    second = ahb_results.pop_front();
+    check_result(first, 1'b0);
+    check_result(second, 1'b0);
+    if (second.rdata != 32'h1) fail($sformatf("CTRL written in the first cycle after reset reads %08h", second.rdata));
+    wait_ready();
+
+    // Reset values
+    ahb_expect(32'h000, 32'h5346_0100, "ID");
+    ahb_write(32'h004, 32'h0);
+    ahb_expect(32'h004, 32'h0, "CTRL");
+    ahb_expect(32'h008, 32'h0000_06ff, "STATUS");
+    ahb_expect(32'h00C, 32'h0, "ALARMS");
+    ahb_expect(32'h010, 32'h03C0_0040, "THRESH");
+    ahb_expect(32'h018, 32'h0, "CLEAR");
+    for (int s = 0; s < 8; s++) begin
+      for (int e = 0; e < 4; e++) ahb_expect(32'h100 + 32'(16 * s + 4 * e), 32'h0, "COUNT");
+    end
+    if (droop_sensor_stim::droop_threshold != 8'h40 ||
+        droop_sensor_stim::temperature_threshold != 10'h3c0) begin
+      fail("sensor thresholds after reset differ from THRESH");
+    end
+
+    // Read-write registers and their unused bits
+    ahb_write(32'h004, 32'hffff_ffff);
+    ahb_expect(32'h004, 32'h1, "CTRL after all ones");
+    ahb_write(32'h010, 32'hffff_ffff);
+    ahb_expect(32'h010, 32'h03ff_00ff, "THRESH after all ones");
+    ahb_write(32'h010, 32'h0155_00a6);
+    ahb_expect(32'h010, 32'h0155_00a6, "THRESH");
+    wait_cycles(3);
+    if (droop_sensor_stim::droop_threshold != 8'ha6 ||
+        droop_sensor_stim::temperature_threshold != 10'h155) begin
+      fail("sensor thresholds differ from THRESH");
+    end
+    ahb_write(32'h004, 32'h0);
+
+    // Only bits 11:0 are decoded
+    ahb_expect(32'h5a5a_5000, 32'h5346_0100, "ID at an alias");
+    ahb_write(32'hffff_f010, 32'h0077_0011);
+    ahb_expect(32'h010, 32'h0077_0011, "THRESH written at an alias");
+
+    // Read-only registers ignore writes
+    ahb_write(32'h000, 32'hdead_beef);
+    ahb_expect(32'h000, 32'h5346_0100, "ID after a write");
+    ahb_write(32'h008, 32'hffff_ffff);
+    ahb_expect(32'h008, 32'h0000_06ff, "STATUS after a write");
+    ahb_write(32'h014, 32'h0000_03ff);
+    ahb_write(32'h108, 32'h1234_5678);
+    ahb_expect(32'h108, 32'h0, "COUNT after a write");
+
+    // Temperature code of the previous cycle
+    droop_sensor_stim::temperature_code = 10'h2b7;
+    wait_cycles(4);
+    ahb_expect(32'h014, 32'h0000_02b7, "TEMP");
+    droop_sensor_stim::temperature_code = 10'h148;
+    wait_cycles(4);
+    ahb_expect(32'h014, 32'h0000_0148, "TEMP");
+
+    // Unmapped addresses and sizes other than word get ERROR and change nothing
+    foreach (unmapped[i]) begin
+      ahb_read(unmapped[i], data, 1'b1);
+      ahb_write(unmapped[i], 32'hffff_ffff, 1'b1);
+    end
+    ahb_write(32'h004, 32'h1, 1'b1, 3'd0);
+    ahb_write(32'h004, 32'h1, 1'b1, 3'd1);
+    ahb_write(32'h010, 32'h0, 1'b1, 3'd3);
+    ahb_read(32'h000, data, 1'b1, 3'd1);
+    ahb_read(32'h000, data, 1'b1, 3'd0);
+    ahb_expect(32'h004, 32'h0, "CTRL after ERROR writes");
+    ahb_expect(32'h010, 32'h0077_0011, "THRESH after an ERROR write");
+
+    // IDLE and BUSY get a zero-wait OKAY; an unselected transfer changes nothing
+    ahb_queue.push_back('{select: 1'b1, trans: 2'd0, write: 1'b1, address: 32'h004, size: 3'd2, data: 32'h1});
+    ahb_queue.push_back('{select: 1'b1, trans: 2'd1, write: 1'b1, address: 32'h004, size: 3'd2, data: 32'h1});
+    ahb_queue.push_back('{select: 1'b0, trans: 2'd2, write: 1'b1, address: 32'h004, size: 3'd2, data: 32'h1});
+    while (ahb_results.size() < 2) @(stepped);
+    first  = ahb_results.pop_front();
+    second = ahb_results.pop_front();
+    if (first.waits != 0 || first.error || second.waits != 0 || second.error) begin
+      fail("IDLE or BUSY transfer did not get a zero-wait OKAY");
+    end
+    wait_cycles(3);
+    ahb_expect(32'h004, 32'h0, "CTRL after IDLE, BUSY and unselected writes");
+
+    // Back-to-back write and read of one register
+    ahb_queue.push_back('{select: 1'b1, trans: 2'd2, write: 1'b1, address: 32'h010, size: 3'd2, data: 32'h0321_0054});
+    ahb_queue.push_back('{select: 1'b1, trans: 2'd2, write: 1'b0, address: 32'h010, size: 3'd2, data: 32'h0});
+    while (ahb_results.size() < 2) @(stepped);
+    first  = ahb_results.pop_front();
+    second = ahb_results.pop_front();
+    check_result(first, 1'b0);
+    check_result(second, 1'b0);
+    if (second.rdata != 32'h0321_0054) fail($sformatf("read right after a write of THRESH gives %08h", second.rdata));
+
+    // Counters against traffic, CLEAR, and counting after CLEAR
+    default_traffic();
+    add_race_lines(2);
+    mix_error = 4;
+    mix_race  = 3;
+    mix_share = 4;
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(500);
+    drain();
+    counter_audit();
+    clear_counters();
+    ahb_expect(32'h018, 32'h0, "CLEAR");
+    counter_audit();
+    ahb_write(32'h018, 32'h0000_0002);
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(300);
+    drain();
+    counter_audit();
+    credit_audit();
+    counter_audit();
+  endtask
+
+  // ---------------------------------------------------------------- alarm
+  task automatic alarm_pulse();
+    @(stepped);
+    #(period_ns * 0.2);
+    droop_sensor_stim::alarm_level = 1'b1;
+    #(period_ns * 0.4);
+    droop_sensor_stim::alarm_level = 1'b0;
+  endtask
+
+  task automatic run_alarm();
+    int        hot_slice;
+    int        hot_port;
+    int        spilled;
+    bit [39:0] spill_line;
+    int        parked_pair;
+    tb_request parked;
+    longint    rise;
+    bit [31:0] data;
+    bit        delayed[8];
+    watchdog = 14000;
+    start_cluster();
+    set_bias(1'b1);
+    default_traffic();
+    hot_slice = below(8);
+    hot_port  = below(2);
+    add_hot(hot_slice, 1'(hot_port), hot_port);
+    inv_delay_max = 6;
+
+    // Fill the hot set and the victim buffer, then hold the back-invalidation answers
+    for (int k = 0; k < 34; k++) begin
+      plan[hot_port].push_back(make_request(hot_port,
+          make_line(hot_slice, hot_bank[hot_slice], hot_set[hot_slice], random_tag()),
+          OP_READ_UNIQUE, k % 24));
+    end
+    drain();
+    hold_inv_acks = 1'b1;
+    spilled = count_snoop[SNP_BACK_INV];
+    for (int k = 0; k < 2; k++) begin
+      plan[hot_port].push_back(make_request(hot_port,
+          make_line(hot_slice, hot_bank[hot_slice], hot_set[hot_slice], random_tag()),
+          OP_READ_SHARED, below(24)));
+    end
+    while (count_snoop[SNP_BACK_INV] < spilled + 2) @(stepped);
+    wait_cycles(20);
+
+    // A request parked on a spilled line, from a pair that the spill does not snoop
+    spill_line = '0;
+    foreach (ack_queue[i]) begin
+      if (ack_queue[i].flit[46:45] != 2'(ACK_COMP)) spill_line = ack_queue[i].flit[39:0];
+    end
+    parked_pair = 0;
+    for (int q = 23; q >= 0; q--) begin
+      bit targeted = 0;
+      foreach (ack_queue[i]) if (ack_queue[i].flit[44:0] == {5'(q), spill_line}) targeted = 1;
+      if (!targeted) parked_pair = q;
+    end
+    parked = make_request(hot_port, spill_line, OP_READ_SHARED, parked_pair);
+    plan[hot_port].push_back(parked);
+    wait_cycles(10);
+
+    // Level alarm in mid-traffic, with only fresh lines and their own follow-ups
+    for (int p = 0; p < 2; p++) for (int k = 0; k < 3; k++) held_list[p][k].delete();
+    mix_share = 0;
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_cycles(between(20, 60));
+    #(period_ns * (0.05 + 0.9 * real'(below(100)) / 100.0));
+    droop_sensor_stim::alarm_level = 1'b1;
+    rise = cycle;
+    wait_cycles(40);
+    alarm_window = 1'b1;
+    ahb_read(32'h008, data);
+    if (!data[8]) fail("STATUS alarm bit low while the alarm is high");
+    ahb_expect(32'h00C, 32'h1, "ALARMS during the alarm");
+    wait_cycles(10);
+    hold_inv_acks = 1'b0;
+    wait_cycles(80);
+    alarm_window = 1'b0;
+    if (alarm_commits == 0) fail("no WriteMem commit left while the alarm was high");
+    if (parked.response_cycle < rise + 40 || parked.response_cycle > cycle) begin
+      fail("the parked request was not answered while the alarm was high");
+    end
+    note($sformatf("alarm: %0d WriteMem commits and %0d answers of parked work while the alarm was high",
+                   alarm_commits, alarm_parked_answers));
+    droop_sensor_stim::alarm_level = 1'b0;
+    wait_cycles(10);
+    ahb_read(32'h008, data);
+    if (data[8]) fail("STATUS alarm bit high after the alarm fell");
+    ahb_expect(32'h00C, 32'h1, "ALARMS after the alarm");
+    ahb_write(32'h00C, 32'h0);
+    ahb_expect(32'h00C, 32'h1, "ALARMS after writing 0");
+    ahb_write(32'h00C, 32'h1);
+    ahb_expect(32'h00C, 32'h0, "ALARMS after writing 1");
+    wait_cycles(100);
+    drain();
+
+    // Pulses shorter than a cycle: a request that meets the closed gate answers
+    // later than one sent on the same cycle parity without a pulse. The bank
+    // slot toggle runs from reset, so the parity of the send cycle fixes the
+    // slot wait of an unloaded slice.
+    for (int s = 0; s < 8; s++) begin
+      delayed[s]      = 1'b0;
+    end
+    for (int group = 0; group < 4; group++) begin
+      int slices[2];
+      int base[2][2];
+      slices[0] = (group < 2) ? group : group + 2;
+      slices[1] = slices[0] + 2;
+      for (int trial = -2; trial <= 12; trial++) begin
+        tb_request probe_request[2];
+        longint    start;
+        int        parity;
+        drain(3000, 6);
+        start = cycle + 2 + (cycle % 2);
+        if (trial >= 0) begin
+          fork
+            begin
+              wait_until_cycle(start + 6);
+              alarm_pulse();
+            end
+          join_none
+        end
+        wait_until_cycle(start + ((trial < 0) ? trial + 2 : trial));
+        for (int k = 0; k < 2; k++) begin
+          probe_request[k] = make_request(k, make_line(slices[k], 1'(k), 8'(below(RACE_SET)),
+                                                       random_tag()), OP_READ_SHARED, below(24));
+          plan[k].push_back(probe_request[k]);
+        end
+        drain(3000, 2);
+        for (int k = 0; k < 2; k++) begin
+          int latency = int'(probe_request[k].response_cycle - probe_request[k].accept_cycle);
+          parity = int'(probe_request[k].accept_cycle % 2);
+          if (trial < 0) begin
+            base[k][parity] = latency;
+          end else if (latency > base[k][parity]) begin
+            delayed[slices[k]] = 1'b1;
+          end
+          if (debug) begin
+            $display("debug sweep slice %0d trial %0d latency %0d base %0d", slices[k], trial,
+                     latency, base[k][parity]);
+          end
+        end
+        wait_cycles(8);
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (!delayed[s]) fail($sformatf("slice %0d: no request answered late after an alarm pulse", s));
+    end
+    ahb_expect(32'h00C, 32'h1, "ALARMS after pulses");
+    ahb_write(32'h00C, 32'h1);
+    ahb_expect(32'h00C, 32'h0, "ALARMS cleared");
+    credit_audit();
+    counter_audit();
+  endtask
+
+  // ---------------------------------------------------------------- random
+  task automatic run_random();
+    longint stop;
+    watchdog = 12000;
+    start_cluster();
+    default_traffic();
+    for (int s = 0; s < 8; s++) if (chance(30)) add_hot(s, 1'(below(2)), below(2));
+    add_race_lines(between(1, 4));
+    set_bias(1'(below(2)));
+    mix_hot   = below(15);
+    mix_share = below(10);
+    mix_race  = below(6);
+    mix_error = below(3);
+    mix_dirty = between(20, 90);
+    rx_delay  = below(6);
+    inv_delay_max = between(1, 20);
+    generate_on[0] = chance(90);
+    generate_on[1] = chance(90);
+    stop = cycle + 1500;
+    while (cycle < stop) begin
+      wait_cycles(between(50, 200));
+      if (chance(30)) begin
+        int p = below(2);
+        int c = below(3);
+        rx_hold[p][c] = 1'b1;
+        wait_cycles(between(10, 80));
+        rx_hold[p][c] = 1'b0;
+      end
+      if (chance(15)) begin
+        droop_sensor_stim::alarm_level = 1'b1;
+        wait_cycles(between(5, 40));
+        droop_sensor_stim::alarm_level = 1'b0;
+      end
+      generate_on[0] = chance(90);
+      generate_on[1] = chance(90);
+    end
+    drain(5000);
+    credit_audit();
+    counter_audit();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    debug = $test$plusargs("debug");
+    if (!$value$plusargs("trace=%d", trace_slice)) trace_slice = -1;
+    random_seed(seed);
+    now               = 0;
+    error_count       = 0;
+    error_printed     = 0;
+    cycle             = 0;
+    watchdog          = 20000;
+    reset_seen        = 1'b0;
+    reset_edges       = 0;
+    release_cycle     = -1;
+    resets            = 0;
+    hold_inv_acks     = 1'b0;
+    compack_delay_max = 0;
+    if (!$value$plusargs("compack=%d", compack_delay)) compack_delay = 8;
+    inv_delay_max     = 10;
+    rx_delay          = 3;
+    window_start      = -1;
+    window_end        = -1;
+    window_accepts    = 0;
+    alarm_window      = 1'b0;
+    alarm_commits     = 0;
+    alarm_parked_answers = 0;
+    count_replace     = 0;
+    count_write_mem   = 0;
+    count_inv_dirty   = 0;
+    ahb_address_valid = 1'b0;
+    ahb_data_valid    = 1'b0;
+    ahb_released      = 1'b0;
+    ahb_low_after_reset = 0;
+    for (int k = 0; k < 8; k++) begin
+      count_kind[k]    = 0;
+      window_slice[k]  = 0;
+    end
+    for (int k = 0; k < 4; k++) count_snoop[k] = 0;
+    for (int p = 0; p < 2; p++) begin
+      generate_on[p] = 1'b0;
+      accepted[p]    = 0;
+      peer_cycle[p]  = -1;
+      for (int c = 0; c < 3; c++) rx_hold[p][c] = 1'b0;
+    end
+    for (int s = 0; s < 8; s++) scoreboard[s] = new(s);
+    default_traffic();
+    clear_mesh();
+
+    rst_n      = 1'b0;
+    scan_en    = 1'b0;
+    test_mode  = 1'b0;
+    scan_in    = '0;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'd0;
+    ahb_hwrite = 1'b0;
+    ahb_haddr  = '0;
+    ahb_hsize  = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot  = 4'd0;
+    ahb_hwdata = '0;
+    for (int p = 0; p < 2; p++) begin
+      req_valid[p]  = 1'b0;
+      req_flit[p]   = '0;
+      ack_valid[p]  = 1'b0;
+      ack_flit[p]   = '0;
+      rsp_credit[p] = 1'b0;
+      snp_credit[p] = 1'b0;
+      dac_credit[p] = 1'b0;
+      peer_up[p]    = 1'b0;
+    end
+    droop_sensor_stim::alarm_level      = 1'b0;
+    droop_sensor_stim::temperature_code = 10'(random64());
+
+    case (test_name)
+      "workload":     run_workload();
+      "far":          run_far();
+      "backpressure": run_backpressure();
+      "victim":       run_victim();
+      "reset":        run_reset();
+      "ahb":          run_ahb();
+      "alarm":        run_alarm();
+      "random":       run_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
