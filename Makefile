@@ -1,0 +1,17 @@
+# ============================================================================
+# Makefile: build, check and sign-off targets of the cluster
+# ============================================================================
+
+.DEFAULT_GOAL := help
+
+-include mk/model.mk
+-include mk/sim.mk
+-include mk/checks.mk
+include mk/flow.mk
+-include mk/cluster.mk
+-include mk/ci.mk
+
+.PHONY: help
+help:
+	@echo "Flow: slice-synth slice-floorplan slice-gpl slice-place slice-cts"
+	@echo "      slice-route slice-final slice-abstract slice-image ci-slice-gpl"

@@ -1,0 +1,120 @@
+# ============================================================================
+# config.mk: ORFS settings of the cluster top level
+# ============================================================================
+
+CLUSTER_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(CLUSTER_DIR)/../..)
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = sf_cluster
+export DESIGN_NICKNAME = sf_cluster
+
+export FLOW_LIB   = $(PROJECT_DIR)/flow/lib
+export FLOW_BLOCK = $(CLUSTER_DIR)
+
+# Macro views: the slice's abstract of its own database, one Liberty view a
+# corner, and the sensor's views from its datasheet figures
+SLICE_VIEWS     ?= $(PROJECT_DIR)/build/flow/sf_slice/results/asap7/sf_slice/base
+SLICE_LEF       ?= $(SLICE_VIEWS)/sf_slice.lef
+SLICE_LIB_SLOW  ?= $(SLICE_VIEWS)/sf_slice_slow.lib
+SLICE_LIB_FAST  ?= $(SLICE_VIEWS)/sf_slice_fast.lib
+SENSOR_LEF      ?= $(PROJECT_DIR)/views/droop_sensor.lef
+SENSOR_LIB_SLOW ?= $(PROJECT_DIR)/views/droop_sensor_ss.lib
+SENSOR_LIB_FAST ?= $(PROJECT_DIR)/views/droop_sensor_ff.lib
+
+export ADDITIONAL_LEFS = $(SLICE_LEF) $(SENSOR_LEF)
+export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW) $(SENSOR_LIB_SLOW)
+
+# Timing corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW) $(SENSOR_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST) $(SENSOR_LIB_FAST)
+
+# The first Vt gives flops, clock buffers, ties and fill. SLVT is kept out
+# of synthesis by the make fragment and admitted in repair only.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/rc.tcl
+export CLOCK_WIRE_LAYER      = M5
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The slice and the sensor are black boxes by their Liberty views. The
+# slice's RTL stays out, since slang checks the body of every module it reads
+# and the SRAM has no view at this level.
+CLUSTER_SLICE_UNITS = sf_pkg sf_slice% sf_sram_256x128
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/sf_pkg.sv \
+  $(filter-out $(patsubst %,$(PROJECT_DIR)/rtl/%.sv,$(CLUSTER_SLICE_UNITS)), \
+    $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/sf_cluster_func.sdc
+export FLOW_SDC  = $(SDC_FILE)
+
+# scan_en and test_mode stay free in the flow, so that shift paths get hold
+# repair as well
+export SDC_FREE_TEST_PINS = 1
+
+# Every unit keeps its instance name as a prefix of its cells, which the
+# placement regions select by.
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CORNER                  = WC
+
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS      = -noabc
+export ABC_AREA        = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die and core come from the slice abstract in outline.tcl: four slices and
+# three 6 um channels across, two rows and the 64 um spine up, 5 um margins.
+# With slices of 182 x 145 um that is 756 x 364 um.
+export PRE_FLOORPLAN_TCL   = $(CLUSTER_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(CLUSTER_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(CLUSTER_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CLUSTER_DIR)/floorplan.tcl
+export PDN_TCL             = $(CLUSTER_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(CLUSTER_DIR)/keepout.tcl
+
+# Rows stop 5 um short of every macro: the sensor's cell-free halo, which
+# also clears the 6 um channels and the margins beside the slices.
+export MACRO_ROWS_HALO_X = 5
+export MACRO_ROWS_HALO_Y = 5
+
+export MACRO_ORIENTATIONS = R0 MX
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export TNS_END_PERCENT    = 100
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The top's cells fill about a sixth of the spine rows, so the density is set
+# for the corridors rather than for area.
+export PLACE_DENSITY          = 0.40
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export PRE_GLOBAL_PLACE_TCL  = $(CLUSTER_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/global_place_post.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Top signals may cross the slices on M7. M8 and M9 carry only power.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,35 @@
+# ============================================================================
+# keepout.tcl: sensor keep-out routing blockage after the power grid
+# ============================================================================
+
+source $::env(FLOW_BLOCK)/setup.tcl
+
+set block $cluster::block
+
+lassign [cluster::keepout] x0 y0 x1 y1
+
+# Signal and clock wires stay out of the whole keep-out on every routing
+# layer, except on the sensor's pin layers in the west halo strip and the pin
+# depth, where its own pin wires come in. EXCEPTPGNET leaves the grid alone.
+set sensor_inst [cluster::sensor]
+set sensor_box [$sensor_inst getBBox]
+set pin_edge [$sensor_box xMin]
+set pin_layers {}
+foreach term [[$sensor_inst getMaster] getMTerms] {
+  if { [$term getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach mpin [$term getMPins] {
+    foreach shape [$mpin getGeometry] {
+      lappend pin_layers [[$shape getTechLayer] getName]
+      set pin_edge [expr {max($pin_edge, [$sensor_box xMin] + [$shape xMax])}]
+    }
+  }
+}
+
+set tech [ord::get_db_tech]
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+  set west [expr {$layer_name in $pin_layers ? $pin_edge : $x0}]
+  set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer_name] $west $y0 $x1 $y1]
+  $obstruction setExceptPGNetsObstruction
+}

@@ -1,0 +1,7 @@
+# ============================================================================
+# scan_swap.tcl: top flops to scan flops after floorplan
+# ============================================================================
+
+source $::env(FLOW_BLOCK)/setup.tcl
+
+scan_swap scan_en

@@ -1,0 +1,40 @@
+# ============================================================================
+# checks.mk: the project's own checks of views and floorplans
+# ============================================================================
+
+CHECK_OPENROAD = openroad -exit -no_splash -threads 2
+CHECK_STATE   := build/checks
+
+slice_gpl_odb   = build/flow/sf_slice/results/asap7/sf_slice/base/3_3_place_gp.odb
+cluster_gpl_odb = build/flow/sf_cluster/results/asap7/sf_cluster/base/3_3_place_gp.odb
+slice_synth_odb   = build/flow/sf_slice/results/asap7/sf_slice/base/1_synth.odb
+cluster_synth_odb = build/flow/sf_cluster/results/asap7/sf_cluster/base/1_synth.odb
+
+.PHONY: check-sensor-views check-floorplan-slice check-floorplan-cluster \
+        check-floorplan-faults
+
+check-sensor-views:
+	tclsh scripts/check_sensor_views.tcl
+
+check-floorplan-slice: $(FLOW_STATE)/sf_slice/stamp/gpl
+	CHECK_LEVEL=sf_slice CHECK_ODB=$(slice_gpl_odb) CHECK_SYNTH_ODB=$(slice_synth_odb) CHECK_CONFIG=flow/sf_slice/config.mk \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-cluster:
+	CHECK_LEVEL=sf_cluster CHECK_ODB=$(cluster_gpl_odb) CHECK_SYNTH_ODB=$(cluster_synth_odb) CHECK_CONFIG=flow/sf_cluster/config.mk \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+# Each bad input must make the check fail with the item named here.
+check-floorplan-faults: $(FLOW_STATE)/sf_slice/stamp/gpl
+	@mkdir -p $(CHECK_STATE)
+	@CHECK_LEVEL=sf_slice CHECK_ODB=$(slice_gpl_odb) CHECK_SYNTH_ODB=$(slice_synth_odb) CHECK_CONFIG=tests/cases/floorplan_bad_config.mk \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_STATE)/fault_config.log 2>&1; \
+	  status=$$?; grep -q '^FAIL routing_layer' $(CHECK_STATE)/fault_config.log && [ $$status -ne 0 ] \
+	  || { echo "check_floorplan passed a slice routed to M7"; exit 1; }
+	@CASE_IN=$(slice_gpl_odb) CASE_OUT=$(CHECK_STATE)/turned_sram.odb \
+	  $(CHECK_OPENROAD) tests/cases/floorplan_turn_sram.tcl > $(CHECK_STATE)/turn_sram.log 2>&1
+	@CHECK_LEVEL=sf_slice CHECK_ODB=$(CHECK_STATE)/turned_sram.odb CHECK_SYNTH_ODB=$(slice_synth_odb) CHECK_CONFIG=flow/sf_slice/config.mk \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_STATE)/fault_sram.log 2>&1; \
+	  status=$$?; grep -q '^FAIL sram_orient' $(CHECK_STATE)/fault_sram.log && [ $$status -ne 0 ] \
+	  || { echo "check_floorplan passed a turned SRAM"; exit 1; }
+	@echo "check_floorplan failed on both bad inputs, as it must"

@@ -1,0 +1,42 @@
+# ============================================================================
+# cluster.mk: flow stages and views of the cluster top level
+# ============================================================================
+
+sf_cluster_floorplan_hooks := $(addprefix flow/sf_cluster/,setup.tcl outline.tcl pins.tcl \
+                                scan_swap.tcl floorplan.tcl pdn.tcl keepout.tcl)
+sf_cluster_gpl_hooks       := $(addprefix flow/sf_cluster/,place.tcl global_place_post.tcl scan_stitch.tcl)
+
+$(eval $(call flow_block,sf_cluster))
+
+# The top reads the slice through its abstract and timing views.
+CLUSTER_SLICE_VIEWS := $(addprefix $(call flow_results,sf_slice)/,sf_slice.lef sf_slice_slow.lib sf_slice_fast.lib)
+$(FLOW_STATE)/sf_cluster/stamp/synth: $(CLUSTER_SLICE_VIEWS)
+$(CLUSTER_SLICE_VIEWS) &:
+	$(MAKE) slice-abstract
+
+.PHONY: cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-image \
+        cluster-bumps ci-cluster-gpl
+
+cluster-synth:     $(FLOW_STATE)/sf_cluster/stamp/synth
+cluster-floorplan: $(FLOW_STATE)/sf_cluster/stamp/floorplan
+cluster-gpl:       $(FLOW_STATE)/sf_cluster/stamp/gpl
+cluster-place:     $(FLOW_STATE)/sf_cluster/stamp/place
+
+ci-cluster-gpl: $(FLOW_STATE)/sf_cluster/stamp/gpl
+	$(call flow_gate,sf_cluster)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The die and, at full width, the spine
+cluster-image: $(FLOW_STATE)/sf_cluster/stamp/place
+	$(call flow_orfs,sf_cluster,$(FLOW_DONT_USE)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/sf_cluster/image.tcl RUN_LOG_NAME_STEM=image \
+	  IMAGE_ODB=3_place.odb IMAGE_FILE=$(CURDIR)/$(FLOW_STATE)/sf_cluster/cluster_place.png
+
+# Bump feed points for sign-off's power.sources, from the built grid
+cluster-bumps: $(FLOW_STATE)/sf_cluster/stamp/floorplan
+	$(call flow_orfs,sf_cluster,$(FLOW_DONT_USE)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/sf_cluster/bumps.tcl RUN_LOG_NAME_STEM=bumps \
+	  BUMPS_FILE=$(CURDIR)/$(FLOW_STATE)/sf_cluster/power_sources.toml
