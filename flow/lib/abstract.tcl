@@ -1,0 +1,34 @@
+# ============================================================================
+# abstract.tcl: abstract LEF and one corner's timing view
+# ============================================================================
+
+# One corner is loaded a session. With several, every view got the slow
+# clock-to-output, which hides hold misses at the level above.
+source $::env(SCRIPTS_DIR)/util.tcl
+set corner $::env(ABSTRACT_CORNER)
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+if { [file exists $::env(RESULTS_DIR)/6_final.spef] } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# write_timing_model counts an input's driving cell into every arc (25 ps on
+# the clock port), so the project's SDC is read without it.
+set ::env(SDC_NO_DRIVING_CELL) 1
+set ::env(SDC_FREE_TEST_PINS) 0
+set sdc $::env(FLOW_SDC)
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+set design $::env(DESIGN_NAME)
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $::env(RESULTS_DIR)/${design}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef

@@ -1,0 +1,116 @@
+# ============================================================================
+# config.mk: ORFS settings of the hardened slice
+# ============================================================================
+
+SLICE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(SLICE_DIR)/../..)
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = sf_slice
+export DESIGN_NICKNAME = sf_slice
+
+export FLOW_LIB   = $(PROJECT_DIR)/flow/lib
+export FLOW_BLOCK = $(SLICE_DIR)
+
+# Timing corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The first Vt gives flops, clock buffers, ties and fill. SLVT is kept out
+# of synthesis by the make fragment and admitted in repair only.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib
+
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/rc.tcl
+export CLOCK_WIRE_LAYER      = M5
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SLICE_TOP_UNITS = sf_cluster sf_mesh_% sf_ahb_slave sf_config sf_sensor_if \
+                  sf_reset_sync droop_sensor
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/sf_pkg.sv \
+  $(filter-out $(patsubst %,$(PROJECT_DIR)/rtl/%.sv,$(SLICE_TOP_UNITS) sf_pkg), \
+    $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/sf_slice_func.sdc
+export FLOW_SDC  = $(SDC_FILE)
+
+# scan_en and test_mode stay free in the flow, so that shift paths get hold
+# repair as well
+export SDC_FREE_TEST_PINS = 1
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export CORNER                  = WC
+
+# The stock adder map (FAx1, HAxp5) and ABC's fine pass cost about 160 ps
+# on ASAP7 at this size, so adders are left to ABC's delay mapping.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS      = -noabc
+export ABC_AREA        = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core width: four pairs of SRAMs (16.72 um) facing 12 um pin channels,
+# 4 x (2 x 16.72 + 12) = 181.76 um, rounded up to 3366 sites (181.764 um).
+# The floorplan script sets the pairs 45.36 um apart on the track grid, which
+# leaves 11.92 um channels and 0.32 um spare at the east edge.
+# Core height at 56% utilization with the first synthesis's 6,082 um2 of
+# cells and 11,236 um2 of SRAM: 17,318 / 0.56 / 181.764 = 170.1 um, which is
+# 630 rows (170.10 um), an even count so that the mirrored south row keeps
+# its rails. Margins are 1.08 um (20 sites, 4 rows) on every side.
+export CORE_AREA = 1.08 1.08 182.844 171.18
+export DIE_AREA  = 0 0 183.924 172.26
+
+export FOOTPRINT_TCL      = $(SLICE_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_DIR)/scan_swap.tcl
+export PDN_TCL            = $(SLICE_DIR)/pdn.tcl
+
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Hold inside a block read 4 to 6 ps worse in flat timing than alone
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 6
+export TNS_END_PERCENT    = 100
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(SLICE_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/place_report.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SLICE_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(SLICE_DIR)/cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(SLICE_DIR)/final_report.tcl

@@ -1,0 +1,122 @@
+# ============================================================================
+# flow.mk: ORFS stages of each block, rerun when their inputs change
+# ============================================================================
+
+FLOW_CORES ?= 8
+FLOW_STATE := build/flow
+
+# Platform list plus DFFHQx4, which has no scan twin. Synthesis also keeps
+# SLVT out, so that it enters in repair only.
+FLOW_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+FLOW_DONT_USE_SYNTH := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+# ORFS on one block: $(1) block, $(2) dont-use list
+flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_STATE)/$(1) \
+  FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(2)'
+
+# Stand-alone scripts of the library; the rest is sourced by stage hooks
+FLOW_SCRIPTS := flow/lib/gate.tcl flow/lib/image.tcl flow/lib/abstract.tcl
+FLOW_LIBRARY := $(filter-out $(FLOW_SCRIPTS),$(wildcard flow/lib/*.tcl))
+
+# ----------------------------------------------------------------------------
+# Stage template
+# ----------------------------------------------------------------------------
+
+# A stage reads the config.mk sections up to the title named here.
+flow_section_synth     := Floorplan
+flow_section_floorplan := Placement
+flow_section_gpl       := Placement
+flow_section_place     := Clock tree
+flow_section_cts       := Routing
+flow_section_route     := Final
+flow_section_final     := END
+
+# The hash file changes only when the content of a stage's inputs does: the
+# hook files given, the RTL for synthesis, the SDC, the config.mk sections
+# and the ORFS command line. A stamp then follows the hash and the stage
+# before it by date.
+#   $(1) block  $(2) stage  $(3) stage before  $(4) hook files
+#   $(5) dont-use list  $(6) ORFS targets
+define flow_stage
+$(FLOW_STATE)/$(1)/hash/$(2): FORCE
+	@mkdir -p $$(@D)
+	@set -e; \
+	sdc=$$$$($(call flow_orfs,$(1),$(5)) print-FLOW_SDC | sed 's/^[^:]*: *//'); \
+	rtl=$(if $(filter synth,$(2)),$$$$($(call flow_orfs,$(1),$(5)) print-VERILOG_FILES | sed 's/^[^:]*: *//')); \
+	{ md5sum $$$$sdc $$$$rtl $(4) /dev/null; \
+	  awk -v stop='# $(flow_section_$(2))' '$$$$0 == stop { exit } { print }' flow/$(1)/config.mk | md5sum; \
+	  echo "$(call flow_orfs,$(1),$(5)) $(6)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+
+$(FLOW_STATE)/$(1)/stamp/$(2): $(FLOW_STATE)/$(1)/hash/$(2) $(if $(3),$(FLOW_STATE)/$(1)/stamp/$(3))
+	@mkdir -p $$(@D)
+	$(call flow_orfs,$(1),$(5)) $(6)
+	@touch $$@
+endef
+
+# Stages of a block $(1), whose hook files are listed in $(1)_STAGE_hooks
+define flow_block
+$(eval $(call flow_stage,$(1),synth,,,$(FLOW_DONT_USE_SYNTH),do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call flow_stage,$(1),floorplan,synth,$(FLOW_LIBRARY) $($(1)_floorplan_hooks),$(FLOW_DONT_USE),do-floorplan))
+$(eval $(call flow_stage,$(1),gpl,floorplan,$($(1)_gpl_hooks),$(FLOW_DONT_USE),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call flow_stage,$(1),place,gpl,$($(1)_place_hooks),$(FLOW_DONT_USE),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call flow_stage,$(1),cts,place,$($(1)_cts_hooks),$(FLOW_DONT_USE),do-cts))
+$(eval $(call flow_stage,$(1),route,cts,$($(1)_route_hooks),$(FLOW_DONT_USE),do-route))
+$(eval $(call flow_stage,$(1),final,route,$($(1)_final_hooks),$(FLOW_DONT_USE),do-finish do-gds))
+endef
+
+# ----------------------------------------------------------------------------
+# Checks and views
+# ----------------------------------------------------------------------------
+
+# CI gate on the globally placed block: $(1) block
+flow_gate = $(call flow_orfs,$(1),$(FLOW_DONT_USE)) run \
+  RUN_SCRIPT=$(CURDIR)/flow/lib/gate.tcl RUN_LOG_NAME_STEM=3_gate GATE_ODB=3_3_place_gp.odb
+
+# Layout picture: $(1) block, $(2) database, $(3) PNG file
+flow_image = $(call flow_orfs,$(1),$(FLOW_DONT_USE)) run \
+  RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl RUN_LOG_NAME_STEM=image \
+  IMAGE_ODB=$(2) IMAGE_FILE=$(CURDIR)/$(3)
+
+# Abstract LEF and one Liberty view per corner, each in a session of its own
+flow_abstract = for corner in slow fast; do \
+  $(call flow_orfs,$(1),$(FLOW_DONT_USE)) run \
+    RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
+    ABSTRACT_CORNER=$$corner || exit 1; \
+  done
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+
+sf_slice_floorplan_hooks := $(addprefix flow/sf_slice/,setup.tcl floorplan.tcl scan_swap.tcl pdn.tcl)
+sf_slice_gpl_hooks       := flow/sf_slice/scan_stitch.tcl
+sf_slice_place_hooks     := $(addprefix flow/sf_slice/,place_repair.tcl place_report.tcl)
+sf_slice_cts_hooks       := $(addprefix flow/sf_slice/,cts_pre.tcl cts_post.tcl)
+sf_slice_final_hooks     := flow/sf_slice/final_report.tcl
+
+$(eval $(call flow_block,sf_slice))
+
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-route \
+        slice-final slice-abstract slice-image ci-slice-gpl
+
+slice-synth:     $(FLOW_STATE)/sf_slice/stamp/synth
+slice-floorplan: $(FLOW_STATE)/sf_slice/stamp/floorplan
+slice-gpl:       $(FLOW_STATE)/sf_slice/stamp/gpl
+slice-place:     $(FLOW_STATE)/sf_slice/stamp/place
+slice-cts:       $(FLOW_STATE)/sf_slice/stamp/cts
+slice-route:     $(FLOW_STATE)/sf_slice/stamp/route
+slice-final:     $(FLOW_STATE)/sf_slice/stamp/final
+
+slice-abstract: $(FLOW_STATE)/sf_slice/stamp/final
+	$(call flow_abstract,sf_slice)
+
+slice-image: $(FLOW_STATE)/sf_slice/stamp/place
+	$(call flow_image,sf_slice,3_place.odb,$(FLOW_STATE)/sf_slice/slice_place.png)
+
+ci-slice-gpl: $(FLOW_STATE)/sf_slice/stamp/gpl
+	$(call flow_gate,sf_slice)
+
+.PHONY: FORCE
+FORCE:
