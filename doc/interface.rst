@@ -364,7 +364,12 @@ The cluster relies on these rules, which the testbenches keep:
   that is still outstanding, since that request may be parked behind the very
   entry that the answer closes;
 * it answers from the copy that it holds, or from the data of its outstanding
-  WriteBack, which it keeps until the WriteBack is answered;
+  WriteBack or Evict;
+* it keeps the data of a WriteBack, an InvAckDirty or a SnpShared answer until
+  the data array has taken it, which can be after the Comp or CompStale;
+* its answer to SnpUnique says whether the line was dirty, and a requester
+  granted GrantUniqueFwd holds the line dirty if it was and returns it by
+  WriteBack, because neither the data array nor memory was written;
 * it sends Evict only for a clean copy and WriteBack only for a dirty one;
 * it sends every InvAck or InvAckDirty, and every CompAck, by either port.
 
@@ -466,7 +471,8 @@ replay buffer. It sends nothing. A request with a reserved opcode or a pair
 above 23 is never parked and is answered with CompError at once. A request
 parked on a pending entry is eligible again in every cycle in which no open
 pending entry holds its line. A request
-parked for lack of a replaceable entry is tried again after a grant completes.
+parked for lack of a replaceable entry is tried again after a grant completes
+in or after the cycle of its table search.
 Parked requests go before new ones, oldest first. The order in which parked and
 new requests to one line are looked up after the entry closes is free.
 

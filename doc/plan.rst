@@ -156,9 +156,12 @@ pipeline free of stalls after S0, so that its latency is fixed.
    (a grant and a spill), and, for a new request, the replay buffer has a free
    entry for each. A lookup sends at most one snoop, because coherence snoops
    come only from hits and spills only from allocating misses. A replayed
-   request keeps its own replay entry and a commit never parks, so neither
-   needs a free one; requiring it would let a full replay buffer block the
-   commit that frees it.
+   request keeps its own replay entry, so it needs no free one. A commit opens
+   no pending entry and never parks, so it needs only output room and is not
+   counted among the lookups in flight; requiring more would let a full table
+   or replay buffer block the commit that frees it. For output room a lookup
+   counts until it pushes its flits at the end of S4, and for the pending
+   table and replay buffer until it writes them at the end of S3.
 
 The timing of one lookup against its neighbours on the same bank is shown
 below, in cycles from the first issue.
