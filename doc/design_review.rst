@@ -156,3 +156,13 @@ The findings are listed below.
        nothing (interface, section 4.4).
      - Message model; ``sf_slice_tb +test=victim`` (WriteBack crossing a
        back-invalidation, ReadShared after the commit).
+   * - FP-1
+     - medium
+     - The first synthesis gave 6,285 um2 of slice cells against the 3,500 um2
+       that sized the 182 x 145 um slice, so the slice would start at 69%
+       utilization, and a core raised to 56% makes the die 1.82 to 1.
+     - ``VB_DEPTH`` set to 12, nearest the 25,000-cell estimate, and the core
+       height derived again from the synthesized area: 600 rows (162.0 um),
+       giving a 763.7 x 402.3 um die, 1.90 to 1 (plan, section 6).
+     - ``check_floorplan.tcl`` (starting utilization, SRAM row, aspect,
+       channels) on the placed slice and cluster.

@@ -291,32 +291,118 @@ command: Read if cached, else Fill, which sets the cached flag; in the victim
 buffer it is always ReadMem. The table below gives the outcome of every request
 that is not parked.
 
-=============== ============================== ============ ================== ============================== ======================
-Request         Found                          Response     Snoop              Data-array command             New entry
-=============== ============================== ============ ================== ============================== ======================
-ReadShared      miss                           GrantShared  none               Fill or Replace (section 5.5)  S {P}, cached
-ReadShared      W or V, P present              GrantShared  none               data                           unchanged
-                                               or GrantUnique if U
-ReadShared      W or V, state I or S           GrantShared  none               data                           S, add P
-ReadShared      W or V, U owned by Q           GrantShared- SnpShared to Q     W: Write from Q, sets cached;  S {P, Q}
-                                               Fwd {Q}                         V: WriteMem from Q
-ReadUnique      miss                           GrantUnique  none               Fill or Replace                U {P}, cached
-ReadUnique      W or V, P present and U        GrantUnique  none               data                           unchanged
-ReadUnique      W or V, state I or S           GrantUnique  SnpInvalidate to   data                           U {P}
-                                               {others}     the others if any
-ReadUnique      W or V, U owned by Q           GrantUnique- SnpUnique to Q     none                           U {P}
-                                               Fwd {Q}
-CleanUnique     W or V, P present, state S     GrantUpgrade SnpInvalidate to   none                           U {P}
-                                               {others}     the others if any
-CleanUnique     W or V, P present, state U     GrantUpgrade none               none                           unchanged
-CleanUnique     otherwise                      as ReadUnique
-Evict           W or V, P present              Comp         none               none                           remove P (note 1)
-Evict           otherwise                      Comp         none               none                           unchanged
-WriteBack       W, P present                   Comp         none               Write from P, sets cached      remove P (note 1)
-WriteBack       V, P present                   Comp         none               WriteMem from P                remove P (note 1)
-WriteBack       otherwise                      CompStale    none               none                           unchanged
-reserved        any                            CompError    none               none                           unchanged
-=============== ============================== ============ ================== ============================== ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 18 18 20 12
+
+   * - Request
+     - Found
+     - Response
+     - Snoop
+     - Data-array command
+     - New entry
+   * - ReadShared
+     - miss
+     - GrantShared
+     - none
+     - Fill or Replace (section 5.5)
+     - S {P}, cached
+   * - ReadShared
+     - W or V, P present
+     - GrantShared, or GrantUnique if U
+     - none
+     - data
+     - unchanged
+   * - ReadShared
+     - W or V, state I or S
+     - GrantShared
+     - none
+     - data
+     - S, add P
+   * - ReadShared
+     - W or V, U owned by Q
+     - GrantSharedFwd {Q}
+     - SnpShared to Q
+     - W: Write from Q, sets cached; V: WriteMem from Q
+     - S {P, Q}
+   * - ReadUnique
+     - miss
+     - GrantUnique
+     - none
+     - Fill or Replace
+     - U {P}, cached
+   * - ReadUnique
+     - W or V, P present and U
+     - GrantUnique
+     - none
+     - data
+     - unchanged
+   * - ReadUnique
+     - W or V, state I or S
+     - GrantUnique {others}
+     - SnpInvalidate to the others if any
+     - data
+     - U {P}
+   * - ReadUnique
+     - W or V, U owned by Q
+     - GrantUniqueFwd {Q}
+     - SnpUnique to Q
+     - none
+     - U {P}
+   * - CleanUnique
+     - W or V, P present, state S
+     - GrantUpgrade {others}
+     - SnpInvalidate to the others if any
+     - none
+     - U {P}
+   * - CleanUnique
+     - W or V, P present, state U
+     - GrantUpgrade
+     - none
+     - none
+     - unchanged
+   * - CleanUnique
+     - otherwise
+     - as ReadUnique
+     - as ReadUnique
+     - as ReadUnique
+     - as ReadUnique
+   * - Evict
+     - W or V, P present
+     - Comp
+     - none
+     - none
+     - remove P (note 1)
+   * - Evict
+     - otherwise
+     - Comp
+     - none
+     - none
+     - unchanged
+   * - WriteBack
+     - W, P present
+     - Comp
+     - none
+     - Write from P, sets cached
+     - remove P (note 1)
+   * - WriteBack
+     - V, P present
+     - Comp
+     - none
+     - WriteMem from P
+     - remove P (note 1)
+   * - WriteBack
+     - otherwise
+     - CompStale
+     - none
+     - none
+     - unchanged
+   * - reserved
+     - any
+     - CompError
+     - none
+     - none
+     - unchanged
 
 Note 1: when P is removed, the state becomes I if no pair is left, and S if
 others are left. A tag-array entry in state I that is not cached is freed, and

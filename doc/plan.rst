@@ -319,24 +319,31 @@ most 4 cycles after the alarm's edge against the bound of 5.
 6.1 Slice
 ---------
 
-At the first synthesis a slice was estimated at 3,500 um2 of cells and
-11,236 um2 of SRAM (eight of 16.72 x 84 um), so 56% utilization gives a core of
-about 26,300 um2. The SRAM pins all lie on one long edge on M4, so the eight
-SRAMs form one row along the edge away from the spine, as four facing pairs (FN
-and N) around 12 um pin channels: 4 x (2 x 16.72 + 12) = 181.76 um sets the
-width to 182 um, and the height is about 145 um. S2 registers and the compare
-sit at the channel mouths, the victim buffer and control in the middle of the
-logic strip, and ingress and egress along the pin edge. Slice pins are on M5 on
-the edge that faces the spine, grouped by interface, with the clock pin in the
-middle. The height is a multiple of two rows, so the south row can be mirrored
-(MX) to face the spine.
+The SRAM pins all lie on one long edge on M4, so the eight SRAMs form one row
+along the edge away from the spine, as four facing pairs (FN and N) around
+12 um pin channels: 4 x (2 x 16.72 + 12) = 181.76 um sets the core width.
+Channel *k* holds SRAM *k* of both banks, bank 0 on its west side and bank 1 on
+its east side, so that word *k* of the read register selects between the two
+SRAMs at the channel's mouth and read data never crosses the slice.
+
+The plan first estimated 3,500 um2 of cells, which at 56% utilization gave a
+core of 182 x 145 um. The first synthesis at ``VB_DEPTH`` 24 gave 6,285 um2, and
+the core was raised to 170.1 um. With ``VB_DEPTH`` 12 and the deeper input
+buffers the synthesized cells take 5,495 um2 and the SRAMs 11,236 um2 (LEF
+size), so 56% needs 29,877 um2, or 164.4 um at the core width. The core is
+600 rows (162.0 um), an even count so that the south row can be mirrored (MX),
+which gives 56.8% at the first floorplan of run S7. S2 registers and the
+compare sit at the channel mouths, the victim buffer and control in the middle
+of the logic strip, and ingress and egress along the pin edge. Slice pins are
+on M5 on the edge that faces the spine, grouped by interface, port 0's west of
+the clock pin and port 1's east of it.
 
 6.2 Cluster
 -----------
 
-The die is about 756 x 364 um (2.08 to 1): four slices and three 6 um channels
-across (4 x 182 + 3 x 6 = 746 um plus the margins), and two slice rows with a
-64 um spine between them. The sensor, 40 x 30 um, sits at the middle of the
+The die is four slices and three 6 um channels across, and two slice rows with
+a 64 um spine between them, with 5 um margins: 4 x 183.92 + 3 x 6 + 10 =
+763.7 um by 2 x 164.16 + 64 + 10 = 402.3 um, or 1.90 to 1. The sensor, 40 x 30 um, sits at the middle of the
 spine with a 5 um cell-free halo, a keep-out of 50 x 40 um. Only the power grid
 lies over the sensor, and only its own pin wires cross the halo. Corridors of
 12 um above and below the keep-out carry the signals that cross it on M4 and M6.

@@ -62,12 +62,13 @@ export ABC_AREA        = 0
 # 4 x (2 x 16.72 + 12) = 181.76 um, rounded up to 3366 sites (181.764 um).
 # The floorplan script sets the pairs 45.36 um apart on the track grid, which
 # leaves 11.92 um channels and 0.32 um spare at the east edge.
-# Core height at 56% utilization with the first synthesis's 6,082 um2 of
-# cells and 11,236 um2 of SRAM: 17,318 / 0.56 / 181.764 = 170.1 um, which is
-# 630 rows (170.10 um), an even count so that the mirrored south row keeps
-# its rails. Margins are 1.08 um (20 sites, 4 rows) on every side.
-export CORE_AREA = 1.08 1.08 182.844 171.18
-export DIE_AREA  = 0 0 183.924 172.26
+# Core height at 56% utilization with VB_DEPTH 12: 5,495 um2 of synthesized
+# cells and 11,236 um2 of SRAM give 16,731 / 0.56 / 181.764 = 164.4 um. The
+# core is 600 rows (162.0 um), an even count so that the mirrored south row
+# keeps its rails, and starts at 56.8%. Margins are 1.08 um (20 sites, 4 rows)
+# on every side.
+export CORE_AREA = 1.08 1.08 182.844 163.08
+export DIE_AREA  = 0 0 183.924 164.16
 
 export FOOTPRINT_TCL      = $(SLICE_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_DIR)/scan_swap.tcl

@@ -143,6 +143,14 @@ dict for {track name} $slot_pins {
   if { $x < [ord::dbu_to_microns [$core xMin]] || $x > [ord::dbu_to_microns [$core xMax]] } {
     utl::error FLW 926 "Pin $name at $x um lies beyond the core"
   }
-  place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary -placed_status
+  place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+}
+
+# The place stage drops FOOTPRINT_TCL and runs place_pins again, which moves
+# every pin that is not LOCKED (FIXED in DEF; FIRM pins moved in run S7).
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus LOCKED
+  }
 }
 utl::info FLW 927 "Placed [dict size $slot_pins] pins on the south edge."

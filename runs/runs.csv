@@ -1,0 +1,9 @@
+run,level,stage,commit,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,utilization_pct,note
+S1,sf_slice,detailed placement,764ba8d,-11.1,-200.5,,,,7077,44612,59.6,VB_DEPTH 24; first real RTL
+S2,sf_slice,detailed placement,764ba8d,-78.8,-35074,,,,7065,43931,59.6,newer RTL with S0 path through replay wake; scan_en timed at 937 ps
+S3,sf_slice,clock tree,764ba8d,-71.2,-1018,4.1,,,8234,53967,63.4,hold repair added 6076 buffers on chains stitched by location
+S4,sf_slice,clock tree,764ba8d,-142.3,-5743,-170.0,,,7593,45363,61.3,chains by clock net; SRAM clock pins 312 ps of wire from one leaf
+S5,sf_slice,clock tree,764ba8d,-30.9,-172,6.1,,,7491,44200,61.0,one buffer per SRAM channel clock; 57 hold buffers
+S6,sf_slice,detailed placement,2f0fefd,-4.5,-8.4,0.8,,,6212,37069,56.8,VB_DEPTH 12 and 8-entry inputs; starting utilization 53.4%
+C1,sf_cluster,detailed placement,edc6a49,-610,-5856000,,0 (scratch global route),,,34524,82,stand-in slice views; scan_en setup timed at 937 ps; die 763.7 x 418.8 um
+S7,sf_slice,detailed placement,this commit,-2.6,-3.5,0.8,,,6247,37353,59.7,core 600 rows; starting utilization 56.8%; pins LOCKED; check_floorplan 13 of 13

@@ -8,7 +8,7 @@ victim buffer of directory-only entries and back-invalidation), two mesh-stop
 ports, an AHB-Lite configuration slave and a droop and thermal sensor black
 box. It is built on ASAP7 for 1.067 GHz (0.937 ns) at SS, 0.63 V, 100 C.
 
-![Cluster at placement](doc/images/cluster_place.png)
+![Slice at placement](doc/images/slice_place.png)
 
 The design is **not signed off**. The specification is `doc/plan.rst` and
 `doc/interface.rst`; the review findings and what covers them are in
@@ -26,13 +26,13 @@ typical-only SRAM view, so they are estimates.
 | Lookup latency, request to response | at most 6 cycles | 6 | `make sim-slice`, run `test=workload` |
 | Cluster accepts per 1,000 cycles | at least 2000 | 2000 | `make sim-cluster`, run `test=workload` |
 | Far-half slice rate (DR-11) | at least 500 | 560 | `make sim-cluster`, run `test=far` |
-| Slice cells | about 25,000 | 36,890 synthesized (8 SRAMs included), VB_DEPTH 12 | runs/S6 |
+| Slice cells | about 25,000 | 36,890 synthesized (8 SRAMs included) at VB_DEPTH 12, the lowest of its range | runs/S7 |
 | Top's own cells | about 16,000 | 34,524 synthesized | runs/C1 |
-| Slice placed setup slack at SS | no worse than -47 ps | -4.5 ps (TNS -8.4 ps) | runs/S6 |
-| Slice starting utilization | 56% | 53.4% (core 181.8 x 170.1 um) | runs/S6 |
+| Slice placed setup slack at SS | no worse than -47 ps | -2.6 ps (TNS -3.5 ps) | runs/S7 |
+| Slice starting utilization | 56% | 56.8% (core 181.8 x 162.0 um) | runs/S7 |
 | Die outline | about 2:1 | 763.7 x 418.8 um, 1.82:1 | runs/C1 |
 | Channels between slices | at most 8 um | 6.0 um | runs/C1 |
-| SLVT share | at most 25% | 0.3% of slice cells at placement | runs/S6 |
+| SLVT share | at most 25% | 0.0% of slice cells at placement | runs/S7 |
 | Static IR drop, top share | 2.0% | 4.3% (own grid estimate, not sign-off) | runs/C1 |
 | Sign-off at both levels | SIGNOFF PASS | lock, design, bench pass; mutants fail | see below |
 
