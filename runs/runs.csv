@@ -6,4 +6,5 @@ S4,sf_slice,clock tree,764ba8d,-142.3,-5743,-170.0,,,7593,45363,61.3,chains by c
 S5,sf_slice,clock tree,764ba8d,-30.9,-172,6.1,,,7491,44200,61.0,one buffer per SRAM channel clock; 57 hold buffers
 S6,sf_slice,detailed placement,2f0fefd,-4.5,-8.4,0.8,,,6212,37069,56.8,VB_DEPTH 12 and 8-entry inputs; starting utilization 53.4%
 C1,sf_cluster,detailed placement,edc6a49,-610,-5856000,,0 (scratch global route),,,34524,82,stand-in slice views; scan_en setup timed at 937 ps; die 763.7 x 418.8 um
-S7,sf_slice,detailed placement,this commit,-2.6,-3.5,0.8,,,6247,37353,59.7,core 600 rows; starting utilization 56.8%; pins LOCKED; check_floorplan 13 of 13
+S7,sf_slice,detailed placement,d2771f6,-2.6,-3.5,0.8,,,6247,37353,59.7,core 600 rows; starting utilization 56.8%; pins LOCKED; check_floorplan 13 of 13
+C2,sf_cluster,detailed placement,d2771f6,-617,-96492,,,,,34524,81,slice of S7 (600 rows) with stand-in arcs; die 763.7 x 402.3 um (1.90); GPL_TIMING_DRIVEN=0 after GPL-0307

@@ -174,7 +174,40 @@ proc check_pin_sides { block die patterns side item } {
 # ----------------------------------------------------------------------------
 
 # Follows a chain from its input port through SI pins and QN outputs to an
-# output port; single-input buffers and inverters may lie between flops.
+# output port. Repair buffers and inverters may lie between flops, and a
+# buffer on a QN net may also feed functional loads, so every buffer branch
+# is searched for the next SI pin or scan output.
+proc next_link { net depth } {
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "OUTPUT" && [string match scan_out* [$bterm getName]] } {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "SI" } {
+      return [list flop [$iterm getInst]]
+    }
+  }
+  if { $depth >= 24 } {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [$master getName]] } {
+      continue
+    }
+    foreach out [[$iterm getInst] getITerms] {
+      if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+        set found [next_link [$out getNet] [expr { $depth + 1 }]]
+        if { [llength $found] } {
+          return $found
+        }
+      }
+    }
+  }
+  return {}
+}
+
 proc trace_chain { block port_in } {
   set flops {}
   set bterm [$block findBTerm $port_in]
@@ -182,37 +215,17 @@ proc trace_chain { block port_in } {
     return [list error "no port $port_in"]
   }
   set net [$bterm getNet]
-  set steps 0
-  while { $net != "NULL" && $steps < 100000 } {
-    incr steps
-    set next "NULL"
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "OUTPUT" && [string match scan_out* [$bterm getName]] } {
-        return [list end [$bterm getName] $flops]
-      }
+  while { $net != "NULL" && [llength $flops] < 100000 } {
+    set link [next_link $net 0]
+    if { [llength $link] == 0 } {
+      break
     }
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set pin [[$iterm getMTerm] getName]
-      if { $pin == "SI" } {
-        lappend flops [$inst getName]
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      if { [llength [$master getMTerms]] <= 4 && [regexp {^(BUF|INV|HB)} [$master getName]] } {
-        foreach out [$inst getITerms] {
-          if { [$out isOutputSignal] } {
-            set next [$out getNet]
-          }
-        }
-        break
-      }
+    if { [lindex $link 0] == "port" } {
+      return [list end [lindex $link 1] $flops]
     }
-    set net $next
+    set inst [lindex $link 1]
+    lappend flops [$inst getName]
+    set net [[$inst findITerm QN] getNet]
   }
   return [list error "chain from $port_in ends after [llength $flops] flops without a scan_out port"]
 }
@@ -448,7 +461,9 @@ if { $level == "sf_slice" } {
       set widest 0.0
       foreach row [list $north $south] {
         for { set index 0 } { $index < [llength $row] - 1 } { incr index } {
-          set gap [um [expr { [[lindex $row [expr { $index + 1 }]] getBBox] xMin] - [[[lindex $row $index] getBBox] xMax] }]]
+          set right [[lindex $row [expr { $index + 1 }]] getBBox]
+          set left [[lindex $row $index] getBBox]
+          set gap [um [expr { [$right xMin] - [$left xMax] }]]
           set widest [expr { max($widest, $gap) }]
         }
       }

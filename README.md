@@ -8,7 +8,9 @@ victim buffer of directory-only entries and back-invalidation), two mesh-stop
 ports, an AHB-Lite configuration slave and a droop and thermal sensor black
 box. It is built on ASAP7 for 1.067 GHz (0.937 ns) at SS, 0.63 V, 100 C.
 
-![Slice at placement](doc/images/slice_place.png)
+![Cluster at placement](doc/images/cluster_place.png)
+
+The slice at placement is in `doc/images/slice_place.png`.
 
 The design is **not signed off**. The specification is `doc/plan.rst` and
 `doc/interface.rst`; the review findings and what covers them are in
@@ -30,8 +32,9 @@ typical-only SRAM view, so they are estimates.
 | Top's own cells | about 16,000 | 34,524 synthesized | runs/C1 |
 | Slice placed setup slack at SS | no worse than -47 ps | -2.6 ps (TNS -3.5 ps) | runs/S7 |
 | Slice starting utilization | 56% | 56.8% (core 181.8 x 162.0 um) | runs/S7 |
-| Die outline | about 2:1 | 763.7 x 418.8 um, 1.82:1 | runs/C1 |
-| Channels between slices | at most 8 um | 6.0 um | runs/C1 |
+| Die outline | about 2:1 | 763.7 x 402.3 um, 1.90:1 | runs/C2 |
+| Channels between slices | at most 8 um | 6.0 um | runs/C2 |
+| Cluster placed setup slack at SS | met after routing | -617 ps (ideal clock, stand-in slice arcs) | runs/C2 |
 | SLVT share | at most 25% | 0.0% of slice cells at placement | runs/S7 |
 | Static IR drop, top share | 2.0% | 4.3% (own grid estimate, not sign-off) | runs/C1 |
 | Sign-off at both levels | SIGNOFF PASS | lock, design, bench pass; mutants fail | see below |
@@ -41,7 +44,8 @@ typical-only SRAM view, so they are estimates.
 Sign-off (`signoff run ... --only lock,design,bench`) passes at both levels.
 Mutants fail at both levels (slice 25 of 30 caught against 26, cluster 20 of 30
 and 13 of 20 control); better tests for the survivors are the next work. The
-slice has been placed and its clock tree built; routing, GDS, the full sign-off
+slice of run S7 and the cluster of run C2 are placed; earlier slice runs built a
+clock tree and tried routing (runs/S1-S5). Routing to a clean database, GDS, the full sign-off
 run, flat timing, coverage and the own scan, alarm-latency, IR and Vt scripts
 have not run to completion. The RTL is not frozen.
 
