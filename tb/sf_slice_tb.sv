@@ -51,6 +51,7 @@ module sf_slice_tb;
     longint    release_cycle;
     bit        hold_comp_ack;
     bit        answered;
+    longint    answer_cycle;
     bit [79:0] response;
     bit        applied;
   endclass
@@ -554,9 +555,10 @@ module sf_slice_tb;
   function automatic void monitor();
     bit quiet;
 
-    // Outputs while reset holds
+    // Outputs while reset holds: the edge reset_fall + 1 is the second one
+    // after rst_n fell, and what it loads is sampled here one edge later
     if (!reset_drive || cycle <= reset_rise + 1) begin
-      quiet = !reset_drive ? (cycle >= reset_fall + 3) : 1'b1;
+      quiet = !reset_drive ? (cycle >= reset_fall + 2) : 1'b1;
       if (quiet && cycle > 3) check_quiet(1);
       return;
     end
@@ -679,6 +681,7 @@ module sf_slice_tb;
       window_count++;
     end
     request.answered       = 1'b1;
+    request.answer_cycle   = cycle;
     request.response       = rsp_flit;
     port = request.port;
 
@@ -1487,6 +1490,56 @@ module sf_slice_tb;
       for (int i = 0; i < 6; i++) void'(issue(i % 2, line, (i % 3 == 2) ? OP_READ_UNIQUE : OP_READ_SHARED, 12 + i));
       drain();
     end
+
+    // Replay buffer full: six requests parked on one grant, two on a set whose ways all have open grants
+    for (int round = 0; round < 2; round++) begin
+      tb_request first;
+      tb_request owners[$];
+      tb_request parked[$];
+      int        set;
+      set = 130 + round;
+
+      // The first grant closes again, so the eight that stay open leave the first pending entry free
+      first = issue(0, fresh_line(1), OP_READ_SHARED, 20, 1);
+      wait_answered(first);
+      for (int i = 0; i < 8; i++) begin
+        owners.push_back(issue(i % 2, make_line(0, set, fresh_tag()), OP_READ_SHARED, i, 1));
+        wait_answered(owners[i]);
+      end
+      release_grant(first, 1);
+      wait_cycles(10);
+      for (int i = 0; i < 6; i++) begin
+        parked.push_back(issue(i % 2, owners[0].line, OP_READ_SHARED, 8 + i));
+        wait_cycles(3);
+      end
+      parked.push_back(issue(round, make_line(0, set, fresh_tag()), OP_READ_SHARED, 14));
+      wait_cycles(20);
+
+      // Nothing completes, so the parked requests stay asleep and a new
+      // request of their bank meets no lookup ahead of it
+      for (int i = 0; i < 8; i++) begin
+        tb_request probe;
+        int        latency;
+        probe = issue(i % 2, fresh_line(0), 5 + i % 3, 3);
+        wait_answered(probe, 60);
+        latency = int'(probe.answer_cycle - probe.send_cycle - 1);
+        if (probe.answered && latency > LATENCY_BOUND) begin
+          fail($sformatf("latency %0d for %s beside requests parked without a completed grant", latency,
+                         request_text(probe.flit)));
+        end
+        wait_cycles(i % 3);
+      end
+      parked.push_back(issue(1 - round, make_line(0, set, fresh_tag()), OP_READ_SHARED, 15));
+      wait_cycles(30);
+      foreach (parked[i]) if (parked[i].answered) fail($sformatf("%s answered while parked", request_text(parked[i].flit)));
+
+      // Release, in the second round a way first: every parked request is answered
+      if (round == 1) release_grant(owners[3], 1);
+      release_grant(owners[0], 1 + 4 * round);
+      foreach (parked[i]) wait_answered(parked[i], 300);
+      for (int i = 1; i < 8; i++) if (round == 0 || i != 3) release_grant(owners[i], 1 + i);
+      drain();
+    end
   endtask
 
   // Set of one bank filled with lines that have sharers
@@ -1649,6 +1702,66 @@ module sf_slice_tb;
         drain();
         if (model.spills != spills + 2) fail("two misses with full victim buffer did not both spill");
       end
+    end
+
+    // Grant and spill of one lookup into the last two free pending entries,
+    // with the free entries at different places
+    for (int round = 0; round < 2; round++) begin
+      tb_request owners[$];
+      tb_request miss;
+      tb_request probe;
+      bit [39:0] target;
+      bit [23:0] answering;
+      int        answered_before;
+      int        reader;
+
+      // Fourteen open grants, then a grant and a spill fill the table
+      for (int i = 0; i < 14; i++) begin
+        owners.push_back(issue(i % 2, make_line(1, 150 + i, fresh_tag()), OP_READ_SHARED, i, 1));
+        wait_answered(owners[i]);
+      end
+      hold_answers = 1'b1;
+      miss = issue(0, make_line(0, 40, fresh_tag()), OP_READ_SHARED, 20, 1);
+      wait_answered(miss);
+      wait_cycles(4);
+      hold_answers = 1'b0;
+      if (held_answers.size() == 0) fail("spill sent no back-invalidation");
+
+      // Two entries close: a grant and the spill, or two grants
+      release_grant(owners[5], 1);
+      if (round == 0) release_answers(1);
+      else release_grant(owners[7], 1);
+      wait_cycles(30);
+
+      // The next grant and spill take the two free entries
+      spills          = model.spills;
+      answered_before = held_answers.size();
+      hold_answers    = 1'b1;
+      miss = issue(0, make_line(0, 40, fresh_tag()), OP_READ_SHARED, 21, 1);
+      wait_answered(miss);
+      wait_cycles(4);
+      hold_answers = 1'b0;
+      if (model.spills != spills + 1 || held_answers.size() == answered_before) begin
+        fail("miss with a full victim buffer and two free pending entries did not spill");
+        continue;
+      end
+      target    = held_answers[answered_before].flit[39:0];
+      answering = '0;
+      foreach (held_answers[i]) if (held_answers[i].flit[39:0] == target) answering[held_answers[i].flit[44:40]] = 1'b1;
+      reader = 0;
+      while (answering[reader] || reader == 20 || reader == 21) reader++;
+
+      // Room for one more lookup; a request to the spilled line waits for its answers
+      release_grant(owners[0], 1);
+      release_grant(owners[1], 1);
+      wait_cycles(10);
+      probe = issue(1, target, OP_READ_SHARED, reader);
+      wait_cycles(30);
+      if (probe.answered) fail("request answered while the back-invalidation of its line is open");
+      release_answers(1);
+      wait_answered(probe, 80);
+      while (held_grants.size() > 0) release_grant(held_grants[0], 1);
+      drain();
     end
 
     set_bias(0);
@@ -1888,6 +2001,14 @@ module sf_slice_tb;
     apply_reset(9, 0);
     wait_cycles(100);
     apply_reset(8);
+
+    // Reset in each cycle of the initial credit return
+    for (int offset = 0; offset < IN_DEPTH; offset++) begin
+      apply_reset(8, 0);
+      while (!ready_seen) @(sampled);
+      wait_cycles(offset);
+      apply_reset(8);
+    end
     random_traffic(500, 60);
     drain();
   endtask

@@ -37,17 +37,34 @@ typical-only SRAM view, so they are estimates.
 | Cluster placed setup slack at SS | met after routing | -617 ps (ideal clock, stand-in slice arcs) | runs/C2 |
 | SLVT share | at most 25% | 0.0% of slice cells at placement | runs/S7 |
 | Static IR drop, top share | 2.0% | 4.3% (own grid estimate, not sign-off) | runs/C1 |
-| Sign-off at both levels | SIGNOFF PASS | lock, design, bench pass; mutants fail | see below |
+| Sign-off at both levels | SIGNOFF PASS | lock, design, bench pass; mutants pass at the slice, fail at the cluster | see below |
 
 ## Status
 
 Sign-off (`signoff run ... --only lock,design,bench`) passes at both levels.
-Mutants fail at both levels (slice 25 of 30 caught against 26, cluster 20 of 30
-and 13 of 20 control); better tests for the survivors are the next work. The
+Mutants pass at the slice, with the bench tests added for the first draw's
+survivors (the first draw caught 25 of 30), and fail at the cluster (20 of 30
+and 13 of 20 in control logic); the cluster bench's tests for its survivors are
+the next work. The
 slice of run S7 and the cluster of run C2 are placed; earlier slice runs built a
 clock tree and tried routing (runs/S1-S5). Routing to a clean database, GDS, the full sign-off
 run, flat timing, coverage and the own scan, alarm-latency, IR and Vt scripts
 have not run to completion. The RTL is not frozen.
+
+Other open points:
+
+- `.ci/run` has not yet been run end to end. Its parts were run one by one
+  (sign-off of sources and benches, mutants, the slice flow to placement, the
+  floorplan check and its bad inputs, the slice's early sign-off). The cluster's
+  mutant run took 33 minutes on 3 cores, so CI will exceed its 20-minute aim.
+- CI runs no early sign-off of the cluster, because the cluster's synthesis
+  reads the slice's timing views, which only the whole slice flow builds.
+- The Murphi models' counterexamples (make model, tests/cases/model_*) are not
+  yet directed bench tests.
+- The top's own logic is 34,524 cells against the 16,000 planned, two thirds
+  of it in the egress buffers that the buffer table of the plan sizes.
+- The cluster's paths into the slices are timed against stand-in slice arcs
+  until the slice is routed and its views are written.
 
 ## Tools
 
