@@ -4,10 +4,11 @@
 
 .DEFAULT_GOAL := help
 
+# flow.mk first: the others name its build folders in their prerequisites
+include mk/flow.mk
 -include mk/model.mk
 -include mk/sim.mk
 -include mk/checks.mk
-include mk/flow.mk
 -include mk/cluster.mk
 -include mk/ci.mk
 
