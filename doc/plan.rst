@@ -321,18 +321,25 @@ most 4 cycles after the alarm's edge against the bound of 5.
 
 The SRAM pins all lie on one long edge on M4, so the eight SRAMs form one row
 along the edge away from the spine, as four facing pairs (FN and N) around
-12 um pin channels: 4 x (2 x 16.72 + 12) = 181.76 um sets the core width.
-Channel *k* holds SRAM *k* of both banks, bank 0 on its west side and bank 1 on
-its east side, so that word *k* of the read register selects between the two
-SRAMs at the channel's mouth and read data never crosses the slice.
+pin channels. Channel *k* holds SRAM *k* of both banks, bank 0 on its west side
+and bank 1 on its east side, so that word *k* of the read register selects
+between the two SRAMs at the channel's mouth and read data never crosses the
+slice.
 
-The plan first estimated 3,500 um2 of cells, which at 56% utilization gave a
-core of 182 x 145 um. The first synthesis at ``VB_DEPTH`` 24 gave 6,285 um2, and
-the core was raised to 170.1 um. With ``VB_DEPTH`` 12 and the deeper input
-buffers the synthesized cells take 5,495 um2 and the SRAMs 11,236 um2 (LEF
-size), so 56% needs 29,877 um2, or 164.4 um at the core width. The core is
-600 rows (162.0 um), an even count so that the south row can be mirrored (MX),
-which gives 56.8% at the first floorplan of run S7. S2 registers and the
+Each channel carries the 530 pin wires of its two SRAMs south to the logic.
+They run on the vertical layers M3 and M5, which give about 580 tracks in a
+12 um channel, less the two supply straps. At 12 um the router found no path
+to some pins of the middle channels in five runs (DRT-0255, runs R6 to R10),
+so the channels are 16.1 um, which gives about 780 tracks. The pairs repeat
+every 49.536 um (344 times 0.144 um, the common pitch of the M3 and M5 tracks),
+so every channel meets its pins at the same track phase, and
+4 x 49.536 = 198.144 um sets the core width (3670 sites, 198.18 um).
+
+The synthesized cells take 5,495 um2 with ``VB_DEPTH`` 12 and the SRAMs
+11,236 um2 (LEF size), so a starting utilization of 56% needs 29,877 um2, or
+150.8 um at the core width. The core is 558 rows (150.66 um), an even count so
+that the south row can be mirrored (MX), and starts at 56.0%. The die adds
+1.08 um margins on every side, 200.34 x 152.82 um. S2 registers and the
 compare sit at the channel mouths, the victim buffer and control in the middle
 of the logic strip, and ingress and egress along the pin edge. Slice pins are
 on M5 on the edge that faces the spine, grouped by interface, port 0's west of
@@ -342,8 +349,8 @@ the clock pin and port 1's east of it.
 -----------
 
 The die is four slices and three 6 um channels across, and two slice rows with
-a 64 um spine between them, with 5 um margins: 4 x 183.92 + 3 x 6 + 10 =
-763.7 um by 2 x 164.16 + 64 + 10 = 402.3 um, or 1.90 to 1. The sensor, 40 x 30 um, sits at the middle of the
+a 64 um spine between them, with 5 um margins: 4 x 200.34 + 3 x 6 + 10 =
+829.4 um by 2 x 152.82 + 64 + 10 = 379.6 um, or 2.18 to 1. The sensor, 40 x 30 um, sits at the middle of the
 spine with a 5 um cell-free halo, a keep-out of 50 x 40 um. Only the power grid
 lies over the sensor, and only its own pin wires cross the halo. Corridors of
 12 um above and below the keep-out carry the signals that cross it on M4 and M6.

@@ -80,7 +80,7 @@ flow_image = $(call flow_orfs,$(1),$(FLOW_DONT_USE)) run \
   IMAGE_ODB=$(2) IMAGE_FILE=$(CURDIR)/$(3)
 
 # Abstract LEF and one Liberty view per corner, each in a session of its own
-flow_abstract = for corner in slow fast; do \
+flow_abstract = for corner in slow typical fast; do \
   $(call flow_orfs,$(1),$(FLOW_DONT_USE)) run \
     RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
     ABSTRACT_CORNER=$$corner || exit 1; \

@@ -323,10 +323,10 @@ if { $level == "sf_slice" } {
   }
 
   set width [um [$core dx]]
-  if { $width >= 181.76 && $width <= 183.0 } {
-    pass core_width [format "core %.3f um wide (four SRAM pairs need 181.76)" $width]
+  if { $width >= 198.144 && $width <= 199.0 } {
+    pass core_width [format "core %.3f um wide (four SRAM pairs need 198.144)" $width]
   } else {
-    fail core_width [format "core %.3f um wide, four SRAM pairs need 181.76 to 183" $width]
+    fail core_width [format "core %.3f um wide, four SRAM pairs need 198.144 to 199" $width]
   }
   set rows [llength [$block getRows]]
   set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -367,7 +367,7 @@ if { $level == "sf_slice" } {
     set backs [list [lindex $gaps 1] [lindex $gaps 3] [lindex $gaps 5]]
     set good 1
     foreach gap $channels {
-      if { ![near $gap 12.0 0.1] } {
+      if { ![near $gap 16.1 0.1] } {
         set good 0
       }
     }
@@ -379,7 +379,7 @@ if { $level == "sf_slice" } {
     if { $good } {
       pass sram_channels "pin channels $channels um, pairs abut"
     } else {
-      fail sram_channels "gaps $gaps um, expected 12 um channels between abutting pairs"
+      fail sram_channels "gaps $gaps um, expected 16.1 um channels between abutting pairs"
     }
   }
 

@@ -9,9 +9,15 @@ set corner $::env(ABSTRACT_CORNER)
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+# An earlier stage (ABSTRACT_ODB) lets the top start before the slice is
+# routed, with estimated parasitics.
+set odb 6_final.odb
+if { [info exists ::env(ABSTRACT_ODB)] } {
+  set odb $::env(ABSTRACT_ODB)
+}
+read_db $::env(RESULTS_DIR)/$odb
 source $::env(LAYER_PARASITICS_FILE)
-if { [file exists $::env(RESULTS_DIR)/6_final.spef] } {
+if { $odb == "6_final.odb" } {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
   estimate_parasitics -placement

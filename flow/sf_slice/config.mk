@@ -58,17 +58,19 @@ export ABC_AREA        = 0
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core width: four pairs of SRAMs (16.72 um) facing 12 um pin channels,
-# 4 x (2 x 16.72 + 12) = 181.76 um, rounded up to 3366 sites (181.764 um).
-# The floorplan script sets the pairs 45.36 um apart on the track grid, which
-# leaves 11.92 um channels and 0.32 um spare at the east edge.
-# Core height at 56% utilization with VB_DEPTH 12: 5,495 um2 of synthesized
-# cells and 11,236 um2 of SRAM give 16,731 / 0.56 / 181.764 = 164.4 um. The
-# core is 600 rows (162.0 um), an even count so that the mirrored south row
-# keeps its rails, and starts at 56.8%. Margins are 1.08 um (20 sites, 4 rows)
-# on every side.
-export CORE_AREA = 1.08 1.08 182.844 163.08
-export DIE_AREA  = 0 0 183.924 164.16
+# Core width: four pairs of SRAMs (16.72 um) facing 16 um pin channels.
+# Each channel takes the 530 pin wires of both SRAMs south to the logic on
+# M3 and M5, and at 12 um (runs R6 to R10) the router found no path to some
+# pins of the middle channels (DRT-0255). The floorplan script sets the pairs
+# 49.536 um apart, 344 times 0.144 um, the common pitch of the M3 and M5
+# tracks, which leaves 16.096 um channels. 4 x 49.536 um = 198.144 um, rounded
+# up to 3670 sites (198.18 um).
+# Core height at 56% utilization: 5,495 um2 of synthesized cells and
+# 11,236 um2 of SRAM give 16,731 / 0.56 / 198.18 = 150.8 um, or 558 rows
+# (150.66 um), an even count so that the mirrored south row keeps its rails.
+# Margins are 1.08 um (20 sites, 4 rows) on every side.
+export CORE_AREA = 1.08 1.08 199.26 151.74
+export DIE_AREA  = 0 0 200.34 152.82
 
 export FOOTPRINT_TCL      = $(SLICE_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_DIR)/scan_swap.tcl
@@ -115,3 +117,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 # ----------------------------------------------------------------------------
 
 export POST_FINAL_REPORT_TCL = $(SLICE_DIR)/final_report.tcl
+
+# Hand-off views: one Liberty view a corner, typical for the top's TT run
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -13,18 +13,17 @@ set die [$block getDieArea]
 # ---------------------------------------------------------------------------
 
 # The eight SRAMs stand along the north edge, away from the spine, in four
-# facing pairs around pin channels of about 12 um. Channel k holds SRAM k of both
+# facing pairs around pin channels of about 16 um. Channel k holds SRAM k of both
 # banks: bank 0 on its west side (FN), bank 1 on its east side (N). The banks
 # read on alternate slots into one read register, whose word k selects
 # between the two SRAMs of channel k, so that select and register sit at
 # the channel's mouth and read data never crosses the slice. Each bank's
 # write word reaches all four channels instead, on a path with a whole cycle.
 #
-# Pairs repeat every 45.36 um, 315 times 0.144 um, the common pitch of the
-# M3 and M5 tracks, which leaves 11.92 um channels. Every channel then meets
-# its SRAM pins at the same track phase. At 45.44 um the router reached no
-# pin of one SRAM (DRT-0255 on bank 1 SRAM 2) while the other seven routed.
-set pair [ord::microns_to_dbu 45.36]
+# Pairs repeat every 49.536 um, 344 times 0.144 um, the common pitch of the
+# M3 and M5 tracks, which leaves 16.096 um channels. Every channel then meets
+# its SRAM pins at the same track phase.
+set pair [ord::microns_to_dbu 49.536]
 set srams {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "fakeram_256x128" } {

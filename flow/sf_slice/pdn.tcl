@@ -12,13 +12,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # cluster lands its M7 vias. M5 straps run over the SRAMs as well and cross
 # their M4 supply pins.
 #
-# A pitch of 5.67 um puts eight straps in every 45.36 um pair of SRAMs, so
-# each channel holds the same two straps, 2.7 um or more from both pin edges.
-# At the stock 5.4 um one strap straddled an SRAM edge (PDN-0110).
+# A pitch of 6.192 um puts eight straps in every 49.536 um pair of SRAMs, so
+# each channel holds the same two straps, 4.8 um from its pin edges, and the
+# others lie 1.08 um or more inside an SRAM. At the stock 5.4 um one strap
+# straddled an SRAM edge (PDN-0110).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.67 -offset 2.89
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 6.192 -offset 2.94
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
