@@ -116,8 +116,10 @@ module sf_mesh_ingress (
 
   assign req_send = req_head_valid && (req_credits[req_head_slice] != 4'd0);
   assign ack_send = ack_head_valid && (ack_credits[ack_head_slice] != 3'd0);
-  assign req_take = {7'd0, req_send} << req_head_slice;
-  assign ack_take = {7'd0, ack_send} << ack_head_slice;
+  // Decoded only when sending, so that an unwritten head never reaches the
+  // credit counters as an unknown in four-state simulation
+  assign req_take = req_send ? 8'd1 << req_head_slice : 8'd0;
+  assign ack_take = ack_send ? 8'd1 << ack_head_slice : 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
