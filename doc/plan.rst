@@ -328,12 +328,15 @@ slice.
 
 Each channel carries the 530 pin wires of its two SRAMs south to the logic.
 They run on the vertical layers M3 and M5, which give about 580 tracks in a
-12 um channel, less the two supply straps. At 12 um the router found no path
-to some pins of the middle channels in five runs (DRT-0255, runs R6 to R10),
-so the channels are 16.1 um, which gives about 780 tracks. The pairs repeat
-every 49.536 um (344 times 0.144 um, the common pitch of the M3 and M5 tracks),
-so every channel meets its pins at the same track phase, and
-4 x 49.536 = 198.144 um sets the core width (3670 sites, 198.18 um).
+12 um channel, less the two supply straps, and about 780 in a 16 um channel,
+which also holds the SRAMs' hold buffers and clock buffer. The channels are
+16.1 um. The pairs repeat every 49.536 um (344 times 0.144 um, the common pitch
+of the M3 and M5 tracks), so every channel meets its pins at the same track
+phase, and 4 x 49.536 = 198.144 um sets the core width (3670 sites,
+198.18 um). The SRAM pins are centred on the M4 tracks only when an SRAM's
+origin lies on a multiple of 0.048 um, so the SRAM row stands 0.012 um below
+the core's top edge. Off that grid the router found no path to some bank 1
+pins (DRT-0255).
 
 The synthesized cells take 5,495 um2 with ``VB_DEPTH`` 12 and the SRAMs
 11,236 um2 (LEF size), so a starting utilization of 56% needs 29,877 um2, or

@@ -13,8 +13,8 @@ ci: ci-signoff ci-flow ci-early check-sensor-views
 
 # Sources alone: lock, design files, benches and mutants at both levels
 ci-signoff:
-	signoff run signoff/sf_slice.toml -j 8 --only lock,design,bench,mutants --out $(CI_STATE)/sf_slice
-	signoff run signoff/sf_cluster.toml -j 8 --only lock,design,bench,mutants --out $(CI_STATE)/sf_cluster
+	signoff run signoff/sf_slice.toml -j 8 --only lock,design,bench,mutants,coverage --out $(CI_STATE)/sf_slice
+	signoff run signoff/sf_cluster.toml -j 8 --only lock,design,bench,mutants,coverage --out $(CI_STATE)/sf_cluster
 
 # The slice through global placement, its gate and the floorplan targets
 ci-flow: ci-slice-gpl check-floorplan-slice check-floorplan-faults

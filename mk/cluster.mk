@@ -5,22 +5,29 @@
 sf_cluster_floorplan_hooks := $(addprefix flow/sf_cluster/,setup.tcl outline.tcl pins.tcl \
                                 scan_swap.tcl floorplan.tcl pdn.tcl keepout.tcl)
 sf_cluster_gpl_hooks       := $(addprefix flow/sf_cluster/,place.tcl global_place_post.tcl scan_stitch.tcl)
+sf_cluster_cts_hooks       := flow/sf_cluster/cts_post.tcl
+sf_cluster_final_hooks     := $(addprefix flow/sf_cluster/,final_pre.tcl final_report.tcl)
 
 $(eval $(call flow_block,sf_cluster))
 
 # The top reads the slice through its abstract and timing views.
-CLUSTER_SLICE_VIEWS := $(addprefix $(call flow_results,sf_slice)/,sf_slice.lef sf_slice_slow.lib sf_slice_fast.lib)
+CLUSTER_SLICE_VIEWS := $(addprefix $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base/, \
+                         sf_slice.lef sf_slice_slow.lib sf_slice_typical.lib sf_slice_fast.lib)
 $(FLOW_STATE)/sf_cluster/stamp/synth: $(CLUSTER_SLICE_VIEWS)
 $(CLUSTER_SLICE_VIEWS) &:
 	$(MAKE) slice-abstract
 
-.PHONY: cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-image \
+.PHONY: cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-cts cluster-route \
+        cluster-final cluster-image \
         cluster-bumps ci-cluster-gpl
 
 cluster-synth:     $(FLOW_STATE)/sf_cluster/stamp/synth
 cluster-floorplan: $(FLOW_STATE)/sf_cluster/stamp/floorplan
 cluster-gpl:       $(FLOW_STATE)/sf_cluster/stamp/gpl
 cluster-place:     $(FLOW_STATE)/sf_cluster/stamp/place
+cluster-cts:       $(FLOW_STATE)/sf_cluster/stamp/cts
+cluster-route:     $(FLOW_STATE)/sf_cluster/stamp/route
+cluster-final:     $(FLOW_STATE)/sf_cluster/stamp/final
 
 ci-cluster-gpl: $(FLOW_STATE)/sf_cluster/stamp/gpl
 	$(call flow_gate,sf_cluster)

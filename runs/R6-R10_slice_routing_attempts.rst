@@ -59,7 +59,10 @@ DRT-0255, and R10 moved the SRAM clock buffers out of the channels, which cost
 3 Open
 ======
 
-The cause is not found. The failing worker boxes start at the gcell line west
+The cause was found after run S8 (see the record of SRAM pins off the M4
+track grid): the SRAM origins lay 0.024 um off the 0.048 um grid of the M4
+tracks, so no pin was on a track. The notes below are from before that. The
+failing worker boxes start at the gcell line west
 of the pin edge, and their source access point lies on that line on M4. The
 next steps are a detailed_route_debug run on one failing net, and a run-time
 copy of the SRAM LEF whose M4 obstruction stops short of the pin edge.

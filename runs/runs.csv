@@ -8,3 +8,4 @@ S6,sf_slice,detailed placement,2f0fefd,-4.5,-8.4,0.8,,,6212,37069,56.8,VB_DEPTH 
 C1,sf_cluster,detailed placement,edc6a49,-610,-5856000,,0 (scratch global route),,,34524,82,stand-in slice views; scan_en setup timed at 937 ps; die 763.7 x 418.8 um
 S7,sf_slice,detailed placement,d2771f6,-2.6,-3.5,0.8,,,6247,37353,59.7,core 600 rows; starting utilization 56.8%; pins LOCKED; check_floorplan 13 of 13
 C2,sf_cluster,detailed placement,d2771f6,-617,-96492,,,,,34524,81,slice of S7 (600 rows) with stand-in arcs; die 763.7 x 402.3 um (1.90); GPL_TIMING_DRIVEN=0 after GPL-0307
+S8,sf_slice,detailed route (stopped),a252b9a,0.0,0.0,-14.1,0,DRT-0255 x23,6906,40185,61.1,16.1 um SRAM channels; place WNS +1.2 ps; SRAM origin 0.012 um off the M4 grid

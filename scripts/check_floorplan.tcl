@@ -347,10 +347,22 @@ if { $level == "sf_slice" } {
       lappend orients [$sram getOrient]
       lappend tops [[$sram getBBox] yMax]
     }
-    if { [lsort -unique $tops] == [list [$core yMax]] } {
+    set top [lsort -unique $tops]
+    if { [llength $top] == 1 && [$core yMax] - $top >= 0 && [$core yMax] - $top < [ord::microns_to_dbu 0.048] } {
       pass sram_row "eight SRAMs in one row along the north edge of the core"
     } else {
       fail sram_row "SRAM tops [lsort -unique $tops] are not all at the core's north edge"
+    }
+    set off_track {}
+    foreach sram $srams {
+      if { [[$sram getBBox] yMin] % [ord::microns_to_dbu 0.048] != 0 } {
+        lappend off_track [$sram getName]
+      }
+    }
+    if { $off_track == {} } {
+      pass sram_track "SRAM origins on the 0.048 um M4 track grid, pins on tracks"
+    } else {
+      fail sram_track "SRAMs off the M4 track grid: $off_track"
     }
     if { $orients == {MY R0 MY R0 MY R0 MY R0} } {
       pass sram_orient "SRAMs face in pairs (MY, R0)"

@@ -97,8 +97,10 @@ export TNS_END_PERCENT    = 100
 
 # The top's cells fill about a sixth of the spine rows, so the density is set
 # for the corridors rather than for area.
+# Timing-driven global placement diverged (GPL-0307) in run C2, with the
+# slices' arcs far from the top's registers, so it is off here.
 export PLACE_DENSITY          = 0.40
-export GPL_TIMING_DRIVEN      = 1
+export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export PRE_GLOBAL_PLACE_TCL  = $(CLUSTER_DIR)/place.tcl
@@ -109,6 +111,7 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/global_place_post.tcl
 # ----------------------------------------------------------------------------
 
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(CLUSTER_DIR)/cts_post.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -118,3 +121,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(CLUSTER_DIR)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(CLUSTER_DIR)/final_report.tcl

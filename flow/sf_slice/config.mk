@@ -60,11 +60,11 @@ export ABC_AREA        = 0
 
 # Core width: four pairs of SRAMs (16.72 um) facing 16 um pin channels.
 # Each channel takes the 530 pin wires of both SRAMs south to the logic on
-# M3 and M5, and at 12 um (runs R6 to R10) the router found no path to some
-# pins of the middle channels (DRT-0255). The floorplan script sets the pairs
-# 49.536 um apart, 344 times 0.144 um, the common pitch of the M3 and M5
-# tracks, which leaves 16.096 um channels. 4 x 49.536 um = 198.144 um, rounded
-# up to 3670 sites (198.18 um).
+# M3 and M5, which give about 580 tracks at 12 um and 780 at 16 um, less the
+# supply straps. The floorplan script sets the pairs 49.536 um apart, 344
+# times 0.144 um, the common pitch of the M3 and M5 tracks, which leaves
+# 16.096 um channels. 4 x 49.536 um = 198.144 um, rounded up to 3670 sites
+# (198.18 um).
 # Core height at 56% utilization: 5,495 um2 of synthesized cells and
 # 11,236 um2 of SRAM give 16,731 / 0.56 / 198.18 = 150.8 um, or 558 rows
 # (150.66 um), an even count so that the mirrored south row keeps its rails.

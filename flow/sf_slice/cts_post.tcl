@@ -4,7 +4,7 @@
 
 source $::env(FLOW_BLOCK)/setup.tcl
 
-clock_attach_macros BUFx4_ASAP7_75t_L
+clock_attach_macros BUFx12f_ASAP7_75t_L
 estimate_parasitics -placement
 
 # Port budgets count from the mean clock arrival, which exists only now

@@ -24,6 +24,13 @@ set die [$block getDieArea]
 # M3 and M5 tracks, which leaves 16.096 um channels. Every channel then meets
 # its SRAM pins at the same track phase.
 set pair [ord::microns_to_dbu 49.536]
+
+# The SRAM's M4 pins are centred 0.012 um above multiples of 0.048 um from its
+# origin, as the M4 tracks are from the die's, so the origin goes on a
+# multiple of 0.048 um below the core's top edge. With the origin 0.012 or
+# 0.024 um off that grid, the router found no path to some pins of bank 1
+# (DRT-0255, runs R6 to R10 and S8).
+set m4_pitch [ord::microns_to_dbu 0.048]
 set srams {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "fakeram_256x128" } {
@@ -49,12 +56,13 @@ foreach inst $srams {
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set pair_x [expr { [$core xMin] + $index * $pair }]
+  set sram_y [expr { (([$core yMax] - $height) / $m4_pitch) * $m4_pitch }]
   if { $bank == 0 } {
     $inst setOrient MY
-    $inst setLocation $pair_x [expr { [$core yMax] - $height }]
+    $inst setLocation $pair_x $sram_y
   } else {
     $inst setOrient R0
-    $inst setLocation [expr { $pair_x + $pair - $width }] [expr { [$core yMax] - $height }]
+    $inst setLocation [expr { $pair_x + $pair - $width }] $sram_y
   }
   $inst setPlacementStatus FIRM
 }
