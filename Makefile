@@ -9,6 +9,7 @@ include mk/flow.mk
 -include mk/model.mk
 -include mk/sim.mk
 -include mk/xcheck.mk
+-include mk/alarm.mk
 -include mk/checks.mk
 -include mk/cluster.mk
 -include mk/ci.mk

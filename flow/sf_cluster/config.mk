@@ -97,13 +97,15 @@ export TNS_END_PERCENT    = 100
 
 # The top's cells fill about a sixth of the spine rows, so the density is set
 # for the corridors rather than for area.
-# Timing-driven global placement diverged (GPL-0307) in run C2, with the
-# slices' arcs far from the top's registers, so it is off here.
+# Global placement diverged (GPL-0307) when timing-driven in run C2. In run
+# C3 it diverged with neither mode while a placement region held the AHB
+# slave, configuration, reset and sensor units beside the keep-out, so the
+# region is gone and the placer puts them by their nets. The top's cells
+# fill about 15% of the spine.
 export PLACE_DENSITY          = 0.40
 export GPL_TIMING_DRIVEN      = 0
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 
-export PRE_GLOBAL_PLACE_TCL  = $(CLUSTER_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/global_place_post.tcl
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,152 @@
+// ============================================================================
+// sf_alarm_mesh_stop.sv: mesh stop traffic for the alarm bench
+// ============================================================================
+
+module sf_alarm_mesh_stop #(
+  parameter int PORT  = 0,
+  parameter int DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        traffic,
+
+  output logic        req_valid,
+  output logic [79:0] req_flit,
+  input  logic        req_credit,
+  output logic        ack_valid,
+  output logic [79:0] ack_flit,
+  input  logic        ack_credit,
+  input  logic        rsp_valid,
+  input  logic [79:0] rsp_flit,
+  output logic        rsp_credit,
+  input  logic        snp_valid,
+  input  logic [79:0] snp_flit,
+  output logic        snp_credit,
+  input  logic        dac_valid,
+  input  logic [79:0] dac_flit,
+  output logic        dac_credit,
+  input  logic        link_up,
+  output logic        peer_up,
+
+  output logic [31:0] requests,
+  output logic [31:0] responses,
+  output logic [31:0] errors
+);
+
+  localparam int ACK_SLOTS = 256;
+  localparam int PAIRS     = 24;
+
+  int          req_credits;
+  int          ack_credits;
+  int          rsp_owed;
+  int          snp_owed;
+  int          dac_owed;
+  bit          link_seen;
+  logic [47:0] ack_queue [ACK_SLOTS];
+  int          ack_head;
+  int          ack_count;
+  logic [31:0] random_state;
+  logic [45:0] address;
+  logic [2:0]  opcode;
+
+  // ---------------------------------------------------------------- random source
+  // xorshift32, so that both simulators draw the same traffic
+  function automatic logic [31:0] next_random(logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic logic [31:0] draw();
+    random_state = next_random(random_state);
+    return random_state;
+  endfunction
+
+  function automatic void push_ack(logic [1:0] kind, logic [4:0] pair, logic [39:0] line);
+    if (ack_count == ACK_SLOTS) begin
+      errors = errors + 1;
+      $display("ERROR port %0d: ack queue overflow", PORT);
+      return;
+    end
+    ack_queue[(ack_head + ack_count) % ACK_SLOTS] = {1'b0, kind, pair, line};
+    ack_count = ack_count + 1;
+  endfunction
+
+  // ---------------------------------------------------------------- channels
+  // Each output channel gets its depth once the cluster's link is up, then one
+  // credit back for every flit. Grants are answered with CompAck, and every
+  // pair named by a back-invalidation with InvAck, by this port.
+  always @(posedge clk) begin
+    ack_valid <= 1'b0;
+    req_valid <= 1'b0;
+    if (!enable) begin
+      req_credits  = 0;
+      ack_credits  = 0;
+      rsp_owed     = 0;
+      snp_owed     = 0;
+      dac_owed     = 0;
+      link_seen    = 1'b0;
+      ack_head     = 0;
+      ack_count    = 0;
+      requests     = 0;
+      responses    = 0;
+      errors       = 0;
+      random_state = 32'h9E37_79B9 ^ PORT;
+      peer_up     <= 1'b0;
+      rsp_credit  <= 1'b0;
+      snp_credit  <= 1'b0;
+      dac_credit  <= 1'b0;
+    end else begin
+      peer_up <= 1'b1;
+      if (req_credit === 1'b1) req_credits = req_credits + 1;
+      if (ack_credit === 1'b1) ack_credits = ack_credits + 1;
+
+      // output credits
+      if (link_up === 1'b1 && !link_seen) begin
+        link_seen = 1'b1;
+        rsp_owed  = DEPTH;
+        snp_owed  = DEPTH;
+        dac_owed  = DEPTH;
+      end
+      if (rsp_valid === 1'b1) rsp_owed = rsp_owed + 1;
+      if (snp_valid === 1'b1) snp_owed = snp_owed + 1;
+      if (dac_valid === 1'b1) dac_owed = dac_owed + 1;
+      rsp_credit <= rsp_owed > 0;
+      snp_credit <= snp_owed > 0;
+      dac_credit <= dac_owed > 0;
+      if (rsp_owed > 0) rsp_owed = rsp_owed - 1;
+      if (snp_owed > 0) snp_owed = snp_owed - 1;
+      if (dac_owed > 0) dac_owed = dac_owed - 1;
+
+      // answers
+      if (rsp_valid === 1'b1) begin
+        responses = responses + 1;
+        if (rsp_flit[55:53] <= 3'd4) push_ack(2'd0, rsp_flit[44:40], rsp_flit[39:0]);
+      end
+      if (snp_valid === 1'b1 && snp_flit[79]) begin
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          if (snp_flit[40 + pair]) push_ack(2'd1, 5'(pair), snp_flit[39:0]);
+        end
+      end
+      if (ack_count > 0 && ack_credits > 0) begin
+        ack_valid   <= 1'b1;
+        ack_flit    <= {32'd0, ack_queue[ack_head]};
+        ack_head     = (ack_head + 1) % ACK_SLOTS;
+        ack_count    = ack_count - 1;
+        ack_credits  = ack_credits - 1;
+      end
+
+      // requests: fresh random lines, ReadShared or Evict, in nine cycles of ten
+      if (traffic && req_credits > 0 && draw() % 10 != 0) begin
+        address = 46'({draw(), draw()});
+        opcode  = (draw() % 10 < 7) ? 3'd0 : 3'd3;
+        req_valid   <= 1'b1;
+        req_flit    <= {18'd0, 8'(requests), 5'(draw() % PAIRS), opcode, address[45:6], 6'd0};
+        req_credits  = req_credits - 1;
+        requests     = requests + 1;
+      end
+    end
+  end
+
+endmodule
