@@ -178,6 +178,7 @@ module sf_cluster_tb;
   int        next_txn      [32];
   bit        busy          [bit [44:0]];
   int        held          [bit [44:0]];
+  bit        forward_dirty [bit [44:0]];
   bit [44:0] held_list     [2][4][$];
   int        accepted      [2];
   bit        line_touch    [bit [39:0]];
@@ -190,12 +191,16 @@ module sf_cluster_tb;
     bit [47:0] flit;
     longint    due;
     longint    origin;
+    bit        stale;
+    int        port;
   } ack_out_t;
-  ack_out_t ack_queue[$];
-  bit       hold_inv_acks;
-  int       compack_delay_max;
-  int       compack_delay;
-  int       inv_delay_max;
+  ack_out_t  ack_queue[$];
+  bit        hold_inv_acks;
+  int        inv_ack_port;
+  tb_request held_grants[$];
+  int        compack_delay_max;
+  int        compack_delay;
+  int        inv_delay_max;
 
   // Traffic settings
   bit        generate_on [2];
@@ -234,6 +239,10 @@ module sf_cluster_tb;
   int     window_accepts;
   int     window_slice    [8];
   int     window_sent     [8];
+
+  // Order of data-array commands by slice on one port
+  int     arbiter_port;
+  int     arbiter_order[$];
 
   // Alarm observation
   bit     alarm_window;
@@ -544,6 +553,8 @@ module sf_cluster_tb;
     ack.flit   = sf_ref_pkg::ack_flit(line, pair, kind);
     ack.due    = due;
     ack.origin = cycle;
+    ack.stale  = 1'b0;
+    ack.port   = -1;
     line_touch[line] = 1'b1;
     // A pair answers a snoop only after its own CompAck of the line
     if (kind != ACK_COMP) begin
@@ -571,7 +582,12 @@ module sf_cluster_tb;
         end
       end
       RSP_UNIQUE, RSP_UNIQUE_FWD, RSP_UPGRADE: begin
-        if (chance(mix_dirty)) begin
+        bit dirty = chance(mix_dirty);
+        if (forward_dirty.exists(key)) begin
+          forward_dirty.delete(key);
+          dirty = 1'b1;
+        end
+        if (dirty) begin
           held[key] = HELD_DIRTY;
           if (!request.race) held_list[request.port][2].push_back(key);
         end else begin
@@ -582,7 +598,25 @@ module sf_cluster_tb;
       RSP_COMP, RSP_COMP_STALE: held.delete(key);
       default: ;
     endcase
-    if (kind <= RSP_UPGRADE) queue_ack(request.line, request.pair, ACK_COMP, cycle + between(1, compack_delay));
+    if (kind <= RSP_UPGRADE) begin
+      if (request.hold_comp_ack) held_grants.push_back(request);
+      else queue_ack(request.line, request.pair, ACK_COMP, cycle + between(1, compack_delay));
+    end
+  endfunction
+
+  // A dirty owner's answer to SnpUnique passes the line on dirty, and the
+  // requester must write it back. The snoop may arrive before the response.
+  function automatic void pass_dirty(bit [79:0] flit);
+    bit [39:0] line;
+    bit [44:0] key;
+    line = flit[39:0];
+    key  = pair_key(int'(flit[70:66]), line);
+    if (open_requests.exists({flit[70:66], flit[78:71]})) begin
+      forward_dirty[key] = 1'b1;
+    end else if (held.exists(key) && held[key] == HELD_CLEAN) begin
+      held[key] = HELD_DIRTY;
+      if (!race_line.exists(line) && line_home.exists(line)) held_list[line_home[line]][2].push_back(key);
+    end
   endfunction
 
   function automatic void pair_snoop(bit [79:0] flit);
@@ -613,6 +647,7 @@ module sf_cluster_tb;
           end
         end
         SNP_UNIQUE, SNP_INVALIDATE: begin
+          if (kind == SNP_UNIQUE && (state == HELD_DIRTY || state == HELD_WRITING)) pass_dirty(flit);
           if (state != HELD_WRITING) held.delete(key);
         end
         default: begin
@@ -695,6 +730,7 @@ module sf_cluster_tb;
       fail($sformatf("data-array command of slice %0d left by port %0d: %s", slice, port,
                      command_text(flit)));
     end
+    if (arbiter_port == port) arbiter_order.push_back(slice);
     if (flit[79]) count_replace++;
     else if (flit[30:28] == 3'(DAC_WRITE_MEM)) begin
       count_write_mem++;
@@ -729,11 +765,13 @@ module sf_cluster_tb;
     open_requests.delete();
     busy.delete();
     held.delete();
+    forward_dirty.delete();
     line_touch.delete();
     line_home.delete();
     set_open.delete();
     set_last.delete();
     ack_queue.delete();
+    held_grants.delete();
     for (int i = 0; i < 32; i++) next_txn[i] = below(256);
     for (int s = 0; s < 8; s++) begin
       scoreboard[s].clear();
@@ -997,6 +1035,8 @@ module sf_cluster_tb;
         foreach (ack_queue[i]) begin
           if (ack_queue[i].due > cycle + 1) continue;
           if (hold_inv_acks && ack_queue[i].flit[46:45] != 2'(ACK_COMP)) continue;
+          if (inv_ack_port >= 0 && inv_ack_port != p && ack_queue[i].flit[46:45] != 2'(ACK_COMP)) continue;
+          if (ack_queue[i].port >= 0 && ack_queue[i].port != p) continue;
           pick = i;
           break;
         end
@@ -1017,7 +1057,7 @@ module sf_cluster_tb;
         end
         slice = int'(slice_of_line(ack.flit[39:0]));
         if (slice == trace_slice) $display("trace %0d: port %0d ack %s", cycle + 1, p, ack_text(ack.flit));
-        scoreboard[slice].take_ack(ack.flit, cycle + 2);
+        if (!ack.stale) scoreboard[slice].take_ack(ack.flit, cycle + 2);
       end else begin
         ack_valid[p] <= 1'b0;
         ack_flit[p]  <= {random64(), 16'(random64())};
@@ -1046,7 +1086,7 @@ module sf_cluster_tb;
   endtask
 
   function automatic bit quiet();
-    if (open_requests.size() != 0 || ack_queue.size() != 0) return 0;
+    if (open_requests.size() != 0 || ack_queue.size() != 0 || held_grants.size() != 0) return 0;
     if (plan[0].size() != 0 || plan[1].size() != 0) return 0;
     for (int s = 0; s < 8; s++) begin
       if (!scoreboard[s].idle()) return 0;
@@ -1199,13 +1239,360 @@ module sf_cluster_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- directed requests
+  function automatic tb_request send_to(int port, bit [39:0] line, int opcode, int pair, bit hold = 0);
+    tb_request request = make_request(port, line, opcode, pair);
+    request.hold_comp_ack = hold;
+    plan[port].push_back(request);
+    return request;
+  endfunction
+
+  task automatic wait_answered(tb_request request, int limit = 300);
+    longint start = cycle;
+    while (request.response_cycle == 0 && cycle - start < limit) @(stepped);
+    if (request.response_cycle == 0) begin
+      fail($sformatf("slice %0d: no response within %0d cycles to %s from port %0d", request.slice, limit,
+                     request_text(request_flit(request.line, request.opcode, request.pair, 0)), request.port));
+    end
+  endtask
+
+  function automatic void release_grant(tb_request request, int delay = 1);
+    foreach (held_grants[i]) begin
+      if (held_grants[i] == request) begin
+        held_grants.delete(i);
+        queue_ack(request.line, request.pair, ACK_COMP, cycle + delay);
+        return;
+      end
+    end
+    fail($sformatf("slice %0d: no held grant of pair %0d on line %010h", request.slice, request.pair,
+                   request.line));
+  endfunction
+
+  function automatic void release_grants();
+    while (held_grants.size() > 0) release_grant(held_grants[0], between(1, 6));
+  endfunction
+
+  // An ack that matches no entry is dropped by the slice, so no checker sees it
+  function automatic void queue_stale_ack(bit [39:0] line, int pair, int kind, int port);
+    ack_out_t ack;
+    ack.flit   = sf_ref_pkg::ack_flit(line, pair, kind);
+    ack.due    = cycle + 1;
+    ack.origin = cycle;
+    ack.stale  = 1'b1;
+    ack.port   = port;
+    ack_queue.push_back(ack);
+  endfunction
+
+  function automatic bit [39:0] set_line(int slice, bit bank, int set);
+    return make_line(slice, bank, 8'(set), random_tag());
+  endfunction
+
+  // Spare lines stay below set 160, clear of the sets that directed work fills
+  function automatic bit [39:0] spare_line(int slice, bit bank);
+    return make_line(slice, bank, 8'(below(160)), random_tag());
+  endfunction
+
+  // Back-invalidations seen since the count stood at base
+  task automatic wait_back_invalidations(int base, int count, int limit = 400);
+    longint start = cycle;
+    while (count_snoop[SNP_BACK_INV] < base + count && cycle - start < limit) @(stepped);
+    if (count_snoop[SNP_BACK_INV] < base + count) begin
+      fail($sformatf("%0d of %0d back-invalidations seen within %0d cycles", count_snoop[SNP_BACK_INV] - base,
+                     count, limit));
+    end
+  endtask
+
+  // Pair not present in the victim-buffer entry of the line
+  function automatic int absent_pair(int slice, bit [39:0] line, int first);
+    bit [23:0] present = '0;
+    foreach (scoreboard[slice].model.victims[i]) begin
+      if (scoreboard[slice].model.victims[i].line == line) present = scoreboard[slice].model.victims[i].presence;
+    end
+    for (int k = 0; k < 24; k++) begin
+      int pair = (first + k) % 24;
+      if (!present[pair] && !busy.exists(pair_key(pair, line))) return pair;
+    end
+    return first;
+  endfunction
+
+  // ---------------------------------------------------------------- victim buffer and pending table of one slice
+  // Runs on a slice that nothing else has touched. Set 240 of one bank fills
+  // and then the victim buffer, sets 220 to 233 hold open grants.
+  task automatic victim_sweep(int slice);
+    bit        bank;
+    int        near;
+    int        far;
+    int        snoops;
+    int        hot;
+    tb_request owners[$];
+    tb_request request;
+    tb_request single;
+    tb_request waiter;
+    tb_request parked;
+    tb_request later[$];
+    bit [39:0] lines[$];
+    bit [39:0] target;
+    int        pair;
+    bank = 1'(slice % 2);
+    near = int'(half_port(slice));
+    far  = 1 - near;
+    hot  = 240;
+
+    // Hot set, then twelve victims, every line held dirty by its own pair
+    mix_dirty = 100;
+    for (int k = 0; k < 20; k++) void'(send_to(near, set_line(slice, bank, hot), OP_READ_UNIQUE, k));
+    drain();
+    if (scoreboard[slice].model.victims.size() != 12) begin
+      fail($sformatf("slice %0d: victim buffer holds %0d entries after the fill", slice,
+                     scoreboard[slice].model.victims.size()));
+    end
+
+    // Twelve spills whose InvAckDirty answers are held; the half's data-array
+    // channel then stops behind the Fill commands of other lookups, so the
+    // commits cannot leave, and the answers arrive by one port, the far one
+    // first. Twenty more dirty lines refill the victim buffer in between.
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        for (int k = 0; k < 20; k++) void'(send_to(near, set_line(slice, bank, hot), OP_READ_UNIQUE, k));
+        drain();
+      end
+      hold_inv_acks = 1'b1;
+      snoops = count_snoop[SNP_BACK_INV];
+      for (int k = 0; k < 12; k++) void'(send_to(near, set_line(slice, bank, hot), OP_READ_SHARED, 20 + k % 4));
+      wait_back_invalidations(snoops, 12);
+      rx_hold[near][DAC] = 1'b1;
+      for (int k = 0; k < 40; k++) void'(send_to(near, spare_line(slice, !bank), OP_READ_SHARED, k % 24));
+      wait_cycles(100);
+      inv_ack_port  = (pass == 0) ? far : near;
+      hold_inv_acks = 1'b0;
+      wait_cycles(100);
+      rx_hold[near][DAC] = 1'b0;
+      drain();
+      inv_ack_port = -1;
+    end
+
+    // Every victim-buffer entry updated in place, then read again
+    lines.delete();
+    foreach (scoreboard[slice].model.victims[i]) lines.push_back(scoreboard[slice].model.victims[i].line);
+    for (int round = 0; round < 2; round++) begin
+      foreach (lines[i]) void'(send_to(near, lines[i], OP_READ_SHARED, absent_pair(slice, lines[i], 8 * round + i)));
+      drain();
+    end
+
+    // Fourteen open grants, then one lookup takes a grant and a spill: the
+    // pending table is full
+    owners.delete();
+    for (int k = 0; k < 14; k++) owners.push_back(send_to(near, set_line(slice, bank, 220 + k), OP_READ_SHARED, k, 1));
+    foreach (owners[k]) wait_answered(owners[k]);
+    hold_inv_acks = 1'b1;
+    snoops  = count_snoop[SNP_BACK_INV];
+    request = send_to(near, set_line(slice, bank, hot), OP_READ_SHARED, 14, 1);
+    wait_answered(request);
+    wait_back_invalidations(snoops, 1);
+
+    // Two grants close. A request whose line has no open entry is looked up
+    // while the others stay open, and one to a line with an open grant parks.
+    release_grant(owners[0]);
+    release_grant(owners[1]);
+    wait_cycles(20);
+    single = send_to(near, spare_line(slice, bank), OP_READ_SHARED, 15);
+    wait_answered(single, 60);
+    waiter = send_to(near, owners[11].line, OP_READ_SHARED, 16);
+    wait_cycles(60);
+    if (waiter.response_cycle != 0) fail($sformatf("slice %0d: request answered against an open grant", slice));
+    hold_inv_acks = 1'b0;
+    release_grants();
+    wait_answered(waiter);
+
+    // Every entry closed: each line takes a new grant
+    later.delete();
+    for (int k = 0; k < 14; k++) later.push_back(send_to(near, owners[k].line, OP_READ_SHARED, 17 + k % 7));
+    foreach (later[k]) wait_answered(later[k]);
+    drain();
+
+    // A request parked alone on a back-invalidation of several sharers, with a
+    // lookup that parks nothing after it and no grant left to complete: the
+    // last answer wakes it. A grant held meanwhile moves the spill to the
+    // third pending entry.
+    hold_inv_acks = 1'b1;
+    single  = send_to(near, spare_line(slice, bank), OP_READ_SHARED, 1, 1);
+    wait_answered(single);
+    snoops  = count_snoop[SNP_BACK_INV];
+    request = send_to(near, set_line(slice, bank, hot), OP_READ_SHARED, 0);
+    wait_answered(request);
+    wait_back_invalidations(snoops, 1);
+    release_grant(single);
+    wait_cycles(20);
+    target = '0;
+    foreach (ack_queue[i]) if (ack_queue[i].flit[46:45] != 2'(ACK_COMP)) target = ack_queue[i].flit[39:0];
+    pair = 0;
+    for (int q = 23; q >= 0; q--) begin
+      bit targeted = 0;
+      foreach (ack_queue[i]) if (ack_queue[i].flit[44:0] == {5'(q), target}) targeted = 1;
+      if (!targeted && !busy.exists(pair_key(q, target))) pair = q;
+    end
+    parked = send_to(near, target, OP_READ_SHARED, pair);
+    wait_cycles(30);
+    request = send_to(near, spare_line(slice, bank), 5 + below(3), 3);
+    wait_answered(request);
+    wait_cycles(10);
+    if (parked.response_cycle != 0) fail($sformatf("slice %0d: request answered against a back-invalidation", slice));
+    hold_inv_acks = 1'b0;
+    wait_answered(parked, 100);
+
+    // Acks that match no entry are dropped, on either port
+    for (int port = 0; port < 2; port++) begin
+      for (int kind = 0; kind < 3; kind++) queue_stale_ack(spare_line(slice, bank), below(24), kind, port);
+    end
+    drain();
+    mix_dirty = 60;
+  endtask
+
+  // ---------------------------------------------------------------- replay buffer of one slice
+  task automatic replay_sweep(int slice);
+    bit        bank;
+    int        near;
+    bit [39:0] line;
+    tb_request owner;
+    tb_request owners[$];
+    tb_request waiters[$];
+    tb_request miss;
+    bank = 1'(slice % 2);
+    near = int'(half_port(slice));
+
+    // Nine requests behind one grant: eight fill the replay buffer, the ninth waits
+    line  = spare_line(slice, bank);
+    owner = send_to(near, line, OP_READ_SHARED, 0, 1);
+    wait_answered(owner);
+    for (int k = 1; k <= 9; k++) waiters.push_back(send_to(near, line, OP_READ_SHARED, k));
+    wait_cycles(60);
+    foreach (waiters[k]) begin
+      if (waiters[k].response_cycle != 0) fail($sformatf("slice %0d: request answered against an open grant", slice));
+    end
+    release_grant(owner);
+    foreach (waiters[k]) wait_answered(waiters[k]);
+    drain();
+
+    // Eight requests parked two to a grant, each grant waking one of the four
+    // oldest entries with one of the four youngest; over the rounds every such
+    // pair wakes together
+    for (int round = 0; round < 4; round++) begin
+      tb_request holders[4];
+      tb_request parked[8];
+      for (int k = 0; k < 4; k++) holders[k] = send_to(near, spare_line(slice, bank), OP_READ_SHARED, 20 + k, 1);
+      foreach (holders[k]) wait_answered(holders[k]);
+      for (int e = 0; e < 8; e++) begin
+        parked[e] = send_to(near, holders[(e < 4) ? e : (e + 4 - round) % 4].line, OP_READ_SHARED, 8 + e);
+      end
+      wait_cycles(40);
+      foreach (holders[k]) begin
+        release_grant(holders[k]);
+        wait_cycles(30);
+      end
+      foreach (parked[e]) wait_answered(parked[e]);
+      drain();
+    end
+
+    // Every way of a set has an open grant: a miss parks until one completes
+    for (int k = 0; k < 8; k++) owners.push_back(send_to(near, set_line(slice, bank, 234), OP_READ_SHARED, k, 1));
+    foreach (owners[k]) wait_answered(owners[k]);
+    miss = send_to(near, set_line(slice, bank, 234), OP_READ_SHARED, 8);
+    wait_cycles(40);
+    if (miss.response_cycle != 0) fail($sformatf("slice %0d: miss answered while every way has an open grant", slice));
+    release_grant(owners[3]);
+    wait_answered(miss, 100);
+    release_grants();
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------- output queues of one slice
+  // The half's snoop credits come back in short bursts, so the slice's snoop
+  // queue stays full and wraps
+  task automatic snoop_sweep(int slice);
+    int        near;
+    bit [39:0] lines[$];
+    near = int'(half_port(slice));
+    for (int k = 0; k < 40; k++) begin
+      lines.push_back(spare_line(slice, 1'(k % 2)));
+      void'(send_to(near, lines[k], OP_READ_SHARED, k % 12));
+    end
+    drain();
+    foreach (lines[k]) void'(send_to(near, lines[k], OP_READ_UNIQUE, 12 + k % 12));
+    for (int t = 0; t < 40 && (plan[near].size() > 0 || open_requests.size() > 0); t++) begin
+      rx_hold[near][SNP] = 1'b1;
+      wait_cycles(16);
+      rx_hold[near][SNP] = 1'b0;
+      wait_cycles(3);
+    end
+    rx_hold[near][SNP] = 1'b0;
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------- egress arbitration
+  // Every slice of a half holds data-array commands behind a stopped port;
+  // once credits return, each run of four commands names four slices
+  task automatic arbiter_sweep();
+    for (int p = 0; p < 2; p++) begin
+      int slices[$];
+      for (int s = 0; s < 8; s++) if (half_port(s) == 1'(p)) slices.push_back(s);
+      rx_hold[p][DAC] = 1'b1;
+      for (int n = 0; n < 12; n++) begin
+        foreach (slices[i]) void'(send_to(p, spare_line(slices[i], 1'(n % 2)), OP_READ_SHARED, below(24)));
+      end
+      wait_cycles(150);
+      arbiter_order.delete();
+      arbiter_port    = p;
+      rx_hold[p][DAC] = 1'b0;
+      wait_cycles(40);
+      arbiter_port = -1;
+      if (arbiter_order.size() < 8) begin
+        fail($sformatf("port %0d: %0d data-array commands after the credits returned", p, arbiter_order.size()));
+      end else begin
+        for (int i = 0; i + 4 <= 8; i++) begin
+          bit [7:0] named = '0;
+          for (int k = i; k < i + 4; k++) named[arbiter_order[k]] = 1'b1;
+          if ($countones(named) != 4) begin
+            fail($sformatf("port %0d: data-array commands %0d to %0d come from slices %0d %0d %0d %0d, not four different ones",
+                           p, i, i + 3, arbiter_order[i], arbiter_order[i + 1], arbiter_order[i + 2],
+                           arbiter_order[i + 3]));
+            break;
+          end
+        end
+      end
+      drain();
+    end
+  endtask
+
+  // ---------------------------------------------------------------- SRAM addresses
+  // Full sets whose numbers differ in one bit from set 0, read back by another pair
+  task automatic alias_sweep();
+    int        sets[9] = '{0, 1, 2, 4, 8, 16, 32, 64, 128};
+    bit [39:0] lines[$];
+    int        pairs[$];
+    foreach (sets[i]) begin
+      for (int way = 0; way < 8; way++) begin
+        for (int s = 0; s < 8; s++) begin
+          for (int b = 0; b < 2; b++) begin
+            bit [39:0] line = set_line(s, 1'(b), sets[i]);
+            lines.push_back(line);
+            pairs.push_back((8 * i + way) % 24);
+            void'(send_to(b, line, OP_READ_SHARED, pairs[pairs.size() - 1]));
+          end
+        end
+      end
+    end
+    drain();
+    foreach (lines[k]) void'(send_to(int'(lines[k][0]), lines[k], OP_READ_SHARED, (pairs[k] + 12) % 24));
+    drain();
+  endtask
+
   // ==========================================================================
   // End-of-run audits
   // ==========================================================================
 
   // Credits on both sides of each port: the mesh side counts what the cluster
   // returned, and withheld credits show how many flits the cluster may send.
-  task automatic credit_audit();
+  task automatic credit_audit(bit probes = 1);
     for (int p = 0; p < 2; p++) begin
       if (req_credits[p] != 8) fail($sformatf("port %0d holds %0d request credits at rest, not 8", p, req_credits[p]));
       if (ack_credits[p] != 4) fail($sformatf("port %0d holds %0d ack credits at rest, not 4", p, ack_credits[p]));
@@ -1216,6 +1603,7 @@ module sf_cluster_tb;
         end
       end
     end
+    if (!probes) return;
     probe(RSP);
     probe(DAC);
     probe(SNP);
@@ -1377,7 +1765,7 @@ module sf_cluster_tb;
     int west[4] = '{0, 1, 4, 5};
     int east[4] = '{2, 3, 6, 7};
     int lowest;
-    watchdog = 9000;
+    watchdog = 16000;
     start_cluster();
     default_traffic();
     for (int s = 0; s < 8; s++) begin
@@ -1425,12 +1813,20 @@ module sf_cluster_tb;
     layout_ports();
     credit_audit();
     counter_audit();
+
+    // SRAM addresses, from the power-up state
+    apply_reset(8, 0, 0);
+    wait_ready();
+    default_traffic();
+    alias_sweep();
+    credit_audit(0);
+    counter_audit();
   endtask
 
   // ---------------------------------------------------------------- backpressure
   task automatic run_backpressure();
     longint stop;
-    watchdog = 12000;
+    watchdog = 24000;
     start_cluster();
     default_traffic();
     begin
@@ -1461,12 +1857,22 @@ module sf_cluster_tb;
     drain(5000);
     credit_audit();
     counter_audit();
+
+    // Directed work on the arbiters, output queues and replay buffers. The
+    // probes of the credit audit expect sets with room, so they are not repeated.
+    arbiter_sweep();
+    for (int s = 0; s < 8; s++) begin
+      snoop_sweep(s);
+      replay_sweep(s);
+    end
+    credit_audit(0);
+    counter_audit();
   endtask
 
   // ---------------------------------------------------------------- victim
   task automatic run_victim();
     int slices[2];
-    watchdog = 12000;
+    watchdog = 30000;
     start_cluster();
     set_bias(1'b1);
     default_traffic();
@@ -1498,6 +1904,15 @@ module sf_cluster_tb;
                    scoreboard[slices[0]].model.spills, scoreboard[slices[1]].model.spills,
                    count_write_mem, count_kind[RSP_COMP_STALE]));
     credit_audit();
+    counter_audit();
+
+    // Victim buffer and pending table of each slice, from the power-up state
+    apply_reset(8, 0, 0);
+    wait_ready();
+    default_traffic();
+    set_bias(1'b1);
+    for (int s = 0; s < 8; s++) victim_sweep(s);
+    credit_audit(0);
     counter_audit();
   endtask
 
@@ -1936,6 +2351,8 @@ module sf_cluster_tb;
     release_cycle     = -1;
     resets            = 0;
     hold_inv_acks     = 1'b0;
+    inv_ack_port      = -1;
+    arbiter_port      = -1;
     compack_delay_max = 0;
     if (!$value$plusargs("compack=%d", compack_delay)) compack_delay = 8;
     inv_delay_max     = 10;

@@ -98,6 +98,7 @@ package sf_cluster_tb_pkg;
     int        order;
     bit        race;
     bit        may_park;
+    bit        hold_comp_ack;
     longint    accept_cycle;
     longint    response_cycle;
     bit [79:0] response;

@@ -217,6 +217,14 @@ module sf_slice_tb;
   bit            busy[bit [44:0]];
   bit            writeback_open[bit [44:0]];
 
+  // Data that a pair keeps until the data array takes it, keyed by {pair, line}
+  int            kept_data[bit [44:0]];
+  bit            evict_copy[bit [44:0]];
+  bit            dirty_answered[bit [44:0]];
+  longint        data_taken[bit [44:0]];
+  bit [79:0]     data_waiting[$];
+  int            evict_answers;
+
   // Model checking
   tb_answer      answers[$];
   sf_ref_outcome deciding[$];
@@ -298,6 +306,46 @@ module sf_slice_tb;
   endfunction
 
   // ==========================================================================
+  // Data kept by the pairs for the data array
+  // ==========================================================================
+
+  // A pair keeps the data of a WriteBack, an InvAckDirty or a SnpShared answer
+  // until a Write or WriteMem naming it takes the data, which may be after the
+  // response that ends its own transaction. The data array takes data in
+  // command order, and a command may wait for a snoop answer still on its way.
+  function automatic void keep_data(bit [44:0] key);
+    kept_data[key] = kept_data.exists(key) ? kept_data[key] + 1 : 1;
+    while (data_waiting.size() > 0) begin
+      bit [79:0] flit;
+      bit [44:0] head;
+      flit = data_waiting[0];
+      head = pair_key(int'(flit[75:71]), flit[70:31]);
+      if (!kept_data.exists(head)) break;
+      void'(data_waiting.pop_front());
+      drop_data(head);
+      data_taken[head] = cycle;
+    end
+  endfunction
+
+  function automatic void drop_data(bit [44:0] key);
+    if (!kept_data.exists(key)) return;
+    kept_data[key]--;
+    if (kept_data[key] == 0) kept_data.delete(key);
+  endfunction
+
+  function automatic void take_data(bit [79:0] flit);
+    bit [44:0] key;
+    if (flit[79] || (flit[30:28] != 3'(DAC_WRITE) && flit[30:28] != 3'(DAC_WRITE_MEM))) return;
+    key = pair_key(int'(flit[75:71]), flit[70:31]);
+    if (data_waiting.size() > 0 || !kept_data.exists(key)) begin
+      data_waiting.push_back(flit);
+      return;
+    end
+    drop_data(key);
+    data_taken[key] = cycle;
+  endfunction
+
+  // ==========================================================================
   // Stimulus
   // ==========================================================================
 
@@ -328,6 +376,8 @@ module sf_slice_tb;
     request.not_before    = cycle + 1;
     if (!request.invalid) begin
       busy[pair_key(pair, line)] = 1'b1;
+      if (opcode == OP_WRITE_BACK && held(pair, line) == HOLD_DIRTY) keep_data(pair_key(pair, line));
+      if (opcode == OP_EVICT && held(pair, line) == HOLD_CLEAN) evict_copy[pair_key(pair, line)] = 1'b1;
       if (opcode == OP_EVICT || opcode == OP_WRITE_BACK) holding.delete(pair_key(pair, line));
       if (opcode == OP_WRITE_BACK) writeback_open[pair_key(pair, line)] = 1'b1;
     end
@@ -459,6 +509,14 @@ module sf_slice_tb;
       fail($sformatf("evt_backinv pulsed %0d times for %0d spills", evt_count[2], model.spills));
     end
     if (evt_count[3] != 0) fail($sformatf("evt_parity pulsed %0d times", evt_count[3]));
+    foreach (data_waiting[i]) begin
+      fail($sformatf("%s takes data that pair %0d never kept", command_text(data_waiting[i]), data_waiting[i][75:71]));
+    end
+    data_waiting.delete();
+    foreach (kept_data[key]) begin
+      fail($sformatf("pair %0d still keeps data of line %010h that no command took", key[44:40], key[39:0]));
+    end
+    kept_data.delete();
     if (model.open_entries() != 0) fail($sformatf("%0d pending entries open at rest", model.open_entries()));
   endfunction
 
@@ -488,6 +546,10 @@ module sf_slice_tb;
     holding.delete();
     busy.delete();
     writeback_open.delete();
+    kept_data.delete();
+    data_waiting.delete();
+    evict_copy.delete();
+    dirty_answered.delete();
     for (int c = 0; c < 3; c++) begin
       tb_cycle_list list;
       out_credits[c] = 0;
@@ -857,6 +919,12 @@ module sf_slice_tb;
     if (kind >= RSP_COMP) begin
       busy.delete(key);
       writeback_open.delete(key);
+      evict_copy.delete(key);
+      // A WriteBack whose data no InvAckDirty committed drops it at CompStale
+      if (kind == RSP_COMP_STALE) begin
+        if (dirty_answered.exists(key)) dirty_answered.delete(key);
+        else drop_data(key);
+      end
     end else if (request.hold_comp_ack) begin
       held_grants.push_back(request);
     end else begin
@@ -905,6 +973,7 @@ module sf_slice_tb;
     commands_seen++;
     dac_arrivals++;
     if (model.take_commit(dac_flit)) begin
+      take_data(dac_flit);
       commits_seen++;
       commit_index[dac_flit[70:31]] = dac_arrivals;
       return;
@@ -937,6 +1006,7 @@ module sf_slice_tb;
       if (expected != observed) begin
         fail($sformatf("command %s, expected %s", command_text(observed), command_text(expected)));
       end
+      take_data(expected);
       line = expected[70:31];
       if (dirty_ack_seq.exists(line) && order > dirty_ack_seq[line]) begin
         if (model.commit_waiting(line) || (commit_index.exists(line) && commit_index[line] > index)) begin
@@ -958,17 +1028,35 @@ module sf_slice_tb;
       bit [44:0] key;
       if (!target[pair]) continue;
       key = pair_key(pair, line);
+      // An evicted writable copy still answers until its Evict is answered
+      if (evict_copy.exists(key) && kind != SNP_BACK_INV) evict_answers++;
       case (kind)
         SNP_SHARED: begin
+          if (held(pair, line) >= HOLD_CLEAN || evict_copy.exists(key) || writeback_open.exists(key)) begin
+            keep_data(key);
+          end else begin
+            fail($sformatf("%s reaches pair %0d, which holds no copy", snoop_text(flit), pair));
+          end
           if (held(pair, line) >= HOLD_CLEAN) holding[key] = HOLD_SHARED;
         end
-        SNP_UNIQUE, SNP_INVALIDATE: begin
+        SNP_UNIQUE: begin
+          // The answer says the line was dirty, and the requester keeps it so
+          if (held(pair, line) == HOLD_DIRTY || writeback_open.exists(key)) begin
+            holding[pair_key(int'(flit[70:66]), line)] = HOLD_DIRTY;
+          end else if (held(pair, line) < HOLD_CLEAN && !evict_copy.exists(key)) begin
+            fail($sformatf("%s reaches pair %0d, which holds no writable copy", snoop_text(flit), pair));
+          end
+          holding.delete(key);
+        end
+        SNP_INVALIDATE: begin
           holding.delete(key);
         end
         default: begin
           tb_ack entry;
           int    answer;
           answer = (held(pair, line) == HOLD_DIRTY || writeback_open.exists(key)) ? ACK_INV_DIRTY : ACK_INV;
+          if (answer == ACK_INV_DIRTY && writeback_open.exists(key)) dirty_answered[key] = 1'b1;
+          else if (answer == ACK_INV_DIRTY) keep_data(key);
           holding.delete(key);
           schedule_ack(line, pair, answer, $urandom_range(1, answer_delay_max));
           if (hold_answers) begin
@@ -1379,6 +1467,27 @@ module sf_slice_tb;
       end
     end
 
+    // Three misses two cycles apart on one bank, the first two in one SRAM
+    // word: the third sees the second's word in S4 and the first's write still
+    // held, and S4 must win
+    for (int round = 0; round < 6; round++) begin
+      bit        bank;
+      int        set;
+      bit [39:0] lines[3];
+      bank = 1'(round);
+      set  = 200 + round;
+      for (int k = 0; k < 2 * (round / 2); k++) void'(issue(0, make_line(bank, set, fresh_tag()), OP_READ_SHARED, k));
+      drain();
+      for (int k = 0; k < 3; k++) begin
+        lines[k] = make_line(bank, set, fresh_tag());
+        void'(issue(round % 2, lines[k], OP_READ_SHARED, 10 + k));
+        if (k < 2) wait_cycles(2);
+      end
+      drain();
+      for (int k = 0; k < 3; k++) void'(issue(1 - round % 2, lines[k], OP_READ_UNIQUE, 20 + k));
+      drain();
+    end
+
     // Pairs back to back from both ports in one cycle, same set
     for (int i = 0; i < 6; i++) begin
       bit [39:0] a;
@@ -1390,6 +1499,161 @@ module sf_slice_tb;
       drain();
       void'(issue(0, a, OP_READ_UNIQUE, i + 12));
       void'(issue(1, c, OP_READ_UNIQUE, i + 18));
+      drain();
+    end
+  endtask
+
+  // Withhold data-array credits and spend the four the slice holds, so that
+  // the commands of the next lookups wait inside the slice
+  task automatic stop_commands(bit bank);
+    tb_request fillers[$];
+    out_withhold[CH_DAC] = 1'b1;
+    while (out_credits[CH_DAC] > 0) begin
+      fillers.push_back(issue(0, make_line(bank, 230 + fillers.size(), fresh_tag()), OP_READ_SHARED, 23));
+      wait_answered(fillers[fillers.size() - 1], 60);
+      wait_cycles(2);
+    end
+  endtask
+
+  // Data taken by the data array after the response that ends the transaction
+  task automatic test_data_after_answer();
+    for (int i = 0; i < 2; i++) begin
+      bit [39:0] line;
+      bit [44:0] key;
+      tb_request back;
+      tb_request reader;
+      int        owner;
+
+      // WriteBack: Comp leaves while its Write waits
+      owner = 2 + i;
+      line  = fresh_line(1'(i));
+      key   = pair_key(owner, line);
+      void'(issue(i, line, OP_READ_UNIQUE, owner));
+      drain();
+      holding[key] = HOLD_DIRTY;
+      stop_commands(1'(i));
+      back = issue(1 - i, line, OP_WRITE_BACK, owner);
+      wait_answered(back, 60);
+      wait_cycles(12);
+      if (back.response[55:53] != 3'(RSP_COMP)) fail($sformatf("WriteBack got %s", response_text(back.response)));
+      if (!kept_data.exists(key)) fail("pair dropped its WriteBack data before the data array took it");
+      out_withhold[CH_DAC] = 1'b0;
+      drain();
+      if (!data_taken.exists(key) || data_taken[key] <= back.answer_cycle) begin
+        fail($sformatf("Write of the WriteBack on line %010h not seen after its Comp", line));
+      end
+
+      // SnpShared answer: the forwarded grant completes before the owner's Write
+      owner = 4 + i;
+      line  = fresh_line(1'(i));
+      key   = pair_key(owner, line);
+      void'(issue(i, line, OP_READ_UNIQUE, owner));
+      drain();
+      holding[key] = HOLD_DIRTY;
+      stop_commands(1'(i));
+      reader = issue(1 - i, line, OP_READ_SHARED, 10 + i);
+      wait_answered(reader, 60);
+      wait_cycles(20);
+      if (reader.response[55:53] != 3'(RSP_SHARED_FWD)) fail($sformatf("read of an owned line got %s", response_text(reader.response)));
+      if (busy.exists(pair_key(10 + i, line))) fail("CompAck of the forwarded grant still waits");
+      out_withhold[CH_DAC] = 1'b0;
+      drain();
+      if (!data_taken.exists(key) || data_taken[key] <= reader.answer_cycle) begin
+        fail($sformatf("Write of the SnpShared answer on line %010h not seen after the grant", line));
+      end
+    end
+  endtask
+
+  // Evict of a writable copy crossed by a snoop: the copy answers until the
+  // Evict is answered
+  task automatic test_evict_crossing();
+    for (int i = 0; i < 4; i++) begin
+      bit [39:0] line;
+      tb_request reader;
+      tb_request evict;
+      tb_request later;
+      int        crossed;
+      line = fresh_line(1'(i));
+      void'(issue(0, line, OP_READ_UNIQUE, 4 + i));
+      drain();
+
+      // The read arrives first on the same port, so the Evict parks on its grant
+      crossed = evict_answers;
+      reader  = issue(0, line, (i < 2) ? OP_READ_SHARED : OP_READ_UNIQUE, 10 + i);
+      evict   = issue(0, line, OP_EVICT, 4 + i);
+      drain();
+      if (evict_answers != crossed + 1) fail("the snoop did not cross the Evict of its target");
+      if (reader.response[55:53] != ((i < 2) ? 3'(RSP_SHARED_FWD) : 3'(RSP_UNIQUE_FWD))) begin
+        fail($sformatf("read crossing an Evict got %s", response_text(reader.response)));
+      end
+      if (evict.response[55:53] != 3'(RSP_COMP) || evict.answer_cycle <= reader.answer_cycle) begin
+        fail($sformatf("Evict crossing a snoop got %s in cycle %0d", response_text(evict.response), evict.answer_cycle));
+      end
+
+      // The presence left behind shows in the next snoop
+      later = issue(1, line, OP_READ_UNIQUE, 16 + i);
+      drain();
+      if (later.response[79:56] != (24'd1 << (10 + i))) begin
+        fail($sformatf("after the crossing %s", response_text(later.response)));
+      end
+    end
+  endtask
+
+  // GrantUniqueFwd from a dirty owner: the requester holds the line dirty and
+  // writes it back
+  task automatic test_forward_dirty();
+    for (int i = 0; i < 2; i++) begin
+      bit [39:0] line;
+      tb_request taker;
+      tb_request back;
+      tb_request reader;
+      line = fresh_line(1'(i));
+      void'(issue(i, line, OP_READ_UNIQUE, 6 + i));
+      drain();
+      holding[pair_key(6 + i, line)] = HOLD_DIRTY;
+      taker = issue(1 - i, line, OP_READ_UNIQUE, 12 + i);
+      drain();
+      if (taker.response[55:53] != 3'(RSP_UNIQUE_FWD)) fail($sformatf("ReadUnique of a dirty line got %s", response_text(taker.response)));
+      if (held(12 + i, line) != HOLD_DIRTY) fail("requester of GrantUniqueFwd does not hold the dirty line dirty");
+      back = issue(i, line, OP_WRITE_BACK, 12 + i);
+      drain();
+      if (back.response[55:53] != 3'(RSP_COMP) || !data_taken.exists(pair_key(12 + i, line))) begin
+        fail($sformatf("WriteBack of the forwarded dirty line got %s", response_text(back.response)));
+      end
+      reader = issue(1 - i, line, OP_READ_SHARED, 18 + i);
+      drain();
+      if (reader.response[55:53] != 3'(RSP_SHARED)) fail($sformatf("read after the WriteBack got %s", response_text(reader.response)));
+    end
+  endtask
+
+  // Miss parked for lack of a way, with the CompAck of one way swept across its
+  // table search: a completion in or after that cycle wakes it
+  task automatic test_victim_wake();
+    for (int offset = -2; offset <= 9; offset++) begin
+      tb_request owners[$];
+      tb_request miss;
+      bit        bank;
+      int        port;
+      int        set;
+      bank = 1'(offset);
+      port = (offset + 2) % 2;
+      set  = 200 + offset;
+      for (int w = 0; w < 8; w++) begin
+        owners.push_back(issue(w % 2, make_line(bank, set, fresh_tag()), OP_READ_SHARED, w, 1));
+        wait_answered(owners[w]);
+      end
+      drain_except_held();
+      wait_cycles(3 + port);
+      if (offset < 0) begin
+        release_grant(owners[2], 1, port);
+        wait_cycles(-offset);
+        miss = issue(1 - port, make_line(bank, set, fresh_tag()), OP_READ_UNIQUE, 9);
+      end else begin
+        miss = issue(1 - port, make_line(bank, set, fresh_tag()), OP_READ_UNIQUE, 9);
+        release_grant(owners[2], offset + 1, port);
+      end
+      wait_answered(miss, 60);
+      for (int w = 0; w < 8; w++) if (w != 2) release_grant(owners[w], 1 + w);
       drain();
     end
   endtask
@@ -1540,6 +1804,11 @@ module sf_slice_tb;
       for (int i = 1; i < 8; i++) if (round == 0 || i != 3) release_grant(owners[i], 1 + i);
       drain();
     end
+
+    test_victim_wake();
+    test_evict_crossing();
+    test_forward_dirty();
+    test_data_after_answer();
   endtask
 
   // Set of one bank filled with lines that have sharers
@@ -1658,6 +1927,9 @@ module sf_slice_tb;
         continue;
       end
       holding[pair_key(owner, target)] = HOLD_DIRTY;
+
+      // Last round: CompStale leaves while the commit's WriteMem waits
+      if (round == 2) stop_commands(1);
       void'(issue(0, make_line(0, 40, fresh_tag()), OP_READ_SHARED, 5));
       wait_cycles(1 + round);
       back   = issue(0, target, OP_WRITE_BACK, owner);
@@ -1666,8 +1938,18 @@ module sf_slice_tb;
       if (back.answered && back.response[55:53] != 3'(RSP_COMP_STALE)) begin
         fail($sformatf("WriteBack crossing a back-invalidation got %s", response_text(back.response)));
       end
+      if (round == 2) begin
+        wait_cycles(10);
+        if (!kept_data.exists(pair_key(owner, target))) fail("pair dropped the committed data at CompStale");
+        out_withhold[CH_DAC] = 1'b0;
+      end
       wait_answered(reader, 120);
       drain();
+      if (round == 2) begin
+        if (!data_taken.exists(pair_key(owner, target)) || data_taken[pair_key(owner, target)] <= back.answer_cycle) begin
+          fail("WriteMem of the InvAckDirty not seen after the CompStale");
+        end
+      end
     end
 
     // A grant on the oldest entry locks it; the spill takes the next one
@@ -1764,7 +2046,162 @@ module sf_slice_tb;
       drain();
     end
 
+    test_commit_full_table();
+    test_spill_ahead();
+    test_upgrade_crossing();
     set_bias(0);
+  endtask
+
+  // Pair that the model does not hold present on the line and that has no
+  // request open on it
+  function automatic int absent_pair(bit [39:0] line);
+    bit [23:0] present;
+    present = model.presence(line);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (!present[pair] && !is_busy(pair, line) && held(pair, line) == HOLD_NONE) return pair;
+    end
+    return 0;
+  endfunction
+
+  // Move lines through set 40 of bank 0 until the victim buffer's oldest entry
+  // is owned, and make its owner dirty
+  task automatic owned_head(int pair, output bit [39:0] target, output int owner);
+    for (int i = 0; i < 60; i++) begin
+      target = model.victims[0].line;
+      owner  = lowest_one(model.victims[0].presence);
+      if (model.victims[0].state == 2'(STATE_U) && held(owner, target) >= HOLD_CLEAN) break;
+      if (i % 4 == 0) begin
+        bit [39:0] line;
+        line = make_line(0, 40, fresh_tag());
+        void'(issue(0, line, OP_READ_UNIQUE, pair));
+        drain();
+        holding[pair_key(pair, line)] = HOLD_DIRTY;
+      end else begin
+        void'(issue(1, make_line(0, 40, fresh_tag()), OP_READ_SHARED, 2));
+        drain();
+      end
+    end
+    if (model.victims[0].state != 2'(STATE_U)) fail("no owned line reached the head of the victim buffer");
+    holding[pair_key(owner, target)] = HOLD_DIRTY;
+  endtask
+
+  // An InvAckDirty commit needs only output room: it leaves while a grant and
+  // a spill have taken the last two pending entries
+  task automatic test_commit_full_table();
+    bit [39:0] target;
+    int        owner;
+    tb_request owners[$];
+    tb_request miss;
+    tb_request probe;
+    int        commits;
+    owned_head(19, target, owner);
+
+    for (int i = 0; i < 14; i++) begin
+      owners.push_back(issue(i % 2, make_line(1, 180 + i, fresh_tag()), OP_READ_SHARED, i, 1));
+      wait_answered(owners[i]);
+    end
+    hold_answers = 1'b1;
+    miss = issue(0, make_line(0, 40, fresh_tag()), OP_READ_SHARED, 20, 1);
+    wait_answered(miss);
+    wait_cycles(6);
+    hold_answers = 1'b0;
+    if (model.open_entries() != 16) fail($sformatf("%0d pending entries open, not 16", model.open_entries()));
+    if (held_answers.size() != 1 || held_answers[0].flit[46:45] != 2'(ACK_INV_DIRTY)) begin
+      fail("spill of the dirty oldest entry did not draw one InvAckDirty");
+    end
+
+    // No lookup starts, yet the commit leaves
+    probe = issue(1, make_line(1, 200, fresh_tag()), OP_READ_SHARED, 21);
+    wait_cycles(30);
+    if (probe.answered) fail("request answered while the pending table was full");
+    commits = commits_seen;
+    release_answers(1);
+    wait_cycles(30);
+    if (commits_seen != commits + 1) fail("no WriteMem commit while the pending table was full");
+    if (probe.answered) fail("request answered with one pending entry free");
+    release_grant(owners[0], 1);
+    wait_answered(probe, 60);
+    while (held_grants.size() > 0) release_grant(held_grants[0], 1);
+    drain();
+  endtask
+
+  // A read of the oldest victim-buffer entry one cycle behind a miss of the
+  // other bank that spills it: the spill wins and the read parks on its entry
+  task automatic test_spill_ahead();
+    int ahead;
+    ahead = 0;
+    for (int round = 0; round < 8; round++) begin
+      bit [39:0] target;
+      bit        bank;
+      int        latency;
+      longint    slot;
+      longint    read_slot;
+      longint    released;
+      tb_request miss;
+      tb_request read;
+      target = model.victims[0].line;
+      bank   = !bank_of(target);
+      if (round >= 4) wait_cycles(1);
+      hold_answers = 1'b1;
+      miss = issue(0, make_line(bank, bank ? 42 : 40, fresh_tag()), OP_READ_SHARED, 9);
+      wait_cycles(round % 4);
+      read = issue(1, target, OP_READ_SHARED, absent_pair(target));
+      wait_answered(miss, 60);
+      wait_cycles(12);
+      released     = cycle;
+      hold_answers = 1'b0;
+
+      // Issue cycles from the miss's latency: its bank's slot, then the read's
+      // first slot on the other bank
+      latency   = int'(miss.answer_cycle - miss.send_cycle - 1);
+      slot      = miss.send_cycle + latency - 5;
+      read_slot = read.send_cycle + ((read.send_cycle - slot - 1) & 1);
+      if ((latency == 5 || latency == 6) && read_slot == slot + 1) begin
+        ahead++;
+        if (read.answered && read.answer_cycle <= released) begin
+          fail($sformatf("%s answered one cycle behind the spill of its line", request_text(read.flit)));
+        end
+      end
+      release_answers(1);
+      wait_answered(read, 80);
+      drain();
+    end
+    if (ahead < 2) fail($sformatf("only %0d reads issued one cycle behind the spill of their line", ahead));
+  endtask
+
+  // CleanUnique of a sharer parked behind a back-invalidation of its line: the
+  // pair answers, and the upgrade then finds the line gone
+  task automatic test_upgrade_crossing();
+    for (int round = 0; round < 2; round++) begin
+      bit [39:0] target;
+      int        sharer;
+      tb_request upgrade;
+      for (int i = 0; i < 40; i++) begin
+        target = model.victims[0].line;
+        sharer = lowest_one(model.victims[0].presence);
+        if (model.victims[0].state == 2'(STATE_S) && held(sharer, target) == HOLD_SHARED) break;
+        void'(issue(i % 2, make_line(0, 40, fresh_tag()), OP_READ_SHARED, 3));
+        drain();
+      end
+      if (model.victims[0].state != 2'(STATE_S)) begin
+        fail("no shared line reached the head of the victim buffer");
+        continue;
+      end
+      hold_answers = 1'b1;
+      void'(issue(0, make_line(0, 40, fresh_tag()), OP_READ_SHARED, 5));
+      wait_cycles(2 + round);
+      upgrade = issue(1, target, OP_CLEAN_UNIQUE, sharer);
+      wait_cycles(30);
+      hold_answers = 1'b0;
+      if (upgrade.answered) fail("CleanUnique answered while the back-invalidation of its line was open");
+      if (held_answers.size() == 0) fail("the sharer did not answer while its CleanUnique was open");
+      release_answers(1);
+      wait_answered(upgrade, 80);
+      if (upgrade.response[55:53] != 3'(RSP_UNIQUE)) begin
+        fail($sformatf("CleanUnique of a back-invalidated line got %s", response_text(upgrade.response)));
+      end
+      drain();
+    end
   endtask
 
   task automatic test_replace();
