@@ -130,3 +130,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 export PRE_FINAL_REPORT_TCL  = $(CLUSTER_DIR)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(CLUSTER_DIR)/final_report.tcl
+
+# Hand-off views: one Liberty view a corner, typical for the chip's TT run
+SLICE_LIB_TYPICAL  ?= $(SLICE_VIEWS)/sf_slice_typical.lib
+SENSOR_LIB_TYPICAL ?= $(PROJECT_DIR)/views/droop_sensor_tt.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_LIB_TYPICAL) $(SENSOR_LIB_TYPICAL)

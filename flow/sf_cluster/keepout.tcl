@@ -33,3 +33,9 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer_name] $west $y0 $x1 $y1]
   $obstruction setExceptPGNetsObstruction
 }
+
+# No cell may stand in the halo. Rows stop short of the sensor, but in run C3
+# detailed placement still put 117 configuration cells inside the keep-out.
+set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+utl::info FLW 945 [format "Placement blockage over the keep-out, %.1f x %.1f um." \
+  [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]]

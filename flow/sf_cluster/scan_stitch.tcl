@@ -28,6 +28,19 @@ for { set chain 0 } { $chain < $::scan_chains } { incr chain } {
   set first [expr { $chain * $total / $::scan_chains }]
   set last [expr { ($chain + 1) * $total / $::scan_chains - 1 }]
   set order [scan_strip_order [lrange $flops $first $last] 5.4]
+  set port [expr { $::scan_first_chain + $chain }]
+
+  # The chain runs towards its scan_out pin. Ending wherever the strips
+  # ended left chain 35's last flop 400 um from its pin (-248 ps in run C3).
+  set pin [[lindex [[$block findBTerm [format $::scan_out_format $port]] getBPins] 0] getBBox]
+  set pin_x [ord::dbu_to_microns [expr { ([$pin xMin] + [$pin xMax]) / 2 }]]
+  set pin_y [ord::dbu_to_microns [expr { ([$pin yMin] + [$pin yMax]) / 2 }]]
+  set head [lindex $order 0]
+  set end [lindex $order end]
+  if { abs([lindex $head 1] - $pin_x) + abs([lindex $head 2] - $pin_y) <
+       abs([lindex $end 1] - $pin_x) + abs([lindex $end 2] - $pin_y) } {
+    set order [lreverse $order]
+  }
 
   set tail [expr { [llength $order] - 1 }]
   while { $tail >= 0 && [scan_name_matches [[lindex $order $tail 0] getName] $::scan_tail_exclude] } {
@@ -38,7 +51,6 @@ for { set chain 0 } { $chain < $::scan_chains } { incr chain } {
   }
   set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
 
-  set port [expr { $::scan_first_chain + $chain }]
   set previous [scan_in_net [format $::scan_in_format $port]]
   foreach flop $order {
     set inst [lindex $flop 0]
