@@ -9,11 +9,11 @@ Jawfish-SF design review
 1 Scope
 =======
 
-The plan was read against the requirements by reviewers with no part in it,
-who worked concrete cases through it (area and pin counts, timing budgets
-across boundaries and corners, clock and power plans, and the design's own
-hazards). A second reading of the plan added the cases SR-1 to SR-3. Every
-fault below is fixed in the specification as it now stands. The last column
+The plan was read against the requirements by working concrete cases through
+it (area and pin counts, timing budgets across boundaries and corners, clock
+and power plans, and the design's own hazards). A second reading of the plan
+added the cases SR-1 to SR-3. Every fault below is fixed in the specification
+as it now stands. The last column
 names the test or run that shows the failing case passing. Bench runs are named
 by their plusargs (``sf_slice_tb`` or ``sf_cluster_tb`` with ``+test=NAME``).
 
@@ -163,6 +163,66 @@ The findings are listed below.
        utilization, and a core raised to 56% makes the die 1.82 to 1.
      - ``VB_DEPTH`` set to 12, nearest the 25,000-cell estimate, and the core
        height derived again from the synthesized area: 600 rows (162.0 um),
-       giving a 763.7 x 402.3 um die, 1.90 to 1 (plan, section 6).
+       giving a 763.7 x 402.3 um die, 1.90 to 1. The SRAM pin channels were later
+       widened to 16.1 um, which gives a 198.18 x 150.66 um core and a
+       829.4 x 379.9 um die, 2.18 to 1 (plan, section 6).
      - ``check_floorplan.tcl`` (starting utilization, SRAM row, aspect,
        channels) on the placed slice and cluster.
+
+3 Protocol model cases
+======================
+
+Each rule that the Murphi models decided is broken on purpose by one case
+under ``tests/cases`` (``make model`` shows each failing), and each has a
+directed bench test. The table gives the case and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Case
+     - Rule
+     - Bench run
+   * - data_until_answer
+     - A pair keeps WriteBack, InvAckDirty and SnpShared data until the data
+       array takes it.
+     - ``sf_slice_tb +test=park`` (Comp and GrantSharedFwd ahead of their
+       Write), ``+test=victim`` (CompStale ahead of WriteMem), and the held
+       data check in every run
+   * - evict_drops
+     - An evicted writable copy still answers snoops.
+     - ``sf_slice_tb +test=park`` (SnpShared and SnpUnique crossing an Evict)
+   * - forward_clean
+     - A SnpUnique answer carries the line's dirtiness.
+     - ``sf_slice_tb +test=park`` (the GrantUniqueFwd requester writes back)
+   * - spill_granted
+     - A spill never takes an entry with an open grant.
+     - ``sf_slice_tb +test=victim`` (grant on the oldest entry)
+   * - snoop_waits
+     - A pair never holds a snoop behind its own request.
+     - ``sf_slice_tb +test=victim`` (WriteBack and CleanUnique crossing a
+       back-invalidation)
+   * - no_held_word
+     - The bypass keeps the word written at the previous edge.
+     - ``sf_slice_tb +test=bypass``
+   * - held_first
+     - The S4 word wins over the held word.
+     - ``sf_slice_tb +test=bypass`` (three misses two cycles apart)
+   * - no_forward
+     - A lookup forwards from the lookup one cycle ahead.
+     - ``sf_slice_tb +test=victim`` (a read one cycle behind its line's spill
+       parks)
+   * - no_slots
+     - Each bank issues in its own slot.
+     - ``sf_slice_tb +test=workload`` (one-bank rate) and ``+test=bypass``
+   * - wake_on_close
+     - A parked request is eligible every cycle.
+     - ``sf_slice_tb +test=park`` (ack sweep)
+   * - wake_after_park
+     - A grant closing in or after the table search wakes the parked request.
+     - ``sf_slice_tb +test=park`` (CompAck swept from 2 cycles before to 9
+       after the miss)
+   * - commit_reserves
+     - Commits are not counted in the reservation.
+     - ``sf_slice_tb +test=victim`` (a commit leaves with all 16 pending
+       entries open)
