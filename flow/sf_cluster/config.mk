@@ -112,7 +112,14 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/global_place_post.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The slice views give 264 to 535 ps of internal insertion at SS. Balanced
+# to it, the tree put the top's flops up to 1.2 ns behind the slice pins
+# through 20-deep delay chains (run C3: setup -625 ps, TNS -365 ns before
+# repair). Without it the slice pins are balanced to the top's flops, which
+# moves about 380 ps from the slices' outputs to their inputs (TNS -66 ns,
+# hold -175 ps at slice inputs, for repair).
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export POST_CTS_TCL           = $(CLUSTER_DIR)/cts_post.tcl
 
 # ----------------------------------------------------------------------------

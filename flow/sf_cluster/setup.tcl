@@ -86,3 +86,16 @@ proc cluster::keepout { } {
   return [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
+
+# ---------------------------------------------------------------- shift-only setup
+# scan_en is left free so that shift paths get hold repair. Its setup counts
+# only at the shift period, so repair must not build the SE tree for 0.937 ns.
+# The scan wires through the slices, scan_in port to slice and slice to
+# scan_out port, carry data only in shift. At 0.937 ns each would need both
+# the port's and the slice's 562 ps budget (-410 ps after the tree in run C3).
+# These cuts are the flow's own and stand in no sign-off SDC.
+proc cluster_shift_only_setup { } {
+  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -through [get_pins -quiet u_slice*/scan_in*]
+  set_false_path -setup -through [get_pins -quiet u_slice*/scan_out*]
+}
