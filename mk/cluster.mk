@@ -10,12 +10,18 @@ sf_cluster_final_hooks     := $(addprefix flow/sf_cluster/,final_pre.tcl final_r
 
 $(eval $(call flow_block,sf_cluster))
 
-# The top reads the slice through its abstract and timing views.
-CLUSTER_SLICE_VIEWS := $(addprefix $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base/, \
+# The top reads the slice through its abstract and timing views, which the
+# slice's own flow writes. SLICE_VIEWS on make's command line names another
+# folder of them instead, such as the committed views/sf_slice that CI uses.
+slice_flow_views    := $(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
+SLICE_VIEWS         ?= $(slice_flow_views)
+CLUSTER_SLICE_VIEWS := $(addprefix $(SLICE_VIEWS)/, \
                          sf_slice.lef sf_slice_slow.lib sf_slice_typical.lib sf_slice_fast.lib)
 $(FLOW_STATE)/sf_cluster/stamp/synth: $(CLUSTER_SLICE_VIEWS)
+ifeq ($(SLICE_VIEWS),$(slice_flow_views))
 $(CLUSTER_SLICE_VIEWS) &:
 	$(MAKE) slice-abstract
+endif
 
 .PHONY: cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-cts cluster-route \
         cluster-final cluster-image \
@@ -47,3 +53,11 @@ cluster-bumps: $(FLOW_STATE)/sf_cluster/stamp/floorplan
 	$(call flow_orfs,sf_cluster,$(FLOW_DONT_USE)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/sf_cluster/bumps.tcl RUN_LOG_NAME_STEM=bumps \
 	  BUMPS_FILE=$(CURDIR)/$(FLOW_STATE)/sf_cluster/power_sources.toml
+
+# Snapshot of the slice's views for CI, which synthesizes the cluster without
+# running the slice's whole flow. Regenerate after every slice run that
+# changes its ports or timing.
+slice-views: slice-abstract
+	@mkdir -p views/sf_slice
+	cp $(addprefix $(slice_flow_views)/,sf_slice.lef sf_slice_slow.lib sf_slice_typical.lib \
+	  sf_slice_fast.lib) views/sf_slice/

@@ -139,3 +139,16 @@ name    = "sensor_view_hold"
 build   = "cp tests/cases/droop_sensor_ss_hold.lib views/droop_sensor_ss.lib"
 command = "openroad -no_init -exit scripts/check_sensor_views.tcl"
 says    = "needs hold 4.0 ps, not 40.0"
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+# CI synthesizes the cluster against this snapshot of the slice's views.
+[[rebuilt]]
+committed = "views/sf_slice/sf_slice_*.lib"
+built     = "$slice/sf_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/sf_slice/sf_slice.lef"
+built     = "$slice/sf_slice.lef"

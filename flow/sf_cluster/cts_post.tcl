@@ -13,8 +13,10 @@ cluster_shift_only_setup
 set_propagated_clock [all_clocks]
 
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+# Hold at the slice inputs took 9,283 buffers in run C3 and stopped at the
+# default cap of 20% of the instances (RSZ-0060) with 49 endpoints left.
 if { ![info exists ::env(CLUSTER_CTS_NO_REPAIR)] } {
-  repair_timing_helper
+  repair_timing_helper -max_buffer_percent 40
 }
 detailed_placement
 check_placement -verbose
