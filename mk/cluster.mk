@@ -56,8 +56,8 @@ cluster-bumps: $(FLOW_STATE)/sf_cluster/stamp/floorplan
 
 # Snapshot of the slice's views for CI, which synthesizes the cluster without
 # running the slice's whole flow. Regenerate after every slice run that
-# changes its ports or timing.
-slice-views: slice-abstract
+# changes its ports or timing, after 'make slice-abstract'.
+slice-views:
 	@mkdir -p views/sf_slice
 	cp $(addprefix $(slice_flow_views)/,sf_slice.lef sf_slice_slow.lib sf_slice_typical.lib \
 	  sf_slice_fast.lib) views/sf_slice/
