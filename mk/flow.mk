@@ -99,7 +99,7 @@ sf_slice_final_hooks     := flow/sf_slice/final_report.tcl
 $(eval $(call flow_block,sf_slice))
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-route \
-        slice-final slice-abstract slice-image ci-slice-gpl
+        slice-final slice-abstract slice-eco slice-image ci-slice-gpl
 
 slice-synth:     $(FLOW_STATE)/sf_slice/stamp/synth
 slice-floorplan: $(FLOW_STATE)/sf_slice/stamp/floorplan
@@ -111,6 +111,16 @@ slice-final:     $(FLOW_STATE)/sf_slice/stamp/final
 
 slice-abstract: $(FLOW_STATE)/sf_slice/stamp/final
 	$(call flow_abstract,sf_slice)
+
+# Vt swaps on the routed slice, as variant eco, then its final report and GDS
+slice_eco_results := $(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
+slice-eco: $(FLOW_STATE)/sf_slice/stamp/final flow/sf_slice/eco.tcl
+	@mkdir -p $(slice_eco_results)
+	$(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_RESULTS=$(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
+	cp $(slice_eco_results)/6_1_fill.sdc $(slice_eco_results)/6_final.sdc
+	$(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco do-6_report do-gds
 
 slice-image: $(FLOW_STATE)/sf_slice/stamp/place
 	$(call flow_image,sf_slice,3_place.odb,$(FLOW_STATE)/sf_slice/slice_place.png)

@@ -9,3 +9,9 @@ C1,sf_cluster,detailed placement,edc6a49,-610,-5856000,,0 (scratch global route)
 S7,sf_slice,detailed placement,d2771f6,-2.6,-3.5,0.8,,,6247,37353,59.7,core 600 rows; starting utilization 56.8%; pins LOCKED; check_floorplan 13 of 13
 C2,sf_cluster,detailed placement,d2771f6,-617,-96492,,,,,34524,81,slice of S7 (600 rows) with stand-in arcs; die 763.7 x 402.3 um (1.90); GPL_TIMING_DRIVEN=0 after GPL-0307
 S8,sf_slice,detailed route (stopped),a252b9a,0.0,0.0,-14.1,0,DRT-0255 x23,6906,40185,61.1,16.1 um SRAM channels; place WNS +1.2 ps; SRAM origin 0.012 um off the M4 grid
+S9,sf_slice,detailed placement,127e9b6,-0.1,-0.1,-0.1,,,6288,37673,59.1,SRAM origins on the M4 grid; check_floorplan 14 of 14
+S9,sf_slice,clock tree,127e9b6,-8.4,-46.5,-9.2,,,6906,40109,61.2,SRAM clock pairs on BUFx12f
+S9,sf_slice,final (routed; GDS),127e9b6,-45.5,-3220.4,-1.4,0,0,6951,40292,61.3,detailed route 0 violations in 1 h 44 min; 0 antenna violations; sign-off setup -45.5 ps (221 endpoints) hold -0.6 ps
+S9e,sf_slice,ECO (Vt swaps; GDS),127e9b6,-7.0,-7.0,-15.6,0,,6951,40292,61.3,153 Vt swaps on the routed database; SLVT 2.5%; hold at in0_flit ports -15.6 ps (14)
+C3,sf_cluster,detailed placement,e99bd1b,-217,-66834,-34.9,,,,,80.1,slice views of S9 at CTS; no unit region; ideal clock
+C3,sf_cluster,clock tree,0940cb2,-315.5,-20509,-82.9,,,9428,42920,81.1,no insertion delay; 10117 hold buffers; repair capped at 40%
