@@ -8,9 +8,10 @@ victim buffer of directory-only entries and back-invalidation), two mesh-stop
 ports, an AHB-Lite configuration slave and a droop and thermal sensor black
 box. It is built on ASAP7 for 1.067 GHz (0.937 ns) at SS, 0.63 V, 100 C.
 
-![Cluster at placement](doc/images/cluster_place.png)
+![Slice after routing](doc/images/slice_final.png)
 
-The slice at placement is in `doc/images/slice_place.png`.
+The slice after routing (run S9) is shown above. The slice and cluster at
+placement are in `doc/images/slice_place.png` and `doc/images/cluster_place.png`.
 
 The design is **not signed off**. The specification is `doc/plan.rst` and
 `doc/interface.rst`; the review findings and what covers them are in
@@ -19,52 +20,61 @@ The design is **not signed off**. The specification is `doc/plan.rst` and
 ## Targets and measured figures
 
 The table gives each target against the latest measured figure and the run
-that made it. Timing figures before routing rest on placement parasitics and a
-typical-only SRAM view, so they are estimates.
+that made it. Timing rests on a typical-only SRAM view (10% derate), so every
+path through an SRAM is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Slice lookups per 1,000 cycles (saturated) | at least 500 | 500 one bank, 895 two banks | `make sim-slice`, run `test=workload` |
-| Lookup latency, request to response | at most 6 cycles | 6 | `make sim-slice`, run `test=workload` |
-| Cluster accepts per 1,000 cycles | at least 2000 | 2000 | `make sim-cluster`, run `test=workload` |
-| Far-half slice rate (DR-11) | at least 500 | 560 | `make sim-cluster`, run `test=far` |
-| Slice cells | about 25,000 | 36,890 synthesized (8 SRAMs included) at VB_DEPTH 12, the lowest of its range | runs/S7 |
+| Slice lookups per 1,000 cycles (saturated) | at least 500 | 500 one bank, 911 two banks | signoff bench, commit c49729d |
+| Lookup latency, request to response | at most 6 cycles | 6 | signoff bench, commit c49729d |
+| Cluster accepts per 1,000 cycles | at least 2000 | 2000 | signoff bench, commit c49729d |
+| Far-half slice rate (DR-11) | at least 500 | 560 | signoff bench, commit c49729d |
+| Mutants caught | signoff's bars | slice 30 of 30 (20 of 20 control); cluster 28 of 30 (20 of 20) | signoff mutants, commit c49729d |
+| Line and branch coverage | at least 90% | slice 99.7% / 98.9%; cluster 99.8% / 98.4% | signoff coverage, before commit c49729d |
+| Alarm to every slice's accept gate | at most 5 cycles | 4 edges; 5 when the first synchronizer stage resolves late | `make alarm-latency-sim` |
+| Slice cells | about 25,000 | 36,890 synthesized (8 SRAMs included) at VB_DEPTH 12, the lowest of its range; 40,292 routed | runs/S9 |
 | Top's own cells | about 16,000 | 34,524 synthesized | runs/C1 |
-| Slice placed setup slack at SS | no worse than -47 ps | -2.6 ps (TNS -3.5 ps) | runs/S7 |
-| Slice starting utilization | 56% | 56.8% (core 181.8 x 162.0 um) | runs/S7 |
-| Die outline | about 2:1 | 763.7 x 402.3 um, 1.90:1 | runs/C2 |
-| Channels between slices | at most 8 um | 6.0 um | runs/C2 |
-| Cluster placed setup slack at SS | met after routing | -617 ps (ideal clock, stand-in slice arcs) | runs/C2 |
-| SLVT share | at most 25% | 0.0% of slice cells at placement | runs/S7 |
-| Static IR drop, top share | 2.0% | 4.3% (own grid estimate, not sign-off) | runs/C1 |
-| Sign-off at both levels | SIGNOFF PASS | lock, design, bench pass; mutants pass at the slice, fail at the cluster | see below |
+| Slice starting utilization | 56% | 56.0% (core 198.18 x 150.66 um) | runs/S9, check_floorplan.tcl |
+| Slice setup slack at SS, routed | at least 0 | -45.5 ps (221 endpoints); -7.0 ps after the Vt-swap ECO | runs/S9, signoff |
+| Slice hold slack at FF, routed | at least 0 | -0.6 ps (1 endpoint); -15.6 ps after the ECO | runs/S9, signoff |
+| Slice detailed routing | no violations | 0 violations, 0 antenna violations | runs/S9 |
+| Die outline | about 2:1 | 829.4 x 379.9 um, 2.18:1 | runs/C3 |
+| Channels between slices | at most 8 um | 6.0 um | runs/C3 |
+| Cluster setup slack at SS after the clock tree | at least 0 | -315.5 ps (TNS -20.5 ns) | runs/C3 |
+| SLVT share | at most 25% | slice 2.1% routed (2.5% after the ECO); top 1.6% after the tree | runs/S9, runs/C3 |
+| Sign-off | SIGNOFF PASS | not reached at either level | see below |
 
 ## Status
 
-Sign-off (`signoff run ... --only lock,design,bench`) passes at both levels.
-Mutants pass at the slice, with the bench tests added for the first draw's
-survivors (the first draw caught 25 of 30), and fail at the cluster (20 of 30
-and 13 of 20 in control logic); the cluster bench's tests for its survivors are
-the next work. The
-slice of run S7 and the cluster of run C2 are placed; earlier slice runs built a
-clock tree and tried routing (runs/S1-S5). Routing to a clean database, GDS, the full sign-off
-run, flat timing, coverage and the own scan, alarm-latency, IR and Vt scripts
-have not run to completion. The RTL is not frozen.
+Both levels have been built at full size. The slice routed cleanly (run S9)
+and has a GDS, its abstract and SS, TT and FF timing views, and a scripted
+ECO variant. The cluster is placed and has a clock tree with the slice's views
+(run C3); its routing was in progress when this README was written.
 
-Other open points:
+What is open:
 
-- `.ci/run` has not yet been run end to end. Its parts were run one by one
-  (sign-off of sources and benches, mutants, the slice flow to placement, the
-  floorplan check and its bad inputs, the slice's early sign-off). The cluster's
-  mutant run took 33 minutes on 3 cores, so CI will exceed its 20-minute aim.
-- CI runs no early sign-off of the cluster, because the cluster's synthesis
-  reads the slice's timing views, which only the whole slice flow builds.
-- The Murphi models' counterexamples (make model, tests/cases/model_*) are not
-  yet directed bench tests.
+- Slice timing: -45.5 ps of setup in the lookup's S2 to S3 paths after
+  routing (-7.0 ps after the ECO), hold misses of up to 15.6 ps from input
+  ports against the mean clock arrival, and 169 pins over the 320 ps slew limit
+  at SS after routing.
+- The cluster's clock tree is not balanced to the slices' insertion delay, as
+  the specification asks. Balanced to the views' insertion (264 to 535 ps at
+  SS), the tree builder put the top's flops up to 1.2 ns behind the slice pins;
+  without it, hold at the slice inputs took 10,117 buffers. The slices' credit
+  returns into the ingress counters miss setup by up to 555 ps before repair.
 - The top's own logic is 34,524 cells against the 16,000 planned, two thirds
   of it in the egress buffers that the buffer table of the plan sizes.
-- The cluster's paths into the slices are timed against stand-in slice arcs
-  until the slice is routed and its views are written.
+- The sensor's alarm pin has no timing arc in its Liberty view, so the SDC's
+  300 ps bound from it is dropped (STA-1554) and the catcher's wire is not
+  timed.
+- The four-state check (`make xcheck`) cannot tell the 8-cycle minimum reset
+  from a shorter one of 2 to 7 cycles, because the synchronizer stretches it.
+- The bench checkers use exact command matching against their own reference
+  model, so an error shared by model and RTL would pass, and SRAM parity errors
+  are not injected yet. Two cluster mutants survive: a stuck parity bit, which
+  no port can excite, and a lost reset that shows only with `rst_n` shorter
+  than the minimum.
+- The RTL is not frozen.
 
 ## Tools
 
@@ -76,11 +86,14 @@ Verilator, Icarus Verilog and rumur (Debian package, for `make model` only).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of sources, benches and mutants at both levels, the slice through global placement with its gate and floorplan check, early sign-off of both levels |
+| `make ci` | the test command: sign-off of sources, benches, mutants and coverage at both levels, the slice through global placement with its gate and floorplan check, early sign-off of the slice and of the cluster's netlist, the four-state and alarm-latency checks with their bad inputs |
 | `make sim-slice`, `make sim-cluster` | the benches in Verilator |
+| `make xcheck`, `make alarm-latency-sim` | four-state reset check in Icarus; alarm latency with the edge swept |
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
-| `make slice-place`, `make cluster-place` | the flow of each level to detailed placement |
-| `make check-floorplan-slice`, `make check-floorplan-faults` | floorplan and scan targets, and the check failing on bad inputs |
+| `make slice-final`, `make slice-abstract`, `make slice-eco` | the slice to GDS, its views, and its Vt-swap ECO |
+| `make cluster-final` | the cluster to GDS |
+| `make slice-views` | copies the slice's views into `views/sf_slice`, which CI synthesizes the cluster against |
+| `make check-floorplan-slice`, `make check-floorplan-cluster`, `make check-floorplan-faults` | floorplan and scan targets, and the check failing on bad inputs |
 
 `build/` is a link to a folder outside the checkout, made by hand, so that CI
 and release runs start empty.
