@@ -13,6 +13,7 @@ include mk/flow.mk
 -include mk/checks.mk
 -include mk/cluster.mk
 -include mk/ci.mk
+-include mk/scan.mk
 
 .PHONY: help
 help:
