@@ -131,6 +131,11 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# The repair after global routing sat for 26 minutes on one step of
+# repair_design (run C3), with setup 315 ps short after the tree, which it
+# cannot recover. Routing goes ahead without it.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
