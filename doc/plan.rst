@@ -444,5 +444,11 @@ scripts.
 10 Status
 =========
 
-``VB_DEPTH`` is 24 until the first synthesis of both levels gives cell counts.
-The RTL is not frozen.
+``VB_DEPTH`` is 12, the value of its range nearest the 25,000-cell estimate
+(trial synthesis: 29,528 cells at 12 and 32,445 at 24, SRAMs excluded).
+
+The RTL is frozen at commit 6e7ccb0. A later change needs a reason from a
+report, a review or a failing test, named in its commit. Two such changes are
+expected from the first layouts: the slices' credit returns into the ingress
+counters cross the die in one cycle, and the reset synchronizer and alarm
+catcher flops, which have asynchronous pins, are on no scan chain.

@@ -74,7 +74,8 @@ What is open:
   are not injected yet. Two cluster mutants survive: a stuck parity bit, which
   no port can excite, and a lost reset that shows only with `rst_n` shorter
   than the minimum.
-- The RTL is not frozen.
+- The RTL is frozen at commit 6e7ccb0 (specification, section 10). Later RTL
+  changes need a reason from a report, a review or a failing test.
 
 ## Tools
 
