@@ -71,3 +71,26 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Flops are swapped to scan flops after the floorplan and stitched by location after placement. The scan ports stand in the RTL with their outputs tied low."
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# A request flit's address bits 5:0 lie inside the 64-byte line and bits 79:62
+# are unused, as is bit 47 of an ack flit (interface, flit layouts). The slice
+# has no test-mode bypass, so test_mode is read only at the top.
+[[allow]]
+what   = "unread_input"
+names  = ["in0_flit[0]", "in0_flit[1]", "in0_flit[2]", "in0_flit[3]", "in0_flit[4]",
+          "in0_flit[5]", "in0_flit[62]", "in0_flit[63]", "in0_flit[64]",
+          "in0_flit[65]", "in0_flit[66]", "in0_flit[67]", "in0_flit[68]",
+          "in0_flit[69]", "in0_flit[70]", "in0_flit[71]", "in0_flit[72]",
+          "in0_flit[73]", "in0_flit[74]", "in0_flit[75]", "in0_flit[76]",
+          "in0_flit[77]", "in0_flit[78]", "in0_flit[79]", "in1_flit[0]", "in1_flit[1]",
+          "in1_flit[2]", "in1_flit[3]", "in1_flit[4]", "in1_flit[5]", "in1_flit[62]",
+          "in1_flit[63]", "in1_flit[64]", "in1_flit[65]", "in1_flit[66]",
+          "in1_flit[67]", "in1_flit[68]", "in1_flit[69]", "in1_flit[70]",
+          "in1_flit[71]", "in1_flit[72]", "in1_flit[73]", "in1_flit[74]",
+          "in1_flit[75]", "in1_flit[76]", "in1_flit[77]", "in1_flit[78]",
+          "in1_flit[79]", "ack0_flit[47]", "ack1_flit[47]", "test_mode"]
+reason = "Flit bits that the interface leaves unused or below the line address, and test_mode, which the slice does not read."

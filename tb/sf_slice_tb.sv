@@ -666,8 +666,10 @@ module sf_slice_tb;
 
   function automatic void check_quiet(bit all);
     bit [16:0] controls;
+    // scan_out carries the last flop of each chain once the chains are
+    // stitched, so it is not held low in functional mode
     controls = {in0_credit, in1_credit, ack0_credit, ack1_credit, rsp_valid, snp_valid, dac_valid,
-                evt_lookup, evt_miss, evt_backinv, evt_parity, ready, rsp_port, scan_out};
+                evt_lookup, evt_miss, evt_backinv, evt_parity, ready, rsp_port, 4'b0};
     if (!all) controls = {in0_credit, in1_credit, ack0_credit, ack1_credit, rsp_valid, snp_valid,
                           dac_valid, evt_lookup, evt_miss, evt_backinv, evt_parity, 6'b0};
     if (controls !== '0) fail($sformatf("outputs %05h not low in reset or before ready", controls));
