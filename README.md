@@ -62,6 +62,10 @@ What is open:
   SS), the tree builder put the top's flops up to 1.2 ns behind the slice pins;
   without it, hold at the slice inputs took 10,117 buffers. The slices' credit
   returns into the ingress counters miss setup by up to 555 ps before repair.
+- Three flops of the top with asynchronous pins (the reset synchronizer's two
+  stages and the alarm catcher) are on no scan chain, since ASAP7 has no scan
+  flop with an asynchronous pin and the RTL has no bypass for them, so
+  `make scan-sim-cluster` fails. All 36 chains shift correctly.
 - The top's own logic is 34,524 cells against the 16,000 planned, two thirds
   of it in the egress buffers that the buffer table of the plan sizes.
 - The sensor's alarm pin has no timing arc in its Liberty view, so the SDC's
