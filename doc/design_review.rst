@@ -82,8 +82,9 @@ The findings are listed below.
        crossed the keep-out against 729 tracks in two 10 um corridors.
      - Each half merges its far-port responses into one stream. With acks,
        about 480 wires cross on 874 tracks in two 12 um corridors.
-     - Cluster global route with no overflow in the corridors, with its
-       congestion map (not yet run).
+     - Cluster global route of run C3: no overflow on any layer, the
+       corridors included (M4 at 26% and M6 at 11% of their tracks over the
+       die). The congestion picture is not yet made.
    * - DR-7
      - high
      - Distribution and keep-out registers on the alarm path gave 6 cycles from

@@ -64,3 +64,29 @@ pin. The worst path after that (-217 ps) is the east response egress's read
 select into its mesh flit register. Hold misses of about 35 ps are on slice
 outputs into the egress buffers, whose ideal clock ignores the slice's
 insertion delay; they are for the clock tree and repair to settle.
+
+3 Clock tree and global route
+=============================
+
+The tree, built without the slices' insertion delay (section 1 of the
+configuration's reasons), and its repair with hold buffers capped at 40% gave
+setup -315.5 ps (TNS -20.5 ns on 315 endpoints) and hold -82.9 ps on 483
+endpoints at the slice inputs, with 10,117 hold buffers. The repair after
+global routing sat for 26 minutes on one step of repair_design and was
+stopped; routing runs without it (``SKIP_INCREMENTAL_REPAIR``).
+
+Global routing had no overflow on any layer, the corridors beside the
+sensor's keep-out included.
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             2042108        437490           21.42%             0 /  0 /  0
+  M3             2514127        319994           12.73%             0 /  0 /  0
+  M4             1923626        507419           26.38%             0 /  0 /  0
+  M5             1865333        127671            6.84%             0 /  0 /  0
+  M6             1192428        136419           11.44%             0 /  0 /  0
+  M7             1309682          2083            0.16%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 978442 um
+
+Detailed routing reported 13,964 violations after its first iteration.
