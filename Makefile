@@ -2,7 +2,8 @@
 # Makefile: build, check and sign-off targets of the cluster
 # ============================================================================
 
-.DEFAULT_GOAL := help
+# The default goal builds both levels and their hand-off views (hours).
+.DEFAULT_GOAL := handoff
 
 # flow.mk first: the others name its build folders in their prerequisites
 include mk/flow.mk
@@ -14,6 +15,7 @@ include mk/flow.mk
 -include mk/cluster.mk
 -include mk/ci.mk
 -include mk/scan.mk
+-include mk/signoff.mk
 
 .PHONY: help
 help:
