@@ -5,6 +5,9 @@
 FLOW_CORES ?= 8
 FLOW_STATE := build/flow
 
+slice_results   := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
+cluster_results := $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/base
+
 # Platform list plus DFFHQx4, which has no scan twin. Synthesis also keeps
 # SLVT out, so that it enters in repair only.
 FLOW_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*

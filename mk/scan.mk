@@ -7,9 +7,6 @@ DFT_OPENROAD  = openroad -exit -no_splash -threads 3
 DFT_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j 3 \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT
 
-slice_results   := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
-cluster_results := $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/base
-
 # Databases under test, the routed ones unless given on the command line
 SCAN_SLICE_ODB   ?= $(slice_results)/6_final.odb
 SCAN_CLUSTER_ODB ?= $(cluster_results)/6_final.odb

@@ -4,8 +4,6 @@
 
 HANDOFF_DIR := build/handoff
 
-slice_results   := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
-cluster_results := $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/base
 
 .PHONY: signoff signoff-slice signoff-cluster own-checks handoff cluster-abstract
 
