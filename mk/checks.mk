@@ -10,11 +10,20 @@ cluster_gpl_odb = build/flow/sf_cluster/results/asap7/sf_cluster/base/3_3_place_
 slice_synth_odb   = build/flow/sf_slice/results/asap7/sf_slice/base/1_synth.odb
 cluster_synth_odb = build/flow/sf_cluster/results/asap7/sf_cluster/base/1_synth.odb
 
-.PHONY: check-sensor-views check-floorplan-slice check-floorplan-cluster \
+.PHONY: check-sensor-views check-sensor-faults check-floorplan-slice check-floorplan-cluster \
         check-floorplan-faults
 
 check-sensor-views:
-	tclsh scripts/check_sensor_views.tcl
+	$(CHECK_OPENROAD) scripts/check_sensor_views.tcl
+
+# The SS view with a wrong hold figure must fail the check
+check-sensor-faults:
+	@mkdir -p $(CHECK_STATE)
+	@SENSOR_LIB_SS=tests/cases/droop_sensor_ss_hold.lib $(CHECK_OPENROAD) scripts/check_sensor_views.tcl \
+	  > $(CHECK_STATE)/fault_sensor.log 2>&1; \
+	  status=$$?; grep -q 'FAIL' $(CHECK_STATE)/fault_sensor.log && [ $$status -ne 0 ] \
+	  && echo "check_sensor_views fails on a wrong hold figure, as it must" \
+	  || { echo "check_sensor_views passed a wrong hold figure"; exit 1; }
 
 check-floorplan-slice: $(FLOW_STATE)/sf_slice/stamp/gpl
 	CHECK_LEVEL=sf_slice CHECK_ODB=$(slice_gpl_odb) CHECK_SYNTH_ODB=$(slice_synth_odb) CHECK_CONFIG=flow/sf_slice/config.mk \

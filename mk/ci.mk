@@ -13,7 +13,7 @@ ci: ci-signoff ci-flow ci-early ci-own
 	@echo "CI PASS"
 
 # Own checks that need no routed layout, each with its bad inputs
-ci-own: check-sensor-views xcheck check-xcheck-faults alarm-latency-sim check-alarm-faults
+ci-own: check-sensor-views check-sensor-faults xcheck check-xcheck-faults alarm-latency-sim check-alarm-faults
 
 # Sources alone: lock, design files, benches and mutants at both levels
 ci-signoff:

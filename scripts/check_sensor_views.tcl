@@ -290,7 +290,7 @@ foreach corner $corners {
       }
       set margin [picoseconds [[lindex $ends 0] margin]]
       if {$margin != $figure} {
-        fail "$corner: $name needs [expr {$side eq "max" ? "setup" : "hold"}] $margin ps, not $figure"
+        fail "$corner: $name has [expr {$side eq "max" ? "setup" : "hold"}] $margin ps in the view, not the datasheet's $figure"
       }
     }
   }
