@@ -49,10 +49,16 @@ path through an SRAM is an estimate.
 Both levels have been built at full size. The slice routed cleanly (run S9)
 and has a GDS, its abstract and SS, TT and FF timing views, and a scripted
 ECO variant. The cluster is placed and has a clock tree with the slice's views
-(run C3); its routing was in progress when this README was written.
+(run C3); its detailed routing was down to 5 violations in its late
+iterations when this README was last written, with no GDS yet. `.ci/run` passed
+end to end (CI PASS) in a fresh clone of commit d9bbc6d, in about 45 minutes.
 
 What is open:
 
+- Not run yet: the full sign-off of the cluster, the flat timing of both
+  levels in the eight placed contexts, the IR-drop sum over both levels, and
+  the scan shift simulation on a routed cluster. The project's scripts for
+  flat timing and IR drop are not landed.
 - Slice timing: -45.5 ps of setup in the lookup's S2 to S3 paths after
   routing (-7.0 ps after the ECO), hold misses of up to 15.6 ps from input
   ports against the mean clock arrival, and 169 pins over the 320 ps slew limit
