@@ -227,6 +227,8 @@ module sf_cluster_tb;
   int base_lookups     [8];
   int base_allocations [8];
   int base_spills      [8];
+  int parity_upsets    [8];
+  int base_parity      [8];
 
   // Statistics
   int     count_kind      [8];
@@ -779,6 +781,8 @@ module sf_cluster_tb;
       base_lookups[s]     = 0;
       base_allocations[s] = 0;
       base_spills[s]      = 0;
+      parity_upsets[s]    = 0;
+      base_parity[s]      = 0;
     end
     bias = 1'b0;
   endtask
@@ -1586,6 +1590,175 @@ module sf_cluster_tb;
     drain();
   endtask
 
+  // ---------------------------------------------------------------- owner's own read
+  // ReadShared from the pair that owns the line in U: GrantUnique with the
+  // line's data and no change to the entry, so a read by another pair is then
+  // forwarded from the owner
+  task automatic owner_read(int slice, bit [39:0] line, int owner);
+    int        near;
+    tb_request read;
+    tb_request other;
+    near = int'(half_port(slice));
+    read = send_to(near, line, OP_READ_SHARED, owner);
+    wait_answered(read);
+    if (read.response[55:53] != 3'(RSP_UNIQUE) || read.response[79:56] != '0) begin
+      fail($sformatf("slice %0d: ReadShared of the owner got %s", slice, response_text(read.response)));
+    end
+    drain();
+    other = send_to(near, line, OP_READ_SHARED, absent_pair(slice, line, owner + 1));
+    wait_answered(other);
+    if (other.response[55:53] != 3'(RSP_SHARED_FWD) || other.response[79:56] != 24'(1) << owner) begin
+      fail($sformatf("slice %0d: ReadShared after the owner's own read got %s", slice,
+                     response_text(other.response)));
+    end
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------- spill one lookup ahead
+  // Runs after victim_sweep, with the victim buffer full of lines of one bank.
+  // Set 236 of the other bank fills with owned lines. A miss there spills the
+  // oldest entry, and a read of the spilled line follows from the same port in
+  // the next cycle, so the slice issues it one cycle behind the spill. The
+  // read must park until the back-invalidation closes. Ages tie within an
+  // epoch, so each miss evicts the way that the one before it took, and the
+  // misses are ReadUnique to leave owned lines in the victim buffer.
+  task automatic spill_ahead_sweep(int slice);
+    int        near;
+    bit        bank;
+    bit [39:0] lines[$];
+    tb_request owners[$];
+    bit        found;
+    bit [39:0] target;
+    int        owner;
+    near = int'(half_port(slice));
+    if (scoreboard[slice].model.victims.size() != 12) begin
+      fail($sformatf("slice %0d: victim buffer holds %0d entries, not 12", slice,
+                     scoreboard[slice].model.victims.size()));
+      return;
+    end
+    bank = !scoreboard[slice].model.victims[0].line[0];
+    for (int k = 0; k < 8; k++) begin
+      lines.push_back(set_line(slice, bank, 236));
+      owners.push_back(send_to(near, lines[k], OP_READ_UNIQUE, k));
+    end
+    foreach (owners[k]) wait_answered(owners[k]);
+    drain();
+    owner_read(slice, lines[0], 0);
+
+    for (int round = 0; round < 3; round++) begin
+      tb_request miss;
+      tb_request read;
+      int        snoops;
+      target = scoreboard[slice].model.victims[0].line;
+      if (target[0] == bank) begin
+        fail($sformatf("slice %0d: oldest victim-buffer entry on bank %0d", slice, bank));
+        break;
+      end
+      snoops = count_snoop[SNP_BACK_INV];
+      hold_inv_acks = 1'b1;
+      miss = send_to(near, set_line(slice, bank, 236), OP_READ_UNIQUE, 8 + round);
+      read = send_to(near, target, OP_READ_SHARED, absent_pair(slice, target, 12 + round));
+      wait_answered(miss);
+      wait_back_invalidations(snoops, 1);
+      wait_cycles(40);
+      if (read.accept_cycle != miss.accept_cycle + 1) begin
+        fail($sformatf("slice %0d: read of the spilled line accepted in cycle %0d, the miss in %0d", slice,
+                       read.accept_cycle, miss.accept_cycle));
+      end
+      if (read.response_cycle != 0) begin
+        fail($sformatf("slice %0d: read issued one cycle behind the spill of its line answered before the InvAcks",
+                       slice));
+      end
+      hold_inv_acks = 1'b0;
+      wait_answered(read);
+      drain();
+    end
+
+    // An owned line in the victim buffer
+    found = 0;
+    foreach (scoreboard[slice].model.victims[i]) begin
+      if (found || scoreboard[slice].model.victims[i].state != 2'(STATE_U)) continue;
+      target = scoreboard[slice].model.victims[i].line;
+      owner  = lowest_one(scoreboard[slice].model.victims[i].presence);
+      found  = !busy.exists(pair_key(owner, target));
+    end
+    if (found) owner_read(slice, target, owner);
+    else fail($sformatf("slice %0d: no owned line in the victim buffer", slice));
+  endtask
+
+  // ---------------------------------------------------------------- parity
+  // One edge of upset in the stored entry of a way, while the cluster is idle.
+  // Tag, state, cached flag and presence select the word.
+  task automatic upset_entry(bit [7:0] set, int way, sf_ref_entry_t entry, int position);
+    int         half;
+    bit [127:0] known;
+    half  = 64 * (way % 2);
+    known = 128'(64'h03FF_FFFF_FFFF_FFFF) << half;
+    @(negedge clk);
+    fakeram_256x128_upset::address  = set;
+    fakeram_256x128_upset::mask     = known;
+    fakeram_256x128_upset::value    = (128'(entry) << half) & known;
+    fakeram_256x128_upset::position = half + position;
+    fakeram_256x128_upset::armed    = 1'b1;
+    @(negedge clk);
+    fakeram_256x128_upset::armed    = 1'b0;
+  endtask
+
+  // Set 255 of every slice, which no traffic of the run uses, fills. In each
+  // round, an upset in the same way of every slice makes that way read as
+  // free, so a read of its line fills the way, and each slice's parity
+  // counter counts one. In a last round, a second upset of the parity bit
+  // hides one of the cached flag, so a read by a new pair finds a tracked line
+  // without data and fills it, with no count.
+  task automatic parity_sweep();
+    // Presence, cached, state, age, presence, parity, tag and age bits
+    int        flips[8] = '{50, 33, 31, 59, 40, 63, 12, 61};
+    tb_request requests[$];
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        requests.push_back(send_to(int'(half_port(s)), set_line(s, 1'(s), 255), OP_READ_SHARED, k));
+      end
+    end
+    foreach (requests[i]) wait_answered(requests[i]);
+    drain();
+
+    for (int round = 0; round <= 8; round++) begin
+      requests.delete();
+      for (int s = 0; s < 8; s++) begin
+        bit            bank;
+        int            way;
+        int            pair;
+        sf_ref_entry_t entry;
+        bit [39:0]     target;
+        bank   = 1'(s);
+        way    = (round < 8) ? round : s;
+        entry  = scoreboard[s].model.tags[bank][255][way];
+        target = line_from(entry.tag, 8'd255, bank);
+        if (round < 8) begin
+          upset_entry(8'd255, way, entry, flips[way]);
+          scoreboard[s].model.tags[bank][255][way] = '0;
+          parity_upsets[s]++;
+        end else begin
+          upset_entry(8'd255, way, entry, 33);
+          entry.cached = 1'b0;
+          upset_entry(8'd255, way, entry, 63);
+          scoreboard[s].model.tags[bank][255][way].cached = 1'b0;
+        end
+        pair = 8 + round;
+        while (entry.presence[pair] || busy.exists(pair_key(pair, target))) pair++;
+        requests.push_back(send_to(int'(half_port(s)), target, OP_READ_SHARED, pair));
+      end
+      foreach (requests[i]) begin
+        wait_answered(requests[i]);
+        if (requests[i].response[55:53] != 3'(RSP_SHARED) || requests[i].response[79:56] != '0) begin
+          fail($sformatf("slice %0d: read of the line in an upset way got %s", requests[i].slice,
+                         response_text(requests[i].response)));
+        end
+      end
+      drain();
+    end
+  endtask
+
   // ==========================================================================
   // End-of-run audits
   // ==========================================================================
@@ -1679,7 +1852,7 @@ module sf_cluster_tb;
                  $sformatf("COUNT slice %0d misses", s));
       ahb_expect(base + 8, 32'(scoreboard[s].model.spills - base_spills[s]),
                  $sformatf("COUNT slice %0d back-invalidations", s));
-      ahb_expect(base + 12, 32'd0, $sformatf("COUNT slice %0d parity errors", s));
+      ahb_expect(base + 12, 32'(parity_upsets[s] - base_parity[s]), $sformatf("COUNT slice %0d parity errors", s));
     end
   endtask
 
@@ -1689,6 +1862,7 @@ module sf_cluster_tb;
       base_lookups[s]     = scoreboard[s].model.lookups;
       base_allocations[s] = scoreboard[s].model.allocations;
       base_spills[s]      = scoreboard[s].model.spills;
+      base_parity[s]      = parity_upsets[s];
     end
   endtask
 
@@ -1912,6 +2086,7 @@ module sf_cluster_tb;
     default_traffic();
     set_bias(1'b1);
     for (int s = 0; s < 8; s++) victim_sweep(s);
+    for (int s = 0; s < 8; s++) spill_ahead_sweep(s);
     credit_audit(0);
     counter_audit();
   endtask
@@ -1921,6 +2096,9 @@ module sf_cluster_tb;
     bit [31:0]   data;
     ahb_result_t result;
     longint      mark;
+    longint      up_reference     [2];
+    longint      credit_reference [2];
+    int          ahb_reference;
     watchdog = 14000;
 
     // Minimum reset from the power-up state, peer 0 up at once and peer 1 late
@@ -1992,6 +2170,49 @@ module sf_cluster_tb;
     generate_on[0] = 1'b1;
     generate_on[1] = 1'b1;
     wait_ready(1500);
+    for (int p = 0; p < 2; p++) begin
+      up_reference[p]     = up_cycle[p] - release_cycle;
+      credit_reference[p] = credit_cycle[p] - release_cycle;
+    end
+    ahb_reference = ahb_low_after_reset;
+    wait_cycles(300);
+
+    // Reset in test mode, in mid-traffic and with the peers up at once. The
+    // synchronizer is bypassed, so msP_up, ahb_hreadyout and the first
+    // credits each come exactly two cycles earlier than after the reset above.
+    test_mode = 1'b1;
+    fork
+      apply_reset(8, 0, 0);
+    join_none
+    @(posedge rst_n);
+    ahb_queue.push_back('{select: 1'b1, trans: 2'd2, write: 1'b0, address: 32'h000,
+                          size: 3'd2, data: 32'd0});
+    while (ahb_results.size() == 0) @(stepped);
+    result = ahb_results.pop_front();
+    check_result(result, 1'b0);
+    if (result.rdata != 32'h5346_0100) fail($sformatf("ID read in the first cycle after a test-mode reset gives %08h", result.rdata));
+    wait_cycles(4);
+    test_mode = 1'b0;
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_ready(1500);
+    for (int p = 0; p < 2; p++) begin
+      if (up_cycle[p] - release_cycle != up_reference[p] - 2) begin
+        fail($sformatf("ms%0d_up rose %0d cycles after a test-mode reset, %0d after a functional one", p,
+                       up_cycle[p] - release_cycle, up_reference[p]));
+      end
+      if (credit_cycle[p] - release_cycle != credit_reference[p] - 2) begin
+        fail($sformatf("port %0d: first credit %0d cycles after a test-mode reset, %0d after a functional one", p,
+                       credit_cycle[p] - release_cycle, credit_reference[p]));
+      end
+    end
+    if (ahb_low_after_reset != ahb_reference - 2) begin
+      fail($sformatf("ahb_hreadyout low for %0d cycles after a test-mode reset, %0d after a functional one",
+                     ahb_low_after_reset, ahb_reference));
+    end
+    note($sformatf("reset: test mode gives msP_up at %0d and %0d, first credits at %0d and %0d, ahb_hreadyout low for %0d cycles",
+                   up_cycle[0] - release_cycle, up_cycle[1] - release_cycle, credit_cycle[0] - release_cycle,
+                   credit_cycle[1] - release_cycle, ahb_low_after_reset));
     wait_cycles(300);
     drain();
     credit_audit();
@@ -2131,6 +2352,9 @@ module sf_cluster_tb;
     wait_cycles(300);
     drain();
     counter_audit();
+
+    // Parity counters of every slice
+    parity_sweep();
     credit_audit();
     counter_audit();
   endtask

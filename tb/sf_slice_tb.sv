@@ -245,6 +245,8 @@ module sf_slice_tb;
   longint        commands_seen;
   longint        commits_seen;
   longint        evt_count[4];
+  longint        parity_expected;
+  bit [79:0]     last_command;
   longint        last_progress;
   int            latency_max;
   int            clean_count;
@@ -508,7 +510,9 @@ module sf_slice_tb;
     if (evt_count[2] != model.spills) begin
       fail($sformatf("evt_backinv pulsed %0d times for %0d spills", evt_count[2], model.spills));
     end
-    if (evt_count[3] != 0) fail($sformatf("evt_parity pulsed %0d times", evt_count[3]));
+    if (evt_count[3] != parity_expected) begin
+      fail($sformatf("evt_parity pulsed %0d times for %0d upsets", evt_count[3], parity_expected));
+    end
     foreach (data_waiting[i]) begin
       fail($sformatf("%s takes data that pair %0d never kept", command_text(data_waiting[i]), data_waiting[i][75:71]));
     end
@@ -566,6 +570,7 @@ module sf_slice_tb;
     end
     ready_seen  = 0;
     link_up     = 0;
+    parity_expected = 0;
     model.reset();
     model.set_bias(bias_drive);
   endfunction
@@ -974,6 +979,7 @@ module sf_slice_tb;
     if (trace) $display("%0d dac  %s", cycle, command_text(dac_flit));
     commands_seen++;
     dac_arrivals++;
+    last_command = dac_flit;
     if (model.take_commit(dac_flit)) begin
       take_data(dac_flit);
       commits_seen++;
@@ -2051,6 +2057,7 @@ module sf_slice_tb;
     test_commit_full_table();
     test_spill_ahead();
     test_upgrade_crossing();
+    test_owner_read();
     set_bias(0);
   endtask
 
@@ -2201,6 +2208,43 @@ module sf_slice_tb;
       wait_answered(upgrade, 80);
       if (upgrade.response[55:53] != 3'(RSP_UNIQUE)) begin
         fail($sformatf("CleanUnique of a back-invalidated line got %s", response_text(upgrade.response)));
+      end
+      drain();
+    end
+  endtask
+
+  // ReadShared from the pair that owns the line in U, first in a way and then
+  // in the victim buffer: GrantUnique with the line's data and no change to
+  // the entry, so a read by another pair is then forwarded from the owner
+  task automatic test_owner_read();
+    for (int round = 0; round < 4; round++) begin
+      bit [39:0] target;
+      int        owner;
+      tb_request read;
+      tb_request other;
+      if (round < 2) begin
+        target = make_line(1'(round), 60, fresh_tag());
+        owner  = 10 + round;
+        void'(issue(round, target, OP_READ_UNIQUE, owner));
+        drain();
+      end else begin
+        owned_head(12 + round, target, owner);
+      end
+      if ((round < 2) != (model.find_way(target) >= 0)) begin
+        fail($sformatf("line %010h not in the expected place for round %0d", target, round));
+      end
+
+      read = issue(round % 2, target, OP_READ_SHARED, owner);
+      wait_answered(read);
+      if (read.response[55:53] != 3'(RSP_UNIQUE) || read.response[79:56] != '0) begin
+        fail($sformatf("ReadShared of the owner got %s", response_text(read.response)));
+      end
+      drain();
+
+      other = issue(1 - round % 2, target, OP_READ_SHARED, absent_pair(target));
+      wait_answered(other);
+      if (other.response[55:53] != 3'(RSP_SHARED_FWD) || other.response[79:56] != 24'(1) << owner) begin
+        fail($sformatf("ReadShared after the owner's own read got %s", response_text(other.response)));
       end
       drain();
     end
@@ -2503,6 +2547,90 @@ module sf_slice_tb;
       void'(issue(1, line, OP_READ_UNIQUE, 14));
       drain();
     end
+
+    test_parity();
+  endtask
+
+  // One edge of upset in the stored entry of a way, while the slice is idle.
+  // Tag, state, cached flag and presence select the word.
+  task automatic upset_entry(int set, int way, sf_ref_entry_t entry, int position);
+    int         half;
+    bit [127:0] known;
+    half  = 64 * (way % 2);
+    known = 128'(64'h03FF_FFFF_FFFF_FFFF) << half;
+    @(negedge clk);
+    fakeram_256x128_upset::address  = 8'(set);
+    fakeram_256x128_upset::mask     = known;
+    fakeram_256x128_upset::value    = (128'(entry) << half) & known;
+    fakeram_256x128_upset::position = half + position;
+    fakeram_256x128_upset::armed    = 1'b1;
+    @(negedge clk);
+    fakeram_256x128_upset::armed    = 1'b0;
+  endtask
+
+  // An upset in the entry of each way of a full set. The way then reads as
+  // free, so a read of its line misses, fills that way and pulses evt_parity
+  // once. In a last set, a second upset of the parity bit hides one of the
+  // cached flag, so the way holds a tracked line without data, and a read
+  // must fill it with no parity event. The other entry of each word must
+  // survive the writes, which the final reads of every line check.
+  task automatic test_parity();
+    // Parity, presence, cached, state, age, presence, age and tag bits
+    int        flips[WAYS] = '{63, 40, 33, 31, 59, 45, 62, 17};
+    bit [39:0] lines[$];
+    for (int round = 0; round <= WAYS; round++) begin
+      bit            hidden;
+      bit            bank;
+      int            set;
+      int            way;
+      int            pair;
+      longint        events;
+      sf_ref_entry_t entry;
+      bit [39:0]     target;
+      tb_request     read;
+      hidden = round == WAYS;
+      way    = hidden ? 5 : round;
+      bank   = 1'(round);
+      set    = 200 + round;
+      fill_set(bank, set, WAYS, lines);
+      entry  = model.tags[bank][set][way];
+      target = line_from(entry.tag, 8'(set), bank);
+      for (int w = 0; w < WAYS; w++) begin
+        if (model.tags[bank][set][w].state == 2'(STATE_I) && !model.tags[bank][set][w].cached) begin
+          fail($sformatf("way %0d of set %0d, bank %0d still free after the fill", w, set, bank));
+        end
+      end
+
+      if (hidden) begin
+        upset_entry(set, way, entry, 33);
+        entry.cached = 1'b0;
+        upset_entry(set, way, entry, 63);
+        model.tags[bank][set][way].cached = 1'b0;
+      end else begin
+        upset_entry(set, way, entry, flips[way]);
+        model.tags[bank][set][way] = '0;
+        parity_expected++;
+      end
+
+      events = evt_count[3];
+      pair   = absent_pair(target);
+      read   = issue(round % 2, target, OP_READ_SHARED, pair);
+      wait_answered(read);
+      drain();
+      if (read.response[55:53] != 3'(RSP_SHARED) || read.response[79:56] != '0) begin
+        fail($sformatf("read of the line in upset way %0d got %s", way, response_text(read.response)));
+      end
+      if (last_command != command_flit(DAC_FILL, way, pair, target)) begin
+        fail($sformatf("read of the line in upset way %0d sent %s", way, command_text(last_command)));
+      end
+      if (evt_count[3] != events + (hidden ? 0 : 1)) begin
+        fail($sformatf("evt_parity pulsed %0d times for the upset of way %0d", evt_count[3] - events, way));
+      end
+    end
+
+    // Every line again, each by a pair that the slice does not hold present
+    foreach (lines[i]) void'(issue(i % 2, lines[i], OP_READ_SHARED, absent_pair(lines[i])));
+    drain();
   endtask
 
   // Alarm pulses and withheld credits beside random traffic

@@ -2,6 +2,20 @@
 // fakeram_256x128.sv: model of the 256 x 128 single-port SRAM
 // ============================================================================
 
+package fakeram_256x128_upset;
+
+  // ---------------------------------------------------------------- set by the bench
+  // An armed upset inverts bit position of the word at address, at the next
+  // rising clock, in every instance whose stored word equals value under
+  // mask. A bench arms it for one edge only, while the SRAMs are idle.
+  bit         armed    = 1'b0;
+  bit [7:0]   address  = 8'd0;
+  bit [127:0] mask     = '0;
+  bit [127:0] value    = '0;
+  int         position = 0;
+
+endpackage
+
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -10,6 +24,8 @@ module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in
 );
+
+  import fakeram_256x128_upset::*;
 
   logic [127:0] memory [256];
 
@@ -21,6 +37,11 @@ module fakeram_256x128 (
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
+    end
+
+    // Upset
+    if (armed && (memory[address] & mask) == value) begin
+      memory[address][position] <= ~memory[address][position];
     end
   end
 
