@@ -29,8 +29,8 @@ path through an SRAM is an estimate.
 | Lookup latency, request to response | at most 6 cycles | 6 | signoff bench, commit c49729d |
 | Cluster accepts per 1,000 cycles | at least 2000 | 2000 | signoff bench, commit c49729d |
 | Far-half slice rate (DR-11) | at least 500 | 560 | signoff bench, commit c49729d |
-| Mutants caught | signoff's bars | slice 30 of 30 (20 of 20 control); cluster 28 of 30 (20 of 20) | signoff mutants, commit c49729d |
-| Line and branch coverage | at least 90% | slice 99.7% / 98.9%; cluster 99.8% / 98.4% | signoff coverage, before commit c49729d |
+| Mutants caught | signoff's bars | slice 30 of 30 (20 of 20 control); cluster 29 of 30 (20 of 20) | signoff mutants, bench of the last commit |
+| Line and branch coverage | at least 90% | 100% / 100% at both levels | signoff coverage, bench of the last commit |
 | Alarm to every slice's accept gate | at most 5 cycles | 4 edges; 5 when the first synchronizer stage resolves late | `make alarm-latency-sim` |
 | Slice cells | about 25,000 | 36,890 synthesized (8 SRAMs included) at VB_DEPTH 12, the lowest of its range; 40,292 routed | runs/S9 |
 | Top's own cells | about 16,000 | 34,524 synthesized | runs/C1 |
