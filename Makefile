@@ -14,6 +14,7 @@ include mk/flow.mk
 -include mk/checks.mk
 -include mk/cluster.mk
 -include mk/ci.mk
+-include mk/ir.mk
 -include mk/scan.mk
 -include mk/signoff.mk
 

@@ -1,0 +1,2 @@
+# Slice results without the VSS rail
+/^VSS_/d
