@@ -56,9 +56,13 @@ end to end (CI PASS) in a fresh clone of commit d9bbc6d, in about 45 minutes.
 What is open:
 
 - Not run yet: the full sign-off of the cluster, the flat timing of both
-  levels in the eight placed contexts, the IR-drop sum over both levels, and
-  the scan shift simulation on a routed cluster. The project's scripts for
-  flat timing and IR drop are not landed.
+  levels in the eight placed contexts (its script is not landed), and the
+  scan shift simulation on a routed cluster.
+- IR drop (`make ir-drop`, SS): the routed slice drops 0.73% (VDD) and 0.74%
+  (VSS) against its 1.0% share. The top, read only on its globally routed
+  database, drops 8.7% and 7.7% against 2.0%, so the sums are 9.5% and 8.5%
+  against 3%. The bumps reach 2 of every 5 M9 straps of a rail, and the VSS M8
+  straps near the spine lie over the keep-out; the top's grid needs rework.
 - Slice timing: -45.5 ps of setup in the lookup's S2 to S3 paths after
   routing (-7.0 ps after the ECO), hold misses of up to 15.6 ps from input
   ports against the mean clock arrival, and 169 pins over the 320 ps slew limit
