@@ -12,7 +12,7 @@ Jawfish-SF design review
 The plan was read against the requirements by working concrete cases through
 it (area and pin counts, timing budgets across boundaries and corners, clock
 and power plans, and the design's own hazards). A second reading of the plan
-added the cases SR-1 to SR-3. Every fault below is fixed in the specification
+added the cases SR-1 to SR-4. Every fault below is fixed in the specification
 as it now stands. The last column
 names the test or run that shows the failing case passing. Bench runs are named
 by their plusargs (``sf_slice_tb`` or ``sf_cluster_tb`` with ``+test=NAME``).
@@ -134,8 +134,10 @@ The findings are listed below.
      - The response names the snooped pairs (``snooped``), the snoop names the
        requester, and snooped pairs answer the requester, which uses the line
        only after every answer (interface, section 4.3).
-     - Message model; ``sf_slice_tb +test=workload`` and ``+test=replace`` check
-       the ``snooped`` field and the snoop's requester fields.
+     - Message model; ``sf_slice_tb +test=park`` (ReadUnique and CleanUnique
+       of a line shared by pairs 3 and 7, whose reads stay parked until the
+       CompAck), and the ``snooped`` field and the snoop's requester fields in
+       every run.
    * - SR-2
      - high
      - Slice 0's victim buffer is full and X is its oldest entry. Pair 9 reads
@@ -145,8 +147,9 @@ The findings are listed below.
      - Every grant is answered with CompAck. Until it arrives the line is parked
        against, never snooped, and its victim-buffer entry is locked against
        spills (interface, section 4.3).
-     - Message model; ``sf_slice_tb +test=victim`` (spill with the oldest entry
-       locked) and ``+test=park``.
+     - Message model; ``sf_slice_tb +test=victim`` (the oldest entry read by
+       port 1 with a spilling miss one and three cycles behind, and a
+       ReadUnique of the line parked until the CompAck) and ``+test=park``.
    * - SR-3
      - high
      - Pair 5 holds X dirty, tracked only in the victim buffer. Its WriteBack is
@@ -156,7 +159,25 @@ The findings are listed below.
        entry closes. The crossed WriteBack then gets CompStale and writes
        nothing (interface, section 4.4).
      - Message model; ``sf_slice_tb +test=victim`` (WriteBack crossing a
-       back-invalidation, ReadShared after the commit).
+       back-invalidation with InvAckDirty held and sent at once: the WriteMem
+       goes ahead of the read's command, and the WriteBack gets CompStale and
+       writes nothing).
+   * - SR-4
+     - high
+     - Pair 3 owns X, the oldest entry of a full victim buffer. Pair 9 reads X,
+       which snoops pair 3, and the next spill snoops pairs 3 and 9. Pair 3's
+       answer to the first snoop clears its bit of the back-invalidation, pair
+       9's answer frees the entry, and a parked ReadUnique of pair 12 is granted
+       while pair 3 still holds a readable copy.
+     - Answers to ordinary snoops go to the requester, never to the slice. An
+       ack carries its kind, and a CompAck matches only a grant entry, an
+       InvAck or InvAckDirty only a back-invalidation entry. The grant's lock
+       also keeps the spill away until every answer has reached the requester
+       (interface, sections 3.2, 4.3 and 4.5).
+     - Message model; ``sf_slice_tb +test=victim`` (CompAcks of pairs 3 and 9
+       and a reserved ack of pair 3 during the back-invalidation, ReadUnique
+       of pair 12 parked until pair 3's InvAck) and ``+test=errors`` (InvAck
+       and InvAckDirty of the grantee against its open grant).
    * - FP-1
      - medium
      - The first synthesis gave 6,285 um2 of slice cells against the 3,500 um2
@@ -199,6 +220,15 @@ directed bench test. The table gives the case and the run that covers it.
    * - spill_granted
      - A spill never takes an entry with an open grant.
      - ``sf_slice_tb +test=victim`` (grant on the oldest entry)
+   * - snooped_omitted
+     - A grant that invalidates other sharers names them in ``snooped``, and
+       the requester uses the line only after their answers.
+     - ``sf_slice_tb +test=park`` (ReadUnique and CleanUnique of a line shared
+       by pairs 3 and 7)
+   * - dirty_uncommitted
+     - An InvAckDirty issues its WriteMem before the entry closes.
+     - ``sf_slice_tb +test=victim`` (WriteBack crossing a back-invalidation,
+       ReadShared after the commit)
    * - snoop_waits
      - A pair never holds a snoop behind its own request.
      - ``sf_slice_tb +test=victim`` (WriteBack and CleanUnique crossing a

@@ -27,6 +27,8 @@ const
   EVICT_DROPS_UNIQUE_DATA     : false;
   SPILL_IGNORES_GRANT         : false;
   DATA_KEPT_UNTIL_ANSWER      : false;
+  GRANT_OMITS_SNOOPED         : false;
+  DIRTY_ACK_SKIPS_COMMIT      : false;
 
 type
   Pair  : scalarset(2);
@@ -253,9 +255,13 @@ end;
 
 -- grant: response and pending entry
 procedure Grant(p: Pair; l: Line; k: RspKind; sn: PairSet);
+var named: PairSet;
 begin
   assert pend[l].kind = P_NONE | SPILL_IGNORES_GRANT "grant on an open entry";
-  SendRsp(p, l, k, sn);
+  for q: Pair do
+    named[q] := sn[q] & !(GRANT_OMITS_SNOOPED & (k = GRANT_UNIQUE | k = GRANT_UPGRADE));
+  end;
+  SendRsp(p, l, k, named);
   pend[l].kind := P_GRANT;
   pend[l].requester := p;
   undefine pend[l].vec;
@@ -813,7 +819,7 @@ ruleset p: Pair; l: Line do
       if pend[l].kind != P_BACKINV | !pend[l].vec[p] then
         error "InvAck matches no back-invalidation";
       end;
-      if ack[p][l].kind = INV_ACK_DIRTY then
+      if ack[p][l].kind = INV_ACK_DIRTY & !DIRTY_ACK_SKIPS_COMMIT then
         PushDac(DA_WRITEMEM, l, p);
       end;
       pend[l].vec[p] := false;

@@ -237,7 +237,12 @@ module sf_slice_tb;
   longint        dac_arrivals;
   longint        applied_count;
   longint        dirty_ack_seq[bit [39:0]];
+  longint        dirty_ack_cycle[bit [39:0]];
   longint        commit_index[bit [39:0]];
+
+  // Every snoop and data-array command seen, for the directed checks
+  bit [79:0]     snoop_log[$];
+  bit [79:0]     command_log[$];
 
   // Counts
   longint        responses;
@@ -430,6 +435,25 @@ module sf_slice_tb;
       ack_list.push_back(held_answers[i]);
     end
     held_answers.delete();
+  endfunction
+
+  // Release the held answers of one pair to one line
+  function automatic void release_answer_of(bit [39:0] line, int pair, int delay = 1);
+    for (int i = held_answers.size() - 1; i >= 0; i--) begin
+      if (held_answers[i].flit[39:0] != line || int'(held_answers[i].flit[44:40]) != pair) continue;
+      held_answers[i].not_before = cycle + delay;
+      ack_list.push_back(held_answers[i]);
+      held_answers.delete(i);
+    end
+  endfunction
+
+  function automatic int held_answer_kind(bit [39:0] line, int pair);
+    foreach (held_answers[i]) begin
+      if (held_answers[i].flit[39:0] == line && int'(held_answers[i].flit[44:40]) == pair) begin
+        return int'(held_answers[i].flit[46:45]);
+      end
+    end
+    return -1;
   endfunction
 
   task automatic wait_cycles(int count);
@@ -969,6 +993,7 @@ module sf_slice_tb;
     if (trace) $display("%0d snp  %s", cycle, snoop_text(snp_flit));
     snoops_seen++;
     obs_snp.push_back(snp_flit);
+    snoop_log.push_back(snp_flit);
   endfunction
 
   // A commit's WriteMem takes a lookup slot that the bench cannot see, so it is
@@ -980,6 +1005,7 @@ module sf_slice_tb;
     commands_seen++;
     dac_arrivals++;
     last_command = dac_flit;
+    command_log.push_back(dac_flit);
     if (model.take_commit(dac_flit)) begin
       take_data(dac_flit);
       commits_seen++;
@@ -1198,7 +1224,10 @@ module sf_slice_tb;
     line = entry.flit[39:0];
     if (trace) $display("%0d ack%0d %s", now, entry.port, ack_text(entry.flit));
     void'(model.ack(entry.flit, now));
-    if (entry.flit[46:45] == 2'(ACK_INV_DIRTY)) dirty_ack_seq[line] = applied_count;
+    if (entry.flit[46:45] == 2'(ACK_INV_DIRTY)) begin
+      dirty_ack_seq[line]   = applied_count;
+      dirty_ack_cycle[line] = now;
+    end
     if (entry.request != null) begin
       busy.delete(pair_key(entry.request.pair, entry.request.line));
     end
@@ -1366,6 +1395,57 @@ module sf_slice_tb;
     streaming = 1'b0;
     recent.delete();
   endtask
+
+  // ==========================================================================
+  // Flit logs
+  // ==========================================================================
+
+  function automatic int find_snoop(int from, bit [79:0] flit);
+    for (int i = from; i < snoop_log.size(); i++) if (snoop_log[i] == flit) return i;
+    return -1;
+  endfunction
+
+  // Wait for an exact snoop flit, logged at or after position from
+  task automatic wait_snoop(int from, bit [79:0] flit, output int index, input int limit = 40);
+    int waited;
+    waited = 0;
+    index  = find_snoop(from, flit);
+    while (index < 0 && waited < limit) begin
+      @(sampled);
+      waited++;
+      index = find_snoop(from, flit);
+    end
+    if (index < 0) fail($sformatf("no snoop %s", snoop_text(flit)));
+  endtask
+
+  // First command at or after position from that names the line and pair
+  function automatic int find_command(int from, bit [39:0] line, int pair);
+    for (int i = from; i < command_log.size(); i++) begin
+      if (command_log[i][70:31] == line && int'(command_log[i][75:71]) == pair) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic int count_commands(int from, bit [39:0] line, int pair);
+    int count;
+    count = 0;
+    for (int i = from; i < command_log.size(); i++) begin
+      if (command_log[i][70:31] == line && int'(command_log[i][75:71]) == pair) count++;
+    end
+    return count;
+  endfunction
+
+  // Snoops of the granted line logged from position from on, other than the
+  // grant's own
+  function automatic void check_grant_snoops(int from, tb_request grant);
+    for (int i = from; i < snoop_log.size(); i++) begin
+      bit [79:0] flit;
+      flit = snoop_log[i];
+      if (flit[39:0] != grant.line) continue;
+      if (!flit[79] && int'(flit[70:66]) == grant.pair && int'(flit[78:71]) == grant.txn) continue;
+      fail($sformatf("%s while the grant of pair %0d is open", snoop_text(flit), grant.pair));
+    end
+  endfunction
 
   // ==========================================================================
   // Tests
@@ -1817,6 +1897,67 @@ module sf_slice_tb;
     test_evict_crossing();
     test_forward_dirty();
     test_data_after_answer();
+    test_unique_of_shared();
+  endtask
+
+  // Pairs 3 and 7 share a line, and pair 7 asks for it writable. The grant
+  // names pair 3 in snooped, the snoop names pair 7 and its transaction, and
+  // pair 7 holds its CompAck until pair 3's answer would have reached it.
+  // Meanwhile pair 3 and pair 12 read the line and must stay parked.
+  task automatic test_unique_of_shared();
+    for (int round = 0; round < 4; round++) begin
+      bit [39:0] line;
+      int        opcode;
+      int        port;
+      int        first;
+      int        index;
+      longint    released;
+      tb_request upgrade;
+      tb_request reread;
+      tb_request other;
+      line   = fresh_line(1'(round));
+      port   = (round / 2) % 2;
+      opcode = (round % 2 == 0) ? OP_READ_UNIQUE : OP_CLEAN_UNIQUE;
+      void'(issue(0, line, OP_READ_SHARED, 3));
+      drain();
+      void'(issue(1, line, OP_READ_SHARED, 7));
+      drain();
+
+      first   = snoop_log.size();
+      upgrade = issue(port, line, opcode, 7, 1);
+      wait_answered(upgrade);
+      if (upgrade.response != response_flit(line, 7, upgrade.txn,
+                                            (opcode == OP_READ_UNIQUE) ? RSP_UNIQUE : RSP_UPGRADE,
+                                            24'd1 << 3)) begin
+        fail($sformatf("%s of a line shared with pair 3 got %s", opcode_name(opcode),
+                       response_text(upgrade.response)));
+      end
+      wait_snoop(first, snoop_flit(line, 24'd1 << 3, SNP_INVALIDATE, 7, upgrade.txn, 0), index);
+      if (index >= 0) begin
+        note($sformatf("%s pair 7: %s; %s", opcode_name(opcode), response_text(upgrade.response),
+                       snoop_text(snoop_log[index])));
+      end
+
+      // Pair 3's answer is on its way to pair 7, which keeps the grant open
+      wait_cycles(4);
+      reread = issue(1 - port, line, OP_READ_SHARED, 3);
+      other  = issue(port, line, OP_READ_SHARED, 12);
+      wait_cycles(30);
+      if (reread.answered || other.answered) begin
+        fail($sformatf("read of line %010h answered while the grant of pair 7 waits for pair 3", line));
+      end
+      check_grant_snoops(first, upgrade);
+      released = cycle;
+      release_grant(upgrade, 1);
+      wait_answered(reread, 60);
+      wait_answered(other, 60);
+      if (reread.answer_cycle <= released || other.answer_cycle <= released) begin
+        fail($sformatf("read of line %010h answered before the CompAck of pair 7", line));
+      end
+      note($sformatf("CompAck of pair 7 released in cycle %0d; reads of pair 3 and 12 answered in cycles %0d and %0d",
+                     released, reread.answer_cycle, other.answer_cycle));
+      drain();
+    end
   endtask
 
   // Set of one bank filled with lines that have sharers
@@ -2058,7 +2199,242 @@ module sf_slice_tb;
     test_spill_ahead();
     test_upgrade_crossing();
     test_owner_read();
+    test_grant_lock();
+    test_crossing_commit();
+    test_marked_acks();
     set_bias(0);
+  endtask
+
+  // The preferred pair when it has nothing on the line, else another such pair
+  function automatic int free_pair(bit [39:0] line, int preferred, int avoid = -1);
+    bit [23:0] present;
+    present = model.presence(line);
+    if (!present[preferred] && !is_busy(preferred, line) && held(preferred, line) == HOLD_NONE) return preferred;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (pair == avoid) continue;
+      if (!present[pair] && !is_busy(pair, line) && held(pair, line) == HOLD_NONE) return pair;
+    end
+    return 0;
+  endfunction
+
+  // Move lines through set 40 of bank 0 until the victim buffer's oldest entry
+  // is owned by the given pair alone, and make the pair's copy dirty
+  task automatic owned_head_of(int pair, output bit [39:0] target);
+    for (int i = 0; i < 150; i++) begin
+      target = model.victims[0].line;
+      if (model.victims[0].state == 2'(STATE_U) && model.victims[0].presence == 24'd1 << pair &&
+          held(pair, target) >= HOLD_CLEAN) break;
+      if (i % 3 == 0) begin
+        bit [39:0] line;
+        line = make_line(0, 40, fresh_tag());
+        void'(issue(0, line, OP_READ_UNIQUE, pair));
+        drain();
+        holding[pair_key(pair, line)] = HOLD_DIRTY;
+      end else begin
+        void'(issue(1, make_line(0, 40, fresh_tag()), OP_READ_SHARED, 2));
+        drain();
+      end
+    end
+    if (model.victims[0].presence != 24'd1 << pair) fail($sformatf("pair %0d owns no line at the head of the victim buffer", pair));
+    holding[pair_key(pair, target)] = HOLD_DIRTY;
+  endtask
+
+  // The oldest victim-buffer entry X is read by pair 9 through in1, and a miss
+  // of the other bank that must spill follows 1 to 4 cycles behind. The grant
+  // locks X, so the spill takes the next entry, nothing snoops X, and a later
+  // ReadUnique of X waits for the CompAck, which comes back by in0's ack port.
+  task automatic test_grant_lock();
+    int behind;
+    behind = 0;
+    for (int round = 0; round < 4; round++) begin
+      longint    gap;
+      bit [39:0] target;
+      bit [39:0] next;
+      bit        bank;
+      int        reader;
+      int        writer;
+      int        first;
+      int        spills_before;
+      longint    released;
+      tb_request read;
+      tb_request miss;
+      tb_request later;
+      target = model.victims[0].line;
+      next   = model.victims[1].line;
+      bank   = !bank_of(target);
+      reader = free_pair(target, 9);
+      first  = snoop_log.size();
+      spills_before = model.spills;
+
+      read = issue(1, target, OP_READ_SHARED, reader, 1);
+      wait_cycles(1 + round);
+      miss = issue(0, make_line(bank, bank ? 42 : 40, fresh_tag()), OP_READ_SHARED, 6);
+      wait_answered(read);
+      wait_answered(miss);
+      if (model.spills != spills_before + 1) fail("miss behind the grant on the oldest entry did not spill");
+      if (model.find_victim(target) < 0 || model.find_victim(next) >= 0) begin
+        fail($sformatf("spill behind the grant of line %010h took the wrong entry", target));
+      end
+
+      // Issue cycles from the response cycles, both lookups having met no wait
+      gap = miss.answer_cycle - read.answer_cycle;
+      if (gap == 1) behind++;
+
+      writer = free_pair(target, 12, reader);
+      later  = issue(0, target, OP_READ_UNIQUE, writer);
+      wait_cycles(30);
+      if (later.answered) fail($sformatf("ReadUnique of line %010h answered while the grant of pair %0d is open", target, reader));
+      released = cycle;
+      check_grant_snoops(first, read);
+      release_grant(read, 1, 0);
+      wait_answered(later, 80);
+      if (later.answer_cycle <= released) fail("ReadUnique answered before the CompAck that it waits for");
+      note($sformatf("grant lock, lookups %0d cycles apart: %s by port 1; spill took line %010h; ReadUnique pair %0d answered in cycle %0d, CompAck released in cycle %0d",
+                     gap, response_text(read.response), next, writer, later.answer_cycle, released));
+      drain();
+    end
+    if (behind == 0) fail("no spill looked up one cycle behind the grant of the oldest entry");
+  endtask
+
+  // Pair 5 holds X dirty, tracked only at the head of the victim buffer, and
+  // sends WriteBack X just behind a miss that spills X. Its answer is
+  // InvAckDirty, held in the first round until the WriteBack and a ReadShared
+  // of pair 9 are parked and sent at once in the second. The WriteMem commit
+  // must precede the read's command, and the WriteBack gets CompStale and
+  // writes nothing.
+  task automatic test_crossing_commit();
+    for (int round = 0; round < 2; round++) begin
+      bit [39:0] target;
+      int        owner;
+      int        reader;
+      int        first_snoop;
+      int        first_command;
+      int        index;
+      int        commit;
+      int        read_command;
+      tb_request miss;
+      tb_request back;
+      tb_request read;
+      owner = 5;
+      owned_head_of(owner, target);
+      reader        = free_pair(target, 9, owner);
+      first_snoop   = snoop_log.size();
+      first_command = command_log.size();
+
+      if (round == 0) begin
+        hold_answers = 1'b1;
+        miss = issue(0, make_line(0, 40, fresh_tag()), OP_READ_SHARED, 2);
+        wait_cycles(1);
+        back = issue(0, target, OP_WRITE_BACK, owner);
+        wait_answered(miss);
+        read = issue(1, target, OP_READ_SHARED, reader);
+        wait_cycles(30);
+        hold_answers = 1'b0;
+        if (held_answer_kind(target, owner) != ACK_INV_DIRTY) fail("pair with a WriteBack open did not answer InvAckDirty");
+        if (back.answered || read.answered) fail("request answered while the back-invalidation of its line is open");
+        release_answers(1);
+      end else begin
+        answer_delay_max = 1;
+        miss = issue(0, make_line(0, 40, fresh_tag()), OP_READ_SHARED, 2);
+        wait_cycles(1);
+        back = issue(0, target, OP_WRITE_BACK, owner);
+        wait_cycles(1);
+        read = issue(0, target, OP_READ_SHARED, reader);
+      end
+      wait_answered(back, 120);
+      wait_answered(read, 120);
+      drain();
+      answer_delay_max = 6;
+
+      wait_snoop(first_snoop, snoop_flit(target, 24'd1 << owner, SNP_BACK_INV, 0, 0, 1), index);
+      if (back.response != response_flit(target, owner, back.txn, RSP_COMP_STALE, '0)) begin
+        fail($sformatf("WriteBack crossing a back-invalidation got %s", response_text(back.response)));
+      end
+      if (read.response != response_flit(target, reader, read.txn, RSP_SHARED, '0)) begin
+        fail($sformatf("ReadShared after the commit got %s", response_text(read.response)));
+      end
+      if (!dirty_ack_cycle.exists(target) || back.answer_cycle <= dirty_ack_cycle[target] ||
+          read.answer_cycle <= dirty_ack_cycle[target]) begin
+        fail("WriteBack or ReadShared answered before the InvAckDirty was sent");
+      end
+      commit       = find_command(first_command, target, owner);
+      read_command = find_command(first_command, target, reader);
+      if (commit < 0 || command_log[commit] != command_flit(DAC_WRITE_MEM, 0, owner, target)) begin
+        fail($sformatf("no WriteMem commit of pair %0d for line %010h", owner, target));
+      end else if (read_command < 0 || read_command < commit) begin
+        fail("read of the back-invalidated line reached the data array before the WriteMem commit");
+      end
+      if (count_commands(first_command, target, owner) != 1) fail("the crossed WriteBack wrote its data again");
+      if (index >= 0 && commit >= 0 && read_command >= 0) begin
+        note($sformatf("crossing round %0d: %s; InvAckDirty pair %0d in cycle %0d; commands %0d %s and %0d %s; WriteBack %s in cycle %0d, ReadShared %s in cycle %0d",
+                       round, snoop_text(snoop_log[index]), owner, dirty_ack_cycle[target],
+                       commit - first_command, command_text(command_log[commit]),
+                       read_command - first_command, command_text(command_log[read_command]),
+                       response_text(back.response), back.answer_cycle,
+                       response_text(read.response), read.answer_cycle));
+      end
+    end
+  endtask
+
+  // Pair 3 owns X at the head of the victim buffer. Pair 9 reads X, which
+  // snoops pair 3 for pair 9 and locks X until pair 9's CompAck. The next
+  // spill then snoops pairs 3 and 9 together. CompAcks of both pairs and a
+  // reserved ack of pair 3 are sent with pair 9's InvAck, and a ReadUnique
+  // of pair 12 must wait for pair 3's own InvAck.
+  task automatic test_marked_acks();
+    bit [39:0] target;
+    int        first;
+    int        index;
+    int        spills_before;
+    longint    released;
+    tb_request read;
+    tb_request miss;
+    tb_request taker;
+    owned_head_of(3, target);
+
+    first = snoop_log.size();
+    read  = issue(1, target, OP_READ_SHARED, 9, 1);
+    wait_answered(read);
+    if (read.response != response_flit(target, 9, read.txn, RSP_SHARED_FWD, 24'd1 << 3)) begin
+      fail($sformatf("read of the line owned by pair 3 got %s", response_text(read.response)));
+    end
+    wait_snoop(first, snoop_flit(target, 24'd1 << 3, SNP_SHARED, 9, read.txn, 0), index);
+    wait_cycles(4);
+    release_grant(read, 1);
+    wait_cycles(10);
+
+    first         = snoop_log.size();
+    spills_before = model.spills;
+    hold_answers  = 1'b1;
+    miss = issue(0, make_line(0, 40, fresh_tag()), OP_READ_SHARED, 5);
+    wait_answered(miss);
+    wait_snoop(first, snoop_flit(target, (24'd1 << 3) | (24'd1 << 9), SNP_BACK_INV, 0, 0, 1), index);
+    wait_cycles(4);
+    hold_answers = 1'b0;
+    if (model.spills != spills_before + 1) fail("miss did not spill the line read by pair 9");
+    if (held_answer_kind(target, 3) != ACK_INV || held_answer_kind(target, 9) != ACK_INV) begin
+      fail("pairs 3 and 9 did not both answer the back-invalidation with InvAck");
+    end
+
+    taker = issue(0, target, OP_READ_UNIQUE, 12);
+    schedule_ack(target, 3, ACK_COMP, 1);
+    schedule_ack(target, 9, ACK_COMP, 2);
+    schedule_ack(target, 3, 3, 3);
+    release_answer_of(target, 9, 4);
+    wait_cycles(30);
+    if (taker.answered) fail("ReadUnique answered while pair 3 has not answered the back-invalidation");
+    released = cycle;
+    release_answer_of(target, 3, 1);
+    wait_answered(taker, 60);
+    if (taker.response != response_flit(target, 12, taker.txn, RSP_UNIQUE, '0) || taker.answer_cycle <= released) begin
+      fail($sformatf("ReadUnique after the back-invalidation got %s in cycle %0d", response_text(taker.response),
+                     taker.answer_cycle));
+    end
+    if (index >= 0) begin
+      note($sformatf("marked acks: %s; InvAck of pair 3 released in cycle %0d; ReadUnique pair 12 %s in cycle %0d",
+                     snoop_text(snoop_log[index]), released, response_text(taker.response), taker.answer_cycle));
+    end
+    drain();
   endtask
 
   // Pair that the model does not hold present on the line and that has no
@@ -2523,6 +2899,8 @@ module sf_slice_tb;
     schedule_ack(fresh_line(0), 6, ACK_COMP, 5);
     schedule_ack(fresh_line(1), 6, ACK_INV_DIRTY, 6);
     schedule_ack(line, 30, ACK_COMP, 7);
+    schedule_ack(line, 6, ACK_INV, 8);
+    schedule_ack(line, 6, ACK_INV_DIRTY, 9);
     wait_cycles(40);
     if (waiter.answered) fail("a stale ack closed the grant");
     release_grant(owner, 1);
