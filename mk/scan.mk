@@ -40,9 +40,15 @@ $(DFT_CELLS):
 # Scan shift
 # ----------------------------------------------------------------------------
 
-# Trace and netlist: $(1) folder, $(2) database, $(3) hardened block tables
+# The reset synchronizer's two stages and the alarm catcher have an
+# asynchronous reset or set, which no scan flop of the library has. They stay
+# off the chains, and test_mode bypasses the synchronizer.
+SCAN_OFF_CHAIN_sf_cluster := u_reset_sync/stage1* u_reset_sync/stage2* u_sensor_if/alarm_caught*
+
+# Trace and netlist: $(1) folder, $(2) database, $(3) hardened block tables,
+# $(4) flops off the chains by design
 scan_trace = { mkdir -p $(1); rm -f $(1)/chains.txt $(1)/netlist.v; \
-  SCAN_DIR=$(1) SCAN_ODB=$(2) SCAN_BLOCKS='$(3)' SCAN_LIBS='$(DFT_LIBS)' \
+  SCAN_DIR=$(1) SCAN_ODB=$(2) SCAN_BLOCKS='$(3)' SCAN_LIBS='$(DFT_LIBS)' SCAN_OFF_CHAIN='$(4)' \
     $(DFT_OPENROAD) scripts/scan_shift.tcl > $(1)/trace.log 2>&1; \
   status=$$?; grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^license' $(1)/trace.log; \
   [ $$status -eq 0 ] && grep -q '^SCAN TRACE PASS' $(1)/trace.log; }
@@ -87,7 +93,7 @@ scan-sim-slice: $(DFT_CELLS)
 scan-sim-cluster: $(DFT_CELLS)
 	@$(call scan_level,$(DFT_STATE)/cluster,sf_cluster with sf_slice, \
 	  $(call scan_trace,$(DFT_STATE)/cluster_slice,$(SCAN_SLICE_ODB)); slice=$$?; \
-	  $(call scan_trace,$(DFT_STATE)/cluster,$(SCAN_CLUSTER_ODB),sf_slice=$(DFT_STATE)/cluster_slice/chains.txt) \
+	  $(call scan_trace,$(DFT_STATE)/cluster,$(SCAN_CLUSTER_ODB),sf_slice=$(DFT_STATE)/cluster_slice/chains.txt,$(SCAN_OFF_CHAIN_sf_cluster)) \
 	  && [ $$slice -eq 0 ], \
 	  $(call scan_build,$(DFT_STATE)/cluster,sf_cluster_scan_tb, \
 	    $(DFT_STATE)/cluster_slice/netlist.v $(DFT_STATE)/cluster/netlist.v, \
@@ -98,9 +104,10 @@ scan-sim-cluster: $(DFT_CELLS)
 # Scan faults
 # ----------------------------------------------------------------------------
 
-# Each bad input must fail with the line named here. The last two reuse the
-# bench that scan-sim-slice built, with a chain table one flop too long and
-# one with an inversion too many.
+# Each bad input must fail with the line named here. The two table cases
+# reuse the bench that scan-sim-slice built, with a chain table one flop too
+# long and one with an inversion too many. The last two name an off-chain
+# flop that does not exist and one that is on a chain.
 DFT_FAULTS := $(DFT_STATE)/faults
 
 # Expects a failure: $(1) name, $(2) pattern in its log, $(3) command
@@ -128,6 +135,8 @@ check-scan-faults: scan-sim-slice
 	$(call scan_fault,longer_table,FAIL from cycle,$(DFT_STATE)/slice/obj/Vsf_slice_scan_tb +chains=$(DFT_FAULTS)/longer.txt)
 	@awk -f tests/cases/scan_table_polarity.awk $(DFT_STATE)/slice/chains.txt > $(DFT_FAULTS)/polarity.txt
 	$(call scan_fault,polarity_table,FAIL from cycle,$(DFT_STATE)/slice/obj/Vsf_slice_scan_tb +chains=$(DFT_FAULTS)/polarity.txt)
+	$(call scan_fault,off_chain_none,matches 0 registers,$(call scan_trace,$(DFT_FAULTS)/off_chain_none,$(SCAN_SLICE_ODB),,u_no_such_flop*))
+	$(call scan_fault,off_chain_held,is on chain,$(call scan_trace,$(DFT_FAULTS)/off_chain_held,$(SCAN_SLICE_ODB),,u_egress.u_rsp.out_data?1?$$_SDFF*))
 	@echo "The scan check failed on every bad input, as it must"
 
 # ----------------------------------------------------------------------------

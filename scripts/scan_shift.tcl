@@ -308,9 +308,35 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Asynchronous flops have no scan twin and stand off the chains, each
+# matched by one pattern of SCAN_OFF_CHAIN. A pattern must match exactly one
+# register, and that register must be on no chain.
+set off_chain {}
+if { [info exists ::env(SCAN_OFF_CHAIN)] } {
+  foreach pattern $::env(SCAN_OFF_CHAIN) {
+    set matches {}
+    dict for {name master} $registers {
+      if { [string match $pattern [plain $name]] } {
+        lappend matches $name
+      }
+    }
+    if { [llength $matches] != 1 } {
+      fail "off-chain pattern $pattern matches [llength $matches] registers of [$block getName]"
+      continue
+    }
+    set name [lindex $matches 0]
+    if { [dict exists $on_chain $name] } {
+      fail "off-chain flop [plain $name] is on chain [dict get $on_chain $name]"
+    } else {
+      puts "Off chain by design: [plain $name] ([dict get $registers $name])"
+      lappend off_chain $name
+    }
+  }
+}
+
 set loose [dict create]
 dict for {name master} $registers {
-  if { ![dict exists $on_chain $name] } {
+  if { ![dict exists $on_chain $name] && [lsearch -exact $off_chain $name] < 0 } {
     dict lappend loose $master $name
   }
 }
@@ -331,7 +357,7 @@ foreach inst [$block getInsts] {
 
 set flop_total [dict size $registers]
 set chained [dict size $on_chain]
-puts "[llength $table] of [llength $indices] chains traced, $chained of $flop_total flops of [$block getName] on them, [dict size $block_chains] block chains"
+puts "[llength $table] of [llength $indices] chains traced, $chained of $flop_total flops of [$block getName] on them, [llength $off_chain] off chain by design, [dict size $block_chains] block chains"
 
 # ----------------------------------------------------------------------------
 # Netlist and chain table
