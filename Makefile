@@ -16,6 +16,7 @@ include mk/flow.mk
 -include mk/ci.mk
 -include mk/ir.mk
 -include mk/scan.mk
+-include mk/flat.mk
 -include mk/signoff.mk
 
 .PHONY: help
