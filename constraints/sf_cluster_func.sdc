@@ -90,6 +90,16 @@ set_input_delay  {*}$outside -min 0   $test_inputs
 set_output_delay {*}$outside -max 562 $test_outputs
 set_output_delay {*}$outside -min 0   $test_outputs
 
+# Scan data matters in shift only. In functional operation scan_en is low, so
+# no flop takes its scan input, and the tester does not sample scan_out. The
+# scan trace (make scan-sim-cluster) shows that each scan_in port and slice
+# scan_in pin reaches only the scan input of its chain's first flop, without a
+# fork. The setup checks of these paths are therefore cut in this mode; their
+# hold checks stay, and shift times them in full.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_pins u_slice*/scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]
+
 # ============================================================================
 # Asynchronous inputs
 # ============================================================================

@@ -6,7 +6,10 @@ CHECK_OPENROAD = openroad -exit -no_splash -threads 2
 CHECK_STATE   := build/checks
 
 slice_gpl_odb   = build/flow/sf_slice/results/asap7/sf_slice/base/3_3_place_gp.odb
-cluster_gpl_odb = build/flow/sf_cluster/results/asap7/sf_cluster/base/3_3_place_gp.odb
+
+# The cluster is judged routed: global placement ignores the keep-out's
+# placement blockage, which only legalization enforces.
+CHECK_CLUSTER_ODB ?= build/flow/sf_cluster/results/asap7/sf_cluster/base/6_final.odb
 slice_synth_odb   = build/flow/sf_slice/results/asap7/sf_slice/base/1_synth.odb
 cluster_synth_odb = build/flow/sf_cluster/results/asap7/sf_cluster/base/1_synth.odb
 
@@ -30,7 +33,7 @@ check-floorplan-slice: $(FLOW_STATE)/sf_slice/stamp/gpl
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan-cluster:
-	CHECK_LEVEL=sf_cluster CHECK_ODB=$(cluster_gpl_odb) CHECK_SYNTH_ODB=$(cluster_synth_odb) CHECK_CONFIG=flow/sf_cluster/config.mk \
+	CHECK_LEVEL=sf_cluster CHECK_ODB=$(CHECK_CLUSTER_ODB) CHECK_SYNTH_ODB=$(cluster_synth_odb) CHECK_CONFIG=flow/sf_cluster/config.mk \
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 # Each bad input must make the check fail with the item named here.

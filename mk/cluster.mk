@@ -3,7 +3,7 @@
 # ============================================================================
 
 sf_cluster_floorplan_hooks := $(addprefix flow/sf_cluster/,setup.tcl outline.tcl pins.tcl \
-                                scan_swap.tcl floorplan.tcl pdn.tcl keepout.tcl)
+                                scan_swap.tcl floorplan.tcl pdn.tcl pdn_post.tcl slice_straps.tcl keepout.tcl)
 sf_cluster_gpl_hooks       := $(addprefix flow/sf_cluster/,global_place_post.tcl scan_stitch.tcl)
 sf_cluster_cts_hooks       := flow/sf_cluster/cts_post.tcl
 sf_cluster_final_hooks     := $(addprefix flow/sf_cluster/,final_pre.tcl final_report.tcl)
@@ -24,7 +24,7 @@ $(CLUSTER_SLICE_VIEWS) &:
 endif
 
 .PHONY: cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-cts cluster-route \
-        cluster-final cluster-image \
+        cluster-final cluster-image cluster-final-image \
         cluster-bumps ci-cluster-gpl
 
 cluster-synth:     $(FLOW_STATE)/sf_cluster/stamp/synth
@@ -39,6 +39,26 @@ ci-cluster-gpl: $(FLOW_STATE)/sf_cluster/stamp/gpl
 	$(call flow_gate,sf_cluster)
 
 # ----------------------------------------------------------------------------
+# Relink on the final slice views
+# ----------------------------------------------------------------------------
+
+# Variant relink holds the routed database read again with the final slice
+# abstract, beside the base variant's netlists, SDC and parasitics, and its
+# GDS with the slice's layout merged in, as sign-off reads it.
+cluster_relink_results := $(CURDIR)/$(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/relink
+
+.PHONY: cluster-relink
+cluster-relink: $(cluster_results)/6_final.def $(slice_results)/sf_slice.lef flow/sf_cluster/relink.tcl
+	@mkdir -p $(cluster_relink_results)
+	$(PYTHON_EXE) flow/sf_cluster/relink_nets.py $(cluster_results)/6_final.def $(cluster_relink_results)/nets.txt
+	$(call flow_orfs,sf_cluster,$(FLOW_DONT_USE)) FLOW_VARIANT=relink SLICE_VIEWS=$(slice_flow_views) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/sf_cluster/relink.tcl RUN_LOG_NAME_STEM=6_relink \
+	  RELINK_BASE_RESULTS=$(CURDIR)/$(cluster_results) RELINK_NETS=$(cluster_relink_results)/nets.txt
+	cp $(addprefix $(cluster_results)/,1_2_yosys.v 6_final.sdc 6_final.spef 6_final.v) \
+	  $(cluster_relink_results)/
+	$(call flow_orfs,sf_cluster,$(FLOW_DONT_USE)) FLOW_VARIANT=relink SLICE_VIEWS=$(slice_flow_views) do-gds
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
@@ -46,13 +66,21 @@ ci-cluster-gpl: $(FLOW_STATE)/sf_cluster/stamp/gpl
 cluster-image: $(FLOW_STATE)/sf_cluster/stamp/place
 	$(call flow_orfs,sf_cluster,$(FLOW_DONT_USE)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/sf_cluster/image.tcl RUN_LOG_NAME_STEM=image \
-	  IMAGE_ODB=3_place.odb IMAGE_FILE=$(CURDIR)/$(FLOW_STATE)/sf_cluster/cluster_place.png
+	  IMAGE_ODB=3_place.odb IMAGE_WIDTH=3200 IMAGE_FILE=$(CURDIR)/$(FLOW_STATE)/sf_cluster/cluster_place.png
 
-# Bump feed points for sign-off's power.sources, from the built grid
+# The routed die, for the README
+cluster-final-image: $(FLOW_STATE)/sf_cluster/stamp/final
+	$(call flow_orfs,sf_cluster,$(FLOW_DONT_USE)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/sf_cluster/image.tcl RUN_LOG_NAME_STEM=image_final \
+	  IMAGE_ODB=6_final.odb IMAGE_ROUTING=1 IMAGE_WIDTH=1400 IMAGE_FILE=$(CURDIR)/doc/images/cluster_final.png
+
+# Bump feed points for sign-off's power.sources, from the built grid. The
+# file is committed, since sign-off's configuration includes it; regenerate
+# it after every change of the top's grid or outline.
 cluster-bumps: $(FLOW_STATE)/sf_cluster/stamp/floorplan
 	$(call flow_orfs,sf_cluster,$(FLOW_DONT_USE)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/sf_cluster/bumps.tcl RUN_LOG_NAME_STEM=bumps \
-	  BUMPS_FILE=$(CURDIR)/$(FLOW_STATE)/sf_cluster/power_sources.toml
+	  BUMPS_FILE=$(CURDIR)/signoff/sf_cluster.bumps.toml
 
 # Snapshot of the slice's views for CI, which synthesizes the cluster without
 # running the slice's whole flow. Regenerate after every slice run that

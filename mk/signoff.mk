@@ -43,10 +43,14 @@ cluster-abstract: $(FLOW_STATE)/sf_cluster/stamp/final
 	$(call flow_abstract,sf_cluster)
 
 # The cluster's GDS, abstract, timing views, netlist, parasitics and
-# constraints, the sensor's views and the slice's views and budgets
+# constraints, the sensor's views and the slice's views and budgets. The
+# cluster's GDS holds the slices' layout. The sensor's cell and the SRAMs'
+# stay empty, since their layouts come from their own suppliers.
 handoff: cluster-abstract slice-abstract
 	@mkdir -p $(HANDOFF_DIR)/sf_cluster $(HANDOFF_DIR)/sf_slice $(HANDOFF_DIR)/droop_sensor
-	cp $(cluster_results)/6_final.gds $(cluster_results)/6_final.v $(cluster_results)/6_final.spef \
+	$(PYTHON_EXE) scripts/merge_gds.py $(cluster_results)/6_final.gds $(slice_results)/6_final.gds \
+	  $(HANDOFF_DIR)/sf_cluster/sf_cluster.gds
+	cp $(cluster_results)/6_final.v $(cluster_results)/6_final.spef \
 	   $(cluster_results)/sf_cluster.lef $(cluster_results)/sf_cluster_*.lib $(HANDOFF_DIR)/sf_cluster/
 	cp constraints/sf_cluster_func.sdc constraints/sf_cluster_shift.sdc $(HANDOFF_DIR)/sf_cluster/
 	cp $(slice_results)/6_final.gds $(slice_results)/6_final.v $(slice_results)/6_final.spef \

@@ -90,3 +90,53 @@ sensor's keep-out included.
   [INFO GRT-0018] Total wirelength: 978442 um
 
 Detailed routing reported 13,964 violations after its first iteration.
+
+4 Detailed routing and GDS
+==========================
+
+Detailed routing ran 57 iterations in 2 h 54 min on 6 threads (12.1 GB) and
+ended with 3 spacing markers beside the sensor's pins, two on the threshold
+net ``thr_droop[1]`` and one on ``u_spine_rsp_west/_081_``.
+
+::
+
+  [INFO DRT-0195] Start 0th optimization iteration.
+      Completing 100% with 13964 violations.
+  [INFO DRT-0195] Start 3rd optimization iteration.
+      Completing 100% with 84 violations.
+  [INFO DRT-0199]   Number of violations = 3.
+
+The flow's final report (SPEF of the routed database, both corners) gave the
+figures below.
+
+=============================== =================================================
+Item                            Figure
+=============================== =================================================
+Setup WNS, TNS at SS            -245.4 ps, -31.9 ns on 345 endpoints
+Hold WNS                        -98.8 ps on 446 endpoints
+Cells of the top                52,698 (3,820 taps), 10,314 um2
+Utilization                     81.4% of the core, the slices counted
+SLVT share                      1.6% of the top's cells
+=============================== =================================================
+
+The worst setup path runs from ``u_slice3/ready`` (543 ps after the clock
+in the slice's view) through the AND of every slice's ready, 400 um of
+buffered wire, into the east ingress's credit counter (-245 ps). A register
+on the combined ready beside each ingress would take that wire out of the
+cycle; that is an RTL change, not yet made.
+
+The first GDS stopped, since the slice and the sensor have no layout in the
+top's stream-out (``LEF Cell 'sf_slice' has no matching GDS/OAS cell``).
+Sign-off holds each slice cell of the top's GDS to the slice's own GDS, so the
+slice is now merged in, and the sensor stays an empty cell.
+
+5 Final slice views and sign-off
+================================
+
+The top was placed and routed against the slice's views from its clock-tree
+database, whose obstructions are up to 0.9 um smaller than the routed slice's
+(``1.08 0 199.26 151.763`` against ``0.421 0 199.715 152.645``). The first
+sign-off run on the flow's database failed ``macros`` (12 differences from the
+LEF the layout was made with) and could not trace ``lvs``. The variant relink
+(``make cluster-relink``) reads the routed DEF again with the final abstract
+and merges the slice's GDS into the top's, and is what sign-off judges.

@@ -2,7 +2,9 @@
 # sf_cluster.toml: sign-off configuration of the cluster top level
 # ============================================================================
 
-include = "signoff/sf_cluster.limits.toml"
+# The bump feed points are generated from the built grid by
+# flow/sf_cluster/bumps.tcl ('make cluster-bumps').
+include = ["signoff/sf_cluster.limits.toml", "signoff/sf_cluster.bumps.toml"]
 design  = "designs/sf_cluster.json"
 
 [vars]
@@ -120,6 +122,15 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so the tester drives the reset distribution directly while the clock is under its control."
 
+# Functional mode cuts the setup checks of scan data (the SDC says why), so
+# sign-off reads the scan inputs as asynchronous there.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "In functional mode scan_en is held low, so no flop takes its scan input and scan data is never captured. Each scan_in port reaches only the scan input of its chain's first flop or slice pin, as the scan trace shows. Shift mode times these paths in full."
+
 # The alarm reaches only the catcher's asynchronous set. The catcher holds its
 # value until the synchronizer has the alarm, so it feeds its own input and
 # neither the synchronizer nor the reset scheme fits its structure.
@@ -127,6 +138,68 @@ reason = "test_mode bypasses the reset synchronizer, so the tester drives the re
 scheme = "other"
 from   = ["u_sensor.alarm"]
 reason = "The droop alarm is asynchronous and drives only the asynchronous set of the catcher flop in sf_sensor_if, which keeps a pulse shorter than a cycle. The catcher's output enters the two-flop sf_sync beside the sensor, and the catcher clears synchronously once the second stage is high and the alarm is low. The alarm latency script and the sub-cycle pulse run of the testbench cover it."
+
+# ============================================================================
+# Unread inputs
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]",
+          "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]",
+          "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]",
+          "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
+          "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+          "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]",
+          "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]",
+          "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]",
+          "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]",
+          "ahb_hwdata[15]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+          "ahb_hwdata[31]"]
+reason = "The slave decodes only address bits 11:0 and ignores HBURST and HPROT. HTRANS[1] alone tells a transfer from IDLE and BUSY, which both get a zero-wait OKAY. No register has a field at write-data bits 15:8 and 31:26 (interface, AHB-Lite register map)."
+
+[[allow]]
+what   = "unread_input"
+names  = ["ms0_req_flit[0]", "ms0_req_flit[1]", "ms0_req_flit[2]",
+          "ms0_req_flit[3]", "ms0_req_flit[4]", "ms0_req_flit[5]",
+          "ms0_req_flit[62]", "ms0_req_flit[63]", "ms0_req_flit[64]",
+          "ms0_req_flit[65]", "ms0_req_flit[66]", "ms0_req_flit[67]",
+          "ms0_req_flit[68]", "ms0_req_flit[69]", "ms0_req_flit[70]",
+          "ms0_req_flit[71]", "ms0_req_flit[72]", "ms0_req_flit[73]",
+          "ms0_req_flit[74]", "ms0_req_flit[75]", "ms0_req_flit[76]",
+          "ms0_req_flit[77]", "ms0_req_flit[78]", "ms0_req_flit[79]",
+          "ms1_req_flit[0]", "ms1_req_flit[1]", "ms1_req_flit[2]",
+          "ms1_req_flit[3]", "ms1_req_flit[4]", "ms1_req_flit[5]",
+          "ms1_req_flit[62]", "ms1_req_flit[63]", "ms1_req_flit[64]",
+          "ms1_req_flit[65]", "ms1_req_flit[66]", "ms1_req_flit[67]",
+          "ms1_req_flit[68]", "ms1_req_flit[69]", "ms1_req_flit[70]",
+          "ms1_req_flit[71]", "ms1_req_flit[72]", "ms1_req_flit[73]",
+          "ms1_req_flit[74]", "ms1_req_flit[75]", "ms1_req_flit[76]",
+          "ms1_req_flit[77]", "ms1_req_flit[78]", "ms1_req_flit[79]",
+          "ms0_ack_flit[47]", "ms0_ack_flit[48]", "ms0_ack_flit[49]",
+          "ms0_ack_flit[50]", "ms0_ack_flit[51]", "ms0_ack_flit[52]",
+          "ms0_ack_flit[53]", "ms0_ack_flit[54]", "ms0_ack_flit[55]",
+          "ms0_ack_flit[56]", "ms0_ack_flit[57]", "ms0_ack_flit[58]",
+          "ms0_ack_flit[59]", "ms0_ack_flit[60]", "ms0_ack_flit[61]",
+          "ms0_ack_flit[62]", "ms0_ack_flit[63]", "ms0_ack_flit[64]",
+          "ms0_ack_flit[65]", "ms0_ack_flit[66]", "ms0_ack_flit[67]",
+          "ms0_ack_flit[68]", "ms0_ack_flit[69]", "ms0_ack_flit[70]",
+          "ms0_ack_flit[71]", "ms0_ack_flit[72]", "ms0_ack_flit[73]",
+          "ms0_ack_flit[74]", "ms0_ack_flit[75]", "ms0_ack_flit[76]",
+          "ms0_ack_flit[77]", "ms0_ack_flit[78]", "ms0_ack_flit[79]",
+          "ms1_ack_flit[47]", "ms1_ack_flit[48]", "ms1_ack_flit[49]",
+          "ms1_ack_flit[50]", "ms1_ack_flit[51]", "ms1_ack_flit[52]",
+          "ms1_ack_flit[53]", "ms1_ack_flit[54]", "ms1_ack_flit[55]",
+          "ms1_ack_flit[56]", "ms1_ack_flit[57]", "ms1_ack_flit[58]",
+          "ms1_ack_flit[59]", "ms1_ack_flit[60]", "ms1_ack_flit[61]",
+          "ms1_ack_flit[62]", "ms1_ack_flit[63]", "ms1_ack_flit[64]",
+          "ms1_ack_flit[65]", "ms1_ack_flit[66]", "ms1_ack_flit[67]",
+          "ms1_ack_flit[68]", "ms1_ack_flit[69]", "ms1_ack_flit[70]",
+          "ms1_ack_flit[71]", "ms1_ack_flit[72]", "ms1_ack_flit[73]",
+          "ms1_ack_flit[74]", "ms1_ack_flit[75]", "ms1_ack_flit[76]",
+          "ms1_ack_flit[77]", "ms1_ack_flit[78]", "ms1_ack_flit[79]"]
+reason = "Request bits 79:62 and address bits 5:0 are ignored, and ack bits 79:47 at the mesh ports are ignored (interface, flit layouts)."
 
 # ============================================================================
 # Own checks
@@ -138,7 +211,7 @@ reason = "The droop alarm is asynchronous and drives only the asynchronous set o
 name    = "sensor_view_hold"
 build   = "cp tests/cases/droop_sensor_ss_hold.lib views/droop_sensor_ss.lib"
 command = "openroad -no_init -exit scripts/check_sensor_views.tcl"
-says    = "needs hold 4.0 ps, not 40.0"
+says    = "has hold 4.0 ps in the view, not the datasheet's 40.0"
 
 # ============================================================================
 # Committed views

@@ -78,7 +78,7 @@ export POST_FLOORPLAN_TCL  = $(CLUSTER_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(CLUSTER_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(CLUSTER_DIR)/floorplan.tcl
 export PDN_TCL             = $(CLUSTER_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(CLUSTER_DIR)/keepout.tcl
+export POST_PDN_TCL        = $(CLUSTER_DIR)/pdn_post.tcl
 
 # Rows stop 5 um short of every macro: the sensor's cell-free halo, which
 # also clears the 6 um channels and the margins beside the slices.
@@ -142,6 +142,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 export PRE_FINAL_REPORT_TCL  = $(CLUSTER_DIR)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(CLUSTER_DIR)/final_report.tcl
+
+# Sign-off holds the slice cell of the top's GDS to the slice's own GDS, so
+# that is merged in. The sensor's layout comes from its own team and stays an
+# empty cell, as the SRAMs do inside the slice.
+export ADDITIONAL_GDS  = $(SLICE_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*|droop_sensor
 
 # Hand-off views: one Liberty view a corner, typical for the chip's TT run
 SLICE_LIB_TYPICAL  ?= $(SLICE_VIEWS)/sf_slice_typical.lib
