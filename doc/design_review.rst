@@ -12,8 +12,8 @@ Jawfish-SF design review
 The plan was read against the requirements by working concrete cases through
 it (area and pin counts, timing budgets across boundaries and corners, clock
 and power plans, and the design's own hazards). A second reading of the plan
-added the cases SR-1 to SR-3. Every fault below is fixed in the specification
-as it now stands. The last column
+added the cases SR-1 to SR-6. Every fault below is fixed in the specification
+as it now stands, except where the fix column says that it is open. The last column
 names the test or run that shows the failing case passing. Bench runs are named
 by their plusargs (``sf_slice_tb`` or ``sf_cluster_tb`` with ``+test=NAME``).
 
@@ -169,6 +169,46 @@ The findings are listed below.
        829.4 x 379.9 um die, 2.18 to 1 (plan, section 6).
      - ``check_floorplan.tcl`` (starting utilization, SRAM row, aspect,
        channels) on the placed slice and cluster.
+   * - SR-5
+     - medium
+     - Both ports send one ReadShared a cycle, every one a hit, to lines of
+       slices 0, 1, 4 and 5. Each hit sends a Read on ``ms0_dac``, which
+       carries one flit a cycle, so the west half needs two commands a cycle.
+       Its slices' data-array queues fill, the reservation stops issue, and
+       the cluster accepts 995 requests per 1,000 cycles. Hits on uniformly
+       hashed lines load each channel to one command a cycle on average, and
+       the halves' random imbalance gives 1,915 to 1,925 per 1,000 cycles
+       over 20,000 cycles (six seeds, ``+dac_window=20000 +dac_lines=2000``)
+       and 1,960 in the run's own 2,000 cycles.
+     - Open. The cluster misses the two requests a cycle of the requirements
+       on uniformly hashed hits, which the plan claims only for the workload
+       mix (0.8 commands per request, plan, section 9.2). The fix planned is
+       two data-array and two snoop channels per mesh port, one for each slice
+       row of its half, which changes the mesh-stop interface and needs a
+       review of its own. Traffic that a hash sends to one half alone is
+       bounded by that half's channel, as traffic to one slice is by its
+       lookup rate.
+     - ``sf_cluster_tb +test=far``, data-array load phases, figures
+       ``dac_west_accepts_per_kcycle`` and ``dac_uniform_accepts_per_kcycle``;
+       the sign-off goal of 2,000 on the uniform figure fails and is listed.
+   * - SR-6
+     - high
+     - ``rst_n`` rises, and in that cycle the master presents a NONSEQ write to
+       THRESH. No data phase of this slave is open, so the default slave drives
+       HREADY high and the address phase ends at the first edge, while the
+       synchronized reset still holds the slave's flops. They miss it,
+       ``ahb_hreadyout`` rises with nothing pending, and the write completes
+       with OKAY and is lost. A bench that ties HREADY to HREADYOUT holds the
+       address phase and passes.
+     - The data-phase registers (pending, write, legal) have no reset and load
+       at every edge at which HREADY is high, so the IDLE bus clears them in
+       reset. A recorded transfer waits until the slave's logic runs, at edge 4
+       after ``rst_n`` rises. The raw ``rst_n`` still reaches only the
+       synchronizer and the two AHB outputs (interface, section 6.1; plan,
+       section 5.2).
+     - ``sf_cluster_tb +test=ahb`` with HREADY from a default slave (writes at
+       edges 1 and 2, a read and an ERROR at edge 1, each read back) and
+       ``+test=reset`` (write at edge 1 after a reset in mid-traffic).
 
 3 Protocol model cases
 ======================

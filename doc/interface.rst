@@ -619,10 +619,27 @@ state. A read has one wait state. A transfer to an unmapped address, or with
 nothing. A write to a read-only register is ignored with an OKAY response. IDLE
 and BUSY transfers get a zero-wait OKAY response.
 
-While ``rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
-From the cycle in which ``rst_n`` rises until the slave's synchronized reset
-releases, ``ahb_hreadyout`` is low, so that a transfer presented in the first
-cycle after reset waits and then completes.
+The slave records the address phase of every transfer that ends with
+``ahb_hready`` high, whether this slave or another one drives ``ahb_hready``,
+and also while its logic is still held by the synchronized reset. A recorded
+transfer is performed only once that logic runs.
+
+While ``rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The
+master must drive IDLE during reset, as AMBA requires, and ``ahb_hready`` must be
+high at one or more edges of the reset, as it is when every slave on the bus is
+in reset. A transfer whose data phase ends while ``rst_n`` is low has no lasting
+effect, and its read data is undefined.
+
+The edges of ``clk`` after ``rst_n`` rises are numbered from 1. The slave's
+logic runs from edge 4 (edge 2 in ``test_mode``), and ``ahb_hreadyout`` is low
+from the moment ``rst_n`` rises until that edge. A transfer whose address phase
+ends at edge 1 or later, for example at edge 1 with ``ahb_hready`` driven high
+by the default slave, waits until the logic runs and then completes like any
+other transfer. A write then completes at the next edge (edge 5) with no
+further wait state, and a read or an ERROR response one cycle later. Where
+``ahb_hready`` is ``ahb_hreadyout`` alone, the address phase is held until
+``ahb_hreadyout`` rises. A transfer whose data phase is open when ``rst_n``
+rises is performed in the same way.
 
 6.2 Register map
 ----------------

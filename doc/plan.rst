@@ -285,6 +285,13 @@ counters).
 follows, and each slice registers its ``rst_n`` once more. All other flops reset
 synchronously. In ``test_mode`` the synchronizer is bypassed.
 
+The AHB slave's data-phase registers (transfer pending, write and legal) have
+no reset. They load at every edge at which ``ahb_hready`` is high, so an address
+phase that ends before the synchronized reset releases is kept, and the bus,
+which is IDLE with ``ahb_hready`` high in reset, clears them. The raw ``rst_n``
+reaches only the synchronizer and the two AHB outputs, which it holds ready and
+OKAY (*Jawfish-SF cluster interface*, section 6.1).
+
 A reset returns the whole cluster to its state after power-up. Every directory
 entry, buffer, pending entry and counter is lost, and the slices initialize
 their SRAMs again. The mesh stops' channel ends share ``rst_n``, so their credit

@@ -30,8 +30,12 @@ module sf_ahb_slave (
 
   logic accept;
   logic legal;
-  logic ready_q;
-  logic error_q;
+  logic pending;
+  logic pending_write;
+  logic pending_legal;
+  logic running;
+  logic second_cycle;
+  logic ready;
   logic read_wait;
   logic read_clk;
 
@@ -42,24 +46,14 @@ module sf_ahb_slave (
   assign decode_load   = accept;
   assign legal         = decode_hit && (ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'b00);
 
-  // ---------------------------------------------------------------- data phase
-  // A wait cycle (reset release, read, first ERROR cycle) always ends in a
-  // ready cycle, and only a ready cycle takes a new address phase. The ERROR
-  // flag holds across its two cycles.
+  // The data-phase registers have no reset, so that an address phase ending
+  // while the synchronized reset is still low is kept. They load at every
+  // edge with ahb_hready high, and in reset that is every edge of an IDLE bus.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q   <= 1'b0;
-      error_q   <= 1'b0;
-      read_wait <= 1'b0;
-      write     <= 1'b0;
-    end else if (!ready_q) begin
-      ready_q   <= 1'b1;
-      read_wait <= 1'b0;
-    end else begin
-      ready_q   <= !accept || (legal && ahb_hwrite);
-      error_q   <= accept && !legal;
-      read_wait <= accept && legal && !ahb_hwrite;
-      write     <= accept && legal && ahb_hwrite;
+    if (ahb_hready) begin
+      pending       <= ahb_hsel && ahb_transfer;
+      pending_write <= ahb_hwrite;
+      pending_legal <= legal;
     end
   end
 
@@ -69,6 +63,23 @@ module sf_ahb_slave (
       offset <= decode_offset;
     end
   end
+
+  // ---------------------------------------------------------------- data phase
+  // A pending transfer waits until the logic has left reset. A read and an
+  // ERROR then take a second cycle, and the ERROR flag holds across both.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running      <= 1'b0;
+      second_cycle <= 1'b0;
+    end else begin
+      running      <= 1'b1;
+      second_cycle <= running && pending && !(pending_write && pending_legal) && !second_cycle;
+    end
+  end
+
+  assign ready     = running && (!pending || (pending_write && pending_legal) || second_cycle);
+  assign write     = running && pending && pending_write && pending_legal;
+  assign read_wait = running && pending && pending_legal && !pending_write && !second_cycle;
 
   // ---------------------------------------------------------------- read data
   sf_clock_gate u_read_gate (
@@ -85,7 +96,7 @@ module sf_ahb_slave (
   // ---------------------------------------------------------------- outputs
   // The raw reset drives both outputs while it is low: AMBA asks for a ready,
   // OKAY slave in reset, before the synchronized reset has reached the flops.
-  assign ahb_hreadyout = !rst_port_n || ready_q;
-  assign ahb_hresp     = rst_port_n && error_q;
+  assign ahb_hreadyout = !rst_port_n || ready;
+  assign ahb_hresp     = rst_port_n && running && pending && !pending_legal;
 
 endmodule

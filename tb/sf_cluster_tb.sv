@@ -16,8 +16,9 @@ module sf_cluster_tb;
   localparam int HELD_DIRTY   = 3;
   localparam int HELD_WRITING = 4;
 
-  localparam int RACE_SET = 252;
-  localparam int BOTH     = 2;
+  localparam int RACE_SET     = 252;
+  localparam int AHB_RUN_EDGE = 4;
+  localparam int BOTH         = 2;
 
   // ==========================================================================
   // Clock, reset and run settings
@@ -83,8 +84,13 @@ module sf_cluster_tb;
   logic [35:0] scan_in;
   logic [35:0] scan_out;
 
-  // Single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // Interconnect. On a shared bus the default slave drives HREADY high
+  // whenever the data phase belongs to no transfer of this slave, as in the
+  // cycle in which rst_n rises. Otherwise HREADY is tied to HREADYOUT.
+  bit   ahb_shared;
+  logic ahb_data_ours;
+
+  assign ahb_hready = (ahb_shared && !ahb_data_ours) ? 1'b1 : ahb_hreadyout;
 
   sf_cluster dut (
     .clk            (clk),
@@ -241,6 +247,13 @@ module sf_cluster_tb;
   int     window_accepts;
   int     window_slice    [8];
   int     window_sent     [8];
+  int     window_commands [2];
+  int     window_reads    [2];
+  int     window_starved  [2];
+
+  // Cached lines that the data-array load phases read, and when each was last sent
+  bit [39:0] hit_pool[$];
+  longint    hit_last[bit [39:0]];
 
   // Order of data-array commands by slice on one port
   int     arbiter_port;
@@ -280,6 +293,8 @@ module sf_cluster_tb;
   ahb_command_t ahb_data;
   int           ahb_waits;
   bit           ahb_error_first;
+  int           ahb_error_waits;
+  bit           ahb_error_last;
   int           ahb_low_after_reset;
   bit           ahb_released;
 
@@ -457,9 +472,31 @@ module sf_cluster_tb;
     return make_request(port, line, below(5), 24 + below(8));
   endfunction
 
+  // ReadShared from a pair without a copy, to a pool line that has had no
+  // request for a while, so that it hits a cached way and never parks. The
+  // pairs are searched in turn because two successive draws of the xorshift
+  // source are correlated, and a drawn pair would repeat for each line.
+  function automatic tb_request hit_request(int port);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      bit [39:0] line;
+      int        first;
+      line  = hit_pool[below(hit_pool.size())];
+      first = below(24);
+      if (hit_last.exists(line) && cycle - hit_last[line] < 48) continue;
+      for (int k = 0; k < 24; k++) begin
+        int pair = (first + k) % 24;
+        if (busy.exists(pair_key(pair, line)) || held_state(pair, line) != 0) continue;
+        hit_last[line] = cycle;
+        return make_request(port, line, OP_READ_SHARED, pair);
+      end
+    end
+    return null;
+  endfunction
+
   function automatic tb_request generate_request(int port);
     tb_request request;
     int        pick;
+    if (hit_pool.size() > 0) return hit_request(port);
     if (reads_only) return read_request(port, chance(70) ? OP_READ_SHARED : OP_READ_UNIQUE);
     if (mix_error > 0 && chance(mix_error)) return error_request(port);
     if (mix_race > 0 && chance(mix_race)) begin
@@ -733,6 +770,10 @@ module sf_cluster_tb;
                      command_text(flit)));
     end
     if (arbiter_port == port) arbiter_order.push_back(slice);
+    if (cycle >= window_start && cycle < window_end) begin
+      window_commands[port]++;
+      if (!flit[79] && flit[30:28] == 3'(DAC_READ)) window_reads[port]++;
+    end
     if (flit[79]) count_replace++;
     else if (flit[30:28] == 3'(DAC_WRITE_MEM)) begin
       count_write_mem++;
@@ -794,7 +835,9 @@ module sf_cluster_tb;
     bit        s_valid      [2][3];
     bit [79:0] s_flit       [2][3];
     bit        s_up         [2];
+    bit        s_hready;
     bit        s_hreadyout;
+    bit        s_hsel;
     bit        s_hresp;
     bit [31:0] s_hrdata;
     int        order[2];
@@ -812,7 +855,9 @@ module sf_cluster_tb;
       s_flit[p][DAC]  = dac_flit[p];
       s_up[p]         = link_up[p];
     end
+    s_hready    = ahb_hready;
     s_hreadyout = ahb_hreadyout;
+    s_hsel      = ahb_hsel;
     s_hresp     = ahb_hresp;
     s_hrdata    = ahb_hrdata;
 
@@ -854,6 +899,7 @@ module sf_cluster_tb;
       ahb_hsel          <= 1'b0;
       ahb_htrans        <= 2'd0;
       ahb_haddr         <= 32'(random64());
+      ahb_data_ours     <= 1'b0;
       ahb_address_valid = 1'b0;
       ahb_data_valid    = 1'b0;
       ahb_released      = 1'b0;
@@ -891,20 +937,32 @@ module sf_cluster_tb;
         result.waits       = ahb_waits;
         ahb_results.push_back(result);
         ahb_data_valid = 1'b0;
+        // ERROR takes exactly two cycles, the first one a wait state
+        if (s_hresp ? (ahb_error_waits != 1 || !ahb_error_last) : (ahb_error_waits != 0)) begin
+          fail($sformatf("AHB response of 0x%08h: ahb_hresp high in %0d wait states and %0d in the last cycle",
+                         ahb_data.address, ahb_error_waits, s_hresp));
+        end
       end else begin
         ahb_waits++;
-        if (s_hresp) ahb_error_first = 1'b1;
+        if (s_hresp) begin
+          ahb_error_first = 1'b1;
+          ahb_error_waits++;
+        end
+        ahb_error_last = s_hresp;
         if (ahb_waits > 8) fail("AHB transfer waits more than 8 cycles");
       end
     end
     // A new address may replace IDLE during a wait state, so the first
     // transfer after reset is presented while ahb_hreadyout is still low.
-    if (s_hreadyout) begin
+    if (s_hready) begin
+      ahb_data_ours <= s_hsel;
       if (ahb_address_valid && ahb_address.select) begin
         ahb_data        = ahb_address;
         ahb_data_valid  = 1'b1;
         ahb_waits       = 0;
         ahb_error_first = 1'b0;
+        ahb_error_waits = 0;
+        ahb_error_last  = 1'b0;
         ahb_hwdata     <= ahb_address.data;
       end
       ahb_address_valid = 1'b0;
@@ -1017,6 +1075,8 @@ module sf_cluster_tb;
         $display("debug %0d: port %0d has no request credit", cycle + 1, p);
       end
       if (req_credits[p] > 0) request = next_request(p);
+      if (req_credits[p] > 0 && request == null && generate_on[p] && cycle + 1 >= window_start &&
+          cycle + 1 < window_end) window_starved[p]++;
       if (request != null) begin
         send_request(request);
         req_credits[p]--;
@@ -1193,6 +1253,42 @@ module sf_cluster_tb;
       end
     end
   endfunction
+
+  // Address phase driven as rst_n rises, so that it ends at the first edge
+  task automatic ahb_present_now(ahb_command_t command);
+    ahb_address       = command;
+    ahb_address_valid = 1'b1;
+    ahb_hsel          = command.select;
+    ahb_htrans        = command.trans;
+    ahb_hwrite        = command.write;
+    ahb_haddr         = command.address;
+    ahb_hsize         = command.size;
+  endtask
+
+  // A transfer whose address phase ends at the given edge after rst_n rises.
+  // On a shared bus its data phase waits until the slave's logic runs, at
+  // the fourth edge, and then takes its usual wait states.
+  task automatic ahb_after_reset(bit write, bit [31:0] address, bit [31:0] data, int edge_index,
+                                 bit error, string name);
+    ahb_command_t command;
+    ahb_result_t  result;
+    int           expected;
+    command = '{select: 1'b1, trans: 2'd2, write: write, address: address, size: 3'd2, data: data};
+    if (edge_index == 1) ahb_present_now(command);
+    else ahb_queue.push_back(command);
+    while (ahb_results.size() == 0) @(stepped);
+    result   = ahb_results.pop_front();
+    expected = (write && !error) ? 0 : 1;
+    if (ahb_shared) expected += AHB_RUN_EDGE - edge_index;
+    if (result.error != error || result.waits != expected) begin
+      fail($sformatf("%s, address phase at edge %0d after rst_n rose: error %0d, %0d wait states, expected %0d",
+                     name, edge_index, result.error, result.waits, expected));
+    end
+    if (!write && !error && result.rdata != data) begin
+      fail($sformatf("%s, address phase at edge %0d after rst_n rose: reads %08h, expected %08h",
+                     name, edge_index, result.rdata, data));
+    end
+  endtask
 
   task automatic set_bias(bit value);
     ahb_write(32'h004, {31'd0, value});
@@ -1939,7 +2035,7 @@ module sf_cluster_tb;
     int west[4] = '{0, 1, 4, 5};
     int east[4] = '{2, 3, 6, 7};
     int lowest;
-    watchdog = 16000;
+    watchdog = 24000;
     start_cluster();
     default_traffic();
     for (int s = 0; s < 8; s++) begin
@@ -1988,6 +2084,11 @@ module sf_cluster_tb;
     credit_audit();
     counter_audit();
 
+    // Data-array channel load, west half alone and all slices
+    dac_load(1'b1);
+    dac_load(1'b0);
+    counter_audit();
+
     // SRAM addresses, from the power-up state
     apply_reset(8, 0, 0);
     wait_ready();
@@ -1995,6 +2096,84 @@ module sf_cluster_tb;
     alias_sweep();
     credit_audit(0);
     counter_audit();
+  endtask
+
+  // ---------------------------------------------------------------- data-array load
+  // Both ports send one ReadShared a cycle, every one a hit on a cached line,
+  // to the west half alone or to all slices. Each hit sends a Read on its
+  // half's data-array channel, which carries one flit a cycle.
+  task automatic dac_load(bit west_only);
+    int         west[4] = '{0, 1, 4, 5};
+    bit         taken[bit [11:0]];
+    string      traffic;
+    int         rate;
+    int         length;
+    int         lines;
+    tb_request  request;
+    traffic = west_only ? "west" : "uniform";
+    if (!$value$plusargs("dac_window=%d", length)) length = 2000;
+    if (!$value$plusargs("dac_lines=%d", lines)) lines = 1024;
+    if (watchdog < cycle + length + 8000) watchdog = cycle + length + 8000;
+    default_traffic();
+    reads_only = 1'b1;
+
+    // Each line in a set of its own, so that no fill replaces another
+    hit_pool.delete();
+    hit_last.delete();
+    while (hit_pool.size() < lines) begin
+      int       slice;
+      bit       bank;
+      bit [7:0] set;
+      slice = west_only ? west[below(4)] : below(8);
+      bank  = 1'(below(2));
+      set   = 8'(below(RACE_SET));
+      if (taken.exists({3'(slice), bank, set})) continue;
+      taken[{3'(slice), bank, set}] = 1'b1;
+      hit_pool.push_back(make_line(slice, bank, set, random_tag()));
+    end
+
+    // Fills: one miss for each line
+    foreach (hit_pool[i]) begin
+      request = make_request(i % 2, hit_pool[i], OP_READ_SHARED, below(24));
+      plan[i % 2].push_back(request);
+    end
+    drain(6000);
+
+    // Hits from both ports, measured over 2,000 cycles unless dac_window is given
+    for (int p = 0; p < 2; p++) begin
+      window_commands[p] = 0;
+      window_reads[p]    = 0;
+    end
+    for (int s = 0; s < 8; s++) begin
+      window_slice[s] = 0;
+      window_sent[s]  = 0;
+    end
+    window_accepts = 0;
+    window_start   = cycle + 100;
+    window_end     = window_start + length;
+    window_starved[0] = 0;
+    window_starved[1] = 0;
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    wait_until_cycle(window_end);
+    generate_on[0] = 1'b0;
+    generate_on[1] = 1'b0;
+    drain();
+    hit_pool.delete();
+    rate = window_accepts * 1000 / length;
+    $display("FIGURE dac_%s_accepts_per_kcycle %0d", traffic, rate);
+    note($sformatf("dac load, %s hits: %0d accepts, data-array commands %0d on port 0 and %0d on port 1 (%0d and %0d Reads) per kcycle, starved %0d %0d",
+                   traffic, rate, window_commands[0] * 1000 / length, window_commands[1] * 1000 / length,
+                   window_reads[0] * 1000 / length, window_reads[1] * 1000 / length, window_starved[0], window_starved[1]));
+    if (window_starved[0] + window_starved[1] > 0) begin
+      fail($sformatf("dac load, %s: no request to offer in %0d and %0d cycles with credit", traffic,
+                     window_starved[0], window_starved[1]));
+    end
+    if (window_reads[0] + window_reads[1] != window_commands[0] + window_commands[1]) begin
+      fail($sformatf("dac load, %s: %0d of %0d data-array commands are not Reads", traffic,
+                     window_commands[0] + window_commands[1] - window_reads[0] - window_reads[1],
+                     window_commands[0] + window_commands[1]));
+    end
   endtask
 
   // ---------------------------------------------------------------- backpressure
@@ -2140,15 +2319,13 @@ module sf_cluster_tb;
       apply_reset(8, 300, 0);
     join_none
     @(posedge rst_n);
-    ahb_queue.push_back('{select: 1'b1, trans: 2'd2, write: 1'b1, address: 32'h010,
-                          size: 3'd2, data: 32'h0200_0011});
-    while (ahb_results.size() == 0) @(stepped);
-    result = ahb_results.pop_front();
-    check_result(result, 1'b0);
+    ahb_shared = 1'b1;
+    ahb_after_reset(1'b1, 32'h010, 32'h0200_0011, 1, 1'b0, "THRESH write after a reset in mid-traffic");
     ahb_expect(32'h004, 32'h0, "CTRL after reset");
     ahb_expect(32'h010, 32'h0200_0011, "THRESH written in the first cycle after reset");
     for (int s = 0; s < 8; s++) ahb_expect(32'h100 + 32'(16 * s), 32'h0, "COUNT after reset");
     ahb_expect(32'h00C, 32'h0, "ALARMS after reset");
+    ahb_shared = 1'b0;
     wait_ready(1500);
     if (credit_cycle[0] - release_cycle < 300) fail("port 0 credits before its peer rose");
     // Traffic waited through the reset, so each port sends in the cycle after its first credit
@@ -2227,7 +2404,37 @@ module sf_cluster_tb;
     bit [31:0]   unmapped[7] = '{32'h01C, 32'h020, 32'h0FC, 32'h180, 32'h200, 32'h800, 32'hFFC};
     watchdog = 9000;
 
-    // Transfer presented in the first cycle after rst_n rises
+    // Shared bus: writes whose address phase ends at the first or the second
+    // edge after rst_n rises, while the slave's logic is still in reset
+    ahb_shared = 1'b1;
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      bit [31:0] value;
+      value = {6'd0, 10'(random64()), 8'd0, 7'(random64()), 1'b1};
+      fork
+        apply_reset(8, 0, 0);
+      join_none
+      @(posedge rst_n);
+      ahb_after_reset(1'b1, 32'h010, value, edge_index, 1'b0, "THRESH write on a shared bus");
+      ahb_expect(32'h010, value, $sformatf("THRESH written at edge %0d after rst_n rose", edge_index));
+      note($sformatf("ahb: shared bus, write at edge %0d after rst_n rose, ahb_hreadyout low for %0d cycles",
+                     edge_index, ahb_low_after_reset));
+    end
+
+    // Shared bus: a read and an ERROR transfer at the first edge
+    fork
+      apply_reset(8, 0, 0);
+    join_none
+    @(posedge rst_n);
+    ahb_after_reset(1'b0, 32'h010, 32'h03C0_0040, 1, 1'b0, "THRESH read on a shared bus");
+    fork
+      apply_reset(8, 0, 0);
+    join_none
+    @(posedge rst_n);
+    ahb_after_reset(1'b1, 32'h005, 32'h1, 1, 1'b1, "misaligned CTRL write on a shared bus");
+    ahb_expect(32'h004, 32'h0, "CTRL after an ERROR write at the first edge");
+
+    // Bus tied to ahb_hreadyout: the first address phase waits
+    ahb_shared = 1'b0;
     fork
       apply_reset(8, 0, 0);
     join_none
@@ -2243,6 +2450,7 @@ module sf_cluster_tb;
     check_result(second, 1'b0);
     if (second.rdata != 32'h1) fail($sformatf("CTRL written in the first cycle after reset reads %08h", second.rdata));
     wait_ready();
+    ahb_shared = 1'b1;
 
     // Reset values
     ahb_expect(32'h000, 32'h5346_0100, "ID");
@@ -2594,6 +2802,8 @@ module sf_cluster_tb;
     ahb_data_valid    = 1'b0;
     ahb_released      = 1'b0;
     ahb_low_after_reset = 0;
+    ahb_shared        = 1'b0;
+    ahb_data_ours     = 1'b0;
     for (int k = 0; k < 8; k++) begin
       count_kind[k]    = 0;
       window_slice[k]  = 0;
