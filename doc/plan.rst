@@ -455,7 +455,11 @@ scripts.
 (trial synthesis: 29,528 cells at 12 and 32,445 at 24, SRAMs excluded).
 
 The RTL is frozen at commit 6e7ccb0. A later change needs a reason from a
-report, a review or a failing test, named in its commit. Two such changes are
-expected from the first layouts: the slices' credit returns into the ingress
-counters cross the die in one cycle, and the reset synchronizer and alarm
-catcher flops, which have asynchronous pins, are on no scan chain.
+report, a review or a failing test, named in its commit. The AHB slave's
+address phase in the first cycle after reset (review case SR-6) changed after
+the freeze, with its failing test named in the commit, so the routed netlists
+of runs S9 and C3 predate it. Changes still expected from the first layouts
+are a register on the slices' combined ready before the ingress credit
+counters, whose path crosses the die in one cycle, and two data-array and two
+snoop channels per mesh port (SR-5). The reset synchronizer's two stages and
+the alarm catcher have asynchronous pins and stay off the scan chains.

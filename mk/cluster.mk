@@ -44,7 +44,8 @@ ci-cluster-gpl: $(FLOW_STATE)/sf_cluster/stamp/gpl
 
 # Variant relink holds the routed database read again with the final slice
 # abstract, beside the base variant's netlists, SDC and parasitics, and its
-# GDS with the slice's layout merged in, as sign-off reads it.
+# GDS with the slice's layout merged in, as sign-off reads it. nets.txt lists
+# the top nets that run where only the final abstract is blocked.
 cluster_relink_results := $(CURDIR)/$(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/relink
 
 .PHONY: cluster-relink
@@ -53,10 +54,11 @@ cluster-relink: $(cluster_results)/6_final.def $(slice_results)/sf_slice.lef flo
 	$(PYTHON_EXE) flow/sf_cluster/relink_nets.py $(cluster_results)/6_final.def $(cluster_relink_results)/nets.txt
 	$(call flow_orfs,sf_cluster,$(FLOW_DONT_USE)) FLOW_VARIANT=relink SLICE_VIEWS=$(slice_flow_views) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/sf_cluster/relink.tcl RUN_LOG_NAME_STEM=6_relink \
-	  RELINK_BASE_RESULTS=$(CURDIR)/$(cluster_results) RELINK_NETS=$(cluster_relink_results)/nets.txt
+	  RELINK_BASE_RESULTS=$(CURDIR)/$(cluster_results)
 	cp $(addprefix $(cluster_results)/,1_2_yosys.v 6_final.sdc 6_final.spef 6_final.v) \
 	  $(cluster_relink_results)/
-	$(call flow_orfs,sf_cluster,$(FLOW_DONT_USE)) FLOW_VARIANT=relink SLICE_VIEWS=$(slice_flow_views) do-gds
+	$(PYTHON_EXE) scripts/merge_gds.py $(cluster_results)/6_final.gds $(slice_results)/6_final.gds \
+	  $(cluster_relink_results)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Views

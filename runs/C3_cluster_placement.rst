@@ -140,3 +140,93 @@ sign-off run on the flow's database failed ``macros`` (12 differences from the
 LEF the layout was made with) and could not trace ``lvs``. The variant relink
 (``make cluster-relink``) reads the routed DEF again with the final abstract
 and merges the slice's GDS into the top's, and is what sign-off judges.
+
+On it ``lvs`` traced the layout and found 4 shorts, each between four top
+ports, for example ``ahb_haddr[8]``, ``ahb_hrdata[26]``, ``scan_in[20]`` and
+``scan_in[5]``. ``relink_nets.py`` lists 77 top nets with M2 to M6 wires in the
+strips that the final obstruction adds, most of them south-edge ports routed
+along the south slices' outer edge, where the final slice has its own metal
+(doc/images/cluster_final.png). Routing those 77 nets again in the relink
+session did not converge: the detailed router found 4,237 markers after its
+first iteration (1,036 M2 and 535 M1 spacing, 591 M3 shorts), against 3 on
+the flow's own database, and was stopped in its second. The cause of the
+new markers was not found. A clean cure is routing the top against the final
+views from the start.
+
+6 Flat timing
+=============
+
+``make flat-timing`` timed both levels flat in sta, with sign-off's netlists
+and SS and FF parasitics of both levels (each slice's with ``read_spef -path``
+for all eight copies), beside the slice alone. Its table is below.
+
+::
+
+  Slack (ps) of each session. Internal slack leaves out paths from or to a port.
+  level   mode   corner result    setup         tns  count internal     hold         tns  count internal untimed time_s
+  cluster func   SS     FAIL     -736.8   -500173.3   4151   -736.8   -144.8    -15365.1    427    -64.8       0    550
+  slice   func   SS     FAIL      -45.5     -3236.4    221    -45.5     11.3         0.0      0     20.7       0     53
+  cluster func   FF     FAIL     -312.0    -33194.7    419   -312.0   -107.8    -34512.5   1691   -107.8       0    576
+  slice   func   FF     PASS      144.4         0.0      0    272.7      1.0         0.0      0      2.3       0     55
+  cluster shift  SS     FAIL       93.5         0.0      0   8326.2   -144.8    -15365.1    427    -64.8       2    549
+  slice   shift  SS     PASS     3613.1         0.0      0   9017.5     11.3         0.0      0     20.7       0     44
+  cluster shift  FF     FAIL      220.5         0.0      0   8751.0   -107.8    -34512.4   1691   -107.8       2    567
+  slice   shift  FF     PASS     3769.4         0.0      0   9335.7      1.0         0.0      0      2.3       0     51
+
+The worst internal setup path is a boundary net, ``req1_far_flit[43]`` from
+``u_spine_req1`` into ``in1_flit[49]`` of four slices, with about 12 kOhm on the
+top's side, which gives the slices' input hold buffers a 2.2 ns slew. Hold
+inside the slices is within 0.2 ps of the slice alone. Flat, the mean clock
+arrival that the port budgets count from includes the slices' registers, so
+port paths start about 195 ps (SS) and 126 ps (FF) later than in the top's
+sign-off, where the slices are macros. Shift has two unconstrained endpoints,
+the reset distribution registers' data pins.
+
+7 Sign-off
+==========
+
+The full ``signoff run`` of variant relink (RTL of commit 6e7ccb0, the layout of
+run C3 read with the final slice views) ended as below. Every failed check
+stands in signoff/pending with its figure.
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      4 of 4 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 43 s
+  PASS  placement    4 of 4 items passed, 45 s
+  PASS  design       14 of 14 items passed, 66 s
+  PASS  structure    7 of 7 items passed, 70 s
+  PASS  grid         7 of 7 items passed, 212 s
+  PASS  parasitics   3 of 3 items passed, 356 s
+  PASS  equiv        6 of 6 items passed, 382 s
+  FAIL  electrical   1 of 13 items passed, 383 s
+  FAIL  slack        28 of 36 items passed, 399 s
+  PASS  corners      11 of 11 items passed, 401 s
+  PASS  crossings    6 of 6 items passed, 407 s
+  FAIL  lvs          6 of 7 items passed, 685 s
+  PASS  exceptions   3 of 3 items passed, 773 s
+  FAIL  clocks       5 of 10 items passed, 773 s
+  PASS  constrained  19 of 19 items passed, 773 s
+  PASS  sdc          20 of 20 items passed, 774 s
+  PASS  macros       11 of 11 items passed, 1105 s
+  PASS  rtl          6 of 6 items passed, 1403 s
+  PASS  bench        15 of 15 items passed, 1404 s
+  PASS  power        3 of 3 items passed, 1467 s
+  PASS  coverage     3 of 3 items passed, 1656 s
+  PASS  ir           2 of 2 items passed, 1776 s
+  FAIL  routing      5 of 16 items passed, 1828 s
+  PASS  gatesim      24 of 24 items passed, 1834 s
+  PASS  mutants      2 of 2 items passed, 2826 s
+  FAIL  drc          3 of 7 items passed, 4690 s
+  FAIL  levels       0 of 1 items passed, 0 s
+  PASS  goals        1 of 1 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 6 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL sf_cluster (not signed off): 24 passed; failed: routing, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, record
+
+Sign-off's ir check passes its own bar of 5% at TT with the bump feed points
+of ``signoff/sf_cluster.bumps.toml``; the project's share of 2.0% at the top, at
+SS, fails in ``make ir-drop`` (runs/C3_top_grid.rst).

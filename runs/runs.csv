@@ -15,3 +15,5 @@ S9,sf_slice,final (routed; GDS),127e9b6,-45.5,-3220.4,-1.4,0,0,6951,40292,61.3,d
 S9e,sf_slice,ECO (Vt swaps; GDS),127e9b6,-7.0,-7.0,-15.6,0,,6951,40292,61.3,153 Vt swaps on the routed database; SLVT 2.5%; hold at in0_flit ports -15.6 ps (14)
 C3,sf_cluster,detailed placement,e99bd1b,-217,-66834,-34.9,,,,,80.1,slice views of S9 at CTS; no unit region; ideal clock
 C3,sf_cluster,clock tree,0940cb2,-315.5,-20509,-82.9,,,9428,42920,81.1,no insertion delay; 10117 hold buffers; repair capped at 40%
+C3,sf_cluster,final (routed; GDS),c7353e5,-245.4,-31905.7,-98.8,0,3,10314.3,52698,81.4,routed with the slice views of S9 at CTS; detailed route 3 markers after 57 iterations in 2 h 54 min (6 threads); GDS streamed with the slice cell empty, since replaced by ADDITIONAL_GDS
+C3r,sf_cluster,relink (final slice views),c7353e5,-229.0,,-89.1,,257,10314.3,52698,81.4,sign-off figures; 77 top nets in the final slice obstructions (lvs 4 shorts); rerouting them stopped at 4237 markers

@@ -140,6 +140,16 @@ from   = ["u_sensor.alarm"]
 reason = "The droop alarm is asynchronous and drives only the asynchronous set of the catcher flop in sf_sensor_if, which keeps a pulse shorter than a cycle. The catcher's output enters the two-flop sf_sync beside the sensor, and the catcher clears synchronously once the second stage is high and the alarm is low. The alarm latency script and the sub-cycle pulse run of the testbench cover it."
 
 # ============================================================================
+# Goals
+# ============================================================================
+
+# The cluster accepts two requests a cycle on uniformly hashed lines too, not
+# only in the workload mix that the locked goal reads.
+[[goal]]
+figure = "bench_dac_uniform_accepts_per_kcycle"
+min    = 2000
+
+# ============================================================================
 # Unread inputs
 # ============================================================================
 

@@ -8,10 +8,12 @@ victim buffer of directory-only entries and back-invalidation), two mesh-stop
 ports, an AHB-Lite configuration slave and a droop and thermal sensor black
 box. It is built on ASAP7 for 1.067 GHz (0.937 ns) at SS, 0.63 V, 100 C.
 
-![Slice after routing](doc/images/slice_final.png)
+![Cluster after routing](doc/images/cluster_final.png)
 
-The slice after routing (run S9) is shown above. The slice and cluster at
-placement are in `doc/images/slice_place.png` and `doc/images/cluster_place.png`.
+The routed cluster (run C3) is shown above: eight slices in two rows, the
+spine with the top's logic, and the sensor at its middle. The routed slice is
+in `doc/images/slice_final.png`, the placed levels in `doc/images/slice_place.png`
+and `doc/images/cluster_place.png`.
 
 The design is **not signed off**. The specification is `doc/plan.rst` and
 `doc/interface.rst`; the review findings and what covers them are in
@@ -21,74 +23,85 @@ The design is **not signed off**. The specification is `doc/plan.rst` and
 
 The table gives each target against the latest measured figure and the run
 that made it. Timing rests on a typical-only SRAM view (10% derate), so every
-path through an SRAM is an estimate.
+path through an SRAM is an estimate. Figures of the cluster's sign-off are from
+variant relink of run C3 (`make cluster-relink`), with the RTL of commit
+6e7ccb0.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Slice lookups per 1,000 cycles (saturated) | at least 500 | 500 one bank, 911 two banks | signoff bench, commit c49729d |
-| Lookup latency, request to response | at most 6 cycles | 6 | signoff bench, commit c49729d |
-| Cluster accepts per 1,000 cycles | at least 2000 | 2000 | signoff bench, commit c49729d |
-| Far-half slice rate (DR-11) | at least 500 | 560 | signoff bench, commit c49729d |
-| Mutants caught | signoff's bars | slice 30 of 30 (20 of 20 control); cluster 29 of 30 (20 of 20) | signoff mutants, bench of the last commit |
-| Line and branch coverage | at least 90% | 100% / 100% at both levels | signoff coverage, bench of the last commit |
-| Alarm to every slice's accept gate | at most 5 cycles | 4 edges; 5 when the first synchronizer stage resolves late | `make alarm-latency-sim` |
+| Slice lookups per 1,000 cycles (saturated) | at least 500 | 500 one bank, 911 two banks | signoff bench |
+| Lookup latency, request to response | at most 6 cycles | 6 | signoff bench |
+| Cluster accepts per 1,000 cycles | at least 2000 | 2000 in the workload mix; 1,960 for one ReadShared hit a cycle per port on uniformly hashed lines (1,915 to 1,925 over 20,000 cycles), 995 with every line in one half | signoff bench and goals, commit 3355c6a; `sf_cluster_tb +test=far` |
+| Mutants caught | signoff's bars | slice 30 of 30 (20 of 20 control); cluster 29 of 30 (20 of 20) | signoff mutants |
+| Line and branch coverage | at least 90% | 100% / 100% at both levels | signoff coverage |
+| Alarm to every slice's accept gate | at most 5 cycles | 4 edges; 5 when the first synchronizer stage resolves late; routed alarm wire 430 ps of setup slack | `make alarm-latency`, run C3 |
 | Slice cells | about 25,000 | 36,890 synthesized (8 SRAMs included) at VB_DEPTH 12, the lowest of its range; 40,292 routed | runs/S9 |
-| Top's own cells | about 16,000 | 34,524 synthesized | runs/C1 |
-| Slice starting utilization | 56% | 56.0% (core 198.18 x 150.66 um) | runs/S9, check_floorplan.tcl |
-| Slice setup slack at SS, routed | at least 0 | -45.5 ps (221 endpoints); -7.0 ps after the Vt-swap ECO | runs/S9, signoff |
-| Slice hold slack at FF, routed | at least 0 | -0.6 ps (1 endpoint); -15.6 ps after the ECO | runs/S9, signoff |
-| Slice detailed routing | no violations | 0 violations, 0 antenna violations | runs/S9 |
+| Top's own cells | about 16,000 | 34,742 synthesized; 52,698 routed (3,820 taps) | runs/C3 |
+| Slice starting utilization | 56% | 56.0% (core 198.18 x 150.66 um) | runs/S9 |
 | Die outline | about 2:1 | 829.4 x 379.9 um, 2.18:1 | runs/C3 |
-| Channels between slices | at most 8 um | 6.0 um | runs/C3 |
-| Cluster setup slack at SS after the clock tree | at least 0 | -315.5 ps (TNS -20.5 ns) | runs/C3 |
-| SLVT share | at most 25% | slice 2.1% routed (2.5% after the ECO); top 1.6% after the tree | runs/S9, runs/C3 |
-| Sign-off | SIGNOFF PASS | not reached at either level | see below |
+| Channels between slices | at most 8 um | 6.0 um | check_floorplan.tcl, run C3 |
+| Keep-out | no cell in the halo, only the grid over the sensor | pass (15 of 15 floorplan items on the routed cluster) | check_floorplan.tcl, run C3 |
+| Slice setup / hold, routed | at least 0 | -45.5 ps (221 endpoints) / -0.6 ps; -7.0 / -15.6 ps after the Vt-swap ECO | runs/S9, signoff |
+| Cluster setup / hold, routed (sign-off, slices by their views) | at least 0 | -229 ps at SS (346 endpoints) / -89 ps at FF (554 endpoints) | signoff, run C3 |
+| Flat timing, both levels, both modes | clean | func SS setup -736.8 ps (4,151 endpoints), hold -144.8 ps; func FF hold -107.8 ps; shift SS hold -144.8 ps | `make flat-timing`, sign-off netlists and parasitics of C3 |
+| SLVT share | at most 25% | 2.1% over the cluster (top 1.6%, slice 2.1%) | `make check-vt-mix`, runs S9 and C3 |
+| Static IR drop, slice + top | at most 3% per rail (1% + 2%) | slice 0.73% / 0.74%; top 8.73% / 7.73% (VDD / VSS) | `make ir-drop`, runs S9 and C3 |
+| Scan | full scan, every chain shifts | 4 slice chains, 36 cluster chains shift; 3 asynchronous flops off the chains | `make scan-sim-cluster`, run C3 |
+| Sign-off | SIGNOFF PASS | slice: FAIL (slack, electrical); cluster: FAIL (see below) | runs/signoff.csv |
 
 ## Status
 
-Both levels have been built at full size. The slice routed cleanly (run S9)
-and has a GDS, its abstract and SS, TT and FF timing views, and a scripted
-ECO variant. The cluster is placed and has a clock tree with the slice's views
-(run C3); its detailed routing was down to 5 violations in its late
-iterations when this README was last written, with no GDS yet. `.ci/run` passed
-end to end (CI PASS) in a fresh clone of commit d9bbc6d, in about 45 minutes.
+Both levels have a GDS and a full `signoff run`. Every miss is listed with its
+figure in `signoff/pending`. `.ci/run` last passed end to end (CI PASS) in a
+fresh clone of commit d9bbc6d.
 
 What is open:
 
-- Not run yet: the full sign-off of the cluster, the flat timing of both
-  levels in the eight placed contexts (its script is not landed), and the
-  scan shift simulation on a routed cluster.
-- IR drop (`make ir-drop`, SS): the routed slice drops 0.73% (VDD) and 0.74%
-  (VSS) against its 1.0% share. The top, read only on its globally routed
-  database, drops 8.7% and 7.7% against 2.0%, so the sums are 9.5% and 8.5%
-  against 3%. The bumps reach 2 of every 5 M9 straps of a rail, and the VSS M8
-  straps near the spine lie over the keep-out; the top's grid needs rework.
+- Cluster layout. Run C3 was placed and routed against the slice's views from
+  its clock-tree database, whose obstructions are up to 0.9 um smaller than
+  the routed slice's. 77 top nets, mostly south-edge ports, run where the
+  final slice has metal: sign-off's routing check finds about 250 shorts to
+  the slices and lvs finds 4 shorts between ports. Routing them again in
+  place did not converge. The cure is a cluster run against the final views
+  (runs/C3_cluster_placement.rst, section 5).
+- Top power grid: M6 and M7 landings of the via stacks break the deck's
+  maximum widths (946 and 1,072 markers), and the top drops 8.7% against its
+  2.0% share. M8 straps over the slices and limited stacks are in the grid
+  scripts (3.7% on a copy of the routed database) but have not been through a
+  cluster run, and the slices' M7 landings still need their own straps
+  (runs/C3_top_grid.rst).
+- Cluster timing: the tree is not balanced to the slices' insertion delay as
+  the specification asks. Setup misses come from the reset distribution
+  registers and from the slices' combined ready into the ingress credit
+  counters (a register on the combined ready is an RTL change still to make);
+  hold misses at the slice inputs; 386 pins over the slew limit at SS, since
+  the flow repairs slew only before routing; clock port skew 113 ps against
+  47 ps.
 - Slice timing: -45.5 ps of setup in the lookup's S2 to S3 paths after
-  routing (-7.0 ps after the ECO), hold misses of up to 15.6 ps from input
-  ports against the mean clock arrival, and 169 pins over the 320 ps slew limit
-  at SS after routing.
-- The cluster's clock tree is not balanced to the slices' insertion delay, as
-  the specification asks. Balanced to the views' insertion (264 to 535 ps at
-  SS), the tree builder put the top's flops up to 1.2 ns behind the slice pins;
-  without it, hold at the slice inputs took 10,117 buffers. The slices' credit
-  returns into the ingress counters miss setup by up to 555 ps before repair.
-- Three flops of the top with asynchronous pins (the reset synchronizer's two
-  stages and the alarm catcher) are on no scan chain, since ASAP7 has no scan
-  flop with an asynchronous pin and the RTL has no bypass for them, so
-  `make scan-sim-cluster` fails. All 36 chains shift correctly.
-- The top's own logic is 34,524 cells against the 16,000 planned, two thirds
-  of it in the egress buffers that the buffer table of the plan sizes.
+  routing, and 169 pins over the 320 ps slew limit at SS.
+- Data-array bandwidth (SR-5): with one data-array channel per half, one
+  ReadShared hit a cycle on each port reaches 1,960 accepts per 1,000 cycles
+  on uniformly hashed lines, short of the 2,000 that the requirements ask.
+  The planned cure, two data-array and two snoop channels per mesh port,
+  changes the mesh-stop interface and is not made.
+- The AHB slave's address phase in the first cycle after reset (SR-6) is fixed
+  in the RTL after the layouts were made, so the routed netlists predate it.
+- Three asynchronous flops of the top (the reset synchronizer's two stages and
+  the alarm catcher) stay off the scan chains, since ASAP7 has no scan flop
+  with an asynchronous pin.
 - The sensor's alarm pin has no timing arc in its Liberty view, so the SDC's
-  300 ps bound from it is dropped (STA-1554) and the catcher's wire is not
-  timed.
+  300 ps bound from it is dropped (STA-1554).
+- Flat timing reads the slices' registers into the mean clock arrival that
+  the port budgets count from, which moves port paths by about 195 ps at SS
+  against the top's view; flat, the SDC's cut on the slices' scan_in pins
+  names hierarchical pins and has no effect.
 - The four-state check (`make xcheck`) cannot tell the 8-cycle minimum reset
   from a shorter one of 2 to 7 cycles, because the synchronizer stretches it.
 - The bench checkers use exact command matching against their own reference
-  model, so an error shared by model and RTL would pass, and SRAM parity errors
-  are not injected yet. Two cluster mutants survive: a stuck parity bit, which
-  no port can excite, and a lost reset that shows only with `rst_n` shorter
-  than the minimum.
-- The RTL is frozen at commit 6e7ccb0 (specification, section 10). Later RTL
+  model, so an error shared by model and RTL would pass, and SRAM parity
+  errors are injected only through the SRAM model's upset hook. One cluster
+  mutant survives (a stuck reset of the slice lookup's response register).
+- The RTL is frozen at commit 6e7ccb0 (specification, section 10). Later
   changes need a reason from a report, a review or a failing test.
 
 ## Tools
@@ -106,7 +119,9 @@ Verilator, Icarus Verilog and rumur (Debian package, for `make model` only).
 | `make xcheck`, `make alarm-latency-sim` | four-state reset check in Icarus; alarm latency with the edge swept |
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
 | `make slice-final`, `make slice-abstract`, `make slice-eco` | the slice to GDS, its views, and its Vt-swap ECO |
-| `make cluster-final` | the cluster to GDS |
+| `make cluster-final`, `make cluster-relink` | the cluster to GDS; the routed cluster read again with the final slice views, as sign-off judges it |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each, and the own checks |
+| `make flat-timing`, `make ir-drop`, `make scan-sim-cluster`, `make check-vt-mix`, `make alarm-latency` | the own checks of the routed levels, each with a fault target that must fail |
 | `make slice-views` | copies the slice's views into `views/sf_slice`, which CI synthesizes the cluster against |
 | `make check-floorplan-slice`, `make check-floorplan-cluster`, `make check-floorplan-faults` | floorplan and scan targets, and the check failing on bad inputs |
 
