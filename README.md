@@ -52,8 +52,9 @@ variant relink of run C3 (`make cluster-relink`), with the RTL of commit
 ## Status
 
 Both levels have a GDS and a full `signoff run`. Every miss is listed with its
-figure in `signoff/pending`. `.ci/run` last passed end to end (CI PASS) in a
-fresh clone of commit d9bbc6d.
+figure in `signoff/pending`. The cluster's abstract LEF and SS, TT and FF
+Liberty views were written from its routed database, one OpenROAD session a
+corner. `.ci/run` passed end to end (CI PASS) in a fresh clone of commit 529798f, in about 47 minutes.
 
 What is open:
 
