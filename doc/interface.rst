@@ -70,12 +70,18 @@ Port                          Dir   Width  Function
 ``ms0_rsp_valid``             out   1      response flit valid
 ``ms0_rsp_flit``              out   80     response flit (section 3.3)
 ``ms0_rsp_credit``            in    1      response credit from the mesh stop
-``ms0_snp_valid``             out   1      snoop flit valid
-``ms0_snp_flit``              out   80     snoop flit (section 3.4)
-``ms0_snp_credit``            in    1      snoop credit from the mesh stop
-``ms0_dac_valid``             out   1      data-array command valid
-``ms0_dac_flit``              out   80     data-array command (section 3.5)
-``ms0_dac_credit``            in    1      data-array command credit
+``ms0_snp0_valid``            out   1      snoop flit valid, north-row slices
+``ms0_snp0_flit``             out   80     snoop flit (section 3.4)
+``ms0_snp0_credit``           in    1      snoop credit from the mesh stop
+``ms0_snp1_valid``            out   1      snoop flit valid, south-row slices
+``ms0_snp1_flit``             out   80     snoop flit
+``ms0_snp1_credit``           in    1      snoop credit from the mesh stop
+``ms0_dac0_valid``            out   1      data-array command valid, north-row slices
+``ms0_dac0_flit``             out   80     data-array command (section 3.5)
+``ms0_dac0_credit``           in    1      data-array command credit
+``ms0_dac1_valid``            out   1      data-array command valid, south-row slices
+``ms0_dac1_flit``             out   80     data-array command
+``ms0_dac1_credit``           in    1      data-array command credit
 ``ms0_up``                    out   1      cluster side of the link is counting credits
 ``ms0_peer_up``               in    1      mesh stop side of the link is counting credits
 ``ahb_hsel``                  in    1      AHB-Lite slave select
@@ -106,7 +112,9 @@ operation.
 A request that enters by port *p* goes to the slice that owns its line, and its
 response returns by port *p*. An ack goes to the slice that owns its line by the
 same hash. Snoops and data-array commands of the west half leave by port 0, and
-those of the east half by port 1.
+those of the east half by port 1. Channel 0 of each kind carries those of the
+half's north-row slices (0 and 1 on port 0, 2 and 3 on port 1), and channel 1
+those of its south-row slices (4 and 5 on port 0, 6 and 7 on port 1).
 
 The order of flits is kept in these cases and in no other:
 
@@ -122,9 +130,9 @@ commands for one line leave in order by one port.
 2.3 Link-up and credits across a reset
 --------------------------------------
 
-``msP_up`` is a register that is low during reset and rises in the second cycle
-after the cluster's synchronized reset releases, once the cluster's senders count
-credits. The cluster returns its full request depth (8) and ack depth (4) on
+``msP_up`` is a register that is low during reset and rises in the third cycle
+after the cluster's reset synchronizer releases, once the cluster's senders count
+credits. The cluster returns its full request depth (8) and ack depth (8) on
 ``msP_req_credit`` and ``msP_ack_credit``, one pulse a cycle, only after every
 slice is ready and ``msP_peer_up`` is high. Before that it pulses no credit. The
 mesh stop must return its response, snoop and data-array depths only after it
@@ -132,8 +140,21 @@ sees ``msP_up`` high. A reset of the cluster clears every credit counter on both
 sides, since the mesh stops' channel ends share ``rst_n``. ``msP_peer_up`` may
 rise at any time after the cluster's reset releases, and must not fall outside
 a reset. A slice is ready 256 cycles after its reset releases (section 5.7), so
-the first request credit is returned no earlier than about 262 cycles after
+the first request credit is returned no earlier than about 264 cycles after
 ``rst_n`` rises.
+
+2.4 Mesh stop credit loop
+-------------------------
+
+The mesh stop's half of every credit loop is 6 cycles in each direction. A
+credit that the cluster pulses in cycle *t* lets the mesh stop send a flit that
+reaches the cluster's port in cycle *t* + 6 at the earliest, and a flit that the
+cluster sends in cycle *t* frees a mesh-stop entry whose credit reaches the
+cluster in cycle *t* + 6 at the earliest. With the cluster's own input register
+and credit register, a request or ack buffer entry that is freed in cycle *t*
+can therefore be filled again in cycle *t* + 8, so the 8-entry request and ack
+buffers carry one flit a cycle. The mesh stop may take longer, and then the
+cluster's rate falls with it.
 
 3 Flits
 =======

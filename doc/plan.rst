@@ -74,10 +74,11 @@ must carry. The depths and the reasons are listed below.
 Buffer                      Entries Reason
 =========================== ======= ===============================================================
 Mesh ingress requests       8       mesh credit loop of about 8 cycles at one flit a cycle
-Mesh ingress acks           4       acks arrive at under one a cycle
+Mesh ingress acks           8       mesh credit loop of 8 cycles at one flit a cycle (a CompAck for every grant)
+Ingress ack queue, a slice  2       lets acks for other slices pass one whose credits are used up
 Slice request input         8       loop of 8 cycles (far half) at up to one a cycle in bursts
 Slice ack input             4       loop of 8 cycles (far half) at 0.5 a cycle
-Victim buffer               12      ``VB_DEPTH``, set after trial synthesis (section 10)
+Victim buffer               12      ``VB_DEPTH``, set after trial synthesis (section 10.1)
 Pending table               16      grants open for up to 16 cycles at 0.5 a cycle, plus the reservation
 Replay buffer               8       one for each lookup in flight, and parked requests
 Commit queue                4       InvAckDirty answers waiting for a lookup slot
@@ -232,16 +233,18 @@ The top-level units are listed below.
 Unit                    Function
 ======================= ====================================================================
 ``sf_mesh_ingress``     two, ``u_ingress0`` (west) and ``u_ingress1`` (east): input registers,
-                        request and ack buffers, slice hash, a credit counter for each slice,
-                        one request bus and one ack bus to the slices
+                        request buffer, ack buffer with an ack queue for each slice behind it,
+                        slice hash, each slice's ``ready`` registered, a credit counter for each
+                        slice, one request bus and one ack bus to the slices
 ``sf_mesh_egress``      two, ``u_egress0`` (west half) and ``u_egress1`` (east half): the half's
-                        responses, snoops and data-array commands, the far-port responses merged
-                        into one crossing stream, output registers and mesh credit counters
+                        responses, its snoops and data-array commands on one channel of each
+                        kind for each slice row, the far-port responses merged into one
+                        crossing stream, output registers and mesh credit counters
 ``sf_ahb_slave``        AHB-Lite slave
 ``sf_config``           registers, thresholds, status and event counters
 ``sf_sensor_if``        threshold registers beside the sensor, temperature capture, alarm catcher
                         and synchronizer
-``sf_reset_sync``       reset synchronizer and one distribution register for each half
+``sf_reset_sync``       reset synchronizer and the first distribution level, one register a half
 ``droop_sensor``        black box
 ======================= ====================================================================
 
@@ -251,11 +254,26 @@ Unit                    Function
 Each ingress sends the head of its request buffer to the slice that owns the line
 when it holds a credit of that slice, else it waits, so requests of one port
 leave in arrival order. Acks go the same way on a separate 48-bit bus, so an ack
-never waits behind a request. Each egress takes the responses, snoops and
-data-array commands of its four slices by round robin. Responses for its own
-port go to its output; responses for the far port are merged into one stream that
-crosses the spine to the other egress, which merges it with its own by round
-robin.
+never waits behind a request. The head of the ack buffer moves into a queue for
+the slice that owns its line, and the queues take turns on the ack bus by round
+robin, each while it holds a credit of its slice. An ack for a slice whose
+credits are used up therefore holds back only that slice's later acks.
+
+Each egress takes the responses of its four slices by round robin. Responses for
+its own port go to its output. Responses for the far port are merged into one
+stream that crosses the spine to the other egress, which merges it with its own
+by round robin. Snoops and data-array commands leave on one channel of each kind
+for each slice row of the half, channel 0 for the north-row pair and channel 1
+for the south-row pair, each merging its two slices by round robin. With one
+channel for four slices, one ReadShared hit a cycle on each port loads the
+half's data-array channel to one flit a cycle on average, and random imbalance
+between the halves fills its queues (1,960 accepts per 1,000 cycles in the
+cluster bench). With a channel for each pair of slices the load is at most 0.5
+flit a cycle. A line is owned by one slice and so by one channel, which keeps
+its commands in order.
+
+Each ingress registers every slice's ``ready`` at its own end before the credit
+logic, so that no wire crosses the die in the same cycle as a decision.
 
 Every path that crosses the sensor's keep-out gets one pipeline register in the
 spine: the request and ack buses to the far half, slice credits back from it, the
@@ -282,8 +300,12 @@ counters).
 
 ``rst_n`` enters a two-flop synchronizer with asynchronous assertion in
 ``sf_reset_sync`` at the spine centre. One distribution register for each half
-follows, and each slice registers its ``rst_n`` once more. All other flops reset
-synchronously. In ``test_mode`` the synchronizer is bypassed.
+follows. Each group of top-level registers then takes its reset from a second
+distribution register of its own, placed with the group: each ingress, each
+egress, the spine registers of each slice column (which also drive that
+column's two slices) and the configuration units (AHB slave, configuration and
+sensor interface). Each slice registers its ``rst_n`` once more. All other
+flops reset synchronously. In ``test_mode`` the synchronizer is bypassed.
 
 The AHB slave's data-phase registers (transfer pending, write and legal) have
 no reset. They load at every edge at which ``ahb_hready`` is high, so an address
@@ -295,16 +317,17 @@ OKAY (*Jawfish-SF cluster interface*, section 6.1).
 A reset returns the whole cluster to its state after power-up. Every directory
 entry, buffer, pending entry and counter is lost, and the slices initialize
 their SRAMs again. The mesh stops' channel ends share ``rst_n``, so their credit
-counters clear too. After the synchronizer releases at edge R, the distribution
-registers release at R+1, the slices' own registers at R+2, and the slices start
-initialization at R+3.
+counters clear too. After the synchronizer releases at edge R, the first
+distribution level releases at R+1, the second at R+2, the slices' own
+registers at R+3, and the slices start initialization at R+4.
 
-The minimum length of ``rst_n`` is 8 cycles of a running ``clk``. Assertion
-reaches the synchronizer at once, the distribution registers at the next edge,
-the slices' registers at the second and the slice logic at the third, so every
-flop has seen reset by the fourth edge. The margin covers a credit pulse or an
-SRAM write that was in flight when the reset arrived, both of which are cleared
-by the same edges. A shorter reset is not supported.
+The minimum length of ``rst_n`` is 9 cycles of a running ``clk``. Assertion
+reaches the synchronizer at once, the first distribution level at the next edge,
+the second level at the second, the slices' registers at the third and the slice
+logic at the fourth, so every flop has seen reset by the fifth edge. The margin
+of four cycles covers a credit pulse or an SRAM write that was in flight when
+the reset arrived, both of which are cleared by the same edges. A shorter reset
+is not supported.
 
 5.3 Alarm path
 --------------
@@ -429,16 +452,24 @@ bench checks every response, snoop and data-array command in the order in which
 the slice emits them, and measures ``slice_lookups_per_kcycle`` (saturated slice,
 at least 500) and ``lookup_latency_max`` (at most 6) at the slice ports. The
 cluster bench's workload run presents two requests a cycle, one on each port,
-prints ``accepts_per_kcycle`` (at least 2000), and gives the activity for power.
+for at least 20,000 cycles, prints ``accepts_per_kcycle`` (at least 2000), and
+gives the activity for power. Its mesh model returns every credit after the
+mesh stop's loop (*Jawfish-SF cluster interface*, section 2.3).
 
 The workload's opcodes are 50% ReadShared, 20% ReadUnique, 10% CleanUnique, 10%
-Evict and 10% WriteBack over random lines, and every grant's CompAck returns
-within 8 cycles. Each port's response channel carries exactly its own request
-rate. A lookup sends at most one data-array command, and only ReadShared,
-ReadUnique and WriteBack send one, so each half's data-array channel carries at
-most 0.8 of its one flit a cycle. Snoops come only from shared lines and spills,
-which random lines seldom meet, so each snoop channel stays far below one flit a
-cycle.
+Evict and 10% WriteBack over uniformly hashed random lines, and every grant's
+CompAck returns within 8 cycles. Each port's response channel carries exactly
+its own request rate, and its ack channel about 0.8 flit a cycle. A lookup
+sends at most one data-array command, and only ReadShared, ReadUnique and
+WriteBack send one, so each data-array channel carries at most 0.4 flit a cycle.
+Snoops come only from shared lines and spills, which random lines seldom meet,
+so each snoop channel stays far below one flit a cycle. A second run sends one
+ReadShared hit a cycle on each port over uniformly hashed lines, which loads
+each data-array channel and each ack channel the most (0.5 and 1.0 flit a
+cycle), and must also reach 2000. A run with every line in one half is recorded
+with its figure: each port then sends all its requests to four slices, so the
+half's two data-array channels on that port must each carry one flit a cycle,
+and random imbalance between them holds the figure below 2000.
 
 9.3 Own checks
 --------------
@@ -448,18 +479,61 @@ scan shift through every chain, a four-state simulation of control outputs after
 reset, the Vt mix, utilization and the keep-out are checked by the project's own
 scripts.
 
-10 Status
-=========
+10 Changes after the first layouts
+==================================
 
-``VB_DEPTH`` is 12, the value of its range nearest the 25,000-cell estimate
-(trial synthesis: 29,528 cells at 12 and 32,445 at 24, SRAMs excluded).
+The first layouts of both levels (runs S9 and C3) and a second review of the
+plan (case SR-5) led to the changes of this section. Each names its reason.
 
-The RTL is frozen at commit 6e7ccb0. A later change needs a reason from a
-report, a review or a failing test, named in its commit. The AHB slave's
-address phase in the first cycle after reset (review case SR-6) changed after
-the freeze, with its failing test named in the commit, so the routed netlists
-of runs S9 and C3 predate it. Changes still expected from the first layouts
-are a register on the slices' combined ready before the ingress credit
-counters, whose path crosses the die in one cycle, and two data-array and two
-snoop channels per mesh port (SR-5). The reset synchronizer's two stages and
-the alarm catcher have asynchronous pins and stay off the scan chains.
+10.1 Sizes
+----------
+
+``VB_DEPTH`` is 12, the lowest value of its range. Trial synthesis gave 36,890
+cells per slice and 34,742 top-level cells, against estimates of 25,000 and
+16,000. The difference is function (input and output buffers sized by their
+credit loops, the pending table and the spine pipeline registers), so the sizes
+are taken as about 37,000 per slice and about 36,000 for the top, about 332,000
+cells for the cluster. The slice core at 56% starting utilization is
+198.18 x 150.66 um, and the die is 829.4 x 379.9 um. The outline of each level
+is fixed from here on.
+
+10.2 RTL
+--------
+
+The RTL was frozen at commit 6e7ccb0. A later change needs a reason from a
+report, a review or a failing test, named in its commit. The changes since are
+the AHB slave's address phase in the first cycle after reset (case SR-6), one
+snoop and one data-array channel for each slice row (case SR-5, section 4.2),
+the ingress registers on the slices' ``ready`` (run C3: -245 ps from a slice's
+``ready`` across 400 um into the far credit counter), the second reset
+distribution level (run C3: -229 ps from the half's distribution register to
+its far loads), and the 8-entry ack buffer with a queue for each slice (case
+DR-13). The slice's RTL does not change. The reset synchronizer's two stages
+and the alarm catcher have asynchronous pins and stay off the scan chains.
+
+10.3 Slice boundary
+-------------------
+
+Every slice port register is clocked from a short branch near the slice's
+clock pin. Their latency is held within 20 ps of its mean, which is the
+insertion delay that the slice's timing view publishes, at or under 200 ps at
+SS. The top's tree reaches the slice pins by wire, balanced to that figure, so
+registers on both sides of a slice boundary see the same mean arrival within
+25 ps at SS. The slice's view carries the real load of each input pin, and the
+top buffers every net into a slice pin so that its transition is within what
+the slice's constraints assume. A far-half request bus that misses the top's
+share of the period after buffering gets one register for each slice column.
+The cluster is placed and routed against the views of the routed slice, whose
+obstructions cover all of its metal up to M6.
+
+10.4 Power
+----------
+
+The routed slice draws 72.1 mW at TT with the workload's activity and the top
+19.4 mW, about 0.6 W for the cluster or 1.9 W/mm2, and the IR check of run C3
+ran at 672 mW, so the top's grid is designed for that load against its 2.0%
+share. The drop is first reported by layer and by via at the worst slice pin.
+Every M9 strap is kept, with M8 tying the straps between bumps to those under
+the pads, and each stack onto a slice's M6 pin is built from several M7 pieces
+within the deck's maximum width, so that the via count stays. The slice may add
+M6 supply straps where its drop lies.
