@@ -12,7 +12,8 @@ Jawfish-SF design review
 The plan was read against the requirements by working concrete cases through
 it (area and pin counts, timing budgets across boundaries and corners, clock
 and power plans, and the design's own hazards). A second reading of the plan
-added the cases SR-1 to SR-6. Every fault below is fixed in the specification
+added the cases SR-1 to SR-6, and a reading of the changes after the first
+layouts the cases SR-7 to SR-14 (section 3). Every fault below is fixed in the specification
 as it now stands, except where the fix column says that it is open. The last
 column
 names the test or run that shows the failing case passing. Bench runs are named
@@ -190,17 +191,15 @@ The findings are listed below.
        the halves' random imbalance gives 1,915 to 1,925 per 1,000 cycles
        over 20,000 cycles (six seeds, ``+dac_window=20000 +dac_lines=2000``)
        and 1,960 in the run's own 2,000 cycles.
-     - Open. The cluster misses the two requests a cycle of the requirements
-       on uniformly hashed hits, which the plan claims only for the workload
-       mix (0.8 commands per request, plan, section 9.2). The fix planned is
-       two data-array and two snoop channels per mesh port, one for each slice
-       row of its half, which changes the mesh-stop interface and needs a
-       review of its own. Traffic that a hash sends to one half alone is
-       bounded by that half's channel, as traffic to one slice is by its
-       lookup rate.
+     - One snoop and one data-array channel for each slice row of a half
+       (``msP_snp0``, ``msP_snp1``, ``msP_dac0``, ``msP_dac1``), so each
+       carries at most 0.5 command a cycle on uniformly hashed hits (plan,
+       sections 4.2 and 10.2; interface, section 2.1). Traffic that a hash
+       sends to one half alone is bounded by that half's two channels, as
+       traffic to one slice is by its lookup rate, and is recorded as a figure.
      - ``sf_cluster_tb +test=far``, data-array load phases, figures
-       ``dac_west_accepts_per_kcycle`` and ``dac_uniform_accepts_per_kcycle``;
-       the sign-off goal of 2,000 on the uniform figure fails and is listed.
+       ``dac_west_accepts_per_kcycle`` and ``dac_uniform_accepts_per_kcycle``
+       (sign-off goal of 2,000 on the uniform figure).
    * - SR-6
      - high
      - ``rst_n`` rises, and in that cycle the master presents a NONSEQ write to
@@ -212,8 +211,8 @@ The findings are listed below.
        address phase and passes.
      - The data-phase registers (pending, write, legal) have no reset and load
        at every edge at which HREADY is high, so the IDLE bus clears them in
-       reset. A recorded transfer waits until the slave's logic runs, at edge 4
-       after ``rst_n`` rises. The raw ``rst_n`` still reaches only the
+       reset. A recorded transfer waits until the slave's logic runs, at edge 5
+       after ``rst_n`` rises since the second reset level (SR-7). The raw ``rst_n`` still reaches only the
        synchronizer and the two AHB outputs (interface, section 6.1; plan,
        section 5.2).
      - ``sf_cluster_tb +test=ahb`` with HREADY from a default slave (writes at
@@ -232,7 +231,126 @@ The findings are listed below.
      - ``check_floorplan.tcl`` (starting utilization, SRAM row, aspect,
        channels) on the placed slice and cluster.
 
-3 Protocol model cases
+3 Review of the changes after the first layouts
+===============================================
+
+The changes of the plan's section 10 were read against the requirements in the
+same way, by one reading that had no part in them. Together with two faults
+found in the measured records of runs S9 and C3 (DR-12, DR-13), the findings
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 34 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-12
+     - high
+     - The top's static IR drop against its 2.0% share: run C3's grid drops
+       8.73% (VDD) and 7.73% (VSS), 3.70% and 3.49% with 1.6 um M8 straps over
+       the slices. Even unlimited M8 leaves about 1.9% and 2.5%, so the rest
+       lies in M9, the via stacks and the M7 landings on the slices' M6 pins,
+       whose full-width landings also break the deck's maximum widths. The
+       check ran at 672 mW, not the 0.6 W planned.
+     - The drop is reported by layer and by via at the worst slice pin, and
+       the grid designed from that report: every M9 strap kept and tied
+       through M8, stacks onto the slices' M6 pins built from several M7
+       pieces within the maximum width so that the via count stays (plan,
+       section 10.4).
+     - ``make ir-drop`` on the routed cluster, by rail, with the report by
+       layer and via; sign-off's grid, ir and drc checks.
+   * - DR-13
+     - high
+     - Every grant returns a CompAck, so a port's ack channel carries 0.8 flit
+       a cycle in the workload and 1.0 for ReadShared hits. A 4-entry ack
+       buffer over an 8-cycle mesh credit loop carries 0.5 a cycle, the
+       pending tables fill and accepts fall to about 1,250 (workload) and
+       1,000 (hits) per 1,000 cycles. The bench passed only because its mesh
+       model returned credits in under 5 cycles. One ack queue also blocks
+       every slice behind one that has no credits.
+     - An 8-entry ack buffer, with a 2-entry queue for each slice behind it,
+       and the bench's mesh model returning credits after the mesh stop's
+       loop, which the interface states (plan, sections 2.2 and 4.2;
+       interface, section 2.4).
+     - ``sf_cluster_tb +test=workload`` and the uniformly hashed hit phase of
+       ``+test=far`` with the real loop, each at least 2,000 per 1,000 cycles;
+       a directed run with one slice out of ack credits.
+   * - SR-7
+     - high
+     - With the second reset level the AHB slave's logic runs from edge 5
+       after ``rst_n`` rises, not edge 4, so a bench written from the old
+       numbers fails the first-cycle access of SR-6.
+     - The interface gives edges 5 and 6 (edge 3 in ``test_mode``), and states
+       which register ``msP_up`` follows (interface, sections 2.3 and 6.1).
+     - ``sf_cluster_tb +test=ahb`` and ``+test=reset``.
+   * - SR-8
+     - medium
+     - Seven acks in a row for one far-half slice: four use its credits, two
+       fill its queue and the seventh holds the ack buffer's head, so acks for
+       other slices wait about two cycles while the bus idles. At 1.0 ack a
+       cycle such a run of acks is expected a few times in 20,000 cycles.
+     - No change: about a dozen lost cycles in 20,000 is under 0.1% of the
+       rate. The uniformly hashed hit run with the real loop measures it, and
+       the queues are made deeper if it misses 2,000.
+     - Uniformly hashed hit phase of ``sf_cluster_tb +test=far``.
+   * - SR-9
+     - medium
+     - With a 6-cycle mesh-stop loop, a freed entry is credited at *t* + 1,
+       its flit reaches the input register at *t* + 8 and the buffer at
+       *t* + 9, so 8 entries carry 8/9 of a flit a cycle, about 1,778 accepts
+       per 1,000 cycles.
+     - The mesh stop's half of the loop is 5 cycles, so the whole loop is 8,
+       and the interface counts the loop cycle by cycle (section 2.4).
+     - ``sf_cluster_tb +test=workload`` with the real loop.
+   * - SR-10
+     - medium
+     - The mesh stop's receive depths were not given. A mesh model that
+       returns 4 response credits caps each response channel at 0.5 flit a
+       cycle, about 1,000 accepts per 1,000 cycles.
+     - The mesh stop holds at least 8 entries for each output channel, against
+       a 7-cycle loop (interface, section 2.4).
+     - The bench's mesh model at that depth in every run.
+   * - SR-11
+     - medium
+     - The registered ``ready`` at the ingress leaves other same-cycle wires
+       across the half: each egress reads its slices' ``ready`` before it
+       returns credits, and slice 1's request and ack credits reach the west
+       ingress's counters over about 400 um in the top's 0.562 ns share.
+     - Each egress registers its slices' ``ready`` as well, and each ingress
+       registers the slices' request and ack credits. The loops grow to 5
+       cycles (near half) and 8 (far half), which the slices' 8-entry request
+       and 4-entry ack inputs still carry (plan, section 4.2).
+     - ``sf_cluster_tb +test=workload`` and ``+test=far`` (far-half rates);
+       flat timing of the cluster.
+   * - SR-12
+     - low
+     - With the reset synchronizer and both first-level registers west of the
+       keep-out, the east half's reset passes a spine register as well, so the
+       east slices start a cycle later and ``ms1_up`` rises a cycle after
+       ``ms0_up``, unlike the single timeline of the plan.
+     - The east first-level register is placed east of the keep-out and is
+       that path's spine register (plan, sections 4.1, 4.2 and 5.2).
+     - ``sf_cluster_tb +test=reset`` (link-up of both ports); the cluster's
+       floorplan script.
+   * - SR-13
+     - low
+     - The plan counted 0.4 data-array command a cycle per channel in the
+       workload, but a CleanUnique taken as ReadUnique sends one too, and
+       commits add WriteMem: 0.9 of the lookups, 0.45 a cycle.
+     - The plan gives 0.45 plus commits (section 9.2).
+     - ``sf_cluster_tb +test=workload``.
+   * - SR-14
+     - low
+     - The plan cited the wrong interface section for the mesh stop's loop, and
+       gave the die height before its rounding to rows.
+     - Citation corrected; 379.89 um given with its rounding (section 6.2).
+     - None needed.
+
+4 Protocol model cases
 ======================
 
 Each rule that the Murphi models decided is broken on purpose by one case

@@ -130,9 +130,10 @@ commands for one line leave in order by one port.
 2.3 Link-up and credits across a reset
 --------------------------------------
 
-``msP_up`` is a register that is low during reset and rises in the third cycle
-after the cluster's reset synchronizer releases, once the cluster's senders count
-credits. The cluster returns its full request depth (8) and ack depth (8) on
+``msP_up`` is a register of the egress that is low while the egress's own
+distribution register holds it in reset, and rises at the first edge after that
+register releases, in the third cycle after the cluster's reset synchronizer
+releases, once the cluster's senders count credits. The cluster returns its full request depth (8) and ack depth (8) on
 ``msP_req_credit`` and ``msP_ack_credit``, one pulse a cycle, only after every
 slice is ready and ``msP_peer_up`` is high. Before that it pulses no credit. The
 mesh stop must return its response, snoop and data-array depths only after it
@@ -146,15 +147,22 @@ the first request credit is returned no earlier than about 264 cycles after
 2.4 Mesh stop credit loop
 -------------------------
 
-The mesh stop's half of every credit loop is 6 cycles in each direction. A
+The mesh stop's half of every credit loop is 5 cycles in each direction. A
 credit that the cluster pulses in cycle *t* lets the mesh stop send a flit that
-reaches the cluster's port in cycle *t* + 6 at the earliest, and a flit that the
+reaches the cluster's port in cycle *t* + 5 at the earliest, and a flit that the
 cluster sends in cycle *t* frees a mesh-stop entry whose credit reaches the
-cluster in cycle *t* + 6 at the earliest. With the cluster's own input register
-and credit register, a request or ack buffer entry that is freed in cycle *t*
-can therefore be filled again in cycle *t* + 8, so the 8-entry request and ack
-buffers carry one flit a cycle. The mesh stop may take longer, and then the
-cluster's rate falls with it.
+cluster in cycle *t* + 5 at the earliest. The mesh stop holds at least 8
+entries for each of the cluster's output channels.
+
+With the cluster's credit register and input register, a request or ack buffer
+entry that is freed in cycle *t* is credited in cycle *t* + 1, its next flit is
+at the port in cycle *t* + 6 and in the input register in cycle *t* + 7, and it
+is written at the end of that cycle, so the entry is refilled after 8 cycles and
+the 8-entry request and ack buffers carry one flit a cycle. On an output
+channel, a flit sent in cycle *t* returns its credit at the port in cycle
+*t* + 5, which the egress registers and counts by the end of cycle *t* + 6, so
+that entry can carry a flit again in cycle *t* + 7. The mesh stop may take
+longer, and then the cluster's rate falls with it.
 
 3 Flits
 =======
@@ -652,11 +660,11 @@ in reset. A transfer whose data phase ends while ``rst_n`` is low has no lasting
 effect, and its read data is undefined.
 
 The edges of ``clk`` after ``rst_n`` rises are numbered from 1. The slave's
-logic runs from edge 4 (edge 2 in ``test_mode``), and ``ahb_hreadyout`` is low
+logic runs from edge 5 (edge 3 in ``test_mode``), and ``ahb_hreadyout`` is low
 from the moment ``rst_n`` rises until that edge. A transfer whose address phase
 ends at edge 1 or later, for example at edge 1 with ``ahb_hready`` driven high
 by the default slave, waits until the logic runs and then completes like any
-other transfer. A write then completes at the next edge (edge 5) with no
+other transfer. A write then completes at the next edge (edge 6) with no
 further wait state, and a read or an ERROR response one cycle later. Where
 ``ahb_hready`` is ``ahb_hreadyout`` alone, the address phase is held until
 ``ahb_hreadyout`` rises. A transfer whose data phase is open when ``rst_n``

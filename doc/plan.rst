@@ -75,7 +75,7 @@ Buffer                      Entries Reason
 =========================== ======= ===============================================================
 Mesh ingress requests       8       mesh credit loop of about 8 cycles at one flit a cycle
 Mesh ingress acks           8       mesh credit loop of 8 cycles at one flit a cycle (a CompAck for every grant)
-Ingress ack queue, a slice  2       lets acks for other slices pass one whose credits are used up
+Ingress ack queue, a slice  2       lets acks for other slices pass one whose credits are used up (DR-13, SR-8)
 Slice request input         8       loop of 8 cycles (far half) at up to one a cycle in bursts
 Slice ack input             4       loop of 8 cycles (far half) at 0.5 a cycle
 Victim buffer               12      ``VB_DEPTH``, set after trial synthesis (section 10.1)
@@ -244,7 +244,8 @@ Unit                    Function
 ``sf_config``           registers, thresholds, status and event counters
 ``sf_sensor_if``        threshold registers beside the sensor, temperature capture, alarm catcher
                         and synchronizer
-``sf_reset_sync``       reset synchronizer and the first distribution level, one register a half
+``sf_reset_sync``       reset synchronizer and the first distribution level, one register a half,
+                        the east one placed east of the keep-out as that path's spine register
 ``droop_sensor``        black box
 ======================= ====================================================================
 
@@ -272,13 +273,19 @@ cluster bench). With a channel for each pair of slices the load is at most 0.5
 flit a cycle. A line is owned by one slice and so by one channel, which keeps
 its commands in order.
 
-Each ingress registers every slice's ``ready`` at its own end before the credit
-logic, so that no wire crosses the die in the same cycle as a decision.
+Each ingress and each egress registers every slice's ``ready`` at its own end
+before the credit logic, and each ingress registers the slices' request and ack
+credits before its credit counters, so that no wire crosses the die in the same
+cycle as a decision. The extra register lengthens each slice's request and ack
+credit loop by a cycle, to 5 cycles in the near half and 8 in the far half,
+which the 8-entry request input carries at one flit a cycle and the 4-entry ack
+input at 0.5.
 
 Every path that crosses the sensor's keep-out gets one pipeline register in the
 spine: the request and ack buses to the far half, slice credits back from it, the
 crossing response streams and their credits, the far half's events and ready
-signals, and the far half's distribution register. The alarm is the exception
+signals. The first reset distribution register of the east half, placed east of
+the keep-out, is that path's spine register. The alarm is the exception
 (section 5.3).
 
 5 Clocks and resets
@@ -383,7 +390,8 @@ the clock pin and port 1's east of it.
 
 The die is four slices and three 6 um channels across, and two slice rows with
 a 64 um spine between them, with 5 um margins: 4 x 200.34 + 3 x 6 + 10 =
-829.4 um by 2 x 152.82 + 64 + 10 = 379.6 um, or 2.18 to 1. The sensor, 40 x 30 um, sits at the middle of the
+829.4 um by 2 x 152.82 + 64 + 10 = 379.64 um, rounded up to 1,407 rows
+(379.89 um), or 2.18 to 1. The sensor, 40 x 30 um, sits at the middle of the
 spine with a 5 um cell-free halo, a keep-out of 50 x 40 um. Only the power grid
 lies over the sensor, and only its own pin wires cross the halo. Corridors of
 12 um above and below the keep-out carry the signals that cross it on M4 and M6.
@@ -454,14 +462,17 @@ at least 500) and ``lookup_latency_max`` (at most 6) at the slice ports. The
 cluster bench's workload run presents two requests a cycle, one on each port,
 for at least 20,000 cycles, prints ``accepts_per_kcycle`` (at least 2000), and
 gives the activity for power. Its mesh model returns every credit after the
-mesh stop's loop (*Jawfish-SF cluster interface*, section 2.3).
+mesh stop's loop (*Jawfish-SF cluster interface*, section 2.4).
 
 The workload's opcodes are 50% ReadShared, 20% ReadUnique, 10% CleanUnique, 10%
 Evict and 10% WriteBack over uniformly hashed random lines, and every grant's
 CompAck returns within 8 cycles. Each port's response channel carries exactly
 its own request rate, and its ack channel about 0.8 flit a cycle. A lookup
-sends at most one data-array command, and only ReadShared, ReadUnique and
-WriteBack send one, so each data-array channel carries at most 0.4 flit a cycle.
+sends at most one data-array command. ReadShared, ReadUnique, a CleanUnique
+that is taken as ReadUnique and a WriteBack whose pair is present send one, so
+at most 0.9 of the lookups do, and each data-array channel carries at most
+0.45 flit a cycle, plus the WriteMem commits of InvAckDirty answers, which
+back-invalidations seldom need.
 Snoops come only from shared lines and spills, which random lines seldom meet,
 so each snoop channel stays far below one flit a cycle. A second run sends one
 ReadShared hit a cycle on each port over uniformly hashed lines, which loads
