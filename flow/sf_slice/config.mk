@@ -92,6 +92,10 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Routing pushed 169 flop outputs past the 320 ps slew limit of the Liberty
+# views at SS (run S9), so repair aims a quarter below it.
+export SLEW_MARGIN = 25
+
 export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(SLICE_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/place_report.tcl
@@ -100,6 +104,9 @@ export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/place_report.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# cts_pre.tcl builds the whole tree, so the tree builder is given only the
+# clock port's net, whose one sink is the root buffer, and adds nothing.
+export CTS_ARGS               = -clk_nets clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SLICE_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(SLICE_DIR)/cts_post.tcl
