@@ -170,9 +170,20 @@ module sf_mesh_ingress (
   end
 
   // ---------------------------------------------------------------- mesh credits
-  logic link;
+  // Every slice's ready is registered here, at this end of the spine, so that
+  // the wire from a far slice has a cycle of its own before the link decision.
+  logic [7:0] slice_ready_q;
+  logic       link;
 
-  assign link = (&slice_ready) && peer_up_seen;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_ready_q <= '0;
+    end else begin
+      slice_ready_q <= slice_ready;
+    end
+  end
+
+  assign link = (&slice_ready_q) && peer_up_seen;
 
   sf_credit_return #(
     .DEPTH (8)
