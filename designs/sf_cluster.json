@@ -31,6 +31,7 @@
     "rtl/sf_ahb_slave.sv",
     "rtl/sf_config.sv",
     "rtl/sf_sensor_if.sv",
+    "rtl/sf_reset_dist.sv",
     "rtl/sf_reset_sync.sv",
     "rtl/sf_cluster.sv"
   ],

@@ -130,9 +130,11 @@ commands for one line leave in order by one port.
 2.3 Link-up and credits across a reset
 --------------------------------------
 
-``msP_up`` is a register that is low during reset and rises in the third cycle
-after the cluster's reset synchronizer releases, once the cluster's senders count
-credits. The cluster returns its full request depth (8) and ack depth (8) on
+``msP_up`` is a register that is low during reset. It is loaded high at the third
+edge after the cluster's reset synchronizer releases, once the cluster's senders
+count credits. With the edges of ``clk`` after ``rst_n`` rises numbered from 1
+(section 6.1), that is edge 5, or edge 3 in ``test_mode``, which bypasses the
+synchronizer. The cluster returns its full request depth (8) and ack depth (8) on
 ``msP_req_credit`` and ``msP_ack_credit``, one pulse a cycle, only after every
 slice is ready and ``msP_peer_up`` is high. Before that it pulses no credit. The
 mesh stop must return its response, snoop and data-array depths only after it
@@ -140,8 +142,8 @@ sees ``msP_up`` high. A reset of the cluster clears every credit counter on both
 sides, since the mesh stops' channel ends share ``rst_n``. ``msP_peer_up`` may
 rise at any time after the cluster's reset releases, and must not fall outside
 a reset. A slice is ready 256 cycles after its reset releases (section 5.7), so
-the first request credit is returned no earlier than about 264 cycles after
-``rst_n`` rises.
+the first request and ack credit pulses start at edge 264 at the earliest
+(edge 262 in ``test_mode``).
 
 2.4 Mesh stop credit loop
 -------------------------
@@ -652,11 +654,11 @@ in reset. A transfer whose data phase ends while ``rst_n`` is low has no lasting
 effect, and its read data is undefined.
 
 The edges of ``clk`` after ``rst_n`` rises are numbered from 1. The slave's
-logic runs from edge 4 (edge 2 in ``test_mode``), and ``ahb_hreadyout`` is low
+logic runs from edge 5 (edge 3 in ``test_mode``), and ``ahb_hreadyout`` is low
 from the moment ``rst_n`` rises until that edge. A transfer whose address phase
 ends at edge 1 or later, for example at edge 1 with ``ahb_hready`` driven high
 by the default slave, waits until the logic runs and then completes like any
-other transfer. A write then completes at the next edge (edge 5) with no
+other transfer. A write then completes at the next edge (edge 6) with no
 further wait state, and a read or an ERROR response one cycle later. Where
 ``ahb_hready`` is ``ahb_hreadyout`` alone, the address phase is held until
 ``ahb_hreadyout`` rises. A transfer whose data phase is open when ``rst_n``

@@ -245,6 +245,7 @@ Unit                    Function
 ``sf_sensor_if``        threshold registers beside the sensor, temperature capture, alarm catcher
                         and synchronizer
 ``sf_reset_sync``       reset synchronizer and the first distribution level, one register a half
+``sf_reset_dist``       second-level reset register of the slice columns and the configuration units
 ``droop_sensor``        black box
 ======================= ====================================================================
 
@@ -306,6 +307,48 @@ egress, the spine registers of each slice column (which also drive that
 column's two slices) and the configuration units (AHB slave, configuration and
 sensor interface). Each slice registers its ``rst_n`` once more. All other
 flops reset synchronously. In ``test_mode`` the synchronizer is bypassed.
+
+The distribution registers are listed below with the loads that they reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Register
+     - Level
+     - Loads
+   * - ``u_reset_sync/rst_west_n``
+     - 1
+     - the second-level registers of the west half
+   * - ``u_reset_sync/rst_east_n``
+     - 1
+     - the second-level registers of the east half
+   * - ``u_ingress0/rst_dist_q``, ``u_ingress1/rst_dist_q``
+     - 2
+     - its own ingress
+   * - ``u_egress0/rst_dist_q``, ``u_egress1/rst_dist_q``
+     - 2
+     - its own egress
+   * - ``u_rst_column0/rst_dist_q``
+     - 2
+     - ``rst_n`` of ``u_slice0`` and ``u_slice4``
+   * - ``u_rst_column1/rst_dist_q``
+     - 2
+     - ``rst_n`` of ``u_slice1`` and ``u_slice5``, and the spine registers
+       toward the west half (``u_spine_req1``, ``u_spine_ack1``,
+       ``u_spine_rsp_west``, ``u_spine_credits_west``, ``u_spine_status_west``,
+       ``u_spine_events_west``)
+   * - ``u_rst_column2/rst_dist_q``
+     - 2
+     - ``rst_n`` of ``u_slice2`` and ``u_slice6``, and the spine registers
+       toward the east half (``u_spine_req0``, ``u_spine_ack0``,
+       ``u_spine_rsp_east``, ``u_spine_credits_east``, ``u_spine_status_east``)
+   * - ``u_rst_column3/rst_dist_q``
+     - 2
+     - ``rst_n`` of ``u_slice3`` and ``u_slice7``
+   * - ``u_rst_config/rst_dist_q``
+     - 2
+     - ``u_ahb_slave``, ``u_config`` and ``u_sensor_if``
 
 The AHB slave's data-phase registers (transfer pending, write and legal) have
 no reset. They load at every edge at which ``ahb_hready`` is high, so an address

@@ -70,8 +70,14 @@ module sf_cluster (
 /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------- reset
+  // First level in the synchronizer, one register a half. The second level
+  // is a register in each ingress and egress, one for each slice column and
+  // one for the configuration units. Columns 1 and 2 also reset the spine
+  // registers beside the keep-out.
   logic       rst_west_n;
   logic       rst_east_n;
+  logic [3:0] rst_column_n;
+  logic       rst_config_n;
   logic [7:0] slice_rst_n;
 
   sf_reset_sync u_reset_sync (
@@ -80,6 +86,36 @@ module sf_cluster (
     .test_mode  (test_mode),
     .rst_west_n (rst_west_n),
     .rst_east_n (rst_east_n)
+  );
+
+  sf_reset_dist u_rst_column0 (
+    .clk        (clk),
+    .rst_n      (rst_west_n),
+    .rst_dist_q (rst_column_n[0])
+  );
+
+  sf_reset_dist u_rst_column1 (
+    .clk        (clk),
+    .rst_n      (rst_west_n),
+    .rst_dist_q (rst_column_n[1])
+  );
+
+  sf_reset_dist u_rst_column2 (
+    .clk        (clk),
+    .rst_n      (rst_east_n),
+    .rst_dist_q (rst_column_n[2])
+  );
+
+  sf_reset_dist u_rst_column3 (
+    .clk        (clk),
+    .rst_n      (rst_east_n),
+    .rst_dist_q (rst_column_n[3])
+  );
+
+  sf_reset_dist u_rst_config (
+    .clk        (clk),
+    .rst_n      (rst_west_n),
+    .rst_dist_q (rst_config_n)
   );
 
   // ---------------------------------------------------------------- slice nets
@@ -174,7 +210,8 @@ module sf_cluster (
 
   // ---------------------------------------------------------------- spine registers
   // Every signal that crosses the sensor keep-out is registered once in the
-  // spine, except the alarm. Registers toward a half take that half's reset.
+  // spine, except the alarm. Registers toward the east half take the reset
+  // of column 2, those toward the west half that of column 1.
   logic [3:0]  req0_far_valid;
   logic [55:0] req0_far_flit;
   logic [3:0]  ack0_far_valid;
@@ -208,7 +245,7 @@ module sf_cluster (
     .DATA_W  (56)
   ) u_spine_req0 (
     .clk       (clk),
-    .rst_n     (rst_east_n),
+    .rst_n     (rst_column_n[2]),
     .scan_en   (scan_en),
     .valid_in  ({ingress0_valid[7], ingress0_valid[6], ingress0_valid[3], ingress0_valid[2]}),
     .data_in   (ingress0_flit),
@@ -221,7 +258,7 @@ module sf_cluster (
     .DATA_W  (47)
   ) u_spine_ack0 (
     .clk       (clk),
-    .rst_n     (rst_east_n),
+    .rst_n     (rst_column_n[2]),
     .scan_en   (scan_en),
     .valid_in  ({ingress0_ack_valid[7], ingress0_ack_valid[6], ingress0_ack_valid[3], ingress0_ack_valid[2]}),
     .data_in   (ingress0_ack_flit),
@@ -234,7 +271,7 @@ module sf_cluster (
     .DATA_W  (56)
   ) u_spine_req1 (
     .clk       (clk),
-    .rst_n     (rst_west_n),
+    .rst_n     (rst_column_n[1]),
     .scan_en   (scan_en),
     .valid_in  ({ingress1_valid[5], ingress1_valid[4], ingress1_valid[1], ingress1_valid[0]}),
     .data_in   (ingress1_flit),
@@ -247,7 +284,7 @@ module sf_cluster (
     .DATA_W  (47)
   ) u_spine_ack1 (
     .clk       (clk),
-    .rst_n     (rst_west_n),
+    .rst_n     (rst_column_n[1]),
     .scan_en   (scan_en),
     .valid_in  ({ingress1_ack_valid[5], ingress1_ack_valid[4], ingress1_ack_valid[1], ingress1_ack_valid[0]}),
     .data_in   (ingress1_ack_flit),
@@ -261,7 +298,7 @@ module sf_cluster (
     .DATA_W  (80)
   ) u_spine_rsp_east (
     .clk       (clk),
-    .rst_n     (rst_east_n),
+    .rst_n     (rst_column_n[2]),
     .scan_en   (scan_en),
     .valid_in  (rsp_to_east_valid),
     .data_in   (rsp_to_east_flit),
@@ -274,7 +311,7 @@ module sf_cluster (
     .DATA_W  (80)
   ) u_spine_rsp_west (
     .clk       (clk),
-    .rst_n     (rst_west_n),
+    .rst_n     (rst_column_n[1]),
     .scan_en   (scan_en),
     .valid_in  (rsp_to_west_valid),
     .data_in   (rsp_to_west_flit),
@@ -287,7 +324,7 @@ module sf_cluster (
     .WIDTH (9)
   ) u_spine_credits_east (
     .clk       (clk),
-    .rst_n     (rst_east_n),
+    .rst_n     (rst_column_n[2]),
     .flags_in  ({egress0_cross_credit,
                  ack1_credit[5], ack1_credit[4], ack1_credit[1], ack1_credit[0],
                  in1_credit[5], in1_credit[4], in1_credit[1], in1_credit[0]}),
@@ -298,7 +335,7 @@ module sf_cluster (
     .WIDTH (9)
   ) u_spine_credits_west (
     .clk       (clk),
-    .rst_n     (rst_west_n),
+    .rst_n     (rst_column_n[1]),
     .flags_in  ({egress1_cross_credit,
                  ack0_credit[7], ack0_credit[6], ack0_credit[3], ack0_credit[2],
                  in0_credit[7], in0_credit[6], in0_credit[3], in0_credit[2]}),
@@ -310,7 +347,7 @@ module sf_cluster (
     .WIDTH (5)
   ) u_spine_status_east (
     .clk       (clk),
-    .rst_n     (rst_east_n),
+    .rst_n     (rst_column_n[2]),
     .flags_in  ({cfg_bias, slice_ready[5], slice_ready[4], slice_ready[1], slice_ready[0]}),
     .flags_out ({bias_east, ready_east})
   );
@@ -319,7 +356,7 @@ module sf_cluster (
     .WIDTH (5)
   ) u_spine_status_west (
     .clk       (clk),
-    .rst_n     (rst_west_n),
+    .rst_n     (rst_column_n[1]),
     .flags_in  ({peer_up1, slice_ready[7], slice_ready[6], slice_ready[3], slice_ready[2]}),
     .flags_out (status_west)
   );
@@ -328,7 +365,7 @@ module sf_cluster (
     .WIDTH (16)
   ) u_spine_events_west (
     .clk       (clk),
-    .rst_n     (rst_west_n),
+    .rst_n     (rst_column_n[1]),
     .flags_in  ({slice_events[7], slice_events[6], slice_events[3], slice_events[2]}),
     .flags_out (events_west)
   );
@@ -339,8 +376,8 @@ module sf_cluster (
     localparam int WEST = (h / 2) * 4 + (h % 2);
     localparam int EAST = WEST + 2;
 
-    assign slice_rst_n[WEST] = rst_west_n;
-    assign slice_rst_n[EAST] = rst_east_n;
+    assign slice_rst_n[WEST] = rst_column_n[WEST % 4];
+    assign slice_rst_n[EAST] = rst_column_n[EAST % 4];
     assign slice_bias[WEST]  = cfg_bias;
     assign slice_bias[EAST]  = bias_east;
 
@@ -470,7 +507,7 @@ module sf_cluster (
 
   sf_ahb_slave u_ahb_slave (
     .clk           (clk),
-    .rst_n         (rst_west_n),
+    .rst_n         (rst_config_n),
     .rst_port_n    (rst_n),
     .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
@@ -492,7 +529,7 @@ module sf_cluster (
 
   sf_config u_config (
     .clk           (clk),
-    .rst_n         (rst_west_n),
+    .rst_n         (rst_config_n),
     .scan_en       (scan_en),
     .decode_offset (decode_offset),
     .decode_load   (decode_load),
@@ -515,7 +552,7 @@ module sf_cluster (
   // ---------------------------------------------------------------- sensor
   sf_sensor_if u_sensor_if (
     .clk          (clk),
-    .rst_n        (rst_west_n),
+    .rst_n        (rst_config_n),
     .thresh_write (thresh_write),
     .thresh_data  ({ahb_hwdata[25:16], ahb_hwdata[7:0]}),
     .temperature  (temperature),

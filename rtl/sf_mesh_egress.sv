@@ -43,6 +43,16 @@ module sf_mesh_egress #(
   output logic             cross_in_credit
 );
 
+  // ---------------------------------------------------------------- reset
+  // Second distribution level, placed with this unit. The logically equal
+  // registers of the other groups are kept apart from it in synthesis.
+  logic rst_dist_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_dist_q <= rst_n;
+  end
+
   // ---------------------------------------------------------------- link and mesh credits
   logic       rsp_credit_q;
   logic       snp_credit_q;
@@ -59,7 +69,7 @@ module sf_mesh_egress #(
   // The counters take credits from the first cycle out of reset, so the
   // link signal rises one cycle later.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_dist_q) begin
       mesh_up      <= 1'b0;
       rsp_credit_q <= 1'b0;
       snp_credit_q <= 1'b0;
@@ -73,7 +83,7 @@ module sf_mesh_egress #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_dist_q) begin
       rsp_count   <= '0;
       snp_count   <= '0;
       dac_count   <= '0;
@@ -103,7 +113,7 @@ module sf_mesh_egress #(
       .WIDTH (81)
     ) u_rsp_buffer (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (rst_dist_q),
       .scan_en    (scan_en),
       .push       (rsp_valid[slice]),
       .push_data  ({rsp_port[slice], rsp_flit[slice]}),
@@ -117,7 +127,7 @@ module sf_mesh_egress #(
       .WIDTH (80)
     ) u_snp_buffer (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (rst_dist_q),
       .scan_en    (scan_en),
       .push       (snp_valid[slice]),
       .push_data  (snp_flit[slice]),
@@ -131,7 +141,7 @@ module sf_mesh_egress #(
       .WIDTH (80)
     ) u_dac_buffer (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (rst_dist_q),
       .scan_en    (scan_en),
       .push       (dac_valid[slice]),
       .push_data  (dac_flit[slice]),
@@ -144,7 +154,7 @@ module sf_mesh_egress #(
       .DEPTH (4)
     ) u_rsp_credit (
       .clk    (clk),
-      .rst_n  (rst_n),
+      .rst_n  (rst_dist_q),
       .link   (slice_ready[slice]),
       .free   (rsp_pop[slice]),
       .credit (rsp_credit[slice])
@@ -154,7 +164,7 @@ module sf_mesh_egress #(
       .DEPTH (4)
     ) u_snp_credit (
       .clk    (clk),
-      .rst_n  (rst_n),
+      .rst_n  (rst_dist_q),
       .link   (slice_ready[slice]),
       .free   (snp_pop[slice]),
       .credit (snp_credit[slice])
@@ -164,7 +174,7 @@ module sf_mesh_egress #(
       .DEPTH (4)
     ) u_dac_credit (
       .clk    (clk),
-      .rst_n  (rst_n),
+      .rst_n  (rst_dist_q),
       .link   (slice_ready[slice]),
       .free   (dac_pop[slice]),
       .credit (dac_credit[slice])
@@ -183,7 +193,7 @@ module sf_mesh_egress #(
     .WIDTH (80)
   ) u_cross_buffer (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_dist_q),
     .scan_en    (scan_en),
     .push       (cross_in_valid),
     .push_data  (cross_in_flit),
@@ -196,7 +206,7 @@ module sf_mesh_egress #(
     .DEPTH (6)
   ) u_cross_credit (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (rst_dist_q),
     .link   (1'b1),
     .free   (cross_pop),
     .credit (cross_in_credit)
@@ -225,7 +235,7 @@ module sf_mesh_egress #(
     .N (5)
   ) u_near_arbiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (rst_dist_q),
     .request ({cross_head_valid, near_request} & {5{rsp_count != 4'd0}}),
     .grant   (near_grant)
   );
@@ -234,7 +244,7 @@ module sf_mesh_egress #(
     .N (4)
   ) u_far_arbiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (rst_dist_q),
     .request (far_request & {4{cross_count != 3'd0}}),
     .grant   (far_grant)
   );
@@ -259,7 +269,7 @@ module sf_mesh_egress #(
     .N (4)
   ) u_snp_arbiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (rst_dist_q),
     .request (snp_head_valid & {4{snp_count != 4'd0}}),
     .grant   (snp_grant)
   );
@@ -268,7 +278,7 @@ module sf_mesh_egress #(
     .N (4)
   ) u_dac_arbiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (rst_dist_q),
     .request (dac_head_valid & {4{dac_count != 4'd0}}),
     .grant   (dac_grant)
   );
@@ -293,7 +303,7 @@ module sf_mesh_egress #(
   logic cross_out_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_dist_q) begin
       mesh_rsp_valid  <= 1'b0;
       mesh_snp_valid  <= 1'b0;
       mesh_dac_valid  <= 1'b0;

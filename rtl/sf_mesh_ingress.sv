@@ -27,6 +27,16 @@ module sf_mesh_ingress (
   output logic [46:0] ack_bus_flit
 );
 
+  // ---------------------------------------------------------------- reset
+  // Second distribution level, placed with this unit. The logically equal
+  // registers of the other groups are kept apart from it in synthesis.
+  logic rst_dist_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_dist_q <= rst_n;
+  end
+
   // ---------------------------------------------------------------- input registers
   logic        req_valid_q;
   logic [55:0] req_q;
@@ -36,7 +46,7 @@ module sf_mesh_ingress (
   logic        ack_in_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_dist_q) begin
       req_valid_q  <= 1'b0;
       ack_valid_q  <= 1'b0;
       peer_up_seen <= 1'b0;
@@ -85,7 +95,7 @@ module sf_mesh_ingress (
     .WIDTH (59)
   ) u_req_buffer (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_dist_q),
     .scan_en    (scan_en),
     .push       (req_valid_q),
     .push_data  ({sf_pkg::slice_of(req_q[39:0]), req_q}),
@@ -99,7 +109,7 @@ module sf_mesh_ingress (
     .WIDTH (50)
   ) u_ack_buffer (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_dist_q),
     .scan_en    (scan_en),
     .push       (ack_valid_q),
     .push_data  ({sf_pkg::slice_of(ack_q[39:0]), ack_q}),
@@ -122,7 +132,7 @@ module sf_mesh_ingress (
   assign ack_take = ack_send ? 8'd1 << ack_head_slice : 8'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_dist_q) begin
       req_credits <= '0;
       ack_credits <= '0;
     end else begin
@@ -138,7 +148,7 @@ module sf_mesh_ingress (
   logic ack_bus_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_dist_q) begin
       bus_valid     <= '0;
       ack_bus_valid <= '0;
     end else begin
@@ -176,7 +186,7 @@ module sf_mesh_ingress (
   logic       link;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_dist_q) begin
       slice_ready_q <= '0;
     end else begin
       slice_ready_q <= slice_ready;
@@ -189,7 +199,7 @@ module sf_mesh_ingress (
     .DEPTH (8)
   ) u_req_credit (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (rst_dist_q),
     .link   (link),
     .free   (req_send),
     .credit (req_credit)
@@ -199,7 +209,7 @@ module sf_mesh_ingress (
     .DEPTH (4)
   ) u_ack_credit (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (rst_dist_q),
     .link   (link),
     .free   (ack_send),
     .credit (ack_credit)

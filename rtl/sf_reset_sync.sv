@@ -1,5 +1,5 @@
 // ============================================================================
-// sf_reset_sync.sv: reset synchronizer and distribution registers
+// sf_reset_sync.sv: reset synchronizer and first distribution level
 // ============================================================================
 
 module sf_reset_sync (
@@ -29,7 +29,7 @@ module sf_reset_sync (
 
   assign released_n = test_mode ? rst_n : stage2;
 
-  // ---------------------------------------------------------------- distribution
+  // ---------------------------------------------------------------- first distribution level
   // The two registers are logically equal, so synthesis is kept from merging
   // them. The east one is placed past the sensor keep-out and is that path's
   // spine register.

@@ -6,7 +6,7 @@
 
 module sf_reset_xcheck_tb;
 
-  localparam int RESET_EDGES  = 8;
+  localparam int RESET_EDGES  = 9;
   localparam int RUN_CYCLES   = 700;
   localparam int MESH_DEPTH   = 4;
   localparam int REQUESTS     = 4;
