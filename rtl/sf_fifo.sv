@@ -13,7 +13,8 @@ module sf_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  output logic [WIDTH-1:0] head_data,
+  output logic             full
 );
 
   // One-hot pointers select entries straight from flops, which maps the head
@@ -47,6 +48,7 @@ module sf_fifo #(
   end
 
   assign head_valid = ((write_select & read_select) == '0) || (write_lap != read_lap);
+  assign full       = ((write_select & read_select) != '0) && (write_lap != read_lap);
 
   // ---------------------------------------------------------------- entries
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry

@@ -119,7 +119,8 @@ module sf_mesh_egress #(
       .push_data  ({rsp_port[slice], rsp_flit[slice]}),
       .pop        (rsp_pop[slice]),
       .head_valid (rsp_head_valid[slice]),
-      .head_data  (rsp_head[slice])
+      .head_data  (rsp_head[slice]),
+      .full       ()
     );
 
     sf_fifo #(
@@ -133,7 +134,8 @@ module sf_mesh_egress #(
       .push_data  (snp_flit[slice]),
       .pop        (snp_pop[slice]),
       .head_valid (snp_head_valid[slice]),
-      .head_data  (snp_head[slice])
+      .head_data  (snp_head[slice]),
+      .full       ()
     );
 
     sf_fifo #(
@@ -147,7 +149,8 @@ module sf_mesh_egress #(
       .push_data  (dac_flit[slice]),
       .pop        (dac_pop[slice]),
       .head_valid (dac_head_valid[slice]),
-      .head_data  (dac_head[slice])
+      .head_data  (dac_head[slice]),
+      .full       ()
     );
 
     sf_credit_return #(
@@ -199,7 +202,8 @@ module sf_mesh_egress #(
     .push_data  (cross_in_flit),
     .pop        (cross_pop),
     .head_valid (cross_head_valid),
-    .head_data  (cross_head)
+    .head_data  (cross_head),
+    .full       ()
   );
 
   sf_credit_return #(

@@ -88,7 +88,7 @@ module sf_mesh_ingress (
   logic        ack_head_valid;
   logic [2:0]  ack_head_slice;
   logic [46:0] ack_head;
-  logic        ack_send;
+  logic        ack_move;
 
   sf_fifo #(
     .DEPTH (8),
@@ -101,11 +101,12 @@ module sf_mesh_ingress (
     .push_data  ({sf_pkg::slice_of(req_q[39:0]), req_q}),
     .pop        (req_send),
     .head_valid (req_head_valid),
-    .head_data  ({req_head_slice, req_head})
+    .head_data  ({req_head_slice, req_head}),
+    .full       ()
   );
 
   sf_fifo #(
-    .DEPTH (4),
+    .DEPTH (8),
     .WIDTH (50)
   ) u_ack_buffer (
     .clk        (clk),
@@ -113,23 +114,70 @@ module sf_mesh_ingress (
     .scan_en    (scan_en),
     .push       (ack_valid_q),
     .push_data  ({sf_pkg::slice_of(ack_q[39:0]), ack_q}),
-    .pop        (ack_send),
+    .pop        (ack_move),
     .head_valid (ack_head_valid),
-    .head_data  ({ack_head_slice, ack_head})
+    .head_data  ({ack_head_slice, ack_head}),
+    .full       ()
   );
+
+  // ---------------------------------------------------------------- ack queues
+  // The buffer head moves into its slice's queue whenever that queue has room,
+  // so acks for a slice without credits hold back the others only once its
+  // queue is full.
+  logic [7:0]       queue_push;
+  logic [7:0]       queue_full;
+  logic [7:0]       queue_valid;
+  logic [7:0][46:0] queue_head;
+  logic [7:0]       ack_take;
+
+  assign ack_move   = ack_head_valid && !queue_full[ack_head_slice];
+  assign queue_push = ack_move ? 8'd1 << ack_head_slice : 8'd0;
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_ack_queue
+    sf_fifo #(
+      .DEPTH (2),
+      .WIDTH (47)
+    ) u_queue (
+      .clk        (clk),
+      .rst_n      (rst_dist_q),
+      .scan_en    (scan_en),
+      .push       (queue_push[slice]),
+      .push_data  (ack_head),
+      .pop        (ack_take[slice]),
+      .head_valid (queue_valid[slice]),
+      .head_data  (queue_head[slice]),
+      .full       (queue_full[slice])
+    );
+  end
 
   // ---------------------------------------------------------------- slice credits
   logic [7:0][3:0] req_credits;
   logic [7:0][2:0] ack_credits;
   logic [7:0]      req_take;
-  logic [7:0]      ack_take;
+  logic [7:0]      ack_request;
+  logic            ack_send;
 
-  assign req_send = req_head_valid && (req_credits[req_head_slice] != 4'd0);
-  assign ack_send = ack_head_valid && (ack_credits[ack_head_slice] != 3'd0);
   // Decoded only when sending, so that an unwritten head never reaches the
-  // credit counters as an unknown in four-state simulation
+  // credit counters as an unknown in four-state simulation. The queue push
+  // is decoded the same way.
+  assign req_send = req_head_valid && (req_credits[req_head_slice] != 4'd0);
   assign req_take = req_send ? 8'd1 << req_head_slice : 8'd0;
-  assign ack_take = ack_send ? 8'd1 << ack_head_slice : 8'd0;
+
+  // The queues holding a credit of their slice take turns on the ack bus.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_ack_request
+    assign ack_request[slice] = queue_valid[slice] && (ack_credits[slice] != 3'd0);
+  end
+
+  sf_round_robin #(
+    .N (8)
+  ) u_ack_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_dist_q),
+    .request (ack_request),
+    .grant   (ack_take)
+  );
+
+  assign ack_send = ack_take != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_dist_q) begin
@@ -144,8 +192,21 @@ module sf_mesh_ingress (
   end
 
   // ---------------------------------------------------------------- buses to the slices
-  logic req_bus_clk;
-  logic ack_bus_clk;
+  logic        req_bus_clk;
+  logic        ack_bus_clk;
+  logic [46:0] ack_part [8];
+  logic [46:0] ack_selected;
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_ack_select
+    assign ack_part[slice] = queue_head[slice] & {47{ack_take[slice]}};
+  end
+
+  always_comb begin
+    ack_selected = '0;
+    for (int slice = 0; slice < 8; slice++) begin
+      ack_selected = ack_selected | ack_part[slice];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_dist_q) begin
@@ -176,7 +237,7 @@ module sf_mesh_ingress (
   );
 
   always_ff @(posedge ack_bus_clk) begin
-    ack_bus_flit <= ack_head;
+    ack_bus_flit <= ack_selected;
   end
 
   // ---------------------------------------------------------------- mesh credits
@@ -206,12 +267,12 @@ module sf_mesh_ingress (
   );
 
   sf_credit_return #(
-    .DEPTH (4)
+    .DEPTH (8)
   ) u_ack_credit (
     .clk    (clk),
     .rst_n  (rst_dist_q),
     .link   (link),
-    .free   (ack_send),
+    .free   (ack_move),
     .credit (ack_credit)
   );
 
