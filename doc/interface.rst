@@ -155,17 +155,20 @@ credit that the cluster pulses in cycle *t* lets the mesh stop send a flit that
 reaches the cluster's port in cycle *t* + 5 at the earliest, and a flit that the
 cluster sends in cycle *t* frees a mesh-stop entry whose credit reaches the
 cluster in cycle *t* + 5 at the earliest. The mesh stop holds at least 8
-entries for each of the cluster's output channels.
+and at most 15 entries for each of the cluster's output channels, since each
+channel has a credit counter of its own that counts up to 15.
 
 With the cluster's credit register and input register, a request or ack buffer
 entry that is freed in cycle *t* is credited in cycle *t* + 1, its next flit is
 at the port in cycle *t* + 6 and in the input register in cycle *t* + 7, and it
 is written at the end of that cycle, so the entry is refilled after 8 cycles and
 the 8-entry request and ack buffers carry one flit a cycle. On an output
-channel, a flit sent in cycle *t* returns its credit at the port in cycle
-*t* + 5, which the egress registers and counts by the end of cycle *t* + 6, so
-that entry can carry a flit again in cycle *t* + 7. The mesh stop may take
-longer, and then the cluster's rate falls with it.
+channel, a flit that is at the port in cycle *t* returns its credit at the port
+in cycle *t* + 5. The egress registers that credit, counts it at the end of
+cycle *t* + 6 and selects a flit on it in cycle *t* + 7, and that flit is at
+the port in cycle *t* + 8. A credit therefore goes round in 8 cycles, and 8
+mesh-stop entries carry one flit a cycle on every output channel. The mesh stop
+may take longer, and then the cluster's rate falls with it.
 
 3 Flits
 =======

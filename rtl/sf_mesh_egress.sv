@@ -9,7 +9,7 @@ module sf_mesh_egress #(
   input  logic             rst_n,
   input  logic             scan_en,
 
-  // the four slices of this half
+  // the four slices of this half, north row first, west slice first
   input  logic [3:0]       slice_ready,
   input  logic [3:0]       rsp_valid,
   input  logic [3:0][79:0] rsp_flit,
@@ -26,12 +26,12 @@ module sf_mesh_egress #(
   output logic             mesh_rsp_valid,
   output logic [79:0]      mesh_rsp_flit,
   input  logic             mesh_rsp_credit,
-  output logic             mesh_snp_valid,
-  output logic [79:0]      mesh_snp_flit,
-  input  logic             mesh_snp_credit,
-  output logic             mesh_dac_valid,
-  output logic [79:0]      mesh_dac_flit,
-  input  logic             mesh_dac_credit,
+  output logic [1:0]       mesh_snp_valid,
+  output logic [1:0][79:0] mesh_snp_flit,
+  input  logic [1:0]       mesh_snp_credit,
+  output logic [1:0]       mesh_dac_valid,
+  output logic [1:0][79:0] mesh_dac_flit,
+  input  logic [1:0]       mesh_dac_credit,
   output logic             mesh_up,
 
   // responses that cross the spine, out to the far port and in from it
@@ -54,44 +54,31 @@ module sf_mesh_egress #(
   end
 
   // ---------------------------------------------------------------- link and mesh credits
+  // The counters take credits from the first cycle out of reset, so the
+  // link signal rises one cycle later. Each snoop and data-array channel
+  // counts its own credits in its row's merge below.
   logic       rsp_credit_q;
-  logic       snp_credit_q;
-  logic       dac_credit_q;
   logic [3:0] rsp_count;
-  logic [3:0] snp_count;
-  logic [3:0] dac_count;
   logic [2:0] cross_count;
   logic       rsp_send;
-  logic       snp_send;
-  logic       dac_send;
   logic       cross_send;
 
-  // The counters take credits from the first cycle out of reset, so the
-  // link signal rises one cycle later.
   always_ff @(posedge clk) begin
     if (!rst_dist_q) begin
       mesh_up      <= 1'b0;
       rsp_credit_q <= 1'b0;
-      snp_credit_q <= 1'b0;
-      dac_credit_q <= 1'b0;
     end else begin
       mesh_up      <= 1'b1;
       rsp_credit_q <= mesh_rsp_credit;
-      snp_credit_q <= mesh_snp_credit;
-      dac_credit_q <= mesh_dac_credit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_dist_q) begin
       rsp_count   <= '0;
-      snp_count   <= '0;
-      dac_count   <= '0;
       cross_count <= '0;
     end else begin
       rsp_count   <= rsp_count + 4'(rsp_credit_q) - 4'(rsp_send);
-      snp_count   <= snp_count + 4'(snp_credit_q) - 4'(snp_send);
-      dac_count   <= dac_count + 4'(dac_credit_q) - 4'(dac_send);
       cross_count <= cross_count + 3'(cross_out_credit) - 3'(cross_send);
     end
   end
@@ -262,60 +249,115 @@ module sf_mesh_egress #(
   assign rsp_pop    = near_grant[3:0] | far_grant;
 
   // ---------------------------------------------------------------- snoop and data-array merge
-  logic [3:0]  snp_grant;
-  logic [3:0]  dac_grant;
-  logic [79:0] snp_part [4];
-  logic [79:0] dac_part [4];
-  logic [79:0] snp_selected;
-  logic [79:0] dac_selected;
+  // Row r's channel merges slices 2r and 2r+1 of this half. A channel's
+  // counter holds up to 15 credits.
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    logic        snp_credit_q;
+    logic        dac_credit_q;
+    logic [3:0]  snp_count;
+    logic [3:0]  dac_count;
+    logic [1:0]  snp_grant;
+    logic [1:0]  dac_grant;
+    logic        snp_send;
+    logic        dac_send;
+    logic [79:0] snp_selected;
+    logic [79:0] dac_selected;
+    logic        snp_out_clk;
+    logic        dac_out_clk;
+    logic        snp_valid_q;
+    logic        dac_valid_q;
+    logic [79:0] snp_flit_q;
+    logic [79:0] dac_flit_q;
 
-  sf_round_robin #(
-    .N (4)
-  ) u_snp_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_dist_q),
-    .request (snp_head_valid & {4{snp_count != 4'd0}}),
-    .grant   (snp_grant)
-  );
+    always_ff @(posedge clk) begin
+      if (!rst_dist_q) begin
+        snp_credit_q <= 1'b0;
+        dac_credit_q <= 1'b0;
+        snp_count    <= '0;
+        dac_count    <= '0;
+      end else begin
+        snp_credit_q <= mesh_snp_credit[row];
+        dac_credit_q <= mesh_dac_credit[row];
+        snp_count    <= snp_count + 4'(snp_credit_q) - 4'(snp_send);
+        dac_count    <= dac_count + 4'(dac_credit_q) - 4'(dac_send);
+      end
+    end
 
-  sf_round_robin #(
-    .N (4)
-  ) u_dac_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_dist_q),
-    .request (dac_head_valid & {4{dac_count != 4'd0}}),
-    .grant   (dac_grant)
-  );
+    sf_round_robin #(
+      .N (2)
+    ) u_snp_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_dist_q),
+      .request (snp_head_valid[2 * row +: 2] & {2{snp_count != 4'd0}}),
+      .grant   (snp_grant)
+    );
 
-  for (genvar slice = 0; slice < 4; slice++) begin : g_select
-    assign snp_part[slice] = snp_head[slice] & {80{snp_grant[slice]}};
-    assign dac_part[slice] = dac_head[slice] & {80{dac_grant[slice]}};
+    sf_round_robin #(
+      .N (2)
+    ) u_dac_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_dist_q),
+      .request (dac_head_valid[2 * row +: 2] & {2{dac_count != 4'd0}}),
+      .grant   (dac_grant)
+    );
+
+    assign snp_selected = (snp_head[2 * row] & {80{snp_grant[0]}}) | (snp_head[2 * row + 1] & {80{snp_grant[1]}});
+    assign dac_selected = (dac_head[2 * row] & {80{dac_grant[0]}}) | (dac_head[2 * row + 1] & {80{dac_grant[1]}});
+
+    assign snp_send = snp_grant != '0;
+    assign dac_send = dac_grant != '0;
+    assign snp_pop[2 * row +: 2] = snp_grant;
+    assign dac_pop[2 * row +: 2] = dac_grant;
+
+    // output registers
+    always_ff @(posedge clk) begin
+      if (!rst_dist_q) begin
+        snp_valid_q <= 1'b0;
+        dac_valid_q <= 1'b0;
+      end else begin
+        snp_valid_q <= snp_send;
+        dac_valid_q <= dac_send;
+      end
+    end
+
+    sf_clock_gate u_snp_out_gate (
+      .clk         (clk),
+      .enable      (snp_send),
+      .test_enable (scan_en),
+      .gated_clk   (snp_out_clk)
+    );
+
+    sf_clock_gate u_dac_out_gate (
+      .clk         (clk),
+      .enable      (dac_send),
+      .test_enable (scan_en),
+      .gated_clk   (dac_out_clk)
+    );
+
+    always_ff @(posedge snp_out_clk) begin
+      snp_flit_q <= snp_selected;
+    end
+
+    always_ff @(posedge dac_out_clk) begin
+      dac_flit_q <= dac_selected;
+    end
+
+    assign mesh_snp_valid[row] = snp_valid_q;
+    assign mesh_snp_flit[row]  = snp_flit_q;
+    assign mesh_dac_valid[row] = dac_valid_q;
+    assign mesh_dac_flit[row]  = dac_flit_q;
   end
 
-  assign snp_selected = snp_part[0] | snp_part[1] | snp_part[2] | snp_part[3];
-  assign dac_selected = dac_part[0] | dac_part[1] | dac_part[2] | dac_part[3];
-
-  assign snp_send = snp_grant != '0;
-  assign dac_send = dac_grant != '0;
-  assign snp_pop  = snp_grant;
-  assign dac_pop  = dac_grant;
-
-  // ---------------------------------------------------------------- output registers
+  // ---------------------------------------------------------------- response output registers
   logic rsp_out_clk;
-  logic snp_out_clk;
-  logic dac_out_clk;
   logic cross_out_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_dist_q) begin
       mesh_rsp_valid  <= 1'b0;
-      mesh_snp_valid  <= 1'b0;
-      mesh_dac_valid  <= 1'b0;
       cross_out_valid <= 1'b0;
     end else begin
       mesh_rsp_valid  <= rsp_send;
-      mesh_snp_valid  <= snp_send;
-      mesh_dac_valid  <= dac_send;
       cross_out_valid <= cross_send;
     end
   end
@@ -327,20 +369,6 @@ module sf_mesh_egress #(
     .gated_clk   (rsp_out_clk)
   );
 
-  sf_clock_gate u_snp_out_gate (
-    .clk         (clk),
-    .enable      (snp_send),
-    .test_enable (scan_en),
-    .gated_clk   (snp_out_clk)
-  );
-
-  sf_clock_gate u_dac_out_gate (
-    .clk         (clk),
-    .enable      (dac_send),
-    .test_enable (scan_en),
-    .gated_clk   (dac_out_clk)
-  );
-
   sf_clock_gate u_cross_out_gate (
     .clk         (clk),
     .enable      (cross_send),
@@ -350,14 +378,6 @@ module sf_mesh_egress #(
 
   always_ff @(posedge rsp_out_clk) begin
     mesh_rsp_flit <= near_flit;
-  end
-
-  always_ff @(posedge snp_out_clk) begin
-    mesh_snp_flit <= snp_selected;
-  end
-
-  always_ff @(posedge dac_out_clk) begin
-    mesh_dac_flit <= dac_selected;
   end
 
   always_ff @(posedge cross_out_clk) begin

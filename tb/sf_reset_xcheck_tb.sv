@@ -8,7 +8,7 @@ module sf_reset_xcheck_tb;
 
   localparam int RESET_EDGES  = 9;
   localparam int RUN_CYCLES   = 700;
-  localparam int MESH_DEPTH   = 4;
+  localparam int MESH_DEPTH   = 8;
   localparam int REQUESTS     = 4;
   localparam int REPORT_LIMIT = 20;
 
@@ -54,12 +54,12 @@ module sf_reset_xcheck_tb;
   wire  [1:0]       rsp_valid;
   wire  [1:0][79:0] rsp_flit;
   logic [1:0]       rsp_credit;
-  wire  [1:0]       snp_valid;
-  wire  [1:0][79:0] snp_flit;
-  logic [1:0]       snp_credit;
-  wire  [1:0]       dac_valid;
-  wire  [1:0][79:0] dac_flit;
-  logic [1:0]       dac_credit;
+  wire  [3:0]       snp_valid;
+  wire  [3:0][79:0] snp_flit;
+  logic [3:0]       snp_credit;
+  wire  [3:0]       dac_valid;
+  wire  [3:0][79:0] dac_flit;
+  logic [3:0]       dac_credit;
   wire  [1:0]       link_up;
   logic [1:0]       peer_up;
 
@@ -79,58 +79,70 @@ module sf_reset_xcheck_tb;
   wire  [35:0] scan_out;
 
   sf_cluster dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ms0_req_valid  (req_valid[0]),
-    .ms0_req_flit   (req_flit[0]),
-    .ms0_req_credit (req_credit[0]),
-    .ms0_ack_valid  (ack_valid[0]),
-    .ms0_ack_flit   (ack_flit[0]),
-    .ms0_ack_credit (ack_credit[0]),
-    .ms0_rsp_valid  (rsp_valid[0]),
-    .ms0_rsp_flit   (rsp_flit[0]),
-    .ms0_rsp_credit (rsp_credit[0]),
-    .ms0_snp_valid  (snp_valid[0]),
-    .ms0_snp_flit   (snp_flit[0]),
-    .ms0_snp_credit (snp_credit[0]),
-    .ms0_dac_valid  (dac_valid[0]),
-    .ms0_dac_flit   (dac_flit[0]),
-    .ms0_dac_credit (dac_credit[0]),
-    .ms0_up         (link_up[0]),
-    .ms0_peer_up    (peer_up[0]),
-    .ms1_req_valid  (req_valid[1]),
-    .ms1_req_flit   (req_flit[1]),
-    .ms1_req_credit (req_credit[1]),
-    .ms1_ack_valid  (ack_valid[1]),
-    .ms1_ack_flit   (ack_flit[1]),
-    .ms1_ack_credit (ack_credit[1]),
-    .ms1_rsp_valid  (rsp_valid[1]),
-    .ms1_rsp_flit   (rsp_flit[1]),
-    .ms1_rsp_credit (rsp_credit[1]),
-    .ms1_snp_valid  (snp_valid[1]),
-    .ms1_snp_flit   (snp_flit[1]),
-    .ms1_snp_credit (snp_credit[1]),
-    .ms1_dac_valid  (dac_valid[1]),
-    .ms1_dac_flit   (dac_flit[1]),
-    .ms1_dac_credit (dac_credit[1]),
-    .ms1_up         (link_up[1]),
-    .ms1_peer_up    (peer_up[1]),
-    .ahb_hsel       (ahb_hsel),
-    .ahb_haddr      (ahb_haddr),
-    .ahb_htrans     (ahb_htrans),
-    .ahb_hwrite     (ahb_hwrite),
-    .ahb_hsize      (ahb_hsize),
-    .ahb_hburst     (3'd0),
-    .ahb_hprot      (4'd3),
-    .ahb_hwdata     (ahb_hwdata),
-    .ahb_hready     (ahb_hreadyout),
-    .ahb_hrdata     (ahb_hrdata),
-    .ahb_hreadyout  (ahb_hreadyout),
-    .ahb_hresp      (ahb_hresp),
-    .scan_en        (scan_en),
-    .test_mode      (test_mode),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ms0_req_valid   (req_valid[0]),
+    .ms0_req_flit    (req_flit[0]),
+    .ms0_req_credit  (req_credit[0]),
+    .ms0_ack_valid   (ack_valid[0]),
+    .ms0_ack_flit    (ack_flit[0]),
+    .ms0_ack_credit  (ack_credit[0]),
+    .ms0_rsp_valid   (rsp_valid[0]),
+    .ms0_rsp_flit    (rsp_flit[0]),
+    .ms0_rsp_credit  (rsp_credit[0]),
+    .ms0_snp0_valid  (snp_valid[0]),
+    .ms0_snp0_flit   (snp_flit[0]),
+    .ms0_snp0_credit (snp_credit[0]),
+    .ms0_snp1_valid  (snp_valid[1]),
+    .ms0_snp1_flit   (snp_flit[1]),
+    .ms0_snp1_credit (snp_credit[1]),
+    .ms0_dac0_valid  (dac_valid[0]),
+    .ms0_dac0_flit   (dac_flit[0]),
+    .ms0_dac0_credit (dac_credit[0]),
+    .ms0_dac1_valid  (dac_valid[1]),
+    .ms0_dac1_flit   (dac_flit[1]),
+    .ms0_dac1_credit (dac_credit[1]),
+    .ms0_up          (link_up[0]),
+    .ms0_peer_up     (peer_up[0]),
+    .ms1_req_valid   (req_valid[1]),
+    .ms1_req_flit    (req_flit[1]),
+    .ms1_req_credit  (req_credit[1]),
+    .ms1_ack_valid   (ack_valid[1]),
+    .ms1_ack_flit    (ack_flit[1]),
+    .ms1_ack_credit  (ack_credit[1]),
+    .ms1_rsp_valid   (rsp_valid[1]),
+    .ms1_rsp_flit    (rsp_flit[1]),
+    .ms1_rsp_credit  (rsp_credit[1]),
+    .ms1_snp0_valid  (snp_valid[2]),
+    .ms1_snp0_flit   (snp_flit[2]),
+    .ms1_snp0_credit (snp_credit[2]),
+    .ms1_snp1_valid  (snp_valid[3]),
+    .ms1_snp1_flit   (snp_flit[3]),
+    .ms1_snp1_credit (snp_credit[3]),
+    .ms1_dac0_valid  (dac_valid[2]),
+    .ms1_dac0_flit   (dac_flit[2]),
+    .ms1_dac0_credit (dac_credit[2]),
+    .ms1_dac1_valid  (dac_valid[3]),
+    .ms1_dac1_flit   (dac_flit[3]),
+    .ms1_dac1_credit (dac_credit[3]),
+    .ms1_up          (link_up[1]),
+    .ms1_peer_up     (peer_up[1]),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hburst      (3'd0),
+    .ahb_hprot       (4'd3),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
   );
 
   // ==========================================================================
@@ -138,7 +150,7 @@ module sf_reset_xcheck_tb;
   // ==========================================================================
 
   // Every output that a receiver acts on without a qualifier
-  wire [49:0] control = {req_credit, ack_credit, rsp_valid, snp_valid, dac_valid, link_up,
+  wire [53:0] control = {req_credit, ack_credit, rsp_valid, snp_valid, dac_valid, link_up,
                          ahb_hreadyout, ahb_hresp, scan_out};
 
   function automatic string unknown_names();
@@ -148,8 +160,10 @@ module sf_reset_xcheck_tb;
       if ($isunknown(req_credit[p])) names = {names, $sformatf(" ms%0d_req_credit", p)};
       if ($isunknown(ack_credit[p])) names = {names, $sformatf(" ms%0d_ack_credit", p)};
       if ($isunknown(rsp_valid[p]))  names = {names, $sformatf(" ms%0d_rsp_valid", p)};
-      if ($isunknown(snp_valid[p]))  names = {names, $sformatf(" ms%0d_snp_valid", p)};
-      if ($isunknown(dac_valid[p]))  names = {names, $sformatf(" ms%0d_dac_valid", p)};
+      for (int row = 0; row < 2; row++) begin
+        if ($isunknown(snp_valid[2 * p + row])) names = {names, $sformatf(" ms%0d_snp%0d_valid", p, row)};
+        if ($isunknown(dac_valid[2 * p + row])) names = {names, $sformatf(" ms%0d_dac%0d_valid", p, row)};
+      end
       if ($isunknown(link_up[p]))    names = {names, $sformatf(" ms%0d_up", p)};
     end
     if ($isunknown(ahb_hreadyout)) names = {names, " ahb_hreadyout"};
@@ -178,10 +192,14 @@ module sf_reset_xcheck_tb;
       if ($isunknown(control)) fail({"unknown:", unknown_names()});
       check_flit("ms0_rsp_flit", rsp_valid[0], rsp_flit[0]);
       check_flit("ms1_rsp_flit", rsp_valid[1], rsp_flit[1]);
-      check_flit("ms0_snp_flit", snp_valid[0], snp_flit[0]);
-      check_flit("ms1_snp_flit", snp_valid[1], snp_flit[1]);
-      check_flit("ms0_dac_flit", dac_valid[0], dac_flit[0]);
-      check_flit("ms1_dac_flit", dac_valid[1], dac_flit[1]);
+      check_flit("ms0_snp0_flit", snp_valid[0], snp_flit[0]);
+      check_flit("ms0_snp1_flit", snp_valid[1], snp_flit[1]);
+      check_flit("ms1_snp0_flit", snp_valid[2], snp_flit[2]);
+      check_flit("ms1_snp1_flit", snp_valid[3], snp_flit[3]);
+      check_flit("ms0_dac0_flit", dac_valid[0], dac_flit[0]);
+      check_flit("ms0_dac1_flit", dac_valid[1], dac_flit[1]);
+      check_flit("ms1_dac0_flit", dac_valid[2], dac_flit[2]);
+      check_flit("ms1_dac1_flit", dac_valid[3], dac_flit[3]);
     end
   end
 
@@ -196,8 +214,8 @@ module sf_reset_xcheck_tb;
   int        responses     [2];
   int        grants        [2];
   int        rsp_owed      [2];
-  int        snp_owed      [2];
-  int        dac_owed      [2];
+  int        snp_owed      [4];
+  int        dac_owed      [4];
   bit  [1:0] link_seen;
   bit [47:0] ack_list      [2][2 * REQUESTS];
   int        ack_head      [2];
@@ -218,11 +236,13 @@ module sf_reset_xcheck_tb;
         ack_tail[p]     = 0;
         link_seen[p]    = 1'b0;
         rsp_owed[p]     = 0;
-        snp_owed[p]     = 0;
-        dac_owed[p]     = 0;
         rsp_credit[p]  <= 1'b0;
-        snp_credit[p]  <= 1'b0;
-        dac_credit[p]  <= 1'b0;
+        for (int channel = 2 * p; channel < 2 * p + 2; channel++) begin
+          snp_owed[channel]    = 0;
+          dac_owed[channel]    = 0;
+          snp_credit[channel] <= 1'b0;
+          dac_credit[channel] <= 1'b0;
+        end
       end else begin
         if (req_credit[p] === 1'b1) begin
           req_credits[p]++;
@@ -233,18 +253,22 @@ module sf_reset_xcheck_tb;
         if (link_up[p] === 1'b1 && !link_seen[p]) begin
           link_seen[p] = 1'b1;
           rsp_owed[p]  = MESH_DEPTH;
-          snp_owed[p]  = MESH_DEPTH;
-          dac_owed[p]  = MESH_DEPTH;
+          for (int channel = 2 * p; channel < 2 * p + 2; channel++) begin
+            snp_owed[channel] = MESH_DEPTH;
+            dac_owed[channel] = MESH_DEPTH;
+          end
         end
         if (rsp_valid[p] === 1'b1) rsp_owed[p]++;
-        if (snp_valid[p] === 1'b1) snp_owed[p]++;
-        if (dac_valid[p] === 1'b1) dac_owed[p]++;
         rsp_credit[p] <= rsp_owed[p] > 0;
-        snp_credit[p] <= snp_owed[p] > 0;
-        dac_credit[p] <= dac_owed[p] > 0;
         if (rsp_owed[p] > 0) rsp_owed[p]--;
-        if (snp_owed[p] > 0) snp_owed[p]--;
-        if (dac_owed[p] > 0) dac_owed[p]--;
+        for (int channel = 2 * p; channel < 2 * p + 2; channel++) begin
+          if (snp_valid[channel] === 1'b1) snp_owed[channel]++;
+          if (dac_valid[channel] === 1'b1) dac_owed[channel]++;
+          snp_credit[channel] <= snp_owed[channel] > 0;
+          dac_credit[channel] <= dac_owed[channel] > 0;
+          if (snp_owed[channel] > 0) snp_owed[channel]--;
+          if (dac_owed[channel] > 0) dac_owed[channel]--;
+        end
 
         // Icarus takes no variable index into a packed array of nets
         response = p ? rsp_flit[1] : rsp_flit[0];

@@ -6,31 +6,31 @@ module sf_alarm_mesh_stop #(
   parameter int PORT  = 0,
   parameter int DEPTH = 8
 ) (
-  input  logic        clk,
-  input  logic        enable,
-  input  logic        traffic,
+  input  logic             clk,
+  input  logic             enable,
+  input  logic             traffic,
 
-  output logic        req_valid,
-  output logic [79:0] req_flit,
-  input  logic        req_credit,
-  output logic        ack_valid,
-  output logic [79:0] ack_flit,
-  input  logic        ack_credit,
-  input  logic        rsp_valid,
-  input  logic [79:0] rsp_flit,
-  output logic        rsp_credit,
-  input  logic        snp_valid,
-  input  logic [79:0] snp_flit,
-  output logic        snp_credit,
-  input  logic        dac_valid,
-  input  logic [79:0] dac_flit,
-  output logic        dac_credit,
-  input  logic        link_up,
-  output logic        peer_up,
+  output logic             req_valid,
+  output logic [79:0]      req_flit,
+  input  logic             req_credit,
+  output logic             ack_valid,
+  output logic [79:0]      ack_flit,
+  input  logic             ack_credit,
+  input  logic             rsp_valid,
+  input  logic [79:0]      rsp_flit,
+  output logic             rsp_credit,
+  input  logic [1:0]       snp_valid,
+  input  logic [1:0][79:0] snp_flit,
+  output logic [1:0]       snp_credit,
+  input  logic [1:0]       dac_valid,
+  input  logic [1:0][79:0] dac_flit,
+  output logic [1:0]       dac_credit,
+  input  logic             link_up,
+  output logic             peer_up,
 
-  output logic [31:0] requests,
-  output logic [31:0] responses,
-  output logic [31:0] errors
+  output logic [31:0]      requests,
+  output logic [31:0]      responses,
+  output logic [31:0]      errors
 );
 
   localparam int ACK_SLOTS = 256;
@@ -39,8 +39,8 @@ module sf_alarm_mesh_stop #(
   int          req_credits;
   int          ack_credits;
   int          rsp_owed;
-  int          snp_owed;
-  int          dac_owed;
+  int          snp_owed [2];
+  int          dac_owed [2];
   bit          link_seen;
   logic [47:0] ack_queue [ACK_SLOTS];
   int          ack_head;
@@ -48,6 +48,7 @@ module sf_alarm_mesh_stop #(
   logic [31:0] random_state;
   logic [45:0] address;
   logic [2:0]  opcode;
+  logic [79:0] snoop;
 
   // ---------------------------------------------------------------- random source
   // xorshift32, so that both simulators draw the same traffic
@@ -84,8 +85,8 @@ module sf_alarm_mesh_stop #(
       req_credits  = 0;
       ack_credits  = 0;
       rsp_owed     = 0;
-      snp_owed     = 0;
-      dac_owed     = 0;
+      snp_owed     = '{0, 0};
+      dac_owed     = '{0, 0};
       link_seen    = 1'b0;
       ack_head     = 0;
       ack_count    = 0;
@@ -95,8 +96,8 @@ module sf_alarm_mesh_stop #(
       random_state = 32'h9E37_79B9 ^ PORT;
       peer_up     <= 1'b0;
       rsp_credit  <= 1'b0;
-      snp_credit  <= 1'b0;
-      dac_credit  <= 1'b0;
+      snp_credit  <= '0;
+      dac_credit  <= '0;
     end else begin
       peer_up <= 1'b1;
       if (req_credit === 1'b1) req_credits = req_credits + 1;
@@ -106,27 +107,32 @@ module sf_alarm_mesh_stop #(
       if (link_up === 1'b1 && !link_seen) begin
         link_seen = 1'b1;
         rsp_owed  = DEPTH;
-        snp_owed  = DEPTH;
-        dac_owed  = DEPTH;
+        snp_owed  = '{DEPTH, DEPTH};
+        dac_owed  = '{DEPTH, DEPTH};
       end
       if (rsp_valid === 1'b1) rsp_owed = rsp_owed + 1;
-      if (snp_valid === 1'b1) snp_owed = snp_owed + 1;
-      if (dac_valid === 1'b1) dac_owed = dac_owed + 1;
       rsp_credit <= rsp_owed > 0;
-      snp_credit <= snp_owed > 0;
-      dac_credit <= dac_owed > 0;
       if (rsp_owed > 0) rsp_owed = rsp_owed - 1;
-      if (snp_owed > 0) snp_owed = snp_owed - 1;
-      if (dac_owed > 0) dac_owed = dac_owed - 1;
+      for (int row = 0; row < 2; row++) begin
+        if (snp_valid[row] === 1'b1) snp_owed[row] = snp_owed[row] + 1;
+        if (dac_valid[row] === 1'b1) dac_owed[row] = dac_owed[row] + 1;
+        snp_credit[row] <= snp_owed[row] > 0;
+        dac_credit[row] <= dac_owed[row] > 0;
+        if (snp_owed[row] > 0) snp_owed[row] = snp_owed[row] - 1;
+        if (dac_owed[row] > 0) dac_owed[row] = dac_owed[row] - 1;
+      end
 
       // answers
       if (rsp_valid === 1'b1) begin
         responses = responses + 1;
         if (rsp_flit[55:53] <= 3'd4) push_ack(2'd0, rsp_flit[44:40], rsp_flit[39:0]);
       end
-      if (snp_valid === 1'b1 && snp_flit[79]) begin
-        for (int pair = 0; pair < PAIRS; pair++) begin
-          if (snp_flit[40 + pair]) push_ack(2'd1, 5'(pair), snp_flit[39:0]);
+      for (int row = 0; row < 2; row++) begin
+        snoop = row ? snp_flit[1] : snp_flit[0];
+        if (snp_valid[row] === 1'b1 && snoop[79]) begin
+          for (int pair = 0; pair < PAIRS; pair++) begin
+            if (snoop[40 + pair]) push_ack(2'd1, 5'(pair), snoop[39:0]);
+          end
         end
       end
       if (ack_count > 0 && ack_credits > 0) begin
