@@ -277,10 +277,15 @@ its commands in order.
 Each ingress and each egress registers every slice's ``ready`` at its own end
 before the credit logic, and each ingress registers the slices' request and ack
 credits before its credit counters, so that no wire crosses the die in the same
-cycle as a decision. The extra register lengthens each slice's request and ack
-credit loop by a cycle, to 5 cycles in the near half and 8 in the far half,
-which the 8-entry request input carries at one flit a cycle and the 4-entry ack
-input at 0.5.
+cycle as a decision. A slice that frees an input entry in cycle *t* pulses its
+credit in cycle *t* + 2. The ingress registers the pulse, counts it at the end
+of cycle *t* + 3 and sends on it in cycle *t* + 4, and the flit is written into
+the slice's input at the end of cycle *t* + 5, so the entry is used again from
+cycle *t* + 6. The far half adds a spine register in each direction, which makes
+its loop 8 cycles. The 8-entry request input therefore carries one flit a cycle
+from either half, and the 4-entry ack input 0.67 flit a cycle from the near half
+and 0.5 from the far half. The registered ``ready`` at the egress delays only
+the first credits that the egress returns to a slice, by one cycle.
 
 Every path that crosses the sensor's keep-out gets one pipeline register in the
 spine: the request and ack buses to the far half, slice credits back from it, the
@@ -560,10 +565,12 @@ the AHB slave's address phase in the first cycle after reset (case SR-6), one
 snoop and one data-array channel for each slice row (case SR-5, section 4.2),
 the ingress registers on the slices' ``ready`` (run C3: -245 ps from a slice's
 ``ready`` across 400 um into the far credit counter), the second reset
-distribution level (run C3: -229 ps from the half's distribution register to
-its far loads), and the 8-entry ack buffer with a queue for each slice (case
-DR-13). The slice's RTL does not change. The reset synchronizer's two stages
-and the alarm catcher have asynchronous pins and stay off the scan chains.
+distribution level (run C3: -229 ps from the half's distribution register to its
+far loads), the 8-entry ack buffer with a queue for each slice (case DR-13), and
+the egress registers on the slices' ``ready`` and the ingress registers on the
+slices' request and ack credits (case SR-11). The slice's RTL does not change.
+The reset synchronizer's two stages and the alarm catcher have asynchronous pins
+and stay off the scan chains.
 
 10.3 Slice boundary
 -------------------

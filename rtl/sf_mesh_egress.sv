@@ -83,6 +83,19 @@ module sf_mesh_egress #(
     end
   end
 
+  // ---------------------------------------------------------------- slice ready
+  // Each slice's ready is registered here before the credit logic, so that
+  // the wire from a slice across the half has a cycle of its own.
+  logic [3:0] slice_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_dist_q) begin
+      slice_ready_q <= '0;
+    end else begin
+      slice_ready_q <= slice_ready;
+    end
+  end
+
   // ---------------------------------------------------------------- slice buffers
   logic [3:0]       rsp_head_valid;
   logic [3:0][80:0] rsp_head;
@@ -145,7 +158,7 @@ module sf_mesh_egress #(
     ) u_rsp_credit (
       .clk    (clk),
       .rst_n  (rst_dist_q),
-      .link   (slice_ready[slice]),
+      .link   (slice_ready_q[slice]),
       .free   (rsp_pop[slice]),
       .credit (rsp_credit[slice])
     );
@@ -155,7 +168,7 @@ module sf_mesh_egress #(
     ) u_snp_credit (
       .clk    (clk),
       .rst_n  (rst_dist_q),
-      .link   (slice_ready[slice]),
+      .link   (slice_ready_q[slice]),
       .free   (snp_pop[slice]),
       .credit (snp_credit[slice])
     );
@@ -165,7 +178,7 @@ module sf_mesh_egress #(
     ) u_dac_credit (
       .clk    (clk),
       .rst_n  (rst_dist_q),
-      .link   (slice_ready[slice]),
+      .link   (slice_ready_q[slice]),
       .free   (dac_pop[slice]),
       .credit (dac_credit[slice])
     );

@@ -151,6 +151,10 @@ module sf_mesh_ingress (
   end
 
   // ---------------------------------------------------------------- slice credits
+  // The slices' credit pulses are registered here before the counters, so
+  // that the wire from a slice across the half has a cycle of its own.
+  logic [7:0]      slice_req_credit_q;
+  logic [7:0]      slice_ack_credit_q;
   logic [7:0][3:0] req_credits;
   logic [7:0][2:0] ack_credits;
   logic [7:0]      req_take;
@@ -181,12 +185,22 @@ module sf_mesh_ingress (
 
   always_ff @(posedge clk) begin
     if (!rst_dist_q) begin
+      slice_req_credit_q <= '0;
+      slice_ack_credit_q <= '0;
+    end else begin
+      slice_req_credit_q <= slice_req_credit;
+      slice_ack_credit_q <= slice_ack_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_dist_q) begin
       req_credits <= '0;
       ack_credits <= '0;
     end else begin
       for (int slice = 0; slice < 8; slice++) begin
-        req_credits[slice] <= req_credits[slice] + 4'(slice_req_credit[slice]) - 4'(req_take[slice]);
-        ack_credits[slice] <= ack_credits[slice] + 3'(slice_ack_credit[slice]) - 3'(ack_take[slice]);
+        req_credits[slice] <= req_credits[slice] + 4'(slice_req_credit_q[slice]) - 4'(req_take[slice]);
+        ack_credits[slice] <= ack_credits[slice] + 3'(slice_ack_credit_q[slice]) - 3'(ack_take[slice]);
       end
     end
   end
