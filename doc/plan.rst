@@ -244,9 +244,9 @@ Unit                    Function
 ``sf_config``           registers, thresholds, status and event counters
 ``sf_sensor_if``        threshold registers beside the sensor, temperature capture, alarm catcher
                         and synchronizer
-``sf_reset_sync``       reset synchronizer and the first distribution level, one register a half,
-                        the east one placed east of the keep-out as that path's spine register
-``sf_reset_dist``       second-level reset register of the slice columns and the configuration units
+``sf_reset_sync``       reset synchronizer with the ``test_mode`` bypass
+``sf_reset_dist``       reset distribution register: ``u_rst_west`` and ``u_rst_east`` (first level),
+                        ``u_rst_column0`` to ``u_rst_column3`` and ``u_rst_config`` (second level)
 ``droop_sensor``        black box
 ======================= ====================================================================
 
@@ -288,11 +288,11 @@ and 0.5 from the far half. The registered ``ready`` at the egress delays only
 the first credits that the egress returns to a slice, by one cycle.
 
 Every path that crosses the sensor's keep-out gets one pipeline register in the
-spine: the request and ack buses to the far half, slice credits back from it, the
-crossing response streams and their credits, the far half's events and ready
-signals. The first reset distribution register of the east half, placed east of
-the keep-out, is that path's spine register. The alarm is the exception
-(section 5.3).
+spine: the request and ack buses to the far half, slice credits back from it,
+the crossing response streams and their credits, the far half's events and ready
+signals. The first reset distribution register of the east half
+(``u_rst_east``), placed east of the keep-out, is that path's spine register.
+The alarm is the exception (section 5.3).
 
 5 Clocks and resets
 ===================
@@ -312,13 +312,16 @@ counters).
 ---------
 
 ``rst_n`` enters a two-flop synchronizer with asynchronous assertion in
-``sf_reset_sync`` at the spine centre. One distribution register for each half
-follows. Each group of top-level registers then takes its reset from a second
-distribution register of its own, placed with the group: each ingress, each
-egress, the spine registers of each slice column (which also drive that
-column's two slices) and the configuration units (AHB slave, configuration and
-sensor interface). Each slice registers its ``rst_n`` once more. All other
-flops reset synchronously. In ``test_mode`` the synchronizer is bypassed.
+``sf_reset_sync`` beside the keep-out on its west side. One distribution
+register for each half follows: ``u_rst_west`` beside the synchronizer and
+``u_rst_east`` east of the keep-out, where it is the spine register of the path
+to the east half, so both halves release at the same edge. Each group of
+top-level registers then takes its reset from a second distribution register of
+its own, placed with the group: each ingress, each egress, the spine registers
+of each slice column (which also drive that column's two slices) and the
+configuration units (AHB slave, configuration and sensor interface). Each slice
+registers its ``rst_n`` once more. All other flops reset synchronously. In
+``test_mode`` the synchronizer is bypassed.
 
 The distribution registers are listed below with the loads that they reset.
 
@@ -329,12 +332,14 @@ The distribution registers are listed below with the loads that they reset.
    * - Register
      - Level
      - Loads
-   * - ``u_reset_sync/rst_west_n``
+   * - ``u_rst_west/rst_dist_q``
      - 1
-     - the second-level registers of the west half
-   * - ``u_reset_sync/rst_east_n``
+     - the second-level registers of the west half (``u_ingress0``,
+       ``u_egress0``, ``u_rst_column0``, ``u_rst_column1``, ``u_rst_config``)
+   * - ``u_rst_east/rst_dist_q``
      - 1
-     - the second-level registers of the east half
+     - the second-level registers of the east half (``u_ingress1``,
+       ``u_egress1``, ``u_rst_column2``, ``u_rst_column3``)
    * - ``u_ingress0/rst_dist_q``, ``u_ingress1/rst_dist_q``
      - 2
      - its own ingress
@@ -566,11 +571,12 @@ snoop and one data-array channel for each slice row (case SR-5, section 4.2),
 the ingress registers on the slices' ``ready`` (run C3: -245 ps from a slice's
 ``ready`` across 400 um into the far credit counter), the second reset
 distribution level (run C3: -229 ps from the half's distribution register to its
-far loads), the 8-entry ack buffer with a queue for each slice (case DR-13), and
-the egress registers on the slices' ``ready`` and the ingress registers on the
-slices' request and ack credits (case SR-11). The slice's RTL does not change.
-The reset synchronizer's two stages and the alarm catcher have asynchronous pins
-and stay off the scan chains.
+far loads), the 8-entry ack buffer with a queue for each slice (case DR-13), the
+egress registers on the slices' ``ready`` and the ingress registers on the
+slices' request and ack credits (case SR-11), and the east half's first reset
+distribution register as an instance of its own, ``u_rst_east`` (case SR-12).
+The slice's RTL does not change. The reset synchronizer's two stages and the
+alarm catcher have asynchronous pins and stay off the scan chains.
 
 10.3 Slice boundary
 -------------------

@@ -82,10 +82,12 @@ module sf_cluster (
 /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------- reset
-  // First level in the synchronizer, one register a half. The second level
-  // is a register in each ingress and egress, one for each slice column and
+  // The first level has one register a half. u_rst_east is placed east of
+  // the keep-out, where it is that path's spine register. The second level
+  // has a register in each ingress and egress, one for each slice column and
   // one for the configuration units. Columns 1 and 2 also reset the spine
   // registers beside the keep-out.
+  logic       rst_sync_n;
   logic       rst_west_n;
   logic       rst_east_n;
   logic [3:0] rst_column_n;
@@ -96,8 +98,19 @@ module sf_cluster (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_west_n (rst_west_n),
-    .rst_east_n (rst_east_n)
+    .rst_sync_n (rst_sync_n)
+  );
+
+  sf_reset_dist u_rst_west (
+    .clk        (clk),
+    .rst_n      (rst_sync_n),
+    .rst_dist_q (rst_west_n)
+  );
+
+  sf_reset_dist u_rst_east (
+    .clk        (clk),
+    .rst_n      (rst_sync_n),
+    .rst_dist_q (rst_east_n)
   );
 
   sf_reset_dist u_rst_column0 (

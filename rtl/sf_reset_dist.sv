@@ -1,5 +1,5 @@
 // ============================================================================
-// sf_reset_dist.sv: second-level reset distribution register
+// sf_reset_dist.sv: reset distribution register
 // ============================================================================
 
 module sf_reset_dist (
@@ -8,8 +8,8 @@ module sf_reset_dist (
   output logic rst_dist_q
 );
 
-  // Every second-level register copies the same first-level one, so synthesis
-  // is kept from merging them. Each is placed with the group that it resets.
+  // Registers of one level copy the same signal, so synthesis is kept from
+  // merging them. Each is placed with the loads that it resets.
   (* keep *)
   always_ff @(posedge clk) begin
     rst_dist_q <= rst_n;
