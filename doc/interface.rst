@@ -121,11 +121,13 @@ The order of flits is kept in these cases and in no other:
 * requests of one port to one slice are looked up in arrival order unless one of
   them is parked (section 5.4);
 * responses of one slice to one port leave in the order of their lookups;
-* snoops of one slice leave in lookup order, and so do its data-array commands.
+* snoops of one slice leave in lookup order, and so do its data-array commands;
+* acks of one port to one slice are taken by the slice in arrival order.
 
-The order between different slices, and between a slice's responses on
-different ports, is free. Because every line is owned by exactly one slice, all
-commands for one line leave in order by one port.
+The order between different slices, between a slice's responses on different
+ports, and between acks that enter by different ports, is free. Because every
+line is owned by exactly one slice, all commands for one line leave in order by
+one port.
 
 2.3 Link-up and credits across a reset
 --------------------------------------
