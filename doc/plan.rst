@@ -244,8 +244,9 @@ Unit                    Function
 ``sf_config``           registers, thresholds, status and event counters
 ``sf_sensor_if``        threshold registers beside the sensor, temperature capture, alarm catcher
                         and synchronizer
-``sf_reset_sync``       reset synchronizer and the first distribution level, one register a half,
-                        the east one placed east of the keep-out as that path's spine register
+``sf_reset_sync``       reset synchronizer with the ``test_mode`` bypass
+``sf_reset_dist``       reset distribution register: ``u_rst_west`` and ``u_rst_east`` (first level),
+                        ``u_rst_column0`` to ``u_rst_column3`` and ``u_rst_config`` (second level)
 ``droop_sensor``        black box
 ======================= ====================================================================
 
@@ -276,17 +277,22 @@ its commands in order.
 Each ingress and each egress registers every slice's ``ready`` at its own end
 before the credit logic, and each ingress registers the slices' request and ack
 credits before its credit counters, so that no wire crosses the die in the same
-cycle as a decision. The extra register lengthens each slice's request and ack
-credit loop by a cycle, to 5 cycles in the near half and 8 in the far half,
-which the 8-entry request input carries at one flit a cycle and the 4-entry ack
-input at 0.5.
+cycle as a decision. A slice that frees an input entry in cycle *t* pulses its
+credit in cycle *t* + 2. The ingress registers the pulse, counts it at the end
+of cycle *t* + 3 and sends on it in cycle *t* + 4, and the flit is written into
+the slice's input at the end of cycle *t* + 5, so the entry is used again from
+cycle *t* + 6. The far half adds a spine register in each direction, which makes
+its loop 8 cycles. The 8-entry request input therefore carries one flit a cycle
+from either half, and the 4-entry ack input 0.67 flit a cycle from the near half
+and 0.5 from the far half. The registered ``ready`` at the egress delays only
+the first credits that the egress returns to a slice, by one cycle.
 
 Every path that crosses the sensor's keep-out gets one pipeline register in the
-spine: the request and ack buses to the far half, slice credits back from it, the
-crossing response streams and their credits, the far half's events and ready
-signals. The first reset distribution register of the east half, placed east of
-the keep-out, is that path's spine register. The alarm is the exception
-(section 5.3).
+spine: the request and ack buses to the far half, slice credits back from it,
+the crossing response streams and their credits, the far half's events and ready
+signals. The first reset distribution register of the east half
+(``u_rst_east``), placed east of the keep-out, is that path's spine register.
+The alarm is the exception (section 5.3).
 
 5 Clocks and resets
 ===================
@@ -306,13 +312,60 @@ counters).
 ---------
 
 ``rst_n`` enters a two-flop synchronizer with asynchronous assertion in
-``sf_reset_sync`` at the spine centre. One distribution register for each half
-follows. Each group of top-level registers then takes its reset from a second
-distribution register of its own, placed with the group: each ingress, each
-egress, the spine registers of each slice column (which also drive that
-column's two slices) and the configuration units (AHB slave, configuration and
-sensor interface). Each slice registers its ``rst_n`` once more. All other
-flops reset synchronously. In ``test_mode`` the synchronizer is bypassed.
+``sf_reset_sync`` beside the keep-out on its west side. One distribution
+register for each half follows: ``u_rst_west`` beside the synchronizer and
+``u_rst_east`` east of the keep-out, where it is the spine register of the path
+to the east half, so both halves release at the same edge. Each group of
+top-level registers then takes its reset from a second distribution register of
+its own, placed with the group: each ingress, each egress, the spine registers
+of each slice column (which also drive that column's two slices) and the
+configuration units (AHB slave, configuration and sensor interface). Each slice
+registers its ``rst_n`` once more. All other flops reset synchronously. In
+``test_mode`` the synchronizer is bypassed.
+
+The distribution registers are listed below with the loads that they reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Register
+     - Level
+     - Loads
+   * - ``u_rst_west/rst_dist_q``
+     - 1
+     - the second-level registers of the west half (``u_ingress0``,
+       ``u_egress0``, ``u_rst_column0``, ``u_rst_column1``, ``u_rst_config``)
+   * - ``u_rst_east/rst_dist_q``
+     - 1
+     - the second-level registers of the east half (``u_ingress1``,
+       ``u_egress1``, ``u_rst_column2``, ``u_rst_column3``)
+   * - ``u_ingress0/rst_dist_q``, ``u_ingress1/rst_dist_q``
+     - 2
+     - its own ingress
+   * - ``u_egress0/rst_dist_q``, ``u_egress1/rst_dist_q``
+     - 2
+     - its own egress
+   * - ``u_rst_column0/rst_dist_q``
+     - 2
+     - ``rst_n`` of ``u_slice0`` and ``u_slice4``
+   * - ``u_rst_column1/rst_dist_q``
+     - 2
+     - ``rst_n`` of ``u_slice1`` and ``u_slice5``, and the spine registers
+       toward the west half (``u_spine_req1``, ``u_spine_ack1``,
+       ``u_spine_rsp_west``, ``u_spine_credits_west``, ``u_spine_status_west``,
+       ``u_spine_events_west``)
+   * - ``u_rst_column2/rst_dist_q``
+     - 2
+     - ``rst_n`` of ``u_slice2`` and ``u_slice6``, and the spine registers
+       toward the east half (``u_spine_req0``, ``u_spine_ack0``,
+       ``u_spine_rsp_east``, ``u_spine_credits_east``, ``u_spine_status_east``)
+   * - ``u_rst_column3/rst_dist_q``
+     - 2
+     - ``rst_n`` of ``u_slice3`` and ``u_slice7``
+   * - ``u_rst_config/rst_dist_q``
+     - 2
+     - ``u_ahb_slave``, ``u_config`` and ``u_sensor_if``
 
 The AHB slave's data-phase registers (transfer pending, write and legal) have
 no reset. They load at every edge at which ``ahb_hready`` is high, so an address
@@ -517,10 +570,13 @@ the AHB slave's address phase in the first cycle after reset (case SR-6), one
 snoop and one data-array channel for each slice row (case SR-5, section 4.2),
 the ingress registers on the slices' ``ready`` (run C3: -245 ps from a slice's
 ``ready`` across 400 um into the far credit counter), the second reset
-distribution level (run C3: -229 ps from the half's distribution register to
-its far loads), and the 8-entry ack buffer with a queue for each slice (case
-DR-13). The slice's RTL does not change. The reset synchronizer's two stages
-and the alarm catcher have asynchronous pins and stay off the scan chains.
+distribution level (run C3: -229 ps from the half's distribution register to its
+far loads), the 8-entry ack buffer with a queue for each slice (case DR-13), the
+egress registers on the slices' ``ready`` and the ingress registers on the
+slices' request and ack credits (case SR-11), and the east half's first reset
+distribution register as an instance of its own, ``u_rst_east`` (case SR-12).
+The slice's RTL does not change. The reset synchronizer's two stages and the
+alarm catcher have asynchronous pins and stay off the scan chains.
 
 10.3 Slice boundary
 -------------------
