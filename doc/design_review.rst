@@ -312,7 +312,7 @@ are listed below.
        returns 4 response credits caps each response channel at 0.5 flit a
        cycle, about 1,000 accepts per 1,000 cycles.
      - The mesh stop holds at least 8 entries for each output channel, against
-       a 7-cycle loop (interface, section 2.4).
+       an 8-cycle loop counted port to port (interface, section 2.4).
      - The bench's mesh model at that depth in every run.
    * - SR-11
      - medium
@@ -321,9 +321,10 @@ are listed below.
        returns credits, and slice 1's request and ack credits reach the west
        ingress's counters over about 400 um in the top's 0.562 ns share.
      - Each egress registers its slices' ``ready`` as well, and each ingress
-       registers the slices' request and ack credits. The loops grow to 5
+       registers the slices' request and ack credits. The loops grow to 6
        cycles (near half) and 8 (far half), which the slices' 8-entry request
-       and 4-entry ack inputs still carry (plan, section 4.2).
+       inputs carry at one flit a cycle and their 4-entry ack inputs at 0.67
+       and 0.5 (plan, section 4.2).
      - ``sf_cluster_tb +test=workload`` and ``+test=far`` (far-half rates);
        flat timing of the cluster.
    * - SR-12

@@ -31,11 +31,10 @@ export CLOCK_WIRE_LAYER      = M5
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SLICE_TOP_UNITS = sf_cluster sf_mesh_% sf_ahb_slave sf_config sf_sensor_if \
-                  sf_reset_sync droop_sensor
-export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/sf_pkg.sv \
-  $(filter-out $(patsubst %,$(PROJECT_DIR)/rtl/%.sv,$(SLICE_TOP_UNITS) sf_pkg), \
-    $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+# The slice's own units only, so that a change of a top-level file leaves
+# the slice's synthesis alone
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/rtl/,sf_pkg.sv sf_clock_gate.sv sf_sram_256x128.sv) \
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/sf_slice*.sv))
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/sf_slice_func.sdc
 export FLOW_SDC  = $(SDC_FILE)
 
