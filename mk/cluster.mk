@@ -4,7 +4,7 @@
 
 sf_cluster_floorplan_hooks := $(addprefix flow/sf_cluster/,setup.tcl outline.tcl pins.tcl \
                                 scan_swap.tcl floorplan.tcl pdn.tcl pdn_post.tcl slice_straps.tcl keepout.tcl)
-sf_cluster_gpl_hooks       := $(addprefix flow/sf_cluster/,global_place_post.tcl scan_stitch.tcl)
+sf_cluster_gpl_hooks       := $(addprefix flow/sf_cluster/,global_place_post.tcl boundary.tcl scan_stitch.tcl)
 sf_cluster_cts_hooks       := flow/sf_cluster/cts_post.tcl
 sf_cluster_final_hooks     := $(addprefix flow/sf_cluster/,final_pre.tcl final_report.tcl)
 
@@ -13,7 +13,7 @@ $(eval $(call flow_block,sf_cluster))
 # The top reads the slice through its abstract and timing views, which the
 # slice's own flow writes. SLICE_VIEWS on make's command line names another
 # folder of them instead, such as the committed views/sf_slice that CI uses.
-slice_flow_views    := $(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
+slice_flow_views    := $(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
 SLICE_VIEWS         ?= $(slice_flow_views)
 CLUSTER_SLICE_VIEWS := $(addprefix $(SLICE_VIEWS)/, \
                          sf_slice.lef sf_slice_slow.lib sf_slice_typical.lib sf_slice_fast.lib)

@@ -5,7 +5,9 @@
 FLOW_CORES ?= 8
 FLOW_STATE := build/flow
 
-slice_results   := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
+# The slice's final database is its ECO variant, made from the routed base.
+slice_base_results := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
+slice_results      := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
 cluster_results := $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/base
 
 # Platform list plus DFFHQx4, which has no scan twin. Synthesis also keeps
@@ -82,9 +84,10 @@ flow_image = $(call flow_orfs,$(1),$(FLOW_DONT_USE)) run \
   RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl RUN_LOG_NAME_STEM=image \
   IMAGE_ODB=$(2) IMAGE_FILE=$(CURDIR)/$(3)
 
-# Abstract LEF and one Liberty view per corner, each in a session of its own
+# Abstract LEF and one Liberty view per corner, each in a session of its own:
+# $(1) block, $(2) variant
 flow_abstract = for corner in slow typical fast; do \
-  $(call flow_orfs,$(1),$(FLOW_DONT_USE)) run \
+  $(call flow_orfs,$(1),$(FLOW_DONT_USE)) FLOW_VARIANT=$(2) run \
     RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
     ABSTRACT_CORNER=$$corner || exit 1; \
   done
@@ -112,18 +115,27 @@ slice-cts:       $(FLOW_STATE)/sf_slice/stamp/cts
 slice-route:     $(FLOW_STATE)/sf_slice/stamp/route
 slice-final:     $(FLOW_STATE)/sf_slice/stamp/final
 
-slice-abstract: $(FLOW_STATE)/sf_slice/stamp/final
-	$(call flow_abstract,sf_slice)
-
-# Vt swaps on the routed slice, as variant eco, then its final report and GDS
+# Timing repair on the routed slice, as variant eco, then its final report
+# and GDS. It runs again when the routed base or the script's content changes.
 slice_eco_results := $(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
-slice-eco: $(FLOW_STATE)/sf_slice/stamp/final flow/sf_slice/eco.tcl
+$(FLOW_STATE)/sf_slice/hash/eco: FORCE
+	@mkdir -p $(@D)
+	@md5sum flow/sf_slice/eco.tcl $(FLOW_LIBRARY) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sf_slice eco: inputs changed"; fi
+
+$(FLOW_STATE)/sf_slice/stamp/eco: $(FLOW_STATE)/sf_slice/hash/eco $(FLOW_STATE)/sf_slice/stamp/final
 	@mkdir -p $(slice_eco_results)
 	$(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_BASE_RESULTS=$(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
+	  ECO_BASE_RESULTS=$(CURDIR)/$(slice_base_results)
 	cp $(slice_eco_results)/6_1_fill.sdc $(slice_eco_results)/6_final.sdc
 	$(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco do-6_report do-gds
+	@touch $@
+
+slice-eco: $(FLOW_STATE)/sf_slice/stamp/eco
+
+slice-abstract: $(FLOW_STATE)/sf_slice/stamp/eco
+	$(call flow_abstract,sf_slice,eco)
 
 slice-image: $(FLOW_STATE)/sf_slice/stamp/place
 	$(call flow_image,sf_slice,3_place.odb,$(FLOW_STATE)/sf_slice/slice_place.png)

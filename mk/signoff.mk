@@ -40,7 +40,7 @@ own-checks:
 # ----------------------------------------------------------------------------
 
 cluster-abstract: $(FLOW_STATE)/sf_cluster/stamp/final
-	$(call flow_abstract,sf_cluster)
+	$(call flow_abstract,sf_cluster,base)
 
 # The cluster's GDS, abstract, timing views, netlist, parasitics and
 # constraints, the sensor's views and the slice's views and budgets. The

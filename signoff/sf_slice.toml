@@ -7,16 +7,18 @@ design  = "designs/sf_slice.json"
 
 [vars]
 results = "build/flow/sf_slice/results/asap7/sf_slice/base"
+final   = "build/flow/sf_slice/results/asap7/sf_slice/eco"
 
 # ============================================================================
 # Layout from the flow
 # ============================================================================
 
-# The synthesized netlist comes before scan insertion.
+# The synthesized netlist comes before scan insertion. The layout is the
+# routed database after its timing ECO (make slice-eco).
 [files]
 synth = "$results/1_2_yosys.v"
-odb   = "$results/6_final.odb"
-gds   = "$results/6_final.gds"
+odb   = "$final/6_final.odb"
+gds   = "$final/6_final.gds"
 
 # ============================================================================
 # Modes

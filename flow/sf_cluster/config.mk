@@ -14,7 +14,7 @@ export FLOW_BLOCK = $(CLUSTER_DIR)
 
 # Macro views: the slice's abstract of its own database, one Liberty view a
 # corner, and the sensor's views from its datasheet figures
-SLICE_VIEWS     ?= $(PROJECT_DIR)/build/flow/sf_slice/results/asap7/sf_slice/base
+SLICE_VIEWS     ?= $(PROJECT_DIR)/build/flow/sf_slice/results/asap7/sf_slice/eco
 SLICE_LEF       ?= $(SLICE_VIEWS)/sf_slice.lef
 SLICE_LIB_SLOW  ?= $(SLICE_VIEWS)/sf_slice_slow.lib
 SLICE_LIB_FAST  ?= $(SLICE_VIEWS)/sf_slice_fast.lib
@@ -112,14 +112,14 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/global_place_post.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The slice views give 264 to 535 ps of internal insertion at SS. Balanced
-# to it, the tree put the top's flops up to 1.2 ns behind the slice pins
-# through 20-deep delay chains (run C3: setup -625 ps, TNS -365 ns before
-# repair). Without it the slice pins are balanced to the top's flops, which
-# moves about 380 ps from the slices' outputs to their inputs (TNS -66 ns,
-# hold -175 ps at slice inputs, for repair).
+# The slice's view publishes the insertion of its own tree (about 200 to
+# 290 ps at SS once its port registers sit on a short tree), and the tree
+# builder balances the top's registers to the slice pins plus that figure.
+# With the slice's earlier tree (264 to 535 ps) this took 20-deep delay
+# chains, so run C3 built without it (-no_insertion_delay) and met hold at
+# the slice inputs with 10,117 buffers.
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
 export POST_CTS_TCL           = $(CLUSTER_DIR)/cts_post.tcl
 
 # ----------------------------------------------------------------------------
@@ -131,10 +131,6 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# The repair after global routing sat for 26 minutes on one step of
-# repair_design (run C3), with setup 315 ps short after the tree, which it
-# cannot recover. Routing goes ahead without it.
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # ----------------------------------------------------------------------------
 # Final
