@@ -19,14 +19,26 @@ cluster_synth_odb = build/flow/sf_cluster/results/asap7/sf_cluster/base/1_synth.
 check-sensor-views:
 	$(CHECK_OPENROAD) scripts/check_sensor_views.tcl
 
-# The SS view with a wrong hold figure must fail the check
+# Each bad SS view must fail the check with the message named here: a wrong
+# hold figure, an alarm without an arc and an alarm launched by the clock.
+sensor_fault = SENSOR_LIB_SS=$(2) $(CHECK_OPENROAD) scripts/check_sensor_views.tcl \
+    > $(CHECK_STATE)/fault_sensor_$(1).log 2>&1; \
+  status=$$?; grep -q '$(3)' $(CHECK_STATE)/fault_sensor_$(1).log && [ $$status -ne 0 ] \
+  && echo "check_sensor_views fails on $(4), as it must" \
+  || { echo "check_sensor_views passed $(4)"; failed=1; }
+
 check-sensor-faults:
 	@mkdir -p $(CHECK_STATE)
-	@SENSOR_LIB_SS=tests/cases/droop_sensor_ss_hold.lib $(CHECK_OPENROAD) scripts/check_sensor_views.tcl \
-	  > $(CHECK_STATE)/fault_sensor.log 2>&1; \
-	  status=$$?; grep -q 'FAIL' $(CHECK_STATE)/fault_sensor.log && [ $$status -ne 0 ] \
-	  && echo "check_sensor_views fails on a wrong hold figure, as it must" \
-	  || { echo "check_sensor_views passed a wrong hold figure"; exit 1; }
+	@sed -f tests/cases/sensor_alarm_no_arc.sed views/droop_sensor_ss.lib > $(CHECK_STATE)/sensor_alarm_no_arc.lib
+	@sed -f tests/cases/sensor_alarm_clocked.sed views/droop_sensor_ss.lib > $(CHECK_STATE)/sensor_alarm_clocked.lib
+	@for case in sensor_alarm_no_arc sensor_alarm_clocked; do \
+	  ! cmp -s views/droop_sensor_ss.lib $(CHECK_STATE)/$$case.lib || { echo "$$case.lib equals the good view"; exit 1; }; \
+	done
+	@failed=0; \
+	$(call sensor_fault,hold,tests/cases/droop_sensor_ss_hold.lib,has hold 4.0 ps in the view,a wrong hold figure); \
+	$(call sensor_fault,no_arc,$(CHECK_STATE)/sensor_alarm_no_arc.lib,missing arc thr_droop,an alarm without an arc); \
+	$(call sensor_fault,clocked,$(CHECK_STATE)/sensor_alarm_clocked.lib,unexpected arc clk alarm,an alarm launched by the clock); \
+	exit $$failed
 
 check-floorplan-slice: $(FLOW_STATE)/sf_slice/stamp/gpl
 	CHECK_LEVEL=sf_slice CHECK_ODB=$(slice_gpl_odb) CHECK_SYNTH_ODB=$(slice_synth_odb) CHECK_CONFIG=flow/sf_slice/config.mk \

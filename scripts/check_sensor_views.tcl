@@ -232,7 +232,7 @@ set period 1000
 create_clock -name clk -period $period [get_ports clk]
 set_input_delay  -clock clk 0 [get_ports {thr_droop* thr_temp*}]
 set_output_delay -clock clk 0 [get_ports {temp_code* alarm}]
-set_load $rated_load_ff [get_ports temp_code*]
+set_load $rated_load_ff [get_ports {temp_code* alarm}]
 
 proc picoseconds {seconds} {
   return [expr {round($seconds * 1e13) / 10.0}]
@@ -251,6 +251,12 @@ dict for {name direction} $required_pins {
     lappend expected_arcs [list clk $name "Reg Clk to Q" rise]
   }
 }
+
+# The alarm has no clock. Its only arcs come from the droop threshold and give
+# the pin its driver, so that the wire behind it is timed from a real source.
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend expected_arcs [list "thr_droop\[$bit\]" alarm combinational fall rise]
+}
 set expected_arcs [lsort $expected_arcs]
 
 foreach corner $corners {
@@ -266,12 +272,12 @@ foreach corner $corners {
   }
   foreach arc [lsort $arcs] {
     if {$arc ni $expected_arcs} {
-      fail "$corner: unexpected arc $arc"
+      fail "$corner: unexpected arc [join $arc]"
     }
   }
   foreach arc $expected_arcs {
     if {$arc ni $arcs} {
-      fail "$corner: missing arc $arc"
+      fail "$corner: missing arc [join $arc]"
     }
   }
 }
@@ -305,6 +311,13 @@ foreach corner $corners {
     if {$arrival > $code_valid_ps} {
       fail "$corner: [get_full_name $port] is valid $arrival ps after the clock, later than $code_valid_ps"
     }
+  }
+
+  # At the rated load the alarm must switch with the code outputs' transition.
+  set code_slew  [format %.1f [get_property [get_pins {u_sensor/temp_code[0]}] slew_max]]
+  set alarm_slew [format %.1f [get_property [get_pins u_sensor/alarm] slew_max]]
+  if {$alarm_slew != $code_slew} {
+    fail "$corner: alarm has a transition of $alarm_slew ps at the rated load, the code outputs $code_slew"
   }
 }
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# droop_sensor.lef: abstract of the droop and thermal sensor
+# droop_sensor.lef: sensor abstract, written by hand from its datasheet
 # ============================================================================
 
 VERSION 5.8 ;

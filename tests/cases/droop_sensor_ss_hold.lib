@@ -147,12 +147,26 @@ library (droop_sensor_SS) {
     }
 
     /* ------------------------------------------------------------ droop alarm */
-    /* Asynchronous output, so no arc is given. */
+    /* The alarm has no clock. Its arc runs from the droop threshold, which sets
+       the comparator's trip level, and gives the code outputs' driver with no
+       intrinsic delay, since the datasheet gives no response time. Without an
+       arc the pin was an ideal source, with no transition and no load delay.
+       The cluster's set_max_delay -from this pin starts its bound here and
+       breaks the threshold paths through it. */
     pin (alarm) {
       direction : output;
       max_capacitance : 20;
       related_power_pin : VDD;
       related_ground_pin : VSS;
+      timing () {
+        related_pin : "thr_droop";
+        timing_type : combinational;
+        timing_sense : non_unate;
+        cell_rise (load_template_5) { values ("1.2, 3.0, 6.0, 12.0, 24.0"); }
+        cell_fall (load_template_5) { values ("1.2, 3.0, 6.0, 12.0, 24.0"); }
+        rise_transition (load_template_5) { values ("14.4, 18.0, 24.0, 36.0, 60.0"); }
+        fall_transition (load_template_5) { values ("14.4, 18.0, 24.0, 36.0, 60.0"); }
+      }
     }
   }
 }

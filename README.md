@@ -90,8 +90,12 @@ What is open:
 - Three asynchronous flops of the top (the reset synchronizer's two stages and
   the alarm catcher) stay off the scan chains, since ASAP7 has no scan flop
   with an asynchronous pin.
-- The sensor's alarm pin has no timing arc in its Liberty view, so the SDC's
-  300 ps bound from it is dropped (STA-1554).
+- OpenSTA warns that `u_sensor/alarm` is no valid start point (STA-1554), as
+  it does for every pin that is neither an input port nor a clock pin. The
+  SDC's 300 ps bound from it still applies: the routed alarm wire is timed
+  against it (287 ps of slack at SS, run C3). The sensor's views now give the
+  alarm a driver, from the droop threshold, so that its wire is timed from a
+  real transition (23 ps at the pin) and not from an ideal source.
 - Flat timing reads the slices' registers into the mean clock arrival that
   the port budgets count from, which moves port paths by about 195 ps at SS
   against the top's view; flat, the SDC's cut on the slices' scan_in pins
