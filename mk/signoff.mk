@@ -58,3 +58,27 @@ handoff: cluster-abstract slice-abstract
 	cp constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc $(HANDOFF_DIR)/sf_slice/
 	cp views/droop_sensor* $(HANDOFF_DIR)/droop_sensor/
 	@echo "Hand-off views in $(HANDOFF_DIR)"
+
+# ----------------------------------------------------------------------------
+# Slice budgets
+# ----------------------------------------------------------------------------
+
+# The table of the slice's port budgets is a committed document, written from
+# the slice's constraints and its SS and FF views. BUDGET_VIEWS=views/sf_slice
+# writes it from the committed snapshot of the views, without the flow.
+BUDGET_VIEWS ?= $(slice_results)
+budget_kit    = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+
+.PHONY: slice-budgets
+slice-budgets: doc/slice_budgets.rst
+
+doc/slice_budgets.rst: scripts/slice_budgets.tcl constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc \
+                       $(BUDGET_VIEWS)/sf_slice_slow.lib $(BUDGET_VIEWS)/sf_slice_fast.lib
+	@mkdir -p build/budgets
+	BUDGET_KIT_SS=$(call budget_kit,SS) BUDGET_KIT_FF=$(call budget_kit,FF) \
+	BUDGET_VIEW_SS=$(BUDGET_VIEWS)/sf_slice_slow.lib BUDGET_VIEW_FF=$(BUDGET_VIEWS)/sf_slice_fast.lib \
+	BUDGET_SDC_FUNC=constraints/sf_slice_func.sdc BUDGET_SDC_SHIFT=constraints/sf_slice_shift.sdc \
+	BUDGET_TABLE=$@.new BUDGET_WORK=build/budgets \
+	  sta -no_init -no_splash -exit -threads 2 scripts/slice_budgets.tcl > build/budgets/budgets.log 2>&1 \
+	  || { grep '^FAIL' build/budgets/budgets.log; echo "FAIL budgets: build/budgets/budgets.log"; exit 1; }
+	@mv $@.new $@
