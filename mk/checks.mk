@@ -62,3 +62,66 @@ check-floorplan-faults: $(FLOW_STATE)/sf_slice/stamp/gpl
 	  status=$$?; grep -q '^FAIL sram_orient' $(CHECK_STATE)/fault_sram.log && [ $$status -ne 0 ] \
 	  || { echo "check_floorplan passed a turned SRAM"; exit 1; }
 	@echo "check_floorplan failed on both bad inputs, as it must"
+
+# ----------------------------------------------------------------------------
+# Timing views against the routed databases
+# ----------------------------------------------------------------------------
+
+# Each block's results folder, which a run on another build may name instead
+VIEWS_RESULTS_sf_slice   ?= $(slice_results)
+VIEWS_RESULTS_sf_cluster ?= $(cluster_results)
+VIEWS_CORNERS            := slow typical fast
+
+# One corner's view against the routed database, in the flow's session for
+# that corner: $(1) block, $(2) corner, $(3) view file, $(4) log
+check_views = $(call flow_orfs,$(1),$(FLOW_DONT_USE)) run \
+    RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl RUN_LOG_NAME_STEM=8_views_$(2) \
+    RESULTS_DIR=$(abspath $(VIEWS_RESULTS_$(1))) VIEW_CORNER=$(2) VIEW_LIB=$(abspath $(3)) \
+    > $(4) 2>&1
+
+.PHONY: check-views check-views-faults
+
+# Every corner of both levels runs, and the target fails if any failed.
+check-views:
+	@mkdir -p $(CHECK_STATE)
+	@status=0; \
+	for block in sf_slice sf_cluster; do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    $(MAKE) --no-print-directory check-views-one VIEWS_BLOCK=$$block VIEWS_CORNER=$$corner || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# One block and corner, named by VIEWS_BLOCK and VIEWS_CORNER
+.PHONY: check-views-one
+check-views-one:
+	@$(call check_views,$(VIEWS_BLOCK),$(VIEWS_CORNER),$(VIEWS_RESULTS_$(VIEWS_BLOCK))/$(VIEWS_BLOCK)_$(VIEWS_CORNER).lib,$(CHECK_STATE)/views_$(VIEWS_BLOCK)_$(VIEWS_CORNER).log); \
+	status=$$?; \
+	grep -E '^(figure|capacitance|clock|setup|hold|output|Outputs:) ' $(CHECK_STATE)/views_$(VIEWS_BLOCK)_$(VIEWS_CORNER).log; \
+	grep -E '^VIEWS (PASS|FAIL)' $(CHECK_STATE)/views_$(VIEWS_BLOCK)_$(VIEWS_CORNER).log \
+	  || echo "VIEWS FAIL: $(VIEWS_BLOCK) $(VIEWS_CORNER), no verdict ($(CHECK_STATE)/views_$(VIEWS_BLOCK)_$(VIEWS_CORNER).log)"; \
+	exit $$status
+
+# Each bad view must fail with the figure named here: the slice's SS view with
+# one input's capacitance typed ten times too large, and its SS view checked
+# at FF, as when several corners share the session that writes the views.
+check-views-faults:
+	@mkdir -p $(CHECK_STATE)
+	@sed '/pin("in0_valid")/,/capacitance/ s/capacitance : [0-9.]*;/capacitance : 66.7765;/' \
+	  $(VIEWS_RESULTS_sf_slice)/sf_slice_slow.lib > $(CHECK_STATE)/views_bad_cap.lib
+	@! cmp -s $(VIEWS_RESULTS_sf_slice)/sf_slice_slow.lib $(CHECK_STATE)/views_bad_cap.lib \
+	  || { echo "views_bad_cap.lib equals the good view"; exit 1; }
+	@failed=0; \
+	$(call check_views,sf_slice,slow,$(CHECK_STATE)/views_bad_cap.lib,$(CHECK_STATE)/fault_views_cap.log); \
+	status=$$?; grep -q '^FAIL capacitance in0_valid:' $(CHECK_STATE)/fault_views_cap.log && [ $$status -ne 0 ] \
+	  && echo "check_views fails on a wrong capacitance, as it must" \
+	  || { echo "check_views passed a wrong capacitance"; failed=1; }; \
+	$(call check_views,sf_slice,fast,$(VIEWS_RESULTS_sf_slice)/sf_slice_slow.lib,$(CHECK_STATE)/fault_views_corner.log); \
+	status=$$?; \
+	for kind in clock setup hold; do \
+	  grep -q "^FAIL $$kind " $(CHECK_STATE)/fault_views_corner.log || missed="$$missed $$kind"; \
+	done; \
+	[ -z "$$missed" ] && [ $$status -ne 0 ] \
+	  && echo "check_views fails on the SS view at FF in clock, setup and hold, as it must" \
+	  || { echo "check_views passed the SS view at FF in:$$missed"; failed=1; }; \
+	exit $$failed
