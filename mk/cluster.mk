@@ -17,10 +17,10 @@ slice_flow_views    := $(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/b
 SLICE_VIEWS         ?= $(slice_flow_views)
 CLUSTER_SLICE_VIEWS := $(addprefix $(SLICE_VIEWS)/, \
                          sf_slice.lef sf_slice_slow.lib sf_slice_typical.lib sf_slice_fast.lib)
-$(FLOW_STATE)/sf_cluster/stamp/synth: $(CLUSTER_SLICE_VIEWS)
 ifeq ($(SLICE_VIEWS),$(slice_flow_views))
-$(CLUSTER_SLICE_VIEWS) &:
-	$(MAKE) slice-abstract
+$(FLOW_STATE)/sf_cluster/stamp/synth: $(slice_views)
+else
+$(FLOW_STATE)/sf_cluster/stamp/synth: $(CLUSTER_SLICE_VIEWS)
 endif
 
 .PHONY: cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-cts cluster-route \

@@ -35,6 +35,11 @@ flow_section_cts       := Routing
 flow_section_route     := Final
 flow_section_final     := END
 
+# make -n cannot run a hash recipe, so it would list every stage as due.
+# Under -n the hash files are taken as they stand, and 'make flow-hashes'
+# brings them up to date beforehand without running a stage.
+flow_hash_force := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),,FORCE)
+
 # The hash file changes only when the content of a stage's inputs does: the
 # hook files given, the RTL for synthesis, the SDC, the config.mk sections
 # and the ORFS command line. A stamp then follows the hash and the stage
@@ -42,7 +47,7 @@ flow_section_final     := END
 #   $(1) block  $(2) stage  $(3) stage before  $(4) hook files
 #   $(5) dont-use list  $(6) ORFS targets
 define flow_stage
-$(FLOW_STATE)/$(1)/hash/$(2): FORCE
+$(FLOW_STATE)/$(1)/hash/$(2): $(flow_hash_force)
 	@mkdir -p $$(@D)
 	@set -e; \
 	sdc=$$$$($(call flow_orfs,$(1),$(5)) print-FLOW_SDC | sed 's/^[^:]*: *//'); \
@@ -89,6 +94,11 @@ flow_abstract = for corner in slow typical fast; do \
     ABSTRACT_CORNER=$$corner || exit 1; \
   done
 
+# The views of a block $(1) in its results folder, written again only when
+# its final stage, the script or its constraints are newer
+flow_views = $(addprefix $(FLOW_STATE)/$(1)/results/asap7/$(1)/base/,$(1).lef \
+  $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib)
+
 # ----------------------------------------------------------------------------
 # Slice
 # ----------------------------------------------------------------------------
@@ -112,8 +122,12 @@ slice-cts:       $(FLOW_STATE)/sf_slice/stamp/cts
 slice-route:     $(FLOW_STATE)/sf_slice/stamp/route
 slice-final:     $(FLOW_STATE)/sf_slice/stamp/final
 
-slice-abstract: $(FLOW_STATE)/sf_slice/stamp/final
+slice_views := $(call flow_views,sf_slice)
+
+$(slice_views) &: $(FLOW_STATE)/sf_slice/stamp/final flow/lib/abstract.tcl constraints/sf_slice_func.sdc
 	$(call flow_abstract,sf_slice)
+
+slice-abstract: $(slice_views)
 
 # Vt swaps on the routed slice, as variant eco, then its final report and GDS
 slice_eco_results := $(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
@@ -130,6 +144,11 @@ slice-image: $(FLOW_STATE)/sf_slice/stamp/place
 
 ci-slice-gpl: $(FLOW_STATE)/sf_slice/stamp/gpl
 	$(call flow_gate,sf_slice)
+
+flow_stages := synth floorplan gpl place cts route final
+
+.PHONY: flow-hashes
+flow-hashes: $(foreach block,sf_slice sf_cluster,$(foreach stage,$(flow_stages),$(FLOW_STATE)/$(block)/hash/$(stage)))
 
 .PHONY: FORCE
 FORCE:

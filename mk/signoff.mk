@@ -29,7 +29,8 @@ own-checks:
 	              scan-sim-slice scan-sim-cluster check-scan-faults \
 	              check-vt-mix check-vt-faults xcheck check-xcheck-faults \
 	              alarm-latency check-alarm-faults flat-timing check-flat-faults \
-	              ir-drop check-ir-faults check-sensor-views; do \
+	              ir-drop check-ir-faults check-sensor-views check-sensor-faults \
+	              check-views check-views-faults; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
@@ -39,24 +40,100 @@ own-checks:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-cluster-abstract: $(FLOW_STATE)/sf_cluster/stamp/final
+PYTHON_EXE ?= python3
+
+cluster_views := $(call flow_views,sf_cluster)
+
+$(cluster_views) &: $(FLOW_STATE)/sf_cluster/stamp/final flow/lib/abstract.tcl constraints/sf_cluster_func.sdc
 	$(call flow_abstract,sf_cluster)
 
-# The cluster's GDS, abstract, timing views, netlist, parasitics and
-# constraints, the sensor's views and the slice's views and budgets. The
-# cluster's GDS holds the slices' layout. The sensor's cell and the SRAMs'
-# stay empty, since their layouts come from their own suppliers.
-handoff: cluster-abstract slice-abstract
-	@mkdir -p $(HANDOFF_DIR)/sf_cluster $(HANDOFF_DIR)/sf_slice $(HANDOFF_DIR)/droop_sensor
-	$(PYTHON_EXE) scripts/merge_gds.py $(cluster_results)/6_final.gds $(slice_results)/6_final.gds \
-	  $(HANDOFF_DIR)/sf_cluster/sf_cluster.gds
-	cp $(cluster_results)/6_final.v $(cluster_results)/6_final.spef \
-	   $(cluster_results)/sf_cluster.lef $(cluster_results)/sf_cluster_*.lib $(HANDOFF_DIR)/sf_cluster/
-	cp constraints/sf_cluster_func.sdc constraints/sf_cluster_shift.sdc $(HANDOFF_DIR)/sf_cluster/
-	cp $(slice_results)/6_final.gds $(slice_results)/6_final.v $(slice_results)/6_final.spef \
-	   $(slice_results)/sf_slice.lef $(slice_results)/sf_slice_*.lib $(HANDOFF_DIR)/sf_slice/
-	cp constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc $(HANDOFF_DIR)/sf_slice/
-	cp views/droop_sensor* $(HANDOFF_DIR)/droop_sensor/
+cluster-abstract: $(cluster_views)
+
+# Sign-off extracts the final database once a corner, and its SS and FF
+# files are what it times. ASAP7 has one set of extraction rules, so the two
+# carry the same RC and the corners differ in their Liberty only. The run
+# also times every mode and corner (about 5 minutes), and it empties
+# sign-off's folder first, so it runs only when the database is newer than
+# the parasitics there.
+cluster_signoff_spef := $(addprefix build/signoff/sf_cluster/parasitics/,SS.spef FF.spef)
+
+$(cluster_signoff_spef) &: $(FLOW_STATE)/sf_cluster/stamp/final
+	signoff run signoff/sf_cluster.toml --only parasitics -j 2
+	@for file in $(cluster_signoff_spef); do \
+	  [ $$file -nt $< ] || { echo "FAIL hand-off: sign-off wrote no $$file"; exit 1; }; \
+	done
+
+# ---------------------------------------------------------------- files
+handoff_cluster := $(HANDOFF_DIR)/sf_cluster
+handoff_slice   := $(HANDOFF_DIR)/sf_slice
+handoff_sensor  := $(HANDOFF_DIR)/droop_sensor
+
+# The cluster's GDS holds the slices' layout. The sensor's cell and the
+# SRAMs' stay empty, since their layouts come from their own suppliers.
+$(handoff_cluster)/sf_cluster.gds: $(FLOW_STATE)/sf_cluster/stamp/final $(FLOW_STATE)/sf_slice/stamp/final \
+                                   scripts/merge_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/merge_gds.py $(cluster_results)/6_final.gds $(slice_results)/6_final.gds $@
+
+$(handoff_cluster)/sf_cluster.v: $(FLOW_STATE)/sf_cluster/stamp/final
+	@mkdir -p $(@D)
+	cp $(cluster_results)/6_final.v $@
+
+# Copies, named by corner (the kit's slow, typical and fast are SS, TT and FF)
+$(handoff_cluster)/sf_cluster.lef:     $(cluster_results)/sf_cluster.lef
+$(handoff_cluster)/sf_cluster_ss.lib:  $(cluster_results)/sf_cluster_slow.lib
+$(handoff_cluster)/sf_cluster_tt.lib:  $(cluster_results)/sf_cluster_typical.lib
+$(handoff_cluster)/sf_cluster_ff.lib:  $(cluster_results)/sf_cluster_fast.lib
+$(handoff_cluster)/sf_cluster_ss.spef: build/signoff/sf_cluster/parasitics/SS.spef
+$(handoff_cluster)/sf_cluster_ff.spef: build/signoff/sf_cluster/parasitics/FF.spef
+$(handoff_slice)/sf_slice.lef:         $(slice_results)/sf_slice.lef
+$(handoff_slice)/sf_slice_ss.lib:      $(slice_results)/sf_slice_slow.lib
+$(handoff_slice)/sf_slice_tt.lib:      $(slice_results)/sf_slice_typical.lib
+$(handoff_slice)/sf_slice_ff.lib:      $(slice_results)/sf_slice_fast.lib
+
+handoff_copies := $(addprefix $(handoff_cluster)/,sf_cluster.lef sf_cluster_ss.lib sf_cluster_tt.lib \
+                    sf_cluster_ff.lib sf_cluster_ss.spef sf_cluster_ff.spef) \
+                  $(addprefix $(handoff_slice)/,sf_slice.lef sf_slice_ss.lib sf_slice_tt.lib sf_slice_ff.lib)
+
+$(handoff_copies):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Constraints, the sensor's views and model, and the documents go unchanged.
+$(handoff_cluster)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(handoff_slice)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(handoff_sensor)/%: views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(handoff_sensor)/%.sv: tb/models/%.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.rst: doc/%.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_FILES := \
+  $(addprefix $(handoff_cluster)/,sf_cluster.gds sf_cluster.v sf_cluster.lef \
+    sf_cluster_ss.lib sf_cluster_tt.lib sf_cluster_ff.lib sf_cluster_ss.spef sf_cluster_ff.spef \
+    sf_cluster_func.sdc sf_cluster_shift.sdc) \
+  $(addprefix $(handoff_slice)/,sf_slice.lef sf_slice_ss.lib sf_slice_tt.lib sf_slice_ff.lib \
+    sf_slice_func.sdc sf_slice_shift.sdc) \
+  $(addprefix $(handoff_sensor)/,droop_sensor.lef droop_sensor_ss.lib droop_sensor_tt.lib \
+    droop_sensor_ff.lib droop_sensor.sv droop_sensor_stim.sv) \
+  $(addprefix $(HANDOFF_DIR)/,integration.rst slice_budgets.rst)
+
+# From the final databases of both levels. Every part is a file made again
+# only when what it is made from is newer, so a flow stage reruns only when
+# its inputs changed (flow.mk).
+handoff: $(HANDOFF_FILES)
 	@echo "Hand-off views in $(HANDOFF_DIR)"
 
 # ----------------------------------------------------------------------------

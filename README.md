@@ -17,7 +17,9 @@ and `doc/images/cluster_place.png`.
 
 The design is **not signed off**. The specification is `doc/plan.rst` and
 `doc/interface.rst`; the review findings and what covers them are in
-`doc/design_review.rst`; runs and their records are in `runs/`.
+`doc/design_review.rst`; runs and their records are in `runs/`. The chip team's
+datasheet is `doc/integration.rst`, with the slice's port budgets in
+`doc/slice_budgets.rst`.
 
 ## Targets and measured figures
 
@@ -119,6 +121,8 @@ Verilator, Icarus Verilog and rumur (Debian package, for `make model` only).
 
 | Command | What it does |
 |---|---|
+| `make` | both levels to GDS, their views and the hand-off folder `build/handoff` (hours); a flow stage reruns only when its inputs changed |
+| `make flow-hashes`, then `make -n` | which stages a `make` would rerun, without running one |
 | `make ci` | the test command: sign-off of sources, benches, mutants and coverage at both levels, the slice through global placement with its gate and floorplan check, early sign-off of the slice and of the cluster's netlist, the four-state and alarm-latency checks with their bad inputs |
 | `make sim-slice`, `make sim-cluster` | the benches in Verilator |
 | `make xcheck`, `make alarm-latency-sim` | four-state reset check in Icarus; alarm latency with the edge swept |
@@ -127,6 +131,9 @@ Verilator, Icarus Verilog and rumur (Debian package, for `make model` only).
 | `make cluster-final`, `make cluster-relink` | the cluster to GDS; the routed cluster read again with the final slice views, as sign-off judges it |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each, and the own checks |
 | `make flat-timing`, `make ir-drop`, `make scan-sim-cluster`, `make check-vt-mix`, `make alarm-latency` | the own checks of the routed levels, each with a fault target that must fail |
+| `make check-views`, `make check-views-faults` | both levels' Liberty views against their routed databases at SS, TT and FF, and the check failing on bad views |
+| `make check-sensor-views`, `make check-sensor-faults` | the sensor's views against its datasheet figures, and the check failing on bad views |
+| `make slice-budgets` | the table of the slice's port budgets in `doc/slice_budgets.rst` |
 | `make slice-views` | copies the slice's views into `views/sf_slice`, which CI synthesizes the cluster against |
 | `make check-floorplan-slice`, `make check-floorplan-cluster`, `make check-floorplan-faults` | floorplan and scan targets, and the check failing on bad inputs |
 
