@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl: macro clock pins on the register tree
+# clock.tcl: macro clock pins, clock gate copies and tree levels
 # ============================================================================
 
 # The tree builder gives macros a tree of their own, which clocks them well
@@ -157,4 +157,145 @@ proc clock_attach_macros { buffer {reach 30.0} } {
     }
     incr count
   }
+}
+
+# ---------------------------------------------------------------------------
+# Clock gate split
+# ---------------------------------------------------------------------------
+
+# Sinks of one gate, split in two across the longer side of their box until
+# each part has at most max_sinks pins and spans at most max_span um.
+proc clock_split_parts { sinks max_sinks max_span } {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set span [ord::dbu_to_microns [expr { max($width, $height) }]]
+  if { [llength $sinks] <= $max_sinks && $span <= $max_span } {
+    return [list $sinks]
+  }
+
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set keyed {}
+  foreach iterm $sinks x $xs y $ys {
+    lappend keyed [list [expr { $axis ? $y : $x }] [[$iterm getInst] getName] $iterm]
+  }
+  set keyed [lsort -integer -index 0 [lsort -index 1 $keyed]]
+  set half [expr { [llength $keyed] / 2 }]
+  set low [lmap entry [lrange $keyed 0 [expr { $half - 1 }]] { lindex $entry 2 }]
+  set high [lmap entry [lrange $keyed $half end] { lindex $entry 2 }]
+  return [concat [clock_split_parts $low $max_sinks $max_span] \
+    [clock_split_parts $high $max_sinks $max_span]]
+}
+
+proc clock_centre { sinks } {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr { $sum_x / [llength $sinks] }] [expr { $sum_y / [llength $sinks] }]]
+}
+
+# A gate whose registers spread across the slice got three buffer levels of
+# its own, and the tree builder then delayed every other branch to match it
+# (seven delay buffers, 175 ps, on the free registers of run S9). Each gate is
+# copied once for each local group of its registers and placed among them,
+# with the same clock, enable and test-enable nets, and drives its group
+# directly.
+proc clock_split_gates { max_sinks max_span master } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set gates 0
+  set copies 0
+  foreach inst [$block getInsts] {
+    if { ![string match "ICG*" [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    if { ![llength $sinks] } {
+      continue
+    }
+    set parts [clock_split_parts $sinks $max_sinks $max_span]
+    incr gates
+    $inst swapMaster [$db findMaster $master]
+
+    lassign [clock_centre [lindex $parts 0]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+
+    for { set index 1 } { $index < [llength $parts] } { incr index } {
+      set name [$inst getName]_part$index
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach pin [$inst getITerms] {
+        if { [$pin isInputSignal] && [$pin getNet] != "NULL" } {
+          [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+        }
+      }
+      set part_net [odb::dbNet_create $block [$net getName]_part$index]
+      $part_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $part_net
+      foreach iterm [lindex $parts $index] {
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      lassign [clock_centre [lindex $parts $index]] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  utl::info FLW 956 "Clock gates split: $gates gates, $copies copies added."
+}
+
+# ---------------------------------------------------------------------------
+# Tree levels
+# ---------------------------------------------------------------------------
+
+# One buffer at the centre of each group of pins, driving a new net. The
+# pins are moved from their net to the buffer's, the buffer's input takes
+# their place on the old net, and the inputs are returned. A net must not
+# share its name with an instance: the SPEF reader then takes the net's
+# nodes (clock_leaf_19:141) for pins of that instance and drops them.
+proc clock_drive_groups { groups master prefix } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set inputs {}
+  set index 0
+  foreach pins $groups {
+    set name ${prefix}_$index
+    set buffer [odb::dbInst_create $block [$db findMaster $master] ${prefix}_buffer_$index]
+    lassign [clock_centre $pins] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source [[lindex $pins 0] getNet]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $source
+    lappend inputs [$buffer findITerm A]
+    incr index
+  }
+  return $inputs
 }

@@ -112,14 +112,12 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/global_place_post.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The slice's view publishes the insertion of its own tree (about 200 to
-# 290 ps at SS once its port registers sit on a short tree), and the tree
-# builder balances the top's registers to the slice pins plus that figure.
-# With the slice's earlier tree (264 to 535 ps) this took 20-deep delay
-# chains, so run C3 built without it (-no_insertion_delay) and met hold at
-# the slice inputs with 10,117 buffers.
+# cts_pre.tcl builds the whole tree, balanced by structure to the slices'
+# insertion, so the tree builder is given only the clock port's net, whose
+# one sink is the root buffer, and adds nothing.
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
+export CTS_ARGS               = -clk_nets clk
+export PRE_CTS_TCL            = $(CLUSTER_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(CLUSTER_DIR)/cts_post.tcl
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place_post.tcl: region, keep-out and scan chains after placement
+# global_place_post.tcl: region, keep-out, slice pin buffers and scan chains
 # ============================================================================
 
 source $::env(FLOW_BLOCK)/setup.tcl
@@ -22,6 +22,25 @@ foreach region [$cluster::block getRegions] {
 # Until now the rows, which stop 5 um short of the sensor, keep cells out.
 set dbu $cluster::dbu
 create_blockage -region [lmap value [cluster::keepout] { expr {$value / double($dbu)} }]
+
+# ---------------------------------------------------------------- east reset
+# The east half's first reset distribution register is the spine register of
+# the reset's path across the keep-out, so it stands just east of the halo.
+set east_x [expr {round(($cluster::sensor_x + $cluster::sensor_w + $cluster::halo + 5.0) * $dbu)}]
+set east_y [expr {round(($cluster::spine_lo + $cluster::spine_hi) / 2.0 * $dbu)}]
+set moved 0
+foreach inst [$cluster::block getInsts] {
+  if { [string match "u_rst_east/*" [$inst getName]] && [[$inst getMaster] isSequential] } {
+    $inst setLocation $east_x $east_y
+    incr moved
+  }
+}
+if { $moved != 1 } {
+  utl::error FLW 962 "Expected one register under u_rst_east, found $moved"
+}
+
+# ---------------------------------------------------------------- slice pins
+source $::env(FLOW_BLOCK)/boundary.tcl
 
 # ---------------------------------------------------------------- scan
 source $::env(FLOW_BLOCK)/scan_stitch.tcl

@@ -48,10 +48,12 @@ proc cluster::place_south { names xs } {
 
 # ---------------------------------------------------------------- mesh ports
 # Port 0 on the west edge and port 1 on the east edge, inside the spine band
-# on M4, which carries no power there. Channels run from south to north in
-# the order req, ack, rsp, snp, dac, then the link signals.
+# on M4, which carries no power there. Channels run from south to north:
+# the south row's snoop and data-array channels, req, ack, rsp, the north
+# row's data-array and snoop channels, then the link signals. At 576 pins an
+# edge they stand two M4 tracks apart.
 foreach port {ms0 ms1} x [list 0 $cluster::die_w] {
-  set names [cluster::ports [lmap channel {req ack rsp snp dac} { string cat ${port}_${channel}_* }]]
+  set names [cluster::ports [lmap channel {snp1 dac1 req ack rsp dac0 snp0} { string cat ${port}_${channel}_* }]]
   lappend names {*}[cluster::ports [list ${port}_up ${port}_peer_up]]
 
   set track_pitch 0.048

@@ -68,15 +68,19 @@ global_route -end_incremental
 report_figures 6_eco_vt
 
 # ---------------------------------------------------------------------------
-# Slew repair
+# Slew and hold repair
 # ---------------------------------------------------------------------------
 
 # Buffers need placement and routing, so this part runs only when the
-# extracted routing leaves pins over the slew or capacitance limits.
+# extracted routing leaves pins over the slew or capacitance limits, or hold
+# misses (run S10: 55 SRAM write-data pins at FF, whose clock the routed tree
+# delivers about 68 ps after their registers').
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
-utl::info FLW 960 "ECO: $slew_violations slew and $cap_violations capacitance violations after the swaps."
-if { $slew_violations + $cap_violations > 0 } {
+set hold_wns [worst_slack -min]
+set hold_violations [sta::endpoint_violation_count min]
+utl::info FLW 960 "ECO: $slew_violations slew, $cap_violations capacitance and $hold_violations hold violations after the swaps."
+if { $slew_violations + $cap_violations + $hold_violations > 0 } {
   # Cells that were placed before stay where they are. New and resized cells
   # are legalized around them.
   set before [dict create]
@@ -84,17 +88,17 @@ if { $slew_violations + $cap_violations > 0 } {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 
-  # The resizer estimates the nets that it changes from their placement, since
-  # the routed database carries no global routes to build them from (RSZ-0074).
-  # The extracted parasitics are read again over that estimate for every other
-  # net.
+  # The resizer estimates the nets that it changes from their placement, and
+  # the extracted parasitics are read again over that estimate for every
+  # other net. No incremental global-route session is open: on the routed
+  # database its callbacks stopped the repair (RSZ-0074, GRT-0703).
   remove_fillers
-  global_route -start_incremental
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $base/6_final.spef
   }
   repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
   set changed {}
   foreach inst [$block getInsts] {
@@ -115,9 +119,42 @@ if { $slew_violations + $cap_violations > 0 } {
   }
 
   # A net with a new or resized pin loses its wires, so that the detailed
-  # router connects it again from its new guides.
-  set nets {}
+  # router connects it again from new guides. So do the nets of the cells
+  # beside a new one: a new cell took the only access point of a neighbour's
+  # pin, and the router stopped on it (DRT-1231 on an untouched register's D
+  # pin, run S10). Global routing runs on the flow's layers and adjustments,
+  # which a database read alone does not set.
+  set reach [ord::microns_to_dbu 1.0]
+  set bucket [ord::microns_to_dbu 5.0]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend buckets [expr { [$box xMin] / $bucket }],[expr { [$box yMin] / $bucket }] $inst
+  }
+  set touched $changed
   foreach inst $changed {
+    set box [$inst getBBox]
+    set column [expr { [$box xMin] / $bucket }]
+    set row [expr { [$box yMin] / $bucket }]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr { $column + $dx }],[expr { $row + $dy }]
+        if { ![dict exists $buckets $key] } {
+          continue
+        }
+        foreach other [dict get $buckets $key] {
+          set near [$other getBBox]
+          if { [$near xMax] + $reach >= [$box xMin] && [$near xMin] - $reach <= [$box xMax] &&
+               [$near yMax] + $reach >= [$box yMin] && [$near yMin] - $reach <= [$box yMax] &&
+               [[$other getMaster] getType] != "BLOCK" } {
+            lappend touched $other
+          }
+        }
+      }
+    }
+  }
+  set nets {}
+  foreach inst $touched {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && ![$net isSpecial] } {
@@ -132,8 +169,17 @@ if { $slew_violations + $cap_violations > 0 } {
     }
   }
   utl::info FLW 958 "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to route again."
-  global_route -end_incremental
 
+  if { [info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) != "" } {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      $::env(ROUTING_LAYER_ADJUSTMENT)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+  pin_access
+  global_route -congestion_iterations 30
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
