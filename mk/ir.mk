@@ -13,10 +13,15 @@ IR_CLUSTER_ODB ?= $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/base/6_final
 ir_orfs = $(call flow_orfs,$(1),$(FLOW_DONT_USE)) NUM_CORES=2 LOG_DIR=$(CURDIR)/$(3) \
   run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(4)
 
+# The cluster's run also reports the drop by layer and via at the worst
+# slice and sensor pins (path.txt).
+ir_script_sf_slice   := scripts/ir_drop.tcl
+ir_script_sf_cluster := scripts/ir_path.py
+
 # Analysis of a level: $(1) level, $(2) database, $(3) folder, $(4) further
 # variables
-ir_level = mkdir -p $(3) && rm -f $(3)/results.txt && \
-  ( $(call ir_orfs,$(1),scripts/ir_drop.tcl,$(3),ir_drop) \
+ir_level = mkdir -p $(3) && rm -f $(3)/results.txt $(3)/path.txt && \
+  ( $(call ir_orfs,$(1),$(ir_script_$(1)),$(3),ir_drop) \
       IR_ODB=$(abspath $(2)) IR_RESULTS=$(CURDIR)/$(3)/results.txt $(4) > $(3)/run.log 2>&1; \
     status=$$?; grep '^FAIL\|^\[ERROR' $(3)/run.log; \
     cat $(3)/results.txt 2>/dev/null; exit $$status )
@@ -26,6 +31,7 @@ ir_sum = tclsh scripts/ir_sum.tcl
 .PHONY: ir-drop ir-slice ir-cluster check-ir-faults
 
 ir-drop: ir-cluster
+	@cat $(IR_STATE)/sf_cluster/path.txt
 	$(ir_sum) $(IR_STATE)/sf_slice/results.txt $(IR_STATE)/sf_cluster/results.txt
 
 ir-slice:
@@ -67,4 +73,8 @@ check-ir-faults:
 	@$(call ir_level,sf_slice,$(IR_FAULTS)/missing.odb,$(IR_FAULTS)/missing) > $(IR_FAULTS)/missing.log 2>&1; \
 	  status=$$?; grep -q '^FAIL sf_slice: no database' $(IR_FAULTS)/missing.log && [ $$status -ne 0 ] \
 	  || { cat $(IR_FAULTS)/missing.log; echo "ir_drop.tcl ran without a database"; exit 1; }
-	@echo "ir_sum and ir_drop.tcl failed on every bad input, as they must"
+	@$(call ir_level,sf_cluster,$(IR_FAULTS)/missing.odb,$(IR_FAULTS)/missing_path) > $(IR_FAULTS)/missing_path.log 2>&1; \
+	  status=$$?; grep -q '^FAIL sf_cluster: no database' $(IR_FAULTS)/missing_path.log && [ $$status -ne 0 ] \
+	  && [ ! -e $(IR_FAULTS)/missing_path/path.txt ] \
+	  || { cat $(IR_FAULTS)/missing_path.log; echo "ir_path.py ran without a database"; exit 1; }
+	@echo "ir_sum, ir_drop.tcl and ir_path.py failed on every bad input, as they must"

@@ -295,6 +295,7 @@ foreach net_name {VDD VSS} {
     }
     incr index
   }
+  dict set figures ${net_name}_feed     $worst_feed
   dict set figures ${net_name}_drop_mv  [format %.2f [expr {$worst * 1e3}]]
   dict set figures ${net_name}_drop_pct [format %.3f [expr {100.0 * $worst / $supply}]]
 
