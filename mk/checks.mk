@@ -14,7 +14,7 @@ slice_synth_odb   = build/flow/sf_slice/results/asap7/sf_slice/base/1_synth.odb
 cluster_synth_odb = build/flow/sf_cluster/results/asap7/sf_cluster/base/1_synth.odb
 
 .PHONY: check-sensor-views check-sensor-faults check-floorplan-slice check-floorplan-cluster \
-        check-floorplan-faults
+        check-floorplan-faults check-grid-widths check-grid-faults
 
 check-sensor-views:
 	$(CHECK_OPENROAD) scripts/check_sensor_views.tcl
@@ -50,3 +50,21 @@ check-floorplan-faults: $(FLOW_STATE)/sf_slice/stamp/gpl
 	  status=$$?; grep -q '^FAIL sram_orient' $(CHECK_STATE)/fault_sram.log && [ $$status -ne 0 ] \
 	  || { echo "check_floorplan passed a turned SRAM"; exit 1; }
 	@echo "check_floorplan failed on both bad inputs, as it must"
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+check-grid-widths:
+	CHECK_ODB=$(CHECK_CLUSTER_ODB) $(CHECK_OPENROAD) scripts/check_grid_widths.tcl
+
+# A 0.704 um M7 strap added to the cluster must fail the check.
+check-grid-faults:
+	@mkdir -p $(CHECK_STATE)
+	@CASE_IN=$(CHECK_CLUSTER_ODB) CASE_OUT=$(CHECK_STATE)/wide_m7.odb \
+	  $(CHECK_OPENROAD) tests/cases/grid_wide_m7.tcl > $(CHECK_STATE)/wide_m7.log 2>&1
+	@CHECK_ODB=$(CHECK_STATE)/wide_m7.odb $(CHECK_OPENROAD) scripts/check_grid_widths.tcl \
+	  > $(CHECK_STATE)/fault_grid.log 2>&1; \
+	  status=$$?; grep -q '^FAIL width: VDD M7 0.704 um wide at (10.000, 10.000)' $(CHECK_STATE)/fault_grid.log \
+	  && [ $$status -ne 0 ] && echo "check_grid_widths fails on a wide M7 strap, as it must" \
+	  || { cat $(CHECK_STATE)/fault_grid.log; echo "check_grid_widths passed a wide M7 strap"; exit 1; }

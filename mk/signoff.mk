@@ -29,7 +29,7 @@ own-checks:
 	              scan-sim-slice scan-sim-cluster check-scan-faults \
 	              check-vt-mix check-vt-faults xcheck check-xcheck-faults \
 	              alarm-latency check-alarm-faults flat-timing check-flat-faults \
-	              ir-drop check-ir-faults check-sensor-views; do \
+	              ir-drop check-ir-faults check-grid-widths check-grid-faults check-sensor-views; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \

@@ -69,6 +69,52 @@ namespace eval cluster {
   variable strap_width  1.6
   variable strap_pitch  10.8
   variable strap_offset 2.7
+
+  # M7 straps onto the slices' pins, within the deck's 0.64 um (M7.W.2)
+  variable m7_width     0.544
+  variable m7_clearance 0.2
+}
+
+# ---------------------------------------------------------------- slice M7 straps
+# M7 straps over a slice whose left edge is at x um, as net and centre in um
+# from that edge: two of each net at the middle of the pins, then two at the
+# edges of each M9 strap of the same net, where they keep clear of those.
+proc cluster::m7_straps { x } {
+  variable strap_offset
+  variable strap_pitch
+  variable strap_width
+  variable slice_w
+  variable m7_width
+  variable m7_clearance
+  set middle [expr {$slice_w / 2.0}]
+  set step [expr {$m7_width + $m7_clearance}]
+  set straps {}
+  foreach net_name {VDD VSS VDD VSS} place {-1.5 -0.5 0.5 1.5} {
+    lappend straps [list $net_name [expr {$middle + $place * $step}]]
+  }
+
+  set edge [expr {($strap_width - $m7_width) / 2.0}]
+  set first [expr {int(floor(($x - $strap_offset) / $strap_pitch))}]
+  for {set k $first} {$strap_offset + $k * $strap_pitch < $x + $slice_w + $strap_pitch} {incr k} {
+    foreach net_name {VSS VDD} phase {0.0 0.5} {
+      foreach side {-1 1} {
+        set centre [expr {$strap_offset + ($k + $phase) * $strap_pitch + $side * $edge - $x}]
+        if { $centre < $m7_width || $centre > $slice_w - $m7_width } {
+          continue
+        }
+        set free 1
+        foreach strap $straps {
+          if { abs([lindex $strap 1] - $centre) < $step } {
+            set free 0
+          }
+        }
+        if { $free } {
+          lappend straps [list $net_name $centre]
+        }
+      }
+    }
+  }
+  return $straps
 }
 
 # ---------------------------------------------------------------- keep-out
