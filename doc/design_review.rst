@@ -262,7 +262,9 @@ are listed below.
        pieces within the maximum width so that the via count stays (plan,
        section 10.4).
      - ``make ir-drop`` on the routed cluster, by rail, with the report by
-       layer and via; sign-off's grid, ir and drc checks.
+       layer and via (on a copy of run C3's database: 1.78% and 1.83% at
+       the top, record G1), ``make check-grid-widths``; sign-off's grid, ir
+       and drc checks once a cluster run has the grid.
    * - DR-13
      - high
      - Every grant returns a CompAck, so a port's ack channel carries 0.8 flit

@@ -470,8 +470,9 @@ sensor's pins. Top-level signals may cross slices on M7.
 
 Slices use M1 followpins, M5 straps (which also cross the SRAMs' M4 supply pins)
 and M6 straps that are the slice's supply pins. The top has M1 followpins and M5
-and M6 straps in the spine, M8 and M9 straps over the whole die, and M7 only for
-the vias down to the slices' pins and to the sensor's M5 pins. The static IR limit
+and M6 straps in the spine, M8 and M9 straps over the whole die, and M7 straps
+of 0.544 um that join each slice's M6 pins to the M8 straps above them, besides
+the via stacks down to the sensor's M5 pins. The static IR limit
 of 3% per rail is split as 1.0% in the slice and 2.0% in the top, since the drops
 of the two levels add. The estimated load is 32 mW of SRAM (4 mW each) and about
 15 mW of logic per slice, about 0.4 W for the cluster, or 1.5 W/mm2. At the top,
@@ -604,3 +605,13 @@ Every M9 strap is kept, with M8 tying the straps between bumps to those under
 the pads, and each stack onto a slice's M6 pin is built from several M7 pieces
 within the deck's maximum width, so that the via count stays. The slice may add
 M6 supply straps where its drop lies.
+
+The report on run C3's database put most of the drop in M9 (35.5 mV of 55.0 mV
+on VDD) and in the slices' own M6 pins (36.3 mV of 48.7 mV on VSS), since M8
+stopped at the spine and the M9 straps without a bump over them carried their
+current along the die. The via stacks took 3 to 6%. M8 therefore covers the
+whole die, 1.7 um straps every 5.4 um for each net, tied to every M9 strap,
+and M7 straps of 0.544 um join every slice pin to the M8 strap above it. On a
+copy of C3's database this grid drops 1.78% (VDD) and 1.83% (VSS) at the top,
+2.51% and 2.57% with the slice's share, and no supply shape exceeds the deck's
+maximum width (record G1), so the split of 1.0% and 2.0% stands.

@@ -12,12 +12,13 @@ ack buffer), the 576 mesh pins of each edge, a buffer beside every slice pin
 and the east reset register placed east of the keep-out. The slice views are
 those of S10's global-route database (``ABSTRACT_ODB=5_1_grt.odb``), so the
 clock figures of the slice are estimates: 195 ps earliest and 286 ps latest
-insertion at SS in that view, against 123 to 179 ps (mean 156 ps) once S10
+insertion at SS in that view, against 218 to 289 ps (mean 255 ps) once S10
 was routed. The run stopped after the clock tree and global routing, as a
 judgement of the clock structure; the slice views of the routed S10 were not
-used, so nothing of C4 is routed in detail. It ran with 6 threads on the
-committed files of commits 10f8707 to efb138a with the cluster changes that
-this record's commit holds.
+used, so nothing of C4 is routed in detail. It ran with 6 threads, with the
+RTL of commit b025cd3, the tree-builder settings of commit e7089f9, and the
+pin, slice-boundary and reset-placement scripts of commit 9fec5ef; C4b is
+commit 9fec5ef as it stands.
 
 1 Placement
 ===========
@@ -109,15 +110,26 @@ of each edge two M4 tracks apart and the 4,232 slice pin buffers:
   M7             1309894          6018            0.46%             0 /  0 /  0
   [INFO GRT-0018] Total wirelength: 1054282 um
 
+The repair after global routing then stopped making progress inside
+repair_design at 50,000 of about 57,600 nets, as in run C3, and was ended
+after 28 minutes without a message; the cause was not found in this run.
+
+::
+
+    50000 |     +0.0% |      18 |      58 |            32 |      7580
+
 5 What follows
 ==============
 
 - Repeaters on the spine: buffers every 100 um or less along the half and
   trunk wires, an H-tree over the spine's length, and the root in the first
-  row above the middle channel, so that the top's registers reach about
-  300 ps and the slice pins about 150 ps at SS.
+  row above the middle channel, so that the slice pins are reached in about
+  100 ps and the top's registers in about 100 ps plus the slice's insertion
+  at SS.
 - The slice pins' arrival to be set by the number of repeaters on their
-  branch, against the routed slice's insertion (S10: 156 ps at SS), and
+  branch, against the routed slice's insertion (S10: 255 ps at SS), and
   checked at the clock tree against the 25 ps target of the plan's
   section 10.3.
 - The slice views of the routed and ECO'd S10, from floorplan on.
+- The net on which repair_design stalls after global routing, found by
+  running that step alone with its verbose progress.

@@ -17,3 +17,8 @@ C3,sf_cluster,detailed placement,e99bd1b,-217,-66834,-34.9,,,,,80.1,slice views 
 C3,sf_cluster,clock tree,0940cb2,-315.5,-20509,-82.9,,,9428,42920,81.1,no insertion delay; 10117 hold buffers; repair capped at 40%
 C3,sf_cluster,final (routed; GDS),c7353e5,-245.4,-31905.7,-98.8,0,3,10314.3,52698,81.4,routed with the slice views of S9 at CTS; detailed route 3 markers after 57 iterations in 2 h 54 min (6 threads); GDS streamed with the slice cell empty, since replaced by ADDITIONAL_GDS
 C3r,sf_cluster,relink (final slice views),c7353e5,-229.0,,-89.1,,257,10314.3,52698,81.4,sign-off figures; 77 top nets in the final slice obstructions (lvs 4 shorts); rerouting them stopped at 4237 markers
+S10,sf_slice,clock tree,56b5c75,-41.6,-3948.1,-51.2,,,6598.4,38981,60.1,own clock tree from cts_pre.tcl (gate copies of 24 registers; root; 8 trunks; 47 regions); placement parasitics; SRAM write-data hold misses
+S10,sf_slice,final (routed; GDS),56b5c75,-58.9,-2815.2,-23.5,0,0,6715.5,40095,60.5,detailed route 0 violations after 6 iterations (about 25 min; 8 threads); register latency 218 to 289 ps (mean 255) at SS; 1319 of 1324 input-port registers within 20 ps of their mean
+C4,sf_cluster,clock tree,e7089f9,-34.4,-970.0,-87.9,,,12775.4,66723,82.2,new RTL (row channels; registered ready and credits; second reset level; 8-entry ack buffer); hooks of 9fec5ef; slice views of S10 at global route; tree builder balanced to the slices (151 delay buffers; 10406 hold buffers); top registers 762 to 921 ps at SS
+C4b,sf_cluster,clock tree,9fec5ef,-52.7,-1667.8,-38.4,,,11056.8,55058,81.7,own clock tree (cts_pre.tcl); top registers 579 to 661 ps at SS; 3873 hold buffers
+C4b,sf_cluster,global route,9fec5ef,,,,0,,,,,no overflow on M2 to M7 with 576 mesh pins an edge and 4232 slice pin buffers; repair after global routing stalled in repair_design and was stopped after 28 min

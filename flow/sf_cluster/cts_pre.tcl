@@ -10,8 +10,8 @@
 # the spine, a buffer for each half, trunk buffers along the spine, region
 # buffers, and the clock gates or leaf buffers. Each slice column's two clock
 # pins hang on a buffer of their own one level below the half buffer, so the
-# slice pins are reached two cells earlier, which is about the slice's own
-# insertion of 156 ps at SS (run S10).
+# slice pins are reached two cells earlier, as a first step towards the
+# slice's own insertion of 255 ps at SS (run S10).
 source $::env(FLOW_BLOCK)/setup.tcl
 
 set block $cluster::block

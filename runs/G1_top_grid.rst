@@ -1,13 +1,13 @@
 .. ==========================================================================
-.. C4_top_grid.rst: top power grid redesigned from the IR path report
+.. G1_top_grid.rst: top power grid redesigned from the IR path report
 .. ==========================================================================
 
 ===================================
-Top power grid of run C4
+Top power grid G1
 ===================================
 
 The top's grid was rebuilt on a copy of run C3's routed database with the
-scripts of this run (``flow/sf_cluster/pdn.tcl``, ``pdn_post.tcl``,
+scripts of this record (``flow/sf_cluster/pdn.tcl``, ``pdn_post.tcl``,
 ``setup.tcl``) and judged by ``make ir-drop`` at the load that the IR check
 uses: 672 mW at SS, 0.63 V, with the bump feed points of
 ``signoff/sf_cluster.bumps.toml``. The grid has not yet been through a
@@ -46,7 +46,7 @@ the node at the middle of each slice pin where the analysis draws the
 slice's current.
 
 ============== ============ ============ ============ ============
-Layer or via   C3 VDD mV    C3 VSS mV    C4 VDD mV    C4 VSS mV
+Layer or via   C3 VDD mV    C3 VSS mV    G1 VDD mV    G1 VSS mV
 ============== ============ ============ ============ ============
 M9             35.54        9.64         0.00         0.01
 V8             1.51         0.42         0.24         0.13
@@ -114,7 +114,7 @@ and a copy with one added 0.704 um M7 strap (``make check-grid-faults``).
 The table compares the two grids on the same routed database.
 
 ==================================== ================ ================
-Figure                               C3 grid          C4 grid
+Figure                               C3 grid          G1 grid
 ==================================== ================ ================
 Top drop, VDD                        55.00 mV 8.730%  11.20 mV 1.778%
 Top drop, VSS                        48.70 mV 7.730%  11.50 mV 1.825%

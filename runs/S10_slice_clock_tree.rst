@@ -1,0 +1,119 @@
+.. ==========================================================================
+.. S10_slice_clock_tree.rst: the slice's own clock tree and its route
+.. ==========================================================================
+
+===================================
+Slice clock tree (S10)
+===================================
+
+The plan's section 10.3 asks that every slice port register hang on a short
+branch from the clock pin, within 20 ps of its mean latency, with that mean
+at or under 200 ps at SS and published in the slice's timing view. Run S9's
+tree put every register at 334 to 397 ps (mean 363 ps at SS, sign-off's
+figure). Run S10 builds the tree by script from the placed database of S9
+with the RTL unchanged, and routes it.
+
+1 Cause
+=======
+
+A clock path of S9 through a port register, with the SPEF of the routed
+database, shows where the 363 ps went:
+
+::
+
+     2    8.5   69.0   32.5   32.5 ^ clk (in)
+     1    2.2   13.4   34.0  994.9 ^ delaybuf_30_clk/Y (BUFx24_ASAP7_75t_L)
+     ...                           (seven delay buffers, 23 ps each)
+     1    2.5   11.3   22.9 1156.1 ^ clkbuf_regs_0_clk/Y (BUFx24_ASAP7_75t_L)
+     2   14.5   18.9   25.6 1181.7 ^ clkbuf_0_clk_regs/Y (BUFx24_ASAP7_75t_L)
+    13   62.5   50.7   40.3 1222.1 ^ clkbuf_1_0_0_clk_regs/Y (BUFx24_ASAP7_75t_L)
+    12   11.3   20.7   67.0 1289.1 ^ clkbuf_leaf_26_clk_regs/Y (BUFx24_ASAP7_75t_L)
+
+Of the 8,699 registers, 8,292 sit behind 116 clock gates, and the largest
+gates drive 713, 520 and 333 registers spread across the whole slice
+(192 x 62 um for ``u_lookup/u_s3_gate``). The tree builder gave each such gate
+three buffer levels of its own, reached the gates through an H-tree of five
+levels, and then delayed the 407 ungated registers by seven delay buffers
+(175 ps) to match. Every register paid for the deepest gate.
+
+2 Experiments at the clock tree
+===============================
+
+Each experiment ran the clock-tree stage of the flow on S9's placed database
+(4 threads), and its latencies were read at SS with placement parasitics. The
+figures are the registers' latency at SS (the clock port driven by the SDC's
+BUFx2) and the flow's own figures after its repair.
+
+===== ============================================== ============ ============= ==========
+Run   Tree                                           All (mean)   Port (range)  Buffers
+===== ============================================== ============ ============= ==========
+CE0   tree builder, as S9                            366.4        339 to 395    1,658
+CE1   gates copied for 32 registers in 40 um         314.1        307 to 351    2,136
+CE2   CE1 and gate clusters of 16 in 50 um           305.5        288 to 329    2,007
+CE4   own tree, ICGx5 gates, BUFx12f leaves          226.9        192 to 236
+CE5   CE4 with BUFx4 leaves, regions over 80 um      226.9        207 to 255
+CE6   CE5 with the SRAMs on leaf buffers             241.7        214 to 253
+===== ============================================== ============ ============= ==========
+
+The tree builder's H-tree keeps its levels however the gates are grouped, so
+the tree is built by ``flow/sf_slice/cts_pre.tcl`` and the tree builder is
+left only the clock port's net (``CTS_ARGS = -clk_nets clk``), whose one sink
+is the root buffer. The script copies each clock gate for every group of at
+most 24 of its registers within 30 um and places the copy among them
+(ICGx5, about 20 fF), groups the ungated registers under BUFx4 leaves and the
+two SRAMs of each pin channel under a BUFx12f, and drives every gate and leaf
+from region buffers (40 pins within 80 um), eight trunk buffers and a root
+buffer beside the clock pin. Every register is then four cells from the pin.
+With the SRAMs on the tree builder's leaf nets, as in S9, they were clocked
+about 120 ps after the registers that write them at FF and missed hold by
+70 ps (CE5), so they hang on the tree at the registers' depth.
+
+3 Route
+=======
+
+The first routing of this tree named each buffer's net like the buffer
+(``clock_leaf_19``), and the SPEF reader took the net's nodes
+(``clock_leaf_19:141``) for pins of that instance and dropped them
+(``STA-1652 ... pin clock_leaf_19:141 not found``), so the clock nets lost
+most of their resistance and the tree read 123 to 179 ps. The buffers were
+renamed (``clock_leaf_buffer_19``) and the run repeated from the clock tree.
+Its detailed routing ended clean after six iterations in about 25 minutes
+(8 threads), against 1 h 44 min for S9:
+
+::
+
+  [INFO DRT-0195] Start 0th optimization iteration.
+  [INFO DRT-0199]   Number of violations = 18411.
+  [INFO DRT-0195] Start 6th stubborn tiles iteration.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The table gives the routed slice against S9, at SS for setup and latency and
+at FF for hold, from the flow's final report and the SPEF of each database.
+
+=============================== ============== ==============
+Item                            S9             S10
+=============================== ============== ==============
+Register latency, mean          363 ps         255 ps
+Register latency, range         334 to 397 ps  218 to 289 ps
+Input-port registers            339 to 395 ps  229 to 273 ps
+Within 20 ps of their mean      (not counted)  1,319 of 1,324
+Setup WNS, TNS                  -45.5, -3.2 ns -58.9, -2.8 ns
+Setup endpoints                 221            166
+Hold WNS                        -1.4 ps        -23.5 ps (55)
+Cells, utilization              40,292, 61.3%  40,095, 60.5%
+=============================== ============== ==============
+
+The mean latency misses the plan's 200 ps by 55 ps. The trunk stage takes
+about 110 ps, mostly on its wire of about 100 um to its region buffers, so
+the next step is repeaters on the trunks or more trunks.
+
+The hold misses are SRAM write-data pins, whose clock the routed tree
+delivers 68 ps after their registers' at FF (the SRAM needs 50 ps of hold).
+The setup misses are the lookup's S2 to S3 paths, as in S9: a high-fanout
+select from ``s2_from_s4`` through three buffer levels, with 45 to 67 ps of
+wire on each, into the track candidates.
+
+4 ECO
+=====
+
+(The figures of the ECO follow when it ends.)
