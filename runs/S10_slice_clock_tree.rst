@@ -116,4 +116,37 @@ wire on each, into the track candidates.
 4 ECO
 =====
 
-(The figures of the ECO follow when it ends.)
+``make slice-eco`` (``flow/sf_slice/eco.tcl``) reads the routed database
+with its SPEF at each corner and swaps Vt flavours on the setup paths, with a
+5 ps margin. ASAP7 gives every drive strength of a function one footprint, so
+a swap can pick a wider cell, as it did on S10's worst path (AND3x1 to
+AND3x2); such a cell is put back at its own width in the fastest flavour and
+held there, and the swaps run again. 302 cells changed flavour, none changed
+width (checked cell by cell against the base database), so the routing
+stands.
+
+The script's second part, hold and slew repair by buffers with the changed
+nets routed again, stopped twice in detailed routing:
+
+::
+
+  [ERROR DRT-1231] Pin u_ingress/u_in0/g_entry\[5\].data\[29\]$_DFF_P_/D does not have access point
+  [ERROR DRT-1231] Pin u_pending/valid\[2\]$_SDFF_PP0_/SE does not have access point
+
+The first time only the nets of the 181 new cells were routed again; the
+second time the nets of every cell within 1 um of them as well (6,990 nets),
+and detailed routing reached 1,287 violations before it stopped. That part is
+switched off in the script (``eco_buffers``) until its routing recovers from
+a pin without access, so the 55 SRAM write-data hold misses stay.
+
+The table gives the flow's final report of each database (SPEF extracted
+from it, SS for setup and FF for hold).
+
+=============================== ============== ==============
+Item                            S10            S10 after ECO
+=============================== ============== ==============
+Setup WNS, TNS                  -58.9, -2.8 ns +8.6 ps, 0
+Setup endpoints                 166            0
+Hold WNS (endpoints)            -23.5 ps (55)  -23.3 ps (63)
+SLVT share                      1.2%           2.0%
+=============================== ============== ==============

@@ -75,12 +75,17 @@ report_figures 6_eco_vt
 # extracted routing leaves pins over the slew or capacitance limits, or hold
 # misses (run S10: 55 SRAM write-data pins at FF, whose clock the routed tree
 # delivers about 68 ps after their registers').
+# The routing of that part stopped twice on DRT-1231 (a pin without an
+# access point beside a new hold buffer, run S10), so it stays off until its
+# routing is made to recover from that.
+set eco_buffers 0
+
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
 set hold_wns [worst_slack -min]
 set hold_violations [sta::endpoint_violation_count min]
 utl::info FLW 960 "ECO: $slew_violations slew, $cap_violations capacitance and $hold_violations hold violations after the swaps."
-if { $slew_violations + $cap_violations + $hold_violations > 0 } {
+if { $eco_buffers && $slew_violations + $cap_violations + $hold_violations > 0 } {
   # Cells that were placed before stay where they are. New and resized cells
   # are legalized around them.
   set before [dict create]
