@@ -115,7 +115,7 @@ sf_slice_final_hooks     := flow/sf_slice/final_report.tcl
 $(eval $(call flow_block,sf_slice))
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-route \
-        slice-final slice-abstract slice-eco slice-image ci-slice-gpl
+        slice-final slice-abstract slice-eco slice-image slice-final-image ci-slice-gpl
 
 slice-synth:     $(FLOW_STATE)/sf_slice/stamp/synth
 slice-floorplan: $(FLOW_STATE)/sf_slice/stamp/floorplan
@@ -153,6 +153,10 @@ slice-abstract: $(slice_views)
 
 slice-image: $(FLOW_STATE)/sf_slice/stamp/place
 	$(call flow_image,sf_slice,3_place.odb,$(FLOW_STATE)/sf_slice/slice_place.png)
+
+# Picture of the slice's final database for the documents
+slice-final-image: $(FLOW_STATE)/sf_slice/stamp/eco
+	$(call flow_image,sf_slice,6_final.odb,doc/images/slice_final.png) FLOW_VARIANT=eco
 
 ci-slice-gpl: $(FLOW_STATE)/sf_slice/stamp/gpl
 	$(call flow_gate,sf_slice)
