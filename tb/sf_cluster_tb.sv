@@ -20,6 +20,15 @@ module sf_cluster_tb;
   localparam int AHB_RUN_EDGE = 4;
   localparam int BOTH         = 2;
 
+  // Credit loop figures of the specification
+  localparam int REQ_DEPTH    = 8;
+  localparam int MESH_LOOP    = 6;
+
+  // The mesh stop's receive buffers for rsp, snp and dac are deeper than the
+  // 8 that its 6-cycle half and the cluster's registers need, so that up to 3
+  // cycles of extra mesh delay still carry one flit a cycle.
+  localparam int RX_DEPTH     = 12;
+
   // ==========================================================================
   // Clock, reset and run settings
   // ==========================================================================
@@ -161,13 +170,19 @@ module sf_cluster_tb;
   longint first_send   [2];
   int     resets;
 
-  // Senders toward the cluster
+  // Senders toward the cluster. A credit pulsed by the cluster is usable for
+  // a flit that reaches the port MESH_LOOP cycles later at the earliest.
   int     req_credits  [2];
   int     ack_credits  [2];
   int     req_returned [2];
   int     ack_returned [2];
+  longint req_arrive   [2][$];
+  longint ack_arrive   [2][$];
+  int     tx_delay;
 
-  // Receivers of rsp, snp and dac, 8 entries each
+  // Receivers of rsp, snp and dac, RX_DEPTH entries each. A flit taken in
+  // cycle t frees its entry, whose credit reaches the cluster in cycle
+  // t + MESH_LOOP at the earliest.
   int     rx_owed    [2][3];
   int     rx_credits [2][3];
   int     rx_count   [2][3];
@@ -792,6 +807,8 @@ module sf_cluster_tb;
       ack_credits[p]  = 0;
       req_returned[p] = 0;
       ack_returned[p] = 0;
+      req_arrive[p].delete();
+      ack_arrive[p].delete();
       rx_started[p]   = 0;
       up_cycle[p]     = -1;
       credit_cycle[p] = -1;
@@ -1010,14 +1027,28 @@ module sf_cluster_tb;
         if (credit_cycle[p] < 0) credit_cycle[p] = cycle;
       end
       if (s_req_credit[p]) begin
-        req_credits[p]++;
+        req_arrive[p].push_back(cycle + MESH_LOOP + below(tx_delay + 1));
         req_returned[p]++;
-        if (req_credits[p] > 8) fail($sformatf("port %0d request credits above 8", p));
+        if (req_credits[p] + req_arrive[p].size() > REQ_DEPTH) begin
+          fail($sformatf("port %0d request credits above %0d", p, REQ_DEPTH));
+        end
       end
       if (s_ack_credit[p]) begin
-        ack_credits[p]++;
+        ack_arrive[p].push_back(cycle + MESH_LOOP + below(tx_delay + 1));
         ack_returned[p]++;
-        if (ack_credits[p] > 4) fail($sformatf("port %0d ack credits above 4", p));
+        if (ack_credits[p] + ack_arrive[p].size() > 4) fail($sformatf("port %0d ack credits above 4", p));
+      end
+      for (int i = req_arrive[p].size() - 1; i >= 0; i--) begin
+        if (req_arrive[p][i] <= cycle + 1) begin
+          req_arrive[p].delete(i);
+          req_credits[p]++;
+        end
+      end
+      for (int i = ack_arrive[p].size() - 1; i >= 0; i--) begin
+        if (ack_arrive[p][i] <= cycle + 1) begin
+          ack_arrive[p].delete(i);
+          ack_credits[p]++;
+        end
       end
     end
 
@@ -1032,7 +1063,7 @@ module sf_cluster_tb;
         end else begin
           rx_credits[p][c]--;
         end
-        rx_free[p][c].push_back(cycle + below(rx_delay + 1));
+        rx_free[p][c].push_back(cycle + MESH_LOOP - 1 + below(rx_delay + 1));
         case (c)
           RSP:     take_response(p, s_flit[p][c]);
           SNP:     take_snoop(p, s_flit[p][c]);
@@ -1045,14 +1076,16 @@ module sf_cluster_tb;
     for (int p = 0; p < 2; p++) begin
       if (!rx_started[p] && up_cycle[p] >= 0) begin
         rx_started[p] = 1'b1;
-        for (int c = 0; c < 3; c++) rx_owed[p][c] += 8;
+        for (int c = 0; c < 3; c++) rx_owed[p][c] += RX_DEPTH;
       end
       for (int c = 0; c < 3; c++) begin
         bit pulse = 1'b0;
         if (!rx_hold[p][c]) begin
-          while (rx_free[p][c].size() > 0 && rx_free[p][c][0] <= cycle) begin
-            void'(rx_free[p][c].pop_front());
-            rx_owed[p][c]++;
+          for (int i = rx_free[p][c].size() - 1; i >= 0; i--) begin
+            if (rx_free[p][c][i] <= cycle) begin
+              rx_free[p][c].delete(i);
+              rx_owed[p][c]++;
+            end
           end
           if (rx_owed[p][c] > 0) begin
             rx_owed[p][c]--;
@@ -1863,12 +1896,17 @@ module sf_cluster_tb;
   // returned, and withheld credits show how many flits the cluster may send.
   task automatic credit_audit(bit probes = 1);
     for (int p = 0; p < 2; p++) begin
-      if (req_credits[p] != 8) fail($sformatf("port %0d holds %0d request credits at rest, not 8", p, req_credits[p]));
-      if (ack_credits[p] != 4) fail($sformatf("port %0d holds %0d ack credits at rest, not 4", p, ack_credits[p]));
+      if (req_credits[p] + req_arrive[p].size() != REQ_DEPTH) begin
+        fail($sformatf("port %0d holds %0d request credits at rest, not %0d", p,
+                       req_credits[p] + req_arrive[p].size(), REQ_DEPTH));
+      end
+      if (ack_credits[p] + ack_arrive[p].size() != 4) begin
+        fail($sformatf("port %0d holds %0d ack credits at rest, not 4", p, ack_credits[p] + ack_arrive[p].size()));
+      end
       for (int c = 0; c < 3; c++) begin
-        if (rx_credits[p][c] != 8 || rx_owed[p][c] != 0 || rx_free[p][c].size() != 0) begin
-          fail($sformatf("port %0d channel %0d: cluster holds %0d credits at rest, not 8 (%0d owed, %0d buffered)",
-                         p, c, rx_credits[p][c], rx_owed[p][c], rx_free[p][c].size()));
+        if (rx_credits[p][c] != RX_DEPTH || rx_owed[p][c] != 0 || rx_free[p][c].size() != 0) begin
+          fail($sformatf("port %0d channel %0d: cluster holds %0d credits at rest, not %0d (%0d owed, %0d buffered)",
+                         p, c, rx_credits[p][c], RX_DEPTH, rx_owed[p][c], rx_free[p][c].size()));
         end
       end
     end
@@ -1878,8 +1916,9 @@ module sf_cluster_tb;
     probe(SNP);
   endtask
 
-  // Withhold one channel's credits on both ports, send twelve flits' worth of
-  // work toward each port, and expect exactly eight on each
+  // Withhold one channel's credits on both ports, send four flits' worth of
+  // work more than the mesh stop's depth toward each port, and expect exactly
+  // that depth on each
   task automatic probe(int channel);
     int        start_count[2];
     int        pair_a;
@@ -1892,7 +1931,7 @@ module sf_cluster_tb;
       start_count[p] = rx_count[p][channel];
     end
     for (int p = 0; p < 2; p++) begin
-      for (int k = 0; k < 12; k++) begin
+      for (int k = 0; k < RX_DEPTH + 4; k++) begin
         tb_request request;
         bit [39:0] line;
         int        source;
@@ -1929,9 +1968,9 @@ module sf_cluster_tb;
     wait_cycles(150);
     for (int p = 0; p < 2; p++) begin
       int count = rx_count[p][channel] - start_count[p];
-      if (count != 8) begin
-        fail($sformatf("port %0d sent %0d %s flits with its credits withheld, not 8", p, count,
-                       (channel == RSP) ? "response" : (channel == SNP) ? "snoop" : "data-array"));
+      if (count != RX_DEPTH) begin
+        fail($sformatf("port %0d sent %0d %s flits with its credits withheld, not %0d", p, count,
+                       (channel == RSP) ? "response" : (channel == SNP) ? "snoop" : "data-array", RX_DEPTH));
       end
       rx_hold[p][channel] = 1'b0;
     end
@@ -2328,9 +2367,9 @@ module sf_cluster_tb;
     ahb_shared = 1'b0;
     wait_ready(1500);
     if (credit_cycle[0] - release_cycle < 300) fail("port 0 credits before its peer rose");
-    // Traffic waited through the reset, so each port sends in the cycle after its first credit
+    // Traffic waited through the reset, so each port sends as soon as its first credit allows
     for (int p = 0; p < 2; p++) begin
-      if (first_send[p] != credit_cycle[p] + 1) begin
+      if (first_send[p] != credit_cycle[p] + MESH_LOOP) begin
         fail($sformatf("port %0d: first request at cycle %0d, first credit at %0d", p,
                        first_send[p], credit_cycle[p]));
       end
@@ -2737,6 +2776,7 @@ module sf_cluster_tb;
     mix_error = below(3);
     mix_dirty = between(20, 90);
     rx_delay  = below(6);
+    tx_delay  = below(4);
     inv_delay_max = between(1, 20);
     generate_on[0] = chance(90);
     generate_on[1] = chance(90);
@@ -2786,6 +2826,7 @@ module sf_cluster_tb;
     inv_ack_port      = -1;
     arbiter_port      = -1;
     compack_delay_max = 0;
+    tx_delay          = 0;
     if (!$value$plusargs("compack=%d", compack_delay)) compack_delay = 8;
     inv_delay_max     = 10;
     rx_delay          = 3;
