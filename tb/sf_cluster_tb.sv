@@ -20,9 +20,12 @@ module sf_cluster_tb;
   localparam int AHB_RUN_EDGE = 4;
   localparam int BOTH         = 2;
 
-  // Credit loop figures of the specification
+  // Link, credit loop and reset figures of the specification
   localparam int REQ_DEPTH    = 8;
+  localparam int ACK_DEPTH    = 8;
   localparam int MESH_LOOP    = 6;
+  localparam int RESET_MIN    = 9;
+  localparam int UP_EDGE      = 5;
 
   // The mesh stop's receive buffers for rsp, snp and dac are deeper than the
   // 8 that its 6-cycle half and the cluster's registers need, so that up to 3
@@ -179,6 +182,9 @@ module sf_cluster_tb;
   longint req_arrive   [2][$];
   longint ack_arrive   [2][$];
   int     tx_delay;
+  int     link_acks    [2];
+  bit     link_done    [2];
+  bit     exact_link;
 
   // Receivers of rsp, snp and dac, RX_DEPTH entries each. A flit taken in
   // cycle t frees its entry, whose credit reaches the cluster in cycle
@@ -809,6 +815,8 @@ module sf_cluster_tb;
       ack_returned[p] = 0;
       req_arrive[p].delete();
       ack_arrive[p].delete();
+      link_acks[p]    = 0;
+      link_done[p]    = 0;
       rx_started[p]   = 0;
       up_cycle[p]     = -1;
       credit_cycle[p] = -1;
@@ -891,8 +899,8 @@ module sf_cluster_tb;
       end
       reset_seen  = 1'b1;
       reset_edges++;
-      // Every flop has seen the reset by its fourth edge; one more is allowed
-      if (reset_edges >= 6) begin
+      // Every flop has seen the reset by its fifth edge; one more is allowed
+      if (reset_edges >= 7) begin
         for (int p = 0; p < 2; p++) begin
           if (s_req_credit[p] || s_ack_credit[p] || s_valid[p][RSP] || s_valid[p][SNP] ||
               s_valid[p][DAC] || s_up[p]) begin
@@ -1033,10 +1041,17 @@ module sf_cluster_tb;
           fail($sformatf("port %0d request credits above %0d", p, REQ_DEPTH));
         end
       end
+      // The first unbroken run of ack credits is the cluster's ack depth. No
+      // ack is sent before that run ends, so none of them frees an entry.
       if (s_ack_credit[p]) begin
         ack_arrive[p].push_back(cycle + MESH_LOOP + below(tx_delay + 1));
         ack_returned[p]++;
-        if (ack_credits[p] + ack_arrive[p].size() > 4) fail($sformatf("port %0d ack credits above 4", p));
+        if (!link_done[p]) link_acks[p]++;
+        if (ack_credits[p] + ack_arrive[p].size() > (link_done[p] ? link_acks[p] : ACK_DEPTH)) begin
+          fail($sformatf("port %0d ack credits above %0d", p, link_done[p] ? link_acks[p] : ACK_DEPTH));
+        end
+      end else if (link_acks[p] > 0) begin
+        link_done[p] = 1'b1;
       end
       for (int i = req_arrive[p].size() - 1; i >= 0; i--) begin
         if (req_arrive[p][i] <= cycle + 1) begin
@@ -1128,7 +1143,7 @@ module sf_cluster_tb;
     for (int k = 0; k < 2; k++) begin
       int p    = order[k];
       int pick = -1;
-      if (ack_credits[p] > 0) begin
+      if (ack_credits[p] > 0 && link_done[p]) begin
         foreach (ack_queue[i]) begin
           if (ack_queue[i].due > cycle + 1) continue;
           if (hold_inv_acks && ack_queue[i].flit[46:45] != 2'(ACK_COMP)) continue;
@@ -1217,16 +1232,27 @@ module sf_cluster_tb;
     rst_n = 1'b1;
   endtask
 
+  // Both depths go out one pulse a cycle, and only runs with exact_link set
+  // hold the ack depth to the specification's figure
   task automatic wait_ready(int limit = 1200);
     longint start = cycle;
-    while ((req_returned[0] < 8 || req_returned[1] < 8 || ack_returned[0] < 4 ||
-            ack_returned[1] < 4) && cycle - start < limit) @(stepped);
-    if (req_returned[0] < 8 || req_returned[1] < 8) fail("request credits never returned in full");
-    if (ack_returned[0] < 4 || ack_returned[1] < 4) fail("ack credits never returned in full");
+    while ((req_returned[0] < REQ_DEPTH || req_returned[1] < REQ_DEPTH || !link_done[0] || !link_done[1]) &&
+           cycle - start < limit) @(stepped);
+    if (req_returned[0] < REQ_DEPTH || req_returned[1] < REQ_DEPTH) fail("request credits never returned in full");
+    for (int p = 0; p < 2; p++) begin
+      if (!link_done[p]) fail($sformatf("port %0d returned no ack credit", p));
+      if (exact_link && link_acks[p] != ACK_DEPTH) begin
+        fail($sformatf("port %0d returned %0d ack credits after reset, not %0d", p, link_acks[p], ACK_DEPTH));
+        exact_link = 1'b0;
+      end
+    end
+    if (link_acks[0] != ACK_DEPTH || link_acks[1] != ACK_DEPTH) begin
+      note($sformatf("ack depth returned after reset: %0d and %0d", link_acks[0], link_acks[1]));
+    end
   endtask
 
   task automatic start_cluster();
-    apply_reset(8, between(0, 60), between(0, 60));
+    apply_reset(RESET_MIN, between(0, 60), between(0, 60));
     wait_ready();
   endtask
 
@@ -1900,8 +1926,9 @@ module sf_cluster_tb;
         fail($sformatf("port %0d holds %0d request credits at rest, not %0d", p,
                        req_credits[p] + req_arrive[p].size(), REQ_DEPTH));
       end
-      if (ack_credits[p] + ack_arrive[p].size() != 4) begin
-        fail($sformatf("port %0d holds %0d ack credits at rest, not 4", p, ack_credits[p] + ack_arrive[p].size()));
+      if (ack_credits[p] + ack_arrive[p].size() != link_acks[p]) begin
+        fail($sformatf("port %0d holds %0d ack credits at rest, not the %0d returned at link-up", p,
+                       ack_credits[p] + ack_arrive[p].size(), link_acks[p]));
       end
       for (int c = 0; c < 3; c++) begin
         if (rx_credits[p][c] != RX_DEPTH || rx_owed[p][c] != 0 || rx_free[p][c].size() != 0) begin
@@ -2129,7 +2156,7 @@ module sf_cluster_tb;
     counter_audit();
 
     // SRAM addresses, from the power-up state
-    apply_reset(8, 0, 0);
+    apply_reset(RESET_MIN, 0, 0);
     wait_ready();
     default_traffic();
     alias_sweep();
@@ -2299,7 +2326,7 @@ module sf_cluster_tb;
     counter_audit();
 
     // Victim buffer and pending table of each slice, from the power-up state
-    apply_reset(8, 0, 0);
+    apply_reset(RESET_MIN, 0, 0);
     wait_ready();
     default_traffic();
     set_bias(1'b1);
@@ -2317,11 +2344,12 @@ module sf_cluster_tb;
     longint      up_reference     [2];
     longint      credit_reference [2];
     int          ahb_reference;
-    watchdog = 14000;
+    watchdog   = 14000;
+    exact_link = 1'b1;
 
     // Minimum reset from the power-up state, peer 0 up at once and peer 1 late
     fork
-      apply_reset(8, 0, 400);
+      apply_reset(RESET_MIN, 0, 400);
     join_none
     @(posedge rst_n);
     ahb_queue.push_back('{select: 1'b1, trans: 2'd2, write: 1'b0, address: 32'h000,
@@ -2338,6 +2366,7 @@ module sf_cluster_tb;
                    credit_cycle[0] - release_cycle, credit_cycle[1] - release_cycle,
                    up_cycle[0] - release_cycle, up_cycle[1] - release_cycle));
     if (credit_cycle[1] - release_cycle < 400) fail("port 1 credits before its peer rose");
+    check_up_edge("a reset from power-up");
     ahb_expect(32'h008, 32'h0000_06ff, "STATUS after initialization");
 
     // Traffic, then a minimum reset at a random cycle of it
@@ -2355,7 +2384,7 @@ module sf_cluster_tb;
     #(period_ns * (0.05 + 0.9 * real'(below(100)) / 100.0));
     mark = cycle;
     fork
-      apply_reset(8, 300, 0);
+      apply_reset(RESET_MIN, 300, 0);
     join_none
     @(posedge rst_n);
     ahb_shared = 1'b1;
@@ -2367,6 +2396,7 @@ module sf_cluster_tb;
     ahb_shared = 1'b0;
     wait_ready(1500);
     if (credit_cycle[0] - release_cycle < 300) fail("port 0 credits before its peer rose");
+    check_up_edge("a reset in mid-traffic");
     // Traffic waited through the reset, so each port sends as soon as its first credit allows
     for (int p = 0; p < 2; p++) begin
       if (first_send[p] != credit_cycle[p] + MESH_LOOP) begin
@@ -2380,12 +2410,13 @@ module sf_cluster_tb;
 
     // Reset held longer, released while the peers are already up
     fork
-      apply_reset(between(8, 40), 0, 0);
+      apply_reset(between(RESET_MIN, 40), 0, 0);
     join_none
     @(posedge rst_n);
     generate_on[0] = 1'b1;
     generate_on[1] = 1'b1;
     wait_ready(1500);
+    check_up_edge("a long reset");
     for (int p = 0; p < 2; p++) begin
       up_reference[p]     = up_cycle[p] - release_cycle;
       credit_reference[p] = credit_cycle[p] - release_cycle;
@@ -2398,7 +2429,7 @@ module sf_cluster_tb;
     // credits each come exactly two cycles earlier than after the reset above.
     test_mode = 1'b1;
     fork
-      apply_reset(8, 0, 0);
+      apply_reset(RESET_MIN, 0, 0);
     join_none
     @(posedge rst_n);
     ahb_queue.push_back('{select: 1'b1, trans: 2'd2, write: 1'b0, address: 32'h000,
@@ -2435,6 +2466,17 @@ module sf_cluster_tb;
     counter_audit();
   endtask
 
+  // msP_up is a register on the second distribution level, which releases at
+  // edge R+2 = 4 after rst_n rises, so it loads high at edge 5.
+  function automatic void check_up_edge(string what);
+    for (int p = 0; p < 2; p++) begin
+      if (up_cycle[p] - release_cycle != UP_EDGE) begin
+        fail($sformatf("ms%0d_up first high %0d cycles after the first edge with rst_n high, after %s; expected %0d",
+                       p, up_cycle[p] - release_cycle, what, UP_EDGE));
+      end
+    end
+  endfunction
+
   // ---------------------------------------------------------------- ahb
   task automatic run_ahb();
     bit [31:0]   data;
@@ -2450,7 +2492,7 @@ module sf_cluster_tb;
       bit [31:0] value;
       value = {6'd0, 10'(random64()), 8'd0, 7'(random64()), 1'b1};
       fork
-        apply_reset(8, 0, 0);
+        apply_reset(RESET_MIN, 0, 0);
       join_none
       @(posedge rst_n);
       ahb_after_reset(1'b1, 32'h010, value, edge_index, 1'b0, "THRESH write on a shared bus");
@@ -2461,12 +2503,12 @@ module sf_cluster_tb;
 
     // Shared bus: a read and an ERROR transfer at the first edge
     fork
-      apply_reset(8, 0, 0);
+      apply_reset(RESET_MIN, 0, 0);
     join_none
     @(posedge rst_n);
     ahb_after_reset(1'b0, 32'h010, 32'h03C0_0040, 1, 1'b0, "THRESH read on a shared bus");
     fork
-      apply_reset(8, 0, 0);
+      apply_reset(RESET_MIN, 0, 0);
     join_none
     @(posedge rst_n);
     ahb_after_reset(1'b1, 32'h005, 32'h1, 1, 1'b1, "misaligned CTRL write on a shared bus");
@@ -2475,7 +2517,7 @@ module sf_cluster_tb;
     // Bus tied to ahb_hreadyout: the first address phase waits
     ahb_shared = 1'b0;
     fork
-      apply_reset(8, 0, 0);
+      apply_reset(RESET_MIN, 0, 0);
     join_none
     @(posedge rst_n);
     ahb_queue.push_back('{select: 1'b1, trans: 2'd2, write: 1'b1, address: 32'h004,
@@ -2827,6 +2869,7 @@ module sf_cluster_tb;
     arbiter_port      = -1;
     compack_delay_max = 0;
     tx_delay          = 0;
+    exact_link        = 1'b0;
     if (!$value$plusargs("compack=%d", compack_delay)) compack_delay = 8;
     inv_delay_max     = 10;
     rx_delay          = 3;
