@@ -271,6 +271,9 @@ module sf_cluster_tb;
   int     window_commands [2];
   int     window_reads    [2];
   int     window_starved  [2];
+  int     window_opcodes  [8];
+  int     compack_sent;
+  int     compack_late;
 
   // Cached lines that the data-array load phases read, and when each was last sent
   bit [39:0] hit_pool[$];
@@ -434,9 +437,10 @@ module sf_cluster_tb;
     return make_request(port, line, opcode, pair);
   endfunction
 
-  // A line from the port's lists whose pair still holds it as wanted
+  // A line from the port's lists whose pair still holds it as wanted. A line
+  // whose transaction is still open stays listed for a later try.
   function automatic tb_request listed_request(int port, int kind, int opcode);
-    for (int attempt = 0; attempt < 4; attempt++) begin
+    for (int attempt = 0; attempt < 8; attempt++) begin
       int        index;
       bit [44:0] key;
       int        state;
@@ -444,17 +448,16 @@ module sf_cluster_tb;
       if (held_list[port][kind].size() == 0) return null;
       index = below(held_list[port][kind].size());
       key   = held_list[port][kind][index];
-      held_list[port][kind][index] = held_list[port][kind][held_list[port][kind].size() - 1];
-      void'(held_list[port][kind].pop_back());
       state = held.exists(key) ? held[key] : 0;
       case (opcode)
         OP_CLEAN_UNIQUE: usable = state == HELD_SHARED;
         OP_EVICT:        usable = state == HELD_SHARED || state == HELD_CLEAN;
         default:         usable = state == HELD_DIRTY;
       endcase
-      if (usable && !busy.exists(key)) begin
-        return make_request(port, key[39:0], opcode, int'(key[44:40]));
-      end
+      if (usable && busy.exists(key)) continue;
+      held_list[port][kind][index] = held_list[port][kind][held_list[port][kind].size() - 1];
+      void'(held_list[port][kind].pop_back());
+      if (usable) return make_request(port, key[39:0], opcode, int'(key[44:40]));
     end
     return null;
   endfunction
@@ -601,6 +604,7 @@ module sf_cluster_tb;
     if (cycle + 1 >= window_start && cycle + 1 < window_end) begin
       window_accepts++;
       window_sent[request.slice]++;
+      window_opcodes[request.opcode]++;
     end
   endfunction
 
@@ -1164,8 +1168,10 @@ module sf_cluster_tb;
         wide[46:0]  = ack.flit[46:0];
         ack_valid[p] <= 1'b1;
         ack_flit[p]  <= wide;
-        if (ack.flit[46:45] == 2'(ACK_COMP) && cycle + 1 - ack.origin > compack_delay_max) begin
-          compack_delay_max = int'(cycle + 1 - ack.origin);
+        if (ack.flit[46:45] == 2'(ACK_COMP) && !ack.stale) begin
+          compack_sent++;
+          if (cycle + 1 - ack.origin > compack_delay_max) compack_delay_max = int'(cycle + 1 - ack.origin);
+          if (cycle + 1 - ack.origin > 8 && ack.due <= ack.origin + 8) compack_late++;
         end
         slice = int'(slice_of_line(ack.flit[39:0]));
         if (slice == trace_slice) $display("trace %0d: port %0d ack %s", cycle + 1, p, ack_text(ack.flit));
@@ -1354,6 +1360,15 @@ module sf_cluster_tb;
     bias = value;
     for (int s = 0; s < 8; s++) scoreboard[s].model.set_bias(value);
   endtask
+
+  // Cycles after an ack reaches the port within which the checkers take its
+  // slice to have acted on it. The specification bounds only the slice's own
+  // part (4 cycles), and an ack can wait longer in the ingress when the ack
+  // channels run near their rate.
+  function automatic void set_ack_window(int cycles);
+    void'($value$plusargs("ack_window=%d", cycles));
+    for (int s = 0; s < 8; s++) scoreboard[s].model.ack_window = cycles;
+  endfunction
 
   // ---------------------------------------------------------------- traffic set-up
   task automatic default_traffic();
@@ -2067,32 +2082,65 @@ module sf_cluster_tb;
   // ==========================================================================
 
   // ---------------------------------------------------------------- workload
+  // Two requests a cycle, one by each port, in the plan's opcode mix over
+  // uniformly hashed fresh lines and the lines that the pairs hold, with every
+  // CompAck due 1 to 8 cycles after its grant and the mesh stop at its
+  // shortest loop. Port 0 sends to the even slices and port 1 to the odd
+  // ones, half of them near and half far for each port, so every ingress,
+  // crossing and egress path carries what fully hashed lines give it. One
+  // port to a slice keeps its lookup order visible at the ports, which the
+  // checker needs once sets fill and ages and victim-buffer order decide.
   task automatic run_workload();
     longint ready;
     int     rate;
-    watchdog = 9000;
+    int     length;
+    int     total;
+    int     share[5];
+    int     target[5] = '{50, 20, 10, 10, 10};
+    if (!$value$plusargs("workload_cycles=%d", length)) length = 20000;
+    watchdog = length + 4000;
+    set_ack_window(64);
     start_cluster();
     set_bias(1'b1);
     default_traffic();
-    add_hot(below(8), 1'b0, 0);
-    add_hot(below(8), 1'b1, 1);
-    add_race_lines(2);
-    mix_hot   = 3;
-    mix_share = 2;
-    mix_race  = 1;
-    void'($value$plusargs("hot=%d", mix_hot));
-    void'($value$plusargs("share=%d", mix_share));
-    void'($value$plusargs("race=%d", mix_race));
+    for (int s = 0; s < 8; s++) begin
+      owner[s][0] = s % 2;
+      owner[s][1] = s % 2;
+    end
+    layout_ports();
+    rx_delay = 0;
     ready        = cycle;
-    window_start = ready + 500;
-    window_end   = ready + 2000;
+    window_start = ready + 200;
+    window_end   = window_start + length;
     generate_on[0] = 1'b1;
     generate_on[1] = 1'b1;
-    wait_until_cycle(ready + 2100);
+    wait_until_cycle(window_end);
     drain();
-    rate = int'((longint'(window_accepts) * 1000) / (window_end - window_start));
+    rate = int'((longint'(window_accepts) * 1000) / length);
     $display("FIGURE accepts_per_kcycle %0d", rate);
-    credit_audit();
+
+    // The mix that was presented
+    total = 0;
+    for (int k = 0; k < 5; k++) total += window_opcodes[k];
+    for (int k = 0; k < 5; k++) share[k] = (total > 0) ? window_opcodes[k] * 1000 / total : 0;
+    note($sformatf("workload: %0d accepts in %0d cycles; per mille ReadShared %0d, ReadUnique %0d, CleanUnique %0d, Evict %0d, WriteBack %0d",
+                   window_accepts, length, share[0], share[1], share[2], share[3], share[4]));
+    note($sformatf("workload: no request to offer in %0d and %0d cycles with credit; CompAck delay max %0d, %0d of %0d CompAcks later than 8 cycles for want of ack credit",
+                   window_starved[0], window_starved[1], compack_delay_max, compack_late, compack_sent));
+    for (int k = 0; k < 5; k++) begin
+      if (share[k] < 10 * target[k] - 20 || share[k] > 10 * target[k] + 20) begin
+        fail($sformatf("workload: opcode %0d made %0d per mille of the requests, not %0d", k, share[k],
+                       10 * target[k]));
+      end
+    end
+    if (window_starved[0] + window_starved[1] > length / 1000) begin
+      fail($sformatf("workload: no request to offer in %0d and %0d cycles with credit", window_starved[0],
+                     window_starved[1]));
+    end
+    if (rate < 2000) fail($sformatf("workload: %0d accepts per 1,000 cycles, below 2000", rate));
+
+    // The probes need sets with room, which the workload has filled
+    credit_audit(0);
     counter_audit();
   endtask
 
@@ -2150,11 +2198,6 @@ module sf_cluster_tb;
     credit_audit();
     counter_audit();
 
-    // Data-array channel load, west half alone and all slices
-    dac_load(1'b1);
-    dac_load(1'b0);
-    counter_audit();
-
     // SRAM addresses, from the power-up state
     apply_reset(RESET_MIN, 0, 0);
     wait_ready();
@@ -2164,10 +2207,25 @@ module sf_cluster_tb;
     counter_audit();
   endtask
 
+  // ---------------------------------------------------------------- hits
+  // One ReadShared hit a cycle by each port on uniformly hashed lines must
+  // reach 2000 accepts per 1,000 cycles. The same with every line in the west
+  // half is recorded with its figure and has no bound.
+  task automatic run_hits();
+    watchdog = 30000;
+    set_ack_window(64);
+    start_cluster();
+    rx_delay = 0;
+    dac_load(1'b0);
+    dac_load(1'b1);
+    credit_audit();
+    counter_audit();
+  endtask
+
   // ---------------------------------------------------------------- data-array load
   // Both ports send one ReadShared a cycle, every one a hit on a cached line,
   // to the west half alone or to all slices. Each hit sends a Read on its
-  // half's data-array channel, which carries one flit a cycle.
+  // slice's data-array channel and a CompAck on the ack channels.
   task automatic dac_load(bit west_only);
     int         west[4] = '{0, 1, 4, 5};
     bit         taken[bit [11:0]];
@@ -2239,6 +2297,9 @@ module sf_cluster_tb;
       fail($sformatf("dac load, %s: %0d of %0d data-array commands are not Reads", traffic,
                      window_commands[0] + window_commands[1] - window_reads[0] - window_reads[1],
                      window_commands[0] + window_commands[1]));
+    end
+    if (!west_only && rate < 2000) begin
+      fail($sformatf("dac load, uniform hits: %0d accepts per 1,000 cycles, below 2000", rate));
     end
   endtask
 
@@ -2868,6 +2929,8 @@ module sf_cluster_tb;
     inv_ack_port      = -1;
     arbiter_port      = -1;
     compack_delay_max = 0;
+    compack_sent      = 0;
+    compack_late      = 0;
     tx_delay          = 0;
     exact_link        = 1'b0;
     if (!$value$plusargs("compack=%d", compack_delay)) compack_delay = 8;
@@ -2891,6 +2954,7 @@ module sf_cluster_tb;
     for (int k = 0; k < 8; k++) begin
       count_kind[k]    = 0;
       window_slice[k]  = 0;
+      window_opcodes[k] = 0;
     end
     for (int k = 0; k < 4; k++) count_snoop[k] = 0;
     for (int p = 0; p < 2; p++) begin
@@ -2930,6 +2994,7 @@ module sf_cluster_tb;
 
     case (test_name)
       "workload":     run_workload();
+      "hits":         run_hits();
       "far":          run_far();
       "backpressure": run_backpressure();
       "victim":       run_victim();
