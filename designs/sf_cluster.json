@@ -61,6 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=hits +seed=8",
+      "+test=acks +seed=9",
       "+test=reset +seed=3 +verilator+rand+reset+2",
       "+test=ahb +seed=2",
       "+test=alarm +seed=4",
@@ -69,8 +70,7 @@
       "+test=victim +seed=7",
       "+test=random +seed=11",
       "+test=random +seed=12",
-      "+test=random +seed=13",
-      "+test=random +seed=14"
+      "+test=random +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

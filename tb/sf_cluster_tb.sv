@@ -222,6 +222,8 @@ module sf_cluster_tb;
     int        port;
   } ack_out_t;
   ack_out_t  ack_queue[$];
+  bit        record_acks;
+  longint    ack_sent_cycle[bit [46:0]];
   bit        hold_inv_acks;
   int        inv_ack_port;
   tb_request held_grants[$];
@@ -1168,6 +1170,7 @@ module sf_cluster_tb;
         wide[46:0]  = ack.flit[46:0];
         ack_valid[p] <= 1'b1;
         ack_flit[p]  <= wide;
+        if (record_acks) ack_sent_cycle[ack.flit[46:0]] = cycle + 1;
         if (ack.flit[46:45] == 2'(ACK_COMP) && !ack.stale) begin
           compack_sent++;
           if (cycle + 1 - ack.origin > compack_delay_max) compack_delay_max = int'(cycle + 1 - ack.origin);
@@ -1430,11 +1433,12 @@ module sf_cluster_tb;
     end
   endtask
 
-  function automatic void release_grant(tb_request request, int delay = 1);
+  function automatic void release_grant(tb_request request, int delay = 1, int port = -1);
     foreach (held_grants[i]) begin
       if (held_grants[i] == request) begin
         held_grants.delete(i);
         queue_ack(request.line, request.pair, ACK_COMP, cycle + delay);
+        ack_queue[ack_queue.size() - 1].port = port;
         return;
       end
     end
@@ -2222,6 +2226,113 @@ module sf_cluster_tb;
     counter_audit();
   endtask
 
+  // ---------------------------------------------------------------- ack path
+  // A west slice whose acks are held up by a stopped data-array channel, by
+  // each port in turn, while acks for east slices go by the same port
+  task automatic run_acks();
+    int west[4] = '{0, 1, 4, 5};
+    int first;
+    watchdog = 20000;
+    start_cluster();
+    set_bias(1'b1);
+    default_traffic();
+    record_acks = 1'b1;
+    first = below(4);
+    for (int port = 0; port < 2; port++) ack_sweep(west[(first + port) % 4], port);
+    credit_audit();
+    counter_audit();
+  endtask
+
+  // While the west data-array channel has no credit, the slice's commits
+  // cannot issue, so its InvAckDirty answers fill its commit queue (4) and
+  // its ack input for the port (4), after which it takes no more. Of ten
+  // answers sent by the port, up to two therefore wait in the ingress (one if
+  // the slice holds a ninth in a register), which its 2-entry queue for that
+  // slice holds. Six CompAcks of grants on east slices follow by the same
+  // port, each with a request parked on its grant. With the channel still
+  // stopped, every CompAck must reach the port within 60 cycles, each parked
+  // request must be answered within 40 cycles of its CompAck, and the port
+  // must hold all its ack credits again 60 cycles after the CompAcks were
+  // due. A single ack queue fails all three: the waiting answer stops every
+  // ack behind it until the channel runs again, 150 cycles on.
+  task automatic ack_sweep(int slice, int port);
+    int        east[4] = '{2, 3, 6, 7};
+    bit        bank;
+    int        snoops;
+    tb_request grants[$];
+    tb_request parked[$];
+    longint    due;
+    bit        pending;
+    bank = 1'(below(2));
+    mix_dirty = 100;
+
+    // Hot set and a full victim buffer, every line owned dirty
+    for (int k = 0; k < 20; k++) void'(send_to(0, set_line(slice, bank, 240), OP_READ_UNIQUE, k));
+    drain();
+
+    // Grants on east slices whose CompAcks wait
+    for (int k = 0; k < 6; k++) begin
+      grants.push_back(send_to(1, spare_line(east[k % 4], 1'(below(2))), OP_READ_SHARED, k, 1));
+    end
+    foreach (grants[k]) wait_answered(grants[k]);
+
+    // Ten spills, whose InvAckDirty answers the bench holds
+    hold_inv_acks = 1'b1;
+    snoops = count_snoop[SNP_BACK_INV];
+    for (int k = 0; k < 10; k++) void'(send_to(0, set_line(slice, bank, 240), OP_READ_SHARED, 20 + k % 4));
+    wait_back_invalidations(snoops, 10);
+
+    // The west data-array channel stops and fills with the slice's misses.
+    // Their requests then hold up port 0, so the parked requests use port 1.
+    rx_hold[0][DAC] = 1'b1;
+    for (int k = 0; k < 40; k++) void'(send_to(0, spare_line(slice, !bank), OP_READ_SHARED, k % 24));
+    wait_cycles(100);
+    do begin
+      pending = 1'b0;
+      foreach (ack_queue[i]) if (ack_queue[i].flit[46:45] == 2'(ACK_COMP)) pending = 1'b1;
+      if (pending) @(stepped);
+    end while (pending);
+    wait_cycles(20);
+    foreach (grants[k]) parked.push_back(send_to(1, grants[k].line, OP_READ_SHARED, 12 + k));
+    wait_cycles(30);
+    foreach (parked[k]) begin
+      if (parked[k].response_cycle != 0) fail($sformatf("slice %0d: request answered against an open grant",
+                                                        parked[k].slice));
+    end
+
+    // The answers by the port, then the CompAcks behind them
+    inv_ack_port  = port;
+    hold_inv_acks = 1'b0;
+    do begin
+      pending = 1'b0;
+      foreach (ack_queue[i]) if (ack_queue[i].flit[46:45] != 2'(ACK_COMP)) pending = 1'b1;
+      if (pending) @(stepped);
+    end while (pending && cycle < watchdog);
+    wait_cycles(10);
+    due = cycle + 1;
+    foreach (grants[k]) release_grant(grants[k], 1, port);
+    wait_until_cycle(due + 60);
+    foreach (grants[k]) begin
+      bit [46:0] key = {2'(ACK_COMP), 5'(grants[k].pair), grants[k].line};
+      if (!ack_sent_cycle.exists(key) || ack_sent_cycle[key] < due) begin
+        fail($sformatf("ack path, port %0d: CompAck for slice %0d not taken within 60 cycles while slice %0d has no ack credit",
+                       port, grants[k].slice, slice));
+      end else if (parked[k].response_cycle == 0 || parked[k].response_cycle > ack_sent_cycle[key] + 40) begin
+        fail($sformatf("ack path, port %0d: request parked on slice %0d not answered within 40 cycles of its CompAck at cycle %0d",
+                       port, grants[k].slice, ack_sent_cycle[key]));
+      end
+    end
+    if (ack_credits[port] + ack_arrive[port].size() != link_acks[port]) begin
+      fail($sformatf("ack path, port %0d: %0d of %0d ack credits back while slice %0d has no ack credit",
+                     port, ack_credits[port] + ack_arrive[port].size(), link_acks[port], slice));
+    end
+    wait_until_cycle(due + 150);
+    rx_hold[0][DAC] = 1'b0;
+    drain();
+    inv_ack_port = -1;
+    mix_dirty    = 60;
+  endtask
+
   // ---------------------------------------------------------------- data-array load
   // Both ports send one ReadShared a cycle, every one a hit on a cached line,
   // to the west half alone or to all slices. Each hit sends a Read on its
@@ -2926,6 +3037,7 @@ module sf_cluster_tb;
     release_cycle     = -1;
     resets            = 0;
     hold_inv_acks     = 1'b0;
+    record_acks       = 1'b0;
     inv_ack_port      = -1;
     arbiter_port      = -1;
     compack_delay_max = 0;
@@ -2995,6 +3107,7 @@ module sf_cluster_tb;
     case (test_name)
       "workload":     run_workload();
       "hits":         run_hits();
+      "acks":         run_acks();
       "far":          run_far();
       "backpressure": run_backpressure();
       "victim":       run_victim();
