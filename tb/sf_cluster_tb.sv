@@ -2516,7 +2516,7 @@ module sf_cluster_tb;
     longint      up_reference     [2];
     longint      credit_reference [2];
     int          ahb_reference;
-    watchdog   = 14000;
+    watchdog   = 20000;
     exact_link = 1'b1;
 
     // Minimum reset from the power-up state, peer 0 up at once and peer 1 late
@@ -2636,6 +2636,10 @@ module sf_cluster_tb;
     drain();
     credit_audit();
     counter_audit();
+
+    reset_sweep();
+    credit_audit();
+    counter_audit();
   endtask
 
   // msP_up is a register on the second distribution level, which releases at
@@ -2648,6 +2652,35 @@ module sf_cluster_tb;
       end
     end
   endfunction
+
+  // One ReadShared to every slice, four by each port, then a minimum reset
+  // asserted k cycles after the first request leaves, for k over the whole
+  // path of a request through ingress, lookup and egress. In some trial each
+  // slice therefore holds its lookup in each stage as the reset reaches it.
+  // No flit may leave after the reset, since the bench then has no open
+  // request, and no lookup may have reached the counters.
+  task automatic reset_sweep();
+    for (int k = 0; k <= 18; k++) begin
+      longint start;
+      for (int s = 0; s < 8; s++) begin
+        void'(send_to(s % 2, make_line(s, 1'(below(2)), 8'(below(RACE_SET)), random_tag()), OP_READ_SHARED,
+                      below(24)));
+      end
+      start = cycle;
+      wait_until_cycle(start + k);
+      #(period_ns * (0.05 + 0.9 * real'(below(100)) / 100.0));
+      fork
+        apply_reset(RESET_MIN, 0, 0);
+      join_none
+      @(posedge rst_n);
+      wait_ready(1500);
+      wait_cycles(30);
+      if (!quiet()) fail($sformatf("reset %0d cycles after the requests: bench still waits for flits", k));
+      for (int s = 0; s < 8; s++) ahb_expect(32'h100 + 32'(16 * s), 32'h0, "COUNT after a reset of a lookup");
+    end
+    for (int s = 0; s < 8; s++) void'(send_to(s % 2, spare_line(s, 1'(below(2))), OP_READ_SHARED, below(24)));
+    drain();
+  endtask
 
   // ---------------------------------------------------------------- ahb
   task automatic run_ahb();
