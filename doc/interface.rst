@@ -121,40 +121,56 @@ The order of flits is kept in these cases and in no other:
 * requests of one port to one slice are looked up in arrival order unless one of
   them is parked (section 5.4);
 * responses of one slice to one port leave in the order of their lookups;
-* snoops of one slice leave in lookup order, and so do its data-array commands.
+* snoops of one slice leave in lookup order, and so do its data-array commands;
+* acks of one port to one slice are taken by the slice in arrival order.
 
-The order between different slices, and between a slice's responses on
-different ports, is free. Because every line is owned by exactly one slice, all
-commands for one line leave in order by one port.
+The order between different slices, between a slice's responses on different
+ports, and between acks that enter by different ports, is free. Because every
+line is owned by exactly one slice, all commands for one line leave in order by
+one port.
 
 2.3 Link-up and credits across a reset
 --------------------------------------
 
-``msP_up`` is a register that is low during reset and rises in the third cycle
-after the cluster's reset synchronizer releases, once the cluster's senders count
-credits. The cluster returns its full request depth (8) and ack depth (8) on
-``msP_req_credit`` and ``msP_ack_credit``, one pulse a cycle, only after every
-slice is ready and ``msP_peer_up`` is high. Before that it pulses no credit. The
-mesh stop must return its response, snoop and data-array depths only after it
-sees ``msP_up`` high. A reset of the cluster clears every credit counter on both
-sides, since the mesh stops' channel ends share ``rst_n``. ``msP_peer_up`` may
-rise at any time after the cluster's reset releases, and must not fall outside
-a reset. A slice is ready 256 cycles after its reset releases (section 5.7), so
-the first request credit is returned no earlier than about 264 cycles after
-``rst_n`` rises.
+``msP_up`` is a register of the egress. It is low while the egress's own
+distribution register holds it in reset, and is loaded high at the first edge
+after that register releases, which is the third edge after the cluster's reset
+synchronizer releases, once the cluster's senders count credits. With the edges
+of ``clk`` after ``rst_n`` rises numbered from 1 (section 6.1), that is edge 5,
+or edge 3 in ``test_mode``, which bypasses the synchronizer. The cluster returns
+its full request depth (8) and ack depth (8) on ``msP_req_credit`` and
+``msP_ack_credit``, one pulse a cycle, only after every slice is ready and
+``msP_peer_up`` is high. Before that it pulses no credit. The mesh stop must
+return its response, snoop and data-array depths only after it sees ``msP_up``
+high. A reset of the cluster clears every credit counter on both sides, since
+the mesh stops' channel ends share ``rst_n``. ``msP_peer_up`` may rise at any
+time after the cluster's reset releases, and must not fall outside a reset. A
+slice is ready 256 cycles after its reset releases (section 5.7), so the first
+request and ack credit pulses start at edge 264 at the earliest (edge 262 in
+``test_mode``).
 
 2.4 Mesh stop credit loop
 -------------------------
 
-The mesh stop's half of every credit loop is 6 cycles in each direction. A
+The mesh stop's half of every credit loop is 5 cycles in each direction. A
 credit that the cluster pulses in cycle *t* lets the mesh stop send a flit that
-reaches the cluster's port in cycle *t* + 6 at the earliest, and a flit that the
+reaches the cluster's port in cycle *t* + 5 at the earliest, and a flit that the
 cluster sends in cycle *t* frees a mesh-stop entry whose credit reaches the
-cluster in cycle *t* + 6 at the earliest. With the cluster's own input register
-and credit register, a request or ack buffer entry that is freed in cycle *t*
-can therefore be filled again in cycle *t* + 8, so the 8-entry request and ack
-buffers carry one flit a cycle. The mesh stop may take longer, and then the
-cluster's rate falls with it.
+cluster in cycle *t* + 5 at the earliest. The mesh stop holds at least 8
+and at most 15 entries for each of the cluster's output channels, since each
+channel has a credit counter of its own that counts up to 15.
+
+With the cluster's credit register and input register, a request or ack buffer
+entry that is freed in cycle *t* is credited in cycle *t* + 1, its next flit is
+at the port in cycle *t* + 6 and in the input register in cycle *t* + 7, and it
+is written at the end of that cycle, so the entry is refilled after 8 cycles and
+the 8-entry request and ack buffers carry one flit a cycle. On an output
+channel, a flit that is at the port in cycle *t* returns its credit at the port
+in cycle *t* + 5. The egress registers that credit, counts it at the end of
+cycle *t* + 6 and selects a flit on it in cycle *t* + 7, and that flit is at
+the port in cycle *t* + 8. A credit therefore goes round in 8 cycles, and 8
+mesh-stop entries carry one flit a cycle on every output channel. The mesh stop
+may take longer, and then the cluster's rate falls with it.
 
 3 Flits
 =======
@@ -652,11 +668,11 @@ in reset. A transfer whose data phase ends while ``rst_n`` is low has no lasting
 effect, and its read data is undefined.
 
 The edges of ``clk`` after ``rst_n`` rises are numbered from 1. The slave's
-logic runs from edge 4 (edge 2 in ``test_mode``), and ``ahb_hreadyout`` is low
+logic runs from edge 5 (edge 3 in ``test_mode``), and ``ahb_hreadyout`` is low
 from the moment ``rst_n`` rises until that edge. A transfer whose address phase
 ends at edge 1 or later, for example at edge 1 with ``ahb_hready`` driven high
 by the default slave, waits until the logic runs and then completes like any
-other transfer. A write then completes at the next edge (edge 5) with no
+other transfer. A write then completes at the next edge (edge 6) with no
 further wait state, and a read or an ERROR response one cycle later. Where
 ``ahb_hready`` is ``ahb_hreadyout`` alone, the address phase is held until
 ``ahb_hreadyout`` rises. A transfer whose data phase is open when ``rst_n``

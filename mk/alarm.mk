@@ -65,7 +65,7 @@ alarm-latency-sim: $(ALARM_DIR)/rtl/bench.vvp
 ALARM_ODB       ?= $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/base/6_final.odb
 ALARM_SDC       ?= $(basename $(ALARM_ODB)).sdc
 ALARM_SPEF      ?= $(basename $(ALARM_ODB)).spef
-ALARM_SLICE_LIB ?= $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base/sf_slice_slow.lib
+ALARM_SLICE_LIB ?= $(slice_results)/sf_slice_slow.lib
 ALARM_OPENROAD   = openroad -exit -no_splash -threads 2
 
 # The slow Liberty list is the flow's own, with the slice view named here.

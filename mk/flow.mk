@@ -5,7 +5,9 @@
 FLOW_CORES ?= 8
 FLOW_STATE := build/flow
 
-slice_results   := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
+# The slice's final database is its ECO variant, made from the routed base.
+slice_base_results := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
+slice_results      := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
 cluster_results := $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/base
 
 # Platform list plus DFFHQx4, which has no scan twin. Synthesis also keeps
@@ -35,6 +37,11 @@ flow_section_cts       := Routing
 flow_section_route     := Final
 flow_section_final     := END
 
+# make -n cannot run a hash recipe, so it would list every stage as due.
+# Under -n the hash files are taken as they stand, and 'make flow-hashes'
+# brings them up to date beforehand without running a stage.
+flow_hash_force := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),,FORCE)
+
 # The hash file changes only when the content of a stage's inputs does: the
 # hook files given, the RTL for synthesis, the SDC, the config.mk sections
 # and the ORFS command line. A stamp then follows the hash and the stage
@@ -42,7 +49,7 @@ flow_section_final     := END
 #   $(1) block  $(2) stage  $(3) stage before  $(4) hook files
 #   $(5) dont-use list  $(6) ORFS targets
 define flow_stage
-$(FLOW_STATE)/$(1)/hash/$(2): FORCE
+$(FLOW_STATE)/$(1)/hash/$(2): $(flow_hash_force)
 	@mkdir -p $$(@D)
 	@set -e; \
 	sdc=$$$$($(call flow_orfs,$(1),$(5)) print-FLOW_SDC | sed 's/^[^:]*: *//'); \
@@ -82,12 +89,18 @@ flow_image = $(call flow_orfs,$(1),$(FLOW_DONT_USE)) run \
   RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl RUN_LOG_NAME_STEM=image \
   IMAGE_ODB=$(2) IMAGE_FILE=$(CURDIR)/$(3)
 
-# Abstract LEF and one Liberty view per corner, each in a session of its own
+# Abstract LEF and one Liberty view per corner, each in a session of its own:
+# $(1) block, $(2) variant
 flow_abstract = for corner in slow typical fast; do \
-  $(call flow_orfs,$(1),$(FLOW_DONT_USE)) run \
+  $(call flow_orfs,$(1),$(FLOW_DONT_USE)) FLOW_VARIANT=$(2) run \
     RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
     ABSTRACT_CORNER=$$corner || exit 1; \
   done
+
+# The views of a block $(1) in the results folder of variant $(2), written
+# again only when its final stage, the script or its constraints are newer
+flow_views = $(addprefix $(FLOW_STATE)/$(1)/results/asap7/$(1)/$(2)/,$(1).lef \
+  $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib)
 
 # ----------------------------------------------------------------------------
 # Slice
@@ -112,24 +125,42 @@ slice-cts:       $(FLOW_STATE)/sf_slice/stamp/cts
 slice-route:     $(FLOW_STATE)/sf_slice/stamp/route
 slice-final:     $(FLOW_STATE)/sf_slice/stamp/final
 
-slice-abstract: $(FLOW_STATE)/sf_slice/stamp/final
-	$(call flow_abstract,sf_slice)
-
-# Vt swaps on the routed slice, as variant eco, then its final report and GDS
+# Timing repair on the routed slice, as variant eco, then its final report
+# and GDS. It runs again when the routed base or the script's content changes.
 slice_eco_results := $(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
-slice-eco: $(FLOW_STATE)/sf_slice/stamp/final flow/sf_slice/eco.tcl
+$(FLOW_STATE)/sf_slice/hash/eco: FORCE
+	@mkdir -p $(@D)
+	@md5sum flow/sf_slice/eco.tcl $(FLOW_LIBRARY) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sf_slice eco: inputs changed"; fi
+
+$(FLOW_STATE)/sf_slice/stamp/eco: $(FLOW_STATE)/sf_slice/hash/eco $(FLOW_STATE)/sf_slice/stamp/final
 	@mkdir -p $(slice_eco_results)
 	$(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_BASE_RESULTS=$(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
+	  ECO_BASE_RESULTS=$(CURDIR)/$(slice_base_results)
 	cp $(slice_eco_results)/6_1_fill.sdc $(slice_eco_results)/6_final.sdc
 	$(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco do-6_report do-gds
+	@touch $@
+
+slice-eco: $(FLOW_STATE)/sf_slice/stamp/eco
+
+slice_views := $(call flow_views,sf_slice,eco)
+
+$(slice_views) &: $(FLOW_STATE)/sf_slice/stamp/eco flow/lib/abstract.tcl constraints/sf_slice_func.sdc
+	$(call flow_abstract,sf_slice,eco)
+
+slice-abstract: $(slice_views)
 
 slice-image: $(FLOW_STATE)/sf_slice/stamp/place
 	$(call flow_image,sf_slice,3_place.odb,$(FLOW_STATE)/sf_slice/slice_place.png)
 
 ci-slice-gpl: $(FLOW_STATE)/sf_slice/stamp/gpl
 	$(call flow_gate,sf_slice)
+
+flow_stages := synth floorplan gpl place cts route final
+
+.PHONY: flow-hashes
+flow-hashes: $(foreach block,sf_slice sf_cluster,$(foreach stage,$(flow_stages),$(FLOW_STATE)/$(block)/hash/$(stage)))
 
 .PHONY: FORCE
 FORCE:

@@ -19,12 +19,18 @@ module sf_cluster (
   output logic        ms0_rsp_valid,
   output logic [79:0] ms0_rsp_flit,
   input  logic        ms0_rsp_credit,
-  output logic        ms0_snp_valid,
-  output logic [79:0] ms0_snp_flit,
-  input  logic        ms0_snp_credit,
-  output logic        ms0_dac_valid,
-  output logic [79:0] ms0_dac_flit,
-  input  logic        ms0_dac_credit,
+  output logic        ms0_snp0_valid,
+  output logic [79:0] ms0_snp0_flit,
+  input  logic        ms0_snp0_credit,
+  output logic        ms0_snp1_valid,
+  output logic [79:0] ms0_snp1_flit,
+  input  logic        ms0_snp1_credit,
+  output logic        ms0_dac0_valid,
+  output logic [79:0] ms0_dac0_flit,
+  input  logic        ms0_dac0_credit,
+  output logic        ms0_dac1_valid,
+  output logic [79:0] ms0_dac1_flit,
+  input  logic        ms0_dac1_credit,
   output logic        ms0_up,
   input  logic        ms0_peer_up,
 
@@ -38,12 +44,18 @@ module sf_cluster (
   output logic        ms1_rsp_valid,
   output logic [79:0] ms1_rsp_flit,
   input  logic        ms1_rsp_credit,
-  output logic        ms1_snp_valid,
-  output logic [79:0] ms1_snp_flit,
-  input  logic        ms1_snp_credit,
-  output logic        ms1_dac_valid,
-  output logic [79:0] ms1_dac_flit,
-  input  logic        ms1_dac_credit,
+  output logic        ms1_snp0_valid,
+  output logic [79:0] ms1_snp0_flit,
+  input  logic        ms1_snp0_credit,
+  output logic        ms1_snp1_valid,
+  output logic [79:0] ms1_snp1_flit,
+  input  logic        ms1_snp1_credit,
+  output logic        ms1_dac0_valid,
+  output logic [79:0] ms1_dac0_flit,
+  input  logic        ms1_dac0_credit,
+  output logic        ms1_dac1_valid,
+  output logic [79:0] ms1_dac1_flit,
+  input  logic        ms1_dac1_credit,
   output logic        ms1_up,
   input  logic        ms1_peer_up,
 
@@ -70,16 +82,65 @@ module sf_cluster (
 /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------- reset
+  // The first level has one register a half. u_rst_east is placed east of
+  // the keep-out, where it is that path's spine register. The second level
+  // has a register in each ingress and egress, one for each slice column and
+  // one for the configuration units. Columns 1 and 2 also reset the spine
+  // registers beside the keep-out.
+  logic       rst_sync_n;
   logic       rst_west_n;
   logic       rst_east_n;
+  logic [3:0] rst_column_n;
+  logic       rst_config_n;
   logic [7:0] slice_rst_n;
 
   sf_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_west_n (rst_west_n),
-    .rst_east_n (rst_east_n)
+    .rst_sync_n (rst_sync_n)
+  );
+
+  sf_reset_dist u_rst_west (
+    .clk        (clk),
+    .rst_n      (rst_sync_n),
+    .rst_dist_q (rst_west_n)
+  );
+
+  sf_reset_dist u_rst_east (
+    .clk        (clk),
+    .rst_n      (rst_sync_n),
+    .rst_dist_q (rst_east_n)
+  );
+
+  sf_reset_dist u_rst_column0 (
+    .clk        (clk),
+    .rst_n      (rst_west_n),
+    .rst_dist_q (rst_column_n[0])
+  );
+
+  sf_reset_dist u_rst_column1 (
+    .clk        (clk),
+    .rst_n      (rst_west_n),
+    .rst_dist_q (rst_column_n[1])
+  );
+
+  sf_reset_dist u_rst_column2 (
+    .clk        (clk),
+    .rst_n      (rst_east_n),
+    .rst_dist_q (rst_column_n[2])
+  );
+
+  sf_reset_dist u_rst_column3 (
+    .clk        (clk),
+    .rst_n      (rst_east_n),
+    .rst_dist_q (rst_column_n[3])
+  );
+
+  sf_reset_dist u_rst_config (
+    .clk        (clk),
+    .rst_n      (rst_west_n),
+    .rst_dist_q (rst_config_n)
   );
 
   // ---------------------------------------------------------------- slice nets
@@ -174,7 +235,8 @@ module sf_cluster (
 
   // ---------------------------------------------------------------- spine registers
   // Every signal that crosses the sensor keep-out is registered once in the
-  // spine, except the alarm. Registers toward a half take that half's reset.
+  // spine, except the alarm. Registers toward the east half take the reset
+  // of column 2, those toward the west half that of column 1.
   logic [3:0]  req0_far_valid;
   logic [55:0] req0_far_flit;
   logic [3:0]  ack0_far_valid;
@@ -208,7 +270,7 @@ module sf_cluster (
     .DATA_W  (56)
   ) u_spine_req0 (
     .clk       (clk),
-    .rst_n     (rst_east_n),
+    .rst_n     (rst_column_n[2]),
     .scan_en   (scan_en),
     .valid_in  ({ingress0_valid[7], ingress0_valid[6], ingress0_valid[3], ingress0_valid[2]}),
     .data_in   (ingress0_flit),
@@ -221,7 +283,7 @@ module sf_cluster (
     .DATA_W  (47)
   ) u_spine_ack0 (
     .clk       (clk),
-    .rst_n     (rst_east_n),
+    .rst_n     (rst_column_n[2]),
     .scan_en   (scan_en),
     .valid_in  ({ingress0_ack_valid[7], ingress0_ack_valid[6], ingress0_ack_valid[3], ingress0_ack_valid[2]}),
     .data_in   (ingress0_ack_flit),
@@ -234,7 +296,7 @@ module sf_cluster (
     .DATA_W  (56)
   ) u_spine_req1 (
     .clk       (clk),
-    .rst_n     (rst_west_n),
+    .rst_n     (rst_column_n[1]),
     .scan_en   (scan_en),
     .valid_in  ({ingress1_valid[5], ingress1_valid[4], ingress1_valid[1], ingress1_valid[0]}),
     .data_in   (ingress1_flit),
@@ -247,7 +309,7 @@ module sf_cluster (
     .DATA_W  (47)
   ) u_spine_ack1 (
     .clk       (clk),
-    .rst_n     (rst_west_n),
+    .rst_n     (rst_column_n[1]),
     .scan_en   (scan_en),
     .valid_in  ({ingress1_ack_valid[5], ingress1_ack_valid[4], ingress1_ack_valid[1], ingress1_ack_valid[0]}),
     .data_in   (ingress1_ack_flit),
@@ -261,7 +323,7 @@ module sf_cluster (
     .DATA_W  (80)
   ) u_spine_rsp_east (
     .clk       (clk),
-    .rst_n     (rst_east_n),
+    .rst_n     (rst_column_n[2]),
     .scan_en   (scan_en),
     .valid_in  (rsp_to_east_valid),
     .data_in   (rsp_to_east_flit),
@@ -274,7 +336,7 @@ module sf_cluster (
     .DATA_W  (80)
   ) u_spine_rsp_west (
     .clk       (clk),
-    .rst_n     (rst_west_n),
+    .rst_n     (rst_column_n[1]),
     .scan_en   (scan_en),
     .valid_in  (rsp_to_west_valid),
     .data_in   (rsp_to_west_flit),
@@ -287,7 +349,7 @@ module sf_cluster (
     .WIDTH (9)
   ) u_spine_credits_east (
     .clk       (clk),
-    .rst_n     (rst_east_n),
+    .rst_n     (rst_column_n[2]),
     .flags_in  ({egress0_cross_credit,
                  ack1_credit[5], ack1_credit[4], ack1_credit[1], ack1_credit[0],
                  in1_credit[5], in1_credit[4], in1_credit[1], in1_credit[0]}),
@@ -298,7 +360,7 @@ module sf_cluster (
     .WIDTH (9)
   ) u_spine_credits_west (
     .clk       (clk),
-    .rst_n     (rst_west_n),
+    .rst_n     (rst_column_n[1]),
     .flags_in  ({egress1_cross_credit,
                  ack0_credit[7], ack0_credit[6], ack0_credit[3], ack0_credit[2],
                  in0_credit[7], in0_credit[6], in0_credit[3], in0_credit[2]}),
@@ -310,7 +372,7 @@ module sf_cluster (
     .WIDTH (5)
   ) u_spine_status_east (
     .clk       (clk),
-    .rst_n     (rst_east_n),
+    .rst_n     (rst_column_n[2]),
     .flags_in  ({cfg_bias, slice_ready[5], slice_ready[4], slice_ready[1], slice_ready[0]}),
     .flags_out ({bias_east, ready_east})
   );
@@ -319,7 +381,7 @@ module sf_cluster (
     .WIDTH (5)
   ) u_spine_status_west (
     .clk       (clk),
-    .rst_n     (rst_west_n),
+    .rst_n     (rst_column_n[1]),
     .flags_in  ({peer_up1, slice_ready[7], slice_ready[6], slice_ready[3], slice_ready[2]}),
     .flags_out (status_west)
   );
@@ -328,7 +390,7 @@ module sf_cluster (
     .WIDTH (16)
   ) u_spine_events_west (
     .clk       (clk),
-    .rst_n     (rst_west_n),
+    .rst_n     (rst_column_n[1]),
     .flags_in  ({slice_events[7], slice_events[6], slice_events[3], slice_events[2]}),
     .flags_out (events_west)
   );
@@ -339,8 +401,8 @@ module sf_cluster (
     localparam int WEST = (h / 2) * 4 + (h % 2);
     localparam int EAST = WEST + 2;
 
-    assign slice_rst_n[WEST] = rst_west_n;
-    assign slice_rst_n[EAST] = rst_east_n;
+    assign slice_rst_n[WEST] = rst_column_n[WEST % 4];
+    assign slice_rst_n[EAST] = rst_column_n[EAST % 4];
     assign slice_bias[WEST]  = cfg_bias;
     assign slice_bias[EAST]  = bias_east;
 
@@ -404,12 +466,12 @@ module sf_cluster (
     .mesh_rsp_valid   (ms0_rsp_valid),
     .mesh_rsp_flit    (ms0_rsp_flit),
     .mesh_rsp_credit  (ms0_rsp_credit),
-    .mesh_snp_valid   (ms0_snp_valid),
-    .mesh_snp_flit    (ms0_snp_flit),
-    .mesh_snp_credit  (ms0_snp_credit),
-    .mesh_dac_valid   (ms0_dac_valid),
-    .mesh_dac_flit    (ms0_dac_flit),
-    .mesh_dac_credit  (ms0_dac_credit),
+    .mesh_snp_valid   ({ms0_snp1_valid, ms0_snp0_valid}),
+    .mesh_snp_flit    ({ms0_snp1_flit, ms0_snp0_flit}),
+    .mesh_snp_credit  ({ms0_snp1_credit, ms0_snp0_credit}),
+    .mesh_dac_valid   ({ms0_dac1_valid, ms0_dac0_valid}),
+    .mesh_dac_flit    ({ms0_dac1_flit, ms0_dac0_flit}),
+    .mesh_dac_credit  ({ms0_dac1_credit, ms0_dac0_credit}),
     .mesh_up          (ms0_up),
     .cross_out_valid  (rsp_to_east_valid),
     .cross_out_flit   (rsp_to_east_flit),
@@ -439,12 +501,12 @@ module sf_cluster (
     .mesh_rsp_valid   (ms1_rsp_valid),
     .mesh_rsp_flit    (ms1_rsp_flit),
     .mesh_rsp_credit  (ms1_rsp_credit),
-    .mesh_snp_valid   (ms1_snp_valid),
-    .mesh_snp_flit    (ms1_snp_flit),
-    .mesh_snp_credit  (ms1_snp_credit),
-    .mesh_dac_valid   (ms1_dac_valid),
-    .mesh_dac_flit    (ms1_dac_flit),
-    .mesh_dac_credit  (ms1_dac_credit),
+    .mesh_snp_valid   ({ms1_snp1_valid, ms1_snp0_valid}),
+    .mesh_snp_flit    ({ms1_snp1_flit, ms1_snp0_flit}),
+    .mesh_snp_credit  ({ms1_snp1_credit, ms1_snp0_credit}),
+    .mesh_dac_valid   ({ms1_dac1_valid, ms1_dac0_valid}),
+    .mesh_dac_flit    ({ms1_dac1_flit, ms1_dac0_flit}),
+    .mesh_dac_credit  ({ms1_dac1_credit, ms1_dac0_credit}),
     .mesh_up          (ms1_up),
     .cross_out_valid  (rsp_to_west_valid),
     .cross_out_flit   (rsp_to_west_flit),
@@ -470,7 +532,7 @@ module sf_cluster (
 
   sf_ahb_slave u_ahb_slave (
     .clk           (clk),
-    .rst_n         (rst_west_n),
+    .rst_n         (rst_config_n),
     .rst_port_n    (rst_n),
     .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
@@ -492,7 +554,7 @@ module sf_cluster (
 
   sf_config u_config (
     .clk           (clk),
-    .rst_n         (rst_west_n),
+    .rst_n         (rst_config_n),
     .scan_en       (scan_en),
     .decode_offset (decode_offset),
     .decode_load   (decode_load),
@@ -515,7 +577,7 @@ module sf_cluster (
   // ---------------------------------------------------------------- sensor
   sf_sensor_if u_sensor_if (
     .clk          (clk),
-    .rst_n        (rst_west_n),
+    .rst_n        (rst_config_n),
     .thresh_write (thresh_write),
     .thresh_data  ({ahb_hwdata[25:16], ahb_hwdata[7:0]}),
     .temperature  (temperature),

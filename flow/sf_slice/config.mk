@@ -31,11 +31,10 @@ export CLOCK_WIRE_LAYER      = M5
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SLICE_TOP_UNITS = sf_cluster sf_mesh_% sf_ahb_slave sf_config sf_sensor_if \
-                  sf_reset_sync droop_sensor
-export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/sf_pkg.sv \
-  $(filter-out $(patsubst %,$(PROJECT_DIR)/rtl/%.sv,$(SLICE_TOP_UNITS) sf_pkg), \
-    $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+# The slice's own units only, so that a change of a top-level file leaves
+# the slice's synthesis alone
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/rtl/,sf_pkg.sv sf_clock_gate.sv sf_sram_256x128.sv) \
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/sf_slice*.sv))
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/sf_slice_func.sdc
 export FLOW_SDC  = $(SDC_FILE)
 
@@ -92,6 +91,10 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Routing pushed 169 flop outputs past the 320 ps slew limit of the Liberty
+# views at SS (run S9), so repair aims a quarter below it.
+export SLEW_MARGIN = 25
+
 export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(SLICE_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/place_report.tcl
@@ -100,6 +103,9 @@ export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/place_report.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# cts_pre.tcl builds the whole tree, so the tree builder is given only the
+# clock port's net, whose one sink is the root buffer, and adds nothing.
+export CTS_ARGS               = -clk_nets clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SLICE_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(SLICE_DIR)/cts_post.tcl
