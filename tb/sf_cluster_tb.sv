@@ -7,9 +7,12 @@ module sf_cluster_tb;
   import sf_ref_pkg::*;
   import sf_cluster_tb_pkg::*;
 
-  localparam int RSP = 0;
-  localparam int SNP = 1;
-  localparam int DAC = 2;
+  // Output channels of a port: responses, then snoops and data-array
+  // commands of the north row (channel 0) and of the south row (channel 1)
+  localparam int RSP      = 0;
+  localparam int SNP      = 1;
+  localparam int DAC      = 3;
+  localparam int CHANNELS = 5;
 
   localparam int HELD_SHARED  = 1;
   localparam int HELD_CLEAN   = 2;
@@ -17,20 +20,18 @@ module sf_cluster_tb;
   localparam int HELD_WRITING = 4;
 
   localparam int RACE_SET     = 252;
-  localparam int AHB_RUN_EDGE = 4;
+  localparam int AHB_RUN_EDGE = 5;
   localparam int BOTH         = 2;
 
   // Link, credit loop and reset figures of the specification
   localparam int REQ_DEPTH    = 8;
   localparam int ACK_DEPTH    = 8;
-  localparam int MESH_LOOP    = 6;
+  localparam int MESH_LOOP    = 5;
   localparam int RESET_MIN    = 9;
   localparam int UP_EDGE      = 5;
-
-  // The mesh stop's receive buffers for rsp, snp and dac are deeper than the
-  // 8 that its 6-cycle half and the cluster's registers need, so that up to 3
-  // cycles of extra mesh delay still carry one flit a cycle.
-  localparam int RX_DEPTH     = 12;
+  localparam int CREDIT_EDGE  = 264;
+  localparam int RX_DEPTH_MIN = 8;
+  localparam int RX_DEPTH_MAX = 15;
 
   // ==========================================================================
   // Clock, reset and run settings
@@ -69,12 +70,12 @@ module sf_cluster_tb;
   logic        rsp_valid  [2];
   logic [79:0] rsp_flit   [2];
   logic        rsp_credit [2];
-  logic        snp_valid  [2];
-  logic [79:0] snp_flit   [2];
-  logic        snp_credit [2];
-  logic        dac_valid  [2];
-  logic [79:0] dac_flit   [2];
-  logic        dac_credit [2];
+  logic        snp_valid  [2][2];
+  logic [79:0] snp_flit   [2][2];
+  logic        snp_credit [2][2];
+  logic        dac_valid  [2][2];
+  logic [79:0] dac_flit   [2][2];
+  logic        dac_credit [2][2];
   logic        link_up    [2];
   logic        peer_up    [2];
 
@@ -105,58 +106,70 @@ module sf_cluster_tb;
   assign ahb_hready = (ahb_shared && !ahb_data_ours) ? 1'b1 : ahb_hreadyout;
 
   sf_cluster dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ms0_req_valid  (req_valid[0]),
-    .ms0_req_flit   (req_flit[0]),
-    .ms0_req_credit (req_credit[0]),
-    .ms0_ack_valid  (ack_valid[0]),
-    .ms0_ack_flit   (ack_flit[0]),
-    .ms0_ack_credit (ack_credit[0]),
-    .ms0_rsp_valid  (rsp_valid[0]),
-    .ms0_rsp_flit   (rsp_flit[0]),
-    .ms0_rsp_credit (rsp_credit[0]),
-    .ms0_snp_valid  (snp_valid[0]),
-    .ms0_snp_flit   (snp_flit[0]),
-    .ms0_snp_credit (snp_credit[0]),
-    .ms0_dac_valid  (dac_valid[0]),
-    .ms0_dac_flit   (dac_flit[0]),
-    .ms0_dac_credit (dac_credit[0]),
-    .ms0_up         (link_up[0]),
-    .ms0_peer_up    (peer_up[0]),
-    .ms1_req_valid  (req_valid[1]),
-    .ms1_req_flit   (req_flit[1]),
-    .ms1_req_credit (req_credit[1]),
-    .ms1_ack_valid  (ack_valid[1]),
-    .ms1_ack_flit   (ack_flit[1]),
-    .ms1_ack_credit (ack_credit[1]),
-    .ms1_rsp_valid  (rsp_valid[1]),
-    .ms1_rsp_flit   (rsp_flit[1]),
-    .ms1_rsp_credit (rsp_credit[1]),
-    .ms1_snp_valid  (snp_valid[1]),
-    .ms1_snp_flit   (snp_flit[1]),
-    .ms1_snp_credit (snp_credit[1]),
-    .ms1_dac_valid  (dac_valid[1]),
-    .ms1_dac_flit   (dac_flit[1]),
-    .ms1_dac_credit (dac_credit[1]),
-    .ms1_up         (link_up[1]),
-    .ms1_peer_up    (peer_up[1]),
-    .ahb_hsel       (ahb_hsel),
-    .ahb_haddr      (ahb_haddr),
-    .ahb_htrans     (ahb_htrans),
-    .ahb_hwrite     (ahb_hwrite),
-    .ahb_hsize      (ahb_hsize),
-    .ahb_hburst     (ahb_hburst),
-    .ahb_hprot      (ahb_hprot),
-    .ahb_hwdata     (ahb_hwdata),
-    .ahb_hready     (ahb_hready),
-    .ahb_hrdata     (ahb_hrdata),
-    .ahb_hreadyout  (ahb_hreadyout),
-    .ahb_hresp      (ahb_hresp),
-    .scan_en        (scan_en),
-    .test_mode      (test_mode),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ms0_req_valid   (req_valid[0]),
+    .ms0_req_flit    (req_flit[0]),
+    .ms0_req_credit  (req_credit[0]),
+    .ms0_ack_valid   (ack_valid[0]),
+    .ms0_ack_flit    (ack_flit[0]),
+    .ms0_ack_credit  (ack_credit[0]),
+    .ms0_rsp_valid   (rsp_valid[0]),
+    .ms0_rsp_flit    (rsp_flit[0]),
+    .ms0_rsp_credit  (rsp_credit[0]),
+    .ms0_snp0_valid  (snp_valid[0][0]),
+    .ms0_snp0_flit   (snp_flit[0][0]),
+    .ms0_snp0_credit (snp_credit[0][0]),
+    .ms0_snp1_valid  (snp_valid[0][1]),
+    .ms0_snp1_flit   (snp_flit[0][1]),
+    .ms0_snp1_credit (snp_credit[0][1]),
+    .ms0_dac0_valid  (dac_valid[0][0]),
+    .ms0_dac0_flit   (dac_flit[0][0]),
+    .ms0_dac0_credit (dac_credit[0][0]),
+    .ms0_dac1_valid  (dac_valid[0][1]),
+    .ms0_dac1_flit   (dac_flit[0][1]),
+    .ms0_dac1_credit (dac_credit[0][1]),
+    .ms0_up          (link_up[0]),
+    .ms0_peer_up     (peer_up[0]),
+    .ms1_req_valid   (req_valid[1]),
+    .ms1_req_flit    (req_flit[1]),
+    .ms1_req_credit  (req_credit[1]),
+    .ms1_ack_valid   (ack_valid[1]),
+    .ms1_ack_flit    (ack_flit[1]),
+    .ms1_ack_credit  (ack_credit[1]),
+    .ms1_rsp_valid   (rsp_valid[1]),
+    .ms1_rsp_flit    (rsp_flit[1]),
+    .ms1_rsp_credit  (rsp_credit[1]),
+    .ms1_snp0_valid  (snp_valid[1][0]),
+    .ms1_snp0_flit   (snp_flit[1][0]),
+    .ms1_snp0_credit (snp_credit[1][0]),
+    .ms1_snp1_valid  (snp_valid[1][1]),
+    .ms1_snp1_flit   (snp_flit[1][1]),
+    .ms1_snp1_credit (snp_credit[1][1]),
+    .ms1_dac0_valid  (dac_valid[1][0]),
+    .ms1_dac0_flit   (dac_flit[1][0]),
+    .ms1_dac0_credit (dac_credit[1][0]),
+    .ms1_dac1_valid  (dac_valid[1][1]),
+    .ms1_dac1_flit   (dac_flit[1][1]),
+    .ms1_dac1_credit (dac_credit[1][1]),
+    .ms1_up          (link_up[1]),
+    .ms1_peer_up     (peer_up[1]),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hburst      (ahb_hburst),
+    .ahb_hprot       (ahb_hprot),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
   );
 
   // ==========================================================================
@@ -165,6 +178,7 @@ module sf_cluster_tb;
 
   // Reset and link
   bit     reset_seen;
+  bit     reset_test_mode;
   int     reset_edges;
   longint release_cycle;
   longint peer_cycle   [2];
@@ -186,16 +200,17 @@ module sf_cluster_tb;
   bit     link_done    [2];
   bit     exact_link;
 
-  // Receivers of rsp, snp and dac, RX_DEPTH entries each. A flit taken in
-  // cycle t frees its entry, whose credit reaches the cluster in cycle
+  // Receivers of the output channels, rx_depth entries each. A flit taken
+  // in cycle t frees its entry, whose credit reaches the cluster in cycle
   // t + MESH_LOOP at the earliest.
-  int     rx_owed    [2][3];
-  int     rx_credits [2][3];
-  int     rx_count   [2][3];
+  int     rx_depth;
+  int     rx_owed    [2][CHANNELS];
+  int     rx_credits [2][CHANNELS];
+  int     rx_count   [2][CHANNELS];
   // Queue arrays keep power-of-two sizes: Verilator 5.046 loses the contents
   // of a queue in an array of any other size when it is indexed by a variable.
-  longint rx_free    [2][4][$];
-  bit     rx_hold    [2][3];
+  longint rx_free    [2][8][$];
+  bit     rx_hold    [2][CHANNELS];
   bit     rx_started [2];
   int     rx_delay;
 
@@ -281,9 +296,9 @@ module sf_cluster_tb;
   bit [39:0] hit_pool[$];
   longint    hit_last[bit [39:0]];
 
-  // Order of data-array commands by slice on one port
+  // Order of data-array commands by slice on each row channel of one port
   int     arbiter_port;
-  int     arbiter_order[$];
+  int     arbiter_order[2][$];
 
   // Alarm observation
   bit     alarm_window;
@@ -340,6 +355,19 @@ module sf_cluster_tb;
 
   function automatic bit [17:0] junk18();
     return 18'(random64());
+  endfunction
+
+  function automatic int snoop_channel(int slice);
+    return SNP + row_of(slice);
+  endfunction
+
+  function automatic int command_channel(int slice);
+    return DAC + row_of(slice);
+  endfunction
+
+  function automatic string channel_name(int port, int channel);
+    string names[CHANNELS] = '{"rsp", "snp0", "snp1", "dac0", "dac1"};
+    return $sformatf("ms%0d_%s", port, names[channel]);
   endfunction
 
   // ==========================================================================
@@ -779,24 +807,24 @@ module sf_cluster_tb;
     end
   endfunction
 
-  function automatic void take_snoop(int port, bit [79:0] flit);
+  function automatic void take_snoop(int port, int row, bit [79:0] flit);
     int slice = int'(slice_of_line(flit[39:0]));
-    if (slice == trace_slice) $display("trace %0d: port %0d snoop %s", cycle, port, snoop_text(flit));
-    if (half_port(slice) != 1'(port)) begin
-      fail($sformatf("snoop of slice %0d left by port %0d: %s", slice, port, snoop_text(flit)));
+    if (slice == trace_slice) $display("trace %0d: ms%0d_snp%0d snoop %s", cycle, port, row, snoop_text(flit));
+    if (half_port(slice) != 1'(port) || row_of(slice) != row) begin
+      fail($sformatf("snoop of slice %0d left by ms%0d_snp%0d: %s", slice, port, row, snoop_text(flit)));
     end
     scoreboard[slice].take_snoop(flit, cycle);
     pair_snoop(flit);
   endfunction
 
-  function automatic void take_command(int port, bit [79:0] flit);
+  function automatic void take_command(int port, int row, bit [79:0] flit);
     int slice = int'(slice_of_line(flit[70:31]));
-    if (slice == trace_slice) $display("trace %0d: port %0d command %s", cycle, port, command_text(flit));
-    if (half_port(slice) != 1'(port)) begin
-      fail($sformatf("data-array command of slice %0d left by port %0d: %s", slice, port,
+    if (slice == trace_slice) $display("trace %0d: ms%0d_dac%0d command %s", cycle, port, row, command_text(flit));
+    if (half_port(slice) != 1'(port) || row_of(slice) != row) begin
+      fail($sformatf("data-array command of slice %0d left by ms%0d_dac%0d: %s", slice, port, row,
                      command_text(flit)));
     end
-    if (arbiter_port == port) arbiter_order.push_back(slice);
+    if (arbiter_port == port) arbiter_order[row].push_back(slice);
     if (cycle >= window_start && cycle < window_end) begin
       window_commands[port]++;
       if (!flit[79] && flit[30:28] == 3'(DAC_READ)) window_reads[port]++;
@@ -827,7 +855,7 @@ module sf_cluster_tb;
       up_cycle[p]     = -1;
       credit_cycle[p] = -1;
       first_send[p]   = -1;
-      for (int c = 0; c < 3; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         rx_owed[p][c]    = 0;
         rx_credits[p][c] = 0;
         rx_count[p][c]   = 0;
@@ -863,8 +891,8 @@ module sf_cluster_tb;
     bit        sampled_rst_n;
     bit        s_req_credit [2];
     bit        s_ack_credit [2];
-    bit        s_valid      [2][3];
-    bit [79:0] s_flit       [2][3];
+    bit        s_valid      [2][CHANNELS];
+    bit [79:0] s_flit       [2][CHANNELS];
     bit        s_up         [2];
     bit        s_hready;
     bit        s_hreadyout;
@@ -879,11 +907,13 @@ module sf_cluster_tb;
       s_req_credit[p] = req_credit[p];
       s_ack_credit[p] = ack_credit[p];
       s_valid[p][RSP] = rsp_valid[p];
-      s_valid[p][SNP] = snp_valid[p];
-      s_valid[p][DAC] = dac_valid[p];
       s_flit[p][RSP]  = rsp_flit[p];
-      s_flit[p][SNP]  = snp_flit[p];
-      s_flit[p][DAC]  = dac_flit[p];
+      for (int r = 0; r < 2; r++) begin
+        s_valid[p][SNP + r] = snp_valid[p][r];
+        s_valid[p][DAC + r] = dac_valid[p][r];
+        s_flit[p][SNP + r]  = snp_flit[p][r];
+        s_flit[p][DAC + r]  = dac_flit[p][r];
+      end
       s_up[p]         = link_up[p];
     end
     s_hready    = ahb_hready;
@@ -908,8 +938,9 @@ module sf_cluster_tb;
       // Every flop has seen the reset by its fifth edge; one more is allowed
       if (reset_edges >= 7) begin
         for (int p = 0; p < 2; p++) begin
-          if (s_req_credit[p] || s_ack_credit[p] || s_valid[p][RSP] || s_valid[p][SNP] ||
-              s_valid[p][DAC] || s_up[p]) begin
+          bit active = s_req_credit[p] || s_ack_credit[p] || s_up[p];
+          for (int c = 0; c < CHANNELS; c++) active |= s_valid[p][c];
+          if (active) begin
             fail($sformatf("port %0d drives a credit, flit or msP_up in reset", p));
           end
         end
@@ -921,8 +952,10 @@ module sf_cluster_tb;
         req_valid[p]  <= 1'b0;
         ack_valid[p]  <= 1'b0;
         rsp_credit[p] <= 1'b0;
-        snp_credit[p] <= 1'b0;
-        dac_credit[p] <= 1'b0;
+        for (int r = 0; r < 2; r++) begin
+          snp_credit[p][r] <= 1'b0;
+          dac_credit[p][r] <= 1'b0;
+        end
         peer_up[p]    <= 1'b0;
         req_flit[p]   <= {random64(), 16'(random64())};
         ack_flit[p]   <= {random64(), 16'(random64())};
@@ -946,8 +979,9 @@ module sf_cluster_tb;
       return;
     end
     if (reset_edges > 0) begin
-      release_cycle = cycle;
-      reset_edges   = 0;
+      release_cycle   = cycle;
+      reset_edges     = 0;
+      reset_test_mode = test_mode;
     end
 
     // ---------------------------------------------------------------- AHB
@@ -1034,7 +1068,7 @@ module sf_cluster_tb;
       bit peer = peer_cycle[p] >= 0 && cycle >= release_cycle + peer_cycle[p];
       if (s_req_credit[p] || s_ack_credit[p]) begin
         if (!peer) fail($sformatf("port %0d returned a credit before ms%0d_peer_up", p, p));
-        if (cycle - release_cycle < 256) begin
+        if (cycle - release_cycle < CREDIT_EDGE - (reset_test_mode ? 2 : 0)) begin
           fail($sformatf("port %0d returned a credit %0d cycles after reset, before the slices can be ready",
                          p, cycle - release_cycle));
         end
@@ -1075,21 +1109,18 @@ module sf_cluster_tb;
 
     // ---------------------------------------------------------------- flits from the cluster
     for (int p = 0; p < 2; p++) begin
-      for (int c = 0; c < 3; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         if (!s_valid[p][c]) continue;
         rx_count[p][c]++;
         if (rx_credits[p][c] <= 0) begin
-          fail($sformatf("port %0d sent a %s flit with no credit", p,
-                         (c == RSP) ? "response" : (c == SNP) ? "snoop" : "data-array"));
+          fail($sformatf("%s sent a flit with no credit", channel_name(p, c)));
         end else begin
           rx_credits[p][c]--;
         end
         rx_free[p][c].push_back(cycle + MESH_LOOP - 1 + below(rx_delay + 1));
-        case (c)
-          RSP:     take_response(p, s_flit[p][c]);
-          SNP:     take_snoop(p, s_flit[p][c]);
-          default: take_command(p, s_flit[p][c]);
-        endcase
+        if (c == RSP) take_response(p, s_flit[p][c]);
+        else if (c < DAC) take_snoop(p, c - SNP, s_flit[p][c]);
+        else take_command(p, c - DAC, s_flit[p][c]);
       end
     end
 
@@ -1097,9 +1128,9 @@ module sf_cluster_tb;
     for (int p = 0; p < 2; p++) begin
       if (!rx_started[p] && up_cycle[p] >= 0) begin
         rx_started[p] = 1'b1;
-        for (int c = 0; c < 3; c++) rx_owed[p][c] += RX_DEPTH;
+        for (int c = 0; c < CHANNELS; c++) rx_owed[p][c] += rx_depth;
       end
-      for (int c = 0; c < 3; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         bit pulse = 1'b0;
         if (!rx_hold[p][c]) begin
           for (int i = rx_free[p][c].size() - 1; i >= 0; i--) begin
@@ -1114,11 +1145,9 @@ module sf_cluster_tb;
             pulse = 1'b1;
           end
         end
-        case (c)
-          RSP:     rsp_credit[p] <= pulse;
-          SNP:     snp_credit[p] <= pulse;
-          default: dac_credit[p] <= pulse;
-        endcase
+        if (c == RSP) rsp_credit[p] <= pulse;
+        else if (c < DAC) snp_credit[p][c - SNP] <= pulse;
+        else dac_credit[p][c - DAC] <= pulse;
       end
     end
 
@@ -1335,7 +1364,7 @@ module sf_cluster_tb;
 
   // A transfer whose address phase ends at the given edge after rst_n rises.
   // On a shared bus its data phase waits until the slave's logic runs, at
-  // the fourth edge, and then takes its usual wait states.
+  // the fifth edge, and then takes its usual wait states.
   task automatic ahb_after_reset(bit write, bit [31:0] address, bit [31:0] data, int edge_index,
                                  bit error, string name);
     ahb_command_t command;
@@ -1525,7 +1554,7 @@ module sf_cluster_tb;
                      scoreboard[slice].model.victims.size()));
     end
 
-    // Twelve spills whose InvAckDirty answers are held; the half's data-array
+    // Twelve spills whose InvAckDirty answers are held; the slice's data-array
     // channel then stops behind the Fill commands of other lookups, so the
     // commits cannot leave, and the answers arrive by one port, the far one
     // first. Twenty more dirty lines refill the victim buffer in between.
@@ -1538,13 +1567,13 @@ module sf_cluster_tb;
       snoops = count_snoop[SNP_BACK_INV];
       for (int k = 0; k < 12; k++) void'(send_to(near, set_line(slice, bank, hot), OP_READ_SHARED, 20 + k % 4));
       wait_back_invalidations(snoops, 12);
-      rx_hold[near][DAC] = 1'b1;
+      rx_hold[near][command_channel(slice)] = 1'b1;
       for (int k = 0; k < 40; k++) void'(send_to(near, spare_line(slice, !bank), OP_READ_SHARED, k % 24));
       wait_cycles(100);
       inv_ack_port  = (pass == 0) ? far : near;
       hold_inv_acks = 1'b0;
       wait_cycles(100);
-      rx_hold[near][DAC] = 1'b0;
+      rx_hold[near][command_channel(slice)] = 1'b0;
       drain();
       inv_ack_port = -1;
     end
@@ -1684,12 +1713,14 @@ module sf_cluster_tb;
   endtask
 
   // ---------------------------------------------------------------- output queues of one slice
-  // The half's snoop credits come back in short bursts, so the slice's snoop
-  // queue stays full and wraps
+  // The row channel's snoop credits come back in short bursts, so the slice's
+  // snoop queue stays full and wraps
   task automatic snoop_sweep(int slice);
     int        near;
+    int        channel;
     bit [39:0] lines[$];
-    near = int'(half_port(slice));
+    near    = int'(half_port(slice));
+    channel = snoop_channel(slice);
     for (int k = 0; k < 40; k++) begin
       lines.push_back(spare_line(slice, 1'(k % 2)));
       void'(send_to(near, lines[k], OP_READ_SHARED, k % 12));
@@ -1697,42 +1728,42 @@ module sf_cluster_tb;
     drain();
     foreach (lines[k]) void'(send_to(near, lines[k], OP_READ_UNIQUE, 12 + k % 12));
     for (int t = 0; t < 40 && (plan[near].size() > 0 || open_requests.size() > 0); t++) begin
-      rx_hold[near][SNP] = 1'b1;
+      rx_hold[near][channel] = 1'b1;
       wait_cycles(16);
-      rx_hold[near][SNP] = 1'b0;
+      rx_hold[near][channel] = 1'b0;
       wait_cycles(3);
     end
-    rx_hold[near][SNP] = 1'b0;
+    rx_hold[near][channel] = 1'b0;
     drain();
   endtask
 
   // ---------------------------------------------------------------- egress arbitration
   // Every slice of a half holds data-array commands behind a stopped port;
-  // once credits return, each run of four commands names four slices
+  // once credits return, each row channel alternates between its two slices
   task automatic arbiter_sweep();
     for (int p = 0; p < 2; p++) begin
       int slices[$];
       for (int s = 0; s < 8; s++) if (half_port(s) == 1'(p)) slices.push_back(s);
-      rx_hold[p][DAC] = 1'b1;
+      for (int r = 0; r < 2; r++) rx_hold[p][DAC + r] = 1'b1;
       for (int n = 0; n < 12; n++) begin
         foreach (slices[i]) void'(send_to(p, spare_line(slices[i], 1'(n % 2)), OP_READ_SHARED, below(24)));
       end
       wait_cycles(150);
-      arbiter_order.delete();
-      arbiter_port    = p;
-      rx_hold[p][DAC] = 1'b0;
+      for (int r = 0; r < 2; r++) arbiter_order[r].delete();
+      arbiter_port = p;
+      for (int r = 0; r < 2; r++) rx_hold[p][DAC + r] = 1'b0;
       wait_cycles(40);
       arbiter_port = -1;
-      if (arbiter_order.size() < 8) begin
-        fail($sformatf("port %0d: %0d data-array commands after the credits returned", p, arbiter_order.size()));
-      end else begin
-        for (int i = 0; i + 4 <= 8; i++) begin
-          bit [7:0] named = '0;
-          for (int k = i; k < i + 4; k++) named[arbiter_order[k]] = 1'b1;
-          if ($countones(named) != 4) begin
-            fail($sformatf("port %0d: data-array commands %0d to %0d come from slices %0d %0d %0d %0d, not four different ones",
-                           p, i, i + 3, arbiter_order[i], arbiter_order[i + 1], arbiter_order[i + 2],
-                           arbiter_order[i + 3]));
+      for (int r = 0; r < 2; r++) begin
+        if (arbiter_order[r].size() < 8) begin
+          fail($sformatf("%s: %0d data-array commands after the credits returned", channel_name(p, DAC + r),
+                         arbiter_order[r].size()));
+          continue;
+        end
+        for (int i = 1; i < 8; i++) begin
+          if (arbiter_order[r][i] == arbiter_order[r][i - 1]) begin
+            fail($sformatf("%s: data-array commands %0d and %0d both come from slice %0d", channel_name(p, DAC + r),
+                           i - 1, i, arbiter_order[r][i]));
             break;
           end
         end
@@ -1949,22 +1980,21 @@ module sf_cluster_tb;
         fail($sformatf("port %0d holds %0d ack credits at rest, not the %0d returned at link-up", p,
                        ack_credits[p] + ack_arrive[p].size(), link_acks[p]));
       end
-      for (int c = 0; c < 3; c++) begin
-        if (rx_credits[p][c] != RX_DEPTH || rx_owed[p][c] != 0 || rx_free[p][c].size() != 0) begin
-          fail($sformatf("port %0d channel %0d: cluster holds %0d credits at rest, not %0d (%0d owed, %0d buffered)",
-                         p, c, rx_credits[p][c], RX_DEPTH, rx_owed[p][c], rx_free[p][c].size()));
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (rx_credits[p][c] != rx_depth || rx_owed[p][c] != 0 || rx_free[p][c].size() != 0) begin
+          fail($sformatf("%s: cluster holds %0d credits at rest, not %0d (%0d owed, %0d buffered)",
+                         channel_name(p, c), rx_credits[p][c], rx_depth, rx_owed[p][c], rx_free[p][c].size()));
         end
       end
     end
     if (!probes) return;
-    probe(RSP);
-    probe(DAC);
-    probe(SNP);
+    for (int c = 0; c < CHANNELS; c++) probe(c);
   endtask
 
   // Withhold one channel's credits on both ports, send four flits' worth of
-  // work more than the mesh stop's depth toward each port, and expect exactly
-  // that depth on each
+  // work more than the mesh stop's depth toward each, and expect exactly that
+  // depth on each. Snoops and data-array commands go to the slices of the
+  // channel's row in the half that the port serves.
   task automatic probe(int channel);
     int        start_count[2];
     int        pair_a;
@@ -1977,7 +2007,7 @@ module sf_cluster_tb;
       start_count[p] = rx_count[p][channel];
     end
     for (int p = 0; p < 2; p++) begin
-      for (int k = 0; k < RX_DEPTH + 4; k++) begin
+      for (int k = 0; k < rx_depth + 4; k++) begin
         tb_request request;
         bit [39:0] line;
         int        source;
@@ -1986,20 +2016,20 @@ module sf_cluster_tb;
           request = make_request(p, line, OP_READ_SHARED, pair_a);
           plan[p].push_back(request);
         end else begin
-          // Lines of the half that port p serves, asked by whichever port owns the bank
           int slice;
           do begin
             source = below(2);
             line   = fresh_line(source, 0);
             slice  = int'(slice_of_line(line));
-          end while (half_port(slice) != 1'(p) || port_banks[source].size() == 0);
+          end while (half_port(slice) != 1'(p) || port_banks[source].size() == 0 ||
+                     (channel < DAC ? snoop_channel(slice) : command_channel(slice)) != channel);
           lines[p].push_back(line);
           request = make_request(source, line, OP_READ_SHARED, pair_a);
           plan[source].push_back(request);
         end
       end
     end
-    if (channel == SNP) begin
+    if (channel != RSP && channel < DAC) begin
       // Snoops need a sharer: pair_a first reads every line, pair_b then takes it unique
       drain();
       for (int p = 0; p < 2; p++) rx_hold[p][channel] = 1'b1;
@@ -2014,9 +2044,9 @@ module sf_cluster_tb;
     wait_cycles(150);
     for (int p = 0; p < 2; p++) begin
       int count = rx_count[p][channel] - start_count[p];
-      if (count != RX_DEPTH) begin
-        fail($sformatf("port %0d sent %0d %s flits with its credits withheld, not %0d", p, count,
-                       (channel == RSP) ? "response" : (channel == SNP) ? "snoop" : "data-array", RX_DEPTH));
+      if (count != rx_depth) begin
+        fail($sformatf("%s sent %0d flits with its credits withheld, not %0d", channel_name(p, channel), count,
+                       rx_depth));
       end
       rx_hold[p][channel] = 1'b0;
     end
@@ -2243,7 +2273,7 @@ module sf_cluster_tb;
     counter_audit();
   endtask
 
-  // While the west data-array channel has no credit, the slice's commits
+  // While the slice's data-array channel has no credit, its commits
   // cannot issue, so its InvAckDirty answers fill its commit queue (4) and
   // its ack input for the port (4), after which it takes no more. Of ten
   // answers sent by the port, up to two therefore wait in the ingress (one if
@@ -2282,9 +2312,9 @@ module sf_cluster_tb;
     for (int k = 0; k < 10; k++) void'(send_to(0, set_line(slice, bank, 240), OP_READ_SHARED, 20 + k % 4));
     wait_back_invalidations(snoops, 10);
 
-    // The west data-array channel stops and fills with the slice's misses.
-    // Their requests then hold up port 0, so the parked requests use port 1.
-    rx_hold[0][DAC] = 1'b1;
+    // The slice's data-array channel stops and fills with its misses. Their
+    // requests then hold up port 0, so the parked requests use port 1.
+    rx_hold[0][command_channel(slice)] = 1'b1;
     for (int k = 0; k < 40; k++) void'(send_to(0, spare_line(slice, !bank), OP_READ_SHARED, k % 24));
     wait_cycles(100);
     do begin
@@ -2327,7 +2357,7 @@ module sf_cluster_tb;
                      port, ack_credits[port] + ack_arrive[port].size(), link_acks[port], slice));
     end
     wait_until_cycle(due + 150);
-    rx_hold[0][DAC] = 1'b0;
+    rx_hold[0][command_channel(slice)] = 1'b0;
     drain();
     inv_ack_port = -1;
     mix_dirty    = 60;
@@ -2434,14 +2464,14 @@ module sf_cluster_tb;
     stop = cycle + 2200;
     while (cycle < stop) begin
       int p = below(2);
-      int c = below(3);
+      int c = below(CHANNELS);
       rx_hold[p][c] = 1'b1;
       wait_cycles(between(20, 160));
       rx_hold[p][c] = 1'b0;
       if (chance(30)) begin
-        for (int q = 0; q < 2; q++) for (int k = 0; k < 3; k++) rx_hold[q][k] = 1'b1;
+        for (int q = 0; q < 2; q++) for (int k = 0; k < CHANNELS; k++) rx_hold[q][k] = 1'b1;
         wait_cycles(between(20, 60));
-        for (int q = 0; q < 2; q++) for (int k = 0; k < 3; k++) rx_hold[q][k] = 1'b0;
+        for (int q = 0; q < 2; q++) for (int k = 0; k < CHANNELS; k++) rx_hold[q][k] = 1'b0;
       end
       wait_cycles(between(0, 40));
     end
@@ -2642,8 +2672,8 @@ module sf_cluster_tb;
     counter_audit();
   endtask
 
-  // msP_up is a register on the second distribution level, which releases at
-  // edge R+2 = 4 after rst_n rises, so it loads high at edge 5.
+  // msP_up loads high at the first edge after the egress's own distribution
+  // register releases, edge 5 after rst_n rises.
   function automatic void check_up_edge(string what);
     for (int p = 0; p < 2; p++) begin
       if (up_cycle[p] - release_cycle != UP_EDGE) begin
@@ -3032,7 +3062,7 @@ module sf_cluster_tb;
       wait_cycles(between(50, 200));
       if (chance(30)) begin
         int p = below(2);
-        int c = below(3);
+        int c = below(CHANNELS);
         rx_hold[p][c] = 1'b1;
         wait_cycles(between(10, 80));
         rx_hold[p][c] = 1'b0;
@@ -3066,6 +3096,7 @@ module sf_cluster_tb;
     cycle             = 0;
     watchdog          = 20000;
     reset_seen        = 1'b0;
+    reset_test_mode   = 1'b0;
     reset_edges       = 0;
     release_cycle     = -1;
     resets            = 0;
@@ -3079,6 +3110,12 @@ module sf_cluster_tb;
     tx_delay          = 0;
     exact_link        = 1'b0;
     if (!$value$plusargs("compack=%d", compack_delay)) compack_delay = 8;
+    if (!$value$plusargs("mesh_depth=%d", rx_depth)) rx_depth = RX_DEPTH_MIN;
+    if (rx_depth < RX_DEPTH_MIN || rx_depth > RX_DEPTH_MAX) begin
+      fail($sformatf("mesh_depth=%0d lies outside the mesh stop's %0d to %0d entries", rx_depth, RX_DEPTH_MIN,
+                     RX_DEPTH_MAX));
+      rx_depth = RX_DEPTH_MIN;
+    end
     inv_delay_max     = 10;
     rx_delay          = 3;
     window_start      = -1;
@@ -3106,7 +3143,7 @@ module sf_cluster_tb;
       generate_on[p] = 1'b0;
       accepted[p]    = 0;
       peer_cycle[p]  = -1;
-      for (int c = 0; c < 3; c++) rx_hold[p][c] = 1'b0;
+      for (int c = 0; c < CHANNELS; c++) rx_hold[p][c] = 1'b0;
     end
     for (int s = 0; s < 8; s++) scoreboard[s] = new(s);
     default_traffic();
@@ -3130,8 +3167,10 @@ module sf_cluster_tb;
       ack_valid[p]  = 1'b0;
       ack_flit[p]   = '0;
       rsp_credit[p] = 1'b0;
-      snp_credit[p] = 1'b0;
-      dac_credit[p] = 1'b0;
+      for (int r = 0; r < 2; r++) begin
+        snp_credit[p][r] = 1'b0;
+        dac_credit[p][r] = 1'b0;
+      end
       peer_up[p]    = 1'b0;
     end
     droop_sensor_stim::alarm_level      = 1'b0;

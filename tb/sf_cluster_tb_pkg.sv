@@ -68,6 +68,11 @@ package sf_cluster_tb_pkg;
     return slice[1];
   endfunction
 
+  // North row 0, south row 1
+  function automatic int row_of(int slice);
+    return slice / 4;
+  endfunction
+
   // Line of the given slice, bank and set; tag bits 9 to 11 of the line fix the hash
   function automatic bit [39:0] make_line(int slice, bit bank, bit [7:0] set, bit [30:0] tag);
     bit [39:0] line;
