@@ -27,6 +27,7 @@ module sf_cluster_tb;
   localparam int REQ_DEPTH    = 8;
   localparam int ACK_DEPTH    = 8;
   localparam int MESH_LOOP    = 5;
+  localparam int EGRESS_LOOP  = 3;
   localparam int RESET_MIN    = 9;
   localparam int UP_EDGE      = 5;
   localparam int CREDIT_EDGE  = 264;
@@ -210,6 +211,10 @@ module sf_cluster_tb;
   // Queue arrays keep power-of-two sizes: Verilator 5.046 loses the contents
   // of a queue in an array of any other size when it is indexed by a variable.
   longint rx_free    [2][8][$];
+  // Credits that the egress can have counted: a credit at the port in cycle
+  // u carries a flit at the port in cycle u + EGRESS_LOOP at the earliest
+  longint rx_pulse   [2][8][$];
+  int     rx_usable  [2][CHANNELS];
   bit     rx_hold    [2][CHANNELS];
   bit     rx_started [2];
   int     rx_delay;
@@ -291,6 +296,30 @@ module sf_cluster_tb;
   int     window_opcodes  [8];
   int     compack_sent;
   int     compack_late;
+
+  // Port statistics of a measured window. A request or ack entry is held
+  // from its flit at the port to the credit that frees it, credits taken in
+  // order. An output channel is out of credit in a cycle in which the egress
+  // can have counted none of the credits returned to it.
+  int     open_count         [2];
+  int     window_requests    [2];
+  int     window_quarters    [4];
+  int     window_acks        [2];
+  int     window_no_request  [2];
+  int     window_no_ack      [2];
+  int     window_ack_stalled;
+  int     window_flits       [2][CHANNELS];
+  int     window_no_credit   [2][CHANNELS];
+  int     window_responses   [2];
+  longint window_latency     [2];
+  int     window_latency_max [2];
+  int     window_rsp_idle    [2];
+  longint sent_requests      [2][$];
+  longint sent_acks          [2][$];
+  longint window_hold        [2][2];
+  int     window_hold_max    [2][2];
+  int     window_hold_min    [2][2];
+  int     window_returns     [2][2];
 
   // Cached lines that the data-array load phases read, and when each was last sent
   bit [39:0] hit_pool[$];
@@ -631,8 +660,11 @@ module sf_cluster_tb;
       if (!line_home.exists(request.line)) line_home[request.line] = request.port;
     end
     accepted[request.port]++;
+    open_count[request.port]++;
     if (cycle + 1 >= window_start && cycle + 1 < window_end) begin
       window_accepts++;
+      window_requests[request.port]++;
+      window_quarters[4 * (cycle + 1 - window_start) / (window_end - window_start)]++;
       window_sent[request.slice]++;
       window_opcodes[request.opcode]++;
     end
@@ -777,8 +809,16 @@ module sf_cluster_tb;
                      request_text(request.request), response_text(flit)));
     end
     open_requests.delete(key);
+    open_count[request.port]--;
     request.response       = flit;
     request.response_cycle = cycle;
+    if (cycle >= window_start && cycle < window_end) begin
+      window_responses[port]++;
+      window_latency[port] += cycle - request.accept_cycle;
+      if (cycle - request.accept_cycle > window_latency_max[port]) begin
+        window_latency_max[port] = int'(cycle - request.accept_cycle);
+      end
+    end
     // A grant's transaction ends with its CompAck, so the line stays busy until then
     if (request.pair < 24 && (request.opcode > OP_WRITE_BACK || int'(flit[55:53]) > RSP_UPGRADE)) begin
       busy.delete(pair_key(request.pair, request.line));
@@ -849,6 +889,8 @@ module sf_cluster_tb;
       ack_returned[p] = 0;
       req_arrive[p].delete();
       ack_arrive[p].delete();
+      sent_requests[p].delete();
+      sent_acks[p].delete();
       link_acks[p]    = 0;
       link_done[p]    = 0;
       rx_started[p]   = 0;
@@ -860,11 +902,15 @@ module sf_cluster_tb;
         rx_credits[p][c] = 0;
         rx_count[p][c]   = 0;
         rx_free[p][c].delete();
+        rx_pulse[p][c].delete();
+        rx_usable[p][c]  = 0;
       end
       plan[p].delete();
       for (int k = 0; k < 3; k++) held_list[p][k].delete();
     end
     open_requests.delete();
+    open_count[0] = 0;
+    open_count[1] = 0;
     busy.delete();
     held.delete();
     forward_dirty.delete();
@@ -1074,6 +1120,8 @@ module sf_cluster_tb;
         end
         if (credit_cycle[p] < 0) credit_cycle[p] = cycle;
       end
+      if (s_req_credit[p] && sent_requests[p].size() > 0) hold_time(p, 0, cycle - sent_requests[p].pop_front());
+      if (s_ack_credit[p] && sent_acks[p].size() > 0) hold_time(p, 1, cycle - sent_acks[p].pop_front());
       if (s_req_credit[p]) begin
         req_arrive[p].push_back(cycle + MESH_LOOP + below(tx_delay + 1));
         req_returned[p]++;
@@ -1110,7 +1158,17 @@ module sf_cluster_tb;
     // ---------------------------------------------------------------- flits from the cluster
     for (int p = 0; p < 2; p++) begin
       for (int c = 0; c < CHANNELS; c++) begin
+        while (rx_pulse[p][c].size() > 0 && rx_pulse[p][c][0] <= cycle - EGRESS_LOOP) begin
+          void'(rx_pulse[p][c].pop_front());
+          rx_usable[p][c]++;
+        end
+        if (cycle >= window_start && cycle < window_end) begin
+          if (rx_usable[p][c] == 0) window_no_credit[p][c]++;
+          if (s_valid[p][c]) window_flits[p][c]++;
+          if (c == RSP && !s_valid[p][c] && open_count[p] >= 2 * REQ_DEPTH) window_rsp_idle[p]++;
+        end
         if (!s_valid[p][c]) continue;
+        if (rx_usable[p][c] > 0) rx_usable[p][c]--;
         rx_count[p][c]++;
         if (rx_credits[p][c] <= 0) begin
           fail($sformatf("%s sent a flit with no credit", channel_name(p, c)));
@@ -1142,6 +1200,7 @@ module sf_cluster_tb;
           if (rx_owed[p][c] > 0) begin
             rx_owed[p][c]--;
             rx_credits[p][c]++;
+            rx_pulse[p][c].push_back(cycle + 1);
             pulse = 1'b1;
           end
         end
@@ -1160,9 +1219,13 @@ module sf_cluster_tb;
       if (req_credits[p] > 0) request = next_request(p);
       if (req_credits[p] > 0 && request == null && generate_on[p] && cycle + 1 >= window_start &&
           cycle + 1 < window_end) window_starved[p]++;
+      if (req_credits[p] == 0 && generate_on[p] && cycle + 1 >= window_start && cycle + 1 < window_end) begin
+        window_no_request[p]++;
+      end
       if (request != null) begin
         send_request(request);
         req_credits[p]--;
+        sent_requests[p].push_back(cycle + 1);
         if (first_send[p] < 0) first_send[p] = cycle + 1;
         req_valid[p] <= 1'b1;
         req_flit[p]  <= request.flit;
@@ -1194,6 +1257,7 @@ module sf_cluster_tb;
         int        slice;
         ack_queue.delete(pick);
         ack_credits[p]--;
+        sent_acks[p].push_back(cycle + 1);
         if (ack.flit[46:45] == 2'(ACK_COMP)) busy.delete({ack.flit[44:40], ack.flit[39:0]});
         wide        = {random64(), 16'(random64())};
         wide[46:0]  = ack.flit[46:0];
@@ -1208,9 +1272,21 @@ module sf_cluster_tb;
         slice = int'(slice_of_line(ack.flit[39:0]));
         if (slice == trace_slice) $display("trace %0d: port %0d ack %s", cycle + 1, p, ack_text(ack.flit));
         if (!ack.stale) scoreboard[slice].take_ack(ack.flit, cycle + 2);
+        if (cycle + 1 >= window_start && cycle + 1 < window_end) window_acks[p]++;
       end else begin
         ack_valid[p] <= 1'b0;
         ack_flit[p]  <= {random64(), 16'(random64())};
+      end
+    end
+
+    // ---------------------------------------------------------------- ack statistics
+    if (cycle + 1 >= window_start && cycle + 1 < window_end) begin
+      for (int p = 0; p < 2; p++) if (ack_credits[p] == 0) window_no_ack[p]++;
+      foreach (ack_queue[i]) begin
+        if (ack_queue[i].due <= cycle + 1) begin
+          window_ack_stalled++;
+          break;
+        end
       end
     end
 
@@ -1965,6 +2041,84 @@ module sf_cluster_tb;
   endtask
 
   // ==========================================================================
+  // Port statistics of a measured window
+  // ==========================================================================
+
+  function automatic void clear_window();
+    window_accepts     = 0;
+    window_ack_stalled = 0;
+    for (int q = 0; q < 4; q++) window_quarters[q] = 0;
+    for (int p = 0; p < 2; p++) begin
+      window_requests[p]    = 0;
+      window_acks[p]        = 0;
+      window_no_request[p]  = 0;
+      window_no_ack[p]      = 0;
+      window_starved[p]     = 0;
+      window_commands[p]    = 0;
+      window_reads[p]       = 0;
+      window_responses[p]   = 0;
+      window_latency[p]     = 0;
+      window_latency_max[p] = 0;
+      window_rsp_idle[p]    = 0;
+      for (int k = 0; k < 2; k++) begin
+        window_hold[p][k]     = 0;
+        window_hold_max[p][k] = 0;
+        window_hold_min[p][k] = -1;
+        window_returns[p][k]  = 0;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        window_flits[p][c]     = 0;
+        window_no_credit[p][c] = 0;
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      window_slice[s]   = 0;
+      window_sent[s]    = 0;
+      window_opcodes[s] = 0;
+    end
+  endfunction
+
+  function automatic void hold_time(int port, int kind, longint cycles);
+    if (cycle < window_start || cycle >= window_end) return;
+    window_hold[port][kind] += cycles;
+    window_returns[port][kind]++;
+    if (cycles > window_hold_max[port][kind]) window_hold_max[port][kind] = int'(cycles);
+    if (window_hold_min[port][kind] < 0 || cycles < window_hold_min[port][kind]) begin
+      window_hold_min[port][kind] = int'(cycles);
+    end
+  endfunction
+
+  // Flits and credit-less cycles per 1,000 cycles of the window
+  function automatic void port_report(string label);
+    longint length = window_end - window_start;
+    for (int p = 0; p < 2; p++) begin
+      string text;
+      text = $sformatf("%s: port %0d per kcycle: req %0d (%0d without credit), ack %0d (%0d without credit)",
+                       label, p, window_requests[p] * 1000 / length, window_no_request[p] * 1000 / length,
+                       window_acks[p] * 1000 / length, window_no_ack[p] * 1000 / length);
+      for (int c = 0; c < CHANNELS; c++) begin
+        text = {text, $sformatf(", %s %0d (%0d)", channel_name(p, c), window_flits[p][c] * 1000 / length,
+                                window_no_credit[p][c] * 1000 / length)};
+      end
+      note(text);
+      note($sformatf("%s: port %0d response latency %0d on average, at most %0d; no response in %0d per 1,000 cycles with %0d or more requests open",
+                     label, p, int'(window_latency[p] / ((window_responses[p] > 0) ? window_responses[p] : 1)),
+                     window_latency_max[p], window_rsp_idle[p] * 1000 / length, 2 * REQ_DEPTH));
+      for (int k = 0; k < 2; k++) begin
+        int count = (window_returns[p][k] > 0) ? window_returns[p][k] : 1;
+        note($sformatf("%s: port %0d %s entries held %0d.%02d cycles on average from flit to credit, %0d to %0d",
+                       label, p, k ? "ack" : "request", int'(window_hold[p][k] / count),
+                       int'((window_hold[p][k] * 100 / count) % 100), window_hold_min[p][k], window_hold_max[p][k]));
+      end
+    end
+    note($sformatf("%s: an ack due and not sent in %0d per 1,000 cycles", label,
+                   window_ack_stalled * 1000 / length));
+    note($sformatf("%s: accepts per kcycle in each quarter of the window %0d %0d %0d %0d", label,
+                   window_quarters[0] * 4000 / length, window_quarters[1] * 4000 / length,
+                   window_quarters[2] * 4000 / length, window_quarters[3] * 4000 / length));
+  endfunction
+
+  // ==========================================================================
   // End-of-run audits
   // ==========================================================================
 
@@ -2144,6 +2298,7 @@ module sf_cluster_tb;
     layout_ports();
     rx_delay = 0;
     ready        = cycle;
+    clear_window();
     window_start = ready + 200;
     window_end   = window_start + length;
     generate_on[0] = 1'b1;
@@ -2152,6 +2307,7 @@ module sf_cluster_tb;
     drain();
     rate = int'((longint'(window_accepts) * 1000) / length);
     $display("FIGURE accepts_per_kcycle %0d", rate);
+    port_report($sformatf("workload, mesh-stop depth %0d", rx_depth));
 
     // The mix that was presented
     total = 0;
@@ -2243,8 +2399,9 @@ module sf_cluster_tb;
 
   // ---------------------------------------------------------------- hits
   // One ReadShared hit a cycle by each port on uniformly hashed lines must
-  // reach 2000 accepts per 1,000 cycles. The same with every line in the west
-  // half is recorded with its figure and has no bound.
+  // reach 2000 accepts per 1,000 cycles over 20,000 cycles. The same with
+  // every line in the west half, over 2,000 cycles, is recorded with its
+  // figure and has no bound.
   task automatic run_hits();
     watchdog = 30000;
     set_ack_window(64);
@@ -2275,15 +2432,16 @@ module sf_cluster_tb;
 
   // While the slice's data-array channel has no credit, its commits
   // cannot issue, so its InvAckDirty answers fill its commit queue (4) and
-  // its ack input for the port (4), after which it takes no more. Of ten
-  // answers sent by the port, up to two therefore wait in the ingress (one if
-  // the slice holds a ninth in a register), which its 2-entry queue for that
-  // slice holds. Six CompAcks of grants on east slices follow by the same
-  // port, each with a request parked on its grant. With the channel still
-  // stopped, every CompAck must reach the port within 60 cycles, each parked
-  // request must be answered within 40 cycles of its CompAck, and the port
-  // must hold all its ack credits again 60 cycles after the CompAcks were
-  // due. A single ack queue fails all three: the waiting answer stops every
+  // its ack input for the port (4), and one more is taken on its way between
+  // the two, after which it takes no more. Of eleven answers sent by the
+  // port, two therefore wait in the ingress, which is just what its 2-entry
+  // queue for that slice holds. Six CompAcks of grants on east slices follow
+  // by the same port, each with a request parked on its grant. With the
+  // channel still stopped, every CompAck must reach the port within 60
+  // cycles, each parked request must be answered within 40 cycles of its
+  // CompAck, and the port must hold all its ack credits again 60 cycles after
+  // the CompAcks were due. A single ack queue, or one of a single entry per
+  // slice, fails all three: the waiting answer at the buffer head stops every
   // ack behind it until the channel runs again, 150 cycles on.
   task automatic ack_sweep(int slice, int port);
     int        east[4] = '{2, 3, 6, 7};
@@ -2306,11 +2464,11 @@ module sf_cluster_tb;
     end
     foreach (grants[k]) wait_answered(grants[k]);
 
-    // Ten spills, whose InvAckDirty answers the bench holds
+    // Eleven spills, whose InvAckDirty answers the bench holds
     hold_inv_acks = 1'b1;
     snoops = count_snoop[SNP_BACK_INV];
-    for (int k = 0; k < 10; k++) void'(send_to(0, set_line(slice, bank, 240), OP_READ_SHARED, 20 + k % 4));
-    wait_back_invalidations(snoops, 10);
+    for (int k = 0; k < 11; k++) void'(send_to(0, set_line(slice, bank, 240), OP_READ_SHARED, 20 + k % 4));
+    wait_back_invalidations(snoops, 11);
 
     // The slice's data-array channel stops and fills with its misses. Their
     // requests then hold up port 0, so the parked requests use port 1.
@@ -2375,9 +2533,11 @@ module sf_cluster_tb;
     int         length;
     int         lines;
     tb_request  request;
+    // Every hit adds a sharer, so the uniform run's 40,000 hits need more
+    // lines than its 24 pairs can fill
     traffic = west_only ? "west" : "uniform";
-    if (!$value$plusargs("dac_window=%d", length)) length = 2000;
-    if (!$value$plusargs("dac_lines=%d", lines)) lines = 1024;
+    if (!$value$plusargs("dac_window=%d", length)) length = west_only ? 2000 : 20000;
+    if (!$value$plusargs("dac_lines=%d", lines)) lines = west_only ? 1024 : 2048;
     if (watchdog < cycle + length + 8000) watchdog = cycle + length + 8000;
     default_traffic();
     reads_only = 1'b1;
@@ -2404,20 +2564,10 @@ module sf_cluster_tb;
     end
     drain(6000);
 
-    // Hits from both ports, measured over 2,000 cycles unless dac_window is given
-    for (int p = 0; p < 2; p++) begin
-      window_commands[p] = 0;
-      window_reads[p]    = 0;
-    end
-    for (int s = 0; s < 8; s++) begin
-      window_slice[s] = 0;
-      window_sent[s]  = 0;
-    end
-    window_accepts = 0;
+    // Hits from both ports
+    clear_window();
     window_start   = cycle + 100;
     window_end     = window_start + length;
-    window_starved[0] = 0;
-    window_starved[1] = 0;
     generate_on[0] = 1'b1;
     generate_on[1] = 1'b1;
     wait_until_cycle(window_end);
@@ -2427,6 +2577,7 @@ module sf_cluster_tb;
     hit_pool.delete();
     rate = window_accepts * 1000 / length;
     $display("FIGURE dac_%s_accepts_per_kcycle %0d", traffic, rate);
+    port_report($sformatf("dac load, %s hits, mesh-stop depth %0d", traffic, rx_depth));
     note($sformatf("dac load, %s hits: %0d accepts, data-array commands %0d on port 0 and %0d on port 1 (%0d and %0d Reads) per kcycle, starved %0d %0d",
                    traffic, rate, window_commands[0] * 1000 / length, window_commands[1] * 1000 / length,
                    window_reads[0] * 1000 / length, window_reads[1] * 1000 / length, window_starved[0], window_starved[1]));
