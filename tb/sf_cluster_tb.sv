@@ -7,9 +7,12 @@ module sf_cluster_tb;
   import sf_ref_pkg::*;
   import sf_cluster_tb_pkg::*;
 
-  localparam int RSP = 0;
-  localparam int SNP = 1;
-  localparam int DAC = 2;
+  // Output channels of a port: responses, then snoops and data-array
+  // commands of the north row (channel 0) and of the south row (channel 1)
+  localparam int RSP      = 0;
+  localparam int SNP      = 1;
+  localparam int DAC      = 3;
+  localparam int CHANNELS = 5;
 
   localparam int HELD_SHARED  = 1;
   localparam int HELD_CLEAN   = 2;
@@ -17,8 +20,19 @@ module sf_cluster_tb;
   localparam int HELD_WRITING = 4;
 
   localparam int RACE_SET     = 252;
-  localparam int AHB_RUN_EDGE = 4;
+  localparam int AHB_RUN_EDGE = 5;
   localparam int BOTH         = 2;
+
+  // Link, credit loop and reset figures of the specification
+  localparam int REQ_DEPTH    = 8;
+  localparam int ACK_DEPTH    = 8;
+  localparam int MESH_LOOP    = 5;
+  localparam int EGRESS_LOOP  = 3;
+  localparam int RESET_MIN    = 9;
+  localparam int UP_EDGE      = 5;
+  localparam int CREDIT_EDGE  = 264;
+  localparam int RX_DEPTH_MIN = 8;
+  localparam int RX_DEPTH_MAX = 15;
 
   // ==========================================================================
   // Clock, reset and run settings
@@ -57,12 +71,12 @@ module sf_cluster_tb;
   logic        rsp_valid  [2];
   logic [79:0] rsp_flit   [2];
   logic        rsp_credit [2];
-  logic        snp_valid  [2];
-  logic [79:0] snp_flit   [2];
-  logic        snp_credit [2];
-  logic        dac_valid  [2];
-  logic [79:0] dac_flit   [2];
-  logic        dac_credit [2];
+  logic        snp_valid  [2][2];
+  logic [79:0] snp_flit   [2][2];
+  logic        snp_credit [2][2];
+  logic        dac_valid  [2][2];
+  logic [79:0] dac_flit   [2][2];
+  logic        dac_credit [2][2];
   logic        link_up    [2];
   logic        peer_up    [2];
 
@@ -93,58 +107,70 @@ module sf_cluster_tb;
   assign ahb_hready = (ahb_shared && !ahb_data_ours) ? 1'b1 : ahb_hreadyout;
 
   sf_cluster dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ms0_req_valid  (req_valid[0]),
-    .ms0_req_flit   (req_flit[0]),
-    .ms0_req_credit (req_credit[0]),
-    .ms0_ack_valid  (ack_valid[0]),
-    .ms0_ack_flit   (ack_flit[0]),
-    .ms0_ack_credit (ack_credit[0]),
-    .ms0_rsp_valid  (rsp_valid[0]),
-    .ms0_rsp_flit   (rsp_flit[0]),
-    .ms0_rsp_credit (rsp_credit[0]),
-    .ms0_snp_valid  (snp_valid[0]),
-    .ms0_snp_flit   (snp_flit[0]),
-    .ms0_snp_credit (snp_credit[0]),
-    .ms0_dac_valid  (dac_valid[0]),
-    .ms0_dac_flit   (dac_flit[0]),
-    .ms0_dac_credit (dac_credit[0]),
-    .ms0_up         (link_up[0]),
-    .ms0_peer_up    (peer_up[0]),
-    .ms1_req_valid  (req_valid[1]),
-    .ms1_req_flit   (req_flit[1]),
-    .ms1_req_credit (req_credit[1]),
-    .ms1_ack_valid  (ack_valid[1]),
-    .ms1_ack_flit   (ack_flit[1]),
-    .ms1_ack_credit (ack_credit[1]),
-    .ms1_rsp_valid  (rsp_valid[1]),
-    .ms1_rsp_flit   (rsp_flit[1]),
-    .ms1_rsp_credit (rsp_credit[1]),
-    .ms1_snp_valid  (snp_valid[1]),
-    .ms1_snp_flit   (snp_flit[1]),
-    .ms1_snp_credit (snp_credit[1]),
-    .ms1_dac_valid  (dac_valid[1]),
-    .ms1_dac_flit   (dac_flit[1]),
-    .ms1_dac_credit (dac_credit[1]),
-    .ms1_up         (link_up[1]),
-    .ms1_peer_up    (peer_up[1]),
-    .ahb_hsel       (ahb_hsel),
-    .ahb_haddr      (ahb_haddr),
-    .ahb_htrans     (ahb_htrans),
-    .ahb_hwrite     (ahb_hwrite),
-    .ahb_hsize      (ahb_hsize),
-    .ahb_hburst     (ahb_hburst),
-    .ahb_hprot      (ahb_hprot),
-    .ahb_hwdata     (ahb_hwdata),
-    .ahb_hready     (ahb_hready),
-    .ahb_hrdata     (ahb_hrdata),
-    .ahb_hreadyout  (ahb_hreadyout),
-    .ahb_hresp      (ahb_hresp),
-    .scan_en        (scan_en),
-    .test_mode      (test_mode),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ms0_req_valid   (req_valid[0]),
+    .ms0_req_flit    (req_flit[0]),
+    .ms0_req_credit  (req_credit[0]),
+    .ms0_ack_valid   (ack_valid[0]),
+    .ms0_ack_flit    (ack_flit[0]),
+    .ms0_ack_credit  (ack_credit[0]),
+    .ms0_rsp_valid   (rsp_valid[0]),
+    .ms0_rsp_flit    (rsp_flit[0]),
+    .ms0_rsp_credit  (rsp_credit[0]),
+    .ms0_snp0_valid  (snp_valid[0][0]),
+    .ms0_snp0_flit   (snp_flit[0][0]),
+    .ms0_snp0_credit (snp_credit[0][0]),
+    .ms0_snp1_valid  (snp_valid[0][1]),
+    .ms0_snp1_flit   (snp_flit[0][1]),
+    .ms0_snp1_credit (snp_credit[0][1]),
+    .ms0_dac0_valid  (dac_valid[0][0]),
+    .ms0_dac0_flit   (dac_flit[0][0]),
+    .ms0_dac0_credit (dac_credit[0][0]),
+    .ms0_dac1_valid  (dac_valid[0][1]),
+    .ms0_dac1_flit   (dac_flit[0][1]),
+    .ms0_dac1_credit (dac_credit[0][1]),
+    .ms0_up          (link_up[0]),
+    .ms0_peer_up     (peer_up[0]),
+    .ms1_req_valid   (req_valid[1]),
+    .ms1_req_flit    (req_flit[1]),
+    .ms1_req_credit  (req_credit[1]),
+    .ms1_ack_valid   (ack_valid[1]),
+    .ms1_ack_flit    (ack_flit[1]),
+    .ms1_ack_credit  (ack_credit[1]),
+    .ms1_rsp_valid   (rsp_valid[1]),
+    .ms1_rsp_flit    (rsp_flit[1]),
+    .ms1_rsp_credit  (rsp_credit[1]),
+    .ms1_snp0_valid  (snp_valid[1][0]),
+    .ms1_snp0_flit   (snp_flit[1][0]),
+    .ms1_snp0_credit (snp_credit[1][0]),
+    .ms1_snp1_valid  (snp_valid[1][1]),
+    .ms1_snp1_flit   (snp_flit[1][1]),
+    .ms1_snp1_credit (snp_credit[1][1]),
+    .ms1_dac0_valid  (dac_valid[1][0]),
+    .ms1_dac0_flit   (dac_flit[1][0]),
+    .ms1_dac0_credit (dac_credit[1][0]),
+    .ms1_dac1_valid  (dac_valid[1][1]),
+    .ms1_dac1_flit   (dac_flit[1][1]),
+    .ms1_dac1_credit (dac_credit[1][1]),
+    .ms1_up          (link_up[1]),
+    .ms1_peer_up     (peer_up[1]),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hburst      (ahb_hburst),
+    .ahb_hprot       (ahb_hprot),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
   );
 
   // ==========================================================================
@@ -153,6 +179,7 @@ module sf_cluster_tb;
 
   // Reset and link
   bit     reset_seen;
+  bit     reset_test_mode;
   int     reset_edges;
   longint release_cycle;
   longint peer_cycle   [2];
@@ -161,20 +188,34 @@ module sf_cluster_tb;
   longint first_send   [2];
   int     resets;
 
-  // Senders toward the cluster
+  // Senders toward the cluster. A credit pulsed by the cluster is usable for
+  // a flit that reaches the port MESH_LOOP cycles later at the earliest.
   int     req_credits  [2];
   int     ack_credits  [2];
   int     req_returned [2];
   int     ack_returned [2];
+  longint req_arrive   [2][$];
+  longint ack_arrive   [2][$];
+  int     tx_delay;
+  int     link_acks    [2];
+  bit     link_done    [2];
+  bit     exact_link;
 
-  // Receivers of rsp, snp and dac, 8 entries each
-  int     rx_owed    [2][3];
-  int     rx_credits [2][3];
-  int     rx_count   [2][3];
+  // Receivers of the output channels, rx_depth entries each. A flit taken
+  // in cycle t frees its entry, whose credit reaches the cluster in cycle
+  // t + MESH_LOOP at the earliest.
+  int     rx_depth;
+  int     rx_owed    [2][CHANNELS];
+  int     rx_credits [2][CHANNELS];
+  int     rx_count   [2][CHANNELS];
   // Queue arrays keep power-of-two sizes: Verilator 5.046 loses the contents
   // of a queue in an array of any other size when it is indexed by a variable.
-  longint rx_free    [2][4][$];
-  bit     rx_hold    [2][3];
+  longint rx_free    [2][8][$];
+  // Credits that the egress can have counted: a credit at the port in cycle
+  // u carries a flit at the port in cycle u + EGRESS_LOOP at the earliest
+  longint rx_pulse   [2][8][$];
+  int     rx_usable  [2][CHANNELS];
+  bit     rx_hold    [2][CHANNELS];
   bit     rx_started [2];
   int     rx_delay;
 
@@ -201,6 +242,8 @@ module sf_cluster_tb;
     int        port;
   } ack_out_t;
   ack_out_t  ack_queue[$];
+  bit        record_acks;
+  longint    ack_sent_cycle[bit [46:0]];
   bit        hold_inv_acks;
   int        inv_ack_port;
   tb_request held_grants[$];
@@ -250,14 +293,41 @@ module sf_cluster_tb;
   int     window_commands [2];
   int     window_reads    [2];
   int     window_starved  [2];
+  int     window_opcodes  [8];
+  int     compack_sent;
+  int     compack_late;
+
+  // Port statistics of a measured window. A request or ack entry is held
+  // from its flit at the port to the credit that frees it, credits taken in
+  // order. An output channel is out of credit in a cycle in which the egress
+  // can have counted none of the credits returned to it.
+  int     open_count         [2];
+  int     window_requests    [2];
+  int     window_quarters    [4];
+  int     window_acks        [2];
+  int     window_no_request  [2];
+  int     window_no_ack      [2];
+  int     window_ack_stalled;
+  int     window_flits       [2][CHANNELS];
+  int     window_no_credit   [2][CHANNELS];
+  int     window_responses   [2];
+  longint window_latency     [2];
+  int     window_latency_max [2];
+  int     window_rsp_idle    [2];
+  longint sent_requests      [2][$];
+  longint sent_acks          [2][$];
+  longint window_hold        [2][2];
+  int     window_hold_max    [2][2];
+  int     window_hold_min    [2][2];
+  int     window_returns     [2][2];
 
   // Cached lines that the data-array load phases read, and when each was last sent
   bit [39:0] hit_pool[$];
   longint    hit_last[bit [39:0]];
 
-  // Order of data-array commands by slice on one port
+  // Order of data-array commands by slice on each row channel of one port
   int     arbiter_port;
-  int     arbiter_order[$];
+  int     arbiter_order[2][$];
 
   // Alarm observation
   bit     alarm_window;
@@ -314,6 +384,19 @@ module sf_cluster_tb;
 
   function automatic bit [17:0] junk18();
     return 18'(random64());
+  endfunction
+
+  function automatic int snoop_channel(int slice);
+    return SNP + row_of(slice);
+  endfunction
+
+  function automatic int command_channel(int slice);
+    return DAC + row_of(slice);
+  endfunction
+
+  function automatic string channel_name(int port, int channel);
+    string names[CHANNELS] = '{"rsp", "snp0", "snp1", "dac0", "dac1"};
+    return $sformatf("ms%0d_%s", port, names[channel]);
   endfunction
 
   // ==========================================================================
@@ -413,9 +496,10 @@ module sf_cluster_tb;
     return make_request(port, line, opcode, pair);
   endfunction
 
-  // A line from the port's lists whose pair still holds it as wanted
+  // A line from the port's lists whose pair still holds it as wanted. A line
+  // whose transaction is still open stays listed for a later try.
   function automatic tb_request listed_request(int port, int kind, int opcode);
-    for (int attempt = 0; attempt < 4; attempt++) begin
+    for (int attempt = 0; attempt < 8; attempt++) begin
       int        index;
       bit [44:0] key;
       int        state;
@@ -423,17 +507,16 @@ module sf_cluster_tb;
       if (held_list[port][kind].size() == 0) return null;
       index = below(held_list[port][kind].size());
       key   = held_list[port][kind][index];
-      held_list[port][kind][index] = held_list[port][kind][held_list[port][kind].size() - 1];
-      void'(held_list[port][kind].pop_back());
       state = held.exists(key) ? held[key] : 0;
       case (opcode)
         OP_CLEAN_UNIQUE: usable = state == HELD_SHARED;
         OP_EVICT:        usable = state == HELD_SHARED || state == HELD_CLEAN;
         default:         usable = state == HELD_DIRTY;
       endcase
-      if (usable && !busy.exists(key)) begin
-        return make_request(port, key[39:0], opcode, int'(key[44:40]));
-      end
+      if (usable && busy.exists(key)) continue;
+      held_list[port][kind][index] = held_list[port][kind][held_list[port][kind].size() - 1];
+      void'(held_list[port][kind].pop_back());
+      if (usable) return make_request(port, key[39:0], opcode, int'(key[44:40]));
     end
     return null;
   endfunction
@@ -577,9 +660,13 @@ module sf_cluster_tb;
       if (!line_home.exists(request.line)) line_home[request.line] = request.port;
     end
     accepted[request.port]++;
+    open_count[request.port]++;
     if (cycle + 1 >= window_start && cycle + 1 < window_end) begin
       window_accepts++;
+      window_requests[request.port]++;
+      window_quarters[4 * (cycle + 1 - window_start) / (window_end - window_start)]++;
       window_sent[request.slice]++;
+      window_opcodes[request.opcode]++;
     end
   endfunction
 
@@ -722,8 +809,16 @@ module sf_cluster_tb;
                      request_text(request.request), response_text(flit)));
     end
     open_requests.delete(key);
+    open_count[request.port]--;
     request.response       = flit;
     request.response_cycle = cycle;
+    if (cycle >= window_start && cycle < window_end) begin
+      window_responses[port]++;
+      window_latency[port] += cycle - request.accept_cycle;
+      if (cycle - request.accept_cycle > window_latency_max[port]) begin
+        window_latency_max[port] = int'(cycle - request.accept_cycle);
+      end
+    end
     // A grant's transaction ends with its CompAck, so the line stays busy until then
     if (request.pair < 24 && (request.opcode > OP_WRITE_BACK || int'(flit[55:53]) > RSP_UPGRADE)) begin
       busy.delete(pair_key(request.pair, request.line));
@@ -752,24 +847,24 @@ module sf_cluster_tb;
     end
   endfunction
 
-  function automatic void take_snoop(int port, bit [79:0] flit);
+  function automatic void take_snoop(int port, int row, bit [79:0] flit);
     int slice = int'(slice_of_line(flit[39:0]));
-    if (slice == trace_slice) $display("trace %0d: port %0d snoop %s", cycle, port, snoop_text(flit));
-    if (half_port(slice) != 1'(port)) begin
-      fail($sformatf("snoop of slice %0d left by port %0d: %s", slice, port, snoop_text(flit)));
+    if (slice == trace_slice) $display("trace %0d: ms%0d_snp%0d snoop %s", cycle, port, row, snoop_text(flit));
+    if (half_port(slice) != 1'(port) || row_of(slice) != row) begin
+      fail($sformatf("snoop of slice %0d left by ms%0d_snp%0d: %s", slice, port, row, snoop_text(flit)));
     end
     scoreboard[slice].take_snoop(flit, cycle);
     pair_snoop(flit);
   endfunction
 
-  function automatic void take_command(int port, bit [79:0] flit);
+  function automatic void take_command(int port, int row, bit [79:0] flit);
     int slice = int'(slice_of_line(flit[70:31]));
-    if (slice == trace_slice) $display("trace %0d: port %0d command %s", cycle, port, command_text(flit));
-    if (half_port(slice) != 1'(port)) begin
-      fail($sformatf("data-array command of slice %0d left by port %0d: %s", slice, port,
+    if (slice == trace_slice) $display("trace %0d: ms%0d_dac%0d command %s", cycle, port, row, command_text(flit));
+    if (half_port(slice) != 1'(port) || row_of(slice) != row) begin
+      fail($sformatf("data-array command of slice %0d left by ms%0d_dac%0d: %s", slice, port, row,
                      command_text(flit)));
     end
-    if (arbiter_port == port) arbiter_order.push_back(slice);
+    if (arbiter_port == port) arbiter_order[row].push_back(slice);
     if (cycle >= window_start && cycle < window_end) begin
       window_commands[port]++;
       if (!flit[79] && flit[30:28] == 3'(DAC_READ)) window_reads[port]++;
@@ -792,20 +887,30 @@ module sf_cluster_tb;
       ack_credits[p]  = 0;
       req_returned[p] = 0;
       ack_returned[p] = 0;
+      req_arrive[p].delete();
+      ack_arrive[p].delete();
+      sent_requests[p].delete();
+      sent_acks[p].delete();
+      link_acks[p]    = 0;
+      link_done[p]    = 0;
       rx_started[p]   = 0;
       up_cycle[p]     = -1;
       credit_cycle[p] = -1;
       first_send[p]   = -1;
-      for (int c = 0; c < 3; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         rx_owed[p][c]    = 0;
         rx_credits[p][c] = 0;
         rx_count[p][c]   = 0;
         rx_free[p][c].delete();
+        rx_pulse[p][c].delete();
+        rx_usable[p][c]  = 0;
       end
       plan[p].delete();
       for (int k = 0; k < 3; k++) held_list[p][k].delete();
     end
     open_requests.delete();
+    open_count[0] = 0;
+    open_count[1] = 0;
     busy.delete();
     held.delete();
     forward_dirty.delete();
@@ -832,8 +937,8 @@ module sf_cluster_tb;
     bit        sampled_rst_n;
     bit        s_req_credit [2];
     bit        s_ack_credit [2];
-    bit        s_valid      [2][3];
-    bit [79:0] s_flit       [2][3];
+    bit        s_valid      [2][CHANNELS];
+    bit [79:0] s_flit       [2][CHANNELS];
     bit        s_up         [2];
     bit        s_hready;
     bit        s_hreadyout;
@@ -848,11 +953,13 @@ module sf_cluster_tb;
       s_req_credit[p] = req_credit[p];
       s_ack_credit[p] = ack_credit[p];
       s_valid[p][RSP] = rsp_valid[p];
-      s_valid[p][SNP] = snp_valid[p];
-      s_valid[p][DAC] = dac_valid[p];
       s_flit[p][RSP]  = rsp_flit[p];
-      s_flit[p][SNP]  = snp_flit[p];
-      s_flit[p][DAC]  = dac_flit[p];
+      for (int r = 0; r < 2; r++) begin
+        s_valid[p][SNP + r] = snp_valid[p][r];
+        s_valid[p][DAC + r] = dac_valid[p][r];
+        s_flit[p][SNP + r]  = snp_flit[p][r];
+        s_flit[p][DAC + r]  = dac_flit[p][r];
+      end
       s_up[p]         = link_up[p];
     end
     s_hready    = ahb_hready;
@@ -874,11 +981,12 @@ module sf_cluster_tb;
       end
       reset_seen  = 1'b1;
       reset_edges++;
-      // Every flop has seen the reset by its fourth edge; one more is allowed
-      if (reset_edges >= 6) begin
+      // Every flop has seen the reset by its fifth edge; one more is allowed
+      if (reset_edges >= 7) begin
         for (int p = 0; p < 2; p++) begin
-          if (s_req_credit[p] || s_ack_credit[p] || s_valid[p][RSP] || s_valid[p][SNP] ||
-              s_valid[p][DAC] || s_up[p]) begin
+          bit active = s_req_credit[p] || s_ack_credit[p] || s_up[p];
+          for (int c = 0; c < CHANNELS; c++) active |= s_valid[p][c];
+          if (active) begin
             fail($sformatf("port %0d drives a credit, flit or msP_up in reset", p));
           end
         end
@@ -890,8 +998,10 @@ module sf_cluster_tb;
         req_valid[p]  <= 1'b0;
         ack_valid[p]  <= 1'b0;
         rsp_credit[p] <= 1'b0;
-        snp_credit[p] <= 1'b0;
-        dac_credit[p] <= 1'b0;
+        for (int r = 0; r < 2; r++) begin
+          snp_credit[p][r] <= 1'b0;
+          dac_credit[p][r] <= 1'b0;
+        end
         peer_up[p]    <= 1'b0;
         req_flit[p]   <= {random64(), 16'(random64())};
         ack_flit[p]   <= {random64(), 16'(random64())};
@@ -915,8 +1025,9 @@ module sf_cluster_tb;
       return;
     end
     if (reset_edges > 0) begin
-      release_cycle = cycle;
-      reset_edges   = 0;
+      release_cycle   = cycle;
+      reset_edges     = 0;
+      reset_test_mode = test_mode;
     end
 
     // ---------------------------------------------------------------- AHB
@@ -1003,41 +1114,71 @@ module sf_cluster_tb;
       bit peer = peer_cycle[p] >= 0 && cycle >= release_cycle + peer_cycle[p];
       if (s_req_credit[p] || s_ack_credit[p]) begin
         if (!peer) fail($sformatf("port %0d returned a credit before ms%0d_peer_up", p, p));
-        if (cycle - release_cycle < 256) begin
+        if (cycle - release_cycle < CREDIT_EDGE - (reset_test_mode ? 2 : 0)) begin
           fail($sformatf("port %0d returned a credit %0d cycles after reset, before the slices can be ready",
                          p, cycle - release_cycle));
         end
         if (credit_cycle[p] < 0) credit_cycle[p] = cycle;
       end
+      if (s_req_credit[p] && sent_requests[p].size() > 0) hold_time(p, 0, cycle - sent_requests[p].pop_front());
+      if (s_ack_credit[p] && sent_acks[p].size() > 0) hold_time(p, 1, cycle - sent_acks[p].pop_front());
       if (s_req_credit[p]) begin
-        req_credits[p]++;
+        req_arrive[p].push_back(cycle + MESH_LOOP + below(tx_delay + 1));
         req_returned[p]++;
-        if (req_credits[p] > 8) fail($sformatf("port %0d request credits above 8", p));
+        if (req_credits[p] + req_arrive[p].size() > REQ_DEPTH) begin
+          fail($sformatf("port %0d request credits above %0d", p, REQ_DEPTH));
+        end
       end
+      // The first unbroken run of ack credits is the cluster's ack depth. No
+      // ack is sent before that run ends, so none of them frees an entry.
       if (s_ack_credit[p]) begin
-        ack_credits[p]++;
+        ack_arrive[p].push_back(cycle + MESH_LOOP + below(tx_delay + 1));
         ack_returned[p]++;
-        if (ack_credits[p] > 4) fail($sformatf("port %0d ack credits above 4", p));
+        if (!link_done[p]) link_acks[p]++;
+        if (ack_credits[p] + ack_arrive[p].size() > (link_done[p] ? link_acks[p] : ACK_DEPTH)) begin
+          fail($sformatf("port %0d ack credits above %0d", p, link_done[p] ? link_acks[p] : ACK_DEPTH));
+        end
+      end else if (link_acks[p] > 0) begin
+        link_done[p] = 1'b1;
+      end
+      for (int i = req_arrive[p].size() - 1; i >= 0; i--) begin
+        if (req_arrive[p][i] <= cycle + 1) begin
+          req_arrive[p].delete(i);
+          req_credits[p]++;
+        end
+      end
+      for (int i = ack_arrive[p].size() - 1; i >= 0; i--) begin
+        if (ack_arrive[p][i] <= cycle + 1) begin
+          ack_arrive[p].delete(i);
+          ack_credits[p]++;
+        end
       end
     end
 
     // ---------------------------------------------------------------- flits from the cluster
     for (int p = 0; p < 2; p++) begin
-      for (int c = 0; c < 3; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        while (rx_pulse[p][c].size() > 0 && rx_pulse[p][c][0] <= cycle - EGRESS_LOOP) begin
+          void'(rx_pulse[p][c].pop_front());
+          rx_usable[p][c]++;
+        end
+        if (cycle >= window_start && cycle < window_end) begin
+          if (rx_usable[p][c] == 0) window_no_credit[p][c]++;
+          if (s_valid[p][c]) window_flits[p][c]++;
+          if (c == RSP && !s_valid[p][c] && open_count[p] >= 2 * REQ_DEPTH) window_rsp_idle[p]++;
+        end
         if (!s_valid[p][c]) continue;
+        if (rx_usable[p][c] > 0) rx_usable[p][c]--;
         rx_count[p][c]++;
         if (rx_credits[p][c] <= 0) begin
-          fail($sformatf("port %0d sent a %s flit with no credit", p,
-                         (c == RSP) ? "response" : (c == SNP) ? "snoop" : "data-array"));
+          fail($sformatf("%s sent a flit with no credit", channel_name(p, c)));
         end else begin
           rx_credits[p][c]--;
         end
-        rx_free[p][c].push_back(cycle + below(rx_delay + 1));
-        case (c)
-          RSP:     take_response(p, s_flit[p][c]);
-          SNP:     take_snoop(p, s_flit[p][c]);
-          default: take_command(p, s_flit[p][c]);
-        endcase
+        rx_free[p][c].push_back(cycle + MESH_LOOP - 1 + below(rx_delay + 1));
+        if (c == RSP) take_response(p, s_flit[p][c]);
+        else if (c < DAC) take_snoop(p, c - SNP, s_flit[p][c]);
+        else take_command(p, c - DAC, s_flit[p][c]);
       end
     end
 
@@ -1045,26 +1186,27 @@ module sf_cluster_tb;
     for (int p = 0; p < 2; p++) begin
       if (!rx_started[p] && up_cycle[p] >= 0) begin
         rx_started[p] = 1'b1;
-        for (int c = 0; c < 3; c++) rx_owed[p][c] += 8;
+        for (int c = 0; c < CHANNELS; c++) rx_owed[p][c] += rx_depth;
       end
-      for (int c = 0; c < 3; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         bit pulse = 1'b0;
         if (!rx_hold[p][c]) begin
-          while (rx_free[p][c].size() > 0 && rx_free[p][c][0] <= cycle) begin
-            void'(rx_free[p][c].pop_front());
-            rx_owed[p][c]++;
+          for (int i = rx_free[p][c].size() - 1; i >= 0; i--) begin
+            if (rx_free[p][c][i] <= cycle) begin
+              rx_free[p][c].delete(i);
+              rx_owed[p][c]++;
+            end
           end
           if (rx_owed[p][c] > 0) begin
             rx_owed[p][c]--;
             rx_credits[p][c]++;
+            rx_pulse[p][c].push_back(cycle + 1);
             pulse = 1'b1;
           end
         end
-        case (c)
-          RSP:     rsp_credit[p] <= pulse;
-          SNP:     snp_credit[p] <= pulse;
-          default: dac_credit[p] <= pulse;
-        endcase
+        if (c == RSP) rsp_credit[p] <= pulse;
+        else if (c < DAC) snp_credit[p][c - SNP] <= pulse;
+        else dac_credit[p][c - DAC] <= pulse;
       end
     end
 
@@ -1077,9 +1219,13 @@ module sf_cluster_tb;
       if (req_credits[p] > 0) request = next_request(p);
       if (req_credits[p] > 0 && request == null && generate_on[p] && cycle + 1 >= window_start &&
           cycle + 1 < window_end) window_starved[p]++;
+      if (req_credits[p] == 0 && generate_on[p] && cycle + 1 >= window_start && cycle + 1 < window_end) begin
+        window_no_request[p]++;
+      end
       if (request != null) begin
         send_request(request);
         req_credits[p]--;
+        sent_requests[p].push_back(cycle + 1);
         if (first_send[p] < 0) first_send[p] = cycle + 1;
         req_valid[p] <= 1'b1;
         req_flit[p]  <= request.flit;
@@ -1095,7 +1241,7 @@ module sf_cluster_tb;
     for (int k = 0; k < 2; k++) begin
       int p    = order[k];
       int pick = -1;
-      if (ack_credits[p] > 0) begin
+      if (ack_credits[p] > 0 && link_done[p]) begin
         foreach (ack_queue[i]) begin
           if (ack_queue[i].due > cycle + 1) continue;
           if (hold_inv_acks && ack_queue[i].flit[46:45] != 2'(ACK_COMP)) continue;
@@ -1111,20 +1257,36 @@ module sf_cluster_tb;
         int        slice;
         ack_queue.delete(pick);
         ack_credits[p]--;
+        sent_acks[p].push_back(cycle + 1);
         if (ack.flit[46:45] == 2'(ACK_COMP)) busy.delete({ack.flit[44:40], ack.flit[39:0]});
         wide        = {random64(), 16'(random64())};
         wide[46:0]  = ack.flit[46:0];
         ack_valid[p] <= 1'b1;
         ack_flit[p]  <= wide;
-        if (ack.flit[46:45] == 2'(ACK_COMP) && cycle + 1 - ack.origin > compack_delay_max) begin
-          compack_delay_max = int'(cycle + 1 - ack.origin);
+        if (record_acks) ack_sent_cycle[ack.flit[46:0]] = cycle + 1;
+        if (ack.flit[46:45] == 2'(ACK_COMP) && !ack.stale) begin
+          compack_sent++;
+          if (cycle + 1 - ack.origin > compack_delay_max) compack_delay_max = int'(cycle + 1 - ack.origin);
+          if (cycle + 1 - ack.origin > 8 && ack.due <= ack.origin + 8) compack_late++;
         end
         slice = int'(slice_of_line(ack.flit[39:0]));
         if (slice == trace_slice) $display("trace %0d: port %0d ack %s", cycle + 1, p, ack_text(ack.flit));
         if (!ack.stale) scoreboard[slice].take_ack(ack.flit, cycle + 2);
+        if (cycle + 1 >= window_start && cycle + 1 < window_end) window_acks[p]++;
       end else begin
         ack_valid[p] <= 1'b0;
         ack_flit[p]  <= {random64(), 16'(random64())};
+      end
+    end
+
+    // ---------------------------------------------------------------- ack statistics
+    if (cycle + 1 >= window_start && cycle + 1 < window_end) begin
+      for (int p = 0; p < 2; p++) if (ack_credits[p] == 0) window_no_ack[p]++;
+      foreach (ack_queue[i]) begin
+        if (ack_queue[i].due <= cycle + 1) begin
+          window_ack_stalled++;
+          break;
+        end
       end
     end
 
@@ -1184,16 +1346,27 @@ module sf_cluster_tb;
     rst_n = 1'b1;
   endtask
 
+  // Both depths go out one pulse a cycle, and only runs with exact_link set
+  // hold the ack depth to the specification's figure
   task automatic wait_ready(int limit = 1200);
     longint start = cycle;
-    while ((req_returned[0] < 8 || req_returned[1] < 8 || ack_returned[0] < 4 ||
-            ack_returned[1] < 4) && cycle - start < limit) @(stepped);
-    if (req_returned[0] < 8 || req_returned[1] < 8) fail("request credits never returned in full");
-    if (ack_returned[0] < 4 || ack_returned[1] < 4) fail("ack credits never returned in full");
+    while ((req_returned[0] < REQ_DEPTH || req_returned[1] < REQ_DEPTH || !link_done[0] || !link_done[1]) &&
+           cycle - start < limit) @(stepped);
+    if (req_returned[0] < REQ_DEPTH || req_returned[1] < REQ_DEPTH) fail("request credits never returned in full");
+    for (int p = 0; p < 2; p++) begin
+      if (!link_done[p]) fail($sformatf("port %0d returned no ack credit", p));
+      if (exact_link && link_acks[p] != ACK_DEPTH) begin
+        fail($sformatf("port %0d returned %0d ack credits after reset, not %0d", p, link_acks[p], ACK_DEPTH));
+        exact_link = 1'b0;
+      end
+    end
+    if (link_acks[0] != ACK_DEPTH || link_acks[1] != ACK_DEPTH) begin
+      note($sformatf("ack depth returned after reset: %0d and %0d", link_acks[0], link_acks[1]));
+    end
   endtask
 
   task automatic start_cluster();
-    apply_reset(8, between(0, 60), between(0, 60));
+    apply_reset(RESET_MIN, between(0, 60), between(0, 60));
     wait_ready();
   endtask
 
@@ -1267,7 +1440,7 @@ module sf_cluster_tb;
 
   // A transfer whose address phase ends at the given edge after rst_n rises.
   // On a shared bus its data phase waits until the slave's logic runs, at
-  // the fourth edge, and then takes its usual wait states.
+  // the fifth edge, and then takes its usual wait states.
   task automatic ahb_after_reset(bit write, bit [31:0] address, bit [31:0] data, int edge_index,
                                  bit error, string name);
     ahb_command_t command;
@@ -1295,6 +1468,15 @@ module sf_cluster_tb;
     bias = value;
     for (int s = 0; s < 8; s++) scoreboard[s].model.set_bias(value);
   endtask
+
+  // Cycles after an ack reaches the port within which the checkers take its
+  // slice to have acted on it. The specification bounds only the slice's own
+  // part (4 cycles), and an ack can wait longer in the ingress when the ack
+  // channels run near their rate.
+  function automatic void set_ack_window(int cycles);
+    void'($value$plusargs("ack_window=%d", cycles));
+    for (int s = 0; s < 8; s++) scoreboard[s].model.ack_window = cycles;
+  endfunction
 
   // ---------------------------------------------------------------- traffic set-up
   task automatic default_traffic();
@@ -1356,11 +1538,12 @@ module sf_cluster_tb;
     end
   endtask
 
-  function automatic void release_grant(tb_request request, int delay = 1);
+  function automatic void release_grant(tb_request request, int delay = 1, int port = -1);
     foreach (held_grants[i]) begin
       if (held_grants[i] == request) begin
         held_grants.delete(i);
         queue_ack(request.line, request.pair, ACK_COMP, cycle + delay);
+        ack_queue[ack_queue.size() - 1].port = port;
         return;
       end
     end
@@ -1447,7 +1630,7 @@ module sf_cluster_tb;
                      scoreboard[slice].model.victims.size()));
     end
 
-    // Twelve spills whose InvAckDirty answers are held; the half's data-array
+    // Twelve spills whose InvAckDirty answers are held; the slice's data-array
     // channel then stops behind the Fill commands of other lookups, so the
     // commits cannot leave, and the answers arrive by one port, the far one
     // first. Twenty more dirty lines refill the victim buffer in between.
@@ -1460,13 +1643,13 @@ module sf_cluster_tb;
       snoops = count_snoop[SNP_BACK_INV];
       for (int k = 0; k < 12; k++) void'(send_to(near, set_line(slice, bank, hot), OP_READ_SHARED, 20 + k % 4));
       wait_back_invalidations(snoops, 12);
-      rx_hold[near][DAC] = 1'b1;
+      rx_hold[near][command_channel(slice)] = 1'b1;
       for (int k = 0; k < 40; k++) void'(send_to(near, spare_line(slice, !bank), OP_READ_SHARED, k % 24));
       wait_cycles(100);
       inv_ack_port  = (pass == 0) ? far : near;
       hold_inv_acks = 1'b0;
       wait_cycles(100);
-      rx_hold[near][DAC] = 1'b0;
+      rx_hold[near][command_channel(slice)] = 1'b0;
       drain();
       inv_ack_port = -1;
     end
@@ -1606,12 +1789,14 @@ module sf_cluster_tb;
   endtask
 
   // ---------------------------------------------------------------- output queues of one slice
-  // The half's snoop credits come back in short bursts, so the slice's snoop
-  // queue stays full and wraps
+  // The row channel's snoop credits come back in short bursts, so the slice's
+  // snoop queue stays full and wraps
   task automatic snoop_sweep(int slice);
     int        near;
+    int        channel;
     bit [39:0] lines[$];
-    near = int'(half_port(slice));
+    near    = int'(half_port(slice));
+    channel = snoop_channel(slice);
     for (int k = 0; k < 40; k++) begin
       lines.push_back(spare_line(slice, 1'(k % 2)));
       void'(send_to(near, lines[k], OP_READ_SHARED, k % 12));
@@ -1619,42 +1804,42 @@ module sf_cluster_tb;
     drain();
     foreach (lines[k]) void'(send_to(near, lines[k], OP_READ_UNIQUE, 12 + k % 12));
     for (int t = 0; t < 40 && (plan[near].size() > 0 || open_requests.size() > 0); t++) begin
-      rx_hold[near][SNP] = 1'b1;
+      rx_hold[near][channel] = 1'b1;
       wait_cycles(16);
-      rx_hold[near][SNP] = 1'b0;
+      rx_hold[near][channel] = 1'b0;
       wait_cycles(3);
     end
-    rx_hold[near][SNP] = 1'b0;
+    rx_hold[near][channel] = 1'b0;
     drain();
   endtask
 
   // ---------------------------------------------------------------- egress arbitration
   // Every slice of a half holds data-array commands behind a stopped port;
-  // once credits return, each run of four commands names four slices
+  // once credits return, each row channel alternates between its two slices
   task automatic arbiter_sweep();
     for (int p = 0; p < 2; p++) begin
       int slices[$];
       for (int s = 0; s < 8; s++) if (half_port(s) == 1'(p)) slices.push_back(s);
-      rx_hold[p][DAC] = 1'b1;
+      for (int r = 0; r < 2; r++) rx_hold[p][DAC + r] = 1'b1;
       for (int n = 0; n < 12; n++) begin
         foreach (slices[i]) void'(send_to(p, spare_line(slices[i], 1'(n % 2)), OP_READ_SHARED, below(24)));
       end
       wait_cycles(150);
-      arbiter_order.delete();
-      arbiter_port    = p;
-      rx_hold[p][DAC] = 1'b0;
+      for (int r = 0; r < 2; r++) arbiter_order[r].delete();
+      arbiter_port = p;
+      for (int r = 0; r < 2; r++) rx_hold[p][DAC + r] = 1'b0;
       wait_cycles(40);
       arbiter_port = -1;
-      if (arbiter_order.size() < 8) begin
-        fail($sformatf("port %0d: %0d data-array commands after the credits returned", p, arbiter_order.size()));
-      end else begin
-        for (int i = 0; i + 4 <= 8; i++) begin
-          bit [7:0] named = '0;
-          for (int k = i; k < i + 4; k++) named[arbiter_order[k]] = 1'b1;
-          if ($countones(named) != 4) begin
-            fail($sformatf("port %0d: data-array commands %0d to %0d come from slices %0d %0d %0d %0d, not four different ones",
-                           p, i, i + 3, arbiter_order[i], arbiter_order[i + 1], arbiter_order[i + 2],
-                           arbiter_order[i + 3]));
+      for (int r = 0; r < 2; r++) begin
+        if (arbiter_order[r].size() < 8) begin
+          fail($sformatf("%s: %0d data-array commands after the credits returned", channel_name(p, DAC + r),
+                         arbiter_order[r].size()));
+          continue;
+        end
+        for (int i = 1; i < 8; i++) begin
+          if (arbiter_order[r][i] == arbiter_order[r][i - 1]) begin
+            fail($sformatf("%s: data-array commands %0d and %0d both come from slice %0d", channel_name(p, DAC + r),
+                           i - 1, i, arbiter_order[r][i]));
             break;
           end
         end
@@ -1856,6 +2041,84 @@ module sf_cluster_tb;
   endtask
 
   // ==========================================================================
+  // Port statistics of a measured window
+  // ==========================================================================
+
+  function automatic void clear_window();
+    window_accepts     = 0;
+    window_ack_stalled = 0;
+    for (int q = 0; q < 4; q++) window_quarters[q] = 0;
+    for (int p = 0; p < 2; p++) begin
+      window_requests[p]    = 0;
+      window_acks[p]        = 0;
+      window_no_request[p]  = 0;
+      window_no_ack[p]      = 0;
+      window_starved[p]     = 0;
+      window_commands[p]    = 0;
+      window_reads[p]       = 0;
+      window_responses[p]   = 0;
+      window_latency[p]     = 0;
+      window_latency_max[p] = 0;
+      window_rsp_idle[p]    = 0;
+      for (int k = 0; k < 2; k++) begin
+        window_hold[p][k]     = 0;
+        window_hold_max[p][k] = 0;
+        window_hold_min[p][k] = -1;
+        window_returns[p][k]  = 0;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        window_flits[p][c]     = 0;
+        window_no_credit[p][c] = 0;
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      window_slice[s]   = 0;
+      window_sent[s]    = 0;
+      window_opcodes[s] = 0;
+    end
+  endfunction
+
+  function automatic void hold_time(int port, int kind, longint cycles);
+    if (cycle < window_start || cycle >= window_end) return;
+    window_hold[port][kind] += cycles;
+    window_returns[port][kind]++;
+    if (cycles > window_hold_max[port][kind]) window_hold_max[port][kind] = int'(cycles);
+    if (window_hold_min[port][kind] < 0 || cycles < window_hold_min[port][kind]) begin
+      window_hold_min[port][kind] = int'(cycles);
+    end
+  endfunction
+
+  // Flits and credit-less cycles per 1,000 cycles of the window
+  function automatic void port_report(string label);
+    longint length = window_end - window_start;
+    for (int p = 0; p < 2; p++) begin
+      string text;
+      text = $sformatf("%s: port %0d per kcycle: req %0d (%0d without credit), ack %0d (%0d without credit)",
+                       label, p, window_requests[p] * 1000 / length, window_no_request[p] * 1000 / length,
+                       window_acks[p] * 1000 / length, window_no_ack[p] * 1000 / length);
+      for (int c = 0; c < CHANNELS; c++) begin
+        text = {text, $sformatf(", %s %0d (%0d)", channel_name(p, c), window_flits[p][c] * 1000 / length,
+                                window_no_credit[p][c] * 1000 / length)};
+      end
+      note(text);
+      note($sformatf("%s: port %0d response latency %0d on average, at most %0d; no response in %0d per 1,000 cycles with %0d or more requests open",
+                     label, p, int'(window_latency[p] / ((window_responses[p] > 0) ? window_responses[p] : 1)),
+                     window_latency_max[p], window_rsp_idle[p] * 1000 / length, 2 * REQ_DEPTH));
+      for (int k = 0; k < 2; k++) begin
+        int count = (window_returns[p][k] > 0) ? window_returns[p][k] : 1;
+        note($sformatf("%s: port %0d %s entries held %0d.%02d cycles on average from flit to credit, %0d to %0d",
+                       label, p, k ? "ack" : "request", int'(window_hold[p][k] / count),
+                       int'((window_hold[p][k] * 100 / count) % 100), window_hold_min[p][k], window_hold_max[p][k]));
+      end
+    end
+    note($sformatf("%s: an ack due and not sent in %0d per 1,000 cycles", label,
+                   window_ack_stalled * 1000 / length));
+    note($sformatf("%s: accepts per kcycle in each quarter of the window %0d %0d %0d %0d", label,
+                   window_quarters[0] * 4000 / length, window_quarters[1] * 4000 / length,
+                   window_quarters[2] * 4000 / length, window_quarters[3] * 4000 / length));
+  endfunction
+
+  // ==========================================================================
   // End-of-run audits
   // ==========================================================================
 
@@ -1863,23 +2126,29 @@ module sf_cluster_tb;
   // returned, and withheld credits show how many flits the cluster may send.
   task automatic credit_audit(bit probes = 1);
     for (int p = 0; p < 2; p++) begin
-      if (req_credits[p] != 8) fail($sformatf("port %0d holds %0d request credits at rest, not 8", p, req_credits[p]));
-      if (ack_credits[p] != 4) fail($sformatf("port %0d holds %0d ack credits at rest, not 4", p, ack_credits[p]));
-      for (int c = 0; c < 3; c++) begin
-        if (rx_credits[p][c] != 8 || rx_owed[p][c] != 0 || rx_free[p][c].size() != 0) begin
-          fail($sformatf("port %0d channel %0d: cluster holds %0d credits at rest, not 8 (%0d owed, %0d buffered)",
-                         p, c, rx_credits[p][c], rx_owed[p][c], rx_free[p][c].size()));
+      if (req_credits[p] + req_arrive[p].size() != REQ_DEPTH) begin
+        fail($sformatf("port %0d holds %0d request credits at rest, not %0d", p,
+                       req_credits[p] + req_arrive[p].size(), REQ_DEPTH));
+      end
+      if (ack_credits[p] + ack_arrive[p].size() != link_acks[p]) begin
+        fail($sformatf("port %0d holds %0d ack credits at rest, not the %0d returned at link-up", p,
+                       ack_credits[p] + ack_arrive[p].size(), link_acks[p]));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (rx_credits[p][c] != rx_depth || rx_owed[p][c] != 0 || rx_free[p][c].size() != 0) begin
+          fail($sformatf("%s: cluster holds %0d credits at rest, not %0d (%0d owed, %0d buffered)",
+                         channel_name(p, c), rx_credits[p][c], rx_depth, rx_owed[p][c], rx_free[p][c].size()));
         end
       end
     end
     if (!probes) return;
-    probe(RSP);
-    probe(DAC);
-    probe(SNP);
+    for (int c = 0; c < CHANNELS; c++) probe(c);
   endtask
 
-  // Withhold one channel's credits on both ports, send twelve flits' worth of
-  // work toward each port, and expect exactly eight on each
+  // Withhold one channel's credits on both ports, send four flits' worth of
+  // work more than the mesh stop's depth toward each, and expect exactly that
+  // depth on each. Snoops and data-array commands go to the slices of the
+  // channel's row in the half that the port serves.
   task automatic probe(int channel);
     int        start_count[2];
     int        pair_a;
@@ -1892,7 +2161,7 @@ module sf_cluster_tb;
       start_count[p] = rx_count[p][channel];
     end
     for (int p = 0; p < 2; p++) begin
-      for (int k = 0; k < 12; k++) begin
+      for (int k = 0; k < rx_depth + 4; k++) begin
         tb_request request;
         bit [39:0] line;
         int        source;
@@ -1901,20 +2170,20 @@ module sf_cluster_tb;
           request = make_request(p, line, OP_READ_SHARED, pair_a);
           plan[p].push_back(request);
         end else begin
-          // Lines of the half that port p serves, asked by whichever port owns the bank
           int slice;
           do begin
             source = below(2);
             line   = fresh_line(source, 0);
             slice  = int'(slice_of_line(line));
-          end while (half_port(slice) != 1'(p) || port_banks[source].size() == 0);
+          end while (half_port(slice) != 1'(p) || port_banks[source].size() == 0 ||
+                     (channel < DAC ? snoop_channel(slice) : command_channel(slice)) != channel);
           lines[p].push_back(line);
           request = make_request(source, line, OP_READ_SHARED, pair_a);
           plan[source].push_back(request);
         end
       end
     end
-    if (channel == SNP) begin
+    if (channel != RSP && channel < DAC) begin
       // Snoops need a sharer: pair_a first reads every line, pair_b then takes it unique
       drain();
       for (int p = 0; p < 2; p++) rx_hold[p][channel] = 1'b1;
@@ -1929,9 +2198,9 @@ module sf_cluster_tb;
     wait_cycles(150);
     for (int p = 0; p < 2; p++) begin
       int count = rx_count[p][channel] - start_count[p];
-      if (count != 8) begin
-        fail($sformatf("port %0d sent %0d %s flits with its credits withheld, not 8", p, count,
-                       (channel == RSP) ? "response" : (channel == SNP) ? "snoop" : "data-array"));
+      if (count != rx_depth) begin
+        fail($sformatf("%s sent %0d flits with its credits withheld, not %0d", channel_name(p, channel), count,
+                       rx_depth));
       end
       rx_hold[p][channel] = 1'b0;
     end
@@ -2001,32 +2270,67 @@ module sf_cluster_tb;
   // ==========================================================================
 
   // ---------------------------------------------------------------- workload
+  // Two requests a cycle, one by each port, in the plan's opcode mix over
+  // uniformly hashed fresh lines and the lines that the pairs hold, with every
+  // CompAck due 1 to 8 cycles after its grant and the mesh stop at its
+  // shortest loop. Port 0 sends to the even slices and port 1 to the odd
+  // ones, half of them near and half far for each port, so every ingress,
+  // crossing and egress path carries what fully hashed lines give it. One
+  // port to a slice keeps its lookup order visible at the ports, which the
+  // checker needs once sets fill and ages and victim-buffer order decide.
   task automatic run_workload();
     longint ready;
     int     rate;
-    watchdog = 9000;
+    int     length;
+    int     total;
+    int     share[5];
+    int     target[5] = '{50, 20, 10, 10, 10};
+    if (!$value$plusargs("workload_cycles=%d", length)) length = 20000;
+    watchdog = length + 4000;
+    set_ack_window(64);
     start_cluster();
     set_bias(1'b1);
     default_traffic();
-    add_hot(below(8), 1'b0, 0);
-    add_hot(below(8), 1'b1, 1);
-    add_race_lines(2);
-    mix_hot   = 3;
-    mix_share = 2;
-    mix_race  = 1;
-    void'($value$plusargs("hot=%d", mix_hot));
-    void'($value$plusargs("share=%d", mix_share));
-    void'($value$plusargs("race=%d", mix_race));
+    for (int s = 0; s < 8; s++) begin
+      owner[s][0] = s % 2;
+      owner[s][1] = s % 2;
+    end
+    layout_ports();
+    rx_delay = 0;
     ready        = cycle;
-    window_start = ready + 500;
-    window_end   = ready + 2000;
+    clear_window();
+    window_start = ready + 200;
+    window_end   = window_start + length;
     generate_on[0] = 1'b1;
     generate_on[1] = 1'b1;
-    wait_until_cycle(ready + 2100);
+    wait_until_cycle(window_end);
     drain();
-    rate = int'((longint'(window_accepts) * 1000) / (window_end - window_start));
+    rate = int'((longint'(window_accepts) * 1000) / length);
     $display("FIGURE accepts_per_kcycle %0d", rate);
-    credit_audit();
+    port_report($sformatf("workload, mesh-stop depth %0d", rx_depth));
+
+    // The mix that was presented
+    total = 0;
+    for (int k = 0; k < 5; k++) total += window_opcodes[k];
+    for (int k = 0; k < 5; k++) share[k] = (total > 0) ? window_opcodes[k] * 1000 / total : 0;
+    note($sformatf("workload: %0d accepts in %0d cycles; per mille ReadShared %0d, ReadUnique %0d, CleanUnique %0d, Evict %0d, WriteBack %0d",
+                   window_accepts, length, share[0], share[1], share[2], share[3], share[4]));
+    note($sformatf("workload: no request to offer in %0d and %0d cycles with credit; CompAck delay max %0d, %0d of %0d CompAcks later than 8 cycles for want of ack credit",
+                   window_starved[0], window_starved[1], compack_delay_max, compack_late, compack_sent));
+    for (int k = 0; k < 5; k++) begin
+      if (share[k] < 10 * target[k] - 20 || share[k] > 10 * target[k] + 20) begin
+        fail($sformatf("workload: opcode %0d made %0d per mille of the requests, not %0d", k, share[k],
+                       10 * target[k]));
+      end
+    end
+    if (window_starved[0] + window_starved[1] > length / 1000) begin
+      fail($sformatf("workload: no request to offer in %0d and %0d cycles with credit", window_starved[0],
+                     window_starved[1]));
+    end
+    if (rate < 2000) fail($sformatf("workload: %0d accepts per 1,000 cycles, below 2000", rate));
+
+    // The probes need sets with room, which the workload has filled
+    credit_audit(0);
     counter_audit();
   endtask
 
@@ -2084,13 +2388,8 @@ module sf_cluster_tb;
     credit_audit();
     counter_audit();
 
-    // Data-array channel load, west half alone and all slices
-    dac_load(1'b1);
-    dac_load(1'b0);
-    counter_audit();
-
     // SRAM addresses, from the power-up state
-    apply_reset(8, 0, 0);
+    apply_reset(RESET_MIN, 0, 0);
     wait_ready();
     default_traffic();
     alias_sweep();
@@ -2098,10 +2397,134 @@ module sf_cluster_tb;
     counter_audit();
   endtask
 
+  // ---------------------------------------------------------------- hits
+  // One ReadShared hit a cycle by each port on uniformly hashed lines must
+  // reach 2000 accepts per 1,000 cycles over 20,000 cycles. The same with
+  // every line in the west half, over 2,000 cycles, is recorded with its
+  // figure and has no bound.
+  task automatic run_hits();
+    watchdog = 30000;
+    set_ack_window(64);
+    start_cluster();
+    rx_delay = 0;
+    dac_load(1'b0);
+    dac_load(1'b1);
+    credit_audit();
+    counter_audit();
+  endtask
+
+  // ---------------------------------------------------------------- ack path
+  // A west slice whose acks are held up by a stopped data-array channel, by
+  // each port in turn, while acks for east slices go by the same port
+  task automatic run_acks();
+    int west[4] = '{0, 1, 4, 5};
+    int first;
+    watchdog = 20000;
+    start_cluster();
+    set_bias(1'b1);
+    default_traffic();
+    record_acks = 1'b1;
+    first = below(4);
+    for (int port = 0; port < 2; port++) ack_sweep(west[(first + port) % 4], port);
+    credit_audit();
+    counter_audit();
+  endtask
+
+  // While the slice's data-array channel has no credit, its commits
+  // cannot issue, so its InvAckDirty answers fill its commit queue (4) and
+  // its ack input for the port (4), and one more is taken on its way between
+  // the two, after which it takes no more. Of eleven answers sent by the
+  // port, two therefore wait in the ingress, which is just what its 2-entry
+  // queue for that slice holds. Six CompAcks of grants on east slices follow
+  // by the same port, each with a request parked on its grant. With the
+  // channel still stopped, every CompAck must reach the port within 60
+  // cycles, each parked request must be answered within 40 cycles of its
+  // CompAck, and the port must hold all its ack credits again 60 cycles after
+  // the CompAcks were due. A single ack queue, or one of a single entry per
+  // slice, fails all three: the waiting answer at the buffer head stops every
+  // ack behind it until the channel runs again, 150 cycles on.
+  task automatic ack_sweep(int slice, int port);
+    int        east[4] = '{2, 3, 6, 7};
+    bit        bank;
+    int        snoops;
+    tb_request grants[$];
+    tb_request parked[$];
+    longint    due;
+    bit        pending;
+    bank = 1'(below(2));
+    mix_dirty = 100;
+
+    // Hot set and a full victim buffer, every line owned dirty
+    for (int k = 0; k < 20; k++) void'(send_to(0, set_line(slice, bank, 240), OP_READ_UNIQUE, k));
+    drain();
+
+    // Grants on east slices whose CompAcks wait
+    for (int k = 0; k < 6; k++) begin
+      grants.push_back(send_to(1, spare_line(east[k % 4], 1'(below(2))), OP_READ_SHARED, k, 1));
+    end
+    foreach (grants[k]) wait_answered(grants[k]);
+
+    // Eleven spills, whose InvAckDirty answers the bench holds
+    hold_inv_acks = 1'b1;
+    snoops = count_snoop[SNP_BACK_INV];
+    for (int k = 0; k < 11; k++) void'(send_to(0, set_line(slice, bank, 240), OP_READ_SHARED, 20 + k % 4));
+    wait_back_invalidations(snoops, 11);
+
+    // The slice's data-array channel stops and fills with its misses. Their
+    // requests then hold up port 0, so the parked requests use port 1.
+    rx_hold[0][command_channel(slice)] = 1'b1;
+    for (int k = 0; k < 40; k++) void'(send_to(0, spare_line(slice, !bank), OP_READ_SHARED, k % 24));
+    wait_cycles(100);
+    do begin
+      pending = 1'b0;
+      foreach (ack_queue[i]) if (ack_queue[i].flit[46:45] == 2'(ACK_COMP)) pending = 1'b1;
+      if (pending) @(stepped);
+    end while (pending);
+    wait_cycles(20);
+    foreach (grants[k]) parked.push_back(send_to(1, grants[k].line, OP_READ_SHARED, 12 + k));
+    wait_cycles(30);
+    foreach (parked[k]) begin
+      if (parked[k].response_cycle != 0) fail($sformatf("slice %0d: request answered against an open grant",
+                                                        parked[k].slice));
+    end
+
+    // The answers by the port, then the CompAcks behind them
+    inv_ack_port  = port;
+    hold_inv_acks = 1'b0;
+    do begin
+      pending = 1'b0;
+      foreach (ack_queue[i]) if (ack_queue[i].flit[46:45] != 2'(ACK_COMP)) pending = 1'b1;
+      if (pending) @(stepped);
+    end while (pending && cycle < watchdog);
+    wait_cycles(10);
+    due = cycle + 1;
+    foreach (grants[k]) release_grant(grants[k], 1, port);
+    wait_until_cycle(due + 60);
+    foreach (grants[k]) begin
+      bit [46:0] key = {2'(ACK_COMP), 5'(grants[k].pair), grants[k].line};
+      if (!ack_sent_cycle.exists(key) || ack_sent_cycle[key] < due) begin
+        fail($sformatf("ack path, port %0d: CompAck for slice %0d not taken within 60 cycles while slice %0d has no ack credit",
+                       port, grants[k].slice, slice));
+      end else if (parked[k].response_cycle == 0 || parked[k].response_cycle > ack_sent_cycle[key] + 40) begin
+        fail($sformatf("ack path, port %0d: request parked on slice %0d not answered within 40 cycles of its CompAck at cycle %0d",
+                       port, grants[k].slice, ack_sent_cycle[key]));
+      end
+    end
+    if (ack_credits[port] + ack_arrive[port].size() != link_acks[port]) begin
+      fail($sformatf("ack path, port %0d: %0d of %0d ack credits back while slice %0d has no ack credit",
+                     port, ack_credits[port] + ack_arrive[port].size(), link_acks[port], slice));
+    end
+    wait_until_cycle(due + 150);
+    rx_hold[0][command_channel(slice)] = 1'b0;
+    drain();
+    inv_ack_port = -1;
+    mix_dirty    = 60;
+  endtask
+
   // ---------------------------------------------------------------- data-array load
   // Both ports send one ReadShared a cycle, every one a hit on a cached line,
   // to the west half alone or to all slices. Each hit sends a Read on its
-  // half's data-array channel, which carries one flit a cycle.
+  // slice's data-array channel and a CompAck on the ack channels.
   task automatic dac_load(bit west_only);
     int         west[4] = '{0, 1, 4, 5};
     bit         taken[bit [11:0]];
@@ -2110,9 +2533,11 @@ module sf_cluster_tb;
     int         length;
     int         lines;
     tb_request  request;
+    // Every hit adds a sharer, so the uniform run's 40,000 hits need more
+    // lines than its 24 pairs can fill
     traffic = west_only ? "west" : "uniform";
-    if (!$value$plusargs("dac_window=%d", length)) length = 2000;
-    if (!$value$plusargs("dac_lines=%d", lines)) lines = 1024;
+    if (!$value$plusargs("dac_window=%d", length)) length = west_only ? 2000 : 20000;
+    if (!$value$plusargs("dac_lines=%d", lines)) lines = west_only ? 1024 : 2048;
     if (watchdog < cycle + length + 8000) watchdog = cycle + length + 8000;
     default_traffic();
     reads_only = 1'b1;
@@ -2139,20 +2564,10 @@ module sf_cluster_tb;
     end
     drain(6000);
 
-    // Hits from both ports, measured over 2,000 cycles unless dac_window is given
-    for (int p = 0; p < 2; p++) begin
-      window_commands[p] = 0;
-      window_reads[p]    = 0;
-    end
-    for (int s = 0; s < 8; s++) begin
-      window_slice[s] = 0;
-      window_sent[s]  = 0;
-    end
-    window_accepts = 0;
+    // Hits from both ports
+    clear_window();
     window_start   = cycle + 100;
     window_end     = window_start + length;
-    window_starved[0] = 0;
-    window_starved[1] = 0;
     generate_on[0] = 1'b1;
     generate_on[1] = 1'b1;
     wait_until_cycle(window_end);
@@ -2162,6 +2577,7 @@ module sf_cluster_tb;
     hit_pool.delete();
     rate = window_accepts * 1000 / length;
     $display("FIGURE dac_%s_accepts_per_kcycle %0d", traffic, rate);
+    port_report($sformatf("dac load, %s hits, mesh-stop depth %0d", traffic, rx_depth));
     note($sformatf("dac load, %s hits: %0d accepts, data-array commands %0d on port 0 and %0d on port 1 (%0d and %0d Reads) per kcycle, starved %0d %0d",
                    traffic, rate, window_commands[0] * 1000 / length, window_commands[1] * 1000 / length,
                    window_reads[0] * 1000 / length, window_reads[1] * 1000 / length, window_starved[0], window_starved[1]));
@@ -2173,6 +2589,9 @@ module sf_cluster_tb;
       fail($sformatf("dac load, %s: %0d of %0d data-array commands are not Reads", traffic,
                      window_commands[0] + window_commands[1] - window_reads[0] - window_reads[1],
                      window_commands[0] + window_commands[1]));
+    end
+    if (!west_only && rate < 2000) begin
+      fail($sformatf("dac load, uniform hits: %0d accepts per 1,000 cycles, below 2000", rate));
     end
   endtask
 
@@ -2196,14 +2615,14 @@ module sf_cluster_tb;
     stop = cycle + 2200;
     while (cycle < stop) begin
       int p = below(2);
-      int c = below(3);
+      int c = below(CHANNELS);
       rx_hold[p][c] = 1'b1;
       wait_cycles(between(20, 160));
       rx_hold[p][c] = 1'b0;
       if (chance(30)) begin
-        for (int q = 0; q < 2; q++) for (int k = 0; k < 3; k++) rx_hold[q][k] = 1'b1;
+        for (int q = 0; q < 2; q++) for (int k = 0; k < CHANNELS; k++) rx_hold[q][k] = 1'b1;
         wait_cycles(between(20, 60));
-        for (int q = 0; q < 2; q++) for (int k = 0; k < 3; k++) rx_hold[q][k] = 1'b0;
+        for (int q = 0; q < 2; q++) for (int k = 0; k < CHANNELS; k++) rx_hold[q][k] = 1'b0;
       end
       wait_cycles(between(0, 40));
     end
@@ -2260,7 +2679,7 @@ module sf_cluster_tb;
     counter_audit();
 
     // Victim buffer and pending table of each slice, from the power-up state
-    apply_reset(8, 0, 0);
+    apply_reset(RESET_MIN, 0, 0);
     wait_ready();
     default_traffic();
     set_bias(1'b1);
@@ -2278,11 +2697,12 @@ module sf_cluster_tb;
     longint      up_reference     [2];
     longint      credit_reference [2];
     int          ahb_reference;
-    watchdog = 14000;
+    watchdog   = 20000;
+    exact_link = 1'b1;
 
     // Minimum reset from the power-up state, peer 0 up at once and peer 1 late
     fork
-      apply_reset(8, 0, 400);
+      apply_reset(RESET_MIN, 0, 400);
     join_none
     @(posedge rst_n);
     ahb_queue.push_back('{select: 1'b1, trans: 2'd2, write: 1'b0, address: 32'h000,
@@ -2299,6 +2719,7 @@ module sf_cluster_tb;
                    credit_cycle[0] - release_cycle, credit_cycle[1] - release_cycle,
                    up_cycle[0] - release_cycle, up_cycle[1] - release_cycle));
     if (credit_cycle[1] - release_cycle < 400) fail("port 1 credits before its peer rose");
+    check_up_edge("a reset from power-up");
     ahb_expect(32'h008, 32'h0000_06ff, "STATUS after initialization");
 
     // Traffic, then a minimum reset at a random cycle of it
@@ -2316,7 +2737,7 @@ module sf_cluster_tb;
     #(period_ns * (0.05 + 0.9 * real'(below(100)) / 100.0));
     mark = cycle;
     fork
-      apply_reset(8, 300, 0);
+      apply_reset(RESET_MIN, 300, 0);
     join_none
     @(posedge rst_n);
     ahb_shared = 1'b1;
@@ -2328,9 +2749,10 @@ module sf_cluster_tb;
     ahb_shared = 1'b0;
     wait_ready(1500);
     if (credit_cycle[0] - release_cycle < 300) fail("port 0 credits before its peer rose");
-    // Traffic waited through the reset, so each port sends in the cycle after its first credit
+    check_up_edge("a reset in mid-traffic");
+    // Traffic waited through the reset, so each port sends as soon as its first credit allows
     for (int p = 0; p < 2; p++) begin
-      if (first_send[p] != credit_cycle[p] + 1) begin
+      if (first_send[p] != credit_cycle[p] + MESH_LOOP) begin
         fail($sformatf("port %0d: first request at cycle %0d, first credit at %0d", p,
                        first_send[p], credit_cycle[p]));
       end
@@ -2341,12 +2763,13 @@ module sf_cluster_tb;
 
     // Reset held longer, released while the peers are already up
     fork
-      apply_reset(between(8, 40), 0, 0);
+      apply_reset(between(RESET_MIN, 40), 0, 0);
     join_none
     @(posedge rst_n);
     generate_on[0] = 1'b1;
     generate_on[1] = 1'b1;
     wait_ready(1500);
+    check_up_edge("a long reset");
     for (int p = 0; p < 2; p++) begin
       up_reference[p]     = up_cycle[p] - release_cycle;
       credit_reference[p] = credit_cycle[p] - release_cycle;
@@ -2359,7 +2782,7 @@ module sf_cluster_tb;
     // credits each come exactly two cycles earlier than after the reset above.
     test_mode = 1'b1;
     fork
-      apply_reset(8, 0, 0);
+      apply_reset(RESET_MIN, 0, 0);
     join_none
     @(posedge rst_n);
     ahb_queue.push_back('{select: 1'b1, trans: 2'd2, write: 1'b0, address: 32'h000,
@@ -2394,6 +2817,50 @@ module sf_cluster_tb;
     drain();
     credit_audit();
     counter_audit();
+
+    reset_sweep();
+    credit_audit();
+    counter_audit();
+  endtask
+
+  // msP_up loads high at the first edge after the egress's own distribution
+  // register releases, edge 5 after rst_n rises.
+  function automatic void check_up_edge(string what);
+    for (int p = 0; p < 2; p++) begin
+      if (up_cycle[p] - release_cycle != UP_EDGE) begin
+        fail($sformatf("ms%0d_up first high %0d cycles after the first edge with rst_n high, after %s; expected %0d",
+                       p, up_cycle[p] - release_cycle, what, UP_EDGE));
+      end
+    end
+  endfunction
+
+  // One ReadShared to every slice, four by each port, then a minimum reset
+  // asserted k cycles after the first request leaves, for k over the whole
+  // path of a request through ingress, lookup and egress. In some trial each
+  // slice therefore holds its lookup in each stage as the reset reaches it.
+  // No flit may leave after the reset, since the bench then has no open
+  // request, and no lookup may have reached the counters.
+  task automatic reset_sweep();
+    for (int k = 0; k <= 18; k++) begin
+      longint start;
+      for (int s = 0; s < 8; s++) begin
+        void'(send_to(s % 2, make_line(s, 1'(below(2)), 8'(below(RACE_SET)), random_tag()), OP_READ_SHARED,
+                      below(24)));
+      end
+      start = cycle;
+      wait_until_cycle(start + k);
+      #(period_ns * (0.05 + 0.9 * real'(below(100)) / 100.0));
+      fork
+        apply_reset(RESET_MIN, 0, 0);
+      join_none
+      @(posedge rst_n);
+      wait_ready(1500);
+      wait_cycles(30);
+      if (!quiet()) fail($sformatf("reset %0d cycles after the requests: bench still waits for flits", k));
+      for (int s = 0; s < 8; s++) ahb_expect(32'h100 + 32'(16 * s), 32'h0, "COUNT after a reset of a lookup");
+    end
+    for (int s = 0; s < 8; s++) void'(send_to(s % 2, spare_line(s, 1'(below(2))), OP_READ_SHARED, below(24)));
+    drain();
   endtask
 
   // ---------------------------------------------------------------- ahb
@@ -2411,7 +2878,7 @@ module sf_cluster_tb;
       bit [31:0] value;
       value = {6'd0, 10'(random64()), 8'd0, 7'(random64()), 1'b1};
       fork
-        apply_reset(8, 0, 0);
+        apply_reset(RESET_MIN, 0, 0);
       join_none
       @(posedge rst_n);
       ahb_after_reset(1'b1, 32'h010, value, edge_index, 1'b0, "THRESH write on a shared bus");
@@ -2422,12 +2889,12 @@ module sf_cluster_tb;
 
     // Shared bus: a read and an ERROR transfer at the first edge
     fork
-      apply_reset(8, 0, 0);
+      apply_reset(RESET_MIN, 0, 0);
     join_none
     @(posedge rst_n);
     ahb_after_reset(1'b0, 32'h010, 32'h03C0_0040, 1, 1'b0, "THRESH read on a shared bus");
     fork
-      apply_reset(8, 0, 0);
+      apply_reset(RESET_MIN, 0, 0);
     join_none
     @(posedge rst_n);
     ahb_after_reset(1'b1, 32'h005, 32'h1, 1, 1'b1, "misaligned CTRL write on a shared bus");
@@ -2436,7 +2903,7 @@ module sf_cluster_tb;
     // Bus tied to ahb_hreadyout: the first address phase waits
     ahb_shared = 1'b0;
     fork
-      apply_reset(8, 0, 0);
+      apply_reset(RESET_MIN, 0, 0);
     join_none
     @(posedge rst_n);
     ahb_queue.push_back('{select: 1'b1, trans: 2'd2, write: 1'b1, address: 32'h004,
@@ -2737,6 +3204,7 @@ module sf_cluster_tb;
     mix_error = below(3);
     mix_dirty = between(20, 90);
     rx_delay  = below(6);
+    tx_delay  = below(4);
     inv_delay_max = between(1, 20);
     generate_on[0] = chance(90);
     generate_on[1] = chance(90);
@@ -2745,7 +3213,7 @@ module sf_cluster_tb;
       wait_cycles(between(50, 200));
       if (chance(30)) begin
         int p = below(2);
-        int c = below(3);
+        int c = below(CHANNELS);
         rx_hold[p][c] = 1'b1;
         wait_cycles(between(10, 80));
         rx_hold[p][c] = 1'b0;
@@ -2779,14 +3247,26 @@ module sf_cluster_tb;
     cycle             = 0;
     watchdog          = 20000;
     reset_seen        = 1'b0;
+    reset_test_mode   = 1'b0;
     reset_edges       = 0;
     release_cycle     = -1;
     resets            = 0;
     hold_inv_acks     = 1'b0;
+    record_acks       = 1'b0;
     inv_ack_port      = -1;
     arbiter_port      = -1;
     compack_delay_max = 0;
+    compack_sent      = 0;
+    compack_late      = 0;
+    tx_delay          = 0;
+    exact_link        = 1'b0;
     if (!$value$plusargs("compack=%d", compack_delay)) compack_delay = 8;
+    if (!$value$plusargs("mesh_depth=%d", rx_depth)) rx_depth = RX_DEPTH_MIN;
+    if (rx_depth < RX_DEPTH_MIN || rx_depth > RX_DEPTH_MAX) begin
+      fail($sformatf("mesh_depth=%0d lies outside the mesh stop's %0d to %0d entries", rx_depth, RX_DEPTH_MIN,
+                     RX_DEPTH_MAX));
+      rx_depth = RX_DEPTH_MIN;
+    end
     inv_delay_max     = 10;
     rx_delay          = 3;
     window_start      = -1;
@@ -2807,13 +3287,14 @@ module sf_cluster_tb;
     for (int k = 0; k < 8; k++) begin
       count_kind[k]    = 0;
       window_slice[k]  = 0;
+      window_opcodes[k] = 0;
     end
     for (int k = 0; k < 4; k++) count_snoop[k] = 0;
     for (int p = 0; p < 2; p++) begin
       generate_on[p] = 1'b0;
       accepted[p]    = 0;
       peer_cycle[p]  = -1;
-      for (int c = 0; c < 3; c++) rx_hold[p][c] = 1'b0;
+      for (int c = 0; c < CHANNELS; c++) rx_hold[p][c] = 1'b0;
     end
     for (int s = 0; s < 8; s++) scoreboard[s] = new(s);
     default_traffic();
@@ -2837,8 +3318,10 @@ module sf_cluster_tb;
       ack_valid[p]  = 1'b0;
       ack_flit[p]   = '0;
       rsp_credit[p] = 1'b0;
-      snp_credit[p] = 1'b0;
-      dac_credit[p] = 1'b0;
+      for (int r = 0; r < 2; r++) begin
+        snp_credit[p][r] = 1'b0;
+        dac_credit[p][r] = 1'b0;
+      end
       peer_up[p]    = 1'b0;
     end
     droop_sensor_stim::alarm_level      = 1'b0;
@@ -2846,6 +3329,8 @@ module sf_cluster_tb;
 
     case (test_name)
       "workload":     run_workload();
+      "hits":         run_hits();
+      "acks":         run_acks();
       "far":          run_far();
       "backpressure": run_backpressure();
       "victim":       run_victim();
