@@ -197,9 +197,10 @@ The findings are listed below.
        sections 4.2 and 10.2; interface, section 2.1). Traffic that a hash
        sends to one half alone is bounded by that half's two channels, as
        traffic to one slice is by its lookup rate, and is recorded as a figure.
-     - ``sf_cluster_tb +test=far``, data-array load phases, figures
-       ``dac_west_accepts_per_kcycle`` and ``dac_uniform_accepts_per_kcycle``
-       (sign-off goal of 2,000 on the uniform figure).
+     - ``sf_cluster_tb +test=hits``, figures ``dac_uniform_accepts_per_kcycle``
+       (20,000 cycles, sign-off goal of 2,000) and ``dac_west_accepts_per_kcycle``.
+       With the row channels no data-array channel runs out of credit, and the
+       run reads 1,961: open, with its cause in SR-15.
    * - SR-6
      - high
      - ``rst_n`` rises, and in that cycle the master presents a NONSEQ write to
@@ -278,9 +279,10 @@ are listed below.
        and the bench's mesh model returning credits after the mesh stop's
        loop, which the interface states (plan, sections 2.2 and 4.2;
        interface, section 2.4).
-     - ``sf_cluster_tb +test=workload`` and the uniformly hashed hit phase of
-       ``+test=far`` with the real loop, each at least 2,000 per 1,000 cycles;
-       a directed run with one slice out of ack credits.
+     - ``sf_cluster_tb +test=workload`` and ``+test=hits`` with the real loop,
+       each at least 2,000 per 1,000 cycles (1,990 and 1,961: open, SR-15);
+       ``+test=acks``, one slice out of ack credits while acks for others flow
+       (passes, and fails on a copy of the RTL with 1-entry queues).
    * - SR-7
      - high
      - With the second reset level the AHB slave's logic runs from edge 5
@@ -298,7 +300,8 @@ are listed below.
      - No change: about a dozen lost cycles in 20,000 is under 0.1% of the
        rate. The uniformly hashed hit run with the real loop measures it, and
        the queues are made deeper if it misses 2,000.
-     - Uniformly hashed hit phase of ``sf_cluster_tb +test=far``.
+     - ``sf_cluster_tb +test=hits`` (its ack channels carry 0.98 flit a cycle
+       and return every credit within 6 cycles).
    * - SR-9
      - medium
      - With a 6-cycle mesh-stop loop, a freed entry is credited at *t* + 1,
@@ -352,6 +355,22 @@ are listed below.
        gave the die height before its rounding to rows.
      - Citation corrected; 379.89 um given with its rounding (section 6.2).
      - None needed.
+
+   * - SR-15
+     - medium
+     - Found by the cluster bench with the real loop, not by the reading. A
+       port holds its requests in arrival order, and its 8-entry request
+       buffer over an 8-cycle loop loses an accept for every cycle in which
+       its head waits for a slice's credit. Hits of both ports on every
+       slice hold an entry 3.17 cycles on average (at most 40), the response
+       channel idles 22 cycles in 1,000 while 16 or more requests are open,
+       and the cluster accepts 1,961 per 1,000 cycles over 20,000 cycles
+       (1,990 in the workload). With each slice answering one port the same
+       run reads 1,999.
+     - Open. The plan gives the loops no margin at one flit a cycle; deeper
+       request buffers or a slice response path that does not wait on the
+       busier port are the candidates, and both change the plan.
+     - ``sf_cluster_tb +test=workload``, ``+test=hits`` (listed misses).
 
 4 Protocol model cases
 ======================

@@ -137,7 +137,14 @@ The first time only the nets of the 181 new cells were routed again; the
 second time the nets of every cell within 1 um of them as well (6,990 nets),
 and detailed routing reached 1,287 violations before it stopped. That part is
 switched off in the script (``eco_buffers``) until its routing recovers from
-a pin without access, so the 55 SRAM write-data hold misses stay.
+a pin without access, so the 55 SRAM write-data hold misses stay. A trial
+copy of the script (not committed) padded the new cells by a site on each
+side and, after each stop, took the wires off every net within 1.5 um of a
+pin without access points and routed again. The second attempt stopped on
+the same D pin, with 2,136 pins then reported without access, so the cause
+is where the new buffer stands, not the neighbours' wires; the trial was
+stopped. Checking pin access before routing and moving the cell that blocks
+it is the next step.
 
 The table gives the flow's final report of each database (SPEF extracted
 from it, SS for setup and FF for hold).
