@@ -5,9 +5,10 @@
 FLOW_CORES ?= 8
 FLOW_STATE := build/flow
 
-# The slice's final database is its ECO variant, made from the routed base.
+# The slice's final database is the routed base until its ECO variant
+# (make slice-eco) gives a database that sign-off can use (runs/S10).
 slice_base_results := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
-slice_results      := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
+slice_results      := $(slice_base_results)
 cluster_results := $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/base
 
 # Platform list plus DFFHQx4, which has no scan twin. Synthesis also keeps
@@ -130,7 +131,7 @@ slice-final:     $(FLOW_STATE)/sf_slice/stamp/final
 slice_eco_results := $(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
 $(FLOW_STATE)/sf_slice/hash/eco: FORCE
 	@mkdir -p $(@D)
-	@md5sum flow/sf_slice/eco.tcl $(FLOW_LIBRARY) > $@.new
+	@md5sum flow/sf_slice/eco.tcl flow/sf_slice/eco_def.tcl $(FLOW_LIBRARY) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sf_slice eco: inputs changed"; fi
 
 $(FLOW_STATE)/sf_slice/stamp/eco: $(FLOW_STATE)/sf_slice/hash/eco $(FLOW_STATE)/sf_slice/stamp/final
@@ -138,16 +139,20 @@ $(FLOW_STATE)/sf_slice/stamp/eco: $(FLOW_STATE)/sf_slice/hash/eco $(FLOW_STATE)/
 	$(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_RESULTS=$(CURDIR)/$(slice_base_results)
+	if [ -f $(slice_eco_results)/6_eco.def ]; then \
+	  $(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco_def.tcl RUN_LOG_NAME_STEM=6_0_eco_def || exit 1; \
+	fi
 	cp $(slice_eco_results)/6_1_fill.sdc $(slice_eco_results)/6_final.sdc
 	$(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco do-6_report do-gds
 	@touch $@
 
 slice-eco: $(FLOW_STATE)/sf_slice/stamp/eco
 
-slice_views := $(call flow_views,sf_slice,eco)
+slice_views := $(call flow_views,sf_slice,base)
 
-$(slice_views) &: $(FLOW_STATE)/sf_slice/stamp/eco flow/lib/abstract.tcl constraints/sf_slice_func.sdc
-	$(call flow_abstract,sf_slice,eco)
+$(slice_views) &: $(FLOW_STATE)/sf_slice/stamp/final flow/lib/abstract.tcl constraints/sf_slice_func.sdc
+	$(call flow_abstract,sf_slice,base)
 
 slice-abstract: $(slice_views)
 
@@ -155,8 +160,8 @@ slice-image: $(FLOW_STATE)/sf_slice/stamp/place
 	$(call flow_image,sf_slice,3_place.odb,$(FLOW_STATE)/sf_slice/slice_place.png)
 
 # Picture of the slice's final database for the documents
-slice-final-image: $(FLOW_STATE)/sf_slice/stamp/eco
-	$(call flow_image,sf_slice,6_final.odb,doc/images/slice_final.png) FLOW_VARIANT=eco
+slice-final-image: $(FLOW_STATE)/sf_slice/stamp/final
+	$(call flow_image,sf_slice,6_final.odb,doc/images/slice_final.png)
 
 ci-slice-gpl: $(FLOW_STATE)/sf_slice/stamp/gpl
 	$(call flow_gate,sf_slice)

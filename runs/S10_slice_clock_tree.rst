@@ -147,7 +147,17 @@ stopped. Checking pin access before routing and moving the cell that blocks
 it is the next step.
 
 The table gives the flow's final report of each database (SPEF extracted
-from it, SS for setup and FF for hold).
+from it, SS for setup and FF for hold). The ECO's database in the table
+turned out to be unusable: the global router's incremental session, which
+the swaps need to run at all, took the wires off the 901 nets of the
+swapped cells, which sign-off's lvs and parasitics checks found
+(``901 of 41394 nets open``), and the script now stops on that
+(``FLW-0965``). Writing the swaps into a copy of the routed DEF instead
+(``eco_def.tcl``) kept every wire, but the database read back from it timed
+the SRAM pins' nets with no wire delay (0.0 ps into ``wd_in[17]``) and gave
++54.4 ps setup and -78.5 ps hold, so it is not used either. The slice's
+final database, its views and its sign-off are therefore the routed base of
+S10 until the ECO is repaired.
 
 =============================== ============== ==============
 Item                            S10            S10 after ECO

@@ -22,4 +22,5 @@ S10,sf_slice,final (routed; GDS),56b5c75,-58.9,-2815.2,-23.5,0,0,6715.5,40095,60
 C4,sf_cluster,clock tree,e7089f9,-34.4,-970.0,-87.9,,,12775.4,66723,82.2,new RTL (row channels; registered ready and credits; second reset level; 8-entry ack buffer); hooks of 9fec5ef; slice views of S10 at global route; tree builder balanced to the slices (151 delay buffers; 10406 hold buffers); top registers 762 to 921 ps at SS
 C4b,sf_cluster,clock tree,9fec5ef,-52.7,-1667.8,-38.4,,,11056.8,55058,81.7,own clock tree (cts_pre.tcl); top registers 579 to 661 ps at SS; 3873 hold buffers
 C4b,sf_cluster,global route,9fec5ef,,,,0,,,,,no overflow on M2 to M7 with 576 mesh pins an edge and 4232 slice pin buffers; repair after global routing stalled in repair_design and was stopped after 28 min
-S10e,sf_slice,ECO (Vt swaps; GDS),07198ae,8.6,0.0,-23.3,0,,6715.5,40095,60.5,302 Vt swaps with widths held; hold and slew buffers switched off after DRT-1231 twice; 63 SRAM write-data hold misses at FF
+S10e,sf_slice,ECO (Vt swaps; GDS),07198ae,8.6,0.0,-23.3,0,,6715.5,40095,60.5,302 Vt swaps with widths held; NOT USABLE: the incremental global-route session took the wires off 901 nets (sign-off lvs); hold and slew buffers off after DRT-1231 twice
+S10f,sf_slice,ECO (Vt swaps written into the routed DEF),(uncommitted trial),54.4,,-78.5,0,,,40095,60.5,NOT USABLE: every wire kept but the database read from the DEF times SRAM pin nets with no wire delay

@@ -27,8 +27,16 @@ report_figures 6_eco_before
 # Vt swaps
 # ---------------------------------------------------------------------------
 
-# The resizer's swaps call the global router's callbacks, which crash (signal
-# 11 in GlobalRouter::addDirtyNet) unless an incremental session is open.
+# A swap calls the global router's callbacks, which crash without an open
+# incremental session (signal 11 in GlobalRouter::addDirtyNet, runs S9 and
+# S10), and with one they take the detailed wires off every net of a swapped
+# cell (901 nets in run S10, found by sign-off's lvs). The swaps are therefore
+# chosen here and written into a copy of the routed DEF, which
+# eco_def.tcl reads into the database of this variant; a swap between
+# flavours keeps every pin, so the routing stands.
+file delete -force $::env(RESULTS_DIR)/6_eco.def
+global_route -start_incremental
+
 # ASAP7 gives every drive strength of a function one footprint, so a swap can
 # still pick a wider cell (AND3x1 to AND3x2 on the worst path of run S10).
 # Such a cell goes back to its own width in the fastest flavour and is held
@@ -43,7 +51,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
 for { set round 0 } { $round < 3 } { incr round } {
   repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
@@ -64,8 +71,15 @@ for { set round 0 } { $round < 3 } { incr round } {
     break
   }
 }
-global_route -end_incremental
 report_figures 6_eco_vt
+
+set swaps [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] != [[$inst getMaster] getName] } {
+    dict set swaps $name [[$inst getMaster] getName]
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Slew and hold repair
@@ -194,6 +208,45 @@ if { $eco_buffers && $slew_violations + $cap_violations + $hold_violations > 0 }
   report_figures 6_eco_after
 }
 
-# The final stage of this variant starts from the filled database.
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# ---------------------------------------------------------------------------
+# Database of the variant
+# ---------------------------------------------------------------------------
+
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+if { !$eco_buffers || $slew_violations + $cap_violations + $hold_violations == 0 } {
+  # Vt swaps only: each swapped component's master is changed in the routed
+  # DEF, whose wires are untouched.
+  set in [open $base/6_final.def]
+  set out [open $::env(RESULTS_DIR)/6_eco.def w]
+  set section ""
+  set count 0
+  while { [gets $in line] >= 0 } {
+    if { [regexp {^(COMPONENTS|END COMPONENTS)} $line -> section] } {
+    } elseif { $section == "COMPONENTS" && [regexp {^(\s*-\s+)(\S+)(\s+)(\S+)(.*)$} $line -> lead name gap master rest] } {
+      if { [dict exists $swaps $name] } {
+        set line "$lead$name$gap[dict get $swaps $name]$rest"
+        incr count
+      }
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if { $count != [dict size $swaps] } {
+    utl::error FLW 966 "ECO: $count of [dict size $swaps] swaps found in the routed DEF."
+  }
+  utl::info FLW 967 "ECO: $count swaps written into 6_eco.def."
+} else {
+  # Every connected signal net must still have its wires.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+         [$net getWire] == "NULL" } {
+      incr unrouted
+    }
+  }
+  if { $unrouted } {
+    utl::error FLW 965 "ECO: $unrouted signal nets have no wires."
+  }
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}

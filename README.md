@@ -10,10 +10,11 @@ box. It is built on ASAP7 for 1.067 GHz (0.937 ns) at SS, 0.63 V, 100 C.
 
 ![Cluster after routing](doc/images/cluster_final.png)
 
-The routed cluster (run C3) is shown above: eight slices in two rows, the
-spine with the top's logic, and the sensor at its middle. The routed slice is
-in `doc/images/slice_final.png`, the placed levels in `doc/images/slice_place.png`
-and `doc/images/cluster_place.png`.
+The routed cluster of run C3 is shown above: eight slices in two rows, the
+spine with the top's logic, and the sensor at its middle. It predates the RTL
+changes of the plan's section 10; the cluster with the new RTL (run C4) has
+been taken to global routing only. The routed slice of run S10 is in
+`doc/images/slice_final.png`.
 
 The design is **not signed off**. The specification is `doc/plan.rst` and
 `doc/interface.rst`; the review findings and what covers them are in
@@ -25,91 +26,91 @@ datasheet is `doc/integration.rst`, with the slice's port budgets in
 
 The table gives each target against the latest measured figure and the run
 that made it. Timing rests on a typical-only SRAM view (10% derate), so every
-path through an SRAM is an estimate. Figures of the cluster's sign-off are from
-variant relink of run C3 (`make cluster-relink`), with the RTL of commit
-6e7ccb0.
+path through an SRAM is an estimate. Slice figures are from run S10 and its
+sign-off run on commit 5d43e2e; cluster layout figures are from run C3 (RTL of
+commit 6e7ccb0, before the changes of the plan's section 10) unless C4 is
+named; bench figures are from the RTL and bench of commit 0af1c40.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Slice lookups per 1,000 cycles (saturated) | at least 500 | 500 one bank, 911 two banks | signoff bench |
 | Lookup latency, request to response | at most 6 cycles | 6 | signoff bench |
-| Cluster accepts per 1,000 cycles | at least 2000 | 2000 in the workload mix; 1,960 for one ReadShared hit a cycle per port on uniformly hashed lines (1,915 to 1,925 over 20,000 cycles), 995 with every line in one half | signoff bench and goals, commit 3355c6a; `sf_cluster_tb +test=far` |
-| Mutants caught | signoff's bars | slice 30 of 30 (20 of 20 control); cluster 29 of 30 (20 of 20) | signoff mutants |
-| Line and branch coverage | at least 90% | 100% / 100% at both levels | signoff coverage |
-| Alarm to every slice's accept gate | at most 5 cycles | 4 edges; 5 when the first synchronizer stage resolves late; routed alarm wire 430 ps of setup slack | `make alarm-latency`, run C3 |
-| Slice cells | about 25,000 | 36,890 synthesized (8 SRAMs included) at VB_DEPTH 12, the lowest of its range; 40,292 routed | runs/S9 |
-| Top's own cells | about 16,000 | 34,742 synthesized; 52,698 routed (3,820 taps) | runs/C3 |
+| Cluster accepts per 1,000 cycles | at least 2000 | 1,990 in the workload mix and 1,961 for one ReadShared hit a cycle per port on uniformly hashed lines, over 20,000 cycles with the mesh stop's real credit loop (review case SR-15); 1,737 with every line in one half | `sf_cluster_tb +test=workload`, `+test=hits` |
+| Far-half slice rate | at least 500 per slice | 543 | `sf_cluster_tb +test=far` |
+| Mutants caught | signoff's bars | slice 30 of 30; cluster 29 of 30 (one survivor, a stuck reset that no reset of the specified length shows) | signoff mutants, commit 529798f |
+| Line and branch coverage | at least 90% | 100% / 100% at both levels | signoff coverage, commit 529798f |
+| Alarm to every slice's accept gate | at most 5 cycles | 4 edges; 5 when the first synchronizer stage resolves late | `make alarm-latency-sim` on the RTL of commit b025cd3 |
+| Slice cells | about 25,000 (about 37,000 after the plan's section 10.1) | 40,095 routed, 8 SRAMs included, at VB_DEPTH 12 | runs/S10 |
+| Top's own cells | about 16,000 (about 36,000 after section 10.1) | 55,058 placed with the clock tree (C4b), 15,785 of them scan flops | runs/C4 |
 | Slice starting utilization | 56% | 56.0% (core 198.18 x 150.66 um) | runs/S9 |
-| Die outline | about 2:1 | 829.4 x 379.9 um, 2.18:1 | runs/C3 |
+| Die outline | about 2:1, at most 315,500 um2 | 829.4 x 379.9 um (315,075 um2), 2.18:1 | runs/C4 |
 | Channels between slices | at most 8 um | 6.0 um | check_floorplan.tcl, run C3 |
 | Keep-out | no cell in the halo, only the grid over the sensor | pass (15 of 15 floorplan items on the routed cluster) | check_floorplan.tcl, run C3 |
-| Slice setup / hold, routed | at least 0 | -45.5 ps (221 endpoints) / -0.6 ps; -7.0 / -15.6 ps after the Vt-swap ECO | runs/S9, signoff |
-| Cluster setup / hold, routed (sign-off, slices by their views) | at least 0 | -229 ps at SS (346 endpoints) / -89 ps at FF (554 endpoints) | signoff, run C3 |
-| Flat timing, both levels, both modes | clean | func SS setup -736.8 ps (4,151 endpoints), hold -144.8 ps; func FF hold -107.8 ps; shift SS hold -144.8 ps | `make flat-timing`, sign-off netlists and parasitics of C3 |
-| SLVT share | at most 25% | 2.1% over the cluster (top 1.6%, slice 2.1%) | `make check-vt-mix`, runs S9 and C3 |
-| Static IR drop, slice + top | at most 3% per rail (1% + 2%) | slice 0.73% / 0.74%; top 8.73% / 7.73% (VDD / VSS) | `make ir-drop`, runs S9 and C3 |
+| Slice clock | port registers within 20 ps of their mean, mean at most 200 ps at SS | 1,319 of 1,324 input-port registers within 20 ps; mean 251 ps (all registers 218 to 289 ps, mean 255 ps) | runs/S10 |
+| Slice setup / hold, routed | at least 0 | -58.9 ps (161 endpoints) / -23.5 ps at FF (55 SRAM write-data pins) | signoff, run S10 |
+| Slice slew and capacitance | Liberty limits | pass (169 slew pins in S9) | signoff electrical, run S10 |
+| Cluster setup / hold | at least 0 | C4b after the clock tree: -52.7 ps / -38.4 ps; routed C3: -229 ps / -89 ps | runs/C4, signoff run C3 |
+| Flat timing, both levels, both modes | clean | not run on the new RTL; C3: func SS setup -736.8 ps, hold -144.8 ps | `make flat-timing`, run C3 |
+| SLVT share | at most 25% | slice 1.2% (S10); top 1.6% (C3) | flow reports, `make check-vt-mix` |
+| Static IR drop, slice + top | at most 3% per rail (1% + 2%) | slice 0.73% / 0.74%; top 1.78% / 1.83% with the new grid on a copy of C3's database (C3 itself 8.73% / 7.73%) | `make ir-drop`, record G1 |
 | Scan | full scan, every chain shifts | 4 slice chains, 36 cluster chains shift; 3 asynchronous flops off the chains | `make scan-sim-cluster`, run C3 |
-| Sign-off | SIGNOFF PASS | slice: FAIL (slack, electrical); cluster: FAIL (see below) | runs/signoff.csv |
+| Sign-off | SIGNOFF PASS | slice: see runs/signoff.csv (slack and clock slew open); cluster: FAIL (run C3) | runs/signoff.csv |
 
 ## Status
 
-Both levels have a GDS and a full `signoff run`. Every miss is listed with its
-figure in `signoff/pending`. The cluster's abstract LEF and SS, TT and FF
-Liberty views were written from its routed database, one OpenROAD session a
-corner. `.ci/run` passed end to end (CI PASS) in a fresh clone of commit 529798f, in about 47 minutes.
+What changed since the last layouts, and what is open, is in the records
+`runs/S10_slice_clock_tree.rst`, `runs/C4_cluster_clock_tree.rst` and
+`runs/G1_top_grid.rst`. Every miss is listed with its figure in
+`signoff/pending`.
 
-What is open:
+Closed or improved:
 
-- Cluster layout. Run C3 was placed and routed against the slice's views from
-  its clock-tree database, whose obstructions are up to 0.9 um smaller than
-  the routed slice's. 77 top nets, mostly south-edge ports, run where the
-  final slice has metal: sign-off's routing check finds about 250 shorts to
-  the slices and lvs finds 4 shorts between ports. Routing them again in
-  place did not converge. The cure is a cluster run against the final views
-  (runs/C3_cluster_placement.rst, section 5).
-- Top power grid: M6 and M7 landings of the via stacks break the deck's
-  maximum widths (946 and 1,072 markers), and the top drops 8.7% against its
-  2.0% share. M8 straps over the slices and limited stacks are in the grid
-  scripts (3.7% on a copy of the routed database) but have not been through a
-  cluster run, and the slices' M7 landings still need their own straps
-  (runs/C3_top_grid.rst).
-- Cluster timing: the tree is not balanced to the slices' insertion delay as
-  the specification asks. Setup misses come from the reset distribution
-  registers and from the slices' combined ready into the ingress credit
-  counters (a register on the combined ready is an RTL change still to make);
-  hold misses at the slice inputs; 386 pins over the slew limit at SS, since
-  the flow repairs slew only before routing; clock port skew 113 ps against
-  47 ps.
-- Slice timing: -45.5 ps of setup in the lookup's S2 to S3 paths after
-  routing, and 169 pins over the 320 ps slew limit at SS.
-- Data-array bandwidth (SR-5): with one data-array channel per half, one
-  ReadShared hit a cycle on each port reaches 1,960 accepts per 1,000 cycles
-  on uniformly hashed lines, short of the 2,000 that the requirements ask.
-  The planned cure, two data-array and two snoop channels per mesh port,
-  changes the mesh-stop interface and is not made.
-- The AHB slave's address phase in the first cycle after reset (SR-6) is fixed
-  in the RTL after the layouts were made, so the routed netlists predate it.
-- Three asynchronous flops of the top (the reset synchronizer's two stages and
-  the alarm catcher) stay off the scan chains, since ASAP7 has no scan flop
-  with an asynchronous pin.
-- OpenSTA warns that `u_sensor/alarm` is no valid start point (STA-1554), as
-  it does for every pin that is neither an input port nor a clock pin. The
-  SDC's 300 ps bound from it still applies: the routed alarm wire is timed
-  against it (287 ps of slack at SS, run C3). The sensor's views now give the
-  alarm a driver, from the droop threshold, so that its wire is timed from a
-  real transition (23 ps at the pin) and not from an ideal source.
-- Flat timing reads the slices' registers into the mean clock arrival that
-  the port budgets count from, which moves port paths by about 195 ps at SS
-  against the top's view; flat, the SDC's cut on the slices' scan_in pins
-  names hierarchical pins and has no effect.
-- The four-state check (`make xcheck`) cannot tell the 8-cycle minimum reset
-  from a shorter one of 2 to 7 cycles, because the synchronizer stretches it.
-- The bench checkers use exact command matching against their own reference
-  model, so an error shared by model and RTL would pass, and SRAM parity
-  errors are injected only through the SRAM model's upset hook. One cluster
-  mutant survives (a stuck reset of the slice lookup's response register).
-- The RTL is frozen at commit 6e7ccb0 (specification, section 10). Later
-  changes need a reason from a report, a review or a failing test.
+- RTL of the plan's section 10: one snoop and one data-array channel per slice
+  row on each port (SR-5), `ready` and the slices' credits registered where
+  they are used, a second reset distribution level with a 9-cycle minimum
+  reset, and an 8-entry ack buffer with a queue for each slice (DR-13). The
+  changes were read by a reviewer before the RTL (cases SR-7 to SR-14).
+- The slice's clock tree is built by script: latency 255 ps at SS against
+  363 ps, port registers within 20 ps of their mean, routed in about 25
+  minutes with no violation. Slew and capacitance pass after routing.
+- The top's grid from a drop report by layer and via: 1.78% / 1.83% on a copy
+  of C3's database, every supply shape within the deck's widths (G1).
+- Cluster global routing with 576 mesh pins an edge and a buffer beside every
+  slice pin has no overflow (C4b).
+- The cluster bench models the mesh stop's real credit loop, checks the row
+  channels, and has a directed run of the ack path.
+
+Open:
+
+- Slice: setup -58.9 ps in the lookup's S2 to S3 paths and hold -23.5 ps at 55
+  SRAM write-data pins; its mean clock latency of 255 ps against 200 ps, and
+  32 clock pins at 65.5 ps of slew at TT against 60 ps. The Vt-swap ECO
+  reaches +8.6 ps of setup, but the router session that its swaps need took
+  the wires off 901 nets, and the database read back from a DEF with the
+  swaps lost the SRAM pins' wire delay, so neither is used and the slice is
+  signed off on its routed base (runs/S10, section 4); the hold buffers'
+  routing stops on a pin without access (DRT-1231).
+- Cluster throughput: 1,990 and 1,961 accepts per 1,000 cycles against 2,000
+  (SR-15): a port's in-order request buffer loses an accept whenever its head
+  waits for a slice's credit, most when both ports hit one slice.
+- Cluster layout: the own clock tree needs repeaters on the spine and the
+  slice pins reached a slice insertion ahead of the top's registers (C4b:
+  579 to 661 ps at SS, slice pins later still); repair after global routing
+  stalls in repair_design; the new grid has not been through a cluster run;
+  the cluster has not been routed with the new RTL or the final slice views,
+  so its sign-off, flat timing and own checks on the routed levels are those
+  of run C3.
+- The slice's and the cluster's Liberty views differ from their databases in
+  clock-to-output (check-views rows in `signoff/pending`).
+- One cluster mutant survives: a stuck reset of the slice lookup's response
+  register, which no reset of the specified length can show from the ports.
+- Three asynchronous flops of the top stay off the scan chains, since ASAP7
+  has no scan flop with an asynchronous pin.
+- The four-state check cannot tell the minimum reset from a shorter one,
+  because the synchronizer stretches it.
+- CI: `.ci/run` now runs its parts in six lanes (about 13 minutes projected);
+  its last full pass was on commit 529798f (about 47 minutes), before this
+  session's changes.
 
 ## Tools
 
