@@ -167,3 +167,39 @@ Setup endpoints                 166            0
 Hold WNS (endpoints)            -23.5 ps (55)  -23.3 ps (63)
 SLVT share                      1.2%           2.0%
 =============================== ============== ==============
+
+5 Sign-off
+==========
+
+``signoff run signoff/sf_slice.toml`` on the routed base of S10 (commit
+5d43e2e's configuration with ``-D final=...base``, since made the default)
+ended with 26 checks passing, slack and clocks open on their pending rows,
+and record failing until ``--record`` renewed the figures:
+
+::
+
+  PASS  electrical   13 of 13 items passed
+  OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -0.05887 ns (at least 0), u_lookup/s4_way[0]$_DFF_P_/QN to u_lookup/s3_presence[9]$_DFF_P_/D; 161 of 19145 endpoints miss
+        fail hold/func/FF: -0.023486 ns (at least 0), u_tags/pending_word[96]$_SDFF_PP0_/QN to u_tags/g_bank[0].g_sram[2].u_sram/u_ram/wd_in[96]; 55 of 19145 endpoints miss
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  OPEN  clocks       8 of 10 items passed
+        fail slew/func/TT: 66.457 ps (at most 60), u_pending/g_entry[6].entry_vector[6]$_DFF_P_/CLK; 44 of 8699 pins over
+  PASS  drc          3 of 3 items passed
+
+The port-skew item of clocks passes with the new tree. Against S9's
+sign-off, electrical (169 slew pins) now passes, and hold moved from the
+input ports (-0.6 ps) to the SRAM write-data pins (-23.5 ps).
+
+6 Next
+======
+
+- Clock: repeaters on the trunks, or more trunks, to bring the mean to 200 ps;
+  gate copies of fewer registers where the slew at TT exceeds 60 ps; the
+  SRAM leaf buffers one level earlier, which also removes the SRAM hold
+  misses.
+- ECO: Vt swaps that keep the wires (the router session strips them), and
+  buffer insertion that checks pin access before routing.
+- Setup: the ``s2_from_s4`` select fans out through three buffer levels with
+  45 to 67 ps of wire each; its buffering is the place to look.
