@@ -108,9 +108,10 @@ Open:
   has no scan flop with an asynchronous pin.
 - The four-state check cannot tell the minimum reset from a shorter one,
   because the synchronizer stretches it.
-- CI: `.ci/run` now runs its parts in six lanes (about 13 minutes projected);
-  its last full pass was on commit 529798f (about 47 minutes), before this
-  session's changes.
+- CI: `.ci/run` runs its parts in six lanes at 14 pinned threads and passed
+  (CI PASS) in a fresh clone of commit 4cf2ea3 in about 11 minutes; the
+  cluster's mutants and coverage pass there only as open items, since they
+  cannot be judged while the two throughput runs fail.
 
 ## Tools
 
