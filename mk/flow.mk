@@ -32,7 +32,7 @@ FLOW_LIBRARY := $(filter-out $(FLOW_SCRIPTS),$(wildcard flow/lib/*.tcl))
 # A stage reads the config.mk sections up to the title named here.
 flow_section_synth     := Floorplan
 flow_section_floorplan := Placement
-flow_section_gpl       := Placement
+flow_section_gpl       := Clock tree
 flow_section_place     := Clock tree
 flow_section_cts       := Routing
 flow_section_route     := Final
