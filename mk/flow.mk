@@ -127,24 +127,31 @@ slice-route:     $(FLOW_STATE)/sf_slice/stamp/route
 slice-final:     $(FLOW_STATE)/sf_slice/stamp/final
 
 # Timing repair on the routed slice, as variant eco, then its final report
-# and GDS. It runs again when the routed base or the script's content changes.
+# and GDS. eco.tcl chooses the Vt swaps and eco_apply.tcl makes them on a
+# copy of the routed base. The stage runs again when the routed base, the
+# content of its scripts and settings, or the ORFS command line changes.
 slice_eco_results := $(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
-$(FLOW_STATE)/sf_slice/hash/eco: FORCE
+slice_eco_orfs     = $(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco
+slice_eco_inputs  := $(addprefix flow/sf_slice/,eco.tcl eco_apply.tcl setup.tcl final_report.tcl config.mk) \
+  $(FLOW_LIBRARY)
+
+$(FLOW_STATE)/sf_slice/hash/eco: $(flow_hash_force)
 	@mkdir -p $(@D)
-	@md5sum flow/sf_slice/eco.tcl flow/sf_slice/eco_def.tcl $(FLOW_LIBRARY) > $@.new
+	@{ md5sum $(slice_eco_inputs); echo "$(slice_eco_orfs)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sf_slice eco: inputs changed"; fi
 
 $(FLOW_STATE)/sf_slice/stamp/eco: $(FLOW_STATE)/sf_slice/hash/eco $(FLOW_STATE)/sf_slice/stamp/final
 	@mkdir -p $(slice_eco_results)
-	$(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco run \
+	$(slice_eco_orfs) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE_RESULTS=$(CURDIR)/$(slice_base_results)
-	if [ -f $(slice_eco_results)/6_eco.def ]; then \
-	  $(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco run \
-	    RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco_def.tcl RUN_LOG_NAME_STEM=6_0_eco_def || exit 1; \
+	if [ -f $(slice_eco_results)/6_eco_swaps.txt ]; then \
+	  $(slice_eco_orfs) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply \
+	    ECO_BASE_RESULTS=$(CURDIR)/$(slice_base_results) || exit 1; \
 	fi
 	cp $(slice_eco_results)/6_1_fill.sdc $(slice_eco_results)/6_final.sdc
-	$(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco do-6_report do-gds
+	$(slice_eco_orfs) do-6_report do-gds
 	@touch $@
 
 slice-eco: $(FLOW_STATE)/sf_slice/stamp/eco
@@ -169,7 +176,8 @@ ci-slice-gpl: $(FLOW_STATE)/sf_slice/stamp/gpl
 flow_stages := synth floorplan gpl place cts route final
 
 .PHONY: flow-hashes
-flow-hashes: $(foreach block,sf_slice sf_cluster,$(foreach stage,$(flow_stages),$(FLOW_STATE)/$(block)/hash/$(stage)))
+flow-hashes: $(foreach block,sf_slice sf_cluster,$(foreach stage,$(flow_stages),$(FLOW_STATE)/$(block)/hash/$(stage))) \
+  $(FLOW_STATE)/sf_slice/hash/eco
 
 .PHONY: FORCE
 FORCE:

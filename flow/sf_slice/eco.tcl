@@ -31,10 +31,10 @@ report_figures 6_eco_before
 # incremental session (signal 11 in GlobalRouter::addDirtyNet, runs S9 and
 # S10), and with one they take the detailed wires off every net of a swapped
 # cell (901 nets in run S10, found by sign-off's lvs). The swaps are therefore
-# chosen here and written into a copy of the routed DEF, which
-# eco_def.tcl reads into the database of this variant; a swap between
-# flavours keeps every pin, so the routing stands.
-file delete -force $::env(RESULTS_DIR)/6_eco.def
+# only chosen in this session and listed in 6_eco_swaps.txt, and eco_apply.tcl
+# makes them on a fresh copy of the routed database.
+set swap_file $::env(RESULTS_DIR)/6_eco_swaps.txt
+file delete -force $swap_file $::env(RESULTS_DIR)/6_1_fill.odb
 global_route -start_incremental
 
 # ASAP7 gives every drive strength of a function one footprint, so a swap can
@@ -77,7 +77,7 @@ set swaps [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $masters $name] && [dict get $masters $name] != [[$inst getMaster] getName] } {
-    dict set swaps $name [[$inst getMaster] getName]
+    dict set swaps $name [list [dict get $masters $name] [[$inst getMaster] getName]]
   }
 }
 
@@ -214,28 +214,13 @@ if { $eco_buffers && $slew_violations + $cap_violations + $hold_violations > 0 }
 
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 if { !$eco_buffers || $slew_violations + $cap_violations + $hold_violations == 0 } {
-  # Vt swaps only: each swapped component's master is changed in the routed
-  # DEF, whose wires are untouched.
-  set in [open $base/6_final.def]
-  set out [open $::env(RESULTS_DIR)/6_eco.def w]
-  set section ""
-  set count 0
-  while { [gets $in line] >= 0 } {
-    if { [regexp {^(COMPONENTS|END COMPONENTS)} $line -> section] } {
-    } elseif { $section == "COMPONENTS" && [regexp {^(\s*-\s+)(\S+)(\s+)(\S+)(.*)$} $line -> lead name gap master rest] } {
-      if { [dict exists $swaps $name] } {
-        set line "$lead$name$gap[dict get $swaps $name]$rest"
-        incr count
-      }
-    }
-    puts $out $line
+  # Vt swaps only: one line per cell, with its base and new master
+  set out [open $swap_file w]
+  dict for {name pair} $swaps {
+    puts $out [list $name {*}$pair]
   }
-  close $in
   close $out
-  if { $count != [dict size $swaps] } {
-    utl::error FLW 966 "ECO: $count of [dict size $swaps] swaps found in the routed DEF."
-  }
-  utl::info FLW 967 "ECO: $count swaps written into 6_eco.def."
+  utl::info FLW 967 "ECO: [dict size $swaps] swaps listed in [file tail $swap_file]."
 } else {
   # Every connected signal net must still have its wires.
   set unrouted 0
