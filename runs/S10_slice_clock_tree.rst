@@ -146,27 +146,53 @@ is where the new buffer stands, not the neighbours' wires; the trial was
 stopped. Checking pin access before routing and moving the cell that blocks
 it is the next step.
 
-The table gives the flow's final report of each database (SPEF extracted
-from it, SS for setup and FF for hold). The ECO's database in the table
-turned out to be unusable: the global router's incremental session, which
-the swaps need to run at all, took the wires off the 901 nets of the
-swapped cells, which sign-off's lvs and parasitics checks found
-(``901 of 41394 nets open``), and the script now stops on that
-(``FLW-0965``). Writing the swaps into a copy of the routed DEF instead
-(``eco_def.tcl``) kept every wire, but the database read back from it timed
-the SRAM pins' nets with no wire delay (0.0 ps into ``wd_in[17]``) and gave
-+54.4 ps setup and -78.5 ps hold, so it is not used either. The slice's
-final database, its views and its sign-off are therefore the routed base of
-S10 until the ECO is repaired.
+The first two databases of the ECO were unusable. In the first (S10e),
+the global router's incremental session, which the swaps need to run at
+all, took the wires off the 901 nets of the swapped cells, which sign-off's
+lvs and parasitics checks found (``901 of 41394 nets open``). The second
+(S10f) had the swaps written into a copy of the routed DEF, which kept every
+wire, but the database read back from it timed the SRAM pins' nets with no
+wire delay (0.0 ps into ``wd_in[17]``) and gave +54.4 ps setup and -78.5 ps
+hold.
 
-=============================== ============== ==============
-Item                            S10            S10 after ECO
-=============================== ============== ==============
-Setup WNS, TNS                  -58.9, -2.8 ns +8.6 ps, 0
-Setup endpoints                 166            0
-Hold WNS (endpoints)            -23.5 ps (55)  -23.3 ps (63)
-SLVT share                      1.2%           2.0%
-=============================== ============== ==============
+The ECO now runs in two sessions (S10g). ``eco.tcl`` chooses the swaps as
+before and lists each cell with its base and new master in
+``6_eco_swaps.txt``, and its own database is discarded.
+``flow/sf_slice/eco_apply.tcl`` then reads the routed base in a fresh
+session, with neither the resizer nor the global router loaded, and makes
+every swap with odb's ``swapMaster``. It stops on a new master of another
+size or with other pin names, on a pin that changes net, and on a net whose
+detailed wire is missing or differs in length or entry count afterwards:
+
+::
+
+  [INFO FLW-0967] ECO: 302 swaps listed in 6_eco_swaps.txt.
+  [INFO FLW-0978] ECO: 302 swaps made, wires of 41341 nets unchanged.
+
+The 302 swaps are 173 RVT and 129 LVT cells to SLVT, three of them held at
+their own width. The SPEF that the final report extracts from this database
+differs from the base's only in the names of the 302 masters, so the SRAM
+pin nets keep their wire delay. The five setup misses left are clock-gating
+checks from the ``in0_valid`` port to the enables of entry 6's clock gates
+(``u_ingress/u_in0/g_entry[6].u_gate.u_icg*/ENA``), which no swap reached;
+sign-off reads the same path at +1.9 ps.
+
+Each check of ``eco_apply.tcl`` was seen to fail once on a bad input: a
+swap from AND3x1 to AND3x2 (``FLW-0973``), a wire destroyed after the swaps
+(``FLW-0976``) and one replaced by an empty wire (``FLW-0977``).
+
+The table gives the flow's final report of each database (SPEF extracted
+from it, SS for setup and FF for hold).
+
+=============================== ============== ============== ==============
+Item                            S10            S10e           S10g
+=============================== ============== ============== ==============
+Setup WNS, TNS                  -58.9, -2.8 ns +8.6 ps, 0     -2.4, -6.6 ps
+Setup endpoints                 166            0              5
+Hold WNS (endpoints)            -23.5 ps (55)  -23.3 ps (63)  -23.5 ps (55)
+SLVT share                      1.2%           2.0%           2.0%
+Nets open at sign-off lvs       0              901            0
+=============================== ============== ============== ==============
 
 5 Sign-off
 ==========
@@ -192,6 +218,31 @@ The port-skew item of clocks passes with the new tree. Against S9's
 sign-off, electrical (169 slew pins) now passes, and hold moved from the
 input ports (-0.6 ps) to the SRAM write-data pins (-23.5 ps).
 
+The ECO database of S10g was judged with ``-D final=`` set to the eco
+results, in two partial runs (``--only slack,lvs,parasitics,routing`` and
+``--only electrical,clocks,placement,drc,equiv``). Setup now passes in both
+modes at every corner, at +1.9 ps on the ``in0_valid`` clock-gating path at
+SS, and the rest matches the base:
+
+::
+
+  PASS  lvs          7 of 7 items passed
+  PASS  parasitics   3 of 3 items passed
+  OPEN  slack        34 of 36 items passed
+        fail hold/func/FF: -0.023486 ns (at least 0), u_tags/pending_word[96]$_SDFF_PP0_/QN to u_tags/g_bank[0].g_sram[2].u_sram/u_ram/wd_in[96]; 55 of 19145 endpoints miss
+        fail hold/shift/FF: -0.023486 ns (at least 0), ...; 55 of 19145 endpoints miss
+  PASS  routing      6 of 6 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  electrical   13 of 13 items passed
+  OPEN  clocks       8 of 10 items passed
+        fail slew/func/TT: 66.457 ps (at most 60), u_pending/g_entry[6].entry_vector[6]$_DFF_P_/CLK; 44 of 8699 pins over
+  PASS  drc          3 of 3 items passed
+
+The drc run covered 68 of the die's 336 windows. Bench, gatesim, power,
+ir and the other checks were not run on this database, and the slice's
+final database, views and pending rows are still those of the routed base.
+
 6 Next
 ======
 
@@ -199,7 +250,7 @@ input ports (-0.6 ps) to the SRAM write-data pins (-23.5 ps).
   gate copies of fewer registers where the slew at TT exceeds 60 ps; the
   SRAM leaf buffers one level earlier, which also removes the SRAM hold
   misses.
-- ECO: Vt swaps that keep the wires (the router session strips them), and
-  buffer insertion that checks pin access before routing.
+- ECO: buffer insertion that checks pin access before routing, and the
+  slice's final database, views and sign-off moved to the ECO variant.
 - Setup: the ``s2_from_s4`` select fans out through three buffer levels with
   45 to 67 ps of wire each; its buffering is the place to look.

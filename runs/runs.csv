@@ -24,3 +24,4 @@ C4b,sf_cluster,clock tree,9fec5ef,-52.7,-1667.8,-38.4,,,11056.8,55058,81.7,own c
 C4b,sf_cluster,global route,9fec5ef,,,,0,,,,,no overflow on M2 to M7 with 576 mesh pins an edge and 4232 slice pin buffers; repair after global routing stalled in repair_design and was stopped after 28 min
 S10e,sf_slice,ECO (Vt swaps; GDS),07198ae,8.6,0.0,-23.3,0,,6715.5,40095,60.5,302 Vt swaps with widths held; NOT USABLE: the incremental global-route session took the wires off 901 nets (sign-off lvs); hold and slew buffers off after DRT-1231 twice
 S10f,sf_slice,ECO (Vt swaps written into the routed DEF),(uncommitted trial),54.4,,-78.5,0,,,40095,60.5,NOT USABLE: every wire kept but the database read from the DEF times SRAM pin nets with no wire delay
+S10g,sf_slice,ECO (Vt swaps by odb on the routed base; GDS),2607f5c,-2.4,-6.6,-23.5,,,6715.5,40095,60.5,302 Vt swaps listed by eco.tcl and made by swapMaster in eco_apply.tcl; wires of 41341 nets unchanged; SPEF equal to the base's but for master names; 5 clock-gating misses from in0_valid (sign-off +1.9 ps)
