@@ -13,7 +13,7 @@ $(eval $(call flow_block,sf_cluster))
 # The top reads the slice through its abstract and timing views, which the
 # slice's own flow writes. SLICE_VIEWS on make's command line names another
 # folder of them instead, such as the committed views/sf_slice that CI uses.
-slice_flow_views    := $(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
+slice_flow_views    := $(CURDIR)/$(slice_results)
 SLICE_VIEWS         ?= $(slice_flow_views)
 CLUSTER_SLICE_VIEWS := $(addprefix $(SLICE_VIEWS)/, \
                          sf_slice.lef sf_slice_slow.lib sf_slice_typical.lib sf_slice_fast.lib)

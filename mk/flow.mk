@@ -5,10 +5,10 @@
 FLOW_CORES ?= 8
 FLOW_STATE := build/flow
 
-# The slice's final database is the routed base until its ECO variant
-# (make slice-eco) gives a database that sign-off can use (runs/S10).
+# The slice's final database is its ECO variant: the routed base with the
+# Vt swaps of make slice-eco, every wire kept.
 slice_base_results := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
-slice_results      := $(slice_base_results)
+slice_results      := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
 cluster_results := $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/base
 
 # Platform list plus DFFHQx4, which has no scan twin. Synthesis also keeps
@@ -156,10 +156,10 @@ $(FLOW_STATE)/sf_slice/stamp/eco: $(FLOW_STATE)/sf_slice/hash/eco $(FLOW_STATE)/
 
 slice-eco: $(FLOW_STATE)/sf_slice/stamp/eco
 
-slice_views := $(call flow_views,sf_slice,base)
+slice_views := $(call flow_views,sf_slice,eco)
 
-$(slice_views) &: $(FLOW_STATE)/sf_slice/stamp/final flow/lib/abstract.tcl constraints/sf_slice_func.sdc
-	$(call flow_abstract,sf_slice,base)
+$(slice_views) &: $(FLOW_STATE)/sf_slice/stamp/eco flow/lib/abstract.tcl constraints/sf_slice_func.sdc
+	$(call flow_abstract,sf_slice,eco)
 
 slice-abstract: $(slice_views)
 
@@ -167,8 +167,10 @@ slice-image: $(FLOW_STATE)/sf_slice/stamp/place
 	$(call flow_image,sf_slice,3_place.odb,$(FLOW_STATE)/sf_slice/slice_place.png)
 
 # Picture of the slice's final database for the documents
-slice-final-image: $(FLOW_STATE)/sf_slice/stamp/final
-	$(call flow_image,sf_slice,6_final.odb,doc/images/slice_final.png)
+slice-final-image: $(FLOW_STATE)/sf_slice/stamp/eco
+	$(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl RUN_LOG_NAME_STEM=image \
+	  IMAGE_ODB=6_final.odb IMAGE_FILE=$(CURDIR)/doc/images/slice_final.png
 
 ci-slice-gpl: $(FLOW_STATE)/sf_slice/stamp/gpl
 	$(call flow_gate,sf_slice)

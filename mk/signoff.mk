@@ -16,7 +16,7 @@ signoff: handoff
 	$(MAKE) own-checks      || status=1; \
 	exit $$status
 
-signoff-slice: $(FLOW_STATE)/sf_slice/stamp/final
+signoff-slice: $(FLOW_STATE)/sf_slice/stamp/eco
 	signoff run signoff/sf_slice.toml -j 8
 
 signoff-cluster: $(FLOW_STATE)/sf_cluster/stamp/final
@@ -70,7 +70,7 @@ handoff_sensor  := $(HANDOFF_DIR)/droop_sensor
 
 # The cluster's GDS holds the slices' layout. The sensor's cell and the
 # SRAMs' stay empty, since their layouts come from their own suppliers.
-$(handoff_cluster)/sf_cluster.gds: $(FLOW_STATE)/sf_cluster/stamp/final $(FLOW_STATE)/sf_slice/stamp/final \
+$(handoff_cluster)/sf_cluster.gds: $(FLOW_STATE)/sf_cluster/stamp/final $(FLOW_STATE)/sf_slice/stamp/eco \
                                    scripts/merge_gds.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/merge_gds.py $(cluster_results)/6_final.gds $(slice_results)/6_final.gds $@

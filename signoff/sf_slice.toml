@@ -7,14 +7,14 @@ design  = "designs/sf_slice.json"
 
 [vars]
 results = "build/flow/sf_slice/results/asap7/sf_slice/base"
-final   = "build/flow/sf_slice/results/asap7/sf_slice/base"
+final   = "build/flow/sf_slice/results/asap7/sf_slice/eco"
 
 # ============================================================================
 # Layout from the flow
 # ============================================================================
 
 # The synthesized netlist comes before scan insertion. The layout is the
-# routed base until the timing ECO gives a usable database (make slice-eco).
+# routed base with the Vt swaps of the timing ECO (make slice-eco).
 [files]
 synth = "$results/1_2_yosys.v"
 odb   = "$final/6_final.odb"

@@ -14,7 +14,7 @@ export FLOW_BLOCK = $(CLUSTER_DIR)
 
 # Macro views: the slice's abstract of its own database, one Liberty view a
 # corner, and the sensor's views from its datasheet figures
-SLICE_VIEWS     ?= $(PROJECT_DIR)/build/flow/sf_slice/results/asap7/sf_slice/base
+SLICE_VIEWS     ?= $(PROJECT_DIR)/build/flow/sf_slice/results/asap7/sf_slice/eco
 SLICE_LEF       ?= $(SLICE_VIEWS)/sf_slice.lef
 SLICE_LIB_SLOW  ?= $(SLICE_VIEWS)/sf_slice_slow.lib
 SLICE_LIB_FAST  ?= $(SLICE_VIEWS)/sf_slice_fast.lib

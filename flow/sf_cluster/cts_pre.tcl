@@ -2,16 +2,13 @@
 # cts_pre.tcl: clock gates split and the cluster's clock tree built
 # ============================================================================
 
-# The tree builder, balancing the top's registers to the slices' published
-# insertion, put the top's registers at 762 to 921 ps at SS and the slice
-# pins 230 ps after them, with 151 delay buffers and 10,406 hold buffers (run
-# C4). The tree is built here instead. The top's registers sit six cells from
-# the clock pin: a root buffer above the pin, a spine root at the centre of
-# the spine, a buffer for each half, trunk buffers along the spine, region
-# buffers, and the clock gates or leaf buffers. Each slice column's two clock
-# pins hang on a buffer of their own one level below the half buffer, so the
-# slice pins are reached two cells earlier, as a first step towards the
-# slice's own insertion of 255 ps at SS (run S10).
+# The top's registers and the slices are fed by two branches from one root
+# buffer above the clock pin. The register branch is an H-tree along the
+# spine: a repeater and a half buffer each way, a buffer at the middle of
+# each slice column, trunk buffers, region buffers and the clock gates or
+# leaf buffers. The slice branch reaches the eight slice clock pins through a
+# buffer for each half and one for each column, so that the pins lead the
+# top's registers by about the slice's own insertion delay.
 source $::env(FLOW_BLOCK)/setup.tcl
 
 set block $cluster::block
@@ -22,8 +19,8 @@ set net [$block findNet clk]
 # Clock gates
 # ---------------------------------------------------------------------------
 
-# A gate copy drives at most 24 registers in 30 um directly
-clock_split_gates 24 30.0 ICGx5_ASAP7_75t_R
+# Copies of 16 registers in 25 um, as in the slice, for the clock slew at TT
+clock_split_gates 16 25.0 ICGx5_ASAP7_75t_R
 
 # ---------------------------------------------------------------------------
 # Sinks
@@ -52,55 +49,94 @@ if { [llength $slices] != 8 } {
 # Free registers and the sensor's clock pin get leaf buffers at the gates'
 # depth.
 set leaves [clock_drive_groups [clock_split_parts $free 24 30.0] BUFx4_ASAP7_75t_L clock_leaf]
-
-# ---------------------------------------------------------------------------
-# Register tree
-# ---------------------------------------------------------------------------
-
 set regions [clock_drive_groups [clock_split_parts [concat $gates $leaves] 40 80.0] \
   BUFx24_ASAP7_75t_L clock_region]
-set trunks [clock_drive_groups [clock_split_parts $regions [expr { ([llength $regions] + 7) / 8 }] 1e6] \
-  BUFx24_ASAP7_75t_L clock_trunk]
 
 # ---------------------------------------------------------------------------
-# Slice columns
+# Columns
+# ---------------------------------------------------------------------------
+
+proc cluster_column { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  set column [expr { int(($x / double($cluster::dbu) - $cluster::margin_x + $cluster::channel / 2.0) \
+    / ($cluster::slice_w + $cluster::channel)) }]
+  return [expr { min(3, max(0, $column)) }]
+}
+
+set spine_y [expr { round(($cluster::spine_lo + $cluster::spine_hi) / 2.0 * $dbu) }]
+set column_centre {}
+foreach x $cluster::column_x {
+  lappend column_centre [expr { round(($x + $cluster::slice_w / 2.0) * $dbu) }]
+}
+
+set column_regions [dict create 0 {} 1 {} 2 {} 3 {}]
+foreach iterm $regions {
+  dict lappend column_regions [cluster_column $iterm] $iterm
+}
+
+# Trunks of at most six regions within each column, driven by the column's
+# buffer at the middle of the spine
+set column_nodes {}
+for { set column 0 } { $column < 4 } { incr column } {
+  set members [dict get $column_regions $column]
+  set trunks [clock_drive_groups [clock_split_parts $members 6 1e6] \
+    BUFx24_ASAP7_75t_L clock_trunk_c$column]
+  set node [clock_drive_groups [list $trunks] BUFx24_ASAP7_75t_L clock_column_c$column]
+  [[lindex $node 0] getInst] setLocation [lindex $column_centre $column] $spine_y
+  lappend column_nodes [lindex $node 0]
+}
+
+# ---------------------------------------------------------------------------
+# Register H-tree
+# ---------------------------------------------------------------------------
+
+# Each half buffer sits between its two column buffers, and a repeater halves
+# its wire from the root.
+set middle [expr { round($cluster::die_w / 2.0 * $dbu) }]
+set register_tops {}
+foreach side {west east} pair {{0 1} {2 3}} {
+  set members [list [lindex $column_nodes [lindex $pair 0]] [lindex $column_nodes [lindex $pair 1]]]
+  set half [clock_drive_groups [list $members] BUFx24_ASAP7_75t_L clock_half_$side]
+  set half_x [expr { ([lindex $column_centre [lindex $pair 0]] + [lindex $column_centre [lindex $pair 1]]) / 2 }]
+  [[lindex $half 0] getInst] setLocation $half_x $spine_y
+  set repeater [clock_drive_groups [list $half] BUFx24_ASAP7_75t_L clock_repeat_$side]
+  [[lindex $repeater 0] getInst] setLocation [expr { ($half_x + $middle) / 2 }] $spine_y
+  lappend register_tops [lindex $repeater 0]
+}
+
+# ---------------------------------------------------------------------------
+# Slice branch
 # ---------------------------------------------------------------------------
 
 # The north and south slices of a column share a buffer in the spine between
-# their clock pins.
-set columns {}
+# their clock pins, and each half's two column buffers share one between them.
+set columns [dict create]
 foreach iterm $slices {
-  lassign [$iterm getAvgXY] found x y
-  set column [expr { int(($x / double($dbu) - $cluster::margin_x) / ($cluster::slice_w + $cluster::channel)) }]
-  dict lappend columns $column $iterm
+  dict lappend columns [cluster_column $iterm] $iterm
 }
-set slice_buffers [clock_drive_groups [dict values $columns] BUFx24_ASAP7_75t_L clock_slice]
-
-# ---------------------------------------------------------------------------
-# Halves, spine root and pin root
-# ---------------------------------------------------------------------------
-
-set middle [expr { round($cluster::die_w / 2.0 * $dbu) }]
-set west {}
-set east {}
-foreach iterm [concat $trunks $slice_buffers] {
-  lassign [$iterm getAvgXY] found x y
-  if { $x < $middle } {
-    lappend west $iterm
-  } else {
-    lappend east $iterm
+set slice_tops {}
+foreach side {west east} pair {{0 1} {2 3}} {
+  set members {}
+  foreach column $pair {
+    set buffer [clock_drive_groups [list [dict get $columns $column]] BUFx24_ASAP7_75t_L clock_slice_c$column]
+    [[lindex $buffer 0] getInst] setLocation [lindex $column_centre $column] [expr { $spine_y + round(4.0 * $dbu) }]
+    lappend members [lindex $buffer 0]
   }
+  set half [clock_drive_groups [list $members] BUFx24_ASAP7_75t_L clock_slice_$side]
+  set half_x [expr { ([lindex $column_centre [lindex $pair 0]] + [lindex $column_centre [lindex $pair 1]]) / 2 }]
+  [[lindex $half 0] getInst] setLocation $half_x [expr { $spine_y + round(4.0 * $dbu) }]
+  lappend slice_tops [lindex $half 0]
 }
-set halves [clock_drive_groups [list $west $east] BUFx24_ASAP7_75t_L clock_half]
-set spine [clock_drive_groups [list $halves] BUFx24_ASAP7_75t_L clock_spine]
-set root [clock_drive_groups [list $spine] BUFx24_ASAP7_75t_L clock_root]
 
-set spine_inst [[lindex $spine 0] getInst]
-$spine_inst setLocation $middle [expr { round(($cluster::spine_lo + $cluster::spine_hi) / 2.0 * $dbu) }]
+# ---------------------------------------------------------------------------
+# Root
+# ---------------------------------------------------------------------------
+
+set root [clock_drive_groups [list [concat $register_tops $slice_tops]] BUFx24_ASAP7_75t_L clock_root]
 set pin [lindex [[$block findBTerm clk] getBPins] 0]
 set box [$pin getBBox]
 [[lindex $root 0] getInst] setLocation [$box xMin] [expr { [$box yMax] + round(2.0 * $dbu) }]
 
 global_connect
 utl::info FLW 964 "Clock tree: [llength $leaves] leaf buffers, [llength $gates] gates,\
-  [llength $regions] region, [llength $trunks] trunk and [llength $slice_buffers] slice buffers."
+  [llength $regions] region buffers, 4 column and 8 slice pin branches."
