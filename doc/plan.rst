@@ -253,10 +253,14 @@ Unit                    Function
 4.2 Steering and merging
 ------------------------
 
-Each ingress sends the head of its request buffer to the slice that owns the line
-when it holds a credit of that slice, else it waits, so requests of one port
-leave in arrival order. Acks go the same way on a separate 48-bit bus, so an ack
-never waits behind a request. The head of the ack buffer moves into a queue for
+Each ingress holds its requests in an 8-entry buffer that records for every entry
+the owning slice and which entries arrived before it. In each cycle it sends the
+oldest request whose slice holds a credit, as read from the registered credit
+counter at the start of the cycle, so a request for a slice without credits
+holds back only the later requests for that slice. Requests of one port to one
+slice therefore leave in arrival order, and requests for different slices may
+overtake each other (interface, section 2.2). Acks are steered by the same hash
+on a separate 48-bit bus, so an ack never waits behind a request. The head of the ack buffer moves into a queue for
 the slice that owns its line, and the queues take turns on the ack bus by round
 robin, each while it holds a credit of its slice. An ack for a slice whose
 credits are used up therefore holds back only that slice's later acks.
