@@ -80,29 +80,31 @@ module sf_mesh_ingress (
   end
 
   // ---------------------------------------------------------------- buffers
-  // The owning slice is hashed on the way in, so the head only selects.
-  logic        req_head_valid;
-  logic [2:0]  req_head_slice;
-  logic [55:0] req_head;
+  // The owning slice is hashed and decoded on the way in, so selection only
+  // matches it against the credit flags.
+  logic [7:0]  req_has_credit;
+  logic [7:0]  req_send_slice;
+  logic [55:0] req_selected;
   logic        req_send;
   logic        ack_head_valid;
   logic [2:0]  ack_head_slice;
   logic [46:0] ack_head;
   logic        ack_move;
 
-  sf_fifo #(
+  sf_request_buffer #(
     .DEPTH (8),
-    .WIDTH (59)
+    .WIDTH (56)
   ) u_req_buffer (
-    .clk        (clk),
-    .rst_n      (rst_dist_q),
-    .scan_en    (scan_en),
-    .push       (req_valid_q),
-    .push_data  ({sf_pkg::slice_of(req_q[39:0]), req_q}),
-    .pop        (req_send),
-    .head_valid (req_head_valid),
-    .head_data  ({req_head_slice, req_head}),
-    .full       ()
+    .clk              (clk),
+    .rst_n            (rst_dist_q),
+    .scan_en          (scan_en),
+    .push             (req_valid_q),
+    .push_data        (req_q),
+    .push_slice       (8'd1 << sf_pkg::slice_of(req_q[39:0])),
+    .slice_has_credit (req_has_credit),
+    .send             (req_send),
+    .send_slice       (req_send_slice),
+    .send_data        (req_selected)
   );
 
   sf_fifo #(
@@ -130,6 +132,8 @@ module sf_mesh_ingress (
   logic [7:0][46:0] queue_head;
   logic [7:0]       ack_take;
 
+  // Decoded only when moving, so that an unwritten head never reaches the
+  // queues as an unknown in four-state simulation.
   assign ack_move   = ack_head_valid && !queue_full[ack_head_slice];
   assign queue_push = ack_move ? 8'd1 << ack_head_slice : 8'd0;
 
@@ -161,11 +165,11 @@ module sf_mesh_ingress (
   logic [7:0]      ack_request;
   logic            ack_send;
 
-  // Decoded only when sending, so that an unwritten head never reaches the
-  // credit counters as an unknown in four-state simulation. The queue push
-  // is decoded the same way.
-  assign req_send = req_head_valid && (req_credits[req_head_slice] != 4'd0);
-  assign req_take = req_send ? 8'd1 << req_head_slice : 8'd0;
+  for (genvar slice = 0; slice < 8; slice++) begin : g_req_credit
+    assign req_has_credit[slice] = req_credits[slice] != 4'd0;
+  end
+
+  assign req_take = req_send_slice;
 
   // The queues holding a credit of their slice take turns on the ack bus.
   for (genvar slice = 0; slice < 8; slice++) begin : g_ack_request
@@ -240,7 +244,7 @@ module sf_mesh_ingress (
   );
 
   always_ff @(posedge req_bus_clk) begin
-    bus_flit <= req_head;
+    bus_flit <= req_selected;
   end
 
   sf_clock_gate u_ack_bus_gate (
