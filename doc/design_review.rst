@@ -200,7 +200,7 @@ The findings are listed below.
      - ``sf_cluster_tb +test=hits``, figures ``dac_uniform_accepts_per_kcycle``
        (20,000 cycles, sign-off goal of 2,000) and ``dac_west_accepts_per_kcycle``.
        With the row channels no data-array channel runs out of credit, and the
-       run reads 1,961: open, with its cause in SR-15.
+       run reads 1,970: open, with its cause in SR-15.
    * - SR-6
      - high
      - ``rst_n`` rises, and in that cycle the master presents a NONSEQ write to
@@ -280,7 +280,7 @@ are listed below.
        loop, which the interface states (plan, sections 2.2 and 4.2;
        interface, section 2.4).
      - ``sf_cluster_tb +test=workload`` and ``+test=hits`` with the real loop,
-       each at least 2,000 per 1,000 cycles (1,990 and 1,961: open, SR-15);
+       each at least 2,000 per 1,000 cycles (1,992 and 1,970: open, SR-15);
        ``+test=acks``, one slice out of ack credits while acks for others flow
        (passes, and fails on a copy of the RTL with 1-entry queues).
    * - SR-7
@@ -359,18 +359,29 @@ are listed below.
    * - SR-15
      - medium
      - Found by the cluster bench with the real loop, not by the reading. A
-       port holds its requests in arrival order, and its 8-entry request
+       port held its requests in arrival order, and its 8-entry request
        buffer over an 8-cycle loop loses an accept for every cycle in which
-       its head waits for a slice's credit. Hits of both ports on every
-       slice hold an entry 3.17 cycles on average (at most 40), the response
-       channel idles 22 cycles in 1,000 while 16 or more requests are open,
-       and the cluster accepts 1,961 per 1,000 cycles over 20,000 cycles
-       (1,990 in the workload). With each slice answering one port the same
-       run reads 1,999.
-     - Open. The plan gives the loops no margin at one flit a cycle; deeper
-       request buffers or a slice response path that does not wait on the
-       busier port are the candidates, and both change the plan.
-     - ``sf_cluster_tb +test=workload``, ``+test=hits`` (listed misses).
+       it sends nothing. With the head waiting for a slice's credit, hits of
+       both ports on every slice held an entry 3.17 cycles on average (at
+       most 40), and the cluster accepted 1,961 per 1,000 cycles over 20,000
+       cycles (1,990 in the workload, 1,737 with every line in one half).
+     - The request buffer sends the oldest request whose slice holds a
+       credit (plan, section 4.2), which the interface allows because only
+       requests of one port to one slice keep their order (interface,
+       section 2.2). The figures rise to 1,992 in the workload, 1,970 on
+       uniform hits and 1,759 in one half, and the slice rate to the far
+       port stays at 543. Open: a cycle without a send now needs every
+       buffered request to wait on a slice without credits. On uniform hits
+       an entry is still held 3.11 cycles on average (at most 19), and the
+       response channel idles in 15 cycles per 1,000 with 16 or more
+       requests open, so the slices most likely run out of credits because
+       their responses do not leave. Each egress keeps one response buffer
+       per slice for both ports, so a far-port response at its head holds
+       back the own-port responses behind it while the crossing stream has
+       no credit. That buffer is the next candidate.
+     - ``sf_cluster_tb +test=workload``, ``+test=hits`` (listed misses, 1,992
+       and 1,970); ``+test=far`` (543); every other cluster run passes,
+       including the ordering checks of ``+test=random``.
 
 4 Protocol model cases
 ======================
