@@ -108,6 +108,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/global_place_post.tcl
 
+# Routing left 386 pins over the 320 ps slew limit at SS, most of them hold
+# buffers on long wires (run C3), so repair aims a quarter below the limit,
+# as in the slice.
+export SLEW_MARGIN = 25
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
