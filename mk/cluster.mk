@@ -6,6 +6,7 @@ sf_cluster_floorplan_hooks := $(addprefix flow/sf_cluster/,setup.tcl outline.tcl
                                 scan_swap.tcl floorplan.tcl pdn.tcl pdn_post.tcl keepout.tcl)
 sf_cluster_gpl_hooks       := $(addprefix flow/sf_cluster/,global_place_post.tcl boundary.tcl scan_stitch.tcl)
 sf_cluster_cts_hooks       := $(addprefix flow/sf_cluster/,cts_pre.tcl cts_post.tcl)
+sf_cluster_route_hooks     := flow/sf_cluster/route_pre.tcl
 sf_cluster_final_hooks     := $(addprefix flow/sf_cluster/,final_pre.tcl final_report.tcl)
 
 $(eval $(call flow_block,sf_cluster))

@@ -134,6 +134,8 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/route_pre.tcl
+
 
 # ----------------------------------------------------------------------------
 # Final
