@@ -7,8 +7,8 @@
 # spine: a repeater and a half buffer each way, a buffer at the middle of
 # each slice column, trunk buffers, region buffers and the clock gates or
 # leaf buffers. The slice branch reaches the eight slice clock pins through a
-# repeater and a buffer for each half and one for each column, so that the
-# pins lead the top's registers by about the slice's own insertion delay.
+# buffer for each half and one for each column, so that the pins lead the
+# top's registers by about the slice's own insertion delay.
 source $::env(FLOW_BLOCK)/setup.tcl
 
 set block $cluster::block
@@ -109,10 +109,7 @@ foreach side {west east} pair {{0 1} {2 3}} {
 # ---------------------------------------------------------------------------
 
 # The north and south slices of a column share a buffer in the spine between
-# their clock pins, and each half's two column buffers share one between them,
-# with a repeater halfway to the root. Without the repeater the slice pins
-# came 63 ps late against the slice's insertion of 255 ps (S10's views on
-# C4b's placement).
+# their clock pins, and each half's two column buffers share one between them.
 set columns [dict create]
 foreach iterm $slices {
   dict lappend columns [cluster_column $iterm] $iterm
@@ -128,9 +125,7 @@ foreach side {west east} pair {{0 1} {2 3}} {
   set half [clock_drive_groups [list $members] BUFx24_ASAP7_75t_L clock_slice_$side]
   set half_x [expr { ([lindex $column_centre [lindex $pair 0]] + [lindex $column_centre [lindex $pair 1]]) / 2 }]
   [[lindex $half 0] getInst] setLocation $half_x [expr { $spine_y + round(4.0 * $dbu) }]
-  set repeater [clock_drive_groups [list $half] BUFx24_ASAP7_75t_L clock_slice_repeat_$side]
-  [[lindex $repeater 0] getInst] setLocation [expr { ($half_x + $middle) / 2 }] [expr { $spine_y + round(4.0 * $dbu) }]
-  lappend slice_tops [lindex $repeater 0]
+  lappend slice_tops [lindex $half 0]
 }
 
 # ---------------------------------------------------------------------------
