@@ -85,7 +85,7 @@ Commit queue                4       InvAckDirty answers waiting for a lookup slo
 Slice response output       8       reservation for 6 lookups in flight plus credit loop
 Slice snoop output          8       one snoop for each of 6 lookups in flight plus credit loop
 Slice data-array output     8       reservation for 6 lookups in flight
-Egress input, each slice    4       loop of 4 cycles at up to one flit a cycle
+Egress input, each slice    4       loop of 4 cycles at up to one flit a cycle, with a head for each port (SR-15)
 Crossing response stream    6       loop of 6 cycles through two spine registers at one flit a cycle
 =========================== ======= ===============================================================
 
@@ -268,7 +268,13 @@ credits are used up therefore holds back only that slice's later acks.
 Each egress takes the responses of its four slices by round robin. Responses for
 its own port go to its output. Responses for the far port are merged into one
 stream that crosses the spine to the other egress, which merges it with its own
-by round robin. Snoops and data-array commands leave on one channel of each kind
+by round robin. The egress holds each slice's responses in one 4-entry buffer
+that records for every entry its port and which entries arrived before it. The
+buffer offers two heads, the oldest response for the own port and the oldest for
+the far port, and both can leave in the same cycle. A far-port response that
+waits for a crossing credit therefore holds back only the later far-port
+responses of its slice, and the responses of one slice to one port leave in
+lookup order (interface, section 2.2). Snoops and data-array commands leave on one channel of each kind
 for each slice row of the half, channel 0 for the north-row pair and channel 1
 for the south-row pair, each merging its two slices by round robin. With one
 channel for four slices, one ReadShared hit a cycle on each port loads the
