@@ -21,6 +21,7 @@
     "rtl/sf_sync.sv",
     "rtl/sf_fifo.sv",
     "rtl/sf_request_buffer.sv",
+    "rtl/sf_response_buffer.sv",
     "rtl/sf_credit_return.sv",
     "rtl/sf_round_robin.sv",
     "rtl/sf_event_counter.sv",

@@ -97,9 +97,12 @@ module sf_mesh_egress #(
   end
 
   // ---------------------------------------------------------------- slice buffers
-  logic [3:0]       rsp_head_valid;
-  logic [3:0][80:0] rsp_head;
-  logic [3:0]       rsp_pop;
+  logic [3:0]       rsp_near_valid;
+  logic [3:0][79:0] rsp_near;
+  logic [3:0]       rsp_far_valid;
+  logic [3:0][79:0] rsp_far;
+  logic [4:0]       near_grant;
+  logic [3:0]       far_grant;
   logic [3:0]       snp_head_valid;
   logic [3:0][79:0] snp_head;
   logic [3:0]       snp_pop;
@@ -108,19 +111,22 @@ module sf_mesh_egress #(
   logic [3:0]       dac_pop;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
-    sf_fifo #(
+    sf_response_buffer #(
       .DEPTH (4),
-      .WIDTH (81)
+      .WIDTH (80)
     ) u_rsp_buffer (
       .clk        (clk),
       .rst_n      (rst_dist_q),
       .scan_en    (scan_en),
       .push       (rsp_valid[slice]),
-      .push_data  ({rsp_port[slice], rsp_flit[slice]}),
-      .pop        (rsp_pop[slice]),
-      .head_valid (rsp_head_valid[slice]),
-      .head_data  (rsp_head[slice]),
-      .full       ()
+      .push_data  (rsp_flit[slice]),
+      .push_far   (rsp_port[slice] != PORT),
+      .near_pop   (near_grant[slice]),
+      .near_valid (rsp_near_valid[slice]),
+      .near_data  (rsp_near[slice]),
+      .far_pop    (far_grant[slice]),
+      .far_valid  (rsp_far_valid[slice]),
+      .far_data   (rsp_far[slice])
     );
 
     sf_fifo #(
@@ -153,13 +159,15 @@ module sf_mesh_egress #(
       .full       ()
     );
 
+    // A slice's near and far heads can both leave in one cycle
     sf_credit_return #(
-      .DEPTH (4)
+      .DEPTH (4),
+      .FREES (2)
     ) u_rsp_credit (
       .clk    (clk),
       .rst_n  (rst_dist_q),
       .link   (slice_ready_q[slice]),
-      .free   (rsp_pop[slice]),
+      .free   ({near_grant[slice], far_grant[slice]}),
       .credit (rsp_credit[slice])
     );
 
@@ -221,18 +229,16 @@ module sf_mesh_egress #(
   // far-port responses share the crossing stream.
   logic [3:0]  near_request;
   logic [3:0]  far_request;
-  logic [4:0]  near_grant;
-  logic [3:0]  far_grant;
   logic [79:0] near_part [4];
   logic [79:0] far_part [4];
   logic [79:0] near_flit;
   logic [79:0] far_flit;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_route
-    assign near_request[slice] = rsp_head_valid[slice] && (rsp_head[slice][80] == PORT);
-    assign far_request[slice]  = rsp_head_valid[slice] && (rsp_head[slice][80] != PORT);
-    assign near_part[slice]    = rsp_head[slice][79:0] & {80{near_grant[slice]}};
-    assign far_part[slice]     = rsp_head[slice][79:0] & {80{far_grant[slice]}};
+    assign near_request[slice] = rsp_near_valid[slice];
+    assign far_request[slice]  = rsp_far_valid[slice];
+    assign near_part[slice]    = rsp_near[slice] & {80{near_grant[slice]}};
+    assign far_part[slice]     = rsp_far[slice] & {80{far_grant[slice]}};
   end
 
   sf_round_robin #(
@@ -259,7 +265,6 @@ module sf_mesh_egress #(
   assign rsp_send   = near_grant != '0;
   assign cross_send = far_grant != '0;
   assign cross_pop  = near_grant[4];
-  assign rsp_pop    = near_grant[3:0] | far_grant;
 
   // ---------------------------------------------------------------- snoop and data-array merge
   // Row r's channel merges slices 2r and 2r+1 of this half. A channel's
