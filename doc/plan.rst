@@ -75,7 +75,7 @@ Buffer                      Entries Reason
 =========================== ======= ===============================================================
 Mesh ingress requests       8       mesh credit loop of about 8 cycles at one flit a cycle
 Mesh ingress acks           8       mesh credit loop of 8 cycles at one flit a cycle (a CompAck for every grant)
-Ingress ack queue, a slice  2       lets acks for other slices pass one whose credits are used up (DR-13, SR-8)
+Ingress ack queue, a slice  4       the slice's ack credits for one port, so acks for other slices pass one whose credits are used up (DR-13, SR-16)
 Slice request input         8       loop of 8 cycles (far half) at up to one a cycle in bursts
 Slice ack input             4       loop of 8 cycles (far half) at 0.5 a cycle
 Victim buffer               12      ``VB_DEPTH``, set after trial synthesis (section 10.1)
@@ -263,7 +263,10 @@ overtake each other (interface, section 2.2). Acks are steered by the same hash
 on a separate 48-bit bus, so an ack never waits behind a request. The head of the ack buffer moves into a queue for
 the slice that owns its line, and the queues take turns on the ack bus by round
 robin, each while it holds a credit of its slice. An ack for a slice whose
-credits are used up therefore holds back only that slice's later acks.
+credits are used up therefore holds back only that slice's later acks. Each
+queue holds 4 acks, as many as the slice's ack credits for the port, so at one
+ack a cycle a run of acks for one slice waits in its queue while the credits
+come back, and the buffer's head moves on.
 
 Each egress takes the responses of its four slices by round robin. Responses for
 its own port go to its output. Responses for the far port are merged into one
@@ -582,7 +585,9 @@ snoop and one data-array channel for each slice row (case SR-5, section 4.2),
 the ingress registers on the slices' ``ready`` (run C3: -245 ps from a slice's
 ``ready`` across 400 um into the far credit counter), the second reset
 distribution level (run C3: -229 ps from the half's distribution register to its
-far loads), the 8-entry ack buffer with a queue for each slice (case DR-13), the
+far loads), the 8-entry ack buffer with a queue for each slice (case DR-13) and
+the queues' depth of 4 (case SR-16), the request buffer's and the egress
+response buffers' selection of the oldest entry that can leave (case SR-15), the
 egress registers on the slices' ``ready`` and the ingress registers on the
 slices' request and ack credits (case SR-11), and the east half's first reset
 distribution register as an instance of its own, ``u_rst_east`` (case SR-12).
