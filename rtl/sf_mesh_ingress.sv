@@ -139,7 +139,7 @@ module sf_mesh_ingress (
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_ack_queue
     sf_fifo #(
-      .DEPTH (2),
+      .DEPTH (4),
       .WIDTH (47)
     ) u_queue (
       .clk        (clk),
