@@ -200,7 +200,7 @@ The findings are listed below.
      - ``sf_cluster_tb +test=hits``, figures ``dac_uniform_accepts_per_kcycle``
        (20,000 cycles, sign-off goal of 2,000) and ``dac_west_accepts_per_kcycle``.
        With the row channels no data-array channel runs out of credit, and the
-       run reads 1,970: open, with its cause in SR-15.
+       run reads 2,000 after SR-15 and SR-16.
    * - SR-6
      - high
      - ``rst_n`` rises, and in that cycle the master presents a NONSEQ write to
@@ -280,7 +280,8 @@ are listed below.
        loop, which the interface states (plan, sections 2.2 and 4.2;
        interface, section 2.4).
      - ``sf_cluster_tb +test=workload`` and ``+test=hits`` with the real loop,
-       each at least 2,000 per 1,000 cycles (1,992 and 1,970: open, SR-15);
+       each at least 2,000 per 1,000 cycles (workload 1,993: open, SR-15;
+       hits 2,000);
        ``+test=acks``, one slice out of ack credits while acks for others flow
        (passes, and fails on a copy of the RTL with 1-entry queues).
    * - SR-7
@@ -299,7 +300,8 @@ are listed below.
        cycle such a run of acks is expected a few times in 20,000 cycles.
      - No change: about a dozen lost cycles in 20,000 is under 0.1% of the
        rate. The uniformly hashed hit run with the real loop measures it, and
-       the queues are made deeper if it misses 2,000.
+       the queues are made deeper if it misses 2,000. It read 1,999 after
+       SR-15, and the queues hold 4 acks since SR-16.
      - ``sf_cluster_tb +test=hits`` (its ack channels carry 0.98 flit a cycle
        and return every credit within 6 cycles).
    * - SR-9
@@ -378,10 +380,47 @@ are listed below.
        their responses do not leave. Each egress keeps one response buffer
        per slice for both ports, so a far-port response at its head holds
        back the own-port responses behind it while the crossing stream has
-       no credit. That buffer is the next candidate.
-     - ``sf_cluster_tb +test=workload``, ``+test=hits`` (listed misses, 1,992
-       and 1,970); ``+test=far`` (543); every other cluster run passes,
-       including the ordering checks of ``+test=random``.
+       no credit. That buffer is the next candidate. Each egress now keeps
+       one 4-entry buffer per slice with a head for each port, the oldest
+       response for the own port and the oldest for the far port, which can
+       leave in the same cycle (plan, section 4.2). Responses of one slice to
+       one port keep their lookup order, which is all that the interface
+       asks (section 2.2). Uniform hits rise to 1,999, the response channel
+       no longer idles with 16 or more requests open, and the rest of that
+       loss is the ack path (SR-16). The workload stays at 1,992, since it
+       sends each slice's requests by one port only and never mixes ports in
+       one buffer. After SR-16 it reads 1,993, with 2,000, 1,999, 2,000 and
+       1,973 in the quarters of the window. Request entries are still held
+       up to 10 cycles for want of slice credits, while every ack buffer
+       entry leaves in the minimum 3 cycles and 4,395 of 32,255 CompAcks wait
+       past 8 cycles for mesh ack credits. The cause of the late loss is not
+       yet measured. The workload's back-invalidations, which wait for
+       InvAcks behind those CompAcks, are the next candidate.
+     - ``sf_cluster_tb +test=workload`` (listed miss, 1,993); ``+test=hits``
+       (2,000 on uniform hits, 1,920 in one half); ``+test=far`` (543); every
+       other cluster run passes, including the ordering checks of
+       ``+test=random``.
+   * - SR-16
+     - medium
+     - The case of SR-8, measured with a cycle model of the ingress ack
+       path that is not kept in the repository. The ack buffer's head moves
+       only into its slice's 2-entry
+       queue, and a slice returns 4 ack credits to each port. At one ack a
+       cycle a run of acks for one slice fills its queue while its credits
+       come back, and the head then holds acks for every other slice. The
+       model lost about 12.6 ack slots per port in 20,000 cycles (about 0.5
+       with 4-entry queues, none with 6). At 1.0 ack a cycle a lost slot is
+       never made up, so CompAcks fall behind, grants stay open and the
+       slices run out of request credits. On uniform hits the bench showed
+       ack buffer entries held up to 6 cycles against the minimum of 3, and
+       1,999 accepts per 1,000 cycles after SR-15.
+     - Each queue holds 4 acks, as many as the slice's ack credits for the
+       port (plan, sections 2.2 and 4.2). Uniform hits read 2,000, and no
+       ack buffer entry is held past 3 cycles in either throughput run.
+       Synthesis of one ingress (yosys, ASAP7 RVT cells) goes from 972 to
+       1,328 um2 and from 2,126 to 2,910 flops.
+     - ``sf_cluster_tb +test=hits`` (2,000); ``+test=acks`` (one slice out of
+       ack credits while acks for others flow); ``+test=workload``.
 
 4 Protocol model cases
 ======================

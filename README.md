@@ -30,13 +30,13 @@ path through an SRAM is an estimate. Slice figures are from run S10 and its
 sign-off run on commit 5d43e2e; cluster layout figures are from run C3 (RTL of
 commit 6e7ccb0, before the changes of the plan's section 10) unless C4 is
 named; bench figures are from the RTL and bench of commit 0af1c40, the
-throughput figures from commit 8f42f37.
+throughput figures from commit 6ff8685.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Slice lookups per 1,000 cycles (saturated) | at least 500 | 500 one bank, 911 two banks | signoff bench |
 | Lookup latency, request to response | at most 6 cycles | 6 | signoff bench |
-| Cluster accepts per 1,000 cycles | at least 2000 | 1,992 in the workload mix and 1,970 for one ReadShared hit a cycle per port on uniformly hashed lines, over 20,000 cycles with the mesh stop's real credit loop (review case SR-15); 1,759 with every line in one half | `sf_cluster_tb +test=workload`, `+test=hits` |
+| Cluster accepts per 1,000 cycles | at least 2000 | 1,993 in the workload mix (review case SR-15, open) and 2,000 for one ReadShared hit a cycle per port on uniformly hashed lines, over 20,000 cycles with the mesh stop's real credit loop; 1,920 with every line in one half | `sf_cluster_tb +test=workload`, `+test=hits` |
 | Far-half slice rate | at least 500 per slice | 543 | `sf_cluster_tb +test=far` |
 | Mutants caught | signoff's bars | slice 30 of 30; cluster 29 of 30 (one survivor, a stuck reset that no reset of the specified length shows) | signoff mutants, commit 529798f |
 | Line and branch coverage | at least 90% | 100% / 100% at both levels | signoff coverage, commit 529798f |
@@ -91,10 +91,11 @@ Open:
   swaps lost the SRAM pins' wire delay, so neither is used and the slice is
   signed off on its routed base (runs/S10, section 4); the hold buffers'
   routing stops on a pin without access (DRT-1231).
-- Cluster throughput: 1,992 and 1,970 accepts per 1,000 cycles against 2,000
-  (SR-15). The request buffer now sends the oldest request whose slice holds
-  a credit, and the remaining loss points at the egress's response buffers,
-  which keep both ports' responses of a slice in one order.
+- Cluster throughput: the workload reads 1,993 accepts per 1,000 cycles
+  against 2,000 (SR-15), with the loss late in the window. Uniform hits reach
+  2,000 since the egress keeps a head for each port in every slice's response
+  buffer and the ack queues hold 4 acks (SR-16). The workload's remaining
+  cause is not measured yet.
 - Cluster layout: the own clock tree needs repeaters on the spine and the
   slice pins reached a slice insertion ahead of the top's registers (C4b:
   579 to 661 ps at SS, slice pins later still); repair after global routing
@@ -113,7 +114,7 @@ Open:
 - CI: `.ci/run` runs its parts in six lanes at 14 pinned threads and passed
   (CI PASS) in a fresh clone of commit 4cf2ea3 in about 11 minutes; the
   cluster's mutants and coverage pass there only as open items, since they
-  cannot be judged while the two throughput runs fail.
+  cannot be judged while the workload run fails.
 
 ## Tools
 
