@@ -385,17 +385,21 @@ are listed below.
        response for the own port and the oldest for the far port, which can
        leave in the same cycle (plan, section 4.2). Responses of one slice to
        one port keep their lookup order, which is all that the interface
-       asks (section 2.2). Uniform hits rise to 1,999, the response channel
-       no longer idles with 16 or more requests open, and the rest of that
-       loss is the ack path (SR-16). The workload stays at 1,992, since it
+       asks (section 2.2). Synthesis of one egress (yosys, ASAP7 RVT cells)
+       goes from 2,244 to 2,333 um2. Uniform hits rise to 1,999, the
+       response channel no longer idles with 16 or more requests open, and
+       the rest of that loss is the ack path (SR-16). The workload stays at 1,992, since it
        sends each slice's requests by one port only and never mixes ports in
        one buffer. After SR-16 it reads 1,993, with 2,000, 1,999, 2,000 and
        1,973 in the quarters of the window. Request entries are still held
        up to 10 cycles for want of slice credits, while every ack buffer
        entry leaves in the minimum 3 cycles and 4,395 of 32,255 CompAcks wait
-       past 8 cycles for mesh ack credits. The cause of the late loss is not
-       yet measured. The workload's back-invalidations, which wait for
-       InvAcks behind those CompAcks, are the next candidate.
+       past 8 cycles for mesh ack credits. ``+seed=2`` and ``+seed=3`` read
+       1,987 and 1,994, and in all three seeds the whole loss lies in the last quarter
+       (1,973, 1,951 and 1,979). The cause is not yet measured. The
+       directory's sets filling with fresh lines late in the window, and the
+       back-invalidations that then wait for InvAcks behind those CompAcks,
+       are the next candidate.
      - ``sf_cluster_tb +test=workload`` (listed miss, 1,993); ``+test=hits``
        (2,000 on uniform hits, 1,920 in one half); ``+test=far`` (543); every
        other cluster run passes, including the ordering checks of
@@ -404,16 +408,16 @@ are listed below.
      - medium
      - The case of SR-8, measured with a cycle model of the ingress ack
        path that is not kept in the repository. The ack buffer's head moves
-       only into its slice's 2-entry
-       queue, and a slice returns 4 ack credits to each port. At one ack a
+       only into its slice's 2-entry queue, and a slice returns 4 ack
+       credits to each port. At one ack a
        cycle a run of acks for one slice fills its queue while its credits
        come back, and the head then holds acks for every other slice. The
        model lost about 12.6 ack slots per port in 20,000 cycles (about 0.5
        with 4-entry queues, none with 6). At 1.0 ack a cycle a lost slot is
        never made up, so CompAcks fall behind, grants stay open and the
-       slices run out of request credits. On uniform hits the bench showed
-       ack buffer entries held up to 6 cycles against the minimum of 3, and
-       1,999 accepts per 1,000 cycles after SR-15.
+       slices run out of request credits. On uniform hits after SR-15 the
+       bench held ack buffer entries up to 4 cycles against the minimum of 3
+       (6 before), and read 1,999 accepts per 1,000 cycles.
      - Each queue holds 4 acks, as many as the slice's ack credits for the
        port (plan, sections 2.2 and 4.2). Uniform hits read 2,000, and no
        ack buffer entry is held past 3 cycles in either throughput run.
