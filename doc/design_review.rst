@@ -425,6 +425,20 @@ are listed below.
        1,328 um2 and from 2,126 to 2,910 flops.
      - ``sf_cluster_tb +test=hits`` (2,000); ``+test=acks`` (one slice out of
        ack credits while acks for others flow); ``+test=workload``.
+   * - SR-17
+     - low
+     - The request buffer's oldest-first pick differs from a head-only buffer
+       only in a cycle in which a slice's credit counter for the port is at
+       zero. Under uniform hashing a port sends about one request in eight to
+       each slice, against 8 credits and a loop of 6 to 8 cycles, so the
+       workload and hit runs rarely reach that state, and no run shows a
+       request for one slice overtaking a request that waits for another.
+     - Open. A directed cluster case is needed in which one slice is held
+       (its CompAcks withheld until its reservation stops S0) while requests
+       for it and for other slices arrive, checking order per slice and port,
+       overtaking by the others, and the held requests' release once a credit
+       returns.
+     - None yet (listed miss).
 
 4 Protocol model cases
 ======================
