@@ -111,6 +111,7 @@ sf_slice_floorplan_hooks := $(addprefix flow/sf_slice/,setup.tcl floorplan.tcl s
 sf_slice_gpl_hooks       := flow/sf_slice/scan_stitch.tcl
 sf_slice_place_hooks     := $(addprefix flow/sf_slice/,place_repair.tcl place_report.tcl)
 sf_slice_cts_hooks       := $(addprefix flow/sf_slice/,cts_pre.tcl cts_post.tcl)
+sf_slice_route_hooks     := flow/sf_slice/route_pre.tcl
 sf_slice_final_hooks     := flow/sf_slice/final_report.tcl
 
 $(eval $(call flow_block,sf_slice))

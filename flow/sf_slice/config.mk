@@ -118,6 +118,8 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/route_pre.tcl
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
