@@ -65,6 +65,7 @@
       "+test=workload",
       "+test=hits +seed=8",
       "+test=acks +seed=9",
+      "+test=overtake +seed=14",
       "+test=reset +seed=3 +verilator+rand+reset+2",
       "+test=ahb +seed=2",
       "+test=alarm +seed=4",

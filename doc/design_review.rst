@@ -433,12 +433,20 @@ are listed below.
        each slice, against 8 credits and a loop of 6 to 8 cycles, so the
        workload and hit runs rarely reach that state, and no run shows a
        request for one slice overtaking a request that waits for another.
-     - Open. A directed cluster case is needed in which one slice is held
-       (its CompAcks withheld until its reservation stops S0) while requests
-       for it and for other slices arrive, checking order per slice and port,
-       overtaking by the others, and the held requests' release once a credit
-       returns.
-     - None yet (listed miss).
+     - No change to the design. A directed run now holds one slice for each
+       port, once from the near half and once from the far half. Its CompAcks
+       are withheld, so its reservation stops S0 after 15 grants, its 8-entry
+       input for the port fills, and two more requests for it stay in the
+       ingress buffer. Two more follow among 160 reads for the other seven
+       slices. Every one of those reads is answered within 100 cycles (at
+       most 20 in the run) while the held slice answers nothing, and the port
+       gets back every request credit except the four of the waiting
+       requests. Once the CompAcks go, the held slice answers the port in
+       arrival order, and the reference model agrees with every response.
+     - ``sf_cluster_tb +test=overtake`` (passes; fails with
+       ``+overtake_waiting=8``, where the held slice's requests fill the
+       ingress buffer and the later reads are not accepted, and on a copy of
+       the bench that expects two of the held requests the other way round).
 
 4 Protocol model cases
 ======================

@@ -2521,6 +2521,163 @@ module sf_cluster_tb;
     mix_dirty    = 60;
   endtask
 
+  // ---------------------------------------------------------------- overtaking
+  // One slice on each port is held until its request credits for that port
+  // run out, once from the near half and once from the far half
+  task automatic run_overtake();
+    int first;
+    int second;
+    int waiting;
+    watchdog = 12000;
+    if (!$value$plusargs("overtake_waiting=%d", waiting)) waiting = 4;
+    if (waiting < 2 || waiting > REQ_DEPTH) begin
+      fail($sformatf("overtake_waiting=%0d lies outside 2 to %0d", waiting, REQ_DEPTH));
+      waiting = 4;
+    end
+    start_cluster();
+    default_traffic();
+    first  = below(8);
+    second = first ^ (chance(50) ? 1 : 4);
+    overtake_sweep(first, 0, waiting);
+    overtake_sweep(second, 1, waiting);
+    credit_audit();
+    counter_audit();
+  endtask
+
+  function automatic bit all_answered(tb_request list[$]);
+    foreach (list[k]) if (list[k].response_cycle == 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit [39:0] distinct_line(int slice, ref bit taken[bit [11:0]]);
+    bit       bank;
+    bit [7:0] set;
+    do begin
+      bank = 1'(below(2));
+      set  = 8'(below(160));
+    end while (taken.exists({3'(slice), bank, set}));
+    taken[{3'(slice), bank, set}] = 1'b1;
+    return make_line(slice, bank, set, random_tag());
+  endfunction
+
+  // The slice's grants keep their CompAcks, so its pending table fills and
+  // the reservation stops S0. Requests for it, sent one at a time, then fill
+  // its 8-entry input for the port, and the rest stay in the ingress, where
+  // the entries that the port has not had credited back are exactly these.
+  // The port then sends 160 reads to the other seven slices with more
+  // requests for the held slice among them, up to the given number waiting
+  // in all. Each read must be answered within 100 cycles while the held slice
+  // answers nothing. Once the CompAcks go, the held slice must answer the
+  // port in arrival order.
+  task automatic overtake_sweep(int slice, int port, int waiting);
+    bit        taken[bit [11:0]];
+    tb_request held_requests[$];
+    tb_request others[$];
+    tb_request request;
+    int        early;
+    int        granted;
+    int        sends;
+    int        overtakes;
+    int        latency_max;
+    int        answered;
+    longint    start;
+    longint    stop;
+    early = waiting / 2;
+
+    // Held slice until the ingress keeps some of its requests
+    sends = 0;
+    while (sent_requests[port].size() < early && sends < 40) begin
+      request = send_to(port, distinct_line(slice, taken), OP_READ_SHARED, sends % 24, 1);
+      held_requests.push_back(request);
+      sends++;
+      wait_cycles(20);
+    end
+    granted = 0;
+    foreach (held_requests[k]) if (held_requests[k].response_cycle != 0) granted++;
+    note($sformatf("overtake, port %0d: slice %0d answered %0d of %0d requests before its credits ran out, %0d wait in the ingress",
+                   port, slice, granted, sends, sent_requests[port].size()));
+    if (sent_requests[port].size() != early) begin
+      fail($sformatf("overtake, port %0d: %0d requests for slice %0d held in the ingress after %0d sent, not %0d",
+                     port, sent_requests[port].size(), slice, sends, early));
+    end else if (sends - granted - early != REQ_DEPTH) begin
+      fail($sformatf("overtake, port %0d: slice %0d took %0d unanswered requests before its credits ran out, not its depth of %0d",
+                     port, slice, sends - granted - early, REQ_DEPTH));
+    end
+
+    // Other slices, with more requests for the held one among them
+    for (int k = 0; k < 160; k++) begin
+      int target;
+      if (k % (160 / (waiting - early + 1)) == 160 / (waiting - early + 1) - 1 &&
+          held_requests.size() < sends + waiting - early) begin
+        held_requests.push_back(send_to(port, distinct_line(slice, taken), OP_READ_SHARED, 12 + k % 12, 1));
+      end
+      target = (slice + 1 + below(7)) % 8;
+      others.push_back(send_to(port, distinct_line(target, taken), OP_READ_SHARED, below(24)));
+    end
+    start = cycle;
+    stop  = cycle + 1200;
+    while (!all_answered(others) && cycle < stop) @(stepped);
+    wait_cycles(20);
+
+    overtakes   = 0;
+    latency_max = 0;
+    answered    = 0;
+    foreach (others[k]) begin
+      int latency;
+      if (others[k].accept_cycle == 0) begin
+        fail($sformatf("overtake, port %0d: request %0d of %0d for other slices (slice %0d) not accepted while slice %0d is held",
+                       port, k, others.size(), others[k].slice, slice));
+        continue;
+      end
+      if (others[k].response_cycle == 0) begin
+        fail($sformatf("overtake, port %0d: request for slice %0d sent at cycle %0d not answered while slice %0d is held",
+                       port, others[k].slice, others[k].accept_cycle, slice));
+        continue;
+      end
+      answered++;
+      latency = int'(others[k].response_cycle - others[k].accept_cycle);
+      if (latency > latency_max) latency_max = latency;
+      if (latency > 100) begin
+        fail($sformatf("overtake, port %0d: request for slice %0d answered %0d cycles after it was sent while slice %0d is held",
+                       port, others[k].slice, latency, slice));
+      end
+      foreach (held_requests[h]) begin
+        if (held_requests[h].accept_cycle != 0 && held_requests[h].accept_cycle < others[k].accept_cycle &&
+            held_requests[h].response_cycle == 0) overtakes++;
+      end
+    end
+    foreach (held_requests[h]) begin
+      if (held_requests[h].response_cycle > start) begin
+        fail($sformatf("overtake, port %0d: held slice %0d answered at cycle %0d with its CompAcks withheld",
+                       port, slice, held_requests[h].response_cycle));
+      end
+    end
+    if (sent_requests[port].size() != waiting) begin
+      fail($sformatf("overtake, port %0d: %0d entries held in the ingress after the other slices drained, not the %0d requests for slice %0d",
+                     port, sent_requests[port].size(), waiting, slice));
+    end
+    note($sformatf("overtake, port %0d: %0d of %0d requests for other slices answered in %0d cycles, at most %0d cycles each, passing a waiting request %0d times",
+                   port, answered, others.size(), cycle - start, latency_max, overtakes));
+    if (overtakes == 0) fail($sformatf("overtake, port %0d: no request passed one for slice %0d", port, slice));
+
+    // Release, then the held slice's responses in arrival order
+    foreach (held_requests[h]) held_requests[h].hold_comp_ack = 1'b0;
+    release_grants();
+    stop = cycle + 600;
+    while (!all_answered(held_requests) && cycle < stop) @(stepped);
+    for (int h = 0; h < held_requests.size(); h++) begin
+      if (held_requests[h].response_cycle == 0) begin
+        fail($sformatf("overtake, port %0d: request for slice %0d sent at cycle %0d never answered after the release",
+                       port, slice, held_requests[h].accept_cycle));
+      end else if (h > 0 && held_requests[h].response_cycle <= held_requests[h - 1].response_cycle) begin
+        fail($sformatf("overtake, port %0d: slice %0d answered the request sent at cycle %0d at cycle %0d, not after the one sent at cycle %0d (answered at cycle %0d)",
+                       port, slice, held_requests[h].accept_cycle, held_requests[h].response_cycle,
+                       held_requests[h - 1].accept_cycle, held_requests[h - 1].response_cycle));
+      end
+    end
+    drain();
+  endtask
+
   // ---------------------------------------------------------------- data-array load
   // Both ports send one ReadShared a cycle, every one a hit on a cached line,
   // to the west half alone or to all slices. Each hit sends a Read on its
@@ -3331,6 +3488,7 @@ module sf_cluster_tb;
       "workload":     run_workload();
       "hits":         run_hits();
       "acks":         run_acks();
+      "overtake":     run_overtake();
       "far":          run_far();
       "backpressure": run_backpressure();
       "victim":       run_victim();
