@@ -396,10 +396,43 @@ are listed below.
        entry leaves in the minimum 3 cycles and 4,395 of 32,255 CompAcks wait
        past 8 cycles for mesh ack credits. ``+seed=2`` and ``+seed=3`` read
        1,987 and 1,994, and in all three seeds the whole loss lies in the last quarter
-       (1,973, 1,951 and 1,979). The cause is not yet measured. The
-       directory's sets filling with fresh lines late in the window, and the
-       back-invalidations that then wait for InvAcks behind those CompAcks,
-       are the next candidate.
+       (1,973, 1,951 and 1,979). The cause was measured in a diagnostic build
+       kept outside the repository, a copy of the bench with a monitor that
+       reads the ingress and slice state, so the figures below come from no
+       committed run. In seed 1 every one of the 133 lost accepts follows a
+       cycle in which an ingress held requests and none of their slices had a
+       credit (137 such cycles, 136 in the last quarter), and 131 of them
+       follow S0 stalls on the pending table's reservation in the slice of the
+       oldest request. The output queues, the replay buffer and the alarm never
+       held S0. The victim buffers fill between about 10,000 and 17,000 cycles
+       into the window, and the cluster's back-invalidations rise from 101 per
+       1,000 cycles in the third quarter to 372 in the last. Their InvAck and
+       InvAckDirty answers add 184 flits per 1,000 cycles to each port's ack
+       channel in the last quarter (270 and 238 in the last 1,000 cycles), on
+       top of about 800 CompAcks. In the last 1,000 cycles each ack channel
+       carries exactly 1,000 flits and has no credit in any cycle, so CompAcks
+       queue in the mesh stop and grants stay open. In a cycle in which the
+       reservation holds S0 the table holds 9.7 grants and 3.1 spills on
+       average, the slice input then fills, and the ingress runs out of that
+       slice's credits. The offered ack load exceeds the one flit a cycle that
+       a port carries, so the loss grows with the window (1,874 over 30,000
+       cycles, 1,582 in its last quarter). Seeds 2 and 3 show the same chain
+       (231 of 243 and 96 of 102 blocked cycles on the reservation). No change
+       to the top alone can remove it, because the ack links are full. A
+       16-entry request buffer in each ingress reads 1,994, 1,992 and 1,993
+       (1,877 over 30,000 cycles) for 363 um2 and 713 flops more per ingress
+       (yosys, ASAP7 RVT cells, 1,328 to 1,691 um2, timing not measured), so it
+       is not proposed. With ``cfg_bias`` low, its reset value, the cluster's
+       back-invalidations fall to 95 per 1,000 cycles in the last quarter, each
+       ack channel carries about 810 flits per 1,000 cycles over the window,
+       and the workload reads 1,999, 2,000 and 1,999. The remaining loss is one
+       accept in seeds 1 and 3, in a cycle whose slice had no resource stall
+       (its head waited for its bank slot), and the truncated figure shows it
+       as 1,999. The candidate fix lies in the plan, not in the RTL. Either the
+       workload runs at the reset bias, or the ack budget (plan, sections 2.2
+       and 9.2) counts the InvAcks of full victim buffers. With ``cfg_bias``
+       high those InvAcks and the CompAcks of two accepts a cycle need more
+       than one ack flit a cycle on each port.
      - ``sf_cluster_tb +test=workload`` (listed miss, 1,993); ``+test=hits``
        (2,000 on uniform hits, 1,920 in one half); ``+test=far`` (543); every
        other cluster run passes, including the ordering checks of
