@@ -9,7 +9,7 @@ design  = "designs/sf_cluster.json"
 
 [vars]
 results = "build/flow/sf_cluster/results/asap7/sf_cluster/base"
-slice   = "build/flow/sf_slice/results/asap7/sf_slice/base"
+slice   = "build/flow/sf_slice/results/asap7/sf_slice/eco"
 
 # ============================================================================
 # Layout from the flow
