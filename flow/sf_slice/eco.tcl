@@ -71,6 +71,84 @@ for { set round 0 } { $round < 3 } { incr round } {
     break
   }
 }
+
+# ---------------------------------------------------------------------------
+# Slew swaps
+# ---------------------------------------------------------------------------
+
+# Hold buffers added after global routing left 52 pins over the 320 ps slew
+# limit at SS, on the long fan-out nets of BUFx5 and weaker drivers (run
+# S12). The driver of every pin within 5% of the limit moves to the fastest
+# flavour at its own width, which keeps the wires; a swap that breaks hold
+# is taken back.
+proc eco_slew_pins { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if { [llength $pins] != $count } {
+    utl::error FLW 979 "ECO: read [llength $pins] slew violators of $count from report_check_types."
+  }
+  return $pins
+}
+
+set_max_transition 304 [current_design]
+set slew_swaps {}
+for { set round 0 } { $round < 2 } { incr round } {
+  set swapped 0
+  foreach pin_name [eco_slew_pins] {
+    set pin [get_pins -quiet $pin_name]
+    if { $pin == "" } {
+      set pin [get_ports $pin_name]
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set fast [$db findMaster [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL]]
+      if { $fast == "NULL" || [$fast getName] == $master || [$fast getWidth] != [[$inst getMaster] getWidth] } {
+        continue
+      }
+      if { [$inst isDoNotTouch] } {
+        continue
+      }
+      $inst swapMaster $fast
+      lappend slew_swaps [list $name $master]
+      incr swapped
+    }
+  }
+  if { !$swapped } {
+    break
+  }
+}
+set_max_transition 320 [current_design]
+
+set restored 0
+if { [worst_slack -min] < 0 } {
+  foreach entry $slew_swaps {
+    lassign $entry name master
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_min]
+        if { $slack ne "" && $slack < 0 } {
+          $inst swapMaster [$db findMaster $master]
+          incr restored
+        }
+      }
+    }
+  }
+}
+utl::info FLW 980 "ECO: [llength $slew_swaps] slew swaps, $restored taken back for hold,\
+  [sta::max_slew_violation_count] pins over the slew limit after them."
+
 report_figures 6_eco_vt
 
 set swaps [dict create]
