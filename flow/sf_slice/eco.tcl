@@ -109,7 +109,8 @@ for { set round 0 } { $round < 2 } { incr round } {
     }
     set net [get_nets -of_objects $pin]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
       set name [$inst getName]
       set master [[$inst getMaster] getName]
       set fast [$db findMaster [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL]]
@@ -120,7 +121,7 @@ for { set round 0 } { $round < 2 } { incr round } {
         continue
       }
       $inst swapMaster $fast
-      lappend slew_swaps [list $name $master]
+      lappend slew_swaps [list $cell $master]
       incr swapped
     }
   }
@@ -133,15 +134,13 @@ set_max_transition 320 [current_design]
 set restored 0
 if { [worst_slack -min] < 0 } {
   foreach entry $slew_swaps {
-    lassign $entry name master
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
-        set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_min]
-        if { $slack ne "" && $slack < 0 } {
-          $inst swapMaster [$db findMaster $master]
-          incr restored
-        }
+    lassign $entry cell master
+    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+      set slack [get_property $output slack_min]
+      if { $slack ne "" && $slack < 0 } {
+        [sta::sta_to_db_inst $cell] swapMaster [$db findMaster $master]
+        incr restored
+        break
       }
     }
   }
