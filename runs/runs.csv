@@ -25,3 +25,7 @@ C4b,sf_cluster,global route,9fec5ef,,,,0,,,,,no overflow on M2 to M7 with 576 me
 S10e,sf_slice,ECO (Vt swaps; GDS),07198ae,8.6,0.0,-23.3,0,,6715.5,40095,60.5,302 Vt swaps with widths held; NOT USABLE: the incremental global-route session took the wires off 901 nets (sign-off lvs); hold and slew buffers off after DRT-1231 twice
 S10f,sf_slice,ECO (Vt swaps written into the routed DEF),(uncommitted trial),54.4,,-78.5,0,,,40095,60.5,NOT USABLE: every wire kept but the database read from the DEF times SRAM pin nets with no wire delay
 S10g,sf_slice,ECO (Vt swaps by odb on the routed base; GDS),2607f5c,-2.4,-6.6,-23.5,,,6715.5,40095,60.5,302 Vt swaps listed by eco.tcl and made by swapMaster in eco_apply.tcl; wires of 41341 nets unchanged; SPEF equal to the base's but for master names; 5 clock-gating misses from in0_valid (sign-off +1.9 ps)
+S11,sf_slice,final (routed; GDS),ea9f816,-78.9,-6473.4,-20.4,0,0,,,,SRAM leaves on the trunks; gate copies of 16 registers; wide root and trunk wires; detailed route 0 violations in 22 min; register latency 213 to 303 ps (mean 259.6 with the SDC's clock driver); hold misses on scan-shift paths
+S11e,sf_slice,ECO (Vt swaps; GDS),65f0407,4.6,0.0,-20.4,0,,,,,472 swaps with every wire kept; sign-off: setup passes; hold -20.4 ps at FF on 179 endpoints; clocks pass (TT slew within 60 ps)
+S12,sf_slice,final (routed; GDS),3d78de8,-69.0,-6048.5,3.6,0,0,7405.7,48590,,hold margin 25 ps in the repair after global routing (7845 endpoints; 41 min); detailed route 0 violations in 22.7 min
+S12e,sf_slice,ECO (Vt swaps; GDS),3d78de8,4.7,0.0,3.6,0,,7405.7,48590,,426 swaps; sign-off: slack and clocks pass; electrical 52 pins over the slew limit at SS; slew swaps of commit after 3d78de8 leave 15 in the flow's count
