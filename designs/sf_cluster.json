@@ -64,8 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=hits +seed=8",
-      "+test=acks +seed=9",
-      "+test=overtake +seed=14",
+      "+test=acks_overtake +seed=9",
       "+test=reset +seed=3 +verilator+rand+reset+2",
       "+test=ahb +seed=2",
       "+test=alarm +seed=4",

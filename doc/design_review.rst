@@ -282,7 +282,7 @@ are listed below.
      - ``sf_cluster_tb +test=workload`` and ``+test=hits`` with the real loop,
        each at least 2,000 per 1,000 cycles (workload 1,993: open, SR-15;
        hits 2,000);
-       ``+test=acks``, one slice out of ack credits while acks for others flow
+       ``+test=acks_overtake`` (its first phase), one slice out of ack credits while acks for others flow
        (passes, and fails on a copy of the RTL with 1-entry queues).
    * - SR-7
      - high
@@ -456,7 +456,7 @@ are listed below.
        ack buffer entry is held past 3 cycles in either throughput run.
        Synthesis of one ingress (yosys, ASAP7 RVT cells) goes from 972 to
        1,328 um2 and from 2,126 to 2,910 flops.
-     - ``sf_cluster_tb +test=hits`` (2,000); ``+test=acks`` (one slice out of
+     - ``sf_cluster_tb +test=hits`` (2,000); ``+test=acks_overtake`` (first phase, one slice out of
        ack credits while acks for others flow); ``+test=workload``.
    * - SR-17
      - low
@@ -476,7 +476,7 @@ are listed below.
        gets back every request credit except the four of the waiting
        requests. Once the CompAcks go, the held slice answers the port in
        arrival order, and the reference model agrees with every response.
-     - ``sf_cluster_tb +test=overtake`` (passes; fails with
+     - ``sf_cluster_tb +test=acks_overtake`` (second phase; passes, and fails with
        ``+overtake_waiting=8``, where the held slice's requests fill the
        ingress buffer and the later reads are not accepted, and on a copy of
        the bench that expects two of the held requests the other way round).

@@ -3489,6 +3489,10 @@ module sf_cluster_tb;
       "hits":         run_hits();
       "acks":         run_acks();
       "overtake":     run_overtake();
+      "acks_overtake": begin
+        run_acks();
+        run_overtake();
+      end
       "far":          run_far();
       "backpressure": run_backpressure();
       "victim":       run_victim();
