@@ -29,3 +29,6 @@ S11,sf_slice,final (routed; GDS),ea9f816,-78.9,-6473.4,-20.4,0,0,,,,SRAM leaves 
 S11e,sf_slice,ECO (Vt swaps; GDS),65f0407,4.6,0.0,-20.4,0,,,,,472 swaps with every wire kept; sign-off: setup passes; hold -20.4 ps at FF on 179 endpoints; clocks pass (TT slew within 60 ps)
 S12,sf_slice,final (routed; GDS),3d78de8,-69.0,-6048.5,3.6,0,0,7405.7,48590,,hold margin 25 ps in the repair after global routing (7845 endpoints; 41 min); detailed route 0 violations in 22.7 min
 S12e,sf_slice,ECO (Vt swaps; GDS),3d78de8,4.7,0.0,3.6,0,,7405.7,48590,,426 swaps; sign-off: slack and clocks pass; electrical 52 pins over the slew limit at SS; slew swaps of commit after 3d78de8 leave 15 in the flow's count
+C5,sf_cluster,clock tree,005c735,-41.9,-1520.0,-38.8,,,,68306,,RTL of 005c735 (SR-15 and SR-16 changes); H-tree along the spine with its own slice branch; gate copies of 16 registers; grid G1; S10 views; 2769 hold buffers; top registers 648 to 713 ps and slice pins 484 to 489 ps at SS
+C5,sf_cluster,global route,005c735,,,,0,,,78539,,no overflow; repair_design 180 s with 138 port nets over the slices kept from it; 9898 hold buffers in 6891 s
+C5,sf_cluster,final (routed; GDS),005c735,-109.6,-4481.2,-2.6,0,1,13473.2,78539,82.4,detailed route 35 min (8 threads) with 1 M5 spacing marker beside the sensor; final stage read S12's ECO'd slice views; sign-off on dd84e72: setup -100.9 ps (63) hold -3.9 ps (12) port skew 57.6 ps; lvs passes; flat func SS setup -143.6 ps
