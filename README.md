@@ -122,8 +122,9 @@ Open:
   because the synchronizer stretches it.
 - The release run and the v1.0 tag are not done.
 - CI: `.ci/run` runs its parts in six lanes at 14 pinned threads and passed
-  (CI PASS) in a fresh clone of commit 4cf2ea3 in about 11 minutes; it has
-  not been run since.
+  (CI PASS) in a fresh clone of commit 49a828b with an empty HOME in about 13
+  minutes; the cluster's mutants and coverage pass there only as open items,
+  since they cannot be judged while the workload run fails.
 
 ## Tools
 
