@@ -107,6 +107,8 @@ ECO'd slice of run S12:
   FAIL  gatesim      only test=workload fails
   OPEN  clocks       port skew 57.6 ps (at most 46.85); slew 74.0 ps at TT on 10 pins
   OPEN  routing      1 M5 spacing marker at 400.668 169.930 um
+  PASS  drc          in the 631 of 3,154 windows that the deck ran (C3: 946 M6.W.2
+                     and 1,072 M7.W.2 markers on the old grid's landings)
 
 The 13th bench run is the overtaking run of SR-17; it now shares a run with
 the acks run. The crossing entry for the alarm matched nothing, since the

@@ -57,7 +57,7 @@ bench figures are from sign-off's bench on the RTL of commit 005c735.
 | SLVT share | at most 25% | slice 2.4% (S12); top 0.3% (C5) | flow reports |
 | Static IR drop, slice + top | at most 3% per rail (1% + 2%) | slice passes (S12); cluster not judged, since sign-off's activity comes from the failing workload run; top 1.78% / 1.83% with the new grid on a copy of C3's database | signoff ir, record G1 |
 | Scan | full scan, every chain shifts | 4 slice chains, 36 cluster chains shift (run C3); not yet run on C5 | `make scan-sim-cluster` |
-| Sign-off | SIGNOFF PASS | slice: SIGNOFF OPEN, 27 checks pass, electrical open; cluster: FAIL (see Status) | `signoff run`, runs S12 and C5; runs/signoff.csv |
+| Sign-off | SIGNOFF PASS | slice: SIGNOFF OPEN, 27 checks pass, electrical open; cluster: FAIL, 13 checks pass (lvs and drc among them; drc in the 631 of 3,154 windows that the deck ran), the rest in Status and `signoff/pending` | `signoff run`, runs S12 and C5; runs/signoff.csv |
 
 ## Status
 
