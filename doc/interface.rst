@@ -64,9 +64,12 @@ Port                          Dir   Width  Function
 ``ms0_req_valid``             in    1      request flit valid
 ``ms0_req_flit``              in    80     request flit (section 3.1)
 ``ms0_req_credit``            out   1      request buffer entry freed
-``ms0_ack_valid``             in    1      ack flit valid
-``ms0_ack_flit``              in    80     ack flit (section 3.2), bits 79:48 ignored
-``ms0_ack_credit``            out   1      ack buffer entry freed
+``ms0_ack0_valid``            in    1      ack flit valid, north-row slices
+``ms0_ack0_flit``             in    80     ack flit (section 3.2), bits 79:48 ignored
+``ms0_ack0_credit``           out   1      ack buffer entry freed
+``ms0_ack1_valid``            in    1      ack flit valid, south-row slices
+``ms0_ack1_flit``             in    80     ack flit, bits 79:48 ignored
+``ms0_ack1_credit``           out   1      ack buffer entry freed
 ``ms0_rsp_valid``             out   1      response flit valid
 ``ms0_rsp_flit``              out   80     response flit (section 3.3)
 ``ms0_rsp_credit``            in    1      response credit from the mesh stop
@@ -111,7 +114,11 @@ operation.
 
 A request that enters by port *p* goes to the slice that owns its line, and its
 response returns by port *p*. An ack goes to the slice that owns its line by the
-same hash. Snoops and data-array commands of the west half leave by port 0, and
+same hash. The mesh stop sends it on ack channel 0 when that slice is in the
+north row (bit 2 of the slice number is 0) and on ack channel 1 when it is in
+the south row. The cluster takes the row from the channel and the column from
+bits 1:0 of the hash, so an ack sent on the other row's channel reaches a slice
+that does not own its line, and that slice drops it (section 4.5). Snoops and data-array commands of the west half leave by port 0, and
 those of the east half by port 1. Channel 0 of each kind carries those of the
 half's north-row slices (0 and 1 on port 0, 2 and 3 on port 1), and channel 1
 those of its south-row slices (4 and 5 on port 0, 6 and 7 on port 1).
@@ -138,8 +145,8 @@ after that register releases, which is the third edge after the cluster's reset
 synchronizer releases, once the cluster's senders count credits. With the edges
 of ``clk`` after ``rst_n`` rises numbered from 1 (section 6.1), that is edge 5,
 or edge 3 in ``test_mode``, which bypasses the synchronizer. The cluster returns
-its full request depth (8) and ack depth (8) on ``msP_req_credit`` and
-``msP_ack_credit``, one pulse a cycle, only after every slice is ready and
+its full request depth (8) on ``msP_req_credit`` and its full ack depth (8)
+on each of ``msP_ack0_credit`` and ``msP_ack1_credit``, one pulse a cycle, only after every slice is ready and
 ``msP_peer_up`` is high. Before that it pulses no credit. The mesh stop must
 return its response, snoop and data-array depths only after it sees ``msP_up``
 high. A reset of the cluster clears every credit counter on both sides, since
@@ -494,7 +501,8 @@ The cluster relies on these rules, which the testbenches keep:
   granted GrantUniqueFwd holds the line dirty if it was and returns it by
   WriteBack, because neither the data array nor memory was written;
 * it sends Evict only for a clean copy and WriteBack only for a dirty one;
-* it sends every InvAck or InvAckDirty, and every CompAck, by either port.
+* it sends every InvAck or InvAckDirty, and every CompAck, by either port, on
+  the ack channel of the row of the slice that owns the line (section 2.2).
 
 A pair never holds a granted but incomplete transaction when a snoop of that
 line reaches it, because the slice snoops a line only after the CompAck of its

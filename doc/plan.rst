@@ -74,7 +74,7 @@ must carry. The depths and the reasons are listed below.
 Buffer                      Entries Reason
 =========================== ======= ===============================================================
 Mesh ingress requests       8       mesh credit loop of about 8 cycles at one flit a cycle
-Mesh ingress acks           8       mesh credit loop of 8 cycles at one flit a cycle (a CompAck for every grant)
+Mesh ingress acks, a row    8       mesh credit loop of 8 cycles at one flit a cycle on each of the two ack channels (section 10.5)
 Ingress ack queue, a slice  4       the slice's ack credits for one port, so acks for other slices pass one whose credits are used up (DR-13, SR-16)
 Slice request input         8       loop of 8 cycles (far half) at up to one a cycle in bursts
 Slice ack input             4       loop of 8 cycles (far half) at 0.5 a cycle
@@ -233,9 +233,10 @@ The top-level units are listed below.
 Unit                    Function
 ======================= ====================================================================
 ``sf_mesh_ingress``     two, ``u_ingress0`` (west) and ``u_ingress1`` (east): input registers,
-                        request buffer, ack buffer with an ack queue for each slice behind it,
-                        slice hash, each slice's ``ready`` registered, a credit counter for each
-                        slice, one request bus and one ack bus to the slices
+                        request buffer, an ack buffer for each slice row with an ack queue for
+                        each slice of the row behind it, slice hash, each slice's ``ready``
+                        registered, a credit counter for each slice, one request bus to the
+                        slices and one ack bus to each row
 ``sf_mesh_egress``      two, ``u_egress0`` (west half) and ``u_egress1`` (east half): the half's
                         responses, its snoops and data-array commands on one channel of each
                         kind for each slice row, the far-port responses merged into one
@@ -259,10 +260,13 @@ oldest request whose slice holds a credit, as read from the registered credit
 counter at the start of the cycle, so a request for a slice without credits
 holds back only the later requests for that slice. Requests of one port to one
 slice therefore leave in arrival order, and requests for different slices may
-overtake each other (interface, section 2.2). Acks are steered by the same hash
-on a separate 48-bit bus, so an ack never waits behind a request. The head of the ack buffer moves into a queue for
-the slice that owns its line, and the queues take turns on the ack bus by round
-robin, each while it holds a credit of its slice. An ack for a slice whose
+overtake each other (interface, section 2.2). Acks arrive on two channels, one
+for each slice row, and each row has its own 8-entry ack buffer, its own
+queues and its own 48-bit ack bus, so an ack never waits behind a request or
+behind an ack for the other row. The head of a row's ack buffer moves into a
+queue for the slice of that row that owns its line, chosen by bits 1:0 of the
+hash, and the row's four queues take turns on its ack bus by round robin, each
+while it holds a credit of its slice. An ack for a slice whose
 credits are used up therefore holds back only that slice's later acks. Each
 queue holds 4 acks, as many as the slice's ack credits for the port, so at one
 ack a cycle a run of acks for one slice waits in its queue while the credits
@@ -467,10 +471,10 @@ The wires that cross are listed below.
 Signals                          Wires
 ================================ ======
 Two request buses                170
-Two ack buses                    100
+Four ack buses                   200
 Two merged response streams      170
 Configuration, events and alarm  40
-Total                            480
+Total                            580
 ================================ ======
 
 The two corridors give 874 tracks on M4 and M6. Each port's ingress and egress
@@ -534,7 +538,9 @@ mesh stop's loop (*Jawfish-SF cluster interface*, section 2.4).
 The workload's opcodes are 50% ReadShared, 20% ReadUnique, 10% CleanUnique, 10%
 Evict and 10% WriteBack over uniformly hashed random lines, and every grant's
 CompAck returns within 8 cycles. Each port's response channel carries exactly
-its own request rate, and its ack channel about 0.8 flit a cycle. A lookup
+its own request rate. Its two ack channels carry about 0.8 CompAck a cycle
+between them, and up to 0.27 InvAck a cycle more once the victim buffers are
+full (section 10.5), about 0.5 flit a cycle each. A lookup
 sends at most one data-array command. ReadShared, ReadUnique, a CleanUnique
 that is taken as ReadUnique and a WriteBack whose pair is present send one, so
 at most 0.9 of the lookups do, and each data-array channel carries at most
@@ -543,8 +549,8 @@ back-invalidations seldom need.
 Snoops come only from shared lines and spills, which random lines seldom meet,
 so each snoop channel stays far below one flit a cycle. A second run sends one
 ReadShared hit a cycle on each port over uniformly hashed lines, which loads
-each data-array channel and each ack channel the most (0.5 and 1.0 flit a
-cycle), and must also reach 2000. A run with every line in one half is recorded
+each data-array channel and each ack channel the most (0.5 flit a cycle on
+each), and must also reach 2000. A run with every line in one half is recorded
 with its figure: each port then sends all its requests to four slices, so the
 half's two data-array channels on that port must each carry one flit a cycle,
 and random imbalance between them holds the figure below 2000.
@@ -630,3 +636,24 @@ and M7 straps of 0.544 um join every slice pin to the M8 strap above it. On a
 copy of C3's database this grid drops 1.78% (VDD) and 1.83% (VSS) at the top,
 2.51% and 2.57% with the slice's share, and no supply shape exceeds the deck's
 maximum width (record G1), so the split of 1.0% and 2.0% stands.
+
+10.5 Ack channels
+-----------------
+
+Every grant stays open until the requester's CompAck, so a port's acks number
+about 0.8 a cycle in the workload and 1.0 for ReadShared hits. Once the victim
+buffers are full, every allocation that spills sends a back-invalidation, and
+its InvAck and InvAckDirty answers add 0.18 to 0.27 ack a cycle to each port
+(case SR-15, measured over the workload's last 5,000 cycles). That is more than
+the one flit a cycle that one ack channel carries, so CompAcks queue in the
+mesh stop, grants stay open, the pending tables' reservation holds S0 and the
+cluster accepts 1,993 requests per 1,000 cycles, falling further in longer
+runs. Each mesh port therefore has two ack channels, channel 0 for acks to the
+north-row slices and channel 1 for the south row, as the snoop and data-array
+channels are split (interface, sections 2.1 and 2.2). Each carries about 0.5
+flit a cycle in the workload and at most 1.0 in any run. Each ingress holds an
+8-entry ack buffer for each channel, the mesh loop at one flit a cycle, with a
+4-entry queue for each slice of the row behind it and one ack bus to the row.
+Acks for one line always take the same channel, so acks of one port to one
+slice keep their arrival order. The slice does not change. The ports grow by
+82 pins an edge, to 658 on each of the west and east edges.
