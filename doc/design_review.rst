@@ -480,6 +480,34 @@ are listed below.
        ``+overtake_waiting=8``, where the held slice's requests fill the
        ingress buffer and the later reads are not accepted, and on a copy of
        the bench that expects two of the held requests the other way round).
+   * - SR-18
+     - medium
+     - Found by a fresh review of the change to two ack channels for each
+       mesh port (plan, section 10.5). The ack load had been taken from the
+       first 20,000 cycles of the workload, before the directory is full.
+       With random lines almost every request allocates, so the share of
+       allocations that spill from a full victim buffer rises from about 24%
+       at cycle 15,000 to 52% at 20,000 and 99% at 40,000, and a port's acks
+       reach 0.8 CompAck and 0.8 InvAck a cycle. Each ack channel then
+       carries about 0.8 flit a cycle, not 0.5, each snoop channel about 0.4,
+       and the pending table holds a grant and a back-invalidation for each
+       allocation. Three smaller faults came with it: an ack sent on the
+       other row's channel would reach a slice that does not own its line
+       and be dropped there without trace, leaving its grant open; the list
+       of RTL changes since the freeze left the change out; and the corridor
+       table counted 480 wires where the slice credits, ready signals and
+       events already add 40.
+     - Two ack channels for each port, one for each slice row, with an
+       8-entry buffer, four queues and an ack bus for each row in each
+       ingress (plan, sections 2.2, 4.2 and 10.5). The loads are given for a
+       full directory (plan, section 9.2). The workload run lasts 40,000
+       cycles and its figure is read over the last 20,000. The ingress drops
+       an ack whose hash bit 2 does not match its channel and sets a bit in
+       ``ALARMS`` (interface, sections 2.2 and 6.2). The corridor table
+       counts 588 wires, 67% of the 874 tracks.
+     - ``sf_cluster_tb +test=workload`` (40,000 cycles) and ``+test=hits``;
+       the ack phase of ``+test=acks_overtake`` with acks on the wrong
+       row's channel.
 
 4 Protocol model cases
 ======================

@@ -116,9 +116,11 @@ A request that enters by port *p* goes to the slice that owns its line, and its
 response returns by port *p*. An ack goes to the slice that owns its line by the
 same hash. The mesh stop sends it on ack channel 0 when that slice is in the
 north row (bit 2 of the slice number is 0) and on ack channel 1 when it is in
-the south row. The cluster takes the row from the channel and the column from
-bits 1:0 of the hash, so an ack sent on the other row's channel reaches a slice
-that does not own its line, and that slice drops it (section 4.5). Snoops and data-array commands of the west half leave by port 0, and
+the south row. The ingress compares bit 2 of the hash with the channel. An
+ack sent on the other row's channel is dropped at the ingress, its buffer entry
+is credited as usual, and bit 1 (port 0) or bit 2 (port 1) of ``ALARMS`` is
+set, since the grant or back-invalidation that it was meant to close stays
+open (section 6.2). Snoops and data-array commands of the west half leave by port 0, and
 those of the east half by port 1. Channel 0 of each kind carries those of the
 half's north-row slices (0 and 1 on port 0, 2 and 3 on port 1), and channel 1
 those of its south-row slices (4 and 5 on port 0, 6 and 7 on port 1).
@@ -580,7 +582,9 @@ when the request does not wait behind another lookup to its own bank (a bank
 conflict), is not parked, the response, snoop and data-array channels have
 credit, and at most 8 pending entries are open. Note that the reservation (plan,
 section 3.2) holds a request in S0 while more are open, which at the cluster's
-rate of 0.25 lookups a cycle per slice needs CompAcks slower than 32 cycles. The
+rate of 0.25 lookups a cycle per slice needs entries open longer than 32 cycles
+on average, or 20 cycles once every allocation also opens a back-invalidation
+entry (0.4 entries a cycle, with full victim buffers). The
 figure ``lookup_latency_max`` is the number of edges from E0 to the edge that
 loads the output register, so it is ``rsp`` cycle minus request cycle minus one.
 
@@ -697,7 +701,7 @@ Offset              Name    Access Reset         Fields
 0x000               ID      RO     0x5346_0100   identification
 0x004               CTRL    RW     0x0000_0000   [0] replacement bias, to every slice's ``cfg_bias``
 0x008               STATUS  RO     --            [7:0] slice ready, [8] alarm (synchronized), [9] port 0 peer up, [10] port 1 peer up
-0x00C               ALARMS  W1C    0x0000_0000   [0] alarm seen since last cleared
+0x00C               ALARMS  W1C    0x0000_0000   [0] alarm seen since last cleared, [1] ack on the wrong row's channel at port 0, [2] the same at port 1
 0x010               THRESH  RW     0x03C0_0040   [7:0] droop threshold, [25:16] temperature threshold
 0x014               TEMP    RO     0x0000_0000   [9:0] last temperature code
 0x018               CLEAR   WO     --            write 1 to [0] to clear every counter; reads 0

@@ -473,8 +473,10 @@ Signals                          Wires
 Two request buses                170
 Four ack buses                   200
 Two merged response streams      170
-Configuration, events and alarm  40
-Total                            580
+Slice credits and ready          24
+Events                           16
+Configuration, status and alarm  8
+Total                            588
 ================================ ======
 
 The two corridors give 874 tracks on M4 and M6. Each port's ingress and egress
@@ -531,7 +533,8 @@ bench checks every response, snoop and data-array command in the order in which
 the slice emits them, and measures ``slice_lookups_per_kcycle`` (saturated slice,
 at least 500) and ``lookup_latency_max`` (at most 6) at the slice ports. The
 cluster bench's workload run presents two requests a cycle, one on each port,
-for at least 20,000 cycles, prints ``accepts_per_kcycle`` (at least 2000), and
+for 40,000 cycles, prints ``accepts_per_kcycle`` (at least 2000) over the last
+20,000, once most allocations spill from full victim buffers, and
 gives the activity for power. Its mesh model returns every credit after the
 mesh stop's loop (*Jawfish-SF cluster interface*, section 2.4).
 
@@ -539,18 +542,20 @@ The workload's opcodes are 50% ReadShared, 20% ReadUnique, 10% CleanUnique, 10%
 Evict and 10% WriteBack over uniformly hashed random lines, and every grant's
 CompAck returns within 8 cycles. Each port's response channel carries exactly
 its own request rate. Its two ack channels carry about 0.8 CompAck a cycle
-between them, and up to 0.27 InvAck a cycle more once the victim buffers are
-full (section 10.5), about 0.5 flit a cycle each. A lookup
+between them, and as many InvAcks again once every allocation spills from a
+full victim buffer (section 10.5), up to about 0.8 flit a cycle each. A lookup
 sends at most one data-array command. ReadShared, ReadUnique, a CleanUnique
 that is taken as ReadUnique and a WriteBack whose pair is present send one, so
 at most 0.9 of the lookups do, and each data-array channel carries at most
 0.45 flit a cycle, plus the WriteMem commits of InvAckDirty answers, which
 back-invalidations seldom need.
-Snoops come only from shared lines and spills, which random lines seldom meet,
-so each snoop channel stays far below one flit a cycle. A second run sends one
+Snoops come from shared lines and spills. Random lines seldom share, but once
+the directory is full every allocation spills, so each slice sends about 0.2
+back-invalidation a cycle and each snoop channel, which serves two slices,
+about 0.4 flit a cycle. A second run sends one
 ReadShared hit a cycle on each port over uniformly hashed lines, which loads
-each data-array channel and each ack channel the most (0.5 flit a cycle on
-each), and must also reach 2000. A run with every line in one half is recorded
+each data-array channel the most (0.5 flit a cycle), and must also reach
+2000. A run with every line in one half is recorded
 with its figure: each port then sends all its requests to four slices, so the
 half's two data-array channels on that port must each carry one flit a cycle,
 and random imbalance between them holds the figure below 2000.
@@ -592,7 +597,9 @@ the ingress registers on the slices' ``ready`` (run C3: -245 ps from a slice's
 ``ready`` across 400 um into the far credit counter), the second reset
 distribution level (run C3: -229 ps from the half's distribution register to its
 far loads), the 8-entry ack buffer with a queue for each slice (case DR-13) and
-the queues' depth of 4 (case SR-16), the request buffer's and the egress
+the queues' depth of 4 (case SR-16), two ack channels for each mesh port with
+a buffer and queues for each slice row (case SR-18, section 10.5), the request
+buffer's and the egress
 response buffers' selection of the oldest entry that can leave (case SR-15), the
 egress registers on the slices' ``ready`` and the ingress registers on the
 slices' request and ack credits (case SR-11), and the east half's first reset
@@ -648,12 +655,14 @@ its InvAck and InvAckDirty answers add 0.18 to 0.27 ack a cycle to each port
 the one flit a cycle that one ack channel carries, so CompAcks queue in the
 mesh stop, grants stay open, the pending tables' reservation holds S0 and the
 cluster accepts 1,993 requests per 1,000 cycles, falling further in longer
-runs. Each mesh port therefore has two ack channels, channel 0 for acks to the
+runs (case SR-18). Each mesh port therefore has two ack channels, channel 0 for acks to the
 north-row slices and channel 1 for the south row, as the snoop and data-array
 channels are split (interface, sections 2.1 and 2.2). Each carries about 0.5
-flit a cycle in the workload and at most 1.0 in any run. Each ingress holds an
+flit a cycle early in the workload, and about 0.8 once the directory is full and
+every allocation spills, when a port's acks reach 1.6 a cycle. Each ingress holds an
 8-entry ack buffer for each channel, the mesh loop at one flit a cycle, with a
 4-entry queue for each slice of the row behind it and one ack bus to the row.
-Acks for one line always take the same channel, so acks of one port to one
-slice keep their arrival order. The slice does not change. The ports grow by
+Every line of a slice has the same hash bit 2, so acks of one port to one slice
+take one channel and keep their arrival order. An ack on the wrong row's channel
+is dropped at the ingress and flagged in a status register. The slice does not change. The ports grow by
 82 pins an edge, to 658 on each of the west and east edges.
