@@ -13,9 +13,12 @@ module sf_cluster (
   input  logic        ms0_req_valid,
   input  logic [79:0] ms0_req_flit,
   output logic        ms0_req_credit,
-  input  logic        ms0_ack_valid,
-  input  logic [79:0] ms0_ack_flit,
-  output logic        ms0_ack_credit,
+  input  logic        ms0_ack0_valid,
+  input  logic [79:0] ms0_ack0_flit,
+  output logic        ms0_ack0_credit,
+  input  logic        ms0_ack1_valid,
+  input  logic [79:0] ms0_ack1_flit,
+  output logic        ms0_ack1_credit,
   output logic        ms0_rsp_valid,
   output logic [79:0] ms0_rsp_flit,
   input  logic        ms0_rsp_credit,
@@ -38,9 +41,12 @@ module sf_cluster (
   input  logic        ms1_req_valid,
   input  logic [79:0] ms1_req_flit,
   output logic        ms1_req_credit,
-  input  logic        ms1_ack_valid,
-  input  logic [79:0] ms1_ack_flit,
-  output logic        ms1_ack_credit,
+  input  logic        ms1_ack0_valid,
+  input  logic [79:0] ms1_ack0_flit,
+  output logic        ms1_ack0_credit,
+  input  logic        ms1_ack1_valid,
+  input  logic [79:0] ms1_ack1_flit,
+  output logic        ms1_ack1_credit,
   output logic        ms1_rsp_valid,
   output logic [79:0] ms1_rsp_flit,
   input  logic        ms1_rsp_credit,
@@ -173,23 +179,25 @@ module sf_cluster (
 
   // ---------------------------------------------------------------- mesh ingress
   // Only the flit fields that a slice reads are carried: request bits 61:6
-  // and ack bits 46:0.
-  logic [7:0]  ingress0_valid;
-  logic [55:0] ingress0_flit;
-  logic [7:0]  ingress0_ack_valid;
-  logic [46:0] ingress0_ack_flit;
-  logic [7:0]  ingress0_ready;
-  logic [7:0]  ingress0_req_credit;
-  logic [7:0]  ingress0_ack_credit;
-  logic        peer_up0;
-  logic [7:0]  ingress1_valid;
-  logic [55:0] ingress1_flit;
-  logic [7:0]  ingress1_ack_valid;
-  logic [46:0] ingress1_ack_flit;
-  logic [7:0]  ingress1_ready;
-  logic [7:0]  ingress1_req_credit;
-  logic [7:0]  ingress1_ack_credit;
-  logic        peer_up1;
+  // and ack bits 46:0. Each ingress has one ack bus for each slice row.
+  logic [7:0]       ingress0_valid;
+  logic [55:0]      ingress0_flit;
+  logic [7:0]       ingress0_ack_valid;
+  logic [1:0][46:0] ingress0_ack_flit;
+  logic [7:0]       ingress0_ready;
+  logic [7:0]       ingress0_req_credit;
+  logic [7:0]       ingress0_ack_credit;
+  logic             peer_up0;
+  logic             wrong_row0;
+  logic [7:0]       ingress1_valid;
+  logic [55:0]      ingress1_flit;
+  logic [7:0]       ingress1_ack_valid;
+  logic [1:0][46:0] ingress1_ack_flit;
+  logic [7:0]       ingress1_ready;
+  logic [7:0]       ingress1_req_credit;
+  logic [7:0]       ingress1_ack_credit;
+  logic             peer_up1;
+  logic             wrong_row1;
 
   sf_mesh_ingress u_ingress0 (
     .clk              (clk),
@@ -198,11 +206,12 @@ module sf_cluster (
     .req_valid        (ms0_req_valid),
     .req_flit         (ms0_req_flit[61:6]),
     .req_credit       (ms0_req_credit),
-    .ack_valid        (ms0_ack_valid),
-    .ack_flit         (ms0_ack_flit[46:0]),
-    .ack_credit       (ms0_ack_credit),
+    .ack_valid        ({ms0_ack1_valid, ms0_ack0_valid}),
+    .ack_flit         ({ms0_ack1_flit[46:0], ms0_ack0_flit[46:0]}),
+    .ack_credit       ({ms0_ack1_credit, ms0_ack0_credit}),
     .peer_up          (ms0_peer_up),
     .peer_up_seen     (peer_up0),
+    .ack_wrong_row    (wrong_row0),
     .slice_ready      (ingress0_ready),
     .slice_req_credit (ingress0_req_credit),
     .slice_ack_credit (ingress0_ack_credit),
@@ -219,11 +228,12 @@ module sf_cluster (
     .req_valid        (ms1_req_valid),
     .req_flit         (ms1_req_flit[61:6]),
     .req_credit       (ms1_req_credit),
-    .ack_valid        (ms1_ack_valid),
-    .ack_flit         (ms1_ack_flit[46:0]),
-    .ack_credit       (ms1_ack_credit),
+    .ack_valid        ({ms1_ack1_valid, ms1_ack0_valid}),
+    .ack_flit         ({ms1_ack1_flit[46:0], ms1_ack0_flit[46:0]}),
+    .ack_credit       ({ms1_ack1_credit, ms1_ack0_credit}),
     .peer_up          (ms1_peer_up),
     .peer_up_seen     (peer_up1),
+    .ack_wrong_row    (wrong_row1),
     .slice_ready      (ingress1_ready),
     .slice_req_credit (ingress1_req_credit),
     .slice_ack_credit (ingress1_ack_credit),
@@ -237,32 +247,32 @@ module sf_cluster (
   // Every signal that crosses the sensor keep-out is registered once in the
   // spine, except the alarm. Registers toward the east half take the reset
   // of column 2, those toward the west half that of column 1.
-  logic [3:0]  req0_far_valid;
-  logic [55:0] req0_far_flit;
-  logic [3:0]  ack0_far_valid;
-  logic [46:0] ack0_far_flit;
-  logic [3:0]  req1_far_valid;
-  logic [55:0] req1_far_flit;
-  logic [3:0]  ack1_far_valid;
-  logic [46:0] ack1_far_flit;
-  logic        rsp_to_east_valid;
-  logic [79:0] rsp_to_east_flit;
-  logic        rsp_from_west_valid;
-  logic [79:0] rsp_from_west_flit;
-  logic        rsp_to_west_valid;
-  logic [79:0] rsp_to_west_flit;
-  logic        rsp_from_east_valid;
-  logic [79:0] rsp_from_east_flit;
-  logic        egress0_cross_credit;
-  logic        egress1_cross_credit;
-  logic [8:0]  credits_east;
-  logic [8:0]  credits_west;
-  logic [3:0]  ready_east;
-  logic [4:0]  status_west;
-  logic [15:0] events_west;
-  logic        bias_east;
-  logic        cfg_bias;
-  logic [31:0] config_events;
+  logic [3:0]       req0_far_valid;
+  logic [55:0]      req0_far_flit;
+  logic [3:0]       ack0_far_valid;
+  logic [1:0][46:0] ack0_far_flit;
+  logic [3:0]       req1_far_valid;
+  logic [55:0]      req1_far_flit;
+  logic [3:0]       ack1_far_valid;
+  logic [1:0][46:0] ack1_far_flit;
+  logic             rsp_to_east_valid;
+  logic [79:0]      rsp_to_east_flit;
+  logic             rsp_from_west_valid;
+  logic [79:0]      rsp_from_west_flit;
+  logic             rsp_to_west_valid;
+  logic [79:0]      rsp_to_west_flit;
+  logic             rsp_from_east_valid;
+  logic [79:0]      rsp_from_east_flit;
+  logic             egress0_cross_credit;
+  logic             egress1_cross_credit;
+  logic [8:0]       credits_east;
+  logic [8:0]       credits_west;
+  logic [3:0]       ready_east;
+  logic [5:0]       status_west;
+  logic [15:0]      events_west;
+  logic             bias_east;
+  logic             cfg_bias;
+  logic [31:0]      config_events;
 
   // requests and acks to the far half
   sf_spine_bus #(
@@ -279,16 +289,29 @@ module sf_cluster (
   );
 
   sf_spine_bus #(
-    .VALID_W (4),
+    .VALID_W (2),
     .DATA_W  (47)
-  ) u_spine_ack0 (
+  ) u_spine_ack0_north (
     .clk       (clk),
     .rst_n     (rst_column_n[2]),
     .scan_en   (scan_en),
-    .valid_in  ({ingress0_ack_valid[7], ingress0_ack_valid[6], ingress0_ack_valid[3], ingress0_ack_valid[2]}),
-    .data_in   (ingress0_ack_flit),
-    .valid_out (ack0_far_valid),
-    .data_out  (ack0_far_flit)
+    .valid_in  ({ingress0_ack_valid[3], ingress0_ack_valid[2]}),
+    .data_in   (ingress0_ack_flit[0]),
+    .valid_out (ack0_far_valid[1:0]),
+    .data_out  (ack0_far_flit[0])
+  );
+
+  sf_spine_bus #(
+    .VALID_W (2),
+    .DATA_W  (47)
+  ) u_spine_ack0_south (
+    .clk       (clk),
+    .rst_n     (rst_column_n[2]),
+    .scan_en   (scan_en),
+    .valid_in  ({ingress0_ack_valid[7], ingress0_ack_valid[6]}),
+    .data_in   (ingress0_ack_flit[1]),
+    .valid_out (ack0_far_valid[3:2]),
+    .data_out  (ack0_far_flit[1])
   );
 
   sf_spine_bus #(
@@ -305,16 +328,29 @@ module sf_cluster (
   );
 
   sf_spine_bus #(
-    .VALID_W (4),
+    .VALID_W (2),
     .DATA_W  (47)
-  ) u_spine_ack1 (
+  ) u_spine_ack1_north (
     .clk       (clk),
     .rst_n     (rst_column_n[1]),
     .scan_en   (scan_en),
-    .valid_in  ({ingress1_ack_valid[5], ingress1_ack_valid[4], ingress1_ack_valid[1], ingress1_ack_valid[0]}),
-    .data_in   (ingress1_ack_flit),
-    .valid_out (ack1_far_valid),
-    .data_out  (ack1_far_flit)
+    .valid_in  ({ingress1_ack_valid[1], ingress1_ack_valid[0]}),
+    .data_in   (ingress1_ack_flit[0]),
+    .valid_out (ack1_far_valid[1:0]),
+    .data_out  (ack1_far_flit[0])
+  );
+
+  sf_spine_bus #(
+    .VALID_W (2),
+    .DATA_W  (47)
+  ) u_spine_ack1_south (
+    .clk       (clk),
+    .rst_n     (rst_column_n[1]),
+    .scan_en   (scan_en),
+    .valid_in  ({ingress1_ack_valid[5], ingress1_ack_valid[4]}),
+    .data_in   (ingress1_ack_flit[1]),
+    .valid_out (ack1_far_valid[3:2]),
+    .data_out  (ack1_far_flit[1])
   );
 
   // crossing response streams
@@ -378,11 +414,11 @@ module sf_cluster (
   );
 
   sf_spine_flags #(
-    .WIDTH (5)
+    .WIDTH (6)
   ) u_spine_status_west (
     .clk       (clk),
     .rst_n     (rst_column_n[1]),
-    .flags_in  ({peer_up1, slice_ready[7], slice_ready[6], slice_ready[3], slice_ready[2]}),
+    .flags_in  ({wrong_row1, peer_up1, slice_ready[7], slice_ready[6], slice_ready[3], slice_ready[2]}),
     .flags_out (status_west)
   );
 
@@ -398,7 +434,8 @@ module sf_cluster (
   // ---------------------------------------------------------------- slice connections
   // Half index h: west slices 0, 1, 4, 5 and east slices 2, 3, 6, 7.
   for (genvar h = 0; h < 4; h++) begin : g_half
-    localparam int WEST = (h / 2) * 4 + (h % 2);
+    localparam int ROW  = h / 2;
+    localparam int WEST = ROW * 4 + (h % 2);
     localparam int EAST = WEST + 2;
 
     assign slice_rst_n[WEST] = rst_column_n[WEST % 4];
@@ -412,9 +449,9 @@ module sf_cluster (
     assign in0_valid[EAST]  = req0_far_valid[h];
     assign in0_flit[EAST]   = {18'd0, req0_far_flit, 6'd0};
     assign ack0_valid[WEST] = ingress0_ack_valid[WEST];
-    assign ack0_flit[WEST]  = {1'b0, ingress0_ack_flit};
+    assign ack0_flit[WEST]  = {1'b0, ingress0_ack_flit[ROW]};
     assign ack0_valid[EAST] = ack0_far_valid[h];
-    assign ack0_flit[EAST]  = {1'b0, ack0_far_flit};
+    assign ack0_flit[EAST]  = {1'b0, ack0_far_flit[ROW]};
 
     assign ingress0_req_credit[WEST] = in0_credit[WEST];
     assign ingress0_req_credit[EAST] = credits_west[h];
@@ -429,9 +466,9 @@ module sf_cluster (
     assign in1_valid[WEST]  = req1_far_valid[h];
     assign in1_flit[WEST]   = {18'd0, req1_far_flit, 6'd0};
     assign ack1_valid[EAST] = ingress1_ack_valid[EAST];
-    assign ack1_flit[EAST]  = {1'b0, ingress1_ack_flit};
+    assign ack1_flit[EAST]  = {1'b0, ingress1_ack_flit[ROW]};
     assign ack1_valid[WEST] = ack1_far_valid[h];
-    assign ack1_flit[WEST]  = {1'b0, ack1_far_flit};
+    assign ack1_flit[WEST]  = {1'b0, ack1_far_flit[ROW]};
 
     assign ingress1_req_credit[EAST] = in1_credit[EAST];
     assign ingress1_req_credit[WEST] = credits_east[h];
@@ -561,11 +598,12 @@ module sf_cluster (
     .decode_hit    (decode_hit),
     .offset        (register_offset),
     .write         (register_write),
-    .write_bit     (ahb_hwdata[0]),
+    .write_bits    (ahb_hwdata[2:0]),
     .read_data     (register_data),
     .slice_ready   ({status_west[3:2], slice_ready[5:4], status_west[1:0], slice_ready[1:0]}),
     .alarm         (alarm),
     .peer_up       ({status_west[4], peer_up0}),
+    .ack_wrong_row ({status_west[5], wrong_row0}),
     .temperature   (temperature),
     .thr_droop     (thr_droop),
     .thr_temp      (thr_temp),

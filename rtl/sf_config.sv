@@ -13,13 +13,14 @@ module sf_config (
   output logic        decode_hit,
   input  logic [9:0]  offset,
   input  logic        write,
-  input  logic        write_bit,
+  input  logic [2:0]  write_bits,
   output logic [31:0] read_data,
 
   // status sources
   input  logic [7:0]  slice_ready,
   input  logic        alarm,
   input  logic [1:0]  peer_up,
+  input  logic [1:0]  ack_wrong_row,
   input  logic [9:0]  temperature,
   input  logic [7:0]  thr_droop,
   input  logic [9:0]  thr_temp,
@@ -54,21 +55,22 @@ module sf_config (
   assign ctrl_write   = write && (offset == OFFSET_CTRL);
   assign alarms_write = write && (offset == OFFSET_ALARMS);
   assign thresh_write = write && (offset == OFFSET_THRESH);
-  assign clear_write  = write && (offset == OFFSET_CLEAR) && write_bit;
+  assign clear_write  = write && (offset == OFFSET_CLEAR) && write_bits[0];
 
-  // ---------------------------------------------------------------- control and alarm
-  // An alarm in the cycle of the W1C write keeps the bit set.
-  logic alarm_seen;
+  // ---------------------------------------------------------------- control and alarms
+  // An alarm or a wrong-row ack in the cycle of the W1C write keeps its bit
+  // set.
+  logic [2:0] alarms;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_bias   <= 1'b0;
-      alarm_seen <= 1'b0;
+      cfg_bias <= 1'b0;
+      alarms   <= '0;
     end else begin
       if (ctrl_write) begin
-        cfg_bias <= write_bit;
+        cfg_bias <= write_bits[0];
       end
-      alarm_seen <= alarm || (alarm_seen && !(alarms_write && write_bit));
+      alarms <= {ack_wrong_row, alarm} | (alarms & ~({3{alarms_write}} & write_bits));
     end
   end
 
@@ -138,7 +140,7 @@ module sf_config (
       OFFSET_ID:     read_data = ID_VALUE;
       OFFSET_CTRL:   read_data = {31'd0, cfg_bias};
       OFFSET_STATUS: read_data = {21'd0, peer_up, alarm, slice_ready};
-      OFFSET_ALARMS: read_data = {31'd0, alarm_seen};
+      OFFSET_ALARMS: read_data = {29'd0, alarms};
       OFFSET_THRESH: read_data = {6'd0, thr_temp, 8'd0, thr_droop};
       OFFSET_TEMP:   read_data = {22'd0, temperature};
       default:       read_data = count_word;

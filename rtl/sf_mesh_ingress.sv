@@ -3,28 +3,30 @@
 // ============================================================================
 
 module sf_mesh_ingress (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
 
-  // mesh-stop port (request flit bits 61:6, ack flit bits 46:0)
-  input  logic        req_valid,
-  input  logic [55:0] req_flit,
-  output logic        req_credit,
-  input  logic        ack_valid,
-  input  logic [46:0] ack_flit,
-  output logic        ack_credit,
-  input  logic        peer_up,
-  output logic        peer_up_seen,
+  // mesh-stop port (request flit bits 61:6, ack flit bits 46:0, ack channel 0
+  // for the north row and 1 for the south row)
+  input  logic             req_valid,
+  input  logic [55:0]      req_flit,
+  output logic             req_credit,
+  input  logic [1:0]       ack_valid,
+  input  logic [1:0][46:0] ack_flit,
+  output logic [1:0]       ack_credit,
+  input  logic             peer_up,
+  output logic             peer_up_seen,
+  output logic             ack_wrong_row,
 
   // slices, far half already through the spine registers
-  input  logic [7:0]  slice_ready,
-  input  logic [7:0]  slice_req_credit,
-  input  logic [7:0]  slice_ack_credit,
-  output logic [7:0]  bus_valid,
-  output logic [55:0] bus_flit,
-  output logic [7:0]  ack_bus_valid,
-  output logic [46:0] ack_bus_flit
+  input  logic [7:0]       slice_ready,
+  input  logic [7:0]       slice_req_credit,
+  input  logic [7:0]       slice_ack_credit,
+  output logic [7:0]       bus_valid,
+  output logic [55:0]      bus_flit,
+  output logic [7:0]       ack_bus_valid,
+  output logic [1:0][46:0] ack_bus_flit
 );
 
   // ---------------------------------------------------------------- reset
@@ -37,22 +39,17 @@ module sf_mesh_ingress (
     rst_dist_q <= rst_n;
   end
 
-  // ---------------------------------------------------------------- input registers
+  // ---------------------------------------------------------------- request input register
   logic        req_valid_q;
   logic [55:0] req_q;
-  logic        ack_valid_q;
-  logic [46:0] ack_q;
   logic        req_in_clk;
-  logic        ack_in_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_dist_q) begin
       req_valid_q  <= 1'b0;
-      ack_valid_q  <= 1'b0;
       peer_up_seen <= 1'b0;
     end else begin
       req_valid_q  <= req_valid;
-      ack_valid_q  <= ack_valid;
       peer_up_seen <= peer_up;
     end
   end
@@ -68,28 +65,13 @@ module sf_mesh_ingress (
     req_q <= req_flit;
   end
 
-  sf_clock_gate u_ack_in_gate (
-    .clk         (clk),
-    .enable      (ack_valid),
-    .test_enable (scan_en),
-    .gated_clk   (ack_in_clk)
-  );
-
-  always_ff @(posedge ack_in_clk) begin
-    ack_q <= ack_flit;
-  end
-
-  // ---------------------------------------------------------------- buffers
+  // ---------------------------------------------------------------- request buffer
   // The owning slice is hashed and decoded on the way in, so selection only
   // matches it against the credit flags.
   logic [7:0]  req_has_credit;
   logic [7:0]  req_send_slice;
   logic [55:0] req_selected;
   logic        req_send;
-  logic        ack_head_valid;
-  logic [2:0]  ack_head_slice;
-  logic [46:0] ack_head;
-  logic        ack_move;
 
   sf_request_buffer #(
     .DEPTH (8),
@@ -107,63 +89,12 @@ module sf_mesh_ingress (
     .send_data        (req_selected)
   );
 
-  sf_fifo #(
-    .DEPTH (8),
-    .WIDTH (50)
-  ) u_ack_buffer (
-    .clk        (clk),
-    .rst_n      (rst_dist_q),
-    .scan_en    (scan_en),
-    .push       (ack_valid_q),
-    .push_data  ({sf_pkg::slice_of(ack_q[39:0]), ack_q}),
-    .pop        (ack_move),
-    .head_valid (ack_head_valid),
-    .head_data  ({ack_head_slice, ack_head}),
-    .full       ()
-  );
-
-  // ---------------------------------------------------------------- ack queues
-  // The buffer head moves into its slice's queue whenever that queue has room,
-  // so acks for a slice without credits hold back the others only once its
-  // queue is full.
-  logic [7:0]       queue_push;
-  logic [7:0]       queue_full;
-  logic [7:0]       queue_valid;
-  logic [7:0][46:0] queue_head;
-  logic [7:0]       ack_take;
-
-  // Decoded only when moving, so that an unwritten head never reaches the
-  // queues as an unknown in four-state simulation.
-  assign ack_move   = ack_head_valid && !queue_full[ack_head_slice];
-  assign queue_push = ack_move ? 8'd1 << ack_head_slice : 8'd0;
-
-  for (genvar slice = 0; slice < 8; slice++) begin : g_ack_queue
-    sf_fifo #(
-      .DEPTH (4),
-      .WIDTH (47)
-    ) u_queue (
-      .clk        (clk),
-      .rst_n      (rst_dist_q),
-      .scan_en    (scan_en),
-      .push       (queue_push[slice]),
-      .push_data  (ack_head),
-      .pop        (ack_take[slice]),
-      .head_valid (queue_valid[slice]),
-      .head_data  (queue_head[slice]),
-      .full       (queue_full[slice])
-    );
-  end
-
-  // ---------------------------------------------------------------- slice credits
+  // ---------------------------------------------------------------- request credits
   // The slices' credit pulses are registered here before the counters, so
   // that the wire from a slice across the half has a cycle of its own.
   logic [7:0]      slice_req_credit_q;
-  logic [7:0]      slice_ack_credit_q;
   logic [7:0][3:0] req_credits;
-  logic [7:0][2:0] ack_credits;
   logic [7:0]      req_take;
-  logic [7:0]      ack_request;
-  logic            ack_send;
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_req_credit
     assign req_has_credit[slice] = req_credits[slice] != 4'd0;
@@ -171,68 +102,26 @@ module sf_mesh_ingress (
 
   assign req_take = req_send_slice;
 
-  // The queues holding a credit of their slice take turns on the ack bus.
-  for (genvar slice = 0; slice < 8; slice++) begin : g_ack_request
-    assign ack_request[slice] = queue_valid[slice] && (ack_credits[slice] != 3'd0);
-  end
-
-  sf_round_robin #(
-    .N (8)
-  ) u_ack_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_dist_q),
-    .request (ack_request),
-    .grant   (ack_take)
-  );
-
-  assign ack_send = ack_take != '0;
-
   always_ff @(posedge clk) begin
     if (!rst_dist_q) begin
       slice_req_credit_q <= '0;
-      slice_ack_credit_q <= '0;
+      req_credits        <= '0;
     end else begin
       slice_req_credit_q <= slice_req_credit;
-      slice_ack_credit_q <= slice_ack_credit;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_dist_q) begin
-      req_credits <= '0;
-      ack_credits <= '0;
-    end else begin
       for (int slice = 0; slice < 8; slice++) begin
         req_credits[slice] <= req_credits[slice] + 4'(slice_req_credit_q[slice]) - 4'(req_take[slice]);
-        ack_credits[slice] <= ack_credits[slice] + 3'(slice_ack_credit_q[slice]) - 3'(ack_take[slice]);
       end
     end
   end
 
-  // ---------------------------------------------------------------- buses to the slices
-  logic        req_bus_clk;
-  logic        ack_bus_clk;
-  logic [46:0] ack_part [8];
-  logic [46:0] ack_selected;
-
-  for (genvar slice = 0; slice < 8; slice++) begin : g_ack_select
-    assign ack_part[slice] = queue_head[slice] & {47{ack_take[slice]}};
-  end
-
-  always_comb begin
-    ack_selected = '0;
-    for (int slice = 0; slice < 8; slice++) begin
-      ack_selected = ack_selected | ack_part[slice];
-    end
-  end
+  // ---------------------------------------------------------------- request bus
+  logic req_bus_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_dist_q) begin
-      bus_valid     <= '0;
-      ack_bus_valid <= '0;
+      bus_valid <= '0;
     end else begin
-      bus_valid     <= req_take;
-      ack_bus_valid <= ack_take;
+      bus_valid <= req_take;
     end
   end
 
@@ -247,18 +136,7 @@ module sf_mesh_ingress (
     bus_flit <= req_selected;
   end
 
-  sf_clock_gate u_ack_bus_gate (
-    .clk         (clk),
-    .enable      (ack_send),
-    .test_enable (scan_en),
-    .gated_clk   (ack_bus_clk)
-  );
-
-  always_ff @(posedge ack_bus_clk) begin
-    ack_bus_flit <= ack_selected;
-  end
-
-  // ---------------------------------------------------------------- mesh credits
+  // ---------------------------------------------------------------- link
   // Every slice's ready is registered here, at this end of the spine, so that
   // the wire from a far slice has a cycle of its own before the link decision.
   logic [7:0] slice_ready_q;
@@ -284,14 +162,182 @@ module sf_mesh_ingress (
     .credit (req_credit)
   );
 
-  sf_credit_return #(
-    .DEPTH (8)
-  ) u_ack_credit (
-    .clk    (clk),
-    .rst_n  (rst_dist_q),
-    .link   (link),
-    .free   (ack_move),
-    .credit (ack_credit)
-  );
+  // ---------------------------------------------------------------- ack channels
+  // Row r's channel serves slices 4r to 4r+3 through its own buffer, queues
+  // and bus.
+  logic [1:0] ack_drop;
+
+  for (genvar row = 0; row < 2; row++) begin : g_ack_row
+    logic             valid_q;
+    logic [46:0]      flit_q;
+    logic             in_clk;
+    logic [2:0]       owner;
+    logic             keep;
+    logic             head_valid;
+    logic [1:0]       head_column;
+    logic [46:0]      head;
+    logic             move;
+    logic [3:0]       queue_push;
+    logic [3:0]       queue_full;
+    logic [3:0]       queue_valid;
+    logic [3:0][46:0] queue_head;
+    logic [3:0]       slice_credit_q;
+    logic [3:0][2:0]  credits;
+    logic [3:0]       request;
+    logic [3:0]       take;
+    logic             send;
+    logic [46:0]      part [4];
+    logic [46:0]      selected;
+    logic [3:0]       bus_take_q;
+    logic [46:0]      bus_flit_q;
+    logic             bus_clk;
+
+    // input register
+    always_ff @(posedge clk) begin
+      if (!rst_dist_q) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= ack_valid[row];
+      end
+    end
+
+    sf_clock_gate u_in_gate (
+      .clk         (clk),
+      .enable      (ack_valid[row]),
+      .test_enable (scan_en),
+      .gated_clk   (in_clk)
+    );
+
+    always_ff @(posedge in_clk) begin
+      flit_q <= ack_flit[row];
+    end
+
+    // buffer
+    // An ack whose owner lies in the other row is dropped before the buffer
+    // and credited at once, since no slice of this row owns its line.
+    assign owner         = sf_pkg::slice_of(flit_q[39:0]);
+    assign keep          = valid_q && (owner[2] == 1'(row));
+    assign ack_drop[row] = valid_q && (owner[2] != 1'(row));
+
+    sf_fifo #(
+      .DEPTH (8),
+      .WIDTH (49)
+    ) u_buffer (
+      .clk        (clk),
+      .rst_n      (rst_dist_q),
+      .scan_en    (scan_en),
+      .push       (keep),
+      .push_data  ({owner[1:0], flit_q}),
+      .pop        (move),
+      .head_valid (head_valid),
+      .head_data  ({head_column, head}),
+      .full       ()
+    );
+
+    // queues
+    // The buffer head moves into its slice's queue whenever that queue has
+    // room, so acks for a slice without credits hold back the others only
+    // once its queue is full. The column is decoded only when moving, so that
+    // an unwritten head never reaches the queues as an unknown in four-state
+    // simulation.
+    assign move       = head_valid && !queue_full[head_column];
+    assign queue_push = move ? 4'd1 << head_column : 4'd0;
+
+    for (genvar column = 0; column < 4; column++) begin : g_queue
+      sf_fifo #(
+        .DEPTH (4),
+        .WIDTH (47)
+      ) u_queue (
+        .clk        (clk),
+        .rst_n      (rst_dist_q),
+        .scan_en    (scan_en),
+        .push       (queue_push[column]),
+        .push_data  (head),
+        .pop        (take[column]),
+        .head_valid (queue_valid[column]),
+        .head_data  (queue_head[column]),
+        .full       (queue_full[column])
+      );
+    end
+
+    // slice credits
+    // The queues holding a credit of their slice take turns on the bus.
+    for (genvar column = 0; column < 4; column++) begin : g_request
+      assign request[column] = queue_valid[column] && (credits[column] != 3'd0);
+    end
+
+    sf_round_robin #(
+      .N (4)
+    ) u_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_dist_q),
+      .request (request),
+      .grant   (take)
+    );
+
+    assign send = take != '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_dist_q) begin
+        slice_credit_q <= '0;
+        credits        <= '0;
+      end else begin
+        slice_credit_q <= slice_ack_credit[4 * row +: 4];
+        for (int column = 0; column < 4; column++) begin
+          credits[column] <= credits[column] + 3'(slice_credit_q[column]) - 3'(take[column]);
+        end
+      end
+    end
+
+    // bus to the row
+    for (genvar column = 0; column < 4; column++) begin : g_select
+      assign part[column] = queue_head[column] & {47{take[column]}};
+    end
+
+    assign selected = part[0] | part[1] | part[2] | part[3];
+
+    always_ff @(posedge clk) begin
+      if (!rst_dist_q) begin
+        bus_take_q <= '0;
+      end else begin
+        bus_take_q <= take;
+      end
+    end
+
+    sf_clock_gate u_bus_gate (
+      .clk         (clk),
+      .enable      (send),
+      .test_enable (scan_en),
+      .gated_clk   (bus_clk)
+    );
+
+    always_ff @(posedge bus_clk) begin
+      bus_flit_q <= selected;
+    end
+
+    assign ack_bus_valid[4 * row +: 4] = bus_take_q;
+    assign ack_bus_flit[row]           = bus_flit_q;
+
+    // mesh credits
+    sf_credit_return #(
+      .DEPTH (8),
+      .FREES (2)
+    ) u_credit (
+      .clk    (clk),
+      .rst_n  (rst_dist_q),
+      .link   (link),
+      .free   ({ack_drop[row], move}),
+      .credit (ack_credit[row])
+    );
+  end
+
+  // ---------------------------------------------------------------- wrong-row flag
+  always_ff @(posedge clk) begin
+    if (!rst_dist_q) begin
+      ack_wrong_row <= 1'b0;
+    end else begin
+      ack_wrong_row <= ack_drop != '0;
+    end
+  end
 
 endmodule

@@ -186,28 +186,50 @@ names  = ["ms0_req_flit[0]", "ms0_req_flit[1]", "ms0_req_flit[2]",
           "ms1_req_flit[71]", "ms1_req_flit[72]", "ms1_req_flit[73]",
           "ms1_req_flit[74]", "ms1_req_flit[75]", "ms1_req_flit[76]",
           "ms1_req_flit[77]", "ms1_req_flit[78]", "ms1_req_flit[79]",
-          "ms0_ack_flit[47]", "ms0_ack_flit[48]", "ms0_ack_flit[49]",
-          "ms0_ack_flit[50]", "ms0_ack_flit[51]", "ms0_ack_flit[52]",
-          "ms0_ack_flit[53]", "ms0_ack_flit[54]", "ms0_ack_flit[55]",
-          "ms0_ack_flit[56]", "ms0_ack_flit[57]", "ms0_ack_flit[58]",
-          "ms0_ack_flit[59]", "ms0_ack_flit[60]", "ms0_ack_flit[61]",
-          "ms0_ack_flit[62]", "ms0_ack_flit[63]", "ms0_ack_flit[64]",
-          "ms0_ack_flit[65]", "ms0_ack_flit[66]", "ms0_ack_flit[67]",
-          "ms0_ack_flit[68]", "ms0_ack_flit[69]", "ms0_ack_flit[70]",
-          "ms0_ack_flit[71]", "ms0_ack_flit[72]", "ms0_ack_flit[73]",
-          "ms0_ack_flit[74]", "ms0_ack_flit[75]", "ms0_ack_flit[76]",
-          "ms0_ack_flit[77]", "ms0_ack_flit[78]", "ms0_ack_flit[79]",
-          "ms1_ack_flit[47]", "ms1_ack_flit[48]", "ms1_ack_flit[49]",
-          "ms1_ack_flit[50]", "ms1_ack_flit[51]", "ms1_ack_flit[52]",
-          "ms1_ack_flit[53]", "ms1_ack_flit[54]", "ms1_ack_flit[55]",
-          "ms1_ack_flit[56]", "ms1_ack_flit[57]", "ms1_ack_flit[58]",
-          "ms1_ack_flit[59]", "ms1_ack_flit[60]", "ms1_ack_flit[61]",
-          "ms1_ack_flit[62]", "ms1_ack_flit[63]", "ms1_ack_flit[64]",
-          "ms1_ack_flit[65]", "ms1_ack_flit[66]", "ms1_ack_flit[67]",
-          "ms1_ack_flit[68]", "ms1_ack_flit[69]", "ms1_ack_flit[70]",
-          "ms1_ack_flit[71]", "ms1_ack_flit[72]", "ms1_ack_flit[73]",
-          "ms1_ack_flit[74]", "ms1_ack_flit[75]", "ms1_ack_flit[76]",
-          "ms1_ack_flit[77]", "ms1_ack_flit[78]", "ms1_ack_flit[79]"]
+          "ms0_ack0_flit[47]", "ms0_ack0_flit[48]", "ms0_ack0_flit[49]",
+          "ms0_ack0_flit[50]", "ms0_ack0_flit[51]", "ms0_ack0_flit[52]",
+          "ms0_ack0_flit[53]", "ms0_ack0_flit[54]", "ms0_ack0_flit[55]",
+          "ms0_ack0_flit[56]", "ms0_ack0_flit[57]", "ms0_ack0_flit[58]",
+          "ms0_ack0_flit[59]", "ms0_ack0_flit[60]", "ms0_ack0_flit[61]",
+          "ms0_ack0_flit[62]", "ms0_ack0_flit[63]", "ms0_ack0_flit[64]",
+          "ms0_ack0_flit[65]", "ms0_ack0_flit[66]", "ms0_ack0_flit[67]",
+          "ms0_ack0_flit[68]", "ms0_ack0_flit[69]", "ms0_ack0_flit[70]",
+          "ms0_ack0_flit[71]", "ms0_ack0_flit[72]", "ms0_ack0_flit[73]",
+          "ms0_ack0_flit[74]", "ms0_ack0_flit[75]", "ms0_ack0_flit[76]",
+          "ms0_ack0_flit[77]", "ms0_ack0_flit[78]", "ms0_ack0_flit[79]",
+          "ms0_ack1_flit[47]", "ms0_ack1_flit[48]", "ms0_ack1_flit[49]",
+          "ms0_ack1_flit[50]", "ms0_ack1_flit[51]", "ms0_ack1_flit[52]",
+          "ms0_ack1_flit[53]", "ms0_ack1_flit[54]", "ms0_ack1_flit[55]",
+          "ms0_ack1_flit[56]", "ms0_ack1_flit[57]", "ms0_ack1_flit[58]",
+          "ms0_ack1_flit[59]", "ms0_ack1_flit[60]", "ms0_ack1_flit[61]",
+          "ms0_ack1_flit[62]", "ms0_ack1_flit[63]", "ms0_ack1_flit[64]",
+          "ms0_ack1_flit[65]", "ms0_ack1_flit[66]", "ms0_ack1_flit[67]",
+          "ms0_ack1_flit[68]", "ms0_ack1_flit[69]", "ms0_ack1_flit[70]",
+          "ms0_ack1_flit[71]", "ms0_ack1_flit[72]", "ms0_ack1_flit[73]",
+          "ms0_ack1_flit[74]", "ms0_ack1_flit[75]", "ms0_ack1_flit[76]",
+          "ms0_ack1_flit[77]", "ms0_ack1_flit[78]", "ms0_ack1_flit[79]",
+          "ms1_ack0_flit[47]", "ms1_ack0_flit[48]", "ms1_ack0_flit[49]",
+          "ms1_ack0_flit[50]", "ms1_ack0_flit[51]", "ms1_ack0_flit[52]",
+          "ms1_ack0_flit[53]", "ms1_ack0_flit[54]", "ms1_ack0_flit[55]",
+          "ms1_ack0_flit[56]", "ms1_ack0_flit[57]", "ms1_ack0_flit[58]",
+          "ms1_ack0_flit[59]", "ms1_ack0_flit[60]", "ms1_ack0_flit[61]",
+          "ms1_ack0_flit[62]", "ms1_ack0_flit[63]", "ms1_ack0_flit[64]",
+          "ms1_ack0_flit[65]", "ms1_ack0_flit[66]", "ms1_ack0_flit[67]",
+          "ms1_ack0_flit[68]", "ms1_ack0_flit[69]", "ms1_ack0_flit[70]",
+          "ms1_ack0_flit[71]", "ms1_ack0_flit[72]", "ms1_ack0_flit[73]",
+          "ms1_ack0_flit[74]", "ms1_ack0_flit[75]", "ms1_ack0_flit[76]",
+          "ms1_ack0_flit[77]", "ms1_ack0_flit[78]", "ms1_ack0_flit[79]",
+          "ms1_ack1_flit[47]", "ms1_ack1_flit[48]", "ms1_ack1_flit[49]",
+          "ms1_ack1_flit[50]", "ms1_ack1_flit[51]", "ms1_ack1_flit[52]",
+          "ms1_ack1_flit[53]", "ms1_ack1_flit[54]", "ms1_ack1_flit[55]",
+          "ms1_ack1_flit[56]", "ms1_ack1_flit[57]", "ms1_ack1_flit[58]",
+          "ms1_ack1_flit[59]", "ms1_ack1_flit[60]", "ms1_ack1_flit[61]",
+          "ms1_ack1_flit[62]", "ms1_ack1_flit[63]", "ms1_ack1_flit[64]",
+          "ms1_ack1_flit[65]", "ms1_ack1_flit[66]", "ms1_ack1_flit[67]",
+          "ms1_ack1_flit[68]", "ms1_ack1_flit[69]", "ms1_ack1_flit[70]",
+          "ms1_ack1_flit[71]", "ms1_ack1_flit[72]", "ms1_ack1_flit[73]",
+          "ms1_ack1_flit[74]", "ms1_ack1_flit[75]", "ms1_ack1_flit[76]",
+          "ms1_ack1_flit[77]", "ms1_ack1_flit[78]", "ms1_ack1_flit[79]"]
 reason = "Request bits 79:62 and address bits 5:0 are ignored, and ack bits 79:47 at the mesh ports are ignored (interface, flit layouts)."
 
 # ============================================================================
