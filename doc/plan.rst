@@ -236,7 +236,8 @@ Unit                    Function
                         request buffer, an ack buffer for each slice row with an ack queue for
                         each slice of the row behind it, slice hash, each slice's ``ready``
                         registered, a credit counter for each slice, one request bus to the
-                        slices and one ack bus to each row
+                        slices and one ack bus to each row, and the flag of an ack on the
+                        wrong row's channel
 ``sf_mesh_egress``      two, ``u_egress0`` (west half) and ``u_egress1`` (east half): the half's
                         responses, its snoops and data-array commands on one channel of each
                         kind for each slice row, the far-port responses merged into one
@@ -369,13 +370,15 @@ The distribution registers are listed below with the loads that they reset.
    * - ``u_rst_column1/rst_dist_q``
      - 2
      - ``rst_n`` of ``u_slice1`` and ``u_slice5``, and the spine registers
-       toward the west half (``u_spine_req1``, ``u_spine_ack1``,
+       toward the west half (``u_spine_req1``, ``u_spine_ack1_north``,
+       ``u_spine_ack1_south``,
        ``u_spine_rsp_west``, ``u_spine_credits_west``, ``u_spine_status_west``,
        ``u_spine_events_west``)
    * - ``u_rst_column2/rst_dist_q``
      - 2
      - ``rst_n`` of ``u_slice2`` and ``u_slice6``, and the spine registers
-       toward the east half (``u_spine_req0``, ``u_spine_ack0``,
+       toward the east half (``u_spine_req0``, ``u_spine_ack0_north``,
+       ``u_spine_ack0_south``,
        ``u_spine_rsp_east``, ``u_spine_credits_east``, ``u_spine_status_east``)
    * - ``u_rst_column3/rst_dist_q``
      - 2
