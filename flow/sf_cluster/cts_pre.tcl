@@ -4,7 +4,7 @@
 
 # The top's registers and the slices are fed by two branches from one root
 # buffer above the clock pin. The register branch is an H-tree along the
-# spine: a repeater and a half buffer each way, a buffer at the middle of
+# spine: a buffer beside the root, a repeater and a half buffer each way, a buffer at the middle of
 # each slice column, trunk buffers, region buffers and the clock gates or
 # leaf buffers. The slice branch reaches the eight slice clock pins through a
 # buffer for each half and one for each column, so that the pins lead the
@@ -132,10 +132,15 @@ foreach side {west east} pair {{0 1} {2 3}} {
 # Root
 # ---------------------------------------------------------------------------
 
-set root [clock_drive_groups [list [concat $register_tops $slice_tops]] BUFx24_ASAP7_75t_L clock_root]
+# The register branch starts with a buffer of its own beside the root. Without
+# it the slices' registers ran 46 ps behind the top's at SS in flat timing
+# (run C5, against the plan's 25 ps), about one buffer's delay.
+set register_top [clock_drive_groups [list $register_tops] BUFx24_ASAP7_75t_L clock_register]
+set root [clock_drive_groups [list [concat $register_top $slice_tops]] BUFx24_ASAP7_75t_L clock_root]
 set pin [lindex [[$block findBTerm clk] getBPins] 0]
 set box [$pin getBBox]
 [[lindex $root 0] getInst] setLocation [$box xMin] [expr { [$box yMax] + round(2.0 * $dbu) }]
+[[lindex $register_top 0] getInst] setLocation [$box xMin] [expr { [$box yMax] + round(4.0 * $dbu) }]
 
 global_connect
 utl::info FLW 964 "Clock tree: [llength $leaves] leaf buffers, [llength $gates] gates,\

@@ -49,16 +49,17 @@ proc cluster::place_south { names xs } {
 # ---------------------------------------------------------------- mesh ports
 # Port 0 on the west edge and port 1 on the east edge, inside the spine band
 # on M4, which carries no power there. Channels run from south to north:
-# the south row's snoop and data-array channels, req, ack, rsp, the north
-# row's data-array and snoop channels, then the link signals. At 576 pins an
-# edge they stand two M4 tracks apart.
+# the south row's snoop, data-array and ack channels, req, rsp, the north
+# row's ack, data-array and snoop channels, then the link signals. At 658
+# pins an edge they stand two M4 tracks apart, which takes 63.1 um of the
+# 64 um band.
 foreach port {ms0 ms1} x [list 0 $cluster::die_w] {
-  set names [cluster::ports [lmap channel {snp1 dac1 req ack rsp dac0 snp0} { string cat ${port}_${channel}_* }]]
+  set names [cluster::ports [lmap channel {snp1 dac1 ack1 req rsp ack0 dac0 snp0} { string cat ${port}_${channel}_* }]]
   lappend names {*}[cluster::ports [list ${port}_up ${port}_peer_up]]
 
   set track_pitch 0.048
   set track_offset 0.012
-  set room [expr {$cluster::spine - 2.0}]
+  set room [expr {$cluster::spine - 0.6}]
   set step [expr {max(2, int($room / [llength $names] / $track_pitch)) * $track_pitch}]
   set y [expr {($cluster::spine_lo + $cluster::spine_hi - $step * ([llength $names] - 1)) / 2.0}]
   set y [expr {$track_offset + round(($y - $track_offset) / $track_pitch) * $track_pitch}]
