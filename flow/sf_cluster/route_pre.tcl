@@ -61,36 +61,46 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 970 "Port nets over the slices kept from repair: $kept, drivers made BUFx12f: $resized."
 
-# ---------------------------------------------------------------- margins and channels
-# The router took those nets along the south margin on M2 to M6 and up a
-# channel between two slices on M2 and M3, up to 363 um of thin metal
-# (scan_in[20] and ahb_haddr[2] in run C5), which left port pins at up to
-# 1.43 ns of slew and the AHB-Lite inputs 100 ps short. M2 to M6 are blocked
-# outside the spine and the slices, so that they cross a slice on M7.
-set dbu $cluster::dbu
-set die_w [expr {round($cluster::die_w * $dbu)}]
-set die_h [expr {round($cluster::die_h * $dbu)}]
-set spine_lo [expr {round($cluster::spine_lo * $dbu)}]
-set spine_hi [expr {round($cluster::spine_hi * $dbu)}]
-set areas [list [list 0 0 $die_w [expr {round($cluster::margin_y * $dbu)}]] \
-  [list 0 [expr {$die_h - round($cluster::margin_y * $dbu)}] $die_w $die_h]]
-foreach low [list 0 $spine_hi] high [list $spine_lo $die_h] {
-  set x 0
-  foreach column $cluster::column_x {
-    lappend areas [list $x $low [expr {round($column * $dbu)}] $high]
-    set x [expr {round(($column + $cluster::slice_w) * $dbu)}]
+# ---------------------------------------------------------------- channels
+# The router took those nets along the south margin and up a channel between
+# two slices on M2 to M5, up to 363 um of thin metal (scan_in[20] and
+# ahb_haddr[2] in run C5), which left port pins at up to 1.43 ns of slew and
+# the AHB-Lite inputs 100 ps short. M2 to M6 are blocked in the channels and
+# beside the rows, so that the nets cross a slice on M7. The south and north
+# margins stay open: with them blocked too, a pin under one of a slice's M7
+# straps had no way to the next free M7 track, and global routing overflowed
+# (9,846, first attempt of run C6).
+set slices {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "sf_slice" } {
+    lappend slices [$inst getBBox]
   }
-  lappend areas [list $x $low $die_w $high]
+}
+set rows [dict create]
+foreach box $slices {
+  dict lappend rows [$box yMin] $box
+}
+set die [$block getDieArea]
+set areas {}
+dict for {y boxes} $rows {
+  set boxes [lsort -integer -index 0 [lmap box $boxes { list [$box xMin] [$box xMax] [$box yMin] [$box yMax] }]]
+  set x [$die xMin]
+  foreach box $boxes {
+    lassign $box x0 x1 y0 y1
+    lappend areas [list $x $y0 $x0 $y1]
+    set x $x1
+  }
+  lappend areas [list $x $y0 [$die xMax] $y1]
 }
 set blocked 0
 foreach layer {M2 M3 M4 M5 M6} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   foreach area $areas {
     lassign $area x0 y0 x1 y1
-    if { $x1 > $x0 && $y1 > $y0 } {
+    if { $x1 > $x0 } {
       odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 $y1
       incr blocked
     }
   }
 }
-utl::info FLW 937 "Routing blockages outside the spine and the slices: $blocked on M2 to M6."
+utl::info FLW 900 "Routing blockages in the channels and beside the slice rows: $blocked on M2 to M6."
