@@ -129,11 +129,13 @@ slice-final:     $(FLOW_STATE)/sf_slice/stamp/final
 
 # Timing repair on the routed slice, as variant eco, then its final report
 # and GDS. eco.tcl chooses the Vt swaps and eco_apply.tcl makes them on a
-# copy of the routed base. The stage runs again when the routed base, the
-# content of its scripts and settings, or the ORFS command line changes.
+# copy of the routed base, and eco_repair.tcl sizes the drivers that still
+# break the slew limit and routes their nets again. The stage runs again when
+# the routed base, the content of its scripts and settings, or the ORFS
+# command line changes.
 slice_eco_results := $(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
 slice_eco_orfs     = $(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco
-slice_eco_inputs  := $(addprefix flow/sf_slice/,eco.tcl eco_apply.tcl setup.tcl final_report.tcl config.mk) \
+slice_eco_inputs  := $(addprefix flow/sf_slice/,eco.tcl eco_apply.tcl eco_repair.tcl setup.tcl final_report.tcl config.mk) \
   $(FLOW_LIBRARY)
 
 $(FLOW_STATE)/sf_slice/hash/eco: $(flow_hash_force)
@@ -151,6 +153,9 @@ $(FLOW_STATE)/sf_slice/stamp/eco: $(FLOW_STATE)/sf_slice/hash/eco $(FLOW_STATE)/
 	    RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply \
 	    ECO_BASE_RESULTS=$(CURDIR)/$(slice_base_results) || exit 1; \
 	fi
+	$(slice_eco_orfs) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair \
+	  ECO_BASE_RESULTS=$(CURDIR)/$(slice_base_results)
 	cp $(slice_eco_results)/6_1_fill.sdc $(slice_eco_results)/6_final.sdc
 	$(slice_eco_orfs) do-6_report do-gds
 	@touch $@

@@ -1,0 +1,217 @@
+# ============================================================================
+# eco_repair.tcl: slew repair by sizing on the routed slice
+# ============================================================================
+
+# The Vt swaps left 13 pins over the 320 ps slew limit at SS, all loads of one
+# 57-pin select net driven by a BUFx5 in SLVT already (sign-off of run S12e).
+# Each such driver takes the next wider buffer until its pins fall 5% below
+# the limit. The wider cell is legalized with every other cell held, and only
+# the nets of the resized cells and of their neighbours are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(FLOW_BLOCK)/setup.tcl
+source $::env(LAYER_PARASITICS_FILE)
+
+# The swaps kept every wire, so the base's extraction holds for the swapped
+# database.
+set base $::env(ECO_BASE_RESULTS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base/6_final.spef
+}
+read_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# ---------------------------------------------------------------- violators
+proc eco_slew_pins { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if { [llength $pins] != $count } {
+    utl::error FLW 985 "ECO repair: read [llength $pins] slew violators of $count."
+  }
+  return $pins
+}
+
+proc eco_slew_nets { } {
+  set nets [dict create]
+  foreach name [eco_slew_pins] {
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      utl::error FLW 986 "ECO repair: slew violator $name is not a cell pin."
+    }
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  return [dict keys $nets]
+}
+
+proc eco_net_violates { net_name } {
+  foreach name [eco_slew_pins] {
+    if { [get_full_name [get_nets -of_objects [get_pins $name]]] == $net_name } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Buffers by drive strength
+set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+set_max_transition 304 [current_design]
+set nets [eco_slew_nets]
+utl::info FLW 987 "ECO repair: [llength $nets] nets with pins within 5% of the slew limit."
+if { $nets == {} } {
+  set_max_transition 320 [current_design]
+  utl::info FLW 988 "ECO repair: nothing to repair, the database stands."
+  exit
+}
+
+set hold_before [worst_slack -min]
+set resized {}
+foreach net_name $nets {
+  set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+  if { [llength $driver] != 1 } {
+    utl::error FLW 989 "ECO repair: net $net_name has [llength $driver] drivers."
+  }
+  set cell [get_cells -of_objects $driver]
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> size flavour] } {
+    utl::error FLW 990 "ECO repair: $net_name is driven by $master, not a buffer."
+  }
+  set step [lsearch $ladder $size]
+  while { [eco_net_violates $net_name] && $step < [llength $ladder] - 1 } {
+    incr step
+    set wider [$db findMaster [lindex $ladder $step]_ASAP7_75t_$flavour]
+    if { $wider != "NULL" } {
+      replace_cell $cell [$wider getName]
+    }
+  }
+  lappend resized $inst
+  utl::info FLW 991 "ECO repair: [$inst getName] from $master to [[$inst getMaster] getName] on $net_name."
+}
+set left [sta::max_slew_violation_count]
+set_max_transition 320 [current_design]
+set hold_after [worst_slack -min]
+utl::info FLW 992 [format "ECO repair: %d pins within 5%% of the slew limit left; hold WNS %.1f ps before, %.1f ps after." \
+  $left $hold_before $hold_after]
+if { $hold_after < 0 && $hold_after < $hold_before } {
+  utl::error FLW 993 "ECO repair: the sizing breaks hold."
+}
+
+# ---------------------------------------------------------------- legalize
+# Every cell that the sizing did not touch is held in place.
+remove_fillers
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $resized $inst] < 0 } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# ---------------------------------------------------------------- routing
+# The nets of each resized cell, and of the cells within 1 um of it, lose
+# their wires: a wider cell can cover a neighbour's only pin access point
+# (DRT-1231, run S10).
+set reach [ord::microns_to_dbu 1.0]
+set touched [dict create]
+foreach inst $resized {
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if { [[$other getMaster] isBlock] } {
+      continue
+    }
+    if { [$near xMax] + $reach >= [$box xMin] && [$near xMin] - $reach <= [$box xMax] &&
+         [$near yMax] + $reach >= [$box yMin] && [$near yMin] - $reach <= [$box yMax] } {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isSpecial] } {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 994 "ECO repair: [llength $resized] cells resized, [dict size $touched] nets to route again."
+
+if { [info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) != "" } {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+global_route -congestion_iterations 30
+
+# The router can stop on a pin of an untouched net whose every access point a
+# kept wire now covers (DRT-1231, run S12e). That net loses its wires too, and
+# the routing starts again. The pins are read from this session's log.
+set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_repair_drc.rpt -verbose 1 } message] } {
+    break
+  }
+  if { $attempt == 4 || ![string match "*DRT-1231*" $message] } {
+    utl::error FLW 996 "ECO repair: detailed routing failed in attempt $attempt: $message"
+  }
+  set in [open $log]
+  set text [read $in]
+  close $in
+  set freed 0
+  foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if { $inst == "NULL" } {
+      utl::error FLW 997 "ECO repair: pin $pin_name of DRT-1231 not found."
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  if { !$freed } {
+    utl::error FLW 998 "ECO repair: DRT-1231 named no net that still had wires."
+  }
+  utl::info FLW 999 "ECO repair: attempt $attempt stopped on DRT-1231, $freed more nets lose their wires."
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Every connected signal net must have its wires again.
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+       [$net getWire] == "NULL" } {
+    incr unrouted
+  }
+}
+if { $unrouted } {
+  utl::error FLW 995 "ECO repair: $unrouted signal nets have no wires."
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
