@@ -1,12 +1,18 @@
 # ============================================================================
-# eco_repair.tcl: slew repair by sizing on the routed slice
+# eco_repair.tcl: slew repair by sizing and cloning on the routed slice
 # ============================================================================
 
 # The Vt swaps left 13 pins over the 320 ps slew limit at SS, all loads of one
 # 57-pin select net driven by a BUFx5 in SLVT already (sign-off of run S12e).
-# Each such driver takes the next wider buffer until its pins fall 5% below
-# the limit. The wider cell is legalized with every other cell held, and only
-# the nets of the resized cells and of their neighbours are routed again.
+# Each net with a pin within 10% of the limit is repaired at its driver. On a
+# net whose loads spread over more than 30 um the wire dominates: there a
+# copy of the driver, fed from the same input, takes the half of the loads
+# farthest from it. A wider driver alone left such a net (60 um, 28 loads)
+# at 327.5 ps at FF once rerouted, while the flow's extraction read 301 ps
+# (run S12e2), hence the 10%. Otherwise the driver takes the next wider
+# buffer until its pins fall below that margin. New and resized cells are
+# legalized with every other cell held, and only their nets and those of
+# their neighbours are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -67,9 +73,9 @@ proc eco_net_violates { net_name } {
 # Buffers by drive strength
 set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 
-set_max_transition 304 [current_design]
+set_max_transition 288 [current_design]
 set nets [eco_slew_nets]
-utl::info FLW 987 "ECO repair: [llength $nets] nets with pins within 5% of the slew limit."
+utl::info FLW 987 "ECO repair: [llength $nets] nets with pins within 10% of the slew limit."
 if { $nets == {} } {
   set_max_transition 320 [current_design]
   utl::info FLW 988 "ECO repair: nothing to repair, the database stands."
@@ -78,6 +84,7 @@ if { $nets == {} } {
 
 set hold_before [worst_slack -min]
 set resized {}
+set split_nets {}
 foreach net_name $nets {
   set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
   if { [llength $driver] != 1 } {
@@ -89,6 +96,51 @@ foreach net_name $nets {
   if { ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> size flavour] } {
     utl::error FLW 990 "ECO repair: $net_name is driven by $master, not a buffer."
   }
+  # Loads and their spread
+  set db_net [[$inst findITerm Y] getNet]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$db_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set span [expr { max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([ord::microns_to_dbu 1.0]) }]
+
+  if { $span > 30.0 } {
+    # The farther half of the loads by distance from the driver goes to a copy
+    lassign [$inst getLocation] driver_x driver_y
+    set ranked [lsort -real -index 3 [lmap load $loads {
+      lassign $load iterm x y
+      list $iterm $x $y [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    }]]
+    set far [lrange $ranked [expr { [llength $ranked] / 2 }] end]
+    set copy_name [$inst getName]_far
+    set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+    set centre_x [expr { round([tcl::mathfunc::double [expr [join [lmap load $far { lindex $load 1 }] +]]] / [llength $far]) }]
+    set centre_y [expr { round([tcl::mathfunc::double [expr [join [lmap load $far { lindex $load 2 }] +]]] / [llength $far]) }]
+    $copy setLocation $centre_x $centre_y
+    $copy setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block ${copy_name}_net]
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$copy findITerm Y] connect $far_net
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    lappend resized $copy
+    lappend split_nets $db_net [[$inst findITerm A] getNet]
+    utl::info FLW 982 [format "ECO repair: %s copied as %s for %d of %d loads spread over %.1f um." \
+      [$inst getName] $copy_name [llength $far] [llength $loads] $span]
+    continue
+  }
+
   set step [lsearch $ladder $size]
   while { [eco_net_violates $net_name] && $step < [llength $ladder] - 1 } {
     incr step
@@ -103,7 +155,7 @@ foreach net_name $nets {
 set left [sta::max_slew_violation_count]
 set_max_transition 320 [current_design]
 set hold_after [worst_slack -min]
-utl::info FLW 992 [format "ECO repair: %d pins within 5%% of the slew limit left; hold WNS %.1f ps before, %.1f ps after." \
+utl::info FLW 992 [format "ECO repair: %d pins within 10%% of the slew limit left; hold WNS %.1f ps before, %.1f ps after." \
   $left $hold_before $hold_after]
 if { $hold_after < 0 && $hold_after < $hold_before } {
   utl::error FLW 993 "ECO repair: the sizing breaks hold."
@@ -149,13 +201,16 @@ foreach inst $resized {
     }
   }
 }
+foreach net $split_nets {
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 994 "ECO repair: [llength $resized] cells resized, [dict size $touched] nets to route again."
+utl::info FLW 994 "ECO repair: [llength $resized] cells resized or added, [dict size $touched] nets to route again."
 
 if { [info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) != "" } {
   source $::env(FASTROUTE_TCL)
