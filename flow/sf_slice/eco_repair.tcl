@@ -70,8 +70,26 @@ proc eco_net_violates { net_name } {
   return 0
 }
 
-# Buffers by drive strength
-set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+# Wider cells of the same function and flavour, with the same pins, weakest
+# first
+proc eco_wider_masters { master } {
+  if { ![regexp {^([A-Za-z0-9]+)x([0-9p]+)(f?)_ASAP7_75t_([A-Z]+)$} [$master getName] -> family drive fast flavour] } {
+    return {}
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+  set own [string map {p .} $drive]
+  set wider {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if { [regexp "^${family}x(\[0-9p\]+)f?_ASAP7_75t_${flavour}\$" [$candidate getName] -> other]
+           && [string map {p .} $other] > $own
+           && [lsort [lmap mterm [$candidate getMTerms] { $mterm getName }]] == $pins } {
+        lappend wider [list [string map {p .} $other] [$candidate getName]]
+      }
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $wider] { lindex $entry 1 }]
+}
 
 set_max_transition 288 [current_design]
 set nets [eco_slew_nets]
@@ -93,11 +111,19 @@ foreach net_name $nets {
   set cell [get_cells -of_objects $driver]
   set inst [sta::sta_to_db_inst $cell]
   set master [[$inst getMaster] getName]
-  if { ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> size flavour] } {
-    utl::error FLW 990 "ECO repair: $net_name is driven by $master, not a buffer."
+  set output [lindex [split [get_full_name $driver] /] end]
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      incr outputs
+    }
   }
+  if { $outputs != 1 } {
+    utl::error FLW 990 "ECO repair: $net_name is driven by $master with $outputs connected outputs."
+  }
+
   # Loads and their spread
-  set db_net [[$inst findITerm Y] getNet]
+  set db_net [[$inst findITerm $output] getNet]
   set loads {}
   set xs {}
   set ys {}
@@ -132,22 +158,25 @@ foreach net_name $nets {
       $iterm disconnect
       $iterm connect $far_net
     }
-    [$copy findITerm Y] connect $far_net
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm $output] connect $far_net
+    lappend split_nets $db_net
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        lappend split_nets [$iterm getNet]
+      }
+    }
     lappend resized $copy
-    lappend split_nets $db_net [[$inst findITerm A] getNet]
     utl::info FLW 982 [format "ECO repair: %s copied as %s for %d of %d loads spread over %.1f um." \
       [$inst getName] $copy_name [llength $far] [llength $loads] $span]
     continue
   }
 
-  set step [lsearch $ladder $size]
-  while { [eco_net_violates $net_name] && $step < [llength $ladder] - 1 } {
-    incr step
-    set wider [$db findMaster [lindex $ladder $step]_ASAP7_75t_$flavour]
-    if { $wider != "NULL" } {
-      replace_cell $cell [$wider getName]
+  foreach wider [eco_wider_masters [$inst getMaster]] {
+    if { ![eco_net_violates $net_name] } {
+      break
     }
+    replace_cell $cell $wider
   }
   lappend resized $inst
   utl::info FLW 991 "ECO repair: [$inst getName] from $master to [[$inst getMaster] getName] on $net_name."
