@@ -145,9 +145,11 @@ export PRE_FINAL_REPORT_TCL  = $(CLUSTER_DIR)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(CLUSTER_DIR)/final_report.tcl
 
 # Sign-off holds the slice cell of the top's GDS to the slice's own GDS, so
-# that is merged in. The sensor's layout comes from its own team and stays an
+# that is merged in from the slice's final database, whichever folder the
+# views come from. The sensor's layout comes from its own team and stays an
 # empty cell, as the SRAMs do inside the slice.
-export ADDITIONAL_GDS  = $(SLICE_VIEWS)/6_final.gds
+SLICE_GDS ?= $(PROJECT_DIR)/build/flow/sf_slice/results/asap7/sf_slice/eco/6_final.gds
+export ADDITIONAL_GDS  = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*|droop_sensor
 
 # Hand-off views: one Liberty view a corner, typical for the chip's TT run
