@@ -1,16 +1,18 @@
 # ============================================================================
-# eco_repair.tcl: slew repair by sizing and cloning on the routed slice
+# eco_repair.tcl: slew repair by sizing and buffering on the routed slice
 # ============================================================================
 
 # The Vt swaps left 13 pins over the 320 ps slew limit at SS, all loads of one
 # 57-pin select net driven by a BUFx5 in SLVT already (sign-off of run S12e).
-# Each net with a pin within 10% of the limit is repaired at its driver. On a
+# Each net with a pin within 5% of the limit is repaired at its driver. On a
 # net whose loads spread over more than 30 um the wire dominates: there a
-# copy of the driver, fed from the same input, takes the half of the loads
-# farthest from it. A wider driver alone left such a net (60 um, 28 loads)
-# at 327.5 ps at FF once rerouted, while the flow's extraction read 301 ps
-# (run S12e2), hence the 10%. Otherwise the driver takes the next wider
-# buffer until its pins fall below that margin. New and resized cells are
+# buffer near the half of the loads farthest from the driver takes them. A
+# wider driver alone left such a net (60 um, 28 loads) at 327.5 ps at FF once
+# rerouted (run S12e2), and a copy of the driver fed from its input lost
+# 13 ps of setup where that input net was routed again (run S12e3), so the
+# buffer hangs on the output net and the input nets keep their wires.
+# Otherwise the driver takes the next wider cell of its function until its
+# pins fall below the margin. New and resized cells are
 # legalized with every other cell held, and only their nets and those of
 # their neighbours are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -91,9 +93,9 @@ proc eco_wider_masters { master } {
   return [lmap entry [lsort -real -index 0 $wider] { lindex $entry 1 }]
 }
 
-set_max_transition 288 [current_design]
+set_max_transition 304 [current_design]
 set nets [eco_slew_nets]
-utl::info FLW 987 "ECO repair: [llength $nets] nets with pins within 10% of the slew limit."
+utl::info FLW 987 "ECO repair: [llength $nets] nets with pins within 5% of the slew limit."
 if { $nets == {} } {
   set_max_transition 320 [current_design]
   utl::info FLW 988 "ECO repair: nothing to repair, the database stands."
@@ -127,48 +129,44 @@ foreach net_name $nets {
   set loads {}
   set xs {}
   set ys {}
-  foreach iterm [$db_net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-      lappend xs $x
-      lappend ys $y
-    }
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+    set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [[$load_inst findITerm [lindex [split [get_full_name $pin] /] end]] getAvgXY] found x y
+    lappend loads [list $pin $x $y]
+    lappend xs $x
+    lappend ys $y
   }
   set span [expr { max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([ord::microns_to_dbu 1.0]) }]
 
   if { $span > 30.0 } {
-    # The farther half of the loads by distance from the driver goes to a copy
+    # The farther half of the loads by distance from the driver, behind a buffer
     lassign [$inst getLocation] driver_x driver_y
     set ranked [lsort -real -index 3 [lmap load $loads {
       lassign $load iterm x y
       list $iterm $x $y [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
     }]]
     set far [lrange $ranked [expr { [llength $ranked] / 2 }] end]
-    set copy_name [$inst getName]_far
-    set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
     set centre_x [expr { round([tcl::mathfunc::double [expr [join [lmap load $far { lindex $load 1 }] +]]] / [llength $far]) }]
     set centre_y [expr { round([tcl::mathfunc::double [expr [join [lmap load $far { lindex $load 2 }] +]]] / [llength $far]) }]
-    $copy setLocation $centre_x $centre_y
-    $copy setPlacementStatus PLACED
-    set far_net [odb::dbNet_create $block ${copy_name}_net]
-    foreach load $far {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $far_net
+    set buffer_master BUFx6f_ASAP7_75t_SL
+    if { [string match BUF* $master] } {
+      set buffer_master $master
     }
-    [$copy findITerm $output] connect $far_net
+    set copy_name [$inst getName]_far
+    set far_pins [lmap load $far { lindex $load 0 }]
+    insert_buffer -net $net_name -load_pins $far_pins -buffer_cell $buffer_master \
+      -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]] \
+      -buffer_name $copy_name -net_name ${copy_name}_net
+    set far_net [get_nets -of_objects [lindex $far_pins 0]]
+    set copy [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $far_net -filter "direction==output"]]]
+    if { [[$copy getMaster] getName] != $buffer_master } {
+      utl::error FLW 983 "ECO repair: no buffer was inserted on $net_name."
+    }
     lappend split_nets $db_net
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-        lappend split_nets [$iterm getNet]
-      }
-    }
     lappend resized $copy
-    utl::info FLW 982 [format "ECO repair: %s copied as %s for %d of %d loads spread over %.1f um." \
-      [$inst getName] $copy_name [llength $far] [llength $loads] $span]
+    utl::info FLW 982 [format "ECO repair: %s drives the %d farthest of %d loads, spread over %.1f um, through %s." \
+      [$inst getName] [llength $far] [llength $loads] $span [$copy getName]]
     continue
   }
 
@@ -184,7 +182,7 @@ foreach net_name $nets {
 set left [sta::max_slew_violation_count]
 set_max_transition 320 [current_design]
 set hold_after [worst_slack -min]
-utl::info FLW 992 [format "ECO repair: %d pins within 10%% of the slew limit left; hold WNS %.1f ps before, %.1f ps after." \
+utl::info FLW 992 [format "ECO repair: %d pins within 5%% of the slew limit left; hold WNS %.1f ps before, %.1f ps after." \
   $left $hold_before $hold_after]
 if { $hold_after < 0 && $hold_after < $hold_before } {
   utl::error FLW 993 "ECO repair: the sizing breaks hold."
