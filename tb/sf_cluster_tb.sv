@@ -65,9 +65,9 @@ module sf_cluster_tb;
   logic        req_valid  [2];
   logic [79:0] req_flit   [2];
   logic        req_credit [2];
-  logic        ack_valid  [2];
-  logic [79:0] ack_flit   [2];
-  logic        ack_credit [2];
+  logic        ack_valid  [2][2];
+  logic [79:0] ack_flit   [2][2];
+  logic        ack_credit [2][2];
   logic        rsp_valid  [2];
   logic [79:0] rsp_flit   [2];
   logic        rsp_credit [2];
@@ -112,9 +112,12 @@ module sf_cluster_tb;
     .ms0_req_valid   (req_valid[0]),
     .ms0_req_flit    (req_flit[0]),
     .ms0_req_credit  (req_credit[0]),
-    .ms0_ack_valid   (ack_valid[0]),
-    .ms0_ack_flit    (ack_flit[0]),
-    .ms0_ack_credit  (ack_credit[0]),
+    .ms0_ack0_valid  (ack_valid[0][0]),
+    .ms0_ack0_flit   (ack_flit[0][0]),
+    .ms0_ack0_credit (ack_credit[0][0]),
+    .ms0_ack1_valid  (ack_valid[0][1]),
+    .ms0_ack1_flit   (ack_flit[0][1]),
+    .ms0_ack1_credit (ack_credit[0][1]),
     .ms0_rsp_valid   (rsp_valid[0]),
     .ms0_rsp_flit    (rsp_flit[0]),
     .ms0_rsp_credit  (rsp_credit[0]),
@@ -135,9 +138,12 @@ module sf_cluster_tb;
     .ms1_req_valid   (req_valid[1]),
     .ms1_req_flit    (req_flit[1]),
     .ms1_req_credit  (req_credit[1]),
-    .ms1_ack_valid   (ack_valid[1]),
-    .ms1_ack_flit    (ack_flit[1]),
-    .ms1_ack_credit  (ack_credit[1]),
+    .ms1_ack0_valid  (ack_valid[1][0]),
+    .ms1_ack0_flit   (ack_flit[1][0]),
+    .ms1_ack0_credit (ack_credit[1][0]),
+    .ms1_ack1_valid  (ack_valid[1][1]),
+    .ms1_ack1_flit   (ack_flit[1][1]),
+    .ms1_ack1_credit (ack_credit[1][1]),
     .ms1_rsp_valid   (rsp_valid[1]),
     .ms1_rsp_flit    (rsp_flit[1]),
     .ms1_rsp_credit  (rsp_credit[1]),
@@ -188,17 +194,18 @@ module sf_cluster_tb;
   longint first_send   [2];
   int     resets;
 
-  // Senders toward the cluster. A credit pulsed by the cluster is usable for
-  // a flit that reaches the port MESH_LOOP cycles later at the earliest.
+  // Senders toward the cluster, with the two ack channels of a port indexed
+  // by slice row. A credit pulsed by the cluster is usable for a flit that
+  // reaches the port MESH_LOOP cycles later at the earliest.
   int     req_credits  [2];
-  int     ack_credits  [2];
+  int     ack_credits  [2][2];
   int     req_returned [2];
-  int     ack_returned [2];
+  int     ack_returned [2][2];
   longint req_arrive   [2][$];
-  longint ack_arrive   [2][$];
+  longint ack_arrive   [2][2][$];
   int     tx_delay;
-  int     link_acks    [2];
-  bit     link_done    [2];
+  int     link_acks    [2][2];
+  bit     link_done    [2][2];
   bit     exact_link;
 
   // Receivers of the output channels, rx_depth entries each. A flit taken
@@ -233,16 +240,19 @@ module sf_cluster_tb;
   int        set_open      [bit [12:0]];
   longint    set_last      [bit [12:0]];
 
-  // Acks toward the cluster
+  // Acks toward the cluster. The channel is the row of the slice that owns
+  // the line, except for the acks that are sent on the other row on purpose.
   typedef struct {
     bit [47:0] flit;
     longint    due;
     longint    origin;
     bit        stale;
     int        port;
+    int        channel;
   } ack_out_t;
   ack_out_t  ack_queue[$];
   bit        record_acks;
+  int        stale_sent [2][2];
   longint    ack_sent_cycle[bit [46:0]];
   bit        hold_inv_acks;
   int        inv_ack_port;
@@ -304,10 +314,10 @@ module sf_cluster_tb;
   int     open_count         [2];
   int     window_requests    [2];
   int     window_quarters    [4];
-  int     window_acks        [2];
+  int     window_acks        [2][2];
   int     window_no_request  [2];
-  int     window_no_ack      [2];
-  int     window_ack_stalled;
+  int     window_no_ack      [2][2];
+  int     window_ack_stalled [2];
   int     window_flits       [2][CHANNELS];
   int     window_no_credit   [2][CHANNELS];
   int     window_responses   [2];
@@ -315,11 +325,11 @@ module sf_cluster_tb;
   int     window_latency_max [2];
   int     window_rsp_idle    [2];
   longint sent_requests      [2][$];
-  longint sent_acks          [2][$];
-  longint window_hold        [2][2];
-  int     window_hold_max    [2][2];
-  int     window_hold_min    [2][2];
-  int     window_returns     [2][2];
+  longint sent_acks          [2][2][$];
+  longint window_hold        [2][3];
+  int     window_hold_max    [2][3];
+  int     window_hold_min    [2][3];
+  int     window_returns     [2][3];
 
   // Cached lines that the data-array load phases read, and when each was last sent
   bit [39:0] hit_pool[$];
@@ -397,6 +407,15 @@ module sf_cluster_tb;
   function automatic string channel_name(int port, int channel);
     string names[CHANNELS] = '{"rsp", "snp0", "snp1", "dac0", "dac1"};
     return $sformatf("ms%0d_%s", port, names[channel]);
+  endfunction
+
+  function automatic string ack_name(int port, int row);
+    return $sformatf("ms%0d_ack%0d", port, row);
+  endfunction
+
+  // Ack credits that the mesh side of a channel holds or has on their way
+  function automatic int ack_credits_held(int port, int row);
+    return ack_credits[port][row] + ack_arrive[port][row].size();
   endfunction
 
   // ==========================================================================
@@ -676,11 +695,12 @@ module sf_cluster_tb;
 
   function automatic void queue_ack(bit [39:0] line, int pair, int kind, longint due);
     ack_out_t ack;
-    ack.flit   = sf_ref_pkg::ack_flit(line, pair, kind);
-    ack.due    = due;
-    ack.origin = cycle;
-    ack.stale  = 1'b0;
-    ack.port   = -1;
+    ack.flit    = sf_ref_pkg::ack_flit(line, pair, kind);
+    ack.due     = due;
+    ack.origin  = cycle;
+    ack.stale   = 1'b0;
+    ack.port    = -1;
+    ack.channel = row_of(int'(slice_of_line(line)));
     line_touch[line] = 1'b1;
     // A pair answers a snoop only after its own CompAck of the line
     if (kind != ACK_COMP) begin
@@ -884,15 +904,17 @@ module sf_cluster_tb;
   task automatic clear_mesh();
     for (int p = 0; p < 2; p++) begin
       req_credits[p]  = 0;
-      ack_credits[p]  = 0;
       req_returned[p] = 0;
-      ack_returned[p] = 0;
       req_arrive[p].delete();
-      ack_arrive[p].delete();
       sent_requests[p].delete();
-      sent_acks[p].delete();
-      link_acks[p]    = 0;
-      link_done[p]    = 0;
+      for (int r = 0; r < 2; r++) begin
+        ack_credits[p][r]  = 0;
+        ack_returned[p][r] = 0;
+        ack_arrive[p][r].delete();
+        sent_acks[p][r].delete();
+        link_acks[p][r]    = 0;
+        link_done[p][r]    = 0;
+      end
       rx_started[p]   = 0;
       up_cycle[p]     = -1;
       credit_cycle[p] = -1;
@@ -936,7 +958,7 @@ module sf_cluster_tb;
   task automatic step();
     bit        sampled_rst_n;
     bit        s_req_credit [2];
-    bit        s_ack_credit [2];
+    bit        s_ack_credit [2][2];
     bit        s_valid      [2][CHANNELS];
     bit [79:0] s_flit       [2][CHANNELS];
     bit        s_up         [2];
@@ -951,7 +973,8 @@ module sf_cluster_tb;
     sampled_rst_n = rst_n;
     for (int p = 0; p < 2; p++) begin
       s_req_credit[p] = req_credit[p];
-      s_ack_credit[p] = ack_credit[p];
+      s_ack_credit[p][0] = ack_credit[p][0];
+      s_ack_credit[p][1] = ack_credit[p][1];
       s_valid[p][RSP] = rsp_valid[p];
       s_flit[p][RSP]  = rsp_flit[p];
       for (int r = 0; r < 2; r++) begin
@@ -984,7 +1007,7 @@ module sf_cluster_tb;
       // Every flop has seen the reset by its fifth edge; one more is allowed
       if (reset_edges >= 7) begin
         for (int p = 0; p < 2; p++) begin
-          bit active = s_req_credit[p] || s_ack_credit[p] || s_up[p];
+          bit active = s_req_credit[p] || s_ack_credit[p][0] || s_ack_credit[p][1] || s_up[p];
           for (int c = 0; c < CHANNELS; c++) active |= s_valid[p][c];
           if (active) begin
             fail($sformatf("port %0d drives a credit, flit or msP_up in reset", p));
@@ -996,15 +1019,15 @@ module sf_cluster_tb;
       end
       for (int p = 0; p < 2; p++) begin
         req_valid[p]  <= 1'b0;
-        ack_valid[p]  <= 1'b0;
         rsp_credit[p] <= 1'b0;
         for (int r = 0; r < 2; r++) begin
+          ack_valid[p][r]  <= 1'b0;
+          ack_flit[p][r]   <= {random64(), 16'(random64())};
           snp_credit[p][r] <= 1'b0;
           dac_credit[p][r] <= 1'b0;
         end
         peer_up[p]    <= 1'b0;
         req_flit[p]   <= {random64(), 16'(random64())};
-        ack_flit[p]   <= {random64(), 16'(random64())};
       end
       ahb_hsel          <= 1'b0;
       ahb_htrans        <= 2'd0;
@@ -1112,7 +1135,7 @@ module sf_cluster_tb;
     // ---------------------------------------------------------------- credits from the cluster
     for (int p = 0; p < 2; p++) begin
       bit peer = peer_cycle[p] >= 0 && cycle >= release_cycle + peer_cycle[p];
-      if (s_req_credit[p] || s_ack_credit[p]) begin
+      if (s_req_credit[p] || s_ack_credit[p][0] || s_ack_credit[p][1]) begin
         if (!peer) fail($sformatf("port %0d returned a credit before ms%0d_peer_up", p, p));
         if (cycle - release_cycle < CREDIT_EDGE - (reset_test_mode ? 2 : 0)) begin
           fail($sformatf("port %0d returned a credit %0d cycles after reset, before the slices can be ready",
@@ -1121,7 +1144,9 @@ module sf_cluster_tb;
         if (credit_cycle[p] < 0) credit_cycle[p] = cycle;
       end
       if (s_req_credit[p] && sent_requests[p].size() > 0) hold_time(p, 0, cycle - sent_requests[p].pop_front());
-      if (s_ack_credit[p] && sent_acks[p].size() > 0) hold_time(p, 1, cycle - sent_acks[p].pop_front());
+      for (int r = 0; r < 2; r++) begin
+        if (s_ack_credit[p][r] && sent_acks[p][r].size() > 0) hold_time(p, 1 + r, cycle - sent_acks[p][r].pop_front());
+      end
       if (s_req_credit[p]) begin
         req_arrive[p].push_back(cycle + MESH_LOOP + below(tx_delay + 1));
         req_returned[p]++;
@@ -1129,17 +1154,20 @@ module sf_cluster_tb;
           fail($sformatf("port %0d request credits above %0d", p, REQ_DEPTH));
         end
       end
-      // The first unbroken run of ack credits is the cluster's ack depth. No
-      // ack is sent before that run ends, so none of them frees an entry.
-      if (s_ack_credit[p]) begin
-        ack_arrive[p].push_back(cycle + MESH_LOOP + below(tx_delay + 1));
-        ack_returned[p]++;
-        if (!link_done[p]) link_acks[p]++;
-        if (ack_credits[p] + ack_arrive[p].size() > (link_done[p] ? link_acks[p] : ACK_DEPTH)) begin
-          fail($sformatf("port %0d ack credits above %0d", p, link_done[p] ? link_acks[p] : ACK_DEPTH));
+      // The first unbroken run of credits on an ack channel is that
+      // channel's depth. No ack is sent on it before that run ends, so none
+      // of them frees an entry.
+      for (int r = 0; r < 2; r++) begin
+        if (s_ack_credit[p][r]) begin
+          ack_arrive[p][r].push_back(cycle + MESH_LOOP + below(tx_delay + 1));
+          ack_returned[p][r]++;
+          if (!link_done[p][r]) link_acks[p][r]++;
+          if (ack_credits[p][r] + ack_arrive[p][r].size() > (link_done[p][r] ? link_acks[p][r] : ACK_DEPTH)) begin
+            fail($sformatf("%s credits above %0d", ack_name(p, r), link_done[p][r] ? link_acks[p][r] : ACK_DEPTH));
+          end
+        end else if (link_acks[p][r] > 0) begin
+          link_done[p][r] = 1'b1;
         end
-      end else if (link_acks[p] > 0) begin
-        link_done[p] = 1'b1;
       end
       for (int i = req_arrive[p].size() - 1; i >= 0; i--) begin
         if (req_arrive[p][i] <= cycle + 1) begin
@@ -1147,10 +1175,12 @@ module sf_cluster_tb;
           req_credits[p]++;
         end
       end
-      for (int i = ack_arrive[p].size() - 1; i >= 0; i--) begin
-        if (ack_arrive[p][i] <= cycle + 1) begin
-          ack_arrive[p].delete(i);
-          ack_credits[p]++;
+      for (int r = 0; r < 2; r++) begin
+        for (int i = ack_arrive[p][r].size() - 1; i >= 0; i--) begin
+          if (ack_arrive[p][r][i] <= cycle + 1) begin
+            ack_arrive[p][r].delete(i);
+            ack_credits[p][r]++;
+          end
         end
       end
     end
@@ -1236,56 +1266,69 @@ module sf_cluster_tb;
     end
 
     // ---------------------------------------------------------------- acks, by either port
+    // Each ack goes on the channel of its row, and by whichever port reaches
+    // it first in a random order of the ports
     order[0] = below(2);
     order[1] = 1 - order[0];
     for (int k = 0; k < 2; k++) begin
-      int p    = order[k];
-      int pick = -1;
-      if (ack_credits[p] > 0 && link_done[p]) begin
-        foreach (ack_queue[i]) begin
-          if (ack_queue[i].due > cycle + 1) continue;
-          if (hold_inv_acks && ack_queue[i].flit[46:45] != 2'(ACK_COMP)) continue;
-          if (inv_ack_port >= 0 && inv_ack_port != p && ack_queue[i].flit[46:45] != 2'(ACK_COMP)) continue;
-          if (ack_queue[i].port >= 0 && ack_queue[i].port != p) continue;
-          pick = i;
-          break;
+      int p = order[k];
+      for (int r = 0; r < 2; r++) begin
+        int pick = -1;
+        if (ack_credits[p][r] > 0 && link_done[p][r]) begin
+          foreach (ack_queue[i]) begin
+            bit answer = ack_queue[i].flit[46:45] != 2'(ACK_COMP);
+            if (ack_queue[i].channel != r || ack_queue[i].due > cycle + 1) continue;
+            if (ack_queue[i].port >= 0 && ack_queue[i].port != p) continue;
+            if (!ack_queue[i].stale && answer && hold_inv_acks) continue;
+            if (!ack_queue[i].stale && answer && inv_ack_port >= 0 && inv_ack_port != p) continue;
+            pick = i;
+            break;
+          end
         end
-      end
-      if (pick >= 0) begin
-        ack_out_t ack = ack_queue[pick];
-        bit [79:0] wide;
-        int        slice;
-        ack_queue.delete(pick);
-        ack_credits[p]--;
-        sent_acks[p].push_back(cycle + 1);
-        if (ack.flit[46:45] == 2'(ACK_COMP)) busy.delete({ack.flit[44:40], ack.flit[39:0]});
-        wide        = {random64(), 16'(random64())};
-        wide[46:0]  = ack.flit[46:0];
-        ack_valid[p] <= 1'b1;
-        ack_flit[p]  <= wide;
-        if (record_acks) ack_sent_cycle[ack.flit[46:0]] = cycle + 1;
-        if (ack.flit[46:45] == 2'(ACK_COMP) && !ack.stale) begin
-          compack_sent++;
-          if (cycle + 1 - ack.origin > compack_delay_max) compack_delay_max = int'(cycle + 1 - ack.origin);
-          if (cycle + 1 - ack.origin > 8 && ack.due <= ack.origin + 8) compack_late++;
+        if (pick >= 0) begin
+          ack_out_t  ack = ack_queue[pick];
+          bit [79:0] wide;
+          int        slice;
+          ack_queue.delete(pick);
+          ack_credits[p][r]--;
+          sent_acks[p][r].push_back(cycle + 1);
+          if (ack.flit[46:45] == 2'(ACK_COMP) && !ack.stale) busy.delete({ack.flit[44:40], ack.flit[39:0]});
+          wide       = {random64(), 16'(random64())};
+          wide[46:0] = ack.flit[46:0];
+          ack_valid[p][r] <= 1'b1;
+          ack_flit[p][r]  <= wide;
+          if (record_acks && !ack.stale) ack_sent_cycle[ack.flit[46:0]] = cycle + 1;
+          if (ack.stale) stale_sent[p][r]++;
+          if (ack.flit[46:45] == 2'(ACK_COMP) && !ack.stale) begin
+            compack_sent++;
+            if (cycle + 1 - ack.origin > compack_delay_max) compack_delay_max = int'(cycle + 1 - ack.origin);
+            if (cycle + 1 - ack.origin > 8 && ack.due <= ack.origin + 8) compack_late++;
+          end
+          slice = int'(slice_of_line(ack.flit[39:0]));
+          if (slice == trace_slice) begin
+            $display("trace %0d: %s ack %s%s", cycle + 1, ack_name(p, r), ack_text(ack.flit),
+                     ack.stale ? " (dropped)" : "");
+          end
+          if (!ack.stale) scoreboard[slice].take_ack(ack.flit, cycle + 2);
+          if (cycle + 1 >= window_start && cycle + 1 < window_end) window_acks[p][r]++;
+        end else begin
+          ack_valid[p][r] <= 1'b0;
+          ack_flit[p][r]  <= {random64(), 16'(random64())};
         end
-        slice = int'(slice_of_line(ack.flit[39:0]));
-        if (slice == trace_slice) $display("trace %0d: port %0d ack %s", cycle + 1, p, ack_text(ack.flit));
-        if (!ack.stale) scoreboard[slice].take_ack(ack.flit, cycle + 2);
-        if (cycle + 1 >= window_start && cycle + 1 < window_end) window_acks[p]++;
-      end else begin
-        ack_valid[p] <= 1'b0;
-        ack_flit[p]  <= {random64(), 16'(random64())};
       end
     end
 
     // ---------------------------------------------------------------- ack statistics
     if (cycle + 1 >= window_start && cycle + 1 < window_end) begin
-      for (int p = 0; p < 2; p++) if (ack_credits[p] == 0) window_no_ack[p]++;
-      foreach (ack_queue[i]) begin
-        if (ack_queue[i].due <= cycle + 1) begin
-          window_ack_stalled++;
-          break;
+      for (int p = 0; p < 2; p++) begin
+        for (int r = 0; r < 2; r++) if (ack_credits[p][r] == 0) window_no_ack[p][r]++;
+      end
+      for (int r = 0; r < 2; r++) begin
+        foreach (ack_queue[i]) begin
+          if (ack_queue[i].channel == r && ack_queue[i].due <= cycle + 1) begin
+            window_ack_stalled[r]++;
+            break;
+          end
         end
       end
     end
@@ -1346,22 +1389,33 @@ module sf_cluster_tb;
     rst_n = 1'b1;
   endtask
 
-  // Both depths go out one pulse a cycle, and only runs with exact_link set
-  // hold the ack depth to the specification's figure
+  function automatic bit links_done();
+    for (int p = 0; p < 2; p++) begin
+      if (req_returned[p] < REQ_DEPTH || !link_done[p][0] || !link_done[p][1]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Every depth goes out one pulse a cycle, and only runs with exact_link set
+  // hold each ack channel's depth to the specification's figure
   task automatic wait_ready(int limit = 1200);
     longint start = cycle;
-    while ((req_returned[0] < REQ_DEPTH || req_returned[1] < REQ_DEPTH || !link_done[0] || !link_done[1]) &&
-           cycle - start < limit) @(stepped);
+    while (!links_done() && cycle - start < limit) @(stepped);
     if (req_returned[0] < REQ_DEPTH || req_returned[1] < REQ_DEPTH) fail("request credits never returned in full");
     for (int p = 0; p < 2; p++) begin
-      if (!link_done[p]) fail($sformatf("port %0d returned no ack credit", p));
-      if (exact_link && link_acks[p] != ACK_DEPTH) begin
-        fail($sformatf("port %0d returned %0d ack credits after reset, not %0d", p, link_acks[p], ACK_DEPTH));
-        exact_link = 1'b0;
+      for (int r = 0; r < 2; r++) begin
+        if (!link_done[p][r]) fail($sformatf("%s returned no credit", ack_name(p, r)));
+        if (exact_link && link_acks[p][r] != ACK_DEPTH) begin
+          fail($sformatf("%s returned %0d credits after reset, not %0d", ack_name(p, r), link_acks[p][r],
+                         ACK_DEPTH));
+          exact_link = 1'b0;
+        end
       end
     end
-    if (link_acks[0] != ACK_DEPTH || link_acks[1] != ACK_DEPTH) begin
-      note($sformatf("ack depth returned after reset: %0d and %0d", link_acks[0], link_acks[1]));
+    if (link_acks[0][0] != ACK_DEPTH || link_acks[0][1] != ACK_DEPTH ||
+        link_acks[1][0] != ACK_DEPTH || link_acks[1][1] != ACK_DEPTH) begin
+      note($sformatf("ack depths returned after reset: %0d %0d on port 0, %0d %0d on port 1", link_acks[0][0],
+                     link_acks[0][1], link_acks[1][0], link_acks[1][1]));
     end
   endtask
 
@@ -1558,11 +1612,12 @@ module sf_cluster_tb;
   // An ack that matches no entry is dropped by the slice, so no checker sees it
   function automatic void queue_stale_ack(bit [39:0] line, int pair, int kind, int port);
     ack_out_t ack;
-    ack.flit   = sf_ref_pkg::ack_flit(line, pair, kind);
-    ack.due    = cycle + 1;
-    ack.origin = cycle;
-    ack.stale  = 1'b1;
-    ack.port   = port;
+    ack.flit    = sf_ref_pkg::ack_flit(line, pair, kind);
+    ack.due     = cycle + 1;
+    ack.origin  = cycle;
+    ack.stale   = 1'b1;
+    ack.port    = port;
+    ack.channel = row_of(int'(slice_of_line(line)));
     ack_queue.push_back(ack);
   endfunction
 
@@ -2045,14 +2100,16 @@ module sf_cluster_tb;
   // ==========================================================================
 
   function automatic void clear_window();
-    window_accepts     = 0;
-    window_ack_stalled = 0;
+    window_accepts = 0;
     for (int q = 0; q < 4; q++) window_quarters[q] = 0;
     for (int p = 0; p < 2; p++) begin
+      window_ack_stalled[p] = 0;
       window_requests[p]    = 0;
-      window_acks[p]        = 0;
       window_no_request[p]  = 0;
-      window_no_ack[p]      = 0;
+      for (int r = 0; r < 2; r++) begin
+        window_acks[p][r]   = 0;
+        window_no_ack[p][r] = 0;
+      end
       window_starved[p]     = 0;
       window_commands[p]    = 0;
       window_reads[p]       = 0;
@@ -2060,7 +2117,7 @@ module sf_cluster_tb;
       window_latency[p]     = 0;
       window_latency_max[p] = 0;
       window_rsp_idle[p]    = 0;
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < 3; k++) begin
         window_hold[p][k]     = 0;
         window_hold_max[p][k] = 0;
         window_hold_min[p][k] = -1;
@@ -2093,9 +2150,10 @@ module sf_cluster_tb;
     longint length = window_end - window_start;
     for (int p = 0; p < 2; p++) begin
       string text;
-      text = $sformatf("%s: port %0d per kcycle: req %0d (%0d without credit), ack %0d (%0d without credit)",
+      text = $sformatf("%s: port %0d per kcycle: req %0d (%0d without credit), ack0 %0d (%0d), ack1 %0d (%0d)",
                        label, p, window_requests[p] * 1000 / length, window_no_request[p] * 1000 / length,
-                       window_acks[p] * 1000 / length, window_no_ack[p] * 1000 / length);
+                       window_acks[p][0] * 1000 / length, window_no_ack[p][0] * 1000 / length,
+                       window_acks[p][1] * 1000 / length, window_no_ack[p][1] * 1000 / length);
       for (int c = 0; c < CHANNELS; c++) begin
         text = {text, $sformatf(", %s %0d (%0d)", channel_name(p, c), window_flits[p][c] * 1000 / length,
                                 window_no_credit[p][c] * 1000 / length)};
@@ -2104,15 +2162,16 @@ module sf_cluster_tb;
       note($sformatf("%s: port %0d response latency %0d on average, at most %0d; no response in %0d per 1,000 cycles with %0d or more requests open",
                      label, p, int'(window_latency[p] / ((window_responses[p] > 0) ? window_responses[p] : 1)),
                      window_latency_max[p], window_rsp_idle[p] * 1000 / length, 2 * REQ_DEPTH));
-      for (int k = 0; k < 2; k++) begin
-        int count = (window_returns[p][k] > 0) ? window_returns[p][k] : 1;
+      for (int k = 0; k < 3; k++) begin
+        string kinds[3] = '{"request", "ack0", "ack1"};
+        int    count    = (window_returns[p][k] > 0) ? window_returns[p][k] : 1;
         note($sformatf("%s: port %0d %s entries held %0d.%02d cycles on average from flit to credit, %0d to %0d",
-                       label, p, k ? "ack" : "request", int'(window_hold[p][k] / count),
+                       label, p, kinds[k], int'(window_hold[p][k] / count),
                        int'((window_hold[p][k] * 100 / count) % 100), window_hold_min[p][k], window_hold_max[p][k]));
       end
     end
-    note($sformatf("%s: an ack due and not sent in %0d per 1,000 cycles", label,
-                   window_ack_stalled * 1000 / length));
+    note($sformatf("%s: an ack due and not sent in %0d (north row) and %0d (south row) per 1,000 cycles", label,
+                   window_ack_stalled[0] * 1000 / length, window_ack_stalled[1] * 1000 / length));
     note($sformatf("%s: accepts per kcycle in each quarter of the window %0d %0d %0d %0d", label,
                    window_quarters[0] * 4000 / length, window_quarters[1] * 4000 / length,
                    window_quarters[2] * 4000 / length, window_quarters[3] * 4000 / length));
@@ -2130,9 +2189,11 @@ module sf_cluster_tb;
         fail($sformatf("port %0d holds %0d request credits at rest, not %0d", p,
                        req_credits[p] + req_arrive[p].size(), REQ_DEPTH));
       end
-      if (ack_credits[p] + ack_arrive[p].size() != link_acks[p]) begin
-        fail($sformatf("port %0d holds %0d ack credits at rest, not the %0d returned at link-up", p,
-                       ack_credits[p] + ack_arrive[p].size(), link_acks[p]));
+      for (int r = 0; r < 2; r++) begin
+        if (ack_credits_held(p, r) != link_acks[p][r]) begin
+          fail($sformatf("%s: mesh stop holds %0d credits at rest, not the %0d returned at link-up", ack_name(p, r),
+                         ack_credits_held(p, r), link_acks[p][r]));
+        end
       end
       for (int c = 0; c < CHANNELS; c++) begin
         if (rx_credits[p][c] != rx_depth || rx_owed[p][c] != 0 || rx_free[p][c].size() != 0) begin
@@ -2219,6 +2280,17 @@ module sf_cluster_tb;
                  $sformatf("COUNT slice %0d back-invalidations", s));
       ahb_expect(base + 12, 32'(parity_upsets[s] - base_parity[s]), $sformatf("COUNT slice %0d parity errors", s));
     end
+    flag_audit();
+  endtask
+
+  // No ack of the bench's pairs is on the wrong row's channel, so ALARMS
+  // must not flag one
+  task automatic flag_audit();
+    bit [31:0] flags;
+    ahb_read(32'h00C, flags);
+    if (flags[2:1] != 2'b00) begin
+      fail($sformatf("ALARMS reads %08h, flagging an ack on the wrong row's channel where none was sent", flags));
+    end
   endtask
 
   task automatic clear_counters();
@@ -2278,15 +2350,19 @@ module sf_cluster_tb;
   // crossing and egress path carries what fully hashed lines give it. One
   // port to a slice keeps its lookup order visible at the ports, which the
   // checker needs once sets fill and ages and victim-buffer order decide.
+  // The figure is read over the second half of the run, once most
+  // allocations spill from full victim buffers.
   task automatic run_workload();
     longint ready;
     int     rate;
+    int     duration;
     int     length;
     int     total;
     int     share[5];
     int     target[5] = '{50, 20, 10, 10, 10};
-    if (!$value$plusargs("workload_cycles=%d", length)) length = 20000;
-    watchdog = length + 4000;
+    if (!$value$plusargs("workload_cycles=%d", duration)) duration = 40000;
+    length   = duration / 2;
+    watchdog = cycle + duration + 6000;
     set_ack_window(64);
     start_cluster();
     set_bias(1'b1);
@@ -2299,8 +2375,8 @@ module sf_cluster_tb;
     rx_delay = 0;
     ready        = cycle;
     clear_window();
-    window_start = ready + 200;
-    window_end   = window_start + length;
+    window_end   = ready + duration;
+    window_start = window_end - length;
     generate_on[0] = 1'b1;
     generate_on[1] = 1'b1;
     wait_until_cycle(window_end);
@@ -2308,6 +2384,9 @@ module sf_cluster_tb;
     rate = int'((longint'(window_accepts) * 1000) / length);
     $display("FIGURE accepts_per_kcycle %0d", rate);
     port_report($sformatf("workload, mesh-stop depth %0d", rx_depth));
+    note($sformatf("workload: ack flits per 1,000 cycles %s %0d, %s %0d, %s %0d, %s %0d",
+                   ack_name(0, 0), window_acks[0][0] * 1000 / length, ack_name(0, 1), window_acks[0][1] * 1000 / length,
+                   ack_name(1, 0), window_acks[1][0] * 1000 / length, ack_name(1, 1), window_acks[1][1] * 1000 / length));
 
     // The mix that was presented
     total = 0;
@@ -2415,17 +2494,27 @@ module sf_cluster_tb;
 
   // ---------------------------------------------------------------- ack path
   // A west slice whose acks are held up by a stopped data-array channel, by
-  // each port in turn, while acks for east slices go by the same port
+  // each port in turn and once in each row, while acks for east slices of
+  // both rows go by the same port. Then acks on the other row's channel.
   task automatic run_acks();
-    int west[4] = '{0, 1, 4, 5};
-    int first;
-    watchdog = 20000;
+    int north;
+    int column;
+    watchdog = cycle + 20000;
     start_cluster();
     set_bias(1'b1);
     default_traffic();
     record_acks = 1'b1;
-    first = below(4);
-    for (int port = 0; port < 2; port++) ack_sweep(west[(first + port) % 4], port);
+    north = below(2);
+    for (int port = 0; port < 2; port++) begin
+      int row = (port == north) ? 0 : 1;
+      ack_sweep(4 * row + below(2), port);
+    end
+    for (int port = 0; port < 2; port++) begin
+      for (int row = 0; row < 2; row++) wrong_row_compack(port, row);
+    end
+    column = 2 + below(2);
+    wrong_row_answers(column, 1'b0);
+    wrong_row_answers(column ^ 1, 1'b1);
     credit_audit();
     counter_audit();
   endtask
@@ -2434,23 +2523,28 @@ module sf_cluster_tb;
   // cannot issue, so its InvAckDirty answers fill its commit queue (4) and
   // its ack input for the port (4), and one more is taken on its way between
   // the two, after which it takes no more. Of eleven answers sent by the
-  // port, two therefore wait in the ingress, which is just what its 2-entry
-  // queue for that slice holds. Six CompAcks of grants on east slices follow
-  // by the same port, each with a request parked on its grant. With the
-  // channel still stopped, every CompAck must reach the port within 60
-  // cycles, each parked request must be answered within 40 cycles of its
-  // CompAck, and the port must hold all its ack credits again 60 cycles after
-  // the CompAcks were due. A single ack queue, or one of a single entry per
-  // slice, fails all three: the waiting answer at the buffer head stops every
-  // ack behind it until the channel runs again, 150 cycles on.
+  // port on the slice's row channel, two therefore wait in the ingress, in
+  // that slice's queue. Six CompAcks of grants on east slices follow by the
+  // same port, four of them in the north row and two in the south row, so
+  // that some share the held slice's channel. Each has a request parked on
+  // its grant. With the data-array channel still stopped, every CompAck must
+  // reach the port within 60 cycles, each parked request must be answered
+  // within 40 cycles of its CompAck, and both ack channels of the port must
+  // hold all their credits again 60 cycles after the CompAcks were due. A
+  // single ack queue for the row, or one of a single entry per slice, fails
+  // all three: the waiting answer at the buffer head stops every ack behind
+  // it until the data-array channel runs again, 150 cycles on.
   task automatic ack_sweep(int slice, int port);
     int        east[4] = '{2, 3, 6, 7};
+    int        row;
     bit        bank;
     int        snoops;
+    int        shared;
     tb_request grants[$];
     tb_request parked[$];
     longint    due;
     bit        pending;
+    row  = row_of(slice);
     bank = 1'(below(2));
     mix_dirty = 100;
 
@@ -2500,25 +2594,236 @@ module sf_cluster_tb;
     due = cycle + 1;
     foreach (grants[k]) release_grant(grants[k], 1, port);
     wait_until_cycle(due + 60);
+    shared = 0;
     foreach (grants[k]) begin
       bit [46:0] key = {2'(ACK_COMP), 5'(grants[k].pair), grants[k].line};
+      if (row_of(grants[k].slice) == row) shared++;
       if (!ack_sent_cycle.exists(key) || ack_sent_cycle[key] < due) begin
-        fail($sformatf("ack path, port %0d: CompAck for slice %0d not taken within 60 cycles while slice %0d has no ack credit",
-                       port, grants[k].slice, slice));
+        fail($sformatf("ack path, %s: CompAck for slice %0d not taken within 60 cycles while slice %0d has no ack credit",
+                       ack_name(port, row_of(grants[k].slice)), grants[k].slice, slice));
       end else if (parked[k].response_cycle == 0 || parked[k].response_cycle > ack_sent_cycle[key] + 40) begin
-        fail($sformatf("ack path, port %0d: request parked on slice %0d not answered within 40 cycles of its CompAck at cycle %0d",
-                       port, grants[k].slice, ack_sent_cycle[key]));
+        fail($sformatf("ack path, %s: request parked on slice %0d not answered within 40 cycles of its CompAck at cycle %0d",
+                       ack_name(port, row_of(grants[k].slice)), grants[k].slice, ack_sent_cycle[key]));
       end
     end
-    if (ack_credits[port] + ack_arrive[port].size() != link_acks[port]) begin
-      fail($sformatf("ack path, port %0d: %0d of %0d ack credits back while slice %0d has no ack credit",
-                     port, ack_credits[port] + ack_arrive[port].size(), link_acks[port], slice));
+    for (int r = 0; r < 2; r++) begin
+      if (ack_credits_held(port, r) != link_acks[port][r]) begin
+        fail($sformatf("ack path, %s: %0d of %0d credits back while slice %0d has no ack credit", ack_name(port, r),
+                       ack_credits_held(port, r), link_acks[port][r], slice));
+      end
     end
+    note($sformatf("ack path: slice %0d held on %s, %0d CompAcks passed it on that channel and %0d on %s",
+                   slice, ack_name(port, row), shared, grants.size() - shared, ack_name(port, 1 - row)));
     wait_until_cycle(due + 150);
     rx_hold[0][command_channel(slice)] = 1'b0;
     drain();
     inv_ack_port = -1;
     mix_dirty    = 60;
+  endtask
+
+  // ---------------------------------------------------------------- acks on the other row's channel
+  // The ingress drops an ack whose hash bit 2 differs from its channel,
+  // credits its entry and sets the port's bit in ALARMS. Flipping line bit 38
+  // flips bit 2 of the hash alone, so the twin of a line is owned by the slice
+  // of the same column in the other row, the one that a steering by channel
+  // and column would reach. Each wrong ack below meets an open entry of its
+  // twin line, waiting on the same pair, in that slice. Both entries must stay
+  // open, with a request parked on each, until the right ack follows on its
+  // own channel.
+  function automatic bit [39:0] twin_line(bit [39:0] line);
+    return line ^ (40'd1 << 38);
+  endfunction
+
+  function automatic void queue_wrong_row_ack(bit [39:0] line, int pair, int kind, int port);
+    ack_out_t ack;
+    ack.flit    = sf_ref_pkg::ack_flit(line, pair, kind);
+    ack.due     = cycle + 1;
+    ack.origin  = cycle;
+    ack.stale   = 1'b1;
+    ack.port    = port;
+    ack.channel = 1 - row_of(int'(slice_of_line(line)));
+    ack_queue.push_back(ack);
+  endfunction
+
+  // Verdict 60 cycles after the wrong acks were queued: each was sent, every
+  // ack channel has its credits back, no parked request was answered, and
+  // ALARMS flags exactly the ports that carried a wrong ack. The flags are
+  // then cleared.
+  task automatic wrong_row_verdict(string what, int sent[2][2], int expected[2][2], tb_request parked[$]);
+    bit [31:0] flags;
+    bit [2:0]  flagged;
+    wait_cycles(60);
+    flagged = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < 2; r++) begin
+        if (stale_sent[p][r] - sent[p][r] != expected[p][r]) begin
+          fail($sformatf("%s: %0d of %0d acks sent on %s", what, stale_sent[p][r] - sent[p][r], expected[p][r],
+                         ack_name(p, r)));
+        end
+        if (expected[p][r] > 0) flagged[1 + p] = 1'b1;
+        if (ack_credits_held(p, r) != link_acks[p][r]) begin
+          fail($sformatf("%s: %s holds %0d of its %0d credits 60 cycles after the dropped acks", what,
+                         ack_name(p, r), ack_credits_held(p, r), link_acks[p][r]));
+        end
+      end
+    end
+    foreach (parked[k]) begin
+      if (parked[k].response_cycle != 0) begin
+        fail($sformatf("%s: request of pair %0d on line %010h (slice %0d) answered at cycle %0d, so an ack on the other row's channel closed an entry",
+                       what, parked[k].pair, parked[k].line, parked[k].slice, parked[k].response_cycle));
+      end
+    end
+    ahb_read(32'h00C, flags);
+    if (flags[2:0] != flagged) begin
+      fail($sformatf("%s: ALARMS reads %08h, expected %08h", what, flags, 32'(flagged)));
+    end
+    ahb_write(32'h00C, 32'h6);
+    ahb_expect(32'h00C, 32'h0, $sformatf("ALARMS after clearing bits 2:1 (%s)", what));
+  endtask
+
+  // A grant on a slice of the given row and one on its twin, both to one
+  // pair, with a request parked on each; the CompAck of the first goes on
+  // the other row's channel of the port, then both go right
+  task automatic wrong_row_compack(int port, int row);
+    int        slice;
+    int        pair;
+    int        sent[2][2];
+    int        expected[2][2];
+    bit [39:0] line;
+    tb_request grants[$];
+    tb_request parked[$];
+    string     what;
+    slice = 4 * row + below(4);
+    line  = spare_line(slice, 1'(below(2)));
+    pair  = below(24);
+    what  = $sformatf("CompAck for slice %0d on %s", slice, ack_name(port, 1 - row));
+    if (int'(slice_of_line(twin_line(line))) != (slice ^ 4)) begin
+      fail($sformatf("%s: twin of line %010h is owned by slice %0d", what, line, slice_of_line(twin_line(line))));
+    end
+    grants.push_back(send_to(port, line, OP_READ_SHARED, pair, 1));
+    grants.push_back(send_to(port, twin_line(line), OP_READ_SHARED, pair, 1));
+    foreach (grants[k]) wait_answered(grants[k]);
+    foreach (grants[k]) parked.push_back(send_to(port, grants[k].line, OP_READ_SHARED, (pair + 1 + below(23)) % 24));
+    wait_cycles(30);
+    foreach (parked[k]) begin
+      if (parked[k].response_cycle != 0) fail($sformatf("%s: request answered against an open grant", what));
+    end
+    ahb_expect(32'h00C, 32'h0, $sformatf("ALARMS before the %s", what));
+
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < 2; r++) begin
+        sent[p][r]     = stale_sent[p][r];
+        expected[p][r] = (p == port && r != row) ? 1 : 0;
+      end
+    end
+    queue_wrong_row_ack(line, pair, ACK_COMP, port);
+    wrong_row_verdict(what, sent, expected, parked);
+
+    foreach (grants[k]) release_grant(grants[k], 1, port);
+    foreach (parked[k]) wait_answered(parked[k], 60);
+    drain();
+  endtask
+
+  // A full victim buffer in a north slice of the east half and in the south
+  // slice below it, filled in step with twin lines, then one spill in each
+  // whose answer the bench holds. The answer of the north slice's spill goes
+  // first on ms0_ack1 and that of the south slice's on ms1_ack0. Clean lines
+  // give InvAck, dirty lines InvAckDirty, which must also commit no WriteMem.
+  task automatic wrong_row_answers(int column, bit dirty);
+    int        slices[2];
+    int        near;
+    bit        bank;
+    int        opcode;
+    int        snoops;
+    int        writes;
+    int        sent[2][2];
+    int        expected[2][2];
+    bit [39:0] lines[2];
+    int        pairs[2];
+    int        kinds[2];
+    bit        found[2];
+    bit [39:0] line;
+    tb_request parked[$];
+    string     what;
+    slices[0] = column;
+    slices[1] = column + 4;
+    near      = int'(half_port(column));
+    bank      = 1'(below(2));
+    opcode    = dirty ? OP_READ_UNIQUE : OP_READ_SHARED;
+    mix_dirty = dirty ? 100 : 0;
+    what      = $sformatf("%s of slices %0d and %0d on the other row's channel", dirty ? "InvAckDirty" : "InvAck",
+                          slices[0], slices[1]);
+
+    // Twin hot sets and victim buffers
+    for (int k = 0; k < 20; k++) begin
+      line = set_line(slices[0], bank, 240);
+      void'(send_to(near, line, opcode, k));
+      void'(send_to(near, twin_line(line), opcode, k));
+    end
+    drain();
+
+    // One spill in each, answers held
+    hold_inv_acks = 1'b1;
+    snoops = count_snoop[SNP_BACK_INV];
+    line   = set_line(slices[0], bank, 240);
+    void'(send_to(near, line, OP_READ_SHARED, 20));
+    void'(send_to(near, twin_line(line), OP_READ_SHARED, 20));
+    wait_back_invalidations(snoops, 2);
+    wait_cycles(10);
+    for (int k = 0; k < 2; k++) begin
+      found[k] = 1'b0;
+      foreach (ack_queue[i]) begin
+        if (ack_queue[i].stale || ack_queue[i].flit[46:45] == 2'(ACK_COMP)) continue;
+        if (int'(slice_of_line(ack_queue[i].flit[39:0])) != slices[k] || found[k]) continue;
+        lines[k] = ack_queue[i].flit[39:0];
+        pairs[k] = int'(ack_queue[i].flit[44:40]);
+        kinds[k] = int'(ack_queue[i].flit[46:45]);
+        found[k] = 1'b1;
+      end
+    end
+    if (!found[0] || !found[1]) begin
+      fail($sformatf("%s: no held answer of a spill in slice %0d", what, found[0] ? slices[1] : slices[0]));
+      hold_inv_acks = 1'b0;
+      drain();
+      mix_dirty = 60;
+      return;
+    end
+    if (lines[1] != twin_line(lines[0]) || pairs[1] != pairs[0]) begin
+      note($sformatf("%s: the spilled lines %010h and %010h are not twins, so neither wrong ack meets an entry",
+                     what, lines[0], lines[1]));
+    end
+    if (kinds[0] != (dirty ? ACK_INV_DIRTY : ACK_INV) || kinds[1] != kinds[0]) begin
+      fail($sformatf("%s: the held answers are of kinds %0d and %0d", what, kinds[0], kinds[1]));
+    end
+    for (int k = 0; k < 2; k++) parked.push_back(send_to(near, lines[k], OP_READ_SHARED, 21));
+    wait_cycles(30);
+    foreach (parked[k]) begin
+      if (parked[k].response_cycle != 0) fail($sformatf("%s: request answered against a back-invalidation", what));
+    end
+    ahb_expect(32'h00C, 32'h0, $sformatf("ALARMS before the %s", what));
+
+    // Wrong copies first, one by each port, then the held answers
+    writes = count_write_mem;
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < 2; r++) begin
+        sent[p][r]     = stale_sent[p][r];
+        expected[p][r] = (r != p) ? 1 : 0;
+      end
+    end
+    for (int k = 0; k < 2; k++) queue_wrong_row_ack(lines[k], pairs[k], kinds[k], k);
+    wrong_row_verdict(what, sent, expected, parked);
+    if (count_write_mem != writes) begin
+      fail($sformatf("%s: %0d WriteMem commands after the answers on the other row's channel", what,
+                     count_write_mem - writes));
+    end
+    hold_inv_acks = 1'b0;
+    foreach (parked[k]) wait_answered(parked[k], 100);
+    drain();
+    if (dirty && count_write_mem - writes < 2) begin
+      fail($sformatf("%s: %0d WriteMem commands after the right answers, not 2 or more", what,
+                     count_write_mem - writes));
+    end
+    mix_dirty = 60;
   endtask
 
   // ---------------------------------------------------------------- overtaking
@@ -2528,7 +2833,7 @@ module sf_cluster_tb;
     int first;
     int second;
     int waiting;
-    watchdog = 12000;
+    watchdog = cycle + 12000;
     if (!$value$plusargs("overtake_waiting=%d", waiting)) waiting = 4;
     if (waiting < 2 || waiting > REQ_DEPTH) begin
       fail($sformatf("overtake_waiting=%0d lies outside 2 to %0d", waiting, REQ_DEPTH));
@@ -3472,10 +3777,11 @@ module sf_cluster_tb;
     for (int p = 0; p < 2; p++) begin
       req_valid[p]  = 1'b0;
       req_flit[p]   = '0;
-      ack_valid[p]  = 1'b0;
-      ack_flit[p]   = '0;
       rsp_credit[p] = 1'b0;
       for (int r = 0; r < 2; r++) begin
+        ack_valid[p][r]  = 1'b0;
+        ack_flit[p][r]   = '0;
+        stale_sent[p][r] = 0;
         snp_credit[p][r] = 1'b0;
         dac_credit[p][r] = 1'b0;
       end

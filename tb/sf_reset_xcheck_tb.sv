@@ -48,9 +48,9 @@ module sf_reset_xcheck_tb;
   logic [1:0]       req_valid;
   logic [1:0][79:0] req_flit;
   wire  [1:0]       req_credit;
-  logic [1:0]       ack_valid;
-  logic [1:0][79:0] ack_flit;
-  wire  [1:0]       ack_credit;
+  logic [3:0]       ack_valid;
+  logic [3:0][79:0] ack_flit;
+  wire  [3:0]       ack_credit;
   wire  [1:0]       rsp_valid;
   wire  [1:0][79:0] rsp_flit;
   logic [1:0]       rsp_credit;
@@ -84,9 +84,12 @@ module sf_reset_xcheck_tb;
     .ms0_req_valid   (req_valid[0]),
     .ms0_req_flit    (req_flit[0]),
     .ms0_req_credit  (req_credit[0]),
-    .ms0_ack_valid   (ack_valid[0]),
-    .ms0_ack_flit    (ack_flit[0]),
-    .ms0_ack_credit  (ack_credit[0]),
+    .ms0_ack0_valid  (ack_valid[0]),
+    .ms0_ack0_flit   (ack_flit[0]),
+    .ms0_ack0_credit (ack_credit[0]),
+    .ms0_ack1_valid  (ack_valid[1]),
+    .ms0_ack1_flit   (ack_flit[1]),
+    .ms0_ack1_credit (ack_credit[1]),
     .ms0_rsp_valid   (rsp_valid[0]),
     .ms0_rsp_flit    (rsp_flit[0]),
     .ms0_rsp_credit  (rsp_credit[0]),
@@ -107,9 +110,12 @@ module sf_reset_xcheck_tb;
     .ms1_req_valid   (req_valid[1]),
     .ms1_req_flit    (req_flit[1]),
     .ms1_req_credit  (req_credit[1]),
-    .ms1_ack_valid   (ack_valid[1]),
-    .ms1_ack_flit    (ack_flit[1]),
-    .ms1_ack_credit  (ack_credit[1]),
+    .ms1_ack0_valid  (ack_valid[2]),
+    .ms1_ack0_flit   (ack_flit[2]),
+    .ms1_ack0_credit (ack_credit[2]),
+    .ms1_ack1_valid  (ack_valid[3]),
+    .ms1_ack1_flit   (ack_flit[3]),
+    .ms1_ack1_credit (ack_credit[3]),
     .ms1_rsp_valid   (rsp_valid[1]),
     .ms1_rsp_flit    (rsp_flit[1]),
     .ms1_rsp_credit  (rsp_credit[1]),
@@ -150,7 +156,7 @@ module sf_reset_xcheck_tb;
   // ==========================================================================
 
   // Every output that a receiver acts on without a qualifier
-  wire [53:0] control = {req_credit, ack_credit, rsp_valid, snp_valid, dac_valid, link_up,
+  wire [55:0] control = {req_credit, ack_credit, rsp_valid, snp_valid, dac_valid, link_up,
                          ahb_hreadyout, ahb_hresp, scan_out};
 
   function automatic string unknown_names();
@@ -158,9 +164,9 @@ module sf_reset_xcheck_tb;
     names = "";
     for (int p = 0; p < 2; p++) begin
       if ($isunknown(req_credit[p])) names = {names, $sformatf(" ms%0d_req_credit", p)};
-      if ($isunknown(ack_credit[p])) names = {names, $sformatf(" ms%0d_ack_credit", p)};
       if ($isunknown(rsp_valid[p]))  names = {names, $sformatf(" ms%0d_rsp_valid", p)};
       for (int row = 0; row < 2; row++) begin
+        if ($isunknown(ack_credit[2 * p + row])) names = {names, $sformatf(" ms%0d_ack%0d_credit", p, row)};
         if ($isunknown(snp_valid[2 * p + row])) names = {names, $sformatf(" ms%0d_snp%0d_valid", p, row)};
         if ($isunknown(dac_valid[2 * p + row])) names = {names, $sformatf(" ms%0d_dac%0d_valid", p, row)};
       end
@@ -208,7 +214,7 @@ module sf_reset_xcheck_tb;
   // ==========================================================================
 
   int        req_credits   [2];
-  int        ack_credits   [2];
+  int        ack_credits   [4];
   int        req_returned  [2];
   int        requests_sent [2];
   int        responses     [2];
@@ -217,27 +223,36 @@ module sf_reset_xcheck_tb;
   int        snp_owed      [4];
   int        dac_owed      [4];
   bit  [1:0] link_seen;
-  bit [47:0] ack_list      [2][2 * REQUESTS];
-  int        ack_head      [2];
-  int        ack_tail      [2];
+  bit [47:0] ack_list      [4][2 * REQUESTS];
+  int        ack_head      [4];
+  int        ack_tail      [4];
+  int        ack_channel;
   logic [79:0] response;
+
+  // Bit 2 of the slice hash, the row of the slice that owns the line
+  function automatic int row_of_line(logic [39:0] line);
+    logic row;
+    row = 1'b0;
+    for (int j = 2; j < 40; j += 3) row = row ^ line[j];
+    return int'(row);
+  endfunction
 
   // Each output channel gets its depth once msP_up is seen, then one credit
   // back for every flit taken. Grants are answered with CompAck by the port
-  // that took them.
+  // that took them, on the ack channel of the owning slice's row.
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      ack_valid[p] <= 1'b0;
       if (!released) begin
         req_credits[p]  = 0;
-        ack_credits[p]  = 0;
         req_returned[p] = 0;
-        ack_head[p]     = 0;
-        ack_tail[p]     = 0;
         link_seen[p]    = 1'b0;
         rsp_owed[p]     = 0;
         rsp_credit[p]  <= 1'b0;
         for (int channel = 2 * p; channel < 2 * p + 2; channel++) begin
+          ack_credits[channel] = 0;
+          ack_head[channel]    = 0;
+          ack_tail[channel]    = 0;
+          ack_valid[channel]  <= 1'b0;
           snp_owed[channel]    = 0;
           dac_owed[channel]    = 0;
           snp_credit[channel] <= 1'b0;
@@ -248,7 +263,9 @@ module sf_reset_xcheck_tb;
           req_credits[p]++;
           req_returned[p]++;
         end
-        if (ack_credit[p] === 1'b1) ack_credits[p]++;
+        for (int channel = 2 * p; channel < 2 * p + 2; channel++) begin
+          if (ack_credit[channel] === 1'b1) ack_credits[channel]++;
+        end
 
         if (link_up[p] === 1'b1 && !link_seen[p]) begin
           link_seen[p] = 1'b1;
@@ -274,17 +291,21 @@ module sf_reset_xcheck_tb;
         response = p ? rsp_flit[1] : rsp_flit[0];
         if (rsp_valid[p] === 1'b1) begin
           responses[p]++;
-          if (response[55:53] <= 3'd4 && ack_tail[p] < 2 * REQUESTS) begin
+          ack_channel = 2 * p + row_of_line(response[39:0]);
+          if (response[55:53] <= 3'd4 && ack_tail[ack_channel] < 2 * REQUESTS) begin
             grants[p]++;
-            ack_list[p][ack_tail[p]] = {1'b0, 2'd0, response[44:40], response[39:0]};
-            ack_tail[p]++;
+            ack_list[ack_channel][ack_tail[ack_channel]] = {1'b0, 2'd0, response[44:40], response[39:0]};
+            ack_tail[ack_channel]++;
           end
         end
-        if (ack_head[p] < ack_tail[p] && ack_credits[p] > 0) begin
-          ack_valid[p] <= 1'b1;
-          ack_flit[p]  <= {32'd0, ack_list[p][ack_head[p]]};
-          ack_head[p]++;
-          ack_credits[p]--;
+        for (int channel = 2 * p; channel < 2 * p + 2; channel++) begin
+          ack_valid[channel] <= 1'b0;
+          if (ack_head[channel] < ack_tail[channel] && ack_credits[channel] > 0) begin
+            ack_valid[channel] <= 1'b1;
+            ack_flit[channel]  <= {32'd0, ack_list[channel][ack_head[channel]]};
+            ack_head[channel]++;
+            ack_credits[channel]--;
+          end
         end
       end
     end

@@ -67,9 +67,9 @@ module sf_alarm_latency_tb;
   logic [1:0]       req_valid;
   logic [1:0][79:0] req_flit;
   wire  [1:0]       req_credit;
-  logic [1:0]       ack_valid;
-  logic [1:0][79:0] ack_flit;
-  wire  [1:0]       ack_credit;
+  logic [3:0]       ack_valid;
+  logic [3:0][79:0] ack_flit;
+  wire  [3:0]       ack_credit;
   wire  [1:0]       rsp_valid;
   wire  [1:0][79:0] rsp_flit;
   logic [1:0]       rsp_credit;
@@ -92,9 +92,12 @@ module sf_alarm_latency_tb;
     .ms0_req_valid   (req_valid[0]),
     .ms0_req_flit    (req_flit[0]),
     .ms0_req_credit  (req_credit[0]),
-    .ms0_ack_valid   (ack_valid[0]),
-    .ms0_ack_flit    (ack_flit[0]),
-    .ms0_ack_credit  (ack_credit[0]),
+    .ms0_ack0_valid  (ack_valid[0]),
+    .ms0_ack0_flit   (ack_flit[0]),
+    .ms0_ack0_credit (ack_credit[0]),
+    .ms0_ack1_valid  (ack_valid[1]),
+    .ms0_ack1_flit   (ack_flit[1]),
+    .ms0_ack1_credit (ack_credit[1]),
     .ms0_rsp_valid   (rsp_valid[0]),
     .ms0_rsp_flit    (rsp_flit[0]),
     .ms0_rsp_credit  (rsp_credit[0]),
@@ -115,9 +118,12 @@ module sf_alarm_latency_tb;
     .ms1_req_valid   (req_valid[1]),
     .ms1_req_flit    (req_flit[1]),
     .ms1_req_credit  (req_credit[1]),
-    .ms1_ack_valid   (ack_valid[1]),
-    .ms1_ack_flit    (ack_flit[1]),
-    .ms1_ack_credit  (ack_credit[1]),
+    .ms1_ack0_valid  (ack_valid[2]),
+    .ms1_ack0_flit   (ack_flit[2]),
+    .ms1_ack0_credit (ack_credit[2]),
+    .ms1_ack1_valid  (ack_valid[3]),
+    .ms1_ack1_flit   (ack_flit[3]),
+    .ms1_ack1_credit (ack_credit[3]),
     .ms1_rsp_valid   (rsp_valid[1]),
     .ms1_rsp_flit    (rsp_flit[1]),
     .ms1_rsp_credit  (rsp_credit[1]),
@@ -162,9 +168,9 @@ module sf_alarm_latency_tb;
     .req_valid  (req_valid[0]),
     .req_flit   (req_flit[0]),
     .req_credit (req_credit[0]),
-    .ack_valid  (ack_valid[0]),
-    .ack_flit   (ack_flit[0]),
-    .ack_credit (ack_credit[0]),
+    .ack_valid  (ack_valid[1:0]),
+    .ack_flit   (ack_flit[1:0]),
+    .ack_credit (ack_credit[1:0]),
     .rsp_valid  (rsp_valid[0]),
     .rsp_flit   (rsp_flit[0]),
     .rsp_credit (rsp_credit[0]),
@@ -190,9 +196,9 @@ module sf_alarm_latency_tb;
     .req_valid  (req_valid[1]),
     .req_flit   (req_flit[1]),
     .req_credit (req_credit[1]),
-    .ack_valid  (ack_valid[1]),
-    .ack_flit   (ack_flit[1]),
-    .ack_credit (ack_credit[1]),
+    .ack_valid  (ack_valid[3:2]),
+    .ack_flit   (ack_flit[3:2]),
+    .ack_credit (ack_credit[3:2]),
     .rsp_valid  (rsp_valid[1]),
     .rsp_flit   (rsp_flit[1]),
     .rsp_credit (rsp_credit[1]),

@@ -13,9 +13,9 @@ module sf_alarm_mesh_stop #(
   output logic             req_valid,
   output logic [79:0]      req_flit,
   input  logic             req_credit,
-  output logic             ack_valid,
-  output logic [79:0]      ack_flit,
-  input  logic             ack_credit,
+  output logic [1:0]       ack_valid,
+  output logic [1:0][79:0] ack_flit,
+  input  logic [1:0]       ack_credit,
   input  logic             rsp_valid,
   input  logic [79:0]      rsp_flit,
   output logic             rsp_credit,
@@ -37,14 +37,14 @@ module sf_alarm_mesh_stop #(
   localparam int PAIRS     = 24;
 
   int          req_credits;
-  int          ack_credits;
+  int          ack_credits [2];
   int          rsp_owed;
   int          snp_owed [2];
   int          dac_owed [2];
   bit          link_seen;
-  logic [47:0] ack_queue [ACK_SLOTS];
-  int          ack_head;
-  int          ack_count;
+  logic [47:0] ack_queue [2][ACK_SLOTS];
+  int          ack_head  [2];
+  int          ack_count [2];
   logic [31:0] random_state;
   logic [45:0] address;
   logic [2:0]  opcode;
@@ -64,32 +64,43 @@ module sf_alarm_mesh_stop #(
     return random_state;
   endfunction
 
+  // Bit 2 of the slice hash, the row of the slice that owns the line
+  function automatic int row_of_line(logic [39:0] line);
+    logic north_south;
+    north_south = 1'b0;
+    for (int j = 2; j < 40; j += 3) north_south = north_south ^ line[j];
+    return int'(north_south);
+  endfunction
+
   function automatic void push_ack(logic [1:0] kind, logic [4:0] pair, logic [39:0] line);
-    if (ack_count == ACK_SLOTS) begin
+    int channel;
+    channel = row_of_line(line);
+    if (ack_count[channel] == ACK_SLOTS) begin
       errors = errors + 1;
-      $display("ERROR port %0d: ack queue overflow", PORT);
+      $display("ERROR port %0d: ack queue %0d overflow", PORT, channel);
       return;
     end
-    ack_queue[(ack_head + ack_count) % ACK_SLOTS] = {1'b0, kind, pair, line};
-    ack_count = ack_count + 1;
+    ack_queue[channel][(ack_head[channel] + ack_count[channel]) % ACK_SLOTS] = {1'b0, kind, pair, line};
+    ack_count[channel] = ack_count[channel] + 1;
   endfunction
 
   // ---------------------------------------------------------------- channels
   // Each output channel gets its depth once the cluster's link is up, then one
   // credit back for every flit. Grants are answered with CompAck, and every
-  // pair named by a back-invalidation with InvAck, by this port.
+  // pair named by a back-invalidation with InvAck, by this port and on the
+  // ack channel of the owning slice's row.
   always @(posedge clk) begin
-    ack_valid <= 1'b0;
+    ack_valid <= '0;
     req_valid <= 1'b0;
     if (!enable) begin
       req_credits  = 0;
-      ack_credits  = 0;
+      ack_credits  = '{0, 0};
       rsp_owed     = 0;
       snp_owed     = '{0, 0};
       dac_owed     = '{0, 0};
       link_seen    = 1'b0;
-      ack_head     = 0;
-      ack_count    = 0;
+      ack_head     = '{0, 0};
+      ack_count    = '{0, 0};
       requests     = 0;
       responses    = 0;
       errors       = 0;
@@ -101,7 +112,9 @@ module sf_alarm_mesh_stop #(
     end else begin
       peer_up <= 1'b1;
       if (req_credit === 1'b1) req_credits = req_credits + 1;
-      if (ack_credit === 1'b1) ack_credits = ack_credits + 1;
+      for (int row = 0; row < 2; row++) begin
+        if (ack_credit[row] === 1'b1) ack_credits[row] = ack_credits[row] + 1;
+      end
 
       // output credits
       if (link_up === 1'b1 && !link_seen) begin
@@ -135,12 +148,14 @@ module sf_alarm_mesh_stop #(
           end
         end
       end
-      if (ack_count > 0 && ack_credits > 0) begin
-        ack_valid   <= 1'b1;
-        ack_flit    <= {32'd0, ack_queue[ack_head]};
-        ack_head     = (ack_head + 1) % ACK_SLOTS;
-        ack_count    = ack_count - 1;
-        ack_credits  = ack_credits - 1;
+      for (int row = 0; row < 2; row++) begin
+        if (ack_count[row] > 0 && ack_credits[row] > 0) begin
+          ack_valid[row]   <= 1'b1;
+          ack_flit[row]    <= {32'd0, ack_queue[row][ack_head[row]]};
+          ack_head[row]     = (ack_head[row] + 1) % ACK_SLOTS;
+          ack_count[row]    = ack_count[row] - 1;
+          ack_credits[row]  = ack_credits[row] - 1;
+        end
       end
 
       // requests: fresh random lines, ReadShared or Evict, in nine cycles of ten
