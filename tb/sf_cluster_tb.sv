@@ -672,6 +672,7 @@ module sf_cluster_tb;
       if (request.opcode == OP_WRITE_BACK && held.exists(key)) held[key] = HELD_WRITING;
     end
     if (request.race) scoreboard[request.slice].race_open[{1'(request.port), request.line}] = request;
+    scoreboard[request.slice].take_request(request);
     if (!request.race) begin
       bit [12:0] skey = set_key(request.port, request.slice, request.line[0], request.line[8:1]);
       set_open[skey] = set_open.exists(skey) ? set_open[skey] + 1 : 1;
@@ -2245,7 +2246,10 @@ module sf_cluster_tb;
       end
     end
     if (channel != RSP && channel < DAC) begin
-      // Snoops need a sharer: pair_a first reads every line, pair_b then takes it unique
+      // Snoops need a sharer: pair_a first reads every line, pair_b then takes
+      // it unique. A read that lands in a full set spills and snoops on the
+      // channel, so its credits are returned before they are withheld again.
+      for (int p = 0; p < 2; p++) rx_hold[p][channel] = 1'b0;
       drain();
       for (int p = 0; p < 2; p++) rx_hold[p][channel] = 1'b1;
       for (int p = 0; p < 2; p++) start_count[p] = rx_count[p][channel];
@@ -2754,11 +2758,25 @@ module sf_cluster_tb;
     what      = $sformatf("%s of slices %0d and %0d on the other row's channel", dirty ? "InvAckDirty" : "InvAck",
                           slices[0], slices[1]);
 
-    // Twin hot sets and victim buffers
+    // Twin hot sets and victim buffers. Ages and victim choices must match in
+    // the two slices: the banks first count the same lookups, so that their
+    // epochs turn together, and from the eighth line on each pair of twins
+    // completes before the next, so that no grant is open when a way must be
+    // replaced.
+    begin
+      int lag;
+      int behind;
+      lag    = scoreboard[slices[0]].model.bank_lookups[bank] - scoreboard[slices[1]].model.bank_lookups[bank];
+      behind = (lag > 0) ? 1 : 0;
+      if (lag < 0) lag = -lag;
+      for (int k = 0; k < lag; k++) void'(send_to(near, spare_line(slices[behind], bank), OP_READ_SHARED, k % 24));
+      drain();
+    end
     for (int k = 0; k < 20; k++) begin
       line = set_line(slices[0], bank, 240);
       void'(send_to(near, line, opcode, k));
       void'(send_to(near, twin_line(line), opcode, k));
+      if (k >= 7) drain(3000, 4);
     end
     drain();
 
@@ -2789,7 +2807,7 @@ module sf_cluster_tb;
       return;
     end
     if (lines[1] != twin_line(lines[0]) || pairs[1] != pairs[0]) begin
-      note($sformatf("%s: the spilled lines %010h and %010h are not twins, so neither wrong ack meets an entry",
+      fail($sformatf("%s: the spilled lines %010h and %010h are not twins, so neither wrong ack meets an entry",
                      what, lines[0], lines[1]));
     end
     if (kinds[0] != (dirty ? ACK_INV_DIRTY : ACK_INV) || kinds[1] != kinds[0]) begin
@@ -3524,13 +3542,17 @@ module sf_cluster_tb;
     add_hot(hot_slice, 1'(hot_port), hot_port);
     inv_delay_max = 6;
 
-    // Fill the hot set and the victim buffer, then hold the back-invalidation answers
+    // Fill the hot set and the victim buffer with dirty lines, so that the
+    // held answers are InvAckDirty and commit a WriteMem during the alarm,
+    // then hold the back-invalidation answers
+    mix_dirty = 100;
     for (int k = 0; k < 34; k++) begin
       plan[hot_port].push_back(make_request(hot_port,
           make_line(hot_slice, hot_bank[hot_slice], hot_set[hot_slice], random_tag()),
           OP_READ_UNIQUE, k % 24));
     end
     drain();
+    mix_dirty = 60;
     hold_inv_acks = 1'b1;
     spilled = count_snoop[SNP_BACK_INV];
     for (int k = 0; k < 2; k++) begin

@@ -193,6 +193,9 @@ package sf_cluster_tb_pkg;
     // Race lines: open request of each port, keyed {port, line}
     tb_request   race_open[bit [40:0]];
 
+    // Requests sent to the slice whose lookups are not applied yet
+    tb_request   unapplied[2][$];
+
     function new(int number);
       index = number;
       model = new();
@@ -213,6 +216,8 @@ package sf_cluster_tb_pkg;
       candidates.delete();
       held.delete();
       race_open.delete();
+      unapplied[0].delete();
+      unapplied[1].delete();
       serial        = 0;
       answered[0]   = 0;
       answered[1]   = 0;
@@ -222,6 +227,10 @@ package sf_cluster_tb_pkg;
     endfunction
 
     // ------------------------------------------------------------------ inputs
+    function void take_request(tb_request request);
+      unapplied[request.port].push_back(request);
+    endfunction
+
     function void take_response(tb_request request);
       request.order = answered[request.port]++;
       work.push_back(request);
@@ -405,12 +414,69 @@ package sf_cluster_tb_pkg;
       decide(list, found);
     endfunction
 
+    // Latest S2 of a lookup: its response, and any snoop or data-array command
+    // of it that is already seen, leaves the port 3 or more cycles after S2.
+    // A snoop names the requester's pair and transaction. A command of the
+    // requester's pair on the line, other than WriteMem, is the lookup's own,
+    // because earlier lookups of the line had their commands matched when
+    // they were checked. When the response channel backs up, the command
+    // often leaves long before the response, and the narrower window keeps
+    // the grants that may have closed by S2 within the model's ten doubts.
+    function longint latest_s2(tb_request request);
+      longint high;
+      high = request.response_cycle - 3;
+      foreach (seen_snoops[i]) begin
+        bit [79:0] flit = seen_snoops[i].flit;
+        if (flit[79] || flit[39:0] != request.line) continue;
+        if (int'(flit[70:66]) != request.pair || int'(flit[78:71]) != request.txn) continue;
+        if (seen_snoops[i].cycle - 3 < high) high = seen_snoops[i].cycle - 3;
+      end
+      foreach (seen_commands[i]) begin
+        bit [79:0] flit = seen_commands[i].flit;
+        if (flit[70:31] != request.line || int'(flit[75:71]) != request.pair) continue;
+        if (!flit[79] && flit[30:28] == 3'(DAC_WRITE_MEM)) continue;
+        if (seen_commands[i].cycle < request.accept_cycle) continue;
+        if (seen_commands[i].cycle - 3 < high) high = seen_commands[i].cycle - 3;
+      end
+      if (high < request.accept_cycle + 3) high = request.response_cycle - 3;
+      return high;
+    endfunction
+
+    // Earliest S2 of a lookup still to come, other than the listed ones. The
+    // two ports' responses come in no order between them, so one port's
+    // lookups may be checked well after the other's later ones, and the model
+    // keeps every entry that such a lookup may still find open.
+    function longint floor_s2(tb_request list[$]);
+      longint floor;
+      floor = now + 3;
+      for (int p = 0; p < 2; p++) begin
+        foreach (unapplied[p][i]) begin
+          bit listed = 1'b0;
+          foreach (list[k]) if (list[k] == unapplied[p][i]) listed = 1'b1;
+          if (!listed && unapplied[p][i].accept_cycle + 3 < floor) floor = unapplied[p][i].accept_cycle + 3;
+        end
+      end
+      return floor;
+    endfunction
+
+    function void take_applied(tb_request list[$]);
+      foreach (list[k]) begin
+        for (int i = 0; i < unapplied[list[k].port].size(); i++) begin
+          if (unapplied[list[k].port][i] == list[k]) begin
+            unapplied[list[k].port].delete(i);
+            break;
+          end
+        end
+      end
+    endfunction
+
     // Every path of legal outcomes through the listed lookups, in that order,
     // whose responses are the ones seen
     function void explore(sf_ref_slice start, tb_ack start_acks[$], tb_request list[$],
                           ref tb_candidate found[$]);
       tb_candidate paths[$];
       tb_candidate first = new();
+      longint      floor = floor_s2(list);
       first.model = start;
       first.acks  = start_acks;
       first.text  = "";
@@ -422,15 +488,15 @@ package sf_cluster_tb_pkg;
           int count;
           bit seen;
           longint high;
-          high  = list[k].response_cycle - 3;
-          count = base.lookup(list[k].request, list[k].accept_cycle + 3, high);
+          high  = (list.size() == 1) ? latest_s2(list[k]) : list[k].response_cycle - 3;
+          count = base.lookup(list[k].request, list[k].accept_cycle + 3, high, list[k].port, floor);
           seen  = 0;
           for (int c = 0; c < count; c++) if (base.choices[c].response == list[k].response) seen = 1;
           // The model weighs at most ten doubtful ack times; a narrower part of
           // the same window leaves fewer of them
           for (int narrow = 8; !seen && narrow >= 0; narrow -= 4) begin
             sf_ref_slice trial = copy_model(paths[n].model);
-            count = trial.lookup(list[k].request, high - narrow, high);
+            count = trial.lookup(list[k].request, high - narrow, high, list[k].port, floor);
             for (int c = 0; c < count; c++) if (trial.choices[c].response == list[k].response) seen = 1;
             if (seen) begin
               base = trial;
@@ -448,7 +514,7 @@ package sf_cluster_tb_pkg;
             path.commands = paths[n].commands;
             path.text     = {paths[n].text, " | ", outcome.text()};
             path.model.apply(outcome);
-            settle_closed(path.model, outcome.closed_ids);
+            settle_closed(path.model, outcome.closed_ids, list[k].port, high);
             foreach (outcome.snoops[s]) begin
               tb_item item = new();
               item.flit  = outcome.snoops[s];
@@ -480,16 +546,12 @@ package sf_cluster_tb_pkg;
     endfunction
 
     // An entry that an applied outcome took as closed is closed for every later
-    // lookup too. The model would keep it open to doubt until it ages out, and
-    // it keeps only ten such doubts, so newer grants of a busy set would be
-    // wrongly held open.
-    static function void settle_closed(sf_ref_slice target, int closed[$]);
-      foreach (target.pendings[i]) begin
-        if (!target.pendings[i].closing) continue;
-        foreach (closed[k]) begin
-          if (closed[k] == target.pendings[i].id) target.pendings[i].close_cycle = -(64'sd1 << 40);
-        end
-      end
+    // lookup of that port too, and for the other port's once their S2 is past
+    // this one's. The model would keep it open to doubt until it ages out,
+    // and it keeps only ten such doubts, so newer grants of a busy set would
+    // be wrongly held open.
+    static function void settle_closed(sf_ref_slice target, int closed[$], int port, longint high);
+      foreach (closed[k]) target.settle(closed[k], port, high);
     endfunction
 
     static function bit same_items(tb_candidate a, tb_candidate b);
@@ -502,6 +564,7 @@ package sf_cluster_tb_pkg;
 
     function void decide(tb_request list[$], tb_candidate found[$]);
       tb_candidate distinct[$];
+      take_applied(list);
       foreach (found[i]) begin
         bit known = 0;
         foreach (distinct[j]) if (same_items(found[i], distinct[j])) known = 1;
@@ -516,7 +579,7 @@ package sf_cluster_tb_pkg;
                                   request_text(list[k].request), response_text(list[k].response))};
         end
         void'(model.lookup(list[0].request, list[0].accept_cycle + 3,
-                           list[0].response_cycle - 3));
+                           list[0].response_cycle - 3, list[0].port, floor_s2(list)));
         if (model.refusal != "") text = {text, " model: ", model.refusal};
         else if (model.choices.size() > 0) text = {text, " model: ", model.choices[0].text()};
         else text = {text, " model: parked", set_text(list[0].line)};

@@ -260,6 +260,10 @@ package sf_ref_pkg;
     bit [23:0] presence;
   endclass
 
+  // An entry is settled once an applied lookup has taken it as closed. With
+  // lookups from two ports in no order between them, that holds for later
+  // lookups of the settling lookup's port, and for others whose S2 cannot
+  // come before that lookup's latest S2.
   class sf_ref_pending;
     int        id;
     bit        back_inv;
@@ -267,6 +271,9 @@ package sf_ref_pkg;
     bit [23:0] waiting;
     bit        closing;
     longint    close_cycle;
+    bit        settled;
+    bit        settled_by[2];
+    longint    settled_high;
   endclass
 
   class sf_ref_commit;
@@ -296,6 +303,7 @@ package sf_ref_pkg;
     int            bank_lookups[2];
     int            next_id;
     longint        last_low;
+    longint        port_low[2];
 
     // Statistics
     int            lookups;
@@ -340,6 +348,8 @@ package sf_ref_pkg;
       choices.delete();
       next_id      = 0;
       last_low     = 0;
+      port_low[0]  = 0;
+      port_low[1]  = 0;
       lookups      = 0;
       allocations  = 0;
       spills       = 0;
@@ -515,25 +525,38 @@ package sf_ref_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // lookup(request, low, high): every legal outcome of the request when it is
-    // looked up (not parked) with its S2 in cycles low to high, in choices[].
-    // Returns the number of distinct outcomes. Grants whose CompAck may or may
-    // not have been taken by then are tried both ways. Nothing is applied.
+    // lookup(request, low, high, port): every legal outcome of the request
+    // when it is looked up (not parked) with its S2 in cycles low to high, in
+    // choices[]. Returns the number of distinct outcomes. Grants whose CompAck
+    // may or may not have been taken by then are tried both ways. Nothing is
+    // applied. Lookups are given in the order of their S2, or with port set,
+    // in that order for each port and in no order between the ports; floor
+    // is then the earliest S2 of any lookup still to come from either port.
     // ------------------------------------------------------------------------
-    function int lookup(bit [79:0] request, longint low, longint high);
+    function int lookup(bit [79:0] request, longint low, longint high, int port = -1, longint floor = 0);
       int ambiguous[$];
+      int certain[$];
       int count;
-      if (low < last_low) low = last_low;
-      last_low = low;
-      prune(low);
+      if (port < 0) begin
+        if (low < last_low) low = last_low;
+        last_low = low;
+        prune(low);
+      end else begin
+        if (low < port_low[port]) low = port_low[port];
+        port_low[port] = low;
+        prune((floor < low) ? floor : low);
+      end
       choices.delete();
       refusal = answerable(request, high);
 
       foreach (pendings[i]) begin
         if (pendings[i].back_inv || !pendings[i].closing) continue;
         if (pendings[i].line == request[45:6]) continue;
+        if (low >= pendings[i].close_cycle + longint'(ack_window) || settled_for(pendings[i], port, low)) begin
+          certain.push_back(pendings[i].id);
+          continue;
+        end
         if (high < pendings[i].close_cycle + 1) continue;
-        if (low >= pendings[i].close_cycle + longint'(ack_window)) continue;
         if (!relevant(pendings[i].line, request[45:6])) continue;
         ambiguous.push_back(pendings[i].id);
       end
@@ -550,6 +573,7 @@ package sf_ref_pkg;
             eval_closed.push_back(pendings[i].id);
           end
         end
+        foreach (certain[k]) eval_closed.push_back(certain[k]);
         foreach (ambiguous[k]) begin
           if (mask[k]) eval_closed.push_back(ambiguous[k]);
         end
@@ -586,9 +610,30 @@ package sf_ref_pkg;
       return bank_of(grant_line) == bank_of(line) && set_of(grant_line) == set_of(line);
     endfunction
 
+    // ------------------------------------------------------------------------
+    // settle(id, port, high): the entry was taken as closed by an applied
+    // lookup of the port whose S2 was no later than high
+    // ------------------------------------------------------------------------
+    function void settle(int id, int port, longint high);
+      foreach (pendings[i]) begin
+        if (pendings[i].id != id || !pendings[i].closing) continue;
+        if (!pendings[i].settled || high < pendings[i].settled_high) pendings[i].settled_high = high;
+        pendings[i].settled = 1'b1;
+        pendings[i].settled_by[port] = 1'b1;
+      end
+    endfunction
+
+    protected function bit settled_for(sf_ref_pending entry, int port, longint low);
+      if (!entry.settled) return 0;
+      if (port < 0) return 1;
+      return entry.settled_by[port] || low >= entry.settled_high;
+    endfunction
+
     protected function void prune(longint low);
       for (int i = pendings.size() - 1; i >= 0; i--) begin
-        if (pendings[i].closing && low >= pendings[i].close_cycle + longint'(ack_window)) begin
+        if (!pendings[i].closing) continue;
+        if (low >= pendings[i].close_cycle + longint'(ack_window) ||
+            (pendings[i].settled && low >= pendings[i].settled_high)) begin
           pendings.delete(i);
         end
       end
@@ -598,12 +643,16 @@ package sf_ref_pkg;
       return entry.state != 2'(STATE_I) || entry.cached;
     endfunction
 
+    // A line can hold a closed grant entry that is not pruned yet beside the
+    // open one of its next grant, so every entry of the line is looked at
     protected function bit grant_open(bit [39:0] line);
       foreach (pendings[i]) begin
+        bit closed;
         if (pendings[i].back_inv || pendings[i].line != line) continue;
         if (!pendings[i].closing) return 1;
-        foreach (eval_closed[k]) if (eval_closed[k] == pendings[i].id) return 0;
-        return 1;
+        closed = 1'b0;
+        foreach (eval_closed[k]) if (eval_closed[k] == pendings[i].id) closed = 1'b1;
+        if (!closed) return 1;
       end
       return 0;
     endfunction
