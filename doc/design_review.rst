@@ -507,7 +507,15 @@ are listed below.
        counts 588 wires, 67% of the 874 tracks.
      - ``sf_cluster_tb +test=workload`` (40,000 cycles) and ``+test=hits``;
        the ack phase of ``+test=acks_overtake`` with acks on the wrong
-       row's channel.
+       row's channel. On the RTL of commit 6be4901 the ack channels carry
+       659 to 675 flits per 1,000 cycles each in the workload, and 65 of
+       64,058 CompAcks wait for mesh ack credits. The workload reads 1,998
+       over its last 20,000 cycles (listed miss; 1,999, 2,000, 1,996 and
+       1,998 in its quarters, 1,997 with ``+seed=2``), hits 2,000. The
+       remaining loss is no longer the ack path: in the lost cycles a port
+       had no request credit, since the ingress held a request entry up to
+       7 cycles instead of 3 once the victim buffers were full, and the
+       8-entry request buffer exactly covers its 8-cycle loop. Open.
 
 4 Protocol model cases
 ======================

@@ -1,0 +1,61 @@
+.. ==========================================================================
+.. S12_slice_slew_eco.rst: slew repair on the routed slice by ECO
+.. ==========================================================================
+
+===================================
+Slice slew ECO (S12e2 to S12e4)
+===================================
+
+After its Vt swaps, the routed slice of run S12 (S12e) failed sign-off's
+electrical check alone: 13 pins over the 320 ps slew limit at SS, up to
+329.5 ps, and 2 at FF at 320.2 ps. The 13 SS pins are loads of one select
+net in the ingress, ``u_ingress/u_in1/net9484``, 57 loads over 39 um driven
+by a BUFx5 in SLVT already. The swaps keep every wire, so no swap could fix
+it. ``flow/sf_slice/eco_repair.tcl`` now follows the swaps in the ECO stage:
+it repairs the driver of every net with a pin within a margin of the limit,
+legalizes the changed cells with every other cell locked, takes the wires
+off their nets and those of the cells within 1 um, and routes again.
+
+1 Attempts
+==========
+
+Each attempt ran the whole ECO stage (``make slice-eco``, 8 threads, about
+20 minutes, 14 of them in detailed routing). In every one the router stopped
+once on a pin of an untouched net (``DRT-1231``), and routed clean after that
+net lost its wires too:
+
+::
+
+  [ERROR DRT-1231] Pin u_ingress/u_in0/g_entry\[5\].data\[29\]$_DFF_P_/D does not have access point
+  [INFO FLW-0999] ECO repair: attempt 1 stopped on DRT-1231, 1 more nets lose their wires.
+
+S12e2 widened each driver until its pins fell 5% below the limit on the
+base's extraction: BUFx5 to BUFx8 on the ingress net, BUFx6f to BUFx16f on
+``u_lookup/net9324`` (28 loads over 58 um) and BUFx5 to BUFx6f on a net of
+the other ingress. Sign-off passed SS, but ``u_lookup/net9324``, routed
+again, read 327.5 ps at FF on 5 pins, where the flow's own extraction read
+about 301 ps. Its slew is set by the wire, not by the driver.
+
+S12e3 took a 10% margin and, on nets spread over more than 30 um, gave the
+farther half of the loads to a copy of the driver fed from the driver's
+input. Six nets were changed, and the input nets of the copies were routed
+again. One of them, ``u_lookup/net9325``, lies on the lookup's S2 to S3 paths
+and came back with 50 ps of wire delay: setup -13.3 ps on 3 endpoints.
+
+S12e4 (the committed script) keeps the 5% margin and hangs a buffer on the
+output net of a spread net, near the farther half of its loads, so that
+input nets keep their wires. Three nets were changed and 204 nets routed
+again.
+
+==========  =========  ==========  ==========  ======================================
+Run         Cells      Setup (ps)  Hold (ps)   Slew at sign-off
+==========  =========  ==========  ==========  ======================================
+S12e        48,590     +4.7        +3.6        SS 13 pins up to 329.5; FF 2 at 320.2
+S12e2       48,590     +2.6        +3.1        SS pass; FF 5 pins up to 327.5
+S12e3       48,595     -13.3       +3.0        not run
+S12e4       48,593     +3.6        +3.0        see section 2
+==========  =========  ==========  ==========  ======================================
+
+Setup and hold are the flow's figures at SS and FF after the final
+extraction. The slice's views did not change in any attempt, since every
+changed cell lies inside the slice.
