@@ -72,16 +72,17 @@ the spine. The die is 315,075 um2, 2.18 to 1.
 
 The slices route on M1 to M6 under their own obstructions. The top routes
 signals on M2 to M7 and its clock on M4 to M7, and M8 and M9 carry only
-power. Outside the spine and the slices, in the margins and the channels,
-M2 to M6 are blocked, so that a top-level wire to a south-edge pin crosses
-a slice on M7 (scripts). In C5 these layers were open there, and the router
-took some port nets through the south margin and up a channel on up to
-363 um of M2 to M6.
+power. In the channels between slices and beside the slice rows M2 to M6
+are blocked, so that a top-level wire to a south-edge pin crosses a slice on
+M7 (scripts). The south and north margins stay open, so that a wire whose
+pin stands under a slice's M7 supply strap can step to a free M7 track. In
+C5 these layers were open everywhere, and the router took some port nets
+through the south margin and up a channel on up to 363 um of M2 to M6.
 
 The use of each layer is given below.
 
 ======== =========================== =========================== ===========================
-Layer    Over the slices             Spine                       Margins and channels
+Layer    Over the slices             Spine                       Channels and row sides
 ======== =========================== =========================== ===========================
 M1       slice                       followpins                  unused
 M2, M3   slice                       signals, M2 followpins      blocked (scripts)
@@ -348,8 +349,9 @@ Slew at SS                      120 pins, up to 1.434 ns scan and AHB-Lite nets 
 Port register offset at SS      57.6 ps against 46.9     clock tree (section 6)
 =============================== ======================== ==========================================
 
-The scripts of C6 block M2 to M6 in the margins and channels (section 3), so
-that those nets cross a slice on M7. Their effect has not been measured.
+The scripts of C6 block M2 to M6 in the channels and beside the slice rows
+(section 3), so that those nets cross a slice on M7. Their effect has not
+been measured.
 
 9 Sensor
 ========
@@ -440,7 +442,7 @@ of the views.
   the datasheet does not give. The 3 mA is the datasheet's figure.
 * The top's power and drop are those of C3 (section 5).
 * The clock and port figures of C5 were measured on the RTL before the
-  second ack channel and with M2 to M6 open in the margins and channels, so
+  second ack channel and with M2 to M6 open in the channels, so
   the next layout will change them.
 * ``make check-views`` compares every figure of the views with the routed
   database that writes them. It last ran on slice S9 and cluster C3, not on
