@@ -231,44 +231,6 @@ foreach inst $resized {
 foreach net $split_nets {
   dict set touched [$net getName] $net
 }
-
-# The router keeps a wide clock wire that it does not route as if it had the
-# default width, and put 8 wires of rerouted nets within the wide wire's
-# spacing of M4 and M5 (sign-off of run S12e4). Clock nets with a non-default
-# rule whose wires pass within 5 um of a changed cell are routed again too,
-# on the same guides.
-set clock_reach [ord::microns_to_dbu 5.0]
-set clocks 0
-foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] == "NULL" || [$net getWire] == "NULL" } {
-    continue
-  }
-  # The span of the net's pins stands for its wires.
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if { [llength $xs] < 2 } {
-    continue
-  }
-  set low_x [tcl::mathfunc::min {*}$xs]
-  set high_x [tcl::mathfunc::max {*}$xs]
-  set low_y [tcl::mathfunc::min {*}$ys]
-  set high_y [tcl::mathfunc::max {*}$ys]
-  foreach inst $resized {
-    set box [$inst getBBox]
-    if { $high_x + $clock_reach >= [$box xMin] && $low_x - $clock_reach <= [$box xMax] &&
-         $high_y + $clock_reach >= [$box yMin] && $low_y - $clock_reach <= [$box yMax] } {
-      dict set touched [$net getName] $net
-      incr clocks
-      break
-    }
-  }
-}
-utl::info FLW 981 "ECO repair: $clocks clock nets with a non-default rule are routed again."
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
