@@ -47,15 +47,46 @@ output net of a spread net, near the farther half of its loads, so that
 input nets keep their wires. Three nets were changed and 204 nets routed
 again.
 
+S12e5 also routed again the clock nets with a non-default rule that pass
+within 5 um of a changed cell (three of them), to clear the spacing markers
+of section 2. The three clock nets came back on new tracks, and the skew
+moved: setup -10.7 ps on 68 endpoints and hold -7.0 ps on 55. That change
+was taken back.
+
 ==========  =========  ==========  ==========  ======================================
 Run         Cells      Setup (ps)  Hold (ps)   Slew at sign-off
 ==========  =========  ==========  ==========  ======================================
 S12e        48,590     +4.7        +3.6        SS 13 pins up to 329.5; FF 2 at 320.2
 S12e2       48,590     +2.6        +3.1        SS pass; FF 5 pins up to 327.5
 S12e3       48,595     -13.3       +3.0        not run
-S12e4       48,593     +3.6        +3.0        see section 2
+S12e4       48,593     +3.6        +3.0        pass at SS, TT and FF
+S12e5       48,593     -10.7       -7.0        not run
 ==========  =========  ==========  ==========  ======================================
 
 Setup and hold are the flow's figures at SS and FF after the final
 extraction. The slice's views did not change in any attempt, since every
 changed cell lies inside the slice.
+
+2 Sign-off of S12e4
+===================
+
+``signoff run signoff/sf_slice.toml -j 8`` on the database of S12e4 passed
+electrical at every corner and mode, and with it slack (36 items), clocks,
+power, ir, bench, coverage, lvs, equiv, macros and the rest that had run
+when it was stopped for the next attempt. Routing failed on 8 spacing
+markers that the ECO made:
+
+::
+
+  FAIL  routing      5 of 7 items passed, 1756 s
+        fail rules/Metal_Spacing/M4: 7 in .../routing/violations.txt: clock_root_0 and
+        u_ingress/u_in0/net9501 at 32.739 13.716 um, clock_trunk_0 and
+        u_ingress/u_in0/g_entry[6].u_gate.gated_clk_part3 at 26.577 13.428 um, ...
+        fail rules/Metal_Spacing/M5: 1 in .../routing/violations.txt: clock_trunk_7 and net11080
+
+Each marker pairs a net that the ECO routed again with a clock net that it
+kept, whose wires are wide by the clock's non-default rule. The router's own
+check read 0 violations, so it kept those wide wires as if they had the
+default width. Routing the clock nets again (S12e5) costs their skew, so the
+next attempt is to keep new wires away from them: route again only what must
+be, or give the router the clock's rule for the kept wires.
