@@ -32,3 +32,7 @@ S12e,sf_slice,ECO (Vt swaps; GDS),3d78de8,4.7,0.0,3.6,0,,7405.7,48590,,426 swaps
 C5,sf_cluster,clock tree,005c735,-41.9,-1520.0,-38.8,,,,68306,,RTL of 005c735 (SR-15 and SR-16 changes); H-tree along the spine with its own slice branch; gate copies of 16 registers; grid G1; S10 views; 2769 hold buffers; top registers 648 to 713 ps and slice pins 484 to 489 ps at SS
 C5,sf_cluster,global route,005c735,,,,0,,,78539,,no overflow; repair_design 180 s with 138 port nets over the slices kept from it; 9898 hold buffers in 6891 s
 C5,sf_cluster,final (routed; GDS),005c735,-109.6,-4481.2,-2.6,0,1,13473.2,78539,82.4,detailed route 35 min (8 threads) with 1 M5 spacing marker beside the sensor; final stage read S12's ECO'd slice views; sign-off on dd84e72: setup -100.9 ps (63) hold -3.9 ps (12) port skew 57.6 ps; lvs passes; flat func SS setup -143.6 ps
+S12e2,sf_slice,ECO (Vt swaps and driver sizing; GDS),3dfb35f,2.6,0.0,3.1,0,,7405.9,48590,,3 drivers widened and their nets routed again; sign-off: SS slew passes; FF 5 pins up to 327.5 ps on a 58 um net routed again
+S12e3,sf_slice,ECO (driver copies at a 10% margin; GDS),5b18c61,-13.3,,3.0,0,,,48595,,6 nets; a copied driver's input net on the S2 to S3 paths routed again with 50 ps of wire delay
+S12e4,sf_slice,ECO (buffer for the far loads; GDS),122845a,3.6,0.0,3.0,0,,,48593,,3 nets; sign-off: electrical passes at every corner; routing 8 spacing markers beside kept wide clock wires
+S12e5,sf_slice,ECO (S12e4 with wide clock nets routed again; GDS),69bf4a3,-10.7,,-7.0,0,,,48593,,3 clock nets routed again; taken back
