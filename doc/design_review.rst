@@ -515,7 +515,22 @@ are listed below.
        remaining loss is no longer the ack path: in the lost cycles a port
        had no request credit, since the ingress held a request entry up to
        7 cycles instead of 3 once the victim buffers were full, and the
-       8-entry request buffer exactly covers its 8-cycle loop. Open.
+       8-entry request buffer exactly covers its 8-cycle loop. Its cause was
+       measured on a diagnostic build kept outside the repository, so these
+       figures come from no committed run. Every lost accept is a cycle in
+       which an ingress held requests only for one far slice (1, 2, 5 or 6
+       for the workload's port mapping) with no credit left. A far slice's
+       8-entry request input exactly covers its 8-cycle loop, so any hold of
+       its S0 in a burst empties the port's credits: in seed 1 the pending
+       table's reservation held it in 27 of the 28 cases within the 8 cycles
+       before (7.9 grants and 4.5 spills open on average), besides bank-slot
+       waits that the order of interface section 2.2 allows no request to
+       pass. A 16-entry slice request input with 16 credits read 2,000 in
+       seeds 1 to 8 and over 80,000 cycles, with no lost cycle (yosys: the
+       slice +8.1% area, +932 flops). A 16-entry ingress buffer read 2,000 as
+       well but only absorbed the lost cycles, and a 24-entry pending table
+       still lost accepts in two seeds. The slice input change touches the
+       slice, its layout and the interface, and is not made. Open.
 
 4 Protocol model cases
 ======================
