@@ -88,7 +88,11 @@ cluster-bumps: $(FLOW_STATE)/sf_cluster/stamp/floorplan
 # Snapshot of the slice's views for CI, which synthesizes the cluster without
 # running the slice's whole flow. Regenerate after every slice run that
 # changes its ports or timing, after 'make slice-abstract'.
+# A view is copied only when its content differs, since the cluster's
+# synthesis follows the dates of these files.
 slice-views:
 	@mkdir -p views/sf_slice
-	cp $(addprefix $(slice_flow_views)/,sf_slice.lef sf_slice_slow.lib sf_slice_typical.lib \
-	  sf_slice_fast.lib) views/sf_slice/
+	@for view in sf_slice.lef sf_slice_slow.lib sf_slice_typical.lib sf_slice_fast.lib; do \
+	  cmp -s $(slice_flow_views)/$$view views/sf_slice/$$view \
+	    || { cp $(slice_flow_views)/$$view views/sf_slice/$$view && echo "views/sf_slice/$$view renewed"; }; \
+	done
