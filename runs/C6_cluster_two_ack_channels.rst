@@ -39,10 +39,69 @@ segment inside a lower slice or its margin where no horizontal layer is
 free (``capacity:0 usage:1``). Pins that stand under one of a slice's M7
 supply straps have no free M7 track above them and must step sideways to
 the next one, which only a horizontal layer in the margin allows. The
-second attempt (commit after dc76197) blocks M2 to M6 only in the channels
+second attempt (commit fb3abaa) blocks M2 to M6 only in the channels
 and beside the slice rows, found from the placed slices, and keeps the
 margins open for those steps. It routed with no overflow:
 
 ::
 
   Total          9423311       1893775           20.10%             0 /  0 /  0
+
+2 Clock tree, repair and routing
+================================
+
+At the clock tree (flow's report, placement parasitics): 68,610 cells, setup
+-35.8 ps on 92 endpoints, hold -36.8 ps on 361 after 3,125 hold buffers (C5:
+-41.9 ps and -38.8 ps after 2,769). After global routing, repair_design took
+232 s, and the hold repair found 9,492 endpoints and inserted 10,177 buffers
+in 2.9 hours on one thread, with a scan input as its worst endpoint all
+along:
+
+::
+
+  [INFO RSZ-0046] Found 9492 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 10177 hold buffers.
+  Took 10298 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+
+The register-branch buffer did not reduce that count (C5: 9,382 endpoints),
+so the slices' lag was not its cause. How many endpoints are scan inputs was
+not counted.
+
+Detailed routing took 58 minutes and left 4 markers, all on M3 at the
+bottom edge of the sensor's keep-out, where sensor pin nets (``thr_temp[5]``,
+``temp_code[7]``, ``temperature[1]``) and one configuration net meet the
+keep-out's blockage (C5: 1 marker there).
+
+3 Final
+=======
+
+The final stage read the committed views of S12 with the GDS of S12e4.
+
+=============================== =============== ===============
+Item                            C5 (routed)     C6 (routed)
+=============================== =============== ===============
+Cells of the top                78,539          82,226
+Hold buffers                    12,667          13,302
+Setup WNS at SS (flow)          -109.6 ps (65)  -106.0 ps (73)
+Hold WNS at FF (flow)           -2.6 ps (6)     -6.6 ps (4)
+Routing markers                 1               4
+=============================== =============== ===============
+
+The worst setup paths are no longer routed through the margins, but they
+still cross slice 5 unbuffered: ``rst_n`` to ``ahb_hreadyout`` (-106.0 ps,
+port to port through the AHB-Lite slave) and the AHB-Lite inputs into
+``u_config/count_select`` and ``u_ahb_slave/pending_legal`` (-102.8 ps). The
+165 um of M7 over the slice, driven by the specification's BUFx2, gives
+``rst_n`` 192.8 ps of delay and 537.8 ps of slew at its first buffer in the
+spine. Wide wires on those nets and a slave that registers the address
+phase before decoding it are the next candidates.
+
+::
+
+  Startpoint: rst_n (input port)
+  Endpoint: ahb_hreadyout (output port clocked by clk)
+       1   35.7  297.5  192.8  192.8 ^ rst_n (in)
+                 537.8    0.0  192.8 ^ wire11252/A (BUFx2_ASAP7_75t_L)
+       ...
+                 564.0  186.7  573.0 v ahb_hreadyout (out)
+                              -106.0   slack (VIOLATED)

@@ -36,3 +36,7 @@ S12e2,sf_slice,ECO (Vt swaps and driver sizing; GDS),3dfb35f,2.6,0.0,3.1,0,,7405
 S12e3,sf_slice,ECO (driver copies at a 10% margin; GDS),5b18c61,-13.3,,3.0,0,,,48595,,6 nets; a copied driver's input net on the S2 to S3 paths routed again with 50 ps of wire delay
 S12e4,sf_slice,ECO (buffer for the far loads; GDS),122845a,3.6,0.0,3.0,0,,,48593,,3 nets; sign-off: electrical passes at every corner; routing 8 spacing markers beside kept wide clock wires
 S12e5,sf_slice,ECO (S12e4 with wide clock nets routed again; GDS),69bf4a3,-10.7,,-7.0,0,,,48593,,3 clock nets routed again; taken back
+C6,sf_cluster,clock tree,c07a4f5,-35.8,-1407.0,-36.8,,,,68610,,RTL with two ack channels a port; S12 views; 658 mesh pins an edge; register-branch buffer beside the root; 3125 hold buffers
+C6,sf_cluster,global route (first attempt),dc76197,,,,9846,,,,,M2-M6 blocked in the margins too: pins under a slice's M7 straps could not step to a free M7 track
+C6,sf_cluster,global route,fb3abaa,,,,0,,,,,M2-M6 blocked in the channels and beside the rows only; repair_design 232 s; 10177 hold buffers on 9492 endpoints in 10298 s
+C6,sf_cluster,final (routed; GDS),fb3abaa,-106.0,-3933.8,-6.6,0,4,14261.8,82226,82.7,detailed route 58 min with 4 markers on M3 at the bottom edge of the sensor's keep-out; worst setup rst_n to ahb_hreadyout and AHB-Lite inputs over slice 5 on M7
