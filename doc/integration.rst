@@ -24,10 +24,11 @@ cluster plan*.
 The cluster is not signed off. Layout figures come from the latest runs
 that measured them, mostly slice S12 after its ECO and cluster C5, and carry
 the name of the run or record in parentheses, for example 539.9 ps (C5).
-Run C5 predates the second ack channel and has 576 mesh pins an edge. The
-next cluster layout, run C6, is built from the committed flow scripts with
-both ack channels and is not yet finished. Where it changes a layout figure,
-the figure that the scripts define is given and marked (scripts). Figures
+Run C5 predates the second ack channel and has 576 mesh pins an edge. Run
+C6, built from the committed flow scripts with both ack channels, is routed
+(record C6), and its sign-off figures are not yet in this datasheet. Figures
+marked (scripts) are those that the scripts define; the mesh pins of C6's
+routed database lie where they give (first pin at y 158.412 um). Figures
 without a mark are fixed by the specification or the constraints.
 
 The slice views that the cluster is built against are those of S12. C5 was

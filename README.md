@@ -48,7 +48,7 @@ figures are from sign-off's bench on the RTL of commit 6be4901.
 | Slice starting utilization | 56% | 56.0% (core 198.18 x 150.66 um) | runs/S9 |
 | Die outline | about 2:1, at most 315,500 um2 | 829.4 x 379.9 um (315,075 um2), 2.18:1 | runs/C4 |
 | Channels between slices | at most 8 um | 6.0 um | check_floorplan.tcl, run C3 |
-| Keep-out | no cell in the halo, only the grid over the sensor | pass on C3; not yet run on C5 or C6 | check_floorplan.tcl |
+| Keep-out | no cell in the halo, only the grid over the sensor | pass on C6 (no cell in the halo, routing blocked over the sensor on M1 to M7); 4 routing markers at the keep-out's bottom edge | `make check-floorplan-cluster`, run C6 |
 | Slice clock | port registers within 20 ps of their mean, mean at most 200 ps at SS | port skew passes at sign-off; view insertion 166.8 to 273.7 ps at SS, mean register latency about 240 ps (261.8 ps with the SDC's clock driver) | signoff clocks, runs/S11 |
 | Slice setup / hold, routed | at least 0 | +3.6 ps / +3.0 ps (every mode and corner) | signoff slack, run S12e4 |
 | Slice slew and capacitance | Liberty limits | pass at SS, TT and FF (S12e had 15 pins over) | signoff electrical, run S12e4 |
