@@ -26,7 +26,7 @@ DFT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 DFT_LIBS    := $(foreach group,AO OA INVBUF SIMPLE SEQ,$(foreach vt,R L SL, \
                  $(wildcard $(DFT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*)))
 DFT_CELLS   := $(DFT_STATE)/cells/asap7_cells.v
-DFT_MODELS  := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv
+DFT_MODELS  := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/ICGx5_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv
 DFT_BENCH   := tb/scan/scan_shift_check.sv
 
 $(DFT_CELLS):

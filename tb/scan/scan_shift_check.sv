@@ -6,7 +6,7 @@
 
 module scan_shift_check #(
   parameter int CHAINS     = 4,
-  parameter int MAX_CYCLES = 16384
+  parameter int MAX_CYCLES = 32768
 ) (
   output logic              clk,
   output logic [CHAINS-1:0] scan_in,
