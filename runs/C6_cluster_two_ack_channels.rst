@@ -105,3 +105,36 @@ phase before decoding it are the next candidates.
        ...
                  564.0  186.7  573.0 v ahb_hreadyout (out)
                               -106.0   slack (VIOLATED)
+
+4 Sign-off
+==========
+
+``signoff run signoff/sf_cluster.toml -j 10`` on the database of C6 (commit
+fb3abaa and later, no flow change since), with the ECO'd slice of S12e4:
+
+::
+
+  PASS  clocks       port skew and clock slew at TT within their limits (C5: 57.6 ps, 74.0 ps)
+  PASS  macros       placed against S12's views
+  PASS  lvs, grid, parasitics, corners, crossings, rtl, design, structure, placement
+  OPEN  size         50948 cells (at most 48000), buffers and ties aside
+  OPEN  electrical   slew/func/SS: 129 pins over; worst wire7740/A 1.22 ns
+  OPEN  slack        setup/func/SS: -0.10037 ns, ahb_haddr[10] to u_config/count_select[22]; 69 endpoints
+                     output_setup/func/SS: -0.10601 ns, rst_n to ahb_hreadyout; 2 endpoints
+                     hold/func/FF: -0.010067 ns, ms0_snp1_credit to u_egress0/g_row[1].snp_credit_q; 8 endpoints
+  OPEN  routing      1 spacing and 3 shorts on M3 at the keep-out's bottom edge
+  OPEN  bench, coverage, mutants, gatesim, power, ir   the workload run reads 1,998
+
+The blockages did not move the port nets onto M7. Their routes were read
+from the final DEF: ``ahb_haddr[2]`` runs 157.3 um on M5 at x = 411.324 um and
+``scan_in[0]`` 158.4 um on M3 at x = 5.589 um, inside the outlines of slices 5
+and 4. The slice's abstract obstructs M1 to M6 only from 1.08 um to
+199.535 um of its 200.34 um width and up to 152.531 um of its 152.82 um
+height, so a strip of 1.08 um along its west edge and 0.8 um along its east
+edge is open on every layer, and the router climbs there on M2 to M5 as in
+C5. The next run blocks those strips too, up to 1 um short of the slice's
+pin edge, or the slice's abstract obstructs its whole outline below the pin
+band. ``make check-floorplan-cluster`` passes on C6 (no cell in the halo,
+routing blocked over the sensor on M1 to M7, 658 pins on each mesh edge, 36
+chains), and ``make scan-sim-cluster`` shifts all 36 chains (4 top chains of
+4,681 flops).
