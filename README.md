@@ -117,9 +117,11 @@ Open:
 - The four-state check cannot tell the minimum reset from a shorter one,
   because the synchronizer stretches it.
 - The release run and the v1.0 tag are not done.
-- CI: `.ci/run` last passed (CI PASS) in a fresh clone of commit 49a828b with
-  an empty HOME in about 13 minutes; it has not been run on the RTL and bench
-  of the two ack channels.
+- CI: `.ci/run` passed (CI PASS) in a fresh clone of commit b156dff, with
+  the RTL and bench of the two ack channels, with an empty HOME in about 13
+  minutes, while the cluster's sign-off ran beside it; the cluster's mutants
+  and coverage pass there only as open items, since they cannot be judged
+  while the workload run fails.
 
 ## Tools
 
