@@ -38,3 +38,25 @@ set design $::env(DESIGN_NAME)
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(RESULTS_DIR)/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
+
+# The abstract's obstructions stop short of the outline where the block has no
+# metal, which left strips of 1.08 um and 0.8 um along the slice's west and
+# east edges open on M1 to M6, and the top routed port nets up them for
+# 160 um (run C6). Each of M1 to M6 is obstructed over the whole outline.
+set die [[ord::get_db_block] getDieArea]
+set outline [format "%.3f %.3f %.3f %.3f" [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set lef_file $::env(RESULTS_DIR)/$design.lef
+set in [open $lef_file]
+set text [read $in]
+close $in
+set whole "  OBS\n"
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  append whole "    LAYER $layer ;\n     RECT  $outline ;\n"
+}
+if { [regsub -line {^  OBS\n} $text $whole text] != 1 } {
+  utl::error FLW 907 "The abstract of $design has no single OBS section."
+}
+set out [open $lef_file w]
+puts -nonewline $out $text
+close $out

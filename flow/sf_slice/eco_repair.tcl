@@ -153,7 +153,11 @@ foreach net_name $nets {
     if { [string match BUF* $master] } {
       set buffer_master $master
     }
-    set copy_name [$inst getName]_far
+    # insert_buffer puts the net's hierarchy in front of the name it is given,
+    # so it gets the leaf name only. With the full name it was doubled
+    # (u_lookup/u_lookup/place9325_far20275), and OpenROAD then found neither
+    # the buffer nor its net in the final SPEF (STA-1648, STA-1650, run S12e4).
+    set copy_name [lindex [split [$inst getName] /] end]_far
     set far_pins [lmap load $far { lindex $load 0 }]
     insert_buffer -net $net_name -load_pins $far_pins -buffer_cell $buffer_master \
       -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]] \
