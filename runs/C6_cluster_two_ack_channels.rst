@@ -124,6 +124,13 @@ fb3abaa and later, no flow change since), with the ECO'd slice of S12e4:
                      hold/func/FF: -0.010067 ns, ms0_snp1_credit to u_egress0/g_row[1].snp_credit_q; 8 endpoints
   OPEN  routing      1 spacing and 3 shorts on M3 at the keep-out's bottom edge
   OPEN  bench, coverage, mutants, gatesim, power, ir   the workload run reads 1,998
+  PASS  drc          in the 631 of 3,154 windows that the deck ran (58 minutes)
+  FAIL  record       the cluster's figures in runs/signoff.csv were still C3's
+
+That run read ``signoff/pending`` as it stood before the clocks and macros
+rows were removed, so it ended SIGNOFF FAIL on those two stale rows and on
+the record; 17 checks passed. It was run again with ``--record`` to renew the
+cluster's rows of ``runs/signoff.csv``.
 
 The blockages did not move the port nets onto M7. Their routes were read
 from the final DEF: ``ahb_haddr[2]`` runs 157.3 um on M5 at x = 411.324 um and

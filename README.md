@@ -44,7 +44,7 @@ figures are from sign-off's bench on the RTL of commit 6be4901.
 | Line and branch coverage | at least 90% | slice passes (S12e4); cluster not judged while the workload run fails (100% / 100% at commit 529798f) | signoff coverage |
 | Alarm to every slice's accept gate | at most 5 cycles | 4 edges; 5 when the first synchronizer stage resolves late | `make alarm-latency-sim` on the RTL of c07a4f5 with the bench of 658eae2 |
 | Slice cells | about 25,000 (about 37,000 after the plan's section 10.1) | 48,593 routed, about 8,500 of them hold buffers, 8 SRAMs included, at VB_DEPTH 12 | runs/S12_slice_slew_eco.rst |
-| Top's own cells | about 16,000 (about 36,000 after section 10.1); sign-off's ceiling 48,000 | 82,226 routed in C6 with 13,302 hold buffers; 48,829 by sign-off's count in C5, before the second ack channel (about 1,800 more by yosys) | runs/C6_cluster_two_ack_channels.rst, signoff size (C5) |
+| Top's own cells | about 16,000 (about 36,000 after section 10.1); sign-off's ceiling 48,000 | 50,948 by sign-off's count (buffers and ties aside); 82,226 routed with 13,302 hold buffers | signoff size, run C6 |
 | Slice starting utilization | 56% | 56.0% (core 198.18 x 150.66 um) | runs/S9 |
 | Die outline | about 2:1, at most 315,500 um2 | 829.4 x 379.9 um (315,075 um2), 2.18:1 | runs/C4 |
 | Channels between slices | at most 8 um | 6.0 um | check_floorplan.tcl, run C3 |
@@ -53,14 +53,14 @@ figures are from sign-off's bench on the RTL of commit 6be4901.
 | Slice setup / hold, routed | at least 0 | +3.6 ps / +3.0 ps (every mode and corner) | signoff slack, run S12e4 |
 | Slice slew and capacitance | Liberty limits | pass at SS, TT and FF (S12e had 15 pins over) | signoff electrical, run S12e4 |
 | Slice routing | clean | 8 spacing markers between nets that the slew ECO routed again and kept wide clock wires | signoff routing, run S12e4 |
-| Cluster setup / hold | at least 0 | flow: -106.0 ps on 73 endpoints (`rst_n` to `ahb_hreadyout`, and the AHB-Lite inputs into `u_config` and `u_ahb_slave`, whose unbuffered M7 wires over slice 5 reach 540 ps of slew) / -6.6 ps on 4 | 6_final report, run C6 |
-| Cluster clock | port skew within 46.9 ps, slew at TT within 60 ps | port skew 57.6 ps, slew 74.0 ps at TT on 10 of 17,624 pins (C5) | signoff clocks, run C5 |
+| Cluster setup / hold | at least 0 | -100.4 ps on 69 endpoints (AHB-Lite inputs into `u_config` and `u_ahb_slave`) and -106.0 ps from `rst_n` to `ahb_hreadyout` / -10.1 ps at FF on 8 (mesh credit inputs); the south-edge nets climb the unobstructed 1 um strips along the slices' edges on M3 and M5 (record C6) | signoff slack, run C6 |
+| Cluster clock | port skew within 46.9 ps, slew at TT within 60 ps | pass (C5: 57.6 ps and 74.0 ps) | signoff clocks, run C6 |
 | Cluster routing | clean | 4 markers at the bottom edge of the sensor's keep-out on M3 (sensor pin nets against the keep-out's blockage) | detailed route, run C6 |
 | Flat timing, both levels, both modes | clean | func SS setup -143.6 ps on 69 endpoints, hold +22.2 ps; func FF hold -2.6 ps on 6; slices' mean clock arrival 46 ps after the top's (C5; not yet run on C6) | `make flat-timing`, run C5 |
 | SLVT share | at most 25% | slice 2.4% (S12e4); top 0.3% (C6) | flow reports |
 | Static IR drop, slice + top | at most 3% per rail (1% + 2%) | slice passes (S12e4); cluster not judged, since sign-off's activity comes from the failing workload run; top 1.78% / 1.83% with the new grid on a copy of C3's database | signoff ir, record G1 |
 | Scan | full scan, every chain shifts | 4 slice chains, 36 cluster chains shift (run C3); not yet run on C5 or C6 | `make scan-sim-cluster` |
-| Sign-off | SIGNOFF PASS | slice: SIGNOFF OPEN, 28 checks pass, routing open (S12e4); cluster: FAIL on C5 (13 checks pass); C6's sign-off in `runs/C6_cluster_two_ack_channels.rst` | `signoff run`; runs/signoff.csv |
+| Sign-off | SIGNOFF PASS | slice: SIGNOFF OPEN, 28 checks pass, routing open (S12e4); cluster (C6): 17 checks pass, among them clocks, macros, lvs, drc (in 631 of 3,154 windows) and equiv, and every miss is in `signoff/pending` (slack, electrical, size, routing, levels and the checks that need the workload run) | `signoff run` on commits 9c4e3c9 and b156dff; runs/signoff.csv |
 
 ## Status
 
@@ -83,9 +83,8 @@ Closed or improved:
   40,000 cycles; an ack on the wrong row's channel is dropped and flagged in
   `ALARMS`.
 - Cluster: floorplanned again against the views of S12 with the new pins
-  (658 an edge); the port nets from the south edge cross the slices on M7
-  instead of 363 um of M2 and M3 in the margins and channels; global routing
-  without overflow.
+  (658 an edge), routed with no global overflow; port skew and clock slew at
+  TT now pass at sign-off, as do macros, lvs and drc.
 
 Open:
 
@@ -95,11 +94,15 @@ Open:
   interface, and is not made. While the workload run fails, sign-off cannot
   judge the cluster's mutants, coverage, power or IR drop, and gatesim fails
   on it.
-- Cluster timing: the AHB-Lite inputs and `rst_n` reach the spine over slice
-  5 on 165 um of M7 that no buffer can break, driven by the specification's
-  BUFx2, so they arrive with about 190 ps of delay and up to 540 ps of slew;
-  setup misses by about 100 ps. Wider wires for those nets and a slave that
-  registers the address phase before decoding it are the next candidates.
+- Cluster timing and slew: the AHB-Lite inputs, `rst_n` and the scan ports
+  on the south edge still reach the spine on about 160 um of M3 and M5, up
+  the strips of 1.08 um and 0.8 um along the slices' west and east edges that
+  the slice's abstract leaves unobstructed, driven by the specification's
+  BUFx2: setup misses by about 100 ps and 129 pins exceed the slew limit (up
+  to 1.22 ns). The abstract now obstructs M1 to M6 over the whole outline
+  (commit d1a793e, not yet built); the wires then cross the slices on M7,
+  and wide wires or an AHB-Lite slave that registers the address phase
+  before decoding it are the candidates for what remains.
 - Cluster: 10,177 hold buffers after global routing (9,492 endpoints), in
   2.9 hours; the repair's worst endpoint throughout was a scan input (SI), a
   shift path between neighbouring flops. How many of the endpoints are scan
