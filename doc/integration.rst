@@ -77,8 +77,12 @@ power. In the channels between slices and beside the slice rows M2 to M6
 are blocked, so that a top-level wire to a south-edge pin crosses a slice on
 M7 (scripts). The south and north margins stay open, so that a wire whose
 pin stands under a slice's M7 supply strap can step to a free M7 track. In
-C5 these layers were open everywhere, and the router took some port nets
-through the south margin and up a channel on up to 363 um of M2 to M6.
+C5 these layers were open everywhere. In both C5 and C6 the router took the
+south-edge port nets up the strips of 1.08 um and 0.8 um along the slices'
+west and east edges, inside their outlines, which the slice's abstract of
+S12 leaves unobstructed, on about 160 um of M3 and M5 (record C6). The
+abstract script now obstructs M1 to M6 over the whole outline, which takes
+effect with the next slice views.
 
 The use of each layer is given below.
 
