@@ -130,7 +130,10 @@ fb3abaa and later, no flow change since), with the ECO'd slice of S12e4:
 That run read ``signoff/pending`` as it stood before the clocks and macros
 rows were removed, so it ended SIGNOFF FAIL on those two stale rows and on
 the record; 17 checks passed. It was run again with ``--record`` to renew the
-cluster's rows of ``runs/signoff.csv``.
+cluster's rows of ``runs/signoff.csv``. The second run, on commit d1a793e
+with the same database, ended SIGNOFF OPEN: 19 checks pass (clocks and
+macros now among them), and every open one has its row in
+``signoff/pending``; it wrote 16 figures to ``runs/signoff.csv``.
 
 The blockages did not move the port nets onto M7. Their routes were read
 from the final DEF: ``ahb_haddr[2]`` runs 157.3 um on M5 at x = 411.324 um and

@@ -16,9 +16,9 @@ commit c07a4f5 (two ack channels for each mesh port, review case SR-18). The
 routed slice of run S12 after its slew ECO (S12e4) is in
 `doc/images/slice_final.png`.
 
-The design is **not signed off**. The slice's sign-off has one open check
-(routing, 8 spacing markers left by its slew ECO); the cluster's has several,
-listed below. The specification is `doc/plan.rst` and `doc/interface.rst`;
+The design is **not signed off**. Both levels end SIGNOFF OPEN: the slice's
+sign-off has one open check (routing, 8 spacing markers left by its slew
+ECO), the cluster's has several, listed below. The specification is `doc/plan.rst` and `doc/interface.rst`;
 the review findings and what covers them are in `doc/design_review.rst`; runs
 and their records are in `runs/`. The chip team's datasheet is
 `doc/integration.rst`, with the slice's port budgets in
@@ -60,7 +60,7 @@ figures are from sign-off's bench on the RTL of commit 6be4901.
 | SLVT share | at most 25% | slice 2.4% (S12e4); top 0.3% (C6) | flow reports |
 | Static IR drop, slice + top | at most 3% per rail (1% + 2%) | slice passes (S12e4); cluster not judged, since sign-off's activity comes from the failing workload run; top 1.78% / 1.83% with the new grid on a copy of C3's database | signoff ir, record G1 |
 | Scan | full scan, every chain shifts | 4 slice chains, 36 cluster chains shift (run C3); not yet run on C5 or C6 | `make scan-sim-cluster` |
-| Sign-off | SIGNOFF PASS | slice: SIGNOFF OPEN, 28 checks pass, routing open (S12e4); cluster (C6): 17 checks pass, among them clocks, macros, lvs, drc (in 631 of 3,154 windows) and equiv, and every miss is in `signoff/pending` (slack, electrical, size, routing, levels and the checks that need the workload run) | `signoff run` on commits 9c4e3c9 and b156dff; runs/signoff.csv |
+| Sign-off | SIGNOFF PASS | slice: SIGNOFF OPEN, 28 checks pass, routing open (S12e4); cluster: SIGNOFF OPEN (C6), 19 checks pass, among them clocks, macros, lvs, drc (in 631 of 3,154 windows) and equiv, and every miss is in `signoff/pending` (slack, electrical, size, routing, levels and the checks that need the workload run) | `signoff run` on commits 9c4e3c9 and d1a793e (cluster with `--record`); runs/signoff.csv |
 
 ## Status
 
