@@ -532,10 +532,10 @@ Port                  Dir   Width  Function
 ``rst_n``             in    1      synchronous reset, active low
 ``in0_valid``         in    1      request from port 0 valid
 ``in0_flit``          in    80     request flit
-``in0_credit``        out   1      request buffer entry freed (depth 8)
+``in0_credit``        out   1      request buffer entry freed (depth 16)
 ``in1_valid``         in    1      request from port 1 valid
 ``in1_flit``          in    80     request flit
-``in1_credit``        out   1      request buffer entry freed (depth 8)
+``in1_credit``        out   1      request buffer entry freed (depth 16)
 ``ack0_valid``        in    1      ack from port 0 valid
 ``ack0_flit``         in    48     ack flit
 ``ack0_credit``       out   1      ack buffer entry freed (depth 4)
@@ -568,7 +568,8 @@ Port                  Dir   Width  Function
 The slice returns request and ack credits, and the top returns response, snoop
 and data-array credits to a slice, only after that slice's ``ready`` is high.
 The slice pulses its initial credits, one per cycle, starting in the cycle
-after ``ready`` rises.
+after ``ready`` rises: 16 on each of ``in0_credit`` and ``in1_credit`` and 4 on
+each of ``ack0_credit`` and ``ack1_credit``.
 
 5.2 Latency
 -----------
