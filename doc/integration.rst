@@ -309,12 +309,12 @@ synchronizer (C5).
 Each mesh port links up as *Jawfish-SF cluster interface*, section 2.3,
 specifies. With the edges of ``clk`` after ``rst_n`` rises numbered from 1,
 ``msP_up`` rises at edge 5 (edge 3 in ``test_mode``). The cluster returns
-its request credits and the credits of both ack channels, 8 on each, only
+15 request credits and 8 credits on each ack channel, one a cycle, only
 when every slice is ready and ``msP_peer_up`` is high, so the first credits
 come at edge 264 at the earliest (edge 262 in ``test_mode``). The mesh stop
 must return its response, snoop and data-array credits only after it sees
 ``msP_up`` high, and must hold at least 8 and at most 15 entries for each of
-the five output channels of a port. The mesh stop's channel ends must share
+the five output channels of a port. It must count up to 15 request credits. The mesh stop's channel ends must share
 ``rst_n``, so that a reset clears the credit counters on both sides. In
 ``test_mode`` the synchronizer is bypassed and the tester drives the reset
 distribution directly.

@@ -147,9 +147,12 @@ after that register releases, which is the third edge after the cluster's reset
 synchronizer releases, once the cluster's senders count credits. With the edges
 of ``clk`` after ``rst_n`` rises numbered from 1 (section 6.1), that is edge 5,
 or edge 3 in ``test_mode``, which bypasses the synchronizer. The cluster returns
-its full request depth (8) on ``msP_req_credit`` and its full ack depth (8)
+its full request depth (15) on ``msP_req_credit`` and its full ack depth (8)
 on each of ``msP_ack0_credit`` and ``msP_ack1_credit``, one pulse a cycle, only after every slice is ready and
-``msP_peer_up`` is high. Before that it pulses no credit. The mesh stop must
+``msP_peer_up`` is high. Before that it pulses no credit. Each channel keeps a count of the
+credits that it owes, set to its depth at link-up and raised by one for each
+freed entry, and pulses one a cycle while the count is above zero, so a
+credit for an entry freed during the first pulses follows them. The mesh stop must
 return its response, snoop and data-array depths only after it sees ``msP_up``
 high. A reset of the cluster clears every credit counter on both sides, since
 the mesh stops' channel ends share ``rst_n``. ``msP_peer_up`` may rise at any
@@ -165,7 +168,9 @@ The mesh stop's half of every credit loop is 5 cycles in each direction. A
 credit that the cluster pulses in cycle *t* lets the mesh stop send a flit that
 reaches the cluster's port in cycle *t* + 5 at the earliest, and a flit that the
 cluster sends in cycle *t* frees a mesh-stop entry whose credit reaches the
-cluster in cycle *t* + 5 at the earliest. The mesh stop holds at least 8
+cluster in cycle *t* + 5 at the earliest. The mesh stop counts up to 15
+request credits and 8 ack credits for each of the cluster's input channels.
+The mesh stop holds at least 8
 and at most 15 entries for each of the cluster's output channels, since each
 channel has a credit counter of its own that counts up to 15.
 
@@ -173,7 +178,8 @@ With the cluster's credit register and input register, a request or ack buffer
 entry that is freed in cycle *t* is credited in cycle *t* + 1, its next flit is
 at the port in cycle *t* + 6 and in the input register in cycle *t* + 7, and it
 is written at the end of that cycle, so the entry is refilled after 8 cycles and
-the 8-entry request and ack buffers carry one flit a cycle. On an output
+the 8-entry ack buffers carry one flit a cycle. The 15-entry request buffer
+carries one flit a cycle while requests for one slice wait up to 7 cycles. On an output
 channel, a flit that is at the port in cycle *t* returns its credit at the port
 in cycle *t* + 5. The egress registers that credit, counts it at the end of
 cycle *t* + 6 and selects a flit on it in cycle *t* + 7, and that flit is at
@@ -532,10 +538,10 @@ Port                  Dir   Width  Function
 ``rst_n``             in    1      synchronous reset, active low
 ``in0_valid``         in    1      request from port 0 valid
 ``in0_flit``          in    80     request flit
-``in0_credit``        out   1      request buffer entry freed (depth 16)
+``in0_credit``        out   1      request buffer entry freed (depth 8)
 ``in1_valid``         in    1      request from port 1 valid
 ``in1_flit``          in    80     request flit
-``in1_credit``        out   1      request buffer entry freed (depth 16)
+``in1_credit``        out   1      request buffer entry freed (depth 8)
 ``ack0_valid``        in    1      ack from port 0 valid
 ``ack0_flit``         in    48     ack flit
 ``ack0_credit``       out   1      ack buffer entry freed (depth 4)
@@ -568,8 +574,7 @@ Port                  Dir   Width  Function
 The slice returns request and ack credits, and the top returns response, snoop
 and data-array credits to a slice, only after that slice's ``ready`` is high.
 The slice pulses its initial credits, one per cycle, starting in the cycle
-after ``ready`` rises: 16 on each of ``in0_credit`` and ``in1_credit`` and 4 on
-each of ``ack0_credit`` and ``ack1_credit``.
+after ``ready`` rises.
 
 5.2 Latency
 -----------

@@ -68,15 +68,15 @@ Bits      Field     Meaning
 -----------
 
 Every buffer is as deep as its credit loop in cycles times the rate that it
-must carry. The depths and the reasons are listed below.
+must carry, plus the cycles that its head may wait where that is stated. The depths and the reasons are listed below.
 
 =========================== ======= ===============================================================
 Buffer                      Entries Reason
 =========================== ======= ===============================================================
-Mesh ingress requests       8       mesh credit loop of about 8 cycles at one flit a cycle
+Mesh ingress requests       15      mesh credit loop of 8 cycles at one flit a cycle, plus 7 cycles in which a far slice's input may not move (section 10.6)
 Mesh ingress acks, a row    8       mesh credit loop of 8 cycles at one flit a cycle on each of the two ack channels (section 10.5)
 Ingress ack queue, a slice  4       the slice's ack credits for one port, so acks for other slices pass one whose credits are used up (DR-13, SR-16)
-Slice request input         16      loop of 8 cycles (far half) at one a cycle, plus up to 7 cycles in which the head waits for the pending table or its bank slot (section 10.6)
+Slice request input         8       loop of 8 cycles (far half) at up to one a cycle in bursts
 Slice ack input             4       loop of 8 cycles (far half) at 0.5 a cycle
 Victim buffer               12      ``VB_DEPTH``, set after trial synthesis (section 10.1)
 Pending table               16      grants open for up to 16 cycles at 0.5 a cycle, plus the reservation
@@ -255,7 +255,7 @@ Unit                    Function
 4.2 Steering and merging
 ------------------------
 
-Each ingress holds its requests in an 8-entry buffer that records for every entry
+Each ingress holds its requests in a 15-entry buffer that records for every entry
 the owning slice and which entries arrived before it. In each cycle it sends the
 oldest request whose slice holds a credit, as read from the registered credit
 counter at the start of the cycle, so a request for a slice without credits
@@ -300,9 +300,9 @@ credit in cycle *t* + 2. The ingress registers the pulse, counts it at the end
 of cycle *t* + 3 and sends on it in cycle *t* + 4, and the flit is written into
 the slice's input at the end of cycle *t* + 5, so the entry is used again from
 cycle *t* + 6. The far half adds a spine register in each direction, which makes
-its loop 8 cycles. The 16-entry request input carries one flit a cycle from
-either half while its head waits up to 8 cycles (section 10.6), and the 4-entry
-ack input 0.67 flit a cycle from the near half and 0.5 from the far half. The registered ``ready`` at the egress delays only
+its loop 8 cycles. The 8-entry request input therefore carries one flit a cycle
+from either half, and the 4-entry ack input 0.67 flit a cycle from the near half
+and 0.5 from the far half. The registered ``ready`` at the egress delays only
 the first credits that the egress returns to a slice, by one cycle.
 
 Every path that crosses the sensor's keep-out gets one pipeline register in the
@@ -607,8 +607,8 @@ response buffers' selection of the oldest entry that can leave (case SR-15), the
 egress registers on the slices' ``ready`` and the ingress registers on the
 slices' request and ack credits (case SR-11), and the east half's first reset
 distribution register as an instance of its own, ``u_rst_east`` (case SR-12).
-The slice's request inputs grow from 8 to 16 entries for each port (case
-SR-18, section 10.6). The reset synchronizer's two stages and the
+The mesh ingress request buffer grows from 8 to 15 entries (case SR-18,
+section 10.6). The slice's RTL does not change. The reset synchronizer's two stages and the
 alarm catcher have asynchronous pins and stay off the scan chains.
 
 10.3 Slice boundary
@@ -671,22 +671,23 @@ take one channel and keep their arrival order. An ack on the wrong row's channel
 is dropped at the ingress and flagged in a status register. The slice does not change. The ports grow by
 82 pins an edge, to 658 on each of the west and east edges.
 
-10.6 Slice request input
-------------------------
+10.6 Ingress request buffer
+---------------------------
 
 With two ack channels a port, the workload still accepted 1,998 requests per
 1,000 cycles over its last 20,000 cycles (case SR-18). In every lost cycle an
-ingress held requests only for one far slice and had no credit left for it.
-Once the victim buffers are full, a slice's S0 waits up to 7 cycles for the
-pending table's reservation or for its bank slot, where it waited up to 3
-before. An 8-entry request input covers the far half's 8-cycle loop only while
-the head moves every cycle, so each such wait empties the port's credits for
-that slice. The loop of 8 cycles plus a wait of up to 7 gives 15 entries,
-rounded to 16.
+ingress held requests only for one far slice and had no credit left for it,
+so its buffer was full and the mesh stop had no request credit. Once the
+victim buffers are full, a slice's S0 waits up to 7 cycles for the pending
+table's reservation or for its bank slot, where it waited up to 3 before (the
+cluster testbench's workload, seed 1). During such a wait a far slice's
+8-entry input, which only covers its 8-cycle loop, returns no credit, and the
+port's requests for that slice collect in the ingress.
 
-Each slice's ``in0`` and ``in1`` inputs therefore hold 16 requests, and the
-slice returns 16 initial credits on each of ``in0_credit`` and ``in1_credit``
-after ``ready`` rises, one a cycle. Each ingress counts up to 16 credits for
-each slice. The slice grows by about 930 flops, about 8% of its cell area by
-trial synthesis, within its fixed outline. The ports, the ack inputs, the
-mesh ports and the order rules are unchanged.
+Each ingress request buffer therefore holds 15 requests: the mesh loop of
+8 cycles at one flit a cycle plus a wait of 7 cycles. 15 is also the most
+that a 4-bit credit counter in the mesh stop can hold. The buffer keeps its
+oldest-eligible selection, so requests for other slices pass those that wait.
+The cluster returns 15 request credits on ``msP_req_credit`` at link-up. The
+slices, their inputs and the ack path are unchanged, and the top grows by
+about 1,100 flops.
