@@ -74,7 +74,7 @@ module sf_mesh_ingress (
   logic        req_send;
 
   sf_request_buffer #(
-    .DEPTH (8),
+    .DEPTH (15),
     .WIDTH (56)
   ) u_req_buffer (
     .clk              (clk),
@@ -153,7 +153,7 @@ module sf_mesh_ingress (
   assign link = (&slice_ready_q) && peer_up_seen;
 
   sf_credit_return #(
-    .DEPTH (8)
+    .DEPTH (15)
   ) u_req_credit (
     .clk    (clk),
     .rst_n  (rst_dist_q),
