@@ -179,7 +179,8 @@ entry that is freed in cycle *t* is credited in cycle *t* + 1, its next flit is
 at the port in cycle *t* + 6 and in the input register in cycle *t* + 7, and it
 is written at the end of that cycle, so the entry is refilled after 8 cycles and
 the 8-entry ack buffers carry one flit a cycle. The 15-entry request buffer
-carries one flit a cycle while requests for one slice wait up to 7 cycles. On an output
+carries one flit a cycle from empty through one wait of up to 7 cycles in
+which a single slice returns no credit. On an output
 channel, a flit that is at the port in cycle *t* returns its credit at the port
 in cycle *t* + 5. The egress registers that credit, counts it at the end of
 cycle *t* + 6 and selects a flit on it in cycle *t* + 7, and that flit is at

@@ -68,12 +68,13 @@ Bits      Field     Meaning
 -----------
 
 Every buffer is as deep as its credit loop in cycles times the rate that it
-must carry, plus the cycles that its head may wait where that is stated. The depths and the reasons are listed below.
+must carry, plus the requests that may arrive while a slice returns no credit
+where that is stated. The depths and the reasons are listed below.
 
 =========================== ======= ===============================================================
 Buffer                      Entries Reason
 =========================== ======= ===============================================================
-Mesh ingress requests       15      mesh credit loop of 8 cycles at one flit a cycle, plus 7 cycles in which a far slice's input may not move (section 10.6)
+Mesh ingress requests       15      mesh credit loop of 8 cycles at one flit a cycle, plus 7 requests for a far slice that returns no credit (section 10.6)
 Mesh ingress acks, a row    8       mesh credit loop of 8 cycles at one flit a cycle on each of the two ack channels (section 10.5)
 Ingress ack queue, a slice  4       the slice's ack credits for one port, so acks for other slices pass one whose credits are used up (DR-13, SR-16)
 Slice request input         8       loop of 8 cycles (far half) at up to one a cycle in bursts
@@ -676,18 +677,23 @@ is dropped at the ingress and flagged in a status register. The slice does not c
 
 With two ack channels a port, the workload still accepted 1,998 requests per
 1,000 cycles over its last 20,000 cycles (case SR-18). In every lost cycle an
-ingress held requests only for one far slice and had no credit left for it,
-so its buffer was full and the mesh stop had no request credit. Once the
-victim buffers are full, a slice's S0 waits up to 7 cycles for the pending
-table's reservation or for its bank slot, where it waited up to 3 before (the
-cluster testbench's workload, seed 1). During such a wait a far slice's
-8-entry input, which only covers its 8-cycle loop, returns no credit, and the
-port's requests for that slice collect in the ingress.
+ingress held 8 requests, all for one far slice, and had no credit left for
+it, so the mesh stop had no request credit. Once the victim buffers are full,
+a slice's S0 waits up to 7 cycles for the pending table's reservation or for
+its bank slot, where it waited up to 3 before (cluster testbench, workload,
+seed 1). A far slice's 8-entry input covers only its 8-cycle loop, so during
+such waits its credits stop and its share of the port's requests, one in
+eight on average, collects in the ingress. The loss builds up over many
+waits, not one: the ingress fills only after a far slice has fallen behind
+its share for about 64 cycles.
 
-Each ingress request buffer therefore holds 15 requests: the mesh loop of
-8 cycles at one flit a cycle plus a wait of 7 cycles. 15 is also the most
-that a 4-bit credit counter in the mesh stop can hold. The buffer keeps its
+Each ingress request buffer therefore holds 15 requests, the most that a
+4-bit credit counter in the mesh stop can hold. The depth is empirical: the
+7 entries above the loop cover about 56 more cycles in which one slice falls
+behind its share. It does not remove the cause, a slice's lower rate while
+its pending table is full of spills, and a stream of requests for one slice
+at one a cycle can still lose accepts at any depth. The buffer keeps its
 oldest-eligible selection, so requests for other slices pass those that wait.
 The cluster returns 15 request credits on ``msP_req_credit`` at link-up. The
-slices, their inputs and the ack path are unchanged, and the top grows by
-about 1,100 flops.
+slices, their inputs and the ack path are unchanged. The top gains 7 entries
+of 64 bits and 77 bits of age matrix in each ingress, about 1,100 flops.
