@@ -288,3 +288,229 @@ proc scan_name_matches { name patterns } {
   }
   return 0
 }
+
+# ---------------------------------------------------------------------------
+# Reorder after the clock tree
+# ---------------------------------------------------------------------------
+
+proc scan_is_repeater { inst } {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+# The scan input that a flop's QN net reaches, through the buffers that
+# placement repair put on it, with the buffers passed
+proc scan_next_si { net } {
+  set nets [list $net]
+  set passed {}
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$iterm getMTerm] getName] == "SI" && [string match "SDFH*" [[$inst getMaster] getName]] } {
+        return [list $iterm $passed]
+      }
+      if { [scan_is_repeater $inst] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend nets $output
+          lappend passed $inst
+        }
+      }
+    }
+  }
+  return [list "NULL" $passed]
+}
+
+# Nets reached from a net through buffers
+proc scan_buffered_nets { net } {
+  set found [list $net]
+  for { set i 0 } { $i < [llength $found] } { incr i } {
+    foreach iterm [[lindex $found $i] getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isOutputSignal] && [scan_is_repeater $inst] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend found $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The net whose load is the chain's first SI, past any port buffers and
+# repeaters
+proc scan_head_net { port_name } {
+  lassign [scan_next_si [[[ord::get_db_block] findBTerm $port_name] getNet]] si passed
+  if { $si == "NULL" } {
+    utl::error FLW 908 "$port_name reaches no scan input"
+  }
+  return [$si getNet]
+}
+
+# The input pin that takes the chain's last QN towards its scan_out port
+proc scan_tail_sink { port_name } {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  set sink "NULL"
+  while { 1 } {
+    set driver [scan_driver $net]
+    if { $driver == "NULL" || ![scan_is_buffer [$driver getInst]] } {
+      break
+    }
+    set sink [[$driver getInst] findITerm A]
+    set net [$sink getNet]
+  }
+  if { $sink == "NULL" } {
+    utl::error FLW 909 "$port_name has no buffer between it and its chain"
+  }
+  return $sink
+}
+
+proc scan_location { inst } {
+  set box [$inst getBBox]
+  list $inst [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc scan_leaf_steps { order } {
+  set steps 0
+  for { set i 1 } { $i < [llength $order] } { incr i } {
+    if { [[[lindex $order $i 0] findITerm CLK] getNet] != [[[lindex $order [expr { $i - 1 }] 0] findITerm CLK] getNet] } {
+      incr steps
+    }
+  }
+  return $steps
+}
+
+# A buffer left without loads goes, and so does its input buffer in turn
+proc scan_remove_unloaded { buffers } {
+  set removed 0
+  set again 1
+  while { $again } {
+    set again 0
+    set kept {}
+    foreach inst $buffers {
+      set output [[$inst findITerm Y] getNet]
+      set loads 0
+      if { $output != "NULL" } {
+        set loads [expr { [llength [$output getITerms]] - 1 + [llength [$output getBTerms]] }]
+      }
+      if { $loads > 0 } {
+        lappend kept $inst
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if { $output != "NULL" } {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set again 1
+    }
+    set buffers $kept
+  }
+  return $removed
+}
+
+# Chains are stitched before the clock tree exists, so neighbours on a chain
+# hang on different leaves: in run C6, 11,943 of the top's 12,482 hold fixes
+# and in S12 7,435 of the slice's 7,788 served a scan input. Once the tree is
+# built, each chain keeps its flops, its ports and its end near the scan_out
+# pin, and takes the flops leaf by leaf, so that only a step from one leaf
+# to the next can need a hold fix. Each link is then a direct wire from QN to
+# SI, and buffers that only served a link are removed.
+proc scan_reorder { first chains in_format out_format tail_exclude {band 5.4} } {
+  set total_before 0
+  set total_after 0
+  set removed 0
+  for { set chain $first } { $chain < $first + $chains } { incr chain } {
+    set head [scan_head_net [format $in_format $chain]]
+    set sink [scan_tail_sink [format $out_format $chain]]
+
+    set order {}
+    set inputs {}
+    set buffers {}
+    set net $head
+    while { 1 } {
+      lassign [scan_next_si $net] si passed
+      if { $si == "NULL" } {
+        break
+      }
+      if { $net != $head } {
+        lappend buffers {*}$passed
+      }
+      lappend inputs $si
+      lappend order [scan_location [$si getInst]]
+      set net [[[$si getInst] findITerm QN] getNet]
+      if { [llength $order] > 100000 } {
+        utl::error FLW 910 "Chain $chain does not end"
+      }
+    }
+    if { [lsearch -exact [scan_buffered_nets $net] [$sink getNet]] < 0 } {
+      utl::error FLW 911 "Chain $chain does not reach its scan_out buffer"
+    }
+
+    # leaves in strip order, each leaf's flops in strip order
+    set leaves {}
+    foreach flop $order {
+      dict lappend leaves [[[lindex $flop 0] findITerm CLK] getNet] $flop
+    }
+    set groups {}
+    dict for {clock members} $leaves {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach flop $members {
+        set sum_x [expr { $sum_x + [lindex $flop 1] }]
+        set sum_y [expr { $sum_y + [lindex $flop 2] }]
+      }
+      set count [llength $members]
+      lappend groups [list [scan_strip_order $members $band] [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+    }
+    set reordered {}
+    foreach group [scan_strip_order $groups $band] {
+      lappend reordered {*}[lindex $group 0]
+    }
+
+    # the end stays near the old one, which lies near the scan_out pin
+    lassign [lindex $order end] old_end end_x end_y
+    lassign [lindex $reordered 0] new_first first_x first_y
+    lassign [lindex $reordered end] new_last last_x last_y
+    if { abs($first_x - $end_x) + abs($first_y - $end_y) < abs($last_x - $end_x) + abs($last_y - $end_y) } {
+      set reordered [lreverse $reordered]
+    }
+    set tail [expr { [llength $reordered] - 1 }]
+    while { $tail >= 0 && [scan_name_matches [[lindex $reordered $tail 0] getName] $tail_exclude] } {
+      incr tail -1
+    }
+    if { $tail < 0 } {
+      utl::error FLW 912 "Chain $chain has no flop that may end it"
+    }
+    set reordered [concat [lreplace $reordered $tail $tail] [list [lindex $reordered $tail]]]
+
+    # connect again
+    foreach si $inputs {
+      $si disconnect
+    }
+    set sink_net [$sink getNet]
+    $sink disconnect
+    if { $sink_net != $net } {
+      lappend buffers [[scan_driver $sink_net] getInst]
+    }
+    set previous $head
+    foreach flop $reordered {
+      set inst [lindex $flop 0]
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    $sink connect $previous
+    incr removed [scan_remove_unloaded [lsort -unique $buffers]]
+
+    incr total_before [scan_leaf_steps $order]
+    incr total_after [scan_leaf_steps $reordered]
+  }
+  utl::info FLW 913 "Scan reorder: steps between clock leaves $total_before before, $total_after after; $removed buffers without loads removed."
+  return $total_after
+}

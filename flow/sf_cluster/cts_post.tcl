@@ -4,6 +4,8 @@
 
 source $::env(FLOW_BLOCK)/setup.tcl
 
+# Chains leaf by leaf, now that the leaves exist
+scan_reorder $::scan_first_chain $::scan_chains $::scan_in_format $::scan_out_format $::scan_tail_exclude
 estimate_parasitics -placement
 
 # Port budgets count from the mean clock arrival, which exists only now

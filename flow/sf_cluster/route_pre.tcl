@@ -104,3 +104,11 @@ foreach layer {M2 M3 M4 M5 M6} {
   }
 }
 utl::info FLW 900 "Routing blockages in the channels and beside the slice rows: $blocked on M2 to M6."
+
+# ---------------------------------------------------------------- mesh input hold
+# The hold paths from the mesh inputs lost up to 16 ps between global and
+# detailed routing and read -10.1 ps at FF in sign-off, after a repair with
+# the flow's 10 ps margin (run C6). Their repair here aims 15 ps higher: the
+# minimum input delay is taken 15 ps lower for the rest of the flow, whose
+# reports then use it too. Sign-off reads its own constraints.
+set_input_delay {*}[at_mean_arrival clk] -min -15 [get_ports -filter "direction == input" ms*]
