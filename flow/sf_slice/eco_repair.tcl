@@ -74,6 +74,17 @@ proc eco_net_violates { net_name } {
 
 # Wider cells of the same function and flavour, with the same pins, weakest
 # first
+# A clock net reaches a register's or clock gate's clock pin. Its wires stay,
+# since routing one again moved the slice's clock arrivals (run S12e5).
+proc eco_is_clock { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK} } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_wider_masters { master } {
   if { ![regexp {^([A-Za-z0-9]+)x([0-9p]+)(f?)_ASAP7_75t_([A-Z]+)$} [$master getName] -> family drive fast flavour] } {
     return {}
@@ -225,7 +236,7 @@ foreach inst $resized {
          [$near yMax] + $reach >= [$box yMin] && [$near yMin] - $reach <= [$box yMax] } {
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
-        if { $net != "NULL" && ![$net isSpecial] } {
+        if { $net != "NULL" && ![$net isSpecial] && ![eco_is_clock $net] } {
           dict set touched [$net getName] $net
         }
       }
@@ -235,10 +246,20 @@ foreach inst $resized {
 foreach net $split_nets {
   dict set touched [$net getName] $net
 }
+# Kept clock wires are wide by their non-default rule, and the router's ECO
+# pass spaced new wires from them by the default 24 nm, not the 72 nm that
+# wide metal needs (8 markers on M4 and M5, run S12e4). Every net routed
+# again keeps 72 nm from all metal on M4 to M6 while it is routed.
+create_ndr -name eco_clearance -spacing {M4 0.072 M5 0.072 M6 0.072}
+set cleared {}
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
+  }
+  if { ![eco_is_clock $net] && [$net getNonDefaultRule] == "NULL" } {
+    assign_ndr -ndr eco_clearance -net $name
+    lappend cleared $net
   }
 }
 utl::info FLW 994 "ECO repair: [llength $resized] cells resized or added, [dict size $touched] nets to route again."
@@ -277,6 +298,10 @@ for { set attempt 1 } { 1 } { incr attempt } {
     set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
     if { $net != "NULL" && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
+      if { ![eco_is_clock $net] && [$net getNonDefaultRule] == "NULL" } {
+        assign_ndr -ndr eco_clearance -net [$net getName]
+        lappend cleared $net
+      }
       incr freed
     }
   }
@@ -284,6 +309,9 @@ for { set attempt 1 } { 1 } { incr attempt } {
     utl::error FLW 998 "ECO repair: DRT-1231 named no net that still had wires."
   }
   utl::info FLW 999 "ECO repair: attempt $attempt stopped on DRT-1231, $freed more nets lose their wires."
+}
+foreach net $cleared {
+  $net setNonDefaultRule NULL
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
