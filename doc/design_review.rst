@@ -529,8 +529,34 @@ are listed below.
        seeds 1 to 8 and over 80,000 cycles, with no lost cycle (yosys: the
        slice +8.1% area, +932 flops). A 16-entry ingress buffer read 2,000 as
        well but only absorbed the lost cycles, and a 24-entry pending table
-       still lost accepts in two seeds. The slice input change touches the
-       slice, its layout and the interface, and is not made. Open.
+       still lost accepts in two seeds. The remaining loss is taken up by
+       case SR-19.
+   * - SR-19
+     - medium
+     - Found by two fresh reviews of the fix for the remaining loss of
+       SR-18. The first fix, 16-entry slice request inputs, raises the
+       slice's starting utilization from 56.0% to about 57.5% in its fixed
+       outline, against the 56% target with one point of tolerance. The
+       second, a 15-entry ingress request buffer, was first derived as the
+       8-cycle loop plus one 7-cycle wait of a far slice's S0. The review
+       showed that the loss builds up over many waits: a slice's share of a
+       port's requests is one in eight, so the ingress fills only after the
+       slice has fallen behind for about 64 cycles, a stream of requests for
+       one slice can lose accepts at any depth, and the depth only delays the
+       loss. It also asked for the cell estimate and for the figures to come
+       from the repository's RTL.
+     - The ingress request buffer holds 15 requests, stated as an empirical
+       depth with what it covers and what it does not, and the cluster
+       returns 15 request credits at link-up (plan, sections 2.2, 4.2 and
+       10.6; interface, sections 2.3 and 2.4). The slice is unchanged. Its
+       cause, a slice's lower rate while its pending table is full of
+       spills, stays, and a longer workload still loses accepts.
+     - ``sf_cluster_tb +test=workload`` and ``+test=hits`` on the RTL of
+       commit f150c01. On a build of the same RTL with the bench's check of
+       the link-up credits left at 8, the workload read 2,000 in seeds 1 to
+       8 (40,000 accepts in each last 20,000 cycles), and over 80,000 cycles
+       1,999 in seeds 1 and 2 (79,999 accepts in the last 40,000). Uniform
+       hits read 2,000. 12-entry slice inputs read 1,999 in seeds 1 and 2.
 
 4 Protocol model cases
 ======================

@@ -110,5 +110,7 @@ utl::info FLW 900 "Routing blockages in the channels and beside the slice rows: 
 # detailed routing and read -10.1 ps at FF in sign-off, after a repair with
 # the flow's 10 ps margin (run C6). Their repair here aims 15 ps higher: the
 # minimum input delay is taken 15 ps lower for the rest of the flow, whose
-# reports then use it too. Sign-off reads its own constraints.
+# reports then use it too. Sign-off reads its own constraints. The stage
+# reads the written SDC, so the budget procedures are sourced again.
+source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival clk] -min -15 [get_ports -filter "direction == input" ms*]
