@@ -114,3 +114,23 @@ utl::info FLW 900 "Routing blockages in the channels and beside the slice rows: 
 # reads the written SDC, so the budget procedures are sourced again.
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival clk] -min -15 [get_ports -filter "direction == input" ms*]
+
+# ---------------------------------------------------------------- M7 over the slices
+# Global routing gives no M7 over a BLOCK macro, although the slice's abstract
+# obstructs only M1 to M6. With the slices read as CORE masters, M7's resource
+# rose from 1.8 to 7.0 million and the obstructions on M1 to M6 still held;
+# as BLOCK masters, the south-edge nets found no way over the slices and
+# overflowed 6,459 times (run C7). The stage's first global route therefore
+# sees the slices as CORE masters. They are BLOCK again before repair, its
+# incremental routes and the detailed router, which reads the abstract.
+rename ::global_route ::cluster_global_route
+proc ::global_route { args } {
+  if { [lsearch -glob $args "-*_incremental"] >= 0 } {
+    return [uplevel 1 [list ::cluster_global_route {*}$args]]
+  }
+  set master [[ord::get_db] findMaster sf_slice]
+  $master setType CORE
+  set failed [catch { uplevel 1 [list ::cluster_global_route {*}$args] } result options]
+  $master setType BLOCK
+  return -options $options $result
+}
