@@ -24,9 +24,11 @@ module sf_cluster_tb;
   localparam int BOTH         = 2;
 
   // Link, credit loop and reset figures of the specification
-  localparam int REQ_DEPTH    = 8;
+  localparam int REQ_DEPTH    = 15;
   localparam int ACK_DEPTH    = 8;
+  localparam int SLICE_INPUT  = 8;
   localparam int MESH_LOOP    = 5;
+  localparam int REQ_TURN     = 3;
   localparam int EGRESS_LOOP  = 3;
   localparam int RESET_MIN    = 9;
   localparam int UP_EDGE      = 5;
@@ -207,6 +209,14 @@ module sf_cluster_tb;
   int     link_acks    [2][2];
   bit     link_done    [2][2];
   bit     exact_link;
+
+  // Request credits of link-up, and the cycles at which requests reached the
+  // port whose entries have not been credited since. A request at the port
+  // in cycle u is written into the ingress buffer at the end of cycle u + 1,
+  // so its entry is credited in cycle u + REQ_TURN at the earliest.
+  int     link_reqs    [2];
+  bit     link_req_done[2];
+  longint req_uncredited[2][$];
 
   // Receivers of the output channels, rx_depth entries each. A flit taken
   // in cycle t frees its entry, whose credit reaches the cluster in cycle
@@ -908,6 +918,9 @@ module sf_cluster_tb;
       req_returned[p] = 0;
       req_arrive[p].delete();
       sent_requests[p].delete();
+      req_uncredited[p].delete();
+      link_reqs[p]     = 0;
+      link_req_done[p] = 0;
       for (int r = 0; r < 2; r++) begin
         ack_credits[p][r]  = 0;
         ack_returned[p][r] = 0;
@@ -1148,12 +1161,31 @@ module sf_cluster_tb;
       for (int r = 0; r < 2; r++) begin
         if (s_ack_credit[p][r] && sent_acks[p][r].size() > 0) hold_time(p, 1 + r, cycle - sent_acks[p][r].pop_front());
       end
+      // The request depth goes out one pulse a cycle from the first credit,
+      // and may run on without a break into the credits of freed entries.
+      // Each credit beyond the depth frees the entry of a request that
+      // reached the port REQ_TURN or more cycles before, oldest first.
       if (s_req_credit[p]) begin
         req_arrive[p].push_back(cycle + MESH_LOOP + below(tx_delay + 1));
         req_returned[p]++;
         if (req_credits[p] + req_arrive[p].size() > REQ_DEPTH) begin
           fail($sformatf("port %0d request credits above %0d", p, REQ_DEPTH));
         end
+        if (!link_req_done[p]) begin
+          link_reqs[p]++;
+          if (link_reqs[p] == REQ_DEPTH) link_req_done[p] = 1'b1;
+        end
+        if (req_returned[p] > REQ_DEPTH && req_uncredited[p].size() > 0) begin
+          longint written = req_uncredited[p].pop_front();
+          if (written > cycle - REQ_TURN) begin
+            fail($sformatf("port %0d returned request credit %0d in cycle %0d, before the entry of the request at the port in cycle %0d can be freed",
+                           p, req_returned[p], cycle, written));
+          end
+        end
+      end else if (link_reqs[p] > 0 && !link_req_done[p]) begin
+        link_req_done[p] = 1'b1;
+        fail($sformatf("port %0d returned %0d request credits one a cycle at link-up, not %0d", p, link_reqs[p],
+                       REQ_DEPTH));
       end
       // The first unbroken run of credits on an ack channel is that
       // channel's depth. No ack is sent on it before that run ends, so none
@@ -1196,7 +1228,7 @@ module sf_cluster_tb;
         if (cycle >= window_start && cycle < window_end) begin
           if (rx_usable[p][c] == 0) window_no_credit[p][c]++;
           if (s_valid[p][c]) window_flits[p][c]++;
-          if (c == RSP && !s_valid[p][c] && open_count[p] >= 2 * REQ_DEPTH) window_rsp_idle[p]++;
+          if (c == RSP && !s_valid[p][c] && open_count[p] >= REQ_DEPTH + SLICE_INPUT) window_rsp_idle[p]++;
         end
         if (!s_valid[p][c]) continue;
         if (rx_usable[p][c] > 0) rx_usable[p][c]--;
@@ -1257,6 +1289,7 @@ module sf_cluster_tb;
         send_request(request);
         req_credits[p]--;
         sent_requests[p].push_back(cycle + 1);
+        req_uncredited[p].push_back(cycle + 1);
         if (first_send[p] < 0) first_send[p] = cycle + 1;
         req_valid[p] <= 1'b1;
         req_flit[p]  <= request.flit;
@@ -1392,18 +1425,23 @@ module sf_cluster_tb;
 
   function automatic bit links_done();
     for (int p = 0; p < 2; p++) begin
-      if (req_returned[p] < REQ_DEPTH || !link_done[p][0] || !link_done[p][1]) return 0;
+      if (!link_req_done[p] || req_returned[p] < REQ_DEPTH || !link_done[p][0] || !link_done[p][1]) return 0;
     end
     return 1;
   endfunction
 
-  // Every depth goes out one pulse a cycle, and only runs with exact_link set
-  // hold each ack channel's depth to the specification's figure
+  // Every depth goes out one pulse a cycle. The request depth is held to the
+  // specification's figure at every link-up, and each ack channel's depth
+  // only in runs with exact_link set.
   task automatic wait_ready(int limit = 1200);
     longint start = cycle;
     while (!links_done() && cycle - start < limit) @(stepped);
     if (req_returned[0] < REQ_DEPTH || req_returned[1] < REQ_DEPTH) fail("request credits never returned in full");
     for (int p = 0; p < 2; p++) begin
+      if (!link_req_done[p]) begin
+        fail($sformatf("port %0d: %0d request credits within %0d cycles of link-up, not %0d", p, link_reqs[p], limit,
+                       REQ_DEPTH));
+      end
       for (int r = 0; r < 2; r++) begin
         if (!link_done[p][r]) fail($sformatf("%s returned no credit", ack_name(p, r)));
         if (exact_link && link_acks[p][r] != ACK_DEPTH) begin
@@ -2162,7 +2200,7 @@ module sf_cluster_tb;
       note(text);
       note($sformatf("%s: port %0d response latency %0d on average, at most %0d; no response in %0d per 1,000 cycles with %0d or more requests open",
                      label, p, int'(window_latency[p] / ((window_responses[p] > 0) ? window_responses[p] : 1)),
-                     window_latency_max[p], window_rsp_idle[p] * 1000 / length, 2 * REQ_DEPTH));
+                     window_latency_max[p], window_rsp_idle[p] * 1000 / length, REQ_DEPTH + SLICE_INPUT));
       for (int k = 0; k < 3; k++) begin
         string kinds[3] = '{"request", "ack0", "ack1"};
         int    count    = (window_returns[p][k] > 0) ? window_returns[p][k] : 1;
@@ -2846,16 +2884,18 @@ module sf_cluster_tb;
 
   // ---------------------------------------------------------------- overtaking
   // One slice on each port is held until its request credits for that port
-  // run out, once from the near half and once from the far half
+  // run out, once from the near half and once from the far half. By default
+  // 11 requests wait for the held slice in the ingress, more than an 8-entry
+  // buffer could hold, and the others pass through the remaining four entries.
   task automatic run_overtake();
     int first;
     int second;
     int waiting;
     watchdog = cycle + 12000;
-    if (!$value$plusargs("overtake_waiting=%d", waiting)) waiting = 4;
-    if (waiting < 2 || waiting > REQ_DEPTH) begin
-      fail($sformatf("overtake_waiting=%0d lies outside 2 to %0d", waiting, REQ_DEPTH));
-      waiting = 4;
+    if (!$value$plusargs("overtake_waiting=%d", waiting)) waiting = REQ_DEPTH - 4;
+    if (waiting < 2 || waiting > REQ_DEPTH - 1) begin
+      fail($sformatf("overtake_waiting=%0d lies outside 2 to %0d", waiting, REQ_DEPTH - 1));
+      waiting = REQ_DEPTH - 4;
     end
     start_cluster();
     default_traffic();
@@ -2922,9 +2962,9 @@ module sf_cluster_tb;
     if (sent_requests[port].size() != early) begin
       fail($sformatf("overtake, port %0d: %0d requests for slice %0d held in the ingress after %0d sent, not %0d",
                      port, sent_requests[port].size(), slice, sends, early));
-    end else if (sends - granted - early != REQ_DEPTH) begin
+    end else if (sends - granted - early != SLICE_INPUT) begin
       fail($sformatf("overtake, port %0d: slice %0d took %0d unanswered requests before its credits ran out, not its depth of %0d",
-                     port, slice, sends - granted - early, REQ_DEPTH));
+                     port, slice, sends - granted - early, SLICE_INPUT));
     end
 
     // Other slices, with more requests for the held one among them
@@ -3669,8 +3709,119 @@ module sf_cluster_tb;
     ahb_expect(32'h00C, 32'h1, "ALARMS after pulses");
     ahb_write(32'h00C, 32'h1);
     ahb_expect(32'h00C, 32'h0, "ALARMS cleared");
+
+    // Ingress buffer filled for a far slice of one port
+    begin
+      int port;
+      int far[$];
+      port = below(2);
+      for (int s = 0; s < 8; s++) if (half_port(s) != 1'(port)) far.push_back(s);
+      ingress_fill(far[below(far.size())], port);
+    end
     credit_audit();
     counter_audit();
+  endtask
+
+  // While the alarm is high no slice starts a request from its inputs. Eight
+  // requests for one slice fill its input for the port, and the ingress
+  // credits their entries back, so the mesh stop holds all 15 request
+  // credits again. Fifteen more for that slice then go back to back and fill
+  // the ingress buffer, and a sixteenth must wait in the mesh stop, since no
+  // request credit may return until an entry leaves. After the alarm falls
+  // the slice answers all of them in arrival order.
+  task automatic ingress_fill(int slice, int port);
+    bit        taken[bit [11:0]];
+    tb_request fillers[$];
+    tb_request burst[$];
+    tb_request all[$];
+    tb_request extra;
+    int        returned;
+    longint    start;
+    string     what;
+    what = $sformatf("ingress fill, port %0d, slice %0d", port, slice);
+    if (hot_on[slice]) taken[{3'(slice), hot_bank[slice], hot_set[slice]}] = 1'b1;
+    drain();
+    if (req_credits[port] != REQ_DEPTH || req_arrive[port].size() != 0) begin
+      fail($sformatf("%s: mesh stop holds %0d request credits at rest, not %0d", what,
+                     req_credits[port] + req_arrive[port].size(), REQ_DEPTH));
+    end
+    droop_sensor_stim::alarm_level = 1'b1;
+    wait_cycles(10);
+
+    // Slice input
+    for (int k = 0; k < SLICE_INPUT; k++) begin
+      fillers.push_back(send_to(port, distinct_line(slice, taken), OP_READ_SHARED, k));
+    end
+    start = cycle;
+    while ((plan[port].size() != 0 || req_credits[port] != REQ_DEPTH) && cycle - start < 100) @(stepped);
+    if (req_credits[port] != REQ_DEPTH) begin
+      fail($sformatf("%s: mesh stop holds %0d of %0d request credits once the slice's input is full", what,
+                     req_credits[port] + req_arrive[port].size(), REQ_DEPTH));
+    end
+
+    // Ingress buffer, and one request more
+    returned = req_returned[port];
+    for (int k = 0; k < REQ_DEPTH; k++) begin
+      burst.push_back(send_to(port, distinct_line(slice, taken), OP_READ_SHARED, SLICE_INPUT + k));
+    end
+    extra = send_to(port, distinct_line(slice, taken), OP_READ_SHARED, (SLICE_INPUT + REQ_DEPTH) % 24);
+    wait_cycles(REQ_DEPTH + 100);
+    foreach (burst[k]) begin
+      if (burst[k].accept_cycle == 0) begin
+        fail($sformatf("%s: request %0d of %0d never sent", what, k + 1, REQ_DEPTH));
+      end else if (burst[k].accept_cycle != burst[0].accept_cycle + k) begin
+        fail($sformatf("%s: request %0d of %0d at the port in cycle %0d, not back to back from cycle %0d", what,
+                       k + 1, REQ_DEPTH, burst[k].accept_cycle, burst[0].accept_cycle));
+      end
+    end
+    if (extra.accept_cycle != 0) begin
+      fail($sformatf("%s: request %0d sent in cycle %0d with the ingress full and the alarm high", what,
+                     REQ_DEPTH + 1, extra.accept_cycle));
+    end
+    if (req_returned[port] != returned) begin
+      fail($sformatf("%s: %0d request credits returned with the ingress full and the alarm high", what,
+                     req_returned[port] - returned));
+    end
+    foreach (fillers[k]) all.push_back(fillers[k]);
+    foreach (burst[k]) all.push_back(burst[k]);
+    all.push_back(extra);
+    foreach (all[k]) begin
+      if (all[k].response_cycle != 0) begin
+        fail($sformatf("%s: request sent in cycle %0d answered in cycle %0d while the alarm was high", what,
+                       all[k].accept_cycle, all[k].response_cycle));
+      end
+    end
+    begin
+      int     sent;
+      longint last;
+      sent = 0;
+      last = 0;
+      foreach (burst[k]) begin
+        if (burst[k].accept_cycle != 0) sent++;
+        if (burst[k].accept_cycle > last) last = burst[k].accept_cycle;
+      end
+      note($sformatf("%s: %0d requests in the slice's input, then %0d of %0d sent in cycles %0d to %0d; %0d request credits in the %0d cycles since",
+                     what, fillers.size(), sent, REQ_DEPTH, burst[0].accept_cycle, last, req_returned[port] - returned,
+                     cycle - burst[0].accept_cycle));
+    end
+
+    // Release, then every answer in arrival order
+    droop_sensor_stim::alarm_level = 1'b0;
+    start = cycle;
+    while (!all_answered(all) && cycle - start < 600) @(stepped);
+    for (int k = 0; k < all.size(); k++) begin
+      if (all[k].response_cycle == 0) begin
+        fail($sformatf("%s: request %0d of %0d (sent in cycle %0d) not answered within 600 cycles of the alarm's fall",
+                       what, k + 1, all.size(), all[k].accept_cycle));
+      end else if (k > 0 && all[k].response_cycle <= all[k - 1].response_cycle) begin
+        fail($sformatf("%s: request sent in cycle %0d answered in cycle %0d, not after the one sent in cycle %0d (answered in cycle %0d)",
+                       what, all[k].accept_cycle, all[k].response_cycle, all[k - 1].accept_cycle,
+                       all[k - 1].response_cycle));
+      end
+    end
+    drain();
+    ahb_expect(32'h00C, 32'h1, "ALARMS after the ingress fill");
+    ahb_write(32'h00C, 32'h1);
   endtask
 
   // ---------------------------------------------------------------- random

@@ -9,6 +9,7 @@ module sf_reset_xcheck_tb;
   localparam int RESET_EDGES  = 9;
   localparam int RUN_CYCLES   = 700;
   localparam int MESH_DEPTH   = 8;
+  localparam int REQ_DEPTH    = 15;
   localparam int REQUESTS     = 4;
   localparam int REPORT_LIMIT = 20;
 
@@ -262,6 +263,7 @@ module sf_reset_xcheck_tb;
         if (req_credit[p] === 1'b1) begin
           req_credits[p]++;
           req_returned[p]++;
+          if (req_credits[p] > REQ_DEPTH) fail($sformatf("ms%0d_req_credit: credits above %0d", p, REQ_DEPTH));
         end
         for (int channel = 2 * p; channel < 2 * p + 2; channel++) begin
           if (ack_credit[channel] === 1'b1) ack_credits[channel]++;
@@ -422,7 +424,11 @@ module sf_reset_xcheck_tb;
     ahb_check(32'h0000_0004, 32'h0, 1'b1);
 
     // Idle until the slices are ready and the credits are back
-    wait (req_returned[0] >= 8 && req_returned[1] >= 8);
+    for (int k = 0; k < 600 && (req_returned[0] < REQ_DEPTH || req_returned[1] < REQ_DEPTH); k++) @(posedge clk);
+    if (req_returned[0] != REQ_DEPTH || req_returned[1] != REQ_DEPTH) begin
+      fail($sformatf("request credits returned: %0d and %0d, not %0d", req_returned[0], req_returned[1],
+                     REQ_DEPTH));
+    end
     $display("request credits returned by cycle %0d", cycle);
     ahb_check(32'h0000_0008, 32'h0000_06FF, 1'b1);
 

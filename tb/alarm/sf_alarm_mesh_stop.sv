@@ -35,6 +35,8 @@ module sf_alarm_mesh_stop #(
 
   localparam int ACK_SLOTS = 256;
   localparam int PAIRS     = 24;
+  localparam int REQ_DEPTH = 15;
+  localparam int ACK_DEPTH = 8;
 
   int          req_credits;
   int          ack_credits [2];
@@ -112,8 +114,18 @@ module sf_alarm_mesh_stop #(
     end else begin
       peer_up <= 1'b1;
       if (req_credit === 1'b1) req_credits = req_credits + 1;
+      if (req_credits > REQ_DEPTH) begin
+        errors = errors + 1;
+        $display("ERROR port %0d: request credits above %0d", PORT, REQ_DEPTH);
+        req_credits = REQ_DEPTH;
+      end
       for (int row = 0; row < 2; row++) begin
         if (ack_credit[row] === 1'b1) ack_credits[row] = ack_credits[row] + 1;
+        if (ack_credits[row] > ACK_DEPTH) begin
+          errors = errors + 1;
+          $display("ERROR port %0d: ack%0d credits above %0d", PORT, row, ACK_DEPTH);
+          ack_credits[row] = ACK_DEPTH;
+        end
       end
 
       // output credits
