@@ -590,6 +590,12 @@ cells for the cluster. The slice core at 56% starting utilization is
 198.18 x 150.66 um, and the die is 829.4 x 379.9 um. The outline of each level
 is fixed from here on.
 
+Later RTL changes (section 10.2) grew the top. Sign-off counted 55,133
+synthesized top-level cells with two ack channels for each port (run C6). The
+15-entry mesh ingress request buffers add 7 entries to each of the four
+ports, 1,232 flops at synthesis, and the flow's synthesis of run C8 gives
+57,854 top-level cells.
+
 10.2 RTL
 --------
 

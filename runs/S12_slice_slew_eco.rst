@@ -90,3 +90,28 @@ check read 0 violations, so it kept those wide wires as if they had the
 default width. Routing the clock nets again (S12e5) costs their skew, so the
 next attempt is to keep new wires away from them: route again only what must
 be, or give the router the clock's rule for the kept wires.
+
+3 S12e6: ECO wires kept clear of the clock
+==========================================
+
+eco_repair.tcl (commit 8acb000) gives every net that it routes again the
+non-default rule eco_clearance, 72 nm from all metal on M4 to M6, while the
+router runs, and takes it off afterwards. Clock nets, found by a CLK pin
+among their loads, are left out of the neighbours whose wires are ripped up,
+so they keep their tracks and their skew.
+
+==========  =========  ==========  ==========  ======================
+Run         Cells      Setup (ps)  Hold (ps)   Routing markers (DRT)
+==========  =========  ==========  ==========  ======================
+S12e4       48,593     +3.6        +3.0        0 (sign-off: 8)
+S12e6       48,593     +2.9        +3.0        0
+==========  =========  ==========  ==========  ======================
+
+The views in views/sf_slice were written from S12e6 with the abstract that
+obstructs M1 to M6 over the whole outline (commit 8acb000). A sign-off run
+with --record on S12e6 had passed lock, design, bench, slack (36 of 36),
+electrical, ir and coverage when the machine running it was replaced, before
+routing and drc reported. Its database went with the machine, so S12e6 has
+no full sign-off. The next slice run (S14) is made by the committed flow,
+which since commit 1348d47 also reorders the scan chains after the clock
+tree.
