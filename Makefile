@@ -22,4 +22,5 @@ include mk/flow.mk
 .PHONY: help
 help:
 	@echo "Flow: slice-synth slice-floorplan slice-gpl slice-place slice-cts"
-	@echo "      slice-route slice-final slice-abstract slice-image ci-slice-gpl"
+	@echo "      slice-route slice-final slice-eco slice-abstract slice-image ci-slice-gpl"
+	@echo "      cluster-synth ... cluster-final cluster-eco cluster-abstract"

@@ -62,7 +62,7 @@ alarm-latency-sim: $(ALARM_DIR)/rtl/bench.vvp
 # Setup slack at the slow corner from the synchronizer's output register to
 # every slice's alarm pin. The routed cluster is the default database. Its
 # stage SDC, and its SPEF where one exists, are read from beside it.
-ALARM_ODB       ?= $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/base/6_final.odb
+ALARM_ODB       ?= $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/eco/6_final.odb
 ALARM_SDC       ?= $(basename $(ALARM_ODB)).sdc
 ALARM_SPEF      ?= $(basename $(ALARM_ODB)).spef
 ALARM_SLICE_LIB ?= $(slice_results)/sf_slice_slow.lib

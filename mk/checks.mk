@@ -9,7 +9,7 @@ slice_gpl_odb   = build/flow/sf_slice/results/asap7/sf_slice/base/3_3_place_gp.o
 
 # The cluster is judged routed: global placement ignores the keep-out's
 # placement blockage, which only legalization enforces.
-CHECK_CLUSTER_ODB ?= build/flow/sf_cluster/results/asap7/sf_cluster/base/6_final.odb
+CHECK_CLUSTER_ODB ?= build/flow/sf_cluster/results/asap7/sf_cluster/eco/6_final.odb
 slice_synth_odb   = build/flow/sf_slice/results/asap7/sf_slice/base/1_synth.odb
 cluster_synth_odb = build/flow/sf_cluster/results/asap7/sf_cluster/base/1_synth.odb
 

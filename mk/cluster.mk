@@ -10,6 +10,7 @@ sf_cluster_route_hooks     := flow/sf_cluster/route_pre.tcl
 sf_cluster_final_hooks     := $(addprefix flow/sf_cluster/,final_pre.tcl final_report.tcl)
 
 $(eval $(call flow_block,sf_cluster))
+$(eval $(call flow_eco,sf_cluster,$(addprefix flow/sf_cluster/,setup.tcl final_pre.tcl final_report.tcl config.mk)))
 
 # The top reads the slice through its abstract and timing views, which the
 # slice's own flow writes. SLICE_VIEWS on make's command line names another
@@ -25,7 +26,7 @@ $(FLOW_STATE)/sf_cluster/stamp/synth: $(CLUSTER_SLICE_VIEWS)
 endif
 
 .PHONY: cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-cts cluster-route \
-        cluster-final cluster-image cluster-final-image \
+        cluster-final cluster-eco cluster-image cluster-final-image \
         cluster-bumps ci-cluster-gpl
 
 cluster-synth:     $(FLOW_STATE)/sf_cluster/stamp/synth
@@ -35,6 +36,7 @@ cluster-place:     $(FLOW_STATE)/sf_cluster/stamp/place
 cluster-cts:       $(FLOW_STATE)/sf_cluster/stamp/cts
 cluster-route:     $(FLOW_STATE)/sf_cluster/stamp/route
 cluster-final:     $(FLOW_STATE)/sf_cluster/stamp/final
+cluster-eco:       $(FLOW_STATE)/sf_cluster/stamp/eco
 
 ci-cluster-gpl: $(FLOW_STATE)/sf_cluster/stamp/gpl
 	$(call flow_gate,sf_cluster)
@@ -50,15 +52,15 @@ ci-cluster-gpl: $(FLOW_STATE)/sf_cluster/stamp/gpl
 cluster_relink_results := $(CURDIR)/$(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/relink
 
 .PHONY: cluster-relink
-cluster-relink: $(cluster_results)/6_final.def $(slice_results)/sf_slice.lef flow/sf_cluster/relink.tcl
+cluster-relink: $(cluster_base_results)/6_final.def $(slice_results)/sf_slice.lef flow/sf_cluster/relink.tcl
 	@mkdir -p $(cluster_relink_results)
-	$(PYTHON_EXE) flow/sf_cluster/relink_nets.py $(cluster_results)/6_final.def $(cluster_relink_results)/nets.txt
+	$(PYTHON_EXE) flow/sf_cluster/relink_nets.py $(cluster_base_results)/6_final.def $(cluster_relink_results)/nets.txt
 	$(call flow_orfs,sf_cluster,$(FLOW_DONT_USE)) FLOW_VARIANT=relink SLICE_VIEWS=$(slice_flow_views) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/sf_cluster/relink.tcl RUN_LOG_NAME_STEM=6_relink \
-	  RELINK_BASE_RESULTS=$(CURDIR)/$(cluster_results)
-	cp $(addprefix $(cluster_results)/,1_2_yosys.v 6_final.sdc 6_final.spef 6_final.v) \
+	  RELINK_BASE_RESULTS=$(CURDIR)/$(cluster_base_results)
+	cp $(addprefix $(cluster_base_results)/,1_2_yosys.v 6_final.sdc 6_final.spef 6_final.v) \
 	  $(cluster_relink_results)/
-	$(PYTHON_EXE) scripts/merge_gds.py $(cluster_results)/6_final.gds $(slice_results)/6_final.gds \
+	$(PYTHON_EXE) scripts/merge_gds.py $(cluster_base_results)/6_final.gds $(slice_results)/6_final.gds \
 	  $(cluster_relink_results)/6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -72,8 +74,8 @@ cluster-image: $(FLOW_STATE)/sf_cluster/stamp/place
 	  IMAGE_ODB=3_place.odb IMAGE_WIDTH=3200 IMAGE_FILE=$(CURDIR)/$(FLOW_STATE)/sf_cluster/cluster_place.png
 
 # The routed die, for the README
-cluster-final-image: $(FLOW_STATE)/sf_cluster/stamp/final
-	$(call flow_orfs,sf_cluster,$(FLOW_DONT_USE)) run \
+cluster-final-image: $(FLOW_STATE)/sf_cluster/stamp/eco
+	$(call flow_orfs,sf_cluster,$(FLOW_DONT_USE)) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/sf_cluster/image.tcl RUN_LOG_NAME_STEM=image_final \
 	  IMAGE_ODB=6_final.odb IMAGE_ROUTING=1 IMAGE_WIDTH=1400 IMAGE_FILE=$(CURDIR)/doc/images/cluster_final.png
 

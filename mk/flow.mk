@@ -5,11 +5,12 @@
 FLOW_CORES ?= 8
 FLOW_STATE := build/flow
 
-# The slice's final database is its ECO variant: the routed base with the
-# Vt swaps of make slice-eco, every wire kept.
-slice_base_results := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
-slice_results      := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
-cluster_results := $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/base
+# The final database of each level is its ECO variant: the routed base with
+# the Vt swaps, sizing and hold buffers of its ECO stage.
+slice_base_results   := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base
+slice_results        := $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
+cluster_base_results := $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/base
+cluster_results      := $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/eco
 
 # Platform list plus DFFHQx4, which has no scan twin. Synthesis also keeps
 # SLVT out, so that it enters in repair only.
@@ -22,7 +23,8 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(2)'
 
 # Stand-alone scripts of the library; the rest is sourced by stage hooks
-FLOW_SCRIPTS := flow/lib/gate.tcl flow/lib/image.tcl flow/lib/abstract.tcl
+FLOW_ECO_SCRIPTS := flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/eco_repair.tcl
+FLOW_SCRIPTS     := flow/lib/gate.tcl flow/lib/image.tcl flow/lib/abstract.tcl $(FLOW_ECO_SCRIPTS)
 FLOW_LIBRARY := $(filter-out $(FLOW_SCRIPTS),$(wildcard flow/lib/*.tcl))
 
 # ----------------------------------------------------------------------------
@@ -127,38 +129,36 @@ slice-cts:       $(FLOW_STATE)/sf_slice/stamp/cts
 slice-route:     $(FLOW_STATE)/sf_slice/stamp/route
 slice-final:     $(FLOW_STATE)/sf_slice/stamp/final
 
-# Timing repair on the routed slice, as variant eco, then its final report
+# Timing repair on the routed block, as variant eco, then its final report
 # and GDS. eco.tcl chooses the Vt swaps and eco_apply.tcl makes them on a
 # copy of the routed base, and eco_repair.tcl sizes the drivers that still
-# break the slew limit and routes their nets again. The stage runs again when
-# the routed base, the content of its scripts and settings, or the ORFS
-# command line changes.
-slice_eco_results := $(CURDIR)/$(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco
-slice_eco_orfs     = $(call flow_orfs,sf_slice,$(FLOW_DONT_USE)) FLOW_VARIANT=eco
-slice_eco_inputs  := $(addprefix flow/sf_slice/,eco.tcl eco_apply.tcl eco_repair.tcl setup.tcl final_report.tcl config.mk) \
-  $(FLOW_LIBRARY)
+# break the slew limit, puts delay buffers in front of hold misses and routes
+# their nets again. The stage runs again when the routed base, the content of
+# its scripts and settings, or the ORFS command line changes.
+#   $(1) block  $(2) the block's own input files
+flow_eco_orfs = $(call flow_orfs,$(1),$(FLOW_DONT_USE)) FLOW_VARIANT=eco
+flow_eco_run  = $(call flow_eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/$(2).tcl \
+  RUN_LOG_NAME_STEM=6_0_$(2) ECO_BASE_RESULTS=$(CURDIR)/$(FLOW_STATE)/$(1)/results/asap7/$(1)/base
 
-$(FLOW_STATE)/sf_slice/hash/eco: $(flow_hash_force)
-	@mkdir -p $(@D)
-	@{ md5sum $(slice_eco_inputs); echo "$(slice_eco_orfs)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sf_slice eco: inputs changed"; fi
+define flow_eco
+$(FLOW_STATE)/$(1)/hash/eco: $(flow_hash_force)
+	@mkdir -p $$(@D)
+	@{ md5sum $(FLOW_ECO_SCRIPTS) $(2) $(FLOW_LIBRARY); echo "$(call flow_eco_orfs,$(1))"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) eco: inputs changed"; fi
 
-$(FLOW_STATE)/sf_slice/stamp/eco: $(FLOW_STATE)/sf_slice/hash/eco $(FLOW_STATE)/sf_slice/stamp/final
-	@mkdir -p $(slice_eco_results)
-	$(slice_eco_orfs) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_BASE_RESULTS=$(CURDIR)/$(slice_base_results)
-	if [ -f $(slice_eco_results)/6_eco_swaps.txt ]; then \
-	  $(slice_eco_orfs) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply \
-	    ECO_BASE_RESULTS=$(CURDIR)/$(slice_base_results) || exit 1; \
+$(FLOW_STATE)/$(1)/stamp/eco: $(FLOW_STATE)/$(1)/hash/eco $(FLOW_STATE)/$(1)/stamp/final
+	@mkdir -p $(FLOW_STATE)/$(1)/results/asap7/$(1)/eco
+	$(call flow_eco_run,$(1),eco)
+	if [ -f $(FLOW_STATE)/$(1)/results/asap7/$(1)/eco/6_eco_swaps.txt ]; then \
+	  $(call flow_eco_run,$(1),eco_apply) || exit 1; \
 	fi
-	$(slice_eco_orfs) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair \
-	  ECO_BASE_RESULTS=$(CURDIR)/$(slice_base_results)
-	cp $(slice_eco_results)/6_1_fill.sdc $(slice_eco_results)/6_final.sdc
-	$(slice_eco_orfs) do-6_report do-gds
-	@touch $@
+	$(call flow_eco_run,$(1),eco_repair)
+	cp $(FLOW_STATE)/$(1)/results/asap7/$(1)/eco/6_1_fill.sdc $(FLOW_STATE)/$(1)/results/asap7/$(1)/eco/6_final.sdc
+	$(call flow_eco_orfs,$(1)) do-6_report do-gds
+	@touch $$@
+endef
+
+$(eval $(call flow_eco,sf_slice,$(addprefix flow/sf_slice/,setup.tcl final_report.tcl config.mk)))
 
 slice-eco: $(FLOW_STATE)/sf_slice/stamp/eco
 

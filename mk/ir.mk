@@ -5,8 +5,8 @@
 IR_STATE := build/ir
 
 # Databases under analysis, the routed ones unless given on the command line
-IR_SLICE_ODB   ?= $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/base/6_final.odb
-IR_CLUSTER_ODB ?= $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/base/6_final.odb
+IR_SLICE_ODB   ?= $(FLOW_STATE)/sf_slice/results/asap7/sf_slice/eco/6_final.odb
+IR_CLUSTER_ODB ?= $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/eco/6_final.odb
 
 # ORFS session on a level, with its slow Liberty: $(1) level, $(2) script,
 # $(3) folder for the log, $(4) log name

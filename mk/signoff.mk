@@ -19,7 +19,7 @@ signoff: handoff
 signoff-slice: $(FLOW_STATE)/sf_slice/stamp/eco
 	signoff run signoff/sf_slice.toml -j 8
 
-signoff-cluster: $(FLOW_STATE)/sf_cluster/stamp/final
+signoff-cluster: $(FLOW_STATE)/sf_cluster/stamp/eco
 	signoff run signoff/sf_cluster.toml -j 8
 
 # Own checks of the routed levels, each with its own bad-input case
@@ -42,10 +42,10 @@ own-checks:
 
 PYTHON_EXE ?= python3
 
-cluster_views := $(call flow_views,sf_cluster,base)
+cluster_views := $(call flow_views,sf_cluster,eco)
 
-$(cluster_views) &: $(FLOW_STATE)/sf_cluster/stamp/final flow/lib/abstract.tcl constraints/sf_cluster_func.sdc
-	$(call flow_abstract,sf_cluster,base)
+$(cluster_views) &: $(FLOW_STATE)/sf_cluster/stamp/eco flow/lib/abstract.tcl constraints/sf_cluster_func.sdc
+	$(call flow_abstract,sf_cluster,eco)
 
 cluster-abstract: $(cluster_views)
 
@@ -57,7 +57,7 @@ cluster-abstract: $(cluster_views)
 # the parasitics there.
 cluster_signoff_spef := $(addprefix build/signoff/sf_cluster/parasitics/,SS.spef FF.spef)
 
-$(cluster_signoff_spef) &: $(FLOW_STATE)/sf_cluster/stamp/final
+$(cluster_signoff_spef) &: $(FLOW_STATE)/sf_cluster/stamp/eco
 	signoff run signoff/sf_cluster.toml --only parasitics -j 2
 	@for file in $(cluster_signoff_spef); do \
 	  [ $$file -nt $< ] || { echo "FAIL hand-off: sign-off wrote no $$file"; exit 1; }; \
@@ -70,12 +70,12 @@ handoff_sensor  := $(HANDOFF_DIR)/droop_sensor
 
 # The cluster's GDS holds the slices' layout. The sensor's cell and the
 # SRAMs' stay empty, since their layouts come from their own suppliers.
-$(handoff_cluster)/sf_cluster.gds: $(FLOW_STATE)/sf_cluster/stamp/final $(FLOW_STATE)/sf_slice/stamp/eco \
+$(handoff_cluster)/sf_cluster.gds: $(FLOW_STATE)/sf_cluster/stamp/eco $(FLOW_STATE)/sf_slice/stamp/eco \
                                    scripts/merge_gds.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/merge_gds.py $(cluster_results)/6_final.gds $(slice_results)/6_final.gds $@
 
-$(handoff_cluster)/sf_cluster.v: $(FLOW_STATE)/sf_cluster/stamp/final
+$(handoff_cluster)/sf_cluster.v: $(FLOW_STATE)/sf_cluster/stamp/eco
 	@mkdir -p $(@D)
 	cp $(cluster_results)/6_final.v $@
 

@@ -9,17 +9,19 @@ design  = "designs/sf_cluster.json"
 
 [vars]
 results = "build/flow/sf_cluster/results/asap7/sf_cluster/base"
+final   = "build/flow/sf_cluster/results/asap7/sf_cluster/eco"
 slice   = "build/flow/sf_slice/results/asap7/sf_slice/eco"
 
 # ============================================================================
 # Layout from the flow
 # ============================================================================
 
-# The synthesized netlist comes before scan insertion.
+# The synthesized netlist comes before scan insertion. The layout is the
+# routed base after the ECO stage (make cluster-eco).
 [files]
 synth = "$results/1_2_yosys.v"
-odb   = "$results/6_final.odb"
-gds   = "$results/6_final.gds"
+odb   = "$final/6_final.odb"
+gds   = "$final/6_final.gds"
 
 # ============================================================================
 # Modes

@@ -144,6 +144,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/route_pre.tcl
 export PRE_FINAL_REPORT_TCL  = $(CLUSTER_DIR)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(CLUSTER_DIR)/final_report.tcl
 
+# The ECO's global route sees the slices as CORE masters, as the route
+# stage's first one does (route_pre.tcl), so that M7 over them is free.
+export ECO_ROUTE_CORE_MASTERS = sf_slice
+
 # Sign-off holds the slice cell of the top's GDS to the slice's own GDS, so
 # that is merged in from the slice's final database, whichever folder the
 # views come from. The sensor's layout comes from its own team and stays an

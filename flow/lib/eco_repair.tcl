@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_repair.tcl: slew repair by sizing and buffering on the routed slice
+# eco_repair.tcl: slew and hold repair on the routed block
 # ============================================================================
 
 # The Vt swaps left 13 pins over the 320 ps slew limit at SS, all loads of one
@@ -63,6 +63,11 @@ proc eco_slew_nets { } {
   return [dict keys $nets]
 }
 
+# Nets held from repair by the route stage keep their wires
+proc eco_kept { net } {
+  return [expr { [$net isDoNotTouch] || [eco_is_clock $net] }]
+}
+
 proc eco_net_violates { net_name } {
   foreach name [eco_slew_pins] {
     if { [get_full_name [get_nets -of_objects [get_pins $name]]] == $net_name } {
@@ -77,6 +82,9 @@ proc eco_net_violates { net_name } {
 # A clock net reaches a register's or clock gate's clock pin. Its wires stay,
 # since routing one again moved the slice's clock arrivals (run S12e5).
 proc eco_is_clock { net } {
+  if { [$net getSigType] == "CLOCK" } {
+    return 1
+  }
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK} } {
       return 1
@@ -104,10 +112,31 @@ proc eco_wider_masters { master } {
   return [lmap entry [lsort -real -index 0 $wider] { lindex $entry 1 }]
 }
 
+# Hold endpoints below the flow's margin, worst first
+proc eco_hold_pins { margin } {
+  sta::redirect_string_begin
+  report_checks -path_delay min -slack_max $margin -group_path_count 100000 \
+    -endpoint_path_count 1 -format end -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin required arrival slack] } {
+      lappend pins [list $pin $slack]
+    }
+  }
+  return [lmap entry [lsort -real -index 1 $pins] { lindex $entry 0 }]
+}
+
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_pins [eco_hold_pins $hold_margin]
+if { [llength $hold_pins] < [sta::endpoint_violation_count min] } {
+  utl::error FLW 914 "ECO repair: read [llength $hold_pins] hold endpoints below $hold_margin ps, fewer than the [sta::endpoint_violation_count min] that miss hold."
+}
+
 set_max_transition 304 [current_design]
 set nets [eco_slew_nets]
-utl::info FLW 987 "ECO repair: [llength $nets] nets with pins within 5% of the slew limit."
-if { $nets == {} } {
+utl::info FLW 987 "ECO repair: [llength $nets] nets with pins within 5% of the slew limit, [llength $hold_pins] hold endpoints below $hold_margin ps."
+if { $nets == {} && $hold_pins == {} } {
   set_max_transition 320 [current_design]
   utl::info FLW 988 "ECO repair: nothing to repair, the database stands."
   exit
@@ -117,6 +146,14 @@ set hold_before [worst_slack -min]
 set resized {}
 set split_nets {}
 foreach net_name $nets {
+  set kept_net [$block findNet $net_name]
+  if { $kept_net == "NULL" } {
+    utl::error FLW 919 "ECO repair: net $net_name is not in the database."
+  }
+  if { [eco_kept $kept_net] } {
+    utl::warn FLW 917 "ECO repair: $net_name is held from repair and keeps its slew."
+    continue
+  }
   set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
   if { [llength $driver] != 1 } {
     utl::error FLW 989 "ECO repair: net $net_name has [llength $driver] drivers."
@@ -203,11 +240,50 @@ if { $hold_after < 0 && $hold_after < $hold_before } {
   utl::error FLW 993 "ECO repair: the sizing breaks hold."
 }
 
+# ---------------------------------------------------------------- hold
+# Detailed routing lengthens some clock branches against the global route's
+# estimate, so shift paths between leaves that global routing left 25 ps
+# above zero read a few ps below it once extracted (S11: -20.4 ps on 213,
+# S13: -5.6 ps on 34). A delay buffer goes in front of each such pin, up to
+# four in a row, while the pin keeps 40 ps of setup slack.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_added 0
+set hold_buffers {}
+set hold_skipped {}
+foreach name $hold_pins {
+  set pin [get_pins $name]
+  for { set step 0 } { $step < 4 } { incr step } {
+    if { [get_property $pin slack_min] >= $hold_margin } {
+      break
+    }
+    if { [get_property $pin slack_max] < 40 } {
+      lappend hold_skipped $name
+      break
+    }
+    set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [[$load_inst findITerm [lindex [split $name /] end]] getAvgXY] found x y
+    set buffer_name eco_hold_$hold_added
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+      -buffer_cell $hold_cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if { [[$buffer getMaster] getName] != $hold_cell } {
+      utl::error FLW 915 "ECO repair: no hold buffer was inserted in front of $name."
+    }
+    lappend hold_buffers $buffer
+    incr hold_added
+  }
+}
+set hold_left [sta::endpoint_violation_count min]
+utl::info FLW 916 [format "ECO repair: %d hold buffers on %d endpoints, %d endpoints kept for setup; hold WNS %.1f ps, %d endpoints below zero." \
+  $hold_added [llength $hold_pins] [llength [lsort -unique $hold_skipped]] [worst_slack -min] $hold_left]
+
 # ---------------------------------------------------------------- legalize
 # Every cell that the sizing did not touch is held in place.
 remove_fillers
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $resized $inst] < 0 } {
+  if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $resized $inst] < 0 && [lsearch -exact $hold_buffers $inst] < 0 } {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -236,7 +312,7 @@ foreach inst $resized {
          [$near yMax] + $reach >= [$box yMin] && [$near yMin] - $reach <= [$box yMax] } {
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
-        if { $net != "NULL" && ![$net isSpecial] && ![eco_is_clock $net] } {
+        if { $net != "NULL" && ![$net isSpecial] && ![eco_kept $net] } {
           dict set touched [$net getName] $net
         }
       }
@@ -245,6 +321,17 @@ foreach inst $resized {
 }
 foreach net $split_nets {
   dict set touched [$net getName] $net
+}
+# A hold buffer stands in a gap of the filler, so only its own two nets are
+# routed again. With the nets of its neighbours as well (1,914 nets for 68
+# buffers), global routing stopped with GRT-0228 (run S14).
+foreach inst $hold_buffers {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
 }
 # Kept clock wires are wide by their non-default rule, and the router's ECO
 # pass spaced new wires from them by the default 24 nm, not the 72 nm that
@@ -272,7 +359,21 @@ if { [info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) != "" } {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
+set core_masters {}
+if { [info exists ::env(ECO_ROUTE_CORE_MASTERS)] } {
+  foreach name $::env(ECO_ROUTE_CORE_MASTERS) {
+    set master [$db findMaster $name]
+    if { $master == "NULL" } {
+      utl::error FLW 918 "ECO repair: no master $name to route over."
+    }
+    $master setType CORE
+    lappend core_masters $master
+  }
+}
 global_route -congestion_iterations 30
+foreach master $core_masters {
+  $master setType BLOCK
+}
 
 # The router can stop on a pin of an untouched net whose every access point a
 # kept wire now covers (DRT-1231, run S12e). That net loses its wires too, and

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_apply.tcl: the ECO's Vt swaps made on the routed slice
+# eco_apply.tcl: the ECO's Vt swaps made on the routed block
 # ============================================================================
 
 # Only odb edits the database here. With no resizer and no global router in

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl: timing and slew repair on the routed slice
+# eco.tcl: timing and slew repair on the routed block
 # ============================================================================
 
 # The routed slice missed setup in the lookup's S2 to S3 paths, and routing

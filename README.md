@@ -73,7 +73,7 @@ with its figure in `signoff/pending`.
 Closed or improved:
 
 - Slice: slew passes at every corner after a scripted ECO stage on the routed
-  database (`flow/sf_slice/eco_repair.tcl`): drivers within 5% of the limit
+  database (`flow/lib/eco_repair.tcl`): drivers within 5% of the limit
   are widened, or a buffer takes the far half of a spread net's loads, with
   every other cell held and only the changed nets routed again. Setup and
   hold stay at +3.6 ps and +3.0 ps. Sign-off passes 28 checks.
@@ -143,7 +143,7 @@ Verilator, Icarus Verilog and rumur (Debian package, for `make model` only).
 | `make xcheck`, `make alarm-latency-sim` | four-state reset check in Icarus; alarm latency with the edge swept |
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
 | `make slice-final`, `make slice-abstract`, `make slice-eco` | the slice to GDS, its views, and its Vt-swap ECO |
-| `make cluster-final`, `make cluster-relink` | the cluster to GDS; the routed cluster read again with the final slice views, as sign-off judges it |
+| `make cluster-final`, `make cluster-eco` | the cluster to GDS, then its ECO stage on the routed database (Vt swaps, sizing, hold buffers), whose result sign-off judges |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each, and the own checks |
 | `make flat-timing`, `make ir-drop`, `make scan-sim-cluster`, `make check-vt-mix`, `make alarm-latency` | the own checks of the routed levels, each with a fault target that must fail |
 | `make check-views`, `make check-views-faults` | both levels' Liberty views against their routed databases at SS, TT and FF, and the check failing on bad views |
