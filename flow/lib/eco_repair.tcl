@@ -133,10 +133,32 @@ if { [llength $hold_pins] < [sta::endpoint_violation_count min] } {
   utl::error FLW 914 "ECO repair: read [llength $hold_pins] hold endpoints below $hold_margin ps, fewer than the [sta::endpoint_violation_count min] that miss hold."
 }
 
+# Nets with markers of the route stage
+set drc_report [string map {/results/ /reports/} $base]/5_route_drc.rpt
+if { ![file exists $drc_report] } {
+  utl::error FLW 920 "ECO repair: the route stage's marker report $drc_report is missing."
+}
+set in [open $drc_report]
+set text [read $in]
+close $in
+set marker_nets [dict create]
+foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if { $net == "NULL" } {
+    utl::error FLW 928 "ECO repair: net $name of a routing marker is not in the database."
+  }
+  if { ![$net isSpecial] && ![eco_kept $net] } {
+    dict set marker_nets [$net getName] $net
+  }
+}
+
 set_max_transition 304 [current_design]
 set nets [eco_slew_nets]
-utl::info FLW 987 "ECO repair: [llength $nets] nets with pins within 5% of the slew limit, [llength $hold_pins] hold endpoints below $hold_margin ps."
-if { $nets == {} && $hold_pins == {} } {
+utl::info FLW 987 "ECO repair: [llength $nets] nets with pins within 5% of the slew limit, [llength $hold_pins] hold endpoints below $hold_margin ps, [dict size $marker_nets] nets with routing markers."
+if { $nets == {} && $hold_pins == {} && [dict size $marker_nets] == 0 } {
   set_max_transition 320 [current_design]
   utl::info FLW 988 "ECO repair: nothing to repair, the database stands."
   exit
@@ -322,6 +344,11 @@ foreach inst $resized {
 foreach net $split_nets {
   dict set touched [$net getName] $net
 }
+
+# The route stage's markers at the sensor's keep-out lay between its
+# blockage and the nets beside it (3 in run C8), so those nets are routed
+# again with the rest.
+set touched [dict merge $touched $marker_nets]
 # A hold buffer stands in a gap of the filler, so only its own two nets are
 # routed again. With the nets of its neighbours as well (1,914 nets for 68
 # buffers), global routing stopped with GRT-0228 (run S14).
