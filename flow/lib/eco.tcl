@@ -148,6 +148,81 @@ if { [worst_slack -min] < 0 } {
 utl::info FLW 980 "ECO: [llength $slew_swaps] slew swaps, $restored taken back for hold,\
   [sta::max_slew_violation_count] pins over the slew limit after them."
 
+# ---------------------------------------------------------------------------
+# Hold swaps
+# ---------------------------------------------------------------------------
+
+# Detailed routing left hold paths a few ps below the flow's margin, most of
+# them through RVT logic already, launched by LVT flops (run S14). The
+# launching flop and the logic of each such path move to the next slower
+# flavour at their own width while their outputs keep 40 ps of setup slack,
+# which keeps every wire. What is left gets delay buffers in eco_repair.tcl.
+proc eco_slower { master } {
+  set name [$master getName]
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if { [string match *$from $name] } {
+      set slower [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      if { $slower != "NULL" && [$slower getWidth] == [$master getWidth] } {
+        return $slower
+      }
+      return "NULL"
+    }
+  }
+  return "NULL"
+}
+
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_swaps 0
+for { set round 0 } { $round < 2 } { incr round } {
+  # Pin names first: a timing query invalidates the paths found
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend paths [lmap pin [[$path_end path] pins] { get_full_name $pin }]
+  }
+  set swapped 0
+  foreach names $paths {
+    set endpoint [get_pins [lindex $names 0]]
+    set cells {}
+    foreach name [lrange $names 1 end] {
+      set pin [get_pins -quiet $name]
+      if { $pin == "" } {
+        break
+      }
+      set cell [get_cells -of_objects $pin]
+      if { [lsearch -exact $cells $cell] < 0 } {
+        lappend cells $cell
+      }
+      if { [lindex [split $name /] end] == "CLK" } {
+        break
+      }
+    }
+    foreach cell $cells {
+      if { [get_property $endpoint slack_min] >= $hold_margin } {
+        break
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set slower [eco_slower [$inst getMaster]]
+      if { $slower == "NULL" || [$inst isDoNotTouch] } {
+        continue
+      }
+      set setup_slack [tcl::mathfunc::min {*}[lmap output [get_pins -of_objects $cell -filter "direction==output"] {
+        get_property $output slack_max }]]
+      if { $setup_slack < 40 } {
+        continue
+      }
+      $inst swapMaster $slower
+      incr swapped
+    }
+  }
+  incr hold_swaps $swapped
+  if { !$swapped } {
+    break
+  }
+}
+utl::info FLW 981 [format "ECO: %d hold swaps; hold WNS %.1f ps, %d endpoints below zero." \
+  $hold_swaps [worst_slack -min] [sta::endpoint_violation_count min]]
+
 report_figures 6_eco_vt
 
 set swaps [dict create]

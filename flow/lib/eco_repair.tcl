@@ -127,10 +127,12 @@ proc eco_hold_pins { margin } {
   return [lmap entry [lsort -real -index 1 $pins] { lindex $entry 0 }]
 }
 
+# Delay buffers need routing, so only endpoints that still miss hold after
+# the Vt swaps get them, up to the flow's margin.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-set hold_pins [eco_hold_pins $hold_margin]
+set hold_pins [eco_hold_pins 0]
 if { [llength $hold_pins] < [sta::endpoint_violation_count min] } {
-  utl::error FLW 914 "ECO repair: read [llength $hold_pins] hold endpoints below $hold_margin ps, fewer than the [sta::endpoint_violation_count min] that miss hold."
+  utl::error FLW 914 "ECO repair: read [llength $hold_pins] hold endpoints below zero, fewer than the [sta::endpoint_violation_count min] that miss hold."
 }
 
 # Nets with markers of the route stage
@@ -157,7 +159,7 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
 
 set_max_transition 304 [current_design]
 set nets [eco_slew_nets]
-utl::info FLW 987 "ECO repair: [llength $nets] nets with pins within 5% of the slew limit, [llength $hold_pins] hold endpoints below $hold_margin ps, [dict size $marker_nets] nets with routing markers."
+utl::info FLW 987 "ECO repair: [llength $nets] nets with pins within 5% of the slew limit, [llength $hold_pins] hold endpoints below zero, [dict size $marker_nets] nets with routing markers."
 if { $nets == {} && $hold_pins == {} && [dict size $marker_nets] == 0 } {
   set_max_transition 320 [current_design]
   utl::info FLW 988 "ECO repair: nothing to repair, the database stands."
