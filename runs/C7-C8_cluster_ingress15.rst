@@ -1,0 +1,93 @@
+.. ==========================================================================
+.. C7-C8_cluster_ingress15.rst: the cluster with 15-entry ingress buffers
+.. ==========================================================================
+
+==============================================
+Cluster with 15-entry ingress buffers (C7, C8)
+==============================================
+
+Runs C7 and C8 take the cluster from synthesis with the RTL of commit
+f150c01 (mesh ingress request buffer of 15 entries, review case SR-18,
+specification section 10.6), against the views of the slice's run S12e6,
+whose abstract obstructs M1 to M6 over the whole outline, and with the scan
+chains reordered after the clock tree (record S13). Both ran on 7 threads.
+
+1 Synthesis and clock tree
+==========================
+
+Synthesis took 2 minutes and gave 57,854 top-level cells. At the clock tree
+(flow's report, placement parasitics) C7 and C8 gave the same figures:
+
+=============================== =============== ===============
+Item                            C6              C7 / C8
+=============================== =============== ===============
+Hold endpoints at the tree      3,130           407
+Hold buffers at the tree        3,125           407
+Setup WNS at SS                 -35.8 ps (92)   -50.5 ps (138)
+Hold WNS at FF                  -36.8 ps (361)  -22.1 ps (225)
+Chain steps between leaves      not counted     16,651 to 1,833
+=============================== =============== ===============
+
+The worst setup path runs from ``ahb_htrans[1]`` to the configuration
+block's select gate, and the ingress's new credit loop (``req_credits``)
+reads -17.9 ps.
+
+2 Global routing
+================
+
+C7's first global route overflowed 6,459 times. The congestion report named
+the scan and AHB-Lite nets from the south edge, which must cross the south
+row of slices: global routing gives a BLOCK macro no M7 above it, although
+the abstract obstructs only M1 to M6, so with the full-outline obstructions
+those nets had no layer left over a slice. Read as CORE masters, the slices
+give M7 a resource of 7.0 million instead of 1.8 million, and their
+obstructions on M1 to M6 still hold. route_pre.tcl (commit 149ef8c) lets the
+stage's first global route see the slices as CORE masters, and makes them
+BLOCK again for repair and the detailed router. C7's rerun died with its
+machine. C8 routed with no overflow:
+
+::
+
+  M7             4760852         43763            0.92%             0 /  0 /  0
+  Total         12510286       2008990           16.06%             0 /  0 /  0
+
+Repair after global routing: repair_design 243 s (329 buffers on 240 nets);
+setup repair left -15.2 ps on 10 endpoints, all in ingress 1's request
+credit counter; hold repair found 994 endpoints (C6: 9,492) and inserted 157
+buffers (C6: 10,177), in 2,117 s (C6: 10,298 s). The stage took 47 minutes.
+
+3 Detailed routing
+==================
+
+Detailed routing took about 60 minutes on 7 threads and left 3 markers, at
+the bottom edge of the sensor's keep-out (y = 169.96 um), between its
+routing blockage and the nets ``u_config/_0786_``, ``u_spine_rsp_west/net5078``
+and ``u_config/counts[896]`` on M3 and M5 (C6 had 4 there).
+
+4 Final
+=======
+
+The final stage of C8 read the views of S12e6 and merged the GDS of the
+slice's routed base of run S14 (its ECO'd GDS goes into the ECO stage's).
+
+=============================== =============== ===============
+Item                            C6 (routed)     C8 (routed)
+=============================== =============== ===============
+Cells of the top                82,226          74,182
+Setup WNS at SS (flow)          -106.0 ps (73)  -29.3 ps (28)
+Setup TNS at SS (flow)          -3,933.8 ps     -271.3 ps
+Hold WNS at FF (flow)           -6.6 ps (4)     -5.0 ps (4)
+Routing markers                 4               3
+Utilization                     82.7%           82.6%
+=============================== =============== ===============
+
+``rst_n`` to ``ahb_hresp`` now meets its bound by 110.7 ps (C6: -106.0 ps
+to ``ahb_hreadyout``), since the south-edge nets cross the slices on M7.
+The worst setup path is the request credit loop of ingress 1, from
+``req_credits[6]`` through the credit flags, the oldest-eligible selection
+of the 15-entry buffer (``u_req_buffer``, OR4 and OR5 trees of the age
+matrix) and ``req_send_slice[5]`` back into ``req_credits[22]``: 20 cells,
+all SLVT already, and about 50 ps of wire into ``wire1706`` (148.5 ps
+slew), so Vt swaps cannot close it. The 8-entry buffer of C6 did not
+limit there. The worst hold path is ``ahb_hwrite`` into
+``u_ahb_slave/pending_write`` (-4.5 ps at FF).
