@@ -104,10 +104,16 @@ for { set round 0 } { $round < 2 } { incr round } {
   set swapped 0
   foreach pin_name [eco_slew_pins] {
     set pin [get_pins -quiet $pin_name]
-    if { $pin == "" } {
-      set pin [get_ports $pin_name]
+    if { $pin != "" } {
+      set net [get_nets -of_objects $pin]
+    } else {
+      # A port's net, found through its terminal
+      set term [$block findBTerm $pin_name]
+      if { $term == "NULL" || [$term getNet] == "NULL" } {
+        utl::error FLW 966 "ECO: slew violator $pin_name is neither a pin nor a connected port."
+      }
+      set net [get_nets [[$term getNet] getName]]
     }
-    set net [get_nets -of_objects $pin]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
       set cell [get_cells -of_objects $driver]
       set inst [sta::sta_to_db_inst $cell]
@@ -182,7 +188,11 @@ for { set round 0 } { $round < 2 } { incr round } {
   }
   set swapped 0
   foreach names $paths {
-    set endpoint [get_pins [lindex $names 0]]
+    # An output port's hold is the top's budget, not a cell's to mend
+    set endpoint [get_pins -quiet [lindex $names 0]]
+    if { $endpoint == "" } {
+      continue
+    }
     set cells {}
     foreach name [lrange $names 1 end] {
       set pin [get_pins -quiet $name]

@@ -275,7 +275,12 @@ set hold_added 0
 set hold_buffers {}
 set hold_skipped {}
 foreach name $hold_pins {
-  set pin [get_pins $name]
+  # An output port's hold is the top's budget, not a cell's to mend
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
+    lappend hold_skipped $name
+    continue
+  }
   for { set step 0 } { $step < 4 } { incr step } {
     if { [get_property $pin slack_min] >= $hold_margin } {
       break
@@ -300,7 +305,7 @@ foreach name $hold_pins {
   }
 }
 set hold_left [sta::endpoint_violation_count min]
-utl::info FLW 916 [format "ECO repair: %d hold buffers on %d endpoints, %d endpoints kept for setup; hold WNS %.1f ps, %d endpoints below zero." \
+utl::info FLW 916 [format "ECO repair: %d hold buffers on %d endpoints, %d ports or endpoints kept for setup; hold WNS %.1f ps, %d endpoints below zero." \
   $hold_added [llength $hold_pins] [llength [lsort -unique $hold_skipped]] [worst_slack -min] $hold_left]
 
 # ---------------------------------------------------------------- legalize
