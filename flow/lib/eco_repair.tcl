@@ -51,26 +51,37 @@ proc eco_slew_pins { } {
   return $pins
 }
 
+# The net of a violating pin or port
+proc eco_violator_net { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin != "" } {
+    return [get_full_name [get_nets -of_objects $pin]]
+  }
+  set term [[ord::get_db_block] findBTerm $name]
+  if { $term == "NULL" || [$term getNet] == "NULL" } {
+    utl::error FLW 986 "ECO repair: slew violator $name is neither a cell pin nor a connected port."
+  }
+  set name [[$term getNet] getName]
+  foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [get_nets -quiet $pattern]
+    if { [llength $net] == 1 } {
+      return [get_full_name $net]
+    }
+  }
+  utl::error FLW 984 "ECO repair: the net $name of port [$term getName] is not found in the timing graph."
+}
+
 proc eco_slew_nets { } {
   set nets [dict create]
   foreach name [eco_slew_pins] {
-    set pin [get_pins -quiet $name]
-    if { $pin == "" } {
-      utl::error FLW 986 "ECO repair: slew violator $name is not a cell pin."
-    }
-    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    dict set nets [eco_violator_net $name] 1
   }
   return [dict keys $nets]
 }
 
-# Nets held from repair by the route stage keep their wires
-proc eco_kept { net } {
-  return [expr { [$net isDoNotTouch] || [eco_is_clock $net] }]
-}
-
 proc eco_net_violates { net_name } {
   foreach name [eco_slew_pins] {
-    if { [get_full_name [get_nets -of_objects [get_pins $name]]] == $net_name } {
+    if { [eco_violator_net $name] == $net_name } {
       return 1
     }
   }
@@ -172,6 +183,9 @@ set split_nets {}
 foreach net_name $nets {
   set kept_net [$block findNet $net_name]
   if { $kept_net == "NULL" } {
+    set kept_net [$block findNet [string map {\\ {}} $net_name]]
+  }
+  if { $kept_net == "NULL" } {
     utl::error FLW 919 "ECO repair: net $net_name is not in the database."
   }
   if { [eco_kept $kept_net] } {
@@ -179,6 +193,10 @@ foreach net_name $nets {
     continue
   }
   set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+  if { [llength $driver] == 0 } {
+    utl::warn FLW 929 "ECO repair: $net_name is driven by an input port and keeps its slew."
+    continue
+  }
   if { [llength $driver] != 1 } {
     utl::error FLW 989 "ECO repair: net $net_name has [llength $driver] drivers."
   }
