@@ -88,8 +88,6 @@ proc eco_net_violates { net_name } {
   return 0
 }
 
-# Wider cells of the same function and flavour, with the same pins, weakest
-# first
 # A clock net reaches a register's or clock gate's clock pin. Its wires stay,
 # since routing one again moved the slice's clock arrivals (run S12e5).
 proc eco_is_clock { net } {
@@ -104,6 +102,13 @@ proc eco_is_clock { net } {
   return 0
 }
 
+# Nets held from repair by the route stage keep their wires
+proc eco_kept { net } {
+  return [expr { [$net isDoNotTouch] || [eco_is_clock $net] }]
+}
+
+# Wider cells of the same function and flavour, with the same pins, weakest
+# first
 proc eco_wider_masters { master } {
   if { ![regexp {^([A-Za-z0-9]+)x([0-9p]+)(f?)_ASAP7_75t_([A-Z]+)$} [$master getName] -> family drive fast flavour] } {
     return {}
@@ -225,6 +230,11 @@ foreach net_name $nets {
     lappend loads [list $pin $x $y]
     lappend xs $x
     lappend ys $y
+  }
+  # A port as the only load leaves no spread
+  if { [llength $loads] < 2 } {
+    set xs {0 0}
+    set ys {0 0}
   }
   set span [expr { max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([ord::microns_to_dbu 1.0]) }]
