@@ -395,20 +395,14 @@ foreach inst $hold_buffers {
     }
   }
 }
-# Kept clock wires are wide by their non-default rule, and the router's ECO
-# pass spaced new wires from them by the default 24 nm, not the 72 nm that
-# wide metal needs (8 markers on M4 and M5, run S12e4). Every net routed
-# again keeps 72 nm from all metal on M4 to M6 while it is routed.
-create_ndr -name eco_clearance -spacing {M4 0.072 M5 0.072 M6 0.072}
-set cleared {}
+# Nets routed again get the default rule. With 72 nm of clearance on M4 to
+# M6 for each of them (against the 8 spacing markers beside wide clock wires
+# of run S12e4), the router stopped three times on DRT-1231 and ended with
+# 878 markers (run S14); without it, the same repair routed clean.
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
-  }
-  if { ![eco_is_clock $net] && [$net getNonDefaultRule] == "NULL" } {
-    assign_ndr -ndr eco_clearance -net $name
-    lappend cleared $net
   }
 }
 utl::info FLW 994 "ECO repair: [llength $resized] cells resized or added, [dict size $touched] nets to route again."
@@ -461,10 +455,6 @@ for { set attempt 1 } { 1 } { incr attempt } {
     set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
     if { $net != "NULL" && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
-      if { ![eco_is_clock $net] && [$net getNonDefaultRule] == "NULL" } {
-        assign_ndr -ndr eco_clearance -net [$net getName]
-        lappend cleared $net
-      }
       incr freed
     }
   }
@@ -473,8 +463,12 @@ for { set attempt 1 } { 1 } { incr attempt } {
   }
   utl::info FLW 999 "ECO repair: attempt $attempt stopped on DRT-1231, $freed more nets lose their wires."
 }
-foreach net $cleared {
-  $net setNonDefaultRule NULL
+# The router ends after its last iteration whatever is left
+set in [open $::env(REPORTS_DIR)/6_eco_repair_drc.rpt]
+set markers [regexp -all {violation type:} [read $in]]
+close $in
+if { $markers } {
+  utl::error FLW 930 "ECO repair: detailed routing left $markers markers (6_eco_repair_drc.rpt)."
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
