@@ -280,6 +280,17 @@ foreach net_name $nets {
     }
     replace_cell $cell $wider
   }
+
+  # A net whose slew no driver mends is left as it was (the cluster's mesh
+  # output ports in run C8 went from BUFx3 to BUFx24 with no gain)
+  if { [eco_net_violates $net_name] } {
+    replace_cell $cell $master
+    utl::warn FLW 940 "ECO repair: no wider driver than $master mends $net_name, which keeps its slew."
+    continue
+  }
+  if { [[$inst getMaster] getName] == $master } {
+    continue
+  }
   lappend resized $inst
   utl::info FLW 991 "ECO repair: [$inst getName] from $master to [[$inst getMaster] getName] on $net_name."
 }
