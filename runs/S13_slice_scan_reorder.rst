@@ -65,3 +65,36 @@ The worst hold endpoints in S13 are shift links that still cross between
 leaves whose arrival differs by 67 ps after detailed routing. S13's ECO stage
 was started and did not finish: its machine was replaced, and the database
 went with it.
+
+4 Run S14 and its ECO
+=====================
+
+S14 is the committed flow of commit 149ef8c from synthesis to the final
+stage, 8 threads, in the project's build folder (the machine of S13 was
+replaced). Synthesis to the routed base took 50 minutes: 9 hold buffers at
+the tree, 481 hold endpoints and 184 buffers after global routing (225 s),
+detailed routing about 20 minutes. Base after routing (flow's extraction):
+setup -65.8 ps on 355 endpoints, hold -5.2 ps on 8, 46,951 cells.
+
+The ECO stage took several attempts, each recorded here because each
+changed the stage:
+
+=====================  ==================================================
+Attempt                Outcome
+=====================  ==================================================
+1 (8acb000 scripts,    Vt swaps to setup +5.0 ps; 68 delay buffers on 58
+hold buffers)          hold endpoints, each with its neighbours' nets:
+                       global routing stopped with GRT-0228 on 1,914 nets
+2 (only the buffers'   routed 253 nets, but stopped on DRT-1231 (an SE pin
+own nets)              beside a new buffer) and was stopped for the next
+3 (hold by Vt swaps,   29 hold swaps, hold -5.2 to +3.6 ps, no buffers;
+b0549d4..8e61094)      the 72 nm clearance rule on the 161 rerouted nets
+                       led to DRT-1231 twice and to 878 markers after 64
+                       iterations, which the stage accepted (setup +0.2,
+                       hold +2.6 ps at the final report). Discarded.
+4 (8608a93, 1bde0e1)   default rule on rerouted nets, the stage stops on
+                       any marker
+=====================  ==================================================
+
+A run of attempt 2's inputs without the clearance rule routed to 0
+markers in 13 minutes.

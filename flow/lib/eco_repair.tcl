@@ -474,12 +474,36 @@ for { set attempt 1 } { 1 } { incr attempt } {
   }
   utl::info FLW 999 "ECO repair: attempt $attempt stopped on DRT-1231, $freed more nets lose their wires."
 }
-# The router ends after its last iteration whatever is left
-set in [open $::env(REPORTS_DIR)/6_eco_repair_drc.rpt]
-set markers [regexp -all {violation type:} [read $in]]
-close $in
-if { $markers } {
-  utl::error FLW 930 "ECO repair: detailed routing left $markers markers (6_eco_repair_drc.rpt)."
+# The router ends after its last iteration whatever is left. The nets of
+# what it left lose their wires and are routed once more, twice at most.
+set drc_file $::env(REPORTS_DIR)/6_eco_repair_drc.rpt
+for { set round 1 } { 1 } { incr round } {
+  set in [open $drc_file]
+  set text [read $in]
+  close $in
+  set markers [regexp -all {violation type:} $text]
+  if { !$markers } {
+    break
+  }
+  if { $round > 2 } {
+    utl::error FLW 930 "ECO repair: detailed routing left $markers markers ([file tail $drc_file])."
+  }
+  set freed 0
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net != "NULL" && ![$net isSpecial] && ![eco_kept $net] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  if { !$freed } {
+    utl::error FLW 930 "ECO repair: detailed routing left $markers markers on nets that cannot be routed again ([file tail $drc_file])."
+  }
+  utl::info FLW 941 "ECO repair: $markers markers left, $freed of their nets routed once more."
+  detailed_route -output_drc $drc_file -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
