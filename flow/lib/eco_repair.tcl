@@ -159,6 +159,7 @@ if { ![file exists $drc_report] } {
 set in [open $drc_report]
 set text [read $in]
 close $in
+set base_markers [regexp -all {violation type:} $text]
 set marker_nets [dict create]
 foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
   set net [$block findNet $name]
@@ -475,7 +476,8 @@ for { set attempt 1 } { 1 } { incr attempt } {
   utl::info FLW 999 "ECO repair: attempt $attempt stopped on DRT-1231, $freed more nets lose their wires."
 }
 # The router ends after its last iteration whatever is left. The nets of
-# what it left lose their wires and are routed once more, twice at most.
+# what it left lose their wires and are routed once more, twice at most. The
+# stage then stops if more markers are left than the route stage left.
 set drc_file $::env(REPORTS_DIR)/6_eco_repair_drc.rpt
 for { set round 1 } { 1 } { incr round } {
   set in [open $drc_file]
@@ -486,7 +488,11 @@ for { set round 1 } { 1 } { incr round } {
     break
   }
   if { $round > 2 } {
-    utl::error FLW 930 "ECO repair: detailed routing left $markers markers ([file tail $drc_file])."
+    if { $markers > $base_markers } {
+      utl::error FLW 930 "ECO repair: detailed routing left $markers markers, the route stage $base_markers ([file tail $drc_file])."
+    }
+    utl::warn FLW 946 "ECO repair: detailed routing left $markers markers, no more than the route stage's $base_markers ([file tail $drc_file])."
+    break
   }
   set freed 0
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
@@ -500,7 +506,11 @@ for { set round 1 } { 1 } { incr round } {
     }
   }
   if { !$freed } {
-    utl::error FLW 930 "ECO repair: detailed routing left $markers markers on nets that cannot be routed again ([file tail $drc_file])."
+    if { $markers > $base_markers } {
+      utl::error FLW 930 "ECO repair: detailed routing left $markers markers on nets that cannot be routed again ([file tail $drc_file])."
+    }
+    utl::warn FLW 946 "ECO repair: detailed routing left $markers markers, no more than the route stage's $base_markers ([file tail $drc_file])."
+    break
   }
   utl::info FLW 941 "ECO repair: $markers markers left, $freed of their nets routed once more."
   detailed_route -output_drc $drc_file -verbose 1
