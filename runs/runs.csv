@@ -40,3 +40,11 @@ C6,sf_cluster,clock tree,c07a4f5,-35.8,-1407.0,-36.8,,,,68610,,RTL with two ack 
 C6,sf_cluster,global route (first attempt),dc76197,,,,9846,,,,,M2-M6 blocked in the margins too: pins under a slice's M7 straps could not step to a free M7 track
 C6,sf_cluster,global route,fb3abaa,,,,0,,,,,M2-M6 blocked in the channels and beside the rows only; repair_design 232 s; 10177 hold buffers on 9492 endpoints in 10298 s
 C6,sf_cluster,final (routed; GDS),fb3abaa,-106.0,-3933.8,-6.6,0,4,14261.8,82226,82.7,detailed route 58 min with 4 markers on M3 at the bottom edge of the sensor's keep-out; worst setup rst_n to ahb_hreadyout and AHB-Lite inputs over slice 5 on M7
+S12e6,sf_slice,ECO (S12 base; rerouted nets with 72 nm clearance; GDS),8acb000,2.9,,3.0,,0,,48593,,views/sf_slice written from it; its sign-off died with its machine
+S13,sf_slice,final (routed; scan chains reordered after the tree),1348d47,-79.5,,-5.6,0,,,46951,,synthesis to final 55 min (S12 about 3 h); 481 hold endpoints after global routing; ECO not finished (machine replaced)
+C7,sf_cluster,clock tree,f150c01,-50.5,-2396.2,-22.1,,,,,,RTL with 15-entry ingress buffers; S12e6 views with full-outline obstructions; 407 hold buffers (C6 3125); scan chain steps between leaves 16651 to 1833
+C7,sf_cluster,global route,f150c01,,,,6459,,,,,slices as BLOCK masters get no M7 from global routing: the south-edge nets had no layer over them
+S14,sf_slice,final (routed),149ef8c,-65.8,-6650.7,-5.2,0,0,7492.0,46951,63.1,committed flow from synthesis in 50 min
+S14e,sf_slice,ECO (Vt and hold swaps; 2 slew nets split; GDS),425ad8b,0.1,,2.0,,0,,46953,,479 swaps (29 for hold); 161 nets rerouted with the default rule; earlier attempts in record S13
+C8,sf_cluster,global route,149ef8c,-15.5,,,0,,,,,slices as CORE masters for the first global route; 994 hold endpoints and 157 buffers in 2117 s
+C8,sf_cluster,final (routed; GDS),5290441,-29.3,-271.3,-5.0,0,3,14081.1,74182,82.6,detailed route about 60 min with 3 markers at the keep-out's bottom edge; worst setup the 15-entry ingress credit loop (all SLVT)
