@@ -475,24 +475,25 @@ for { set attempt 1 } { 1 } { incr attempt } {
   }
   utl::info FLW 999 "ECO repair: attempt $attempt stopped on DRT-1231, $freed more nets lose their wires."
 }
-# The router ends after its last iteration whatever is left. The nets of
-# what it left lose their wires and are routed once more, twice at most. The
-# stage then stops if more markers are left than the route stage left.
+# The router ends after its last iteration whatever is left. Where that is
+# more than the route stage left, the nets of the markers lose their wires
+# and are routed once more, twice at most, and the stage stops if it is still
+# more. Routing them again when there were no more than before turned the
+# cluster's 3 markers at the sensor keep-out into 6 (run C8).
 set drc_file $::env(REPORTS_DIR)/6_eco_repair_drc.rpt
 for { set round 1 } { 1 } { incr round } {
   set in [open $drc_file]
   set text [read $in]
   close $in
   set markers [regexp -all {violation type:} $text]
-  if { !$markers } {
+  if { $markers <= $base_markers } {
+    if { $markers } {
+      utl::warn FLW 946 "ECO repair: detailed routing left $markers markers, no more than the route stage's $base_markers ([file tail $drc_file])."
+    }
     break
   }
   if { $round > 2 } {
-    if { $markers > $base_markers } {
-      utl::error FLW 930 "ECO repair: detailed routing left $markers markers, the route stage $base_markers ([file tail $drc_file])."
-    }
-    utl::warn FLW 946 "ECO repair: detailed routing left $markers markers, no more than the route stage's $base_markers ([file tail $drc_file])."
-    break
+    utl::error FLW 930 "ECO repair: detailed routing left $markers markers, the route stage $base_markers ([file tail $drc_file])."
   }
   set freed 0
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
@@ -506,11 +507,7 @@ for { set round 1 } { 1 } { incr round } {
     }
   }
   if { !$freed } {
-    if { $markers > $base_markers } {
-      utl::error FLW 930 "ECO repair: detailed routing left $markers markers on nets that cannot be routed again ([file tail $drc_file])."
-    }
-    utl::warn FLW 946 "ECO repair: detailed routing left $markers markers, no more than the route stage's $base_markers ([file tail $drc_file])."
-    break
+    utl::error FLW 930 "ECO repair: detailed routing left $markers markers on nets that cannot be routed again ([file tail $drc_file])."
   }
   utl::info FLW 941 "ECO repair: $markers markers left, $freed of their nets routed once more."
   detailed_route -output_drc $drc_file -verbose 1
