@@ -22,14 +22,16 @@ at SS, 0.63 V, 100 C. Ports, flits and registers are specified in
 cluster plan*.
 
 The cluster is not signed off. Layout figures come from the latest runs
-that measured them, mostly slice S12 after its ECO and cluster C5, and carry
-the name of the run or record in parentheses, for example 539.9 ps (C5).
-Run C5 predates the second ack channel and has 576 mesh pins an edge. Run
-C6, built from the committed flow scripts with both ack channels, is routed
-(record C6), and its sign-off figures are not yet in this datasheet. Figures
-marked (scripts) are those that the scripts define; the mesh pins of C6's
-routed database lie where they give (first pin at y 158.412 um). Figures
-without a mark are fixed by the specification or the constraints.
+that measured them and carry the name of the run or record in parentheses,
+for example 539.9 ps (C5). The latest cluster run is C8 (record C7-C8), with
+the 15-entry ingress request buffers, built against the slice views of
+S12e6 and signed off against those of S14e, whose abstract is identical;
+many figures below are still those of C5 and C6, and are marked so. Run C5
+predates the second ack channel and has 576 mesh pins an edge. Figures
+marked (scripts) are those that the scripts define; the mesh pins of the
+routed databases of C6 and C8 lie where they give (first pin at y
+158.412 um). Figures without a mark are fixed by the specification or the
+constraints.
 
 The slice views that the cluster is built against are those of S12. C5 was
 placed and routed against the views of S10, whose obstructions enclose
@@ -80,9 +82,10 @@ pin stands under a slice's M7 supply strap can step to a free M7 track. In
 C5 these layers were open everywhere. In both C5 and C6 the router took the
 south-edge port nets up the strips of 1.08 um and 0.8 um along the slices'
 west and east edges, inside their outlines, which the slice's abstract of
-S12 leaves unobstructed, on about 160 um of M3 and M5 (record C6). The
-abstract script now obstructs M1 to M6 over the whole outline, which takes
-effect with the next slice views.
+S12 left unobstructed, on about 160 um of M3 and M5 (record C6). Since
+S12e6 the abstract obstructs M1 to M6 over the whole outline, and in C8
+those nets cross the slices on M7, where ``rst_n`` to ``ahb_hresp`` meets its
+bound by 110.7 ps (C8; C6 missed it by 106.0 ps).
 
 The use of each layer is given below.
 
