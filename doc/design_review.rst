@@ -557,6 +557,10 @@ are listed below.
        8 (40,000 accepts in each last 20,000 cycles), and over 80,000 cycles
        1,999 in seeds 1 and 2 (79,999 accepts in the last 40,000). Uniform
        hits read 2,000. 12-entry slice inputs read 1,999 in seeds 1 and 2.
+       With the repository's bench for 15 credits (merge 15dd2cd) the
+       workload reads 1,999 in seed 1 (39,999 accepts), 2,000 in seed 2 and
+       1,999 in seed 3, and stays a listed miss; uniform hits read 2,000.
+       The cell estimate is in the plan, section 10.1 (run C8).
 
 4 Protocol model cases
 ======================
