@@ -98,3 +98,33 @@ b0549d4..8e61094)      the 72 nm clearance rule on the 161 rerouted nets
 
 A run of attempt 2's inputs without the clearance rule routed to 0
 markers in 13 minutes.
+
+Attempt 4 (commits 8608a93 to 425ad8b) routed the 161 nets in about 13
+minutes to 0 markers: setup +0.1 ps, hold +2.0 ps in the flow's final
+report, 46,953 cells. The abstract is identical to that of S12e6.
+
+5 Sign-off of S14e
+==================
+
+``signoff run signoff/sf_slice.toml -j 4 --record`` on the database of
+S14e (commit 1bde0e1 and its equivalent successors; the figures are in
+runs/signoff.csv): 26 checks pass, among them slack (36 of 36, setup
++0.06 ps, hold +2.0 ps), drc, lvs, equiv, clocks, ir, power, bench,
+mutants, coverage and gatesim. Two do not:
+
+::
+
+  OPEN  routing      5 of 7 items passed
+        fail rules/Metal_Spacing/M4: 3 ... clock_trunk_6 and net8212 at 179.469 20.340 um, ...
+        fail rules/Metal_Spacing/M5: 1 ... clock_trunk_7 and u_lookup/_02542_ at 174.468 51.600 um
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 16 pins over; worst u_ingress/u_in1/_1087_/B2 0.3327 ns (at most 0.32)
+
+The verdict was SIGNOFF FAIL, since the electrical row was added to the
+pending list after the run had started; with it the verdict is OPEN. The
+spacing markers are those of S12e4 again: the rerouted nets are held to the
+default spacing beside the clock trunks' wide wires. The slew pins lie in
+ingress input 1, where the stage split a 57-pin net, and the stage's own
+estimate had read none; it judges new nets without parasitics. Next: a
+clearance rule only for nets routed near the clock trunks, and a second
+slew pass of the stage on its own extraction.
