@@ -41,12 +41,13 @@ the cluster bench on the RTL of commit f150c01 (merge 15dd2cd).
 | Top's own cells | about 16,000 (about 36,000 after section 10.1); sign-off's ceiling 48,000 | 57,854 at synthesis; 74,182 routed | run C8 |
 | Slice starting utilization | 56% | 56.0% (core 198.18 x 150.66 um) | runs/S9 |
 | Die outline | about 2:1, at most 315,500 um2 | 829.4 x 379.9 um (315,075 um2), 2.18:1 | runs/C4 |
-| Slice setup / hold, routed | at least 0 | +0.1 ps / +2.0 ps (flow, S14e) | runs/S13 (section 4) |
-| Slice routing | clean | 0 markers (flow, S14e) | detailed route |
+| Slice setup / hold, routed | at least 0 | +0.06 ps / +2.0 ps in every mode and corner | signoff slack, run S14e |
+| Slice slew and capacitance | Liberty limits | 16 pins over 320 ps at SS, worst 332.7 ps, in ingress input 1 | signoff electrical, run S14e |
+| Slice routing | clean | 4 spacing markers between nets that the ECO stage routed again and the clock trunks' wide wires (the router's own check: 0) | signoff routing, run S14e |
 | Cluster setup / hold | at least 0 | -29.3 ps on 28 endpoints / -5.0 ps on 4 (flow, C8 routed base); the setup miss is the 15-entry ingress buffer's credit loop, all SLVT; the ECO stage's Vt swaps took hold to +1.1 ps in its own estimate | runs/C7-C8 |
 | Cluster routing | clean | 3 markers at the bottom edge of the sensor keep-out (C6: 4) | detailed route, run C8 |
 | SLVT share | at most 25% | slice 2.4% (S14e); top 1.7% (C8) | flow reports |
-| Sign-off | SIGNOFF PASS | not yet run on S14e and C8; the last runs were S12e4 (slice, OPEN, 28 checks pass) and C6 (cluster, OPEN, 19 pass) | `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | slice S14e: 26 checks pass, routing open, electrical failed (its pending row was added during the run, so the verdict read FAIL; OPEN with it); cluster C8: see Status | `signoff run` on commit 1bde0e1 (slice, with `--record`); `runs/signoff.csv` |
 
 ## Status
 
