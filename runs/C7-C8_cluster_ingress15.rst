@@ -91,3 +91,40 @@ all SLVT already, and about 50 ps of wire into ``wire1706`` (148.5 ps
 slew), so Vt swaps cannot close it. The 8-entry buffer of C6 did not
 limit there. The worst hold path is ``ahb_hwrite`` into
 ``u_ahb_slave/pending_write`` (-4.5 ps at FF).
+
+5 ECO stage (C8e)
+=================
+
+The cluster's ECO stage (``make cluster-eco``, the scripts of the slice's
+stage moved to flow/lib) ran on the routed base with the final GDS of the
+slice's S14e. It stopped four times on its own faults before it finished,
+each fixed in the scripts: a slew violator that is a port (STA-0100, then
+FLW-0986), a procedure lost in an edit, and 3 markers left at the keep-out
+after 64 iterations, which rerouting those nets turned into 5 and 6. The
+finished run (scripts of commit 28d21d4):
+
+- 254 cells change flavour, among them 63 slew swaps and 137 hold swaps,
+  the rest for setup, every wire kept;
+- 75 nets with pins within 5% of the slew limit. 51 of them are mesh
+  outputs whose output buffer reached BUFx24 with no gain, so they kept
+  their BUFx3 (FLW-0940); 8 cells were resized; 154 nets routed again;
+- detailed routing left the same 3 markers at the keep-out's bottom edge as
+  the route stage (FLW-0946).
+
+=============================== =============== ===============
+Item                            C8 (routed)     C8e (ECO)
+=============================== =============== ===============
+Setup WNS at SS (flow)          -29.3 ps (28)   -26.5 ps (13)
+Hold WNS at FF (flow)           -5.0 ps (4)     -2.5 ps (1)
+Routing markers                 3               3
+=============================== =============== ===============
+
+The ECO's own estimate had read hold +1.1 ps; the re-extracted worst hold
+path runs from ``ahb_haddr[1]`` into ``u_ahb_slave/pending_legal``
+(-3.15 ps in the final report's path). The setup miss is the ingress credit
+loop as before.
+
+Own checks on C8e: ``make check-floorplan-cluster`` 15 of 15 (no cell in the
+sensor's halo, routing blocked over it on M1 to M7, 4 top chains of 4,989
+flops); ``make scan-sim-cluster`` with S14e's slice, 36 chains shift, 0
+failing.
