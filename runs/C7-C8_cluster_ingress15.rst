@@ -128,3 +128,61 @@ Own checks on C8e: ``make check-floorplan-cluster`` 15 of 15 (no cell in the
 sensor's halo, routing blocked over it on M1 to M7, 4 top chains of 4,989
 flops); ``make scan-sim-cluster`` with S14e's slice, 36 chains shift, 0
 failing.
+
+6 Sign-off of C8e
+=================
+
+``signoff run signoff/sf_cluster.toml -j 10 --record`` on the database of
+C8e with the slice of S14e (commit e78514a). The checks that had reported
+when this record was written:
+
+::
+
+  PASS  lock, rebuilt, placement, design, structure, crossings, equiv, rtl,
+        grid, parasitics, corners, macros, lvs, exceptions, clocks,
+        constrained, sdc
+  OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -0.026502 ns, u_ingress1/req_credits[23] to req_credits[3]; 13 of 43280 endpoints miss
+        fail hold/func/FF: -0.000984 ns, ahb_haddr[1] to u_ahb_slave/pending_legal; 1 of 43315 endpoints miss
+  OPEN  electrical   slew/func/SS: 9 pins over; worst input436/A 0.3324 ns (at most 0.32)
+  OPEN  size         53412 cells (at most 48000), buffers and ties aside
+  OPEN  bench        run/test=workload: 1999 accepts per 1,000 cycles, below 2000
+  OPEN  coverage, mutants, power, ir, gatesim: need the workload run to pass
+
+=============== ======================== ========================
+Check           C6                       C8e
+=============== ======================== ========================
+Setup at SS     -100.4 ps (69)           -26.5 ps (13)
+Hold at FF      -10.1 ps (8)             -1.0 ps (1)
+Slew at SS      129 pins, up to 1.22 ns  9 pins, up to 332.4 ps
+Cells (size)    50,948                   53,412
+=============== ======================== ========================
+
+Routing, drc and gatesim had not reported when the session's time ran
+out; their results are not recorded here.
+
+7 Flat timing
+=============
+
+``make flat-timing`` on sign-off's netlists and SS and FF parasitics of
+S14e and C8e, all eight slice contexts:
+
+====== ====== ================= ================= =========
+Mode   Corner Setup (ps, count) Hold (ps, count)  Untimed
+====== ====== ================= ================= =========
+func   SS     -35.1 (58)        +26.6             0
+func   FF     +134.7            -13.6 (53)        0
+shift  SS     +110.7            +26.6             2
+shift  FF     +252.4            -13.6 (53)        2
+====== ====== ================= ================= =========
+
+The setup misses are the ingress credit loop (-26.5 ps, as in sign-off)
+and AHB-Lite inputs into ``u_config`` (worst -35.1 ps from
+``ahb_haddr[3]``), which the hierarchical run meets. The hold misses lie on
+paths from the top into slices 3, 4 and 7 (worst -13.6 ps into
+``u_slice7/u_ingress/u_in1/write_pointer[6]``), while hold inside every
+slice reads +2.0 ps, as alone. The hierarchical run reads those paths
+through the views of S12e6, against which C8 was built, and sign-off
+through those of S14e; which boundary figure the views get wrong (input
+hold arcs or the clock insertion of those slices) is not yet found. The
+untimed items in shift are the 2 of C5.
