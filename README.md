@@ -44,10 +44,13 @@ the cluster bench on the RTL of commit f150c01 (merge 15dd2cd).
 | Slice setup / hold, routed | at least 0 | +0.06 ps / +2.0 ps in every mode and corner | signoff slack, run S14e |
 | Slice slew and capacitance | Liberty limits | 16 pins over 320 ps at SS, worst 332.7 ps, in ingress input 1 | signoff electrical, run S14e |
 | Slice routing | clean | 4 spacing markers between nets that the ECO stage routed again and the clock trunks' wide wires (the router's own check: 0) | signoff routing, run S14e |
-| Cluster setup / hold | at least 0 | -29.3 ps on 28 endpoints / -5.0 ps on 4 (flow, C8 routed base); the setup miss is the 15-entry ingress buffer's credit loop, all SLVT; the ECO stage's Vt swaps took hold to +1.1 ps in its own estimate | runs/C7-C8 |
-| Cluster routing | clean | 3 markers at the bottom edge of the sensor keep-out (C6: 4) | detailed route, run C8 |
+| Cluster setup / hold | at least 0 | -26.5 ps on 13 endpoints, all in the 15-entry ingress buffer's credit loop / -1.0 ps on 1 (`ahb_haddr[1]`); C6: -100.4 / -10.1 | signoff slack, run C8e |
+| Cluster slew | Liberty limits | 9 pins over 320 ps at SS, worst 332.4 ps, on south-edge port nets (C6: 129 up to 1.22 ns) | signoff electrical, run C8e |
+| Flat timing, both levels, both modes | clean | func SS setup -35.1 ps on 58 endpoints (credit loop and AHB-Lite inputs); func and shift FF hold -13.6 ps on 53 paths from the top into slices 3, 4 and 7; hold inside the slices +2.0 ps | `make flat-timing` on S14e and C8e |
+| Cluster routing | clean | 3 markers at the bottom edge of the sensor keep-out (C6: 4), left as they were by the ECO stage | detailed route, runs C8 and C8e |
+| Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` 15 of 15; `make scan-sim-cluster` 36 chains, 0 failing | run C8e |
 | SLVT share | at most 25% | slice 2.4% (S14e); top 1.7% (C8) | flow reports |
-| Sign-off | SIGNOFF PASS | slice S14e: 26 checks pass, routing open, electrical failed (its pending row was added during the run, so the verdict read FAIL; OPEN with it); cluster C8: see Status | `signoff run` on commit 1bde0e1 (slice, with `--record`); `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | slice S14e: 26 checks pass, routing open, electrical failed (its pending row was added during the run, so the verdict read FAIL; OPEN with it); cluster C8e: 17 checks pass (lvs, equiv, clocks, macros, crossings among them), open are slack, electrical, size, bench and the four checks that need the workload run; routing, drc and gatesim had not reported when this was written | `signoff run` on commits 1bde0e1 (slice, with `--record`) and e78514a (cluster); `runs/signoff.csv` |
 
 ## Status
 
@@ -85,7 +88,7 @@ Open:
   split that load, and the specification's depth does not cover such runs.
   While the workload run fails, sign-off cannot judge the cluster's mutants,
   coverage, power or IR drop.
-- Cluster setup: -29.3 ps in ingress 1's request credit loop, from the
+- Cluster setup: -26.5 ps at sign-off in ingress 1's request credit loop, from the
   credit counters through the 15-entry buffer's oldest-eligible selection
   back into the counters (20 cells, all SLVT, and about 50 ps of wire). A register on each slice's credit flag, loaded from the counter's
   next value, takes the counter compare out of the loop with the same
@@ -94,10 +97,18 @@ Open:
   where cells abut the keep-out's placement blockage and their pin vias
   reach into its routing blockage. The candidate is a placement blockage a
   row wider than the routing blockage.
-- Cluster slew: 16 pins over the 320 ps limit at SS in the flow's report of
-  C8 (worst 366 ps at a mesh output buffer), on mesh output buffers and the
-  port nets over the slices; a wider output buffer did not mend them in the
-  ECO stage.
+- Cluster slew: 9 pins over the 320 ps limit at SS at sign-off (worst
+  332.4 ps), on the south-edge port nets that repair leaves alone. In the
+  ECO stage a wider output buffer did not mend the mesh output ports that
+  its own estimate flagged.
+- Flat timing: hold -13.6 ps at FF on 53 paths from the top into slices 3,
+  4 and 7, which the hierarchical runs read as met; the boundary figure that
+  the views get wrong is not yet found. Setup -35.1 ps on AHB-Lite inputs
+  that sign-off meets.
+- Slice: 4 spacing markers between nets that its ECO stage routed again and
+  the clock trunks' wide wires, and 16 pins up to 332.7 ps of slew where the
+  stage split a net, judged on its own estimate without parasitics for the
+  new nets.
 - The slice's mean clock latency (about 240 ps against 200 ps, record S11).
 - Sign-off's crossing check reads the sensor's alarm as timed, since its view
   has an arc from thr_droop; its asynchronous capture is covered by the
