@@ -10,8 +10,9 @@ box. It is built on ASAP7 for 1.067 GHz (0.937 ns) at SS, 0.63 V, 100 C.
 
 ![Cluster after routing](doc/images/cluster_final.png)
 
-The routed cluster of run C6 is shown above: eight slices in two rows, the
-spine with the top's logic, and the sensor at its middle. The routed slice of
+The routed cluster of run C8e is shown above: eight slices in two rows, the
+spine with the top's logic, the sensor at its middle, and the south-edge
+AHB-Lite and scan nets crossing the south row on M7. The routed slice of
 run S14e is in `doc/images/slice_final.png`.
 
 The design is **not signed off**. The latest layouts are the slice's run S14
