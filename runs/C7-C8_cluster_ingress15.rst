@@ -158,8 +158,10 @@ Slew at SS      129 pins, up to 1.22 ns  9 pins, up to 332.4 ps
 Cells (size)    50,948                   53,412
 =============== ======================== ========================
 
-Routing, drc and gatesim had not reported when the session's time ran
-out; their results are not recorded here.
+Routing reported later: OPEN, 5 of 8 items, the 3 markers of the route
+stage at the keep-out's bottom edge (spacing on M3 and M5, a short on M3,
+against the routing blockage). Drc and gatesim had not reported when the
+session's time ran out; their results are not recorded here.
 
 7 Flat timing
 =============
