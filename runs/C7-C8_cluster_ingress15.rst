@@ -133,8 +133,7 @@ failing.
 =================
 
 ``signoff run signoff/sf_cluster.toml -j 10 --record`` on the database of
-C8e with the slice of S14e (commit e78514a). The checks that had reported
-when this record was written:
+C8e with the slice of S14e (commit e78514a, 55 minutes):
 
 ::
 
@@ -158,10 +157,17 @@ Slew at SS      129 pins, up to 1.22 ns  9 pins, up to 332.4 ps
 Cells (size)    50,948                   53,412
 =============== ======================== ========================
 
-Routing reported later: OPEN, 5 of 8 items, the 3 markers of the route
-stage at the keep-out's bottom edge (spacing on M3 and M5, a short on M3,
-against the routing blockage). Drc and gatesim had not reported when the
-session's time ran out; their results are not recorded here.
+Routing: OPEN, 5 of 8 items, the 3 markers of the route stage at the
+keep-out's bottom edge (spacing on M3 and M5, a short on M3, against the
+routing blockage). Drc passes in the 631 of 3,154 windows that the deck ran.
+Gatesim fails only the workload run (1,999) on both netlists. The verdict:
+
+::
+
+  SIGNOFF OPEN sf_cluster (not signed off): 19 passed; open: bench, coverage, mutants,
+  gatesim, size, routing, power, ir, slack, electrical, levels, goals
+
+Its figures are in runs/signoff.csv.
 
 7 Flat timing
 =============

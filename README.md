@@ -51,7 +51,7 @@ the cluster bench on the RTL of commit f150c01 (merge 15dd2cd).
 | Cluster routing | clean | 3 markers at the bottom edge of the sensor keep-out (C6: 4), left as they were by the ECO stage | detailed route, runs C8 and C8e |
 | Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` 15 of 15; `make scan-sim-cluster` 36 chains, 0 failing | run C8e |
 | SLVT share | at most 25% | slice 2.4% (S14e); top 1.7% (C8) | flow reports |
-| Sign-off | SIGNOFF PASS | slice S14e: 26 checks pass, routing open, electrical failed (its pending row was added during the run, so the verdict read FAIL; OPEN with it); cluster C8e: 17 checks pass (lvs, equiv, clocks, macros, crossings among them), open are slack, electrical, size, bench and the four checks that need the workload run; routing, drc and gatesim had not reported when this was written | `signoff run` on commits 1bde0e1 (slice, with `--record`) and e78514a (cluster); `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | slice S14e: 26 checks pass, routing open, electrical failed (its pending row was added during the run, so the verdict read FAIL; OPEN with it); cluster C8e: SIGNOFF OPEN, 19 checks pass (lvs, drc in 631 of 3,154 windows, equiv, clocks, macros, crossings among them); open are slack, electrical, size, routing (3 keep-out markers), bench, levels, goals and the four checks that need the workload run | `signoff run` on commits 1bde0e1 (slice, with `--record`) and e78514a (cluster); `runs/signoff.csv` |
 
 ## Status
 
