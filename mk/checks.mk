@@ -95,6 +95,7 @@ check-views:
 # One block and corner, named by VIEWS_BLOCK and VIEWS_CORNER
 .PHONY: check-views-one
 check-views-one:
+	@mkdir -p $(CHECK_STATE)
 	@$(call check_views,$(VIEWS_BLOCK),$(VIEWS_CORNER),$(VIEWS_RESULTS_$(VIEWS_BLOCK))/$(VIEWS_BLOCK)_$(VIEWS_CORNER).lib,$(CHECK_STATE)/views_$(VIEWS_BLOCK)_$(VIEWS_CORNER).log); \
 	status=$$?; \
 	grep -E '^(figure|capacitance|clock|setup|hold|output|Outputs:) ' $(CHECK_STATE)/views_$(VIEWS_BLOCK)_$(VIEWS_CORNER).log; \

@@ -206,12 +206,52 @@ foreach port [get_ports *] {
 }
 
 # ============================================================================
-# Outputs
+# Inputs
 # ============================================================================
 
+# The views give each input's setup and hold with the block's derates (late
+# clock and early data for hold, early clock and late data for setup), since
+# the level above takes a constraint as it stands, and without clock
+# uncertainty, which the level above adds.
+set_clock_uncertainty 0 [all_clocks]
+
+foreach port $ports {
+  if {[get_property $port direction] ne "input"} {
+    continue
+  }
+  set name [get_full_name $port]
+
+  set net [get_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
+  set measured [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+  compare capacitance $name $measured [dict get $view_pins $name capacitance] $cap_ff
+
+  foreach {kind side type} {setup max setup_rising hold min hold_rising} {
+    set measured ""
+    foreach end [find_timing_paths -from $port -path_delay $side -group_path_count 1] {
+      if {![$end is_check]} {
+        continue
+      }
+      set path  [$end path]
+      set delay [expr {[$path arrival] - [[$path start_path] arrival]}]
+      set value [expr {$side eq "max" ? $period - [ps [$end data_required_time]] + [ps $delay] \
+                                      : [ps [$end data_required_time]] - [ps $delay]}]
+      set measured [expr {$measured eq "" ? $value : max($measured, $value)}]
+    }
+    compare $kind $name $measured [view_figure $view_pins $name $type {rise_constraint fall_constraint} 0] $delay_ps
+  }
+}
+
+# ============================================================================
+# Outputs and clock insertion
+# ============================================================================
+
+# The level above derates a view's delay arcs as cell delays, so the clock's
+# insertion and the outputs' arcs are given without derates.
+unset_timing_derate
+
 # An output's arc must equal the latest arrival from a register at the
-# constraints' load, with their derates. The level above times hold with the
-# same arc, so the earliest arrival is reported beside it.
+# constraints' load. The level above times hold with the same arc, so the
+# earliest arrival is reported beside it.
 set early_gap 0.0
 foreach port $ports {
   if {[get_property $port direction] ne "output"} {
@@ -240,15 +280,6 @@ foreach port $ports {
   }
 }
 
-# ============================================================================
-# Clock insertion and inputs
-# ============================================================================
-
-# The views give the clock's insertion and the inputs' setup and hold without
-# derates and uncertainty, which the level above adds.
-unset_timing_derate
-set_clock_uncertainty 0 [all_clocks]
-
 # ---------------------------------------------------------------- clock insertion
 sta::redirect_string_begin
 report_clock_latency -clock [get_clocks clk] -digits 3
@@ -270,33 +301,6 @@ foreach {edge table} {rise cell_rise fall cell_fall} {
   lassign $latency($edge) earliest latest
   compare clock "clk earliest $edge" $earliest [view_figure $view_pins clk min_clock_tree_path $table 0] $delay_ps
   compare clock "clk latest $edge" $latest [view_figure $view_pins clk max_clock_tree_path $table 0] $delay_ps
-}
-
-# ---------------------------------------------------------------- inputs
-foreach port $ports {
-  if {[get_property $port direction] ne "input"} {
-    continue
-  }
-  set name [get_full_name $port]
-
-  set net [get_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
-  set measured [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
-  compare capacitance $name $measured [dict get $view_pins $name capacitance] $cap_ff
-
-  foreach {kind side type} {setup max setup_rising hold min hold_rising} {
-    set measured ""
-    foreach end [find_timing_paths -from $port -path_delay $side -group_path_count 1] {
-      if {![$end is_check]} {
-        continue
-      }
-      set path  [$end path]
-      set delay [expr {[$path arrival] - [[$path start_path] arrival]}]
-      set value [expr {$side eq "max" ? $period - [ps [$end data_required_time]] + [ps $delay] \
-                                      : [ps [$end data_required_time]] - [ps $delay]}]
-      set measured [expr {$measured eq "" ? $value : max($measured, $value)}]
-    }
-    compare $kind $name $measured [view_figure $view_pins $name $type {rise_constraint fall_constraint} 0] $delay_ps
-  }
 }
 
 # ============================================================================

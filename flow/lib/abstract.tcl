@@ -39,6 +39,70 @@ write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(RESULTS_DIR)/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 
+# write_timing_model leaves the SDC's timing derates out of every arc. The
+# level above derates a view's delay arcs (clock to output, clock tree path)
+# as cell delays, but not its setup and hold constraints, which it takes as
+# they stand. Each input's constraint is therefore measured again here with
+# the block's derates (late clock and early data for hold, early clock and
+# late data for setup), without clock uncertainty, which the level above adds,
+# and written over the model's figure. Without this the top read hold into
+# the slices 14 ps better than flat timing (runs C8e and S14e).
+set_clock_uncertainty 0 [all_clocks]
+# The period reads in the SDC's units (ps); path times in seconds.
+set period [get_property [get_clocks clk] period]
+if { $period < 1e-6 } {
+  set period [expr {$period * 1e12}]
+}
+proc abstract_constraint { port side edge } {
+  set value ""
+  foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1] {
+    if { ![$end is_check] } {
+      continue
+    }
+    set path [$end path]
+    set delay [expr {([$path arrival] - [[$path start_path] arrival]) * 1e12}]
+    set required [expr {[$end data_required_time] * 1e12}]
+    set figure [expr {$side eq "max" ? $::period - $required + $delay : $required - $delay}]
+    set value [expr {$value eq "" ? $figure : max($value, $figure)}]
+  }
+  return $value
+}
+set lib_file $::env(RESULTS_DIR)/${design}_$corner.lib
+set in [open $lib_file]
+set lines [split [read $in] "\n"]
+close $in
+set pin ""
+set type ""
+set table ""
+set replaced 0
+set patched {}
+foreach line $lines {
+  if { [regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin] } {
+    set type ""
+  } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type] } {
+  } elseif { [regexp {^\s*(rise|fall)_constraint\(} $line -> edge] } {
+    set table $edge
+  } elseif { $table ne "" && $type in {setup_rising hold_rising}
+             && [regexp {^(\s*values\(")([-0-9.eE]+)("\);.*)$} $line -> head old tail] } {
+    set side [expr {$type eq "setup_rising" ? "max" : "min"}]
+    set figure [abstract_constraint [get_ports $pin] $side $table]
+    if { $figure eq "" } {
+      utl::error FLW 947 "No $type path from $pin with a $table edge for the derated constraint."
+    }
+    set line [format "%s%.5f%s" $head $figure $tail]
+    incr replaced
+    set table ""
+  }
+  lappend patched $line
+}
+if { $replaced == 0 } {
+  utl::error FLW 948 "No setup or hold constraint found in $lib_file."
+}
+set out [open $lib_file w]
+puts -nonewline $out [join $patched "\n"]
+close $out
+utl::info FLW 949 "$replaced setup and hold constraints of $design at $corner rewritten with the block's derates."
+
 # The abstract's obstructions stop short of the outline where the block has no
 # metal, which left strips of 1.08 um and 0.8 um along the slice's west and
 # east edges open on M1 to M6, and the top routed port nets up them for
