@@ -92,25 +92,50 @@ module sf_mesh_ingress (
   // ---------------------------------------------------------------- request credits
   // The slices' credit pulses are registered here before the counters, so
   // that the wire from a slice across the half has a cycle of its own.
+  // Each slice's credit flag is a register of its own, loaded with whether
+  // the counter's next value is nonzero, so that the buffer's selection
+  // starts from a flop. Both next values of a counter and their flags are
+  // formed from registers alone; the selection's take only picks between
+  // them. The flag equals (count != 0) in every cycle.
   logic [7:0]      slice_req_credit_q;
-  logic [7:0][3:0] req_credits;
   logic [7:0]      req_take;
 
-  for (genvar slice = 0; slice < 8; slice++) begin : g_req_credit
-    assign req_has_credit[slice] = req_credits[slice] != 4'd0;
-  end
-
   assign req_take = req_send_slice;
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_req_credit
+    logic [3:0] count;          // credits held for the slice
+    logic       has_credit;     // count != 0, as a register
+    logic [3:0] kept;           // next count without a take
+    logic [3:0] spent;          // next count with a take
+    logic       kept_nonzero;
+    logic       spent_nonzero;
+
+    assign kept          = count + 4'(slice_req_credit_q[slice]);
+    assign spent         = kept - 4'd1;
+    assign kept_nonzero  = kept != 4'd0;
+    assign spent_nonzero = spent != 4'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_dist_q) begin
+        count      <= '0;
+        has_credit <= 1'b0;
+      end else if (req_take[slice]) begin
+        count      <= spent;
+        has_credit <= spent_nonzero;
+      end else begin
+        count      <= kept;
+        has_credit <= kept_nonzero;
+      end
+    end
+
+    assign req_has_credit[slice] = has_credit;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_dist_q) begin
       slice_req_credit_q <= '0;
-      req_credits        <= '0;
     end else begin
       slice_req_credit_q <= slice_req_credit;
-      for (int slice = 0; slice < 8; slice++) begin
-        req_credits[slice] <= req_credits[slice] + 4'(slice_req_credit_q[slice]) - 4'(req_take[slice]);
-      end
     end
   end
 
