@@ -21,7 +21,7 @@ foreach region [$cluster::block getRegions] {
 # which left the configuration region with negative free area (GPL-0305).
 # Until now the rows, which stop 5 um short of the sensor, keep cells out.
 set dbu $cluster::dbu
-create_blockage -region [lmap value [cluster::keepout] { expr {$value / double($dbu)} }]
+create_blockage -region [lmap value [cluster::placement_keepout] { expr {$value / double($dbu)} }]
 
 # ---------------------------------------------------------------- east reset
 # The east half's first reset distribution register is the spine register of

@@ -36,6 +36,8 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 
 # No cell may stand in the halo. Rows stop short of the sensor, but in run C3
 # detailed placement still put 117 configuration cells inside the keep-out.
-set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-utl::info FLW 945 [format "Placement blockage over the keep-out, %.1f x %.1f um." \
-  [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
+# The blockage reaches one row beyond the keep-out (cluster::placement_keepout).
+lassign [cluster::placement_keepout] px0 py0 px1 py1
+set blockage [odb::dbBlockage_create $block $px0 $py0 $px1 $py1]
+utl::info FLW 945 [format "Placement blockage over the keep-out and one row around it, %.1f x %.1f um." \
+  [ord::dbu_to_microns [expr {$px1 - $px0}]] [ord::dbu_to_microns [expr {$py1 - $py0}]]]

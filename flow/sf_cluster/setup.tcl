@@ -133,6 +133,17 @@ proc cluster::keepout { } {
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
 
+# The placement blockage reaches one row beyond the keep-out's routing
+# blockage on every side: cells that abutted the keep-out put their pin vias
+# into the routing blockage, which left 3 markers at its bottom edge in run C8.
+proc cluster::placement_keepout { } {
+  variable block
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  lassign [keepout] x0 y0 x1 y1
+  return [list [expr {$x0 - $row_height}] [expr {$y0 - $row_height}] \
+    [expr {$x1 + $row_height}] [expr {$y1 + $row_height}]]
+}
+
 # ---------------------------------------------------------------- shift-only setup
 # scan_en is left free so that shift paths get hold repair. Its setup counts
 # only at the shift period, so repair must not build the SE tree for 0.937 ns.
