@@ -242,16 +242,13 @@ foreach port $ports {
 }
 
 # ============================================================================
-# Outputs and clock insertion
+# Outputs
 # ============================================================================
 
-# The level above derates a view's delay arcs as cell delays, so the clock's
-# insertion and the outputs' arcs are given without derates.
-unset_timing_derate
-
 # An output's arc must equal the latest arrival from a register at the
-# constraints' load. The level above times hold with the same arc, so the
-# earliest arrival is reported beside it.
+# constraints' load, with their derates, as write_timing_model gives it. The
+# level above times hold with the same arc, so the earliest arrival is
+# reported beside it.
 set early_gap 0.0
 foreach port $ports {
   if {[get_property $port direction] ne "output"} {
@@ -280,7 +277,13 @@ foreach port $ports {
   }
 }
 
-# ---------------------------------------------------------------- clock insertion
+# ============================================================================
+# Clock insertion
+# ============================================================================
+
+# The view gives the clock's insertion without derates.
+unset_timing_derate
+
 sta::redirect_string_begin
 report_clock_latency -clock [get_clocks clk] -digits 3
 set text [sta::redirect_string_end]
