@@ -36,8 +36,25 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 
 # No cell may stand in the halo. Rows stop short of the sensor, but in run C3
 # detailed placement still put 117 configuration cells inside the keep-out.
-# The blockage reaches one row beyond the keep-out (cluster::placement_keepout).
+# The blockage reaches one row below and above the keep-out
+# (cluster::placement_keepout). The tap cells of those two rows under it
+# serve no cell and go, since detailed placement fails on a fixed cell in a
+# blockage (DPL-0033, first attempt of run C9).
 lassign [cluster::placement_keepout] px0 py0 px1 py1
+set removed 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$box xMax] > $px0 && [$box xMin] < $px1 && [$box yMax] > $py0 && [$box yMin] < $py1 } {
+    if { ![string match TAPCELL* [[$inst getMaster] getName]] } {
+      utl::error FLW 968 "[$inst getName] ([[$inst getMaster] getName]) stands in the sensor's keep-out."
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
 set blockage [odb::dbBlockage_create $block $px0 $py0 $px1 $py1]
-utl::info FLW 945 [format "Placement blockage over the keep-out and one row around it, %.1f x %.1f um." \
-  [ord::dbu_to_microns [expr {$px1 - $px0}]] [ord::dbu_to_microns [expr {$py1 - $py0}]]]
+utl::info FLW 945 [format "Placement blockage over the keep-out and one row below and above it, %.1f x %.1f um; %d tap cells under it removed." \
+  [ord::dbu_to_microns [expr {$px1 - $px0}]] [ord::dbu_to_microns [expr {$py1 - $py0}]] $removed]

@@ -133,15 +133,15 @@ proc cluster::keepout { } {
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
 
-# The placement blockage reaches one row beyond the keep-out's routing
-# blockage on every side: cells that abutted the keep-out put their pin vias
-# into the routing blockage, which left 3 markers at its bottom edge in run C8.
+# The placement blockage reaches one row below and one row above the
+# keep-out's routing blockage: cells that abutted the keep-out's bottom edge
+# put their pin vias into the routing blockage, which left 3 markers there in
+# run C8. Sideways the rows already end at the keep-out with an end cap.
 proc cluster::placement_keepout { } {
   variable block
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   lassign [keepout] x0 y0 x1 y1
-  return [list [expr {$x0 - $row_height}] [expr {$y0 - $row_height}] \
-    [expr {$x1 + $row_height}] [expr {$y1 + $row_height}]]
+  return [list $x0 [expr {$y0 - $row_height}] $x1 [expr {$y1 + $row_height}]]
 }
 
 # ---------------------------------------------------------------- shift-only setup
