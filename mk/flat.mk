@@ -72,6 +72,21 @@ $(FLAT_STATE)/liberty/%.lib: $(FLAT_LIB_DIR)/%.lib
 # MODE_CORNER_alone.log the slice by itself with its own SDC. The session
 # always ends with a line 'EXIT status seconds', which the summary judges.
 flat_word   = $(word $(1),$(subst _, ,$*))
+
+# The cluster is timed flat with the constraints as sign-off resolved them
+# (effective.sdc of its timing check), and the slice alone with its own SDC.
+# The cluster's port budgets count from the register nearest the mean clock
+# arrival. Sign-off's hierarchical run chooses it among the top's registers,
+# since it leaves hardened blocks out, but the same SDC read flat also counts
+# the 69,600 registers inside the slices, whose mean lies later, and the
+# AHB-Lite inputs then read up to 35 ps short (C8e). With the flow's netlist
+# (FLAT_TOP_FROM=flow) no sign-off run exists, so the SDC is the project's.
+FLAT_SIGNOFF_TIMING ?= build/signoff/sf_cluster/timing
+ifeq ($(FLAT_TOP_FROM),flow)
+flat_sdc = constraints/$(1)_$(2).sdc
+else
+flat_sdc = $(if $(filter sf_slice,$(1)),constraints/$(1)_$(2).sdc,$(FLAT_SIGNOFF_TIMING)/$(2)/$(3)/effective.sdc)
+endif
 flat_level  = $(if $(filter alone,$(call flat_word,3)),sf_slice,sf_cluster)
 
 $(FLAT_OUT)/%.log: $(FLAT_SEQ_SS) $(FLAT_SEQ_FF) FORCE
@@ -83,7 +98,7 @@ $(FLAT_OUT)/%.log: $(FLAT_SEQ_SS) $(FLAT_SEQ_FF) FORCE
 	  status=2; \
 	else \
 	  FLAT_MODE=$(call flat_word,1) FLAT_CORNER=$(call flat_word,2) \
-	  FLAT_SDC=constraints/$(flat_level)_$(call flat_word,1).sdc \
+	  FLAT_SDC=$(call flat_sdc,$(flat_level),$(call flat_word,1),$(call flat_word,2)) \
 	  FLAT_ALONE=$(if $(filter sf_slice,$(flat_level)),1,0) \
 	  FLAT_LIBS='$(flat_libs_$(call flat_word,2))' FLAT_SLICE_COUNT=$(FLAT_SLICES) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(call flat_word,2)) \

@@ -284,7 +284,18 @@ progress annotation
 # with scan and test pins held by its own case analysis.
 unset -nocomplain ::env(SDC_FREE_TEST_PINS) ::env(SDC_NO_DRIVING_CELL)
 set ::clock_tree_built 1
+# Sign-off's resolved constraints (effective.sdc, written by write_sdc) give
+# times in ns, where the project's SDCs and this session's reports use ps.
+set channel [open $sdc]
+set written [string match "*Created by write_sdc*" [read $channel 400]]
+close $channel
+if { $written } {
+  set_cmd_units -time ns
+}
 set constraints [capture constraints { source $sdc }]
+if { $written } {
+  set_cmd_units -time ps
+}
 set sdc_warnings [warnings $constraints]
 foreach line $sdc_warnings {
   puts $line
@@ -349,6 +360,17 @@ if { [info exists ::outside] && [set at [lsearch $::outside -reference_pin]] >= 
   set reference [lindex $::outside [expr { $at + 1 }]]
   set reference_name [get_full_name $reference]
   set reference_arrival [format "%.1f" [arrival $reference]]
+} elseif { $written } {
+  # Sign-off's resolved SDC names the reference pin in each port delay.
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set names [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
+  if { [llength $names] == 1 && [regexp {\{([^\}]+)\}} [lindex $names 0] -> reference_name] } {
+    set reference_arrival [format "%.1f" [arrival [get_pins $reference_name]]]
+  } elseif { [llength $names] > 1 } {
+    fail constraints "[llength $names] reference pins in $sdc, one expected"
+  }
 }
 set counts [dict create $top_name 0 slices 0]
 set sums   [dict create $top_name 0.0 slices 0.0]
