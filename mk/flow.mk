@@ -92,13 +92,22 @@ flow_image = $(call flow_orfs,$(1),$(FLOW_DONT_USE)) run \
   RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl RUN_LOG_NAME_STEM=image \
   IMAGE_ODB=$(2) IMAGE_FILE=$(CURDIR)/$(3)
 
-# Abstract LEF and one Liberty view per corner, each in a session of its own:
-# $(1) block, $(2) variant
-flow_abstract = for corner in slow typical fast; do \
-  $(call flow_orfs,$(1),$(FLOW_DONT_USE)) FLOW_VARIANT=$(2) run \
-    RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
-    ABSTRACT_CORNER=$$corner || exit 1; \
-  done
+# Abstract LEF and one Liberty view per corner, each in a session of its own,
+# the three side by side on two threads each; the slow corner's session
+# writes the LEF: $(1) block, $(2) variant
+flow_abstract = status=0; pids=; \
+  for corner in slow typical fast; do \
+    $(call flow_orfs,$(1),$(FLOW_DONT_USE)) FLOW_VARIANT=$(2) NUM_CORES=2 run \
+      RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
+      ABSTRACT_CORNER=$$corner ABSTRACT_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+      > /dev/null 2>&1 & \
+    pids="$$pids $$!"; \
+  done; \
+  for pid in $$pids; do wait $$pid || status=1; done; \
+  for corner in slow typical fast; do \
+    grep -h -E '^\[(ERROR|INFO FLW-0949)' $(FLOW_STATE)/$(1)/logs/asap7/$(1)/$(2)/7_abstract_$$corner.log; \
+  done; \
+  exit $$status
 
 # The views of a block $(1) in the results folder of variant $(2), written
 # again only when its final stage, the script or its constraints are newer

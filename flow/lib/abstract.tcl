@@ -37,7 +37,6 @@ set_clock_latency -source 0 [all_clocks]
 set design $::env(DESIGN_NAME)
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(RESULTS_DIR)/${design}_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 
 # write_timing_model leaves the SDC's timing derates out of every arc. The
 # level above derates a view's delay arcs (clock to output, clock tree path)
@@ -102,6 +101,13 @@ set out [open $lib_file w]
 puts -nonewline $out [join $patched "\n"]
 close $out
 utl::info FLW 949 "$replaced setup and hold constraints of $design at $corner rewritten with the block's derates."
+
+# The sessions of the three corners run side by side; only the one with
+# ABSTRACT_LEF=1 writes the abstract.
+if { ![info exists ::env(ABSTRACT_LEF)] || !$::env(ABSTRACT_LEF) } {
+  exit
+}
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 
 # The abstract's obstructions stop short of the outline where the block has no
 # metal, which left strips of 1.08 um and 0.8 um along the slice's west and

@@ -14,7 +14,11 @@
 # Otherwise the driver takes the next wider cell of its function until its
 # pins fall below the margin. New and resized cells are
 # legalized with every other cell held, and only their nets and those of
-# their neighbours are routed again.
+# their neighbours are routed again. The routed result is then extracted as
+# the final report does: drivers of nets still within 5% of the slew limit
+# take wider cells and are routed once more, and routed nets that came closer
+# to a wide clock wire than its rule's spacing are routed once more with that
+# clearance.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -350,44 +354,53 @@ utl::info FLW 916 [format "ECO repair: %d hold buffers on %d endpoints, %d ports
 
 # ---------------------------------------------------------------- legalize
 # Every cell that the sizing did not touch is held in place.
+proc eco_legalize { moved } {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $moved $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+}
 remove_fillers
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $resized $inst] < 0 && [lsearch -exact $hold_buffers $inst] < 0 } {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement
+eco_legalize [concat $resized $hold_buffers]
 
 # ---------------------------------------------------------------- routing
 # The nets of each resized cell, and of the cells within 1 um of it, lose
 # their wires: a wider cell can cover a neighbour's only pin access point
 # (DRT-1231, run S10).
-set reach [ord::microns_to_dbu 1.0]
-set touched [dict create]
-foreach inst $resized {
-  set box [$inst getBBox]
-  foreach other [$block getInsts] {
-    set near [$other getBBox]
-    if { [[$other getMaster] isBlock] } {
-      continue
-    }
-    if { [$near xMax] + $reach >= [$box xMin] && [$near xMin] - $reach <= [$box xMax] &&
-         [$near yMax] + $reach >= [$box yMin] && [$near yMin] - $reach <= [$box yMax] } {
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if { $net != "NULL" && ![$net isSpecial] && ![eco_kept $net] } {
-          dict set touched [$net getName] $net
+proc eco_neighbour_nets { insts } {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 1.0]
+  set touched [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set near [$other getBBox]
+      if { [[$other getMaster] isBlock] } {
+        continue
+      }
+      if { [$near xMax] + $reach >= [$box xMin] && [$near xMin] - $reach <= [$box xMax] &&
+           [$near yMax] + $reach >= [$box yMin] && [$near yMin] - $reach <= [$box yMax] } {
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if { $net != "NULL" && ![$net isSpecial] && ![eco_kept $net] } {
+            dict set touched [$net getName] $net
+          }
         }
       }
     }
   }
+  return $touched
 }
+set touched [eco_neighbour_nets $resized]
 foreach net $split_nets {
   dict set touched [$net getName] $net
 }
@@ -407,110 +420,381 @@ foreach inst $hold_buffers {
     }
   }
 }
+
+# Routes the nets of the dict given again: global routing, detailed routing
+# with a retry where a pin lost its access (DRT-1231), and a second pass over
+# the nets of markers where there are more than the route stage left.
 # Nets routed again get the default rule. With 72 nm of clearance on M4 to
 # M6 for each of them (against the 8 spacing markers beside wide clock wires
 # of run S12e4), the router stopped three times on DRT-1231 and ended with
-# 878 markers (run S14); without it, the same repair routed clean.
-dict for {name net} $touched {
+# 878 markers (run S14); without it, the same repair routed clean. Only the
+# nets that come too close to a wide clock wire get that clearance, after
+# this (eco_near_wide).
+proc eco_route { touched round } {
+  global base_markers
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 944 "ECO repair: routing round $round, [dict size $touched] nets to route again."
+
+  if { [info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) != "" } {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      $::env(ROUTING_LAYER_ADJUSTMENT)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+  set core_masters {}
+  if { [info exists ::env(ECO_ROUTE_CORE_MASTERS)] } {
+    foreach name $::env(ECO_ROUTE_CORE_MASTERS) {
+      set master [$db findMaster $name]
+      if { $master == "NULL" } {
+        utl::error FLW 918 "ECO repair: no master $name to route over."
+      }
+      $master setType CORE
+      lappend core_masters $master
+    }
+  }
+  global_route -congestion_iterations 30
+  foreach master $core_masters {
+    $master setType BLOCK
+  }
+
+  # The router can stop on a pin of an untouched net whose every access point
+  # a kept wire now covers (DRT-1231, run S12e). That net loses its wires too,
+  # and the routing starts again. The pins are read from this session's log.
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  set drc_file $::env(REPORTS_DIR)/6_eco_repair_drc.rpt
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { detailed_route -output_drc $drc_file -verbose 1 } message] } {
+      break
+    }
+    if { $attempt == 4 || ![string match "*DRT-1231*" $message] } {
+      utl::error FLW 996 "ECO repair: detailed routing failed in attempt $attempt: $message"
+    }
+    set in [open $log]
+    set text [read $in]
+    close $in
+    set freed 0
+    foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set split [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+      if { $inst == "NULL" } {
+        utl::error FLW 997 "ECO repair: pin $pin_name of DRT-1231 not found."
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+      if { $net != "NULL" && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    if { !$freed } {
+      utl::error FLW 998 "ECO repair: DRT-1231 named no net that still had wires."
+    }
+    utl::info FLW 999 "ECO repair: attempt $attempt stopped on DRT-1231, $freed more nets lose their wires."
+  }
+  # The router ends after its last iteration whatever is left. Where that is
+  # more than the route stage left, the nets of the markers lose their wires
+  # and are routed once more, twice at most, and the stage stops if it is
+  # still more. Routing them again when there were no more than before turned
+  # the cluster's 3 markers at the sensor keep-out into 6 (run C8).
+  for { set pass 1 } { 1 } { incr pass } {
+    set in [open $drc_file]
+    set text [read $in]
+    close $in
+    set markers [regexp -all {violation type:} $text]
+    if { $markers <= $base_markers } {
+      if { $markers } {
+        utl::warn FLW 946 "ECO repair: detailed routing left $markers markers, no more than the route stage's $base_markers ([file tail $drc_file])."
+      }
+      break
+    }
+    if { $pass > 2 } {
+      utl::error FLW 930 "ECO repair: detailed routing left $markers markers, the route stage $base_markers ([file tail $drc_file])."
+    }
+    set freed 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if { $net != "NULL" && ![$net isSpecial] && ![eco_kept $net] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    if { !$freed } {
+      utl::error FLW 930 "ECO repair: detailed routing left $markers markers on nets that cannot be routed again ([file tail $drc_file])."
+    }
+    utl::info FLW 941 "ECO repair: $markers markers left, $freed of their nets routed once more."
+    detailed_route -output_drc $drc_file -verbose 1
+  }
+}
+
+# The routed database's parasitics, extracted as the final report does, for
+# every corner
+proc eco_extract { } {
+  global eco_extract_corner
+  if { ![info exists eco_extract_corner] } {
+    define_process_corner -ext_model_index 0 X
+    set eco_extract_corner X
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/6_eco_repair.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+
+utl::info FLW 994 "ECO repair: [llength $resized] cells resized or added, [llength $hold_buffers] hold buffers."
+eco_route $touched 1
+set routed $touched
+
+# ---------------------------------------------------------------- slew, routed
+# The sizing above reads the base's extraction, which has no wires for the
+# nets that a split makes: S14e's split of a 57-pin net read 0 pins over the
+# margin there and 16 over the limit, up to 332.7 ps, once extracted. The
+# routed result is extracted, and the drivers of nets still within 5% of the
+# limit take wider cells, their nets and those of their neighbours routed once
+# more.
+eco_extract
+set_max_transition 304 [current_design]
+set late_nets [eco_slew_nets]
+set resized_late {}
+foreach net_name $late_nets {
+  set db_net [$block findNet $net_name]
+  if { $db_net == "NULL" } {
+    set db_net [$block findNet [string map {\\ {}} $net_name]]
+  }
+  if { $db_net == "NULL" || [eco_kept $db_net] } {
+    utl::warn FLW 917 "ECO repair: $net_name is held from repair and keeps its slew."
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+  if { [llength $driver] != 1 } {
+    utl::warn FLW 929 "ECO repair: $net_name has no single driving cell pin and keeps its slew."
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  foreach wider [eco_wider_masters [$inst getMaster]] {
+    if { ![eco_net_violates $net_name] } {
+      break
+    }
+    replace_cell $cell $wider
+  }
+  if { [eco_net_violates $net_name] } {
+    replace_cell $cell $master
+    utl::warn FLW 940 "ECO repair: no wider driver than $master mends $net_name, which keeps its slew."
+    continue
+  }
+  lappend resized_late $inst
+  utl::info FLW 991 "ECO repair: [$inst getName] from $master to [[$inst getMaster] getName] on $net_name, routed."
+}
+if { [llength $resized_late] } {
+  eco_legalize $resized_late
+  # Only the resized cells' own nets: with those of their neighbours too, a
+  # 56-pin select net beside one of them came back 80 ps slower and the
+  # block missed setup by 6.4 ps (first trial of this round on S14). A pin
+  # that the wider cell covers stops the router (DRT-1231), and its net is
+  # then routed as well.
+  set again [dict create]
+  foreach inst $resized_late {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && ![eco_kept $net] } {
+        dict set again [$net getName] $net
+      }
+    }
+  }
+  eco_route $again 2
+  set routed [dict merge $routed $again]
+  eco_extract
+}
+set left [sta::max_slew_violation_count]
+set_max_transition 320 [current_design]
+utl::info FLW 1001 [format "ECO repair: %d nets within 5%% of the slew limit once routed and extracted, %d resized; %d pins within 5%% left; %d pins over the limit." \
+  [llength $late_nets] [llength $resized_late] $left [sta::max_slew_violation_count]]
+
+# ---------------------------------------------------------------- wide clock wires
+# The router's ECO pass spaces new wires from the kept wide clock wires by
+# the default 24 nm, where wide metal needs 72 nm (S14e: 4 spacing markers on
+# M4 and M5 against clock_trunk_6 and clock_trunk_7 at sign-off, none in the
+# router's own report). Each routed net with a wire closer than the rule's
+# spacing to a wire of a net with a non-default rule, on a layer where that
+# rule sets a spacing, is routed once more with that clearance.
+proc eco_wire_rects { net } {
+  set rects {}
   set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
+  if { $wire == "NULL" } {
+    return $rects
   }
-}
-utl::info FLW 994 "ECO repair: [llength $resized] cells resized or added, [dict size $touched] nets to route again."
-
-if { [info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) != "" } {
-  source $::env(FASTROUTE_TCL)
-} else {
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    $::env(ROUTING_LAYER_ADJUSTMENT)
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-set core_masters {}
-if { [info exists ::env(ECO_ROUTE_CORE_MASTERS)] } {
-  foreach name $::env(ECO_ROUTE_CORE_MASTERS) {
-    set master [$db findMaster $name]
-    if { $master == "NULL" } {
-      utl::error FLW 918 "ECO repair: no master $name to route over."
+  set it [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $it begin $wire
+  while { [$it getNextPath $path] } {
+    while { [$it getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if { [$shape isVia] } {
+        continue
+      }
+      lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
-    $master setType CORE
-    lappend core_masters $master
   }
-}
-global_route -congestion_iterations 30
-foreach master $core_masters {
-  $master setType BLOCK
+  return $rects
 }
 
-# The router can stop on a pin of an untouched net whose every access point a
-# kept wire now covers (DRT-1231, run S12e). That net loses its wires too, and
-# the routing starts again. The pins are read from this session's log.
-set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_repair_drc.rpt -verbose 1 } message] } {
-    break
-  }
-  if { $attempt == 4 || ![string match "*DRT-1231*" $message] } {
-    utl::error FLW 996 "ECO repair: detailed routing failed in attempt $attempt: $message"
-  }
-  set in [open $log]
-  set text [read $in]
-  close $in
-  set freed 0
-  foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if { $inst == "NULL" } {
-      utl::error FLW 997 "ECO repair: pin $pin_name of DRT-1231 not found."
+proc eco_near_wide { routed } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  # Wide wires by layer, with the spacing their rule asks for
+  set wide [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule == "NULL" } {
+      continue
     }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    if { $net != "NULL" && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
+    foreach rect [eco_wire_rects $net] {
+      set layer [lindex $rect 0]
+      set layer_rule [$rule getLayerRule [$tech findLayer $layer]]
+      if { $layer_rule == "NULL" || [$layer_rule getSpacing] <= 0 } {
+        continue
+      }
+      # Only wide metal needs the larger spacing (the M4 to M6 spacing
+      # tables: 72 nm beside any wire wider than 25 nm).
+      lassign $rect name x0 y0 x1 y1
+      if { min($x1 - $x0, $y1 - $y0) < [ord::microns_to_dbu 0.025] } {
+        continue
+      }
+      dict lappend wide $layer [list [$net getName] [$layer_rule getSpacing] {*}[lrange $rect 1 end]]
     }
   }
-  if { !$freed } {
-    utl::error FLW 998 "ECO repair: DRT-1231 named no net that still had wires."
+  set close [dict create]
+  dict for {name net} $routed {
+    if { [$net getNonDefaultRule] != "NULL" } {
+      continue
+    }
+    foreach rect [eco_wire_rects $net] {
+      lassign $rect layer x0 y0 x1 y1
+      if { ![dict exists $wide $layer] } {
+        continue
+      }
+      foreach other [dict get $wide $layer] {
+        lassign $other wide_name spacing wx0 wy0 wx1 wy1
+        set dx [expr { max($wx0 - $x1, $x0 - $wx1, 0) }]
+        set dy [expr { max($wy0 - $y1, $y0 - $wy1, 0) }]
+        set gap [expr { $dx > 0 && $dy > 0 ? hypot($dx, $dy) : max($dx, $dy) }]
+        if { $gap < $spacing && $gap > 0 } {
+          dict set close $name [list $net $layer $wide_name $gap $spacing \
+            [format "%.3f %.3f" [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]] \
+            [list $wx0 $wy0 $wx1 $wy1] [list $x0 $y0 $x1 $y1]]
+          break
+        }
+      }
+      if { [dict exists $close $name] } {
+        break
+      }
+    }
   }
-  utl::info FLW 999 "ECO repair: attempt $attempt stopped on DRT-1231, $freed more nets lose their wires."
+  return $close
 }
-# The router ends after its last iteration whatever is left. Where that is
-# more than the route stage left, the nets of the markers lose their wires
-# and are routed once more, twice at most, and the stage stops if it is still
-# more. Routing them again when there were no more than before turned the
-# cluster's 3 markers at the sensor keep-out into 6 (run C8).
-set drc_file $::env(REPORTS_DIR)/6_eco_repair_drc.rpt
-for { set round 1 } { 1 } { incr round } {
-  set in [open $drc_file]
-  set text [read $in]
-  close $in
-  set markers [regexp -all {violation type:} $text]
-  if { $markers <= $base_markers } {
-    if { $markers } {
-      utl::warn FLW 946 "ECO repair: detailed routing left $markers markers, no more than the route stage's $base_markers ([file tail $drc_file])."
+
+set tech [ord::get_db_tech]
+set close [eco_near_wide $routed]
+dict for {name entry} $close {
+  lassign $entry net layer wide_name gap spacing at
+  utl::info FLW 951 [format "ECO repair: %s lies %.0f of %d database units from %s on %s at %s um." \
+    $name $gap $spacing $wide_name $layer $at]
+}
+if { [dict size $close] } {
+  create_ndr -name eco_clearance -spacing {M4 0.072 M5 0.072 M6 0.072}
+  set cleared [dict create]
+  dict for {name entry} $close {
+    assign_ndr -ndr eco_clearance -net $name
+    dict set cleared $name [lindex $entry 0]
+  }
+  eco_route $cleared 3
+  dict for {name net} $cleared {
+    $net setNonDefaultRule NULL
+  }
+  # The router kept the clearance by its own count, yet in S14e's repair
+  # 3 of 5 nets came back on the track next to the wide wire, where their
+  # pins' vias lead. Each gets a routing obstruction on that layer over the
+  # band between the wide wire and its spacing, as long as the victim's wire
+  # beside it, and is routed once more; the obstructions then go.
+  set still [eco_near_wide $cleared]
+  if { [dict size $still] } {
+    set bands {}
+    set again [dict create]
+    dict for {name entry} $still {
+      lassign $entry net layer wide_name gap spacing at wide_rect victim_rect
+      lassign $wide_rect wx0 wy0 wx1 wy1
+      lassign $victim_rect vx0 vy0 vx1 vy1
+      if { $vy1 <= $wy0 || $vy0 >= $wy1 } {
+        # Above or below the wide wire
+        set bx0 [expr { max($wx0, $vx0) - $spacing }]
+        set bx1 [expr { min($wx1, $vx1) + $spacing }]
+        if { $vy1 <= $wy0 } {
+          set by0 [expr { $wy0 - $spacing }]
+          set by1 [expr { $wy0 - 1 }]
+        } else {
+          set by0 [expr { $wy1 + 1 }]
+          set by1 [expr { $wy1 + $spacing }]
+        }
+      } else {
+        # Beside it
+        set by0 [expr { max($wy0, $vy0) - $spacing }]
+        set by1 [expr { min($wy1, $vy1) + $spacing }]
+        if { $vx1 <= $wx0 } {
+          set bx0 [expr { $wx0 - $spacing }]
+          set bx1 [expr { $wx0 - 1 }]
+        } else {
+          set bx0 [expr { $wx1 + 1 }]
+          set bx1 [expr { $wx1 + $spacing }]
+        }
+      }
+      # A band over another shape of the wide net would read as a short.
+      set clear 1
+      foreach rect [eco_wire_rects [$block findNet $wide_name]] {
+        lassign $rect other_layer ox0 oy0 ox1 oy1
+        if { $other_layer == $layer && $ox1 > $bx0 && $ox0 < $bx1 && $oy1 > $by0 && $oy0 < $by1 } {
+          set clear 0
+        }
+      }
+      if { !$clear } {
+        utl::warn FLW 952 [format "ECO repair: %s lies %.0f of %d database units from %s on %s at %s um; no band fits there." \
+          $name $gap $spacing $wide_name $layer $at]
+        continue
+      }
+      lappend bands [odb::dbObstruction_create $block [$tech findLayer $layer] $bx0 $by0 $bx1 $by1]
+      dict set again $name $net
     }
-    break
-  }
-  if { $round > 2 } {
-    utl::error FLW 930 "ECO repair: detailed routing left $markers markers, the route stage $base_markers ([file tail $drc_file])."
-  }
-  set freed 0
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      set net [$block findNet [string map {\\ {}} $name]]
+    if { [dict size $again] } {
+      eco_route $again 4
+      foreach band $bands {
+        odb::dbObstruction_destroy $band
+      }
+      utl::info FLW 1002 "ECO repair: [dict size $again] nets routed once more beside [llength $bands] obstructions along wide clock wires."
     }
-    if { $net != "NULL" && ![$net isSpecial] && ![eco_kept $net] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
+    dict for {name entry} [eco_near_wide $again] {
+      lassign $entry net layer wide_name gap spacing at
+      utl::warn FLW 952 [format "ECO repair: %s still lies %.0f of %d database units from %s on %s at %s um." \
+        $name $gap $spacing $wide_name $layer $at]
     }
   }
-  if { !$freed } {
-    utl::error FLW 930 "ECO repair: detailed routing left $markers markers on nets that cannot be routed again ([file tail $drc_file])."
-  }
-  utl::info FLW 941 "ECO repair: $markers markers left, $freed of their nets routed once more."
-  detailed_route -output_drc $drc_file -verbose 1
+  eco_extract
+  utl::info FLW 950 [format "ECO repair: %d nets routed again with clearance from wide clock wires; %d pins over the slew limit." \
+    [dict size $cleared] [sta::max_slew_violation_count]]
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
