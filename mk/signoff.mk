@@ -52,13 +52,14 @@ cluster-abstract: $(cluster_views)
 # Sign-off extracts the final database once a corner, and its SS and FF
 # files are what it times. ASAP7 has one set of extraction rules, so the two
 # carry the same RC and the corners differ in their Liberty only. The run
-# also times every mode and corner (about 5 minutes), and it empties
-# sign-off's folder first, so it runs only when the database is newer than
-# the parasitics there.
-cluster_signoff_spef := $(addprefix build/signoff/sf_cluster/parasitics/,SS.spef FF.spef)
+# also times every mode and corner (about 5 minutes). It empties its folder
+# first, so it has a folder of its own, apart from the full sign-off run's,
+# and runs only when the database is newer than the parasitics there.
+cluster_spef_dir     := build/signoff_parasitics/sf_cluster
+cluster_signoff_spef := $(addprefix $(cluster_spef_dir)/parasitics/,SS.spef FF.spef)
 
 $(cluster_signoff_spef) &: $(FLOW_STATE)/sf_cluster/stamp/eco
-	signoff run signoff/sf_cluster.toml --only parasitics -j 2
+	signoff run signoff/sf_cluster.toml --only parasitics -j 2 --out $(cluster_spef_dir)
 	@for file in $(cluster_signoff_spef); do \
 	  [ $$file -nt $< ] || { echo "FAIL hand-off: sign-off wrote no $$file"; exit 1; }; \
 	done
@@ -84,8 +85,8 @@ $(handoff_cluster)/sf_cluster.lef:     $(cluster_results)/sf_cluster.lef
 $(handoff_cluster)/sf_cluster_ss.lib:  $(cluster_results)/sf_cluster_slow.lib
 $(handoff_cluster)/sf_cluster_tt.lib:  $(cluster_results)/sf_cluster_typical.lib
 $(handoff_cluster)/sf_cluster_ff.lib:  $(cluster_results)/sf_cluster_fast.lib
-$(handoff_cluster)/sf_cluster_ss.spef: build/signoff/sf_cluster/parasitics/SS.spef
-$(handoff_cluster)/sf_cluster_ff.spef: build/signoff/sf_cluster/parasitics/FF.spef
+$(handoff_cluster)/sf_cluster_ss.spef: $(cluster_spef_dir)/parasitics/SS.spef
+$(handoff_cluster)/sf_cluster_ff.spef: $(cluster_spef_dir)/parasitics/FF.spef
 $(handoff_slice)/sf_slice.lef:         $(slice_results)/sf_slice.lef
 $(handoff_slice)/sf_slice_ss.lib:      $(slice_results)/sf_slice_slow.lib
 $(handoff_slice)/sf_slice_tt.lib:      $(slice_results)/sf_slice_typical.lib
