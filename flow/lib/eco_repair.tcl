@@ -189,6 +189,8 @@ if { $nets == {} && $hold_pins == {} && [dict size $marker_nets] == 0 } {
 
 set hold_before [worst_slack -min]
 set resized {}
+# Resized cells' masters and places before the sizing, for eco_legalize
+set eco_originals [dict create]
 set split_nets {}
 foreach net_name $nets {
   set kept_net [$block findNet $net_name]
@@ -297,6 +299,7 @@ foreach net_name $nets {
     continue
   }
   lappend resized $inst
+  dict set eco_originals $inst [list $master {*}[$inst getLocation]]
   utl::info FLW 991 "ECO repair: [$inst getName] from $master to [[$inst getMaster] getName] on $net_name."
 }
 set left [sta::max_slew_violation_count]
@@ -353,8 +356,14 @@ utl::info FLW 916 [format "ECO repair: %d hold buffers on %d endpoints, %d ports
   $hold_added [llength $hold_pins] [llength [lsort -unique $hold_skipped]] [worst_slack -min] $hold_left]
 
 # ---------------------------------------------------------------- legalize
-# Every cell that the sizing did not touch is held in place.
+# Every cell that the sizing did not touch is held in place. A resized cell
+# that legalization moves more than 1 um takes its own master and place
+# back: in C9's first ECO attempt a mesh port buffer went from BUFx3 to
+# BUFx24, found room only far from its place among held cells, and the
+# router then ended with 530 markers around the wires it left behind. The
+# names of the cells kept are returned.
 proc eco_legalize { moved } {
+  global eco_originals
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $moved $inst] < 0 } {
@@ -362,15 +371,38 @@ proc eco_legalize { moved } {
     }
   }
   detailed_placement
+  set reverted {}
+  foreach inst $moved {
+    if { ![dict exists $eco_originals $inst] } {
+      continue
+    }
+    lassign [dict get $eco_originals $inst] master x y
+    lassign [$inst getLocation] new_x new_y
+    if { abs($new_x - $x) + abs($new_y - $y) > [ord::microns_to_dbu 1.0] } {
+      utl::warn FLW 1003 [format "ECO repair: %s as %s moved %.1f um in legalization and goes back to %s." \
+        [$inst getName] [[$inst getMaster] getName] \
+        [ord::dbu_to_microns [expr {abs($new_x - $x) + abs($new_y - $y)}]] $master]
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation $x $y
+      $inst setPlacementStatus LOCKED
+      lappend reverted $inst
+    }
+  }
+  if { [llength $reverted] } {
+    # The others settle again beside the cells put back.
+    detailed_placement
+  }
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
       $inst setPlacementStatus PLACED
     }
   }
   check_placement
+  return [lmap inst $moved { expr { [lsearch -exact $reverted $inst] < 0 ? $inst : [continue] } }]
 }
 remove_fillers
-eco_legalize [concat $resized $hold_buffers]
+set kept [eco_legalize [concat $resized $hold_buffers]]
+set resized [lmap inst $resized { expr { [lsearch -exact $kept $inst] >= 0 ? $inst : [continue] } }]
 
 # ---------------------------------------------------------------- routing
 # The nets of each resized cell, and of the cells within 1 um of it, lose
@@ -598,10 +630,11 @@ foreach net_name $late_nets {
     continue
   }
   lappend resized_late $inst
+  dict set eco_originals $inst [list $master {*}[$inst getLocation]]
   utl::info FLW 991 "ECO repair: [$inst getName] from $master to [[$inst getMaster] getName] on $net_name, routed."
 }
 if { [llength $resized_late] } {
-  eco_legalize $resized_late
+  set resized_late [eco_legalize $resized_late]
   # Only the resized cells' own nets: with those of their neighbours too, a
   # 56-pin select net beside one of them came back 80 ps slower and the
   # block missed setup by 6.4 ps (first trial of this round on S14). A pin
