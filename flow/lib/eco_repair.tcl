@@ -521,9 +521,24 @@ proc eco_route { touched round } {
         utl::error FLW 997 "ECO repair: pin $pin_name of DRT-1231 not found."
       }
       set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-      if { $net != "NULL" && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
+      if { $net == "NULL" } {
+        continue
+      }
+      if { [llength [$net getITerms]] <= 20 } {
+        if { [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+        continue
+      }
+      # A large net, such as the scan enable of C9 with thousands of pins,
+      # keeps its wires (routed again, it left 530 markers); the nets of the
+      # cells around the pin, whose wires cover its access, lose theirs.
+      dict for {name near} [eco_neighbour_nets [list $inst]] {
+        if { [llength [$near getITerms]] <= 20 && [$near getWire] != "NULL" } {
+          odb::dbWire_destroy [$near getWire]
+          incr freed
+        }
       }
     }
     if { !$freed } {
@@ -570,20 +585,30 @@ proc eco_route { touched round } {
 }
 
 # The routed database's parasitics, extracted as the final report does, for
-# every corner
+# every corner. The extraction runs in a child session on a copy of the
+# database (flow/lib/eco_extract.tcl): in this session it would reorder the
+# wires that the stage then writes.
+set eco_script_dir [file dirname [file normalize [info script]]]
 proc eco_extract { } {
-  global eco_extract_corner
-  if { ![info exists eco_extract_corner] } {
-    define_process_corner -ext_model_index 0 X
-    set eco_extract_corner X
+  global eco_script_dir
+  set stem 6_eco_extract
+  write_db $::env(RESULTS_DIR)/$stem.odb
+  set ::env(ECO_EXTRACT_ODB) $stem.odb
+  set ::env(ECO_EXTRACT_SDC) 6_1_fill.sdc
+  set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/$stem.spef
+  file delete -force $::env(ECO_EXTRACT_SPEF)
+  set log $::env(LOG_DIR)/$stem.log
+  if { [catch { exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                  $eco_script_dir/eco_extract.tcl > $log 2>@1 } message] } {
+    utl::error FLW 1004 "ECO repair: the extraction session failed ($log): [string range $message 0 200]"
   }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_eco_repair.spef
-  write_spef $spef
+  if { ![file exists $::env(ECO_EXTRACT_SPEF)] || [file size $::env(ECO_EXTRACT_SPEF)] == 0 } {
+    utl::error FLW 1005 "ECO repair: the extraction session wrote no $::env(ECO_EXTRACT_SPEF) ($log)."
+  }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(ECO_EXTRACT_SPEF)
   }
-  file delete $spef
+  file delete $::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/$stem.odb
 }
 
 utl::info FLW 994 "ECO repair: [llength $resized] cells resized or added, [llength $hold_buffers] hold buffers."
