@@ -23,7 +23,7 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(2)'
 
 # Stand-alone scripts of the library; the rest is sourced by stage hooks
-FLOW_ECO_SCRIPTS := flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/eco_repair.tcl
+FLOW_ECO_SCRIPTS := flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/eco_repair.tcl flow/lib/eco_extract.tcl
 FLOW_SCRIPTS     := flow/lib/gate.tcl flow/lib/image.tcl flow/lib/abstract.tcl $(FLOW_ECO_SCRIPTS)
 FLOW_LIBRARY := $(filter-out $(FLOW_SCRIPTS),$(wildcard flow/lib/*.tcl))
 
