@@ -463,7 +463,7 @@ foreach inst $hold_buffers {
 # nets that come too close to a wide clock wire get that clearance, after
 # this (eco_near_wide).
 proc eco_route { touched round } {
-  global base_markers
+  global base_markers eco_originals
   set block [ord::get_db_block]
   set db [ord::get_db]
   dict for {name net} $touched {
@@ -519,6 +519,33 @@ proc eco_route { touched round } {
       set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
       if { $inst == "NULL" } {
         utl::error FLW 997 "ECO repair: pin $pin_name of DRT-1231 not found."
+      }
+      # A resized cell within 1 um of the pin can cover its access: it
+      # takes its own master and place back, and its nets are routed again
+      # (C9: a mesh port buffer made BUFx24 beside an SE pin, which the
+      # router found without access three times).
+      set box [$inst getBBox]
+      set reach [ord::microns_to_dbu 1.0]
+      dict for {other original} $eco_originals {
+        set near [$other getBBox]
+        if { [$near xMax] + $reach < [$box xMin] || [$near xMin] - $reach > [$box xMax] ||
+             [$near yMax] + $reach < [$box yMin] || [$near yMin] - $reach > [$box yMax] } {
+          continue
+        }
+        lassign $original master x y
+        if { [[$other getMaster] getName] == $master } {
+          continue
+        }
+        utl::warn FLW 1006 "ECO repair: [$other getName] goes back from [[$other getMaster] getName] to $master, beside the pin $pin_name without access."
+        $other swapMaster [$db findMaster $master]
+        $other setLocation $x $y
+        foreach iterm [$other getITerms] {
+          set other_net [$iterm getNet]
+          if { $other_net != "NULL" && ![$other_net isSpecial] && [$other_net getWire] != "NULL" } {
+            odb::dbWire_destroy [$other_net getWire]
+            incr freed
+          }
+        }
       }
       set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
       if { $net == "NULL" } {
