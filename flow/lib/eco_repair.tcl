@@ -408,6 +408,11 @@ set resized [lmap inst $resized { expr { [lsearch -exact $kept $inst] >= 0 ? $in
 # The nets of each resized cell, and of the cells within 1 um of it, lose
 # their wires: a wider cell can cover a neighbour's only pin access point
 # (DRT-1231, run S10).
+# With ECO_NEIGHBOUR_MAX_PINS set, a neighbour's net of more pins keeps its
+# wires: C9's repair routed a scan-enable net again because one of its flops
+# stood beside a resized buffer, and the router then found another of its
+# pins, far from any change, without access (DRT-1231, three attempts). The
+# cell's own nets are always routed again.
 proc eco_neighbour_nets { insts } {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu 1.0]
@@ -423,9 +428,14 @@ proc eco_neighbour_nets { insts } {
            [$near yMax] + $reach >= [$box yMin] && [$near yMin] - $reach <= [$box yMax] } {
         foreach iterm [$other getITerms] {
           set net [$iterm getNet]
-          if { $net != "NULL" && ![$net isSpecial] && ![eco_kept $net] } {
-            dict set touched [$net getName] $net
+          if { $net == "NULL" || [$net isSpecial] || [eco_kept $net] } {
+            continue
           }
+          if { $other != $inst && [info exists ::env(ECO_NEIGHBOUR_MAX_PINS)]
+               && [llength [$net getITerms]] > $::env(ECO_NEIGHBOUR_MAX_PINS) } {
+            continue
+          }
+          dict set touched [$net getName] $net
         }
       }
     }

@@ -148,6 +148,11 @@ export POST_FINAL_REPORT_TCL = $(CLUSTER_DIR)/final_report.tcl
 # stage's first one does (route_pre.tcl), so that M7 over them is free.
 export ECO_ROUTE_CORE_MASTERS = sf_slice
 
+# The ECO routes a resized cell's neighbours' nets again only up to 20 pins
+# (flow/lib/eco_repair.tcl, eco_neighbour_nets): a scan-enable net routed
+# again left a pin without access (DRT-1231) in C9's ECO.
+export ECO_NEIGHBOUR_MAX_PINS = 20
+
 # Sign-off holds the slice cell of the top's GDS to the slice's own GDS, so
 # that is merged in from the slice's final database, whichever folder the
 # views come from. The sensor's layout comes from its own team and stays an
