@@ -75,12 +75,36 @@ proc eco_violator_net { name } {
   utl::error FLW 984 "ECO repair: the net $name of port [$term getName] is not found in the timing graph."
 }
 
+# With ECO_SLEW_SKIP_PORT_NETS set, nets that reach a port of the block are
+# left out: at the cluster the mesh port buffers stand in the egress's
+# crowded corner, and their wider cells there made the router stop on
+# DRT-1231 or leave 530 markers (C9's ECO attempts). Their slew is the
+# port budget's, which sign-off judges.
 proc eco_slew_nets { } {
+  set block [ord::get_db_block]
   set nets [dict create]
+  set skipped 0
   foreach name [eco_slew_pins] {
-    dict set nets [eco_violator_net $name] 1
+    set net_name [eco_violator_net $name]
+    if { [info exists ::env(ECO_SLEW_SKIP_PORT_NETS)] && $::env(ECO_SLEW_SKIP_PORT_NETS) } {
+      set db_net [$block findNet $net_name]
+      if { $db_net == "NULL" } {
+        set db_net [$block findNet [string map {\\ {}} $net_name]]
+      }
+      if { $db_net != "NULL" && [llength [$db_net getBTerms]] } {
+        if { ![dict exists $nets $net_name] } {
+          incr skipped
+        }
+        dict set nets $net_name 0
+        continue
+      }
+    }
+    dict set nets $net_name 1
   }
-  return [dict keys $nets]
+  if { $skipped } {
+    utl::warn FLW 1007 "ECO repair: $skipped port nets near the slew limit are left to the port budget."
+  }
+  return [dict keys [dict filter $nets value 1]]
 }
 
 proc eco_net_violates { net_name } {

@@ -153,6 +153,11 @@ export ECO_ROUTE_CORE_MASTERS = sf_slice
 # again left a pin without access (DRT-1231) in C9's ECO.
 export ECO_NEIGHBOUR_MAX_PINS = 20
 
+# Nor does it size the drivers of port nets for slew: the mesh port buffers
+# stand in the egress's crowded corner, where wider cells made the router
+# stop (DRT-1231) or leave 530 markers in C9's ECO.
+export ECO_SLEW_SKIP_PORT_NETS = 1
+
 # Sign-off holds the slice cell of the top's GDS to the slice's own GDS, so
 # that is merged in from the slice's final database, whichever folder the
 # views come from. The sensor's layout comes from its own team and stays an
