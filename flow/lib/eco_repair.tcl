@@ -537,6 +537,7 @@ proc eco_route { touched round } {
   # and the routing starts again. The pins are read from this session's log.
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   set drc_file $::env(REPORTS_DIR)/6_eco_repair_drc.rpt
+  set seen [dict create]
   for { set attempt 1 } { 1 } { incr attempt } {
     if { ![catch { detailed_route -output_drc $drc_file -verbose 1 } message] } {
       break
@@ -585,13 +586,17 @@ proc eco_route { touched round } {
       if { $net == "NULL" } {
         continue
       }
-      if { [llength [$net getITerms]] <= 20 } {
+      # A small net, or a large one whose pin comes again after its
+      # neighbours were freed (C9: with a single net to route, the router
+      # stopped at the same SE pin twice), loses its wires.
+      if { [llength [$net getITerms]] <= 20 || [dict exists $seen $pin_name] } {
         if { [$net getWire] != "NULL" } {
           odb::dbWire_destroy [$net getWire]
           incr freed
         }
         continue
       }
+      dict set seen $pin_name 1
       # A large net, such as the scan enable of C9 with thousands of pins,
       # keeps its wires (routed again, it left 530 markers); the nets of the
       # cells around the pin, whose wires cover its access, lose theirs.
