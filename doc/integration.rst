@@ -23,21 +23,20 @@ cluster plan*.
 
 The cluster is not signed off. Layout figures come from the latest runs
 that measured them and carry the name of the run or record in parentheses,
-for example 539.9 ps (C5). The latest cluster run is C8 (record C7-C8), with
-the 15-entry ingress request buffers, built against the slice views of
-S12e6 and signed off against those of S14e, whose abstract is identical;
-many figures below are still those of C5 and C6, and are marked so. Run C5
-predates the second ack channel and has 576 mesh pins an edge. Figures
-marked (scripts) are those that the scripts define; the mesh pins of the
-routed databases of C6 and C8 lie where they give (first pin at y
-158.412 um). Figures without a mark are fixed by the specification or the
-constraints.
+for example 539.9 ps (C5). The latest cluster run is C9 (record C9), with
+the registered ingress credit flags, built against the slice views of
+S14e2, whose constraints carry the slice's derates, and signed off against
+those of S15e2, which are the same files; many figures below are still
+those of C5 and C6, and are marked so. Run C5 predates the second ack
+channel and has 576 mesh pins an edge. Figures marked (scripts) are those
+that the scripts define; the mesh pins of the routed databases of C6 to C9
+lie where they give (first pin at y 158.412 um). Figures without a mark are
+fixed by the specification or the constraints.
 
-The slice views that the cluster is built against are those of S12. C5 was
-placed and routed against the views of S10, whose obstructions enclose
-S12's, and its final stage and sign-off read S12's. The slice's sign-off is
-open on slew at 15 internal pins. The cluster's fails on several checks, and
-those that lie at the ports are listed in section 8.
+The slice's layout is that of its run S14 with the ECO stage of S15e2
+(record S15). Figures of the slice's views named S12 below are those of
+S12's views; the current views' clock insertion and port budgets are in
+*Jawfish-SF slice port budgets*, written from them.
 
 2 Outline
 =========
@@ -435,6 +434,18 @@ Cells and wires take 5% early and late derates. The SRAM inside the slice
 and the sensor take 10% on their cells, since each has one view for every
 corner. The SS and FF parasitics that the hand-off carries are the same
 extraction under two names.
+
+The timing views of the slice (and of the cluster, where ``make`` writes
+them) carry each input's setup and hold constraint with the block's own
+derates (late clock and early data for hold, early clock and late data for
+setup) and without clock uncertainty, since a level above derates a view's
+delay arcs as cell delays but takes its constraints as they stand.
+``write_timing_model`` alone leaves the derates out of the constraints, and
+the top then read hold into the slices 12 to 14 ps better than flat timing
+(record S15, section 1). The output arcs are as ``write_timing_model`` gives
+them; their earliest arrival lies up to 98.7 ps at SS and 48.9 ps at FF
+before the view's figure (``make check-views``), which a level above that
+times hold from the slice's outputs with these views must allow for.
 
 12 Estimates
 ============

@@ -48,3 +48,8 @@ S14,sf_slice,final (routed),149ef8c,-65.8,-6650.7,-5.2,0,0,7492.0,46951,63.1,com
 S14e,sf_slice,ECO (Vt and hold swaps; 2 slew nets split; GDS),425ad8b,0.1,,2.0,,0,,46953,,479 swaps (29 for hold); 161 nets rerouted with the default rule; earlier attempts in record S13
 C8,sf_cluster,global route,149ef8c,-15.5,,,0,,,,,slices as CORE masters for the first global route; 994 hold endpoints and 157 buffers in 2117 s
 C8,sf_cluster,final (routed; GDS),5290441,-29.3,-271.3,-5.0,0,3,14081.1,74182,82.6,detailed route about 60 min with 3 markers at the keep-out's bottom edge; worst setup the 15-entry ingress credit loop (all SLVT)
+S14e2,sf_slice,ECO (rerun of the stage by make slice-abstract; GDS),a081046,0.06,,2.15,,0,,46953,,same figures as S14e; 16 pins over the slew limit in the final report (332.73 ps); views of 0b91e3f written from it
+S15e,sf_slice,ECO in routing rounds with extraction (GDS),ea4aefd,0.12,,2.17,,0,,46953,,0 slew pins; 2 rerouted nets 24 nm beside wide trunk wires by the stage's own count; sign-off lvs failed (11 M2 shapes lost in the GDS: extraction had reordered the written wires)
+C9,sf_cluster,clock tree,402b228,-50.8,-2478.5,-21.7,,,13787.7,71175,82.5,RTL b111200 (registered credit flags); derated slice views; 396 hold buffers at the tree
+C9,sf_cluster,global route,402b228,-48.6,,,0,,,,,setup left in ahb_hsel/ahb_hready to u_ahb_slave/offset[7] (enable logic split across the keep-out); 941 hold endpoints and 1561 buffers (derated slice inputs)
+C9,sf_cluster,final (routed; GDS),402b228,-90.0,-434.7,1.5,0,1,13967.6,73078,82.6,detailed route 44 min with 1 marker at the keep-out's bottom edge (C8: 3); worst setup ahb_hready to u_ahb_slave/offset[7]

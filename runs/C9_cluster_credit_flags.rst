@@ -1,0 +1,156 @@
+.. ==========================================================================
+.. C9_cluster_credit_flags.rst: registered credit flags, keep-out rows, C9
+.. ==========================================================================
+
+=====================================================================
+Cluster with registered credit flags and the derated slice views (C9)
+=====================================================================
+
+Run C9 takes the cluster from synthesis with the RTL of commit b111200
+(each ingress slice credit flag a register loaded from the counter's next
+value), the slice views of commit 0b91e3f (setup and hold constraints with
+the slice's derates, record S15 section 1) and a placement blockage one row
+below and above the sensor keep-out. It ran on 8 threads.
+
+1 First attempt: DPL-0033
+=========================
+
+The first attempt grew the keep-out's placement blockage by one row on every
+side. Detailed placement stopped:
+
+::
+
+  [WARNING DPL-0004] Placed in rows check failed (302).
+   PHY_EDGE_ROW_629_1_Right_547
+   ...
+   TAP_TAPCELL_ROW_628_1265
+  [ERROR DPL-0033] detailed placement checks failed.
+
+The rows cut at the keep-out's sides end in end caps, which the wider
+blockage covered, and the tap cells of the rows just below and above it stood
+in it. Fix (commit 7a8ecc1): the blockage grows only downwards and upwards,
+and the 4 tap cells under it, which serve no cell, are removed (FLW-0945:
+"50.0 x 40.5 um; 4 tap cells under it removed"). The rerun started from the
+floorplan with the synthesis of the first attempt.
+
+2 Synthesis to detailed routing
+===============================
+
+=============================== =============== ===============
+Item                            C8              C9
+=============================== =============== ===============
+Cells at synthesis (top)        57,854          57,112
+Hold buffers at the tree        407             396
+Setup WNS at the tree, SS       -50.5 ps        -50.8 ps
+Global route overflow           0               0
+Setup left after global route   -15.2 ps (10)   -48.6 ps (7)
+Hold endpoints, global route    994             941
+Hold buffers, global route      157             1,561
+Global route stage              47 min          33 min
+Detailed route                  about 60 min,   44 min, 1 marker
+                                3 markers
+=============================== =============== ===============
+
+The hold buffers after global routing went from 157 to 1,561: the slice
+views now give each input's hold constraint with the slice's derates, about
+12 ps more at FF, which is what flat timing had asked for.
+
+The credit loop still binds. At global route (estimated parasitics, SS) the
+worst credit path runs from ``u_ingress1/g_req_credit[1].has_credit`` through
+the request buffer's oldest-eligible selection (AO22, OR4, AO32, OR5, OR4,
+three BUFx12f, OA211, a NAND3 into 20 fF) and the send decode (XNOR2,
+NAND2, AND5, INV, OA211 into 14 fF) to ``g_req_credit[6].has_credit``:
+-19.4 ps. The flag register removed the counter's zero test from the loop,
+but the take that selects between the precomputed next values comes from
+the selection and its one-hot decode, which is most of the loop.
+
+The worst setup path is new: from ``ahb_hsel`` and ``ahb_hready`` into
+``u_ahb_slave/offset[7]``, -48.6 ps at global route. Placement split the
+AHB-Lite slave's enable logic across the keep-out: ``u_ahb_slave/_126_``
+and ``_132_`` stand below it (y 164 to 169 um, x 399 to 411 um) and
+``_131_`` above it (y 210.6 um), so the enable runs around the 40 um tall
+keep-out twice. The cluster's global placement is driven by wire length
+only (timing-driven placement diverged in C2). The blockage rows added in
+this run lie where those cells stood beside the keep-out; whether they
+caused the split was not tested.
+
+3 Final stage (base variant)
+============================
+
+The project's figures report (``6_final_figures.rpt``), SS:
+
+::
+
+  cells                  73078
+  utilization_pct        82.6
+  vt_SL                  1038 (1.4%)
+  setup_wns_ps           -90.0
+  setup_tns_ps           -434.7
+  setup_violations       37
+  hold_wns_ps            1.5
+  hold_violations        0
+
+Worst paths: ``ahb_hready`` to ``u_ahb_slave/offset[7]`` -90.0 ps (the
+input's net crosses the south row of slices: 146.5 ps and 292.7 ps of slew
+at the port, then 30 and 33 ps of wire on the split enable logic);
+``ahb_hready`` to the configuration block's select gate -47.3 ps; the
+egress response flits -18.5 ps. The router's report after detailed routing
+holds 1 marker at the keep-out's bottom edge (C8: 3): M3 spacing between
+the routing blockage and ``u_config/_0667_`` at (393.984, 169.949) um.
+
+4 ECO stage: attempts
+=====================
+
+The Vt-swap step (``eco.tcl``) listed 230 swaps (36 for slew, 169 for hold)
+and its repair of setup took 66 endpoints to 5; the worst, the AHB-Lite
+path into ``offset[7]``, stayed at -90.0 ps (TNS -434.7 to -199.7 ps). Its
+cells on that path are SLVT already.
+
+The repair step then needed four attempts, each stopped or failed in its
+first routing round:
+
+=========  ==========  =====================================================
+Attempt    Scripts     Outcome
+=========  ==========  =====================================================
+1          ea4aefd     the slew sizing took seven mesh port buffers from
+                       BUFx3 up to BUFx24 (``ms1_rsp_flit[31]``); the router
+                       stopped on DRT-1231 at the SE pin of
+                       ``u_egress1/g_slice[0].u_rsp_buffer/g_entry[2]
+                       .entry_word[63]``, the stage freed that pin's net (the
+                       scan enable) and routed again, and detailed routing
+                       then held 530 markers (332 shorts) between x 526 and
+                       546 um; stopped in its first marker pass
+2          6f5bd49     a resized cell moved more than 1 um in legalization
+                       goes back; none had, and the same DRT-1231 came;
+                       stopped, since its extraction in the session was
+                       found to break the written database (record S15,
+                       section 4)
+3          5af93c1     extraction in a child session; a large net's pin
+                       frees the nets around it instead (55 nets); the same
+                       pin was still without access, FLW-0998
+4          4e46961     on DRT-1231 a resized cell within 1 um of the pin
+                       goes back (FLW-1006); there was none, and the same
+                       pin came again; stopped
+5          4f38dfd     a resized cell's neighbours' nets of more than 20
+                       pins keep their wires (ECO_NEIGHBOUR_MAX_PINS in the
+                       cluster's configuration): the SE pin lay far from any
+                       change, on a scan-enable net that round 1 had routed
+                       again because another of its flops stood beside a
+                       resized buffer; the first routing iteration still
+                       went from 88 to 532 violations around the widened
+                       mesh port buffers, and the same pin came again;
+                       stopped
+6          97121bf     port nets are not sized for slew
+                       (ECO_SLEW_SKIP_PORT_NETS at the cluster, FLW-1007: 50
+                       port nets left to the port budget); round 1 then had
+                       a single net to route, the keep-out marker's, and
+                       the router still stopped at the same SE pin, so that
+                       pin lacks access on this database whatever is routed;
+                       stopped
+7          a25ec34     a large net whose pin comes again loses its wires, as
+                       a small net's does
+=========  ==========  =====================================================
+
+Each attempt was run by hand with the stage's recipe from the repair step on
+(``eco.tcl`` and ``eco_apply.tcl`` had run in the stage of commit ea4aefd,
+whose swap choice the later commits do not touch), on 8 threads.
