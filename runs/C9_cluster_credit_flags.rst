@@ -148,8 +148,31 @@ Attempt    Scripts     Outcome
                        pin lacks access on this database whatever is routed;
                        stopped
 7          a25ec34     a large net whose pin comes again loses its wires, as
-                       a small net's does
+                       a small net's does; with the scan-enable net freed
+                       the router passed the pin and ended with 97 markers
+                       (37 shorts, 42 end-of-line keep-outs) beside that
+                       flop (x 500 to 520 um, y 180 to 210 um) and at the
+                       keep-out; stopped during its first marker pass, for
+                       the session's time
 =========  ==========  =====================================================
+
+So the ECO stage has no result for C9. The cause that remains is the
+router's: on C9's routed base, an incremental detailed route stops at
+``u_egress1/g_slice[0].u_rsp_buffer/g_entry[2].entry_word[63]``'s SE pin
+whatever it is given to route, and routing that pin's scan-enable net again
+leaves markers in a crowded corner of the egress. Not tried: rerouting the
+whole scan-enable tree from its guides, or a detailed route of the base
+with the ECO's cells placed before routing (the route stage itself).
+
+5 Sign-off of the base
+======================
+
+Since the ECO stage has no result, the routed base of C9 was signed off:
+``signoff run signoff/sf_cluster.toml -j 8 --record -D
+final=build/flow/sf_cluster/results/asap7/sf_cluster/base``, after its GDS
+had been merged again with the slice's GDS of S15e2 (ORFS ``do-gds`` of the
+base variant, 25 s); the base's own merge had taken S14e2's.
+
 
 Each attempt was run by hand with the stage's recipe from the repair step on
 (``eco.tcl`` and ``eco_apply.tcl`` had run in the stage of commit ea4aefd,

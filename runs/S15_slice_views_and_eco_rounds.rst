@@ -140,3 +140,41 @@ database. Fix (commit 5af93c1): the stage writes a copy and extracts it in
 a child session (``flow/lib/eco_extract.tcl``, the final report's commands,
 30 s on the slice), then reads the SPEF. No record row was written
 (runs/signoff.csv unchanged).
+
+5 Run S15e2 and its sign-off
+============================
+
+``make slice-eco`` on 4e46961 (S15e2, 8 threads) gave S15e's figures again:
+final report setup +0.12 ps, hold +2.17 ps, 0 slew pins, 0 router markers,
+46,953 cells; the DEF writes net11412 in separate M2 and M3 segments, as
+the route stage did. Its views are byte for byte those of S15e (commit
+5a38ef3). The ECO script changes of 4f38dfd to a25ec34 act only through the
+cluster's settings or on DRT-1231, which the slice did not meet; the stage
+stamp was touched after the hash refresh.
+
+``signoff run signoff/sf_slice.toml -j 6 --record`` on a25ec34 (47 min):
+
+::
+
+  SIGNOFF OPEN sf_slice (not signed off): 27 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  OPEN  routing      5 of 6 items passed, 1175 s
+        fail rules/Metal_Spacing/M4: 2 in .../routing/violations.txt: clock_trunk_5 and u_lookup/_02078_ at 145.325 52.260 um, clock_trunk_7 and u_lookup/net9145 at 166.399 54.420 um
+
+=======================  =======================  =======================
+Check                    S14e (1bde0e1)           S15e2 (a25ec34)
+=======================  =======================  =======================
+lvs                      pass                     pass
+electrical               16 slew pins, 332.7 ps   pass
+routing                  4 spacing markers        2 spacing markers
+slack                    36 of 36, +0.06 / +2.0   36 of 36, +0.12 / +2.0
+power                    70.7 mW                  70.7 mW
+drc, bench, mutants,     pass                     pass
+coverage, gatesim, ir
+=======================  =======================  =======================
+
+The two markers are the two nets that the stage's own count left
+(FLW-0952); sign-off notes that nets with a non-default rule are held to the
+LEF's spacing table, the rule that the count applies. Next: route those
+nets' pins away from the trunk's track, for example by a cell move of their
+driver or load, or a clearance on the trunk nets themselves in the route
+stage.
