@@ -177,3 +177,74 @@ base variant, 25 s); the base's own merge had taken S14e2's.
 Each attempt was run by hand with the stage's recipe from the repair step on
 (``eco.tcl`` and ``eco_apply.tcl`` had run in the stage of commit ea4aefd,
 whose swap choice the later commits do not touch), on 8 threads.
+
+6 Flat timing
+=============
+
+``make flat-timing`` on the slice of S15e2 and the base of C9 (sign-off's
+netlists, parasitics and, for the cluster, its resolved constraints):
+
+::
+
+  level   mode   corner result    setup         tns  count internal     hold         tns  count internal untimed time_s
+  cluster func   SS     FAIL      -85.1      -391.9     35    -18.5     19.4         0.0      0     19.4       0    363
+  slice   func   SS     PASS        0.1         0.0      0      0.1     28.6         0.0      0     37.7       0     40
+  cluster func   FF     FAIL      110.7         0.0      0    270.3     -0.5        -0.5      1      1.5       0    374
+  slice   func   FF     PASS      147.1         0.0      0    270.3      2.0         0.0      0      2.0       0     42
+  cluster shift  SS     FAIL      174.7         0.0      0   9044.5     19.4         0.0      0     19.4       2    319
+  slice   shift  SS     PASS     3628.7         0.0      0   9063.1     28.6         0.0      0     37.7       0     42
+  cluster shift  FF     FAIL      291.4         0.0      0   9333.3     -0.5        -0.5      1      1.5       2    343
+  slice   shift  FF     PASS     3772.1         0.0      0   9333.3      2.0         0.0      0      2.0       0     43
+
+Flat and hierarchical figures now agree: setup -85.1 ps on 35 endpoints at
+SS, as sign-off's slack check reads C9's base (the AHB-Lite inputs into
+``u_ahb_slave``), and hold -0.5 ps on one endpoint at FF (sign-off:
+-0.455 ps, ``ahb_haddr[4]`` to ``u_ahb_slave/offset[2]``). The worst hold
+into any slice at FF is +1.7 ps (slice 7; C8e with the views of S14e:
+-13.6 ps on 53 paths into slices 3, 4 and 7), and inside the slices it
+equals the slice alone (+2.0 ps). Shift has two untimed endpoints, as in
+C5 and C8e; they were not traced in this run.
+
+7 A wrong connection in the clock-tree stage
+============================================
+
+Sign-off's equivalence checks failed on C9's base:
+
+::
+
+  FAIL  equiv        5 of 6 items passed, 476 s
+        fail outputs: 1 of 852 outputs differ from the synthesised netlist: ms0_snp1_flit[16]
+  FAIL  rtl          4 of 6 items passed, 692 s
+        fail outputs: 1 of 852 outputs differ from the RTL: ms0_snp1_flit[16]
+        error registers: 2 of 19975 registers' next states are undecided, with differences elsewhere: u_ingress0.u_req_buffer.g_entry[0].entry_slice[3], u_ingress1.u_req_buffer.g_entry[0].entry_slice[3]
+
+In the final netlist the output buffer of ``ms0_snp1_flit[16]`` is fed by
+``u_egress0/_1979_`` (INV) through ``u_egress0/wire6303``,
+``u_egress0/load_slew6316`` and the top-level ``wire6317``, whose input is
+``u_egress0/g_slice[2].u_snp_buffer/_149_``, the QN of
+``u_snp_buffer/g_entry[2].word[19]``, instead of ``u_egress0/_0497_``, the
+QN of ``u_egress0/g_row[1].snp_flit_q[16]``. The stage databases place the
+change (input of ``wire6317`` read from each):
+
+=========================  ==============================================
+Database                   Input of ``wire6317``
+=========================  ==============================================
+3_4_place_resized.odb      ``u_egress0/_0497_`` (snp_flit_q[16]/QN), the
+                           buffer and its net ``net6316`` made by
+                           placement's repair_design
+3_5_place_dp, 3_place      the same
+4_1_cts.odb, 4_cts,        ``u_egress0/g_slice[2].u_snp_buffer/_149_``
+5_1_grt, 5_route, final
+=========================  ==============================================
+
+So the clock-tree stage reconnected it. That stage runs the project's tree
+(cts_pre.tcl), the clock-gate split (FLW-0956, 1,326 copies), the scan
+reorder (FLW-0913) and repair_timing, which removed 110 buffers. The scan
+reorder disconnects and reconnects only SI pins and removes buffers left
+without loads; which step moved this input has not been found. ``make
+scan-sim-cluster`` (all 36 chains shift) and the floorplan check
+(15 of 15) pass on C9, since neither traces functional connections. C8e's
+equivalence checks passed with the same scripts, so the fault depends on
+the netlist. Next: compare the connections of every net before and after
+each step of the stage, and hold the clock-tree database to the placed
+one by an equivalence check in the flow.
