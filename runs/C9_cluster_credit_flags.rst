@@ -237,14 +237,30 @@ Database                   Input of ``wire6317``
 5_1_grt, 5_route, final
 =========================  ==============================================
 
-So the clock-tree stage reconnected it. That stage runs the project's tree
-(cts_pre.tcl), the clock-gate split (FLW-0956, 1,326 copies), the scan
-reorder (FLW-0913) and repair_timing, which removed 110 buffers. The scan
-reorder disconnects and reconnects only SI pins and removes buffers left
-without loads; which step moved this input has not been found. ``make
-scan-sim-cluster`` (all 36 chains shift) and the floorplan check
-(15 of 15) pass on C9, since neither traces functional connections. C8e's
-equivalence checks passed with the same scripts, so the fault depends on
-the netlist. Next: compare the connections of every net before and after
-each step of the stage, and hold the clock-tree database to the placed
-one by an equivalence check in the flow.
+So the clock-tree stage reconnected it. A replay of the stage on
+3_place.odb in a scratch session (the cluster's cts_pre.tcl,
+clock_tree_synthesis, then cts_post.tcl without repair) gave the wrong input
+again, and a second replay with checkpoints inside the scan reorder
+(``flow/lib/scan.tcl``) placed it there: ``wire6317/A`` was on
+``u_egress0/_0497_`` before the first chain (32) was reconnected and had no
+net at all right after that chain's SI pins were disconnected; after the
+whole reorder it was on ``_149_``. The reorder disconnects only SI pins and
+connects them to the new predecessors' QN nets, so a disconnect of an SI pin
+took the buffer's input with it. The cluster's netlist is hierarchical
+(SYNTH_HIERARCHICAL with SYNTH_MINIMUM_KEEP_SIZE 0, so the database carries
+module nets); how ``dbITerm disconnect`` reaches another pin there was not
+traced. ``make scan-sim-cluster`` (all 36 chains shift) and the floorplan
+check (15 of 15) pass on C9, since neither traces functional connections;
+sign-off's gate-level simulation of the final netlist fails every run at a
+snoop from ``ms0_snp1``.
+
+A guard was tried and is not committed: ``scan_reorder`` recorded the net
+of every pin other than the SI pins and the chains' scan_out sinks before it
+started and compared them at its end. On a third replay it passed although
+``wire6317/A`` read ``_0497_`` just before the reorder and ``_149_`` just
+after it, so the comparison inside the procedure did not see the change;
+why was not found. The fault is open: the next step is to find how the
+disconnect of an SI pin reaches the buffer's input (the module nets of the
+hierarchical database are the suspect), connect the chains without it, and
+hold the clock-tree database to the placed one by an equivalence check in
+the flow.

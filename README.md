@@ -52,7 +52,7 @@ the cluster bench on the RTL of commit b111200 (registered credit flags;
 | Cluster setup / hold | at least 0 | -85.1 ps on 35 endpoints (AHB-Lite inputs into the slave, whose enable logic placement split across the keep-out) / -0.46 ps on 1 (`ahb_haddr[4]`); C8e: -26.5 / -1.0 | signoff slack, run C9 (routed base) |
 | Cluster slew | Liberty limits | 11 pins over 320 ps at SS, worst 457.5 ps, on wire buffers of south-edge port nets (C8e: 9 up to 332.4 ps) | signoff electrical, run C9 (routed base) |
 | Flat timing, both levels, both modes | clean | flat equals sign-off now: func SS setup -85.1 ps on 35 (the AHB-Lite inputs), FF hold -0.5 ps on 1; into the slices +1.7 ps at FF (C8e with the old views: -13.6 ps on 53); inside them as alone (+2.0 ps) | `make flat-timing` on S15e2 and C9's base |
-| Cluster routing | clean | @C_ROUTE@ | signoff routing, run C9 (routed base) |
+| Cluster routing | clean | 1 spacing marker on M3 at the keep-out's bottom edge (C8e: 3) | signoff routing, run C9 (routed base) |
 | Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` 15 of 15; `make scan-sim-cluster` 36 chains shift | run C9 (routed base) |
 | SLVT share | at most 25% | slice 2.4% (S15e2); top 1.4% (C9) | flow reports |
 | Sign-off | SIGNOFF PASS | @SIGNOFF@ | `signoff run --record`; `runs/signoff.csv` |
