@@ -171,7 +171,28 @@ Since the ECO stage has no result, the routed base of C9 was signed off:
 ``signoff run signoff/sf_cluster.toml -j 8 --record -D
 final=build/flow/sf_cluster/results/asap7/sf_cluster/base``, after its GDS
 had been merged again with the slice's GDS of S15e2 (ORFS ``do-gds`` of the
-base variant, 25 s); the base's own merge had taken S14e2's.
+base variant, 25 s); the base's own merge had taken S14e2's. It ran on
+6ad1436, whose flow is that of a25ec34, and took 70 minutes:
+
+::
+
+  SIGNOFF FAIL sf_cluster (not signed off): 16 passed; failed: equiv, rtl, clocks; open: bench, coverage, mutants, gatesim, size, routing, power, ir, slack, electrical, levels, goals; not applicable: frozen, antenna, record
+
+======================  =======================  =========================
+Check                   C8e (e78514a)            C9 base (6ad1436)
+======================  =======================  =========================
+slack                   -26.5 ps (13) / -1.0     -85.1 ps (35) / -0.455
+electrical              9 pins, 332.4 ps         11 pins, 457.5 ps
+routing                 3 keep-out markers       1 keep-out marker
+clocks                  pass                     TT clock slew 69.1 ps
+equiv, rtl              pass                     fail (section 7)
+gatesim                 workload only            every final run (sec. 7)
+size                    53,412                   52,613
+lvs, drc, macros        pass                     pass
+======================  =======================  =========================
+
+The verdict reads FAIL because the rows for equiv, rtl and clocks were added
+to the pending list while the run was going.
 
 
 Each attempt was run by hand with the stage's recipe from the repair step on

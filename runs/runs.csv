@@ -53,3 +53,5 @@ S15e,sf_slice,ECO in routing rounds with extraction (GDS),ea4aefd,0.12,,2.17,,0,
 C9,sf_cluster,clock tree,402b228,-50.8,-2478.5,-21.7,,,13787.7,71175,82.5,RTL b111200 (registered credit flags); derated slice views; 396 hold buffers at the tree
 C9,sf_cluster,global route,402b228,-48.6,,,0,,,,,setup left in ahb_hsel/ahb_hready to u_ahb_slave/offset[7] (enable logic split across the keep-out); 941 hold endpoints and 1561 buffers (derated slice inputs)
 C9,sf_cluster,final (routed; GDS),402b228,-90.0,-434.7,1.5,0,1,13967.6,73078,82.6,detailed route 44 min with 1 marker at the keep-out's bottom edge (C8: 3); worst setup ahb_hready to u_ahb_slave/offset[7]
+S15e2,sf_slice,ECO in routing rounds; extraction in a child session (GDS),4e46961,0.12,,2.17,,0,,46953,,sign-off on a25ec34: SIGNOFF OPEN with 27 checks passing; routing open on 2 M4 spacing markers beside clock trunk wires
+C9e,sf_cluster,ECO (7 attempts; no result),a25ec34,,,,,97,,,,the router stopped on DRT-1231 at one SE pin of the egress whatever was routed; with its scan-enable net freed it left 97 markers; the base was signed off (SIGNOFF FAIL: equiv and rtl on ms0_snp1_flit[16] from the scan reorder)

@@ -55,7 +55,7 @@ the cluster bench on the RTL of commit b111200 (registered credit flags;
 | Cluster routing | clean | 1 spacing marker on M3 at the keep-out's bottom edge (C8e: 3) | signoff routing, run C9 (routed base) |
 | Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` 15 of 15; `make scan-sim-cluster` 36 chains shift | run C9 (routed base) |
 | SLVT share | at most 25% | slice 2.4% (S15e2); top 1.4% (C9) | flow reports |
-| Sign-off | SIGNOFF PASS | @SIGNOFF@ | `signoff run --record`; `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | slice S15e2: SIGNOFF OPEN, 27 checks pass, routing open (2 markers); cluster C9 (routed base): SIGNOFF FAIL, 16 checks pass (lvs, drc, macros, crossings, sdc, placement ...), failed equiv and rtl (the wrong connection of `ms0_snp1_flit[16]`) and clocks (TT clock slew 69.1 ps on 18 pins), open the rest; C8e (last equivalent layout): SIGNOFF OPEN, 19 pass | `signoff run --record` on a25ec34 (slice) and on 6ad1436, whose flow is that of a25ec34, with `-D final=` the routed base (cluster); `runs/signoff.csv` |
 
 ## Status
 
