@@ -153,7 +153,7 @@ Attempt    Scripts     Outcome
                        (37 shorts, 42 end-of-line keep-outs) beside that
                        flop (x 500 to 520 um, y 180 to 210 um) and at the
                        keep-out; stopped during its first marker pass, for
-                       the session's time
+                       lack of time
 =========  ==========  =====================================================
 
 So the ECO stage has no result for C9. The cause that remains is the
