@@ -279,9 +279,22 @@ A guard was tried and is not committed: ``scan_reorder`` recorded the net
 of every pin other than the SI pins and the chains' scan_out sinks before it
 started and compared them at its end. On a third replay it passed although
 ``wire6317/A`` read ``_0497_`` just before the reorder and ``_149_`` just
-after it, so the comparison inside the procedure did not see the change;
-why was not found. The fault is open: the next step is to find how the
-disconnect of an SI pin reaches the buffer's input (the module nets of the
-hierarchical database are the suspect), connect the chains without it, and
-hold the clock-tree database to the placed one by an equivalence check in
-the flow.
+after it, and that is what showed the cause: ``wire6317/A`` was chain 32's
+sink. ``scan_tail_sink`` walks back from the scan_out port through buffers
+to the chain's last flop and returns the input of the buffer nearest to
+it. Chain 32 ended at ``snp_flit_q[16]``, whose QN reaches ``scan_out[32]``
+through ``wire6317``, ``net6316`` and a string of wire buffers; but
+``wire6317`` also feeds ``load_slew6316`` and so ``ms0_snp1_flit[16]``. The
+reorder disconnected that sink and connected it to the new last flop's QN,
+``u_snp_buffer/g_entry[2].word[19]``, and the functional output went with
+it. The guard had left out the sinks.
+
+Fix (flow/lib/scan.tcl, ``scan_tail_sink``): the walk back stops at the
+first net with other loads, so the sink is the input of the last buffer
+that serves the port alone (here ``wire6315/A`` on ``net6316``). A replay of
+the cluster's clock-tree stage with it keeps ``wire6317/A`` on ``_0497_``,
+with the reorder's figures unchanged (16,653 to 1,861 steps between
+leaves, 9 buffers removed); a replay of the slice's stage gives its figures
+unchanged too (2,790 to 1,044, 122 removed). The fix has not yet been run
+through a layout: both levels' floorplan stages take the flow library into
+their hashes, so the next build starts them again.

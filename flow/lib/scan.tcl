@@ -352,7 +352,12 @@ proc scan_head_net { port_name } {
   return [$si getNet]
 }
 
-# The input pin that takes the chain's last QN towards its scan_out port
+# The input pin that takes the chain's last QN towards its scan_out port:
+# walking back from the port, the input of the last buffer that serves the
+# port alone. A net with other loads ends the walk, since the buffers before
+# it also drive logic: in C9 the walk went on through a repair buffer that
+# also fed ms0_snp1_flit[16], and the reorder moved that output to another
+# flop (record C9, section 7).
 proc scan_tail_sink { port_name } {
   set net [[[ord::get_db_block] findBTerm $port_name] getNet]
   set sink "NULL"
@@ -363,6 +368,9 @@ proc scan_tail_sink { port_name } {
     }
     set sink [[$driver getInst] findITerm A]
     set net [$sink getNet]
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 2 } {
+      break
+    }
   }
   if { $sink == "NULL" } {
     utl::error FLW 909 "$port_name has no buffer between it and its chain"

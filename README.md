@@ -92,11 +92,12 @@ Closed or improved in this round:
 Open:
 
 - Cluster netlist: in C9's routed netlist `ms0_snp1_flit[16]` is driven from
-  the wrong register. The clock-tree stage moved the input of a buffer that
-  placement's repair had put on that output's path (record C9, section 7);
-  sign-off's equivalence checks fail on it. Which step of the stage did it
-  is not found, and until it is, a cluster layout from the committed flow
-  may carry such a fault.
+  the wrong register; sign-off's equivalence checks and the gate-level
+  simulation fail on it. The scan reorder of the clock-tree stage took the
+  input of a repair buffer that fed both that output and scan_out[32] as the
+  chain's end, and moved it (record C9, section 7). The chain-end walk is
+  fixed (`flow/lib/scan.tcl`) and checked on a replay of the stage, but no
+  layout has been built with it yet.
 - Cluster ECO stage: it has no result for C9. The router stops on DRT-1231
   at one SE pin of the egress whatever is given to route, and routing that
   pin's scan-enable net again left 97 markers (record C9, section 4). C9 was
