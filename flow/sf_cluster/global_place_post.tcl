@@ -23,6 +23,103 @@ foreach region [$cluster::block getRegions] {
 set dbu $cluster::dbu
 create_blockage -region [lmap value [cluster::placement_keepout] { expr {$value / double($dbu)} }]
 
+# Global placement leaves cells over the sensor and its halo, where no row
+# stands, and legalization then takes each to the nearest row on its own. In
+# run C9 that split the AHB-Lite slave's enable logic: two cells 0.5 um
+# apart at the keep-out's middle went one below and one above it, and the
+# path into u_ahb_slave/offset[7] ran round the keep-out twice (-85.1 ps at
+# sign-off). Each such cell goes instead to the side of the keep-out nearest
+# to the pins of its nets that lie outside it, in two passes so that cells
+# joined to each other follow the first ones; nets of more than 32 pins do
+# not count.
+proc cluster::keepout_sides { } {
+  variable block
+  lassign [placement_keepout] x0 y0 x1 y1
+  set inside {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$inst isFixed] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set cx [expr {$x + [$master getWidth] / 2}]
+    set cy [expr {$y + [$master getHeight] / 2}]
+    if { $cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1 } {
+      lappend inside $inst
+    }
+  }
+  set sides [dict create below 0 above 0 west 0 east 0]
+  foreach pass {1 2} {
+    foreach inst $inside {
+      set master [$inst getMaster]
+      set w [$master getWidth]
+      set h [$master getHeight]
+      lassign [$inst getLocation] x y
+      set sx 0.0; set sy 0.0; set n 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || [$net getSigType] ne "SIGNAL" } {
+          continue
+        }
+        if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 32 } {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if { $peer == $inst || ($pass == 1 && [lsearch -exact $inside $peer] >= 0) } {
+            continue
+          }
+          lassign [$peer getLocation] px py
+          set sx [expr {$sx + $px + [[$peer getMaster] getWidth] / 2}]
+          set sy [expr {$sy + $py + [[$peer getMaster] getHeight] / 2}]
+          incr n
+        }
+        foreach bterm [$net getBTerms] {
+          lassign [$bterm getFirstPinLocation] found px py
+          if { $found } {
+            set sx [expr {$sx + $px}]
+            set sy [expr {$sy + $py}]
+            incr n
+          }
+        }
+      }
+      if { $n == 0 } {
+        set mx [expr {$x + $w / 2.0}]
+        set my [expr {$y + $h / 2.0}]
+      } else {
+        set mx [expr {$sx / $n}]
+        set my [expr {$sy / $n}]
+      }
+      set cx [expr {min(max($mx, $x0), $x1 - $w)}]
+      set cy [expr {min(max($my, $y0), $y1 - $h)}]
+      set options [list \
+        below [list $cx [expr {$y0 - $h}]] \
+        above [list $cx $y1] \
+        west  [list [expr {$x0 - $w}] $cy] \
+        east  [list $x1 $cy]]
+      set best {}
+      set best_cost {}
+      foreach {side point} $options {
+        lassign $point px py
+        set cost [expr {abs($px + $w / 2.0 - $mx) + abs($py + $h / 2.0 - $my)}]
+        if { $best_cost eq {} || $cost < $best_cost } {
+          set best $side
+          set best_cost $cost
+        }
+      }
+      lassign [dict get $options $best] px py
+      $inst setLocation [expr {round($px)}] [expr {round($py)}]
+      if { $pass == 2 } {
+        dict incr sides $best
+      }
+    }
+  }
+  utl::info FLW 1008 "[llength $inside] cells over the keep-out moved beside it by their nets:\
+    [dict get $sides below] below, [dict get $sides above] above, [dict get $sides west] west,\
+    [dict get $sides east] east."
+}
+cluster::keepout_sides
+
 # ---------------------------------------------------------------- east reset
 # The east half's first reset distribution register is the spine register of
 # the reset's path across the keep-out, so it stands just east of the halo.
