@@ -18,23 +18,45 @@ proc cluster::ports { patterns } {
   return $names
 }
 
-# Track positions from start in steps of pitch, towards direction (1 or -1),
-# skipping the M7 via stacks under the M9 straps.
+# Track positions from start, towards direction (1 or -1), six M7 tracks
+# (0.384 um) apart, skipping the M7 via stacks under the M9 straps and the
+# four M7 straps over the middle of each slice. A south pin's wire runs
+# about 158 um up M7 over a slice row to the spine. At two tracks apart (run
+# C9) each wire had a neighbour on both sides over its whole length, and
+# sign-off's extraction gave scan_in[28] 45.7 fF, 37.6 fF of it coupling to
+# those two; its far end read 457.5 ps of slew at SS against 320 ps, and
+# ahb_hready's wire took 146 ps of the AHB-Lite input budget.
 proc cluster::south_slots { start direction count } {
   variable strap_width
   variable strap_pitch
   variable strap_offset
+  variable column_x
+  variable slice_w
+  variable m7_width
+  variable m7_clearance
   set track_pitch 0.064
   set track_offset 0.016
+  set spacing 6
   set clearance [expr {$strap_width / 2.0 + 0.2}]
+  # The middle straps stand 1.5 steps of width and clearance either side
+  # of a slice's middle; a pin keeps 0.2 um from the outer ones' edges.
+  set middle_band [expr {1.5 * ($m7_width + $m7_clearance) + $m7_width / 2.0 + 0.2}]
   set x [expr {$track_offset + round(($start - $track_offset) / $track_pitch) * $track_pitch}]
   set slots {}
   while { [llength $slots] < $count } {
     set phase [expr {fmod($x - $strap_offset, $strap_pitch / 2.0)}]
-    if { $phase > $clearance && $phase < $strap_pitch / 2.0 - $clearance } {
-      lappend slots $x
+    set free [expr {$phase > $clearance && $phase < $strap_pitch / 2.0 - $clearance}]
+    foreach left $column_x {
+      if { abs($x - ($left + $slice_w / 2.0)) < $middle_band } {
+        set free 0
+      }
     }
-    set x [expr {$x + 2 * $direction * $track_pitch}]
+    if { $free } {
+      lappend slots $x
+      set x [expr {$x + $spacing * $direction * $track_pitch}]
+    } else {
+      set x [expr {$x + $direction * $track_pitch}]
+    }
   }
   return $slots
 }
