@@ -19,8 +19,11 @@ set net [$block findNet clk]
 # Clock gates
 # ---------------------------------------------------------------------------
 
-# Copies of 16 registers in 25 um, as in the slice, for the clock slew at TT
-clock_split_gates 16 25.0 ICGx5_ASAP7_75t_R
+# Copies of 16 registers in 20 um, for the clock slew at TT. In 25 um, as in
+# the slice, a copy in ingress 1's request buffer (run C9) had 16 registers
+# 17 um from it on 63 um of M2 to M4, and sign-off read 69.1 ps at TT at the
+# farthest against 60 ps (48 ps at the gate's output).
+clock_split_gates 16 20.0 ICGx5_ASAP7_75t_R
 
 # ---------------------------------------------------------------------------
 # Sinks
@@ -49,7 +52,10 @@ if { [llength $slices] != 8 } {
 # Free registers and the sensor's clock pin get leaf buffers at the gates'
 # depth.
 set leaves [clock_drive_groups [clock_split_parts $free 24 30.0] BUFx4_ASAP7_75t_L clock_leaf]
-set regions [clock_drive_groups [clock_split_parts [concat $gates $leaves] 40 80.0] \
+# A region buffer drives at most 24 gates or leaf buffers. At 40 (run C9) one
+# drove 25 gates of 1.5 to 2.2 fF each, and their clock pins saw 55 ps of
+# slew at TT, which the gates carry on to their registers.
+set regions [clock_drive_groups [clock_split_parts [concat $gates $leaves] 24 80.0] \
   BUFx24_ASAP7_75t_L clock_region]
 
 # ---------------------------------------------------------------------------
