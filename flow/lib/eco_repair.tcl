@@ -538,12 +538,30 @@ proc eco_route { touched round } {
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   set drc_file $::env(REPORTS_DIR)/6_eco_repair_drc.rpt
   set seen [dict create]
+  set whole 0
   for { set attempt 1 } { 1 } { incr attempt } {
     if { ![catch { detailed_route -output_drc $drc_file -verbose 1 } message] } {
       break
     }
-    if { $attempt == 4 || ![string match "*DRT-1231*" $message] } {
+    if { $whole || ![string match "*DRT-1231*" $message] } {
       utl::error FLW 996 "ECO repair: detailed routing failed in attempt $attempt: $message"
+    }
+    # After three attempts every net loses its wires and the router routes
+    # the whole block from this round's global routes, as the route stage
+    # did. C9's repair found the same SE pin without access in seven
+    # incremental attempts whatever was routed, and with that pin's
+    # scan-enable net freed left 97 markers in the crowded corner around it.
+    if { $attempt >= 3 } {
+      set freed 0
+      foreach net [$block getNets] {
+        if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+      utl::warn FLW 1009 "ECO repair: attempt $attempt stopped on DRT-1231 again; all $freed routed nets lose their wires and the block is routed whole."
+      set whole 1
+      continue
     }
     set in [open $log]
     set text [read $in]
