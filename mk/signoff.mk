@@ -16,11 +16,15 @@ signoff: handoff
 	$(MAKE) own-checks      || status=1; \
 	exit $$status
 
+# The release run adds the release bars and records its figures:
+#   make signoff SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
+
 signoff-slice: $(FLOW_STATE)/sf_slice/stamp/eco
-	signoff run signoff/sf_slice.toml -j 8
+	signoff run signoff/sf_slice.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-cluster: $(FLOW_STATE)/sf_cluster/stamp/eco
-	signoff run signoff/sf_cluster.toml -j 8
+	signoff run signoff/sf_cluster.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Own checks of the routed levels, each with its own bad-input case
 own-checks:
