@@ -120,6 +120,118 @@ proc cluster::keepout_sides { } {
 }
 cluster::keepout_sides
 
+# ---------------------------------------------------------------- credit loop
+# Each ingress's request credit for a slice is a counter and a flag register
+# (has_credit) whose next values depend on the request buffer's choice of the
+# oldest eligible request, which in turn reads every flag: a loop of one
+# cycle. Placed by wire length, the counters of slices 1 to 3 and 5 to 7 of
+# ingress 0 stood about 130 um east of the request buffer, pulled by the
+# registered credit returns from the slices, and the loop crossed that
+# distance twice (run C10: -38.7 ps at global routing, the only miss but
+# one). Each slice's counter and flag registers, with the gates that feed
+# only them, go to the middle of the flag's loads; the credit return, a
+# register-to-register path with the whole cycle, takes the long wire.
+proc cluster::credit_loop_groups { } {
+  variable block
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if { [regexp {^(u_ingress[01])/g_req_credit\\?\[(\d+)\\?\]\.(count|has_credit)} [$inst getName] -> unit slice] } {
+      dict lappend groups "$unit $slice" $inst
+    }
+  }
+  if { [dict size $groups] != 16 } {
+    utl::error FLW 1010 "Expected 16 request credit groups in the ingresses, found [dict size $groups]"
+  }
+  set moved 0
+  dict for {key registers} $groups {
+    # the flag's loads give the target
+    set flag {}
+    foreach inst $registers {
+      if { [string match "*has_credit*" [$inst getName]] } {
+        set flag $inst
+      }
+    }
+    set sx 0.0; set sy 0.0; set n 0
+    foreach iterm [$flag getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set peer [$load getInst]
+        if { $peer == $flag || [lsearch -exact $registers $peer] >= 0 } {
+          continue
+        }
+        lassign [$peer getLocation] px py
+        set sx [expr {$sx + $px}]; set sy [expr {$sy + $py}]; incr n
+      }
+    }
+    if { $n == 0 } {
+      utl::error FLW 1011 "The credit flag [$flag getName] has no loads outside its counter"
+    }
+    set tx [expr {$sx / $n}]; set ty [expr {$sy / $n}]
+    # gates whose every load lies in the group join it
+    set members $registers
+    set again 1
+    while { $again && [llength $members] < 200 } {
+      set again 0
+      foreach inst $members {
+        foreach iterm [$inst getITerms] {
+          if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+            continue
+          }
+          set net [$iterm getNet]
+          if { [$net getSigType] ne "SIGNAL" } {
+            continue
+          }
+          foreach source [$net getITerms] {
+            if { ![$source isOutputSignal] } {
+              continue
+            }
+            set driver [$source getInst]
+            if { [lsearch -exact $members $driver] >= 0 || [[$driver getMaster] isSequential]
+                 || [[$driver getMaster] isBlock] || [$driver isFixed] } {
+              continue
+            }
+            set only 1
+            foreach output [$driver getITerms] {
+              if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+                continue
+              }
+              if { [llength [[$output getNet] getBTerms]] } {
+                set only 0
+              }
+              foreach load [[$output getNet] getITerms] {
+                if { $load != $output && [lsearch -exact $members [$load getInst]] < 0 } {
+                  set only 0
+                }
+              }
+            }
+            if { $only } {
+              lappend members $driver
+              set again 1
+            }
+          }
+        }
+      }
+    }
+    # members keep a fifth of their spread around the target
+    set cx 0.0; set cy 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set cx [expr {$cx + $x}]; set cy [expr {$cy + $y}]
+    }
+    set cx [expr {$cx / [llength $members]}]
+    set cy [expr {$cy / [llength $members]}]
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {round($tx + 0.2 * ($x - $cx))}] [expr {round($ty + 0.2 * ($y - $cy))}]
+      incr moved
+    }
+  }
+  utl::info FLW 1012 "Request credit loops: $moved cells of 16 counters placed at their flags' loads."
+}
+cluster::credit_loop_groups
+
 # ---------------------------------------------------------------- east reset
 # The east half's first reset distribution register is the spine register of
 # the reset's path across the keep-out, so it stands just east of the halo.
