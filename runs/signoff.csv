@@ -20,15 +20,15 @@ sf_slice,bench_lookup_latency_max,6
 sf_slice,bench_one_bank_lookups_per_kcycle,500
 sf_slice,bench_slice_lookups_per_kcycle,500
 sf_slice,bench_two_bank_lookups_per_kcycle,911
-sf_slice,cell_area_um2,7492.37
+sf_slice,cell_area_um2,7492.43
 sf_slice,core_area_um2,29857.8
 sf_slice,die_area_um2,30616
 sf_slice,excepted_endpoints,0
 sf_slice,exceptions,4
-sf_slice,hold_slack_ns,0.001998
+sf_slice,hold_slack_ns,0.001638
 sf_slice,period_ns,0.937
-sf_slice,power_mw,70.7365
-sf_slice,setup_slack_ns,0.00012
+sf_slice,power_mw,70.7337
+sf_slice,setup_slack_ns,0.004069
 sf_slice,synth_cells,36882
 sf_slice,timed_endpoints,39380
-sf_slice,wire_length_um,522226
+sf_slice,wire_length_um,522275
