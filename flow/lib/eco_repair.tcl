@@ -221,6 +221,11 @@ foreach net_name $nets {
   if { $kept_net == "NULL" } {
     set kept_net [$block findNet [string map {\\ {}} $net_name]]
   }
+  # A top-level bus net keeps its escaped brackets in the database
+  # (rsp_flit\[368\] in C10's repair, which STA names rsp_flit[368])
+  if { $kept_net == "NULL" } {
+    set kept_net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+  }
   if { $kept_net == "NULL" } {
     utl::error FLW 919 "ECO repair: net $net_name is not in the database."
   }
@@ -774,7 +779,11 @@ utl::info FLW 1001 [format "ECO repair: %d nets within 5%% of the slew limit onc
 # router's own report). Each routed net with a wire closer than the rule's
 # spacing to a wire of a net with a non-default rule, on a layer where that
 # rule sets a spacing, is routed once more with that clearance.
-proc eco_wire_rects { net } {
+# With vias set, a via's metal on each routing layer counts too: sign-off of
+# S16e found 9 spacing markers beside wide clock wires where the stage's own
+# count, which read wire segments only, found 2; the others lay at the M4
+# pads of vias (u_ingress/u_in0/net18299 at 24.993 13.284 um).
+proc eco_wire_rects { net {vias 0} } {
   set rects {}
   set wire [$net getWire]
   if { $wire == "NULL" } {
@@ -788,6 +797,33 @@ proc eco_wire_rects { net } {
     while { [$it getNextShape $path_shape] } {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
       if { [$shape isVia] } {
+        if { !$vias } {
+          continue
+        }
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        if { $via == "NULL" } {
+          continue
+        }
+        set boxes [$via getBoxes]
+        set vx0 {}
+        set vy0 {}
+        foreach box $boxes {
+          set vx0 [expr { $vx0 eq {} ? [$box xMin] : min($vx0, [$box xMin]) }]
+          set vy0 [expr { $vy0 eq {} ? [$box yMin] : min($vy0, [$box yMin]) }]
+        }
+        set ox [expr { [$shape xMin] - $vx0 }]
+        set oy [expr { [$shape yMin] - $vy0 }]
+        foreach box $boxes {
+          set layer [$box getTechLayer]
+          if { $layer == "NULL" || [$layer getType] != "ROUTING" } {
+            continue
+          }
+          lappend rects [list [$layer getName] [expr { [$box xMin] + $ox }] [expr { [$box yMin] + $oy }] \
+            [expr { [$box xMax] + $ox }] [expr { [$box yMax] + $oy }]]
+        }
         continue
       }
       lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
@@ -799,7 +835,9 @@ proc eco_wire_rects { net } {
 proc eco_near_wide { routed } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  # Wide wires by layer, with the spacing their rule asks for
+  # Wide wires by layer, with the spacing their rule asks for, in buckets of
+  # 5 um
+  set step [ord::microns_to_dbu 5.0]
   set wide [dict create]
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
@@ -818,7 +856,13 @@ proc eco_near_wide { routed } {
       if { min($x1 - $x0, $y1 - $y0) < [ord::microns_to_dbu 0.025] } {
         continue
       }
-      dict lappend wide $layer [list [$net getName] [$layer_rule getSpacing] {*}[lrange $rect 1 end]]
+      set spacing [$layer_rule getSpacing]
+      set entry [list [$net getName] $spacing $x0 $y0 $x1 $y1]
+      for { set bx [expr { ($x0 - $spacing) / $step }] } { $bx <= ($x1 + $spacing) / $step } { incr bx } {
+        for { set by [expr { ($y0 - $spacing) / $step }] } { $by <= ($y1 + $spacing) / $step } { incr by } {
+          dict lappend wide "$layer $bx $by" $entry
+        }
+      }
     }
   }
   set close [dict create]
@@ -826,12 +870,17 @@ proc eco_near_wide { routed } {
     if { [$net getNonDefaultRule] != "NULL" } {
       continue
     }
-    foreach rect [eco_wire_rects $net] {
+    foreach rect [eco_wire_rects $net 1] {
       lassign $rect layer x0 y0 x1 y1
-      if { ![dict exists $wide $layer] } {
-        continue
+      set candidates {}
+      for { set bx [expr { $x0 / $step }] } { $bx <= $x1 / $step } { incr bx } {
+        for { set by [expr { $y0 / $step }] } { $by <= $y1 / $step } { incr by } {
+          if { [dict exists $wide "$layer $bx $by"] } {
+            lappend candidates {*}[dict get $wide "$layer $bx $by"]
+          }
+        }
       }
-      foreach other [dict get $wide $layer] {
+      foreach other $candidates {
         lassign $other wide_name spacing wx0 wy0 wx1 wy1
         set dx [expr { max($wx0 - $x1, $x0 - $wx1, 0) }]
         set dy [expr { max($wy0 - $y1, $y0 - $wy1, 0) }]
@@ -851,8 +900,24 @@ proc eco_near_wide { routed } {
   return $close
 }
 
+# Every signal net without a rule of its own is checked, not only the ones
+# this stage routed: sign-off of S16e and S15e2 found u_lookup/net9145 24 nm
+# from clock_trunk_7 on M5, a wire that the route stage had left there and
+# whose router reads it as clean.
+proc eco_signal_nets { } {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getSigType] != "SIGNAL" || [$net getWire] == "NULL"
+         || [$net getNonDefaultRule] != "NULL" } {
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+
 set tech [ord::get_db_tech]
-set close [eco_near_wide $routed]
+set close [eco_near_wide [eco_signal_nets]]
 dict for {name entry} $close {
   lassign $entry net layer wide_name gap spacing at
   utl::info FLW 951 [format "ECO repair: %s lies %.0f of %d database units from %s on %s at %s um." \
