@@ -113,23 +113,27 @@ and stand at x = 0 to 0.5 (west) and 828.886 to 829.386 (east). South pins
 are 0.032 x 0.5 um at y = 0 to 0.5. Every pin is centred on a track of its
 layer.
 
-The pins are listed below by edge. The south-edge pins stand where they
-stood in C5.
+The pins are listed below by edge. South-edge pins stand six M7 tracks
+(0.384 um) apart, clear of the M9 straps' via stacks and of the four M7
+straps over each slice's middle (scripts; C10's database). A south pin's
+wire runs about 158 um up M7 over a slice row to the spine; at two tracks
+apart (C9) neighbouring wires coupled about 37 fF onto each other over that
+length.
 
 ===== ===== ==================================== ===== ================================
 Edge  Layer Pins                                 Count Span (um)
 ===== ===== ==================================== ===== ================================
 West  M4    ``ms0_*``                            658   y 158.412 to 221.484 (scripts)
 East  M4    ``ms1_*``                            658   y 158.412 to 221.484 (scripts)
-South M7    ``ahb_*``                            113   x 389.776 to 412.048
+South M7    ``ahb_*``                            113   x 345.744 to 412.048
 South M7    ``clk``                              1     x 414.672
-South M7    ``rst_n``                            1     x 414.800
-South M7    ``scan_en``, ``test_mode``           2     x 416.720, 416.848
-South M7    ``scan_in``/``scan_out`` 32 to 35    8     x 416.976 to 419.792
-South M7    chains of slices 0 and 4             16    x 103.184 to 107.152
-South M7    chains of slices 1 and 5             16    x 311.568 to 313.488
-South M7    chains of slices 2 and 6             16    x 516.752 to 518.672
-South M7    chains of slices 3 and 7             16    x 722.192 to 724.112
+South M7    ``rst_n``                            1     x 415.056
+South M7    ``scan_en``, ``test_mode``           2     x 416.720, 417.104
+South M7    ``scan_in``/``scan_out`` 32 to 35    8     x 417.488 to 421.840
+South M7    chains of slices 0 and 4             16    x 103.184 to 113.680
+South M7    chains of slices 1 and 5             16    x 313.168 to 322.704
+South M7    chains of slices 2 and 6             16    x 519.504 to 529.040
+South M7    chains of slices 3 and 7             16    x 722.192 to 734.288
 ===== ===== ==================================== ===== ================================
 
 On each mesh edge the pins stand two M4 tracks (0.096 um) apart, channel by

@@ -80,6 +80,18 @@ export MACRO_PLACEMENT_TCL = $(CLUSTER_DIR)/floorplan.tcl
 export PDN_TCL             = $(CLUSTER_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(CLUSTER_DIR)/pdn_post.tcl
 
+# Routing layers are set in the floorplan stage, which stores them in the
+# database for every later global route, so they stand in this section.
+# Top signals may cross the slices on M7. M8 and M9 carry only power.
+# Clock nets route on M5 to M7, so that their runs along the spine take M6:
+# with M4 allowed, global routing put the register tree's east branch
+# (clock_register_0) on 103.7 um of M4 below the keep-out in run C10, and
+# the east repeater's stage took 85.7 ps against the west's 46.6 ps at FF,
+# which left the east half's port registers about 75 ps behind the mean.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M5
+
 # Rows stop 5 um short of every macro: the sensor's cell-free halo, which
 # also clears the 6 um channels and the margins beside the slices.
 export MACRO_ROWS_HALO_X = 5
@@ -129,13 +141,7 @@ export POST_CTS_TCL           = $(CLUSTER_DIR)/cts_post.tcl
 # Routing
 # ----------------------------------------------------------------------------
 
-# Top signals may cross the slices on M7. M8 and M9 carry only power.
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
-
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/route_pre.tcl
-
 
 # ----------------------------------------------------------------------------
 # Final
