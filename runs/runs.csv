@@ -55,3 +55,12 @@ C9,sf_cluster,global route,402b228,-48.6,,,0,,,,,setup left in ahb_hsel/ahb_hrea
 C9,sf_cluster,final (routed; GDS),402b228,-90.0,-434.7,1.5,0,1,13967.6,73078,82.6,detailed route 44 min with 1 marker at the keep-out's bottom edge (C8: 3); worst setup ahb_hready to u_ahb_slave/offset[7]
 S15e2,sf_slice,ECO in routing rounds; extraction in a child session (GDS),4e46961,0.12,,2.17,,0,,46953,,sign-off on a25ec34: SIGNOFF OPEN with 27 checks passing; routing open on 2 M4 spacing markers beside clock trunk wires
 C9e,sf_cluster,ECO (7 attempts; no result),a25ec34,,,,,97,,,,the router stopped on DRT-1231 at one SE pin of the egress whatever was routed; with its scan-enable net freed it left 97 markers; the base was signed off (SIGNOFF FAIL: equiv and rtl on ms0_snp1_flit[16] from the scan reorder)
+S16,sf_slice,final (routed; laid out again from the floorplan after the scan fix),c07d67e,-77.6,-7720.2,-4.6,0,0,7492.4,46951,63.1,184 hold buffers at global routing; S14: -65.8 / -5.2
+S16e,sf_slice,ECO (GDS),c07d67e,4.8,0.0,1.6,,0,7492.4,46954,63.1,540 swaps (35 for hold); sign-off on c07d67e: SIGNOFF OPEN with 27 checks passing; routing open on 9 markers beside wide clock wires
+S16e2,sf_slice,ECO with the complete clearance check (GDS),179fc92,4.8,0.0,1.6,,0,7492.4,46954,63.1,views byte-identical to S16e; sign-off on 179fc92: SIGNOFF OPEN with 27 checks passing; the same 9 markers
+C10,sf_cluster,clock tree,c07d67e,-71.9,-1377.0,-34.2,,,13837.6,71323,82.5,6 threads against S15e2's views; keep-out sides (78 cells); south pins six tracks apart; 128 region buffers; worst the ingress 0 credit loop
+C10,sf_cluster,global route,c07d67e,-38.7,-41.1,,0,,,,,credit loop the only setup miss; 636 hold endpoints and 1883 hold buffers (40 min)
+C10,sf_cluster,final (routed; GDS),c07d67e,-41.8,-175.9,-21.8,0,3,,73536,,detailed route 59 min on 6 threads with 3 markers; final report with S16e's views; east port registers 75 ps late at FF (clock_register_0 on 103.7 um of M4)
+C10e,sf_cluster,ECO (GDS),179fc92,-32.6,-69.7,-2.7,,0,14049.4,73688,82.6,384 Vt swaps and 152 hold buffers; 264 nets routed again to 0 markers; sign-off on 179fc92: SIGNOFF FAIL only on 4 stale pending rows (equiv rtl routing clocks pass); setup -32.6 (37) / hold met
+C11,sf_cluster,global route,f5a038e,-1.3,-7.6,,0,,,,,4 threads; credit counters at their flags' loads (470 cells); about 1030 hold buffers (46 min)
+C11b,sf_cluster,global route,3bc234a,-1.4,-5.7,,0,,,,,4 threads; from the floorplan with clock nets on M5 to M7; 1269 hold buffers (37 min); not routed

@@ -10,21 +10,22 @@ box. It is built on ASAP7 for 1.067 GHz (0.937 ns) at SS, 0.63 V, 100 C.
 
 ![Cluster after routing](doc/images/cluster_final.png)
 
-The routed base of the cluster's run C9 is shown above: eight slices in two rows, the
-spine with the top's logic, the sensor at its middle, and the south-edge
-AHB-Lite and scan nets crossing the south row on M7. The routed slice of
-run S15e2 is in `doc/images/slice_final.png`.
+The routed cluster of run C10 with its ECO stage (C10e) is shown above:
+eight slices in two rows, the spine with the top's logic, the sensor at its
+middle, and the south-edge AHB-Lite and scan nets crossing the south row on
+M7. The routed slice of run S16e2 is in `doc/images/slice_final.png`.
 
-The design is **not signed off**. The latest layouts are the slice's run S14
-with its ECO stage S15e2, made by the committed flow from synthesis, and the
-cluster's run C9 from synthesis with the registered ingress credit flags,
-whose ECO stage has no result and whose routed netlist has one wrong
-connection (see Status); C8e remains the last cluster layout that sign-off
-found equivalent to the RTL. The specification is `doc/plan.rst` and
-`doc/interface.rst`; the review findings and what covers them are in
-`doc/design_review.rst`; runs and their records are in `runs/`. The chip
-team's datasheet is `doc/integration.rst`, with the slice's port budgets in
-`doc/slice_budgets.rst`.
+The design is **not signed off**. The latest layouts are the slice's run S16
+with its ECO stage (S16e, then S16e2 with the same views and timing), and
+the cluster's run C10 with its ECO stage (C10e), both made by the committed
+flow from a floorplan. Sign-off of C10e finds the cluster equivalent to its
+RTL again, its routing clean, its clocks within limits and hold met; setup
+misses by 32.6 ps in one ingress credit loop, whose fix is committed and
+judged at global routing (run C11) but not yet routed. The specification is
+`doc/plan.rst` and `doc/interface.rst`; the review findings and what covers
+them are in `doc/design_review.rst`; runs and their records are in `runs/`.
+The chip team's datasheet is `doc/integration.rst`, with the slice's port
+budgets in `doc/slice_budgets.rst`.
 
 ## Targets and measured figures
 
@@ -42,83 +43,80 @@ the cluster bench on the RTL of commit b111200 (registered credit flags;
 | Cluster accepts per 1,000 cycles | at least 2000 | 1,999 in the workload mix over the last 20,000 of 40,000 cycles (seed 1; open, see Status); 2,000 for one ReadShared hit a cycle per port on uniformly hashed lines; 1,964 with every line in one half | `sf_cluster_tb +test=workload`, `+test=hits` |
 | Far-half slice rate | at least 500 per slice | 546 | `sf_cluster_tb +test=far` |
 | Alarm to every slice's accept gate | at most 5 cycles | 4 edges; 5 when the first synchronizer stage resolves late | `make alarm-latency-sim` on the RTL of f150c01 |
-| Slice cells | about 25,000 (about 37,000 after the plan's section 10.1) | 46,953 routed, 8 SRAMs included, at VB_DEPTH 12 | run S15e2 |
-| Top's own cells | about 16,000 (about 36,000 after section 10.1); sign-off's ceiling 48,000 | 57,112 at synthesis; 73,078 routed (C9 base) | run C9 (routed base) |
+| Slice cells | about 25,000 (about 37,000 after the plan's section 10.1) | 46,954 routed, 8 SRAMs included, at VB_DEPTH 12 | run S16e2 |
+| Top's own cells | about 16,000 (about 36,000 after section 10.1); sign-off's ceiling 48,000 | 52,613 by sign-off's count (buffers and ties aside); 73,688 routed (C10e) | signoff size, run C10e |
 | Slice starting utilization | 56% | 56.0% (core 198.18 x 150.66 um) | runs/S9 |
 | Die outline | about 2:1, at most 315,500 um2 | 829.4 x 379.9 um (315,075 um2), 2.18:1 | runs/C4 |
-| Slice setup / hold, routed | at least 0 | +0.12 ps / +2.0 ps in every mode and corner (36 of 36) | signoff slack, run S15e2 |
-| Slice slew and capacitance | Liberty limits | pass | signoff electrical, run S15e2 (S14e: 16 pins up to 332.7 ps) |
-| Slice routing | clean | 2 spacing markers on M4 between rerouted nets and the clock trunks' wide wires, the two that the ECO stage's own count names (S14e: 4) | signoff routing, run S15e2 |
-| Cluster setup / hold | at least 0 | -85.1 ps on 35 endpoints (AHB-Lite inputs into the slave, whose enable logic placement split across the keep-out) / -0.46 ps on 1 (`ahb_haddr[4]`); C8e: -26.5 / -1.0 | signoff slack, run C9 (routed base) |
-| Cluster slew | Liberty limits | 11 pins over 320 ps at SS, worst 457.5 ps, on wire buffers of south-edge port nets (C8e: 9 up to 332.4 ps) | signoff electrical, run C9 (routed base) |
+| Slice setup / hold, routed | at least 0 | +4.07 ps / +1.64 ps in every mode and corner (36 of 36) | signoff slack, runs S16e and S16e2 |
+| Slice slew and capacitance | Liberty limits | pass | signoff electrical, runs S16e and S16e2 |
+| Slice routing | clean | 9 spacing markers (8 on M4, 1 on M5) on 5 nets at via pads beside the clock trunks' wide wires (S15e2: 2 on other nets) | signoff routing, runs S16e and S16e2 |
+| Cluster setup / hold | at least 0 | -32.6 ps on 37 endpoints, 4 in ingress 0's request credit loop and 33 from `ahb_haddr` into `u_config/count_select` (-22.4 ps) / hold met in every mode and corner (C9: -85.1 / -0.46 ps); with the credit counters placed at their flags' loads, -1.4 ps at global routing (run C11b, not routed) | signoff slack, run C10e |
+| Cluster slew | Liberty limits | 5 pins over 320 ps at SS, worst 342.5 ps, on south-edge AHB-Lite inputs and `clk` after about 160 um of M7 (C9: 11 up to 457.5 ps) | signoff electrical, run C10e |
 | Flat timing, both levels, both modes | clean | flat equals sign-off now: func SS setup -85.1 ps on 35 (the AHB-Lite inputs), FF hold -0.5 ps on 1; into the slices +1.7 ps at FF (C8e with the old views: -13.6 ps on 53); inside them as alone (+2.0 ps) | `make flat-timing` on S15e2 and C9's base |
-| Cluster routing | clean | 1 spacing marker on M3 at the keep-out's bottom edge (C8e: 3) | signoff routing, run C9 (routed base) |
-| Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` 15 of 15; `make scan-sim-cluster` 36 chains shift | run C9 (routed base) |
-| SLVT share | at most 25% | slice 2.4% (S15e2); top 1.4% (C9) | flow reports |
+| Cluster routing | clean | clean (C9: 1 marker at the keep-out) | signoff routing, run C10e |
+| Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` 15 of 15; `make scan-sim-cluster` 36 chains shift | run C10e (with `CHECK_CLUSTER_ODB` and `SCAN_CLUSTER_ODB` set to its database) |
+| SLVT share | at most 25% | slice 2.5% (S16e2); top 1.5% (C10e) | flow reports |
 | Sign-off | SIGNOFF PASS | slice S15e2: SIGNOFF OPEN, 27 checks pass, routing open (2 markers); cluster C9 (routed base): SIGNOFF FAIL, 16 checks pass (lvs, drc, macros, crossings, sdc, placement ...), failed equiv and rtl (the wrong connection of `ms0_snp1_flit[16]`) and clocks (TT clock slew 69.1 ps on 18 pins), open the rest; C8e (last equivalent layout): SIGNOFF OPEN, 19 pass | `signoff run --record` on a25ec34 (slice) and on 6ad1436, whose flow is that of a25ec34, with `-D final=` the routed base (cluster); `runs/signoff.csv` |
 
 ## Status
 
 What changed and what is open is in the records
-`runs/S15_slice_views_and_eco_rounds.rst` (S14e2, the ECO trials, S15e and
-S15e2), `runs/C9_cluster_credit_flags.rst` (C9 and its ECO attempts) and the
-earlier ones. Every miss is listed with its figure in `signoff/pending`.
+`runs/C10-C11_cluster_placement_fixes.rst` (C10, C10e, C11, C11b),
+`runs/S16_slice_rebuild.rst` (S16, S16e, S16e2), `runs/C9_cluster_credit_flags.rst`
+and the earlier ones. Every miss is listed with its figure in
+`signoff/pending`.
 
 Closed or improved in this round:
 
-- The slice's timing views now carry each input's setup and hold constraint
-  with the slice's own derates. `write_timing_model` leaves the derates out
-  of the constraints, and the cluster then read hold into the slices about
-  12 ps better than flat timing did (-13.6 ps flat on C8e). The cluster's
-  hold repair now sees the real requirement (1,561 hold buffers at global
-  routing, C8: 157). `make check-views` agrees with the constraints exactly.
-- Flat timing reads the cluster's constraints as sign-off resolved them
-  (its `effective.sdc`), so that the port budgets count from the same
-  reference register; read flat, the same SDC had counted the slices'
-  69,656 registers in the mean clock arrival and put the AHB-Lite inputs
-  35 ps short.
-- The ECO stage routes in rounds and extracts the result between them in a
-  child session: drivers still near the slew limit on real wires are sized
-  and routed again, and rerouted nets closer than 72 nm to a wide clock wire
-  are routed again with that clearance, then beside an obstruction. The
-  slice's slew misses are gone (S14e: 16 pins) and its spacing markers went
-  from 4 to 2.
-- The ingress credit flags are registers loaded from the counters' next
-  values (same behaviour cycle by cycle; `make sim-cluster` gives the same
-  figures).
-- The cluster's placement blockage reaches one row below and above the
-  sensor keep-out: the router's markers there went from 3 to 1.
+- Cluster netlist: sign-off finds C10e equivalent to its RTL, and every
+  gate-level run but the workload (1,999, below) passes on its netlist. C9's
+  wrong connection came from the scan reorder's chain-end walk, fixed in
+  `flow/lib/scan.tcl`; both levels were laid out again with it.
+- AHB-Lite timing: cells that global placement leaves over the sensor
+  keep-out now go to the side nearest their nets, and the slave's enable
+  logic no longer splits round it (C9: -85.1 ps into `u_ahb_slave/offset[7]`;
+  C10e: those paths meet).
+- South-edge pins stand six M7 tracks apart: the coupling between their
+  160 um wires had doubled their capacitance. Slew misses went from 11 pins
+  up to 457.5 ps to 5 up to 342.5 ps.
+- Clock: region buffers drive at most 24 loads and gate copies keep their
+  registers within 20 um; sign-off's clock check passes (C9: 69.1 ps of
+  clock slew at TT on 18 pins).
+- Cluster routing is clean (C9: 1 marker at the keep-out), and the ECO
+  stage ran through on C10 (C9: no result in 7 attempts); it now falls back
+  to routing the whole block after a third DRT-1231 stop, which C10 did not
+  need.
 
 Open:
 
-- Cluster netlist: in C9's routed netlist `ms0_snp1_flit[16]` is driven from
-  the wrong register; sign-off's equivalence checks and the gate-level
-  simulation fail on it. The scan reorder of the clock-tree stage took the
-  input of a repair buffer that fed both that output and scan_out[32] as the
-  chain's end, and moved it (record C9, section 7). The chain-end walk is
-  fixed (`flow/lib/scan.tcl`) and checked on a replay of the stage, but no
-  layout has been built with it yet.
-- Cluster ECO stage: it has no result for C9. The router stops on DRT-1231
-  at one SE pin of the egress whatever is given to route, and routing that
-  pin's scan-enable net again left 97 markers (record C9, section 4). C9 was
-  signed off on its routed base.
-- Cluster setup: -85.1 ps on the AHB-Lite inputs into the slave, whose
-  enable logic placement split across the keep-out (C8e had it on one
-  side); the cluster's placement is by wire length only. The placement
-  blockage rows added beside the keep-out in this run may have pushed it
-  there; that was not tested.
-- Cluster slew: 11 pins over the limit at SS on wire buffers of the
-  south-edge port nets, held from repair; the external driver of the SDC
-  carries those inputs over about 160 um of M7 across the south slice row.
-- Slice routing: 2 spacing markers between rerouted nets and the clock
-  trunks' wide wires, the last of S14e's 4.
+- Cluster setup: -32.6 ps on 37 endpoints. 4 are in ingress 0's request
+  credit loop (-32.6 ps): the counters for far slices stood about 130 um from
+  the request buffer that reads their flags. Each counter is now placed at
+  its flag's loads after global placement; that reads -1.4 ps at global
+  routing (run C11b, the committed flow) but has not been routed. 33 run
+  from the AHB-Lite address inputs into the configuration's counter select
+  (`ahb_haddr[11]` to `u_config/count_select[13]`, -22.4 ps), where the
+  input's wire across the south slice row arrives with 340 ps of slew; the
+  flow's own final report, with its own extraction, had them met.
+- Cluster slew: 5 pins over the limit at SS, up to 342.5 ps, on south-edge
+  inputs (`ahb_haddr[4]`, `ahb_haddr[11]`, `ahb_hwdata[1]`, `ahb_hwdata[22]`,
+  `clk`) whose wires cross the south slice row on M7 from the SDC's BUFx2
+  driver.
+- Slice routing: 9 spacing markers on 5 nets, at the M4 and M5 pads of vias
+  from cells beside the clock trunks' wide wires, 24 nm from them where the
+  spacing table asks 72 nm. The ECO stage's clearance rule, obstruction band
+  and whole-block check (which now names exactly these nets) did not move
+  them; the router reads them as clean.
 - Cluster throughput: the workload run reads 1,999 (39,999 accepts in 20,000
   cycles, seed 1) against 2,000. In the lost cycle a run of requests for one
   far slice filled that slice's input and then the 15-entry ingress buffer.
   The bench sends each slice's requests on one port only, so that the
   checker sees every lookup in order. While the workload run fails,
   sign-off cannot judge the cluster's mutants, coverage, power or IR drop.
-- The slice's mean clock latency (about 235 ps at SS against 200 ps).
+- Cluster size: 52,613 cells by sign-off's count against its ceiling of
+  48,000.
+- The slice's mean clock latency (about 229 ps at SS in its views, against
+  200 ps).
 - Sign-off's crossing check reads the sensor's alarm as timed, since its view
   has an arc from thr_droop; its asynchronous capture is covered by the
   alarm-latency script and the bench's sub-cycle pulse run only. The alarm
@@ -132,6 +130,9 @@ Open:
 - The four-state check cannot tell the minimum reset from a shorter one,
   because the synchronizer stretches it.
 - The release run and the v1.0 tag are not done.
+- The slice's routing layers stand in its configuration's routing section,
+  which its floorplan stage does not hash although it stores them; the
+  cluster's were moved to the floorplan section in this round.
 
 ## Tools
 
