@@ -75,6 +75,13 @@ export FOOTPRINT_TCL      = $(SLICE_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_DIR)/scan_swap.tcl
 export PDN_TCL            = $(SLICE_DIR)/pdn.tcl
 
+# Routing layers are set in the floorplan stage, which stores them in the
+# database for every later global route, so they stand in this section,
+# whose content that stage's hash reads.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
@@ -113,10 +120,6 @@ export POST_CTS_TCL           = $(SLICE_DIR)/cts_post.tcl
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M6
-export MIN_CLK_ROUTING_LAYER = M4
 
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/route_pre.tcl
 

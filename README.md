@@ -82,6 +82,9 @@ Closed or improved in this round:
 - Clock: region buffers drive at most 24 loads and gate copies keep their
   registers within 20 um; sign-off's clock check passes (C9: 69.1 ps of
   clock slew at TT on 18 pins).
+- Both levels' routing layers stand in their configuration's floorplan
+  section: the floorplan stage stores them in the database, but its hash had
+  not read them, so a change there would not have rebuilt it.
 - Cluster routing is clean (C9: 1 marker at the keep-out), and the ECO
   stage ran through on C10 (C9: no result in 7 attempts); it now falls back
   to routing the whole block after a third DRT-1231 stop, which C10 did not
@@ -130,9 +133,6 @@ Open:
 - The four-state check cannot tell the minimum reset from a shorter one,
   because the synchronizer stretches it.
 - The release run and the v1.0 tag are not done.
-- The slice's routing layers stand in its configuration's routing section,
-  which its floorplan stage does not hash although it stores them; the
-  cluster's were moved to the floorplan section in this round.
 
 ## Tools
 
