@@ -217,3 +217,28 @@ Own checks on C10e's database: ``make check-floorplan-cluster`` with
 ``CHECK_CLUSTER_ODB`` set to it, 15 of 15; ``make scan-sim-cluster`` with
 ``SCAN_CLUSTER_ODB`` and ``SCAN_SLICE_ODB`` set to C10e's and S16e's
 databases, 36 chains traced and shifted (SCAN PASS).
+
+7 Flat timing (S16e and C10e)
+=============================
+
+``make flat-timing`` after both sign-offs (it reads their extracted
+netlists and parasitics), on 7a7406e:
+
+::
+
+  level   mode   corner result    setup         tns  count internal     hold         tns  count internal untimed time_s
+  cluster func   SS     FAIL      -32.6      -586.0     37    -32.6     26.8         0.0      0     26.8       0    421
+  slice   func   SS     PASS        4.1         0.0      0      4.8     33.8         0.0      0     33.8       0     35
+  cluster func   FF     PASS      153.4         0.0      0    261.1      1.6         0.0      0      1.6       0    424
+  slice   func   FF     PASS      144.0         0.0      0    261.1      1.6         0.0      0      1.6       0     36
+  cluster shift  SS     FAIL      146.2         0.0      0   9030.4     26.8         0.0      0     26.8       2    345
+  slice   shift  SS     PASS     3629.1         0.0      0   9067.8     33.8         0.0      0     33.8       0     35
+  cluster shift  FF     FAIL      272.6         0.0      0   9324.1      1.6         0.0      0      1.6       2    355
+  slice   shift  FF     PASS     3769.0         0.0      0   9324.1      1.6         0.0      0      1.6       0     39
+
+Flat equals sign-off in functional mode: setup -32.6 ps on the same 37
+endpoints at SS, hold met. Hold into the slices is at least +11.9 ps at FF
+(C9: +1.7 ps), and inside them as alone (+1.6 ps). Shift mode meets setup
+and hold and leaves 2 endpoints untimed, as in the earlier runs. The mean
+clock arrival at SS is 596.2 ps at the top's 19,976 registers and 641.8 ps
+at the slices' 69,656, the slices' internal latency included.

@@ -52,11 +52,11 @@ the cluster bench on the RTL of commit b111200 (registered credit flags;
 | Slice routing | clean | 9 spacing markers (8 on M4, 1 on M5) on 5 nets at via pads beside the clock trunks' wide wires (S15e2: 2 on other nets) | signoff routing, runs S16e and S16e2 |
 | Cluster setup / hold | at least 0 | -32.6 ps on 37 endpoints, 4 in ingress 0's request credit loop and 33 from `ahb_haddr` into `u_config/count_select` (-22.4 ps) / hold met in every mode and corner (C9: -85.1 / -0.46 ps); with the credit counters placed at their flags' loads, -1.4 ps at global routing (run C11b, not routed) | signoff slack, run C10e |
 | Cluster slew | Liberty limits | 5 pins over 320 ps at SS, worst 342.5 ps, on south-edge AHB-Lite inputs and `clk` after about 160 um of M7 (C9: 11 up to 457.5 ps) | signoff electrical, run C10e |
-| Flat timing, both levels, both modes | clean | flat equals sign-off now: func SS setup -85.1 ps on 35 (the AHB-Lite inputs), FF hold -0.5 ps on 1; into the slices +1.7 ps at FF (C8e with the old views: -13.6 ps on 53); inside them as alone (+2.0 ps) | `make flat-timing` on S15e2 and C9's base |
+| Flat timing, both levels, both modes | clean | flat equals sign-off: func SS setup -32.6 ps on 37 (credit loop and `ahb_haddr` inputs), func FF clean, hold into the slices at least +11.9 ps (C9: +1.7), inside them as alone (+1.6 ps); shift meets setup and hold with 2 endpoints untimed | `make flat-timing` on S16e and C10e |
 | Cluster routing | clean | clean (C9: 1 marker at the keep-out) | signoff routing, run C10e |
 | Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` 15 of 15; `make scan-sim-cluster` 36 chains shift | run C10e (with `CHECK_CLUSTER_ODB` and `SCAN_CLUSTER_ODB` set to its database) |
 | SLVT share | at most 25% | slice 2.5% (S16e2); top 1.5% (C10e) | flow reports |
-| Sign-off | SIGNOFF PASS | slice S15e2: SIGNOFF OPEN, 27 checks pass, routing open (2 markers); cluster C9 (routed base): SIGNOFF FAIL, 16 checks pass (lvs, drc, macros, crossings, sdc, placement ...), failed equiv and rtl (the wrong connection of `ms0_snp1_flit[16]`) and clocks (TT clock slew 69.1 ps on 18 pins), open the rest; C8e (last equivalent layout): SIGNOFF OPEN, 19 pass | `signoff run --record` on a25ec34 (slice) and on 6ad1436, whose flow is that of a25ec34, with `-D final=` the routed base (cluster); `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | slice S16e2: SIGNOFF OPEN, 27 checks pass, routing open (9 markers); cluster C10e: SIGNOFF FAIL only on four pending rows written for C9 whose checks now pass (equiv, rtl, routing, clocks; rows removed), 16 checks pass besides (lvs, drc, macros, crossings, sdc, constrained ...), open slack, electrical, size, levels and the workload-bound checks | `signoff run --record` on 179fc92 (both; cluster with `-D final=`, `results=` and `slice=` naming C10e's and S16e's files); `runs/signoff.csv` |
 
 ## Status
 
