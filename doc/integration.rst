@@ -23,20 +23,23 @@ cluster plan*.
 
 The cluster is not signed off. Layout figures come from the latest runs
 that measured them and carry the name of the run or record in parentheses,
-for example 539.9 ps (C5). The latest cluster run is C9 (record C9), with
-the registered ingress credit flags, built against the slice views of
-S14e2, whose constraints carry the slice's derates, and signed off against
-those of S15e2, which are the same files; many figures below are still
+for example 539.9 ps (C5). The latest cluster layout is C10 with its ECO
+stage, C10e (record C10-C11): placed and routed against the slice views of
+S15e2 and repaired and signed off against those of S16e, which differ from
+them by up to 19.6 ps in the inputs' setup and hold constraints. Sign-off
+finds it equivalent to the RTL, routed clean, with hold met and setup
+missed by 32.6 ps (record C10-C11, section 6). Many figures below are still
 those of C5 and C6, and are marked so. Run C5 predates the second ack
 channel and has 576 mesh pins an edge. Figures marked (scripts) are those
-that the scripts define; the mesh pins of the routed databases of C6 to C9
+that the scripts define; the mesh pins of the routed databases of C6 to C10
 lie where they give (first pin at y 158.412 um). Figures without a mark are
 fixed by the specification or the constraints.
 
-The slice's layout is that of its run S14 with the ECO stage of S15e2
-(record S15). Figures of the slice's views named S12 below are those of
-S12's views; the current views' clock insertion and port budgets are in
-*Jawfish-SF slice port budgets*, written from them.
+The slice's layout is that of its run S16 with the ECO stage of S16e2
+(record S16); its views are those of S16e, byte for byte. Figures of the
+slice's views named S12 below are those of S12's views; the current views'
+clock insertion and port budgets are in *Jawfish-SF slice port budgets*,
+written from them.
 
 2 Outline
 =========
