@@ -134,7 +134,9 @@ on M5 to M7 (C11b, 4 threads): no overflow, layer usage within 0.1 point of
 C11's, ``clock_register_0`` on M6 (103.2 and 104.3 um) with M5 risers,
 setup repair ending at +0.02 ps and the report after hold repair at
 -1.40 ps (TNS -5.7 ps), 1,269 hold buffers at global routing (1,587 named
-``hold*`` in all), 37 minutes for the stage.
+``hold*`` in all), 37 minutes for the stage. Its detailed routing was started on 4
+threads and stopped in its first iteration (32,227 violations after the
+0th) at the end of the session; C11b has no routed result.
 
 5 ECO stage (C10)
 =================
