@@ -8,10 +8,18 @@ HANDOFF_DIR := build/handoff
 .PHONY: signoff signoff-slice signoff-cluster own-checks handoff cluster-abstract
 
 # Both levels to GDS, the sign-off command at each, then the own scripts.
-# Every part runs, and the target fails if any part failed.
-signoff: handoff
+# The slice's sign-off runs beside the cluster's layout, which needs only the
+# slice's views; its output goes to build/signoff-slice.log and is printed
+# when it ends. Every part runs, and the target fails if any part failed.
+signoff:
 	@status=0; \
-	$(MAKE) signoff-slice   || status=1; \
+	$(MAKE) $(FLOW_STATE)/sf_slice/stamp/eco || exit 1; \
+	mkdir -p build; \
+	( $(MAKE) signoff-slice > build/signoff-slice.log 2>&1; echo $$? > build/signoff-slice.rc ) & \
+	$(MAKE) handoff || status=1; \
+	wait; \
+	cat build/signoff-slice.log; \
+	[ "$$(cat build/signoff-slice.rc)" = 0 ] || status=1; \
 	$(MAKE) signoff-cluster || status=1; \
 	$(MAKE) own-checks      || status=1; \
 	exit $$status
