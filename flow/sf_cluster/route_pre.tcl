@@ -19,11 +19,24 @@ foreach inst [$block getInsts] {
 }
 set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
+# Every port net that crosses a slice row, over a slice or a channel, keeps
+# two free M7 tracks on each side (0.160 um of spacing). The pins stand six
+# tracks apart, but the router gathered the AHB-Lite inputs onto adjacent
+# tracks for the whole crossing: in run C10e ahb_haddr[4] ran 159 um beside
+# ahb_haddr[11], 19.0 of its 33.8 fF was coupling between the two, and both
+# missed the 320 ps slew limit at sign-off. Routed again with this rule on a
+# copy of C10e, the AHB-Lite inputs met it (ahb_haddr[4] 20.9 fF, 0.6 of it
+# coupling); clk, which crosses in the middle channel and had no rule there,
+# still ran beside rst_n with 18.9 of its 32.7 fF coupling, over the limit.
+create_ndr -name port_spacing -spacing {M7 0.160}
+set port_spacing [$block findNonDefaultRule port_spacing]
+
 set kept 0
 set resized 0
+set spaced 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+  if { $net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
     continue
   }
   set box [$bterm getBBox]
@@ -39,13 +52,20 @@ foreach bterm [$block getBTerms] {
   set low_y [tcl::mathfunc::min {*}$ys]
   set high_y [tcl::mathfunc::max {*}$ys]
   set over 0
+  set crosses 0
   foreach macro $macros {
-    if { $low_x <= [$macro xMax] && $high_x >= [$macro xMin] \
-      && $low_y < [$macro yMin] && $high_y > [$macro yMax] } {
-      set over 1
+    if { $low_y < [$macro yMin] && $high_y > [$macro yMax] } {
+      set crosses 1
+      if { $low_x <= [$macro xMax] && $high_x >= [$macro xMin] } {
+        set over 1
+      }
     }
   }
-  if { !$over } {
+  if { $crosses && [$net getNonDefaultRule] == "NULL" } {
+    $net setNonDefaultRule $port_spacing
+    incr spaced
+  }
+  if { !$over || [$net getSigType] != "SIGNAL" } {
     continue
   }
 
@@ -59,6 +79,7 @@ foreach bterm [$block getBTerms] {
   $net setDoNotTouch 1
   incr kept
 }
+utl::info FLW 1017 "Port nets across a slice row with two free M7 tracks each side: $spaced."
 utl::info FLW 970 "Port nets over the slices kept from repair: $kept, drivers made BUFx12f: $resized."
 
 # ---------------------------------------------------------------- channels
