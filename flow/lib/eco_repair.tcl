@@ -501,6 +501,187 @@ foreach inst $hold_buffers {
 # 878 markers (run S14); without it, the same repair routed clean. Only the
 # nets that come too close to a wide clock wire get that clearance, after
 # this (eco_near_wide).
+# The router reads the wires of a net with a non-default rule from this
+# database at the default width, and so routes other nets beside a wide
+# clock wire at the default spacing: S16e's ECO left 9 spacing markers 24 nm
+# from the slice's clock trunks, where the spacing table asks 72 nm, and
+# routing them again with a 72 nm rule of their own, or with an obstruction
+# over the band, left them where they were. Sign-off reads the routed wires
+# through a DEF in which each wide segment also stands as a rectangle, and
+# there the router's own check finds those 9 markers; a copy of S16e read
+# back that way, with the 5 nets routed again, passed sign-off's routing
+# check. So before each routing round every routed net's wires are written
+# to a DEF (routing and rule only) and read back with a rectangle over each
+# wide segment of a net with a rule, and after the round read back once more
+# without those rectangles, which would otherwise count twice in extraction.
+
+# One routed statement's segments, with a rectangle added over each wide
+# path segment ($mode add) or such rectangles dropped ($mode drop).
+proc eco_wide_rects { routing mode } {
+  set segments {}
+  regsub {^ROUTED\s+} $routing {} routing
+  foreach segment [split [string map [list " NEW " "\x01"] $routing] "\x01"] {
+    set segment [string trim $segment]
+    if { $mode == "drop" && [regexp {^[A-Za-z0-9]+ \( -?[0-9]+ -?[0-9]+ \) RECT \( [-0-9 ]+ \)$} $segment] } {
+      continue
+    }
+    lappend segments $segment
+    if { $mode != "add" || ![regexp {^([A-Za-z0-9]+) (\(.*\))$} $segment -> layer points] } {
+      continue
+    }
+    set coords [regexp -all -inline {\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)} $points]
+    if { [string map {( "" ) "" " " "" * "" - "" 0 "" 1 "" 2 "" 3 "" 4 "" 5 "" 6 "" 7 "" 8 "" 9 ""} $points] != "" } {
+      continue
+    }
+    set x {}
+    set y {}
+    set xs {}
+    set ys {}
+    set ext {}
+    foreach {all px py pe} $coords {
+      if { $px != "*" } { set x $px }
+      if { $py != "*" } { set y $py }
+      lappend xs $x
+      lappend ys $y
+      if { $pe != "" } { set ext $pe }
+    }
+    if { $ext == "" || [llength $xs] < 2 } {
+      continue
+    }
+    for { set i 1 } { $i < [llength $xs] } { incr i } {
+      set x0 [lindex $xs [expr { $i - 1 }]]
+      set y0 [lindex $ys [expr { $i - 1 }]]
+      set x1 [lindex $xs $i]
+      set y1 [lindex $ys $i]
+      lappend segments [format "%s ( %d %d ) RECT ( %d %d %d %d )" $layer $x0 $y0 \
+        [expr { min($x0, $x1) - $x0 - $ext }] [expr { min($y0, $y1) - $y0 - $ext }] \
+        [expr { max($x0, $x1) - $x0 + $ext }] [expr { max($y0, $y1) - $y0 + $ext }]]
+    }
+  }
+  return "ROUTED [join $segments { NEW }]"
+}
+
+proc eco_reload_wires { mode } {
+  set block [ord::get_db_block]
+  set full $::env(RESULTS_DIR)/6_eco_wires_full.def
+  set nets_def $::env(RESULTS_DIR)/6_eco_wires.def
+  write_def $full
+  set in [open $full r]
+  set out [open $nets_def w]
+  set section header
+  set statement {}
+  set lines {}
+  set written 0
+  set rects 0
+  while { [gets $in line] >= 0 } {
+    if { $section == "header" } {
+      if { [regexp {^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS) } $line] } {
+        puts $out $line
+      } elseif { [regexp {^NETS ([0-9]+) ;} $line] } {
+        set section nets
+      }
+      continue
+    }
+    if { $section != "nets" } {
+      continue
+    }
+    if { [string match "END NETS*" $line] } {
+      set section done
+      continue
+    }
+    append statement " " [string trim $line]
+    if { ![string match "*;" [string trim $line]] } {
+      continue
+    }
+    # One net: its name and connections, then attributes that each start
+    # with a lone '+'. Only the rule and the routing are kept.
+    set parts [split [string map [list " + " "\x01"] [string trimright [string trim $statement] ";"]] "\x01"]
+    set statement {}
+    regexp {^-\s+(\S+)} [string trim [lindex $parts 0]] -> name
+    set rule 0
+    foreach part [lrange $parts 1 end] {
+      if { [regexp {^NONDEFAULTRULE\s} [string trim $part]] } {
+        set rule 1
+      }
+    }
+    set kept {}
+    set wired 0
+    foreach part [lrange $parts 1 end] {
+      set part [string trim $part]
+      if { [regexp {^ROUTED\s} $part] } {
+        set wired 1
+        if { $rule } {
+          set before [regexp -all { RECT } $part]
+          set part [eco_wide_rects $part $mode]
+          incr rects [expr { abs([regexp -all { RECT } $part] - $before) }]
+        }
+        lappend kept "+ $part"
+      } elseif { [regexp {^(FIXED|COVER)\s} $part] } {
+        set wired 1
+        lappend kept "+ $part"
+      } elseif { [regexp {^NONDEFAULTRULE\s} $part] } {
+        lappend kept "+ $part"
+      }
+    }
+    if { !$wired } {
+      continue
+    }
+    lappend lines "- $name [join $kept { }] ;"
+    incr written
+  }
+  close $in
+  if { $section != "done" } {
+    close $out
+    utl::error FLW 1013 "ECO repair: no complete NETS section in $full."
+  }
+  puts $out "NETS $written ;"
+  foreach line $lines {
+    puts $out $line
+  }
+  puts $out "END NETS"
+  puts $out "END DESIGN"
+  close $out
+
+  set routed 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      incr routed
+    }
+  }
+  if { $routed != $written } {
+    utl::error FLW 1014 "ECO repair: $written of $routed routed nets written to $nets_def."
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    if { [$net isDoNotTouch] } {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  read_def -floorplan_initialize $nets_def
+  set read 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      incr read
+    }
+  }
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  if { $read != $routed } {
+    utl::error FLW 1015 "ECO repair: $read of $routed routed nets read back from $nets_def."
+  }
+  file delete $full $nets_def
+  set done [dict get {add added drop dropped} $mode]
+  utl::info FLW 1016 "ECO repair: the wires of $routed routed nets read back through a DEF, $rects rectangles over wide segments $done."
+}
+
 proc eco_route { touched round } {
   global base_markers eco_originals
   set block [ord::get_db_block]
@@ -512,6 +693,7 @@ proc eco_route { touched round } {
     }
   }
   utl::info FLW 944 "ECO repair: routing round $round, [dict size $touched] nets to route again."
+  eco_reload_wires add
 
   if { [info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) != "" } {
     source $::env(FASTROUTE_TCL)
@@ -671,6 +853,7 @@ proc eco_route { touched round } {
     utl::info FLW 941 "ECO repair: $markers markers left, $freed of their nets routed once more."
     detailed_route -output_drc $drc_file -verbose 1
   }
+  eco_reload_wires drop
 }
 
 # The routed database's parasitics, extracted as the final report does, for
