@@ -24,8 +24,13 @@ signoff:
 	$(MAKE) own-checks      || status=1; \
 	exit $$status
 
-# The release run adds the release bars and records its figures:
-#   make signoff SIGNOFF_FLAGS="--release --record"
+# The release run adds the release bars, which compare the figures with
+# runs/signoff.csv:
+#   make signoff SIGNOFF_FLAGS=--release
+# The sign-off command writes that record only in a run of its own, never in
+# a release run: 'make signoff-record' signs both built levels off again with
+# --record, each into a folder of its own, and leaves runs/signoff.csv to be
+# committed.
 SIGNOFF_FLAGS ?=
 
 signoff-slice: $(FLOW_STATE)/sf_slice/stamp/eco
@@ -33,6 +38,13 @@ signoff-slice: $(FLOW_STATE)/sf_slice/stamp/eco
 
 signoff-cluster: $(FLOW_STATE)/sf_cluster/stamp/eco
 	signoff run signoff/sf_cluster.toml -j 8 $(SIGNOFF_FLAGS)
+
+# The cluster's levels check reads the slice's report in build/signoff, so a
+# release or plain sign-off of the slice comes first.
+.PHONY: signoff-record
+signoff-record: $(FLOW_STATE)/sf_slice/stamp/eco $(FLOW_STATE)/sf_cluster/stamp/eco
+	signoff run signoff/sf_slice.toml -j 8 --record --out build/signoff_record/sf_slice
+	signoff run signoff/sf_cluster.toml -j 8 --record --out build/signoff_record/sf_cluster
 
 # Own checks of the routed levels, each with its own bad-input case
 own-checks:

@@ -152,7 +152,8 @@ Verilator, Icarus Verilog and rumur (Debian package, for `make model` only).
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
 | `make slice-final`, `make slice-eco`, `make slice-abstract` | the slice to GDS, its ECO stage on the routed database, and its views |
 | `make cluster-final`, `make cluster-eco` | the cluster to GDS, then its ECO stage on the routed database (Vt swaps, sizing, hold buffers), whose result sign-off judges |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each, and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each, and the own checks; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make signoff-record` | both built levels signed off again with `--record`, which writes `runs/signoff.csv` (the command takes `--record` only in a run of its own) |
 | `make flat-timing`, `make ir-drop`, `make scan-sim-cluster`, `make check-vt-mix`, `make alarm-latency` | the own checks of the routed levels, each with a fault target that must fail |
 | `make check-views`, `make check-views-faults` | both levels' Liberty views against their routed databases at SS, TT and FF, and the check failing on bad views |
 | `make check-sensor-views`, `make check-sensor-faults` | the sensor's views against its datasheet figures, and the check failing on bad views |
