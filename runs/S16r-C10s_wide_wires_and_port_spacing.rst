@@ -152,3 +152,19 @@ in the clearance rounds 3 and 4 after sizing its driver for slew, and the
 stage's last extraction reported 5 pins over the slew limit (FLW-0950),
 which sign-off read as 320.0 to 322.1 ps; three nets were still 24 nm from
 ``clock_trunk_0`` (FLW-0952).
+
+4 Sign-off of S16e3
+===================
+
+``signoff run signoff/sf_slice.toml -j 4`` with ``-D final`` and
+``-D results`` naming S16e3's folders, on commit 9649b8b (the pending row
+``sf_slice:routing`` removed), out folder of its own, 74 minutes beside
+other runs: **SIGNOFF PASS sf_slice: 29 passed**; not applicable: frozen,
+antenna, rebuilt, levels, faults. Figures: setup +4.604 ps, hold
++1.682 ps, 39,380 timed endpoints, power 70.734 mW, cell area 7,492.4 um2,
+wire 522,280 um, 36,882 cells at synthesis; routing 6 of 6 items, drc 3 of
+3, lvs 7 of 7, electrical 13 of 13.
+
+S16e3 was made in a worktree from S16's routed base, not by ``make
+signoff`` from a clean checkout; the release run's slice came from the
+ECO before this fix (record release_1.0).
