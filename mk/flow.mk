@@ -105,7 +105,7 @@ flow_abstract = status=0; pids=; \
   done; \
   for pid in $$pids; do wait $$pid || status=1; done; \
   for corner in slow typical fast; do \
-    grep -h -E '^\[(ERROR|INFO FLW-0949)' $(FLOW_STATE)/$(1)/logs/asap7/$(1)/$(2)/7_abstract_$$corner.log; \
+    grep -h -E '^\[(ERROR|INFO FLW-0949|WARNING FLW-1018)' $(FLOW_STATE)/$(1)/logs/asap7/$(1)/$(2)/7_abstract_$$corner.log; \
   done; \
   exit $$status
 

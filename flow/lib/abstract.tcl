@@ -54,8 +54,10 @@ if { $period < 1e-6 } {
 }
 proc abstract_constraint { port side edge } {
   set value ""
+  set ::abstract_unchecked 0
   foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1] {
     if { ![$end is_check] } {
+      incr ::abstract_unchecked
       continue
     }
     set path [$end path]
@@ -85,6 +87,15 @@ foreach line $lines {
              && [regexp {^(\s*values\(")([-0-9.eE]+)("\);.*)$} $line -> head old tail] } {
     set side [expr {$type eq "setup_rising" ? "max" : "min"}]
     set figure [abstract_constraint [get_ports $pin] $side $table]
+    if { $figure eq "" && $::abstract_unchecked } {
+      # A port whose paths end at no timing check, only at a path delay
+      # bound (the cluster's rst_n, set_max_delay to its synchronizers):
+      # the model's figure stands for that bound and is kept.
+      utl::warn FLW 1018 "$type $table constraint of $pin kept at the model's $old: its $::abstract_unchecked paths end at a path delay bound, not at a timing check."
+      lappend patched $line
+      set table ""
+      continue
+    }
     if { $figure eq "" } {
       utl::error FLW 947 "No $type path from $pin with a $table edge for the derated constraint."
     }
