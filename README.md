@@ -10,22 +10,30 @@ box. It is built on ASAP7 for 1.067 GHz (0.937 ns) at SS, 0.63 V, 100 C.
 
 ![Cluster after routing](doc/images/cluster_final.png)
 
-The routed cluster of run C10 with its ECO stage (C10e) is shown above:
-eight slices in two rows, the spine with the top's logic, the sensor at its
-middle, and the south-edge AHB-Lite and scan nets crossing the south row on
-M7. The routed slice of run S16e2 is in `doc/images/slice_final.png`.
+The routed cluster of the release run (C12 with its ECO stage, C12e) is
+shown above: eight slices in two rows, the spine with the top's logic, the
+sensor at its middle, and the south-edge AHB-Lite and scan nets crossing the
+south row on M7. The routed slice S16e3, the one that signs off, is in
+`doc/images/slice_final.png`.
 
-The design is **not signed off**. The latest layouts are the slice's run S16
-with its ECO stage (S16e, then S16e2 with the same views and timing), and
-the cluster's run C10 with its ECO stage (C10e), both made by the committed
-flow from a floorplan. Sign-off of C10e finds the cluster equivalent to its
-RTL again, its routing clean, its clocks within limits and hold met; setup
-misses by 32.6 ps in one ingress credit loop, whose fix is committed and
-judged at global routing (run C11) but not yet routed. The specification is
-`doc/plan.rst` and `doc/interface.rst`; the review findings and what covers
-them are in `doc/design_review.rst`; runs and their records are in `runs/`.
-The chip team's datasheet is `doc/integration.rst`, with the slice's port
-budgets in `doc/slice_budgets.rst`.
+The design is **not signed off**. Release 1.0 (tag `v1.0`, commit 690e0a9;
+`doc/release_notes.rst`, record `runs/release_1.0.rst`) was built by
+`make` from a clean checkout into an empty build folder and signed off
+there: the slice S17e and the cluster C12e both end in SIGNOFF FAIL. The
+slice's misses (5 slew pins up to 322.1 ps, 9 spacing markers beside its
+clock trunks) come from its ECO stage, which was fixed after the release
+build (9affc17): S16e3, that stage run on S16's routed base, is the first
+slice to reach **SIGNOFF PASS** (29 checks). The cluster C12e misses setup
+by 4.3 ps on 4 AHB-Lite endpoints (C10e: 32.6 ps on 37), 6 south-edge input
+pins over the slew limit (fix committed in 8e03357, measured on a copy of
+C10e, not yet laid out), one routing marker at the sensor keep-out, its
+cell ceiling, and the workload's 2,000 accepts per 1,000 cycles (1,999),
+which also leaves mutants, coverage, power and IR drop unjudged. The
+specification is `doc/plan.rst` and `doc/interface.rst`; the review
+findings and what covers them are in `doc/design_review.rst`; runs and
+their records are in `runs/`. The chip team's datasheet is
+`doc/integration.rst`, with the slice's port budgets in
+`doc/slice_budgets.rst`.
 
 ## Targets and measured figures
 
@@ -43,17 +51,17 @@ the cluster bench on the RTL of commit b111200 (registered credit flags;
 | Cluster accepts per 1,000 cycles | at least 2000 | 1,999 in the workload mix over the last 20,000 of 40,000 cycles (seed 1; open, see Status); 2,000 for one ReadShared hit a cycle per port on uniformly hashed lines; 1,964 with every line in one half | `sf_cluster_tb +test=workload`, `+test=hits` |
 | Far-half slice rate | at least 500 per slice | 546 | `sf_cluster_tb +test=far` |
 | Alarm to every slice's accept gate | at most 5 cycles | 4 edges; 5 when the first synchronizer stage resolves late | `make alarm-latency-sim` on the RTL of f150c01 |
-| Slice cells | about 25,000 (about 37,000 after the plan's section 10.1) | 46,954 routed, 8 SRAMs included, at VB_DEPTH 12 | run S16e2 |
-| Top's own cells | about 16,000 (about 36,000 after section 10.1); sign-off's ceiling 48,000 | 52,613 by sign-off's count (buffers and ties aside); 73,688 routed (C10e) | signoff size, run C10e |
+| Slice cells | about 25,000 (about 37,000 after the plan's section 10.1) | 46,953 routed in the release run (S17e), 46,954 in S16e3, 8 SRAMs included, at VB_DEPTH 12 | flow reports |
+| Top's own cells | about 16,000 (about 36,000 after section 10.1); sign-off's ceiling 48,000 | 52,613 by sign-off's count (buffers and ties aside); 72,769 routed | signoff size, release run (C12e) |
 | Slice starting utilization | 56% | 56.0% (core 198.18 x 150.66 um) | runs/S9 |
 | Die outline | about 2:1, at most 315,500 um2 | 829.4 x 379.9 um (315,075 um2), 2.18:1 | runs/C4 |
-| Slice setup / hold, routed | at least 0 | +4.07 ps / +1.64 ps in every mode and corner (36 of 36) | signoff slack, runs S16e and S16e2 |
-| Slice slew and capacitance | Liberty limits | pass | signoff electrical, runs S16e and S16e2 |
-| Slice routing | clean | 9 spacing markers (8 on M4, 1 on M5) on 5 nets at via pads beside the clock trunks' wide wires (S15e2: 2 on other nets) | signoff routing, runs S16e and S16e2 |
-| Cluster setup / hold | at least 0 | -32.6 ps on 37 endpoints, 4 in ingress 0's request credit loop and 33 from `ahb_haddr` into `u_config/count_select` (-22.4 ps) / hold met in every mode and corner (C9: -85.1 / -0.46 ps); with the credit counters placed at their flags' loads, -1.4 ps at global routing (run C11b, not routed) | signoff slack, run C10e |
-| Cluster slew | Liberty limits | 5 pins over 320 ps at SS, worst 342.5 ps, on south-edge AHB-Lite inputs and `clk` after about 160 um of M7 (C9: 11 up to 457.5 ps) | signoff electrical, run C10e |
+| Slice setup / hold, routed | at least 0 | release run (S17e): +4.32 ps / +5.09 ps; S16e3: +4.60 ps / +1.68 ps; every mode and corner (36 of 36) | signoff slack |
+| Slice slew and capacitance | Liberty limits | release run (S17e): 5 pins over 320 ps at SS, worst 322.1 ps, on one net that its ECO routed again beside the clock trunks; S16e3: pass | signoff electrical |
+| Slice routing | clean | release run (S17e): 9 spacing markers beside the clock trunks' wide wires; S16e3: clean (the ECO now reads the wires back with the wide segments as rectangles, 9affc17) | signoff routing |
+| Cluster setup / hold | at least 0 | -4.3 ps on 4 endpoints, all from `ahb_haddr` into `u_config/count_select` (0.0115 ns in all) / hold met in every mode and corner; the ingress credit loop meets (C10e: -32.6 ps on 37) | signoff slack, release run (C12e) |
+| Cluster slew | Liberty limits | 6 pins over 320 ps at SS, worst 361.6 ps (`input441/A`), south-edge AHB-Lite inputs whose wires cross the south slice row on adjacent M7 tracks; on a copy of C10e routed again with two free tracks each side, 1 pin (record S16r-C10s) | signoff electrical, release run (C12e) |
 | Flat timing, both levels, both modes | clean | flat equals sign-off: func SS setup -32.6 ps on 37 (credit loop and `ahb_haddr` inputs), func FF clean, hold into the slices at least +11.9 ps (C9: +1.7), inside them as alone (+1.6 ps); shift meets setup and hold with 2 endpoints untimed | `make flat-timing` on S16e and C10e |
-| Cluster routing | clean | clean (C9: 1 marker at the keep-out) | signoff routing, run C10e |
+| Cluster routing | clean | 1 spacing marker on M3 between `temp_code[7]` and the sensor keep-out's blockage corner (C10e: clean) | signoff routing, release run (C12e) |
 | Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` 15 of 15; `make scan-sim-cluster` 36 chains shift | run C10e (with `CHECK_CLUSTER_ODB` and `SCAN_CLUSTER_ODB` set to its database) |
 | SLVT share | at most 25% | slice 2.5% (S16e2); top 1.5% (C10e) | flow reports |
 | Sign-off | SIGNOFF PASS | slice S16e2: SIGNOFF OPEN, 27 checks pass, routing open (9 markers); cluster C10e: SIGNOFF FAIL only on four pending rows written for C9 whose checks now pass (equiv, rtl, routing, clocks; rows removed), 16 checks pass besides (lvs, drc, macros, crossings, sdc, constrained ...), open slack, electrical, size, levels and the workload-bound checks | `signoff run --record` on 179fc92 (both; cluster with `-D final=`, `results=` and `slice=` naming C10e's and S16e's files); `runs/signoff.csv` |
