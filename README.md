@@ -68,62 +68,57 @@ the cluster bench on the RTL of commit b111200 (registered credit flags;
 
 ## Status
 
-What changed and what is open is in the records
-`runs/C10-C11_cluster_placement_fixes.rst` (C10, C10e, C11, C11b),
-`runs/S16_slice_rebuild.rst` (S16, S16e, S16e2), `runs/C9_cluster_credit_flags.rst`
-and the earlier ones. Every miss is listed with its figure in
-`signoff/pending`.
+What changed and what is open is in the records `runs/release_1.0.rst`
+(the release run: S17, S17e, C12, C12e), `runs/S16r-C10s_wide_wires_and_port_spacing.rst`
+(S16r, S16e3, C10s), `runs/C10-C11_cluster_placement_fixes.rst` and the
+earlier ones. Every miss is listed with its figure in `signoff/pending`.
 
 Closed or improved in this round:
 
-- Cluster netlist: sign-off finds C10e equivalent to its RTL, and every
-  gate-level run but the workload (1,999, below) passes on its netlist. C9's
-  wrong connection came from the scan reorder's chain-end walk, fixed in
-  `flow/lib/scan.tcl`; both levels were laid out again with it.
-- AHB-Lite timing: cells that global placement leaves over the sensor
-  keep-out now go to the side nearest their nets, and the slave's enable
-  logic no longer splits round it (C9: -85.1 ps into `u_ahb_slave/offset[7]`;
-  C10e: those paths meet).
-- South-edge pins stand six M7 tracks apart: the coupling between their
-  160 um wires had doubled their capacitance. Slew misses went from 11 pins
-  up to 457.5 ps to 5 up to 342.5 ps.
-- Clock: region buffers drive at most 24 loads and gate copies keep their
-  registers within 20 um; sign-off's clock check passes (C9: 69.1 ps of
-  clock slew at TT on 18 pins).
-- Both levels' routing layers stand in their configuration's floorplan
-  section: the floorplan stage stores them in the database, but its hash had
-  not read them, so a change there would not have rebuilt it.
-- Cluster routing is clean (C9: 1 marker at the keep-out), and the ECO
-  stage ran through on C10 (C9: no result in 7 attempts); it now falls back
-  to routing the whole block after a third DRT-1231 stop, which C10 did not
-  need.
+- Release 1.0: both levels built from a clean checkout into an empty build
+  folder, signed off there, the hand-off folder written by `make` (record
+  release_1.0; `doc/release_notes.rst`).
+- Slice routing and slew: the router read the slice's wide clock trunks at
+  the default width when it routed nets again in the ECO stage, so it put
+  them 24 nm from the trunks where 72 nm is needed; sign-off reads the
+  wires with each wide segment as a rectangle. The ECO stage now reads the
+  wires back that way before each routing round (9affc17). S16e3: routing
+  clean, no clearance rounds needed, and SIGNOFF PASS with 29 checks.
+- Cluster setup: the ingress credit counters placed at their flags' loads
+  (f5a038e) close the credit loop; C12e misses by 4.3 ps on 4 endpoints
+  (C10e: 32.6 ps on 37).
+- Cluster views: a port bounded only by a path delay (`rst_n`) keeps the
+  model's constraint (690e0a9); before it the release build's cluster
+  views stopped on FLW-0947.
 
 Open:
 
-- Cluster setup: -32.6 ps on 37 endpoints. 4 are in ingress 0's request
-  credit loop (-32.6 ps): the counters for far slices stood about 130 um from
-  the request buffer that reads their flags. Each counter is now placed at
-  its flag's loads after global placement; that reads -1.4 ps at global
-  routing (run C11b, the committed flow) but has not been routed. 33 run
-  from the AHB-Lite address inputs into the configuration's counter select
-  (`ahb_haddr[11]` to `u_config/count_select[13]`, -22.4 ps), where the
-  input's wire across the south slice row arrives with 340 ps of slew; the
-  flow's own final report, with its own extraction, had them met.
-- Cluster slew: 5 pins over the limit at SS, up to 342.5 ps, on south-edge
-  inputs (`ahb_haddr[4]`, `ahb_haddr[11]`, `ahb_hwdata[1]`, `ahb_hwdata[22]`,
-  `clk`) whose wires cross the south slice row on M7 from the SDC's BUFx2
-  driver.
-- Slice routing: 9 spacing markers on 5 nets, at the M4 and M5 pads of vias
-  from cells beside the clock trunks' wide wires, 24 nm from them where the
-  spacing table asks 72 nm. The ECO stage's clearance rule, obstruction band
-  and whole-block check (which now names exactly these nets) did not move
-  them; the router reads them as clean.
-- Cluster throughput: the workload run reads 1,999 (39,999 accepts in 20,000
-  cycles, seed 1) against 2,000. In the lost cycle a run of requests for one
-  far slice filled that slice's input and then the 15-entry ingress buffer.
-  The bench sends each slice's requests on one port only, so that the
-  checker sees every lookup in order. While the workload run fails,
-  sign-off cannot judge the cluster's mutants, coverage, power or IR drop.
+- Cluster setup: -4.3 ps on 4 endpoints from the AHB-Lite address inputs
+  into `u_config/count_select`, whose clock arrives through its gate about
+  94 ps before the reference register of the input budget (SS, early
+  against late).
+- Cluster slew: 6 south-edge AHB-Lite input pins over the limit, up to
+  361.6 ps; their wires run up M7 across the south slice row on adjacent
+  tracks. Port nets across a slice row now keep two free M7 tracks on each
+  side (8e03357); on a copy of C10e this took the misses from 5 to 1, and
+  the one left (`clk` beside `rst_n`) is covered by the same change. Not
+  yet through a layout.
+- Cluster routing: one M3 spacing marker between `temp_code[7]` and the
+  corner of the sensor keep-out's routing blockage, which the router did
+  not clear in 60 iterations.
+- Slice in the release build: S17e fails electrical (5 pins up to
+  322.1 ps) and routing (9 markers) at sign-off, both from the ECO stage
+  before 9affc17; the fixed stage has not yet run in a build from a clean
+  checkout. The committed slice views are S16e3's, and a clean build lays
+  the slice out again, so sign-off's rebuilt check compares different
+  layouts (pending row).
+- Cluster throughput: the workload run reads 1,999 (39,999 accepts in
+  20,000 cycles, seed 1) against 2,000. In the lost cycle a run of requests
+  for one far slice filled that slice's input and then the 15-entry
+  ingress buffer. The bench sends each slice's requests on one port only,
+  so that the checker sees every lookup in order. While the workload run
+  fails, sign-off cannot judge the cluster's mutants, coverage, power or IR
+  drop.
 - Cluster size: 52,613 cells by sign-off's count against its ceiling of
   48,000.
 - The slice's mean clock latency (about 229 ps at SS in its views, against
@@ -140,7 +135,6 @@ Open:
   has no scan flop with an asynchronous pin.
 - The four-state check cannot tell the minimum reset from a shorter one,
   because the synchronizer stretches it.
-- The release run and the v1.0 tag are not done.
 
 ## Tools
 
