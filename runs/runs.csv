@@ -64,3 +64,11 @@ C10,sf_cluster,final (routed; GDS),c07d67e,-41.8,-175.9,-21.8,0,3,,73536,,detail
 C10e,sf_cluster,ECO (GDS),179fc92,-32.6,-69.7,-2.7,,0,14049.4,73688,82.6,384 Vt swaps and 152 hold buffers; 264 nets routed again to 0 markers; sign-off on 179fc92: SIGNOFF FAIL only on 4 stale pending rows (equiv rtl routing clocks pass); setup -32.6 (37) / hold met
 C11,sf_cluster,global route,f5a038e,-1.3,-7.6,,0,,,,,4 threads; credit counters at their flags' loads (470 cells); about 1030 hold buffers (46 min)
 C11b,sf_cluster,global route,3bc234a,-1.4,-5.7,,0,,,,,4 threads; from the floorplan with clock nets on M5 to M7; 1269 hold buffers (37 min); not routed
+S16r,sf_slice,5 nets routed again on a copy of S16e read back with wide segments as rectangles,9affc17,,,,,0,,,,3 threads; signoff --only routing: every item passes (record S16r-C10s)
+C10s,sf_cluster,142 port nets routed again on a copy of C10e with 0.160 um M7 spacing,8e03357,-32.6,,,,0,,,,4 threads; signoff --only parasitics slack electrical routing: slew misses 5 -> 1 (clk 326.3 ps); setup misses 37 -> 34
+S16e3,sf_slice,ECO (GDS) on S16's routed base,9affc17,4.8,0.0,1.6,,0,7492.4,46954,63.1,8 threads on 5 cores; wires read back through a DEF before each routing round; no clearance rounds; sign-off on 9649b8b: SIGNOFF PASS (29 passed)
+S17,sf_slice,final (routed; release run from a clean checkout),752caee,-72.7,-7310.7,-4.5,0,0,,46951,63.1,release run; 8 threads
+S17e,sf_slice,ECO (GDS; release run),752caee,4.8,0.0,1.0,,0,7492.2,46953,63.1,511 swaps (44 for hold); sign-off --release: SIGNOFF FAIL (27 passed; routing 9 markers; electrical 5 pins up to 322.1 ps)
+C12,sf_cluster,global route (release run),752caee,-1.4,,,0,,,,,8 threads; 1275 hold buffers (32 min); same figure as C11b on 4 threads
+C12,sf_cluster,final (routed; GDS; release run),752caee,-23.5,-344.4,-4.3,0,1,,72765,82.6,detailed route 93 min ending on 1 marker at the sensor keep-out
+C12e,sf_cluster,ECO (GDS; release run),752caee,-2.2,-4.9,1.5,,1,13970.2,72769,82.6,249 swaps (165 for hold) and 4 hold buffers; sign-off --release: setup -4.3 ps (4) / hold +6.8 ps; 6 slew pins up to 361.6 ps; 1 routing marker
