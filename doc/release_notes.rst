@@ -57,17 +57,24 @@ C12e); ``runs/signoff.csv`` holds the recorded figures.
 =================================== ======================== ========================
 Item                                Slice (S17e)             Cluster (C12e)
 =================================== ======================== ========================
-Verdict                             SIGNOFF FAIL, 27 pass    SIGNOFF FAIL (see below)
+Verdict                             SIGNOFF FAIL, 27 pass    SIGNOFF FAIL, 18 pass  
 Setup / hold, every mode and corner +4.32 ps / +5.09 ps      -4.3 ps on 4 endpoints /
                                                              +6.8 ps
 Slew over 320 ps at SS              5 pins, up to 322.1 ps   6 pins, up to 361.6 ps
 Routing markers                     9                        1
-LVS, equivalence                    pass                     pass
+LVS, DRC, equivalence               pass                     pass                    
 Cells                               46,953 routed            52,613 by sign-off's
                                                              count; 72,769 routed
 Power (TT)                          70.7 mW                  not judged (workload)
 Workload accepts per 1,000 cycles   --                       1,999 (required 2,000)
 =================================== ======================== ========================
+
+Flat timing of both levels (``make flat-timing``): functional SS setup
+-4.3 ps on the same 4 endpoints as sign-off, functional FF clean, scan
+shift met with 2 endpoints untimed; hold into the slices at least
++10.1 ps at FF. The alarm wire to every slice meets with at least
+150.4 ps of setup slack; the keep-out holds no cell and only the grid; all
+36 scan chains shift.
 
 4 Open items
 ============

@@ -139,6 +139,15 @@ the record run):
   run while the workload run fails; gatesim 22 of 24 (the workload run on
   both netlists).
 
+The drc check took 85 minutes (3 of 3 items pass). Verdict: SIGNOFF FAIL
+sf_cluster, 18 passed; failed bench, coverage, mutants, gatesim, size,
+routing, power, ir, slack, electrical, rebuilt, levels (the slice S17e
+fails), goals (no workload figure) and record (setup slack -4.292 ps
+against the record's -32.617 ps from C10e, beyond 2% of the period).
+Figures: synth_cells 57,103, die and core area 315,080 um2, cell area
+13,970 um2, wire 1,160,900 um, setup -0.004292 ns, hold +0.006815 ns,
+88,499 timed endpoints, 15 exceptions on 130 endpoints.
+
 The record run (``--record``, its own folder) was first killed by the
 kernel's out-of-memory handler when it ran beside the release run, a
 cluster experiment and the hand-off's parasitics (12.4 GB); the experiment
@@ -147,7 +156,26 @@ was stopped and the record run started again with 4 jobs.
 4 Own checks
 ============
 
-OWN_CHECKS
+``make own-checks`` in the clone after the cluster's sign-off had written
+its parasitics (started 22:43):
+
+- pass: check-floorplan-slice (14 items), check-floorplan-cluster (keep-out
+  with no cell in the halo, routing blocked over the sensor on M1 to M7,
+  189 south pins, 4 chains of 4,993), scan-sim-slice, scan-sim-cluster
+  (36 of 36 chains, 19,972 of 19,975 flops, 3 off chain by design),
+  check-vt-mix (SLVT 2.4% of the slice, 2.1% of the whole cluster),
+  xcheck, alarm-latency (alarm wire setup slack at least 150.4 ps, at
+  ``u_slice4/alarm``), and the fault targets check-floorplan-faults,
+  check-scan-faults, check-vt-faults, check-xcheck-faults and
+  check-alarm-faults, each failing as it must;
+- fail: flat-timing, in 3 of 4 sessions: func SS setup -4.3 ps on 4
+  endpoints (as sign-off), and shift at SS and FF met with 2 endpoints
+  untimed, as in C5 to C10; func FF clean; hold at least +6.0 ps flat,
+  into the slices at least +10.1 ps at FF, inside them as alone.
+
+The rest of the list (check-flat-faults onwards: ir-drop, the grid,
+sensor and views checks and their fault targets) was still running when
+this record was written; their results are not recorded here.
 
 5 Hand-off folder
 =================

@@ -40,9 +40,9 @@ their records are in `runs/`. The chip team's datasheet is
 The table gives each target against the latest measured figure and the run
 that made it. Timing rests on a typical-only SRAM view (10% derate), so every
 path through an SRAM is an estimate. Flow figures are the flow's own final
-report after extraction; sign-off figures are marked. Bench figures are from
-the cluster bench on the RTL of commit b111200 (registered credit flags;
-`make sim-cluster`).
+report after extraction; sign-off figures are marked. The release run is
+record `runs/release_1.0.rst` (tag `v1.0`, commit 690e0a9); its bench
+figures are sign-off's on the same RTL as commit b111200's.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -60,11 +60,11 @@ the cluster bench on the RTL of commit b111200 (registered credit flags;
 | Slice routing | clean | release run (S17e): 9 spacing markers beside the clock trunks' wide wires; S16e3: clean (the ECO now reads the wires back with the wide segments as rectangles, 9affc17) | signoff routing |
 | Cluster setup / hold | at least 0 | -4.3 ps on 4 endpoints, all from `ahb_haddr` into `u_config/count_select` (0.0115 ns in all) / hold met in every mode and corner; the ingress credit loop meets (C10e: -32.6 ps on 37) | signoff slack, release run (C12e) |
 | Cluster slew | Liberty limits | 6 pins over 320 ps at SS, worst 361.6 ps (`input441/A`), south-edge AHB-Lite inputs whose wires cross the south slice row on adjacent M7 tracks; on a copy of C10e routed again with two free tracks each side, 1 pin (record S16r-C10s) | signoff electrical, release run (C12e) |
-| Flat timing, both levels, both modes | clean | flat equals sign-off: func SS setup -32.6 ps on 37 (credit loop and `ahb_haddr` inputs), func FF clean, hold into the slices at least +11.9 ps (C9: +1.7), inside them as alone (+1.6 ps); shift meets setup and hold with 2 endpoints untimed | `make flat-timing` on S16e and C10e |
+| Flat timing, both levels, both modes | clean | func SS setup -4.3 ps on the same 4 endpoints as sign-off, func FF clean, hold into the slices at least +10.1 ps at FF and inside them as alone; shift meets setup and hold with 2 endpoints untimed | `make flat-timing` in the release run (S17e and C12e) |
 | Cluster routing | clean | 1 spacing marker on M3 between `temp_code[7]` and the sensor keep-out's blockage corner (C10e: clean) | signoff routing, release run (C12e) |
-| Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` 15 of 15; `make scan-sim-cluster` 36 chains shift | run C10e (with `CHECK_CLUSTER_ODB` and `SCAN_CLUSTER_ODB` set to its database) |
-| SLVT share | at most 25% | slice 2.5% (S16e2); top 1.5% (C10e) | flow reports |
-| Sign-off | SIGNOFF PASS | slice S16e2: SIGNOFF OPEN, 27 checks pass, routing open (9 markers); cluster C10e: SIGNOFF FAIL only on four pending rows written for C9 whose checks now pass (equiv, rtl, routing, clocks; rows removed), 16 checks pass besides (lvs, drc, macros, crossings, sdc, constrained ...), open slack, electrical, size, levels and the workload-bound checks | `signoff run --record` on 179fc92 (both; cluster with `-D final=`, `results=` and `slice=` naming C10e's and S16e's files); `runs/signoff.csv` |
+| Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` passes (no cell in the halo, routing blocked over the sensor on M1 to M7); `make scan-sim-cluster` 36 of 36 chains shift | release run (C12e) |
+| SLVT share | at most 25% | slice 2.4%, whole cluster 2.1% | `make check-vt-mix`, release run |
+| Sign-off | SIGNOFF PASS | release run: slice S17e SIGNOFF FAIL (27 pass; electrical, routing), cluster C12e SIGNOFF FAIL (18 pass, drc and lvs among them); S16e3 (the slice's fixed ECO on S16's base): **SIGNOFF PASS** (29 pass) | `signoff run --release` in the release clone (690e0a9); S16e3 on 9649b8b; `runs/signoff.csv` |
 
 ## Status
 
