@@ -173,9 +173,22 @@ its parasitics (started 22:43):
   untimed, as in C5 to C10; func FF clean; hold at least +6.0 ps flat,
   into the slices at least +10.1 ps at FF, inside them as alone.
 
-The rest of the list (check-flat-faults onwards: ir-drop, the grid,
-sensor and views checks and their fault targets) was still running when
-this record was written; their results are not recorded here.
+- check-flat-faults: flat timing stopped on every bad input, as it must.
+- fail: ir-drop at the estimated load: VDD top 2.33% against its 2.0%
+  share and slice plus top 3.06% against 3%; VSS 1.58% and 2.31%; the
+  slice 0.73% (G1 on a copy of C3 had 1.78% and 1.83% for the top). The
+  worst VDD path ends in 5.18 um of M2 to a slice pin, 5.85 mV of its
+  drop. Not yet analysed further.
+- pass: check-grid-widths (29,421 M6, 41,238 M7 and 31,395 M8 supply
+  shapes within the maximum widths), check-sensor-views.
+- fail: check-views, as in the pending rows: the slice's views (S17e) 203,
+  182 and 98 figures outside the tolerance at SS, TT and FF, outputs' earliest
+  arrival up to 98.7 ps before the view's figure; the cluster's views
+  (C12e) 826 at SS, earliest output arrival up to 174.5 ps before the
+  figure.
+
+check-ir-faults and the cluster's TT and FF views had not ended when this
+record was written; their results are not recorded here.
 
 5 Hand-off folder
 =================
