@@ -94,6 +94,9 @@ Each has a row in ``signoff/pending`` with its figure and run.
 - The slice views committed for CI differ from the views that the release
   build wrote (sign-off's rebuilt check).
 - The views' output arcs differ from the routed databases (check-views).
+- IR drop at the estimated load (the project's check, since sign-off's
+  needs the workload run): VDD 2.33% at the top against its 2.0% share,
+  3.06% with the slice against 3%.
 
 5 Fixed after the release build
 ===============================

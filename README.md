@@ -121,6 +121,10 @@ Open:
   drop.
 - Cluster size: 52,613 cells by sign-off's count against its ceiling of
   48,000.
+- IR drop: sign-off cannot judge it while the workload run fails; the
+  project's `make ir-drop` on C12e at the estimated load reads VDD 2.33%
+  at the top against its 2.0% share and 3.06% with the slice against 3%
+  (G1 on a copy of C3: 1.78%), not yet analysed further.
 - The slice's mean clock latency (about 229 ps at SS in its views, against
   200 ps).
 - Sign-off's crossing check reads the sensor's alarm as timed, since its view
