@@ -151,7 +151,16 @@ Figures: synth_cells 57,103, die and core area 315,080 um2, cell area
 The record run (``--record``, its own folder) was first killed by the
 kernel's out-of-memory handler when it ran beside the release run, a
 cluster experiment and the hand-off's parasitics (12.4 GB); the experiment
-was stopped and the record run started again with 4 jobs.
+was stopped and the record run started again with 4 jobs, and was killed
+once more (23:05) beside the release run's drc, the own checks and CI. It
+was then run with ``--only lock,design,size,placement,parasitics,slack,
+corners,exceptions,routing`` and 3 jobs (23:15 to 00:00), which wrote 11
+figures to ``runs/signoff.csv`` (setup -0.004292 ns, hold +0.006815 ns,
+cell area 13,970.2 um2, wire 1,160,880 um, 57,103 cells at synthesis, 15
+exceptions on 130 endpoints); the slice's figures there come from its
+record run (47 minutes, 17 figures). The cluster's figures of checks left
+out of that run (bench, power) stay those recorded before, since the
+workload run gives none.
 
 4 Own checks
 ============

@@ -3,32 +3,32 @@ sf_cluster,bench_cycles,25501
 sf_cluster,bench_dac_uniform_accepts_per_kcycle,2000
 sf_cluster,bench_dac_west_accepts_per_kcycle,1964
 sf_cluster,bench_far_min_slice_per_kcycle,546
-sf_cluster,cell_area_um2,14049.4
+sf_cluster,cell_area_um2,13970.2
 sf_cluster,core_area_um2,315075
 sf_cluster,die_area_um2,315075
 sf_cluster,excepted_endpoints,130
 sf_cluster,exceptions,15
-sf_cluster,hold_slack_ns,0.003032
+sf_cluster,hold_slack_ns,0.006815
 sf_cluster,max_delays_ns,1.237
 sf_cluster,period_ns,0.937
-sf_cluster,setup_slack_ns,-0.032617
+sf_cluster,setup_slack_ns,-0.004292
 sf_cluster,synth_cells,57103
 sf_cluster,timed_endpoints,88503
-sf_cluster,wire_length_um,1.16253e+06
+sf_cluster,wire_length_um,1.16088e+06
 sf_slice,bench_cycles,6832
 sf_slice,bench_lookup_latency_max,6
 sf_slice,bench_one_bank_lookups_per_kcycle,500
 sf_slice,bench_slice_lookups_per_kcycle,500
 sf_slice,bench_two_bank_lookups_per_kcycle,911
-sf_slice,cell_area_um2,7492.43
+sf_slice,cell_area_um2,7492.22
 sf_slice,core_area_um2,29857.8
 sf_slice,die_area_um2,30616
 sf_slice,excepted_endpoints,0
 sf_slice,exceptions,4
-sf_slice,hold_slack_ns,0.001638
+sf_slice,hold_slack_ns,0.005086
 sf_slice,period_ns,0.937
-sf_slice,power_mw,70.7337
-sf_slice,setup_slack_ns,0.004069
+sf_slice,power_mw,70.7382
+sf_slice,setup_slack_ns,0.00432
 sf_slice,synth_cells,36882
 sf_slice,timed_endpoints,39380
-sf_slice,wire_length_um,522275
+sf_slice,wire_length_um,522330
