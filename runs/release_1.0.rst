@@ -193,11 +193,13 @@ its parasitics (started 22:43):
 - fail: check-views, as in the pending rows: the slice's views (S17e) 203,
   182 and 98 figures outside the tolerance at SS, TT and FF, outputs' earliest
   arrival up to 98.7 ps before the view's figure; the cluster's views
-  (C12e) 826 at SS, earliest output arrival up to 174.5 ps before the
-  figure.
+  (C12e) 826, 891 and 891 at SS, TT and FF, earliest output arrival up
+  to 174.5 ps before the figure at SS.
+- check-ir-faults, check-grid-faults, check-sensor-faults and
+  check-views-faults: every bad input fails, as it must.
 
-check-ir-faults and the cluster's TT and FF views had not ended when this
-record was written; their results are not recorded here.
+``make own-checks`` ended at 00:00 with EXIT 2: of its 22 targets,
+flat-timing, ir-drop and check-views failed, the rest passed.
 
 5 Hand-off folder
 =================
