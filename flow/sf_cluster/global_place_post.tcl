@@ -31,7 +31,11 @@ create_blockage -region [lmap value [cluster::placement_keepout] { expr {$value 
 # sign-off). Each such cell goes instead to the side of the keep-out nearest
 # to the pins of its nets that lie outside it, in two passes so that cells
 # joined to each other follow the first ones; nets of more than 32 pins do
-# not count.
+# not count. A macro on such a net counts at its pin: counted at its middle,
+# the sensor drew its output registers to the side below the keep-out, though
+# its pins face west, and in run C12 the wire of temp_code[7] ran from below
+# along the keep-out's bottom edge to the west strip, and its via beside the
+# M3 blockage's edge stayed a spacing marker through routing and the ECO.
 proc cluster::keepout_sides { } {
   variable block
   lassign [placement_keepout] x0 y0 x1 y1
@@ -69,9 +73,16 @@ proc cluster::keepout_sides { } {
           if { $peer == $inst || ($pass == 1 && [lsearch -exact $inside $peer] >= 0) } {
             continue
           }
-          lassign [$peer getLocation] px py
-          set sx [expr {$sx + $px + [[$peer getMaster] getWidth] / 2}]
-          set sy [expr {$sy + $py + [[$peer getMaster] getHeight] / 2}]
+          if { [[$peer getMaster] isBlock] } {
+            # a macro counts at its pin, not at its middle
+            lassign [$other getAvgXY] found px py
+          } else {
+            lassign [$peer getLocation] px py
+            set px [expr {$px + [[$peer getMaster] getWidth] / 2}]
+            set py [expr {$py + [[$peer getMaster] getHeight] / 2}]
+          }
+          set sx [expr {$sx + $px}]
+          set sy [expr {$sy + $py}]
           incr n
         }
         foreach bterm [$net getBTerms] {
