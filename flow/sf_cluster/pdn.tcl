@@ -17,6 +17,14 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The first pair, at 0.3 um, lies under the west mesh-port pins, which leave
+# no room for its stacks down to M2: the cells at the west end of the spine
+# drew their current along 5.6 um of the M2 rails from the pair at 5.7 um,
+# which gave 8.8 of the top's 14.7 mV of VDD drop at output1190 (make ir-drop
+# on the release run's C12e: 2.33% against the 2.0% share). A pair at 2.7 um,
+# 2.2 um from the pins' ends as the last pair stands from the east pins,
+# halves that run.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7 -number_of_straps 1
 
 # ---------------------------------------------------------------- M8
 # M8 runs over the whole die, slices included, and ties every M9 strap to
