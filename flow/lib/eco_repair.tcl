@@ -833,8 +833,27 @@ proc eco_route { touched round } {
       }
       break
     }
+    # Two passes over the markers' nets did not clear them: every net loses
+    # its wires and the block is routed whole from this round's global
+    # routes, once. A second clean build of the slice (S17d, whose routed
+    # base differs from S17's in repair's net names) left 53 markers in the
+    # crowded corner around a new load-splitting buffer, unchanged over both
+    # passes.
     if { $pass > 2 } {
-      utl::error FLW 930 "ECO repair: detailed routing left $markers markers, the route stage $base_markers ([file tail $drc_file])."
+      if { $whole } {
+        utl::error FLW 930 "ECO repair: detailed routing left $markers markers, the route stage $base_markers ([file tail $drc_file])."
+      }
+      set freed 0
+      foreach net [$block getNets] {
+        if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+      utl::warn FLW 1020 "ECO repair: $markers markers left after two passes over their nets (the route stage $base_markers); all $freed routed nets lose their wires and the block is routed whole."
+      set whole 1
+      detailed_route -output_drc $drc_file -verbose 1
+      continue
     }
     set freed 0
     foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
