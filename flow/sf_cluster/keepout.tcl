@@ -34,6 +34,19 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   $obstruction setExceptPGNetsObstruction
 }
 
+# On the pin layers the west strip is open only beside the sensor itself, not
+# in the halo below and above it. Open over the keep-out's whole height, its
+# M4 tracks drew other nets in from below, which could reach them only
+# through a via at the blockage's bottom edge: run C14's routing ended on 4
+# markers there (two M3 shorts with the blockage, M3 and M5 spacing), all on
+# configuration nets.
+foreach layer_name [lsort -unique $pin_layers] {
+  foreach {low high} [list $y0 [$sensor_box yMin] [$sensor_box yMax] $y1] {
+    set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer_name] $x0 $low $pin_edge $high]
+    $obstruction setExceptPGNetsObstruction
+  }
+}
+
 # No cell may stand in the halo. Rows stop short of the sensor, but in run C3
 # detailed placement still put 117 configuration cells inside the keep-out.
 # The blockage reaches one row below and above the keep-out
