@@ -73,3 +73,6 @@ C12,sf_cluster,global route (release run),752caee,-1.4,,,0,,,,,8 threads; 1275 h
 C12,sf_cluster,final (routed; GDS; release run),752caee,-23.5,-344.4,-4.3,0,1,,72765,82.6,detailed route 93 min ending on 1 marker at the sensor keep-out
 C12e,sf_cluster,ECO (GDS; release run),752caee,-2.2,-4.9,1.5,,1,13970.2,72769,82.6,249 swaps (165 for hold) and 4 hold buffers; sign-off --release: setup -4.3 ps (4) / hold +6.8 ps; 6 slew pins up to 361.6 ps; 1 routing marker
 S17e2,sf_slice,ECO (GDS) of 9affc17 on S17 (the release run's routed slice),ecaaa09,4.9,0.0,0.9,,0,7492.2,46953,63.1,8 threads; 1 slew swap and 44 hold swaps (511 in all); 2 routing rounds (138 and 2 nets); sign-off on ecaaa09: SIGNOFF PASS (29 passed; setup +4.90 ps / hold +3.78 ps)
+S17d,sf_slice,second clean build to the routed base and ECO (stopped),974ab30,,,,0,53,,,,8 threads; 3_place.odb equal to S17's; differs from the clock tree on; ECO stopped on 53 markers (FLW-0930); again on 5874228 after routing the whole block
+C14,sf_cluster,global route,ecaaa09,-0.2,,,0,,,,,8 threads; 1500 hold buffers; against S17e2's views; port spacing on 147 nets
+C14,sf_cluster,final (routed; GDS),ecaaa09,-7.1,-13.2,-2.1,0,4,14095.1,76783,82.6,detailed route 66 min ending on 4 markers at the keep-out's west pin strip; setup misses all in ingress 0's credit loop

@@ -1,0 +1,172 @@
+.. ==========================================================================
+.. S17e2-C14_clean_slice_and_cluster_fixes.rst: the fixed slice ECO on the
+.. release build's slice, a second clean slice build, and the cluster laid
+.. out against it
+.. ==========================================================================
+
+==========================================================
+Slice S17e2, second clean slice build S17d, cluster C14
+==========================================================
+
+The release run's slice S17 is what a build from a clean checkout makes,
+and the slice's flow has not changed since except in its ECO stage. Its
+ECO stage was run again with the fix of 9affc17 (S17e2), its views were
+committed, and the cluster was laid out against them with the fixes that
+the release run's misses called for (C14). A second build of the slice
+from synthesis in a fresh clone (S17d) tested whether a clean build gives
+the same slice.
+
+1 Slice S17e2
+=============
+
+The release clone (``/work/release`` here, build folder of its own) was
+moved to commit f5bf390 and ``make FLOW_CORES=8 slice-abstract`` run: only
+the ECO stage and the views were due (``make flow-hashes``: sf_slice eco:
+inputs changed). Stage log (``6_0_eco_repair.log``):
+
+- 511 Vt swaps (1 for slew, 44 for hold), hold WNS 1.1 ps, no pin within
+  5% of the slew limit after one load split on each of two ingress nets;
+- routing round 1: 138 nets, wires read back with 211 rectangles over wide
+  segments (FLW-1016); round 2: 2 nets (a driver sized for slew); 0
+  markers after each;
+- flow figures after the stage: setup +4.90 ps, hold +0.92 ps, no slew or
+  capacitance misses, 46,953 cells, 63.1% utilization.
+
+The views (``views/sf_slice``, commit ecaaa09) differ from S16e3's in the
+three Liberty files; the LEF is identical.
+
+``signoff run signoff/sf_slice.toml -j 4`` in the clone on commit ecaaa09
+(85 minutes beside the cluster's layout and the S17d build):
+
+**SIGNOFF PASS sf_slice: 29 passed**; not applicable: frozen, antenna,
+rebuilt, levels, faults.
+
+=================================== ==================
+Figure (sign-off)                   S17e2
+=================================== ==================
+Setup, worst (func SS)              +4.90 ps
+Hold, worst (func FF)               +3.78 ps
+Clock latency (SS), skew            245.5 ps, 87.5 ps
+Port skew                           42.4 ps
+Clock slew                          57.4 ps
+Power (TT, workload)                70.7 mW
+IR drop                             0.59%
+Placed cells, cell area             46,953, 7,492.2 um2
+Wire, vias                          522,335 um, 594,903
+Router violations, DRC              0, 0
+=================================== ==================
+
+2 Second clean build of the slice (S17d)
+========================================
+
+A fresh clone of commit 974ab30 with an empty build folder,
+``make FLOW_CORES=8 slice-abstract`` (niced, beside the other runs).
+
+- Synthesis to placement gave the same database as the release run's S17
+  (``3_place.odb`` byte for byte).
+- The clock-tree stage's log shows the same figures line for line as S17's,
+  but its database differs, and so do the final netlist's net names (372
+  lines of ``diff`` on ``6_final.v``, such as ``net10589`` against
+  ``net10609``) and the final report (clock skew at hold 150.30 against
+  149.82 ps). The flow is therefore not bit-reproducible from the clock
+  tree on, and a clean build makes a slice slightly different from S17.
+- The ECO stage of commit 974ab30 stopped: routing round 1 (161 nets)
+  stopped once on DRT-1231, and the second attempt ended on 53 markers (13
+  shorts, 12 end-of-line keep-outs, 9 spacing, 15 rechecks and others)
+  around a load-splitting buffer at the east end of the egress queue; two
+  passes over the markers' nets left 53 (FLW-0930).
+
+The stage now routes the whole block once from the round's global routes
+before it stops on markers (commit 5874228), as it already did after
+repeated DRT-1231 stops. S17d's ECO stage was run again with it (commit
+5874228): the same round stopped once on DRT-1231, the two passes left 53
+markers, the block was routed whole (20,644 violations after the first
+iteration), and it ended on the same 53 markers, of the same types, on the
+same nets (net9780 13 times, VSS 10, ``u_egress.u_dac.u_queue/net18301``
+7, ``u_ingress/u_in1/net9476`` 5, ...). The markers do not come from the
+incremental routing, then, but from the database that the ECO's edits
+left; the cause was not found in this session. The fallback stays in the
+stage, since it is what the stage already did after DRT-1231 stops, but it
+did not clear these markers.
+
+What this means for a build from a clean checkout: the slice's flow is not
+bit-reproducible from the clock tree on, and on one of two builds of the
+same commit its ECO stage stops (FLW-0930). A clean ``make signoff`` can
+therefore stop at the slice's ECO stage, and, where it does not, its slice
+views differ from the committed S17e2 views by as much as the two routed
+bases differ, which sign-off's rebuilt check compares (Liberty within 1% or
+0.5 ps, LEF exactly).
+
+3 Cluster C14
+=============
+
+``make FLOW_CORES=8 cluster-abstract`` in the release clone on commit
+ecaaa09, from synthesis, against S17e2's views. The changes since the
+release run's C12 that act on the layout:
+
+- port nets across a slice row keep two free M7 tracks each side (8e03357;
+  147 nets, FLW-1017);
+- cells leaving the keep-out after global placement count a macro at its
+  pin (8e6b3bb; FLW-1008: 78 cells, 44 below, 11 above, 22 west, 1 east,
+  against C12's 47, 11, 19, 1);
+- a spine M5 pair 2.7 um from the west edge (974ab30).
+
+Not in C14: the move of the sensor's pin cells out of the rows beside the
+keep-out before global routing (a1be0ec), since the routing stage had
+started before it, and the keep-out's pin strip blocked below and above the
+sensor (91e4aee), which C14's markers called for.
+
+Stages (8 threads): synthesis to the clock tree 21 minutes; global
+routing 42 minutes with 1,500 hold buffers and -0.174 ps of setup slack
+(C12: 1,275, -1.396 ps); detailed routing 66 minutes (C12: 93), ending on
+4 markers.
+
+============================== ================== ==================
+Flow's final report (SS)       C12                C14
+============================== ================== ==================
+Setup                          -23.5 ps on 30     -7.1 ps on 5
+Worst setup paths              credit loop and    ingress 0's credit
+                               AHB-Lite inputs    loop only
+Routing markers                1                  4
+Cells, utilization             72,765, 82.6%      76,783, 82.6%
+============================== ================== ==================
+
+Routing: the 4 markers stand at the bottom edge of the keep-out's west
+pin strip (x 393.7 to 394.9 um, y 169.9 to 170.05 um): M3 shorts with the
+blockage on ``net5051`` and ``net3065``, M3 spacing on
+``decode_offset[0]``, M5 spacing on ``u_config/_0002_``. None of them is a
+sensor net: the strip is open on M4 over the keep-out's whole height, and
+the router led configuration nets from cells below the keep-out into its
+M4 tracks through vias at the blockage's edge. The temp_code[7] marker of
+C12 is gone, but the gate that caused it (``u_sensor_if/_188_``) still
+stood below the keep-out. Commit 91e4aee blocks the strip on M4 below and
+above the sensor. A test of it on a copy of C14's routed database (the
+new blockage, the 192 nets with wires within 1 um of it routed again, 4
+threads) stopped on DRT-1231 at ``u_ingress1/u_req_buffer/g_entry[4].
+entry_slice[0]$_DFF_P_/SE`` before it counted markers.
+
+ECO stage (commit 5874228 in the clone, moved there before the stage
+started): 166 Vt swaps (36 for slew, 78 for hold), hold WNS 6.8 ps, 28
+slew pins left after the swaps; routing round 1 (4 nets) stopped three
+times on DRT-1231 at scan-enable pins of ``u_ingress1`` (the same pin as
+in C9's ECO), and the stage then routed the whole block (FLW-1009).
+RESULT-C14-ECO
+
+4 Method notes
+==============
+
+- The release clone was moved from ecaaa09 to 5874228 before C14's ECO
+  stage started, so that the stage ran with the whole-block fallback. This
+  also brought a1be0ec (route_pre.tcl), which C14's routing did not use: in
+  the clone, ``make`` now lists C14's routing stage as due.
+- ``make FLOW_CORES=2 slice-final-image`` in the clone, run by mistake with
+  another thread count, took every slice stage's hash as changed and ran
+  synthesis to placement again before it was stopped in the clock-tree
+  stage; ``3_place.odb`` came out byte for byte as before (and as S17d's).
+  The hash files were written again for 8 threads (``make flow-hashes``)
+  and the dates of the slice's hash and stamp files set back to their
+  order before, so that the slice's later stages and views, which were not
+  touched, stay current. S17e2 was made by the ECO stage of 9affc17; the
+  fallback of 5874228 acts only where markers remain, which they did not.
+- S17d ran niced beside the other runs, its ECO attempts on commits 974ab30
+  and 5874228.

@@ -13,26 +13,28 @@ box. It is built on ASAP7 for 1.067 GHz (0.937 ns) at SS, 0.63 V, 100 C.
 The routed cluster of the release run (C12 with its ECO stage, C12e) is
 shown above: eight slices in two rows, the spine with the top's logic, the
 sensor at its middle, and the south-edge AHB-Lite and scan nets crossing the
-south row on M7. The routed slice S16e3, the one that signs off, is in
-`doc/images/slice_final.png`.
+south row on M7. The routed slice S17e2, the one that signs off and whose views are
+committed, is in `doc/images/slice_final.png`.
 
 The design is **not signed off**. Release 1.0 (tag `v1.0`, commit 690e0a9;
 `doc/release_notes.rst`, record `runs/release_1.0.rst`) was built by
 `make` from a clean checkout into an empty build folder and signed off
-there: the slice S17e and the cluster C12e both end in SIGNOFF FAIL. The
-slice's misses (5 slew pins up to 322.1 ps, 9 spacing markers beside its
-clock trunks) come from its ECO stage, which was fixed after the release
-build (9affc17): S16e3, that stage run on S16's routed base, is the first
-slice to reach **SIGNOFF PASS** (29 checks). The cluster C12e misses setup
-by 4.3 ps on 4 AHB-Lite endpoints (C10e: 32.6 ps on 37), 6 south-edge input
-pins over the slew limit (fix committed in 8e03357, measured on a copy of
-C10e, not yet laid out), one routing marker at the sensor keep-out, its
-cell ceiling, and the workload's 2,000 accepts per 1,000 cycles (1,999),
-which also leaves mutants, coverage, power and IR drop unjudged. The
-specification is `doc/plan.rst` and `doc/interface.rst`; the review
-findings and what covers them are in `doc/design_review.rst`; runs and
-their records are in `runs/`. The chip team's datasheet is
-`doc/integration.rst`, with the slice's port budgets in
+there: the slice S17e and the cluster C12e both end in SIGNOFF FAIL. Since
+then the slice's fixed ECO stage has run on the release build's routed
+slice: **S17e2 signs off (SIGNOFF PASS, 29 checks, commit ecaaa09)**, and
+its views are the committed `views/sf_slice`. The cluster C14, laid out
+against them with the port-net spacing and grid changes, was in its ECO
+stage when these figures were written (record
+`runs/S17e2-C14_clean_slice_and_cluster_fixes.rst`). A second clean build
+of the slice (S17d) showed that the flow is not bit-reproducible from the
+clock tree on and that its ECO stage can stop on routing markers, so a
+clean `make signoff` is not yet shown to give the committed slice. The
+cluster also misses its cell ceiling and the workload's 2,000 accepts per
+1,000 cycles (1,999), which leaves mutants, coverage, power and IR drop
+unjudged by sign-off. The specification is `doc/plan.rst` and
+`doc/interface.rst`; the review findings and what covers them are in
+`doc/design_review.rst`; runs and their records are in `runs/`. The chip
+team's datasheet is `doc/integration.rst`, with the slice's port budgets in
 `doc/slice_budgets.rst`.
 
 ## Targets and measured figures
@@ -51,67 +53,69 @@ figures are sign-off's on the same RTL as commit b111200's.
 | Cluster accepts per 1,000 cycles | at least 2000 | 1,999 in the workload mix over the last 20,000 of 40,000 cycles (seed 1; open, see Status); 2,000 for one ReadShared hit a cycle per port on uniformly hashed lines; 1,964 with every line in one half | `sf_cluster_tb +test=workload`, `+test=hits` |
 | Far-half slice rate | at least 500 per slice | 546 | `sf_cluster_tb +test=far` |
 | Alarm to every slice's accept gate | at most 5 cycles | 4 edges; 5 when the first synchronizer stage resolves late | `make alarm-latency-sim` on the RTL of f150c01 |
-| Slice cells | about 25,000 (about 37,000 after the plan's section 10.1) | 46,953 routed in the release run (S17e), 46,954 in S16e3, 8 SRAMs included, at VB_DEPTH 12 | flow reports |
+| Slice cells | about 25,000 (about 37,000 after the plan's section 10.1) | 46,953 routed (S17e2, as in the release run's S17e), 8 SRAMs included, at VB_DEPTH 12; 36,882 at synthesis | signoff size, S17e2 |
 | Top's own cells | about 16,000 (about 36,000 after section 10.1); sign-off's ceiling 48,000 | 52,613 by sign-off's count (buffers and ties aside); 72,769 routed | signoff size, release run (C12e) |
 | Slice starting utilization | 56% | 56.0% (core 198.18 x 150.66 um) | runs/S9 |
 | Die outline | about 2:1, at most 315,500 um2 | 829.4 x 379.9 um (315,075 um2), 2.18:1 | runs/C4 |
-| Slice setup / hold, routed | at least 0 | release run (S17e): +4.32 ps / +5.09 ps; S16e3: +4.60 ps / +1.68 ps; every mode and corner (36 of 36) | signoff slack |
-| Slice slew and capacitance | Liberty limits | release run (S17e): 5 pins over 320 ps at SS, worst 322.1 ps, on one net that its ECO routed again beside the clock trunks; S16e3: pass | signoff electrical |
-| Slice routing | clean | release run (S17e): 9 spacing markers beside the clock trunks' wide wires; S16e3: clean (the ECO now reads the wires back with the wide segments as rectangles, 9affc17) | signoff routing |
-| Cluster setup / hold | at least 0 | -4.3 ps on 4 endpoints, all from `ahb_haddr` into `u_config/count_select` (0.0115 ns in all) / hold met in every mode and corner; the ingress credit loop meets (C10e: -32.6 ps on 37) | signoff slack, release run (C12e) |
-| Cluster slew | Liberty limits | 6 pins over 320 ps at SS, worst 361.6 ps (`input441/A`), south-edge AHB-Lite inputs whose wires cross the south slice row on adjacent M7 tracks; on a copy of C10e routed again with two free tracks each side, 1 pin (record S16r-C10s) | signoff electrical, release run (C12e) |
+| Slice setup / hold, routed | at least 0 | S17e2: +4.90 ps / +3.78 ps, every mode and corner (36 of 36); release run (S17e): +4.32 ps / +5.09 ps | signoff slack, S17e2 on ecaaa09 |
+| Slice slew and capacitance | Liberty limits | S17e2: pass (13 of 13); release run (S17e): 5 pins over 320 ps at SS, worst 322.1 ps, from its ECO before 9affc17 | signoff electrical |
+| Slice routing | clean | S17e2: clean (6 of 6), drc clean; release run (S17e): 9 markers beside the clock trunks, from its ECO before 9affc17 | signoff routing and drc |
+| Cluster setup / hold | at least 0 | release run (C12e, sign-off): -4.3 ps on 4 endpoints, all from `ahb_haddr` into `u_config/count_select`, hold met in every mode and corner; C14 after routing (flow's final report, before its ECO): -7.1 ps on 5, all in ingress 0's credit loop | signoff slack, release run; C14 flow report |
+| Cluster slew | Liberty limits | release run (C12e): 6 pins over 320 ps at SS, worst 361.6 ps (`input441/A`), south-edge AHB-Lite inputs on adjacent M7 tracks; C14 routed with two free tracks each side of every port net across a slice row, not yet signed off | signoff electrical, release run (C12e) |
 | Flat timing, both levels, both modes | clean | func SS setup -4.3 ps on the same 4 endpoints as sign-off, func FF clean, hold into the slices at least +10.1 ps at FF and inside them as alone; shift meets setup and hold with 2 endpoints untimed | `make flat-timing` in the release run (S17e and C12e) |
-| Cluster routing | clean | 1 spacing marker on M3 between `temp_code[7]` and the sensor keep-out's blockage corner (C10e: clean) | signoff routing, release run (C12e) |
+| Cluster routing | clean | C14: 4 markers at the bottom edge of the keep-out's west pin strip (configuration nets led into its M4 tracks; fix 91e4aee not laid out); release run (C12e): 1 marker on `temp_code[7]` at the same edge | C14 routing stage; signoff routing, release run |
 | Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` passes (no cell in the halo, routing blocked over the sensor on M1 to M7); `make scan-sim-cluster` 36 of 36 chains shift | release run (C12e) |
 | SLVT share | at most 25% | slice 2.4%, whole cluster 2.1% | `make check-vt-mix`, release run |
-| Sign-off | SIGNOFF PASS | release run: slice S17e SIGNOFF FAIL (27 pass; electrical, routing), cluster C12e SIGNOFF FAIL (18 pass, drc and lvs among them); S16e3 (the slice's fixed ECO on S16's base): **SIGNOFF PASS** (29 pass) | `signoff run --release` in the release clone (690e0a9); S16e3 on 9649b8b; `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | slice S17e2: **SIGNOFF PASS** (29 pass); release run: slice S17e SIGNOFF FAIL (27 pass), cluster C12e SIGNOFF FAIL (18 pass, drc and lvs among them); cluster C14 not yet signed off | `signoff run` in the release clone (S17e2 on ecaaa09; release run on 690e0a9); `runs/signoff.csv` |
 
 ## Status
 
-What changed and what is open is in the records `runs/release_1.0.rst`
-(the release run: S17, S17e, C12, C12e), `runs/S16r-C10s_wide_wires_and_port_spacing.rst`
-(S16r, S16e3, C10s), `runs/C10-C11_cluster_placement_fixes.rst` and the
-earlier ones. Every miss is listed with its figure in `signoff/pending`.
+What changed and what is open is in the records
+`runs/S17e2-C14_clean_slice_and_cluster_fixes.rst` (S17e2, S17d, C14),
+`runs/release_1.0.rst` (the release run: S17, S17e, C12, C12e),
+`runs/S16r-C10s_wide_wires_and_port_spacing.rst` (S16r, S16e3, C10s) and
+the earlier ones. Every miss is listed with its figure in
+`signoff/pending`.
 
 Closed or improved in this round:
 
-- Release 1.0: both levels built from a clean checkout into an empty build
-  folder, signed off there, the hand-off folder written by `make` (record
-  release_1.0; `doc/release_notes.rst`).
-- Slice routing and slew: the router read the slice's wide clock trunks at
-  the default width when it routed nets again in the ECO stage, so it put
-  them 24 nm from the trunks where 72 nm is needed; sign-off reads the
-  wires with each wide segment as a rectangle. The ECO stage now reads the
-  wires back that way before each routing round (9affc17). S16e3: routing
-  clean, no clearance rounds needed, and SIGNOFF PASS with 29 checks.
-- Cluster setup: the ingress credit counters placed at their flags' loads
-  (f5a038e) close the credit loop; C12e misses by 4.3 ps on 4 endpoints
-  (C10e: 32.6 ps on 37).
-- Cluster views: a port bounded only by a path delay (`rst_n`) keeps the
-  model's constraint (690e0a9); before it the release build's cluster
-  views stopped on FLW-0947.
+- Slice: the fixed ECO stage on the release build's routed slice (S17e2)
+  signs off, **SIGNOFF PASS** with 29 checks (setup +4.90 ps, hold
+  +3.78 ps, routing and drc clean); its views are committed and the
+  cluster C14 was laid out against them.
+- Cluster routing at the keep-out: cells leaving the keep-out after global
+  placement count the sensor at its pins (8e6b3bb). C12's `temp_code[7]`
+  marker is gone in C14, which ends its routing on 4 others at the same
+  edge; the keep-out's pin strip is now blocked below and above the sensor
+  (91e4aee) and the sensor's pin cells leave the rows beside the keep-out
+  before global routing (a1be0ec). Neither has been through a layout.
+- Cluster grid: a spine M5 pair 2.7 um from the west edge (974ab30), where
+  the first pair's stacks were cut off by the port pins and VDD's worst pin
+  drew its current along 5.6 um of M2 rail (8.8 of 14.7 mV on C12e). In
+  C14, not yet measured.
+- Cluster timing: C14's routing ends at -7.1 ps on 5 endpoints by the
+  flow's report (C12: -23.5 ps on 30), the AHB-Lite inputs met.
 
 Open:
 
-- Cluster setup: -4.3 ps on 4 endpoints from the AHB-Lite address inputs
+- Cluster C14's ECO stage stopped three times on DRT-1231 at a scan-enable
+  pin of `u_ingress1` (as in C9) and routed the whole block, so its
+  sign-off had not run when this was written.
+- Reproducibility: a second clean build of the slice (S17d) equals S17 up
+  to placement, differs from the clock tree on (net names, skew), and its
+  ECO stage stops on 53 routing markers (FLW-0930), also after routing the
+  whole block (5874228); the cause is not found. A clean `make signoff` can
+  therefore stop at the slice's ECO stage, and the committed slice views
+  are not shown to be what a clean build writes (pending row rebuilt).
+- Cluster setup: C12e (release run) missed by 4.3 ps on 4 AHB-Lite inputs
   into `u_config/count_select`, whose clock arrives through its gate about
-  94 ps before the reference register of the input budget (SS, early
-  against late).
-- Cluster slew: 6 south-edge AHB-Lite input pins over the limit, up to
-  361.6 ps; their wires run up M7 across the south slice row on adjacent
-  tracks. Port nets across a slice row now keep two free M7 tracks on each
-  side (8e03357); on a copy of C10e this took the misses from 5 to 1, and
-  the one left (`clk` beside `rst_n`) is covered by the same change. Not
-  yet through a layout.
-- Cluster routing: one M3 spacing marker between `temp_code[7]` and the
-  corner of the sensor keep-out's routing blockage, which the router did
-  not clear in 60 iterations.
-- Slice in the release build: S17e fails electrical (5 pins up to
-  322.1 ps) and routing (9 markers) at sign-off, both from the ECO stage
-  before 9affc17; the fixed stage has not yet run in a build from a clean
-  checkout. The committed slice views are S16e3's, and a clean build lays
-  the slice out again, so sign-off's rebuilt check compares different
-  layouts (pending row).
+  94 ps before the input budget's reference register; C14's worst paths
+  are in ingress 0's credit loop.
+- Cluster slew: C12e had 6 south-edge AHB-Lite input pins over the limit,
+  up to 361.6 ps; C14 is routed with two free M7 tracks each side of every
+  port net across a slice row (8e03357), not yet signed off.
+- Cluster routing: C14's 4 markers at the keep-out's west pin strip (fix
+  91e4aee not yet laid out).
 - Cluster throughput: the workload run reads 1,999 (39,999 accepts in
   20,000 cycles, seed 1) against 2,000. In the lost cycle a run of requests
   for one far slice filled that slice's input and then the 15-entry
@@ -123,10 +127,13 @@ Open:
   48,000.
 - IR drop: sign-off cannot judge it while the workload run fails; the
   project's `make ir-drop` on C12e at the estimated load reads VDD 2.33%
-  at the top against its 2.0% share and 3.06% with the slice against 3%
-  (G1 on a copy of C3: 1.78%), not yet analysed further.
-- The slice's mean clock latency (about 229 ps at SS in its views, against
-  200 ps).
+  at the top against its 2.0% share and 3.06% with the slice against 3%;
+  the worst pins lie at the spine's west end (see the grid change above).
+- The slice's mean clock latency: 245.5 ps at SS by sign-off (S17e2),
+  against 200 ps.
+- The project's flat timing check counts two endpoints as untimed in shift
+  mode, the D pins of `u_rst_east` and `u_rst_west`, which only `rst_n`
+  reaches there (bypassed synchronizer) and whose hold from `rst_n` is cut.
 - Sign-off's crossing check reads the sensor's alarm as timed, since its view
   has an arc from thr_droop; its asynchronous capture is covered by the
   alarm-latency script and the bench's sub-cycle pulse run only. The alarm
