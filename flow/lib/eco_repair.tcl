@@ -205,7 +205,7 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
 set_max_transition 304 [current_design]
 set nets [eco_slew_nets]
 utl::info FLW 987 "ECO repair: [llength $nets] nets with pins within 5% of the slew limit, [llength $hold_pins] hold endpoints below zero, [dict size $marker_nets] nets with routing markers."
-if { $nets == {} && $hold_pins == {} && [dict size $marker_nets] == 0 } {
+if { $nets == {} && $hold_pins == {} } {
   set_max_transition 320 [current_design]
   utl::info FLW 988 "ECO repair: nothing to repair, the database stands."
   exit
@@ -476,10 +476,14 @@ foreach net $split_nets {
   dict set touched [$net getName] $net
 }
 
-# The route stage's markers at the sensor's keep-out lay between its
-# blockage and the nets beside it (3 in run C8), so those nets are routed
-# again with the rest.
-set touched [dict merge $touched $marker_nets]
+# The route stage's own markers stay where they are: routing their nets
+# again never cleared them. In run C8 the cluster's 3 markers at the sensor
+# keep-out became 6, in C12e the one marker stayed, and in C14 the 4
+# markers' nets stopped the router three times on DRT-1231 at an untouched
+# scan-enable pin, and the whole block routed again ended on 250 markers,
+# where the stage's Vt swaps alone met setup, hold and slew at sign-off.
+# Such markers are fixed where they arise, in the floorplan or routing
+# stage.
 # A hold buffer stands in a gap of the filler, so only its own two nets are
 # routed again. With the nets of its neighbours as well (1,914 nets for 68
 # buffers), global routing stopped with GRT-0228 (run S14).
