@@ -149,8 +149,55 @@ ECO stage (commit 5874228 in the clone, moved there before the stage
 started): 166 Vt swaps (36 for slew, 78 for hold), hold WNS 6.8 ps, 28
 slew pins left after the swaps; routing round 1 (4 nets) stopped three
 times on DRT-1231 at scan-enable pins of ``u_ingress1`` (the same pin as
-in C9's ECO), and the stage then routed the whole block (FLW-1009).
-RESULT-C14-ECO
+in C9's ECO), and the stage then routed the whole block (FLW-1009). That
+route ended on 250 markers (the route stage: 4), the first pass over their
+65 nets left 250, and the stage was stopped before its second pass, since
+it could only end on FLW-0930.
+
+Sign-off of C14's routed base and of its swaps
+----------------------------------------------
+
+``signoff run signoff/sf_cluster.toml -j 6 -D final=...base --only
+parasitics,slack,electrical,routing,clocks,corners,levels,rebuilt,size,
+placement`` on C14's routed base (before any ECO), and ``-j 4 -D
+final=...c14s --only parasitics,slack,electrical,corners`` on C14s, a
+folder holding the database that the ECO stage's eco_apply step had
+written (166 Vt swaps, wires unchanged) and its SDC:
+
+=========================== ====================== ======================
+Check (sign-off)            C14 base               C14s (swaps)
+=========================== ====================== ======================
+Setup (func SS)             -7.13 ps on 5, ingress ``+5.37 ps``
+                            0's credit loop
+Hold (worst, all corners)   +2.59 ps               +6.84 ps
+Electrical (slew, cap)      pass, 0 pins           pass, 0 pins
+                            (C12e: 6 up to 361.6)
+Clocks                      pass (10 of 10)        not run
+Levels (slice signed off)   pass                   not run
+Rebuilt (committed views)   pass                   not run
+Routing                     4 markers (above)      not run
+Size                        52,613 against 48,000  not run
+=========================== ====================== ======================
+
+Each of slack, electrical, levels and rebuilt failed only on its pending
+row, which had nothing left to cover ("remove the row"); the rows
+``sf_cluster:electrical``, ``sf_cluster:levels`` and ``sf_cluster:rebuilt``
+were removed. The AHB-Lite inputs into ``u_config/count_select`` meet in
+C14 (release run C12e: -4.3 ps).
+
+ECO stage fix and C14e
+----------------------
+
+Routing the route stage's own marker nets again had never cleared them (C8:
+3 markers became 6; C12e: 1 stayed; C14: the stage stopped). Commit 725eb13
+leaves them; such markers are fixed where they arise (91e4aee, a1be0ec).
+The clone was moved to 725eb13 with C14's ``route_pre.tcl`` and
+``keepout.tcl`` (ecaaa09) put back, ``make flow-hashes`` run, and the dates
+of the cluster's route hash and the slice's ECO hash set back to before
+their stamps (their content is what C14 and S17e2 were made with, apart
+from the ECO script's two changes, which do not act where no marker is
+left); ``make -n`` then listed only the cluster's ECO stage and views.
+C14e: RESULT-C14E
 
 4 Method notes
 ==============

@@ -60,13 +60,13 @@ figures are sign-off's on the same RTL as commit b111200's.
 | Slice setup / hold, routed | at least 0 | S17e2: +4.90 ps / +3.78 ps, every mode and corner (36 of 36); release run (S17e): +4.32 ps / +5.09 ps | signoff slack, S17e2 on ecaaa09 |
 | Slice slew and capacitance | Liberty limits | S17e2: pass (13 of 13); release run (S17e): 5 pins over 320 ps at SS, worst 322.1 ps, from its ECO before 9affc17 | signoff electrical |
 | Slice routing | clean | S17e2: clean (6 of 6), drc clean; release run (S17e): 9 markers beside the clock trunks, from its ECO before 9affc17 | signoff routing and drc |
-| Cluster setup / hold | at least 0 | release run (C12e, sign-off): -4.3 ps on 4 endpoints, all from `ahb_haddr` into `u_config/count_select`, hold met in every mode and corner; C14 after routing (flow's final report, before its ECO): -7.1 ps on 5, all in ingress 0's credit loop | signoff slack, release run; C14 flow report |
-| Cluster slew | Liberty limits | release run (C12e): 6 pins over 320 ps at SS, worst 361.6 ps (`input441/A`), south-edge AHB-Lite inputs on adjacent M7 tracks; C14 routed with two free tracks each side of every port net across a slice row, not yet signed off | signoff electrical, release run (C12e) |
+| Cluster setup / hold | at least 0 | C14 with its ECO's 166 Vt swaps (C14s): +5.37 ps / +6.84 ps; C14 before its ECO: -7.13 ps on 5 endpoints in ingress 0's credit loop / +2.59 ps; release run (C12e): -4.3 ps on 4 AHB-Lite inputs | signoff slack (`--only`), record S17e2-C14 |
+| Cluster slew | Liberty limits | C14 and C14s: pass, no pin over the limit (release run C12e: 6 pins up to 361.6 ps), with two free M7 tracks each side of every port net across a slice row | signoff electrical (`--only`), record S17e2-C14 |
 | Flat timing, both levels, both modes | clean | func SS setup -4.3 ps on the same 4 endpoints as sign-off, func FF clean, hold into the slices at least +10.1 ps at FF and inside them as alone; shift meets setup and hold with 2 endpoints untimed | `make flat-timing` in the release run (S17e and C12e) |
 | Cluster routing | clean | C14: 4 markers at the bottom edge of the keep-out's west pin strip (configuration nets led into its M4 tracks; fix 91e4aee not laid out); release run (C12e): 1 marker on `temp_code[7]` at the same edge | C14 routing stage; signoff routing, release run |
 | Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` passes (no cell in the halo, routing blocked over the sensor on M1 to M7); `make scan-sim-cluster` 36 of 36 chains shift | release run (C12e) |
 | SLVT share | at most 25% | slice 2.4%, whole cluster 2.1% | `make check-vt-mix`, release run |
-| Sign-off | SIGNOFF PASS | slice S17e2: **SIGNOFF PASS** (29 pass); release run: slice S17e SIGNOFF FAIL (27 pass), cluster C12e SIGNOFF FAIL (18 pass, drc and lvs among them); cluster C14 not yet signed off | `signoff run` in the release clone (S17e2 on ecaaa09; release run on 690e0a9); `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | slice S17e2: **SIGNOFF PASS** (29 pass); cluster C14 by `--only` runs: slack (C14s), electrical, clocks, levels, rebuilt, placement, parasitics, corners pass, routing (4 markers) and size open; release run: slice S17e SIGNOFF FAIL (27 pass), cluster C12e SIGNOFF FAIL (18 pass) | `signoff run` in the release clone; `runs/signoff.csv` |
 
 ## Status
 
@@ -93,27 +93,26 @@ Closed or improved in this round:
   the first pair's stacks were cut off by the port pins and VDD's worst pin
   drew its current along 5.6 um of M2 rail (8.8 of 14.7 mV on C12e). In
   C14, not yet measured.
-- Cluster timing: C14's routing ends at -7.1 ps on 5 endpoints by the
-  flow's report (C12: -23.5 ps on 30), the AHB-Lite inputs met.
+- Cluster timing and slew: with the port nets spaced and S17e2's views,
+  C14 before its ECO misses setup by 7.13 ps on 5 credit-loop paths and
+  meets hold (+2.59 ps), slew, clocks, levels and rebuilt at sign-off; the
+  ECO stage's Vt swaps on it (C14s) meet setup (+5.37 ps) and hold
+  (+6.84 ps). The AHB-Lite inputs meet (C12e: -4.3 ps).
+- ECO stage: it no longer routes the route stage's own markers again
+  (725eb13), which in C14 stopped the router on DRT-1231 and ended the
+  stage on 250 markers.
 
 Open:
 
-- Cluster C14's ECO stage stopped three times on DRT-1231 at a scan-enable
-  pin of `u_ingress1` (as in C9) and routed the whole block, so its
-  sign-off had not run when this was written.
+- Cluster C14's ECO stage, run again with 725eb13 (C14e), and its full
+  sign-off had not ended when this was written.
 - Reproducibility: a second clean build of the slice (S17d) equals S17 up
   to placement, differs from the clock tree on (net names, skew), and its
   ECO stage stops on 53 routing markers (FLW-0930), also after routing the
   whole block (5874228); the cause is not found. A clean `make signoff` can
   therefore stop at the slice's ECO stage, and the committed slice views
-  are not shown to be what a clean build writes (pending row rebuilt).
-- Cluster setup: C12e (release run) missed by 4.3 ps on 4 AHB-Lite inputs
-  into `u_config/count_select`, whose clock arrives through its gate about
-  94 ps before the input budget's reference register; C14's worst paths
-  are in ingress 0's credit loop.
-- Cluster slew: C12e had 6 south-edge AHB-Lite input pins over the limit,
-  up to 361.6 ps; C14 is routed with two free M7 tracks each side of every
-  port net across a slice row (8e03357), not yet signed off.
+  are not shown to be what a clean build writes. Sign-off's rebuilt check
+  passes in the release clone, whose slice build wrote them.
 - Cluster routing: C14's 4 markers at the keep-out's west pin strip (fix
   91e4aee not yet laid out).
 - Cluster throughput: the workload run reads 1,999 (39,999 accepts in
