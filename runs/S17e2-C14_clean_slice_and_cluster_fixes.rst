@@ -197,7 +197,13 @@ of the cluster's route hash and the slice's ECO hash set back to before
 their stamps (their content is what C14 and S17e2 were made with, apart
 from the ECO script's two changes, which do not act where no marker is
 left); ``make -n`` then listed only the cluster's ECO stage and views.
-C14e: RESULT-C14E
+``make FLOW_CORES=8 cluster-abstract`` (05:20 to 05:41): the ECO's Vt
+swaps as in C14s (166, 36 for slew and 78 for hold, FLW-0967), then the
+repair step found nothing to repair (FLW-0987: no net within 5% of the slew
+limit, no hold endpoint below zero, 4 marker nets, which it now leaves;
+FLW-0988), the final report, GDS and the views. Flow's final report of
+C14e: setup +5.4 ps, hold +6.8 ps, no violation. Sign-off of C14e:
+RESULT-C14E-SIGNOFF
 
 4 Method notes
 ==============

@@ -10,8 +10,8 @@ box. It is built on ASAP7 for 1.067 GHz (0.937 ns) at SS, 0.63 V, 100 C.
 
 ![Cluster after routing](doc/images/cluster_final.png)
 
-The routed cluster of the release run (C12 with its ECO stage, C12e) is
-shown above: eight slices in two rows, the spine with the top's logic, the
+The routed cluster C14e (C14 with its ECO stage, against the slice S17e2)
+is shown above: eight slices in two rows, the spine with the top's logic, the
 sensor at its middle, and the south-edge AHB-Lite and scan nets crossing the
 south row on M7. The routed slice S17e2, the one that signs off and whose views are
 committed, is in `doc/images/slice_final.png`.
@@ -23,9 +23,10 @@ there: the slice S17e and the cluster C12e both end in SIGNOFF FAIL. Since
 then the slice's fixed ECO stage has run on the release build's routed
 slice: **S17e2 signs off (SIGNOFF PASS, 29 checks, commit ecaaa09)**, and
 its views are the committed `views/sf_slice`. The cluster C14, laid out
-against them with the port-net spacing and grid changes, was in its ECO
-stage when these figures were written (record
-`runs/S17e2-C14_clean_slice_and_cluster_fixes.rst`). A second clean build
+against them with the port-net spacing and grid changes, meets setup,
+hold, slew, clocks, levels and rebuilt at sign-off once its ECO's Vt swaps
+are in (C14s, C14e), and misses routing by 4 markers at the sensor
+keep-out (record `runs/S17e2-C14_clean_slice_and_cluster_fixes.rst`). A second clean build
 of the slice (S17d) showed that the flow is not bit-reproducible from the
 clock tree on and that its ECO stage can stop on routing markers, so a
 clean `make signoff` is not yet shown to give the committed slice. The
@@ -104,8 +105,9 @@ Closed or improved in this round:
 
 Open:
 
-- Cluster C14's ECO stage, run again with 725eb13 (C14e), and its full
-  sign-off had not ended when this was written.
+- Cluster C14e (C14's ECO stage run again with 725eb13: the 166 Vt swaps,
+  nothing else to repair; flow's report setup +5.4 ps, hold +6.8 ps): its
+  full sign-off and the own checks had not ended when this was written.
 - Reproducibility: a second clean build of the slice (S17d) equals S17 up
   to placement, differs from the clock tree on (net names, skew), and its
   ECO stage stops on 53 routing markers (FLW-0930), also after routing the
