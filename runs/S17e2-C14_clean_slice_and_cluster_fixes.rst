@@ -202,8 +202,19 @@ swaps as in C14s (166, 36 for slew and 78 for hold, FLW-0967), then the
 repair step found nothing to repair (FLW-0987: no net within 5% of the slew
 limit, no hold endpoint below zero, 4 marker nets, which it now leaves;
 FLW-0988), the final report, GDS and the views. Flow's final report of
-C14e: setup +5.4 ps, hold +6.8 ps, no violation. Sign-off of C14e:
-RESULT-C14E-SIGNOFF
+C14e: setup +5.4 ps, hold +6.8 ps, no violation.
+
+Sign-off of C14e
+----------------
+
+``signoff run signoff/sf_cluster.toml -j 8`` in the clone (commit 725eb13,
+C14's routing hooks put back, the pending rows of commit 951bcd2), beside
+the own checks. Passed as the run went: lock, rebuilt (4 of 4), placement,
+structure, crossings, design, equiv, rtl, grid, parasitics, electrical (13
+of 13), corners, lvs, macros. Slack: every one of its 36 items passes; it
+failed only on its pending row, which had nothing left to cover, and the
+row was removed. Open as listed: size, coverage, bench, power, ir.
+RESULT-C14E-REST
 
 4 Method notes
 ==============

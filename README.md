@@ -61,8 +61,8 @@ figures are sign-off's on the same RTL as commit b111200's.
 | Slice setup / hold, routed | at least 0 | S17e2: +4.90 ps / +3.78 ps, every mode and corner (36 of 36); release run (S17e): +4.32 ps / +5.09 ps | signoff slack, S17e2 on ecaaa09 |
 | Slice slew and capacitance | Liberty limits | S17e2: pass (13 of 13); release run (S17e): 5 pins over 320 ps at SS, worst 322.1 ps, from its ECO before 9affc17 | signoff electrical |
 | Slice routing | clean | S17e2: clean (6 of 6), drc clean; release run (S17e): 9 markers beside the clock trunks, from its ECO before 9affc17 | signoff routing and drc |
-| Cluster setup / hold | at least 0 | C14 with its ECO's 166 Vt swaps (C14s): +5.37 ps / +6.84 ps; C14 before its ECO: -7.13 ps on 5 endpoints in ingress 0's credit loop / +2.59 ps; release run (C12e): -4.3 ps on 4 AHB-Lite inputs | signoff slack (`--only`), record S17e2-C14 |
-| Cluster slew | Liberty limits | C14 and C14s: pass, no pin over the limit (release run C12e: 6 pins up to 361.6 ps), with two free M7 tracks each side of every port net across a slice row | signoff electrical (`--only`), record S17e2-C14 |
+| Cluster setup / hold | at least 0 | C14e: every mode and corner passes (36 of 36); C14s, the same Vt swaps: setup +5.37 ps / hold +6.84 ps; C14 before its ECO: -7.13 ps on 5 credit-loop paths; release run (C12e): -4.3 ps on 4 AHB-Lite inputs | signoff slack, C14e on 725eb13; record S17e2-C14 |
+| Cluster slew | Liberty limits | C14e: pass (13 of 13), with two free M7 tracks each side of every port net across a slice row (release run C12e: 6 pins up to 361.6 ps) | signoff electrical, C14e |
 | Flat timing, both levels, both modes | clean | func SS setup -4.3 ps on the same 4 endpoints as sign-off, func FF clean, hold into the slices at least +10.1 ps at FF and inside them as alone; shift meets setup and hold with 2 endpoints untimed | `make flat-timing` in the release run (S17e and C12e) |
 | Cluster routing | clean | C14: 4 markers at the bottom edge of the keep-out's west pin strip (configuration nets led into its M4 tracks; fix 91e4aee not laid out); release run (C12e): 1 marker on `temp_code[7]` at the same edge | C14 routing stage; signoff routing, release run |
 | Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` passes (no cell in the halo, routing blocked over the sensor on M1 to M7); `make scan-sim-cluster` 36 of 36 chains shift | release run (C12e) |
