@@ -216,6 +216,27 @@ failed only on its pending row, which had nothing left to cover, and the
 row was removed. Open as listed: size, coverage, bench, power, ir.
 RESULT-C14E-REST
 
+Own checks on C14e
+------------------
+
+``make own-checks`` in the clone, beside the sign-off (niced):
+
+- flat timing (``make flat-timing``): func SS setup +4.9 ps, hold +29.1 ps;
+  func FF setup +205.3 ps, hold +6.0 ps; shift SS and FF meet setup and
+  hold but fail on 2 untimed endpoints, the D pins of ``u_rst_east`` and
+  ``u_rst_west``'s distribution registers, which in shift only ``rst_n``
+  reaches (the synchronizer is bypassed) and whose hold from ``rst_n`` is
+  cut (release run: func SS -4.3 ps on 4);
+- IR drop (``make ir-drop``, 660 mW): VDD top 10.60 mV, 1.683% (share
+  2.0%), slice plus top 2.411% (3%); VSS 1.567% and 2.298%; sensor 0.359%.
+  Release run C12e: VDD 2.333% and 3.06%. The worst VDD pins are now a
+  slice pin (``u_slice1``, 10.57 mV) and a cell pin (``wire4033``,
+  10.50 mV); the cells at the spine's west end no longer lead;
+- floorplan (both levels), scan simulation (36 chains), Vt mix (SLVT 2.1%
+  of the cluster's cells), four-state reset and alarm latency (133.8 ps of
+  slack at ``u_slice4/alarm``) pass, and each fault target fails as it
+  must.
+
 4 Method notes
 ==============
 

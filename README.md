@@ -63,7 +63,7 @@ figures are sign-off's on the same RTL as commit b111200's.
 | Slice routing | clean | S17e2: clean (6 of 6), drc clean; release run (S17e): 9 markers beside the clock trunks, from its ECO before 9affc17 | signoff routing and drc |
 | Cluster setup / hold | at least 0 | C14e: every mode and corner passes (36 of 36); C14s, the same Vt swaps: setup +5.37 ps / hold +6.84 ps; C14 before its ECO: -7.13 ps on 5 credit-loop paths; release run (C12e): -4.3 ps on 4 AHB-Lite inputs | signoff slack, C14e on 725eb13; record S17e2-C14 |
 | Cluster slew | Liberty limits | C14e: pass (13 of 13), with two free M7 tracks each side of every port net across a slice row (release run C12e: 6 pins up to 361.6 ps) | signoff electrical, C14e |
-| Flat timing, both levels, both modes | clean | func SS setup -4.3 ps on the same 4 endpoints as sign-off, func FF clean, hold into the slices at least +10.1 ps at FF and inside them as alone; shift meets setup and hold with 2 endpoints untimed | `make flat-timing` in the release run (S17e and C12e) |
+| Flat timing, both levels, both modes | clean | C14e with S17e2: func SS setup +4.9 ps / hold +29.1 ps and func FF clean; shift meets setup and hold, with 2 endpoints untimed (`u_rst_east`, `u_rst_west` D pins), so the check fails there | `make flat-timing`, C14e |
 | Cluster routing | clean | C14: 4 markers at the bottom edge of the keep-out's west pin strip (configuration nets led into its M4 tracks; fix 91e4aee not laid out); release run (C12e): 1 marker on `temp_code[7]` at the same edge | C14 routing stage; signoff routing, release run |
 | Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` passes (no cell in the halo, routing blocked over the sensor on M1 to M7); `make scan-sim-cluster` 36 of 36 chains shift | release run (C12e) |
 | SLVT share | at most 25% | slice 2.4%, whole cluster 2.1% | `make check-vt-mix`, release run |
@@ -92,8 +92,9 @@ Closed or improved in this round:
   before global routing (a1be0ec). Neither has been through a layout.
 - Cluster grid: a spine M5 pair 2.7 um from the west edge (974ab30), where
   the first pair's stacks were cut off by the port pins and VDD's worst pin
-  drew its current along 5.6 um of M2 rail (8.8 of 14.7 mV on C12e). In
-  C14, not yet measured.
+  drew its current along 5.6 um of M2 rail (8.8 of 14.7 mV on C12e).
+  `make ir-drop` on C14e: VDD top 1.683% (C12e 2.333%), slice plus top
+  2.411% (3.06%), every share met.
 - Cluster timing and slew: with the port nets spaced and S17e2's views,
   C14 before its ECO misses setup by 7.13 ps on 5 credit-loop paths and
   meets hold (+2.59 ps), slew, clocks, levels and rebuilt at sign-off; the
@@ -127,9 +128,9 @@ Open:
 - Cluster size: 52,613 cells by sign-off's count against its ceiling of
   48,000.
 - IR drop: sign-off cannot judge it while the workload run fails; the
-  project's `make ir-drop` on C12e at the estimated load reads VDD 2.33%
-  at the top against its 2.0% share and 3.06% with the slice against 3%;
-  the worst pins lie at the spine's west end (see the grid change above).
+  project's `make ir-drop` on C14e at the estimated load meets every share
+  (VDD top 1.683% against 2.0%, slice plus top 2.411% against 3%; C12e:
+  2.333% and 3.06%).
 - The slice's mean clock latency: 245.5 ps at SS by sign-off (S17e2),
   against 200 ps.
 - The project's flat timing check counts two endpoints as untimed in shift
