@@ -208,13 +208,29 @@ Sign-off of C14e
 ----------------
 
 ``signoff run signoff/sf_cluster.toml -j 8`` in the clone (commit 725eb13,
-C14's routing hooks put back, the pending rows of commit 951bcd2), beside
-the own checks. Passed as the run went: lock, rebuilt (4 of 4), placement,
-structure, crossings, design, equiv, rtl, grid, parasitics, electrical (13
-of 13), corners, lvs, macros. Slack: every one of its 36 items passes; it
-failed only on its pending row, which had nothing left to cover, and the
-row was removed. Open as listed: size, coverage, bench, power, ir.
-RESULT-C14E-REST
+C14's routing hooks put back, the pending rows of commit 951bcd2; 68
+minutes beside the own checks): **SIGNOFF FAIL sf_cluster, 22 passed**;
+failed: slack; open: bench, coverage, mutants, gatesim, size, routing,
+power, ir, goals; not applicable: frozen, antenna.
+
+- Passed: lock, rebuilt (4 of 4), placement, structure, crossings, design,
+  equiv, rtl, grid, parasitics, electrical (13 of 13), corners, lvs,
+  macros, exceptions, clocks (10 of 10), constrained, sdc, drc (3 of 3, 0
+  violations), levels, faults, record (18 of 18: the figures lie within 2%
+  of runs/signoff.csv).
+- Slack: all 36 items pass (setup +5.37 ps, hold +6.84 ps); the check
+  failed only on its pending row, which had nothing left to cover. With the
+  row removed, ``--only slack`` (own out folder): PASS, 36 of 36.
+- Open as listed: routing (the 4 markers at the keep-out's pin strip),
+  size (52,613 against 48,000), bench (the workload run, 1,999) and what
+  needs it (coverage, mutants, gatesim, power, ir, the accepts goal).
+- Figures: 72,958 placed cells, 13,983.8 um2 of cells, 82.6% utilization,
+  1,161,806 um of wire, clock skew 63.7 ps, port skew 27.4 ps, clock slew
+  53.8 ps, mean clock latency 523.2 ps.
+
+With the current pending rows, every failing check of C14e is on the
+pending list, so its verdict would be SIGNOFF OPEN; it was not run again
+whole.
 
 Own checks on C14e
 ------------------

@@ -77,4 +77,4 @@ S17d,sf_slice,second clean build to the routed base and ECO (stopped),974ab30,,,
 C14,sf_cluster,global route,ecaaa09,-0.2,,,0,,,,,8 threads; 1500 hold buffers; against S17e2's views; port spacing on 147 nets
 C14,sf_cluster,final (routed; GDS),ecaaa09,-7.1,-13.2,-2.1,0,4,14095.1,76783,82.6,detailed route 66 min ending on 4 markers at the keep-out's west pin strip; setup misses all in ingress 0's credit loop
 C14s,sf_cluster,the ECO's 166 Vt swaps on C14's routed base (wires unchanged),5874228,5.4,0.0,6.8,,4,,,,signoff --only parasitics slack electrical corners: setup +5.37 ps / hold +6.84 ps; no slew or capacitance miss
-C14e,sf_cluster,ECO (GDS),725eb13,5.4,0.0,6.8,,4,,76783,82.6,166 swaps; repair step: nothing to repair (the route stage's 4 markers left where they are)
+C14e,sf_cluster,ECO (GDS),725eb13,5.4,0.0,6.8,,4,13983.8,72958,82.6,166 swaps; repair step: nothing to repair; sign-off on 725eb13: SIGNOFF FAIL (22 passed; slack failed only on its stale pending row, --only slack PASS +5.37 / +6.84 ps); open: routing 4, size, bench and workload-bound

@@ -64,10 +64,10 @@ figures are sign-off's on the same RTL as commit b111200's.
 | Cluster setup / hold | at least 0 | C14e: every mode and corner passes (36 of 36); C14s, the same Vt swaps: setup +5.37 ps / hold +6.84 ps; C14 before its ECO: -7.13 ps on 5 credit-loop paths; release run (C12e): -4.3 ps on 4 AHB-Lite inputs | signoff slack, C14e on 725eb13; record S17e2-C14 |
 | Cluster slew | Liberty limits | C14e: pass (13 of 13), with two free M7 tracks each side of every port net across a slice row (release run C12e: 6 pins up to 361.6 ps) | signoff electrical, C14e |
 | Flat timing, both levels, both modes | clean | C14e with S17e2: func SS setup +4.9 ps / hold +29.1 ps and func FF clean; shift meets setup and hold, with 2 endpoints untimed (`u_rst_east`, `u_rst_west` D pins), so the check fails there | `make flat-timing`, C14e |
-| Cluster routing | clean | C14: 4 markers at the bottom edge of the keep-out's west pin strip (configuration nets led into its M4 tracks; fix 91e4aee not laid out); release run (C12e): 1 marker on `temp_code[7]` at the same edge | C14 routing stage; signoff routing, release run |
+| Cluster routing | clean | C14e: 4 markers at the bottom edge of the keep-out's west pin strip (configuration nets led into its M4 tracks; fix 91e4aee not laid out), drc clean; release run (C12e): 1 marker on `temp_code[7]` at the same edge | signoff routing and drc, C14e |
 | Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` passes (no cell in the halo, routing blocked over the sensor on M1 to M7); `make scan-sim-cluster` 36 of 36 chains shift | release run (C12e) |
 | SLVT share | at most 25% | slice 2.4%, whole cluster 2.1% | `make check-vt-mix`, release run |
-| Sign-off | SIGNOFF PASS | slice S17e2: **SIGNOFF PASS** (29 pass); cluster C14 by `--only` runs: slack (C14s), electrical, clocks, levels, rebuilt, placement, parasitics, corners pass, routing (4 markers) and size open; release run: slice S17e SIGNOFF FAIL (27 pass), cluster C12e SIGNOFF FAIL (18 pass) | `signoff run` in the release clone; `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | slice S17e2: **SIGNOFF PASS** (29 pass); cluster C14e: SIGNOFF FAIL with 22 passed (drc, lvs, equiv, electrical, clocks, levels, rebuilt, record among them), failed only slack on a stale pending row (every slack item passes; `--only slack` PASS after the row's removal), open: routing (4 markers), size, bench and the workload-bound checks; release run: slice S17e and cluster C12e SIGNOFF FAIL | `signoff run` in the release clone (S17e2 on ecaaa09, C14e on 725eb13); `runs/signoff.csv` |
 
 ## Status
 
@@ -106,9 +106,6 @@ Closed or improved in this round:
 
 Open:
 
-- Cluster C14e (C14's ECO stage run again with 725eb13: the 166 Vt swaps,
-  nothing else to repair; flow's report setup +5.4 ps, hold +6.8 ps): its
-  full sign-off and the own checks had not ended when this was written.
 - Reproducibility: a second clean build of the slice (S17d) equals S17 up
   to placement, differs from the clock tree on (net names, skew), and its
   ECO stage stops on 53 routing markers (FLW-0930), also after routing the
