@@ -249,9 +249,14 @@ Own checks on C14e
   slice pin (``u_slice1``, 10.57 mV) and a cell pin (``wire4033``,
   10.50 mV); the cells at the spine's west end no longer lead;
 - floorplan (both levels), scan simulation (36 chains), Vt mix (SLVT 2.1%
-  of the cluster's cells), four-state reset and alarm latency (133.8 ps of
-  slack at ``u_slice4/alarm``) pass, and each fault target fails as it
-  must.
+  of the cluster's cells), four-state reset, alarm latency (133.8 ps of
+  slack at ``u_slice4/alarm``), grid widths and sensor views pass, and each
+  fault target fails as it must;
+- check-views fails as before: the cluster's views have 767, 891 and 891
+  figures outside the tolerance at SS, TT and FF (earliest output arrival
+  up to 170.5 ps before the view's figure), the slice's 203, 182 and 98.
+
+20 of the 22 targets pass; flat-timing and check-views fail.
 
 4 Method notes
 ==============
