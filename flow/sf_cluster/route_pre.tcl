@@ -19,6 +19,60 @@ foreach inst [$block getInsts] {
 }
 set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
+# ---------------------------------------------------------------- sensor pin cells
+# The sensor's signal pins face west, into the keep-out's west strip, the
+# only place where M4 may enter it. A cell on one of their nets that stands
+# in the ten rows below or above the keep-out reaches its pin along the
+# keep-out's edge: in run C12 the wire of temp_code[7] ran from
+# u_sensor_if/_188_ below it and left a via beside the M3 blockage's bottom
+# edge, a spacing marker that routing and the ECO did not clear. Such a cell
+# goes to the west side at its pin's height, and only the moved cells are
+# legalized. This runs before the port drivers below grow to BUFx12f, which
+# overlap their neighbours until global routing legalizes the placement.
+lassign [cluster::placement_keepout] kx0 ky0 kx1 ky1
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gap [ord::microns_to_dbu 1.0]
+set moved {}
+foreach iterm [[cluster::sensor] getITerms] {
+  set net [$iterm getNet]
+  if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if { [[$inst getMaster] isBlock] || [$inst isFixed] || [lsearch -exact $moved $inst] >= 0 } {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    if { $cx < $kx0 || $cx > $kx1 } {
+      continue
+    }
+    if { ($cy < $ky0 && $cy > $ky0 - 10 * $row_height) || ($cy > $ky1 && $cy < $ky1 + 10 * $row_height) } {
+      $inst setLocation [expr {$kx0 - $gap - [$box getDX]}] [expr {$pin_y - $row_height / 2}]
+      lappend moved $inst
+    }
+  }
+}
+if { [llength $moved] } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $moved $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+utl::info FLW 1019 "Cells on the sensor's pin nets moved from below or above the keep-out to its west side: [llength $moved] ([join [lmap inst $moved { $inst getName }] {, }])."
+
+
 # Every port net that crosses a slice row, over a slice or a channel, keeps
 # two free M7 tracks on each side (0.160 um of spacing). The pins stand six
 # tracks apart, but the router gathered the AHB-Lite inputs onto adjacent
@@ -81,58 +135,6 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 1017 "Port nets across a slice row with two free M7 tracks each side: $spaced."
 utl::info FLW 970 "Port nets over the slices kept from repair: $kept, drivers made BUFx12f: $resized."
-
-# ---------------------------------------------------------------- sensor pin cells
-# The sensor's signal pins face west, into the keep-out's west strip, the
-# only place where M4 may enter it. A cell on one of their nets that stands
-# in the ten rows below or above the keep-out reaches its pin along the
-# keep-out's edge: in run C12 the wire of temp_code[7] ran from
-# u_sensor_if/_188_ below it and left a via beside the M3 blockage's bottom
-# edge, a spacing marker that routing and the ECO did not clear. Such a cell
-# goes to the west side at its pin's height, and only the moved cells are
-# legalized.
-lassign [cluster::placement_keepout] kx0 ky0 kx1 ky1
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set gap [ord::microns_to_dbu 1.0]
-set moved {}
-foreach iterm [[cluster::sensor] getITerms] {
-  set net [$iterm getNet]
-  if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
-    continue
-  }
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  foreach other [$net getITerms] {
-    set inst [$other getInst]
-    if { [[$inst getMaster] isBlock] || [$inst isFixed] || [lsearch -exact $moved $inst] >= 0 } {
-      continue
-    }
-    set box [$inst getBBox]
-    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    if { $cx < $kx0 || $cx > $kx1 } {
-      continue
-    }
-    if { ($cy < $ky0 && $cy > $ky0 - 10 * $row_height) || ($cy > $ky1 && $cy < $ky1 + 10 * $row_height) } {
-      $inst setLocation [expr {$kx0 - $gap - [$box getDX]}] [expr {$pin_y - $row_height / 2}]
-      lappend moved $inst
-    }
-  }
-}
-if { [llength $moved] } {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $moved $inst] < 0 } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-}
-utl::info FLW 1019 "Cells on the sensor's pin nets moved from below or above the keep-out to its west side: [llength $moved] ([join [lmap inst $moved { $inst getName }] {, }])."
 
 # ---------------------------------------------------------------- channels
 # The router took those nets along the south margin and up a channel between
