@@ -13,8 +13,12 @@ CHECK_CLUSTER_ODB ?= build/flow/sf_cluster/results/asap7/sf_cluster/eco/6_final.
 slice_synth_odb   = build/flow/sf_slice/results/asap7/sf_slice/base/1_synth.odb
 cluster_synth_odb = build/flow/sf_cluster/results/asap7/sf_cluster/base/1_synth.odb
 
+# The keep-out's faults are cut into the cluster's floorplan, which holds its
+# routing blockage and no wires yet.
+CHECK_CLUSTER_FLOORPLAN_ODB ?= $(cluster_base_results)/2_floorplan.odb
+
 .PHONY: check-sensor-views check-sensor-faults check-floorplan-slice check-floorplan-cluster \
-        check-floorplan-faults check-grid-widths check-grid-faults
+        check-floorplan-faults check-floorplan-cluster-faults check-grid-widths check-grid-faults
 
 check-sensor-views:
 	$(CHECK_OPENROAD) scripts/check_sensor_views.tcl
@@ -62,6 +66,30 @@ check-floorplan-faults: $(FLOW_STATE)/sf_slice/stamp/gpl
 	  status=$$?; grep -q '^FAIL sram_orient' $(CHECK_STATE)/fault_sram.log && [ $$status -ne 0 ] \
 	  || { echo "check_floorplan passed a turned SRAM"; exit 1; }
 	@echo "check_floorplan failed on both bad inputs, as it must"
+
+# A cluster case $(1) written by tests/cases/keepout_$(1).tcl must fail the
+# check with the line $(2); $(3) names the fault.
+keepout_fault = rm -f $(CHECK_STATE)/keepout_$(1).odb $(CHECK_STATE)/fault_keepout_$(1).log; \
+  CASE_IN=$(CHECK_CLUSTER_FLOORPLAN_ODB) CASE_OUT=$(CHECK_STATE)/keepout_$(1).odb \
+    $(CHECK_OPENROAD) tests/cases/keepout_$(1).tcl > $(CHECK_STATE)/keepout_$(1).log 2>&1 \
+  && { CHECK_LEVEL=sf_cluster CHECK_ODB=$(CHECK_STATE)/keepout_$(1).odb CHECK_SYNTH_ODB=$(cluster_synth_odb) \
+         CHECK_CONFIG=flow/sf_cluster/config.mk $(CHECK_OPENROAD) scripts/check_floorplan.tcl \
+         > $(CHECK_STATE)/fault_keepout_$(1).log 2>&1; \
+       status=$$?; grep '$(2)' $(CHECK_STATE)/fault_keepout_$(1).log && [ $$status -ne 0 ]; } \
+  && echo "check_floorplan fails on $(3), as it must" \
+  || { grep -hsE '^(CASE ERROR|Error|(PASS|FAIL) (sensor_blockage|keepout_wires))' \
+         $(CHECK_STATE)/keepout_$(1).log $(CHECK_STATE)/fault_keepout_$(1).log; \
+       echo "check_floorplan passed $(3), or its case was not written"; failed=1; }
+
+# The keep-out without its routing blockage must fail sensor_blockage with
+# all of it open on M1 to M7 (the pin strip aside on M4), and a signal wire
+# added in the halo must fail keepout_wires.
+check-floorplan-cluster-faults:
+	@mkdir -p $(CHECK_STATE)
+	@failed=0; \
+	$(call keepout_fault,no_blockage,^FAIL sensor_blockage: .*M1 2000.00 um2 open.*M2 2000.00 um2 open.*M3 2000.00 um2 open.*M4 .*M5 2000.00 um2 open.*M6 2000.00 um2 open.*M7 2000.00 um2 open,a keep-out without routing blockage); \
+	$(call keepout_fault,signal_wire,^FAIL keepout_wires: 1 routed shapes of 1 nets in the keep-out: .* M5 .[0-9],a signal wire in the halo); \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Timing views against the routed databases

@@ -49,7 +49,7 @@ signoff-record: $(FLOW_STATE)/sf_slice/stamp/eco $(FLOW_STATE)/sf_cluster/stamp/
 # Own checks of the routed levels, each with its own bad-input case
 own-checks:
 	@status=0; \
-	for target in check-floorplan-slice check-floorplan-cluster check-floorplan-faults \
+	for target in check-floorplan-slice check-floorplan-cluster check-floorplan-faults check-floorplan-cluster-faults \
 	              scan-sim-slice scan-sim-cluster check-scan-faults \
 	              check-vt-mix check-vt-faults xcheck check-xcheck-faults \
 	              alarm-latency check-alarm-faults flat-timing check-flat-faults \

@@ -3,8 +3,8 @@
 # ============================================================================
 #
 # openroad -exit -no_splash scripts/check_floorplan.tcl with env:
-#   CHECK_LEVEL   sf_slice or sf_cluster
-#   CHECK_ODB        globally placed database
+#   CHECK_LEVEL      sf_slice or sf_cluster
+#   CHECK_ODB        placed database, or the routed one of the cluster
 #   CHECK_SYNTH_ODB  synthesized netlist, whose cells and macros over the
 #                    placed core give the starting utilization (as ORFS's
 #                    CORE_UTILIZATION counts it, before scan and repair)
@@ -104,6 +104,62 @@ proc masters_named { block name } {
     }
   }
   return $found
+}
+
+# Parts of the rectangles {x0 y0 x1 y1} that a rectangle cut leaves
+proc subtract_rect { rects cut } {
+  lassign $cut cx0 cy0 cx1 cy1
+  set left {}
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if { $cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0 } {
+      lappend left $rect
+      continue
+    }
+    set low [expr { max($y0, $cy0) }]
+    set high [expr { min($y1, $cy1) }]
+    if { $cy0 > $y0 } {
+      lappend left [list $x0 $y0 $x1 $cy0]
+    }
+    if { $cy1 < $y1 } {
+      lappend left [list $x0 $cy1 $x1 $y1]
+    }
+    if { $cx0 > $x0 } {
+      lappend left [list $x0 $low $cx0 $high]
+    }
+    if { $cx1 < $x1 } {
+      lappend left [list $cx1 $low $x1 $high]
+    }
+  }
+  return $left
+}
+
+proc box_text { x0 y0 x1 y1 } {
+  return [format "(%.3f, %.3f)-(%.3f, %.3f)" [um $x0] [um $y0] [um $x1] [um $y1]]
+}
+
+# Layer and box of a wire or via shape that lies in the sensor's keep-out,
+# or nothing. A block via is named by a dbShape's getVia or a dbSBox's
+# getBlockVia.
+proc keepout_hit { shape via_method } {
+  global keep_x0 keep_y0 keep_x1 keep_y1
+  set x0 [$shape xMin]
+  set y0 [$shape yMin]
+  set x1 [$shape xMax]
+  set y1 [$shape yMax]
+  if { $x1 <= $keep_x0 || $x0 >= $keep_x1 || $y1 <= $keep_y0 || $y0 >= $keep_y1 } {
+    return ""
+  }
+  if { [$shape isVia] } {
+    set via [$shape getTechVia]
+    if { $via == "NULL" } {
+      set via [$shape $via_method]
+    }
+    set layer_name [$via getName]
+  } else {
+    set layer_name [[$shape getTechLayer] getName]
+  }
+  return "$layer_name [box_text $x0 $y0 $x1 $y1]"
 }
 
 proc by_x { a b } {
@@ -528,26 +584,126 @@ if { $level == "sf_slice" } {
         } else {
           fail keepout "[llength $intruders] cells in the sensor's halo: [lrange $intruders 0 4]"
         }
-        set covered {}
+        # Routing blockage over the keep-out. Only block obstructions count:
+        # the sensor's own OBS stops at its edge and leaves the halo open.
+        set sensor_inst [lindex $sensors 0]
+        set pin_edge [$sensor xMin]
+        foreach iterm [$sensor_inst getITerms] {
+          if { [$iterm getSigType] in {POWER GROUND} } {
+            continue
+          }
+          foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+              if { [[$geometry getTechLayer] getName] == "M4" } {
+                set pin_edge [expr { max($pin_edge, [[$iterm getBBox] xMax]) }]
+              }
+            }
+          }
+        }
+        set keepout_box [list $keep_x0 $keep_y0 $keep_x1 $keep_y1]
+        set pin_strip [list $keep_x0 [$sensor yMin] $pin_edge [$sensor yMax]]
+
+        set obstructions [dict create]
         foreach obstruction [$block getObstructions] {
           set box [$obstruction getBBox]
-          if { [$box xMin] <= [$sensor xMin] && [$box xMax] >= [$sensor xMax] && [$box yMin] <= [$sensor yMin] && [$box yMax] >= [$sensor yMax] } {
-            lappend covered [[$box getTechLayer] getName]
+          set layer [$box getTechLayer]
+          if { $layer == "NULL" || [$obstruction isFillObstruction] || [$obstruction isSlotObstruction] } {
+            continue
           }
+          dict lappend obstructions [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
-        foreach obstruction [[[lindex $sensors 0] getMaster] getObstructions] {
-          lappend covered [[$obstruction getTechLayer] getName]
-        }
-        set missing {}
-        foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-          if { [lsearch $covered $layer] < 0 } {
-            lappend missing $layer
+        set open {}
+        foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+          set uncovered [list $keepout_box]
+          if { $layer_name == "M4" } {
+            set uncovered [subtract_rect $uncovered $pin_strip]
           }
+          if { [dict exists $obstructions $layer_name] } {
+            foreach rect [dict get $obstructions $layer_name] {
+              set uncovered [subtract_rect $uncovered $rect]
+            }
+          }
+          if { [llength $uncovered] == 0 } {
+            continue
+          }
+          set area 0.0
+          lassign [lindex $uncovered 0] x0 y0 x1 y1
+          foreach rect $uncovered {
+            lassign $rect left bottom right top
+            set area [expr { $area + [um [expr { $right - $left }]] * [um [expr { $top - $bottom }]] }]
+            set x0 [expr { min($x0, $left) }]
+            set y0 [expr { min($y0, $bottom) }]
+            set x1 [expr { max($x1, $right) }]
+            set y1 [expr { max($y1, $top) }]
+          }
+          lappend open [format "%s %.2f um2 open within %s" $layer_name $area [box_text $x0 $y0 $x1 $y1]]
         }
-        if { [llength $missing] == 0 } {
-          pass sensor_blockage "routing blocked over the sensor on M1 to M7"
+        if { [llength $open] == 0 } {
+          pass sensor_blockage [format "block obstructions cover the %.1f x %.1f um keep-out on M1 to M7, except the %.2f x %.2f um pin strip on M4" \
+            [um [expr { $keep_x1 - $keep_x0 }]] [um [expr { $keep_y1 - $keep_y0 }]] \
+            [um [expr { $pin_edge - $keep_x0 }]] [um [$sensor getDY]]]
         } else {
-          fail sensor_blockage "no blockage over the sensor on $missing"
+          fail sensor_blockage "keep-out not blocked for routing on [join $open {; }]"
+        }
+
+        # Routed signal and clock shapes in the keep-out. Supplies and the
+        # sensor's own pin nets may enter it.
+        set pin_nets [dict create]
+        foreach iterm [$sensor_inst getITerms] {
+          if { [$iterm getNet] != "NULL" && [$iterm getSigType] ni {POWER GROUND} } {
+            dict set pin_nets [[$iterm getNet] getName] 1
+          }
+        }
+        set routed 0
+        set pin_shapes 0
+        set intruders 0
+        set intruder_nets [dict create]
+        set path_iterator [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        foreach net [$block getNets] {
+          if { [$net getSigType] in {POWER GROUND} } {
+            continue
+          }
+          set hits {}
+          set wire [$net getWire]
+          if { $wire != "NULL" } {
+            $path_iterator begin $wire
+            while { [$path_iterator getNextPath $path] } {
+              while { [$path_iterator getNextShape $path_shape] } {
+                incr routed
+                set hit [keepout_hit [$path_shape cget -shape] getVia]
+                if { $hit != "" } {
+                  lappend hits $hit
+                }
+              }
+            }
+          }
+          foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+              incr routed
+              set hit [keepout_hit $sbox getBlockVia]
+              if { $hit != "" } {
+                lappend hits $hit
+              }
+            }
+          }
+          if { [llength $hits] == 0 } {
+            continue
+          }
+          if { [dict exists $pin_nets [$net getName]] } {
+            incr pin_shapes [llength $hits]
+          } else {
+            incr intruders [llength $hits]
+            dict set intruder_nets [$net getName] "[$net getName] [lindex $hits 0]"
+          }
+        }
+        if { $routed == 0 } {
+          pass keepout_wires "no routed signal or clock shapes exist yet (database not routed), so none lies in the keep-out"
+        } elseif { $intruders == 0 } {
+          pass keepout_wires "none of $routed routed signal and clock shapes lies in the keep-out; $pin_shapes shapes of the sensor's [dict size $pin_nets] pin nets enter it"
+        } else {
+          fail keepout_wires "$intruders routed shapes of [dict size $intruder_nets] nets in the keep-out: [join [lrange [dict values $intruder_nets] 0 4] {; }]"
         }
       }
     }
