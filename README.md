@@ -65,7 +65,7 @@ figures are sign-off's on the same RTL as commit b111200's.
 | Cluster slew | Liberty limits | C14e: pass (13 of 13), with two free M7 tracks each side of every port net across a slice row (release run C12e: 6 pins up to 361.6 ps) | signoff electrical, C14e |
 | Flat timing, both levels, both modes | clean | C14e with S17e2: func SS setup +4.9 ps / hold +29.1 ps and func FF clean; shift meets setup and hold, with 2 endpoints untimed (`u_rst_east`, `u_rst_west` D pins), so the check fails there | `make flat-timing`, C14e |
 | Cluster routing | clean | C14e: 4 markers at the bottom edge of the keep-out's west pin strip (configuration nets led into its M4 tracks; fix 91e4aee not laid out), drc clean; release run (C12e): 1 marker on `temp_code[7]` at the same edge | signoff routing and drc, C14e |
-| Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` items keepout (no cell in the halo), sensor_blockage (block obstructions over the whole keep-out on M1 to M7, only the M4 pin strip open) and keepout_wires (no routed signal or clock shape in the keep-out but the sensor's pin nets): C12e passes keepout, the other two were not run on it; C15's floorplan passes sensor_blockage and has no wires yet; `make scan-sim-cluster` 36 of 36 chains shift | release run (C12e); C15 floorplan |
+| Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` items keepout (no cell in the halo), sensor_blockage (block obstructions over the whole keep-out on M1 to M7, only the M4 pin strip open) and keepout_wires (no routed signal or clock shape in the keep-out but the sensor's pin nets): C12e passes keepout, the other two were not run on it; C15's floorplan and detailed placement pass keepout and sensor_blockage, and keepout_wires finds no wires yet; `make scan-sim-cluster` 36 of 36 chains shift | release run (C12e); C15 floorplan and placement |
 | SLVT share | at most 25% | slice 2.4%, whole cluster 2.1% | `make check-vt-mix`, release run |
 | Sign-off | SIGNOFF PASS | slice S17e2: **SIGNOFF PASS** (29 pass); cluster C14e: SIGNOFF FAIL with 22 passed (drc, lvs, equiv, electrical, clocks, levels, rebuilt, record among them), failed only slack on a stale pending row (every slack item passes; `--only slack` PASS after the row's removal), open: routing (4 markers), size, bench and the workload-bound checks; release run: slice S17e and cluster C12e SIGNOFF FAIL | `signoff run` in the release clone (S17e2 on ecaaa09, C14e on 725eb13); `runs/signoff.csv` |
 
