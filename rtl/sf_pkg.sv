@@ -17,6 +17,9 @@ package sf_pkg;
   localparam int WAYS        = 8;
   localparam int AGE_W       = 5;
   localparam int ENTRY_W     = 64;
+  localparam int PENDING     = 24;
+  localparam int PENDING_W   = $clog2(PENDING);
+  localparam int PENDING_CW  = $clog2(PENDING + 1);
   localparam int SLICE_CHAINS = 4;
   localparam int TOP_CHAINS   = 4;
 

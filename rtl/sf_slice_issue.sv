@@ -40,14 +40,14 @@ module sf_slice_issue
   input  logic              commit_valid,
   input  logic [LINE_W-1:0] commit_line,
   input  logic [PAIR_W-1:0] commit_pair,
-  input  logic [3:0]        commit_entry,
+  input  logic [PENDING_W-1:0] commit_entry,
   output logic              commit_take,
 
   // ---------------------------------------------------------------- reservation
   input  logic [3:0]        rsp_count,
   input  logic [3:0]        snp_count,
   input  logic [3:0]        dac_count,
-  input  logic [4:0]        pending_free,
+  input  logic [PENDING_CW-1:0] pending_free,
   input  logic [3:0]        replay_free,
   input  logic              s2_valid,
   input  logic              s2_commit,
@@ -66,7 +66,7 @@ module sf_slice_issue
   output logic              s1_commit,
   output logic              s1_replay,
   output logic [2:0]        s1_replay_index,
-  output logic [3:0]        s1_entry,
+  output logic [PENDING_W-1:0] s1_entry,
   output logic [LINE_W-1:0] s1_line,
   output logic [2:0]        s1_opcode,
   output logic [PAIR_W-1:0] s1_pair,
@@ -135,7 +135,7 @@ module sf_slice_issue
   assign output_room  = (5'(rsp_count) + 5'(all_flight) < 5'(RSP_DEPTH))
                       & (5'(snp_count) + 5'(all_flight) < 5'(SNP_DEPTH))
                       & (5'(dac_count) + 5'(all_flight) < 5'(DAC_DEPTH));
-  assign pending_room = pending_free >= 5'({request_flight, 1'b0}) + 5'd2;
+  assign pending_room = pending_free >= PENDING_CW'({request_flight, 1'b0}) + PENDING_CW'(2);
   assign replay_room  = replay_free > 4'(new_flight);
 
   // A commit needs only output room, and a replay keeps its own buffer entry.

@@ -19,7 +19,7 @@ module sf_slice_lookup
   input  logic                  s1_commit,
   input  logic                  s1_replay,
   input  logic [2:0]            s1_replay_index,
-  input  logic [3:0]            s1_entry,
+  input  logic [PENDING_W-1:0]  s1_entry,
   input  logic [LINE_W-1:0]     s1_line,
   input  logic [2:0]            s1_opcode,
   input  logic [PAIR_W-1:0]     s1_pair,
@@ -70,15 +70,15 @@ module sf_slice_lookup
 
   // ---------------------------------------------------------------- pending table
   input  logic                  pending_hit,
-  input  logic [3:0]            pending_index,
+  input  logic [PENDING_W-1:0]  pending_index,
   input  logic [WAYS-1:0]       pending_way_mask,
   output logic                  grant_valid,
   output logic [PAIRS-1:0]      grant_vector,
   output logic                  grant_in_victim,
   output logic [PLACE_W-1:0]    grant_place,
   output logic                  spill_valid,
-  input  logic [3:0]            spill_entry,
-  output logic [15:0]           commit_slot,
+  input  logic [PENDING_W-1:0]  spill_entry,
+  output logic [PENDING-1:0]    commit_slot,
   output logic [PAIRS-1:0]      commit_vector,
   output logic [LINE_W-1:0]     s3_line_out,
 
@@ -87,7 +87,7 @@ module sf_slice_lookup
   output logic                  park_replay,
   output logic [2:0]            park_index,
   output logic                  park_resource,
-  output logic [3:0]            park_link,
+  output logic [PENDING_W-1:0]  park_link,
   output logic [2:0]            park_opcode,
   output logic [PAIR_W-1:0]     park_pair,
   output logic [TXN_W-1:0]      park_txn,
@@ -110,7 +110,7 @@ module sf_slice_lookup
   // ---------------------------------------------------------------- S2 register
   logic                  s2_clk;
   logic [2:0]            s2_replay_index;
-  logic [3:0]            s2_entry;
+  logic [PENDING_W-1:0]  s2_entry;
   logic [LINE_W-1:0]     s2_line;
   logic [2:0]            s2_opcode;
   logic [PAIR_W-1:0]     s2_pair;
@@ -287,7 +287,7 @@ module sf_slice_lookup
   // ---------------------------------------------------------------- S3 register
   logic                  s3_clk;
   logic [2:0]            s3_replay_index;
-  logic [15:0]           s3_commit_slot;
+  logic [PENDING-1:0]    s3_commit_slot;
   logic [LINE_W-1:0]     s3_line;
   logic [2:0]            s3_opcode;
   logic [PAIR_W-1:0]     s3_pair;
@@ -308,7 +308,7 @@ module sf_slice_lookup
   logic [VB_DEPTH-1:0]   s3_victim_match;
   logic [VB_INDEX_W-1:0] s3_victim_index;
   logic                  s3_pending_hit;
-  logic [3:0]            s3_pending_index;
+  logic [PENDING_W-1:0]  s3_pending_index;
   logic                  s3_free_any;
   logic [WAYS-1:0]       s3_first_free;
   logic [WAYS-1:0]       s3_data_candidate;
@@ -323,8 +323,8 @@ module sf_slice_lookup
       s3_commit_slot <= '0;
     end else begin
       s3_valid <= s2_valid;
-      for (int entry = 0; entry < 16; entry++) begin
-        s3_commit_slot[entry] <= s2_valid & s2_commit & (s2_entry == 4'(entry));
+      for (int entry = 0; entry < PENDING; entry++) begin
+        s3_commit_slot[entry] <= s2_valid & s2_commit & (s2_entry == PENDING_W'(entry));
       end
     end
   end
@@ -446,7 +446,7 @@ module sf_slice_lookup
   logic                  s3_insert;
   logic                  s4_spill;
   logic [VB_INDEX_W-1:0] s4_spill_index;
-  logic [3:0]            s4_spill_entry;
+  logic [PENDING_W-1:0]  s4_spill_entry;
 
   assign s3_request      = ~s3_commit;
   assign s3_found        = s3_in_way | s3_in_victim;

@@ -7,13 +7,13 @@ module sf_slice_pending
 #(
   parameter int VB_DEPTH = 12,
   parameter int PLACE_W = 5,
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = PENDING
 ) (
   input  logic                clk,
   input  logic                reset,
   input  logic                scan_en,
   output logic [ENTRIES-1:0]  kept,
-  output logic [4:0]          free_count,
+  output logic [PENDING_CW-1:0] free_count,
   output logic                grant_closing,
   output logic                grant_closed,
   output logic [VB_DEPTH-1:0] lock_clear,
@@ -21,7 +21,7 @@ module sf_slice_pending
   // ---------------------------------------------------------------- search, S2
   input  logic [LINE_W-1:0]   search_line,
   output logic                search_hit,
-  output logic [3:0]          search_index,
+  output logic [PENDING_W-1:0] search_index,
   output logic [WAYS-1:0]     way_mask,
 
   // ---------------------------------------------------------------- allocation, end of S3
@@ -33,7 +33,7 @@ module sf_slice_pending
   input  logic                spill_valid,
   input  logic [LINE_W-1:0]   spill_line,
   input  logic [PAIRS-1:0]    spill_vector,
-  output logic [3:0]          spill_index,
+  output logic [PENDING_W-1:0] spill_index,
 
   // ---------------------------------------------------------------- commit, end of S3
   input  logic [ENTRIES-1:0]  commit_slot,
@@ -56,7 +56,7 @@ module sf_slice_pending
   output logic                commit_push,
   output logic [LINE_W-1:0]   commit_push_line,
   output logic [PAIR_W-1:0]   commit_push_pair,
-  output logic [3:0]          commit_push_entry
+  output logic [PENDING_W-1:0] commit_push_entry
 );
 
   logic [ENTRIES-1:0]  valid;
@@ -87,7 +87,7 @@ module sf_slice_pending
   logic [1:0]          ack_dirty;
   logic [1:0]          ack_release;
   logic [PLACE_W-1:0]  ack_place [2];
-  logic [3:0]          ack_entry [2];
+  logic [PENDING_W-1:0] ack_entry [2];
   logic [ENTRIES-1:0]  entry_clear;
   logic [PAIRS-1:0]    cleared [ENTRIES];
   logic [ENTRIES-1:0]  line_clk;
@@ -99,7 +99,7 @@ module sf_slice_pending
     way_mask     = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (valid[entry] && (line[entry] == search_line)) begin
-        search_index = search_index | 4'(entry);
+        search_index = search_index | PENDING_W'(entry);
       end
       if (valid[entry] && grant[entry] && !in_victim[entry] && (line[entry][8:0] == search_line[8:0])) begin
         way_mask[place[entry][2:0]] = 1'b1;
@@ -129,7 +129,7 @@ module sf_slice_pending
   always_comb begin
     spill_index = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      spill_index = spill_index | ({4{second_free[entry]}} & 4'(entry));
+      spill_index = spill_index | ({PENDING_W{second_free[entry]}} & PENDING_W'(entry));
     end
   end
 
@@ -204,7 +204,7 @@ module sf_slice_pending
       ack_entry[port] = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         ack_place[port] = ack_place[port] | ({PLACE_W{ack_match[port][entry]}} & place[entry]);
-        ack_entry[port] = ack_entry[port] | ({4{ack_match[port][entry]}} & 4'(entry));
+        ack_entry[port] = ack_entry[port] | ({PENDING_W{ack_match[port][entry]}} & PENDING_W'(entry));
       end
     end
 
@@ -252,35 +252,28 @@ module sf_slice_pending
   // ---------------------------------------------------------------- free count
   // S0 counts the free entries of the last cycle and takes off those that the
   // last edge allocated, so an entry closed by the last edge counts a cycle late.
-  logic [1:0] free_pairs [8];
-  logic [2:0] free_quads [4];
-  logic [3:0] free_halves [2];
-  logic [4:0] free_last;
-  logic [1:0] allocated;
+  logic [PENDING_CW-1:0] free_now;
+  logic [PENDING_CW-1:0] free_last;
+  logic [1:0]            allocated;
 
   always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      free_pairs[index] = {1'b0, ~valid[2*index]} + {1'b0, ~valid[2*index+1]};
-    end
-    for (int index = 0; index < 4; index++) begin
-      free_quads[index] = {1'b0, free_pairs[2*index]} + {1'b0, free_pairs[2*index+1]};
-    end
-    for (int index = 0; index < 2; index++) begin
-      free_halves[index] = {1'b0, free_quads[2*index]} + {1'b0, free_quads[2*index+1]};
+    free_now = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      free_now = free_now + PENDING_CW'(~valid[entry]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      free_last <= 5'(ENTRIES);
+      free_last <= PENDING_CW'(ENTRIES);
       allocated <= '0;
     end else begin
-      free_last <= {1'b0, free_halves[0]} + {1'b0, free_halves[1]};
+      free_last <= free_now;
       allocated <= {1'b0, grant_valid} + {1'b0, spill_valid};
     end
   end
 
-  assign free_count = free_last - {3'd0, allocated};
+  assign free_count = free_last - PENDING_CW'(allocated);
 
 
   always_ff @(posedge clk) begin

@@ -12,7 +12,7 @@ module sf_slice_replay
   input  logic              reset,
   input  logic              scan_en,
   input  logic              slot,
-  input  logic [15:0]       pending_kept,
+  input  logic [PENDING-1:0]  pending_kept,
   input  logic              grant_closing,
   input  logic              grant_closed,
   output logic [3:0]        free_count,
@@ -32,7 +32,7 @@ module sf_slice_replay
   input  logic              park_replay,
   input  logic [2:0]        park_index,
   input  logic              park_resource,
-  input  logic [3:0]        park_link,
+  input  logic [PENDING_W-1:0] park_link,
   input  logic [LINE_W-1:0] park_line,
   input  logic [2:0]        park_opcode,
   input  logic [PAIR_W-1:0] park_pair,
@@ -45,12 +45,12 @@ module sf_slice_replay
   input  logic              commit_push,
   input  logic [LINE_W-1:0] commit_push_line,
   input  logic [PAIR_W-1:0] commit_push_pair,
-  input  logic [3:0]        commit_push_entry,
+  input  logic [PENDING_W-1:0] commit_push_entry,
   output logic              commit_room,
   output logic              commit_valid,
   output logic [LINE_W-1:0] commit_line,
   output logic [PAIR_W-1:0] commit_pair,
-  output logic [3:0]        commit_entry,
+  output logic [PENDING_W-1:0] commit_entry,
   input  logic              commit_take
 );
 
@@ -60,8 +60,8 @@ module sf_slice_replay
   logic [ENTRIES-1:0]         flight;
   logic [ENTRIES-1:0]         resource;
   logic [ENTRIES-1:0]         awake;
-  logic [15:0]                link [ENTRIES];
-  logic [15:0]                park_link_vector;
+  logic [PENDING-1:0]         link [ENTRIES];
+  logic [PENDING-1:0]         park_link_vector;
   logic [FIELDS_W-1:0]        fields [ENTRIES];
   logic [ENTRIES-1:0]         released;
   logic                       park_released;
@@ -90,8 +90,8 @@ module sf_slice_replay
   // A request parked for want of a way is also woken by a grant that closed
   // during its S3, which its way mask still counted as open.
   always_comb begin
-    for (int entry = 0; entry < 16; entry++) begin
-      park_link_vector[entry] = park_link == 4'(entry);
+    for (int entry = 0; entry < PENDING; entry++) begin
+      park_link_vector[entry] = park_link == PENDING_W'(entry);
     end
   end
 
@@ -184,7 +184,7 @@ module sf_slice_replay
     );
 
     logic [FIELDS_W-1:0] entry_fields;
-    logic [15:0]         entry_link;
+    logic [PENDING-1:0]  entry_link;
 
     // A replayed request parks again in its own entry with the same fields.
     always_ff @(posedge entry_clk[index]) begin
@@ -220,7 +220,7 @@ module sf_slice_replay
 
   // ---------------------------------------------------------------- commit queue
   sf_slice_fifo #(
-    .WIDTH (LINE_W + PAIR_W + 4),
+    .WIDTH (LINE_W + PAIR_W + PENDING_W),
     .DEPTH (COMMITS)
   ) u_commit (
     .clk       (clk),

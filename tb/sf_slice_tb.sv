@@ -2481,8 +2481,8 @@ module sf_slice_tb;
     int        commits;
     owned_head(19, target, owner);
 
-    for (int i = 0; i < 14; i++) begin
-      owners.push_back(issue(i % 2, make_line(1, 180 + i, fresh_tag()), OP_READ_SHARED, i, 1));
+    for (int i = 0; i < sf_pkg::PENDING - 2; i++) begin
+      owners.push_back(issue(i % 2, make_line(1, 160 + i, fresh_tag()), OP_READ_SHARED, i % 19, 1));
       wait_answered(owners[i]);
     end
     hold_answers = 1'b1;
@@ -2490,13 +2490,15 @@ module sf_slice_tb;
     wait_answered(miss);
     wait_cycles(6);
     hold_answers = 1'b0;
-    if (model.open_entries() != 16) fail($sformatf("%0d pending entries open, not 16", model.open_entries()));
+    if (model.open_entries() != sf_pkg::PENDING) begin
+      fail($sformatf("%0d pending entries open, not %0d", model.open_entries(), sf_pkg::PENDING));
+    end
     if (held_answers.size() != 1 || held_answers[0].flit[46:45] != 2'(ACK_INV_DIRTY)) begin
       fail("spill of the dirty oldest entry did not draw one InvAckDirty");
     end
 
     // No lookup starts, yet the commit leaves
-    probe = issue(1, make_line(1, 200, fresh_tag()), OP_READ_SHARED, 21);
+    probe = issue(1, make_line(1, 220, fresh_tag()), OP_READ_SHARED, 21);
     wait_cycles(30);
     if (probe.answered) fail("request answered while the pending table was full");
     commits = commits_seen;
