@@ -125,6 +125,13 @@ those of the east half by port 1. Channel 0 of each kind carries those of the
 half's north-row slices (0 and 1 on port 0, 2 and 3 on port 1), and channel 1
 those of its south-row slices (4 and 5 on port 0, 6 and 7 on port 1).
 
+A CompAck or InvAck that is at a mesh port in cycle *c* reaches its slice in
+cycle *c* + 4, or *c* + 5 in the other port's half, when no earlier ack of its
+row waits in that port's ingress and the ingress holds an ack credit of the
+slice. It has then taken effect for every lookup whose S2 falls in cycle
+*c* + 8 (*c* + 9 in the other half) or later (section 4.5). Earlier acks and a
+slice without credit delay it further.
+
 The order of flits is kept in these cases and in no other:
 
 * requests of one port to one slice are looked up in arrival order unless one of
@@ -149,7 +156,9 @@ of ``clk`` after ``rst_n`` rises numbered from 1 (section 6.1), that is edge 5,
 or edge 3 in ``test_mode``, which bypasses the synchronizer. The cluster returns
 its full request depth (15) on ``msP_req_credit`` and its full ack depth (8)
 on each of ``msP_ack0_credit`` and ``msP_ack1_credit``, one pulse a cycle, only after every slice is ready and
-``msP_peer_up`` is high. Before that it pulses no credit. Each channel keeps a count of the
+``msP_peer_up`` is high. Before that it pulses no credit. If every slice is
+ready by cycle *p* - 1, a rise of ``msP_peer_up`` in cycle *p* gives the first
+credit pulses in cycle *p* + 2. Each channel keeps a count of the
 credits that it owes, set to its depth at link-up and raised by one for each
 freed entry, and pulses one a cycle while the count is above zero, so a
 credit for an entry freed during the first pulses follows them. The mesh stop must
@@ -485,9 +494,10 @@ with the entry's presence vector and sends one SnpBackInv with that vector as
 target. Each target pair answers with InvAck, or with InvAckDirty when it holds
 the line dirty. An InvAck clears the pair's bit. An InvAckDirty makes the slice
 issue a WriteMem command from that pair, and the pair's bit is cleared when the
-command is issued. The entry closes when its vector is empty. Requests to the
-line are parked until then, so a read that follows a dirty back-invalidation
-always reaches memory after the WriteMem.
+command is issued. The place of that WriteMem among the slice's data-array
+commands for other lines is free. The entry closes when its vector is empty.
+Requests to the line are parked until then, so a read that follows a dirty
+back-invalidation always reaches memory after the WriteMem.
 
 A pair that has a WriteBack outstanding answers a back-invalidation of that line
 with InvAckDirty. Its WriteBack is parked until the entry closes, then finds the
@@ -510,6 +520,7 @@ The cluster relies on these rules, which the testbenches keep:
   granted GrantUniqueFwd holds the line dirty if it was and returns it by
   WriteBack, because neither the data array nor memory was written;
 * it sends Evict only for a clean copy and WriteBack only for a dirty one;
+* it never sends ReadShared or ReadUnique for a line that it holds dirty;
 * it sends every InvAck or InvAckDirty, and every CompAck, by either port, on
   the ack channel of the row of the slice that owns the line (section 2.2).
 
@@ -561,7 +572,7 @@ Port                  Dir   Width  Function
 ``dac_credit``        in    1      data-array command credit
 ``alarm``             in    1      droop alarm, synchronous to ``clk``
 ``ready``             out   1      SRAM initialization done
-``cfg_bias``          in    1      replacement bias (section 5.5), static
+``cfg_bias``          in    1      replacement bias (section 5.5)
 ``evt_lookup``        out   1      pulse: a request was looked up and answered
 ``evt_miss``          out   1      pulse: a request allocated a way
 ``evt_backinv``       out   1      pulse: a victim-buffer entry was spilled
@@ -575,7 +586,10 @@ Port                  Dir   Width  Function
 The slice returns request and ack credits, and the top returns response, snoop
 and data-array credits to a slice, only after that slice's ``ready`` is high.
 The slice pulses its initial credits, one per cycle, starting in the cycle
-after ``ready`` rises.
+after ``ready`` rises. On each of ``rsp_credit``, ``snp_credit`` and
+``dac_credit`` the top may return at most 7 credits more than the flits that
+the slice has sent, which is as far as the slice counts. The cluster returns 4
+on each.
 
 5.2 Latency
 -----------
@@ -599,10 +613,11 @@ loads the output register, so it is ``rsp`` cycle minus request cycle minus one.
 --------------
 
 Each bank starts a lookup at most once every two cycles, on its own slot, and
-the slice starts at most one lookup a cycle. A stream on one bank is therefore
-answered at one response every two cycles (500 per 1,000 cycles), and a stream
-spread over both banks at up to one a cycle. These rates hold while every grant's
-CompAck returns within 16 cycles of its response and the outputs have credit.
+the slice starts at most one lookup a cycle. While every grant's CompAck
+returns within 16 cycles of its response and the outputs have credit, a stream
+on one bank is answered at one response every two cycles (500 per 1,000
+cycles), and a stream spread over both banks at no less than that rate and at
+most one a cycle.
 
 5.4 Parking and replay
 ----------------------
@@ -615,8 +630,15 @@ parked on a pending entry is eligible again in every cycle in which no open
 pending entry holds its line. A request
 parked for lack of a replaceable entry is tried again after a grant completes
 in or after the cycle of its table search.
-Parked requests go before new ones, oldest first. The order in which parked and
-new requests to one line are looked up after the entry closes is free.
+Parked requests go before new ones, oldest first, and a request that parks
+again keeps its age. The order among requests to one line, parked or new, is
+free.
+
+When a CompAck is presented to the slice in cycle *c*, the oldest request that
+it wakes, parked on its grant or for lack of a way, is answered on
+``rsp_valid`` by cycle *c* + 9 unless it parks again. This holds while no commit
+or older parked request takes its bank slot and the reservation and the
+outputs let S0 issue.
 
 5.5 Replacement and ages
 ------------------------
@@ -628,6 +650,8 @@ cached way in state I, and the tracking victim, the oldest way with one or more
 pairs present. With ``cfg_bias`` low the data victim is chosen if one exists,
 else the tracking victim. With ``cfg_bias`` high the tracking victim is chosen if
 one exists, else the data victim. If neither exists the request is parked.
+``cfg_bias`` may change at any time. A lookup uses the value of ``cfg_bias`` in
+the cycle before its S3, which the slice registers at the end of that cycle.
 
 Evicting data sends Replace with the victim's tag. Evicting tracking moves the
 victim's state and presence vector into the victim buffer, and sends Replace if
@@ -655,10 +679,13 @@ credits once full.
 5.7 Reset
 ---------
 
-The slice registers ``rst_n`` once, so its outputs are low from the second
-edge after ``rst_n`` falls until ``ready`` rises and credits are returned.
-After reset the slice writes every word of its eight SRAMs with a free entry
-(256 cycles), then raises ``ready``. The parity bit makes the count of ones in an
+The slice registers ``rst_n`` once and resets its logic synchronously from that
+register, so ``rst_n`` must be low at one or more rising edges of ``clk``. The
+outputs are low from the second edge after ``rst_n`` falls until ``ready``
+rises and credits are returned. After reset the slice writes every word of its
+eight SRAMs with a free entry (256 cycles), then raises ``ready``. With the
+edges of ``clk`` after ``rst_n`` rises numbered from 1, as in section 6.1,
+``ready`` rises at edge 257. The parity bit makes the count of ones in an
 entry even, so an all-zero word is two free entries with good parity. A way whose
 parity fails is treated as free, and ``evt_parity`` pulses.
 
@@ -673,7 +700,9 @@ the map below, and decodes no other address bit. A write completes with no wait
 state. A read has one wait state. A transfer to an unmapped address, or with
 ``ahb_hsize`` other than 2, gets the two-cycle ERROR response and changes
 nothing. A write to a read-only register is ignored with an OKAY response. IDLE
-and BUSY transfers get a zero-wait OKAY response.
+and BUSY transfers get a zero-wait OKAY response. Once its logic runs, the slave
+holds ``ahb_hreadyout`` high in every cycle in which it has no data phase of
+its own.
 
 The slave records the address phase of every transfer that ends with
 ``ahb_hready`` high, whether this slave or another one drives ``ahb_hready``,
@@ -716,8 +745,12 @@ Offset              Name    Access Reset         Fields
 =================== ======= ====== ============= ================================================
 
 Unused bits read 0. The temperature code is captured at every edge and is the
-sensor's code of the previous cycle. A counter counts every pulse of its
-slice's event, including one in the cycle of a CLEAR write, which then reads 1.
+sensor's code of the previous cycle. The events of a lookup are counted no
+later than the cycle in which its response is at the mesh port. A CLEAR write
+therefore removes from the counters every lookup whose response is at a mesh
+port in or before the last cycle of the write's data phase, and no lookup whose
+request enters a mesh port in or after that cycle. Which side of the CLEAR any
+other lookup falls on is free.
 
 7 Where requests meet
 =====================
