@@ -280,16 +280,18 @@ stream that crosses the spine to the other egress, which merges it with its own
 by round robin. The egress holds each slice's responses in one 4-entry buffer
 that records for every entry its port and which entries arrived before it. The
 buffer offers two heads, the oldest response for the own port and the oldest for
-the far port, and both can leave in the same cycle. A far-port response that
-waits for a crossing credit therefore holds back only the later far-port
-responses of its slice, and the responses of one slice to one port leave in
-lookup order (interface, section 2.2). Snoops and data-array commands leave on one channel of each kind
-for each slice row of the half, channel 0 for the north-row pair and channel 1
-for the south-row pair, each merging its two slices by round robin. With one
-channel for four slices, one ReadShared hit a cycle on each port loads the
-half's data-array channel to one flit a cycle on average, and random imbalance
-between the halves fills its queues (1,960 accepts per 1,000 cycles in the
-cluster bench). With a channel for each pair of slices the load is at most 0.5
+the far port, and both can leave in the same cycle. While the buffer has a free
+entry, a far-port response that waits for a crossing credit holds back only the
+later far-port responses of its slice. Once the buffer's 4 entries hold
+far-port responses, the slice's responses to both ports wait, and its lookups
+stop once its response output is full. The responses of one slice to one port
+leave in lookup order (interface, section 2.2). Snoops and data-array commands
+leave on one channel of each kind for each slice row of the half, channel 0 for
+the north-row pair and channel 1 for the south-row pair, each merging its two
+slices by round robin. With one channel for four slices, one ReadShared hit a
+cycle on each port loads the half's data-array channel to one flit a cycle on
+average, and random imbalance between the halves fills its queues (1,960
+accepts per 1,000 cycles in the cluster bench). With a channel for each pair of slices the load is at most 0.5
 flit a cycle. A line is owned by one slice and so by one channel, which keeps
 its commands in order.
 
@@ -559,10 +561,14 @@ back-invalidation a cycle and each snoop channel, which serves two slices,
 about 0.4 flit a cycle. A second run sends one
 ReadShared hit a cycle on each port over uniformly hashed lines, which loads
 each data-array channel the most (0.5 flit a cycle), and must also reach
-2000. A run with every line in one half is recorded
+2000. A run with every line in one half, over 2,000 cycles, is recorded
 with its figure: each port then sends all its requests to four slices, so the
 half's two data-array channels on that port must each carry one flit a cycle,
-and random imbalance between them holds the figure below 2000.
+and random imbalance between them holds the figure below 2000. A sustained
+stream of ReadShared hits on 1,500 lines of one half, one a cycle on each port,
+with CompAcks 0 to 3 cycles after the response and mesh-stop credits after 5
+cycles (interface, section 2.4) with 8 or 15 entries, reads 1,922 to 1,947
+accepts per 1,000 cycles over 10,000 cycles after the first 4,000.
 
 9.3 Own checks
 --------------
