@@ -564,11 +564,13 @@ each data-array channel the most (0.5 flit a cycle), and must also reach
 2000. A run with every line in one half, over 2,000 cycles, is recorded
 with its figure: each port then sends all its requests to four slices, so the
 half's two data-array channels on that port must each carry one flit a cycle,
-and random imbalance between them holds the figure below 2000. A sustained
+and random imbalance between them holds the figure below 2000. A longer
 stream of ReadShared hits on 1,500 lines of one half, one a cycle on each port,
-with CompAcks 0 to 3 cycles after the response and mesh-stop credits after 5
-cycles (interface, section 2.4) with 8 or 15 entries, reads 1,922 to 1,947
-accepts per 1,000 cycles over 10,000 cycles after the first 4,000.
+with CompAcks 1 to 3 cycles after the response and mesh-stop credits after 5
+cycles (interface, section 2.4) with 8 entries, reads 1,947 accepts per 1,000
+cycles over 10,000 cycles from cycle 100, and 1,937 and 1,939 in its last two
+quarters (``+test=hits +seed=8 +compack=3 +dac_lines=1500 +dac_window=10000
++mesh_depth=8``).
 
 9.3 Own checks
 --------------

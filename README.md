@@ -53,7 +53,7 @@ figures are sign-off's on the same RTL as commit b111200's.
 | Lookup latency, request to response | at most 6 cycles | 6 | signoff bench |
 | Cluster accepts per 1,000 cycles, workload | at least 2000 | 1,999 (open, see Status): the workload mix on uniformly hashed random lines, one request a cycle offered on each port, over the last 20,000 of 40,000 cycles; CompAcks 1 to 8 cycles after the response, InvAcks 1 to 10 cycles after the snoop, mesh-stop credits after 5 cycles, 8 entries | `sf_cluster_tb +test=workload` (seed 1) |
 | Cluster accepts per 1,000 cycles, uniform hits | at least 2000 | 2,000: one ReadShared hit a cycle on each port over 2,048 cached lines of all eight slices, 20,000 cycles from cycle 100 of the stream; CompAcks 1 to 8 cycles after the response, mesh-stop credits after 5 cycles, 8 entries | `sf_cluster_tb +test=hits +seed=8` |
-| Cluster accepts per 1,000 cycles, hits in one half | recorded, no bound | 1,922 to 1,947: a sustained stream of ReadShared hits on 1,500 lines of one half, one a cycle on each port, over 10,000 cycles after the first 4,000; CompAcks 0 to 3 cycles after the response, mesh-stop credits after 5 cycles, 8 or 15 entries | measured on that stream; `+test=hits` covers one half over 2,000 cycles only |
+| Cluster accepts per 1,000 cycles, hits in one half | recorded, no bound | 1,947 over 10,000 cycles from cycle 100 of the stream (quarters 1,954, 1,959, 1,937 and 1,939): ReadShared hits on 1,500 lines of one half, one a cycle on each port; CompAcks 1 to 3 cycles after the response, mesh-stop credits after 5 cycles, 8 entries | `sf_cluster_tb +test=hits +seed=8 +compack=3 +dac_lines=1500 +dac_window=10000 +mesh_depth=8`, RTL of d87357b |
 | Far-half slice rate | at least 500 per slice | 546, the lowest of the eight slices: fresh ReadShared or ReadUnique (70 to 30) on alternate banks, each port sending one a cycle to one slice of the other half at a time, over 300 cycles from cycle 60 of each such stream; CompAcks 1 to 8 cycles after the response, mesh-stop credits after 5 to 8 cycles, 8 entries | `sf_cluster_tb +test=far +seed=5` |
 | Alarm to every slice's accept gate | at most 5 cycles | 4 edges; 5 when the first synchronizer stage resolves late | `make alarm-latency-sim` on the RTL of f150c01 |
 | Slice cells | about 25,000 (about 37,000 after the plan's section 10.1) | 46,953 routed (S17e2, as in the release run's S17e), 8 SRAMs included, at VB_DEPTH 12; 36,882 at synthesis | signoff size, S17e2 |
