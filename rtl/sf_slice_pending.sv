@@ -259,7 +259,9 @@ module sf_slice_pending
   always_comb begin
     free_now = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      free_now = free_now + PENDING_CW'(~valid[entry]);
+      if (!valid[entry]) begin
+        free_now = free_now + PENDING_CW'(1);
+      end
     end
   end
 
