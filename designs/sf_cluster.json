@@ -69,7 +69,7 @@
       "+test=ahb +seed=2",
       "+test=alarm +seed=4",
       "+test=far +seed=5",
-      "+test=backpressure +seed=6",
+      "+test=backpressure_far_port +seed=6",
       "+test=victim +seed=7",
       "+test=random +seed=11",
       "+test=random +seed=12",

@@ -48,7 +48,7 @@
       "+test=victim",
       "+test=replace",
       "+test=alarm",
-      "+test=backpressure",
+      "+test=backpressure_rate",
       "+test=reset",
       "+test=errors",
       "+test=random +seed=1",

@@ -23,7 +23,7 @@ CLUSTER_TB    := $(if $(CLUSTER_TB),$(CLUSTER_TB),tb/sf_ref_pkg.sv tb/sf_cluster
 # ---------------------------------------------------------------- runs
 # One word per run, its plusargs joined by commas (the run's name in signoff).
 SLICE_RUNS    := test=workload test=bypass test=park test=victim test=replace \
-                 test=alarm test=backpressure test=reset test=errors \
+                 test=alarm test=backpressure_rate test=reset test=errors \
                  test=random,seed=1 test=random,seed=2 test=random,seed=3
 CLUSTER_RUNS  := $(shell python3 -c 'import json; print(" ".join(a.replace(" +", ",").lstrip("+") for a in json.load(open("designs/sf_cluster.json"))["bench"]["plusargs"]))' 2>/dev/null)
 CLUSTER_RUNS  := $(if $(CLUSTER_RUNS),$(CLUSTER_RUNS),test=workload)

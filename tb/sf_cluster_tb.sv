@@ -20,6 +20,9 @@ module sf_cluster_tb;
   localparam int HELD_WRITING = 4;
 
   localparam int RACE_SET     = 252;
+  localparam int ROUTE_ANY    = 0;
+  localparam int ROUTE_SENDER = 1;
+  localparam int ROUTE_HALF   = 2;
   localparam int AHB_RUN_EDGE = 5;
   localparam int BOTH         = 2;
 
@@ -269,6 +272,7 @@ module sf_cluster_tb;
   tb_request held_grants[$];
   int        compack_delay_max;
   int        compack_delay;
+  int        compack_route;
   int        inv_delay_max;
 
   // Traffic settings
@@ -756,8 +760,13 @@ module sf_cluster_tb;
       default: ;
     endcase
     if (kind <= RSP_UPGRADE) begin
-      if (request.hold_comp_ack) held_grants.push_back(request);
-      else queue_ack(request.line, request.pair, ACK_COMP, cycle + between(1, compack_delay));
+      if (request.hold_comp_ack) begin
+        held_grants.push_back(request);
+      end else begin
+        queue_ack(request.line, request.pair, ACK_COMP, cycle + between(1, compack_delay));
+        if (compack_route == ROUTE_SENDER) ack_queue[ack_queue.size() - 1].port = request.port;
+        if (compack_route == ROUTE_HALF) ack_queue[ack_queue.size() - 1].port = half_port(request.slice);
+      end
     end
   endfunction
 
@@ -2518,6 +2527,67 @@ module sf_cluster_tb;
     counter_audit();
   endtask
 
+  // ---------------------------------------------------------------- far slice fed by one port
+  // One port keeps three ReadShared requests for new lines of one slice of
+  // the other half queued, on either bank at random, so that every lookup
+  // allocates a way. The mesh stop returns each credit after its shortest
+  // loop, every pair answers a snoop at once, and each CompAck leaves by the
+  // requesting port in the cycle after its grant arrives (+acks_by_half
+  // sends it by the port of the slice's half instead). Each slice of the
+  // list is measured in turn on a fresh slice, 6,000 cycles after the first
+  // 3,000.
+  task automatic run_far_port();
+    int slices[4] = '{0, 2, 5, 7};
+    int warmup    = 3000;
+    int length    = 6000;
+    int delay     = compack_delay;
+    watchdog = cycle + 4 * (warmup + length + 800) + 2000;
+    start_cluster();
+    default_traffic();
+    rx_delay      = 0;
+    tx_delay      = 0;
+    inv_delay_max = 1;
+    compack_delay = 1;
+    compack_route = $test$plusargs("acks_by_half") ? ROUTE_HALF : ROUTE_SENDER;
+    foreach (slices[k]) begin
+      int slice;
+      int port;
+      int rate;
+      slice = slices[k];
+      port  = half_port(slice) ? 0 : 1;
+      owner[slice][0]  = port;
+      owner[slice][1]  = port;
+      far_target[port] = slice;
+      layout_ports();
+      clear_window();
+      compack_delay_max = 0;
+      window_start = cycle + warmup;
+      window_end   = window_start + length;
+      while (cycle < window_end) begin
+        while (plan[port].size() < 3) begin
+          plan[port].push_back(make_request(port, fresh_line(port, 0), OP_READ_SHARED, below(24)));
+        end
+        @(stepped);
+      end
+      rate = window_slice[slice] * 1000 / length;
+      $display("far_port: slice %0d from port %0d, %0d,%03d cycles after %0d,%03d: %0d responses per 1,000 cycles",
+               slice, port, length / 1000, length % 1000, warmup / 1000, warmup % 1000, rate);
+      note($sformatf("far_port: slice %0d: %0d requests sent in the window, CompAck delay at most %0d, %0d back-invalidations so far",
+                     slice, window_sent[slice], compack_delay_max, count_snoop[SNP_BACK_INV]));
+      if (rate < 500) fail($sformatf("slice %0d answers %0d per 1,000 cycles to the far port, below 500", slice, rate));
+      plan[port].delete();
+      drain();
+      far_target[port] = -1;
+      owner[slice][0]  = BOTH;
+      owner[slice][1]  = BOTH;
+    end
+    compack_route = ROUTE_ANY;
+    compack_delay = delay;
+    layout_ports();
+    credit_audit(0);
+    counter_audit();
+  endtask
+
   // ---------------------------------------------------------------- hits
   // One ReadShared hit a cycle by each port on uniformly hashed lines must
   // reach 2000 accepts per 1,000 cycles over 20,000 cycles. The same with
@@ -3891,6 +3961,7 @@ module sf_cluster_tb;
     inv_ack_port      = -1;
     arbiter_port      = -1;
     compack_delay_max = 0;
+    compack_route     = ROUTE_ANY;
     compack_sent      = 0;
     compack_late      = 0;
     tx_delay          = 0;
@@ -3973,6 +4044,13 @@ module sf_cluster_tb;
         run_overtake();
       end
       "far":          run_far();
+      "far_port":     run_far_port();
+      // The sign-off bench holds twelve runs, so the far-port rates follow
+      // another run
+      "backpressure_far_port": begin
+        run_backpressure();
+        run_far_port();
+      end
       "backpressure": run_backpressure();
       "victim":       run_victim();
       "reset":        run_reset();

@@ -60,6 +60,7 @@ module sf_slice_tb;
     bit [47:0] flit;
     int        port;
     longint    not_before;
+    bit        exact;
     tb_request request;
   endclass
 
@@ -230,6 +231,7 @@ module sf_slice_tb;
   sf_ref_outcome deciding[$];
   bit [79:0]     exp_snp[$];
   bit [79:0]     obs_snp[$];
+  longint        obs_snp_cycle[$];
   bit [79:0]     exp_dac[$];
   longint        exp_dac_seq[$];
   bit [79:0]     obs_dac[$];
@@ -260,6 +262,14 @@ module sf_slice_tb;
   longint        window_first;
   longint        window_last;
   int            ambiguous;
+
+  // Rate streams: acks due in an exact cycle, and a late one counted
+  int            comp_ack_after;
+  int            inv_ack_after;
+  longint        acks_late;
+  int            rate_sets[$];
+  int            rate_next;
+  longint        rate_issued;
 
   // ==========================================================================
   // Messages
@@ -416,6 +426,14 @@ module sf_slice_tb;
     ack_list.push_back(entry);
   endfunction
 
+  // An ack on a fixed port that must be presented in cycle due
+  function automatic void schedule_exact(bit [39:0] line, int pair, int kind, longint due, int port,
+                                         tb_request request = null);
+    schedule_ack(line, pair, kind, int'(due - cycle), request);
+    ack_list[ack_list.size() - 1].port  = port;
+    ack_list[ack_list.size() - 1].exact = 1'b1;
+  endfunction
+
   // Release a CompAck held by a test
   function automatic void release_grant(tb_request request, int delay = 1, int port = -1);
     foreach (held_grants[i]) begin
@@ -565,6 +583,7 @@ module sf_slice_tb;
     deciding.delete();
     exp_snp.delete();
     obs_snp.delete();
+    obs_snp_cycle.delete();
     exp_dac.delete();
     exp_dac_seq.delete();
     obs_dac.delete();
@@ -958,6 +977,8 @@ module sf_slice_tb;
       end
     end else if (request.hold_comp_ack) begin
       held_grants.push_back(request);
+    end else if (comp_ack_after > 0) begin
+      schedule_exact(request.line, request.pair, ACK_COMP, answer.cycle + comp_ack_after, 0, request);
     end else begin
       schedule_ack(request.line, request.pair, ACK_COMP,
                    $urandom_range(comp_ack_min, comp_ack_max), request);
@@ -993,6 +1014,7 @@ module sf_slice_tb;
     if (trace) $display("%0d snp  %s", cycle, snoop_text(snp_flit));
     snoops_seen++;
     obs_snp.push_back(snp_flit);
+    obs_snp_cycle.push_back(cycle);
     snoop_log.push_back(snp_flit);
   endfunction
 
@@ -1020,12 +1042,14 @@ module sf_slice_tb;
     while (exp_snp.size() > 0 && obs_snp.size() > 0) begin
       bit [79:0] expected;
       bit [79:0] observed;
+      longint    seen;
       expected = exp_snp.pop_front();
       observed = obs_snp.pop_front();
+      seen     = obs_snp_cycle.pop_front();
       if (expected != observed) begin
         fail($sformatf("snoop %s, expected %s", snoop_text(observed), snoop_text(expected)));
       end
-      act_on_snoop(expected);
+      act_on_snoop(expected, seen);
     end
     while (exp_dac.size() > 0 && obs_dac.size() > 0) begin
       bit [79:0] expected;
@@ -1051,7 +1075,7 @@ module sf_slice_tb;
   endfunction
 
   // Core pairs act on a snoop once it is known to be right
-  function automatic void act_on_snoop(bit [79:0] flit);
+  function automatic void act_on_snoop(bit [79:0] flit, longint seen);
     bit [39:0] line;
     bit [23:0] target;
     int        kind;
@@ -1092,7 +1116,8 @@ module sf_slice_tb;
           if (answer == ACK_INV_DIRTY && writeback_open.exists(key)) dirty_answered[key] = 1'b1;
           else if (answer == ACK_INV_DIRTY) keep_data(key);
           holding.delete(key);
-          schedule_ack(line, pair, answer, $urandom_range(1, answer_delay_max));
+          if (inv_ack_after > 0) schedule_exact(line, pair, answer, seen + inv_ack_after, 1);
+          else schedule_ack(line, pair, answer, $urandom_range(1, answer_delay_max));
           if (hold_answers) begin
             held_answers.push_back(ack_list.pop_back());
           end
@@ -1154,6 +1179,7 @@ module sf_slice_tb;
         if (entry.port != p || entry.not_before > now) continue;
         ack_list.delete(i);
         ack_credits[p]--;
+        if (entry.exact && entry.not_before < now) acks_late++;
         send_ack(entry, now);
         if (p == 0) begin
           ack0_valid = 1'b1;
@@ -3049,6 +3075,124 @@ module sf_slice_tb;
   endtask
 
   // ==========================================================================
+  // Lookup rate under the conditions of the throughput specification
+  // ==========================================================================
+
+  // Each port of the list kept depth requests ahead of the slice with
+  // ReadShared misses: new lines of bank 0 in rate_sets in turn, or new lines
+  // of both banks when rate_sets is empty
+  task automatic rate_feed(int cycles, int ports, int depth);
+    background_running++;
+    for (int n = 0; n < cycles && !background_stop; n++) begin
+      for (int p = 0; p < ports; p++) begin
+        while (send_queue[p].items.size() < depth) begin
+          bit [39:0] line;
+          if (rate_sets.size() > 0) begin
+            line = make_line(0, rate_sets[rate_next % rate_sets.size()], fresh_tag());
+            rate_next++;
+          end else begin
+            line = fresh_line(1'($urandom()));
+          end
+          void'(issue(p, line, OP_READ_SHARED, $urandom_range(0, PAIRS - 1)));
+          rate_issued++;
+        end
+      end
+      @(sampled);
+    end
+    background_running--;
+  endtask
+
+  function automatic string grouped(longint value);
+    if (value < 1000) return $sformatf("%0d", value);
+    return $sformatf("%s,%03d", grouped(value / 1000), value % 1000);
+  endfunction
+
+  // Responses of the window that opens warmup cycles after the stream starts
+  task automatic rate_window(string name, int warmup, int length, output int rate);
+    wait_cycles(warmup);
+    window_count = 0;
+    measuring    = 1'b1;
+    wait_cycles(length);
+    measuring    = 1'b0;
+    rate = int'(window_count * 1000 / length);
+    $display("%s: %s cycles after %s: %0d responses per 1,000 cycles", name, grouped(length), grouped(warmup),
+             rate);
+  endtask
+
+  // Stream, window and checks shared by the rate tests. Every grant's CompAck
+  // is presented on ack0 exactly 16 cycles after its response (or after
+  // +compack_after cycles), and every back-invalidation is answered on ack1
+  // in the cycle after its snoop.
+  task automatic rate_run(string name, int ports, int depth, int warmup, int length, output int rate);
+    longint spills;
+    longint allocations;
+    spills         = model.spills;
+    allocations    = model.allocations;
+    rate_issued    = 0;
+    acks_late      = 0;
+    inv_ack_after  = 1;
+    comp_ack_after = 16;
+    void'($value$plusargs("compack_after=%d", comp_ack_after));
+    fork
+      rate_feed(warmup + length, ports, depth);
+    join_none
+    rate_window(name, warmup, length, rate);
+    wait_background();
+    drain();
+    note($sformatf("%s: %0d requests, %0d allocations, %0d spills, CompAck %0d cycles after its response, %0d acks late",
+                   name, rate_issued, model.allocations - allocations, model.spills - spills, comp_ack_after,
+                   acks_late));
+    if (acks_late > 0) fail($sformatf("%s: %0d acks presented after their cycle", name, acks_late));
+    if (model.allocations - allocations != rate_issued) begin
+      fail($sformatf("%s: %0d of %0d requests allocated a way", name, model.allocations - allocations, rate_issued));
+    end
+    if (rate < 500) fail($sformatf("%s: %0d responses per 1,000 cycles, below 500", name, rate));
+    comp_ack_after = 0;
+    inv_ack_after  = 0;
+  endtask
+
+  // One bank with every allocation spilling. Sixteen sets of bank 0 are
+  // filled with tracked lines and the victim buffer after them, so with the
+  // bias toward tracking each miss moves a way to the victim buffer and
+  // spills its oldest entry. Each set takes every sixteenth miss, so no set
+  // has all its ways under open grants.
+  task automatic test_rate_spill();
+    int rate;
+    set_bias(1);
+    rate_sets.delete();
+    for (int s = 0; s < 16; s++) rate_sets.push_back(16 * s + 5);
+
+    // Every way of the sets tracked, then the victim buffer full
+    for (int w = 0; w < WAYS; w++) begin
+      foreach (rate_sets[s]) begin
+        void'(issue(s % 2, make_line(0, rate_sets[s], fresh_tag()), OP_READ_SHARED, (16 * w + s) % PAIRS));
+      end
+      drain();
+    end
+    for (int v = 0; v < VB_DEPTH; v++) begin
+      void'(issue(v % 2, make_line(0, rate_sets[v], fresh_tag()), OP_READ_SHARED, v));
+    end
+    drain();
+    if (model.victims.size() != VB_DEPTH || model.spills != 0) begin
+      fail($sformatf("victim buffer holds %0d entries after %0d spills before the stream", model.victims.size(),
+                     model.spills));
+    end
+
+    rate_next = 0;
+    rate_run("rate_spill", 2, 2, 1500, 4000, rate);
+    if (model.spills != rate_issued) fail($sformatf("rate_spill: %0d of %0d misses spilled", model.spills, rate_issued));
+    rate_sets.delete();
+  endtask
+
+  // Misses over both banks from in0 alone, on an empty slice
+  task automatic test_rate_banks();
+    int rate;
+    set_bias(0);
+    rate_sets.delete();
+    rate_run("rate_banks", 1, 3, 2000, 6000, rate);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3100,6 +3244,11 @@ module sf_slice_tb;
     clean_count      = 0;
     measuring        = 1'b0;
     ambiguous        = 0;
+    comp_ack_after   = 0;
+    inv_ack_after    = 0;
+    acks_late        = 0;
+    rate_next        = 0;
+    rate_issued      = 0;
     tag_next         = 0;
     foreach (txn_next[i]) txn_next[i] = 0;
     model = new(VB_DEPTH);
@@ -3131,6 +3280,19 @@ module sf_slice_tb;
       "reset":        test_reset();
       "errors":       test_errors();
       "random":       test_random();
+      "rate_spill":   test_rate_spill();
+      "rate_banks":   test_rate_banks();
+      // The sign-off bench holds twelve runs, so the rate tests follow
+      // another run, each on a slice reset anew
+      "backpressure_rate": begin
+        test_backpressure();
+        drain();
+        apply_reset(16);
+        test_rate_spill();
+        drain();
+        apply_reset(16);
+        test_rate_banks();
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
