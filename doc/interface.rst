@@ -556,10 +556,10 @@ Port                  Dir   Width  Function
 ``in1_credit``        out   1      request buffer entry freed (depth 8)
 ``ack0_valid``        in    1      ack from port 0 valid
 ``ack0_flit``         in    48     ack flit
-``ack0_credit``       out   1      ack buffer entry freed (depth 4)
+``ack0_credit``       out   1      ack buffer entry freed (depth 8)
 ``ack1_valid``        in    1      ack from port 1 valid
 ``ack1_flit``         in    48     ack flit
-``ack1_credit``       out   1      ack buffer entry freed (depth 4)
+``ack1_credit``       out   1      ack buffer entry freed (depth 8)
 ``rsp_valid``         out   1      response valid
 ``rsp_flit``          out   80     response flit
 ``rsp_port``          out   1      port by which the response returns

@@ -76,11 +76,11 @@ Buffer                      Entries Reason
 =========================== ======= ===============================================================
 Mesh ingress requests       15      mesh credit loop of 8 cycles at one flit a cycle, plus 7 requests for a far slice that returns no credit (section 10.6)
 Mesh ingress acks, a row    8       mesh credit loop of 8 cycles at one flit a cycle on each of the two ack channels (section 10.5)
-Ingress ack queue, a slice  4       the slice's ack credits for one port, so acks for other slices pass one whose credits are used up (DR-13, SR-16)
+Ingress ack queue, a slice  4       acks waiting for their slice's credits, so acks for other slices pass one whose credits are used up (DR-13, SR-16)
 Slice request input         8       loop of 8 cycles (far half) at up to one a cycle in bursts
-Slice ack input             4       loop of 8 cycles (far half) at 0.5 a cycle
+Slice ack input             8       loop of 8 cycles (far half) at one ack a cycle, a CompAck and an InvAck for each lookup at 0.5 lookups a cycle
 Victim buffer               12      ``VB_DEPTH``, set after trial synthesis (section 10.1)
-Pending table               16      grants open for up to 16 cycles at 0.5 a cycle, plus the reservation
+Pending table               24      at 0.5 lookups a cycle, grants open 22 cycles (28 in a far-half slice) and spills open 7 hold up to 15 entries, plus 6 reserved for S0 to S3 (section 3.2)
 Replay buffer               8       one for each lookup in flight, and parked requests
 Commit queue                4       InvAckDirty answers waiting for a lookup slot
 Slice response output       8       reservation for 6 lookups in flight plus credit loop
@@ -193,7 +193,7 @@ register is high, ``in0`` and ``in1`` are not considered.
 ----------------------
 
 S3 applies the outcome table of the interface document (section 4.2). The
-pending table holds up to 16 lines, each with a vector of the pairs whose answer
+pending table holds up to 24 lines (``PENDING``), each with a vector of the pairs whose answer
 is awaited and, for a grant, the place of the line (a way or a victim-buffer
 entry). A grant opens an entry with the requester's bit. A spill opens one with
 the spilled entry's presence vector. CompAck and InvAck clear bits as they arrive
@@ -270,9 +270,8 @@ queue for the slice of that row that owns its line, chosen by bits 1:0 of the
 hash, and the row's four queues take turns on its ack bus by round robin, each
 while it holds a credit of its slice. An ack for a slice whose
 credits are used up therefore holds back only that slice's later acks. Each
-queue holds 4 acks, as many as the slice's ack credits for the port, so at one
-ack a cycle a run of acks for one slice waits in its queue while the credits
-come back, and the buffer's head moves on.
+queue holds 4 acks, so a run of acks for one slice whose credits are used up
+waits in its queue while the credits come back, and the buffer's head moves on.
 
 Each egress takes the responses of its four slices by round robin. Responses for
 its own port go to its output. Responses for the far port are merged into one
@@ -304,8 +303,7 @@ of cycle *t* + 3 and sends on it in cycle *t* + 4, and the flit is written into
 the slice's input at the end of cycle *t* + 5, so the entry is used again from
 cycle *t* + 6. The far half adds a spine register in each direction, which makes
 its loop 8 cycles. The 8-entry request input therefore carries one flit a cycle
-from either half, and the 4-entry ack input 0.67 flit a cycle from the near half
-and 0.5 from the far half. The registered ``ready`` at the egress delays only
+from either half, and so does the 8-entry ack input. The registered ``ready`` at the egress delays only
 the first credits that the egress returns to a slice, by one cycle.
 
 Every path that crosses the sensor's keep-out gets one pipeline register in the

@@ -207,7 +207,7 @@ module sf_mesh_ingress (
     logic [3:0]       queue_valid;
     logic [3:0][46:0] queue_head;
     logic [3:0]       slice_credit_q;
-    logic [3:0][2:0]  credits;
+    logic [3:0][3:0]  credits;
     logic [3:0]       request;
     logic [3:0]       take;
     logic             send;
@@ -288,7 +288,7 @@ module sf_mesh_ingress (
     // slice credits
     // The queues holding a credit of their slice take turns on the bus.
     for (genvar column = 0; column < 4; column++) begin : g_request
-      assign request[column] = queue_valid[column] && (credits[column] != 3'd0);
+      assign request[column] = queue_valid[column] && (credits[column] != 4'd0);
     end
 
     sf_round_robin #(
@@ -309,7 +309,7 @@ module sf_mesh_ingress (
       end else begin
         slice_credit_q <= slice_ack_credit[4 * row +: 4];
         for (int column = 0; column < 4; column++) begin
-          credits[column] <= credits[column] + 3'(slice_credit_q[column]) - 3'(take[column]);
+          credits[column] <= credits[column] + 4'(slice_credit_q[column]) - 4'(take[column]);
         end
       end
     end

@@ -6,7 +6,7 @@ module sf_slice_ingress
   import sf_pkg::*;
 #(
   parameter int REQ_DEPTH = 8,
-  parameter int ACK_DEPTH = 4
+  parameter int ACK_DEPTH = 8
 ) (
   input  logic              clk,
   input  logic              reset,

@@ -14,7 +14,7 @@ module sf_slice_tb;
 
   localparam int VB_DEPTH      = 12;
   localparam int IN_DEPTH      = 8;
-  localparam int ACK_DEPTH     = 4;
+  localparam int ACK_DEPTH     = 8;
   localparam int OUT_DEPTH     = 4;
   localparam int LATENCY_BOUND = 6;
   localparam int READY_MIN     = 256;
