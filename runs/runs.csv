@@ -78,3 +78,7 @@ C14,sf_cluster,global route,ecaaa09,-0.2,,,0,,,,,8 threads; 1500 hold buffers; a
 C14,sf_cluster,final (routed; GDS),ecaaa09,-7.1,-13.2,-2.1,0,4,14095.1,76783,82.6,detailed route 66 min ending on 4 markers at the keep-out's west pin strip; setup misses all in ingress 0's credit loop
 C14s,sf_cluster,the ECO's 166 Vt swaps on C14's routed base (wires unchanged),5874228,5.4,0.0,6.8,,4,,,,signoff --only parasitics slack electrical corners: setup +5.37 ps / hold +6.84 ps; no slew or capacitance miss
 C14e,sf_cluster,ECO (GDS),725eb13,5.4,0.0,6.8,,4,13983.8,72958,82.6,166 swaps; repair step: nothing to repair; sign-off on 725eb13: SIGNOFF FAIL (22 passed; slack failed only on its stale pending row, --only slack PASS +5.37 / +6.84 ps); open: routing 4, size, bench and workload-bound
+S18,sf_slice,global route (stopped in detailed routing),9fda0b8,-0.3,,,0,4053,,,61.7,8 threads; 24-entry pending table (ab2884f); 41,775 cells at synthesis; incremental route after repair stopped on GRT-0116 before 9fda0b8 (full route again after it); 287 hold buffers; stopped after the first optimization pass for the ack input change
+C15,sf_cluster,final (routed; GDS merge not possible with committed views),07bca75,-12.7,,-6.7,0,1,,,,7 threads against S17e2's views; GRT -1.52 ps with 1174 hold buffers; DRT 2 h 11 min ending on 1 marker (M5 spacing of decode_offset[2] to the keep-out obstruction at its bottom edge); check_floorplan 16 of 16 on 6_final.odb
+S19,sf_slice,final (routed; before the ECO stage),71c6603,-63.6,,-2.6,0,0,,,66.4,8 threads; 24-entry pending table and 8-entry ack inputs; 42,565 cells at synthesis; GRT full route again after both incremental routes (FLW-1021); 934 hold buffers; DRT 46.5 min to 0 violations
+S19e,sf_slice,ECO (GDS) and views,71c6603,-9.2,-53.0,3.0,,0,8580.8,57487,66.4,380 Vt swaps (31 for hold); 22 slew pins up to 334.2 ps on u_egress.u_snp.u_queue/net12606; worst setup from in0_valid to the request input's clock gate copies; views committed

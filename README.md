@@ -13,26 +13,27 @@ box. It is built on ASAP7 for 1.067 GHz (0.937 ns) at SS, 0.63 V, 100 C.
 The routed cluster C14e (C14 with its ECO stage, against the slice S17e2)
 is shown above: eight slices in two rows, the spine with the top's logic, the
 sensor at its middle, and the south-edge AHB-Lite and scan nets crossing the
-south row on M7. The routed slice S17e2, the one that signs off and whose views are
-committed, is in `doc/images/slice_final.png`.
+south row on M7. The routed slice S19e, whose views are committed, is in
+`doc/images/slice_final.png`.
 
 The design is **not signed off**. Release 1.0 (tag `v1.0`, commit 690e0a9;
-`doc/release_notes.rst`, record `runs/release_1.0.rst`) was built by
-`make` from a clean checkout into an empty build folder and signed off
-there: the slice S17e and the cluster C12e both end in SIGNOFF FAIL. Since
-then the slice's fixed ECO stage has run on the release build's routed
-slice: **S17e2 signs off (SIGNOFF PASS, 29 checks, commit ecaaa09)**, and
-its views are the committed `views/sf_slice`. The cluster C14, laid out
-against them with the port-net spacing and grid changes, meets setup,
-hold, slew, clocks, levels and rebuilt at sign-off once its ECO's Vt swaps
-are in (C14s, C14e), and misses routing by 4 markers at the sensor
-keep-out (record `runs/S17e2-C14_clean_slice_and_cluster_fixes.rst`). A second clean build
-of the slice (S17d) showed that the flow is not bit-reproducible from the
-clock tree on and that its ECO stage can stop on routing markers, so a
-clean `make signoff` is not yet shown to give the committed slice. The
-cluster also misses its cell ceiling and the workload's 2,000 accepts per
-1,000 cycles (1,999), which leaves mutants, coverage, power and IR drop
-unjudged by sign-off. The specification is `doc/plan.rst` and
+`doc/release_notes.rst`, record `runs/release_1.0.rst`) was built by `make`
+from a clean checkout and ends in SIGNOFF FAIL at both levels. Since then
+the slice has been changed so that it sustains one lookup every two cycles
+with CompAcks 16 cycles after their responses: its pending table holds 24
+entries and its ack inputs 8 (record
+`runs/S18-S19-C15_pending_table_and_ack_inputs.rst`). Every run of both
+benches passes on this RTL, and so do the cluster's bench, coverage and
+mutant checks of sign-off, with the workload at 2,000 accepts per 1,000
+cycles. The slice laid out with it (S19e, whose views are the committed
+`views/sf_slice`) misses setup by 9.2 ps and the slew limit on 22 pins in
+the flow's own report, and its starting utilization is 58.9% against 56%.
+No cluster has been laid out against it. The last cluster layout, C15
+(against the previous slice views), passes the strengthened keep-out check
+and ends routing on 1 marker at the keep-out's edge. The previous RTL's
+slice S17e2 signed off (SIGNOFF PASS) and its cluster C14e failed on
+routing, size and the workload.
+The specification is `doc/plan.rst` and
 `doc/interface.rst`; the review findings and what covers them are in
 `doc/design_review.rst`; runs and their records are in `runs/`. The chip
 team's datasheet is `doc/integration.rst`, with the slice's port budgets in
@@ -57,20 +58,20 @@ figures are sign-off's on the same RTL as commit b111200's.
 | Cluster accepts per 1,000 cycles, hits in one half | recorded, no bound | 1,947 over 10,000 cycles from cycle 100 of the stream (quarters 1,954, 1,959, 1,937 and 1,939): ReadShared hits on 1,500 lines of one half, one a cycle on each port; CompAcks 1 to 3 cycles after the response, mesh-stop credits after 5 cycles, 8 entries | `sf_cluster_tb +test=hits +seed=8 +compack=3 +dac_lines=1500 +dac_window=10000 +mesh_depth=8`, RTL of d87357b |
 | Far-half slice rate | at least 500 per slice | 642 to 647 for slices 0, 2, 5 and 7: one mesh port keeps three ReadShared requests for new lines queued for one slice of the other half, every mesh-stop credit back after 5 cycles, each pair answering at once and sending its CompAck by that port in the cycle its grant completes, over 6,000 cycles after the first 3,000 (RTL of d87357b, 16-entry pending table and 4-entry ack inputs: 445 to 464; 944dcfb, 24 entries and 4-entry ack inputs: 491 to 496); the short stream of both ports, each to one slice of the other half, reads at least 773 over 300 cycles from cycle 60 | `sf_cluster_tb +test=backpressure_far_port +seed=6` (its far_port part) and `+test=far +seed=5`, `make sim-cluster` on 71c6603 |
 | Alarm to every slice's accept gate | at most 5 cycles | 4 edges; 5 when the first synchronizer stage resolves late | `make alarm-latency-sim` on the RTL of f150c01 |
-| Slice cells | about 25,000 (about 37,000 after the plan's section 10.1) | 46,953 routed (S17e2, as in the release run's S17e), 8 SRAMs included, at VB_DEPTH 12; 36,882 at synthesis | signoff size, S17e2 |
+| Slice cells | about 25,000 (about 37,000 after the plan's section 10.1) | 42,565 at synthesis and 57,487 routed (fill aside, 8 SRAMs and 3,873 tap cells included) in S19e, with the 24-entry pending table and 8-entry ack inputs; S17e2: 36,882 and 46,953 | flow reports, S19e on 71c6603 |
 | Top's own cells | about 16,000 (about 36,000 after section 10.1); sign-off's ceiling 48,000 | 52,613 by sign-off's count (buffers and ties aside); 72,769 routed | signoff size, release run (C12e) |
-| Slice starting utilization | 56% | 56.0% (core 198.18 x 150.66 um) | runs/S9 |
+| Slice starting utilization | 56% | 58.9% at global placement (miss; S17: 56.0%), core 198.18 x 150.66 um | `make check-floorplan-slice` in CI on a80c041 |
 | Die outline | about 2:1, at most 315,500 um2 | 829.4 x 379.9 um (315,075 um2), 2.18:1 | runs/C4 |
-| Slice setup / hold, routed | at least 0 | S17e2: +4.90 ps / +3.78 ps, every mode and corner (36 of 36); release run (S17e): +4.32 ps / +5.09 ps | signoff slack, S17e2 on ecaaa09 |
-| Slice slew and capacitance | Liberty limits | S17e2: pass (13 of 13); release run (S17e): 5 pins over 320 ps at SS, worst 322.1 ps, from its ECO before 9affc17 | signoff electrical |
-| Slice routing | clean | S17e2: clean (6 of 6), drc clean; release run (S17e): 9 markers beside the clock trunks, from its ECO before 9affc17 | signoff routing and drc |
+| Slice setup / hold, routed | at least 0 | S19e (flow's final report): setup -9.2 ps on 11 endpoints from `in0_valid` to the request input's clock gate copies, hold +3.0 ps; not signed off. S17e2, the previous RTL: +4.90 ps / +3.78 ps at sign-off | flow report S19e; signoff slack, S17e2 on ecaaa09 |
+| Slice slew and capacitance | Liberty limits | S19e (flow): 22 pins over 320 ps, up to 334.2 ps, all on one egress snoop-queue net; S17e2: pass (13 of 13) | flow report S19e; signoff electrical, S17e2 |
+| Slice routing | clean | S19e: 0 router violations after detailed routing and the ECO stage (flow); S17e2: clean (6 of 6), drc clean at sign-off | flow report S19e; signoff routing and drc, S17e2 |
 | Cluster setup / hold | at least 0 | C14e: every mode and corner passes (36 of 36); C14s, the same Vt swaps: setup +5.37 ps / hold +6.84 ps; C14 before its ECO: -7.13 ps on 5 credit-loop paths; release run (C12e): -4.3 ps on 4 AHB-Lite inputs | signoff slack, C14e on 725eb13; record S17e2-C14 |
 | Cluster slew | Liberty limits | C14e: pass (13 of 13), with two free M7 tracks each side of every port net across a slice row (release run C12e: 6 pins up to 361.6 ps) | signoff electrical, C14e |
 | Flat timing, both levels, both modes | clean | C14e with S17e2: func SS setup +4.9 ps / hold +29.1 ps and func FF clean; shift meets setup and hold, with 2 endpoints untimed (`u_rst_east`, `u_rst_west` D pins), so the check fails there | `make flat-timing`, C14e |
-| Cluster routing | clean | C14e: 4 markers at the bottom edge of the keep-out's west pin strip (configuration nets led into its M4 tracks; fix 91e4aee not laid out), drc clean; release run (C12e): 1 marker on `temp_code[7]` at the same edge | signoff routing and drc, C14e |
-| Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` items keepout (no cell in the halo), sensor_blockage (block obstructions over the whole keep-out on M1 to M7, only the M4 pin strip open) and keepout_wires (no routed signal or clock shape in the keep-out but the sensor's pin nets): C12e passes keepout, the other two were not run on it; C15's floorplan and detailed placement pass keepout and sensor_blockage, and keepout_wires finds no wires yet; `make scan-sim-cluster` 36 of 36 chains shift | release run (C12e); C15 floorplan and placement |
+| Cluster routing | clean | C15 (against S17e2's views, flow of 07bca75, no ECO stage): 1 marker, M5 spacing of `decode_offset[2]` to the keep-out's obstruction at its bottom edge; C14e: 4 markers at the same edge, drc clean | detailed routing report, C15; signoff routing and drc, C14e |
+| Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` items keepout (no cell in the halo), sensor_blockage (block obstructions over the whole keep-out on M1 to M7, only the 5.24 x 30 um M4 pin strip open) and keepout_wires (no routed signal or clock shape in the keep-out but the sensor's pin nets): all pass on C15's routed database (none of 1,651,262 routed shapes, 30 shapes of the sensor's 30 pin nets); `make check-floorplan-cluster-faults` fails both new items on bad databases; `make scan-sim-cluster` 36 of 36 chains shift (release run C12e) | `scripts/check_floorplan.tcl` on C15's `6_final.odb`; release run (C12e) |
 | SLVT share | at most 25% | slice 2.4%, whole cluster 2.1% | `make check-vt-mix`, release run |
-| Sign-off | SIGNOFF PASS | slice S17e2: **SIGNOFF PASS** (29 pass); cluster C14e: SIGNOFF FAIL with 22 passed (drc, lvs, equiv, electrical, clocks, levels, rebuilt, record among them), failed only slack on a stale pending row (every slack item passes; `--only slack` PASS after the row's removal), open: routing (4 markers), size, bench and the workload-bound checks; release run: slice S17e and cluster C12e SIGNOFF FAIL | `signoff run` in the release clone (S17e2 on ecaaa09, C14e on 725eb13); `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | current RTL: not signed off at either level (slice S19e misses setup and slew in the flow's own report; no cluster laid out against it); the cluster's bench, coverage and mutants pass (CI on a80c041). Previous RTL: slice S17e2 **SIGNOFF PASS** (29 pass); cluster C14e SIGNOFF FAIL with 22 passed, open routing, size and the workload-bound checks | CI on a80c041; `signoff run` S17e2 on ecaaa09, C14e on 725eb13 |
 
 ## Status
 
@@ -81,31 +82,27 @@ What changed and what is open is in the records
 the earlier ones. Every miss is listed with its figure in
 `signoff/pending`.
 
-Closed or improved in this round:
+Closed or improved in this round (record
+`runs/S18-S19-C15_pending_table_and_ack_inputs.rst`):
 
-- Slice: the fixed ECO stage on the release build's routed slice (S17e2)
-  signs off, **SIGNOFF PASS** with 29 checks (setup +4.90 ps, hold
-  +3.78 ps, routing and drc clean); its views are committed and the
-  cluster C14 was laid out against them.
-- Cluster routing at the keep-out: cells leaving the keep-out after global
-  placement count the sensor at its pins (8e6b3bb). C12's `temp_code[7]`
-  marker is gone in C14, which ends its routing on 4 others at the same
-  edge; the keep-out's pin strip is now blocked below and above the sensor
-  (91e4aee) and the sensor's pin cells leave the rows beside the keep-out
-  before global routing (a1be0ec). Neither has been through a layout.
-- Cluster grid: a spine M5 pair 2.7 um from the west edge (974ab30), where
-  the first pair's stacks were cut off by the port pins and VDD's worst pin
-  drew its current along 5.6 um of M2 rail (8.8 of 14.7 mV on C12e).
-  `make ir-drop` on C14e: VDD top 1.683% (C12e 2.333%), slice plus top
-  2.411% (3.06%), every share met.
-- Cluster timing and slew: with the port nets spaced and S17e2's views,
-  C14 before its ECO misses setup by 7.13 ps on 5 credit-loop paths and
-  meets hold (+2.59 ps), slew, clocks, levels and rebuilt at sign-off; the
-  ECO stage's Vt swaps on it (C14s) meet setup (+5.37 ps) and hold
-  (+6.84 ps). The AHB-Lite inputs meet (C12e: -4.3 ps).
-- ECO stage: it no longer routes the route stage's own markers again
-  (725eb13), which in C14 stopped the router on DRT-1231 and ended the
-  stage on 250 markers.
+- Slice lookup rate: the pending table has 24 entries and each slice ack
+  input 8 (2ad8abf, ab2884f, 71c6603). The new bench runs, which measure
+  after the tables fill with CompAcks 16 cycles after their responses,
+  read 500 (one bank, every allocation spilling), 652 (two banks) and 642
+  to 647 (far half at the cluster, one port), against 423, 490 and 445 to
+  464 before. The cluster's workload run now reads 2,000, so sign-off's
+  cluster bench, coverage (100%), mutants (29 of 30, 20 of 20) and the
+  accepts goal pass (CI on a80c041).
+- Keep-out check: `sensor_blockage` takes the block obstructions over the
+  whole keep-out and a new item `keepout_wires` reads every routed shape;
+  `make check-floorplan-cluster-faults` shows both failing on bad
+  databases (8103c75). The cluster C15, routed with the strip blocked below
+  and above the sensor and the sensor's pin cells moved west (07bca75),
+  passes all three keep-out items.
+- Documents: the interface and plan corrections at the ports (parked order,
+  egress isolation, credits, reset, `cfg_bias`, wake-up, commits, held
+  lines, link-up, idle, ack path, counters) and every rate figure with its
+  stream and window.
 
 Open:
 
@@ -116,19 +113,30 @@ Open:
   therefore stop at the slice's ECO stage, and the committed slice views
   are not shown to be what a clean build writes. Sign-off's rebuilt check
   passes in the release clone, whose slice build wrote them.
-- Cluster routing: C14's 4 markers at the keep-out's west pin strip (fix
-  91e4aee not yet laid out).
-- Cluster throughput: the workload run reads 1,999 (39,999 accepts in
-  20,000 cycles, seed 1) against 2,000. In the lost cycle a run of requests
-  for one far slice filled that slice's input and then the 15-entry
-  ingress buffer. The bench sends each slice's requests on one port only,
-  so that the checker sees every lookup in order. While the workload run
-  fails, sign-off cannot judge the cluster's mutants, coverage, power or IR
-  drop.
+- Layout of the current RTL: the slice S19e misses setup by 9.2 ps on 11
+  paths from `in0_valid` to the request input's clock gate copies, and the
+  slew limit on 22 pins of one egress snoop-queue net (up to 334.2 ps), in
+  the flow's own report; it has not been through sign-off. No cluster has
+  been laid out against it.
+- Slice starting utilization: 58.9% at global placement against the 56%
+  die-cost target within 1 point, since the 24-entry pending table and the
+  8-entry ack inputs take the slice from 36,882 to 42,565 cells at
+  synthesis inside the fixed outline. `make check-floorplan-slice` fails on
+  it, and so does CI (`slice-flow`).
+- Cluster routing: C15 ends detailed routing on 1 marker at the bottom
+  edge of the keep-out, M5 spacing of `decode_offset[2]` to the keep-out's
+  obstruction just east of the pin strip (C14: 4 at the same edge).
+- Cluster power, IR drop and gate-level simulation wait for a cluster laid
+  out with the current RTL; the last sign-off (C14e) had the workload run
+  at 1,999.
+- Surviving mutants: sign-off's draws leave one in the cluster bench
+  (slice 0's ack-credit output stuck at 1) and two in the slice bench (a
+  stuck input of the pending table's free-entry picker, an inverted ack-1
+  clear enable). Both levels meet the mutant bars; these three have no
+  better test yet.
 - Cluster size: 52,613 cells by sign-off's count against its ceiling of
   48,000.
-- IR drop: sign-off cannot judge it while the workload run fails; the
-  project's `make ir-drop` on C14e at the estimated load meets every share
+- IR drop: not judged by sign-off (see above); the project's `make ir-drop` on C14e at the estimated load meets every share
   (VDD top 1.683% against 2.0%, slice plus top 2.411% against 3%; C12e:
   2.333% and 3.06%).
 - The slice's mean clock latency: 245.5 ps at SS by sign-off (S17e2),
