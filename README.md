@@ -111,8 +111,9 @@ Open:
   ECO stage stops on 53 routing markers (FLW-0930), also after routing the
   whole block (5874228); the cause is not found. A clean `make signoff` can
   therefore stop at the slice's ECO stage, and the committed slice views
-  are not shown to be what a clean build writes. Sign-off's rebuilt check
-  passes in the release clone, whose slice build wrote them.
+  are not shown to be what a clean build writes. S19, built from
+  synthesis in this checkout's build folder, went through its ECO stage
+  with no routing marker, and its views are the committed ones.
 - Layout of the current RTL: the slice S19e misses setup by 9.2 ps on 11
   paths from `in0_valid` to the request input's clock gate copies, and the
   slew limit on 22 pins of one egress snoop-queue net (up to 334.2 ps), in
