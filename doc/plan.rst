@@ -80,7 +80,7 @@ Ingress ack queue, a slice  4       acks waiting for their slice's credits, so a
 Slice request input         8       loop of 8 cycles (far half) at up to one a cycle in bursts
 Slice ack input             8       loop of 8 cycles (far half) at one ack a cycle, a CompAck and an InvAck for each lookup at 0.5 lookups a cycle
 Victim buffer               12      ``VB_DEPTH``, set after trial synthesis (section 10.1)
-Pending table               24      at 0.5 lookups a cycle, grants open 22 cycles (28 in a far-half slice) and spills open 7 hold up to 15 entries, plus 6 reserved for S0 to S3 (section 3.2)
+Pending table               24      at 0.5 lookups a cycle, grants open about 22 cycles (CompAck 16 cycles after the response) and spills about 7 hold about 15 entries, about 18 in a far-half slice whose round trip adds about 6 cycles, plus up to 6 reserved for S0 to S3 (section 3.2)
 Replay buffer               8       one for each lookup in flight, and parked requests
 Commit queue                4       InvAckDirty answers waiting for a lookup slot
 Slice response output       8       reservation for 6 lookups in flight plus credit loop
