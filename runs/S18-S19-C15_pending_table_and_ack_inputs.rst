@@ -128,6 +128,18 @@ Utilization                      63.1%        66.4%
 ================================ ============ ==============
 
 
+``signoff run signoff/sf_slice.toml -j 8`` on 36359fc (views of S19e
+committed): slack fails at func SS (-17.96 ps on 19 of 21,483 endpoints,
+``in0_valid`` to ``u_ingress.u_in0/g_entry[3].u_gate.u_icg_part3/ENA``),
+electrical fails on 21 to 22 slew pins in every mode and corner (worst
+334.2 ps at SS, 352.3 ps at FF, the egress snoop-queue net), and clocks on
+port skew (49.9 ps against 46.85 ps; S17e2 42.4 ps). lock, placement, size,
+structure, grid, design, parasitics, corners, crossings, lvs, routing,
+exceptions, constrained, sdc and equiv pass. The run's remaining checks
+(bench, coverage, mutants, gatesim, power, ir, drc, goals, record) had not
+ended when this record was written; the slice's bench, coverage and
+mutants pass in CI on a80c041.
+
 5 Cluster C15
 =============
 

@@ -26,8 +26,9 @@ entries and its ack inputs 8 (record
 benches passes on this RTL, and so do the cluster's bench, coverage and
 mutant checks of sign-off, with the workload at 2,000 accepts per 1,000
 cycles. The slice laid out with it (S19e, whose views are the committed
-`views/sf_slice`) misses setup by 9.2 ps and the slew limit on 22 pins in
-the flow's own report, and its starting utilization is 58.9% against 56%.
+`views/sf_slice`) misses setup by 17.96 ps, the slew limit on 22 pins and
+the port skew at sign-off, and its starting utilization is 58.9% against
+56%.
 No cluster has been laid out against it. The last cluster layout, C15
 (against the previous slice views), passes the strengthened keep-out check
 and ends routing on 1 marker at the keep-out's edge. The previous RTL's
@@ -62,16 +63,16 @@ figures are sign-off's on the same RTL as commit b111200's.
 | Top's own cells | about 16,000 (about 36,000 after section 10.1); sign-off's ceiling 48,000 | 52,613 by sign-off's count (buffers and ties aside); 72,769 routed | signoff size, release run (C12e) |
 | Slice starting utilization | 56% | 58.9% at global placement (miss; S17: 56.0%), core 198.18 x 150.66 um | `make check-floorplan-slice` in CI on a80c041 |
 | Die outline | about 2:1, at most 315,500 um2 | 829.4 x 379.9 um (315,075 um2), 2.18:1 | runs/C4 |
-| Slice setup / hold, routed | at least 0 | S19e (flow's final report): setup -9.2 ps on 11 endpoints from `in0_valid` to the request input's clock gate copies, hold +3.0 ps; not signed off. S17e2, the previous RTL: +4.90 ps / +3.78 ps at sign-off | flow report S19e; signoff slack, S17e2 on ecaaa09 |
-| Slice slew and capacitance | Liberty limits | S19e (flow): 22 pins over 320 ps, up to 334.2 ps, all on one egress snoop-queue net; S17e2: pass (13 of 13) | flow report S19e; signoff electrical, S17e2 |
-| Slice routing | clean | S19e: 0 router violations after detailed routing and the ECO stage (flow); S17e2: clean (6 of 6), drc clean at sign-off | flow report S19e; signoff routing and drc, S17e2 |
+| Slice setup / hold, routed | at least 0 | S19e: setup -17.96 ps at func SS on 19 endpoints from `in0_valid` to the request input's clock gate copies (flow's own report -9.2 ps), hold met; 35 of 36 items pass. S17e2, the previous RTL: +4.90 ps / +3.78 ps | signoff slack, S19e on 36359fc; S17e2 on ecaaa09 |
+| Slice slew and capacitance | Liberty limits | S19e: 21 to 22 pins over 320 ps in every mode and corner (334.2 ps at SS, 352.3 ps at FF), all on one egress snoop-queue net; capacitance met; S17e2: pass (13 of 13) | signoff electrical, S19e on 36359fc |
+| Slice routing | clean | S19e: clean (6 of 6); S17e2: clean, drc clean | signoff routing, S19e on 36359fc |
 | Cluster setup / hold | at least 0 | C14e: every mode and corner passes (36 of 36); C14s, the same Vt swaps: setup +5.37 ps / hold +6.84 ps; C14 before its ECO: -7.13 ps on 5 credit-loop paths; release run (C12e): -4.3 ps on 4 AHB-Lite inputs | signoff slack, C14e on 725eb13; record S17e2-C14 |
 | Cluster slew | Liberty limits | C14e: pass (13 of 13), with two free M7 tracks each side of every port net across a slice row (release run C12e: 6 pins up to 361.6 ps) | signoff electrical, C14e |
 | Flat timing, both levels, both modes | clean | C14e with S17e2: func SS setup +4.9 ps / hold +29.1 ps and func FF clean; shift meets setup and hold, with 2 endpoints untimed (`u_rst_east`, `u_rst_west` D pins), so the check fails there | `make flat-timing`, C14e |
 | Cluster routing | clean | C15 (against S17e2's views, flow of 07bca75, no ECO stage): 1 marker, M5 spacing of `decode_offset[2]` to the keep-out's obstruction at its bottom edge; C14e: 4 markers at the same edge, drc clean | detailed routing report, C15; signoff routing and drc, C14e |
 | Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` items keepout (no cell in the halo), sensor_blockage (block obstructions over the whole keep-out on M1 to M7, only the 5.24 x 30 um M4 pin strip open) and keepout_wires (no routed signal or clock shape in the keep-out but the sensor's pin nets): all pass on C15's routed database (none of 1,651,262 routed shapes, 30 shapes of the sensor's 30 pin nets); `make check-floorplan-cluster-faults` fails both new items on bad databases; `make scan-sim-cluster` 36 of 36 chains shift (release run C12e) | `scripts/check_floorplan.tcl` on C15's `6_final.odb`; release run (C12e) |
 | SLVT share | at most 25% | slice 2.4%, whole cluster 2.1% | `make check-vt-mix`, release run |
-| Sign-off | SIGNOFF PASS | current RTL: not signed off at either level (slice S19e misses setup and slew in the flow's own report; no cluster laid out against it); the cluster's bench, coverage and mutants pass (CI on a80c041). Previous RTL: slice S17e2 **SIGNOFF PASS** (29 pass); cluster C14e SIGNOFF FAIL with 22 passed, open routing, size and the workload-bound checks | CI on a80c041; `signoff run` S17e2 on ecaaa09, C14e on 725eb13 |
+| Sign-off | SIGNOFF PASS | current RTL: not signed off at either level (slice S19e fails slack, electrical and clocks at sign-off; no cluster laid out against it); the cluster's bench, coverage and mutants pass (CI on a80c041). Previous RTL: slice S17e2 **SIGNOFF PASS** (29 pass); cluster C14e SIGNOFF FAIL with 22 passed, open routing, size and the workload-bound checks | CI on a80c041; `signoff run` S17e2 on ecaaa09, C14e on 725eb13 |
 
 ## Status
 
@@ -114,10 +115,11 @@ Open:
   are not shown to be what a clean build writes. S19, built from
   synthesis in this checkout's build folder, went through its ECO stage
   with no routing marker, and its views are the committed ones.
-- Layout of the current RTL: the slice S19e misses setup by 9.2 ps on 11
-  paths from `in0_valid` to the request input's clock gate copies, and the
-  slew limit on 22 pins of one egress snoop-queue net (up to 334.2 ps), in
-  the flow's own report; it has not been through sign-off. No cluster has
+- Layout of the current RTL: at sign-off the slice S19e misses setup by
+  17.96 ps on 19 paths from `in0_valid` to the request input's clock gate
+  copies, the slew limit on 21 to 22 pins of one egress snoop-queue net (up
+  to 352.3 ps at FF) and the port skew (49.9 ps against 46.85 ps); lvs,
+  equiv, routing, placement and the constraint checks pass. No cluster has
   been laid out against it.
 - Slice starting utilization: 58.9% at global placement against the 56%
   die-cost target within 1 point, since the 24-entry pending table and the
