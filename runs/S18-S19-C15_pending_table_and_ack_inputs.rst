@@ -135,10 +135,12 @@ electrical fails on 21 to 22 slew pins in every mode and corner (worst
 334.2 ps at SS, 352.3 ps at FF, the egress snoop-queue net), and clocks on
 port skew (49.9 ps against 46.85 ps; S17e2 42.4 ps). lock, placement, size,
 structure, grid, design, parasitics, corners, crossings, lvs, routing,
-exceptions, constrained, sdc and equiv pass. The run's remaining checks
-(bench, coverage, mutants, gatesim, power, ir, drc, goals, record) had not
-ended when this record was written; the slice's bench, coverage and
-mutants pass in CI on a80c041.
+exceptions, constrained, sdc, equiv, rtl, macros, bench, coverage, mutants,
+gatesim, power, ir, drc (68 of 336 windows) and goals pass; record fails on
+the figures that the RTL change moved (synth_cells 42,557 against 36,882,
+timed_endpoints, cell area, the two-bank rate and setup slack). Verdict:
+SIGNOFF FAIL sf_slice, 25 passed; failed: slack, clocks, electrical,
+record (73 minutes).
 
 5 Cluster C15
 =============

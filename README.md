@@ -72,7 +72,7 @@ figures are sign-off's on the same RTL as commit b111200's.
 | Cluster routing | clean | C15 (against S17e2's views, flow of 07bca75, no ECO stage): 1 marker, M5 spacing of `decode_offset[2]` to the keep-out's obstruction at its bottom edge; C14e: 4 markers at the same edge, drc clean | detailed routing report, C15; signoff routing and drc, C14e |
 | Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` items keepout (no cell in the halo), sensor_blockage (block obstructions over the whole keep-out on M1 to M7, only the 5.24 x 30 um M4 pin strip open) and keepout_wires (no routed signal or clock shape in the keep-out but the sensor's pin nets): all pass on C15's routed database (none of 1,651,262 routed shapes, 30 shapes of the sensor's 30 pin nets); `make check-floorplan-cluster-faults` fails both new items on bad databases; `make scan-sim-cluster` 36 of 36 chains shift (release run C12e) | `scripts/check_floorplan.tcl` on C15's `6_final.odb`; release run (C12e) |
 | SLVT share | at most 25% | slice 2.4%, whole cluster 2.1% | `make check-vt-mix`, release run |
-| Sign-off | SIGNOFF PASS | current RTL: not signed off at either level (slice S19e fails slack, electrical and clocks at sign-off; no cluster laid out against it); the cluster's bench, coverage and mutants pass (CI on a80c041). Previous RTL: slice S17e2 **SIGNOFF PASS** (29 pass); cluster C14e SIGNOFF FAIL with 22 passed, open routing, size and the workload-bound checks | CI on a80c041; `signoff run` S17e2 on ecaaa09, C14e on 725eb13 |
+| Sign-off | SIGNOFF PASS | current RTL: not signed off at either level; slice S19e SIGNOFF FAIL with 25 passed (lvs, drc, equiv, rtl, bench, coverage, mutants, gatesim, power, ir, routing among them), failed slack, electrical, clocks and record (figures moved with the RTL); no cluster laid out against it; the cluster's bench, coverage and mutants pass (CI on a80c041). Previous RTL: slice S17e2 **SIGNOFF PASS** (29 pass); cluster C14e SIGNOFF FAIL with 22 passed, open routing, size and the workload-bound checks | `signoff run` S19e on 36359fc; CI on a80c041; S17e2 on ecaaa09, C14e on 725eb13 |
 
 ## Status
 
