@@ -456,10 +456,11 @@ module sf_slice_tb;
   endfunction
 
   // Release the held answers of one pair to one line
-  function automatic void release_answer_of(bit [39:0] line, int pair, int delay = 1);
+  function automatic void release_answer_of(bit [39:0] line, int pair, int delay = 1, int port = -1);
     for (int i = held_answers.size() - 1; i >= 0; i--) begin
       if (held_answers[i].flit[39:0] != line || int'(held_answers[i].flit[44:40]) != pair) continue;
       held_answers[i].not_before = cycle + delay;
+      if (port >= 0) held_answers[i].port = port;
       ack_list.push_back(held_answers[i]);
       held_answers.delete(i);
     end
@@ -1226,7 +1227,13 @@ module sf_slice_tb;
       if (outstanding[other].send_cycle >= now - 1 && bank_of(outstanding[other].line) == bank_of(request.line)) begin
         outstanding[other].clean = 1'b0;
       end
+      // A miss of the other bank sent in the same cycle may spill the line of
+      // a victim-buffer entry ahead of its request, which then parks
+      if (outstanding[other].send_cycle == now && model.find_victim(outstanding[other].line) >= 0) begin
+        outstanding[other].clean = 1'b0;
+      end
     end
+    if (outstanding.size() > 0 && model.find_victim(request.line) >= 0) alone = 1'b0;
     request.clean = alone && answers.size() == 0 && deciding.size() == 0 &&
                     !model.line_pending(request.line) && model.open_entries() <= 4 &&
                     model.commits.size() == 0 && !request.invalid;
@@ -1772,6 +1779,47 @@ module sf_slice_tb;
     end
   endtask
 
+  // Grants closed and reopened with the two lowest free pending entries at
+  // every pair of places. The lowest free entry is taken first, so phase k
+  // holds grants in entries 0 to k - 1, and each step closes the grant of
+  // entry c and opens another. A grant that takes two entries shows once the
+  // table fills, as a later grant that waits with two entries free.
+  task automatic test_table_walk();
+    tb_request place[sf_pkg::PENDING];
+    int        steps;
+    steps    = 0;
+    place[0] = issue(0, roomy_line(0), OP_READ_SHARED, 0, 1);
+    wait_answered(place[0]);
+    for (int k = 1; k < sf_pkg::PENDING; k++) begin
+      for (int c = 0; c <= k; c++) begin
+        int port;
+        if (c == k && k == sf_pkg::PENDING - 1) break;
+        port = (c + k) % 2;
+        if (c < k) begin
+          release_grant(place[c], 1, port);
+          wait_cycles(6);
+        end
+        place[c] = issue(1 - port, roomy_line(1'(c)), OP_READ_SHARED, c, 1);
+        wait_answered(place[c], 60);
+        if (!place[c].answered) begin
+          fail($sformatf("grant blocked with two pending entries free, entry %0d closed and entry %0d next", c, k));
+          place[c].hold_comp_ack = 1'b0;
+          while (held_grants.size() > 0) release_grant(held_grants[0], 1);
+          drain();
+          return;
+        end
+        steps++;
+      end
+    end
+    note($sformatf("table walk: %0d grants reopened in place", steps));
+
+    // Close in an order unrelated to the places, on both ack inputs
+    for (int i = 0; i < sf_pkg::PENDING - 1; i++) begin
+      release_grant(place[(5 * i + 2) % (sf_pkg::PENDING - 1)], 1 + i / 2, i % 2);
+    end
+    drain();
+  endtask
+
   task automatic test_park();
     // Request against an open grant
     for (int i = 0; i < 4; i++) begin
@@ -1920,6 +1968,7 @@ module sf_slice_tb;
     end
 
     test_victim_wake();
+    test_table_walk();
     test_evict_crossing();
     test_forward_dirty();
     test_data_after_answer();
@@ -2172,8 +2221,8 @@ module sf_slice_tb;
       int        answered_before;
       int        reader;
 
-      // Fourteen open grants, then a grant and a spill fill the table
-      for (int i = 0; i < 14; i++) begin
+      // Open grants in all but two entries, then a grant and a spill fill the table
+      for (int i = 0; i < sf_pkg::PENDING - 2; i++) begin
         owners.push_back(issue(i % 2, make_line(1, 150 + i, fresh_tag()), OP_READ_SHARED, i, 1));
         wait_answered(owners[i]);
       end
@@ -2228,6 +2277,7 @@ module sf_slice_tb;
     test_grant_lock();
     test_crossing_commit();
     test_marked_acks();
+    test_spill_acks();
     set_bias(0);
   endtask
 
@@ -2242,6 +2292,120 @@ module sf_slice_tb;
     end
     return 0;
   endfunction
+
+  // A new line in a set of the bank that still has a free way, so that its
+  // miss opens a grant and moves nothing to the victim buffer
+  function automatic bit [39:0] roomy_line(bit bank);
+    int start;
+    start = $urandom_range(0, SETS - 1);
+    for (int i = 0; i < SETS; i++) begin
+      int set;
+      set = (start + i) % SETS;
+      for (int w = 0; w < WAYS; w++) begin
+        if (model.tags[bank][set][w].state == 2'(STATE_I) && !model.tags[bank][set][w].cached) begin
+          return make_line(bank, set, fresh_tag());
+        end
+      end
+    end
+    fail($sformatf("no set of bank %0d has a free way", bank));
+    return fresh_line(bank);
+  endfunction
+
+  // Move lines read by three pairs through set 40 of bank 0 until the victim
+  // buffer's oldest entry is shared by the given number of pairs or more,
+  // while the grants that a test holds stay open
+  task automatic shared_head(int sharers, output bit [39:0] target);
+    for (int i = 0; i < 60; i++) begin
+      bit [39:0] line;
+      target = model.victims[0].line;
+      if (model.victims[0].state == 2'(STATE_S) && count_ones(model.victims[0].presence) >= sharers) break;
+      line = make_line(0, 40, fresh_tag());
+      void'(issue(0, line, OP_READ_SHARED, 13));
+      drain_except_held();
+      void'(issue(1, line, OP_READ_SHARED, 14));
+      void'(issue(0, line, OP_READ_SHARED, 15));
+      drain_except_held();
+    end
+    if (model.victims[0].state != 2'(STATE_S) || count_ones(model.victims[0].presence) < sharers) begin
+      fail($sformatf("no line shared by %0d pairs reached the head of the victim buffer", sharers));
+    end
+  endtask
+
+  // Spills of lines shared by three pairs, into every pending entry but the
+  // first. With grants held in entries 0 to p - 2, a lookup's grant takes
+  // entry p - 1 and its spill entry p. The first InvAck comes alone on ack1
+  // beside a CompAck of a held grant on ack0, the second alone on ack0. The
+  // read parked on the line must wait for the last InvAck and be answered.
+  task automatic test_spill_acks();
+    tb_request owners[$];
+    int        walked;
+    walked = 0;
+    for (int place = 1; place < sf_pkg::PENDING; place++) begin
+      bit [39:0] target;
+      int        pairs[$];
+      int        reader;
+      int        closed;
+      longint    last_ack;
+      tb_request miss;
+      tb_request read;
+
+      while (owners.size() < place - 1) begin
+        owners.push_back(issue(owners.size() % 2, roomy_line(1'(owners.size())), OP_READ_SHARED, owners.size(), 1));
+        wait_answered(owners[owners.size() - 1]);
+      end
+      shared_head(3, target);
+
+      hold_answers = 1'b1;
+      miss = issue(place % 2, make_line(0, 40, fresh_tag()), OP_READ_SHARED, 23);
+      wait_answered(miss);
+      wait_cycles(6);
+      hold_answers = 1'b0;
+      foreach (held_answers[i]) begin
+        if (held_answers[i].flit[39:0] != target) continue;
+        if (held_answers[i].flit[46:45] != 2'(ACK_INV)) fail($sformatf("sharer answered %s", ack_text(held_answers[i].flit)));
+        pairs.push_back(int'(held_answers[i].flit[44:40]));
+      end
+      if (pairs.size() < 3) begin
+        fail($sformatf("spill of line %010h drew %0d InvAcks, not three or more", target, pairs.size()));
+        release_answers(1);
+        drain_except_held();
+        continue;
+      end
+      reader = 0;
+      while (reader == 23 || is_busy(reader, target) || held(reader, target) != HOLD_NONE ||
+             held_answer_kind(target, reader) >= 0) reader++;
+      read = issue(1 - place % 2, target, OP_READ_SHARED, reader);
+      wait_cycles(12);
+      if (read.answered) fail($sformatf("read of line %010h answered while its back-invalidation is open", target));
+
+      // One InvAck alone on each ack input, then the rest
+      closed = (owners.size() > 0) ? (5 * place) % owners.size() : -1;
+      release_answer_of(target, pairs[0], 1, 1);
+      if (closed >= 0) release_grant(owners[closed], 1, 0);
+      wait_cycles(6);
+      release_answer_of(target, pairs[1], 1, 0);
+      wait_cycles(6);
+      if (read.answered) fail($sformatf("read of line %010h answered with %0d InvAcks still to come", target, pairs.size() - 2));
+      for (int i = 2; i < pairs.size(); i++) release_answer_of(target, pairs[i], i - 1, place % 2);
+      last_ack = cycle + pairs.size() - 2;
+      wait_answered(read, 40);
+      if (read.answered && read.answer_cycle <= last_ack) begin
+        fail($sformatf("read of line %010h answered in cycle %0d, last InvAck in cycle %0d", target, read.answer_cycle, last_ack));
+      end
+      drain_except_held();
+
+      if (closed >= 0) begin
+        owners[closed] = issue(closed % 2, roomy_line(1'(closed)), OP_READ_SHARED, closed, 1);
+        wait_answered(owners[closed]);
+      end
+      if (read.answered) walked++;
+    end
+    note($sformatf("spill walk: %0d back-invalidations of three pairs closed, first InvAcks on ack1 and ack0", walked));
+
+    // Close out of order on both ack inputs
+    foreach (owners[i]) release_grant(owners[(7 * i + 3) % owners.size()], 1 + i / 2, i % 2);
+    drain();
+  endtask
 
   // Move lines through set 40 of bank 0 until the victim buffer's oldest entry
   // is owned by the given pair alone, and make the pair's copy dirty
@@ -3195,6 +3359,37 @@ module sf_slice_tb;
   endtask
 
   // ==========================================================================
+  // Pending table at rest
+  // ==========================================================================
+
+  // S0 starts a lookup only while two pending entries are free for it, so an
+  // empty table answers exactly PENDING - 1 held grants and the next request
+  // waits. An entry that the run left open makes an earlier grant wait.
+  task automatic probe_table();
+    tb_request grants[$];
+    tb_request last;
+    for (int i = 0; i < sf_pkg::PENDING - 1; i++) begin
+      grants.push_back(issue(i % 2, roomy_line(1'(i)), OP_READ_SHARED, i, 1));
+      wait_answered(grants[i], 60);
+      if (!grants[i].answered) begin
+        fail($sformatf("pending table at rest took %0d held grants, not %0d", i, sf_pkg::PENDING - 1));
+        grants[i].hold_comp_ack = 1'b0;
+        break;
+      end
+    end
+    last = issue(1, roomy_line(1), OP_READ_SHARED, PAIRS - 1);
+    wait_cycles(30);
+    if (last.answered) fail("request answered with one pending entry free");
+
+    // Close from the newest, on both ack inputs
+    for (int i = grants.size() - 1; i >= 0; i--) begin
+      if (grants[i].answered) release_grant(grants[i], 1 + (grants.size() - 1 - i) / 2, i % 2);
+    end
+    wait_answered(last, 80);
+    drain();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3298,6 +3493,7 @@ module sf_slice_tb;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
+    probe_table();
     finish_run();
   end
 
