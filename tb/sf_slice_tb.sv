@@ -1802,7 +1802,8 @@ module sf_slice_tb;
         place[c] = issue(1 - port, roomy_line(1'(c)), OP_READ_SHARED, c, 1);
         wait_answered(place[c], 60);
         if (!place[c].answered) begin
-          fail($sformatf("grant blocked with two pending entries free, entry %0d closed and entry %0d next", c, k));
+          if (c < k) fail($sformatf("grant blocked with two pending entries free, phase %0d, entry %0d reopened", k, c));
+          else fail($sformatf("grant blocked with two pending entries free, phase %0d, entry %0d opened", k, c));
           place[c].hold_comp_ack = 1'b0;
           while (held_grants.size() > 0) release_grant(held_grants[0], 1);
           drain();
