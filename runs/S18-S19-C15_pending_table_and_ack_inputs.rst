@@ -181,7 +181,11 @@ starting utilization 58.9% against 56% within 1 point, listed. The slice's
 bench, coverage (100%) and mutants (29 of 30, 19 of 20) pass. Surviving
 mutants: cluster 18 (slice 0's ack-1 credit output stuck at 1); slice 22
 (a stuck input of the pending table's free-entry picker) and 90 (the ack-1
-term of an entry's clear enable inverted).
+term of an entry's clear enable inverted). The slice bench gained table
+walks of grants and spills on both ack inputs and an end-of-run capacity
+probe (00790ba, merged 41f7544); with each slice mutation applied to a local
+copy of the RTL the park and victim runs fail. The cluster's survivor has
+no better test yet.
 
 7 Not done
 ==========

@@ -132,11 +132,13 @@ Open:
 - Cluster power, IR drop and gate-level simulation wait for a cluster laid
   out with the current RTL; the last sign-off (C14e) had the workload run
   at 1,999.
-- Surviving mutants: sign-off's draws leave one in the cluster bench
-  (slice 0's ack-credit output stuck at 1) and two in the slice bench (a
-  stuck input of the pending table's free-entry picker, an inverted ack-1
-  clear enable). Both levels meet the mutant bars; these three have no
-  better test yet.
+- Surviving mutants: sign-off's draw leaves one in the cluster bench
+  (slice 0's ack-credit output stuck at 1), which has no better test yet.
+  The slice bench's two survivors (a stuck input of the pending table's
+  free-entry picker, an inverted ack-1 clear enable) fail its park and
+  victim runs since the table walks of 41f7544, shown on local copies of
+  the RTL with each mutation; sign-off's mutant check has not been rerun
+  on them.
 - Cluster size: 52,613 cells by sign-off's count against its ceiling of
   48,000.
 - IR drop: not judged by sign-off (see above); the project's `make ir-drop` on C14e at the estimated load meets every share
