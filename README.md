@@ -136,9 +136,9 @@ Open:
   (slice 0's ack-credit output stuck at 1), which has no better test yet.
   The slice bench's two survivors (a stuck input of the pending table's
   free-entry picker, an inverted ack-1 clear enable) fail its park and
-  victim runs since the table walks of 41f7544, shown on local copies of
-  the RTL with each mutation; sign-off's mutant check has not been rerun
-  on them.
+  victim runs since the table walks of 41f7544, and sign-off's mutant
+  check on that bench (`--only mutants`, branch head 3751d33) catches 30 of
+  30 and 20 of 20.
 - Cluster size: 52,613 cells by sign-off's count against its ceiling of
   48,000.
 - IR drop: not judged by sign-off (see above); the project's `make ir-drop` on C14e at the estimated load meets every share
