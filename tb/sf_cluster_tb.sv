@@ -2605,21 +2605,18 @@ module sf_cluster_tb;
   endtask
 
   // ---------------------------------------------------------------- ack path
-  // A west slice whose acks are held up by a stopped data-array channel, by
-  // each port in turn and once in each row, while acks for east slices of
-  // both rows go by the same port. Then acks on the other row's channel.
+  // Every slice in turn has its acks held up by a stopped data-array channel,
+  // by each port, while acks for slices of the other half and of both rows go
+  // by the same port. Then acks on the other row's channel.
   task automatic run_acks();
-    int north;
     int column;
-    watchdog = cycle + 20000;
+    watchdog = cycle + 30000;
     start_cluster();
     set_bias(1'b1);
     default_traffic();
     record_acks = 1'b1;
-    north = below(2);
-    for (int port = 0; port < 2; port++) begin
-      int row = (port == north) ? 0 : 1;
-      ack_sweep(4 * row + below(2), port);
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int port = 0; port < 2; port++) ack_sweep(slice, port);
     end
     for (int port = 0; port < 2; port++) begin
       for (int row = 0; row < 2; row++) wrong_row_compack(port, row);
@@ -2633,21 +2630,26 @@ module sf_cluster_tb;
 
   // While the slice's data-array channel has no credit, its commits
   // cannot issue, so its InvAckDirty answers fill its commit queue (4) and
-  // its ack input for the port (4), and one more is taken on its way between
-  // the two, after which it takes no more. Of eleven answers sent by the
+  // its ack input for the port (8), and one more is taken on its way between
+  // the two, after which it takes no more. Of fifteen answers sent by the
   // port on the slice's row channel, two therefore wait in the ingress, in
-  // that slice's queue. Six CompAcks of grants on east slices follow by the
-  // same port, four of them in the north row and two in the south row, so
-  // that some share the held slice's channel. Each has a request parked on
-  // its grant. With the data-array channel still stopped, every CompAck must
-  // reach the port within 60 cycles, each parked request must be answered
-  // within 40 cycles of its CompAck, and both ack channels of the port must
-  // hold all their credits again 60 cycles after the CompAcks were due. A
-  // single ack queue for the row, or one of a single entry per slice, fails
-  // all three: the waiting answer at the buffer head stops every ack behind
-  // it until the data-array channel runs again, 150 cycles on.
+  // that slice's queue, and a slice that returns a credit for an entry that
+  // it has not freed loses two of them. Six CompAcks of grants on slices of
+  // the other half follow by the same port, four of them in the north row and
+  // two in the south row, so that some share the held slice's channel. Each
+  // has a request parked on its grant. With the data-array channel still
+  // stopped, every CompAck must reach the port within 60 cycles, each parked
+  // request must be answered within 40 cycles of its CompAck, and both ack
+  // channels of the port must hold all their credits again 60 cycles after
+  // the CompAcks were due. A single ack queue for the row, or one of a single
+  // entry per slice, fails all three: the waiting answer at the buffer head
+  // stops every ack behind it until the data-array channel runs again, 150
+  // cycles on.
   task automatic ack_sweep(int slice, int port);
+    int        west[4] = '{0, 1, 4, 5};
     int        east[4] = '{2, 3, 6, 7};
+    int        others[4];
+    int        half;
     int        row;
     bit        bank;
     int        snoops;
@@ -2657,28 +2659,35 @@ module sf_cluster_tb;
     longint    due;
     bit        pending;
     row  = row_of(slice);
-    bank = 1'(below(2));
+    half = (slice % 4 < 2) ? 0 : 1;
+    if (half == 0) others = east;
+    else others = west;
     mix_dirty = 100;
+
+    // Each port fills a bank of its own, so that the slice's second sweep
+    // starts from a set that the first left alone.
+    bank = 1'(port);
 
     // Hot set and a full victim buffer, every line owned dirty
     for (int k = 0; k < 20; k++) void'(send_to(0, set_line(slice, bank, 240), OP_READ_UNIQUE, k));
     drain();
 
-    // Grants on east slices whose CompAcks wait
+    // Grants on the other half whose CompAcks wait
     for (int k = 0; k < 6; k++) begin
-      grants.push_back(send_to(1, spare_line(east[k % 4], 1'(below(2))), OP_READ_SHARED, k, 1));
+      grants.push_back(send_to(1, spare_line(others[k % 4], 1'(below(2))), OP_READ_SHARED, k, 1));
     end
     foreach (grants[k]) wait_answered(grants[k]);
 
-    // Eleven spills, whose InvAckDirty answers the bench holds
+    // Fifteen spills, whose InvAckDirty answers the bench holds
     hold_inv_acks = 1'b1;
     snoops = count_snoop[SNP_BACK_INV];
-    for (int k = 0; k < 11; k++) void'(send_to(0, set_line(slice, bank, 240), OP_READ_SHARED, 20 + k % 4));
-    wait_back_invalidations(snoops, 11);
+    for (int k = 0; k < 15; k++) void'(send_to(0, set_line(slice, bank, 240), OP_READ_SHARED, 20 + k % 4));
+    wait_back_invalidations(snoops, 15);
 
-    // The slice's data-array channel stops and fills with its misses. Their
-    // requests then hold up port 0, so the parked requests use port 1.
-    rx_hold[0][command_channel(slice)] = 1'b1;
+    // The slice's data-array channel, on the port of its half, stops and
+    // fills with its misses. Their requests then hold up port 0, so the
+    // parked requests use port 1.
+    rx_hold[half][command_channel(slice)] = 1'b1;
     for (int k = 0; k < 40; k++) void'(send_to(0, spare_line(slice, !bank), OP_READ_SHARED, k % 24));
     wait_cycles(100);
     do begin
@@ -2727,7 +2736,7 @@ module sf_cluster_tb;
     note($sformatf("ack path: slice %0d held on %s, %0d CompAcks passed it on that channel and %0d on %s",
                    slice, ack_name(port, row), shared, grants.size() - shared, ack_name(port, 1 - row)));
     wait_until_cycle(due + 150);
-    rx_hold[0][command_channel(slice)] = 1'b0;
+    rx_hold[half][command_channel(slice)] = 1'b0;
     drain();
     inv_ack_port = -1;
     mix_dirty    = 60;
