@@ -47,6 +47,35 @@ foreach layer_name [lsort -unique $pin_layers] {
   }
 }
 
+# On the vertical layers the blockage reaches a further 0.144 um (three M4
+# tracks) below and above the keep-out. A horizontal wire on the track just
+# outside the bottom edge that changes layer there puts a via pad on the
+# vertical layer between them within that layer's spacing of the blockage's
+# edge: run C15's routing ended on one M5 spacing marker, decode_offset[2]'s
+# M5 pad of an M5-M6 via on the M6 track 88 nm below the edge, and C14's on
+# M3 and M5 at the same edge. With the band no via lands that close.
+set band [expr {round(0.144 * [$tech getDbUnitsPerMicron])}]
+set banded {}
+foreach layer [$tech getLayers] {
+  if { [$layer getType] ne "ROUTING" || [$layer getDirection] ne "VERTICAL" } {
+    continue
+  }
+  set layer_name [$layer getName]
+  if { $layer_name ni {M1 M2 M3 M4 M5 M6 M7} } {
+    continue
+  }
+  set west [expr {$layer_name in $pin_layers ? $pin_edge : $x0}]
+  foreach {low high} [list [expr {$y0 - $band}] $y0 $y1 [expr {$y1 + $band}]] {
+    set obstruction [odb::dbObstruction_create $block $layer $west $low $x1 $high]
+    $obstruction setExceptPGNetsObstruction
+  }
+  lappend banded $layer_name
+}
+if { [llength $banded] == 0 } {
+  utl::error FLW 1022 "No vertical routing layer found for the keep-out's edge bands."
+}
+utl::info FLW 1023 "Keep-out edge bands of 0.144 um below and above on [join $banded {, }]."
+
 # No cell may stand in the halo. Rows stop short of the sensor, but in run C3
 # detailed placement still put 117 configuration cells inside the keep-out.
 # The blockage reaches one row below and above the keep-out
