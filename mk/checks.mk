@@ -18,7 +18,8 @@ cluster_synth_odb = build/flow/sf_cluster/results/asap7/sf_cluster/base/1_synth.
 CHECK_CLUSTER_FLOORPLAN_ODB ?= $(cluster_base_results)/2_floorplan.odb
 
 .PHONY: check-sensor-views check-sensor-faults check-floorplan-slice check-floorplan-cluster \
-        check-floorplan-faults check-floorplan-cluster-faults check-grid-widths check-grid-faults
+        check-floorplan-faults check-floorplan-cluster-faults check-grid-widths check-grid-faults \
+        ci-floorplan-slice check-listed-faults
 
 check-sensor-views:
 	$(CHECK_OPENROAD) scripts/check_sensor_views.tcl
@@ -47,6 +48,30 @@ check-sensor-faults:
 check-floorplan-slice: $(FLOW_STATE)/sf_slice/stamp/gpl
 	CHECK_LEVEL=sf_slice CHECK_ODB=$(slice_gpl_odb) CHECK_SYNTH_ODB=$(slice_synth_odb) CHECK_CONFIG=flow/sf_slice/config.mk \
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+# CI's floorplan check of the slice: a failed item passes only under a
+# pending row check-floorplan-slice:ITEM, which must still fail.
+ci-floorplan-slice: $(FLOW_STATE)/sf_slice/stamp/gpl
+	@mkdir -p $(CHECK_STATE)
+	@$(MAKE) --no-print-directory check-floorplan-slice > $(CHECK_STATE)/floorplan_slice.log 2>&1; \
+	  status=$$?; cat $(CHECK_STATE)/floorplan_slice.log; \
+	  python3 scripts/listed_misses.py --check check-floorplan-slice --status $$status \
+	    --pending signoff/pending $(CHECK_STATE)/floorplan_slice.log
+
+# Each bad case must fail the pending comparison: an unlisted failed item, a
+# row whose item passes and a log cut short. The listed miss must pass.
+listed_case = python3 scripts/listed_misses.py --check check-floorplan-slice --status $(2) \
+    --pending tests/cases/$(3) tests/cases/listed_$(1).log > $(CHECK_STATE)/listed_$(1)_$(3).log 2>&1
+
+check-listed-faults:
+	@mkdir -p $(CHECK_STATE)
+	@failed=0; \
+	$(call listed_case,fail,1,listed_pending_none) && { echo "listed_misses passed an unlisted failed item"; failed=1; }; \
+	$(call listed_case,pass,0,listed_pending) && { echo "listed_misses passed a row whose item passes"; failed=1; }; \
+	$(call listed_case,cut,1,listed_pending) && { echo "listed_misses passed a log cut short"; failed=1; }; \
+	$(call listed_case,fail,1,listed_pending) || { echo "listed_misses failed a listed miss"; failed=1; }; \
+	[ $$failed -eq 0 ] && echo "listed_misses fails on the three bad cases and passes the listed miss, as it must"; \
+	exit $$failed
 
 check-floorplan-cluster:
 	CHECK_LEVEL=sf_cluster CHECK_ODB=$(CHECK_CLUSTER_ODB) CHECK_SYNTH_ODB=$(cluster_synth_odb) CHECK_CONFIG=flow/sf_cluster/config.mk \

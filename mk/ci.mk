@@ -11,10 +11,12 @@ cluster_synth_netlist = $(FLOW_STATE)/sf_cluster/results/asap7/sf_cluster/base/1
 .PHONY: ci ci-flow ci-own
 
 # Own checks that need no routed layout, each with its bad inputs
-ci-own: check-sensor-views check-sensor-faults xcheck check-xcheck-faults alarm-latency-sim check-alarm-faults
+ci-own: check-sensor-views check-sensor-faults xcheck check-xcheck-faults alarm-latency-sim check-alarm-faults \
+        check-listed-faults
 
-# The slice through global placement, its gate and the floorplan targets
-ci-flow: ci-slice-gpl check-floorplan-slice check-floorplan-faults
+# The slice through global placement, its gate and the floorplan targets,
+# with the listed misses of the pending list
+ci-flow: ci-slice-gpl ci-floorplan-slice check-floorplan-faults
 
 # ----------------------------------------------------------------------------
 # Parts

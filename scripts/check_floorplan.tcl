@@ -15,8 +15,9 @@ set failures 0
 set checked 0
 
 proc fail { item text } {
-  global failures
+  global failures checked
   incr failures
+  incr checked
   puts "FAIL $item: $text"
 }
 
