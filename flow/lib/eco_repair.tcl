@@ -275,7 +275,25 @@ foreach net_name $nets {
   set span [expr { max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([ord::microns_to_dbu 1.0]) }]
 
-  if { $span > 30.0 } {
+  # A net within 30 um takes wider drivers first. Where none mends it (a
+  # 52-load select net of the egress snoop queue under a BUFx10 in run S19e),
+  # its farther loads go behind a buffer as on a long net.
+  set split [expr { $span > 30.0 }]
+  if { !$split } {
+    foreach wider [eco_wider_masters [$inst getMaster]] {
+      if { ![eco_net_violates $net_name] } {
+        break
+      }
+      replace_cell $cell $wider
+    }
+    if { [eco_net_violates $net_name] } {
+      replace_cell $cell $master
+      utl::info FLW 940 "ECO repair: no wider driver than $master mends $net_name; its farther loads go behind a buffer."
+      set split 1
+    }
+  }
+
+  if { $split } {
     # The farther half of the loads by distance from the driver, behind a buffer
     lassign [$inst getLocation] driver_x driver_y
     set ranked [lsort -real -index 3 [lmap load $loads {
@@ -310,20 +328,6 @@ foreach net_name $nets {
     continue
   }
 
-  foreach wider [eco_wider_masters [$inst getMaster]] {
-    if { ![eco_net_violates $net_name] } {
-      break
-    }
-    replace_cell $cell $wider
-  }
-
-  # A net whose slew no driver mends is left as it was (the cluster's mesh
-  # output ports in run C8 went from BUFx3 to BUFx24 with no gain)
-  if { [eco_net_violates $net_name] } {
-    replace_cell $cell $master
-    utl::warn FLW 940 "ECO repair: no wider driver than $master mends $net_name, which keeps its slew."
-    continue
-  }
   if { [[$inst getMaster] getName] == $master } {
     continue
   }
