@@ -49,18 +49,10 @@ module sf_slice_fifo #(
   assign not_empty = count != '0;
 
   // ---------------------------------------------------------------- storage
-  // The entry at the write pointer takes the input in every cycle while the
-  // buffer is not full, and keeps it once push moves the pointer on. Its
-  // gate enable so comes from registers only: gated by push, a request
-  // input's valid missed the gate's setup by 17.96 ps at SS (run S19e).
-  logic full;
-
-  assign full = count == COUNT_W'(DEPTH);
-
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     sf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_pointer[index] & ~full),
+      .enable      (push & write_pointer[index]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[index])
     );
