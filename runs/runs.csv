@@ -82,3 +82,5 @@ S18,sf_slice,global route (stopped in detailed routing),9fda0b8,-0.3,,,0,4053,,,
 C15,sf_cluster,final (routed; GDS merge not possible with committed views),07bca75,-12.7,,-6.7,0,1,,,,7 threads against S17e2's views; GRT -1.52 ps with 1174 hold buffers; DRT 2 h 11 min ending on 1 marker (M5 spacing of decode_offset[2] to the keep-out obstruction at its bottom edge); check_floorplan 16 of 16 on 6_final.odb
 S19,sf_slice,final (routed; before the ECO stage),71c6603,-63.6,,-2.6,0,0,,,66.4,8 threads; 24-entry pending table and 8-entry ack inputs; 42,565 cells at synthesis; GRT full route again after both incremental routes (FLW-1021); 934 hold buffers; DRT 46.5 min to 0 violations
 S19e,sf_slice,ECO (GDS) and views,71c6603,-9.2,-53.0,3.0,,0,8580.8,57487,66.4,380 Vt swaps (31 for hold); 22 slew pins up to 334.2 ps on u_egress.u_snp.u_queue/net12606; worst setup from in0_valid to the request input's clock gate copies; views committed
+S20,sf_slice,ECO stage (stopped),6bface0,-77.8,-4454.1,-10.1,0,75,8507.0,53866,66.5,branch s20 (buffer gates opened at the write pointer); 8 threads beside C16; CTS -34.6 ps; GRT -1.38 ps; DRT to 0 violations; ECO Vt swaps met setup at the 5 ps margin with hold -6.8 ps on 72 port endpoints; 80 hold buffers; DRT-1231 three times; whole block routed again stayed at 75 markers; stopped before the pass over the markers' nets; figures before the ECO stage
+C16,sf_cluster,final (routed; ECO stage running),0f16191,-10.93,-25.3,-23.9,0,1,13964.2,72469,82.6,8 threads against S19e's views; keep-out edge bands; GRT +0.096 ps with 659 hold buffers; DRT 1 h 59 min ending on 1 marker (M5 short of u_spine_rsp_east/net5636 with the band below the keep-out); check_floorplan 16 of 16 on base 6_final.odb; ECO stage with the flow of a54bdf5
