@@ -178,5 +178,34 @@ split of short nets ran once, on ``u_egress1/snp_head[61]``, a single load:
 its buffer stands at the load, so it does not shorten the wire, which is a
 weakness of the split for single loads. Routing the 267 changed nets
 stopped on DRT-1231 in its first attempt.
-Its second attempt was still running when this record was written (745
-markers after its first iteration); no sign-off has run on C16.
+The second attempt ended its detailed routing on 203 markers after three
+iterations (745, then 203), and the stage began routing the 87 nets of those
+markers once more (FLW-0941), about 30 minutes an iteration over the whole
+die. That pass was still running at the end of the session, so C16 has no
+ECO result.
+
+Sign-off therefore ran on C16's routed database before the ECO stage
+(``signoff run signoff/sf_cluster.toml -j 6 -D final=build/flow/sf_cluster/
+results/asap7/sf_cluster/base`` on d7c427b, with S19e as the slice):
+
+::
+
+   OPEN  size         1 of 2 items passed
+         fail cells: 52711 cells (at most 48000), buffers and ties aside
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst u_egress1/_2213_/B2 0.3475 ns
+   FAIL  slack        29 of 36 items passed
+         fail setup/func/SS: -0.010934 ns, u_ingress1/u_req_buffer/valid[3]
+              to u_ingress1/g_req_credit[5].count[2]; 6 of 43375 endpoints
+         fail hold/func/FF: -0.022066 ns, u_config/g_counter[9] count[11] to
+              count[14]; 22 of 43410 endpoints
+   PASS  lvs, equiv, rtl, structure, crossings, grid, placement, design,
+         macros, parasitics, corners, bench, clocks, exceptions,
+         constrained, sdc
+   FAIL  power, ir, gatesim: every item passes; only the pending rows
+         sf_cluster:power, ir and gatesim were stale, and are removed
+   OPEN  routing      5 of 6 items passed
+         fail rules/Short/M5: 1, u_spine_rsp_east/net5636 at 410.508 169.826 um
+
+The checks after routing (drc, levels, goals, faults and record) were still
+running when this record was written.

@@ -31,8 +31,12 @@ The slice laid out with it, S19e (views in `views/sf_slice`, picture
 (+0.096 ps) and hold after global routing, passes every floorplan, scan
 and keep-out item of the project's check on its routed database, and ends
 detailed routing on one marker at the blockage band below the keep-out.
-Its ECO stage was still routing its changes when this was written, so C16
-has no sign-off yet.
+Its ECO stage did not finish (its routing of 267 changed nets ended on 203
+markers after two attempts), so sign-off ran on C16's routed database before
+that stage: lvs, equiv, bench, gatesim, power, IR drop, clocks, placement and
+the constraint checks pass; it fails on setup (-10.93 ps on 6 paths of the
+ingress credit loop), hold (-22.1 ps at FF on 22 endpoints) and 2 slew pins,
+which the ECO stage is there to mend, and on size.
 The specification is `doc/plan.rst` and
 `doc/interface.rst`; the review findings and what covers them are in
 `doc/design_review.rst`; runs and their records are in `runs/`. The chip
@@ -59,19 +63,19 @@ figures are sign-off's on the same RTL as commit b111200's.
 | Far-half slice rate | at least 500 per slice | 642 to 647 for slices 0, 2, 5 and 7: one mesh port keeps three ReadShared requests for new lines queued for one slice of the other half, every mesh-stop credit back after 5 cycles, each pair answering at once and sending its CompAck by that port in the cycle its grant completes, over 6,000 cycles after the first 3,000 (RTL of d87357b, 16-entry pending table and 4-entry ack inputs: 445 to 464; 944dcfb, 24 entries and 4-entry ack inputs: 491 to 496); the short stream of both ports, each to one slice of the other half, reads at least 773 over 300 cycles from cycle 60 | `sf_cluster_tb +test=backpressure_far_port +seed=6` (its far_port part) and `+test=far +seed=5`, `make sim-cluster` on 71c6603 |
 | Alarm to every slice's accept gate | at most 5 cycles | 4 edges; 5 when the first synchronizer stage resolves late | `make alarm-latency-sim` on the RTL of f150c01 |
 | Slice cells | about 25,000 (about 37,000 after the plan's section 10.1) | 42,565 at synthesis and 57,487 routed (fill aside, 8 SRAMs and 3,873 tap cells included) in S19e, with the 24-entry pending table and 8-entry ack inputs; S17e2: 36,882 and 46,953 | flow reports, S19e on 71c6603 |
-| Top's own cells | about 16,000 (about 36,000 after section 10.1); sign-off's ceiling 48,000 | 52,613 by sign-off's count (buffers and ties aside); 72,769 routed | signoff size, release run (C12e) |
+| Top's own cells | about 16,000 (about 36,000 after section 10.1); sign-off's ceiling 48,000 | 52,711 by sign-off's count (buffers and ties aside) on C16, 72,469 routed (C12e: 52,613 and 72,769) | signoff size, C16 and release run (C12e) |
 | Slice starting utilization | 56% | 58.9% at global placement (miss; S17: 56.0%), core 198.18 x 150.66 um; best of three attempts 57.8% (flat synthesis with the ack stages and replay links held as entry numbers) | `make ci-floorplan-slice` in CI on a54bdf5; attempts on branch `area`, record S20-C16 |
 | Die outline | about 2:1, at most 315,500 um2 | 829.4 x 379.9 um (315,075 um2), 2.18:1 | runs/C4 |
 | Slice setup / hold, routed | at least 0 | S19e: setup -17.96 ps at func SS on 19 endpoints from `in0_valid` to the request input's clock gate copies (flow's own report -9.2 ps), hold met; 35 of 36 items pass. S17e2, the previous RTL: +4.90 ps / +3.78 ps | signoff slack, S19e on 36359fc; S17e2 on ecaaa09 |
 | Slice slew and capacitance | Liberty limits | S19e: 21 to 22 pins over 320 ps in every mode and corner (334.2 ps at SS, 352.3 ps at FF), all on one egress snoop-queue net; capacitance met; S17e2: pass (13 of 13) | signoff electrical, S19e on 36359fc |
 | Slice routing | clean | S19e: clean (6 of 6); S17e2: clean, drc clean | signoff routing, S19e on 36359fc |
 | Cluster setup / hold | at least 0 | C16 (against S19e): +0.096 ps after global routing with hold met; -10.93 ps on 6 endpoints and 132 hold endpoints after detailed routing, before its ECO stage; C14e: every mode and corner passes (36 of 36); C14s, the same Vt swaps: setup +5.37 ps / hold +6.84 ps; C14 before its ECO: -7.13 ps on 5 credit-loop paths; release run (C12e): -4.3 ps on 4 AHB-Lite inputs | flow reports, C16; signoff slack, C14e on 725eb13; record S17e2-C14 |
-| Cluster slew | Liberty limits | C14e: pass (13 of 13), with two free M7 tracks each side of every port net across a slice row (release run C12e: 6 pins up to 361.6 ps) | signoff electrical, C14e |
+| Cluster slew | Liberty limits | C16 before its ECO stage: 2 pins over, up to 347.5 ps at SS; C14e: pass (13 of 13), with two free M7 tracks each side of every port net across a slice row (release run C12e: 6 pins up to 361.6 ps) | signoff electrical, C16 (final = base) and C14e |
 | Flat timing, both levels, both modes | clean | C14e with S17e2: func SS setup +4.9 ps / hold +29.1 ps and func FF clean; shift meets setup and hold, with 2 endpoints untimed (`u_rst_east`, `u_rst_west` D pins), so the check fails there | `make flat-timing`, C14e |
 | Cluster routing | clean | C16 (against S19e's views, flow of 0f16191 with the keep-out's edge bands): 1 marker, an M5 short of `u_spine_rsp_east/net5636` with the vertical layers' band below the keep-out at (410.50, 169.82) um; C15: 1 marker, M5 spacing of `decode_offset[2]` to the keep-out's blockage at its bottom edge; C14e: 4 markers at the same edge, drc clean | detailed routing report, C16 and C15; signoff routing and drc, C14e |
 | Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` items keepout (no cell in the halo), sensor_blockage (block obstructions over the whole keep-out on M1 to M7, only the 5.24 x 30 um M4 pin strip open) and keepout_wires (no routed signal or clock shape in the keep-out but the sensor's pin nets): all pass on C16's routed database (none of 1,643,332 routed shapes, 30 shapes of the sensor's 30 pin nets), 16 of 16 items; `make check-floorplan-cluster-faults` fails both keep-out items on bad databases; `make scan-sim-cluster` 36 of 36 chains shift (release run C12e) | `scripts/check_floorplan.tcl` on C16's `base/6_final.odb`; release run (C12e) |
 | SLVT share | at most 25% | slice 2.4%, whole cluster 2.1% | `make check-vt-mix`, release run |
-| Sign-off | SIGNOFF PASS | current RTL: not signed off at either level; slice S19e SIGNOFF FAIL with 25 passed (lvs, drc, equiv, rtl, bench, coverage, mutants, gatesim, power, ir, routing among them), failed slack, electrical, clocks and record (figures moved with the RTL); cluster C16 (against S19e) not signed off yet; the cluster's and slice's bench, coverage and mutants pass (CI on 8ee4d1b). Previous RTL: slice S17e2 **SIGNOFF PASS** (29 pass); cluster C14e SIGNOFF FAIL with 22 passed, open routing, size and the workload-bound checks | `signoff run` S19e on 36359fc; CI on 8ee4d1b; S17e2 on ecaaa09, C14e on 725eb13 |
+| Sign-off | SIGNOFF PASS | current RTL: not signed off at either level; slice S19e SIGNOFF FAIL with 25 passed (lvs, drc, equiv, rtl, bench, coverage, mutants, gatesim, power, ir, routing among them), failed slack, electrical, clocks and record (figures moved with the RTL); cluster C16 (against S19e), judged before its unfinished ECO stage: SIGNOFF FAIL, with lvs, equiv, bench, gatesim, power, ir, clocks and the constraint checks passing and slack, electrical, size and routing open; the cluster's and slice's bench, coverage and mutants pass (CI on 8ee4d1b). Previous RTL: slice S17e2 **SIGNOFF PASS** (29 pass); cluster C14e SIGNOFF FAIL with 22 passed, open routing, size and the workload-bound checks | `signoff run` S19e on 36359fc; C16 (final = base) on d7c427b; CI on 8ee4d1b; S17e2 on ecaaa09, C14e on 725eb13 |
 
 ## Status
 
@@ -123,9 +127,11 @@ Open:
 - Cluster routing: C16 ends detailed routing on 1 marker, an M5 short of a
   spine wire's end with the new blockage band below the keep-out (C15: 1
   spacing marker at the keep-out's edge without the band).
-- Cluster C16: no ECO result or sign-off yet. Its power, IR drop and
-  gate-level simulation, last judged on C14e (workload run at 1,999), wait
-  for that sign-off.
+- Cluster C16's ECO stage: its Vt swaps and 155 hold buffers met hold
+  before routing, but routing the changed nets stopped on DRT-1231 and
+  then ended on 203 markers, and a pass over their nets was still running
+  at the end of the session. Sign-off of C16 therefore judged the database
+  before the ECO stage (setup -10.93 ps, hold -22.1 ps at FF, 2 slew pins).
 - ECO split of short nets: for a net with a single load the buffer stands
   at the load and does not shorten the wire (C16's `u_egress1/snp_head[61]`).
 - Reproducibility: a second clean build of the slice (S17d) equals S17 up
@@ -136,11 +142,8 @@ Open:
   are not shown to be what a clean build writes. S19, built from
   synthesis in this checkout's build folder, went through its ECO stage
   with no routing marker, and its views are the committed ones.
-- Cluster size: 52,613 cells by sign-off's count against its ceiling of
-  48,000.
-- IR drop: not judged by sign-off (see above); the project's `make ir-drop` on C14e at the estimated load meets every share
-  (VDD top 1.683% against 2.0%, slice plus top 2.411% against 3%; C12e:
-  2.333% and 3.06%).
+- Cluster size: 52,711 cells by sign-off's count against its ceiling of
+  48,000 (C16).
 - The slice's mean clock latency: 245.5 ps at SS by sign-off (S17e2),
   against 200 ps.
 - The project's flat timing check counts two endpoints as untimed in shift
