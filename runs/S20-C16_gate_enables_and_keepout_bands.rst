@@ -207,5 +207,7 @@ results/asap7/sf_cluster/base`` on d7c427b, with S19e as the slice):
    OPEN  routing      5 of 6 items passed
          fail rules/Short/M5: 1, u_spine_rsp_east/net5636 at 410.508 169.826 um
 
-The checks after routing (drc, levels, goals, faults and record) were still
-running when this record was written.
+   PASS  mutants      2 of 2 items passed
+
+The drc, levels, goals, faults and record checks were still running when
+this record was written; the run's verdict is therefore not given here.

@@ -75,7 +75,7 @@ figures are sign-off's on the same RTL as commit b111200's.
 | Cluster routing | clean | C16 (against S19e's views, flow of 0f16191 with the keep-out's edge bands): 1 marker, an M5 short of `u_spine_rsp_east/net5636` with the vertical layers' band below the keep-out at (410.50, 169.82) um; C15: 1 marker, M5 spacing of `decode_offset[2]` to the keep-out's blockage at its bottom edge; C14e: 4 markers at the same edge, drc clean | detailed routing report, C16 and C15; signoff routing and drc, C14e |
 | Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` items keepout (no cell in the halo), sensor_blockage (block obstructions over the whole keep-out on M1 to M7, only the 5.24 x 30 um M4 pin strip open) and keepout_wires (no routed signal or clock shape in the keep-out but the sensor's pin nets): all pass on C16's routed database (none of 1,643,332 routed shapes, 30 shapes of the sensor's 30 pin nets), 16 of 16 items; `make check-floorplan-cluster-faults` fails both keep-out items on bad databases; `make scan-sim-cluster` 36 of 36 chains shift (release run C12e) | `scripts/check_floorplan.tcl` on C16's `base/6_final.odb`; release run (C12e) |
 | SLVT share | at most 25% | slice 2.4%, whole cluster 2.1% | `make check-vt-mix`, release run |
-| Sign-off | SIGNOFF PASS | current RTL: not signed off at either level; slice S19e SIGNOFF FAIL with 25 passed (lvs, drc, equiv, rtl, bench, coverage, mutants, gatesim, power, ir, routing among them), failed slack, electrical, clocks and record (figures moved with the RTL); cluster C16 (against S19e), judged before its unfinished ECO stage: SIGNOFF FAIL, with lvs, equiv, bench, gatesim, power, ir, clocks and the constraint checks passing and slack, electrical, size and routing open; the cluster's and slice's bench, coverage and mutants pass (CI on 8ee4d1b). Previous RTL: slice S17e2 **SIGNOFF PASS** (29 pass); cluster C14e SIGNOFF FAIL with 22 passed, open routing, size and the workload-bound checks | `signoff run` S19e on 36359fc; C16 (final = base) on d7c427b; CI on 8ee4d1b; S17e2 on ecaaa09, C14e on 725eb13 |
+| Sign-off | SIGNOFF PASS | current RTL: not signed off at either level; slice S19e SIGNOFF FAIL with 25 passed (lvs, drc, equiv, rtl, bench, coverage, mutants, gatesim, power, ir, routing among them), failed slack, electrical, clocks and record (figures moved with the RTL); cluster C16 (against S19e), judged before its unfinished ECO stage: SIGNOFF FAIL, with lvs, equiv, bench, mutants, gatesim, power, ir, clocks and the constraint checks passing and slack, electrical, size and routing open (drc, levels, goals, faults and record not finished in the session); the cluster's and slice's bench, coverage and mutants pass (CI on 8ee4d1b). Previous RTL: slice S17e2 **SIGNOFF PASS** (29 pass); cluster C14e SIGNOFF FAIL with 22 passed, open routing, size and the workload-bound checks | `signoff run` S19e on 36359fc; C16 (final = base) on d7c427b; CI on 8ee4d1b; S17e2 on ecaaa09, C14e on 725eb13 |
 
 ## Status
 
