@@ -10,7 +10,7 @@ sf_cluster_route_hooks     := flow/sf_cluster/route_pre.tcl
 sf_cluster_final_hooks     := $(addprefix flow/sf_cluster/,final_pre.tcl final_report.tcl)
 
 $(eval $(call flow_block,sf_cluster))
-$(eval $(call flow_eco,sf_cluster,$(addprefix flow/sf_cluster/,setup.tcl final_pre.tcl final_report.tcl config.mk)))
+$(eval $(call flow_eco,sf_cluster,$(addprefix flow/sf_cluster/,setup.tcl eco_sdc.tcl final_pre.tcl final_report.tcl config.mk)))
 
 # The top reads the slice through its abstract and timing views, which the
 # slice's own flow writes. SLICE_VIEWS on make's command line names another

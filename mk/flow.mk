@@ -23,7 +23,8 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(2)'
 
 # Stand-alone scripts of the library; the rest is sourced by stage hooks
-FLOW_ECO_SCRIPTS := flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/eco_repair.tcl flow/lib/eco_extract.tcl
+FLOW_ECO_SCRIPTS := flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/eco_repair.tcl flow/lib/eco_extract.tcl \
+  flow/lib/eco_droute.tcl
 FLOW_SCRIPTS     := flow/lib/gate.tcl flow/lib/image.tcl flow/lib/abstract.tcl $(FLOW_ECO_SCRIPTS)
 FLOW_LIBRARY := $(filter-out $(FLOW_SCRIPTS),$(wildcard flow/lib/*.tcl))
 
@@ -167,7 +168,7 @@ $(FLOW_STATE)/$(1)/stamp/eco: $(FLOW_STATE)/$(1)/hash/eco $(FLOW_STATE)/$(1)/sta
 	@touch $$@
 endef
 
-$(eval $(call flow_eco,sf_slice,$(addprefix flow/sf_slice/,setup.tcl final_report.tcl config.mk)))
+$(eval $(call flow_eco,sf_slice,$(addprefix flow/sf_slice/,setup.tcl eco_sdc.tcl final_report.tcl config.mk)))
 
 slice-eco: $(FLOW_STATE)/sf_slice/stamp/eco
 

@@ -17,9 +17,20 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $base/6_final.spef
 }
 
-# The flow's own SDC of the routed stage, with its shift-only setup cut
-read_sdc $base/6_final.sdc
+# The port budgets count from the mean clock arrival of the routed tree, as
+# sign-off's do. The routed stage's SDC kept the reference register that the
+# clock tree stage had chosen: for S19e the ECO read -9.2 ps on 8 endpoints
+# where sign-off read -17.96 ps on 19, from a reference 8.8 ps earlier. The
+# cluster's also kept the mesh inputs' minimum delay 15 ps lower, the margin
+# of the repair after global routing (route_pre.tcl), so that C16's ECO
+# buffered 66 hold endpoints where sign-off found 22. The SDC is therefore
+# read again here, with the block's own cuts (block_sdc_cuts in the block's
+# eco_sdc.tcl).
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_BLOCK)/eco_sdc.tcl
+block_sdc_cuts
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 report_figures 6_eco_before
 
@@ -232,6 +243,233 @@ for { set round 0 } { $round < 2 } { incr round } {
 }
 utl::info FLW 981 [format "ECO: %d hold swaps; hold WNS %.1f ps, %d endpoints below zero." \
   $hold_swaps [worst_slack -min] [sta::endpoint_violation_count min]]
+
+# ---------------------------------------------------------------------------
+# Clock-gate enable swaps
+# ---------------------------------------------------------------------------
+
+# A clock gate sits near the root of its branch, so its enable has less of
+# the cycle than a register's input. In S19e the enables of the ingress
+# buffers' gates, decoded from in0_valid and ack0_valid within the 562 ps
+# input budget, missed setup by up to 18 ps at sign-off: their logic was
+# SLVT already, and each gate's clock came about 130 ps before the mean.
+# The clock buffer that drives a failing gate moves to the next slower
+# flavour, which gives the gate's check that much more time, and then the
+# gate itself to the next faster one, which lowers its setup time. A swap
+# stays only where it lowers the total negative setup slack without
+# lowering the worst, adds no setup or hold
+# violation elsewhere and leaves hold at least where it was; otherwise it is
+# taken back. Every swap keeps the footprint and the wires.
+proc eco_gate_failing { } {
+  sta::redirect_string_begin
+  report_checks -path_delay max -slack_max 0 -group_path_count 100000 \
+    -endpoint_path_count 1 -format end -digits 3
+  set text [sta::redirect_string_end]
+  set gates {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)/ENA \(ICG\S+\)\s} $line -> name] } {
+      lappend gates $name
+    }
+  }
+  return $gates
+}
+
+proc eco_faster { master } {
+  set name [$master getName]
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if { [string match *$from $name] } {
+      set faster [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      if { $faster != "NULL" && [$faster getWidth] == [$master getWidth] } {
+        return $faster
+      }
+      return "NULL"
+    }
+  }
+  return "NULL"
+}
+
+# Swaps inst to master and keeps it only if the figures improve as above
+proc eco_gate_try { inst master } {
+  set old [$inst getMaster]
+  set setup [worst_slack -max]
+  set setup_total [total_negative_slack -max]
+  set setup_count [sta::endpoint_violation_count max]
+  set hold [worst_slack -min]
+  set hold_count [sta::endpoint_violation_count min]
+  $inst swapMaster $master
+  if { [worst_slack -max] >= $setup && [total_negative_slack -max] > $setup_total &&
+       [sta::endpoint_violation_count max] <= $setup_count &&
+       [worst_slack -min] >= min($hold, 0.0) && [sta::endpoint_violation_count min] <= $hold_count } {
+    return 1
+  }
+  $inst swapMaster $old
+  return 0
+}
+
+set gate_swaps 0
+for { set round 0 } { $round < 4 } { incr round } {
+  set swapped 0
+  foreach name [eco_gate_failing] {
+    set cell [get_cells -quiet $name]
+    if { [llength $cell] != 1 } {
+      utl::error FLW 1025 "ECO: clock gate $name is not in the design."
+    }
+    set gate [sta::sta_to_db_inst $cell]
+    set clock_net [[$gate findITerm CLK] getNet]
+    set driver "NULL"
+    foreach iterm [$clock_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver != "NULL" && ![$driver isDoNotTouch] && [string match BUF* [[$driver getMaster] getName]] } {
+      set slower [eco_slower [$driver getMaster]]
+      if { $slower != "NULL" && [eco_gate_try $driver $slower] } {
+        utl::info FLW 1026 "ECO: clock buffer [$driver getName] to [$slower getName] for the enable of $name."
+        incr swapped
+        continue
+      }
+    }
+    set faster [eco_faster [$gate getMaster]]
+    if { $faster != "NULL" && ![$gate isDoNotTouch] && [eco_gate_try $gate $faster] } {
+      utl::info FLW 1027 "ECO: clock gate $name to [$faster getName]."
+      incr swapped
+    }
+  }
+  incr gate_swaps $swapped
+  if { !$swapped } {
+    break
+  }
+}
+utl::info FLW 1028 [format "ECO: %d clock-gate enable swaps; setup WNS %.1f ps, %d endpoints below zero." \
+  $gate_swaps [worst_slack -max] [sta::endpoint_violation_count max]]
+
+# ---------------------------------------------------------------------------
+# Port registers' clock latency
+# ---------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean clock latency at every corner (ASAP7 with macros), each latency
+# taken midway between early and late as sign-off's own procedure in
+# /opt/signoff/sdc.tcl does. In S19e 21 of 1,965 port registers, the response
+# output registers behind two copies of their clock gate, lay up to 49.9 ps
+# before the mean against 46.85 ps. The clock buffer that drives the gate or
+# register of one that lies too early moves to the next slower flavour; it
+# stays only where fewer port registers lie outside and setup and hold get no
+# worse, as for the clock-gate swaps above.
+proc eco_port_clock_pins { } {
+  # Names first: a timing query, the next search too, invalidates the paths
+  # found
+  set names {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend names [lmap pin [[$path_end path] pins] { get_full_name $pin }]
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend names [lmap pin [[$path_end path] pins] { get_full_name $pin }]
+  }
+  set found [dict create]
+  foreach list $names {
+    # The endpoint's register, and the launching register of an output path
+    set endpoint [get_pins -quiet [lindex $list 0]]
+    if { $endpoint != "" } {
+      set clock [get_pins -quiet [get_full_name [get_cells -of_objects $endpoint]]/CLK]
+      if { $clock != "" } {
+        dict set found [get_full_name $clock] $clock
+      }
+    }
+    foreach name $list {
+      if { [lindex [split $name /] end] == "CLK" } {
+        set clock [get_pins -quiet $name]
+        if { $clock != "" } {
+          dict set found $name $clock
+        }
+        break
+      }
+    }
+  }
+  # Only registers: gates and macros have no latency of their own here
+  lassign [::clock_arrival::measure clk] name latencies means
+  return [lmap clock [dict values $found] { expr { [dict exists $latencies $clock] ? $clock : [continue] } }]
+}
+
+# {pin deviation} of the port registers that lie too early, worst first
+proc eco_port_outside { clock_pins } {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set limit [expr { 0.05 * [sta::time_ui_sta [get_property [get_clocks clk] period]] }]
+  set outside {}
+  foreach pin $clock_pins {
+    if { ![dict exists $latencies $pin] } {
+      continue
+    }
+    set worst 0.0
+    dict for {corner time} [dict get $latencies $pin] {
+      set worst [expr { max($worst, [dict get $means $corner] - $time) }]
+    }
+    if { $worst > $limit } {
+      lappend outside [list $pin $worst]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $outside]
+}
+
+set port_pins [eco_port_clock_pins]
+set port_swaps 0
+if { [llength $port_pins] } {
+  for { set round 0 } { $round < 4 } { incr round } {
+    set outside [eco_port_outside $port_pins]
+    if { ![llength $outside] } {
+      break
+    }
+    set swapped 0
+    foreach entry $outside {
+      set pin [lindex $entry 0]
+      # Up the clock net of the register, through a gate to its clock
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      set driver "NULL"
+      for { set level 0 } { $level < 3 && $net != "NULL" } { incr level } {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+          if { [$iterm isOutputSignal] } {
+            set driver [$iterm getInst]
+          }
+        }
+        if { $driver == "NULL" || [string match BUF* [[$driver getMaster] getName]] } {
+          break
+        }
+        set clock_iterm [$driver findITerm CLK]
+        set net [expr { $clock_iterm == "NULL" ? "NULL" : [$clock_iterm getNet] }]
+      }
+      if { $driver == "NULL" || [$driver isDoNotTouch] || ![string match BUF* [[$driver getMaster] getName]] } {
+        continue
+      }
+      set slower [eco_slower [$driver getMaster]]
+      if { $slower == "NULL" } {
+        continue
+      }
+      set before [llength $outside]
+      set setup [worst_slack -max]
+      set hold [worst_slack -min]
+      set hold_count [sta::endpoint_violation_count min]
+      set old [$driver getMaster]
+      $driver swapMaster $slower
+      if { [llength [eco_port_outside $port_pins]] < $before && [worst_slack -max] >= min($setup, 0.0) &&
+           [worst_slack -min] >= min($hold, 0.0) && [sta::endpoint_violation_count min] <= $hold_count } {
+        utl::info FLW 1031 "ECO: clock buffer [$driver getName] to [$slower getName] for the port register [get_full_name $pin]."
+        incr swapped
+        break
+      }
+      $driver swapMaster $old
+    }
+    incr port_swaps $swapped
+    if { !$swapped } {
+      break
+    }
+  }
+}
+utl::info FLW 1032 [format "ECO: %d clock buffer swaps for the port registers; %d of %d outside 5%% of the period from the mean latency." \
+  $port_swaps [llength [eco_port_outside $port_pins]] [llength $port_pins]]
 
 report_figures 6_eco_vt
 

@@ -24,6 +24,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 source $::env(FLOW_BLOCK)/setup.tcl
 source $::env(LAYER_PARASITICS_FILE)
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 
 # The swaps kept every wire, so the base's extraction holds for the swapped
 # database.
@@ -205,16 +206,82 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
 set_max_transition 304 [current_design]
 set nets [eco_slew_nets]
 utl::info FLW 987 "ECO repair: [llength $nets] nets with pins within 5% of the slew limit, [llength $hold_pins] hold endpoints below zero, [dict size $marker_nets] nets with routing markers."
-if { $nets == {} && $hold_pins == {} } {
+# ---------------------------------------------------------------- setup through hold cells
+# The repair after the clock tree aims hold 25 ps high with the slowest delay
+# cell that fits, so a few input paths carry far more delay than hold asks:
+# in S19e ack0_flit[29] ran through an HB4xp67 of 160 ps at SS to a register
+# that met hold by 99 ps at FF, and in a trial in which the ack input's clock
+# gates were made LVT, which moved that register's clock earlier, its setup
+# missed by 3 ps. On each path that still
+# misses setup, a delay cell takes the next faster of the cells below while
+# every path through it keeps the flow's hold margin; it is then placed and
+# routed again as a resized cell.
+set delay_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set delay_resized {}
+set delay_originals [dict create]
+for { set round 0 } { $round < 4 } { incr round } {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend paths [lmap pin [[$path_end path] pins] { get_full_name $pin }]
+  }
+  set changed 0
+  foreach names $paths {
+    # The pins run from the endpoint back to the launching clock pin
+    set endpoint [get_pins -quiet [lindex $names 0]]
+    if { $endpoint == "" } {
+      continue
+    }
+    foreach name [lrange $names 1 end] {
+      if { [lindex [split $name /] end] == "CLK" } {
+        break
+      }
+      set pin [get_pins -quiet $name]
+      if { $pin == "" || [get_property $pin direction] != "output" } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
+      set index [lsearch -exact $delay_cells [[$inst getMaster] getName]]
+      if { $index < 0 || $index == [llength $delay_cells] - 1 || [$inst isDoNotTouch] } {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set before [get_property $endpoint slack_max]
+      replace_cell $cell [lindex $delay_cells [expr { $index + 1 }]]
+      if { [get_property $pin slack_min] < $hold_margin || [get_property $endpoint slack_max] <= $before } {
+        replace_cell $cell $master
+        continue
+      }
+      if { ![dict exists $delay_originals $inst] } {
+        dict set delay_originals $inst [list $master {*}[$inst getLocation]]
+      }
+      incr changed
+    }
+  }
+  if { !$changed } {
+    break
+  }
+}
+dict for {inst original} $delay_originals {
+  if { [[$inst getMaster] getName] != [lindex $original 0] } {
+    lappend delay_resized $inst
+    utl::info FLW 1029 "ECO repair: delay cell [$inst getName] from [lindex $original 0] to [[$inst getMaster] getName] for setup."
+  }
+}
+utl::info FLW 1030 [format "ECO repair: %d delay cells made faster for setup; setup WNS %.1f ps, %d endpoints below zero." \
+  [llength $delay_resized] [worst_slack -max] [sta::endpoint_violation_count max]]
+
+if { $nets == {} && $hold_pins == {} && $delay_resized == {} } {
   set_max_transition 320 [current_design]
   utl::info FLW 988 "ECO repair: nothing to repair, the database stands."
   exit
 }
 
 set hold_before [worst_slack -min]
-set resized {}
+set resized $delay_resized
 # Resized cells' masters and places before the sizing, for eco_legalize
-set eco_originals [dict create]
+set eco_originals $delay_originals
 set split_nets {}
 foreach net_name $nets {
   set kept_net [$block findNet $net_name]
@@ -303,6 +370,13 @@ foreach net_name $nets {
     set far [lrange $ranked [expr { [llength $ranked] / 2 }] end]
     set centre_x [expr { round([tcl::mathfunc::double [expr [join [lmap load $far { lindex $load 1 }] +]]] / [llength $far]) }]
     set centre_y [expr { round([tcl::mathfunc::double [expr [join [lmap load $far { lindex $load 2 }] +]]] / [llength $far]) }]
+    # A single load is its own farther half: its buffer goes halfway along
+    # the net as a repeater. At the load it took the whole wire on the
+    # driver's side and mended nothing (u_egress1/snp_head[61] of run C16).
+    if { [llength $loads] == 1 } {
+      set centre_x [expr { ($centre_x + $driver_x) / 2 }]
+      set centre_y [expr { ($centre_y + $driver_y) / 2 }]
+    }
     set buffer_master BUFx6f_ASAP7_75t_SL
     if { [string match BUF* $master] } {
       set buffer_master $master
@@ -350,10 +424,16 @@ if { $hold_after < 0 && $hold_after < $hold_before } {
 # above zero read a few ps below it once extracted (S11: -20.4 ps on 213,
 # S13: -5.6 ps on 34). A delay buffer goes in front of each such pin, up to
 # four in a row, while the pin keeps 40 ps of setup slack.
-set hold_cell BUFx2_ASAP7_75t_R
+# Each buffer takes the slowest of the delay cells below that leaves the pin
+# 40 ps of setup slack, or the next faster one where that still meets the
+# hold margin, since every buffer is a cell to legalize and two nets to
+# route: with BUFx2 alone, C16's first ECO put 155 buffers on 66 endpoints.
+set hold_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set hold_added 0
 set hold_buffers {}
 set hold_skipped {}
+set hold_masters [dict create]
 foreach name $hold_pins {
   # An output port's hold is the top's budget, not a cell's to mend
   set pin [get_pins -quiet $name]
@@ -372,18 +452,39 @@ foreach name $hold_pins {
     set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [[$load_inst findITerm [lindex [split $name /] end]] getAvgXY] found x y
     set buffer_name eco_hold_$hold_added
+    set hold_cell [lindex $hold_cells end]
     insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
       -buffer_cell $hold_cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name $buffer_name -net_name ${buffer_name}_net
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set buffer_cell [get_cells -of_objects $driver]
+    set buffer [sta::sta_to_db_inst $buffer_cell]
     if { [[$buffer getMaster] getName] != $hold_cell } {
       utl::error FLW 915 "ECO repair: no hold buffer was inserted in front of $name."
     }
+    # The slowest cell whose setup slack stays at 40 ps; slower than the
+    # hold margin needs only where a faster one falls short of it.
+    foreach cell $hold_cells {
+      replace_cell $buffer_cell $cell
+      if { [get_property $pin slack_max] < 40 } {
+        continue
+      }
+      set next [lindex $hold_cells [expr { [lsearch -exact $hold_cells $cell] + 1 }]]
+      if { $next != "" && [get_property $pin slack_min] > $hold_margin + 20 } {
+        replace_cell $buffer_cell $next
+        if { [get_property $pin slack_min] >= $hold_margin && [get_property $pin slack_max] >= 40 } {
+          continue
+        }
+        replace_cell $buffer_cell $cell
+      }
+      break
+    }
+    dict incr hold_masters [[$buffer getMaster] getName]
     lappend hold_buffers $buffer
     incr hold_added
   }
 }
+utl::info FLW 1024 "ECO repair: hold buffers by cell: [join [lmap {cell count} $hold_masters { list $cell $count }] {, }]."
 set hold_left [sta::endpoint_violation_count min]
 utl::info FLW 916 [format "ECO repair: %d hold buffers on %d endpoints, %d ports or endpoints kept for setup; hold WNS %.1f ps, %d endpoints below zero." \
   $hold_added [llength $hold_pins] [llength [lsort -unique $hold_skipped]] [worst_slack -min] $hold_left]
@@ -569,11 +670,18 @@ proc eco_wide_rects { routing mode } {
   return "ROUTED [join $segments { NEW }]"
 }
 
-proc eco_reload_wires { mode } {
+# With a DEF given, the wires are those of that DEF (written by the routing
+# session, eco_droute.tcl), in mode keep as they stand; the count of routed
+# nets is then that DEF's.
+proc eco_reload_wires { mode {source ""} } {
   set block [ord::get_db_block]
   set full $::env(RESULTS_DIR)/6_eco_wires_full.def
   set nets_def $::env(RESULTS_DIR)/6_eco_wires.def
-  write_def $full
+  if { $source == "" } {
+    write_def $full
+  } else {
+    set full $source
+  }
   set in [open $full r]
   set out [open $nets_def w]
   set section header
@@ -618,7 +726,7 @@ proc eco_reload_wires { mode } {
       set part [string trim $part]
       if { [regexp {^ROUTED\s} $part] } {
         set wired 1
-        if { $rule } {
+        if { $rule && $mode != "keep" } {
           set before [regexp -all { RECT } $part]
           set part [eco_wide_rects $part $mode]
           incr rects [expr { abs([regexp -all { RECT } $part] - $before) }]
@@ -656,7 +764,9 @@ proc eco_reload_wires { mode } {
       incr routed
     }
   }
-  if { $routed != $written } {
+  if { $source != "" } {
+    set routed $written
+  } elseif { $routed != $written } {
     utl::error FLW 1014 "ECO repair: $written of $routed routed nets written to $nets_def."
   }
   set held {}
@@ -686,8 +796,35 @@ proc eco_reload_wires { mode } {
     utl::error FLW 1015 "ECO repair: $read of $routed routed nets read back from $nets_def."
   }
   file delete $full $nets_def
-  set done [dict get {add added drop dropped} $mode]
+  set done [dict get {add added drop dropped keep kept} $mode]
   utl::info FLW 1016 "ECO repair: the wires of $routed routed nets read back through a DEF, $rects rectangles over wide segments $done."
+}
+
+# One detailed routing call in a session of its own (eco_droute.tcl); its
+# wires then replace this session's. A failure returns an error with the
+# session's messages, which name the pins of DRT-1231.
+set eco_route_calls 0
+proc eco_detailed_route { drc_file } {
+  global eco_script_dir eco_route_calls
+  incr eco_route_calls
+  set stem 6_eco_droute_$eco_route_calls
+  write_db $::env(RESULTS_DIR)/$stem.odb
+  set ::env(ECO_ROUTE_ODB) $::env(RESULTS_DIR)/$stem.odb
+  set ::env(ECO_ROUTE_DRC) $drc_file
+  set ::env(ECO_ROUTE_DEF) $::env(RESULTS_DIR)/$stem.def
+  file delete -force $::env(ECO_ROUTE_DEF)
+  set log $::env(LOG_DIR)/$stem.log
+  set failed [catch { exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                        $eco_script_dir/eco_droute.tcl > $log 2>@1 } message]
+  file delete $::env(RESULTS_DIR)/$stem.odb
+  if { $failed || ![file exists $::env(ECO_ROUTE_DEF)] } {
+    set in [open $log]
+    set text [read $in]
+    close $in
+    error "routing session $stem failed ($log): [join [regexp -all -inline {\[ERROR [^\n]*} $text] {; }]"
+  }
+  eco_reload_wires keep $::env(ECO_ROUTE_DEF)
+  file delete $::env(ECO_ROUTE_DEF)
 }
 
 proc eco_route { touched round } {
@@ -735,7 +872,7 @@ proc eco_route { touched round } {
   set seen [dict create]
   set whole 0
   for { set attempt 1 } { 1 } { incr attempt } {
-    if { ![catch { detailed_route -output_drc $drc_file -verbose 1 } message] } {
+    if { ![catch { eco_detailed_route $drc_file } message] } {
       break
     }
     if { $whole || ![string match "*DRT-1231*" $message] } {
@@ -758,11 +895,8 @@ proc eco_route { touched round } {
       set whole 1
       continue
     }
-    set in [open $log]
-    set text [read $in]
-    close $in
     set freed 0
-    foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $message] {
       set split [string last / $pin_name]
       set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
       if { $inst == "NULL" } {
@@ -860,7 +994,7 @@ proc eco_route { touched round } {
       }
       utl::warn FLW 1020 "ECO repair: $markers markers left after two passes over their nets (the route stage $base_markers); all $freed routed nets lose their wires and the block is routed whole."
       set whole 1
-      detailed_route -output_drc $drc_file -verbose 1
+      eco_detailed_route $drc_file
       continue
     }
     set freed 0
@@ -878,7 +1012,7 @@ proc eco_route { touched round } {
       utl::error FLW 930 "ECO repair: detailed routing left $markers markers on nets that cannot be routed again ([file tail $drc_file])."
     }
     utl::info FLW 941 "ECO repair: $markers markers left, $freed of their nets routed once more."
-    detailed_route -output_drc $drc_file -verbose 1
+    eco_detailed_route $drc_file
   }
   eco_reload_wires drop
 }
