@@ -15,20 +15,20 @@ sf_cluster,setup_slack_ns,-0.004292
 sf_cluster,synth_cells,57103
 sf_cluster,timed_endpoints,88503
 sf_cluster,wire_length_um,1.16088e+06
-sf_slice,bench_cycles,6832
+sf_slice,bench_cycles,7050
 sf_slice,bench_lookup_latency_max,6
 sf_slice,bench_one_bank_lookups_per_kcycle,500
 sf_slice,bench_slice_lookups_per_kcycle,500
-sf_slice,bench_two_bank_lookups_per_kcycle,911
-sf_slice,cell_area_um2,7492.22
+sf_slice,bench_two_bank_lookups_per_kcycle,1000
+sf_slice,cell_area_um2,8468.05
 sf_slice,core_area_um2,29857.8
 sf_slice,die_area_um2,30616
 sf_slice,excepted_endpoints,0
 sf_slice,exceptions,4
-sf_slice,hold_slack_ns,0.005086
+sf_slice,hold_slack_ns,0.005117
 sf_slice,period_ns,0.937
-sf_slice,power_mw,70.7382
-sf_slice,setup_slack_ns,0.00432
-sf_slice,synth_cells,36882
-sf_slice,timed_endpoints,39380
-sf_slice,wire_length_um,522330
+sf_slice,power_mw,71.2339
+sf_slice,setup_slack_ns,0.002072
+sf_slice,synth_cells,42557
+sf_slice,timed_endpoints,43480
+sf_slice,wire_length_um,512274
