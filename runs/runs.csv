@@ -15,7 +15,7 @@ S9,sf_slice,final (routed; GDS),127e9b6,-45.5,-3220.4,-1.4,0,0,6951,40292,61.3,d
 S9e,sf_slice,ECO (Vt swaps; GDS),127e9b6,-7.0,-7.0,-15.6,0,,6951,40292,61.3,153 Vt swaps on the routed database; SLVT 2.5%; hold at in0_flit ports -15.6 ps (14)
 C3,sf_cluster,detailed placement,e99bd1b,-217,-66834,-34.9,,,,,80.1,slice views of S9 at CTS; no unit region; ideal clock
 C3,sf_cluster,clock tree,0940cb2,-315.5,-20509,-82.9,,,9428,42920,81.1,no insertion delay; 10117 hold buffers; repair capped at 40%
-C3,sf_cluster,final (routed; GDS),c7353e5,-245.4,-31905.7,-98.8,0,3,10314.3,52698,81.4,routed with the slice views of S9 at CTS; detailed route 3 markers after 57 iterations in 2 h 54 min (6 threads); GDS streamed with the slice cell empty, since replaced by ADDITIONAL_GDS
+C3,sf_cluster,final (routed; GDS),c7353e5,-245.4,-31905.7,-98.8,0,3,10314.3,52698,81.4,"routed with the slice views of S9 at CTS; detailed route 3 markers after 57 iterations in 2 h 54 min (6 threads); GDS streamed with the slice cell empty, since replaced by ADDITIONAL_GDS"
 C3r,sf_cluster,relink (final slice views),c7353e5,-229.0,,-89.1,,257,10314.3,52698,81.4,sign-off figures; 77 top nets in the final slice obstructions (lvs 4 shorts); rerouting them stopped at 4237 markers
 S10,sf_slice,clock tree,56b5c75,-41.6,-3948.1,-51.2,,,6598.4,38981,60.1,own clock tree from cts_pre.tcl (gate copies of 24 registers; root; 8 trunks; 47 regions); placement parasitics; SRAM write-data hold misses
 S10,sf_slice,final (routed; GDS),56b5c75,-58.9,-2815.2,-23.5,0,0,6715.5,40095,60.5,detailed route 0 violations after 6 iterations (about 25 min; 8 threads); register latency 218 to 289 ps (mean 255) at SS; 1319 of 1324 input-port registers within 20 ps of their mean
@@ -77,10 +77,12 @@ S17d,sf_slice,second clean build to the routed base and ECO (stopped),974ab30,,,
 C14,sf_cluster,global route,ecaaa09,-0.2,,,0,,,,,8 threads; 1500 hold buffers; against S17e2's views; port spacing on 147 nets
 C14,sf_cluster,final (routed; GDS),ecaaa09,-7.1,-13.2,-2.1,0,4,14095.1,76783,82.6,detailed route 66 min ending on 4 markers at the keep-out's west pin strip; setup misses all in ingress 0's credit loop
 C14s,sf_cluster,the ECO's 166 Vt swaps on C14's routed base (wires unchanged),5874228,5.4,0.0,6.8,,4,,,,signoff --only parasitics slack electrical corners: setup +5.37 ps / hold +6.84 ps; no slew or capacitance miss
-C14e,sf_cluster,ECO (GDS),725eb13,5.4,0.0,6.8,,4,13983.8,72958,82.6,166 swaps; repair step: nothing to repair; sign-off on 725eb13: SIGNOFF FAIL (22 passed; slack failed only on its stale pending row, --only slack PASS +5.37 / +6.84 ps); open: routing 4, size, bench and workload-bound
-S18,sf_slice,global route (stopped in detailed routing),9fda0b8,-0.3,,,0,4053,,,61.7,8 threads; 24-entry pending table (ab2884f); 41,775 cells at synthesis; incremental route after repair stopped on GRT-0116 before 9fda0b8 (full route again after it); 287 hold buffers; stopped after the first optimization pass for the ack input change
+C14e,sf_cluster,ECO (GDS),725eb13,5.4,0.0,6.8,,4,13983.8,72958,82.6,"166 swaps; repair step: nothing to repair; sign-off on 725eb13: SIGNOFF FAIL (22 passed; slack failed only on its stale pending row, --only slack PASS +5.37 / +6.84 ps); open: routing 4, size, bench and workload-bound"
+S18,sf_slice,global route (stopped in detailed routing),9fda0b8,-0.3,,,0,4053,,,61.7,"8 threads; 24-entry pending table (ab2884f); 41,775 cells at synthesis; incremental route after repair stopped on GRT-0116 before 9fda0b8 (full route again after it); 287 hold buffers; stopped after the first optimization pass for the ack input change"
 C15,sf_cluster,final (routed; GDS merge not possible with committed views),07bca75,-12.7,,-6.7,0,1,,,,7 threads against S17e2's views; GRT -1.52 ps with 1174 hold buffers; DRT 2 h 11 min ending on 1 marker (M5 spacing of decode_offset[2] to the keep-out obstruction at its bottom edge); check_floorplan 16 of 16 on 6_final.odb
-S19,sf_slice,final (routed; before the ECO stage),71c6603,-63.6,,-2.6,0,0,,,66.4,8 threads; 24-entry pending table and 8-entry ack inputs; 42,565 cells at synthesis; GRT full route again after both incremental routes (FLW-1021); 934 hold buffers; DRT 46.5 min to 0 violations
+S19,sf_slice,final (routed; before the ECO stage),71c6603,-63.6,,-2.6,0,0,,,66.4,"8 threads; 24-entry pending table and 8-entry ack inputs; 42,565 cells at synthesis; GRT full route again after both incremental routes (FLW-1021); 934 hold buffers; DRT 46.5 min to 0 violations"
 S19e,sf_slice,ECO (GDS) and views,71c6603,-9.2,-53.0,3.0,,0,8580.8,57487,66.4,380 Vt swaps (31 for hold); 22 slew pins up to 334.2 ps on u_egress.u_snp.u_queue/net12606; worst setup from in0_valid to the request input's clock gate copies; views committed
 S20,sf_slice,ECO stage (stopped),6bface0,-77.8,-4454.1,-10.1,0,75,8507.0,53866,66.5,branch s20 (buffer gates opened at the write pointer); 8 threads beside C16; CTS -34.6 ps; GRT -1.38 ps; DRT to 0 violations; ECO Vt swaps met setup at the 5 ps margin with hold -6.8 ps on 72 port endpoints; 80 hold buffers; DRT-1231 three times; whole block routed again stayed at 75 markers; stopped before the pass over the markers' nets; figures before the ECO stage
-C16,sf_cluster,final (routed; ECO stage running),0f16191,-10.93,-25.3,-23.9,0,1,13964.2,72469,82.6,8 threads against S19e's views; keep-out edge bands; GRT +0.096 ps with 659 hold buffers; DRT 1 h 59 min ending on 1 marker (M5 short of u_spine_rsp_east/net5636 with the band below the keep-out); check_floorplan 16 of 16 on base 6_final.odb; ECO stage with the flow of a54bdf5
+C16,sf_cluster,final (routed; before the ECO stage),0f16191,-10.93,-25.3,-23.9,0,1,13964.2,72469,82.6,8 threads against S19e's views; keep-out edge bands; GRT +0.096 ps with 659 hold buffers; DRT 1 h 59 min ending on 1 marker (M5 short of u_spine_rsp_east/net5636 with the band below the keep-out); check_floorplan 16 of 16 on base 6_final.odb; ECO stage with the flow of a54bdf5
+S19e2,sf_slice,ECO (GDS) and views,48ec452,2.1,0.0,5.8,,0,8468.0,53607,66.4,ECO stage of 48ec452 on S19's routed base; 8 threads; 388 Vt swaps incl. clock_region_buffer_8 and _9 to RVT and 17 request-input gates to LVT; 1 buffer halfway on the 52-load snoop-queue net; 73 nets routed in a child session to 0 violations; sign-off PASS (setup +2.07 ps; hold +5.12 ps); views committed (aed4b54)
+C16e,sf_cluster,ECO (GDS),48ec452,5.4,0.0,-0.0,,1,13965.1,72479,,ECO stage of 48ec452 on C16's routed base against S19e2's views; 8 threads; 224 swaps; 9 hold buffers; 44 nets routed in child sessions (first stopped on DRT-1231; second 127 -> 1 violation: the route stage's own marker); flow hold -0.0 ps is scan_en to an SE pin; sign-off setup +5.36 ps / hold +0.06 ps; check_floorplan 16 of 16 on eco 6_final.odb

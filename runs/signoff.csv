@@ -1,20 +1,22 @@
 name,figure,value
-sf_cluster,bench_cycles,25501
+sf_cluster,bench_accepts_per_kcycle,2000
+sf_cluster,bench_cycles,40481
 sf_cluster,bench_dac_uniform_accepts_per_kcycle,2000
-sf_cluster,bench_dac_west_accepts_per_kcycle,1964
-sf_cluster,bench_far_min_slice_per_kcycle,546
-sf_cluster,cell_area_um2,13970.2
-sf_cluster,core_area_um2,315075
+sf_cluster,bench_dac_west_accepts_per_kcycle,1963
+sf_cluster,bench_far_min_slice_per_kcycle,773
+sf_cluster,cell_area_um2,13965.1
+sf_cluster,core_area_um2,44562.9
 sf_cluster,die_area_um2,315075
 sf_cluster,excepted_endpoints,130
 sf_cluster,exceptions,15
-sf_cluster,hold_slack_ns,0.006815
+sf_cluster,hold_slack_ns,5.9e-05
 sf_cluster,max_delays_ns,1.237
 sf_cluster,period_ns,0.937
-sf_cluster,setup_slack_ns,-0.004292
-sf_cluster,synth_cells,57103
-sf_cluster,timed_endpoints,88503
-sf_cluster,wire_length_um,1.16088e+06
+sf_cluster,power_mw,604.362
+sf_cluster,setup_slack_ns,0.005356
+sf_cluster,synth_cells,57192
+sf_cluster,timed_endpoints,88531
+sf_cluster,wire_length_um,1.16625e+06
 sf_slice,bench_cycles,7050
 sf_slice,bench_lookup_latency_max,6
 sf_slice,bench_one_bank_lookups_per_kcycle,500
