@@ -23,28 +23,26 @@ cluster plan*.
 
 The cluster is not signed off. Layout figures come from the latest runs
 that measured them and carry the name of the run or record in parentheses,
-for example 539.9 ps (C5). The hand-off of release 1.0 comes from the
-release run (record release_1.0): the cluster C12 with its ECO stage, C12e,
-placed, routed and signed off against the views of its slice S17e, all
-built from a clean checkout. Sign-off finds C12e equivalent to the RTL,
-with hold met (+6.8 ps at FF) and setup missed by 4.3 ps on 4 endpoints
-from ``ahb_haddr`` into the configuration's counter select; 6 south-edge
-AHB-Lite input pins exceed the 320 ps slew limit (up to 361.6 ps) and one
-routing marker stands at the sensor keep-out's corner. Many figures below
-are still those of C5 and C6, and are marked so. Run C5 predates the second
-ack channel and has 576 mesh pins an edge. Figures marked (scripts) are
-those that the scripts define; the mesh pins of the routed databases of C6
-to C12 lie where they give (first pin at y 158.412 um). Figures without a
-mark are fixed by the specification or the constraints.
+for example 539.9 ps (C5). The latest layouts are the slice S19e2 and the
+cluster C16e: C16, laid out against S19e's views, with its ECO stage
+against S19e2's, whose abstract is the same (record
+S19e2-C16e_eco_budgets_and_routing_session). S19e2 signs off (SIGNOFF PASS,
+setup +2.07 ps, hold +5.12 ps). C16e meets setup (+5.36 ps), hold (+0.06 ps
+at FF, on ``ahb_haddr``) and the slew limit at sign-off and is found
+equivalent to the RTL; it is not signed off, since one routing marker stands
+below the sensor keep-out, outside it, and the top has 52,711 cells against
+sign-off's ceiling of 48,000. The committed slice views and *Jawfish-SF
+slice port budgets* are S19e2's. Many figures below are still those of C5
+and C6, and are marked so. Run C5 predates the second ack channel and has
+576 mesh pins an edge. Figures marked (scripts) are those that the scripts
+define; the mesh pins of the routed databases of C6 to C12 lie where they
+give (first pin at y 158.412 um). Figures without a mark are fixed by the
+specification or the constraints.
 
-The release's slice is S17e: its sign-off fails on 5 slew pins (up to
-322.1 ps) and 9 spacing markers beside its clock trunks, which the ECO
-stage of a later commit removes (S16e3, SIGNOFF PASS, record S16r-C10s).
-The hand-off's slice views and its copy of *Jawfish-SF slice port budgets*
-are written from S17e; the committed snapshot of the views and budgets
-comes from S16e3 and differs from S17e's by up to 2.3 ps in published
-insertion. Figures of the slice's views named S12 below are those of S12's
-views.
+The hand-off of release 1.0 comes from the release run (record
+release_1.0): the cluster C12e against the views of its slice S17e, both
+built from a clean checkout and neither signed off. Figures of the slice's
+views named S12 below are those of S12's views.
 
 2 Outline
 =========

@@ -10,33 +10,38 @@ box. It is built on ASAP7 for 1.067 GHz (0.937 ns) at SS, 0.63 V, 100 C.
 
 ![Cluster after routing](doc/images/cluster_final.png)
 
-The routed cluster C14e (C14 with its ECO stage, against the slice S17e2)
+The routed cluster C16e (C16 with its ECO stage, against the slice S19e2)
 is shown above: eight slices in two rows, the spine with the top's logic, the
 sensor at its middle, and the south-edge AHB-Lite and scan nets crossing the
-south row on M7. The routed slice S19e, whose views are committed, is in
+south row on M7. The routed slice S19e2, whose views are committed, is in
 `doc/images/slice_final.png`.
 
-The design is **not signed off**. Release 1.0 (tag `v1.0`, commit 690e0a9;
-`doc/release_notes.rst`, record `runs/release_1.0.rst`) was built by `make`
-from a clean checkout and ends in SIGNOFF FAIL at both levels. Since then
-the slice sustains one lookup every two cycles with CompAcks 16 cycles after
-their responses (a pending table of 24 entries and ack inputs of 8, record
-`runs/S18-S19-C15_pending_table_and_ack_inputs.rst`). Every run of both
-benches passes on this RTL, and CI passes (8ee4d1b).
-The slice laid out with it, S19e (views in `views/sf_slice`, picture
-`doc/images/slice_final.png`), misses setup by 17.96 ps, the slew limit on
-22 pins and the port skew at sign-off, and its starting utilization is
-58.9% against 56%. The cluster C16 was laid out against S19e's views
-(record `runs/S20-C16_gate_enables_and_keepout_bands.rst`): it meets setup
-(+0.096 ps) and hold after global routing, passes every floorplan, scan
-and keep-out item of the project's check on its routed database, and ends
-detailed routing on one marker at the blockage band below the keep-out.
-Its ECO stage did not finish (its routing of 267 changed nets ended on 203
-markers after two attempts), so sign-off ran on C16's routed database before
-that stage: lvs, equiv, bench, gatesim, power, IR drop, clocks, placement and
-the constraint checks pass; it fails on setup (-10.93 ps on 6 paths of the
-ingress credit loop), hold (-22.1 ps at FF on 22 endpoints) and 2 slew pins,
-which the ECO stage is there to mend, and on size.
+The slice is signed off; the cluster is **not**. Release 1.0 (tag `v1.0`,
+commit 690e0a9; `doc/release_notes.rst`, record `runs/release_1.0.rst`) was
+built by `make` from a clean checkout and ends in SIGNOFF FAIL at both
+levels. Since then the slice sustains one lookup every two cycles with
+CompAcks 16 cycles after their responses (a pending table of 24 entries and
+ack inputs of 8, record `runs/S18-S19-C15_pending_table_and_ack_inputs.rst`),
+and the floorplan check reads the keep-out's blockages and every routed
+shape in it. Both levels were laid out once with these changes (S19, C16)
+and went through the ECO stage of 48ec452 (record
+`runs/S19e2-C16e_eco_budgets_and_routing_session.rst`):
+
+- Slice S19e2: **SIGNOFF PASS** sf_slice, 28 checks (setup +2.07 ps, hold
+  +5.12 ps, slew, port skew, routing, drc, lvs, equiv, bench, mutants,
+  gatesim, power, IR drop). Its starting utilization is 58.9% against 56%,
+  a listed miss of the project's own floorplan check.
+- Cluster C16e: SIGNOFF FAIL sf_cluster, 28 checks passed (setup +5.36 ps,
+  hold +0.06 ps, drc, lvs, equiv, levels, clocks, bench, mutants, gatesim,
+  power 604.4 mW, IR drop 1.64%); electrical failed only on its C16
+  pending row, which no pin failed any more (without it, `--only electrical`
+  passes 13 of 13, and the row is gone); size (52,711 cells against
+  48,000) and routing (one marker below the keep-out, outside it) are open.
+
+These layouts were made in this checkout's build folder, not by one `make`
+from a clean checkout; the slice's reproducibility from a clean build is
+open (below).
+
 The specification is `doc/plan.rst` and
 `doc/interface.rst`; the review findings and what covers them are in
 `doc/design_review.rst`; runs and their records are in `runs/`. The chip
@@ -62,31 +67,35 @@ figures are sign-off's on the same RTL as commit b111200's.
 | Cluster accepts per 1,000 cycles, hits in one half | recorded, no bound | 1,947 over 10,000 cycles from cycle 100 of the stream (quarters 1,954, 1,959, 1,937 and 1,939): ReadShared hits on 1,500 lines of one half, one a cycle on each port; CompAcks 1 to 3 cycles after the response, mesh-stop credits after 5 cycles, 8 entries | `sf_cluster_tb +test=hits +seed=8 +compack=3 +dac_lines=1500 +dac_window=10000 +mesh_depth=8`, RTL of d87357b |
 | Far-half slice rate | at least 500 per slice | 642 to 647 for slices 0, 2, 5 and 7: one mesh port keeps three ReadShared requests for new lines queued for one slice of the other half, every mesh-stop credit back after 5 cycles, each pair answering at once and sending its CompAck by that port in the cycle its grant completes, over 6,000 cycles after the first 3,000 (RTL of d87357b, 16-entry pending table and 4-entry ack inputs: 445 to 464; 944dcfb, 24 entries and 4-entry ack inputs: 491 to 496); the short stream of both ports, each to one slice of the other half, reads at least 773 over 300 cycles from cycle 60 | `sf_cluster_tb +test=backpressure_far_port +seed=6` (its far_port part) and `+test=far +seed=5`, `make sim-cluster` on 71c6603 |
 | Alarm to every slice's accept gate | at most 5 cycles | 4 edges; 5 when the first synchronizer stage resolves late | `make alarm-latency-sim` on the RTL of f150c01 |
-| Slice cells | about 25,000 (about 37,000 after the plan's section 10.1) | 42,565 at synthesis and 57,487 routed (fill aside, 8 SRAMs and 3,873 tap cells included) in S19e, with the 24-entry pending table and 8-entry ack inputs; S17e2: 36,882 and 46,953 | flow reports, S19e on 71c6603 |
-| Top's own cells | about 16,000 (about 36,000 after section 10.1); sign-off's ceiling 48,000 | 52,711 by sign-off's count (buffers and ties aside) on C16, 72,469 routed (C12e: 52,613 and 72,769) | signoff size, C16 and release run (C12e) |
+| Slice cells | about 25,000 (about 37,000 after the plan's section 10.1) | 42,565 at synthesis; routed S19e2: 53,607 cells besides 3,873 tap cells and 8 SRAMs (fill aside), with the 24-entry pending table and 8-entry ack inputs; S17e2: 36,882 and 46,953 | flow reports, S19 on 71c6603 and its ECO stage S19e2 on 48ec452 |
+| Top's own cells | about 16,000 (about 36,000 after section 10.1); sign-off's ceiling 48,000 | 52,711 by sign-off's count (buffers and ties aside) on C16e, 72,479 routed by the flow's report (release run C12e: 52,613 and 72,769) | signoff size, C16e on 3721b74 |
 | Slice starting utilization | 56% | 58.9% at global placement (miss; S17: 56.0%), core 198.18 x 150.66 um; best of three attempts 57.8% (flat synthesis with the ack stages and replay links held as entry numbers) | `make ci-floorplan-slice` in CI on a54bdf5; attempts on branch `area`, record S20-C16 |
 | Die outline | about 2:1, at most 315,500 um2 | 829.4 x 379.9 um (315,075 um2), 2.18:1 | runs/C4 |
-| Slice setup / hold, routed | at least 0 | S19e: setup -17.96 ps at func SS on 19 endpoints from `in0_valid` to the request input's clock gate copies (flow's own report -9.2 ps), hold met; 35 of 36 items pass. S17e2, the previous RTL: +4.90 ps / +3.78 ps | signoff slack, S19e on 36359fc; S17e2 on ecaaa09 |
-| Slice slew and capacitance | Liberty limits | S19e: 21 to 22 pins over 320 ps in every mode and corner (334.2 ps at SS, 352.3 ps at FF), all on one egress snoop-queue net; capacitance met; S17e2: pass (13 of 13) | signoff electrical, S19e on 36359fc |
-| Slice routing | clean | S19e: clean (6 of 6); S17e2: clean, drc clean | signoff routing, S19e on 36359fc |
-| Cluster setup / hold | at least 0 | C16 (against S19e): +0.096 ps after global routing with hold met; -10.93 ps on 6 endpoints and 132 hold endpoints after detailed routing, before its ECO stage; C14e: every mode and corner passes (36 of 36); C14s, the same Vt swaps: setup +5.37 ps / hold +6.84 ps; C14 before its ECO: -7.13 ps on 5 credit-loop paths; release run (C12e): -4.3 ps on 4 AHB-Lite inputs | flow reports, C16; signoff slack, C14e on 725eb13; record S17e2-C14 |
-| Cluster slew | Liberty limits | C16 before its ECO stage: 2 pins over, up to 347.5 ps at SS; C14e: pass (13 of 13), with two free M7 tracks each side of every port net across a slice row (release run C12e: 6 pins up to 361.6 ps) | signoff electrical, C16 (final = base) and C14e |
-| Flat timing, both levels, both modes | clean | C14e with S17e2: func SS setup +4.9 ps / hold +29.1 ps and func FF clean; shift meets setup and hold, with 2 endpoints untimed (`u_rst_east`, `u_rst_west` D pins), so the check fails there | `make flat-timing`, C14e |
-| Cluster routing | clean | C16 (against S19e's views, flow of 0f16191 with the keep-out's edge bands): 1 marker, an M5 short of `u_spine_rsp_east/net5636` with the vertical layers' band below the keep-out at (410.50, 169.82) um; C15: 1 marker, M5 spacing of `decode_offset[2]` to the keep-out's blockage at its bottom edge; C14e: 4 markers at the same edge, drc clean | detailed routing report, C16 and C15; signoff routing and drc, C14e |
-| Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` items keepout (no cell in the halo), sensor_blockage (block obstructions over the whole keep-out on M1 to M7, only the 5.24 x 30 um M4 pin strip open) and keepout_wires (no routed signal or clock shape in the keep-out but the sensor's pin nets): all pass on C16's routed database (none of 1,643,332 routed shapes, 30 shapes of the sensor's 30 pin nets), 16 of 16 items; `make check-floorplan-cluster-faults` fails both keep-out items on bad databases; `make scan-sim-cluster` 36 of 36 chains shift (release run C12e) | `scripts/check_floorplan.tcl` on C16's `base/6_final.odb`; release run (C12e) |
+| Slice setup / hold, routed | at least 0 | S19e2: setup +2.07 ps (func SS), hold +5.12 ps (func FF), 36 of 36 items; TT setup +92.8 / hold +23.9 ps, FF setup +132.1 ps, SS hold +47.0 ps. S19e, before the ECO stage's changes of 48ec452: -17.96 ps on 19 clock-gate enables | signoff slack, S19e2 on aed4b54 |
+| Slice slew and capacitance | Liberty limits | S19e2: pass (13 of 13) in every mode and corner; S19e: 21 to 22 pins over 320 ps on one egress snoop-queue net, which the ECO stage now buffers halfway | signoff electrical, S19e2 on aed4b54 |
+| Slice routing | clean | S19e2: clean (6 of 6, 0 router violations), drc 0 in the 68 windows drawn | signoff routing and drc, S19e2 on aed4b54 |
+| Cluster setup / hold | at least 0 | C16e (C16 with the ECO stage of 48ec452, against S19e2's views): setup +5.36 ps (func SS, ingress credit loop), hold +0.06 ps (func FF, `ahb_haddr[4]` into `u_ahb_slave/offset[2]`), 36 of 36 items; C16 before the ECO stage: setup -10.93 ps on 6 endpoints, hold -22.1 ps at FF on 22 | signoff slack, C16e on 3721b74; C16 on d7c427b |
+| Cluster slew | Liberty limits | C16e: pass, 13 of 13 in `signoff run --only electrical` without the C16 pending row (the full run passed the same 13 items and failed only on that row, which it found stale); C16 before its ECO stage: 2 pins over, up to 347.5 ps at SS | signoff electrical, C16e on 3721b74 |
+| Flat timing, both levels, both modes | clean | C16e with S19e2: func SS setup +2.1 ps / hold +11.3 ps, func FF setup +211.4 ps / hold +0.1 ps; into the slices at least +6.3 ps of hold at FF (alone +6.3 ps), inside them as alone; shift meets setup and hold, with 2 endpoints untimed (`u_rst_east`, `u_rst_west` D pins), so the check fails there | `make flat-timing` on sign-off's C16e and S19e2 databases |
+| Cluster routing | clean | C16e: 1 marker, the route stage's own: an M5 short of `u_spine_rsp_east/net5636` with the vertical layers' blockage band 0.144 um below the keep-out, at (410.51, 169.83) um, outside the keep-out; its ECO stage's routing of 44 changed nets added none; C15: 1 marker, M5 spacing of `decode_offset[2]` to the keep-out's bottom edge; C14e: 4 markers at the same edge | signoff routing, C16e on 3721b74 |
+| Keep-out and scan | no cell in the halo, only the grid over the sensor; every chain shifts | `make check-floorplan-cluster` items keepout (no cell in the halo), sensor_blockage (block obstructions over the whole keep-out on M1 to M7, only the 5.24 x 30 um M4 pin strip open) and keepout_wires (no routed signal or clock shape in the keep-out but the sensor's pin nets): all pass on C16e's routed database (none of 1,643,525 routed shapes, 30 shapes of the sensor's 30 pin nets), 16 of 16 items; `make check-floorplan-cluster-faults` fails both keep-out items on bad databases; `make scan-sim-cluster` 36 of 36 chains shift (release run C12e) | `scripts/check_floorplan.tcl` on C16e's `eco/6_final.odb`; release run (C12e) |
 | SLVT share | at most 25% | slice 2.4%, whole cluster 2.1% | `make check-vt-mix`, release run |
-| Sign-off | SIGNOFF PASS | current RTL: not signed off at either level; slice S19e SIGNOFF FAIL with 25 passed (lvs, drc, equiv, rtl, bench, coverage, mutants, gatesim, power, ir, routing among them), failed slack, electrical, clocks and record (figures moved with the RTL); cluster C16 (against S19e), judged before its unfinished ECO stage: SIGNOFF FAIL, with lvs, equiv, bench, mutants, gatesim, power, ir, clocks and the constraint checks passing and slack, electrical, size and routing open (drc, levels, goals, faults and record not finished in the session); the cluster's and slice's bench, coverage and mutants pass (CI on 8ee4d1b). Previous RTL: slice S17e2 **SIGNOFF PASS** (29 pass); cluster C14e SIGNOFF FAIL with 22 passed, open routing, size and the workload-bound checks | `signoff run` S19e on 36359fc; C16 (final = base) on d7c427b; CI on 8ee4d1b; S17e2 on ecaaa09, C14e on 725eb13 |
+| Sign-off | SIGNOFF PASS | slice S19e2 **SIGNOFF PASS** sf_slice, 28 passed; cluster C16e (against S19e2's views) SIGNOFF FAIL with 28 passed (slack, drc, lvs, equiv, levels, clocks, bench, coverage, mutants, gatesim, power, ir among them), electrical failed only on its stale C16 row (passes 13 of 13 once the row is removed, which is done), size and routing open, so with the current rows every failing check of C16e is under a pending row (the full run was not repeated) | `signoff run` S19e2 on aed4b54 (--record); C16e on 3721b74 (--record); `--only electrical` on 3721b74 without the row |
 
 ## Status
 
 What changed and what is open is in the records
+`runs/S19e2-C16e_eco_budgets_and_routing_session.rst` (S19e2, C16e),
 `runs/S20-C16_gate_enables_and_keepout_bands.rst` (S20, C16),
 `runs/S18-S19-C15_pending_table_and_ack_inputs.rst` (S18, S19, C15),
 `runs/S17e2-C14_clean_slice_and_cluster_fixes.rst` (S17e2, S17d, C14),
 `runs/release_1.0.rst` (the release run: S17, S17e, C12, C12e) and the
 earlier ones. Every miss is listed with its figure in `signoff/pending`.
+The ECO stage (`flow/lib/eco*.tcl`) is part of the flow and runs on every
+layout; no script or patch made for one layout's ECO or metal change
+exists outside it.
 
-Closed or improved in the last two rounds:
+Closed or improved in the last rounds:
 
 - Slice lookup rate: the pending table has 24 entries and each slice ack
   input 8 (2ad8abf, ab2884f, 71c6603). The bench runs, which measure after
@@ -94,57 +103,40 @@ Closed or improved in the last two rounds:
   (one bank, every allocation spilling), 652 (two banks) and 642 to 647
   (far half at the cluster, one port), against 423, 490 and 445 to 464
   before. The cluster's workload run reads 2,000.
-- Mutants: the cluster bench's ack-path sweep fills the 8-entry slice ack
-  inputs on every slice by each port (843f794), which catches the stuck
-  slice ack credit; sign-off's mutant check catches 30 of 30 and 20 of 20
-  (one more proved equivalent) on the cluster bench and 30 of 30 and 20 of
-  20 on the slice bench (CI on 8ee4d1b).
 - Keep-out check: `sensor_blockage` takes the block obstructions over the
   whole keep-out and `keepout_wires` reads every routed shape;
   `make check-floorplan-cluster-faults` shows both failing on bad
-  databases (8103c75). C15 and C16 pass all three keep-out items.
-- CI: the slice's floorplan check passes a failed item only under a
-  pending row `check-floorplan-slice:ITEM` that still fails (d747294), as
-  sign-off treats its own rows; the starting utilization is such a row,
-  after three attempts (record S20-C16, section 4).
-- Documents: the interface and plan corrections at the ports and every
-  rate figure with its stream and window.
+  databases (8103c75). C15, C16 and C16e pass all three keep-out items.
+- ECO stage (48ec452): it reads the block's SDC with the built tree, as
+  sign-off does (the routed stage's SDC had S19e's port budgets 8.8 ps
+  off and C16's mesh minimum delays 15 ps low); it swaps clock-gate enable
+  paths and port registers' clock buffers by sign-off's measures; every
+  detailed routing runs in a session of its own, so a DRT-1231 stop no
+  longer leaves its violations in the next call (C16's ECO: 203 markers;
+  C16e: none added); a single-load net's buffer stands halfway. S19e2
+  passes sign-off where S19e missed setup by 17.96 ps, 22 slew pins and
+  the port skew; C16e meets setup, hold and slew where C16 missed them.
+- Mutants: sign-off's mutant check catches every mutant on both benches.
 
 Open:
 
-- Slice timing at sign-off (S19e): setup -17.96 ps on 19 clock-gate
-  enables of the request and ack input buffers, 21 to 22 slew pins on one
-  egress snoop-queue net, port skew 49.9 ps against 46.85 ps. The enable
-  path is mended in the RTL on branch `s20` (the gate opens at the write
-  pointer while the buffer is not full; both benches and CI pass with it),
-  but its layout S20 did not finish its ECO stage: hold buffers on the
-  input buffers' port paths stopped routing three times on DRT-1231 and
-  the whole block routed again stayed at 75 markers. The slew net now
-  takes a buffer in the ECO stage (6bface0), which S19e's views predate.
+- Cluster routing: 1 marker, an M5 short of a spine wire's end with the
+  blockage band below the keep-out, from the route stage; outside the
+  keep-out, which holds only the grid and the sensor's pin wires.
+- Cluster size: 52,711 cells by sign-off's count against its ceiling of
+  48,000.
 - Slice starting utilization: 58.9% against 56% within 1 point; three
   attempts reach 60.7%, 58.0% and 58.7%, and 57.8% combined (record
   S20-C16, section 4).
-- Cluster routing: C16 ends detailed routing on 1 marker, an M5 short of a
-  spine wire's end with the new blockage band below the keep-out (C15: 1
-  spacing marker at the keep-out's edge without the band).
-- Cluster C16's ECO stage: its Vt swaps and 155 hold buffers met hold
-  before routing, but routing the changed nets stopped on DRT-1231 and
-  then ended on 203 markers, and a pass over their nets was still running
-  at the end of the session. Sign-off of C16 therefore judged the database
-  before the ECO stage (setup -10.93 ps, hold -22.1 ps at FF, 2 slew pins).
-- ECO split of short nets: for a net with a single load the buffer stands
-  at the load and does not shorten the wire (C16's `u_egress1/snp_head[61]`).
+- Cluster hold margin: +0.06 ps at FF on the AHB-Lite inputs by sign-off
+  and +0.1 ps in the flat check; met, with no margin left.
 - Reproducibility: a second clean build of the slice (S17d) equals S17 up
   to placement, differs from the clock tree on (net names, skew), and its
-  ECO stage stops on 53 routing markers (FLW-0930), also after routing the
-  whole block (5874228); the cause is not found. A clean `make signoff` can
-  therefore stop at the slice's ECO stage, and the committed slice views
-  are not shown to be what a clean build writes. S19, built from
-  synthesis in this checkout's build folder, went through its ECO stage
-  with no routing marker, and its views are the committed ones.
-- Cluster size: 52,711 cells by sign-off's count against its ceiling of
-  48,000 (C16).
-- The slice's mean clock latency: 245.5 ps at SS by sign-off (S17e2),
+  ECO stage stopped on 53 routing markers before the ECO stage routed in
+  sessions of their own; no clean build has been made since. The committed
+  slice views are S19e2's, built in this checkout's build folder, and are
+  not shown to be what a clean build writes.
+- The slice's mean clock latency: 239.2 ps at SS by sign-off (S19e2),
   against 200 ps.
 - The project's flat timing check counts two endpoints as untimed in shift
   mode, the D pins of `u_rst_east` and `u_rst_west`, which only `rst_n`
