@@ -62,7 +62,7 @@ figures are sign-off's on the same RTL as commit b111200's.
 | Slice lookups per 1,000 cycles, one bank | at least 500 | 500: every allocation spilling (`cfg_bias` high, victim buffer full), `in0` and `in1` each kept two requests deep with ReadShared misses of bank 0 over 16 sets, every CompAck exactly 16 cycles after its response, InvAck one cycle after each SnpBackInv, outputs always with credit, over 4,000 cycles after the first 1,500 (RTL of d87357b, 16-entry pending table: 423); the workload run's one-bank stream also reads 500 | `sf_slice_tb +test=backpressure_rate` (its rate_spill part) and `+test=workload`, `make sim-slice` on 71c6603 |
 | Slice lookups per 1,000 cycles, two banks | at least the one-bank rate | 652: `in0` alone kept three requests deep with ReadShared of random lines of both banks (1,334 spills in the window), CompAcks 16 cycles after their responses, outputs with credit, over 6,000 cycles after the first 2,000 (d87357b: 490); the workload run's alternate-bank stream reads 1,000 over 1,200 cycles from cycle 120 | `+test=backpressure_rate` (its rate_banks part) and `+test=workload`, as above |
 | Lookup latency, request to response | at most 6 cycles | 6 | signoff bench |
-| Cluster accepts per 1,000 cycles, workload | at least 2000 | 2,000: the workload mix on uniformly hashed random lines, one request a cycle offered on each port, over the last 20,000 of 40,000 cycles; CompAcks 1 to 8 cycles after the response, InvAcks 1 to 10 cycles after the snoop, mesh-stop credits after 5 cycles, 8 entries | `sf_cluster_tb +test=workload` (seed 1), `make sim-cluster` on 71c6603 (16-entry pending table, sign-off of C14e: 1,999) |
+| Cluster accepts per 1,000 cycles, workload | at least 2000 | 2,000: the workload mix on uniformly hashed random lines, one request a cycle offered on each port, over the last 20,000 of 40,000 cycles; CompAcks 1 to 8 cycles after the response, InvAcks 1 to 10 cycles after the snoop, mesh-stop credits after 5 cycles, 8 entries | `sf_cluster_tb +test=workload` (seed 1), `make sim-cluster` on 71c6603 and sign-off bench of C16e on 3721b74 (2,000; C14e with the 16-entry pending table: 1,999) |
 | Cluster accepts per 1,000 cycles, uniform hits | at least 2000 | 2,000: one ReadShared hit a cycle on each port over 2,048 cached lines of all eight slices, 20,000 cycles from cycle 100 of the stream; CompAcks 1 to 8 cycles after the response, mesh-stop credits after 5 cycles, 8 entries | `sf_cluster_tb +test=hits +seed=8`, `make sim-cluster` on 71c6603 |
 | Cluster accepts per 1,000 cycles, hits in one half | recorded, no bound | 1,947 over 10,000 cycles from cycle 100 of the stream (quarters 1,954, 1,959, 1,937 and 1,939): ReadShared hits on 1,500 lines of one half, one a cycle on each port; CompAcks 1 to 3 cycles after the response, mesh-stop credits after 5 cycles, 8 entries | `sf_cluster_tb +test=hits +seed=8 +compack=3 +dac_lines=1500 +dac_window=10000 +mesh_depth=8`, RTL of d87357b |
 | Far-half slice rate | at least 500 per slice | 642 to 647 for slices 0, 2, 5 and 7: one mesh port keeps three ReadShared requests for new lines queued for one slice of the other half, every mesh-stop credit back after 5 cycles, each pair answering at once and sending its CompAck by that port in the cycle its grant completes, over 6,000 cycles after the first 3,000 (RTL of d87357b, 16-entry pending table and 4-entry ack inputs: 445 to 464; 944dcfb, 24 entries and 4-entry ack inputs: 491 to 496); the short stream of both ports, each to one slice of the other half, reads at least 773 over 300 cycles from cycle 60 | `sf_cluster_tb +test=backpressure_far_port +seed=6` (its far_port part) and `+test=far +seed=5`, `make sim-cluster` on 71c6603 |
